@@ -1,0 +1,535 @@
+Woad-SFB specification
+======================
+
+Woad-SFB is the nonuniform synthesis filter bank of a flexible-bandwidth satellite gateway
+transmitter. The transmit ASIC carries eight of these banks, one for each 60 MS/s IF slice.
+Carriers of unequal bandwidth arrive from the modulator on a grid of 64 narrow bins. A two-level
+tree of 8-branch uniform synthesis banks merges them. Level one combines the eight narrow bins of
+a coarse bin into that coarse bin, and level two combines the eight coarse bins into the composite
+band. A wide carrier enters level two directly, so the level-one node of its coarse bin is pruned.
+
+The block is one flat level, ``woad_sfb``, in IHP SG13G2. Everything but the register ring runs
+on ``clk`` at 120 MHz. The ports, the register ring and the reset behaviour seen from outside are
+specified in :doc:`interface`. The floorplan is derived in :doc:`floorplan`.
+
+Rates and engine load
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - ``clk``
+     - 120 MHz (8.333 ns)
+   * - Composite output
+     - 60 MS/s, one sample every 2 cycles
+   * - Coarse bin
+     - 7.5 MS/s, one sample every 16 cycles
+   * - Narrow bin
+     - 0.9375 MS/s, one sample every 128 cycles
+   * - Modulator input, all bins together
+     - 60 MS/s on average, at most one sample a cycle
+
+One polyphase engine serves both levels. A round of a node runs its eight branches on eight
+consecutive cycles, so it reads eight inputs and writes eight results. Level two (node 8) runs one
+round every 16 cycles once it is running. A divided coarse bin c (node c, 0 to 7) needs one
+level-one round every 128 cycles. A legal plan divides at most seven coarse bins, so the engine is
+busy at most 64 + 56 = 120 cycles in 128, which is 15 rounds in 16.
+
+Carrier plan
+------------
+
+A plan is 72 bits: ``divided[7:0]`` and ``enabled[63:0]``. Coarse bin c is divided when
+``divided[c]`` is 1, and its narrow bins are then 8c to 8c+7. Bin index b carries a signal when
+``enabled[b]`` is 1. A disabled bin reads as zero and is never waited for.
+
+Narrow bin 8c+4 lies at the Nyquist frequency of the coarse rate, so level two would split it
+between both edges of coarse bin c. In a divided coarse bin it is a guard bin and must be disabled.
+An undivided coarse bin c takes its wide carrier (7.5 MS/s) on bin index 8c+4. A wide and a narrow
+carrier therefore never share a FIFO.
+
+A plan is legal when all three rules hold:
+
+- at least one coarse bin is undivided;
+- ``enabled[8c+4]`` is 0 in every divided coarse bin c;
+- in every undivided coarse bin c, no bin but 8c+4 is enabled.
+
+Node c (0 to 7) is active in a plan when coarse bin c is divided and at least one of its bins is
+enabled. An inactive node runs no rounds. The level-two sources of a plan are the active nodes and
+the enabled wide bins (8c+4 of an undivided c). A coarse bin with neither reads as zero at level
+two.
+
+The check runs when the ring commits a plan. A legal plan becomes the armed shadow plan. An
+illegal one is refused with the ``refused`` status bit, and the shadow plan and its armed state
+stay as they were.
+
+Arithmetic
+----------
+
+Every sample is complex, with I in the upper half of a word and Q in the lower half. All values
+are two's complement integers. Two operations are used throughout:
+
+- ``rnd(x, s)`` is ``floor((x + 2**(s-1)) / 2**s)``, rounding to nearest with ties upward;
+- ``satN(x)`` limits x to the range -2**(N-1) to 2**(N-1)-1.
+
+Both apply to I and Q separately.
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width (I and Q each)
+     - Note
+   * - Input sample x
+     - 12
+     - from ``in_data``
+   * - IDFT input u
+     - 16
+     - narrow sample: x sign-extended; wide sample: 8x; coarse sample: as stored
+   * - Branch sample v
+     - 12
+     - IDFT output, engine input
+   * - Coefficient h
+     - 14, real
+     - scaled by 2**12
+   * - Product
+     - 26
+     - h times v
+   * - Sum
+     - 29
+     - over the TAPS taps
+   * - Coarse sample
+     - 16
+     - level-one result
+   * - Composite sample
+     - 16
+     - level-two result, ``out_data``
+
+IDFT
+~~~~
+
+A round's eight inputs u(0) to u(7) are read in natural order (input k is bin 8c+k at level one and
+coarse bin k at level two). The IDFT gives the eight branch samples
+
+    V(p) = sum over k of u(k) * W(k*p mod 8),  p = 0 to 7,
+
+with the twiddles ``W(m) = 2**14 * exp(+j*2*pi*m/8)`` quantized as follows. Let
+``C = 11585``, which is ``round(2**14 / sqrt(2))``. Then W(0) = 16384, W(1) = C + jC, W(2) = 16384j,
+W(3) = -C + jC, W(4) = -16384, W(5) = -C - jC, W(6) = -16384j and W(7) = C - jC. Every product is
+exact, so V is an exact integer whatever the order of the sums. The branch sample is
+
+    v(p) = sat12(rnd(V(p), 17)) at level one and sat12(rnd(V(p), 20)) at level two.
+
+Level one thus scales the sum of its eight inputs by 1/8. Level two drops a further three bits,
+because its 16-bit inputs carry three more bits than a 12-bit sample (a wide sample enters as 8x).
+The real part of V can reach 4(1 + sqrt 2) = 9.66 times the inputs' full scale, so v saturates on
+rare peaks of a fully loaded group. The saturation is part of the function and the model does the
+same. The branches leave the IDFT in the order p = 0 to 7.
+
+Polyphase filter
+~~~~~~~~~~~~~~~~
+
+The prototype h has 8 x TAPS coefficients. It is a Kaiser-windowed sinc (beta 6) with its cutoff at
+1/16 of the output rate and a DC gain of 8, scaled by 2**12 and rounded to 14 bits. The integer
+values for every TAPS from 6 to 10 are generated by ``model/coefficients.py`` into
+``rtl/sfb_coefficients.svh``, and that table is the definition.
+
+Round n of a node (n counted from the node's start) gives the eight output samples
+
+    y(8n + p) = sum over t = 0 to TAPS-1 of h(p + 8t) * v_p(n - t),
+
+where ``v_p(n - t)`` is branch p's sample t rounds back, and zero for a round before the node's
+start. A node that a plan starts begins with zero history. Level two starts with zero history when
+it first runs after a reset or after it has stopped. The results are
+
+    coarse sample = sat16(rnd(sum, 9)) at level one, composite sample = sat16(rnd(sum, 8)) at level two.
+
+A coarse sample is therefore about eight times v, that is, about the unscaled IDFT sum at the
+input's scale, and a composite sample is about sixteen times v.
+
+Memories and the engine
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Word address
+     - Word
+   * - Input bins
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 4
+     - bank ``bin[5:4]``, word ``{bin[3:0], slot[4:0]}``
+     - ``{8'b0, I[11:0], Q[11:0]}``
+   * - Tap banks
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - TAPS
+     - ``{node[3:0], branch[2:0]}``
+     - ``{8'b0, I[11:0], Q[11:0]}``
+   * - Coarse buffer
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 1
+     - ``{coarse[2:0], slot[5:0]}``
+     - ``{I[15:0], Q[15:0]}``
+
+Port A of every SRAM writes and port B reads. ``A_DLY`` and ``B_DLY`` are tied to 1, the bit masks
+to all ones, and the BIST inputs are tied off inside ``sfb_sram_2p``. Tie cells are shared, eight
+loads at most each, and placed at the pins. A read returns data in the cycle after its clock edge.
+No memory is read and written at the same word in one cycle.
+
+The samples of a branch live in the tap banks as a circular buffer. Sample n of a node goes to bank
+``n mod TAPS``, so each node keeps a round counter ``phase = n mod TAPS`` and a history depth
+``depth = min(n, TAPS - 1)``. In each engine cycle the new branch sample is written to bank
+``phase`` and the other TAPS-1 banks are read at the same word, and the new sample goes to its own
+multiplier pair directly. The pair on bank s uses the coefficient ``h(p + 8t)`` with
+``t = (phase - s) mod TAPS`` from its own table, and its product is forced to zero when
+``t > depth``. Both plans use the same 72 words, because a node's index is its coarse bin in every
+plan. Only 72 of the 256 words are used.
+
+Scheduling
+----------
+
+Round slots
+~~~~~~~~~~~
+
+The scheduler starts at most one round in a cycle, and a round's eight reads take eight
+consecutive cycles, so rounds follow each other on an 8-cycle grid while the engine is busy. Level
+two is either stopped or running. After a reset it is stopped.
+
+While level two is running it takes every second slot, so its rounds start exactly 16 cycles apart
+and the composite output keeps its rate. The slots between are level-one slots. While level two is
+stopped, level one may start a round in any cycle in which the engine is free.
+
+Level two starts in the first free cycle in which its current plan has at least one enabled bin and
+every level-two source of that plan holds data: at least one written coarse sample for an active
+node, and at least one stored sample for an enabled wide bin. It stops after the last round of a
+plan that has no enabled bin.
+
+Picking a level-one node
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pick is made in one cycle from the state of all 72 branches. For each node the scheduler knows
+its plan (old or new during a swap), its bins' sample counts and its lead. The lead of node c is the
+number of its coarse samples that level two has not yet read, counting each started round as
+eight, plus, for a node that only the new plan runs, the old rounds that level two still has to run
+before it crosses to the new plan.
+
+- A node is ready when it is active in its plan, every enabled bin of it holds a sample, its lead
+  is at most 56 (the coarse buffer keeps 64 samples a bin), and it did not take the slot just
+  before.
+- A node is due when level two is running, the node is active in its plan, and its lead is at most
+  12. A due node runs even if a bin has no sample.
+- Due nodes go first, lowest index first. Otherwise the ready node that comes first in round-robin
+  order after the node picked last is taken. With neither, the slot stays empty.
+
+A lead of 12 covers the worst wait: seven due nodes take 7 x 16 = 112 cycles to start, and the last
+writes its first coarse sample about 20 cycles later, while level two reads one sample of each coarse
+bin every 16 cycles.
+
+Underflow and deficits
+~~~~~~~~~~~~~~~~~~~~~~
+
+An enabled bin whose FIFO is empty when its round reads it underflows. The sample reads as zero,
+the ``underflow`` status bit is set, and the FIFO still advances, so its count goes negative. The
+next writes to that bin are discarded until the count is back at zero. The missing sample thus
+costs exactly one zero in its own round, and the bin keeps its alignment with its neighbours. The
+credit for the read is returned as usual, because the modulator owes the late sample's slot. A
+count never falls below -31; an underflow at -31 still reads zero but leaves the count unchanged.
+
+The coarse buffer works the same way for level two: an active node whose coarse samples are not
+written when level two reads them gives a zero, sets ``underflow``, and its late samples are
+discarded. Due rounds keep this from happening while the modulator keeps to its rules.
+
+Plan swap
+---------
+
+The swap happens at a point in signal time, marked by ``in_superframe`` on the first sample of the
+new superframe. The modulator sends every sample of the old superframe before the strobe sample
+and every later sample after it. The strobe acts only when a plan is armed and no swap is in
+progress. A strobe with no armed plan is an ordinary superframe boundary and changes nothing. A
+strobe during a swap changes nothing and sets the ``late_strobe`` status bit.
+
+When the strobe acts, the armed plan becomes the new plan, ``armed`` clears and ``swap`` sets. The
+strobe sample and every later sample are written under the new plan. The scheduler counts, from the
+samples already stored:
+
+- for each node that the old plan runs, its old rounds R1(c), which is the number of stored samples
+  of its lowest enabled bin that no round has claimed;
+- for level two, its old rounds R2, taken from the lowest coarse bin that has an old source: the
+  unclaimed samples of its wide bin, or the unclaimed coarse samples of its node (a started round
+  counts as eight) plus 8 x R1(c). With no old source, R2 is 0.
+
+Node c runs its next R1(c) rounds in the old plan and the rest in the new one. Level two runs its
+next R2 rounds in the old plan and then crosses to the new plan. Level one always crosses before
+level two. The swap ends when level two has crossed and every R1(c) is zero. Until then both plans
+are live, and the core holds back the acknowledge of a new ring transfer, so the ring keeps its
+data and nothing is lost.
+
+A node that the new plan starts begins with zero history. A node that the new plan stops is not
+flushed, and its state stays in the tap banks until it is started again. A node that both plans run
+keeps its history.
+
+Regrouping and credits
+~~~~~~~~~~~~~~~~~~~~~~
+
+A coarse bin whose ``divided`` bit differs between the old and the new plan is changed. For a
+changed group the new plan's FIFOs are empty at the strobe, because a plan that divides the group
+enables none of bin 8c+4, and a plan that does not divide it enables no other of its bins. So:
+
+- the modulator restarts that group's credit count at 32 at the strobe;
+- the block returns no credit for the old plan's reads of that group;
+- credits for that group that are not yet on ``in_credit`` when the strobe is registered are
+  dropped.
+
+Credits already in flight can still appear in the strobe's cycle and the next one. The modulator
+ignores credits for a changed group from the strobe's cycle to the eighth cycle after it, and the
+block puts no new-plan credit for a changed group on ``in_credit`` before the ninth cycle after the
+strobe.
+
+Lead at a regrouping strobe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new node can only write its first coarse sample after its first inputs have arrived and it has
+had a level-one slot. Level two must not reach the new plan before that. The modulator therefore
+keeps these rules at a strobe that starts any level-one node:
+
+- the old plan holds at least 20 level-two rounds (320 cycles) of signal that level two has not
+  read, counted at the strobe;
+- the first sample of every enabled bin of the new plan is sent within 96 cycles of the strobe.
+
+A new node becomes due when level two has 12 old rounds left, which is at least 128 cycles after
+the strobe, so its first inputs are there by then. Seven new nodes then start within 112 cycles and
+write their first coarse samples before level two crosses. A strobe after a reset, or from a plan without
+enabled bins, meets no such rule, because level two is stopped and waits for every source of the
+new plan before it runs.
+
+Input buffer and credits
+------------------------
+
+Each bin index has a 32-sample FIFO in the input SRAMs, with a write pointer, a read pointer and a
+signed count. A sample on the port is written when its bin is enabled in the write-side plan (the
+plan of the superframe being written) and its FIFO is not full. A sample for a disabled bin or a
+full FIFO is dropped and sets the ``overflow`` status bit. A sample written while the count is
+negative is discarded, as described above.
+
+A round claims its samples in the cycle in which it starts, although it reads them over the next
+eight cycles. Counts, readiness, underflows and the old-round counts of a swap all follow the
+claims, so a round sees only the samples written before the cycle in which it starts. A bin that
+underflows in a round's claim reads as zero even if its sample arrives before the read, and that
+sample is then discarded. The credit for a round is returned after its last read, so no slot is
+written again before it has been read.
+
+Credits are counted per coarse group. A credit for group c means one free slot in every enabled bin
+of that group, or in bin 8c+4 alone for an undivided group. The block returns one credit for group c
+after each level-one round of node c has read its bins, and one after each level-two read of wide bin
+8c+4. Credits wait in a pending count for each group and leave one a cycle on ``in_credit``, the
+groups taking turns in round-robin order. After a core reset every group has 32 pending credits.
+
+Coarse buffer and output
+------------------------
+
+The coarse buffer keeps 64 coarse samples for each coarse bin as a circular buffer. A level-one
+round writes its eight results in branch order, and level two reads one sample of each active node
+per round.
+
+The output stage takes the eight results of a level-two round, which arrive one a cycle, and puts
+them on ``out_data`` one every two cycles with ``out_valid`` high for one cycle each. A round's
+results come 16 cycles after the previous round's, so an 8-entry buffer is enough. While level two
+is stopped ``out_valid`` is low.
+
+Latency
+-------
+
+We count from the cycle in which the last input sample that a level-one round needs is accepted on
+the port, to the cycle in which ``out_data`` first carries a composite sample computed from that
+round, with the engine otherwise idle and the buffers empty (the first round after a reset). The
+filter's own group delay is excluded. The limit is 52 cycles. The pipeline gives 46:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - sample on the port
+   * - 1
+     - port register, FIFO count updated
+   * - 2
+     - SRAM write, node ready
+   * - 3
+     - pick
+   * - 4 to 11
+     - read commands for inputs 0 to 7
+   * - 8 to 15
+     - inputs at the IDFT (read latency 4)
+   * - 19 to 26
+     - branch samples from the IDFT
+   * - 23 to 30
+     - coarse results from the engine (engine latency 4), written to the coarse buffer
+   * - 24
+     - coarse count updated, level two ready
+   * - 25
+     - level two starts
+   * - 26 to 33
+     - read commands for the coarse bins
+   * - 41
+     - first branch sample of level two
+   * - 45
+     - first composite result
+   * - 46
+     - ``out_data``
+
+The testbench measures this on the latency run and prints ``FIGURE latency_cycles N``.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - Case analysis
+   * - ``func``
+     - 8.333 ns
+     - 40 ns
+     - ``scan_en`` 0, ``scan_mode`` 0
+   * - ``shift``
+     - 50 ns
+     - 50 ns
+     - ``scan_en`` 1, ``scan_mode`` 1
+
+There is no divided or generated clock. Clock gates are ``sg13g2_slgcp_1`` cells behind
+``sfb_clock_gate``, with ``scan_en`` on the test enable. Each reset goes through its own
+``sfb_reset_sync`` (asynchronous assertion, release after two clock edges), which ``scan_mode``
+bypasses so that the tester drives the reset directly.
+
+The ring and the core exchange two four-phase transfers, each of held data qualified by a
+synchronized request:
+
+- the command transfer, from the ring to the core, carries a command (commit, clear) and the
+  72-bit staged plan;
+- the status transfer, from the core to the ring, carries the 7-bit status word and repeats
+  whenever the previous one has finished, so the ring's copy is always recent.
+
+The requester holds the data and raises its request, the other side takes the data once the
+synchronized request is high and raises its acknowledge, the requester drops the request, and the
+other side drops its acknowledge. Every synchronizer has two stages. These rules make a reset of
+either side alone safe:
+
+- The ring's staging registers have no reset, and the core acts on a captured command only if the
+  synchronized request is still high two cycles after the capture. A ring reset in mid-transfer
+  therefore aborts it, and cannot arm a cleared plan.
+- The synchronizer of each acknowledge that a requester watches resets to 1, so after its own reset
+  a requester raises no request until it has seen the other side's real acknowledge low. A stale
+  acknowledge thus cannot complete a new transfer, however short the reset.
+- The synchronizer of each request resets to 0, so an acknowledger acts on a request that was
+  waiting across its own reset. A core reset while the core's acknowledge is high can repeat the
+  command that was acknowledged. A repeated commit arms the same plan again and a repeated clear
+  clears again, so the repeat is harmless.
+- While a swap is in progress the core takes no command, and the ring keeps its request up.
+
+Every crossing and asynchronous input has ``set_max_delay`` of at most 8.0 ns. The reset behaviour
+of each domain alone is listed in :doc:`interface`.
+
+Scan
+----
+
+Every flip-flop is on one of eight scan chains, stitched by location after the first global
+placement. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``, so no chain mixes clocks and
+no lockup latches are needed. No chain ends on a synchronizer's first stage. ``scan_en`` selects
+the shift path and opens every clock gate, and ``scan_mode`` bypasses the reset synchronizers.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Input bin buffers
+     - ``sfb_input_buffer``
+     - port registers, four 512x32 SRAMs, 64 FIFOs, overflow and deficit handling
+   * - Node scheduler
+     - ``sfb_scheduler``
+     - active and shadow plans, commit check, readiness, the one-cycle pick, swap control, leads,
+       credits
+   * - Streaming IDFT
+     - ``sfb_idft``
+     - input select and scaling, 8-point IDFT, one input and one output a cycle
+   * - Polyphase engine
+     - ``sfb_engine``
+     - TAPS tap banks, 2 x TAPS multipliers, coefficient tables, adder tree, rounding
+   * - Coarse buffer
+     - ``sfb_coarse_buffer``
+     - one 512x32 SRAM, 64 samples for each coarse bin
+   * - Output stage
+     - ``sfb_output``
+     - 8-entry buffer, the two-cycle cadence, port registers
+   * - Register ring
+     - ``sfb_ring``
+     - ring shift path, registers, plan staging, both transfers on the ring side
+   * - Wrappers
+     - ``sfb_sram_2p``, ``sfb_clock_gate``, ``sfb_sync``, ``sfb_reset_sync``
+     - every macro, clock gate and synchronizer cell
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+These internal interfaces fix the pipeline. Every signal is registered by the unit that drives it.
+
+Read commands, from the scheduler to the input buffer, the coarse buffer and the IDFT, one a cycle
+during a round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``read_valid``
+     - 1
+     - a read of input k in this cycle
+   * - ``read_first``
+     - 1
+     - k is 0; the round's descriptor below is valid
+   * - ``read_source``
+     - 2
+     - 0 zero (disabled bin, no access), 1 narrow bin, 2 wide bin, 3 coarse buffer
+   * - ``read_bin``
+     - 6
+     - bin index, for sources 1 and 2
+   * - ``read_coarse``
+     - 3
+     - coarse bin, for source 3
+   * - ``round_level2``
+     - 1
+     - the round is level two (node 8)
+   * - ``round_node``
+     - 4
+     - node, 0 to 8
+   * - ``round_phase``
+     - 4
+     - ``n mod TAPS``
+   * - ``round_depth``
+     - 4
+     - ``min(n, TAPS - 1)``
+
+The input buffer and the coarse buffer return each read four cycles after its command, as
+``fifo_data`` (24 bits) with ``fifo_zero``, and ``coarse_data`` (32 bits) with ``coarse_zero``. A
+zero flag is set on an underflow. The IDFT delays the command by the same four cycles to select and
+scale its input. It passes its branch samples to the engine as ``branch_valid``, ``branch_data``
+(24 bits), ``branch_index`` and the round descriptor, and tells the engine three cycles ahead which
+word it will need. The engine returns each result four cycles after its branch sample as
+``result_valid``, ``result_data`` (32 bits), ``result_level2``, ``result_node`` and
+``result_branch``. Level-one results go to the coarse buffer, level-two results to the output
+stage.
