@@ -1,0 +1,42 @@
+// Constants shared by the Woad-SFB units.
+package sfb_pkg;
+
+  // READ SOURCES
+  localparam logic [1:0] SOURCE_ZERO = 2'd0;    // disabled bin, no access
+  localparam logic [1:0] SOURCE_NARROW = 2'd1;  // input FIFO, level one
+  localparam logic [1:0] SOURCE_WIDE = 2'd2;    // input FIFO, level two
+  localparam logic [1:0] SOURCE_COARSE = 2'd3;  // coarse buffer, level two
+
+  // SIZES
+  localparam int BINS = 64;
+  localparam int GROUPS = 8;
+  localparam int BRANCHES = 8;
+  localparam int LEVEL2_NODE = 8;
+  localparam int FIFO_DEPTH = 32;
+  localparam int COARSE_DEPTH = 64;
+
+  // PIPELINE
+  localparam int READ_LATENCY = 4;    // read command to data at the IDFT
+  localparam int ENGINE_AHEAD = 3;    // tap word request ahead of its branch sample
+  localparam int ENGINE_LATENCY = 4;  // branch sample to result
+
+  // SCHEDULING
+  localparam int DUE_LEAD = 12;
+  localparam int READY_LEAD = 56;
+  localparam int DEFICIT_LIMIT = 31;
+
+  // STATUS WORD
+  localparam int STATUS_ARMED = 0;
+  localparam int STATUS_REFUSED = 1;
+  localparam int STATUS_SWAP = 2;
+  localparam int STATUS_RUNNING = 3;
+  localparam int STATUS_UNDERFLOW = 4;
+  localparam int STATUS_OVERFLOW = 5;
+  localparam int STATUS_LATE_STROBE = 6;
+  localparam int STATUS_BITS = 7;
+
+  // RING
+  localparam int FRAME_BITS = 40;
+  localparam logic [31:0] RING_ID_BASE = 32'h5346_4200;
+
+endpackage
