@@ -81,8 +81,9 @@ Cycle estimate
 ``model/sfb_timing.py`` runs the bench's sender and the block's scheduling rules cycle by cycle,
 with counts instead of values. It is not a reference for the RTL. The generator uses it to
 check that each case keeps the lead rules, that the block underflows and drops exactly where the
-case intends, that every group ends with 32 credits, and how long the case runs. The estimate
-assumes these delays:
+case intends, that every group ends with 32 credits, that each ``CHECK_STATUS`` expects what
+the block holds from two status transfers before the read to the read, and how long the case
+runs. The estimate assumes these delays:
 
 .. list-table::
    :header-rows: 1
@@ -203,9 +204,9 @@ Cases
    * - ``credit_window``
      - three regroups of coarse bins 1, 3, 5 and 7, with waits of 7, 10 and 12 cycles before the
        strobes so that old credits of the regrouped groups are in flight; no overflow
-     - 3,507
-     - 6,336
-     - 14,230
+     - 3,615
+     - 6,592
+     - 14,740
    * - ``random``
      - three random legal plans, each with a wide carrier, and random carriers
      - 2,801

@@ -442,7 +442,7 @@ def case_credit_window(taps):
     case.commit(sequence[0])
     for number, plan in enumerate(sequence):
         following = sequence[number + 1] if number + 1 < len(sequence) else None
-        length = rounds if following is not None else 24 + CHECK_GAP + COMMIT_LEAD + 24
+        length = rounds if following is not None else 56 + CHECK_GAP + COMMIT_LEAD + 24
         slots = case.slots(plan, length)
         events = {}
         if following is not None:
@@ -456,8 +456,9 @@ def case_credit_window(taps):
             if waits[number + 1]:
                 events[length] = [lambda cycles=waits[number + 1]: case.wait(cycles)]
         else:
-            case.check_later(events, 24, swap=False, running=True)
-            events[24 + CHECK_GAP + COMMIT_LEAD] = [case.close_at(plan)]
+            # The read goes after the last swap, which lasts about 32 level-two rounds.
+            case.check_later(events, 56, swap=False, running=True)
+            events[56 + CHECK_GAP + COMMIT_LEAD] = [case.close_at(plan)]
         case.superframe(plan, slots=slots, events=events)
     case.finish()
     return case
@@ -534,6 +535,16 @@ def verify(case, report):
         problems.append(f"dropped words {seen_drops}, intended {dropped}")
     if any(count != 32 for count in report.final_credits):
         problems.append(f"credits at the end {report.final_credits}")
+    core_bits = (1 << vectors.STATUS_WRITE_REFUSED) - 1
+    for index, operation in enumerate(case.ops):
+        if not isinstance(operation, CheckStatus):
+            continue
+        mask = operation.mask & core_bits
+        reads = report.status_reads.get(index, {})
+        for moment in ("early", "read"):
+            if moment in reads and (reads[moment] ^ operation.expected) & mask:
+                problems.append(f"status word {index}: estimate {reads[moment]:03x} at the {moment} "
+                                f"point, expected {operation.expected:03x} under {mask:03x}")
     return problems
 
 

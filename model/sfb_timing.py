@@ -19,6 +19,7 @@ class TimingParameters:
     frame_cycles: int = 206      # one 40-bit ring frame and three idle cycles at 25 MHz
     poll_sample: int = 48        # a read takes the register once the address has arrived
     status_settle: int = 64      # the bench's wait before it reads STATUS
+    status_lag: int = 60         # two status transfers from the core to the ring
     commit_extra_frames: int = 0  # interrupted commands of the ring reset run
     pending_settle: int = 100    # command acted on until pending reads low
     visible_delay: int = 3       # port cycle to the first pick that sees the sample
@@ -51,6 +52,7 @@ class TimingReport:
     underflows: list = field(default_factory=list)
     overflows: list = field(default_factory=list)
     output_times: list = field(default_factory=list)
+    status_reads: dict = field(default_factory=dict)
     latency: list = field(default_factory=list)
     minimum_level2_stock: int = 99
     final_credits: list = field(default_factory=list)
@@ -100,7 +102,7 @@ class Block:
         self.last_emitted = (-1, None)
         self.registering = None
         self.in_reset_until = -1
-        self.flags = {"underflow": False, "overflow": False, "late_strobe": False}
+        self.flags = {"refused": False, "underflow": False, "overflow": False, "late_strobe": False}
 
     # PORT
 
@@ -342,6 +344,21 @@ class Block:
                 return group
         return None
 
+    def commit(self, plan):
+        for flag in self.flags:
+            self.flags[flag] = False
+        if plan.legal:
+            self.armed = plan
+        else:
+            self.flags["refused"] = True
+
+    def status(self):
+        bits = [
+            self.armed is not None, self.flags["refused"], self.swap, self.level2_running,
+            self.flags["underflow"], self.flags["overflow"], self.flags["late_strobe"],
+        ]
+        return sum(int(bit) << position for position, bit in enumerate(bits))
+
     def quiet(self, time):
         return not self.level2_running and not self.swap and self.last_output < time
 
@@ -366,6 +383,7 @@ class Sender:
         self.ignore_until = [-1] * GROUPS
         self.staged = [0, 0]
         self.sent_at = {}
+        self.probes = {}
         self.finished = False
         self.reset_cycles()
 
@@ -427,6 +445,10 @@ class Sender:
                     self.state = ("drain", index)
                     return
             elif isinstance(operation, vectors.CheckStatus):
+                # The ring's copy of STATUS may lag the core by two status transfers.
+                read = time + self.parameters.status_settle + self.parameters.poll_sample
+                self.probes[read - self.parameters.status_lag] = (index, "early")
+                self.probes[read] = (index, "read")
                 self.state = ("until", time + self.parameters.status_settle + self.parameters.frame_cycles)
             elif isinstance(operation, vectors.CoreReset):
                 for queue in self.queues:
@@ -467,8 +489,7 @@ class Sender:
             written = start + (4 + self.parameters.commit_extra_frames) * self.parameters.frame_cycles
             if acted is None:
                 if time >= written and not self.block.swap:
-                    if plan.legal:
-                        self.block.armed = plan
+                    self.block.commit(plan)
                     self.state = ("commit", start, plan, time, index)
                 return False
             settled = acted + self.parameters.pending_settle
@@ -539,6 +560,9 @@ class Sender:
             group = self.block.cycle(time)
             if group is not None:
                 self.credit(time, group)
+            if time in self.probes:
+                index, moment = self.probes.pop(time)
+                self.report.status_reads.setdefault(index, {})[moment] = self.block.status()
             if self.finished and not any(self.queues) and self.block.quiet(time):
                 break
             time += 1
