@@ -222,7 +222,7 @@ The cases are generated for TAPS = 8. For another TAPS they are generated again 
 Model tests
 -----------
 
-``model/test_model.py`` runs in about 12 seconds:
+``model/test_model.py`` runs in about 10 seconds:
 
 - rounding ties and saturation limits;
 - the IDFT against numpy's inverse FFT times eight with exact twiddles, within the twiddle
@@ -240,7 +240,8 @@ Model tests
 - that the generator writes the committed files again byte for byte, and that the model gives
   the committed expected files from the committed stimulus;
 - the cycle estimate of every case (lead rules, intended underflows and drops, 32 credits at the
-  end, under 20,000 cycles), and a case with a short old superframe that the lead check refuses.
+  end, STATUS at each read, under 20,000 cycles), a case with a short old superframe that the
+  lead check refuses, and a STATUS read inside a swap that the status check refuses.
 
 Regenerating
 ------------

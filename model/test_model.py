@@ -280,3 +280,18 @@ def test_lead_rule_check_catches_short_old_superframe():
     case.finish()
     report = timing.estimate(case.ops)
     assert any("old level-two rounds" in problem for problem in report.lead_rule_errors())
+
+
+def test_status_check_catches_read_inside_swap():
+    case = gen_cases.Case("early_read", 6)
+    first = gen_cases.make_plan(wide=(0, 1))
+    second = gen_cases.make_plan({1: gen_cases.LEGAL_NARROW}, wide=(0,))
+    case.commit(first)
+    case.superframe(first, gen_cases.SUPERFRAME, events={gen_cases.COMMIT_LEAD: [lambda: case.commit(second)]})
+    events = {gen_cases.COMMIT_LEAD: [case.close_at(second)]}
+    case.check_later(events, 4, swap=False, running=True)
+    case.superframe(second, gen_cases.SUPERFRAME, events=events)
+    case.finish()
+    gen_cases.build(lambda taps: case)
+    problems = gen_cases.verify(case, timing.estimate(case.ops, case.timing))
+    assert any(problem.startswith("status word") for problem in problems)
