@@ -206,10 +206,11 @@ While level two is running it takes every second slot, so its rounds start exact
 and the composite output keeps its rate. The slots between are level-one slots. While level two is
 stopped, level one may start a round in any cycle in which the engine is free.
 
-Level two starts in the first free cycle in which its current plan has at least one enabled bin and
-every level-two source of that plan holds data: at least one written coarse sample for an active
-node, and at least one stored sample for an enabled wide bin. It stops after the last round of a
-plan that has no enabled bin.
+Level two starts in the first free cycle in which its current plan has at least one enabled bin,
+every level-two source of that plan holds data (at least one written coarse sample for an active
+node, and at least one stored sample for an enabled wide bin), and no level-one node is ready.
+Level one thus runs as far ahead as its inputs allow before level two needs it. It stops after the
+last round of a plan that has no enabled bin.
 
 Picking a level-one node
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -225,12 +226,14 @@ before it crosses to the new plan.
   before.
 - A node is due when level two is running, the node is active in its plan, and its lead is at most
   12. A due node runs even if a bin has no sample.
-- Due nodes go first, lowest index first. Otherwise the ready node that comes first in round-robin
-  order after the node picked last is taken. With neither, the slot stays empty.
+- Due nodes go first, the one with the lowest lead first, and the lowest index among equal leads.
+  Otherwise the ready node that comes first in round-robin order after the node picked last is
+  taken. With neither, the slot stays empty.
 
 A lead of 12 covers the worst wait: seven due nodes take 7 x 16 = 112 cycles to start, and the last
 writes its first coarse sample about 20 cycles later, while level two reads one sample of each coarse
-bin every 16 cycles.
+bin every 16 cycles. Taking the lowest lead first meets every deadline that any order meets, which
+matters when several nodes start with a single round.
 
 Underflow and deficits
 ~~~~~~~~~~~~~~~~~~~~~~
