@@ -1,0 +1,429 @@
+Woad-SFB verification
+=====================
+
+The testbench ``sfb_tb`` drives ``woad_sfb`` at its ports only, as the modulator, the DAC
+interface and the ring master of the transmit ASIC would. It was written from
+:doc:`specification` and :doc:`interface`, not from the RTL. It sends a stimulus from
+``tests/cases``, keeps the modulator's side of the credit protocol, runs the plan changes over the
+register ring and compares every composite sample on ``out_data`` with the words that the reference
+model wrote for that stimulus (:doc:`model`). A run passes when its last line is ``BENCH PASS``.
+Every failed check prints a line that starts with ``BENCH FAIL`` and the clk cycle, and ends the run
+with ``$error``.
+
+The bench is ``tb/sfb_tb.sv`` with its constants in ``tb/sfb_tb_pkg.sv``. It instantiates the
+block as ``dut`` with its default parameters and reads TAPS from the ``ID`` register. It uses no
+DPI, writes no files and does not look inside the block.
+
+Testbench
+---------
+
+Clocks and cycles
+~~~~~~~~~~~~~~~~~
+
+``clk`` has the period given by ``+period_ns`` (8.333 ns by default). ``ring_clk`` runs at 40 ns and
+starts 7.3 ns after time zero. On the 1 ps grid ``clk`` comes out at 8.334 ns, so the phase of the
+ring clock drifts by one ``clk`` period in about 100 us and the crossings see every phase over a
+run. ``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0.
+
+We handle the modulator and DAC buses on the falling edge of ``clk``. At each falling edge the bench
+first samples ``in_credit``, ``out_valid`` and ``out_data``, then drives the inputs for the next
+rising edge. Cycle n in the messages is the clock cycle of the n-th falling edge. The inputs driven
+there are taken at the rising edge that ends it, and the outputs sampled there are those that the
+block presents to that edge. The ring is handled the same way on the
+falling edge of ``ring_clk``. Both resets go low 1 ns after time zero, the ring reset for four
+``ring_clk`` cycles and the core reset for eight ``clk`` cycles.
+
+Modulator
+~~~~~~~~~
+
+The sender keeps one queue per bin index and takes the stimulus samples in file order. In every
+cycle it sends at most one sample: among the bins whose head sample may go, the one whose head comes
+first in the file. Within a group this is file order, except that a withheld sample holds back
+only the later samples of its own bin.
+
+- A sample of an undivided group costs one credit. A sample of a divided group costs one credit if
+  it is the first sent of its round. The round of a sample is counted from the round markers (bit
+  34) of its group, so a round is paid once even when its marked sample is withheld.
+- A sample marked ``no_credit`` goes out without a credit.
+- A withheld sample waits until the bench has taken the release count of credits for its group
+  since the last core reset.
+- A strobe sample goes out only when every earlier sample has gone, and no later sample is queued
+  before it has gone.
+- At a strobe that acts, the plan that the bench last armed becomes the sender's plan. Each group
+  marked as changed in the strobe word restarts at 32 credits in the strobe's cycle, before the
+  strobe sample is charged, and its credits are ignored from that cycle to the eighth after it. The
+  bench fails if the mask in the strobe word differs from the groups whose ``divided`` bit the two
+  plans change.
+- After a core reset every count restarts at 0, and the queues lose every sample not yet sent.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring controller sends 40-bit frames, least significant bit first, with ``ring_in_frame`` high on
+every bit and three idle cycles after each frame. A frame and its gap take 44 ``ring_clk`` cycles,
+about 211 ``clk`` cycles. The returning frame is collected from ``ring_out_*``. Every frame of the
+bench must come back once, with 40 bits, ``hop`` decreased by one and the rest unchanged, except that
+a read at hop 0 carries the register's value in its data field.
+
+A commit writes ``ENABLE_LO``, ``ENABLE_HI`` and ``DIVIDED``, writes 3 (clear and commit) to
+``COMMAND`` and reads ``STATUS`` until ``pending`` is 0. It then expects ``refused`` to match the
+stimulus, ``write_refused`` to be 0 and ``armed`` to be 1 for a legal plan. A refused plan leaves an
+earlier armed plan armed, so after a refused commit ``armed`` must be what it was before. A commit
+takes about 1,200 ``clk`` cycles when the core acts on it at once.
+
+Output checker
+~~~~~~~~~~~~~~
+
+Each sample with ``out_valid`` high is compared with the next expected word of the current section.
+An output beyond the section's samples fails as an extra output. At a core reset the rest of the
+section is skipped, since the reset may cut it, and the section's end word must give the number of
+samples that the section holds. At the end of the case every section must have been seen in full,
+and outputs are still checked while the bench reads ``STATUS`` a last time.
+
+Once ``out_valid`` has risen it must be high in exactly every second cycle. A gap is allowed only
+after a strobe to a plan without enabled bins, and a core reset ends the cadence.
+
+Checks
+~~~~~~
+
+Besides the comparison of every sample, the bench checks these rules in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - No credit on ``in_credit`` while ``rst_n`` is low
+     - :doc:`interface`, Resets
+   * - ``out_valid`` low during a core reset and until a plan with enabled bins has been strobed
+     - :doc:`interface`, DAC bus
+   * - ``in_credit`` and ``out_valid`` never unknown outside a core reset
+     - :doc:`interface`, Ports
+   * - Exactly 32 credits for every group within 300 cycles of each core reset
+     - :doc:`interface`, Modulator bus
+   * - No credit for a changed group from the strobe's cycle plus 2 to plus 8
+     - :doc:`specification`, Regrouping and credits
+   * - No credit that raises a group above 32, except in a group with a withheld sample, whose late
+       sample is owed after the underflow
+     - :doc:`specification`, Input buffer and credits
+   * - Every group back at exactly 32 credits at the end of the case
+     - every case ends with a swap to a plan without enabled bins
+   * - ``overflow`` at the end set exactly when a ``no_credit`` sample was sent since the last
+       commit (unless one went out while that commit was under way), and ``armed`` as the bench
+       expects
+     - :doc:`interface`, Registers
+   * - ``ring_out_data`` and ``ring_out_frame`` low during a ring reset
+     - :doc:`interface`, Resets
+   * - ``ID`` reads ``32'h5346_4200 + TAPS`` with TAPS from 6 to 10
+     - :doc:`interface`, Registers
+
+A watchdog ends a run at 80,000 ``clk`` cycles (``+watchdog=N`` changes it), a ``DRAIN`` fails after
+2,000 cycles without an output while samples are still expected, and polling of ``pending`` fails
+after 100 reads.
+
+Case files
+----------
+
+A run reads ``tests/cases/NAME.stim.hex`` and ``tests/cases/NAME.expect.hex``, where NAME is the run's
+``+test`` argument unless ``+case`` names another. Both hold 64-bit words in hexadecimal, one a line,
+after a comment line that names the generator. The opcode is in bits 63:60.
+
+.. list-table:: Stimulus words
+   :header-rows: 1
+
+   * - Opcode
+     - Word
+     - Fields and action
+   * - 0
+     - ``SAMPLE``
+     - ``in_data`` in 23:0, ``in_bin`` in 29:24, ``in_superframe`` in 30. Bit 31 marks the sample
+       whose latency is measured, bit 32 withholds it, bit 33 sends it without a credit, bit 34
+       marks the first sample of a round. The release count of a withheld sample is 47:40 plus 256
+       times 59:56, and a strobe sample carries the changed groups in 55:48.
+   * - 1, 2
+     - ``ENABLE_LO``, ``ENABLE_HI``
+     - staged ``enabled[31:0]`` and ``enabled[63:32]`` in 31:0, written at the next commit
+   * - 3
+     - ``COMMIT``
+     - ``divided`` in 7:0, bit 8 set when the plan must be refused. Samples before the word keep
+       going while the ring works, and the later ones wait until the commit is done.
+   * - 4
+     - ``WAIT``
+     - waits until every earlier sample has gone, then sends nothing for the cycles in 31:0
+   * - 5
+     - ``DRAIN``
+     - waits until every earlier sample has gone and every expected sample of the section has been
+       seen
+   * - 6
+     - ``CHECK_STATUS``
+     - STATUS bits 8:0 in 8:0 and their mask in 24:16. The bench waits 64 cycles, so that two status
+       transfers can pass, and then reads ``STATUS``. Samples already queued keep going meanwhile.
+   * - 7
+     - ``CORE_RESET``
+     - ``rst_n`` low for the cycles in 15:0 from the word on. With bit 16 set the bench drives
+       ``in_valid`` (bin 0, data 0) in the first cycle after the release, which the block must
+       ignore.
+   * - 8
+     - ``RING_RESET``
+     - ``ring_rst_n`` low for the ``ring_clk`` cycles in 15:0. With bit 16 set a read frame of
+       ``STATUS`` starts in the first ``ring_clk`` cycle after the release, and its result is not
+       used.
+   * - F
+     - ``END``
+     - end of the case
+
+.. list-table:: Expected words
+   :header-rows: 1
+
+   * - Opcode
+     - Word
+     - Meaning
+   * - 0
+     - sample
+     - ``out_data`` in 31:0
+   * - 1
+     - section end
+     - number of samples in the section in 31:0, at each core reset
+   * - F
+     - end
+     - end of the expected samples
+
+Runs
+----
+
+The twelve runs are given as ``+test=NAME``, and the sign-off flow adds ``+period_ns``. Three runs
+add a procedure of the bench to their case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+     - What it checks beyond every sample and the checks above
+   * - ``workload``
+     - seven divided coarse bins with seven carriers each and a wide carrier, 448 level-two rounds
+     - ``FIGURE window_cycles`` and ``FIGURE output_samples`` from output 200 to the last one, at
+       least 4,000 cycles and at most two cycles a sample
+   * - ``latency``
+     - one node after a reset, with the last sample of its first round marked
+     - ``FIGURE latency_cycles``, from the cycle that the marked sample is on the port to the first
+       ``out_valid`` after it, at most 52
+   * - ``swap_divide``
+     - a regroup from wide carriers to divided coarse bins that starts two nodes and stops one
+     - no gap in ``out_valid`` across the swap
+   * - ``swap_merge``
+     - a regroup that merges two nodes into wide carriers and changes a node's enable set
+     - no gap in ``out_valid`` across the swap
+   * - ``full_scale``
+     - full-scale QPSK on a node and then on eight wide carriers
+     - saturation at both levels, through the samples
+   * - ``commit_rules``
+     - one refused plan per legality rule, commits while armed, a strobe with no plan armed, a second
+       strobe inside a swap, a commit during a swap
+     - ``armed``, ``refused``, ``late_strobe`` and ``swap`` at each status read, plus the register
+       checks below
+   * - ``underflow``
+     - a withheld narrow sample and a withheld wide sample
+     - ``underflow`` before and after each, exact samples after them, ``overflow`` clear
+   * - ``overflow``
+     - a 33rd sample into a full FIFO and samples for disabled bins
+     - ``overflow`` after each
+   * - ``core_reset``
+     - a core reset in traffic with ``in_valid`` in the first cycle after it, then a new plan
+     - the cut section as a prefix, the second section in full, plus the status sweep below
+   * - ``ring_reset``
+     - a ring reset in traffic with a frame in the first ring cycle after it, then a commit and a
+       swap that starts a node
+     - no break in the samples, plus the ring reset sweep below
+   * - ``credit_window``
+     - three regroups of four coarse bins, with strobes placed so that old credits of the changed
+       groups are in flight
+     - the credit window on ``in_credit``, never more than 32 credits, ``overflow`` clear
+   * - ``random``
+     - three random legal plans
+     - every sample across two swaps
+
+Register checks in ``commit_rules``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before its case the run writes and reads back the staging registers (``DIVIDED`` reads only its low
+byte), reads 0 from ``COMMAND`` and from addresses 6 and 7 after a write, and sends frames with hop 3,
+5 and 15, which must pass with the hop decreased and change nothing. A write frame cut after 30 bits
+must write nothing. It then holds the core in reset, writes a commit and a write to ``ENABLE_LO``
+behind it. The write must be refused with ``write_refused`` set while ``pending`` is high, and the
+commit must complete after the core comes out of reset.
+
+Status sweep in ``core_reset``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After its case the run gives twelve core resets of four cycles, each 3 cycles later than the one
+before relative to the last status read. This spreads them over 33 cycles, more than one status
+transfer takes with its two handshakes through two-stage synchronizers. In every reset ``in_valid`` is driven in the first cycle after
+the release. In alternate trials a sample for a disabled bin follows on the third edge after the
+release, so ``overflow`` changes right after each reset and a lost status word leaves the old value.
+``STATUS`` must show the new value in two reads that take it about 1.5 us and 3.3 us after the
+release.
+
+Ring reset sweep in ``ring_reset``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before its case the run stages a plan that divides coarse bin 0 with bins 0 and 1 and enables the
+wide bin 44, and then commits it 33 times. Each time the ring reset goes low for two ring cycles at
+an offset from -11 ns to 245 ns, in steps of 8 ns, from the edge that samples bit 39 of the command
+frame. After ``pending`` falls the plan must not be refused. When it is armed, a strobe on bin 0 and
+a sample on bin 44 must be taken without ``overflow``, which shows that neither enable word was
+cleared. A core reset then clears the plan for the next point. After the sweep the three staging
+registers must still hold the plan. In the case that follows, each commit is also cut by a ring
+reset (at 133, 21 and 197 ns). When it was armed, the strobe and the exact samples of the new plan
+prove its content. Otherwise the bench commits again.
+
+Design review
+-------------
+
+:doc:`design_review` lists the faults found in the plan. These runs cover the functional ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs
+     - What the bench shows
+   * - R1
+     - ``commit_rules``
+     - a plan with 8c+4 enabled in a divided bin is refused (the spectral part is a model test)
+   * - R2
+     - ``swap_divide``, ``swap_merge``, ``credit_window``, ``random``
+     - no gap in ``out_valid`` and every sample exact across regroups in both directions
+   * - R3
+     - ``commit_rules``
+     - ``late_strobe`` on a second strobe inside the swap, a commit held until the swap ends, samples
+       exact
+   * - R4
+     - ``commit_rules``
+     - each legality rule refused at commit, the armed plan kept
+   * - R5
+     - ``ring_reset``
+     - the ring reset sweep, and commits cut by ring resets in traffic
+   * - R6
+     - ``core_reset``
+     - the status sweep
+   * - R7
+     - ``full_scale``
+     - exact samples where the IDFT and both levels saturate
+   * - R8 to R11
+     - none
+     - timing, clock tree, cell count and floorplan are checked by the sign-off and the project's
+       scripts
+   * - S1
+     - ``swap_divide``, ``latency``, ``credit_window``
+     - exact samples and no gap at regroups that start nodes, and level two waiting for every
+       source of the first plan after a reset
+   * - S2
+     - ``underflow``
+     - exact samples after each withheld sample, ``overflow`` clear, 32 credits at the end
+   * - S3
+     - ``credit_window``
+     - no changed-group credit from the strobe's cycle plus 2 to plus 8, counts never above 32,
+       ``overflow`` clear
+   * - S4
+     - ``core_reset``
+     - the status sweep
+
+Results
+-------
+
+These are the runs in Verilator 5.046 on the RTL of this revision, built with ``-j 4`` and run on
+one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``clk`` cycles
+     - Seconds
+     - Result
+   * - ``workload``
+     - 9,350
+     - 0.15
+     - pass, window 6,768 cycles for 3,384 samples (2.0 cycles a sample)
+   * - ``latency``
+     - 4,954
+     - 0.05
+     - pass, 46 cycles
+   * - ``swap_divide``
+     - 8,952
+     - 0.11
+     - pass
+   * - ``swap_merge``
+     - 8,961
+     - 0.10
+     - pass
+   * - ``full_scale``
+     - 8,414
+     - 0.09
+     - pass
+   * - ``commit_rules``
+     - 20,317
+     - 0.16
+     - pass
+   * - ``underflow``
+     - 9,052
+     - 0.10
+     - pass
+   * - ``overflow``
+     - 6,408
+     - 0.08
+     - pass
+   * - ``core_reset``
+     - 15,402
+     - 0.16
+     - pass
+   * - ``ring_reset``
+     - 37,034
+     - 0.33
+     - pass, 16 of 33 sweep points armed (from 125 ns on), two of three case commits armed by
+       the cut command
+   * - ``credit_window``
+     - 15,196
+     - 0.16
+     - pass
+   * - ``random``
+     - 12,441
+     - 0.13
+     - pass
+
+The twelve runs take about 1.6 s together. The four-state simulator gives the same results.
+
+Running a run by hand
+---------------------
+
+From the project's root, with the RTL file list of the design and the bench files after it:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Irtl -j 4 \
+       --top sfb_tb -Mdir build/tb/obj -f FILES.f tb/sfb_tb_pkg.sv tb/sfb_tb.sv
+   build/tb/obj/Vsfb_tb +test=core_reset +period_ns=8.333
+
+``FILES.f`` lists ``rtl/sfb_pkg.sv`` first, then the other RTL files and the kit's two-port SRAM
+models (the 512x32 and 256x32 wrappers and the ideal behavioural core). The kit's cell models do not
+build in either simulator, so the clock gate cell needs a functional model (a latch open while the
+clock is low, and an AND gate). ``+case=NAME`` runs another case with the run's procedure,
+``+max_failures=N`` goes on after the first failure, and ``+watchdog=N`` moves the watchdog. The same
+files run in the four-state simulator with ``--top sfb_tb`` (see ``tools/``).
+
+What is not checked
+-------------------
+
+- Nothing inside the block is observed. The swap's end, the leads, the due order and the scheduler's
+  picks show only through ``STATUS``, the credits and the samples.
+- Which phase of a transfer each point of the two reset sweeps hits is not observed. The offsets are
+  spread over the transfer, and the ring clock drifts against ``clk``.
+- Ring resets are swept over the command transfer only, not over the status transfer.
+- No case starts seven nodes at one strobe, and none holds a regroup at exactly the minimum lead of
+  20 rounds, because the sender keeps the FIFOs as full as its credits allow.
+- A strobe and a command that reach the core in the same cycle, and a ring read of ``STATUS`` while a
+  status word arrives, are not aimed at.
+- TAPS other than the default, and clock periods other than 8.333 ns, are not run by the sign-off
+  list. The bench itself passed at 10 ns on four runs.
+- Scan is held off. The scan chains are checked by the project's shift simulation.
