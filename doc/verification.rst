@@ -99,6 +99,8 @@ Besides the comparison of every sample, the bench checks these rules in every ru
      - :doc:`interface`, DAC bus
    * - ``in_credit`` and ``out_valid`` never unknown outside a core reset
      - :doc:`interface`, Ports
+   * - ``out_data`` unchanged while ``out_valid`` is low, from the first sample after a core reset
+     - :doc:`interface`, DAC bus
    * - Exactly 32 credits for every group within 300 cycles of each core reset
      - :doc:`interface`, Modulator bus
    * - No credit for a changed group from the strobe's cycle plus 2 to plus 8

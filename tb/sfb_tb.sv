@@ -115,6 +115,8 @@ module sfb_tb;
   int          outputs_checked = 0;
   logic        cadence_on = 1'b0;
   logic        previous_valid = 1'b0;
+  logic        held_valid = 1'b0;        // out_data holds a sample since the last core reset
+  logic [31:0] held_data = '0;
   int          outputs_since_reset = 0;
   int          window_start_cycle = -1;
   int          window_last_cycle = -1;
@@ -398,6 +400,14 @@ module sfb_tb;
     end
     previous_valid = (valid === 1'b1);
 
+    if (valid !== 1'b1 && held_valid && out_data !== held_data) begin
+      fail($sformatf("out_data changed from %08h to %08h with out_valid low", held_data, out_data));
+    end
+    if (valid === 1'b1) begin
+      held_valid = 1'b1;
+      held_data = out_data;
+    end
+
     if (valid === 1'b1) begin
       outputs_since_reset++;
       if (latency_armed && cycle > mark_cycle) begin
@@ -435,6 +445,7 @@ module sfb_tb;
     stop_allowed = 1'b0;
     cadence_on = 1'b0;
     previous_valid = 1'b0;
+    held_valid = 1'b0;
     overflow_state = 0;
     latency_armed = 1'b0;
     outputs_since_reset = 0;
