@@ -433,6 +433,10 @@ either side alone safe:
 - The synchronizer of each acknowledge that a requester watches resets to 1, so after its own reset
   a requester raises no request until it has seen the other side's real acknowledge low. A stale
   acknowledge thus cannot complete a new transfer, however short the reset.
+- After a core reset the core also waits 16 ``clk`` cycles before its first status request. A
+  request cut off by the reset can still be taken and acknowledged by the ring up to two ring
+  periods later, and the reset value of the acknowledge synchronizer alone does not cover that.
+  The wait holds for ring periods up to about 54 ns.
 - The synchronizer of each request resets to 0, so an acknowledger acts on a request that was
   waiting across its own reset. A core reset while the core's acknowledge is high can repeat the
   command that was acknowledged. A repeated commit arms the same plan again and a repeated clear
