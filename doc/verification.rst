@@ -260,9 +260,10 @@ Status sweep in ``core_reset``
 
 After its case the run gives twelve core resets of four cycles, each 3 cycles later than the one
 before relative to the last status read. This spreads them over 33 cycles, more than one status
-transfer takes with its two handshakes through two-stage synchronizers. In every reset ``in_valid`` is driven in the first cycle after
-the release. In alternate trials a sample for a disabled bin follows on the third edge after the
-release, so ``overflow`` changes right after each reset and a lost status word leaves the old value.
+transfer takes with its two handshakes through two-stage synchronizers. ``in_valid`` stays high
+(bin 0) through every reset and the first two cycles after it, which the block must ignore. In
+alternate trials a sample for a disabled bin follows on the third edge after the release, so
+``overflow`` changes right after each reset and a lost status word leaves the old value.
 ``STATUS`` must show the new value in two reads that take it about 1.5 us and 3.3 us after the
 release.
 

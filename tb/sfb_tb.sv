@@ -131,6 +131,7 @@ module sfb_tb;
   int          reset_cycles = 0;        // 0 holds the reset until reset_hold drops
   logic        reset_hold = 1'b0;
   logic        reset_first_valid = 1'b0;
+  logic        reset_flood = 1'b0;      // in_valid through the reset and two cycles after it
   logic        reset_event = 1'b0;
   logic        reset_new_section = 1'b0;
   int          reset_count = 0;
@@ -456,6 +457,14 @@ module sfb_tb;
     end
   endtask
 
+  // A sample for bin 0, which no plan enables after a core reset.
+  task automatic drive_ignored();
+    in_valid = 1'b1;
+    in_data = '0;
+    in_bin = '0;
+    in_superframe = 1'b0;
+  endtask
+
   task automatic step_reset();
     case (reset_phase)
       RESET_REQUESTED: begin
@@ -463,6 +472,9 @@ module sfb_tb;
         reset_phase = RESET_ACTIVE;
       end
       RESET_ACTIVE: begin
+        if (reset_flood) begin
+          drive_ignored();
+        end
         if (reset_cycles > 0) begin
           reset_cycles--;
         end
@@ -471,16 +483,17 @@ module sfb_tb;
           reset_release_cycle = cycle;
           credit_check_cycle = cycle + CREDIT_CHECK_CYCLES;
           if (reset_first_valid) begin
-            in_valid = 1'b1;
-            in_data = '0;
-            in_bin = '0;
-            in_superframe = 1'b0;
+            drive_ignored();
           end
           reset_phase = RESET_AFTER;
         end
       end
       RESET_AFTER: begin
-        // The block may ignore the second edge after the release too, so the event comes on the third.
+        // The block ignores in_valid up to the second edge after the release, so the event comes
+        // on the third.
+        if (reset_flood && cycle == reset_release_cycle + 1) begin
+          drive_ignored();
+        end
         if (cycle == reset_release_cycle + 2) begin
           if (reset_event) begin
             in_valid = 1'b1;
@@ -974,6 +987,7 @@ module sfb_tb;
   // STATUS AFTER SHORT CORE RESETS
   // Each reset lands at another phase of the repeating status transfer. The overflow bit
   // alternates between trials, so a status word lost after a reset leaves a stale value.
+  // in_valid stays high through each reset and the two cycles after it, and must be ignored.
   task automatic status_sweep();
     logic [31:0] status;
     logic [8:0]  wanted;
@@ -982,7 +996,9 @@ module sfb_tb;
       event_sample = (trial % 2 == 0);
       wanted = event_sample ? 9'h020 : 9'h000;
       wait_cycles(1 + STATUS_SWEEP_STEP * trial);
+      reset_flood = 1'b1;
       request_core_reset(STATUS_SWEEP_RESET, 1'b1, event_sample, 1'b0);
+      reset_flood = 1'b0;
       wait_cycles(cycles_for_ns(STATUS_SETTLE_NS));
       for (int read = 0; read < 2; read++) begin
         ring_read(REG_STATUS, status);
