@@ -1,0 +1,222 @@
+source flow/load.tcl
+load_stage pdn
+set_routing_layers -signal $routing(signal_layers)
+
+# TIE CELLS
+# Synthesis drives each constant through a buffer tree. The buffers are taken out, and every
+# tie cell then drives at most eight loads that lie together: SRAM pins by their place along
+# the macro, flop resets by their register's name.
+set block [ord::get_db_block]
+set library [lindex [[ord::get_db] getLibs] 0]
+set ties [lmap inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set inst
+}]
+set buffers {}
+foreach tie $ties {
+    set queue [lmap iterm [$tie getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getNet }]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                lappend buffers [$load getName]
+                lappend queue {*}[lmap out [$load getITerms] { if {![$out isOutputSignal]} continue; $out getNet }]
+            }
+        }
+    }
+}
+if {[llength $buffers]} {
+    remove_buffers {*}[get_cells $buffers]
+}
+
+
+# Regroups all loads of one tie master into groups of eight, in name order or by place, and
+# puts each tie cell at the middle of its group once placed. Ports stay where they are.
+proc share_ties {master_name order} {
+    global block library floorplan scan
+    set master [$library findMaster $master_name]
+    set ties {}
+    set loads {}
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master} continue
+        lappend ties $inst
+        set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getNet]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock]} {
+                set box [$iterm getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            } else {
+                lassign [$load getLocation] x y
+            }
+            if {$order eq "name"} {
+                set key [format "%s %012d" [$load getName] $x]
+            } else {
+                # Serpentine through bands of the scan band height
+                set band [expr {int($y / ($scan(band) * 1000))}]
+                set key [format "%06d %012d" $band [expr {$band % 2 ? 999999999 - $x : $x}]]
+            }
+            lappend loads [list $key $iterm $x $y]
+        }
+    }
+    set loads [lsort -dictionary -index 0 $loads]
+    set size $floorplan(tie_loads)
+    set count [expr {([llength $loads] + $size - 1) / $size}]
+    set output [[lindex [lmap iterm [[lindex $ties 0] getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getMTerm]
+    for {set index 0} {$index < $count} {incr index} {
+        if {$index < [llength $ties]} {
+            set tie [lindex $ties $index]
+            set net [[$tie findITerm [$output getName]] getNet]
+        } else {
+            set tie [odb::dbInst_create $block $master "tie_${master_name}_$index"]
+            set net [odb::dbNet_create $block "tie_${master_name}_${index}_net"]
+            [$tie findITerm [$output getName]] connect $net
+        }
+        set group [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load key iterm x y
+            if {[$iterm getNet] ne $net} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {$order eq "place"} {
+            $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $tie setPlacementStatus PLACED
+        }
+    }
+    foreach tie [lrange $ties $count end] {
+        set net [[$tie findITerm [$output getName]] getNet]
+        if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+        }
+    }
+    return $count
+}
+
+set shared [lmap master {sg13g2_tiehi sg13g2_tielo} { share_ties $master name }]
+global_connect
+puts "Ties: [llength $buffers] constant buffers removed, [join $shared { and }] tie cells"
+
+# CHANNEL MEMBERS
+# A tap pair's channel takes its banks' wrappers, the pair's registers and the logic in front of
+# the pair's sums: four multipliers and their adder. The coarse channel takes the coarse buffer,
+# an input channel the wrappers of its two banks, the output corner the output stage. Cells that
+# two channels share stay free.
+proc plain_name {inst} {
+    string map {\\ {}} [$inst getName]
+}
+
+proc with_prefix {prefixes} {
+    global block
+    set found {}
+    foreach inst [$block getInsts] {
+        set name [plain_name $inst]
+        foreach prefix $prefixes {
+            if {[string first $prefix $name] == 0} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc combinational {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { return 0 }
+    foreach pattern {sg13g2_sdf* sg13g2_df* sg13g2_dl* sg13g2_slgcp* sg13g2_tie*} {
+        if {[string match $pattern [$master getName]]} { return 0 }
+    }
+    return 1
+}
+
+proc fan_in {registers} {
+    set found [dict create]
+    set queue [lmap register $registers { $register findITerm D }]
+    while {[llength $queue]} {
+        set queue [lassign $queue iterm]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            set inst [$driver getInst]
+            if {![$driver isOutputSignal] || [dict exists $found $inst] || ![combinational $inst]} continue
+            dict set found $inst 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} { lappend queue $input }
+            }
+        }
+    }
+    dict keys $found
+}
+
+set claims [dict create]
+foreach group [$block getGroups] {
+    set name [$group getName]
+    if {[regexp {^channel_pair(\d+)$} $name -> pair]} {
+        set members [with_prefix [list "u_engine.g_pair\[$pair\]." "u_engine.g_tap\[[expr {2 * $pair}]\]." \
+            "u_engine.g_tap\[[expr {2 * $pair + 1}]\]."]]
+        lappend members {*}[fan_in [with_prefix [list "u_engine.g_pair\[$pair\].sum_"]]]
+    } elseif {[regexp {^channel_input(\d+)$} $name -> channel]} {
+        set members [with_prefix [list "u_input.g_bank\[[expr {2 * $channel}]\]." "u_input.g_bank\[[expr {2 * $channel + 1}]\]."]]
+    } elseif {$name eq "channel_coarse"} {
+        set members [with_prefix {u_coarse.}]
+    } elseif {$name eq "channel_output"} {
+        set members [with_prefix {u_output.}]
+    } else {
+        continue
+    }
+    foreach inst $members {
+        if {[[$inst getMaster] isBlock]} continue
+        dict lappend claims $inst $group
+    }
+}
+set areas [dict create]
+dict for {inst groups} $claims {
+    set groups [lsort -unique $groups]
+    if {[llength $groups] != 1} continue
+    set group [lindex $groups 0]
+    $group addInst $inst
+    set master [$inst getMaster]
+    dict incr areas [$group getName] [expr {[$master getWidth] * [$master getHeight]}]
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach group [$block getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set area [expr {double([$box getDX]) * [$box getDY]}]
+    set used [expr {[dict exists $areas [$group getName]] ? [dict get $areas [$group getName]] : 0}]
+    puts [format "Region %-15s %5d cells, %6.0f um2, %4.1f%% of its area" [$group getName] \
+        [llength [$group getInsts]] [expr {$used / $dbu / $dbu}] [expr {100.0 * $used / $area}]]
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+
+# Ties now regroup by place, next to their loads, and repair keeps them as they are.
+set shared [lmap master {sg13g2_tiehi sg13g2_tielo} { share_ties $master place }]
+puts "Ties regrouped by place: [join $shared { and }]"
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set_dont_touch [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set_dont_touch [get_nets [[$iterm getNet] getName]] }
+    }
+}
+estimate_parasitics -placement
+repair_design
+
+# REPORTS
+report_design_area
+report_wns
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage place_global

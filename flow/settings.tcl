@@ -1,0 +1,65 @@
+# DESIGN
+set design(top) woad_sfb
+set design(threads) 8
+set design(site) CoreSite
+set design(sram_masters) {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+# FLOORPLAN
+set floorplan(utilization) 0.52
+set floorplan(aspect) 2.0                 ;# die width over height
+set floorplan(core_margin) 10.0           ;# die edge to core edge at least, um
+set floorplan(core_size) {}               ;# {width height} in um once frozen, else derived
+
+# Cells that placement adds to the synthesized netlist, priced by the masters that carry them
+set floorplan(tie_master) sg13g2_tiehi
+set floorplan(tie_loads) 8
+set floorplan(hold_master) sg13g2_dlygate4sd3_1
+set floorplan(hold_cells_per_sram_input) 2
+set floorplan(tree_master) sg13g2_buf_4
+set floorplan(tree_fanout) 8
+set floorplan(repair_share) 0.05          ;# sizing and buffering in repair, over the logic
+
+set floorplan(halo) 10.0                  ;# around every macro
+set floorplan(east_clearance) 50.0        ;# east tap column to the core's east edge
+set floorplan(input_channel) 80.0         ;# between the pins of IB0 and IB1, IB2 and IB3
+set floorplan(tap_channel) 160.0          ;# between the pins of a tap pair
+set floorplan(coarse_channel) 80.0        ;# between the back of the west tap column and CB
+set floorplan(pair_gap) 20.0              ;# back to back between two pairs
+set floorplan(adder_share) 0.25           ;# final-adder channel's share of the free width
+set floorplan(mouth_depth) 20.0           ;# partial blockage at a channel's open end
+set floorplan(mouth_density) 50           ;# percent of the sites that placement may fill there
+
+# ECO window on the southern half of the east edge, free of pins, blockages and halos
+set floorplan(eco_window_depth) 50.0      ;# from the die's east edge, um
+
+# PINS
+set pins(order_file) flow/pin_order.txt
+set pins(vertical_layer) Metal2
+set pins(horizontal_layer) Metal3
+set pins(pitch) 9.6
+
+# TRACKS AND LAYERS
+set tracks(layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
+set tracks(x_pitch) 0.48
+set tracks(y_pitch) 0.42
+set routing(signal_layers) Metal2-Metal5
+
+# POWER GRID
+set pdn(rail_width) 0.44
+set pdn(strap_layer) TopMetal1
+set pdn(strap_width) 6.0
+set pdn(strap_pitch) 100.0
+set pdn(strap_offset) 20.0
+set pdn(macro_strap_width) 2.0
+set pdn(macro_strap_pitch) 20.0
+
+# SCAN
+set scan(twins) {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
+set scan(chains) 8
+set scan(ring_chain) 7
+set scan(band) 30.0                       ;# serpentine band height inside a chain's strip, um
+
+# PLACEMENT
+set place(density) 0.60
+set place(seed) 1
+set place(setup_margin) 0.0
