@@ -1,0 +1,417 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+SUPPLY_USES = {"POWER", "GROUND"}
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+PIN_EDGE = {"N": "bottom", "FN": "bottom", "S": "top", "FS": "top"}
+BUFFERS = ("sg13g2_buf_", "sg13g2_slgcp_")
+CLOCK_INPUT = {"sg13g2_slgcp_1": "CLK"}
+OUTPUT_PINS = {"X", "Y", "Q", "QN", "GCLK", "L_HI", "L_LO"}
+MIN_CHANNEL_UM = 60.0
+EAST_COLUMN_CLEARANCE_UM = 40.0
+UTILIZATION_TOLERANCE = 0.03
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\((\w+)\)\s+(\{[^}]*\}|\S+)", line)
+        if match:
+            group, key, value = match.groups()
+            settings[f"{group}.{key}"] = value.strip("{}")
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" or (words[0] == "SITE" and ";" not in words):
+                macro = words[1]
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return sizes
+
+
+def expand_ports(words):
+    ports = []
+    for word in words:
+        match = re.match(r"^(\w+)\[(\d+):(\d+)\]$", word)
+        if match:
+            bus, first, last = match.group(1), int(match.group(2)), int(match.group(3))
+            step = 1 if last >= first else -1
+            ports += [f"{bus}[{bit}]" for bit in range(first, last + step, step)]
+        else:
+            ports.append(word)
+    return ports
+
+
+def read_pin_order(path):
+    order = []
+    for line in open(path):
+        if re.match(r"^\s*(#|$)", line):
+            continue
+        edge, _start, _pitch, *ports = line.split()
+        order.append((edge, expand_ports(ports)))
+    return order
+
+
+class Def:
+    def __init__(self, path):
+        text = open(path).read()
+        self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        points = [int(v) for v in re.search(r"DIEAREA ([^;]*);", text).group(1).replace("(", " ").replace(")", " ").split()]
+        xs, ys = points[0::2], points[1::2]
+        self.die = (min(xs), min(ys), max(xs), max(ys))
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            x, y, _orient, count_x, count_y, step_x, step_y = match.groups()
+            self.rows.append((int(x), int(y), int(count_x), int(step_x)))
+        self.components = {}
+        for match in re.finditer(r"^\s+- (\S+) (\S+)((?: \+ [^;]*)?) ;", self._section(text, "COMPONENTS"), re.M):
+            name, master, rest = match.groups()
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+            halo = re.search(r"\+ HALO (?:SOFT )?(-?\d+) (-?\d+) (-?\d+) (-?\d+)", rest)
+            self.components[plain(name)] = {
+                "master": master,
+                "status": place.group(1) if place else "UNPLACED",
+                "x": int(place.group(2)) if place else 0,
+                "y": int(place.group(3)) if place else 0,
+                "orient": place.group(4) if place else "N",
+                "halo": tuple(int(v) for v in halo.groups()) if halo else None,
+            }
+        self.pins = {}
+        for block in re.split(r"\n\s+- ", self._section(text, "PINS"))[1:]:
+            name = plain(block.split()[0])
+            use = re.search(r"\+ USE (\w+)", block)
+            direction = re.search(r"\+ DIRECTION (\w+)", block)
+            layers = re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)
+            place = re.findall(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", block)
+            self.pins[name] = {
+                "use": use.group(1) if use else "SIGNAL",
+                "direction": direction.group(1) if direction else "INPUT",
+                "layers": [layer[0] for layer in layers],
+                "shapes": self._pin_shapes(layers, place),
+            }
+        self.blockages = []
+        for match in re.finditer(r"- PLACEMENT([^;]*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", self._section(text, "BLOCKAGES")):
+            self.blockages.append(tuple(int(v) for v in match.groups()[1:]))
+        self.net_of = {}
+        self.nets = {}
+        self.wire_layers = set()
+        for block in re.split(r"\n\s+- ", self._section(text, "NETS"))[1:]:
+            name = plain(block.split()[0])
+            members = re.findall(r"\( (\S+) (\S+) \)", block.split("+")[0])
+            self.nets[name] = [(plain(inst), plain(pin)) for inst, pin in members]
+            for inst, pin in self.nets[name]:
+                self.net_of[(inst, pin)] = name
+            self.wire_layers.update(re.findall(r"(?:ROUTED|NEW) (\w+)", block))
+        self.special_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", self._section(text, "SPECIALNETS")))
+
+    @staticmethod
+    def _section(text, name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        return match.group(1) if match else ""
+
+    @staticmethod
+    def _pin_shapes(layers, places):
+        shapes = []
+        for index, (layer, x1, y1, x2, y2) in enumerate(layers):
+            px, py, orient = places[min(index, len(places) - 1)] if places else (0, 0, "N")
+            px, py = int(px), int(py)
+            x1, y1, x2, y2 = int(x1), int(y1), int(x2), int(y2)
+            if orient in ("S", "FS"):
+                y1, y2 = -y2, -y1
+            if orient in ("S", "FN"):
+                x1, x2 = -x2, -x1
+            if orient in ("E", "W", "FE", "FW"):
+                x1, y1, x2, y2 = y1, x1, y2, x2
+            shapes.append((layer, px + x1, py + y1, px + x2, py + y2))
+        return shapes
+
+
+class Check:
+    def __init__(self):
+        self.faults = []
+        self.passed = []
+
+    def require(self, condition, passed, fault):
+        if condition:
+            self.passed.append(passed)
+        else:
+            self.faults.append(fault)
+        return condition
+
+
+def macro_boxes(layout, sizes):
+    boxes = {}
+    for name, component in layout.components.items():
+        master = component["master"]
+        if not master.startswith("RM_IHPSG13_"):
+            continue
+        width, height = (v * layout.units for v in sizes[master])
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[name] = (component["x"], component["y"], component["x"] + round(width), component["y"] + round(height))
+    return boxes
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def check_utilization(check, layout, sizes, settings):
+    core_x1 = min(row[0] for row in layout.rows)
+    core_y1 = min(row[1] for row in layout.rows)
+    core_x2 = max(row[0] + row[2] * row[3] for row in layout.rows)
+    core_y2 = max(row[1] for row in layout.rows) + round(sizes[settings["design.site"]][1] * layout.units)
+    core_area = (core_x2 - core_x1) * (core_y2 - core_y1) / layout.units ** 2
+    cells = 0.0
+    for component in layout.components.values():
+        master = component["master"]
+        if master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
+            continue
+        width, height = sizes[master]
+        cells += width * height
+    utilization = cells / core_area
+    target = float(settings["floorplan.utilization"])
+    check.require(abs(target - 0.52) < 1e-9, "utilization target is the specification's 52%",
+                  f"settings aim at {100 * target:.1f}% utilization, not 52%")
+    check.require(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                  f"utilization {100 * utilization:.1f}% against {100 * target:.0f}%",
+                  f"utilization {100 * utilization:.1f}% is not within {100 * UTILIZATION_TOLERANCE:.0f} points of {100 * target:.0f}%")
+    return core_x1, core_y1, core_x2, core_y2
+
+
+def check_keep_outs(check, layout, boxes, core, settings):
+    die_x1, die_y1, die_x2, die_y2 = layout.die
+    depth = round(float(settings["floorplan.eco_window_depth"]) * layout.units)
+    window = (die_x2 - depth, die_y1, die_x2, (die_y1 + die_y2) // 2)
+    intruders = [name for name, pin in layout.pins.items() if pin["use"] not in SUPPLY_USES
+                 and any(overlaps(shape[1:], window) or (shape[3] >= die_x2 and shape[2] < window[3]) for shape in pin["shapes"])]
+    check.require(not intruders, "no signal pin in the ECO window",
+                  f"signal pins in the ECO window on the south half of the east edge: {', '.join(sorted(intruders)[:8])}")
+    blocked = [box for box in layout.blockages if overlaps(box, window)]
+    check.require(not blocked, "no placement blockage or halo in the ECO window",
+                  f"{len(blocked)} placement blockages or halos reach into the ECO window, such as {blocked[:1]}")
+    halos = []
+    for name, box in boxes.items():
+        halo = layout.components[name]["halo"]
+        if halo and overlaps((box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3]), window):
+            halos.append(name)
+    check.require(not halos, "no macro halo in the ECO window", f"macro halos in the ECO window: {', '.join(halos)}")
+    taps = {name: box for name, box in boxes.items() if "256x32" in layout.components[name]["master"]}
+    east = max(box[2] for box in taps.values())
+    clearance = (core[2] - east) / layout.units
+    check.require(clearance >= EAST_COLUMN_CLEARANCE_UM,
+                  f"east tap column {clearance:.1f} um off the core's east edge",
+                  f"east tap column only {clearance:.1f} um off the core's east edge, at least {EAST_COLUMN_CLEARANCE_UM:.0f} wanted")
+
+
+def check_pins(check, layout, order, settings):
+    die_x1, die_y1, die_x2, die_y2 = layout.die
+    listed = set()
+    unplaced = []
+    for edge, ports in order:
+        places = []
+        for port in ports:
+            listed.add(port)
+            pin = layout.pins.get(port)
+            if pin is None or not pin["shapes"]:
+                unplaced.append(port)
+                continue
+            layer, x1, y1, x2, y2 = pin["shapes"][0]
+            on_edge = {"south": y1 <= die_y1, "west": x1 <= die_x1}.get(edge, False)
+            wanted = settings["pins.vertical_layer"] if edge == "south" else settings["pins.horizontal_layer"]
+            check.require(on_edge and layer == wanted, f"{port} on the {edge} edge on {layer}",
+                          f"port {port} is on {layer} at ({x1}, {y1}), not on the {edge} edge on {wanted}")
+            places.append(x1 if edge == "south" else y1)
+        check.require(places == sorted(places), f"pin order kept on the {edge} edge from {ports[0]}",
+                      f"pins from {ports[0]} on the {edge} edge are out of the pin order")
+    check.require(not unplaced, "every port of the pin order is placed",
+                  f"{len(unplaced)} ports of the pin order have no placed pin, such as {', '.join(unplaced[:4])}")
+    signals = {name for name, pin in layout.pins.items() if pin["use"] not in SUPPLY_USES}
+    missing = sorted(signals - listed)
+    check.require(not missing, "every signal port is in the pin order", f"ports outside the pin order: {', '.join(missing)}")
+    buses = sorted(name for name in signals if re.match(r"^(in|out)_", name) or name in ("clk", "rst_n"))
+    wrong = [name for name in buses if not any(shape[2] <= die_y1 for shape in layout.pins[name]["shapes"])]
+    check.require(not wrong, "buses, clk and rst_n on the south edge", f"bus pins off the south edge: {', '.join(wrong[:8])}")
+    west = sorted(name for name in signals if re.match(r"^(ring|scan)_", name))
+    wrong = [name for name in west if not any(shape[1] <= die_x1 for shape in layout.pins[name]["shapes"])]
+    check.require(not wrong, "ring and scan pins on the west edge", f"ring or scan pins off the west edge: {', '.join(wrong[:8])}")
+
+
+def check_macros(check, layout, boxes):
+    for name, box in boxes.items():
+        orient = layout.components[name]["orient"]
+        check.require(orient in PIN_EDGE, f"{name} at {orient}", f"macro {name} at {orient}: only N, FN, S and FS keep its Metal2 pins upright")
+    facing = {}
+    for name, box in boxes.items():
+        side = PIN_EDGE.get(layout.components[name]["orient"])
+        if side is None:
+            continue
+        if side == "bottom":
+            ahead = [other for other in boxes.values() if other != box and other[3] <= box[1] and overlaps((box[0], 0, box[2], 1), (other[0], 0, other[2], 1))]
+            gap = box[1] - max([other[3] for other in ahead] + [layout.die[1]])
+            partner = [other_name for other_name, other in boxes.items() if other in ahead and other[3] == max(o[3] for o in ahead)]
+        else:
+            ahead = [other for other in boxes.values() if other != box and other[1] >= box[3] and overlaps((box[0], 0, box[2], 1), (other[0], 0, other[2], 1))]
+            gap = min([other[1] for other in ahead] + [layout.die[3]]) - box[3]
+            partner = [other_name for other_name, other in boxes.items() if other in ahead and other[1] == min(o[1] for o in ahead)]
+        gap_um = gap / layout.units
+        check.require(gap_um >= MIN_CHANNEL_UM, f"{name} faces a channel of {gap_um:.0f} um",
+                      f"macro {name} faces only {gap_um:.1f} um before the next macro or edge")
+        facing[name] = partner[0] if partner else None
+    pairs = {tuple(sorted((name, other))) for name, other in facing.items()
+             if other and facing.get(other) == name}
+    for first, second in sorted(pairs):
+        orients = {layout.components[first]["orient"], layout.components[second]["orient"]}
+        check.require(orients <= {"N", "FN"} | {"S", "FS"} and len({PIN_EDGE[o] for o in orients}) == 2,
+                      f"{first} and {second} share a channel",
+                      f"{first} and {second} face each other but not as N over FS")
+    taps = sum(1 for component in layout.components.values() if "256x32" in component["master"])
+    wanted = 2 + taps // 2
+    check.require(len(pairs) >= wanted, f"{len(pairs)} macro pairs face shared channels",
+                  f"only {len(pairs)} macro pairs share a channel, {wanted} wanted for {taps} tap banks")
+
+
+def clock_root(layout, net, seen=None):
+    seen = seen or set()
+    if net in seen:
+        return None
+    seen.add(net)
+    for inst, pin in layout.nets.get(net, []):
+        if inst == "PIN":
+            return pin
+    for inst, pin in layout.nets.get(net, []):
+        component = layout.components.get(inst)
+        if component is None:
+            continue
+        master = component["master"]
+        if master.startswith(BUFFERS) and pin in ("X", "GCLK", "Y"):
+            source = layout.net_of.get((inst, CLOCK_INPUT.get(master, "A")))
+            return clock_root(layout, source, seen) if source else None
+    return None
+
+
+def source_of(layout, net):
+    """The port or flop output behind a net, through buffers and pairs of inverters."""
+    inverted = False
+    for _ in range(64):
+        drivers = [(inst, pin) for inst, pin in layout.nets.get(net, [])
+                   if (inst == "PIN" and layout.pins[pin]["direction"] == "INPUT") or (inst != "PIN" and pin in OUTPUT_PINS)]
+        if len(drivers) != 1:
+            return None
+        inst, pin = drivers[0]
+        master = layout.components[inst]["master"] if inst != "PIN" else ""
+        if master.startswith("sg13g2_buf_") or master.startswith("sg13g2_inv_"):
+            inverted ^= master.startswith("sg13g2_inv_")
+            net = layout.net_of.get((inst, "A"))
+            continue
+        return None if inverted else (inst, pin)
+    return None
+
+
+def check_chains(check, layout, chains_path, settings):
+    chains = {}
+    current = None
+    for line in open(chains_path):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split()
+        if words[0] == "chain":
+            current = int(words[1])
+            chains[current] = {"clock": words[2], "length": int(words[3]), "in": words[4], "out": words[5], "flops": []}
+        elif current is not None:
+            chains[current]["flops"].append(plain(words[0]))
+    wanted = int(settings["scan.chains"])
+    check.require(sorted(chains) == list(range(wanted)), f"{wanted} chains", f"chains {sorted(chains)}, not 0 to {wanted - 1}")
+    flops = {name for name, component in layout.components.items() if component["master"].startswith("sg13g2_sdf")}
+    chained = [flop for chain in chains.values() for flop in chain["flops"]]
+    check.require(len(chained) == len(set(chained)), "no flop in two chains", "a flop appears twice in the chains")
+    missing = flops - set(chained)
+    check.require(not missing, f"all {len(flops)} scan flops in chains", f"{len(missing)} scan flops in no chain, such as {sorted(missing)[:3]}")
+    ring_chain = int(settings["scan.ring_chain"])
+    for index, chain in sorted(chains.items()):
+        members = chain["flops"]
+        if not check.require(members and len(members) == chain["length"], f"chain {index} has {len(members)} flops",
+                             f"chain {index} lists {len(members)} flops but states {chain['length']}"):
+            continue
+        links = [source_of(layout, layout.net_of.get((members[0], "SCD"))) == ("PIN", chain["in"])]
+        links += [source_of(layout, layout.net_of.get((second, "SCD"))) == (first, "Q") for first, second in zip(members, members[1:])]
+        links.append(source_of(layout, layout.net_of.get(("PIN", chain["out"]))) == (members[-1], "Q"))
+        broken = links.index(False) if False in links else None
+        check.require(broken is None, f"chain {index} is stitched from {chain['in']} to {chain['out']}",
+                      f"chain {index} is broken at link {broken} of the layout")
+        clocks = {clock_root(layout, layout.net_of.get((flop, "CLK"))) for flop in members}
+        wanted_clock = "ring_clk" if index == ring_chain else "clk"
+        check.require(clocks == {wanted_clock}, f"chain {index} on {wanted_clock} alone",
+                      f"chain {index} mixes or misses its clock: {sorted(str(clock) for clock in clocks)}")
+        check.require(not re.search(r"stage_q\[0\]", members[-1]), f"chain {index} ends off a synchronizer's first stage",
+                      f"chain {index} ends on the synchronizer first stage {members[-1]}")
+
+
+def check_layers(check, layout, settings):
+    top = settings["routing.signal_layers"].split("-")[-1]
+    check.require(top in SIGNAL_LAYERS, f"signals routed up to {top}", f"the flow routes signals up to {top}, above Metal5")
+    high = sorted(layer for layer in layout.wire_layers if layer not in SIGNAL_LAYERS)
+    check.require(not high, "signal wires on Metal5 and below", f"signal wires on {', '.join(high)}")
+    pins = sorted(name for name, pin in layout.pins.items() if pin["use"] not in SUPPLY_USES
+                  and any(layer not in SIGNAL_LAYERS for layer in pin["layers"]))
+    check.require(not pins, "signal pins on Metal5 and below", f"signal pins above Metal5: {', '.join(pins[:8])}")
+    top_metal2 = "TopMetal2" in layout.special_layers or any("TopMetal2" in pin["layers"] for pin in layout.pins.values())
+    check.require(not top_metal2, "nothing on TopMetal2", "the layout uses TopMetal2, which belongs to the top level")
+    supplies = sorted({layer for pin in layout.pins.values() if pin["use"] in SUPPLY_USES for layer in pin["layers"]})
+    check.require(supplies == [settings["pdn.strap_layer"]], f"supply pins on {', '.join(supplies)}",
+                  f"supply pins on {', '.join(supplies) or 'no layer'}, not on {settings['pdn.strap_layer']} alone")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed layout to the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF with stitched chains")
+    parser.add_argument("--chains", required=True, help="chain report of the stitch stage")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--pin-order", default="flow/pin_order.txt")
+    parser.add_argument("--verbose", action="store_true", help="list the checks that passed too")
+    arguments = parser.parse_args()
+
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    settings = read_settings(arguments.settings)
+    lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+    lefs += [os.path.join(kit, "sg13g2_sram", "lef", f"{master}.lef") for master in settings["design.sram_masters"].split()]
+    sizes = read_lef_sizes(lefs)
+    layout = Def(arguments.def_path)
+    boxes = macro_boxes(layout, sizes)
+
+    check = Check()
+    core = check_utilization(check, layout, sizes, settings)
+    check_keep_outs(check, layout, boxes, core, settings)
+    check_pins(check, layout, read_pin_order(arguments.pin_order), settings)
+    check_macros(check, layout, boxes)
+    check_chains(check, layout, arguments.chains, settings)
+    check_layers(check, layout, settings)
+
+    if arguments.verbose:
+        for line in check.passed:
+            print(f"ok    {line}")
+    for line in check.faults:
+        print(f"FAIL  {line}")
+    print(f"{len(check.passed)} passed, {len(check.faults)} failed")
+    return 1 if check.faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
