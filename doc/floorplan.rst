@@ -1,0 +1,194 @@
+Floorplan
+=========
+
+Woad-SFB is one flat block on a 2:1 die. Its 13 SRAMs stand in three columns that follow the
+data flow from west to east: the input bins, then the tap banks in two columns with the coarse
+buffer under the western one. Each pair of SRAMs faces one shared channel that holds the logic
+serving the pair. The modulator bus enters on the west part of the south edge, the DAC bus
+leaves at its east end, and the ring and scan pins sit on the west edge. The floorplan script
+(``flow/floorplan.tcl``) finds every macro by its master and instance name and derives all places
+from the core size, and its numbers live in ``flow/settings.tcl``. The figures below are those of
+the current netlist at ``TAPS = 8``.
+
+.. code-block:: text
+
+    north
+    +----------------------------------------------------------------------------+
+    | [IB0 N ]   |                 | [T0 N ]        |       | [T4 N ]       |    |
+    |  input 0   |  IDFT,          |  pair 0        | final |  pair 2       |    |
+    | [IB1 FS]   |  scheduler,     | [T1 FS]        | adder | [T5 FS]       |    |
+    | [IB2 N ]   |  input select   | [T2 N ]        |       | [T6 N ]       |    |
+    |  input 1   |                 |  pair 1        |       |  pair 3       |    |
+    | [IB3 FS]   |                 | [T3 FS]        |       | [T7 FS]       |    |
+    |            |                 |  coarse        |                        ECO |
+    | capture,   |                 | [CB FS ]       |  output stage       window |
+    | credits    |  ring, engine control                                        |
+    +----------------------------------------------------------------------------+
+     south: in_* (west part)     clk rst_n     out_* (east end)
+
+Core size
+---------
+
+The core is sized so that cells and macros fill 52% of it at the first placement. The cell
+area is the synthesized area plus an allowance for the cells that the layout adds. We price each
+kind by the cells that carry it and count its loads in the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - Area (um2)
+   * - Synthesized cells
+     - netlist, without the 514 constant buffers that placement removes
+     - 499,891
+   * - Scan flops
+     - each of the 4,543 flops grows to its scan twin (``sg13g2_sdfrbpq_1``, 14.5 um2 more)
+     - 65,943
+   * - Tie cells
+     - 6,249 tied pins (SRAM controls and flops without reset), eight to a tie cell
+     - 5,675
+   * - Hold cells
+     - two delay cells (``sg13g2_dlygate4sd3_1``) on each of 686 SRAM inputs driven by logic
+     - 22,404
+   * - Buffer trees
+     - clock (4,588 sinks), ``scan_en`` (4,562 pins) and resets (1,720 pins) with a fanout of
+       eight, in ``sg13g2_buf_4``
+     - 22,542
+   * - Repair
+     - 5% of the synthesized cells
+     - 24,995
+   * - Cells with the allowance
+     - 28% over synthesis
+     - 641,450
+   * - Macros
+     - 5 x 512x32 and 8 x 256x32
+     - 1,523,384
+
+The core must hold (641,450 + 1,523,384) / 0.52 = 4.163 mm2. With a die of 2:1 and a margin of
+one row height (11.34 um) north and south and 10.08 um east and west, both on the track grids,
+the die comes to 2918.16 x 1459.08 um and the core to 2897.76 x 1436.40 um (4.162 mm2). The
+script prints these figures. Once the outline is frozen at RTL freeze, ``floorplan(core_size)``
+holds the core and the derivation is no longer used.
+
+After global placement, before the hold cells and the clock tree, the cells and macros fill
+50.7% of the core.
+
+Macros
+------
+
+Each SRAM has all its pins on one long edge, which is the south edge at N. The macros turn only
+as N, FN, S or FS, so that their Metal2 pins keep the vertical track direction. We place them in
+pairs around one channel: the bank at N stands above the channel with its pins down, the bank at
+FS below it with its pins up. Pairs stand back to back, 20 um apart, and the columns fill from
+the north edge down.
+
+- The input column stands at the west core edge: IB0 N and IB1 FS around input channel 0, IB2 N
+  and IB3 FS around input channel 1. Below it the south-west corner holds the input capture and
+  the credits, next to the ``in_*`` pins.
+- The west tap column takes the first half of the tap pairs (T0 and T1, T2 and T3). The coarse
+  buffer CB stands under it at FS, facing up into its own channel against the back of T3.
+- The east tap column takes the other pairs (T4 and T5, T6 and T7) and stands 50 um off the
+  core's east edge (40 um beyond its halo).
+- The IDFT channel between the input column and the west tap column holds the IDFT, the
+  scheduler and the input select, where the five 512x32 outputs and the IDFT output meet. The
+  final-adder channel between the tap columns takes the four partial sums. The two share the
+  free width 3:1.
+- The output stage has the south-east corner under the east tap column.
+
+With ``TAPS`` other than 8 the pairs are counted anew, the west column takes half of them
+rounded down and the east column the rest, so the columns grow or shrink by whole pairs. With
+an odd ``TAPS`` the last bank is alone at the bottom of the east column, at N over its own
+channel. The script stops if a column does not fit the core height.
+
+Channels
+--------
+
+A channel's height comes from the cells that it holds at about 55% local density over the length
+of its macros. The layout assigns those cells to the channel as a placement region.
+
+- A tap channel holds its two banks' pin registers, the pair's registers and the logic in front
+  of the pair's sums: four 12 x 14 multipliers and their adder. In the netlist that is 45,100 um2
+  for each pair (3,250 cells with 258 flops). Scan adds 3,700 um2, the hold cells at the two
+  banks' inputs 3,500 um2 and repair 2,300 um2, so the channel holds about 54,600 um2. At 55%
+  over 702.8 um that needs 141 um. We keep 160 um, which leaves room for the read data of both
+  banks to turn into the channel and for the clock tree, and the channel starts at 40%.
+- The coarse channel holds the coarse buffer: 18,600 um2 in the netlist and about 24,700 um2
+  with scan, hold cells and repair, which needs 66 um at 55% over 685.5 um. We keep 80 um.
+- An input channel holds the pin registers of its two banks, 8,000 um2 in the netlist and about
+  13,700 um2 in all, which needs 36 um. It also brings about 90 signal pins of each bank and the
+  tie cells of their tied pins to the channel, so we keep 80 um. The rest of the input buffer
+  stays free and is placed by the south-west corner and in the IDFT channel.
+- The IDFT channel (530 um) and the final-adder channel (177 um) take the width that the three
+  columns leave. The IDFT, the scheduler and the free part of the input buffer (250,000 um2 in
+  the netlist) fill the IDFT channel and the south strip; the final adder is small, and its
+  channel mostly carries the partial sums between the columns.
+
+Every macro has a 10 um halo, kept as a hard placement blockage, and the rows are cut around it.
+The open ends of each channel get a partial blockage 20 um deep at 50% density, so that the
+routes into the channel find room.
+
+ECO window
+----------
+
+The southern half of the east edge is kept for the ECO that moves the DAC bus there. No pin,
+blockage or halo lies within 50 um of the die's east edge south of its middle, and the mouth
+blockages are cut short at that line. The east tap column, whose lowest bank reaches into the
+southern half, stands 40 um off the core edge with its halo. The floorplan check holds the
+placed layout to this.
+
+Pins and layers
+---------------
+
+Every signal pin lies on the south or west edge, placed from the pin-order file
+``flow/pin_order.txt``; the order is given in the pin order document. Pins on the south edge are
+on Metal2 and those on the west edge on Metal3, both on their tracks. Tracks on Metal1 to Metal5
+have pitches of 0.48 um in x and 0.42 um in y. Signals route on Metal2 to Metal5. TopMetal1 carries
+only the supply grid, and nothing is drawn on TopMetal2, which belongs to the top level.
+
+Power grid
+----------
+
+The block has one supply domain. Metal1 rails (0.44 um) feed the rows, upright TopMetal1 straps
+are the block's supply pins, and stacked vias join the two at each crossing. Over each SRAM,
+Metal5 straps 2 um wide at a 20 um pitch cross the macro's upright Metal4 pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) and reach the TopMetal1 straps above. ``VDDARRAY!`` joins ``VDD``.
+
+We size the TopMetal1 straps for a static drop well inside the 3% limit, since the top level
+adds its own drop to the block's. With an activity of 0.1 at the inputs the placed block draws
+136 mW at the slow corner before its clock tree; we take 160 mW, or 150 mA at 1.08 V.
+
+- Straps of 6 um at a 100 um pitch give each supply 29 straps, each carrying 5.2 mA. A strap is
+  1,436 um long and has 5.0 ohm at 0.021 ohm per square. Fed at both ends, its loads spread along
+  it, it drops 5.2 mA x 5.0 ohm / 8 = 3.3 mV; fed at one end only, 13 mV. Feeds from the top's
+  TopMetal2 straps along the strap only lower this.
+- A via stack from a rail to a strap has 14 cuts on each of Via1 to Via4 (20 ohm a cut) and 6 on
+  TopVia1 (4 ohm a cut), 6.4 ohm in all, and carries about 27 uA: 0.2 mV.
+- A rail between two straps of its net (100 um) carries 0.45 uA per um at 0.31 ohm per um, and
+  drops 0.2 mV at its middle.
+- An SRAM draws under 1 mA, spread over six or more Metal5 straps of each net.
+
+The block thus drops about 14 mV (1.2% of 1.2 V) at most on each rail, and under 4 mV where the
+top feeds the straps at both ends. A strap carries 5.2 mA against the 90 mA that the TopMetal1
+current limit allows for 6 um.
+
+Scan
+----
+
+The flops are replaced by their scan twins after the floorplan, each reading its own output
+until the chains are stitched after global placement. The ``clk`` flops form chains 0 to 6 in
+horizontal strips of equal count from south to north; the ``ring_clk`` flops form chain 7. A
+chain runs east and back west in bands of 30 um, so that it starts and ends near its pins on the
+west edge. No chain mixes clocks, and a chain that would end on a synchronizer's first stage ends
+one flop later. The stitch stage writes ``chains.txt`` beside its checkpoint, one flop a line in
+shift order. At ``TAPS = 8`` the chains hold 629 flops each and chain 7 holds 140.
+
+Checks
+------
+
+``make ci-flow`` runs the flow through global placement and fails on an endpoint that no
+constraint times, a constraint that names nothing, a macro that is not fixed, turned wrongly,
+off the grid, outside the core or overlapping another, and a supply pin off its net. The power
+grid stage itself fails if either supply does not form one grid. ``make check-floorplan`` holds
+the placed layout with its chains to the targets of this document, and ``make
+test-check-floorplan`` shows that the check rejects a layout that breaks them.

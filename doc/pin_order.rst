@@ -1,0 +1,83 @@
+Pin order
+=========
+
+This is the order in which Woad-SFB's signal pins stand on its edges, for the neighbours that
+connect to them. Every wide bus lies on the south edge: the modulator bus on its west part,
+above which the input capture sits, the clock and core reset in the middle, where the clock
+tree starts, and the DAC bus at its east end. The ring and scan pins lie on the south end of the
+west edge, under the input bins. The north and east edges carry no signal pin, and the southern
+half of the east edge is kept free for the DAC bus of the ECO revision.
+
+The floorplan script reads the order from ``flow/pin_order.txt``. Each group starts at a share
+of its edge's length, counted from the west end of the south edge and from the south end of the
+west edge, and its pins follow at a fixed pitch in the order listed. Pins on the south edge are
+on Metal2 and those on the west edge on Metal3, each centred on a routing track.
+
+South edge
+----------
+
+Pins run from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Start
+     - Pitch
+     - Pins, in order
+     - Place at TAPS = 8 (x, um)
+   * - Modulator bus
+     - 0.020
+     - 9.6 um
+     - ``in_valid``, ``in_superframe``, ``in_bin[0]`` to ``in_bin[5]``, ``in_data[0]`` to
+       ``in_data[23]``, ``in_credit[0]`` to ``in_credit[3]``
+     - 58.56 to 394.56
+   * - Clock and reset
+     - 0.500
+     - 9.6 um
+     - ``clk``, ``rst_n``
+     - 1459.20, 1468.80
+   * - DAC bus
+     - 0.860
+     - 9.6 um
+     - ``out_valid``, ``out_data[0]`` to ``out_data[31]``
+     - 2509.44 to 2816.64
+
+Within each bus the bits rise from west to east: ``in_data[0]`` (Q, least significant bit) is the
+westernmost data pin and ``in_data[23]`` (I, most significant bit) the easternmost, and likewise
+for ``in_bin``, ``in_credit`` and ``out_data``. The valid pin of each bus stands west of its data.
+
+West edge
+---------
+
+Pins run from south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Start
+     - Pitch
+     - Pins, in order
+     - Place at TAPS = 8 (y, um)
+   * - Register ring
+     - 0.020
+     - 5.04 um
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_frame``, ``ring_in_data``, ``ring_out_frame``,
+       ``ring_out_data``
+     - 28.98 to 54.18
+   * - Scan
+     - 0.060
+     - 5.04 um
+     - ``scan_en``, ``scan_mode``, then for chains 7, 0, 1, 2, 3, 4, 5 and 6 in turn
+       ``scan_in[k]`` and ``scan_out[k]``
+     - 87.36 to 173.04
+
+Chain 7 is the ``ring_clk`` chain and stands next to the ring pins.
+
+Changes
+-------
+
+The places scale with the die, which is fixed at RTL freeze; the order does not change. The ECO
+revision moves ``out_valid`` and ``out_data`` to the southern half of the east edge and keeps
+their bit order.
