@@ -18,6 +18,9 @@ STAGES := floorplan scan pdn place_global scan_stitch place_detail
 stamp = $(patsubst %,$(HASH)/%.sha,$(1))
 checkpoint = $(BUILD)/$(1)/$(TOP).odb
 
+# A stage that fails leaves no checkpoint behind, so that the next run does it again.
+.DELETE_ON_ERROR:
+
 .PHONY: all synth $(STAGES) ci-flow check-floorplan test-check-floorplan equivalence image clean FORCE
 all: place_detail image
 
