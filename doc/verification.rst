@@ -194,7 +194,7 @@ Runs
 ----
 
 The twelve runs are given as ``+test=NAME``, and the sign-off flow adds ``+period_ns``. Three runs
-add a procedure of the bench to their case.
+add procedures of the bench to their case.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +223,7 @@ add a procedure of the bench to their case.
      - one refused plan per legality rule, commits while armed, a strobe with no plan armed, a second
        strobe inside a swap, a commit during a swap
      - ``armed``, ``refused``, ``late_strobe`` and ``swap`` at each status read, plus the register
-       checks below
+       checks and the sparse plans below
    * - ``underflow``
      - a withheld narrow sample and a withheld wide sample
      - ``underflow`` before and after each, exact samples after them, ``overflow`` clear
@@ -254,6 +254,21 @@ byte), reads 0 from ``COMMAND`` and from addresses 6 and 7 after a write, and se
 must write nothing. It then holds the core in reset, writes a commit and a write to ``ENABLE_LO``
 behind it. The write must be refused with ``write_refused`` set while ``pending`` is high, and the
 commit must complete after the core comes out of reset.
+
+Sparse plans in ``commit_rules``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After its case the run sends a program of its own through the same sender. No model output exists
+for it, so its samples are counted rather than compared.
+
+- A plan whose only source is the wide carrier of coarse bin 7 (bin 60) gets 120 samples, and a
+  swap to a plan without enabled bins follows. Level two must take its old rounds from coarse bin 7
+  and read every sample, which gives 960 outputs.
+- A plan with node 6 alone (bins 48 and 55) then starts with the engine idle, and bin 55's first
+  sample comes 4 cycles after bin 48's. The node must wait for it, so ``underflow`` must stay
+  clear. Its 24 rounds give 1,536 outputs before a last swap stops level two.
+
+Both plans together must give exactly 2,496 outputs, and every group must end with 32 credits.
 
 Status sweep in ``core_reset``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,9 +333,9 @@ Design review
      - timing, clock tree, cell count and floorplan are checked by the sign-off and the project's
        scripts
    * - S1
-     - ``swap_divide``, ``latency``, ``credit_window``
-     - exact samples and no gap at regroups that start nodes, and level two waiting for every
-       source of the first plan after a reset
+     - ``swap_divide``, ``latency``, ``credit_window``, ``commit_rules``
+     - exact samples and no gap at regroups that start nodes, level two waiting for every source of
+       the first plan after a reset, and a lone node waiting for its last bin
    * - S2
      - ``underflow``
      - exact samples after each withheld sample, ``overflow`` clear, 32 credits at the end
@@ -346,56 +361,56 @@ one thread.
      - Seconds
      - Result
    * - ``workload``
-     - 9,350
-     - 0.15
+     - 9,379
+     - 0.07
      - pass, window 6,768 cycles for 3,384 samples (2.0 cycles a sample)
    * - ``latency``
      - 4,954
-     - 0.05
+     - 0.04
      - pass, 46 cycles
    * - ``swap_divide``
-     - 8,952
-     - 0.11
+     - 8,990
+     - 0.06
      - pass
    * - ``swap_merge``
-     - 8,961
-     - 0.10
+     - 9,028
+     - 0.07
      - pass
    * - ``full_scale``
      - 8,414
-     - 0.09
+     - 0.06
      - pass
    * - ``commit_rules``
-     - 20,317
-     - 0.16
+     - 27,617
+     - 0.18
      - pass
    * - ``underflow``
      - 9,052
-     - 0.10
+     - 0.08
      - pass
    * - ``overflow``
      - 6,408
-     - 0.08
+     - 0.04
      - pass
    * - ``core_reset``
-     - 15,402
-     - 0.16
+     - 15,450
+     - 0.09
      - pass
    * - ``ring_reset``
-     - 37,034
-     - 0.33
+     - 37,063
+     - 0.21
      - pass, 16 of 33 sweep points armed (from 125 ns on), two of three case commits armed by
        the cut command
    * - ``credit_window``
      - 15,196
-     - 0.16
+     - 0.11
      - pass
    * - ``random``
-     - 12,441
-     - 0.13
+     - 12,734
+     - 0.09
      - pass
 
-The twelve runs take about 1.6 s together. The four-state simulator gives the same results.
+The twelve runs take about 1.1 s together, and up to 1.7 s when the machine is busy. The four-state simulator gives the same results.
 
 Running a run by hand
 ---------------------

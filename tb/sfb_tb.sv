@@ -113,6 +113,8 @@ module sfb_tb;
   int          section_number = 0;
   int          section_outputs = 0;
   int          outputs_checked = 0;
+  logic        counting = 1'b0;          // outputs counted, not compared
+  int          outputs_counted = 0;
   logic        cadence_on = 1'b0;
   logic        previous_valid = 1'b0;
   logic        held_valid = 1'b0;        // out_data holds a sample since the last core reset
@@ -411,6 +413,9 @@ module sfb_tb;
 
     if (valid === 1'b1) begin
       outputs_since_reset++;
+      if (counting) begin
+        outputs_counted++;
+      end
       if (latency_armed && cycle > mark_cycle) begin
         latency_cycles = cycle - mark_cycle;
         latency_armed = 1'b0;
@@ -811,6 +816,19 @@ module sfb_tb;
     end
   endtask
 
+  task automatic wait_stopped();
+    int quiet;
+    quiet = 0;
+    while (quiet < DRAIN_QUIET_CYCLES) begin
+      next_cycle();
+      quiet = (cadence_on || previous_valid) ? 0 : quiet + 1;
+      if (stop_allowed && !cadence_on && quiet > 2) begin
+        return;
+      end
+    end
+    fail("output did not stop after the strobe to a plan without enabled bins");
+  endtask
+
   function automatic int expected_left();
     int count;
     count = 0;
@@ -840,11 +858,11 @@ module sfb_tb;
     end
   endtask
 
-  task automatic run_case();
+  task automatic run_case(input int first);
     logic [63:0] word;
     int          index;
     logic        running;
-    index = 0;
+    index = first;
     running = 1'b1;
     while (running) begin
       if (index >= STIM_WORDS) begin
@@ -863,7 +881,11 @@ module sfb_tb;
         end
         OP_DRAIN: begin
           wait_sent();
-          drain_outputs();
+          if (counting) begin
+            wait_stopped();
+          end else begin
+            drain_outputs();
+          end
         end
         OP_CHECK_STATUS: begin
           wait_cycles(STATUS_SETTLE_CYCLES);
@@ -1050,6 +1072,62 @@ module sfb_tb;
     $display("ring reset sweep: %0d of %0d interrupted commands armed the plan", armed, RING_SWEEP_POINTS);
   endtask
 
+  // SPARSE PLANS
+  // Level two takes its old rounds from the lowest coarse bin with a source, here coarse bin 7
+  // alone, and a lone node must wait for its last bin even when the engine is idle. The cases
+  // have no such plan, so these samples are counted rather than compared: each wide sample
+  // gives 8 outputs and each round of the node 64, and no bin may underflow.
+  task automatic sparse_plans();
+    int index;
+    index = SPARSE_BASE;
+    if (stim[SPARSE_BASE] != UNLOADED) begin
+      fail("case too long for the bench's own program");
+      return;
+    end
+
+    // wide carrier on coarse bin 7 after the case's last plan, then a plan without enabled bins
+    stim[index++] = control_word(OP_ENABLE_LO, 32'd0);
+    stim[index++] = control_word(OP_ENABLE_HI, 32'd1 << (SPARSE_WIDE_BIN - 32));
+    stim[index++] = control_word(OP_COMMIT, 32'd0);
+    for (int n = 0; n < SPARSE_WIDE_SAMPLES; n++) begin
+      stim[index++] = sample_word(SPARSE_WIDE_BIN, (n % 2 == 0) ? 720 : -720, n == 0, 1'b0, 1'b1,
+                                  (n == 0) ? active_divided : 8'd0);
+    end
+    stim[index++] = control_word(OP_ENABLE_HI, 32'd0);
+    stim[index++] = control_word(OP_COMMIT, 32'd0);
+    stim[index++] = sample_word(0, 0, 1'b1, 1'b1, 1'b0, 8'd0);
+
+    // node 6 with its first and last bin, started with the engine idle and its last bin late
+    stim[index++] = control_word(OP_ENABLE_HI, (32'd1 << (SPARSE_NODE_FIRST - 32)) |
+                                               (32'd1 << (SPARSE_NODE_LAST - 32)));
+    stim[index++] = control_word(OP_COMMIT, 32'h40);
+    for (int n = 0; n < SPARSE_NODE_ROUNDS; n++) begin
+      stim[index++] = sample_word(SPARSE_NODE_FIRST, 240 * (n % 5) - 480, n == 0, 1'b0, 1'b1,
+                                  (n == 0) ? 8'h40 : 8'd0);
+      if (n == 0) begin
+        stim[index++] = control_word(OP_WAIT, SPARSE_LAST_BIN_DELAY);
+      end
+      stim[index++] = sample_word(SPARSE_NODE_LAST, 480 - 240 * (n % 3), 1'b0, 1'b0, 1'b0, 8'd0);
+    end
+    stim[index++] = control_word(OP_WAIT, 32'd0);
+    stim[index++] = control_word(OP_CHECK_STATUS, 32'h0010_0000);
+    stim[index++] = control_word(OP_ENABLE_HI, 32'd0);
+    stim[index++] = control_word(OP_COMMIT, 32'd0);
+    stim[index++] = sample_word(0, 0, 1'b1, 1'b1, 1'b0, 8'h40);
+    stim[index++] = control_word(OP_DRAIN, 32'd0);
+    stim[index++] = WORD_END;
+
+    counting = 1'b1;
+    outputs_counted = 0;
+    run_case(SPARSE_BASE);
+    counting = 1'b0;
+    if (outputs_counted != SPARSE_OUTPUTS) begin
+      fail($sformatf("sparse plans gave %0d outputs, not %0d", outputs_counted, SPARSE_OUTPUTS));
+    end
+    finish_case();
+    $display("sparse plans: %0d outputs", outputs_counted);
+  endtask
+
   // FIGURES
   task automatic report_figures();
     int window;
@@ -1139,8 +1217,11 @@ module sfb_tb;
     end
 
     checking = 1'b1;
-    run_case();
+    run_case(0);
     finish_case();
+    if (test_name == "commit_rules") begin
+      sparse_plans();
+    end
     if (test_name == "core_reset") begin
       status_sweep();
     end

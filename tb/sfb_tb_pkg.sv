@@ -22,6 +22,7 @@ package sfb_tb_pkg;
   localparam logic [3:0] OP_CORE_RESET = 4'h7;
   localparam logic [3:0] OP_RING_RESET = 4'h8;
   localparam logic [3:0] OP_END = 4'hF;
+  localparam logic [63:0] WORD_END = 64'hF000_0000_0000_0000;
 
   // SAMPLE FIELDS
   localparam int FIELD_SUPERFRAME = 30;
@@ -69,6 +70,16 @@ package sfb_tb_pkg;
   localparam int PENDING_READ_LIMIT = 100;
   localparam int DRAIN_QUIET_CYCLES = 2000;
 
+  // SPARSE PLANS
+  localparam int SPARSE_BASE = STIM_WORDS - 1024;   // words of the bench's own program
+  localparam int SPARSE_WIDE_BIN = 60;             // coarse bin 7 as the only source
+  localparam int SPARSE_WIDE_SAMPLES = 120;
+  localparam int SPARSE_NODE_FIRST = 48;           // node 6 with bins 0 and 7 enabled
+  localparam int SPARSE_NODE_LAST = 55;
+  localparam int SPARSE_NODE_ROUNDS = 24;
+  localparam int SPARSE_LAST_BIN_DELAY = 4;        // cycles between the first two samples of the node
+  localparam int SPARSE_OUTPUTS = 8 * SPARSE_WIDE_SAMPLES + 64 * SPARSE_NODE_ROUNDS;
+
   // FIGURES
   localparam int WINDOW_FIRST_OUTPUT = 200;
   localparam int WINDOW_MIN_CYCLES = 4000;
@@ -108,6 +119,18 @@ package sfb_tb_pkg;
   function automatic logic [39:0] make_frame(input logic [3:0] hop, input logic write, input logic [2:0] address,
                                              input logic [31:0] data);
     return {data, address, write, hop};
+  endfunction
+
+  function automatic logic [63:0] sample_word(input int bin, input int value, input logic superframe,
+                                              input logic no_credit, input logic round_first,
+                                              input logic [7:0] changed);
+    logic [11:0] part;
+    part = 12'(value);
+    return {8'd0, changed, 13'd0, round_first, no_credit, 2'b00, superframe, 6'(bin), part, -part};
+  endfunction
+
+  function automatic logic [63:0] control_word(input logic [3:0] opcode, input logic [31:0] value);
+    return {opcode, 28'd0, value};
   endfunction
 
   function automatic int release_credits(input logic [63:0] word);
