@@ -41,10 +41,10 @@ kind by the cells that carry it and count its loads in the netlist:
      - Area (um2)
    * - Synthesized cells
      - netlist, without the 514 constant buffers that placement removes
-     - 499,891
+     - 505,202
    * - Scan flops
-     - each of the 4,543 flops grows to its scan twin (``sg13g2_sdfrbpq_1``, 14.5 um2 more)
-     - 65,943
+     - each of the 4,591 flops grows to its scan twin (``sg13g2_sdfrbpq_1``, 14.5 um2 more)
+     - 66,639
    * - Tie cells
      - 6,249 tied pins (SRAM controls and flops without reset), eight to a tie cell
      - 5,675
@@ -52,27 +52,27 @@ kind by the cells that carry it and count its loads in the netlist:
      - two delay cells (``sg13g2_dlygate4sd3_1``) on each of 686 SRAM inputs driven by logic
      - 22,404
    * - Buffer trees
-     - clock (4,588 sinks), ``scan_en`` (4,562 pins) and resets (1,720 pins) with a fanout of
+     - clock (4,636 sinks), ``scan_en`` (4,610 pins) and resets (1,768 pins) with a fanout of
        eight, in ``sg13g2_buf_4``
-     - 22,542
+     - 22,847
    * - Repair
      - 5% of the synthesized cells
-     - 24,995
+     - 25,260
    * - Cells with the allowance
      - 28% over synthesis
-     - 641,450
+     - 648,027
    * - Macros
      - 5 x 512x32 and 8 x 256x32
      - 1,523,384
 
-The core must hold (641,450 + 1,523,384) / 0.52 = 4.163 mm2. With a die of 2:1 and a margin of
+The core must hold (648,027 + 1,523,384) / 0.52 = 4.176 mm2. With a die of 2:1 and a margin of
 one row height (11.34 um) north and south and 10.08 um east and west, both on the track grids,
-the die comes to 2918.16 x 1459.08 um and the core to 2897.76 x 1436.40 um (4.162 mm2). The
+the die comes to 2925.72 x 1462.86 um and the core to 2905.44 x 1440.18 um (4.184 mm2, 51.9%). The
 script prints these figures. Once the outline is frozen at RTL freeze, ``floorplan(core_size)``
 holds the core and the derivation is no longer used.
 
 After global placement, before the hold cells and the clock tree, the cells and macros fill
-50.7% of the core.
+50.6% of the core.
 
 Macros
 ------
@@ -108,8 +108,8 @@ A channel's height comes from the cells that it holds at about 55% local density
 of its macros. The layout assigns those cells to the channel as a placement region.
 
 - A tap channel holds its two banks' pin registers, the pair's registers and the logic in front
-  of the pair's sums: four 12 x 14 multipliers and their adder. In the netlist that is 45,100 um2
-  for each pair (3,250 cells with 258 flops). Scan adds 3,700 um2, the hold cells at the two
+  of the pair's sums: four 12 x 14 multipliers and their adder. In the netlist that is about 45,000 um2
+  for each pair (about 3,230 cells with 258 flops). Scan adds 3,700 um2, the hold cells at the two
   banks' inputs 3,500 um2 and repair 2,300 um2, so the channel holds about 54,600 um2. At 55%
   over 702.8 um that needs 141 um. We keep 160 um, which leaves room for the read data of both
   banks to turn into the channel and for the clock tree, and the channel starts at 40%.
@@ -119,7 +119,7 @@ of its macros. The layout assigns those cells to the channel as a placement regi
   13,700 um2 in all, which needs 36 um. It also brings about 90 signal pins of each bank and the
   tie cells of their tied pins to the channel, so we keep 80 um. The rest of the input buffer
   stays free and is placed by the south-west corner and in the IDFT channel.
-- The IDFT channel (530 um) and the final-adder channel (177 um) take the width that the three
+- The IDFT channel (536 um) and the final-adder channel (179 um) take the width that the three
   columns leave. The IDFT, the scheduler and the free part of the input buffer (250,000 um2 in
   the netlist) fill the IDFT channel and the south strip; the final adder is small, and its
   channel mostly carries the partial sums between the columns.
@@ -159,7 +159,7 @@ adds its own drop to the block's. With an activity of 0.1 at the inputs the plac
 136 mW at the slow corner before its clock tree; we take 160 mW, or 150 mA at 1.08 V.
 
 - Straps of 6 um at a 100 um pitch give each supply 29 straps, each carrying 5.2 mA. A strap is
-  1,436 um long and has 5.0 ohm at 0.021 ohm per square. Fed at both ends, its loads spread along
+  1,440 um long and has 5.0 ohm at 0.021 ohm per square. Fed at both ends, its loads spread along
   it, it drops 5.2 mA x 5.0 ohm / 8 = 3.3 mV; fed at one end only, 13 mV. Feeds from the top's
   TopMetal2 straps along the strap only lower this.
 - A via stack from a rail to a strap has 14 cuts on each of Via1 to Via4 (20 ohm a cut) and 6 on
@@ -181,7 +181,7 @@ horizontal strips of equal count from south to north; the ``ring_clk`` flops for
 chain runs east and back west in bands of 30 um, so that it starts and ends near its pins on the
 west edge. No chain mixes clocks, and a chain that would end on a synchronizer's first stage ends
 one flop later. The stitch stage writes ``chains.txt`` beside its checkpoint, one flop a line in
-shift order. At ``TAPS = 8`` the chains hold 629 flops each and chain 7 holds 140.
+shift order. At ``TAPS = 8`` chains 0 to 6 hold 635 or 636 flops each and chain 7 holds 140.
 
 Checks
 ------

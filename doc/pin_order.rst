@@ -36,12 +36,12 @@ Pins run from west to east.
      - 0.500
      - 9.6 um
      - ``clk``, ``rst_n``
-     - 1459.20, 1468.80
+     - 1463.04, 1472.64
    * - DAC bus
      - 0.860
      - 9.6 um
      - ``out_valid``, ``out_data[0]`` to ``out_data[31]``
-     - 2509.44 to 2816.64
+     - 2516.16 to 2823.36
 
 Within each bus the bits rise from west to east: ``in_data[0]`` (Q, least significant bit) is the
 westernmost data pin and ``in_data[23]`` (I, most significant bit) the easternmost, and likewise
@@ -65,13 +65,13 @@ Pins run from south to north.
      - 5.04 um
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_frame``, ``ring_in_data``, ``ring_out_frame``,
        ``ring_out_data``
-     - 28.98 to 54.18
+     - 29.40 to 54.60
    * - Scan
      - 0.060
      - 5.04 um
      - ``scan_en``, ``scan_mode``, then for chains 7, 0, 1, 2, 3, 4, 5 and 6 in turn
        ``scan_in[k]`` and ``scan_out[k]``
-     - 87.36 to 173.04
+     - 87.78 to 173.46
 
 Chain 7 is the ``ring_clk`` chain and stands next to the ring pins.
 
