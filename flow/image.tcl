@@ -1,4 +1,3 @@
-# A picture of a stage's DEF, drawn by OpenROAD's viewer.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source flow/settings.tcl
