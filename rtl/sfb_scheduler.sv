@@ -1,0 +1,679 @@
+// Node scheduler: plans and swaps, readiness, the one-cycle pick and the read command bus.
+module sfb_scheduler
+  import sfb_pkg::*;
+#(
+  parameter int TAPS = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // RING COMMANDS
+  input  logic                   command_request,
+  input  logic                   command_commit,
+  input  logic                   command_clear,
+  input  logic [GROUPS-1:0]      command_divided,
+  input  logic [BINS-1:0]        command_enabled,
+  output logic                   command_accept,
+  output logic [STATUS_BITS-1:0] status_word,
+
+  // INPUT BUFFER
+  input  logic                   strobe,
+  input  logic [BINS*6-1:0]      fifo_fill,
+  input  logic                   fifo_underflow,
+  input  logic                   fifo_overflow,
+  output logic [BINS-1:0]        plan_enabled,
+  output logic [BINS-1:0]        shadow_enabled,
+  output logic                   strobe_ready,
+
+  // COARSE BUFFER
+  input  logic [GROUPS-1:0]      coarse_ready,
+  input  logic                   coarse_underflow,
+
+  // READ COMMANDS AND CLAIMS
+  output logic                   read_valid,
+  output logic                   read_first,
+  output logic [1:0]             read_source,
+  output logic [5:0]             read_bin,
+  output logic [2:0]             read_coarse,
+  output logic                   round_level2,
+  output logic [3:0]             round_node,
+  output logic [3:0]             round_phase,
+  output logic [3:0]             round_depth,
+  output logic [7:0]             claim_fifo,
+  output logic [7:0]             claim_coarse,
+
+  // CREDITS
+  output logic [3:0]             in_credit
+);
+
+  localparam int NODES = GROUPS + 1;
+  localparam logic [3:0] LAST_TAP = 4'(TAPS - 1);
+
+  // SEQUENCER STATE
+  logic       read_valid_q;
+  logic       read_first_q;
+  logic [2:0] read_input_q;
+  logic       round_level2_q;
+  logic [3:0] round_node_q;
+  logic [7:0] claim_fifo_q;
+  logic [7:0] claim_coarse_q;
+  logic       round_old_q;
+
+  // PLAN REGISTERS
+  logic [GROUPS-1:0] shadow_divided_q;
+  logic [BINS-1:0]   shadow_enabled_q;
+  logic [GROUPS-1:0] old_divided_q;
+  logic [BINS-1:0]   old_enabled_q;
+  logic [GROUPS-1:0] new_divided_q;
+  logic [BINS-1:0]   new_enabled_q;
+  logic              armed_q;
+  logic              swap_q;
+  logic              strobe_acts;
+  logic              commit_legal;
+
+  assign strobe_acts = strobe & armed_q & ~swap_q;
+  assign strobe_ready = armed_q & ~swap_q;
+  assign plan_enabled = new_enabled_q;
+  assign shadow_enabled = shadow_enabled_q;
+
+  logic shadow_clk;
+  logic plan_clk;
+
+  sfb_clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(commit_legal),
+    .scan_en(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
+  sfb_clock_gate u_plan_gate (
+    .clk(clk),
+    .enable(strobe_acts),
+    .scan_en(scan_en),
+    .gated_clk(plan_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_divided_q <= '0;
+      shadow_enabled_q <= '0;
+    end else begin
+      shadow_divided_q <= command_divided;
+      shadow_enabled_q <= command_enabled;
+    end
+  end
+
+  // ACTIVE NODES
+  logic [GROUPS-1:0] old_active;
+  logic [GROUPS-1:0] new_active;
+  logic [GROUPS-1:0] shadow_active;
+  logic [GROUPS-1:0] shadow_source;
+
+  always_comb begin
+    for (int c = 0; c < GROUPS; c++) begin
+      old_active[c] = old_divided_q[c] & |old_enabled_q[BRANCHES * c +: BRANCHES];
+      new_active[c] = new_divided_q[c] & |new_enabled_q[BRANCHES * c +: BRANCHES];
+      shadow_active[c] = shadow_divided_q[c] & |shadow_enabled_q[BRANCHES * c +: BRANCHES];
+      shadow_source[c] = shadow_active[c] | (~shadow_divided_q[c] & shadow_enabled_q[BRANCHES * c + 4]);
+    end
+  end
+
+  // STROBE REFERENCES
+  // The bins whose counts give R1 and R2 depend on the plan alone, so they are found
+  // from the armed plan and stored with it, off the path of the strobe.
+  logic [2:0] shadow_lowest [GROUPS];
+  logic [5:0] shadow_reference;
+  logic       shadow_reference_node;
+  logic       shadow_reference_wide;
+
+  always_comb begin
+    shadow_reference = '0;
+    shadow_reference_node = 1'b0;
+    shadow_reference_wide = 1'b0;
+    for (int c = GROUPS - 1; c >= 0; c--) begin
+      shadow_lowest[c] = '0;
+      for (int k = BRANCHES - 1; k >= 0; k--) begin
+        if (shadow_enabled_q[BRANCHES * c + k]) begin
+          shadow_lowest[c] = 3'(k);
+        end
+      end
+      if (shadow_source[c]) begin
+        shadow_reference = {3'(c), shadow_lowest[c]};
+        shadow_reference_node = shadow_active[c];
+        shadow_reference_wide = ~shadow_active[c];
+      end
+    end
+  end
+
+  // The old plan takes the current one while the armed plan becomes current.
+  logic [2:0] new_lowest_q [GROUPS];    // lowest enabled bin of each group
+  logic [5:0] reference_q;              // bin whose count gives R2
+  logic       reference_node_q;
+  logic       reference_wide_q;
+
+  always_ff @(posedge plan_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      old_divided_q <= '0;
+      old_enabled_q <= '0;
+      new_divided_q <= '0;
+      new_enabled_q <= '0;
+      for (int c = 0; c < GROUPS; c++) begin
+        new_lowest_q[c] <= '0;
+      end
+      reference_q <= '0;
+      reference_node_q <= 1'b0;
+      reference_wide_q <= 1'b0;
+    end else begin
+      old_divided_q <= new_divided_q;
+      old_enabled_q <= new_enabled_q;
+      new_divided_q <= shadow_divided_q;
+      new_enabled_q <= shadow_enabled_q;
+      for (int c = 0; c < GROUPS; c++) begin
+        new_lowest_q[c] <= shadow_lowest[c];
+      end
+      reference_q <= shadow_reference;
+      reference_node_q <= shadow_reference_node;
+      reference_wide_q <= shadow_reference_wide;
+    end
+  end
+
+  // SWAP COUNTERS
+  logic [5:0]        old_rounds_q [GROUPS];    // R1, old rounds left per node
+  logic [8:0]        level2_rounds_q;          // R2, old rounds left at level two
+  logic [GROUPS-1:0] node_old_q;               // R1 above zero
+  logic              level2_old_q;             // R2 above zero
+  logic signed [7:0] backlog_q [GROUPS];       // coarse samples not yet claimed by level two
+  // PLAN OF EACH NODE
+  logic [7:0]        node_bins [GROUPS];
+  logic [GROUPS-1:0] node_active;
+  logic [GROUPS-1:0] node_new_only;
+
+  always_comb begin
+    for (int c = 0; c < GROUPS; c++) begin
+      if (node_old_q[c]) begin
+        node_bins[c] = old_enabled_q[BRANCHES * c +: BRANCHES];
+        node_active[c] = old_active[c];
+      end else begin
+        node_bins[c] = new_enabled_q[BRANCHES * c +: BRANCHES];
+        node_active[c] = new_active[c];
+      end
+      node_new_only[c] = ~old_active[c] & new_active[c];
+    end
+  end
+
+  // PLAN OF LEVEL TWO
+  logic [GROUPS-1:0] old_wide;
+  logic [GROUPS-1:0] new_wide;
+  logic [GROUPS-1:0] level2_coarse;
+  logic [GROUPS-1:0] level2_wide;
+  logic              level2_any;
+
+  always_comb begin
+    for (int c = 0; c < GROUPS; c++) begin
+      old_wide[c] = ~old_divided_q[c] & old_enabled_q[BRANCHES * c + 4];
+      new_wide[c] = ~new_divided_q[c] & new_enabled_q[BRANCHES * c + 4];
+    end
+  end
+
+  assign level2_coarse = level2_old_q ? old_active : new_active;
+  assign level2_wide = level2_old_q ? old_wide : new_wide;
+  assign level2_any = level2_old_q ? |old_enabled_q : |new_enabled_q;
+
+  // FIFO FILLS
+  logic [5:0]      fill [BINS];
+  logic [BINS-1:0] stored;
+
+  always_comb begin
+    for (int b = 0; b < BINS; b++) begin
+      fill[b] = fifo_fill[6 * b +: 6];
+      stored[b] = fill[b][5];
+    end
+  end
+
+  // READINESS
+  logic signed [9:0] lead [GROUPS];
+  logic [GROUPS-1:0] ready_next;
+  logic [GROUPS-1:0] due_next;
+  logic [GROUPS-1:0] wide_stored;
+  logic              level2_start_next;
+  logic [GROUPS-1:0] ready_q;
+  logic [GROUPS-1:0] due_q;
+  logic [5:0]        due_key_q [GROUPS];    // lead + 32, ordered for due nodes
+  logic              level2_start_q;
+  logic              running_q;
+
+  always_comb begin
+    for (int c = 0; c < GROUPS; c++) begin
+      lead[c] = 10'(backlog_q[c]);
+      if (node_new_only[c]) begin
+        lead[c] = lead[c] + $signed({1'b0, level2_rounds_q});
+      end
+      ready_next[c] = node_active[c] & (&(stored[BRANCHES * c +: BRANCHES] | ~node_bins[c]))
+                      & (lead[c] <= 10'(READY_LEAD));
+      due_next[c] = running_q & node_active[c] & (lead[c] <= 10'(DUE_LEAD));
+      wide_stored[c] = stored[BRANCHES * c + 4];
+    end
+    level2_start_next = level2_any & (&(coarse_ready | ~level2_coarse)) & (&(wide_stored | ~level2_wide));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+      due_q <= '0;
+      for (int c = 0; c < GROUPS; c++) begin
+        due_key_q[c] <= '0;
+      end
+      level2_start_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+      due_q <= due_next;
+      for (int c = 0; c < GROUPS; c++) begin
+        due_key_q[c] <= 6'(lead[c] + 10'sd32);
+      end
+      level2_start_q <= level2_start_next;
+    end
+  end
+
+  // SLOTS
+  logic [3:0]        frame_q;           // cycles since the last level-two round started
+  logic              block_q;           // readiness predates the strobe of the last cycle
+  logic              free_q;            // no read of a running round follows this cycle
+  logic [GROUPS-1:0] just_before_q;     // node whose round reads its last input now
+  logic              level2_slot;
+  logic              level2_stop;
+  logic              level2_pick;
+  logic              level1_window;
+  logic [GROUPS-1:0] candidates;
+
+  // Level two starts only when no level-one node is ready or due, so the two picks of a
+  // free cycle never meet.
+  assign candidates = ready_q & ~just_before_q;
+  assign level2_slot = running_q & (frame_q == 4'd0);
+  assign level2_stop = level2_slot & ~level2_any;
+  assign level2_pick = (level2_slot & level2_any)
+                       | (~running_q & free_q & ~block_q & level2_start_q & ~|candidates & ~|due_q);
+  assign level1_window = free_q & ~block_q & (~running_q | (frame_q == 4'd8));
+
+  // LEVEL-ONE PICK
+  logic [GROUPS-1:0] after_last_q;      // nodes that follow the last one picked
+  logic [GROUPS-1:0] first_due;
+  logic [GROUPS-1:0] pool;
+  logic [GROUPS-1:0] pick;
+  logic [2:0]        pick_node;
+  logic              level1_pick;
+
+  // The due node with the lowest lead goes first, the lower index among equal leads.
+  always_comb begin
+    for (int i = 0; i < GROUPS; i++) begin
+      first_due[i] = due_q[i];
+      for (int j = 0; j < GROUPS; j++) begin
+        if (j < i) begin
+          first_due[i] = first_due[i] & (~due_q[j] | (due_key_q[i] < due_key_q[j]));
+        end else if (j > i) begin
+          first_due[i] = first_due[i] & (~due_q[j] | (due_key_q[i] <= due_key_q[j]));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pool = (|(candidates & after_last_q)) ? (candidates & after_last_q) : candidates;
+    if (|due_q) begin
+      pick = first_due;
+    end else begin
+      pick = pool & (~pool + 1'b1);
+    end
+    pick_node = '0;
+    for (int c = 0; c < GROUPS; c++) begin
+      if (pick[c]) begin
+        pick_node = 3'(c);
+      end
+    end
+    level1_pick = level1_window & (|pick);
+  end
+
+  // NODE COUNTERS
+  logic [3:0] phase_q [NODES];
+  logic [3:0] depth_q [NODES];
+  logic       claim_level1;
+  logic       claim_level2;
+  logic [2:0] claim_node;
+
+  assign claim_level1 = read_first_q & ~round_level2_q;
+  assign claim_level2 = read_first_q & round_level2_q;
+  assign claim_node = round_node_q[2:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < NODES; n++) begin
+        phase_q[n] <= '0;
+        depth_q[n] <= '0;
+      end
+    end else begin
+      for (int n = 0; n < GROUPS; n++) begin
+        if (claim_level1 && claim_node == 3'(n)) begin
+          phase_q[n] <= (phase_q[n] == LAST_TAP) ? 4'd0 : phase_q[n] + 4'd1;
+          depth_q[n] <= (depth_q[n] == LAST_TAP) ? LAST_TAP : depth_q[n] + 4'd1;
+        end else if (strobe_acts && !new_active[n] && shadow_active[n]) begin
+          phase_q[n] <= '0;
+          depth_q[n] <= '0;
+        end
+      end
+      if (claim_level2) begin
+        phase_q[LEVEL2_NODE] <= (phase_q[LEVEL2_NODE] == LAST_TAP) ? 4'd0 : phase_q[LEVEL2_NODE] + 4'd1;
+        depth_q[LEVEL2_NODE] <= (depth_q[LEVEL2_NODE] == LAST_TAP) ? LAST_TAP : depth_q[LEVEL2_NODE] + 4'd1;
+      end else if (level2_stop) begin
+        phase_q[LEVEL2_NODE] <= '0;
+        depth_q[LEVEL2_NODE] <= '0;
+      end
+    end
+  end
+
+  // OLD ROUNDS AT THE STROBE
+  // R1 is the unclaimed count of a node's lowest enabled bin. R2 comes from the lowest
+  // coarse bin with a source: its wide bin's count, or its node's backlog plus 8 x R1.
+  // Both leave out the claim of this cycle, which the registered counts do not show yet.
+  logic [5:0]        lowest_fill [GROUPS];
+  logic [GROUPS-1:0] claimed_now;
+  logic [5:0]        old_rounds_load [GROUPS];
+
+  always_comb begin
+    for (int c = 0; c < GROUPS; c++) begin
+      lowest_fill[c] = fill[BRANCHES * c + int'(new_lowest_q[c])];
+      claimed_now[c] = claim_level1 & (claim_node == 3'(c));
+      if (new_active[c] && lowest_fill[c][5]) begin
+        old_rounds_load[c] = {1'b0, lowest_fill[c][4:0]} + {5'd0, ~claimed_now[c]};
+      end else begin
+        old_rounds_load[c] = '0;
+      end
+    end
+  end
+
+  logic [5:0]         reference_fill;
+  logic [2:0]         reference_group;
+  logic               reference_level1_claimed;
+  logic               reference_level2_claimed;
+  logic [5:0]         reference_count;
+  logic signed [10:0] level2_total;
+  logic [8:0]         level2_rounds_load;
+
+  assign reference_fill = fill[reference_q];
+  assign reference_group = reference_q[5:3];
+  assign reference_level1_claimed = claimed_now[reference_group];
+  assign reference_level2_claimed = claim_level2 & (claim_fifo_q[reference_group] | claim_coarse_q[reference_group]);
+
+  always_comb begin
+    reference_count = reference_fill[5] ? {1'b0, reference_fill[4:0]} + 6'd1 : 6'd0;
+    level2_total = '0;
+    if (reference_node_q) begin
+      // a round claimed in this cycle counts as eight even if it found its bins empty
+      if (!reference_fill[5] && reference_level1_claimed) begin
+        reference_count = 6'd1;
+      end
+      level2_total = 11'(backlog_q[reference_group]) + $signed({2'b0, reference_count, 3'b000});
+    end else if (reference_wide_q) begin
+      level2_total = $signed({5'b0, reference_count});
+    end
+    level2_total = level2_total - $signed({10'b0, reference_level2_claimed});
+    level2_rounds_load = (level2_total > 0) ? level2_total[8:0] : '0;
+  end
+
+  // SWAP
+  logic rounds_left;
+
+  assign rounds_left = level2_old_q | (|node_old_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < GROUPS; c++) begin
+        old_rounds_q[c] <= '0;
+        backlog_q[c] <= '0;
+      end
+      node_old_q <= '0;
+      level2_rounds_q <= '0;
+      level2_old_q <= 1'b0;
+      swap_q <= 1'b0;
+      block_q <= 1'b0;
+    end else begin
+      for (int c = 0; c < GROUPS; c++) begin
+        if (strobe_acts) begin
+          old_rounds_q[c] <= old_rounds_load[c];
+          node_old_q[c] <= old_rounds_load[c] != '0;
+        end else if (claimed_now[c] && node_old_q[c]) begin
+          old_rounds_q[c] <= old_rounds_q[c] - 6'd1;
+          node_old_q[c] <= old_rounds_q[c] != 6'd1;
+        end
+        if (claimed_now[c]) begin
+          backlog_q[c] <= backlog_q[c] + 8'sd8;
+        end else if (claim_level2 && claim_coarse_q[c] && backlog_q[c] != -8'(DEFICIT_LIMIT)) begin
+          backlog_q[c] <= backlog_q[c] - 8'sd1;
+        end
+      end
+      if (strobe_acts) begin
+        level2_rounds_q <= level2_rounds_load;
+        level2_old_q <= level2_total > 0;
+      end else if (claim_level2 && level2_old_q) begin
+        level2_rounds_q <= level2_rounds_q - 9'd1;
+        level2_old_q <= level2_rounds_q != 9'd1;
+      end
+      swap_q <= strobe_acts | (swap_q & rounds_left);
+      block_q <= strobe_acts;
+    end
+  end
+
+  // LEVEL TWO RUNNING
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+      frame_q <= '0;
+    end else begin
+      if (level2_pick) begin
+        running_q <= 1'b1;
+        frame_q <= 4'd1;
+      end else if (level2_stop) begin
+        running_q <= 1'b0;
+        frame_q <= '0;
+      end else if (running_q) begin
+        frame_q <= frame_q + 4'd1;
+      end
+    end
+  end
+
+  // ROUND DESCRIPTOR
+  logic       round_start;
+  logic [3:0] start_node;
+  logic [7:0] start_fifo;
+  logic [7:0] start_coarse;
+  logic       start_old;
+
+  assign round_start = level2_pick | level1_pick;
+
+  always_comb begin
+    if (level2_pick) begin
+      start_node = 4'(LEVEL2_NODE);
+      start_fifo = level2_wide;
+      start_coarse = level2_coarse;
+      start_old = level2_old_q;
+    end else begin
+      start_node = {1'b0, pick_node};
+      start_fifo = '0;
+      start_coarse = '0;
+      start_old = |(pick & node_old_q);
+      for (int c = 0; c < GROUPS; c++) begin
+        start_fifo = start_fifo | (pick[c] ? node_bins[c] : 8'd0);
+      end
+    end
+  end
+
+  // READ COMMAND BUS
+  logic       next_valid;
+  logic       next_level2;
+  logic [3:0] next_node;
+  logic [2:0] next_input;
+  logic [7:0] next_fifo;
+  logic [7:0] next_coarse;
+  logic [1:0] next_source;
+
+  assign next_valid = round_start | (read_valid_q & (read_input_q != 3'd7));
+
+  always_comb begin
+    if (round_start) begin
+      next_level2 = level2_pick;
+      next_node = start_node;
+      next_input = '0;
+      next_fifo = start_fifo;
+      next_coarse = start_coarse;
+    end else begin
+      next_level2 = round_level2_q;
+      next_node = round_node_q;
+      next_input = (read_valid_q && read_input_q != 3'd7) ? read_input_q + 3'd1 : read_input_q;
+      next_fifo = claim_fifo_q;
+      next_coarse = claim_coarse_q;
+    end
+    if (next_fifo[next_input]) begin
+      next_source = next_level2 ? SOURCE_WIDE : SOURCE_NARROW;
+    end else if (next_coarse[next_input]) begin
+      next_source = SOURCE_COARSE;
+    end else begin
+      next_source = SOURCE_ZERO;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid_q <= 1'b0;
+      read_first_q <= 1'b0;
+      read_input_q <= '0;
+      read_source <= SOURCE_ZERO;
+      read_bin <= '0;
+      round_level2_q <= 1'b0;
+      round_node_q <= '0;
+      round_phase <= '0;
+      round_depth <= '0;
+      claim_fifo_q <= '0;
+      claim_coarse_q <= '0;
+      round_old_q <= 1'b0;
+      after_last_q <= '0;
+      free_q <= 1'b1;
+      just_before_q <= '0;
+    end else begin
+      read_valid_q <= next_valid;
+      free_q <= ~next_valid | (next_input == 3'd7);
+      just_before_q <= '0;
+      if (next_valid && next_input == 3'd7 && !next_level2) begin
+        just_before_q[next_node[2:0]] <= 1'b1;
+      end
+      read_first_q <= round_start;
+      read_input_q <= next_input;
+      read_source <= next_source;
+      read_bin <= next_level2 ? {next_input, 3'd4} : {next_node[2:0], next_input};
+      round_level2_q <= next_level2;
+      round_node_q <= next_node;
+      claim_fifo_q <= next_fifo;
+      claim_coarse_q <= next_coarse;
+      if (level2_pick) begin
+        round_phase <= phase_q[LEVEL2_NODE];
+        round_depth <= depth_q[LEVEL2_NODE];
+      end else if (level1_pick) begin
+        round_phase <= phase_q[{1'b0, pick_node}];
+        round_depth <= depth_q[{1'b0, pick_node}];
+      end
+      if (round_start) begin
+        round_old_q <= start_old | strobe_acts;
+      end else begin
+        round_old_q <= round_old_q | strobe_acts;
+      end
+      if (level1_pick) begin
+        after_last_q <= ~((pick << 1) - 1'b1);
+      end
+    end
+  end
+
+  assign read_valid = read_valid_q;
+  assign read_first = read_first_q;
+  assign read_coarse = read_input_q;
+  assign round_level2 = round_level2_q;
+  assign round_node = round_node_q;
+  assign claim_fifo = claim_fifo_q;
+  assign claim_coarse = claim_coarse_q;
+
+  // CREDITS
+  logic       credit_valid;
+  logic [2:0] credit_group;
+
+  assign credit_valid = read_valid_q & (round_level2_q ? (read_source == SOURCE_WIDE) : (read_input_q == 3'd7));
+  assign credit_group = round_level2_q ? read_input_q : round_node_q[2:0];
+
+  sfb_credit u_credit (
+    .clk(clk),
+    .rst_n(rst_n),
+    .credit_valid(credit_valid),
+    .credit_group(credit_group),
+    .credit_old(round_old_q),
+    .strobe_acts(strobe_acts),
+    .strobe_changed(new_divided_q ^ shadow_divided_q),
+    .in_credit(in_credit)
+  );
+
+  // COMMANDS
+  logic plan_legal;
+  logic command_taken_q;
+  logic command_take;
+  logic commit_refused;
+  logic clear;
+
+  always_comb begin
+    plan_legal = ~&command_divided;
+    for (int c = 0; c < GROUPS; c++) begin
+      if (command_divided[c]) begin
+        plan_legal = plan_legal & ~command_enabled[BRANCHES * c + 4];
+      end else begin
+        plan_legal = plan_legal & ((command_enabled[BRANCHES * c +: BRANCHES] & 8'b1110_1111) == '0);
+      end
+    end
+  end
+
+  assign command_take = command_request & ~command_taken_q & ~swap_q & ~(strobe & armed_q);
+  assign commit_legal = command_take & command_commit & plan_legal;
+  assign commit_refused = command_take & command_commit & ~plan_legal;
+  assign clear = command_take & command_clear;
+
+  // STATUS
+  logic refused_q;
+  logic underflow_q;
+  logic overflow_q;
+  logic late_strobe_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_taken_q <= 1'b0;
+      command_accept <= 1'b0;
+      armed_q <= 1'b0;
+      refused_q <= 1'b0;
+      underflow_q <= 1'b0;
+      overflow_q <= 1'b0;
+      late_strobe_q <= 1'b0;
+    end else begin
+      command_taken_q <= command_request & (command_taken_q | command_take);
+      command_accept <= command_take;
+      armed_q <= commit_legal | (armed_q & ~strobe_acts);
+      refused_q <= commit_refused | (refused_q & ~commit_legal & ~clear);
+      underflow_q <= fifo_underflow | coarse_underflow | (underflow_q & ~clear);
+      overflow_q <= fifo_overflow | (overflow_q & ~clear);
+      late_strobe_q <= (strobe & swap_q) | (late_strobe_q & ~clear);
+    end
+  end
+
+  always_comb begin
+    status_word = '0;
+    status_word[STATUS_ARMED] = armed_q;
+    status_word[STATUS_REFUSED] = refused_q;
+    status_word[STATUS_SWAP] = swap_q;
+    status_word[STATUS_RUNNING] = running_q;
+    status_word[STATUS_UNDERFLOW] = underflow_q;
+    status_word[STATUS_OVERFLOW] = overflow_q;
+    status_word[STATUS_LATE_STROBE] = late_strobe_q;
+  end
+
+endmodule
