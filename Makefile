@@ -1,6 +1,6 @@
 DESIGN := sfb
 TOP := woad_sfb
-TAPS ?= 8
+TAPS ?= 6
 BUILD ?= build/$(DESIGN)
 HASH := $(BUILD)/hash
 export FLOW_BUILD := $(BUILD)

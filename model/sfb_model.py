@@ -11,7 +11,7 @@ import sfb_vectors as vectors
 BRANCHES = 8
 GROUPS = 8
 BINS = 64
-DEFAULT_TAPS = 8
+DEFAULT_TAPS = 6
 
 # Quantized twiddles W(m) = 2**14 * exp(+j*2*pi*m/8)
 C = 11585

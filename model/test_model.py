@@ -209,7 +209,9 @@ def test_each_bin_lands_at_its_place():
             fractions[bin_index] = band_fraction(frequency, power, bin_centre(bin_index), half_width)
             neighbour = bin_index ^ 8 if k == 4 else bin_index ^ 1
             assert band_fraction(frequency, power, bin_centre(neighbour), half_width) < 0.1
-    assert min(fractions.values()) > 0.9, fractions
+    # The 48-coefficient prototype of TAPS 6 leaves up to 15% of a narrow carrier's power outside
+    # its own band, against under 10% with 64 coefficients.
+    assert min(fractions.values()) > 0.8, fractions
 
 
 def test_guard_bin_splits_across_both_edges():

@@ -2,7 +2,7 @@
 module woad_sfb
   import sfb_pkg::*;
 #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
