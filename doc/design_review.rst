@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it and reported only faults that
+they could show. A second reading of the plan later gave four more cases. Each fault below is fixed
+in the specification, and each names the test or run that covers it. Runs of the testbench are
+named by their ``+test`` argument (see :doc:`verification`).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Narrow bin 8c+4 lies at the coarse Nyquist frequency and lands on both edges of coarse bin c
+       (51% and 49% of its power with a 64-tap prototype).
+     - High
+     - In a divided coarse bin, 8c+4 is a guard bin and must be disabled. The commit check refuses a
+       plan that enables it.
+     - ``commit_rules`` (rule refused); model test ``test_spectral_placement``
+   * - R2
+     - A regroup from undivided to divided queues the first narrow samples of bin 8c behind old wide
+       samples, and level two loses 4 to 8 composite samples.
+     - High
+     - The wide carrier uses bin 8c+4, so wide and narrow carriers never share a FIFO. A changed
+       group restarts its credit count at 32, and old reads of it return no credits.
+     - ``swap_divide``, ``swap_merge`` (no gap in ``out_valid``, every sample exact)
+   * - R3
+     - A shadow write or a second strobe during a swap overwrites a live plan.
+     - High
+     - The core holds back the acknowledge of a command during a swap. A strobe during a swap
+       changes nothing and sets ``late_strobe``.
+     - ``commit_rules`` (commit and second strobe inside the swap window)
+   * - R4
+     - The legality check was too narrow (an enabled 8c+k in an undivided group overflows) and came
+       too late (at the strobe).
+     - Medium
+     - The full rule is checked at commit, and an illegal plan is refused with ``refused`` and the
+       shadow plan unchanged. The modulator switches only after reading ``armed``.
+     - ``commit_rules`` (each rule refused, then a legal plan armed)
+   * - R5
+     - A ring reset during a plan transfer can arm a cleared plan.
+     - Medium
+     - The staging registers have no reset, and the core acts on a captured command only if the
+       synchronized request is still high two cycles later.
+     - ``ring_reset`` (ring resets swept over the phases of a plan transfer)
+   * - R6
+     - A status transfer is lost after a core reset alone, because a stale acknowledge completes it.
+     - Medium
+     - After its own reset a requester raises nothing until it sees the other side's acknowledge
+       low. The status transfer also repeats without end.
+     - ``core_reset`` (resets in each phase of the status transfer, status change right after
+       release)
+   * - R7
+     - The IDFT output can wrap (up to 2472 in 12 bits on full-scale QPSK), and a model that wraps
+       the same way passes.
+     - Medium
+     - The IDFT output and every rounding saturate, and each level's scaling is fixed in the
+       specification.
+     - ``full_scale``; model test ``test_full_scale_against_float`` (also run against a wrapping
+       stand-in, which it catches)
+   * - R8
+     - SRAM input hold binds at the slow corner (1.04 ns on ``A_DIN``).
+     - Medium
+     - The SRAMs are clocked 0.3 ns before their flops, and hold is repaired at both corners.
+     - Hold slack at slow and fast in the first full sign-off run (open)
+   * - R9
+     - The clock tree had no budget; a stock tree comes to about 3.0 ns of insertion.
+     - Medium
+     - A trunk to the core centre, then an H-tree with gates at the leaves, aiming at 2.4 ns; the
+       skew limit counts every sink.
+     - The project's insertion and skew script at each corner (open)
+   * - R10
+     - The placed count hides about 6,600 cells, and odd TAPS had no floorplan.
+     - Medium
+     - Shared tie cells, TAPS chosen with a stated allowance and confirmed at the first clock
+       tree, and a lone bank facing its own channel.
+     - The TAPS run record in ``runs/``; floorplan script for TAPS 6 to 10
+   * - R11
+     - The east tap column sat in the ECO's pin window on the south half of the east edge.
+     - Medium
+     - The east column stands at least 40 um off the east edge, and the window is kept free of
+       pins, blockages and halos.
+     - ``scripts/check_floorplan.py`` on the placed design
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A regroup to seven divided bins can reach level two before level one has produced data, and
+       after a reset nothing is queued at all.
+     - High
+     - At a strobe that starts level-one nodes the modulator holds at least 20 level-two rounds of
+       old signal and sends the new plan's first samples within 96 cycles. New nodes become due 12
+       rounds before level two crosses. After a reset level two waits until every source of the
+       first plan holds data.
+     - ``swap_divide`` (seven nodes started at the minimum lead), ``latency`` (first plan after a
+       reset)
+   * - S2
+     - One underflow leaves a bin a sample behind its neighbours and gives the modulator a credit
+       too many.
+     - High
+     - An underflowed bin reads zero for that round, its FIFO count goes negative, and the late
+       sample is discarded. The credit is returned with the round.
+     - ``underflow`` (outputs exact after the withheld sample, ``overflow`` stays clear)
+   * - S3
+     - A credit in flight at a regrouping strobe is added to the restarted count and overflows the
+       FIFO.
+     - Medium
+     - The modulator ignores a changed group's credits from the strobe's cycle to the eighth after
+       it. The block drops that group's pending credits at the strobe and holds its new-plan
+       credits until the window has passed.
+     - ``credit_window`` (assertion on ``in_credit``, ``overflow`` stays clear)
+   * - S4
+     - After a short core reset, a stale acknowledge completes the new status transfer, and the ring
+       keeps an old ``armed``.
+     - Medium
+     - The core's synchronizer of the ring's acknowledge resets to 1, so the core waits for the real
+       acknowledge to fall. The status transfer repeats, and ``pending`` waits for two status words.
+     - ``core_reset`` (four-cycle resets over one status period)
