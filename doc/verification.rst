@@ -258,17 +258,34 @@ commit must complete after the core comes out of reset.
 Sparse plans in ``commit_rules``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After its case the run sends a program of its own through the same sender. No model output exists
-for it, so its samples are counted rather than compared.
+After its case the run sends a program of its own through the same sender, in four starts from
+a stopped level two, each ended by a swap to a plan without enabled bins. No model output exists
+for these plans, so the samples are counted rather than compared. Every sample is read once, so
+each level-two round gives 8 outputs.
 
-- A plan whose only source is the wide carrier of coarse bin 7 (bin 60) gets 120 samples, and a
-  swap to a plan without enabled bins follows. Level two must take its old rounds from coarse bin 7
-  and read every sample, which gives 960 outputs.
-- A plan with node 6 alone (bins 48 and 55) then starts with the engine idle, and bin 55's first
-  sample comes 4 cycles after bin 48's. The node must wait for it, so ``underflow`` must stay
-  clear. Its 24 rounds give 1,536 outputs before a last swap stops level two.
+.. list-table::
+   :header-rows: 1
 
-Both plans together must give exactly 2,496 outputs, and every group must end with 32 credits.
+   * - Plan
+     - What it shows
+     - Outputs
+   * - wide carrier on coarse bin 7 alone (120 samples)
+     - level two takes its old rounds at the swap from the lowest coarse bin with a source, which is
+       not coarse bin 0
+     - 960
+   * - nodes 1 and 6 with bins 0 and 7, wide carriers on coarse bins 2 and 5 (20 node rounds)
+     - with the engine idle each node waits for its bin 7, which comes 4 cycles after its bin 0, and
+       level two waits for the wide carrier of coarse bin 2, which comes 64 cycles after the rest
+     - 1,280
+   * - the same plan, with coarse bin 5's carrier last
+     - level two waits for coarse bin 5
+     - 1,280
+   * - nodes 3 and 4 with bins 0 and 7, swapped to bins 1 and 6 of the same nodes (20 rounds each)
+     - each node finishes its old rounds before it takes the new bins
+     - 2,560
+
+``underflow`` must stay clear in every start, the four must give exactly 6,080 outputs, and every
+group must end with 32 credits.
 
 Status sweep in ``core_reset``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,8 +398,8 @@ one thread.
      - 0.06
      - pass
    * - ``commit_rules``
-     - 27,617
-     - 0.18
+     - 36,492
+     - 0.24
      - pass
    * - ``underflow``
      - 9,052
@@ -410,7 +427,7 @@ one thread.
      - 0.09
      - pass
 
-The twelve runs take about 1.1 s together, and up to 1.7 s when the machine is busy. The four-state simulator gives the same results.
+The twelve runs take about 1.3 s together, and up to 1.8 s when the machine is busy. The four-state simulator gives the same results.
 
 Running a run by hand
 ---------------------

@@ -1073,49 +1073,129 @@ module sfb_tb;
   endtask
 
   // SPARSE PLANS
-  // Level two takes its old rounds from the lowest coarse bin with a source, here coarse bin 7
-  // alone, and a lone node must wait for its last bin even when the engine is idle. The cases
-  // have no such plan, so these samples are counted rather than compared: each wide sample
-  // gives 8 outputs and each round of the node 64, and no bin may underflow.
+  // No generated case has these plans, so their samples are counted rather than compared.
+  // Every sample is read exactly once, and each level-two round gives 8 outputs.
+  int          program_end = 0;
+  logic [7:0]  program_divided = '0;
+
+  task automatic emit(input logic [63:0] word);
+    stim[program_end] = word;
+    program_end++;
+  endtask
+
+  task automatic emit_commit(input logic [63:0] enabled, input logic [7:0] divided);
+    emit(control_word(OP_ENABLE_LO, enabled[31:0]));
+    emit(control_word(OP_ENABLE_HI, enabled[63:32]));
+    emit(control_word(OP_COMMIT, {24'd0, divided}));
+  endtask
+
+  task automatic emit_sample(input int bin, input int value, input logic round_first);
+    emit(sample_word(bin, value, 1'b0, 1'b0, round_first, 8'd0));
+  endtask
+
+  task automatic emit_strobe(input int bin, input int value, input logic [7:0] divided);
+    emit(sample_word(bin, value, 1'b1, 1'b0, 1'b1, program_divided ^ divided));
+    program_divided = divided;
+  endtask
+
+  // The commit runs while the samples before it flow, and its strobe waits for all of them.
+  task automatic emit_stop();
+    emit_commit(64'd0, 8'd0);
+    emit(sample_word(0, 0, 1'b1, 1'b1, 1'b0, program_divided));
+    program_divided = '0;
+  endtask
+
+  task automatic emit_underflow_check();
+    emit(control_word(OP_CHECK_STATUS, 32'h0010_0000));
+  endtask
+
+  function automatic int level(input int n);
+    return 240 * (n % 7) - 720;
+  endfunction
+
+  task automatic emit_node_round(input int first_bin, input int last_bin, input int n);
+    emit_sample(first_bin, level(n), 1'b1);
+    emit_sample(last_bin, level(n + 3), 1'b0);
+  endtask
+
   task automatic sparse_plans();
-    int index;
-    index = SPARSE_BASE;
+    int wide_last;
+    int wide_other;
     if (stim[SPARSE_BASE] != UNLOADED) begin
       fail("case too long for the bench's own program");
       return;
     end
+    program_end = SPARSE_BASE;
+    program_divided = active_divided;
 
-    // wide carrier on coarse bin 7 after the case's last plan, then a plan without enabled bins
-    stim[index++] = control_word(OP_ENABLE_LO, 32'd0);
-    stim[index++] = control_word(OP_ENABLE_HI, 32'd1 << (SPARSE_WIDE_BIN - 32));
-    stim[index++] = control_word(OP_COMMIT, 32'd0);
-    for (int n = 0; n < SPARSE_WIDE_SAMPLES; n++) begin
-      stim[index++] = sample_word(SPARSE_WIDE_BIN, (n % 2 == 0) ? 720 : -720, n == 0, 1'b0, 1'b1,
-                                  (n == 0) ? active_divided : 8'd0);
+    // Coarse bin 7 alone: level two must take its old rounds from it at the swap.
+    emit_commit(64'd1 << 60, 8'd0);
+    emit_strobe(60, 720, 8'd0);
+    for (int n = 1; n < SPARSE_WIDE_SAMPLES; n++) begin
+      emit_sample(60, (n % 2 == 0) ? 720 : -720, 1'b1);
     end
-    stim[index++] = control_word(OP_ENABLE_HI, 32'd0);
-    stim[index++] = control_word(OP_COMMIT, 32'd0);
-    stim[index++] = sample_word(0, 0, 1'b1, 1'b1, 1'b0, 8'd0);
+    emit_stop();
 
-    // node 6 with its first and last bin, started with the engine idle and its last bin late
-    stim[index++] = control_word(OP_ENABLE_HI, (32'd1 << (SPARSE_NODE_FIRST - 32)) |
-                                               (32'd1 << (SPARSE_NODE_LAST - 32)));
-    stim[index++] = control_word(OP_COMMIT, 32'h40);
-    for (int n = 0; n < SPARSE_NODE_ROUNDS; n++) begin
-      stim[index++] = sample_word(SPARSE_NODE_FIRST, 240 * (n % 5) - 480, n == 0, 1'b0, 1'b1,
-                                  (n == 0) ? 8'h40 : 8'd0);
-      if (n == 0) begin
-        stim[index++] = control_word(OP_WAIT, SPARSE_LAST_BIN_DELAY);
+    // Nodes 1 and 6 with bins 0 and 7, wide carriers on coarse bins 2 and 5. With the engine idle
+    // each node must wait for its late bin 7, and level two for the wide carrier that comes last.
+    for (int pass = 0; pass < 2; pass++) begin
+      wide_last = (pass == 0) ? 20 : 44;
+      wide_other = (pass == 0) ? 44 : 20;
+      emit_commit((64'd1 << 8) | (64'd1 << 15) | (64'd1 << 20) | (64'd1 << 44) | (64'd1 << 48) | (64'd1 << 55),
+                  8'h42);
+      emit_strobe(8, level(0), 8'h42);
+      emit_sample(48, level(1), 1'b1);
+      emit(control_word(OP_WAIT, SPARSE_LAST_BIN_DELAY));
+      emit_sample(15, level(2), 1'b0);
+      emit_sample(55, level(3), 1'b0);
+
+      // the nodes run ahead of level two before it starts, as the modulator keeps them
+      for (int n = 1; n < SPARSE_LEAD_ROUNDS; n++) begin
+        emit_node_round(8, 15, n);
+        emit_node_round(48, 55, n + 1);
       end
-      stim[index++] = sample_word(SPARSE_NODE_LAST, 480 - 240 * (n % 3), 1'b0, 1'b0, 1'b0, 8'd0);
+      emit_sample(wide_other, level(4), 1'b1);
+      emit(control_word(OP_WAIT, SPARSE_LAST_WIDE_DELAY));
+      emit_sample(wide_last, level(5), 1'b1);
+      for (int r = 1; r < 8 * SPARSE_LEAD_ROUNDS; r++) begin
+        emit_sample(20, level(r), 1'b1);
+        emit_sample(44, level(r + 2), 1'b1);
+      end
+      for (int n = SPARSE_LEAD_ROUNDS; n < SPARSE_PAIR_ROUNDS; n++) begin
+        emit_node_round(8, 15, n);
+        emit_node_round(48, 55, n + 1);
+        for (int r = 0; r < 8; r++) begin
+          emit_sample(20, level(n + r), 1'b1);
+          emit_sample(44, level(n + r + 2), 1'b1);
+        end
+      end
+      emit_underflow_check();
+      emit_stop();
     end
-    stim[index++] = control_word(OP_WAIT, 32'd0);
-    stim[index++] = control_word(OP_CHECK_STATUS, 32'h0010_0000);
-    stim[index++] = control_word(OP_ENABLE_HI, 32'd0);
-    stim[index++] = control_word(OP_COMMIT, 32'd0);
-    stim[index++] = sample_word(0, 0, 1'b1, 1'b1, 1'b0, 8'h40);
-    stim[index++] = control_word(OP_DRAIN, 32'd0);
-    stim[index++] = WORD_END;
+
+    // Nodes 3 and 4 keep running across a swap that changes their bins, with old rounds left
+    // over, which they must finish before they take the new bins.
+    emit_commit((64'd1 << 24) | (64'd1 << 31) | (64'd1 << 32) | (64'd1 << 39), 8'h18);
+    emit_strobe(24, level(0), 8'h18);
+    emit_sample(31, level(1), 1'b0);
+    emit_node_round(32, 39, 2);
+    for (int n = 1; n < SPARSE_PAIR_ROUNDS; n++) begin
+      emit_node_round(24, 31, n);
+      emit_node_round(32, 39, n + 2);
+    end
+    emit_commit((64'd1 << 25) | (64'd1 << 30) | (64'd1 << 33) | (64'd1 << 38), 8'h18);
+    emit_strobe(25, level(3), 8'h18);
+    emit_sample(30, level(4), 1'b0);
+    emit_node_round(33, 38, 5);
+    for (int n = 1; n < SPARSE_PAIR_ROUNDS; n++) begin
+      emit_node_round(25, 30, n);
+      emit_node_round(33, 38, n + 4);
+    end
+    emit(control_word(OP_WAIT, SPARSE_CHECK_DELAY));
+    emit_underflow_check();
+    emit_stop();
+    emit(control_word(OP_DRAIN, 32'd0));
+    emit(WORD_END);
 
     counting = 1'b1;
     outputs_counted = 0;

@@ -71,14 +71,15 @@ package sfb_tb_pkg;
   localparam int DRAIN_QUIET_CYCLES = 2000;
 
   // SPARSE PLANS
-  localparam int SPARSE_BASE = STIM_WORDS - 1024;   // words of the bench's own program
-  localparam int SPARSE_WIDE_BIN = 60;             // coarse bin 7 as the only source
-  localparam int SPARSE_WIDE_SAMPLES = 120;
-  localparam int SPARSE_NODE_FIRST = 48;           // node 6 with bins 0 and 7 enabled
-  localparam int SPARSE_NODE_LAST = 55;
-  localparam int SPARSE_NODE_ROUNDS = 24;
-  localparam int SPARSE_LAST_BIN_DELAY = 4;        // cycles between the first two samples of the node
-  localparam int SPARSE_OUTPUTS = 8 * SPARSE_WIDE_SAMPLES + 64 * SPARSE_NODE_ROUNDS;
+  localparam int SPARSE_BASE = STIM_WORDS - 4096;   // words of the bench's own program
+  localparam int SPARSE_WIDE_SAMPLES = 120;         // coarse bin 7 alone
+  localparam int SPARSE_PAIR_ROUNDS = 20;           // level-one rounds of each node
+  localparam int SPARSE_LEAD_ROUNDS = 4;            // node rounds sent before level two starts
+  localparam int SPARSE_LAST_BIN_DELAY = 4;         // a node's last bin after its first
+  localparam int SPARSE_LAST_WIDE_DELAY = 64;       // the last wide carrier after the nodes' first round
+  localparam int SPARSE_CHECK_DELAY = 600;          // past the old rounds of a continued node
+  localparam int SPARSE_OUTPUTS = 8 * SPARSE_WIDE_SAMPLES + 2 * 64 * SPARSE_PAIR_ROUNDS +
+                                  2 * 64 * SPARSE_PAIR_ROUNDS;
 
   // FIGURES
   localparam int WINDOW_FIRST_OUTPUT = 200;
