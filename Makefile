@@ -6,6 +6,7 @@ HASH := $(BUILD)/hash
 export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
+include tools/checks.mk
 
 RTL := rtl/sfb_pkg.sv $(filter-out rtl/sfb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDES := $(wildcard rtl/*.svh)
@@ -108,3 +109,5 @@ $(BUILD)/place_detail/$(TOP).png: $(call checkpoint,place_detail) flow/image.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+include ci.mk
