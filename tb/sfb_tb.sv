@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module sfb_tb;
 
   import sfb_tb_pkg::*;
