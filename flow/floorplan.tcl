@@ -245,6 +245,10 @@ set west_bottom [expr {$coarse_top - $wide_height}]
 # the south edge and the ECO's pin window on the east edge.
 lappend channels [list output $east_x [expr {$east_x + $tap_width}] $halo [expr {$east_bottom - 2 * $halo}]]
 
+# The ring's own clock domain takes the south-west corner under the input column, next to the
+# ring pins, so that ring_clk needs only a small tree there.
+lappend channels [list ring 0 $floorplan(ring_width) 0 [expr {$input_bottom - 2 * $halo}]]
+
 foreach {column bottom} [list input $input_bottom "west tap" $west_bottom "east tap" $east_bottom] {
     if {$bottom < 2 * $halo} {
         error "the $column column does not fit the core height"
@@ -259,6 +263,21 @@ foreach {column bottom} [list input $input_bottom "west tap" $west_bottom "east 
 cut_rows -halo_width_x $halo -halo_width_y $halo
 set window_x [expr {$die_width - $floorplan(eco_window_depth)}]
 set window_y [expr {$die_height / 2}]
+
+# The row pieces between the east tap column and the core's east edge are removed. The nearest
+# supply straps stand west of the column, so these pieces would need straps of their own, and
+# those would stand in the ECO window.
+set strip_x [to_dbu [expr {$margin_x + $east_x + $tap_width + $halo}]]
+set strip_y [to_dbu [expr {$margin_y + $east_bottom - $halo}]]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $strip_x && [$box yMax] > $strip_y} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "Rows: $removed pieces east of the east tap column removed"
 proc add_blockage {x1 y1 x2 y2 {density 0}} {
     global block window_x window_y
     if {$x2 > $window_x && $y1 < $window_y} {
@@ -279,7 +298,7 @@ foreach inst $placed {
 set depth $floorplan(mouth_depth)
 foreach channel $channels {
     lassign $channel name x1 x2 y1 y2
-    if {$name eq "output"} continue
+    if {$name in {output ring}} continue
     set x1 [expr {$margin_x + $x1}]
     set x2 [expr {$margin_x + $x2}]
     set y1 [expr {$margin_y + $y1}]

@@ -158,6 +158,34 @@ proc fan_in {registers} {
     dict keys $found
 }
 
+# Registers on ring_clk, directly or behind a clock gate, with the gates and the ring's own logic
+# in front of them
+proc ring_domain {} {
+    global block
+    set ring_net [[$block findBTerm ring_clk] getNet]
+    set clock_nets [list $ring_net]
+    set members {}
+    foreach iterm [$ring_net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            lappend clock_nets [[$inst findITerm GCLK] getNet]
+            lappend members $inst
+        }
+    }
+    set registers {}
+    foreach net $clock_nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst findITerm D] ne "NULL"} { lappend registers $inst }
+        }
+    }
+    lappend members {*}$registers
+    foreach inst [fan_in $registers] {
+        if {[regexp {^u_ring} [plain_name $inst]]} { lappend members $inst }
+    }
+    return $members
+}
+
 set claims [dict create]
 foreach group [$block getGroups] {
     set name [$group getName]
@@ -171,6 +199,8 @@ foreach group [$block getGroups] {
         set members [with_prefix {u_coarse.}]
     } elseif {$name eq "channel_output"} {
         set members [with_prefix {u_output.}]
+    } elseif {$name eq "channel_ring"} {
+        set members [ring_domain]
     } else {
         continue
     }

@@ -28,6 +28,7 @@ set floorplan(pair_gap) 20.0              ;# back to back between two pairs
 set floorplan(adder_share) 0.25           ;# final-adder channel's share of the free width
 set floorplan(mouth_depth) 20.0           ;# partial blockage at a channel's open end
 set floorplan(mouth_density) 50           ;# percent of the sites that placement may fill there
+set floorplan(ring_width) 200.0           ;# ring_clk corner west of the input capture, um
 
 # ECO window on the southern half of the east edge, free of pins, blockages and halos
 set floorplan(eco_window_depth) 50.0      ;# from the die's east edge, um
@@ -49,7 +50,7 @@ set pdn(rail_width) 0.44
 set pdn(strap_layer) TopMetal1
 set pdn(strap_width) 6.0
 set pdn(strap_pitch) 100.0
-set pdn(strap_offset) 20.0
+set pdn(window_clearance) 2.0             ;# last strap's edge to the ECO window, um
 set pdn(macro_strap_width) 2.0
 set pdn(macro_strap_pitch) 20.0
 

@@ -200,10 +200,17 @@ def check_keep_outs(check, layout, boxes, core, settings):
     die_x1, die_y1, die_x2, die_y2 = layout.die
     depth = round(float(settings["floorplan.eco_window_depth"]) * layout.units)
     window = (die_x2 - depth, die_y1, die_x2, (die_y1 + die_y2) // 2)
+    def in_window(shape):
+        return overlaps(shape[1:], window) or (shape[3] >= die_x2 and shape[2] < window[3])
+
     intruders = [name for name, pin in layout.pins.items() if pin["use"] not in SUPPLY_USES
-                 and any(overlaps(shape[1:], window) or (shape[3] >= die_x2 and shape[2] < window[3]) for shape in pin["shapes"])]
+                 and any(in_window(shape) for shape in pin["shapes"])]
     check.require(not intruders, "no signal pin in the ECO window",
                   f"signal pins in the ECO window on the south half of the east edge: {', '.join(sorted(intruders)[:8])}")
+    supplies = sorted({f"{name} at x {shape[1] / layout.units:.2f} um" for name, pin in layout.pins.items()
+                       if pin["use"] in SUPPLY_USES for shape in pin["shapes"] if in_window(shape)})
+    check.require(not supplies, "no supply pin in the ECO window",
+                  f"supply pins in the ECO window on the south half of the east edge: {', '.join(supplies[:4])}")
     blocked = [box for box in layout.blockages if overlaps(box, window)]
     check.require(not blocked, "no placement blockage or halo in the ECO window",
                   f"{len(blocked)} placement blockages or halos reach into the ECO window, such as {blocked[:1]}")

@@ -14,7 +14,7 @@ COMPONENTS 6 ;
     - u_ring.stage_q\[0\]$_DFF_PN0_ sg13g2_sdfrbpq_1 + PLACED ( 60000 50000 ) N ;
     - u_engine.result_q\[0\]$_DFF_P_ sg13g2_sdfrbpq_1 + PLACED ( 900000 50000 ) N ;
 END COMPONENTS
-PINS 6 ;
+PINS 7 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
@@ -39,6 +39,10 @@ PINS 6 ;
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
         + PLACED ( 360 50000 ) N ;
+    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
+      + PORT
+        + LAYER TopMetal1 ( -3000 -200000 ) ( 3000 200000 )
+        + FIXED ( 1980000 220000 ) N ;
 END PINS
 BLOCKAGES 1 ;
     - PLACEMENT RECT ( 1960000 100000 ) ( 1990000 300000 ) ;
