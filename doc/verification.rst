@@ -459,6 +459,8 @@ What is not checked
   20 rounds, because the sender keeps the FIFOs as full as its credits allow.
 - A strobe and a command that reach the core in the same cycle, and a ring read of ``STATUS`` while a
   status word arrives, are not aimed at.
+- No run breaks the lead rule, so level two never reads an unwritten coarse sample, and the coarse
+  buffer's deficit handling is not exercised.
 - TAPS other than the default, and clock periods other than 8.333 ns, are not run by the sign-off
   list. The bench itself passed at 10 ns on four runs.
 - Scan is held off. The scan chains are checked by the project's shift simulation.
