@@ -12,7 +12,7 @@ RTL := rtl/sfb_pkg.sv $(filter-out rtl/sfb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDES := $(wildcard rtl/*.svh)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/load.tcl flow/settings.tcl $(CONSTRAINTS)
-STAGES := floorplan scan pdn place_global scan_stitch place_detail
+STAGES := floorplan scan pdn place_global scan_stitch place_detail cts repair_timing
 
 # A stage depends on the content of its inputs, not on their dates: each input has a stamp that
 # changes only when the input's checksum does.
@@ -62,6 +62,8 @@ $(eval $(call stage_rule,pdn,$(call checkpoint,scan)))
 $(eval $(call stage_rule,place_global,$(call checkpoint,pdn)))
 $(eval $(call stage_rule,scan_stitch,$(call checkpoint,place_global)))
 $(eval $(call stage_rule,place_detail,$(call checkpoint,scan_stitch)))
+$(eval $(call stage_rule,cts,$(call checkpoint,place_detail)))
+$(eval $(call stage_rule,repair_timing,$(call checkpoint,cts)))
 
 # CHECKS
 # The flow through global placement, held to complete constraints, legal macros and connected

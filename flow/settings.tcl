@@ -4,6 +4,10 @@ set design(threads) 8
 set design(site) CoreSite
 set design(sram_masters) {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
+# TIMING
+set timing(corners) {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C}
+set timing(rc_scale) {slow 1.1 fast 0.9}
+
 # FLOORPLAN
 set floorplan(utilization) 0.52
 set floorplan(aspect) 2.0                 ;# die width over height
@@ -64,3 +68,28 @@ set scan(band) 30.0                       ;# serpentine band height inside a cha
 set place(density) 0.60
 set place(seed) 1
 set place(setup_margin) 0.0
+
+# CLOCK TREE
+set cts(tree_layers) Metal4-Metal5       ;# trunk, H-tree and leaf buffers; register nets route with the signals
+set cts(levels) 4                        ;# H-tree levels below the centre, 16 leaf regions
+set cts(buffer_distance) 400.0
+set cts(entry_depth) 10.0                ;# first trunk buffer above the core's south edge, um
+set cts(macro_clearance) 5.0             ;# tree buffers to a macro's halo, um
+set cts(tree_buffer) sg13g2_buf_16
+set cts(sram_buffer) sg13g2_buf_8
+set cts(sram_offset) 0.3                 ;# SRAM clock ahead of its registers at the slow corner, ns
+set cts(sram_tolerance) 0.08
+set cts(clock_gate) sg13g2_slgcp_1
+set cts(leaf_buffers) {sg13g2_buf_8 sg13g2_buf_16}   ;# from the registers up, the last for all above
+set cts(leaf_levels) 5                   ;# buffers between a region's tap and its registers
+set cts(gated_levels) 3                  ;# buffers between a clock gate and its registers
+set cts(ring_levels) 3
+set cts(ring_gated_levels) 2
+set cts(fanout) 8                        ;# the library's fanout limit binds clock nets too
+set cts(fill) 0.8                        ;# share of the fanout limit that a cluster of registers is planned to use
+set cts(split_slack) 0.5                 ;# a halving may move its cut this share off the middle count
+
+# TIMING REPAIR
+set repair(setup_margin) 0.05
+set repair(hold_margin) 0.1
+set repair(reset_levels) 4               ;# buffers between the core reset's mux and its pins

@@ -1,0 +1,142 @@
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set library [lindex [[ord::get_db] getLibs] 0]
+set tree_cells {}
+
+proc to_dbu {value} {
+    global dbu
+    expr {round($value * $dbu)}
+}
+
+proc microns {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+# Places a buffer of the tree at x y (um) on the input net, and returns its output net, which
+# takes the input's kind of signal.
+proc tree_buffer {name master x y input} {
+    global block library
+    set inst [odb::dbInst_create $block [$library findMaster $master] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType [$input getSigType]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus PLACED
+    lappend ::tree_cells $inst
+    return $output
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centroid {points} {
+    set count [llength $points]
+    list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / $count}]
+}
+
+# The point nearest the centroid, which lies among the points' own cells, where a centroid can
+# fall on a macro between two channels.
+proc medoid {points} {
+    lassign [centroid $points] x y
+    set nearest [lindex [lsort -real -index 0 [lmap point $points {
+        list [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}] $point
+    }]] 0]
+    lindex $nearest 1
+}
+
+# A buffer joins the channel region of the cell that it stands by, or legalization would move it
+# out of the channel, across a macro.
+proc join_region {buffer cell} {
+    set group [$cell getGroup]
+    if {$group ne "NULL"} {
+        $group addInst $buffer
+    }
+}
+
+# Splits {iterm x y} points into the given number of groups of near equal count. Each halving
+# takes the cut, on either axis and near the middle count, that leaves the two halves the
+# smallest spans, so that a group does not reach across a macro to registers on its far side.
+# No group gets more points than the capacity.
+proc split_points {points groups capacity} {
+    global cts
+    if {$groups <= 1 || [llength $points] <= 1} {
+        return [list $points]
+    }
+    set first [expr {$groups / 2}]
+    set count [llength $points]
+    set middle [expr {double($count) * $first / $groups}]
+    set low [expr {max(1, $count - ($groups - $first) * $capacity, int(floor($middle * (1 - $cts(split_slack)))))}]
+    set high [expr {min($count - 1, $first * $capacity, int(ceil($middle * (1 + $cts(split_slack)))))}]
+    if {$low > $high} {
+        set low [set high [expr {int(round($middle))}]]
+    }
+    set best {}
+    foreach axis {1 2} {
+        set sorted [lsort -real -index $axis $points]
+        for {set cut $low} {$cut <= $high} {incr cut} {
+            set cost 0.0
+            foreach part [list [lrange $sorted 0 $cut-1] [lrange $sorted $cut end]] {
+                set xs [lmap point $part { lindex $point 1 }]
+                set ys [lmap point $part { lindex $point 2 }]
+                set cost [expr {$cost + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            }
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $axis $cut]
+            }
+        }
+    }
+    lassign $best cost axis cut
+    set sorted [lsort -real -index $axis $points]
+    concat [split_points [lrange $sorted 0 $cut-1] $first $capacity] \
+        [split_points [lrange $sorted $cut end] [expr {$groups - $first}] $capacity]
+}
+
+# Drives the points from the net through the given number of buffer levels. The lowest buffers
+# each take a cluster of up to the library's fanout limit, and the levels above share out the
+# clusters with an equal fanout. A clock gate is too weak for more than one load, so behind a
+# gate the first level is a single buffer beside it.
+proc drive {net points levels name {upper 0} {spare 0} {gate ""}} {
+    global cts
+    if {[llength $points] == 0} return
+    set cluster [expr {int($cts(fanout) * $cts(fill))}]
+    if {$gate ne ""} {
+        lassign [$gate getLocation] x y
+        set output [tree_buffer "${name}_0" $cts(tree_buffer) [microns $x] [microns $y] $net]
+        join_region [lindex $::tree_cells end] $gate
+        drive $output $points [expr {$levels - 1}] "${name}_0"
+        return
+    }
+    if {$levels == 0} {
+        if {[llength $points] > $cts(fanout)} {
+            error "clock net [$net getName] would drive [llength $points] sinks"
+        }
+        foreach point $points {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        return
+    }
+    if {$upper == 0} {
+        set clusters [expr {ceil(double([llength $points]) / $cluster)}]
+        set upper [expr {$levels == 1 ? 1 : max(2, min($cts(fanout), int(ceil(pow($clusters, 1.0 / $levels)))))}]
+    }
+    set planned [expr {$cluster * pow($upper, $levels - 1)}]
+    set capacity [expr {int($cts(fanout) * pow($upper, $levels - 1))}]
+    set groups [expr {min($cts(fanout) - $spare, int(ceil([llength $points] / $planned)))}]
+    set index 0
+    foreach group [split_points $points $groups $capacity] {
+        set master [lindex $cts(leaf_buffers) [expr {min($levels, [llength $cts(leaf_buffers)]) - 1}]]
+        set nearest [medoid $group]
+        set output [tree_buffer "${name}_$index" $master {*}[lrange $nearest 1 2] $net]
+        join_region [lindex $::tree_cells end] [[lindex $nearest 0] getInst]
+        drive $output $group [expr {$levels - 1}] "${name}_$index" $upper
+        incr index
+    }
+}
