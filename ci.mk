@@ -2,8 +2,8 @@
 # Each step runs on its own, so that one failure does not hide the others, and the last line
 # counts them.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-signoff ci-model xcheck-rtl test-xcheck-fails ci-flow check-floorplan test-check-floorplan \
-    scan-shift test-scan-shift-fails equivalence ci-early
+CI_STEPS := ci-signoff ci-model ci-flow check-floorplan test-check-floorplan xcheck-rtl xcheck-netlist \
+    test-xcheck-fails scan-shift test-scan-shift-fails equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
