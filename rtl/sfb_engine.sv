@@ -24,21 +24,6 @@ module sfb_engine #(
 
   `include "sfb_coefficients.svh"
 
-  // COEFFICIENT TABLE
-  // The table is built once at elaboration, so the run-time lookup is a plain index.
-  localparam int COEFFICIENTS = 8 * TAPS;
-
-  function automatic logic [14*COEFFICIENTS-1:0] coefficient_table();
-    logic [14*COEFFICIENTS-1:0] table_bits;
-    table_bits = '0;
-    for (int index = 0; index < COEFFICIENTS; index++) begin
-      table_bits[14*index +: 14] = sfb_coefficient(TAPS, index);
-    end
-    return table_bits;
-  endfunction
-
-  localparam logic [14*COEFFICIENTS-1:0] TABLE = coefficient_table();
-
   localparam int PAIRS = (TAPS + 1) / 2;
 
   // TAP READ REQUEST
@@ -128,7 +113,7 @@ module sfb_engine #(
     assign age = offset[4] ? offset[3:0] + 4'(TAPS) : offset[3:0];
 
     always_ff @(posedge operand_clk[s / 2]) begin
-      coefficient_q <= $signed(TABLE[14*{age, branch_index} +: 14]);
+      coefficient_q <= sfb_coefficient(TAPS, int'({age, branch_index}));
       take_new_q <= (age == 4'd0);
       take_old_q <= (age != 4'd0) && (age <= branch_depth);
     end
