@@ -16,10 +16,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The sign-off command's own checks of the sources: the lock, design.json, every bench run and the
-# mutants.
+# The sign-off command's own checks of the sources: the lock, design.json, every bench run, coverage
+# and the mutants.
 ci-signoff:
-	signoff run signoff/sfb.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff
+	signoff run signoff/sfb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
