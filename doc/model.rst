@@ -106,10 +106,9 @@ runs. The estimate assumes these delays:
 The estimate gives 46 cycles on the latency case. The cases still keep the lead rules and show no
 unintended underflow with ring frames of 260 cycles, a credit delay of 6 or a coarse delay of 26.
 
-With the due order of the specification (lowest index first), a plan that starts seven nodes at
-one round each underflows nodes 6 and 7 about 128 cycles after level two starts in the estimate,
-because nodes 0 to 5 fall due again before them. A due order by lowest lead removes it. The cases
-avoid this start, as described below.
+Due nodes are taken by lowest lead, as in the specification. With the lowest index first instead,
+the first plan of ``swap_divide`` (seven nodes sent in signal-time order) underflows nodes 5 and 6
+in the estimate, because the lower nodes fall due again before them.
 
 Stimulus conventions
 --------------------
@@ -118,7 +117,8 @@ Stimulus conventions
   sits at the round in which it starts, and the first sample of each round of a divided group,
   and every wide sample, have bit 34 set, so bit 34 marks every sample that costs a credit.
 - When level two is stopped, the first four rounds of every node go ahead of the wide samples,
-  so level two starts with the nodes well ahead (see the due order above).
+  so level two starts with the nodes well ahead. The first plan of ``swap_divide`` is the
+  exception and keeps signal-time order.
 - The strobe sample is taken from a group that is not regrouped, where the plan has one. At the
   first strobe after a reset the only candidates may be regrouped groups. The bench restarts the
   count at 32 before it charges the strobe sample, so that group holds 31 credits after it.
@@ -129,6 +129,9 @@ Stimulus conventions
   the bench reads the ring.
 - A withheld sample is never the first of its round, and its release count is 32 plus the rounds
   or reads of its group up to and including the one that finds it missing.
+- A core reset pulse in scan mode (``CORE_RESET`` with bit 17) is a core reset for the model. One
+  that cuts a command transfer (bit 18) stands just before its ``COMMIT``, so the commit belongs
+  to the new section, and the estimate takes it at its delay after the command frame.
 
 Cases
 -----
@@ -154,10 +157,13 @@ Cases
      - 1,472
      - 4,500
    * - ``swap_divide``
-     - wide carriers, then coarse bins 1 and 2 divided (two started nodes) and node 6 stopped
-     - 2,716
-     - 3,456
-     - 8,500
+     - five plans in turn: coarse bins 0 to 6 divided with seven bins each and sent in signal-time
+       order after the reset, wide carriers with nodes 3, 4 and 6, coarse bins 1 and 2 divided (two
+       started nodes) with node 6 stopped, eight wide carriers, and the seven nodes again, started
+       with 20 old level-two rounds at the strobe and the last first sample 94 cycles after it
+     - 6,289
+     - 7,296
+     - 16,200
    * - ``swap_merge``
      - nodes 1 and 2 merged into wide carriers, node 3 continued with another enable set
      - 1,987
@@ -190,11 +196,12 @@ Cases
      - 2,048
      - 5,960
    * - ``core_reset``
-     - a core reset in traffic with ``in_valid`` in the first cycle after it, STATUS after it, and a
-       new plan in a second section
-     - 1,087
-     - 896 + 1,728
-     - 8,000
+     - a core reset in traffic with ``in_valid`` in the first cycle after it and STATUS after it, a
+       core reset pulse in scan mode at the start of a level-two round, two more that cut a
+       commit's command transfer at 166 and 220 ns, and a new plan that runs node 0 after each
+     - 2,104
+     - 896 + 768 + 768 + 768 + 1,728
+     - 12,930
    * - ``ring_reset``
      - a ring reset in traffic with a frame in the first cycle after it, then a commit and a swap
        that starts node 4, compared without a break
@@ -216,7 +223,7 @@ Cases
 The cycles are the estimate for the case words from the end of the first reset to the last
 sample. They leave out what the bench does around a case (register checks, reset sweeps).
 
-The cases are generated for TAPS = 8. For another TAPS they are generated again with
+The cases are generated for TAPS = 6. For another TAPS they are generated again with
 ``--taps``.
 
 Model tests
@@ -239,9 +246,10 @@ Model tests
   10.9 and 4.2), where a stand-in that wraps instead of saturating is off by 58,338 LSB;
 - that the generator writes the committed files again byte for byte, and that the model gives
   the committed expected files from the committed stimulus;
-- the cycle estimate of every case (lead rules, intended underflows and drops, 32 credits at the
-  end, STATUS at each read, under 20,000 cycles), a case with a short old superframe that the
-  lead check refuses, and a STATUS read inside a swap that the status check refuses.
+- the cycle estimate of every case (lead rules, exactly 20 old rounds at the seven-node strobe of
+  ``swap_divide``, intended underflows and drops, 32 credits at the end, STATUS at each read, under
+  20,000 cycles), a case with a short old superframe that the lead check refuses, and a STATUS
+  read inside a swap that the status check refuses.
 
 Regenerating
 ------------

@@ -23,7 +23,8 @@ Clocks and cycles
 ``clk`` has the period given by ``+period_ns`` (8.333 ns by default). ``ring_clk`` runs at 40 ns and
 starts 7.3 ns after time zero. On the 1 ps grid ``clk`` comes out at 8.334 ns, so the phase of the
 ring clock drifts by one ``clk`` period in about 100 us and the crossings see every phase over a
-run. ``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0.
+run. ``scan_en`` and ``scan_in`` are held at 0, and so is ``scan_mode`` except around the core
+reset pulses of ``core_reset``.
 
 We handle the modulator and DAC buses on the falling edge of ``clk``. At each falling edge the bench
 first samples ``in_credit``, ``out_valid`` and ``out_data``, then drives the inputs for the next
@@ -164,7 +165,10 @@ after a comment line that names the generator. The opcode is in bits 63:60.
      - ``CORE_RESET``
      - ``rst_n`` low for the cycles in 15:0 from the word on. With bit 16 set the bench drives
        ``in_valid`` (bin 0, data 0) in the first cycle after the release, which the block must
-       ignore.
+       ignore. With bit 17 set the reset is instead a pulse in scan mode after the first output of
+       a level-two round. With bit 18 also set it cuts the command transfer of the ``COMMIT`` that
+       follows the word, the ns in 15:0 after the ring edge that samples bit 39 of the command
+       frame.
    * - 8
      - ``RING_RESET``
      - ``ring_rst_n`` low for the ``ring_clk`` cycles in 15:0. With bit 16 set a read frame of
@@ -211,8 +215,10 @@ add procedures of the bench to their case.
      - ``FIGURE latency_cycles``, from the cycle that the marked sample is on the port to the first
        ``out_valid`` after it, at most 52
    * - ``swap_divide``
-     - a regroup from wide carriers to divided coarse bins that starts two nodes and stops one
-     - no gap in ``out_valid`` across the swap
+     - seven nodes as the first plan after a reset, sent in signal-time order, a regroup from wide
+       carriers to divided coarse bins that starts two nodes and stops one, and a regroup from eight
+       wide carriers that starts seven nodes at the minimum lead
+     - no gap in ``out_valid`` across the swaps
    * - ``swap_merge``
      - a regroup that merges two nodes into wide carriers and changes a node's enable set
      - no gap in ``out_valid`` across the swap
@@ -231,8 +237,10 @@ add procedures of the bench to their case.
      - a 33rd sample into a full FIFO and samples for disabled bins
      - ``overflow`` after each
    * - ``core_reset``
-     - a core reset in traffic with ``in_valid`` in the first cycle after it, then a new plan
-     - the cut section as a prefix, the second section in full, plus the status sweep below
+     - a core reset in traffic with ``in_valid`` in the first cycle after it, then three core reset
+       pulses in scan mode, each followed by a new plan
+     - the four cut sections as prefixes, the last section in full, plus the pulses and the status
+       sweep below
    * - ``ring_reset``
      - a ring reset in traffic with a frame in the first ring cycle after it, then a commit and a
        swap that starts a node
@@ -286,6 +294,48 @@ each level-two round gives 8 outputs.
 
 ``underflow`` must stay clear in every start, the four must give exactly 6,080 outputs, and every
 group must end with 32 credits.
+
+Seven nodes at the minimum lead in ``swap_divide``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case starts with a plan that divides coarse bins 0 to 6, each with its seven legal narrow
+bins, and sends it in signal-time order: round 0 of every node, then round 1, and so on. Level
+two must then wait until no node is ready. The case ends with a strobe from eight wide carriers
+to the same plan, which starts seven nodes at once. The sender would keep the old FIFOs full, so
+the case waits 188 cycles after the last old sample, and the old plan then holds exactly 20
+level-two rounds at the strobe. It also waits 44 cycles after the strobe, so the last bin of the
+new plan gets its first sample about 94 cycles after it. Both are the limits that the
+specification sets for the modulator. The cycle estimate (:doc:`model`) gives 20 old rounds for
+waits from 181 to 196 cycles, and the generator fails when the case leaves any other count.
+
+Core reset pulses in ``core_reset``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After its first core reset the case gives three resets that bypass the reset synchronizer. For
+each, ``scan_mode`` rises with ``scan_en`` low at a falling edge of ``clk``, ``rst_n`` goes low at a
+later falling edge for a quarter of a period, and ``scan_mode`` falls four cycles after the pulse.
+The pulse therefore lies between two rising edges, and only flops with an asynchronous reset see
+it.
+
+- The first comes after the first output of a level-two round, so the engine holds that round's
+  results.
+- The second and the third cut a commit's command transfer. In a simulation that watched the
+  core's acknowledge, it was high from about 150 ns to 260 ns after the ring edge that samples bit
+  39 of the command frame. The second pulse comes at 166 ns, before the ring has seen the
+  acknowledge, and the third at 220 ns, after it.
+
+The bench then checks what the specification asks after any core reset: ``out_valid`` low until a
+new plan runs, 32 credits for every group within 300 cycles, ``STATUS`` cleared, and exact outputs
+of the next plan, which runs node 0, so that a level-one result left over in the engine would show.
+After a pulse that cuts a command, ``pending`` must fall with ``refused`` and ``write_refused``
+clear. The core may do the cut command again, so the plan is either armed or the bench commits it
+once more, and the bench holds the plan's samples back until the reset credits are counted. At
+8.333 ns this revision repeats the command cut at 166 ns and not the one cut at 220 ns. The
+specification gives no rule for ``in_valid`` near a release that the synchronizer does not delay,
+so the bench sends nothing around the pulses.
+
+A pulse aimed at a level-two round fails when no output comes within 64 cycles, and a pulse for a
+command transfer fails when no ``COMMIT`` follows it before the end of the case.
 
 Status sweep in ``core_reset``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,8 +401,9 @@ Design review
        scripts
    * - S1
      - ``swap_divide``, ``latency``, ``credit_window``, ``commit_rules``
-     - exact samples and no gap at regroups that start nodes, level two waiting for every source of
-       the first plan after a reset, and a lone node waiting for its last bin
+     - exact samples and no gap at regroups that start nodes (seven at once at the minimum lead),
+       level two waiting for every source of the first plan after a reset (seven nodes sent in
+       signal-time order among them), and a lone node waiting for its last bin
    * - S2
      - ``underflow``
      - exact samples after each withheld sample, ``overflow`` clear, 32 credits at the end
@@ -386,8 +437,8 @@ one thread.
      - 0.04
      - pass, 46 cycles
    * - ``swap_divide``
-     - 8,990
-     - 0.06
+     - 16,689
+     - 0.17
      - pass
    * - ``swap_merge``
      - 9,028
@@ -410,8 +461,8 @@ one thread.
      - 0.04
      - pass
    * - ``core_reset``
-     - 15,450
-     - 0.09
+     - 20,936
+     - 0.17
      - pass
    * - ``ring_reset``
      - 37,063
@@ -427,7 +478,7 @@ one thread.
      - 0.09
      - pass
 
-The twelve runs take about 1.3 s together, and up to 1.8 s when the machine is busy. The four-state simulator gives the same results.
+The twelve runs take about 1.5 s together, and up to 2.3 s when the machine is busy. The four-state simulator gives the same results.
 
 Running a run by hand
 ---------------------
@@ -455,12 +506,13 @@ What is not checked
 - Which phase of a transfer each point of the two reset sweeps hits is not observed. The offsets are
   spread over the transfer, and the ring clock drifts against ``clk``.
 - Ring resets are swept over the command transfer only, not over the status transfer.
-- No case starts seven nodes at one strobe, and none holds a regroup at exactly the minimum lead of
-  20 rounds, because the sender keeps the FIFOs as full as its credits allow.
+- The old lead at a strobe is set by the waits of a case and known from the cycle estimate. The
+  bench does not see it.
 - A strobe and a command that reach the core in the same cycle, and a ring read of ``STATUS`` while a
   status word arrives, are not aimed at.
 - No run breaks the lead rule, so level two never reads an unwritten coarse sample, and the coarse
   buffer's deficit handling is not exercised.
 - TAPS other than the default, and clock periods other than 8.333 ns, are not run by the sign-off
   list. The bench itself passed at 10 ns on four runs.
-- Scan is held off. The scan chains are checked by the project's shift simulation.
+- Scan is held off apart from the pulses of ``core_reset``. The scan chains are checked by the
+  project's shift simulation.

@@ -3,6 +3,7 @@
 import argparse
 import os
 import sys
+from dataclasses import dataclass
 
 import numpy as np
 
@@ -27,6 +28,41 @@ FULL_SCALE = 2047
 COMMIT_LEAD = 176
 SUPERFRAME = COMMIT_LEAD + 40
 CHECK_GAP = 16
+
+# Seven nodes started at the minimum lead. In the estimate the wait after the wide superframe
+# leaves 20 old level-two rounds at the strobe for waits of 181 to 196 cycles, so 188 sits in
+# the middle. The wait after the strobe puts the last first sample of the new plan at 94 cycles.
+SEVEN_ROUNDS = 160
+SEVEN_COMMIT = 120
+WIDE_ROUNDS = 160
+MINIMUM_OLD_ROUNDS = 20
+MINIMUM_LEAD_WAIT = 188
+FIRST_SAMPLE_WAIT = 44
+
+# Sections ended by a core reset pulse in scan mode. In simulation the core's acknowledge of a
+# command was high from about 150 ns to 260 ns after the ring edge that samples the frame's last
+# bit. A pulse at 166 ns comes before the ring has seen it and one at 220 ns after, so the two
+# take both outcomes that the specification allows: the command done again after the reset, or
+# not.
+PULSE_ROUNDS = 96
+REPEAT_NS = 166
+NO_REPEAT_NS = 220
+
+
+@dataclass
+class ScanReset(CoreReset):
+    """A core reset pulse shorter than a clk cycle, given with scan_mode high.
+
+    The bench gives it just after a level-two round starts or, with command_ns, that long after
+    the ring edge that samples the last bit of the next command frame. The model takes it as any
+    core reset.
+    """
+    cycles: int = 0
+    drive_valid: bool = False
+    command_ns: int = 0
+
+    def encode(self):
+        return vectors.OP_CORE_RESET << 60 | int(self.command_ns > 0) << 18 | 1 << 17 | self.command_ns
 
 
 def make_plan(nodes=None, wide=()):
@@ -65,6 +101,7 @@ class Case:
         self.armed = None
         self.carriers = {}
         self.timing = timing.TimingParameters()
+        self.minimum_lead = []  # strobe words that must leave exactly the minimum old lead
 
     # CONTROL WORDS
 
@@ -105,6 +142,11 @@ class Case:
 
     def wait(self, cycles):
         self.ops.append(Wait(cycles))
+
+    def core_reset(self, operation):
+        self.ops.append(operation)
+        self.plan = EMPTY_PLAN
+        self.armed = None
 
     # SIGNAL
 
@@ -246,14 +288,33 @@ def case_latency(taps):
     return case
 
 
-def case_swap_divide(taps):
+def case_swap_divide(taps, strobe_wait=None, first_wait=None):
     case = Case("swap_divide", 103, taps)
+    seven = make_plan({group: LEGAL_NARROW for group in range(7)}, wide=(7,))
     first = make_plan({3: (0, 2, 5, 7), 4: LEGAL_NARROW, 6: (1, 3, 6)}, wide=(0, 1, 2, 5, 7))
     second = make_plan({1: LEGAL_NARROW, 2: (0, 1, 3, 6), 3: (0, 2, 5, 7), 4: LEGAL_NARROW, 6: ()},
                        wide=(0, 5, 7))
-    case.commit(first)
+    wide = make_plan(wide=range(GROUPS))
+    wait = MINIMUM_LEAD_WAIT if strobe_wait is None else strobe_wait
+    first_wait = FIRST_SAMPLE_WAIT if first_wait is None else first_wait
+
+    # Seven nodes after the reset, in signal-time order: level two waits until no node is ready.
+    case.commit(seven)
+    slots = case.slots(seven, SEVEN_ROUNDS, lead_rounds=0)
+    case.superframe(seven, slots=slots, events={SEVEN_COMMIT: [lambda: case.commit(first)]})
+
     case.superframe(first, SUPERFRAME, events={COMMIT_LEAD: [lambda: case.commit(second)]})
-    case.superframe(second, SUPERFRAME, events={COMMIT_LEAD: [case.close_at(second)]})
+    case.superframe(second, SUPERFRAME, events={COMMIT_LEAD: [lambda: case.commit(wide)]})
+
+    # The sender ends the wide superframe with full FIFOs, and the wait lets level two read them
+    # down to the minimum old lead before the strobe that starts seven nodes.
+    case.superframe(wide, WIDE_ROUNDS, events={
+        SEVEN_COMMIT: [lambda: case.commit(seven)],
+        WIDE_ROUNDS: [lambda: case.wait(wait)],
+    })
+    slots = case.superframe(seven, SEVEN_ROUNDS, after_strobe=[Wait(first_wait)],
+                            events={SEVEN_COMMIT: [case.close_at(seven)]})
+    case.minimum_lead.append(next(index for index, op in enumerate(case.ops) if op is slots[0][0]))
     case.finish()
     return case
 
@@ -397,15 +458,29 @@ def case_core_reset(taps):
     case = Case("core_reset", 109, taps)
     first = make_plan({1: (0, 1, 2), 5: LEGAL_NARROW}, wide=(0, 2))
     second = make_plan({0: (1, 2, 5), 4: LEGAL_NARROW}, wide=(3, 6))
+    third = make_plan({0: (0, 3, 6, 7), 2: (1, 5)}, wide=(1, 5, 7))
+    fourth = make_plan({0: LEGAL_NARROW, 6: (2, 3)}, wide=(3, 4))
+    fifth = make_plan({0: (1, 2, 5, 6), 3: LEGAL_NARROW}, wide=(1, 7))
     case.commit(first)
     case.superframe(first, 112, events={104: [lambda: case.wait(0)]})
-    case.ops.append(CoreReset(8, drive_valid=True))
-    case.plan = EMPTY_PLAN
-    case.armed = None
+    case.core_reset(CoreReset(8, drive_valid=True))
     case.settled_check(swap=False, running=False)
     case.commit(second)
     case.check(swap=False, running=False)
-    case.superframe(second, SUPERFRAME, events={COMMIT_LEAD: [case.close_at(second)]})
+
+    # Every later plan runs node 0, which a level-one result left over from a pulse would reach.
+    case.superframe(second, PULSE_ROUNDS, events={PULSE_ROUNDS - 8: [lambda: case.wait(0)]})
+    case.core_reset(ScanReset())
+    case.settled_check(swap=False, running=False)
+    case.commit(third)
+
+    def cut_commit(plan, delay):
+        case.core_reset(ScanReset(command_ns=delay))
+        case.commit(plan)
+
+    case.superframe(third, PULSE_ROUNDS, events={PULSE_ROUNDS: [lambda: cut_commit(fourth, REPEAT_NS)]})
+    case.superframe(fourth, PULSE_ROUNDS, events={PULSE_ROUNDS: [lambda: cut_commit(fifth, NO_REPEAT_NS)]})
+    case.superframe(fifth, SUPERFRAME, events={COMMIT_LEAD: [case.close_at(fifth)]})
     case.finish()
     return case
 
@@ -524,6 +599,11 @@ def build(case_function, taps=DEFAULT_TAPS):
 def verify(case, report):
     """Problems that the cycle estimate finds with a case, as a list of strings."""
     problems = list(report.lead_rule_errors())
+    for index in case.minimum_lead:
+        rounds = [strobe.old_rounds for strobe in report.strobes if strobe.index == index and strobe.acted]
+        if rounds != [MINIMUM_OLD_ROUNDS]:
+            problems.append(f"strobe word {index}: old level-two rounds {rounds}, "
+                            f"not the minimum {MINIMUM_OLD_ROUNDS}")
     withheld = [op for op in case.ops if isinstance(op, Sample) and op.withhold]
     expected_underflows = sorted(str(op.bin) for op in withheld)
     seen = sorted(str(bin_index) for _, _, bin_index in report.underflows)

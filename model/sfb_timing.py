@@ -21,6 +21,7 @@ class TimingParameters:
     status_settle: int = 64      # the bench's wait before it reads STATUS
     status_lag: int = 60         # two status transfers from the core to the ring
     commit_extra_frames: int = 0  # interrupted commands of the ring reset run
+    clk_ns: float = 8.333
     pending_settle: int = 100    # command acted on until pending reads low
     visible_delay: int = 3       # port cycle to the first pick that sees the sample
     coarse_delay: int = 22       # level-one pick to coarse samples readable by level two
@@ -299,7 +300,7 @@ class Block:
             if all(self.fifo[b] and self.fifo[b][0] <= time for b in bins):
                 ready.append(group)
         if due:
-            return due[0]
+            return min(due, key=lambda group: (self._lead(group), group))
         for offset in range(1, GROUPS + 1):
             group = (self.last_picked + offset) % GROUPS
             if group in ready:
@@ -385,6 +386,7 @@ class Sender:
         self.sent_at = {}
         self.probes = {}
         self.finished = False
+        self.cut_command = 0  # cycles from the command frame to a pulse that cuts it
         self.reset_cycles()
 
     def reset_cycles(self):
@@ -432,7 +434,13 @@ class Sender:
                     self.state = ("strobes", index)
                     return
                 plan = Plan(operation.divided, self.staged[1] << 32 | self.staged[0])
-                self.state = ("commit", time, plan, None, index)
+                cut = None
+                if self.cut_command:
+                    # The pulse clears the plan that the command armed, and the bench commits
+                    # again if the core does not repeat the command.
+                    cut = time + 4 * self.parameters.frame_cycles + self.cut_command
+                    self.cut_command = 0
+                self.state = ("commit", time, plan, None, index, cut)
                 self.reader += 1
                 return
             elif isinstance(operation, vectors.Wait):
@@ -451,18 +459,10 @@ class Sender:
                 self.probes[read] = (index, "read")
                 self.state = ("until", time + self.parameters.status_settle + self.parameters.frame_cycles)
             elif isinstance(operation, vectors.CoreReset):
-                for queue in self.queues:
-                    for queued_index, _ in queue:
-                        self.unsent_set.discard(queued_index)
-                    queue.clear()
-                release = time + operation.cycles + self.parameters.reset_release
-                self.block = self.block_factory()
-                self.block.in_reset_until = release
-                self.block.pending = [[0] * 32 for _ in range(GROUPS)]
-                self.credits = [0] * GROUPS
-                self.received = [0] * GROUPS
-                self.ignore_until = [-1] * GROUPS
-                self.state = ("until", release)
+                if getattr(operation, "command_ns", 0):
+                    self.cut_command = math.ceil(operation.command_ns / self.parameters.clk_ns)
+                else:
+                    self.state = ("until", self._core_reset(time, operation.cycles))
             elif isinstance(operation, vectors.RingReset):
                 cycles = math.ceil(operation.cycles * self.parameters.ring_cycle) + self.parameters.frame_cycles
                 self.state = ("until", time + cycles)
@@ -470,6 +470,20 @@ class Sender:
                 self.finished = True
                 return
             self.reader += 1
+
+    def _core_reset(self, time, cycles):
+        for queue in self.queues:
+            for queued_index, _ in queue:
+                self.unsent_set.discard(queued_index)
+            queue.clear()
+        release = time + cycles + self.parameters.reset_release
+        self.block = self.block_factory()
+        self.block.in_reset_until = release
+        self.block.pending = [[0] * 32 for _ in range(GROUPS)]
+        self.credits = [0] * GROUPS
+        self.received = [0] * GROUPS
+        self.ignore_until = [-1] * GROUPS
+        return release
 
     def _state_done(self, time):
         kind = self.state[0]
@@ -485,12 +499,18 @@ class Sender:
                 return True
             return False
         if kind == "commit":
-            _, start, plan, acted, index = self.state
+            _, start, plan, acted, index, cut = self.state
             written = start + (4 + self.parameters.commit_extra_frames) * self.parameters.frame_cycles
+            if cut is not None:
+                if time < cut:
+                    return False
+                self._core_reset(time, 0)
+                self.state = ("commit", start, plan, None, index, None)
+                return False
             if acted is None:
                 if time >= written and not self.block.swap:
                     self.block.commit(plan)
-                    self.state = ("commit", start, plan, time, index)
+                    self.state = ("commit", start, plan, time, index, None)
                 return False
             settled = acted + self.parameters.pending_settle
             polls = max(0, math.ceil((settled - written - self.parameters.poll_sample) / self.parameters.frame_cycles))

@@ -45,6 +45,7 @@ module sfb_tb;
   logic        in_superframe = 1'b0;
   logic        ring_in_data = 1'b0;
   logic        ring_in_frame = 1'b0;
+  logic        scan_mode = 1'b0;
   wire  [3:0]  in_credit;
   wire         out_valid;
   wire  [31:0] out_data;
@@ -69,7 +70,7 @@ module sfb_tb;
     .ring_out_data(ring_out_data),
     .ring_out_frame(ring_out_frame),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(8'd0),
     .scan_out(scan_out)
   );
@@ -130,7 +131,7 @@ module sfb_tb;
   int          latency_cycles = -1;
 
   // CORE RESET SEQUENCER
-  typedef enum int {RESET_IDLE, RESET_REQUESTED, RESET_ACTIVE, RESET_AFTER} reset_phase_t;
+  typedef enum int {RESET_IDLE, RESET_REQUESTED, RESET_ACTIVE, RESET_AFTER, RESET_PULSE} reset_phase_t;
   reset_phase_t reset_phase = RESET_IDLE;
   int          reset_cycles = 0;        // 0 holds the reset until reset_hold drops
   logic        reset_hold = 1'b0;
@@ -141,6 +142,13 @@ module sfb_tb;
   int          reset_count = 0;
   int          reset_release_cycle = -1;
   int          credit_check_cycle = -1;
+  logic        pulse_aim = 1'b0;         // wait for the first output of a level-two round
+  logic        pulse_at_command = 1'b0;  // the next command frame gets the pulse
+  real         pulse_command_ns = 0.0;
+  int          pulse_requested_cycle = -1;
+  int          scan_mode_until = -1;
+  int          pulses = 0;
+  int          pulse_repeats = 0;
 
   event        cycle_done;
 
@@ -472,6 +480,30 @@ module sfb_tb;
     in_superframe = 1'b0;
   endtask
 
+  // The pulse starts at the falling edge and ends a quarter period later, so it lies between two
+  // rising edges, and only flops with an asynchronous reset see it.
+  task automatic fire_pulse();
+    enter_core_reset();
+    pulses++;
+    reset_release_cycle = cycle;
+    credit_check_cycle = cycle + CREDIT_CHECK_CYCLES;
+    scan_mode_until = cycle + SCAN_MODE_CYCLES;
+    reset_first_valid = 1'b0;
+    reset_event = 1'b0;
+    reset_phase = RESET_AFTER;
+    fork
+      begin
+        #(period_ns / 4.0);
+        rst_n = 1'b1;
+      end
+    join_none
+    if (pulse_aim) begin
+      $display("cycle %0d: core reset pulse in scan mode after the first output of a level-two round", cycle);
+    end else begin
+      $display("cycle %0d: core reset pulse in scan mode %0.0f ns after the command frame", cycle, pulse_command_ns);
+    end
+  endtask
+
   task automatic step_reset();
     case (reset_phase)
       RESET_REQUESTED: begin
@@ -493,6 +525,16 @@ module sfb_tb;
             drive_ignored();
           end
           reset_phase = RESET_AFTER;
+        end
+      end
+      RESET_PULSE: begin
+        if (scan_mode !== 1'b1) begin
+          scan_mode = 1'b1;
+        end else if (!pulse_aim || (previous_valid && outputs_since_reset % 8 == 1)) begin
+          fire_pulse();
+        end else if (cycle - pulse_requested_cycle >= PULSE_AIM_CYCLES) begin
+          fail("no level-two round to aim the core reset pulse at");
+          fire_pulse();
         end
       end
       RESET_AFTER: begin
@@ -559,6 +601,9 @@ module sfb_tb;
     end
     if (cycle == credit_check_cycle) begin
       check_reset_credits();
+    end
+    if (cycle == scan_mode_until) begin
+      scan_mode = 1'b0;
     end
     if (cycle >= watchdog_cycles) begin
       max_failures = failures + 1;
@@ -711,6 +756,20 @@ module sfb_tb;
     repeat (4) @(negedge ring_clk);
   endtask
 
+  // The core reset pulse lands while the core acknowledges the command.
+  task automatic pulsed_command();
+    fork
+      send_frame(make_frame(4'd0, 1'b1, REG_COMMAND, COMMAND_COMMIT | COMMAND_CLEAR), FRAME_BITS);
+      begin
+        wait (ring_bit == FRAME_BITS - 1);
+        #(RING_PERIOD_NS / 2.0 + pulse_command_ns);
+        request_pulse(1'b0);
+      end
+    join
+    wait_core_reset();
+    repeat (4) @(negedge ring_clk);
+  endtask
+
   // PLAN COMMIT
   logic sweep_ring_resets = 1'b0;
   int   commits = 0;
@@ -741,6 +800,25 @@ module sfb_tb;
         $display("cycle %0d: ring reset %0.1f ns after the command: not armed, committed again", cycle, offset);
         ring_write(REG_COMMAND, COMMAND_COMMIT | COMMAND_CLEAR);
         poll_pending(status);
+      end
+    end else if (pulse_at_command) begin
+      pulse_at_command = 1'b0;
+      pulsed_command();
+      poll_pending(status);
+      if (status[STATUS_REFUSED] !== 1'b0 || status[STATUS_WRITE_REFUSED] !== 1'b0) begin
+        fail($sformatf("STATUS %03h after a core reset pulse during the command transfer", status[8:0]));
+      end
+      if (status[STATUS_ARMED] === 1'b1) begin
+        pulse_repeats++;
+        $display("cycle %0d: the core did the command again after the pulse", cycle);
+      end else begin
+        $display("cycle %0d: the command was not done again after the pulse, committed again", cycle);
+        ring_write(REG_COMMAND, COMMAND_COMMIT | COMMAND_CLEAR);
+        poll_pending(status);
+      end
+      // The credits after the reset are counted before the plan's traffic returns more.
+      while (cycle <= credit_check_cycle) begin
+        next_cycle();
       end
     end else begin
       ring_write(REG_COMMAND, COMMAND_COMMIT | COMMAND_CLEAR);
@@ -790,6 +868,13 @@ module sfb_tb;
     reset_event = event_sample;
     reset_new_section = new_section;
     reset_phase = RESET_REQUESTED;
+  endtask
+
+  task automatic request_pulse(input logic aim);
+    pulse_aim = aim;
+    pulse_requested_cycle = cycle;
+    reset_new_section = 1'b1;
+    reset_phase = RESET_PULSE;
   endtask
 
   task automatic wait_core_reset();
@@ -893,7 +978,17 @@ module sfb_tb;
           wait_cycles(STATUS_SETTLE_CYCLES);
           check_status(index);
         end
-        OP_CORE_RESET: request_core_reset((word[15:0] == 16'd0) ? 1 : int'(word[15:0]), word[16], 1'b0, 1'b1);
+        OP_CORE_RESET: begin
+          if (word[FIELD_AT_COMMAND]) begin
+            pulse_at_command = 1'b1;
+            pulse_command_ns = real'(word[15:0]);
+          end else if (word[FIELD_SCAN_PULSE]) begin
+            request_pulse(1'b1);
+            wait_core_reset();
+          end else begin
+            request_core_reset((word[15:0] == 16'd0) ? 1 : int'(word[15:0]), word[16], 1'b0, 1'b1);
+          end
+        end
         OP_RING_RESET: ring_reset((word[15:0] == 16'd0) ? 1 : int'(word[15:0]), word[16]);
         OP_END: running = 1'b0;
         default: begin
@@ -909,6 +1004,9 @@ module sfb_tb;
   task automatic finish_case();
     logic [31:0] status;
     wait_sent();
+    if (pulse_at_command) begin
+      fail("a core reset pulse waited for a command frame that never came");
+    end
     if (expected[expect_index][63:60] != EXPECT_END) begin
       fail($sformatf("case ended after %0d outputs of section %0d, the expected file has more", section_outputs,
                      section_number));
@@ -1306,6 +1404,9 @@ module sfb_tb;
     end
     if (test_name == "core_reset") begin
       status_sweep();
+    end
+    if (pulses != 0) begin
+      $display("%0d core reset pulses in scan mode, %0d cut commands done again by the core", pulses, pulse_repeats);
     end
     if (sweep_ring_resets) begin
       $display("commits of the case: %0d armed by the interrupted command, %0d committed again", sweep_armed,

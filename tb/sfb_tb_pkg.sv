@@ -86,6 +86,15 @@ package sfb_tb_pkg;
   localparam int WINDOW_MIN_CYCLES = 4000;
   localparam int LATENCY_LIMIT = 52;
 
+  // CORE RESET PULSES IN SCAN MODE
+  // A CORE_RESET word with the pulse bit gives a reset shorter than a clk cycle with scan_mode
+  // high, which bypasses the reset synchronizer. With the command bit it waits for the next
+  // command frame, and bits 15:0 give its delay in ns from the edge that samples bit 39.
+  localparam int FIELD_SCAN_PULSE = 17;
+  localparam int FIELD_AT_COMMAND = 18;
+  localparam int PULSE_AIM_CYCLES = 64;  // for the first output of a level-two round
+  localparam int SCAN_MODE_CYCLES = 4;   // scan_mode high after the pulse
+
   // RESET SWEEPS
   localparam int STATUS_SWEEP_TRIALS = 12;
   localparam int STATUS_SWEEP_STEP = 3;      // clk cycles between reset phases
