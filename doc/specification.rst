@@ -454,6 +454,11 @@ placement. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``, so no chain
 no lockup latches are needed. No chain ends on a synchronizer's first stage. ``scan_en`` selects
 the shift path and opens every clock gate, and ``scan_mode`` bypasses the reset synchronizers.
 
+``scan_mode`` is set by the tester before a test and is otherwise held low. With ``scan_mode`` high
+and ``scan_en`` low (capture) the block runs its function, but each reset acts and releases at the
+port's own edges, with no minimum width and no two-edge delay. The rule that a port accepts nothing
+until the second edge after a reset's release then does not apply.
+
 Units
 -----
 
