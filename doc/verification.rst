@@ -516,3 +516,38 @@ What is not checked
   list. The bench itself passed at 10 ns on four runs.
 - Scan is held off apart from the pulses of ``core_reset``. The scan chains are checked by the
   project's shift simulation.
+- One mutant survives: ``u_ring.core_command_acknowledge_q`` without its reset. A core reset also
+  clears the request synchronizer, so the stale acknowledge lasts one clock edge, and its only
+  visible effect is whether a cut command is done again, which the specification allows either way.
+
+Scan and reset checks
+---------------------
+
+Two short benches run in the four-state simulator from an unknown state, with the kit's cell and
+SRAM models for netlists (see ``tools/``).
+
+``make scan-shift`` writes the netlist of the scan-stitched layout (``SCAN_STAGE``, default
+``scan_stitch``) and shifts every chain at once with ``scan_en`` and ``scan_mode`` high and both
+clocks at 50 ns. Each chain receives a marker that names it and then 0011 repeated. A chain passes
+when its marker leaves ``scan_out`` after exactly the number of edges of its own clock that the
+chain report gives, and every bit after it matches.
+
+``make xcheck-rtl`` and ``make xcheck-netlist`` hold both resets low from time zero with every input
+known, release them, and run about 1,700 ``clk`` cycles with idle inputs and five ring frames.
+``in_credit``, ``out_valid``, ``out_data``, ``ring_out_data``, ``ring_out_frame`` and ``scan_out``
+must be known from the second edge of their clock after the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - Scan shift, stitched layout
+     - seven chains of 599 flops on ``clk`` and one of 140 on ``ring_clk``, as reported, no bit wrong
+   * - Reset check, RTL and synthesized netlist
+     - no unknown output
+   * - Reset check, stitched layout
+     - ``scan_out[7:2]`` unknown outside shift, because those chains end on flops without a reset
+
+``make test-scan-shift-fails`` and ``make test-xcheck-fails`` show the checks rejecting a chain tied
+to a constant, a chain report one flop short, and an output forced unknown.
