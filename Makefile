@@ -12,7 +12,7 @@ RTL := rtl/sfb_pkg.sv $(filter-out rtl/sfb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDES := $(wildcard rtl/*.svh)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/load.tcl flow/settings.tcl $(CONSTRAINTS)
-STAGES := floorplan scan pdn place_global scan_stitch place_detail cts repair_timing
+STAGES := floorplan scan pdn place_global scan_stitch place_detail cts repair_timing route_global route_detail final
 
 # A stage depends on the content of its inputs, not on their dates: each input has a stamp that
 # changes only when the input's checksum does.
@@ -22,8 +22,8 @@ checkpoint = $(BUILD)/$(1)/$(TOP).odb
 # A stage that fails leaves no checkpoint behind, so that the next run does it again.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth $(STAGES) ci-flow check-floorplan test-check-floorplan equivalence image clean FORCE
-all: place_detail image
+.PHONY: all synth $(STAGES) gds feeds signoff ci-flow check-floorplan test-check-floorplan check-clock-tree test-check-clock-tree equivalence image clean FORCE
+all: gds image
 
 $(HASH)/%.sha: % FORCE
 	@mkdir -p $(@D)
@@ -64,6 +64,24 @@ $(eval $(call stage_rule,scan_stitch,$(call checkpoint,place_global)))
 $(eval $(call stage_rule,place_detail,$(call checkpoint,scan_stitch)))
 $(eval $(call stage_rule,cts,$(call checkpoint,place_detail)))
 $(eval $(call stage_rule,repair_timing,$(call checkpoint,cts)))
+$(eval $(call stage_rule,route_global,$(call checkpoint,repair_timing)))
+$(eval $(call stage_rule,route_detail,$(call checkpoint,route_global)))
+$(eval $(call stage_rule,final,$(call checkpoint,route_detail)))
+
+# GDS
+# The routed DEF, with the cells' and SRAMs' own layouts merged in.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MASTERS := $(shell sed -n 's/^set design(sram_masters) {\(.*\)}.*/\1/p' flow/settings.tcl)
+GDS := $(BUILD)/final/$(TOP).gds
+gds: $(GDS)
+$(GDS): $(call checkpoint,final) flow/gds.py
+	@echo "gds"
+	@$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(TOP).def --top $(TOP) --map $(PLATFORM)/sg13g2.map \
+	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(foreach master,$(SRAM_MASTERS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef) \
+	    --gds $(PLATFORM)/gds/sg13g2_stdcell.gds \
+	    $(foreach master,$(SRAM_MASTERS),--gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(master).gds) \
+	    --out $@ > $(BUILD)/final/gds.log 2>&1 || (tail -20 $(BUILD)/final/gds.log; exit 1)
 
 # CHECKS
 # The flow through global placement, held to complete constraints, legal macros and connected
@@ -93,6 +111,41 @@ test-check-floorplan:
 	done < $(FLOORPLAN_CASE)/expected_faults.txt
 	@echo "check_floorplan rejected the bad layout for all $$(wc -l < $(FLOORPLAN_CASE)/expected_faults.txt) expected reasons"
 
+# The clock trees of a stage, held to the specification's insertion and skew at both corners.
+CLOCK_STAGE ?= final
+check-clock-tree: $(BUILD)/$(CLOCK_STAGE)/arrivals.tsv
+	python3 scripts/check_clock_tree.py --verbose $<
+$(BUILD)/%/arrivals.tsv: $(BUILD)/%/$(TOP).odb flow/clock_arrivals.tcl
+	@FLOW_CLOCK_STAGE=$* FLOW_CLOCK_ARRIVALS=$@ $(call layout,flow/clock_arrivals.tcl) > $(@D)/arrivals.log 2>&1 \
+	    || (tail -20 $(@D)/arrivals.log; rm -f $@; exit 1)
+
+# The clock check must reject a tree that is too slow, too skewed or not timed at a corner.
+CLOCK_CASE := tests/cases/clock
+test-check-clock-tree:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_clock_tree.py $(CLOCK_CASE)/bad_arrivals.tsv > $(BUILD)/check_clock_tree_bad.txt; then \
+	    echo "check_clock_tree passed a tree that breaks the limits"; exit 1; \
+	fi
+	@while read -r fault; do \
+	    grep -qF -- "$$fault" $(BUILD)/check_clock_tree_bad.txt || { echo "check_clock_tree missed: $$fault"; exit 1; }; \
+	done < $(CLOCK_CASE)/expected_faults.txt
+	@echo "check_clock_tree rejected the bad tree for all $$(wc -l < $(CLOCK_CASE)/expected_faults.txt) expected reasons"
+
+# SIGN-OFF
+# The grid's feed points follow the straps of the final DEF and the top level's strap pitch.
+FEED_PITCH ?= 200
+FEED_OFFSET ?= 100
+feeds: $(call checkpoint,final)
+	python3 scripts/feed_points.py --def $(BUILD)/final/$(TOP).def --pitch $(FEED_PITCH) --offset $(FEED_OFFSET) \
+	    --out signoff/$(DESIGN).feeds.toml
+
+# The whole sign-off of the routed block and the project's own checks. EXTRA_CHECKS names more
+# make targets that must pass, such as simulations of the netlist.
+SIGNOFF_OUT ?= build/signoff-full
+EXTRA_CHECKS ?=
+signoff: gds check-floorplan check-clock-tree test-check-floorplan test-check-clock-tree $(EXTRA_CHECKS)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+
 # EQUIVALENCE
 # The netlist of a stage before scan stitching, proved equal to the RTL with the scan enable low.
 EQUIVALENCE_STAGE ?= place_global
@@ -104,9 +157,9 @@ equivalence: $(call checkpoint,$(EQUIVALENCE_STAGE)) $(BUILD)/synth/$(TOP).v
 	$(call prove_equal,$(EQUIVALENCE_FOLDER),$(TOP),$(RTL),$(BUILD)/synth/stages)
 
 # PICTURE
-image: $(BUILD)/place_detail/$(TOP).png
-$(BUILD)/place_detail/$(TOP).png: $(call checkpoint,place_detail) flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place_detail/$(TOP).def IMAGE_PNG=$@ IMAGE_WIDTH=900 \
+image: $(BUILD)/final/$(TOP).png
+$(BUILD)/final/$(TOP).png: $(call checkpoint,final) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE_PNG=$@ IMAGE_WIDTH=900 \
 	    openroad -exit -no_init flow/image.tcl > $(@D)/image.log 2>&1 || (tail -20 $(@D)/image.log; exit 1)
 
 clean:

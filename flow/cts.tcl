@@ -87,7 +87,7 @@ for {set level 0} {$level <= $cts(levels)} {incr level} {
 # LEAVES
 # Every register reaches the net that feeds its region through the same delay. The region's last
 # H-tree buffer is the tap for its free registers, with a tree of equal depth below it. The
-# region's clock gates hang on a gate tap beside it, and each gate drives one buffer beside
+# region's clock gates hang on a gate tap amid them, and each gate drives one buffer beside
 # itself, then a tree one level less deep than the free registers', as the gate is slower than
 # a buffer. An SRAM's two clock pins are fed from the tap through one buffer in front of the
 # pins, which clocks the SRAM ahead of the registers around it.
@@ -141,8 +141,9 @@ dict for {region sinks_of} $regions {
         }
         drive $tap_output $registers $cts(leaf_levels) "[$tap getName]_leaf" 0 [llength $macros_here]
         for {set first 0} {$first < [llength $gates]} {incr first $cts(fanout)} {
-            set gate_tap [tree_buffer "[$tap getName]_gates_$first" $cts(tree_buffer) [microns $tap_x] [microns $tap_y] $feed]
-            foreach point [lrange $gates $first [expr {$first + $cts(fanout) - 1}]] {
+            set served [lrange $gates $first [expr {$first + $cts(fanout) - 1}]]
+            set gate_tap [tree_buffer "[$tap getName]_gates_$first" $cts(tree_buffer) {*}[centroid $served] $feed]
+            foreach point $served {
                 set gate [[lindex $point 0] getInst]
                 [lindex $point 0] disconnect
                 [lindex $point 0] connect $gate_tap
@@ -200,7 +201,7 @@ check_placement
 # SRAM OFFSET
 # Port budgets follow the built tree from here on, so the constraints are read again. An SRAM
 # that leads the registers of its wrapper by more than the offset and its tolerance at the slow
-# corner gets one more buffer at the tap.
+# corner gets one more buffer at the tap, in a few rounds.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -212,22 +213,75 @@ proc arrival {pin} {
     expr {($early + $late) / 2}
 }
 
-set delayed 0
-dict for {buffer feed} $sram_feeds {
-    lassign $feed inst net tap_x tap_y
-    set wrapper [regsub {\.g_(256|512)\.u_macro$} [$inst getName] {}]
-    set registers [get_pins -quiet "$wrapper.*/CLK"]
-    set sram_pin [get_pins "[get_full_name [get_cells [$inst getName]]]/A_CLK"]
-    set lead [expr {[tcl::mathop::+ {*}[lmap pin $registers { arrival $pin }]] / [llength $registers] - [arrival $sram_pin]}]
-    if {$lead > $cts(sram_offset) + $cts(sram_tolerance)} {
-        insert_buffer -buffer_cell $cts(sram_buffer) -load_pins [get_pins "[$buffer getName]/A"] \
-            -location [list [microns $tap_x] [microns $tap_y]] -buffer_name "[$buffer getName]_delay" \
-            -net_name "[$buffer getName]_delay"
-        incr delayed
+# BALANCE
+# The trees below the taps and the gates have equal depth but not equal delay, since their
+# spread and load differ. A tree whose registers arrive on average earlier than the latest
+# tree's by more than the tolerance gets one more buffer in front of it, in a few rounds.
+proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm X] ne "NULL" && [regexp {^(ring_)?clk_} [$inst getName]]} {
+            lappend found {*}[registers_below [[$inst findITerm X] getNet]]
+        } elseif {[[$inst getMaster] getName] ne $::cts(clock_gate) && ![[$inst getMaster] isBlock]} {
+            lappend found [get_pins "[get_full_name [get_cells [$inst getName]]]/CLK"]
+        }
     }
-    puts [format "SRAM %-45s leads its registers by %.3f ns" $wrapper $lead]
+    return $found
 }
-if {$delayed} {
+
+set roots {}
+foreach inst $tree_cells {
+    if {[regexp "^clk_h$cts(levels)_\[0-9\]+\$|^clk_gate_\[0-9\]+_0\$" [$inst getName]] && \
+            [llength [registers_below [[$inst findITerm X] getNet]]]} {
+        lappend roots $inst
+    }
+}
+for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
+    set means [dict create]
+    foreach root $roots {
+        set below [registers_below [[$root findITerm X] getNet]]
+        dict set means $root [expr {[tcl::mathop::+ {*}[lmap pin $below { arrival $pin }]] / [llength $below]}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set delayed 0
+    dict for {root mean} $means {
+        if {$latest - $mean > $cts(balance_tolerance)} {
+            lassign [$root getLocation] x y
+            insert_buffer -buffer_cell $cts(tree_buffer) -load_pins [get_pins "[$root getName]/A"] \
+                -location [list [microns $x] [microns $y]] -buffer_name "[$root getName]_balance$round" \
+                -net_name "[$root getName]_balance$round"
+            incr delayed
+        }
+    }
+    puts [format "Balance round %d: trees from %.3f to %.3f ns, %d delayed" $round \
+        [tcl::mathfunc::min {*}[dict values $means]] $latest $delayed]
+    if {$delayed == 0} break
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[string match *_balance* [$inst getName]]} { $inst setPlacementStatus FIRM }
+    }
+    estimate_parasitics -placement
+}
+
+for {set round 0} {$round < $cts(sram_rounds)} {incr round} {
+    set delayed 0
+    dict for {buffer feed} $sram_feeds {
+        lassign $feed inst net tap_x tap_y
+        set wrapper [regsub {\.g_(256|512)\.u_macro$} [$inst getName] {}]
+        set registers [get_pins -quiet "$wrapper.*/CLK"]
+        set sram_pin [get_pins "[get_full_name [get_cells [$inst getName]]]/A_CLK"]
+        set lead [expr {[tcl::mathop::+ {*}[lmap pin $registers { arrival $pin }]] / [llength $registers] - [arrival $sram_pin]}]
+        puts [format "SRAM %-45s leads its registers by %.3f ns" $wrapper $lead]
+        if {$lead > $cts(sram_offset) + $cts(sram_tolerance)} {
+            insert_buffer -buffer_cell $cts(sram_buffer) -load_pins [get_pins "[$buffer getName]/A"] \
+                -location [list [microns $tap_x] [microns $tap_y]] -buffer_name "[$buffer getName]_delay$round" \
+                -net_name "[$buffer getName]_delay$round"
+            incr delayed
+        }
+    }
+    if {$delayed == 0} break
     detailed_placement
     foreach inst [$block getInsts] {
         if {[string match clk_sram_*_delay* [$inst getName]]} { $inst setPlacementStatus FIRM }

@@ -3,6 +3,21 @@ load_stage scan_stitch
 set_routing_layers -signal $routing(signal_layers)
 set block [ord::get_db_block]
 
+# CHANNEL REGIONS
+# The regions have placed each channel's logic in global placement. They are taken off now,
+# because legalization keeps the cells of no region out of them, and would move every buffer
+# that repair adds for a channel's cells across a macro.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+    }
+}
+
 # DESIGN REPAIR
 # The scan enable is left free while repairing, so that it gets a buffer tree and its paths
 # are timed. The functional mode's case analysis returns for the reports.

@@ -118,6 +118,10 @@ dict for {chain members} $chains {
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
         odb::dbInst_destroy [[lindex [$old getITerms] 0] getInst]
         odb::dbNet_destroy $old
+    } elseif {$old ne "NULL" && [$old getName] eq [$scan_out getName]} {
+        # The port's old tie net still serves other tied pins. It keeps the port's name, which
+        # a netlist would read as the port itself, shorting the chain's end to those pins.
+        $old rename "tie_scan_out_$chain"
     }
 }
 

@@ -77,11 +77,14 @@ set cts(entry_depth) 10.0                ;# first trunk buffer above the core's 
 set cts(macro_clearance) 5.0             ;# tree buffers to a macro's halo, um
 set cts(tree_buffer) sg13g2_buf_16
 set cts(sram_buffer) sg13g2_buf_8
-set cts(sram_offset) 0.3                 ;# SRAM clock ahead of its registers at the slow corner, ns
-set cts(sram_tolerance) 0.08
+set cts(sram_offset) 0.25                ;# SRAM clock ahead of its registers at the slow corner, ns
+set cts(sram_tolerance) 0.05
+set cts(sram_rounds) 4
+set cts(balance_tolerance) 0.08          ;# ns, about half a buffer's delay
+set cts(balance_rounds) 3
 set cts(clock_gate) sg13g2_slgcp_1
 set cts(leaf_buffers) {sg13g2_buf_8 sg13g2_buf_16}   ;# from the registers up, the last for all above
-set cts(leaf_levels) 5                   ;# buffers between a region's tap and its registers
+set cts(leaf_levels) 6                   ;# buffers between a region's tap and its registers
 set cts(gated_levels) 3                  ;# buffers between a clock gate and its registers
 set cts(ring_levels) 3
 set cts(ring_gated_levels) 2
@@ -93,3 +96,12 @@ set cts(split_slack) 0.5                 ;# a halving may move its cut this shar
 set repair(setup_margin) 0.05
 set repair(hold_margin) 0.1
 set repair(reset_levels) 4               ;# buffers between the core reset's mux and its pins
+
+# ROUTING
+set routing(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set routing(diode) sg13g2_antennanp
+set routing(antenna_margin) 10            ;# percent below the allowed ratios
+set routing(iterations) 64
+
+# FINAL
+set final(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

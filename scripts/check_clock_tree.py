@@ -47,10 +47,12 @@ def main():
     arguments = parser.parse_args()
 
     arrivals = read_arrivals(arguments.arrivals)
+    checks = 4 + 2 * len(arrivals)
     faults = []
-    for corner in ("slow", "fast"):
-        if ("clk", corner) not in arrivals:
-            faults.append(f"no arrivals of clk at the {corner} corner")
+    for clock in ("clk", "ring_clk"):
+        for corner in ("slow", "fast"):
+            if (clock, corner) not in arrivals:
+                faults.append(f"no arrivals of {clock} at the {corner} corner")
     print(f"{'clock':9} {'corner':6} {'sinks':>6} {'insertion':>9} {'skew':>6} {'registers':>9} {'SRAM offset':>15}")
     for (clock, corner), sinks in sorted(arrivals.items()):
         # Clock gates are nodes of the tree, not its sinks.
@@ -72,7 +74,7 @@ def main():
             faults.append(f"{clock} at {corner}: skew {skew:.3f} ns over {SKEW_LIMIT_NS} ns")
     for fault in faults:
         print(f"FAIL  {fault}")
-    print(f"{len(arrivals) * 2 - len(faults)} passed, {len(faults)} failed")
+    print(f"{checks - len(faults)} passed, {len(faults)} failed")
     return 1 if faults else 0
 
 
