@@ -1,4 +1,4 @@
-include = "signoff/sfb.limits.toml"
+include = ["signoff/sfb.limits.toml", "signoff/sfb.feeds.toml"]
 design = "design.json"
 patience = 3
 
@@ -20,3 +20,85 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for their scan twins after the floorplan and stitched into eight chains after global placement; the RTL ties scan_out low"
+
+# CROSSINGS
+# Each four-phase transfer between clk and ring_clk has one two-stage synchronizer for each of
+# its request and acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_command_request_q"]
+to = ["u_ring.u_command_request_sync.stage_q"]
+reason = "plan transfer request from the ring to the core, through u_ring.u_command_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_command_acknowledge_q"]
+to = ["u_ring.u_command_acknowledge_sync.stage_q"]
+reason = "plan transfer acknowledge from the core back to the ring, through u_ring.u_command_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_status_request_q"]
+to = ["u_ring.u_status_request_sync.stage_q"]
+reason = "status transfer request from the core to the ring, through u_ring.u_status_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_status_acknowledge_q"]
+to = ["u_ring.u_status_acknowledge_sync.stage_q"]
+reason = "status transfer acknowledge from the ring back to the core, through u_ring.u_status_acknowledge_sync"
+
+# The staged plan and the status word are held stable while their synchronized request
+# enables the capture on the other clock.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.staged_command_q", "u_ring.staged_divided_q", "u_ring.staged_enabled_high_q", "u_ring.staged_enabled_low_q"]
+to = ["u_ring.command_capture_q"]
+reason = "held plan, captured on clk through the clock gate that the synchronized command request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_hold_q"]
+to = ["u_ring.status_capture_q"]
+reason = "held status word, captured on ring_clk when the synchronized status request rises"
+
+# Each reset asserts at any time and is released through its own synchronizer. In test mode
+# scan_mode bypasses both synchronizers and the tester drives the resets directly.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage_q"]
+modes = ["func"]
+reason = "core reset, released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage_q"]
+modes = ["func"]
+reason = "ring reset, released through u_ring_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets during shift"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "test mode, set before a test and held through it"
+
+# POWER
+# The top level feeds the block's TopMetal1 straps where its own TopMetal2 straps cross them,
+# as the integration notes state; the points are generated from the final DEF.
+[power]
+mode = "func"
+workload = "+test=workload +case=workload"
