@@ -240,6 +240,12 @@ foreach inst [$block getInsts] {
         if {[$iterm isOutputSignal]} { set_dont_touch [get_nets [[$iterm getNet] getName]] }
     }
 }
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own beside its pin, so that the neighbours see
+# one known cell at each pin.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 
