@@ -8,6 +8,9 @@ create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both resets released while it shifts, since a reset would clear the chains.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+
 source constraints/clocks.sdc
 source constraints/electrical.sdc
 
