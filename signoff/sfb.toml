@@ -2,10 +2,13 @@ include = ["signoff/sfb.limits.toml", "signoff/sfb.feeds.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build/sfb"             # -D build=FOLDER judges another build of the flow
+
 [files]
-synth = "build/sfb/synth/woad_sfb.v"
-def = "build/sfb/final/woad_sfb.def"
-gds = "build/sfb/final/woad_sfb.gds"
+synth = "$build/synth/woad_sfb.v"
+def = "$build/final/woad_sfb.def"
+gds = "$build/final/woad_sfb.gds"
 
 [[mode]]
 name = "func"
