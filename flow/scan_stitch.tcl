@@ -96,12 +96,26 @@ proc output_net {inst} {
     return [$iterm getNet]
 }
 
+# Each scan port gets a buffer beside its pin, as the other ports got in global placement.
+set library [lindex [[ord::get_db] getLibs] 0]
+proc port_buffer {bterm name input} {
+    global block library scan
+    set inst [odb::dbInst_create $block [$library findMaster $scan(port_buffer)] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
 dict for {chain members} $chains {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     if {[$scan_in getNet] eq "NULL"} {
         $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
     }
-    set previous [$scan_in getNet]
+    set previous [port_buffer $scan_in "scan_in_${chain}_buffer" [$scan_in getNet]]
     foreach inst $members {
         set data [$inst findITerm SCD]
         $data disconnect
@@ -114,7 +128,7 @@ dict for {chain members} $chains {
         $old setDoNotTouch false
     }
     $scan_out disconnect
-    $scan_out connect $previous
+    $scan_out connect [port_buffer $scan_out "scan_out_${chain}_buffer" $previous]
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
         odb::dbInst_destroy [[lindex [$old getITerms] 0] getInst]
         odb::dbNet_destroy $old

@@ -63,6 +63,7 @@ set scan(twins) {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbp_1 sg13g2_sdfrbp_1
 set scan(chains) 8
 set scan(ring_chain) 7
 set scan(band) 30.0                       ;# serpentine band height inside a chain's strip, um
+set scan(port_buffer) sg13g2_buf_2
 
 # PLACEMENT
 set place(density) 0.60
