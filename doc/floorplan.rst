@@ -1,28 +1,27 @@
 Floorplan
 =========
 
-Woad-SFB is one flat block on a 2:1 die. Its 13 SRAMs stand in three columns that follow the
+Woad-SFB is one flat block on a 2:1 die. Its 11 SRAMs stand in three columns that follow the
 data flow from west to east: the input bins, then the tap banks in two columns with the coarse
 buffer under the western one. Each pair of SRAMs faces one shared channel that holds the logic
 serving the pair. The modulator bus enters on the west part of the south edge, the DAC bus
 leaves at its east end, and the ring and scan pins sit on the west edge. The floorplan script
 (``flow/floorplan.tcl``) finds every macro by its master and instance name and derives all places
 from the core size, and its numbers live in ``flow/settings.tcl``. The figures below are those of
-the current netlist at ``TAPS = 8``.
+the current netlist at ``TAPS = 6``.
 
 .. code-block:: text
 
     north
     +----------------------------------------------------------------------------+
-    | [IB0 N ]   |                 | [T0 N ]        |       | [T4 N ]       |    |
-    |  input 0   |  IDFT,          |  pair 0        | final |  pair 2       |    |
-    | [IB1 FS]   |  scheduler,     | [T1 FS]        | adder | [T5 FS]       |    |
-    | [IB2 N ]   |  input select   | [T2 N ]        |       | [T6 N ]       |    |
-    |  input 1   |                 |  pair 1        |       |  pair 3       |    |
-    | [IB3 FS]   |                 | [T3 FS]        |       | [T7 FS]       |    |
-    |            |                 |  coarse        |                        ECO |
-    | capture,   |                 | [CB FS ]       |  output stage       window |
-    | credits    |  ring, engine control                                        |
+    | [IB0 N ]   |                 | [T0 N ]        |       | [T2 N ]       |    |
+    |  input 0   |  IDFT,          |  pair 0        | final |  pair 1       |    |
+    | [IB1 FS]   |  scheduler,     | [T1 FS]        | adder | [T3 FS]       |    |
+    | [IB2 N ]   |  input select   |  coarse        |       | [T4 N ]       |    |
+    |  input 1   |                 | [CB FS ]       |       |  pair 2       |    |
+    | [IB3 FS]   |                 |                |       | [T5 FS]       |ECO |
+    | ring  |  capture,            |                  output stage       window |
+    | corner|  credits    ring and engine control                              |
     +----------------------------------------------------------------------------+
      south: in_* (west part)     clk rst_n     out_* (east end)
 
@@ -40,39 +39,40 @@ kind by the cells that carry it and count its loads in the netlist:
      - Rule
      - Area (um2)
    * - Synthesized cells
-     - netlist, without the 514 constant buffers that placement removes
-     - 505,202
+     - netlist, without the constant buffers that placement removes
+     - 459,361
    * - Scan flops
-     - each of the 4,591 flops grows to its scan twin (``sg13g2_sdfrbpq_1``, 14.5 um2 more)
-     - 66,639
+     - each of the 4,333 flops grows to its scan twin (``sg13g2_sdfrbpq_1``, 14.5 um2 more)
+     - 62,894
    * - Tie cells
-     - 6,249 tied pins (SRAM controls and flops without reset), eight to a tie cell
-     - 5,675
+     - 5,467 tied pins (SRAM controls and flops without reset), eight to a tie cell
+     - 4,964
    * - Hold cells
-     - two delay cells (``sg13g2_dlygate4sd3_1``) on each of 686 SRAM inputs driven by logic
-     - 22,404
+     - two delay cells (``sg13g2_dlygate4sd3_1``) on each of 582 SRAM inputs driven by logic
+     - 19,008
    * - Buffer trees
-     - clock (4,636 sinks), ``scan_en`` (4,610 pins) and resets (1,768 pins) with a fanout of
-       eight, in ``sg13g2_buf_4``
-     - 22,847
+     - clock (4,372 sinks), ``scan_en`` and resets (1,764 pins) with a fanout of eight, in
+       ``sg13g2_buf_4``
+     - 21,744
    * - Repair
      - 5% of the synthesized cells
-     - 25,260
+     - 22,968
    * - Cells with the allowance
-     - 28% over synthesis
-     - 648,027
+     - 28.6% over synthesis
+     - 590,939
    * - Macros
-     - 5 x 512x32 and 8 x 256x32
-     - 1,523,384
+     - 5 x 512x32 and 6 x 256x32
+     - 1,330,850
 
-The core must hold (648,027 + 1,523,384) / 0.52 = 4.176 mm2. With a die of 2:1 and a margin of
+The core must hold (590,939 + 1,330,850) / 0.52 = 3.696 mm2. With a die of 2:1 and a margin of
 one row height (11.34 um) north and south and 10.08 um east and west, both on the track grids,
-the die comes to 2925.72 x 1462.86 um and the core to 2905.44 x 1440.18 um (4.184 mm2, 51.9%). The
-script prints these figures. Once the outline is frozen at RTL freeze, ``floorplan(core_size)``
-holds the core and the derivation is no longer used.
+the die comes to 2751.84 x 1375.92 um and the core to 2731.68 x 1353.24 um (3.697 mm2, 52.0%).
+The script prints these figures. Once the outline is frozen at RTL freeze,
+``floorplan(core_size)`` holds the core and the derivation is no longer used.
 
 After global placement, before the hold cells and the clock tree, the cells and macros fill
-50.6% of the core.
+50.7% of the core. The routed block, with its clock tree, hold cells and repairs, fills about
+52.5% (36,511 standard cells without fill).
 
 Macros
 ------
@@ -86,9 +86,9 @@ the north edge down.
 - The input column stands at the west core edge: IB0 N and IB1 FS around input channel 0, IB2 N
   and IB3 FS around input channel 1. Below it the south-west corner holds the input capture and
   the credits, next to the ``in_*`` pins.
-- The west tap column takes the first half of the tap pairs (T0 and T1, T2 and T3). The coarse
-  buffer CB stands under it at FS, facing up into its own channel against the back of T3.
-- The east tap column takes the other pairs (T4 and T5, T6 and T7) and stands 50 um off the
+- The west tap column takes the first half of the tap pairs, rounded down (T0 and T1). The
+  coarse buffer CB stands under it at FS, facing up into its own channel against the back of T1.
+- The east tap column takes the other pairs (T2 and T3, T4 and T5) and stands 50 um off the
   core's east edge (40 um beyond its halo).
 - The IDFT channel between the input column and the west tap column holds the IDFT, the
   scheduler and the input select, where the five 512x32 outputs and the IDFT output meet. The
@@ -96,7 +96,7 @@ the north edge down.
   free width 3:1.
 - The output stage has the south-east corner under the east tap column.
 
-With ``TAPS`` other than 8 the pairs are counted anew, the west column takes half of them
+With another ``TAPS`` the pairs are counted anew, the west column takes half of them
 rounded down and the east column the rest, so the columns grow or shrink by whole pairs. With
 an odd ``TAPS`` the last bank is alone at the bottom of the east column, at N over its own
 channel. The script stops if a column does not fit the core height.
@@ -113,29 +113,41 @@ of its macros. The layout assigns those cells to the channel as a placement regi
   banks' inputs 3,500 um2 and repair 2,300 um2, so the channel holds about 54,600 um2. At 55%
   over 702.8 um that needs 141 um. We keep 160 um, which leaves room for the read data of both
   banks to turn into the channel and for the clock tree, and the channel starts at 40%.
+- The ring corner, 200 um wide under the input column, holds the registers on ``ring_clk``,
+  their three clock gates and the ring's logic in front of them (11,200 um2, 25% of the corner),
+  next to the ring pins.
 - The coarse channel holds the coarse buffer: 18,600 um2 in the netlist and about 24,700 um2
   with scan, hold cells and repair, which needs 66 um at 55% over 685.5 um. We keep 80 um.
 - An input channel holds the pin registers of its two banks, 8,000 um2 in the netlist and about
   13,700 um2 in all, which needs 36 um. It also brings about 90 signal pins of each bank and the
   tie cells of their tied pins to the channel, so we keep 80 um. The rest of the input buffer
   stays free and is placed by the south-west corner and in the IDFT channel.
-- The IDFT channel (536 um) and the final-adder channel (179 um) take the width that the three
+- The IDFT channel (405 um) and the final-adder channel (135 um) take the width that the three
   columns leave. The IDFT, the scheduler and the free part of the input buffer (250,000 um2 in
   the netlist) fill the IDFT channel and the south strip; the final adder is small, and its
   channel mostly carries the partial sums between the columns.
 
 Every macro has a 10 um halo, kept as a hard placement blockage, and the rows are cut around it.
 The open ends of each channel get a partial blockage 20 um deep at 50% density, so that the
-routes into the channel find room.
+routes into the channel find room. The regions serve global placement only. They are taken off
+before the first repair, because legalization keeps every cell that belongs to no region out of
+them and moved the buffers that repair adds for a channel's cells across its macros.
 
 ECO window
 ----------
 
 The southern half of the east edge is kept for the ECO that moves the DAC bus there. No pin,
-blockage or halo lies within 50 um of the die's east edge south of its middle, and the mouth
-blockages are cut short at that line. The east tap column, whose lowest bank reaches into the
-southern half, stands 40 um off the core edge with its halo. The floorplan check holds the
-placed layout to this.
+supply strap, blockage or halo lies within 50 um of the die's east edge south of its middle, and
+the mouth blockages are cut short at that line. The east tap column, whose lowest bank reaches
+into the southern half, stands 40 um off the core edge with its halo. The rows between the
+column and the core's east edge are removed from the column's lowest bank upwards, because only
+straps inside the window could feed them. The floorplan check holds the placed layout to this,
+supply pins included.
+
+The output stage's 33 port registers stand in the south-east corner under the east tap column,
+at x = 2099 to 2268 um and y = 223 to 382 um in the routed block. They lie 363 to 782 um (mean
+630 um) from their own pins on the south edge and 483 to 653 um (mean 560 um) from the southern
+half of the east edge, both counted along x and y.
 
 Pins and layers
 ---------------
@@ -150,7 +162,9 @@ Power grid
 ----------
 
 The block has one supply domain. Metal1 rails (0.44 um) feed the rows, upright TopMetal1 straps
-are the block's supply pins, and stacked vias join the two at each crossing. Over each SRAM,
+are the block's supply pins, and stacked vias join the two at each crossing. The straps of the
+two nets alternate every half pitch, laid from the west line of the ECO window so that the
+easternmost strap (``VDD`` at x = 2696.84 um) stands just outside it. Over each SRAM,
 Metal5 straps 2 um wide at a 20 um pitch cross the macro's upright Metal4 pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``) and reach the TopMetal1 straps above. ``VDDARRAY!`` joins ``VDD``.
 
@@ -158,10 +172,10 @@ We size the TopMetal1 straps for a static drop well inside the 3% limit, since t
 adds its own drop to the block's. With an activity of 0.1 at the inputs the placed block draws
 136 mW at the slow corner before its clock tree; we take 160 mW, or 150 mA at 1.08 V.
 
-- Straps of 6 um at a 100 um pitch give each supply 29 straps, each carrying 5.2 mA. A strap is
-  1,440 um long and has 5.0 ohm at 0.021 ohm per square. Fed at both ends, its loads spread along
-  it, it drops 5.2 mA x 5.0 ohm / 8 = 3.3 mV; fed at one end only, 13 mV. Feeds from the top's
-  TopMetal2 straps along the strap only lower this.
+- Straps of 6 um at a 100 um pitch give each supply 27 straps, each carrying 5.6 mA. A strap is
+  1,354 um long and has 4.7 ohm at 0.021 ohm per square. Fed at both ends, its loads spread along
+  it, it drops 5.6 mA x 4.7 ohm / 8 = 3.3 mV; fed at one end only, 13 mV. The top level feeds it
+  every 200 um, which lowers this to well under 1 mV.
 - A via stack from a rail to a strap has 14 cuts on each of Via1 to Via4 (20 ohm a cut) and 6 on
   TopVia1 (4 ohm a cut), 6.4 ohm in all, and carries about 27 uA: 0.2 mV.
 - A rail between two straps of its net (100 um) carries 0.45 uA per um at 0.31 ohm per um, and
@@ -169,8 +183,8 @@ adds its own drop to the block's. With an activity of 0.1 at the inputs the plac
 - An SRAM draws under 1 mA, spread over six or more Metal5 straps of each net.
 
 The block thus drops about 14 mV (1.2% of 1.2 V) at most on each rail, and under 4 mV where the
-top feeds the straps at both ends. A strap carries 5.2 mA against the 90 mA that the TopMetal1
-current limit allows for 6 um.
+top feeds the straps at both ends. A strap carries 5.6 mA against the 90 mA that the TopMetal1
+current limit allows for 6 um. The drop that sign-off computes is in the run record.
 
 Scan
 ----
@@ -181,7 +195,69 @@ horizontal strips of equal count from south to north; the ``ring_clk`` flops for
 chain runs east and back west in bands of 30 um, so that it starts and ends near its pins on the
 west edge. No chain mixes clocks, and a chain that would end on a synchronizer's first stage ends
 one flop later. The stitch stage writes ``chains.txt`` beside its checkpoint, one flop a line in
-shift order. At ``TAPS = 8`` chains 0 to 6 hold 635 or 636 flops each and chain 7 holds 140.
+shift order. At ``TAPS = 6`` chains 0 to 6 hold 599 flops each and chain 7 holds 140.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge. A trunk of two buffers runs north to the core's
+centre, and an H-tree on Metal4 and Metal5 halves the core four times, across the width first,
+down to 16 leaf regions of 683 x 338 um. A branch longer than 400 um gets repeaters at equal
+steps, and a node that falls on a macro moves to the nearer of its long edges. The trunk and
+H-tree use ``sg13g2_buf_16`` and route at double width and spacing.
+
+Below each leaf region's tap every free register sees six buffers, clustered by place: the
+lowest buffers each drive about six registers near each other, and the levels above share out
+the clusters with an equal fanout, never more than eight. The region's clock gates hang on a
+gate tap of their own. Each gate drives one buffer beside it, then a tree of two levels. The
+trees do not arrive together, since their spread, their loads and the gates differ, so a tree
+whose registers arrive on average more than 0.08 ns before the latest one gets another buffer
+at its root, in up to three rounds. Each SRAM's two clock pins get a buffer in front of them,
+fed from the region's tap, and more buffers at the tap until the SRAM leads the registers of its
+wrapper by 0.25 to 0.3 ns at the slow corner. ``ring_clk`` has its own tap in the ring corner
+with three levels below it, and the ring's gates two.
+
+The project's clock check (``make check-clock-tree``) reads the arrival of the rising edge at
+every register, clock gate and SRAM clock pin at both corners, and holds the latest to 3.0 ns and
+the spread of the sinks, SRAM pins included, to 0.6 ns. Clock gates are nodes of the tree and
+are reported apart. On the extracted routed block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion (ns)
+     - Skew, all sinks (ns)
+     - Skew, registers (ns)
+     - SRAM lead (ns)
+   * - ``clk``
+     - slow
+     - 2.177
+     - 0.405
+     - 0.292
+     - 0.248 to 0.293
+   * - ``clk``
+     - fast
+     - 1.031
+     - 0.221
+     - 0.170
+     - 0.117 to 0.163
+   * - ``ring_clk``
+     - slow
+     - 0.647
+     - 0.081
+     - 0.081
+     -
+   * - ``ring_clk``
+     - fast
+     - 0.287
+     - 0.037
+     - 0.037
+     -
+
+Insertion is the late arrival with the 5% derate, and skew the spread of the arrivals midway
+between early and late. The tree has 1,423 buffers.
 
 Checks
 ------
@@ -191,4 +267,5 @@ constraint times, a constraint that names nothing, a macro that is not fixed, tu
 off the grid, outside the core or overlapping another, and a supply pin off its net. The power
 grid stage itself fails if either supply does not form one grid. ``make check-floorplan`` holds
 the placed layout with its chains to the targets of this document, and ``make
-test-check-floorplan`` shows that the check rejects a layout that breaks them.
+test-check-floorplan`` shows that the check rejects a layout that breaks them. ``make
+check-clock-tree`` and ``make test-check-clock-tree`` do the same for the clock tree.

@@ -25,23 +25,23 @@ Pins run from west to east.
      - Start
      - Pitch
      - Pins, in order
-     - Place at TAPS = 8 (x, um)
+     - Place at TAPS = 6 (x, um)
    * - Modulator bus
      - 0.020
      - 9.6 um
      - ``in_valid``, ``in_superframe``, ``in_bin[0]`` to ``in_bin[5]``, ``in_data[0]`` to
        ``in_data[23]``, ``in_credit[0]`` to ``in_credit[3]``
-     - 58.56 to 394.56
+     - 55.20 to 391.20
    * - Clock and reset
      - 0.500
      - 9.6 um
      - ``clk``, ``rst_n``
-     - 1463.04, 1472.64
+     - 1376.16, 1385.76
    * - DAC bus
      - 0.860
      - 9.6 um
      - ``out_valid``, ``out_data[0]`` to ``out_data[31]``
-     - 2516.16 to 2823.36
+     - 2366.40 to 2673.60
 
 Within each bus the bits rise from west to east: ``in_data[0]`` (Q, least significant bit) is the
 westernmost data pin and ``in_data[23]`` (I, most significant bit) the easternmost, and likewise
@@ -59,19 +59,19 @@ Pins run from south to north.
      - Start
      - Pitch
      - Pins, in order
-     - Place at TAPS = 8 (y, um)
+     - Place at TAPS = 6 (y, um)
    * - Register ring
      - 0.020
      - 5.04 um
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_frame``, ``ring_in_data``, ``ring_out_frame``,
        ``ring_out_data``
-     - 29.40 to 54.60
+     - 27.72 to 52.92
    * - Scan
      - 0.060
      - 5.04 um
      - ``scan_en``, ``scan_mode``, then for chains 7, 0, 1, 2, 3, 4, 5 and 6 in turn
        ``scan_in[k]`` and ``scan_out[k]``
-     - 87.78 to 173.46
+     - 82.74 to 168.42
 
 Chain 7 is the ``ring_clk`` chain and stands next to the ring pins.
 

@@ -1,0 +1,131 @@
+Integration
+===========
+
+Woad-SFB is one flat hard block, ``woad_sfb``, on a die of 2751.84 x 1375.92 um at ``TAPS = 6``.
+It has one supply domain, two clocks and no pads. These notes give what the top level needs to
+place, feed, clock and time it. The block's own layout is described in the floorplan notes, and
+its pin order in the pin order notes.
+
+Views
+-----
+
+``make gds`` builds the block from the RTL to its stream. The views lie in ``build/sfb/final``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``woad_sfb.gds``, merged from the routed DEF with the cells' and SRAMs' own layouts
+   * - Routed design
+     - ``woad_sfb.def`` (and ``woad_sfb.odb`` for the place-and-route tool)
+   * - Netlist
+     - ``woad_sfb.v``, without fill cells
+   * - Parasitics
+     - ``woad_sfb.spef``, extracted with the platform's rules
+
+An abstract and a timing model of the block are not built yet.
+
+Supply pins
+-----------
+
+The block's supply pins are its upright TopMetal1 straps, 6 um wide, running the full core
+height from y = 11.12 um to 1364.80 um. ``VDD`` and ``VSS`` alternate every 50 um, so each net
+has a strap every 100 um. The easternmost strap is a ``VDD`` strap at x = 2696.84 um and the
+westernmost a ``VSS`` strap at x = 46.84 um, 27 straps for each net. The pattern is laid from
+the west line of the ECO window, so its place moves with the die, and the final DEF gives it
+exactly. Nothing of the block is drawn on TopMetal2.
+
+The top level joins the block from its own horizontal TopMetal2 straps through TopVia2 where
+they cross the block's straps of the same net. We assume a top grid with a TopMetal2 strap of
+each net every 200 um, ``VDD`` at y = 100 + 200k um and ``VSS`` 100 um above each, in the
+block's coordinates. That gives 189 feed points on ``VDD`` and 162 on ``VSS``. Sign-off feeds
+the grid at exactly these points, which ``make feeds`` writes into the sign-off configuration
+from the final DEF (``FEED_PITCH`` and ``FEED_OFFSET`` set another top grid).
+
+With these feeds and the workload's activity the block draws 64.3 mW at the typical corner,
+and sign-off finds a static drop of 1.36 mV (0.11% of the supply) on the worse rail. The
+specification's 3% per rail is shared between the block and the top level, so the top grid may
+drop up to about 2.8% down to the crossings.
+
+Pins
+----
+
+Every signal pin lies on the south or west edge, in the order of ``flow/pin_order.txt``, which
+the floorplan script reads and the pin order notes explain. South-edge pins are on Metal2 and
+west-edge pins on Metal3, all on the 0.48 um and 0.42 um routing tracks. The north and east
+edges have no signal pin.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Tree
+   * - ``clk``
+     - south edge, x = 1376.16 um, the middle of the edge
+     - 8.333 ns (120 MHz)
+     - trunk to the core's centre, H-tree on Metal4 and Metal5, 16 leaf regions
+   * - ``ring_clk``
+     - west edge, y = 27.72 um
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - small tree in the south-west corner
+
+Both trees are built inside the block, and the top level drives each clock pin straight from
+its own tree. The insertion delay and skew of each tree at both corners are in the run record.
+Every SRAM is clocked about 0.3 ns ahead of the registers at its pins, on purpose, and this
+offset is part of the block's skew.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the block's registers, not from the clock
+pin. The constraints take that arrival from the built tree (``at_mean_arrival`` in the
+constraint files), so the top level sees each port's delay relative to the block's mean
+latency of ``clk`` or ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``in_valid``, ``in_data``, ``in_bin``, ``in_superframe``
+     - ``clk``
+     - 3.3
+     -
+   * - ``in_credit``
+     - ``clk``
+     -
+     - 3.3
+   * - ``out_valid``, ``out_data``
+     - ``clk``
+     -
+     - 3.0
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 16.0
+     - 16.0
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous
+     - at most 8.0 to their synchronizers
+     -
+
+All port registers stand at their pins. ``scan_*`` ports serve only the scan test, with
+10 ns of budget at the 50 ns shift period.
+
+ECO window
+----------
+
+The ECO revision moves ``out_valid`` and ``out_data`` to the southern half of the east edge.
+The strip within 50 um of the die's east edge, south of the die's middle (x > 2701.84 um,
+y < 687.96 um), holds no pin, supply strap, blockage or macro halo. The rows between the east
+tap column and the core's east edge are removed from the column's lowest bank upwards, because
+only straps inside the window could feed them. Below the column the rows run to the core's
+edge and carry the output stage.
