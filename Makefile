@@ -22,7 +22,7 @@ checkpoint = $(BUILD)/$(1)/$(TOP).odb
 # A stage that fails leaves no checkpoint behind, so that the next run does it again.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth $(STAGES) gds feeds signoff ci-flow check-floorplan test-check-floorplan check-clock-tree test-check-clock-tree equivalence image clean FORCE
+.PHONY: all synth $(STAGES) gds feeds signoff ci-flow check-floorplan check-routed test-check-floorplan check-clock-tree test-check-clock-tree equivalence image clean FORCE
 all: gds image
 
 $(HASH)/%.sha: % FORCE
@@ -98,6 +98,10 @@ check-floorplan: $(call checkpoint,$(FLOORPLAN_CHECK_STAGE))
 	python3 scripts/check_floorplan.py --def $(BUILD)/$(FLOORPLAN_CHECK_STAGE)/$(TOP).def \
 	    --chains $(BUILD)/scan_stitch/chains.txt
 
+# The routed layout, held to the same targets, with its chains kept through the tree and repairs.
+check-routed: $(call checkpoint,final)
+	python3 scripts/check_floorplan.py --def $(BUILD)/final/$(TOP).def --chains $(BUILD)/scan_stitch/chains.txt
+
 # The check must reject a layout that breaks its rules, each for its own reason.
 FLOORPLAN_CASE := tests/cases/floorplan
 test-check-floorplan:
@@ -143,7 +147,7 @@ feeds: $(call checkpoint,final)
 # make targets that must pass, such as simulations of the netlist.
 SIGNOFF_OUT ?= build/signoff-full
 EXTRA_CHECKS ?=
-signoff: gds check-floorplan check-clock-tree test-check-floorplan test-check-clock-tree $(EXTRA_CHECKS)
+signoff: gds check-floorplan check-routed check-clock-tree test-check-floorplan test-check-clock-tree $(EXTRA_CHECKS)
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 
 # EQUIVALENCE

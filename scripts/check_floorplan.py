@@ -315,7 +315,7 @@ def clock_root(layout, net, seen=None):
 
 
 def source_of(layout, net):
-    """The port or flop output behind a net, through buffers and pairs of inverters."""
+    """The port or flop output behind a net, through buffers, delay cells and pairs of inverters."""
     inverted = False
     for _ in range(64):
         drivers = [(inst, pin) for inst, pin in layout.nets.get(net, [])
@@ -324,7 +324,7 @@ def source_of(layout, net):
             return None
         inst, pin = drivers[0]
         master = layout.components[inst]["master"] if inst != "PIN" else ""
-        if master.startswith("sg13g2_buf_") or master.startswith("sg13g2_inv_"):
+        if master.startswith(("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")):
             inverted ^= master.startswith("sg13g2_inv_")
             net = layout.net_of.get((inst, "A"))
             continue
