@@ -85,12 +85,11 @@ for {set level 0} {$level <= $cts(levels)} {incr level} {
 }
 
 # LEAVES
-# Every register reaches the net that feeds its region through the same delay. The region's last
-# H-tree buffer is the tap for its free registers, with a tree of equal depth below it. The
-# region's clock gates hang on a gate tap amid them, and each gate drives one buffer beside
-# itself, then a tree one level less deep than the free registers', as the gate is slower than
-# a buffer. An SRAM's two clock pins are fed from the tap through one buffer in front of the
-# pins, which clocks the SRAM ahead of the registers around it.
+# The region's last H-tree buffer is the tap for its free registers, with a tree of equal depth
+# below it. The region's clock gates hang on a gate tap amid them, and each gate drives one
+# buffer beside itself and a shallower tree, as the gate is slower than a buffer. An SRAM's two
+# clock pins are fed from the tap through a buffer in front of the pins, which clocks the SRAM
+# ahead of the registers around it. The passes below even out what equal depth leaves.
 set columns [expr {1 << (($cts(levels) + 1) / 2)}]
 set rows [expr {1 << ($cts(levels) / 2)}]
 proc leaf_of {x y} {
@@ -136,7 +135,7 @@ dict for {region sinks_of} $regions {
             set y [expr {$y < [microns [expr {([$box yMin] + [$box yMax]) / 2}]] ? $y - $keep_out : $y + $keep_out}]
             set name "clk_sram_[string map {. _ \\ {} [ {} ] {}} [$inst getName]]"
             drive [tree_buffer $name $cts(sram_buffer) $x $y $tap_output] $pins_of 0 $name
-            dict set sram_feeds [lindex $tree_cells end] [list $inst $feed $tap_x $tap_y]
+            dict set sram_feeds [lindex $tree_cells end] [list $inst $tap_x $tap_y]
             incr sram_count
         }
         drive $tap_output $registers $cts(leaf_levels) "[$tap getName]_leaf" 0 [llength $macros_here]
@@ -183,9 +182,7 @@ foreach iterm [$ring_net getITerms] {
         lappend ring_registers [list $iterm {*}[pin_centre $iterm]]
     }
 }
-set nearest [medoid $ring_registers]
-set ring_tap [tree_buffer ring_clk_tap $cts(tree_buffer) {*}[lrange $nearest 1 2] $ring_net]
-join_region [lindex $tree_cells end] [[lindex $nearest 0] getInst]
+set ring_tap [tree_buffer ring_clk_tap $cts(tree_buffer) {*}[lrange [medoid $ring_registers] 1 2] $ring_net]
 drive $ring_tap $ring_registers $cts(ring_levels) ring_clk_leaf
 puts [format "Clock tree: %d buffers, %d SRAMs on their own buffers" [llength $tree_cells] $sram_count]
 
@@ -198,10 +195,8 @@ foreach inst $tree_cells {
 global_connect
 check_placement
 
-# SRAM OFFSET
-# Port budgets follow the built tree from here on, so the constraints are read again. An SRAM
-# that leads the registers of its wrapper by more than the offset and its tolerance at the slow
-# corner gets one more buffer at the tap, in a few rounds.
+# TREE TIMING
+# Port budgets follow the built tree from here on, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -265,10 +260,13 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
     estimate_parasitics -placement
 }
 
+# SRAM OFFSET
+# An SRAM that leads the registers of its wrapper by more than the offset and its tolerance at
+# the slow corner gets one more buffer at the tap, in a few rounds.
 for {set round 0} {$round < $cts(sram_rounds)} {incr round} {
     set delayed 0
     dict for {buffer feed} $sram_feeds {
-        lassign $feed inst net tap_x tap_y
+        lassign $feed inst tap_x tap_y
         set wrapper [regsub {\.g_(256|512)\.u_macro$} [$inst getName] {}]
         set registers [get_pins -quiet "$wrapper.*/CLK"]
         set sram_pin [get_pins "[get_full_name [get_cells [$inst getName]]]/A_CLK"]
@@ -290,8 +288,6 @@ for {set round 0} {$round < $cts(sram_rounds)} {incr round} {
 }
 
 # REPORTS
-set reports $build/cts
-file mkdir $reports
 foreach corner {slow fast} {
     report_clock_latency -corner $corner -digits 3
 }

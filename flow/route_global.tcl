@@ -61,4 +61,15 @@ report_tns -max -digits 3
 report_tns -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 
+# JUDGEMENT
+# Detailed routing is most of the run time, so it starts only on timing within reach. A route
+# that overflowed has already stopped the stage.
+foreach {side limit} [list max $routing(setup_reach) min $routing(hold_reach)] {
+    with_output_to_variable text { report_worst_slack -$side -digits 3 }
+    regexp {worst slack \S+ (\S+)} $text -> worst
+    if {$worst < -$limit} {
+        error "worst $side slack $worst ns on the global routes, beyond the $limit ns that detailed routing may start on"
+    }
+}
+
 save_stage route_global

@@ -103,6 +103,8 @@ set routing(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set routing(diode) sg13g2_antennanp
 set routing(antenna_margin) 10            ;# percent below the allowed ratios
 set routing(iterations) 64
+set routing(setup_reach) 0.1              ;# worst slack on the global routes that routing may start on, ns
+set routing(hold_reach) 0.05
 
 # FINAL
 set final(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

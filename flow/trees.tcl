@@ -49,15 +49,6 @@ proc medoid {points} {
     lindex $nearest 1
 }
 
-# A buffer joins the channel region of the cell that it stands by, or legalization would move it
-# out of the channel, across a macro.
-proc join_region {buffer cell} {
-    set group [$cell getGroup]
-    if {$group ne "NULL"} {
-        $group addInst $buffer
-    }
-}
-
 # Splits {iterm x y} points into the given number of groups of near equal count. Each halving
 # takes the cut, on either axis and near the middle count, that leaves the two halves the
 # smallest spans, so that a group does not reach across a macro to registers on its far side.
@@ -108,7 +99,6 @@ proc drive {net points levels name {upper 0} {spare 0} {gate ""}} {
     if {$gate ne ""} {
         lassign [$gate getLocation] x y
         set output [tree_buffer "${name}_0" $cts(tree_buffer) [microns $x] [microns $y] $net]
-        join_region [lindex $::tree_cells end] $gate
         drive $output $points [expr {$levels - 1}] "${name}_0"
         return
     }
@@ -133,9 +123,7 @@ proc drive {net points levels name {upper 0} {spare 0} {gate ""}} {
     set index 0
     foreach group [split_points $points $groups $capacity] {
         set master [lindex $cts(leaf_buffers) [expr {min($levels, [llength $cts(leaf_buffers)]) - 1}]]
-        set nearest [medoid $group]
-        set output [tree_buffer "${name}_$index" $master {*}[lrange $nearest 1 2] $net]
-        join_region [lindex $::tree_cells end] [[lindex $nearest 0] getInst]
+        set output [tree_buffer "${name}_$index" $master {*}[lrange [medoid $group] 1 2] $net]
         drive $output $group [expr {$levels - 1}] "${name}_$index" $upper
         incr index
     }
