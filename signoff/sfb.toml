@@ -72,8 +72,8 @@ from = ["u_ring.status_hold_q"]
 to = ["u_ring.status_capture_q"]
 reason = "held status word, captured on ring_clk when the synchronized status request rises"
 
-# Each reset asserts at any time and is released through its own synchronizer. In test mode
-# scan_mode bypasses both synchronizers and the tester drives the resets directly.
+# Each reset asserts at any time and is released through its own synchronizer. In the shift
+# mode the tester holds both resets released, which the constraints of that mode state.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -87,12 +87,6 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset.stage_q"]
 modes = ["func"]
 reason = "ring reset, released through u_ring_reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets during shift"
 
 [[crossing]]
 scheme = "static"
