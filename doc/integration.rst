@@ -44,8 +44,8 @@ block's coordinates. That gives 189 feed points on ``VDD`` and 162 on ``VSS``. S
 the grid at exactly these points, which ``make feeds`` writes into the sign-off configuration
 from the final DEF (``FEED_PITCH`` and ``FEED_OFFSET`` set another top grid).
 
-With these feeds and the workload's activity the block draws 64.3 mW at the typical corner,
-and sign-off finds a static drop of 1.36 mV (0.11% of the supply) on the worse rail. The
+With these feeds and the workload's activity the block draws 64.4 mW at the typical corner,
+and sign-off finds a static drop of 2.1 mV (0.17% of the supply) on the worse rail. The
 specification's 3% per rail is shared between the block and the top level, so the top grid may
 drop up to about 2.8% down to the crossings.
 
