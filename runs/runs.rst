@@ -38,5 +38,32 @@ Runs
      - 37,274
      - 503,452 synthesized
 
+   * - :doc:`r02_layout`
+     - c8a7369
+     - 6
+     - GDS
+     - +0.979
+     - 0
+     - +0.000
+     - 0
+     - 0 (router)
+     - 36,484
+     - 610,670 cells, 52.5%
+   * - :doc:`r03_signoff`
+     - 966c027
+     - 6
+     - sign-off
+     - +0.940
+     - 0
+     - +0.054
+     - 0
+     - 0 (router), drc below
+     - 36,511
+     - 610,950 cells, 52.5%
+
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
+Run 2's figures are the flow's own, on the layout extracted with the platform's rules. Run 3's
+are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
+that of the global route, over the layers' real capacity. Area is the standard cells' without
+fill, and the utilization counts the macros.
