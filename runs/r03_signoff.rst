@@ -84,13 +84,20 @@ Second pass
      - ``crossings`` passed once the shift-mode entry for the resets, which matched nothing,
        was taken out; ``rtl`` rests on random cycles for 163 of 16,560 points
    * - decks
-     - see below
-     - LVS passes, the SRAMs as the kit's black boxes
+     - 2 of 2 checks pass
+     - DRC with the main and the extra rules finds nothing (48 min), density not checked; LVS
+       passes (17 min); the SRAMs are the kit's black boxes in both
    * - function, project
-     - see below
-     -
+     - 8 pass; ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable
+     - all twelve bench runs pass on the RTL and, from four starts each, on both netlists;
+       coverage and mutants within their bars, one control mutant surviving
+       (``u_ring.core_command_acknowledge_q`` never reset); 46 cycles of latency and 2.0
+       cycles per output; ``lock`` passes
 
 The figures of ``goals`` come from the bench, so ``project`` was run together with
-``function``. The run record ``runs/signoff.csv`` was written with ``--record``.
+``function``. ``crossings`` was run once more alone after its configuration was mended, and
+passed. ``runs/signoff.csv`` was written with ``--record`` from the runs of timing and layout
+and of function and project, so ``record`` compared nothing this time.
 
-Not run here: one whole ``signoff run`` without ``--only``.
+Every check that ran passed, so the pending list is empty. One whole ``signoff run`` without
+``--only``, which alone gives the verdict SIGNOFF PASS, was not run here.

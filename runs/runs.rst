@@ -57,7 +57,7 @@ Runs
      - 0
      - +0.054
      - 0
-     - 0 (router), drc below
+     - 0
      - 36,511
      - 610,950 cells, 52.5%
 
