@@ -147,6 +147,9 @@ and setup after repair on the routes was +0.54 ns.
 Up to the final stage the figures use the flow's wire estimates, with the RC scaled by 1.1 at the
 slow corner and 0.9 at the fast one. Detailed routing ended with no violation and no antenna
 violation in 102 s. The block has 36,484 standard cells without fill: 1,420 in the clock tree,
-650 delay cells and 11 antenna diodes. They fill 52.5% of the core with the macros.
+650 delay cells and 11 antenna diodes. They fill 52.5% of the core with the macros. Run 1 had
+expected about 34,700 cells at this point. The hold cells came in under its 600, but the clock
+tree, whose leaves have equal depth rather than a full fanout, took 1,420 buffers where run 1
+allowed 630.
 
 .. image:: r02_routed.png
