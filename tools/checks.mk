@@ -52,14 +52,15 @@ scan-shift:
 	@grep '^SCAN' $(SCAN_FOLDER)/sim.log || tail -20 $(SCAN_FOLDER)/sim.log
 	@[ "$$(cat $(SCAN_FOLDER)/exit.txt)" = 0 ] && grep -q '^SCAN PASS' $(SCAN_FOLDER)/sim.log
 
-# The shift must fail on a netlist whose chain 4 starts from a constant, and on a chain report that
-# leaves out the first flop of chain 6. The report check must refuse a report whose chain 2 gives
-# a length other than the flops it lists.
+# The shift must fail on a netlist whose chain 4 starts from a constant (at its port buffer, or at
+# its first flop where the port has none), and on a chain report that leaves out the first flop of
+# chain 6. The report check must refuse a report whose chain 2 gives a length other than the flops
+# it lists.
 SCAN_BAD_FOLDER = $(CHECKS)/scan-bad
 test-scan-shift-fails:
 	$(call checks_netlist,$(SCAN_BAD_FOLDER),$(SCAN_STAGE))
-	@sed -i "s/\.SCD(scan_in\[4\])/.SCD(1'b0)/" $(SCAN_BAD_FOLDER)/$(TOP).v
-	@[ "$$(grep -c "SCD(1'b0)" $(SCAN_BAD_FOLDER)/$(TOP).v)" = 1 ] || { echo "no chain 4 head to break"; exit 1; }
+	@grep -Eq "\.(A|SCD)\(scan_in\[4\]\)" $(SCAN_BAD_FOLDER)/$(TOP).v || { echo "no chain 4 head to break"; exit 1; }
+	@sed -i -E "s/\.(A|SCD)\(scan_in\[4\]\)/.\1(1'b0)/" $(SCAN_BAD_FOLDER)/$(TOP).v
 	@awk '$$1 == "chain" && $$2 == 6 { $$4 = $$4 - 1; print; drop = 1; next } drop { drop = 0; next } { print }' \
 	    $(SCAN_BAD_FOLDER)/chains.txt > $(SCAN_BAD_FOLDER)/short_chains.txt
 	@python3 tests/scan/chain_lengths.py $(SCAN_BAD_FOLDER)/short_chains.txt > $(SCAN_BAD_FOLDER)/lengths.f
