@@ -76,14 +76,32 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 dict set chains $scan(ring_chain) [order_strip [dict get $flops ring_clk]]
 
-# A chain must not end on the first stage of a synchronizer, whose output would then reach a port
-# besides its second stage. Such a flop moves one place up the chain.
-dict for {chain members} $chains {
-    set last [lindex $members end]
-    if {[regexp {stage_q\\?\[0\\?\]} [$last getName]]} {
-        set members [lreplace $members end-1 end $last [lindex $members end-1]]
-        dict set chains $chain $members
+# CHAIN ENDS
+# A chain ends on a flop with a reset, so that scan_out is known from reset on outside shift, and
+# never on the first stage of a synchronizer, whose output would then reach a port besides its
+# second stage. The last such flop of the chain moves to its end.
+proc has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return 0
     }
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+dict for {chain members} $chains {
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $members $index]
+        if {[has_reset $inst] && ![regexp {stage_q\\?\[0\\?\]} [$inst getName]]} break
+    }
+    if {$index < 0} {
+        error "chain $chain has no flop with a reset to end on"
+    }
+    dict set chains $chain [concat [lreplace $members $index $index] [list $inst]]
 }
 
 # STITCHING
