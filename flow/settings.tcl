@@ -12,7 +12,7 @@ set timing(rc_scale) {slow 1.1 fast 0.9}
 set floorplan(utilization) 0.52
 set floorplan(aspect) 2.0                 ;# die width over height
 set floorplan(core_margin) 10.0           ;# die edge to core edge at least, um
-set floorplan(core_size) {}               ;# {width height} in um once frozen, else derived
+set floorplan(core_size) {2731.68 1353.24}  ;# frozen at RTL freeze; {} derives it from synthesis
 
 # Cells that placement adds to the synthesized netlist, priced by the masters that carry them
 set floorplan(tie_master) sg13g2_tiehi
