@@ -146,7 +146,9 @@ feeds: $(call checkpoint,final)
 # The whole sign-off of the routed block and the project's own checks. EXTRA_CHECKS names more
 # make targets that must pass, such as simulations of the netlist.
 SIGNOFF_OUT ?= build/signoff-full
-EXTRA_CHECKS ?=
+EXTRA_CHECKS ?= scan-shift test-scan-shift-fails xcheck-rtl xcheck-netlist test-xcheck-fails
+signoff: SCAN_STAGE = final
+signoff: XCHECK_STAGE = final
 signoff: gds check-floorplan check-routed check-clock-tree test-check-floorplan test-check-clock-tree $(EXTRA_CHECKS)
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 
