@@ -546,8 +546,9 @@ must be known from the second edge of their clock after the release.
      - seven chains of 599 flops on ``clk`` and one of 140 on ``ring_clk``, as reported, no bit wrong
    * - Reset check, RTL and synthesized netlist
      - no unknown output
-   * - Reset check, stitched layout
-     - ``scan_out[7:2]`` unknown outside shift, because those chains end on flops without a reset
+   * - Reset check, routed layout
+     - no unknown output, since every chain now ends on a flop with a reset (before that change,
+       ``scan_out[7:2]`` stayed unknown outside shift)
 
 ``make test-scan-shift-fails`` and ``make test-xcheck-fails`` show the checks rejecting a chain tied
 to a constant, a chain report one flop short, and an output forced unknown.
