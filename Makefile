@@ -168,6 +168,43 @@ $(BUILD)/final/$(TOP).png: $(call checkpoint,final) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE_PNG=$@ IMAGE_WIDTH=900 \
 	    openroad -exit -no_init flow/image.tcl > $(@D)/image.log 2>&1 || (tail -20 $(@D)/image.log; exit 1)
 
+# ECO REVISION
+# The DAC bus moves to the east edge by a script on the routed base database, which stays as
+# the flow left it. The ECO's views lie in their own build folder.
+ECO_BUILD ?= build/$(DESIGN)_eco
+ECO_SIGNOFF_OUT ?= build/signoff-eco
+ECO_DB := $(ECO_BUILD)/final/$(TOP).odb
+ECO_GDS := $(ECO_BUILD)/final/$(TOP).gds
+.PHONY: eco eco-signoff eco-image
+eco: $(ECO_GDS)
+$(ECO_DB): $(call checkpoint,final) eco/move_output_bus.tcl constraints/eco/func.sdc $(FLOW_COMMON) flow/pin_order.txt
+	@mkdir -p $(@D)
+	@echo "eco"
+	@FLOW_ECO_BUILD=$(ECO_BUILD) /usr/bin/time -f %e -o $(@D)/runtime.txt $(call layout,eco/move_output_bus.tcl) \
+	    > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
+	@! $(call constraint_faults,$(@D)/eco.log)
+	@grep -h '^ECO' $(@D)/eco.log
+$(ECO_GDS): $(ECO_DB) flow/gds.py
+	@echo "eco gds"
+	@$(PYTHON_EXE) flow/gds.py --def $(ECO_BUILD)/final/$(TOP).def --top $(TOP) --map $(PLATFORM)/sg13g2.map \
+	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(foreach master,$(SRAM_MASTERS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef) \
+	    --gds $(PLATFORM)/gds/sg13g2_stdcell.gds \
+	    $(foreach master,$(SRAM_MASTERS),--gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(master).gds) \
+	    --out $@ > $(ECO_BUILD)/final/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/final/gds.log; exit 1)
+
+eco-signoff: eco
+	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT)
+
+# The south-east corner with the output stage and the moved pins, in few colours to keep it small.
+ECO_IMAGE_AREA ?= 1950 0 2752 700
+eco-image: $(ECO_BUILD)/final/$(TOP).png
+$(ECO_BUILD)/final/$(TOP).png: $(ECO_DB) eco/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_BUILD)/final/$(TOP).def IMAGE_PNG=$(@D)/corner.png \
+	    IMAGE_AREA="$(ECO_IMAGE_AREA)" IMAGE_WIDTH=600 \
+	    openroad -exit -no_init eco/image.tcl > $(@D)/image.log 2>&1 || (tail -20 $(@D)/image.log; exit 1)
+	convert $(@D)/corner.png -colors 24 $@
+
 clean:
 	rm -rf $(BUILD)
 
