@@ -75,9 +75,30 @@ Pins run from south to north.
 
 Chain 7 is the ``ring_clk`` chain and stands next to the ring pins.
 
+ECO revision
+------------
+
+The ECO revision moves the DAC bus to the southern half of the east edge and leaves every other
+pin in place. Its order is in ``eco/pin_order.txt``, which the ECO script reads. The pins are on
+Metal3 and run from south to north, so the bits still rise along the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Start
+     - Pitch
+     - Pins, in order
+     - Place at TAPS = 6 (y, um)
+   * - DAC bus
+     - 0.060
+     - 9.6 um
+     - ``out_valid``, ``out_data[0]`` to ``out_data[31]``
+     - 82.74 to 389.76
+
+Each pin lies on the nearest 0.42 um track, so the steps are 9.24 or 9.66 um.
+
 Changes
 -------
 
-The places scale with the die, which is fixed at RTL freeze; the order does not change. The ECO
-revision moves ``out_valid`` and ``out_data`` to the southern half of the east edge and keeps
-their bit order.
+The places scale with the die, which is fixed at RTL freeze; the order does not change.

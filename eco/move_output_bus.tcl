@@ -27,12 +27,13 @@ foreach inst [$block getInsts] {
 }
 
 # DAC BUS
-# The bus keeps its order from the base pin-order file and is laid on the east edge from the
-# south, so that its bits still rise along the die's outline.
+# The ECO revision's pin order gives the bus on the east edge from the south, in the base bit
+# order, so that its bits still rise along the die's outline.
 set bus_ports {}
-set order [open $pins(order_file)]
+set order [open eco/pin_order.txt]
 while {[gets $order line] >= 0} {
-    if {[lsearch -exact $line out_valid] < 0} continue
+    if {[lindex $line 0] ne "east"} continue
+    lassign $line edge east_start east_pitch
     foreach port [lrange $line 3 end] {
         if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $port -> bus first last]} {
             for {set bit $first} {$bit <= $last} {incr bit} {
@@ -74,8 +75,6 @@ remove_fillers
 
 # PINS
 # Metal3 runs horizontally, so the router reaches the new pins from the east on its own tracks.
-set east_start 0.060
-set east_pitch $pins(pitch)
 foreach name $bus_ports {
     set y [expr {round($east_start * $die_height / $tracks(y_pitch)) * $tracks(y_pitch)}]
     place_pin -pin_name $name -layer $pins(horizontal_layer) -location [list $die_width $y] -force_to_die_boundary

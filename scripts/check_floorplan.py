@@ -196,7 +196,7 @@ def check_utilization(check, layout, sizes, settings):
     return core_x1, core_y1, core_x2, core_y2
 
 
-def check_keep_outs(check, layout, boxes, core, settings):
+def check_keep_outs(check, layout, boxes, core, settings, east_ports):
     die_x1, die_y1, die_x2, die_y2 = layout.die
     depth = round(float(settings["floorplan.eco_window_depth"]) * layout.units)
     window = (die_x2 - depth, die_y1, die_x2, (die_y1 + die_y2) // 2)
@@ -204,8 +204,8 @@ def check_keep_outs(check, layout, boxes, core, settings):
         return overlaps(shape[1:], window) or (shape[3] >= die_x2 and shape[2] < window[3])
 
     intruders = [name for name, pin in layout.pins.items() if pin["use"] not in SUPPLY_USES
-                 and any(in_window(shape) for shape in pin["shapes"])]
-    check.require(not intruders, "no signal pin in the ECO window",
+                 and name not in east_ports and any(in_window(shape) for shape in pin["shapes"])]
+    check.require(not intruders, "no signal pin in the ECO window but the east pins of the pin order",
                   f"signal pins in the ECO window on the south half of the east edge: {', '.join(sorted(intruders)[:8])}")
     supplies = sorted({f"{name} at x {shape[1] / layout.units:.2f} um" for name, pin in layout.pins.items()
                        if pin["use"] in SUPPLY_USES for shape in pin["shapes"] if in_window(shape)})
@@ -241,10 +241,12 @@ def check_pins(check, layout, order, settings):
                 unplaced.append(port)
                 continue
             layer, x1, y1, x2, y2 = pin["shapes"][0]
-            on_edge = {"south": y1 <= die_y1, "west": x1 <= die_x1}.get(edge, False)
+            on_edge = {"south": y1 <= die_y1, "west": x1 <= die_x1,
+                       "east": x2 >= die_x2 and y2 <= (die_y1 + die_y2) // 2}.get(edge, False)
             wanted = settings["pins.vertical_layer"] if edge == "south" else settings["pins.horizontal_layer"]
-            check.require(on_edge and layer == wanted, f"{port} on the {edge} edge on {layer}",
-                          f"port {port} is on {layer} at ({x1}, {y1}), not on the {edge} edge on {wanted}")
+            where = "the southern half of the east edge" if edge == "east" else f"the {edge} edge"
+            check.require(on_edge and layer == wanted, f"{port} on {where} on {layer}",
+                          f"port {port} is on {layer} at ({x1}, {y1}), not on {where} on {wanted}")
             places.append(x1 if edge == "south" else y1)
         check.require(places == sorted(places), f"pin order kept on the {edge} edge from {ports[0]}",
                       f"pins from {ports[0]} on the {edge} edge are out of the pin order")
@@ -253,7 +255,8 @@ def check_pins(check, layout, order, settings):
     signals = {name for name, pin in layout.pins.items() if pin["use"] not in SUPPLY_USES}
     missing = sorted(signals - listed)
     check.require(not missing, "every signal port is in the pin order", f"ports outside the pin order: {', '.join(missing)}")
-    buses = sorted(name for name in signals if re.match(r"^(in|out)_", name) or name in ("clk", "rst_n"))
+    east = {port for edge, ports in order if edge == "east" for port in ports}
+    buses = sorted(name for name in signals - east if re.match(r"^(in|out)_", name) or name in ("clk", "rst_n"))
     wrong = [name for name in buses if not any(shape[2] <= die_y1 for shape in layout.pins[name]["shapes"])]
     check.require(not wrong, "buses, clk and rst_n on the south edge", f"bus pins off the south edge: {', '.join(wrong[:8])}")
     west = sorted(name for name in signals if re.match(r"^(ring|scan)_", name))
@@ -404,9 +407,11 @@ def main():
     boxes = macro_boxes(layout, sizes)
 
     check = Check()
+    order = read_pin_order(arguments.pin_order)
+    east_ports = {port for edge, ports in order if edge == "east" for port in ports}
     core = check_utilization(check, layout, sizes, settings)
-    check_keep_outs(check, layout, boxes, core, settings)
-    check_pins(check, layout, read_pin_order(arguments.pin_order), settings)
+    check_keep_outs(check, layout, boxes, core, settings, east_ports)
+    check_pins(check, layout, order, settings)
     check_macros(check, layout, boxes)
     check_chains(check, layout, arguments.chains, settings)
     check_layers(check, layout, settings)
