@@ -22,7 +22,7 @@ checkpoint = $(BUILD)/$(1)/$(TOP).odb
 # A stage that fails leaves no checkpoint behind, so that the next run does it again.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth $(STAGES) gds feeds signoff ci-flow check-floorplan check-routed test-check-floorplan check-clock-tree test-check-clock-tree equivalence image clean FORCE
+.PHONY: all synth $(STAGES) gds feeds signoff signoff-base ci-flow check-floorplan check-routed test-check-floorplan check-clock-tree test-check-clock-tree equivalence image clean FORCE
 all: gds image
 
 $(HASH)/%.sha: % FORCE
@@ -147,9 +147,11 @@ feeds: $(call checkpoint,final)
 # make targets that must pass, such as simulations of the netlist.
 SIGNOFF_OUT ?= build/signoff-full
 EXTRA_CHECKS ?= scan-shift test-scan-shift-fails xcheck-rtl xcheck-netlist test-xcheck-fails
-signoff: SCAN_STAGE = final
-signoff: XCHECK_STAGE = final
-signoff: gds check-floorplan check-routed check-clock-tree test-check-floorplan test-check-clock-tree $(EXTRA_CHECKS)
+# Both revisions are judged, the base first and then the ECO built on it.
+signoff: signoff-base eco-signoff
+signoff-base: SCAN_STAGE = final
+signoff-base: XCHECK_STAGE = final
+signoff-base: gds check-floorplan check-routed check-clock-tree test-check-floorplan test-check-clock-tree $(EXTRA_CHECKS)
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 
 # EQUIVALENCE
@@ -161,6 +163,24 @@ equivalence: $(call checkpoint,$(EQUIVALENCE_STAGE)) $(BUILD)/synth/$(TOP).v
 	@FLOW_NETLIST_STAGE=$(EQUIVALENCE_STAGE) FLOW_NETLIST=$(EQUIVALENCE_FOLDER)/in/net.v \
 	    $(call layout,flow/netlist.tcl) > $(BUILD)/equivalence/netlist.log 2>&1 || (tail -20 $(BUILD)/equivalence/netlist.log; exit 1)
 	$(call prove_equal,$(EQUIVALENCE_FOLDER),$(TOP),$(RTL),$(BUILD)/synth/stages)
+
+# HAND-OFF VIEWS
+# $(call handoff_views,BUILD,FUNC_SDC) writes the abstract, a timing model for each corner and
+# the flat constraints of both modes into BUILD/handoff, beside copies of the GDS, the netlist and
+# the SPEF. Each view is written in a session of its own.
+HANDOFF_VIEWS := abstract func shift slow typ fast
+define handoff_views
+	@rm -rf $(1)/handoff && mkdir -p $(1)/handoff
+	@for view in $(HANDOFF_VIEWS); do \
+	    FLOW_BUILD=$(1) FLOW_HANDOFF_VIEW=$$view FLOW_HANDOFF_SDC=$(2) $(call layout,flow/handoff.tcl) \
+	        > $(1)/handoff/$$view.log 2>&1 || { tail -20 $(1)/handoff/$$view.log; exit 1; }; \
+	done
+	@cp $(1)/final/$(TOP).gds $(1)/final/$(TOP).v $(1)/final/$(TOP).spef $(1)/handoff/
+	@ls $(1)/handoff
+endef
+.PHONY: handoff eco-handoff
+handoff: $(GDS) flow/handoff.tcl
+	$(call handoff_views,$(BUILD),constraints/func.sdc)
 
 # PICTURE
 image: $(BUILD)/final/$(TOP).png
@@ -177,8 +197,9 @@ ECO_DB := $(ECO_BUILD)/final/$(TOP).odb
 ECO_GDS := $(ECO_BUILD)/final/$(TOP).gds
 .PHONY: eco eco-signoff eco-image
 eco: $(ECO_GDS)
-$(ECO_DB): $(call checkpoint,final) eco/move_output_bus.tcl constraints/eco/func.sdc $(FLOW_COMMON) flow/pin_order.txt
-	@mkdir -p $(@D)
+$(ECO_DB): $(call stamp,$(call checkpoint,final) eco/move_output_bus.tcl eco/pin_order.txt constraints/eco/func.sdc $(FLOW_COMMON))
+	@mkdir -p $(@D) $(ECO_BUILD)/scan_stitch
+	@cp $(BUILD)/scan_stitch/chains.txt $(ECO_BUILD)/scan_stitch/chains.txt
 	@echo "eco"
 	@FLOW_ECO_BUILD=$(ECO_BUILD) /usr/bin/time -f %e -o $(@D)/runtime.txt $(call layout,eco/move_output_bus.tcl) \
 	    > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
@@ -193,7 +214,38 @@ $(ECO_GDS): $(ECO_DB) flow/gds.py
 	    $(foreach master,$(SRAM_MASTERS),--gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(master).gds) \
 	    --out $@ > $(ECO_BUILD)/final/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/final/gds.log; exit 1)
 
-eco-signoff: eco
+# The ECO layout is held to the same floorplan, scan and clock targets, with the DAC bus on the
+# east edge as the ECO revision's pin order gives it, and its netlist is shifted and simulated
+# from an unknown state like the base one.
+.PHONY: check-eco-routed test-check-eco-floorplan check-eco-clock-tree eco-checks
+check-eco-routed: $(ECO_DB)
+	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final/$(TOP).def --chains $(ECO_BUILD)/scan_stitch/chains.txt \
+	    --pin-order eco/pin_order.txt
+
+# The base layout, judged by the ECO revision's pin order, must fail on each pin of the DAC bus.
+test-check-eco-floorplan: $(call checkpoint,final)
+	@if python3 scripts/check_floorplan.py --def $(BUILD)/final/$(TOP).def --chains $(BUILD)/scan_stitch/chains.txt \
+	        --pin-order eco/pin_order.txt > $(BUILD)/check_eco_floorplan_base.txt; then \
+	    echo "check_floorplan passed the DAC bus on the south edge against the ECO pin order"; exit 1; \
+	fi
+	@[ "$$(grep -c 'not on the southern half of the east edge' $(BUILD)/check_eco_floorplan_base.txt)" = 33 ] \
+	    || { echo "check_floorplan did not fault all 33 pins of the DAC bus"; exit 1; }
+	@echo "check_floorplan rejected the base layout's 33 south pins against the ECO pin order"
+
+check-eco-clock-tree: $(ECO_BUILD)/final/arrivals.tsv
+	python3 scripts/check_clock_tree.py --verbose $<
+$(ECO_BUILD)/final/arrivals.tsv: $(ECO_DB) flow/clock_arrivals.tcl
+	@FLOW_BUILD=$(ECO_BUILD) FLOW_CLOCK_STAGE=final FLOW_CLOCK_ARRIVALS=$@ $(call layout,flow/clock_arrivals.tcl) \
+	    > $(@D)/arrivals.log 2>&1 || (tail -20 $(@D)/arrivals.log; rm -f $@; exit 1)
+
+ECO_CHECKS := CHECKS_LAYOUT=$(ECO_BUILD) CHECKS=build/checks-eco SCAN_STAGE=final XCHECK_STAGE=final
+eco-checks: eco check-eco-routed test-check-eco-floorplan check-eco-clock-tree
+	$(MAKE) --no-print-directory $(ECO_CHECKS) scan-shift xcheck-netlist
+
+eco-handoff: $(ECO_GDS) flow/handoff.tcl
+	$(call handoff_views,$(ECO_BUILD),constraints/eco/func.sdc)
+
+eco-signoff: eco eco-checks
 	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT)
 
 # The south-east corner with the output stage and the moved pins, in few colours to keep it small.

@@ -9,7 +9,9 @@ its pin order in the pin order notes.
 Views
 -----
 
-``make gds`` builds the block from the RTL to its stream. The views lie in ``build/sfb/final``:
+``make handoff`` builds the block from the RTL to its stream and writes the hand-off views into
+``build/sfb/handoff``. ``make eco-handoff`` does the same for the ECO revision, in
+``build/sfb_eco/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -18,14 +20,20 @@ Views
      - File
    * - Layout
      - ``woad_sfb.gds``, merged from the routed DEF with the cells' and SRAMs' own layouts
-   * - Routed design
-     - ``woad_sfb.def`` (and ``woad_sfb.odb`` for the place-and-route tool)
+   * - Abstract
+     - ``woad_sfb.lef``, with every layer that the block uses blocked over its whole area
+   * - Timing models
+     - ``woad_sfb_slow.lib``, ``woad_sfb_typ.lib`` and ``woad_sfb_fast.lib``, one for each corner
    * - Netlist
      - ``woad_sfb.v``, without fill cells
    * - Parasitics
      - ``woad_sfb.spef``, extracted with the platform's rules
+   * - Constraints
+     - ``woad_sfb_func.sdc`` and ``woad_sfb_shift.sdc``, flat, with propagated clocks
 
-An abstract and a timing model of the block are not built yet.
+Each timing model is written in a session that loads its own corner alone, and from constraints
+without the input driving cells, which the model would otherwise count into every arc from a
+port. The routed database and DEF stay in ``build/sfb/final``.
 
 Supply pins
 -----------
@@ -98,7 +106,7 @@ latency of ``clk`` or ``ring_clk``.
      - Output delay (ns)
    * - ``in_valid``, ``in_data``, ``in_bin``, ``in_superframe``
      - ``clk``
-     - 3.3
+     - 3.3 (4.2 in the ECO revision)
      -
    * - ``in_credit``
      - ``clk``
@@ -107,7 +115,7 @@ latency of ``clk`` or ``ring_clk``.
    * - ``out_valid``, ``out_data``
      - ``clk``
      -
-     - 3.0
+     - 3.0 (3.8 in the ECO revision)
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 16.0
@@ -123,7 +131,11 @@ All port registers stand at their pins. ``scan_*`` ports serve only the scan tes
 ECO window
 ----------
 
-The ECO revision moves ``out_valid`` and ``out_data`` to the southern half of the east edge.
+The ECO revision moves ``out_valid`` and ``out_data`` to the southern half of the east edge,
+on Metal3 from y = 82.74 um to 389.76 um, in the order of the pin-order notes. In that revision
+the modulator's inputs (``in_valid``, ``in_superframe``, ``in_bin`` and ``in_data``) have a
+budget of 4.2 ns and the DAC outputs one of 3.8 ns. ``in_credit`` keeps 3.3 ns, and every other
+pin, the clock tree, the macros and the grid stay as in the base revision.
 The strip within 50 um of the die's east edge, south of the die's middle (x > 2701.84 um,
 y < 687.96 um), holds no pin, supply strap, blockage or macro halo. The rows between the east
 tap column and the core's east edge are removed from the column's lowest bank upwards, because

@@ -1,0 +1,66 @@
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set view $::env(FLOW_HANDOFF_VIEW)
+set sdc $::env(FLOW_HANDOFF_SDC)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set handoff $build/handoff
+file mkdir $handoff
+set_thread_count $design(threads)
+
+# LIBRARIES
+# A timing view is written in a session that holds its own corner alone, because with several
+# corners loaded the fast view takes the slow corner's clock-to-output delays.
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach master $design(sram_masters) {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+set libraries {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+set corner [expr {[dict exists $libraries $view] ? $view : "slow"}]
+lassign [dict get $libraries $corner] cells srams
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+foreach master $design(sram_masters) {
+    read_liberty $kit/sg13g2_sram/lib/${master}_$srams.lib
+}
+read_db $build/final/$design(top).odb
+
+# ABSTRACT, NETLIST AND CONSTRAINTS
+# The abstract covers every routing layer that the block uses, so that the top routes nothing
+# over it below TopMetal2. Each mode's constraints are written flat, in a session of their own.
+if {$view eq "abstract"} {
+    write_abstract_lef -bloat_occupied_layers $handoff/$design(top).lef
+    exit
+}
+if {$view in {func shift}} {
+    read_sdc [expr {$view eq "func" ? $sdc : "constraints/shift.sdc"}]
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $handoff/$design(top)_$view.sdc
+    exit
+}
+
+# TIMING VIEW
+# The view's constraints leave out the input drivers, which the timing model would otherwise
+# count into every arc from a port. They are copied without those lines and read from the copy.
+set copy $handoff/sdc
+file delete -force $copy
+foreach file [glob constraints/*.sdc constraints/*/*.sdc] {
+    file mkdir [file join $copy [file dirname $file]]
+    set text [read [set channel [open $file]]]
+    close $channel
+    set channel [open [file join $copy $file] w]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*set_driving_cell\s} $line]} continue
+        puts $channel $line
+    }
+    close $channel
+}
+set here [pwd]
+cd $copy
+read_sdc $sdc
+cd $here
+set_propagated_clock [all_clocks]
+read_spef $build/final/$design(top).spef
+write_timing_model -library_name $design(top)_$corner -cell_name $design(top) $handoff/$design(top)_$corner.lib
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
