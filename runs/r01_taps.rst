@@ -66,3 +66,13 @@ floor was moved from 90% to 80% with that reason.
 Placed layout at TAPS 6, detailed placement, before the clock tree:
 
 .. image:: r01_placed_taps6.png
+
+Confirmation at the first clock tree
+------------------------------------
+
+The routed block of run 2 (and of the frozen RTL, run 4) holds 36,410 to 36,511 placed cells,
+about 14% over 32,000 and 1,800 over the estimate above. Most of the difference is the clock
+tree, which came to about 1,420 buffers against an allowance of 630: the tree has equal depth
+under every tap, and every clock gate drives one strong buffer (see run 2). Hold repair added
+about 650 delay cells, near the allowance. TAPS 6 stays the nearest value, since TAPS 7 would
+add about 2,000 more.
