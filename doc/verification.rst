@@ -549,6 +549,9 @@ must be known from the second edge of their clock after the release.
    * - Reset check, routed layout
      - no unknown output, since every chain now ends on a flop with a reset (before that change,
        ``scan_out[7:2]`` stayed unknown outside shift)
+   * - Scan shift and reset check, ECO layout
+     - as for the routed base layout: the ECO moves 33 port buffers and changes no chain
 
-``make test-scan-shift-fails`` and ``make test-xcheck-fails`` show the checks rejecting a chain tied
+``make eco-checks`` runs both benches on the ECO layout's netlist, with ``CHECKS_LAYOUT`` set to
+the ECO's build folder. ``make test-scan-shift-fails`` and ``make test-xcheck-fails`` show the checks rejecting a chain tied
 to a constant, a chain report one flop short, and an output forced unknown.
