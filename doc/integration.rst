@@ -33,7 +33,9 @@ Views
 
 Each timing model is written in a session that loads its own corner alone, and from constraints
 without the input driving cells, which the model would otherwise count into every arc from a
-port. The routed database and DEF stay in ``build/sfb/final``.
+port. The models leave out the crossings' maximum delays and the resets' exceptions, so they
+are tighter than the block at those ports. The routed database and DEF stay in
+``build/sfb/final``.
 
 Supply pins
 -----------
