@@ -146,13 +146,14 @@ feeds: $(call checkpoint,final)
 # The whole sign-off of the routed block and the project's own checks. EXTRA_CHECKS names more
 # make targets that must pass, such as simulations of the netlist.
 SIGNOFF_OUT ?= build/signoff-full
+SIGNOFF_FLAGS ?=
 EXTRA_CHECKS ?= scan-shift test-scan-shift-fails xcheck-rtl xcheck-netlist test-xcheck-fails
 # Both revisions are judged, the base first and then the ECO built on it.
 signoff: signoff-base eco-signoff
 signoff-base: SCAN_STAGE = final
 signoff-base: XCHECK_STAGE = final
 signoff-base: gds check-floorplan check-routed check-clock-tree test-check-floorplan test-check-clock-tree $(EXTRA_CHECKS)
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # EQUIVALENCE
 # The netlist of a stage before scan stitching, proved equal to the RTL with the scan enable low.
@@ -246,7 +247,7 @@ eco-handoff: $(ECO_GDS) flow/handoff.tcl
 	$(call handoff_views,$(ECO_BUILD),constraints/eco/func.sdc)
 
 eco-signoff: eco eco-checks
-	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The south-east corner with the output stage and the moved pins, in few colours to keep it small.
 ECO_IMAGE_AREA ?= 1950 0 2752 700
