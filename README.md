@@ -8,55 +8,74 @@ divided groups of narrow bins, and level two builds the composite band from eigh
 register ring on its own clock loads the carrier plans, which change at a superframe strobe without
 losing an output sample.
 
-![Placed layout, run 1](runs/r01_placed_taps6.png)
+![Routed layout, run 4](runs/r04_routed.png)
 
-The picture is the placed design at TAPS 6 from run 1 ([runs/r01_taps.rst](runs/r01_taps.rst)),
-before the clock tree and routing.
+The picture is the routed block of run 4 ([runs/r04_freeze.rst](runs/r04_freeze.rst)), at TAPS 6
+with 11 SRAMs: input bins in the west, the tap banks in two columns, the output stage in the
+south-east corner.
 
 ## Targets and results
 
-Figures come from commit 7c5affa unless a row names another run.
+The base revision's figures come from the whole sign-off run of run 4, on the layout that commit
+95db9fc builds from the frozen RTL (commit 6f75412). The ECO revision's come from run 5, on
+the same base.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Base revision | ECO revision |
 |---|---|---|---|
-| Core clock, slow corner | 8.333 ns | placed WNS +0.845 ns (ideal clocks) | run 1 |
-| Cycles per composite sample | at most 2.0 | 2.0 (6,768 cycles, 3,384 samples) | bench, workload run |
-| Latency, both levels | at most 52 cycles | 46 cycles | bench, latency run |
-| Placed cells | about 32,000 | 33,469 before the clock tree | run 1 |
-| SRAM macros | 11 to 15 (TAPS 6 to 10) | 11 (TAPS 6) | run 1 |
-| Utilization at first placement | 52% | 51.6% | run 1 |
-| Clock insertion, skew | 3.0 ns, 0.6 ns | not built yet | |
-| Hold, slow and fast | 0 ns | not run yet | |
-| Coverage, lines and branches | 90% each | 99.7%, 98.9% | sign-off coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutant check |
-| Static IR drop | 3% per rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | not judged yet |
+| Setup, slow corner, `func` | 8.333 ns period, 250 ps uncertainty, 5% derate | +0.919 ns | not judged yet |
+| Hold, fast corner | 0 ns, 50 ps uncertainty | +0.021 ns | not judged yet |
+| Modulator bus input delay | 3.3 ns base, 4.2 ns ECO | met | not judged yet |
+| DAC bus output delay | 3.0 ns base, 3.8 ns ECO | met | +2.691 ns slack (flow) |
+| Clock insertion, `clk`, slow | at most 3.0 ns | 2.159 ns | unchanged |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.404 ns | unchanged |
+| Latency, both levels | at most 52 cycles | 46 cycles | unchanged |
+| Cycles per composite sample | 2.0 | 2.0 (6,768 cycles, 3,384 samples) | unchanged |
+| Placed cells | about 32,000 | 36,410 (14% over, see run 1) | 36,410, 33 moved |
+| SRAM macros | 11 to 15 (TAPS 6 to 10) | 11 (TAPS 6) | 11 |
+| Utilization at first placement | 52% | 51.6% | unchanged |
+| Die | 2:1 at 52%, fixed at freeze | 2751.84 x 1375.92 um | unchanged |
+| Static IR drop | at most 3% per rail | 0.11% `VDD`, 0.08% `VSS` | not judged yet |
+| Power, typical corner, workload | none | 64.1 mW | not judged yet |
+| DRC, LVS | clean, no waiver | clean, clean | not judged yet |
+| Coverage, lines and branches | 90% each | 99.7%, 98.9% | |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | |
+
+Insertion and skew come from the project's clock check over every sink, the SRAMs included, which
+each lead their registers by 0.25 to 0.29 ns on purpose. At the fast corner they are 1.031 ns and
+0.221 ns; `ring_clk` has 0.652 ns and 0.087 ns at the slow corner.
 
 ## Status
 
 Closed:
 
-- Specification, interface and review table (`doc/`), bit-exact model (`model/`) and twelve
-  generated cases (`tests/cases/`).
-- Full RTL at TAPS 6 (`rtl/`), and the self-checking testbench (`tb/`).
-- Constraints for `func` and `shift` (`constraints/`), and the flow through detailed placement with
-  scan stitching (`flow/`, `Makefile`).
-
-- Coverage and mutants at the sign-off command's bars; two mutants survive (lost resets that the
-  reset synchronizers hide) and are listed in [doc/verification.rst](doc/verification.rst).
+- Specification, interface, review table, floorplan, pin order and integration notes (`doc/`), the
+  bit-exact model (`model/`) and its twelve generated cases (`tests/cases/`).
+- The RTL at TAPS 6 (`rtl/`), frozen at commit 6f75412, and its self-checking testbench (`tb/`).
+- Constraints for `func` and `shift` (`constraints/`), and the flow from synthesis to GDS with
+  scan, power grid, own clock tree, repair, routing and fill (`flow/`, `Makefile`).
+- The block is flat, so no flat-timing script across a hierarchy is needed.
+- The base revision signed off: one whole run of the sign-off command gave SIGNOFF PASS, and the
+  project's own checks (floorplan and scan targets, clock insertion and skew, scan shift through
+  all eight chains, four-state reset check) pass on the routed netlist.
+- The ECO revision's layout (`eco/`): the DAC bus moved to the southern half of the east edge by a
+  script on the routed base database, 33 cells moved, no cell added, resized or removed, with its
+  own constraints (`constraints/eco/`) and sign-off configuration (`signoff/sfb_eco.toml`). Its
+  floorplan, clock, scan shift and reset checks pass.
 
 Open:
 
-- The clock tree, routing, GDS and the whole sign-off run.
-- RTL freeze.
-- The ECO revision.
-
-The design is not signed off.
+- The whole sign-off of the ECO revision. Its frozen, slack, electrical, routing, equivalence
+  and constraint checks passed one by one in run 5; the whole run has not given a verdict yet.
+- The placed cell count is 14% over the 32,000 of the requirements at the smallest TAPS. This is
+  recorded in run 1 and run 4, and no cell was added or cut to move it.
+- One control mutant survives (`u_ring.core_command_acknowledge_q` without its reset); see
+  [doc/verification.rst](doc/verification.rst), which also lists what the bench does not check.
 
 ## Use
 
 The project needs the sign-off command `signoff`, the IHP SG13G2 kit in `$PDK_ROOT`, the open
-flow's IHP platform in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, KLayout and Python 3 with NumPy and
+flow's IHP platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout and Python 3 with NumPy and
 pytest. The synthesis, layout, simulation and equivalence tools, and which step each runs, are
 listed in [tools/README.rst](tools/README.rst).
 
@@ -64,14 +83,22 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the model's tests, the flow
-through global placement with its checks, the floorplan and scan check (and its failing case), the
-equivalence proof of the placed netlist, and the early sign-off of the placed design. `build/` is
-scratch space and is never committed.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the model's tests,
+the flow through global placement with its checks, the floorplan and scan check (and its failing
+case), the four-state checks, the equivalence proof of the placed netlist, and the early sign-off
+of the placed design. `build/` is scratch space and is never committed.
 
-Other targets: `make all` (through detailed placement and a picture), `make synth`, one target per
-stage, `make check-floorplan`, `make equivalence`. Cases are regenerated with
-`python3 model/gen_cases.py`.
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make gds` | the base revision from the RTL to its GDS, one checkpoint a stage |
+| `make handoff` | the base revision's hand-off views (GDS, abstract, timing models, netlist, SPEF, SDC) |
+| `make eco`, `make eco-handoff` | the ECO revision and its views |
+| `make signoff` | both revisions from a clean checkout to GDS, the project's checks and the sign-off command on each |
+| `make check-floorplan`, `make check-clock-tree`, `make scan-shift`, `make equivalence` | single checks |
+
+Cases are regenerated with `python3 model/gen_cases.py`.
 
 ## Documents
 
@@ -81,7 +108,9 @@ stage, `make check-floorplan`, `make equivalence`. Cases are regenerated with
   what happens when requests meet.
 - [doc/design_review.rst](doc/design_review.rst): review findings and what covers each.
 - [doc/floorplan.rst](doc/floorplan.rst), [doc/pin_order.rst](doc/pin_order.rst): floorplan,
-  channels, grid and the pin order.
+  channels, grid and the pin order of both revisions.
+- [doc/integration.rst](doc/integration.rst): views, supplies, clocks and port budgets for the top
+  level.
 - [doc/model.rst](doc/model.rst), [doc/verification.rst](doc/verification.rst): the model and the
   test plan.
 - [runs/runs.rst](runs/runs.rst): the runs and their records.
