@@ -17,33 +17,33 @@ south-east corner.
 ## Targets and results
 
 The base revision's figures come from the whole sign-off run of run 4, on the layout that commit
-95db9fc builds from the frozen RTL (commit 6f75412). The ECO revision's come from run 5, on
-the same base.
+95db9fc builds from the frozen RTL (commit 6f75412). The ECO revision's come from the whole
+sign-off run of run 5, on that base, with the ECO of commit ace3d46.
 
 | Target | Limit | Base revision | ECO revision |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | not judged yet |
-| Setup, slow corner, `func` | 8.333 ns period, 250 ps uncertainty, 5% derate | +0.919 ns | not judged yet |
-| Hold, fast corner | 0 ns, 50 ps uncertainty | +0.021 ns | not judged yet |
-| Modulator bus input delay | 3.3 ns base, 4.2 ns ECO | met | not judged yet |
-| DAC bus output delay | 3.0 ns base, 3.8 ns ECO | met | +2.691 ns slack (flow) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup, slow corner, `func` | 8.333 ns period, 250 ps uncertainty, 5% derate | +0.919 ns | +0.919 ns |
+| Hold, fast corner | 0 ns, 50 ps uncertainty | +0.021 ns | +0.021 ns |
+| Modulator bus input delay | 3.3 ns base, 4.2 ns ECO | met | met |
+| DAC bus output delay | 3.0 ns base, 3.8 ns ECO | met | met, at least +2.73 ns at slow |
 | Clock insertion, `clk`, slow | at most 3.0 ns | 2.159 ns | unchanged |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.404 ns | unchanged |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.403 ns | 0.404 ns |
 | Latency, both levels | at most 52 cycles | 46 cycles | unchanged |
 | Cycles per composite sample | 2.0 | 2.0 (6,768 cycles, 3,384 samples) | unchanged |
-| Placed cells | about 32,000 | 36,410 (14% over, see run 1) | 36,410, 33 moved |
+| Placed cells | about 32,000 | 36,410 (14% over, see run 1) | 36,410, 33 moved, none added |
 | SRAM macros | 11 to 15 (TAPS 6 to 10) | 11 (TAPS 6) | 11 |
 | Utilization at first placement | 52% | 51.6% | unchanged |
 | Die | 2:1 at 52%, fixed at freeze | 2751.84 x 1375.92 um | unchanged |
-| Static IR drop | at most 3% per rail | 0.11% `VDD`, 0.08% `VSS` | not judged yet |
-| Power, typical corner, workload | none | 64.1 mW | not judged yet |
-| DRC, LVS | clean, no waiver | clean, clean | not judged yet |
-| Coverage, lines and branches | 90% each | 99.7%, 98.9% | |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | |
+| Static IR drop | at most 3% per rail | 0.11% `VDD`, 0.08% `VSS` | 0.11%, 0.08% |
+| Power, typical corner, workload | none | 64.1 mW | 64.1 mW |
+| DRC, LVS | clean, no waiver | clean, clean | clean, clean |
+| Coverage, lines and branches | 90% each | 99.7%, 98.9% | same RTL and bench |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | same RTL and bench |
 
 Insertion and skew come from the project's clock check over every sink, the SRAMs included, which
-each lead their registers by 0.25 to 0.29 ns on purpose. At the fast corner they are 1.031 ns and
-0.221 ns; `ring_clk` has 0.652 ns and 0.087 ns at the slow corner.
+each lead their registers by 0.25 to 0.29 ns on purpose. At the fast corner they are 1.028 ns and
+0.233 ns; `ring_clk` has 0.652 ns and 0.087 ns at the slow corner.
 
 ## Status
 
@@ -58,15 +58,19 @@ Closed:
 - The base revision signed off: one whole run of the sign-off command gave SIGNOFF PASS, and the
   project's own checks (floorplan and scan targets, clock insertion and skew, scan shift through
   all eight chains, four-state reset check) pass on the routed netlist.
-- The ECO revision's layout (`eco/`): the DAC bus moved to the southern half of the east edge by a
-  script on the routed base database, 33 cells moved, no cell added, resized or removed, with its
-  own constraints (`constraints/eco/`) and sign-off configuration (`signoff/sfb_eco.toml`). Its
-  floorplan, clock, scan shift and reset checks pass.
+- The ECO revision signed off (`eco/`): the DAC bus moved to the southern half of the east edge by
+  a script on the routed base database, 33 cells moved, none added, resized or removed, with its
+  own pin order, constraints (`constraints/eco/`) and sign-off configuration
+  (`signoff/sfb_eco.toml`, with its `[frozen]` table). One whole sign-off run gave SIGNOFF PASS,
+  equivalence to the unchanged RTL included, and the project's checks pass on its layout and
+  netlist ([runs/r05_eco.rst](runs/r05_eco.rst)).
+- Hand-off views of both revisions (`make handoff`, `make eco-handoff`): GDS, abstract, timing
+  models at three corners, netlist, SPEF and the flat SDC of both modes.
 
 Open:
 
-- The whole sign-off of the ECO revision. Its frozen, slack, electrical, routing, equivalence
-  and constraint checks passed one by one in run 5; the whole run has not given a verdict yet.
+- Both passing runs wrote the record of figures (`runs/signoff.csv`) and so compared nothing
+  against it. A later run of `make signoff` compares them.
 - The placed cell count is 14% over the 32,000 of the requirements at the smallest TAPS. This is
   recorded in run 1 and run 4, and no cell was added or cut to move it.
 - One control mutant survives (`u_ring.core_command_acknowledge_q` without its reset); see
