@@ -112,7 +112,11 @@ the synthesized and the routed netlist, and its failing cases)::
 
 Hold at the fast corner is 30 ps thinner in the sign-off's extraction than in the flow's
 (+0.051 ns), on the same layout. The record check compared nothing in the passing run, since
-that run wrote the record. The DRC ran without density rules, and the SRAMs are the kit's black
+that run wrote the record. ``make signoff`` at commit 8822d65, from another empty build folder
+and for both revisions, then gave the same figures and compared them::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sfb: 30 passed; not applicable: frozen, rebuilt, levels, faults The DRC ran without density rules, and the SRAMs are the kit's black
 boxes in DRC and LVS.
 
 .. image:: r04_routed.png

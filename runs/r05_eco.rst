@@ -147,7 +147,14 @@ the four-state reset check of the ECO netlist::
    * - drc, lvs
      - clean; 157,729 instances, 37,153 nets and 97 ports compared
 
-The record check compared nothing in this run, since the run wrote the ECO's figures.
+The record check compared nothing in this run, since the run wrote the ECO's figures. The
+ECO half of ``make signoff`` at commit 8822d65, which rebuilt the base and the ECO from an
+empty build folder, gave the same figures and compared them::
+
+   PASS  frozen       7 of 7 items passed, 349 s
+   PASS  drc          3 of 3 items passed, 2756 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sfb_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 .. image:: r05_eco_corner.png
 

@@ -18,7 +18,9 @@ south-east corner.
 
 The base revision's figures come from the whole sign-off run of run 4, on the layout that commit
 95db9fc builds from the frozen RTL (commit 6f75412). The ECO revision's come from the whole
-sign-off run of run 5, on that base, with the ECO of commit ace3d46.
+sign-off run of run 5, on that base, with the ECO of commit ace3d46. `make signoff` at commit
+8822d65 rebuilt both revisions from an empty build folder and gave the same figures, with
+SIGNOFF PASS for each and the record compared.
 
 | Target | Limit | Base revision | ECO revision |
 |---|---|---|---|
@@ -69,8 +71,7 @@ Closed:
 
 Open:
 
-- Both passing runs wrote the record of figures (`runs/signoff.csv`) and so compared nothing
-  against it. A later run of `make signoff` compares them.
+- Hold at the fast corner has +0.021 ns at sign-off, a thin margin.
 - The placed cell count is 14% over the 32,000 of the requirements at the smallest TAPS. This is
   recorded in run 1 and run 4, and no cell was added or cut to move it.
 - One control mutant survives (`u_ring.core_command_acknowledge_q` without its reset); see
