@@ -69,3 +69,10 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 52
+
+# OUTLINE
+# Frozen with the RTL: 2751.84 x 1375.92 um, the 2:1 die that 52% starting utilization gives.
+[[goal]]
+figure = "die_area_um2"
+min = 3785000
+max = 3787000
