@@ -12,7 +12,7 @@ RTL := rtl/sfb_pkg.sv $(filter-out rtl/sfb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDES := $(wildcard rtl/*.svh)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/load.tcl flow/settings.tcl $(CONSTRAINTS)
-STAGES := floorplan scan pdn place_global scan_stitch place_detail cts repair_timing route_global route_detail final
+STAGES := floorplan scan pdn place_global scan_stitch place_detail cts repair_timing route_global route_detail hold_repair final
 
 # A stage depends on the content of its inputs, not on their dates: each input has a stamp that
 # changes only when the input's checksum does.
@@ -66,7 +66,8 @@ $(eval $(call stage_rule,cts,$(call checkpoint,place_detail)))
 $(eval $(call stage_rule,repair_timing,$(call checkpoint,cts)))
 $(eval $(call stage_rule,route_global,$(call checkpoint,repair_timing)))
 $(eval $(call stage_rule,route_detail,$(call checkpoint,route_global)))
-$(eval $(call stage_rule,final,$(call checkpoint,route_detail)))
+$(eval $(call stage_rule,hold_repair,$(call checkpoint,route_detail)))
+$(eval $(call stage_rule,final,$(call checkpoint,hold_repair)))
 
 # GDS
 # The routed DEF, with the cells' and SRAMs' own layouts merged in.
@@ -176,7 +177,7 @@ define handoff_views
 	    FLOW_BUILD=$(1) FLOW_HANDOFF_VIEW=$$view FLOW_HANDOFF_SDC=$(2) $(call layout,flow/handoff.tcl) \
 	        > $(1)/handoff/$$view.log 2>&1 || { tail -20 $(1)/handoff/$$view.log; exit 1; }; \
 	done
-	@cp $(1)/final/$(TOP).gds $(1)/final/$(TOP).v $(1)/final/$(TOP).spef $(1)/handoff/
+	@cp $(1)/final/$(TOP).gds $(1)/final/$(TOP).v $(foreach corner,slow typ fast,$(1)/final/$(TOP).$(corner).spef) $(1)/handoff/
 	@ls $(1)/handoff
 endef
 .PHONY: handoff eco-handoff

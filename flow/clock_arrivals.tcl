@@ -2,9 +2,9 @@ set stage $::env(FLOW_CLOCK_STAGE)
 set ::clock_tree_built 1
 source flow/load.tcl
 load_stage $stage
-if {[file exists $build/$stage/$design(top).spef]} {
+if {[file exists $build/$stage/$design(top).fast.spef]} {
     foreach corner {slow fast} {
-        read_spef -corner $corner $build/$stage/$design(top).spef
+        read_spef -corner $corner $build/$stage/$design(top).$corner.spef
     }
 } else {
     estimate_parasitics -placement

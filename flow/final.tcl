@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage route_detail
+load_stage hold_repair
 set block [ord::get_db_block]
 set reports $build/final
 file mkdir $reports
@@ -17,8 +17,7 @@ save_stage final
 write_verilog -remove_cells $final(fillers) $reports/$design(top).v
 
 # EXTRACTED TIMING
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/$design(top).spef
+read_extracted $reports
 foreach corner {slow fast} {
     report_checks -path_delay max -scene $corner -group_path_count 10 -sort_by_slack -digits 3 > $reports/setup_$corner.txt
     report_checks -path_delay min -scene $corner -group_path_count 10 -sort_by_slack -digits 3 > $reports/hold_$corner.txt

@@ -60,7 +60,7 @@ cd $copy
 read_sdc $sdc
 cd $here
 set_propagated_clock [all_clocks]
-read_spef $build/final/$design(top).spef
+read_spef $build/final/$design(top).$corner.spef
 write_timing_model -library_name $design(top)_$corner -cell_name $design(top) $handoff/$design(top)_$corner.lib
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -60,6 +60,33 @@ proc load_stage {stage} {
     set_corner_rc
 }
 
+# EXTRACTION
+# The routed wires are extracted with the kit's rules, and each corner reads its own copy of the
+# result with the capacitance scaled as the sign-off scales it, so that the flow times the same
+# parasitics. The typical copy is the hand-off's.
+proc read_extracted {folder} {
+    global platform timing design
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set extracted $folder/$design(top).extracted.spef
+    write_spef $extracted
+    set text [read [set channel [open $extracted]]]
+    close $channel
+    set timed [lmap {corner cells srams} $timing(corners) {set corner}]
+    foreach {corner scale} $timing(extraction_scale) {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+            error "$extracted has no capacitance unit of 1 PF to scale"
+        }
+        set spef $folder/$design(top).$corner.spef
+        set channel [open $spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+        if {$corner in $timed} {
+            read_spef -corner $corner $spef
+        }
+    }
+    file delete $extracted
+}
+
 proc save_stage {stage} {
     global build design
     file mkdir $build/$stage

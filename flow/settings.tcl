@@ -7,6 +7,7 @@ set design(sram_masters) {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c
 # TIMING
 set timing(corners) {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C}
 set timing(rc_scale) {slow 1.1 fast 0.9}
+set timing(extraction_scale) {slow 1.12 typ 1.0 fast 0.88}   ;# capacitance of the sign-off's extraction corners over the extracted value
 
 # FLOORPLAN
 set floorplan(utilization) 0.52
@@ -97,6 +98,7 @@ set cts(split_slack) 0.5                 ;# a halving may move its cut this shar
 set repair(setup_margin) 0.05
 set repair(hold_margin) 0.1
 set repair(reset_levels) 4               ;# buffers between the core reset's mux and its pins
+set repair(routed_hold_margin) 0.07      ;# hold target of 0.05 ns plus the 0.015 ns by which the flow's extraction reads optimistic, rounded up
 
 # ROUTING
 set routing(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
