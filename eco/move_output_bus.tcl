@@ -63,7 +63,7 @@ foreach name $bus_ports {
 }
 
 # TIMING AT THE SOUTH PINS
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_extracted $reports
 report_checks -path_delay max -scene slow -to [get_ports $bus_ports] -format end -group_path_count 3 -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -149,8 +149,7 @@ write_def $reports/$design(top).def
 write_verilog -remove_cells $final(fillers) $reports/$design(top).v
 
 # EXTRACTED TIMING
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/$design(top).spef
+read_extracted $reports
 foreach corner {slow fast} {
     report_checks -path_delay max -scene $corner -group_path_count 10 -sort_by_slack -digits 3 > $reports/setup_$corner.txt
     report_checks -path_delay min -scene $corner -group_path_count 10 -sort_by_slack -digits 3 > $reports/hold_$corner.txt
