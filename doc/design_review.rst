@@ -1,9 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the
-requirements and the plan. They worked concrete cases through it and reported only faults that
-they could show. A second reading of the plan later gave four more cases. Each fault below is fixed
+Before design work the plan was read against the requirements, case by case. Concrete cases
+were worked through it (area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own hazards), and only the
+faults that a failing case could show were kept. A second reading of the plan later gave four
+more cases. Each fault below is fixed
 in the specification, and each names the test or run that covers it. Runs of the testbench are
 named by their ``+test`` argument (see :doc:`verification`).
 
