@@ -155,6 +155,27 @@ signoff-base: XCHECK_STAGE = final
 signoff-base: gds check-floorplan check-routed check-clock-tree test-check-floorplan test-check-clock-tree $(EXTRA_CHECKS)
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
+# POWER SPLIT
+# The sign-off power run's table of every instance, split into clock network, registers,
+# combinational logic and SRAMs.
+.PHONY: power-split test-power-split
+POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
+power-split:
+	python3 scripts/power_split.py $(POWER_TABLE)
+
+# The split must reject a table with a row it cannot read, cells it cannot class and parts that
+# do not add up.
+POWER_CASE := tests/cases/power
+test-power-split:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/power_split.py $(POWER_CASE)/bad_instances.tsv > $(BUILD)/power_split_bad.txt; then \
+	    echo "power_split passed a table with a bad row"; exit 1; \
+	fi
+	@while read -r fault; do \
+	    grep -qF -- "$$fault" $(BUILD)/power_split_bad.txt || { echo "power_split missed: $$fault"; exit 1; }; \
+	done < $(POWER_CASE)/expected_faults.txt
+	@echo "power_split rejected the bad table for all $$(wc -l < $(POWER_CASE)/expected_faults.txt) expected reasons"
+
 # EQUIVALENCE
 # The netlist of a stage before scan stitching, proved equal to the RTL with the scan enable low.
 EQUIVALENCE_STAGE ?= place_global
