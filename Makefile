@@ -210,6 +210,37 @@ $(BUILD)/final/$(TOP).png: $(call checkpoint,final) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE_PNG=$@ IMAGE_WIDTH=900 \
 	    openroad -exit -no_init flow/image.tcl > $(@D)/image.log 2>&1 || (tail -20 $(@D)/image.log; exit 1)
 
+# The routed block with its cells coloured by unit, and the congestion of a global route run again
+# on it, both in few colours so that they can be kept with the run records.
+PICTURE_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)
+PICTURES := $(BUILD)/final/$(TOP)_units.png $(BUILD)/final/$(TOP)_congestion.png
+.PHONY: pictures
+pictures: $(PICTURES)
+$(BUILD)/final/$(TOP)_units.png: $(call checkpoint,final) scripts/pictures.py
+	python3 scripts/pictures.py units --def $(BUILD)/final/$(TOP).def $(addprefix --lef ,$(PICTURE_LEFS)) --out $@
+$(BUILD)/final/congestion.tsv: $(call checkpoint,final) flow/congestion.tcl
+	@FLOW_CONGESTION=$@ timeout 900 $(call layout,flow/congestion.tcl) > $(@D)/congestion.log 2>&1 \
+	    || (tail -20 $(@D)/congestion.log; rm -f $@; exit 1)
+	@grep -h '^CONGESTION' $(@D)/congestion.log
+$(BUILD)/final/$(TOP)_congestion.png: $(BUILD)/final/congestion.tsv scripts/pictures.py
+	python3 scripts/pictures.py congestion --table $< --def $(BUILD)/final/$(TOP).def \
+	    $(addprefix --lef ,$(PICTURE_LEFS)) --out $@
+
+# The unit map must refuse a layout in which a unit has no cells, since its names have changed.
+PICTURES_CASE := tests/cases/pictures
+.PHONY: test-pictures
+test-pictures:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/pictures.py units --def $(PICTURES_CASE)/bad_units.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	        --out $(BUILD)/pictures_bad_units.png > $(BUILD)/pictures_bad.txt; then \
+	    echo "pictures drew a layout in which units have no cells"; exit 1; \
+	fi
+	@while read -r fault; do \
+	    grep -qF -- "$$fault" $(BUILD)/pictures_bad.txt || { echo "pictures missed: $$fault"; exit 1; }; \
+	done < $(PICTURES_CASE)/expected_faults.txt
+	@echo "pictures refused the bad layout for all $$(wc -l < $(PICTURES_CASE)/expected_faults.txt) expected reasons"
+
 # ECO REVISION
 # The DAC bus moves to the east edge by a script on the routed base database, which stays as
 # the flow left it. The ECO's views lie in their own build folder.
