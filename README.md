@@ -102,6 +102,8 @@ Other targets:
 | `make eco`, `make eco-handoff` | the ECO revision and its views |
 | `make signoff` | both revisions from a clean checkout to GDS, the project's checks and the sign-off command on each |
 | `make check-floorplan`, `make check-clock-tree`, `make scan-shift`, `make equivalence` | single checks |
+| `make pictures` | the routed base block with its cells coloured by unit, and its global-route congestion, as PNGs in `build/sfb/final/` |
+| `make power-split` | the sign-off power table split into clock network, registers, combinational logic and SRAMs (`POWER_TABLE=` another table) |
 
 Cases are regenerated with `python3 model/gen_cases.py`.
 
