@@ -64,3 +64,20 @@ read_spef $build/final/$design(top).spef
 write_timing_model -library_name $design(top)_$corner -cell_name $design(top) $handoff/$design(top)_$corner.lib
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# REFERENCE ARRIVALS
+# Port budgets count from the clock at a register near each clock's mean arrival, which a model
+# can't carry. The early and late arrival of that register's clock pin go beside the model, so
+# that a top level can move its port delays by them.
+set ::clock_tree_built 1
+set channel [open $handoff/$design(top)_${corner}_arrivals.txt w]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pin [lindex [at_mean_arrival $name] end]
+    with_output_to_variable text { report_arrival -digits 6 $pin }
+    if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no rising arrival of $name at [get_full_name $pin]"
+    }
+    puts $channel "$name $early $late"
+}
+close $channel
