@@ -258,6 +258,60 @@ $(ECO_BUILD)/final/$(TOP).png: $(ECO_DB) eco/image.tcl
 	    openroad -exit -no_init eco/image.tcl > $(@D)/image.log 2>&1 || (tail -20 $(@D)/image.log; exit 1)
 	convert $(@D)/corner.png -colors 24 $@
 
+# HAND-OFF CHECKS
+# The views are read as a top level reads them: the abstract and one corner's model in a top of
+# one instance, a session a corner, with the project's port budgets moved by the reference
+# arrivals that come with the views. The abstract is held to the final DEF and to the top's
+# supply layers, and the top to positive slack at every corner.
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_TECH := $(PLATFORM)/lef/sg13g2_tech.lef
+HANDOFF_TIMEOUT := timeout 900
+
+# $(call handoff_session,BUILD,SDC,CHECK,CORNER,SCRIPT,OUTPUT) runs one session into OUTPUT, and
+# fails on a view or a constraint that did not load cleanly.
+define handoff_session
+FLOW_BUILD=$(1) FLOW_HANDOFF_SDC=$(2) FLOW_HANDOFF_CHECK=$(3) FLOW_HANDOFF_CORNER=$(4) FLOW_HANDOFF_OUT=$(6) \
+    $(HANDOFF_TIMEOUT) $(call layout,$(5)) > $(6)/$(3)_$(4).log 2>&1 || { tail -20 $(6)/$(3)_$(4).log; exit 1; }; \
+    ! grep -E '^\[(WARNING|ERROR)' $(6)/$(3)_$(4).log || exit 1
+endef
+
+handoff_ready = test -f $(1)/handoff/$(TOP)_slow_arrivals.txt || { echo "no hand-off views in $(1)/handoff"; exit 1; }
+
+# $(call check_handoff,BUILD,SDC)
+define check_handoff
+	@$(call handoff_ready,$(1))
+	@mkdir -p $(1)/handoff_check
+	@for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_session,$(1),$(2),budgets,$$corner,flow/handoff_top.tcl,$(1)/handoff_check); \
+	done
+	python3 scripts/check_handoff.py --lef $(1)/handoff/$(TOP).lef --def $(1)/final/$(TOP).def --tech $(HANDOFF_TECH) \
+	    --models $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(1)/handoff/$(TOP)_$(corner).lib) \
+	    --paths $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(1)/handoff_check/top_$(corner).json)
+endef
+
+.PHONY: check-handoff check-eco-handoff test-check-handoff
+check-handoff:
+	$(call check_handoff,$(BUILD),constraints/func.sdc)
+check-eco-handoff:
+	$(call check_handoff,$(ECO_BUILD),constraints/eco/func.sdc)
+
+# The hand-off check must reject an abstract whose pins and supplies break its rules, a model
+# that lacks a pin and a top level with negative slack, each for its own reason.
+HANDOFF_CASE := tests/cases/handoff
+test-check-handoff:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_handoff.py --lef $(HANDOFF_CASE)/bad_abstract.lef --def $(HANDOFF_CASE)/bad_block.def \
+	        --tech $(HANDOFF_TECH) --models slow=$(HANDOFF_CASE)/bad_model.lib \
+	        --paths slow=$(HANDOFF_CASE)/bad_top_paths.json > $(BUILD)/check_handoff_bad.txt; then \
+	    echo "check_handoff passed views that break its rules"; exit 1; \
+	fi
+	@while read -r fault; do \
+	    grep -qxF -- "$$fault" $(BUILD)/check_handoff_bad.txt || { echo "check_handoff missed: $$fault"; exit 1; }; \
+	done < $(HANDOFF_CASE)/expected_faults.txt
+	@[ "$$(grep -c '^FAIL' $(BUILD)/check_handoff_bad.txt)" = "$$(wc -l < $(HANDOFF_CASE)/expected_faults.txt)" ] \
+	    || { echo "check_handoff failed for a reason that was not expected"; exit 1; }
+	@echo "check_handoff rejected the bad views for all $$(wc -l < $(HANDOFF_CASE)/expected_faults.txt) expected reasons"
+
 clean:
 	rm -rf $(BUILD)
 
