@@ -264,6 +264,7 @@ $(ECO_BUILD)/final/$(TOP).png: $(ECO_DB) eco/image.tcl
 # arrivals that come with the views. The abstract is held to the final DEF and to the top's
 # supply layers, and the top to positive slack at every corner.
 HANDOFF_CORNERS := slow typ fast
+MODEL_CORNERS := slow fast
 HANDOFF_TECH := $(PLATFORM)/lef/sg13g2_tech.lef
 HANDOFF_TIMEOUT := timeout 900
 
@@ -289,11 +290,28 @@ define check_handoff
 	    --paths $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(1)/handoff_check/top_$(corner).json)
 endef
 
-.PHONY: check-handoff check-eco-handoff test-check-handoff
+# $(call check_timing_model,BUILD,SDC): the block and its model, each corner in sessions of their
+# own, under the constraints that the model was written from.
+define check_timing_model
+	@$(call handoff_ready,$(1))
+	@mkdir -p $(1)/handoff_check
+	@for corner in $(MODEL_CORNERS); do \
+	    $(call handoff_session,$(1),$(2),block,$$corner,flow/handoff_block.tcl,$(1)/handoff_check); \
+	    $(call handoff_session,$(1),$(2),model,$$corner,flow/handoff_top.tcl,$(1)/handoff_check); \
+	done
+	python3 scripts/check_timing_model.py --block $(1)/handoff_check --model $(1)/handoff_check \
+	    --corners $(MODEL_CORNERS) --table $(1)/handoff_check/model_figures.tsv
+endef
+
+.PHONY: check-handoff check-eco-handoff check-timing-model check-eco-timing-model test-check-handoff test-check-timing-model
 check-handoff:
 	$(call check_handoff,$(BUILD),constraints/func.sdc)
 check-eco-handoff:
 	$(call check_handoff,$(ECO_BUILD),constraints/eco/func.sdc)
+check-timing-model:
+	$(call check_timing_model,$(BUILD),constraints/func.sdc)
+check-eco-timing-model:
+	$(call check_timing_model,$(ECO_BUILD),constraints/eco/func.sdc)
 
 # The hand-off check must reject an abstract whose pins and supplies break its rules, a model
 # that lacks a pin and a top level with negative slack, each for its own reason.
@@ -311,6 +329,25 @@ test-check-handoff:
 	@[ "$$(grep -c '^FAIL' $(BUILD)/check_handoff_bad.txt)" = "$$(wc -l < $(HANDOFF_CASE)/expected_faults.txt)" ] \
 	    || { echo "check_handoff failed for a reason that was not expected"; exit 1; }
 	@echo "check_handoff rejected the bad views for all $$(wc -l < $(HANDOFF_CASE)/expected_faults.txt) expected reasons"
+
+# The model check must fail on a copy of the fast model whose setup arc at in_valid is 0.1 ns
+# later, and on that port alone.
+EDITED_MODEL := $(BUILD)/handoff_check/edited
+test-check-timing-model: check-timing-model
+	@rm -rf $(EDITED_MODEL) && mkdir -p $(EDITED_MODEL)
+	@python3 $(HANDOFF_CASE)/edit_arc.py $(BUILD)/handoff/$(TOP)_fast.lib $(EDITED_MODEL)/$(TOP)_fast.lib \
+	    --pin in_valid --timing-type setup_rising --add-ns 0.1
+	@FLOW_HANDOFF_MODEL=$(EDITED_MODEL)/$(TOP)_fast.lib \
+	    $(call handoff_session,$(BUILD),constraints/func.sdc,model,fast,flow/handoff_top.tcl,$(EDITED_MODEL))
+	@if python3 scripts/check_timing_model.py --block $(BUILD)/handoff_check --model $(EDITED_MODEL) --corners fast \
+	        > $(EDITED_MODEL)/check.txt; then \
+	    echo "check_timing_model passed a model with an edited arc"; exit 1; \
+	fi
+	@grep '^FAIL' $(EDITED_MODEL)/check.txt
+	@grep -Eq "^FAIL fast: in_valid setup of the model differs from the block's by \+(9[89]|10[012])\.[0-9] ps" \
+	    $(EDITED_MODEL)/check.txt || { echo "check_timing_model missed the edited arc"; exit 1; }
+	@[ "$$(grep -c '^FAIL' $(EDITED_MODEL)/check.txt)" = 1 ] || { echo "check_timing_model failed another port"; exit 1; }
+	@echo "check_timing_model rejected the edited arc at in_valid"
 
 clean:
 	rm -rf $(BUILD)

@@ -56,6 +56,17 @@ link_design handoff_top
 source flow/port_paths.tcl
 set here [pwd]
 
+# MODEL FIGURES
+# The model is timed under the very constraints that it was written from, beside the block.
+if {$::env(FLOW_HANDOFF_CHECK) eq "model"} {
+    cd $handoff/sdc
+    read_sdc $sdc
+    cd $here
+    set_propagated_clock [all_clocks]
+    write_port_paths_both $out/model_$corner
+    exit
+}
+
 # PORT BUDGETS
 # The project's constraints count each budget from a register near the clock's mean arrival, and
 # at a top level that has no registers they name the clock alone. Every port delay is therefore

@@ -24,3 +24,10 @@ proc write_port_paths {file} {
     close $channel
 }
 
+# The models leave out the setup exceptions at ports, so each side is also written without them.
+proc write_port_paths_both {prefix} {
+    write_port_paths $prefix.json
+    unset_path_exceptions -setup -from [all_inputs]
+    unset_path_exceptions -setup -to [all_outputs]
+    write_port_paths ${prefix}_lifted.json
+}
