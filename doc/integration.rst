@@ -30,11 +30,14 @@ Views
      - ``woad_sfb.spef``, extracted with the platform's rules
    * - Constraints
      - ``woad_sfb_func.sdc`` and ``woad_sfb_shift.sdc``, flat, with propagated clocks
+   * - Reference arrivals
+     - ``woad_sfb_slow_arrivals.txt`` and the same for ``typ`` and ``fast``, the early and late
+       clock arrival (ns) of the register that the port budgets count from, for each clock
 
 Each timing model is written in a session that loads its own corner alone, and from constraints
 without the input driving cells, which the model would otherwise count into every arc from a
-port. The models leave out the crossings' maximum delays and the resets' exceptions, so they
-are tighter than the block at those ports. The routed database and DEF stay in
+port. The models leave out the resets' bounds and the crossings' maximum delays, which the
+top level must write itself (see the last section). The routed database and DEF stay in
 ``build/sfb/final``.
 
 Supply pins
@@ -143,3 +146,124 @@ y < 687.96 um), holds no pin, supply strap, blockage or macro halo. The rows bet
 tap column and the core's east edge are removed from the column's lowest bank upwards, because
 only straps inside the window could feed them. Below the column the rows run to the core's
 edge and carry the output stage.
+
+Checking the views
+------------------
+
+``make check-handoff`` and ``make check-eco-handoff`` read the views as a top level does. For
+each corner a router session reads the technology LEF, the abstract and that corner's model,
+links a top with one instance of ``woad_sfb`` (written from the abstract's pins at run time) and
+reads the project's functional constraints at that top. The top has no registers, so the budgets
+name the clock alone, and the session moves every port delay by the reference arrival that comes
+with the views (late for a maximum input delay, early for a minimum one, and the other way round
+at outputs). The clock ports get no input driver there, because the arrivals count from the
+block's clock pins. The check then fails on any warning or error while the views load, on a pin
+of the abstract that the final DEF lacks or has on another layer, on a model pin that is not a
+signal pin of the abstract, on a supply shape that is not on TopMetal1, is narrower than a
+TopVia2 landing (1.9 um) or lies under an obstruction on TopVia2 or TopMetal2, and on negative
+slack at any port. Both revisions passed at the slow, typical and fast corners. The least slack
+at the top was a hold slack of 0.066 ns at ``in_data[21]`` at the fast corner in both revisions.
+The models were timed with propagated clocks, which is how the top level should time them.
+
+``make check-timing-model`` and ``make check-eco-timing-model`` compare the models with the
+block. At the slow and the fast corner, the routed database with its SPEF and the top with the
+model are timed in sessions of their own, under the copy of the constraints that the model was
+written from. Each session writes the worst paths from and to every port, and a script turns
+them into the figures that the model's arcs stand for: setup and hold at inputs (relative to the
+clock pin, library margin included) and the late and early clock to output at outputs. A
+difference above 20 ps, or above 3% of the block's figure where that is larger, fails, as does
+a check that one side has and the other lacks. ``make test-check-timing-model`` moves the setup
+arc of ``in_valid`` in a copy of the fast model by 0.1 ns and sees the check fail on that port
+alone (+100.3 ps against a limit of 20 ps).
+
+The largest difference (model less block) in each port group, over all four figures, on the
+routed base layout and on the ECO layout made from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Base, slow (ps)
+     - Base, fast (ps)
+     - ECO, slow (ps)
+     - ECO, fast (ps)
+   * - Modulator bus inputs
+     - +1.1
+     - +0.5
+     - +1.1
+     - +0.5
+   * - Credit outputs
+     - +1.0
+     - +1.0
+     - +1.0
+     - +1.0
+   * - DAC bus outputs
+     - +1.0
+     - +1.0
+     - +1.0
+     - +1.0
+   * - Ring ports
+     - +3.2
+     - +2.2
+     - +3.2
+     - +2.2
+   * - Scan ports
+     - -2.0
+     - +1.0
+     - -2.0
+     - +1.0
+   * - Resets
+     - -0.4
+     - +0.3
+     - -0.4
+     - +0.3
+
+Every port falls in one of these groups, and ``scan_en`` and ``scan_mode`` have no path in the
+functional mode. The reset figures compare the clocked recovery
+arcs of the models with the block's recovery checks without the resets' bounds (see below). The
+typical model is loaded by ``check-handoff`` but not compared with the block.
+
+Two things were seen while building these checks. The models' delay arcs (clock to output)
+leave out the 5% derates, while their setup and hold arcs include them, so the top level must
+apply the same derates to the block's instance, as the project's constraints do. And with ideal
+clocks the router puts the models' clock tree delays in as a negative latency at the block's
+clock pin, so only propagated clocks give the block's own figures.
+
+Exceptions the models leave out
+-------------------------------
+
+The models carry clocked arcs only. These ports have exceptions in ``constraints/*.sdc`` that a
+model cannot hold, and the top level must write them itself. The block's own part of the reset
+paths (the figure in the NOTE lines of ``make check-timing-model``) was 0.48 ns for ``rst_n``
+and 0.36 ns for ``ring_rst_n`` at the slow corner, and 0.20 ns and 0.15 ns at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - In the block
+     - In the model
+     - The top level writes
+   * - ``rst_n``, ``ring_rst_n``
+     - ``set_max_delay 8.0 -ignore_clock_latency`` from the port, and no hold check
+     - a recovery arc against ``clk`` or ``ring_clk``, counted from the clock pin, about 1.9 ns
+       (slow) looser than the bound, and no hold arc
+     - ``set_disable_timing`` on that arc of the instance, ``set_max_delay`` of 8.0 ns less the
+       block's part with ``-ignore_clock_latency`` to the block's pin, and
+       ``set_false_path -hold`` to it
+   * - ``scan_en``, ``scan_mode``
+     - held at 0 by case analysis in the functional mode
+     - no arcs
+     - ``set_case_analysis 0`` on both pins in its functional mode, and the flat shift
+       constraints for the scan mode, which has no model
+   * - Ports of both clocks (``ring_*`` and ``scan_in[7]``, ``scan_out[7]`` on ``ring_clk``, the
+       rest on ``clk``)
+     - the crossings' ``set_max_delay 8.0 -ignore_clock_latency`` and ``set_false_path -hold``
+       between ``clk`` and ``ring_clk``, which lie between registers inside the block
+     - nothing, and no port path falls under them (every port path in the reports starts and
+       ends on one clock)
+     - the same pair of exceptions for any of its own paths that cross between the two clocks
+       on their way to or from these ports
+
+The reset constraints at the top level were written from the reports and were not run.
+
