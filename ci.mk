@@ -2,7 +2,7 @@
 # Each step runs on its own, so that one failure does not hide the others, and the last line
 # counts them.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-signoff ci-model ci-flow check-floorplan test-check-floorplan xcheck-rtl xcheck-netlist \
+CI_STEPS := ci-signoff ci-model ci-flow check-floorplan test-check-floorplan test-check-handoff xcheck-rtl xcheck-netlist \
     test-xcheck-fails scan-shift test-scan-shift-fails equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)

@@ -100,6 +100,8 @@ Other targets:
 | `make gds` | the base revision from the RTL to its GDS, one checkpoint a stage |
 | `make handoff` | the base revision's hand-off views (GDS, abstract, timing models, netlist, SPEF, SDC) |
 | `make eco`, `make eco-handoff` | the ECO revision and its views |
+| `make check-handoff`, `make check-eco-handoff` | each revision's views read in a one-instance top at every corner, with its abstract held to the final DEF |
+| `make check-timing-model`, `make check-eco-timing-model` | each port's model arcs against the routed block at the slow and fast corners |
 | `make signoff` | both revisions from a clean checkout to GDS, the project's checks and the sign-off command on each |
 | `make check-floorplan`, `make check-clock-tree`, `make scan-shift`, `make equivalence` | single checks |
 
