@@ -190,20 +190,38 @@ $(BUILD)/final/$(TOP).png: $(call checkpoint,final) flow/image.tcl
 	    openroad -exit -no_init flow/image.tcl > $(@D)/image.log 2>&1 || (tail -20 $(@D)/image.log; exit 1)
 
 # ECO REVISION
-# The DAC bus moves to the east edge by a script on the routed base database, which stays as
-# the flow left it. The ECO's views lie in their own build folder.
+# The DAC bus moves to the east edge on the routed base database, which stays as the flow left
+# it. The plan reads the routed base DEF and the ECO pin order and writes the router's commands,
+# which eco/apply.tcl carries out. The ECO's views lie in their own build folder.
 ECO_BUILD ?= build/$(DESIGN)_eco
 ECO_SIGNOFF_OUT ?= build/signoff-eco
+ECO_THREADS ?= 4
 ECO_DB := $(ECO_BUILD)/final/$(TOP).odb
 ECO_GDS := $(ECO_BUILD)/final/$(TOP).gds
+ECO_PLAN := $(ECO_BUILD)/plan/plan.tcl $(ECO_BUILD)/plan/edits.tcl
+ECO_FROZEN := signoff/$(DESIGN)_eco.frozen.toml
+ECO_LEFS := --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(foreach master,$(SRAM_MASTERS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)
 .PHONY: eco eco-signoff eco-image
 eco: $(ECO_GDS)
-$(ECO_DB): $(call stamp,$(call checkpoint,final) eco/move_output_bus.tcl eco/pin_order.txt constraints/eco/func.sdc $(FLOW_COMMON))
+$(BUILD)/final/$(TOP).def: $(call checkpoint,final) ;
+
+# The plan also writes the [frozen] exceptions of the ECO's sign-off, from the port buffers that it
+# moves. When the base flow names them otherwise, the file changes in the work tree and the plan
+# says so. The ECO's sign-off reads the file as it stands, so it is committed with the change of
+# the base flow that renamed them.
+$(ECO_PLAN) $(ECO_FROZEN) &: $(call stamp,$(BUILD)/final/$(TOP).def eco/plan_output_bus.py eco/pin_order.txt flow/settings.tcl)
+	@mkdir -p $(ECO_BUILD)/plan
+	@echo "eco plan"
+	@python3 eco/plan_output_bus.py --def $(BUILD)/final/$(TOP).def --pin-order eco/pin_order.txt \
+	    --settings flow/settings.tcl $(ECO_LEFS) --out $(ECO_BUILD)/plan --frozen $(ECO_FROZEN)
+
+$(ECO_DB): $(call stamp,$(call checkpoint,final) eco/apply.tcl $(ECO_PLAN) constraints/eco/func.sdc $(FLOW_COMMON))
 	@mkdir -p $(@D) $(ECO_BUILD)/scan_stitch
 	@cp $(BUILD)/scan_stitch/chains.txt $(ECO_BUILD)/scan_stitch/chains.txt
 	@echo "eco"
-	@FLOW_ECO_BUILD=$(ECO_BUILD) /usr/bin/time -f %e -o $(@D)/runtime.txt $(call layout,eco/move_output_bus.tcl) \
-	    > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
+	@FLOW_ECO_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_THREADS) /usr/bin/time -f %e -o $(@D)/runtime.txt \
+	    $(call layout,eco/apply.tcl) > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
 	@! $(call constraint_faults,$(@D)/eco.log)
 	@grep -h '^ECO' $(@D)/eco.log
 $(ECO_GDS): $(ECO_DB) flow/gds.py

@@ -1,4 +1,4 @@
-include = ["signoff/sfb.limits.toml", "signoff/sfb.feeds.toml"]
+include = ["signoff/sfb.limits.toml", "signoff/sfb.feeds.toml", "signoff/sfb_eco.frozen.toml"]
 design = "design.json"
 patience = 3
 
@@ -34,19 +34,12 @@ modes = ["func"]
 output_ns = [0.0, 3.8]
 
 # FROZEN BASE
-# Only the DAC bus pins and their port buffers (output5318 to output5350) move, from the south
-# edge to the southern half of the east edge.
+# Only the DAC bus pins and their port buffers move, from the south edge to the southern half of
+# the east edge. The ECO plan lists them under except in the generated include, by the names that
+# the base flow gave the buffers.
 [frozen]
 start = "$build/final/woad_sfb.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement", "logic"]
-except = [
-    "out_valid", "out_data*",
-    "output5318", "output5319", "output5320", "output5321", "output5322", "output5323", "output5324", "output5325",
-    "output5326", "output5327", "output5328", "output5329", "output5330", "output5331", "output5332", "output5333",
-    "output5334", "output5335", "output5336", "output5337", "output5338", "output5339", "output5340", "output5341",
-    "output5342", "output5343", "output5344", "output5345", "output5346", "output5347", "output5348", "output5349",
-    "output5350",
-]
 reason = "the ECO moves the DAC bus to the east edge, and its port buffers beside the new pins"
 
 [[macro]]
