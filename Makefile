@@ -257,8 +257,26 @@ $(ECO_BUILD)/final/arrivals.tsv: $(ECO_DB) flow/clock_arrivals.tcl
 	@FLOW_BUILD=$(ECO_BUILD) FLOW_CLOCK_STAGE=final FLOW_CLOCK_ARRIVALS=$@ $(call layout,flow/clock_arrivals.tcl) \
 	    > $(@D)/arrivals.log 2>&1 || (tail -20 $(@D)/arrivals.log; rm -f $@; exit 1)
 
+.PHONY: test-eco-plan
+ECO_CASE := tests/cases/eco
+# The plan must refuse a pin order that misses a bit of the DAC bus and repeats another, one that
+# runs past the ECO window, and one whose pins fall on rows that the east tap column cuts short.
+test-eco-plan: $(BUILD)/final/$(TOP).def
+	@mkdir -p $(BUILD)/eco-plan-bad
+	@for order in $$(cut -d' ' -f1 $(ECO_CASE)/expected_plan_faults.txt | sort -u); do \
+	    if python3 eco/plan_output_bus.py --def $(BUILD)/final/$(TOP).def --pin-order $(ECO_CASE)/$$order.txt \
+	            --settings flow/settings.tcl $(ECO_LEFS) --out $(BUILD)/eco-plan-bad/$$order \
+	            > $(BUILD)/eco-plan-bad/$$order.txt; then \
+	        echo "the ECO plan took the bad pin order $$order"; exit 1; \
+	    fi; \
+	done
+	@while read -r order fault; do \
+	    grep -qF -- "$$fault" $(BUILD)/eco-plan-bad/$$order.txt || { echo "the ECO plan missed on $$order: $$fault"; exit 1; }; \
+	done < $(ECO_CASE)/expected_plan_faults.txt
+	@echo "the ECO plan refused all $$(cut -d' ' -f1 $(ECO_CASE)/expected_plan_faults.txt | sort -u | wc -l) bad pin orders for the expected reasons"
+
 ECO_CHECKS := CHECKS_LAYOUT=$(ECO_BUILD) CHECKS=build/checks-eco SCAN_STAGE=final XCHECK_STAGE=final
-eco-checks: eco check-eco-routed test-check-eco-floorplan check-eco-clock-tree
+eco-checks: eco check-eco-routed test-check-eco-floorplan check-eco-clock-tree test-eco-plan
 	$(MAKE) --no-print-directory $(ECO_CHECKS) scan-shift xcheck-netlist
 
 eco-handoff: $(ECO_GDS) flow/handoff.tcl
