@@ -257,8 +257,30 @@ $(ECO_BUILD)/final/arrivals.tsv: $(ECO_DB) flow/clock_arrivals.tcl
 	@FLOW_BUILD=$(ECO_BUILD) FLOW_CLOCK_STAGE=final FLOW_CLOCK_ARRIVALS=$@ $(call layout,flow/clock_arrivals.tcl) \
 	    > $(@D)/arrivals.log 2>&1 || (tail -20 $(@D)/arrivals.log; rm -f $@; exit 1)
 
-.PHONY: test-eco-plan
+# The ECO may change at most 1,500 cells against the base, fill aside, and no flop, latch or
+# clock gate.
+.PHONY: check-eco-changes test-check-eco-changes test-eco-plan
+check-eco-changes: $(ECO_DB)
+	python3 scripts/check_eco_changes.py --base-def $(BUILD)/final/$(TOP).def --base-netlist $(BUILD)/final/$(TOP).v \
+	    --eco-def $(ECO_BUILD)/final/$(TOP).def --eco-netlist $(ECO_BUILD)/final/$(TOP).v
+
+# The change check must reject a copy of the ECO layout with a flop resized, another reconnected,
+# a clock gate swapped for a latch and 1,500 more cells moved by a site, each for its own reason.
 ECO_CASE := tests/cases/eco
+ECO_BAD := $(ECO_BUILD)/changes-bad
+test-check-eco-changes: $(ECO_DB)
+	@mkdir -p $(ECO_BAD)
+	@python3 $(ECO_CASE)/break_eco.py --def $(ECO_BUILD)/final/$(TOP).def --netlist $(ECO_BUILD)/final/$(TOP).v \
+	    --out-def $(ECO_BAD)/$(TOP).def --out-netlist $(ECO_BAD)/$(TOP).v
+	@if python3 scripts/check_eco_changes.py --base-def $(BUILD)/final/$(TOP).def --base-netlist $(BUILD)/final/$(TOP).v \
+	        --eco-def $(ECO_BAD)/$(TOP).def --eco-netlist $(ECO_BAD)/$(TOP).v > $(ECO_BAD)/check.txt; then \
+	    echo "check_eco_changes passed a layout with sequential changes and too many moves"; exit 1; \
+	fi
+	@while read -r fault; do \
+	    grep -qF -- "$$fault" $(ECO_BAD)/check.txt || { echo "check_eco_changes missed: $$fault"; exit 1; }; \
+	done < $(ECO_CASE)/expected_changes.txt
+	@echo "check_eco_changes rejected the broken ECO layout for all $$(wc -l < $(ECO_CASE)/expected_changes.txt) expected reasons"
+
 # The plan must refuse a pin order that misses a bit of the DAC bus and repeats another, one that
 # runs past the ECO window, and one whose pins fall on rows that the east tap column cuts short.
 test-eco-plan: $(BUILD)/final/$(TOP).def
@@ -276,7 +298,8 @@ test-eco-plan: $(BUILD)/final/$(TOP).def
 	@echo "the ECO plan refused all $$(cut -d' ' -f1 $(ECO_CASE)/expected_plan_faults.txt | sort -u | wc -l) bad pin orders for the expected reasons"
 
 ECO_CHECKS := CHECKS_LAYOUT=$(ECO_BUILD) CHECKS=build/checks-eco SCAN_STAGE=final XCHECK_STAGE=final
-eco-checks: eco check-eco-routed test-check-eco-floorplan check-eco-clock-tree test-eco-plan
+eco-checks: eco check-eco-routed test-check-eco-floorplan check-eco-clock-tree check-eco-changes test-check-eco-changes \
+    test-eco-plan
 	$(MAKE) --no-print-directory $(ECO_CHECKS) scan-shift xcheck-netlist
 
 eco-handoff: $(ECO_GDS) flow/handoff.tcl
