@@ -143,3 +143,45 @@ y < 687.96 um), holds no pin, supply strap, blockage or macro halo. The rows bet
 tap column and the core's east edge are removed from the column's lowest bank upwards, because
 only straps inside the window could feed them. Below the column the rows run to the core's
 edge and carry the output stage.
+
+ECO flow
+--------
+
+``make eco`` builds the ECO revision on the routed base database in two steps.
+
+- ``eco/plan_output_bus.py`` reads the routed base DEF, the technology LEF, the flow settings
+  and ``eco/pin_order.txt``. It decides every edit: the layer, shape and track of each pin, the
+  place, row and orientation of each port buffer at the core's east edge, and the nets that
+  lose their wires. These are written as the router's commands into ``build/sfb_eco/plan``.
+- ``eco/apply.tcl`` times the DAC bus at its south pins, carries out the commands, checks the
+  placement, routes the touched nets again incrementally, fills, and writes the views and
+  timing reports. It stops when the bus misses its budget at either corner or when a slew,
+  load or fanout limit is broken, because the moved nets carry no repeater.
+
+The plan refuses a pin order that does not give exactly the 33 DAC ports on the east edge, a
+pin outside the ECO window, a pin whose row does not reach the core's east edge, and a port
+buffer place that overlaps another cell. ``make test-eco-plan`` shows the first three on bad
+pin orders in ``tests/cases/eco``.
+
+The plan also writes the ``[frozen]`` exceptions of the ECO's sign-off into
+``signoff/sfb_eco.frozen.toml``, which ``signoff/sfb_eco.toml`` includes. They are the moved
+ports and their port buffers, by the names that the base flow gave the buffers. When a change
+to the base flow names them otherwise, ``make eco`` rewrites the file and prints what it gained
+and lost. The file must then be committed with that change, since the ECO's sign-off reads it
+as it stands.
+
+``make check-eco-changes`` compares the base and ECO DEFs and netlists, fill aside. A cell is
+changed when it is added, removed, resized (another master), moved (another place or
+orientation) or reconnected. The check fails above 1,500 changed cells, on any change to a flop,
+latch or clock gate (``sg13g2_*df*``, ``sg13g2_dlh*``, ``sg13g2_dll*`` and ``*lgcp*``, but not the
+delay cells), and when a revision's DEF and netlist hold different cells. On the current ECO it
+prints::
+
+   ECO cells: 36,410 in the base (4,350 sequential), 36,410 in the ECO, fill aside
+   ECO changes: added 0, removed 0, resized 0, moved 33, reconnected 0, 33 cells in all
+   ECO sequential changes: 0
+
+``make test-check-eco-changes`` breaks a copy of the ECO layout with ``tests/cases/eco/break_eco.py``
+(a flop resized, another reconnected, a clock gate swapped for a latch and 1,500 more cells moved)
+and expects a fault for each. ``make eco-checks``, and so ``make signoff``, runs both tests and
+the check.

@@ -79,7 +79,7 @@ ECO revision
 ------------
 
 The ECO revision moves the DAC bus to the southern half of the east edge and leaves every other
-pin in place. Its order is in ``eco/pin_order.txt``, which the ECO script reads. The pins are on
+pin in place. Its order is in ``eco/pin_order.txt``, which the ECO plan reads. The pins are on
 Metal3 and run from south to north, so the bits still rise along the outline.
 
 .. list-table::
