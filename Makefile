@@ -243,20 +243,38 @@ test-pictures:
 	@echo "pictures refused the bad layout for all $$(wc -l < $(PICTURES_CASE)/expected_faults.txt) expected reasons"
 
 # ECO REVISION
-# The DAC bus moves to the east edge by a script on the routed base database, which stays as
-# the flow left it. The ECO's views lie in their own build folder.
+# The DAC bus moves to the east edge on the routed base database, which stays as the flow left
+# it. The plan reads the routed base DEF and the ECO pin order and writes the router's commands,
+# which eco/apply.tcl carries out. The ECO's views lie in their own build folder.
 ECO_BUILD ?= build/$(DESIGN)_eco
 ECO_SIGNOFF_OUT ?= build/signoff-eco
+ECO_THREADS ?= 4
 ECO_DB := $(ECO_BUILD)/final/$(TOP).odb
 ECO_GDS := $(ECO_BUILD)/final/$(TOP).gds
+ECO_PLAN := $(ECO_BUILD)/plan/plan.tcl $(ECO_BUILD)/plan/edits.tcl
+ECO_FROZEN := signoff/$(DESIGN)_eco.frozen.toml
+ECO_LEFS := --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(foreach master,$(SRAM_MASTERS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)
 .PHONY: eco eco-signoff eco-image
 eco: $(ECO_GDS)
-$(ECO_DB): $(call stamp,$(call checkpoint,final) eco/move_output_bus.tcl eco/pin_order.txt constraints/eco/func.sdc $(FLOW_COMMON))
+$(BUILD)/final/$(TOP).def: $(call checkpoint,final) ;
+
+# The plan also writes the [frozen] exceptions of the ECO's sign-off, from the port buffers that it
+# moves. When the base flow names them otherwise, the file changes in the work tree and the plan
+# says so. The ECO's sign-off reads the file as it stands, so it is committed with the change of
+# the base flow that renamed them.
+$(ECO_PLAN) $(ECO_FROZEN) &: $(call stamp,$(BUILD)/final/$(TOP).def eco/plan_output_bus.py eco/pin_order.txt flow/settings.tcl)
+	@mkdir -p $(ECO_BUILD)/plan
+	@echo "eco plan"
+	@python3 eco/plan_output_bus.py --def $(BUILD)/final/$(TOP).def --pin-order eco/pin_order.txt \
+	    --settings flow/settings.tcl $(ECO_LEFS) --out $(ECO_BUILD)/plan --frozen $(ECO_FROZEN)
+
+$(ECO_DB): $(call stamp,$(call checkpoint,final) eco/apply.tcl $(ECO_PLAN) constraints/eco/func.sdc $(FLOW_COMMON))
 	@mkdir -p $(@D) $(ECO_BUILD)/scan_stitch
 	@cp $(BUILD)/scan_stitch/chains.txt $(ECO_BUILD)/scan_stitch/chains.txt
 	@echo "eco"
-	@FLOW_ECO_BUILD=$(ECO_BUILD) /usr/bin/time -f %e -o $(@D)/runtime.txt $(call layout,eco/move_output_bus.tcl) \
-	    > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
+	@FLOW_ECO_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_THREADS) /usr/bin/time -f %e -o $(@D)/runtime.txt \
+	    $(call layout,eco/apply.tcl) > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
 	@! $(call constraint_faults,$(@D)/eco.log)
 	@grep -h '^ECO' $(@D)/eco.log
 $(ECO_GDS): $(ECO_DB) flow/gds.py
@@ -292,8 +310,49 @@ $(ECO_BUILD)/final/arrivals.tsv: $(ECO_DB) flow/clock_arrivals.tcl
 	@FLOW_BUILD=$(ECO_BUILD) FLOW_CLOCK_STAGE=final FLOW_CLOCK_ARRIVALS=$@ $(call layout,flow/clock_arrivals.tcl) \
 	    > $(@D)/arrivals.log 2>&1 || (tail -20 $(@D)/arrivals.log; rm -f $@; exit 1)
 
+# The ECO may change at most 1,500 cells against the base, fill aside, and no flop, latch or
+# clock gate.
+.PHONY: check-eco-changes test-check-eco-changes test-eco-plan
+check-eco-changes: $(ECO_DB)
+	python3 scripts/check_eco_changes.py --base-def $(BUILD)/final/$(TOP).def --base-netlist $(BUILD)/final/$(TOP).v \
+	    --eco-def $(ECO_BUILD)/final/$(TOP).def --eco-netlist $(ECO_BUILD)/final/$(TOP).v
+
+# The change check must reject a copy of the ECO layout with a flop resized, another reconnected,
+# a clock gate swapped for a latch and 1,500 more cells moved by a site, each for its own reason.
+ECO_CASE := tests/cases/eco
+ECO_BAD := $(ECO_BUILD)/changes-bad
+test-check-eco-changes: $(ECO_DB)
+	@mkdir -p $(ECO_BAD)
+	@python3 $(ECO_CASE)/break_eco.py --def $(ECO_BUILD)/final/$(TOP).def --netlist $(ECO_BUILD)/final/$(TOP).v \
+	    --out-def $(ECO_BAD)/$(TOP).def --out-netlist $(ECO_BAD)/$(TOP).v
+	@if python3 scripts/check_eco_changes.py --base-def $(BUILD)/final/$(TOP).def --base-netlist $(BUILD)/final/$(TOP).v \
+	        --eco-def $(ECO_BAD)/$(TOP).def --eco-netlist $(ECO_BAD)/$(TOP).v > $(ECO_BAD)/check.txt; then \
+	    echo "check_eco_changes passed a layout with sequential changes and too many moves"; exit 1; \
+	fi
+	@while read -r fault; do \
+	    grep -qF -- "$$fault" $(ECO_BAD)/check.txt || { echo "check_eco_changes missed: $$fault"; exit 1; }; \
+	done < $(ECO_CASE)/expected_changes.txt
+	@echo "check_eco_changes rejected the broken ECO layout for all $$(wc -l < $(ECO_CASE)/expected_changes.txt) expected reasons"
+
+# The plan must refuse a pin order that misses a bit of the DAC bus and repeats another, one that
+# runs past the ECO window, and one whose pins fall on rows that the east tap column cuts short.
+test-eco-plan: $(BUILD)/final/$(TOP).def
+	@mkdir -p $(BUILD)/eco-plan-bad
+	@for order in $$(cut -d' ' -f1 $(ECO_CASE)/expected_plan_faults.txt | sort -u); do \
+	    if python3 eco/plan_output_bus.py --def $(BUILD)/final/$(TOP).def --pin-order $(ECO_CASE)/$$order.txt \
+	            --settings flow/settings.tcl $(ECO_LEFS) --out $(BUILD)/eco-plan-bad/$$order \
+	            > $(BUILD)/eco-plan-bad/$$order.txt; then \
+	        echo "the ECO plan took the bad pin order $$order"; exit 1; \
+	    fi; \
+	done
+	@while read -r order fault; do \
+	    grep -qF -- "$$fault" $(BUILD)/eco-plan-bad/$$order.txt || { echo "the ECO plan missed on $$order: $$fault"; exit 1; }; \
+	done < $(ECO_CASE)/expected_plan_faults.txt
+	@echo "the ECO plan refused all $$(cut -d' ' -f1 $(ECO_CASE)/expected_plan_faults.txt | sort -u | wc -l) bad pin orders for the expected reasons"
+
 ECO_CHECKS := CHECKS_LAYOUT=$(ECO_BUILD) CHECKS=build/checks-eco SCAN_STAGE=final XCHECK_STAGE=final
-eco-checks: eco check-eco-routed test-check-eco-floorplan check-eco-clock-tree
+eco-checks: eco check-eco-routed test-check-eco-floorplan check-eco-clock-tree check-eco-changes test-check-eco-changes \
+    test-eco-plan
 	$(MAKE) --no-print-directory $(ECO_CHECKS) scan-shift xcheck-netlist
 
 eco-handoff: $(ECO_GDS) flow/handoff.tcl
