@@ -153,7 +153,8 @@ EXTRA_CHECKS ?= scan-shift test-scan-shift-fails xcheck-rtl xcheck-netlist test-
 signoff: signoff-base eco-signoff
 signoff-base: SCAN_STAGE = final
 signoff-base: XCHECK_STAGE = final
-signoff-base: gds check-floorplan check-routed check-clock-tree test-check-floorplan test-check-clock-tree $(EXTRA_CHECKS)
+signoff-base: gds check-floorplan check-routed check-clock-tree test-check-floorplan test-check-clock-tree $(EXTRA_CHECKS) \
+    handoff-checks
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # POWER SPLIT
@@ -358,7 +359,7 @@ eco-checks: eco check-eco-routed test-check-eco-floorplan check-eco-clock-tree c
 eco-handoff: $(ECO_GDS) flow/handoff.tcl
 	$(call handoff_views,$(ECO_BUILD),constraints/eco/func.sdc)
 
-eco-signoff: eco eco-checks
+eco-signoff: eco eco-checks eco-handoff-checks
 	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The south-east corner with the output stage and the moved pins, in few colours to keep it small.
@@ -416,6 +417,14 @@ define check_timing_model
 endef
 
 .PHONY: check-handoff check-eco-handoff check-timing-model check-eco-timing-model test-check-handoff test-check-timing-model
+
+# Each revision's views, written afresh and held to the block, as part of its sign-off.
+.PHONY: handoff-checks eco-handoff-checks
+handoff-checks: handoff
+	$(MAKE) --no-print-directory check-handoff check-timing-model test-check-handoff test-check-timing-model
+eco-handoff-checks: eco-handoff
+	$(MAKE) --no-print-directory check-eco-handoff check-eco-timing-model
+
 check-handoff:
 	$(call check_handoff,$(BUILD),constraints/func.sdc)
 check-eco-handoff:
