@@ -73,13 +73,17 @@ First review
      - SRAM input hold binds at the slow corner (1.04 ns on ``A_DIN``).
      - Medium
      - The SRAMs are clocked 0.3 ns before their flops, and hold is repaired at both corners.
-     - Hold slack at slow and fast in the first full sign-off run (open)
+     - Sign-off timing of run 6 in ``func`` and ``shift``: hold +0.160 ns at slow and +0.063 ns
+       at fast, the SRAM inputs' worst +0.102 ns at fast (``B_ADDR[3]`` of IB2) after the
+       post-route hold repair
    * - R9
      - The clock tree had no budget; a stock tree comes to about 3.0 ns of insertion.
      - Medium
      - A trunk to the core centre, then an H-tree with gates at the leaves, aiming at 2.4 ns; the
        skew limit counts every sink.
-     - The project's insertion and skew script at each corner (open)
+     - ``make check-clock-tree`` on the run 6 layout, every sink: ``clk`` insertion 2.227 ns and
+       skew 0.438 ns at slow, 0.994 ns and 0.214 ns at fast; ``ring_clk`` 0.664 ns and 0.090 ns
+       at slow
    * - R10
      - The placed count hides about 6,600 cells, and odd TAPS had no floorplan.
      - Medium

@@ -220,7 +220,8 @@ with three levels below it, and the ring's gates two.
 The project's clock check (``make check-clock-tree``) reads the arrival of the rising edge at
 every register, clock gate and SRAM clock pin at both corners, and holds the latest to 3.0 ns and
 the spread of the sinks, SRAM pins included, to 0.6 ns. Clock gates are nodes of the tree and
-are reported apart. On the extracted routed block:
+are reported apart. On the extracted routed block of run 6, with the capacitance of each corner
+scaled as sign-off scales it:
 
 .. list-table::
    :header-rows: 1
@@ -233,31 +234,47 @@ are reported apart. On the extracted routed block:
      - SRAM lead (ns)
    * - ``clk``
      - slow
-     - 2.177
-     - 0.405
-     - 0.292
-     - 0.248 to 0.293
+     - 2.227
+     - 0.438
+     - 0.299
+     - 0.245 to 0.299
    * - ``clk``
      - fast
-     - 1.031
-     - 0.221
-     - 0.170
-     - 0.117 to 0.163
+     - 0.994
+     - 0.214
+     - 0.151
+     - 0.119 to 0.153
    * - ``ring_clk``
      - slow
-     - 0.647
-     - 0.081
-     - 0.081
+     - 0.664
+     - 0.090
+     - 0.090
      -
    * - ``ring_clk``
      - fast
-     - 0.287
+     - 0.283
      - 0.037
      - 0.037
      -
 
 Insertion is the late arrival with the 5% derate, and skew the spread of the arrivals midway
-between early and late. The tree has 1,423 buffers.
+between early and late. The tree has 1,416 buffers.
+
+Timing repair
+-------------
+
+Setup is repaired at the slow corner with a margin of 0.05 ns, after placement and again on the
+global routes. Hold is repaired at both corners at once with a margin of 0.1 ns at the same two
+steps, on estimated wires whose resistance and capacitance are raised by 10% at the slow
+corner and lowered by 10% at the fast one. The scan enable is left free in these repairs, so
+that the shift paths from one scan flop to the next get their hold repaired as well.
+
+After detailed routing the block is extracted with the kit's rules, and each corner reads its
+own copy of the result with the capacitance scaled by 1.12 (slow) or 0.88 (fast), as sign-off
+scales it. A last hold repair then pads only the ends below 0.07 ns: the 0.05 ns that we keep
+at sign-off, plus the 15 ps by which this extraction still reads hold better than sign-off's
+(see run 6), rounded up. Cells placed earlier stay where they are, and only the nets that reach
+a new cell are routed again. On the run 6 layout this repair added one delay cell.
 
 Checks
 ------

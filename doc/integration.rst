@@ -27,7 +27,9 @@ Views
    * - Netlist
      - ``woad_sfb.v``, without fill cells
    * - Parasitics
-     - ``woad_sfb.spef``, extracted with the platform's rules
+     - ``woad_sfb.slow.spef``, ``woad_sfb.typ.spef`` and ``woad_sfb.fast.spef``, one extraction
+       with the kit's rules, its capacitance scaled by 1.12, 1.0 and 0.88 as sign-off scales it
+       for its corners
    * - Constraints
      - ``woad_sfb_func.sdc`` and ``woad_sfb_shift.sdc``, flat, with propagated clocks
    * - Reference arrivals
@@ -57,10 +59,16 @@ block's coordinates. That gives 189 feed points on ``VDD`` and 162 on ``VSS``. S
 the grid at exactly these points, which ``make feeds`` writes into the sign-off configuration
 from the final DEF (``FEED_PITCH`` and ``FEED_OFFSET`` set another top grid).
 
-With these feeds and the workload's activity the block draws 64.4 mW at the typical corner,
-and sign-off finds a static drop of 2.1 mV (0.17% of the supply) on the worse rail. The
-specification's 3% per rail is shared between the block and the top level, so the top grid may
-drop up to about 2.8% down to the crossings.
+With these feeds and the workload's activity the block draws 64.1 mW at the typical corner
+(run 6), and sign-off finds a static drop of 1.29 mV (0.11% of the supply) on ``VDD`` and
+0.95 mV (0.08%) on ``VSS``. The specification's 3% per rail is shared between the block and the
+top level, so the top grid may drop up to about 2.8% down to the crossings.
+
+The coarsest top grid that we checked has a TopMetal2 strap of each net every 600 um, ``VDD``
+at y = 100 + 600k um and ``VSS`` 300 um above each. Its 81 feed points on ``VDD`` and 54 on
+``VSS`` (``scripts/feed_points.py --pitch 600 --offset 100``, which ``make feeds FEED_PITCH=600``
+runs) gave 1.54 mV (0.13%) on ``VDD`` and 1.44 mV (0.12%) on ``VSS`` in the sign-off's ``ir``
+check on the run 6 layout, run on its own with that configuration.
 
 Pins
 ----
@@ -130,7 +138,15 @@ latency of ``clk`` or ``ring_clk``.
      - at most 8.0 to their synchronizers
      -
 
-All port registers stand at their pins. ``scan_*`` ports serve only the scan test, with
+The modulator bus and the ring ports have their registers at their pins. The DAC bus does
+not: its 33 output registers stand with the output stage in the south-east corner, and each
+output is driven through a port buffer at its pin. In the base revision each bit's wire from
+register to pin is 217 to 828 um long (21.7 mm for the bus), and the bus has +3.75 ns of setup
+slack at the slow corner and +0.23 ns of hold slack at the fast corner (sign-off timing of the
+run 6 layout). In the ECO revision the wires run to the east edge, 534 to 929 um a bit (24.0 mm
+for the bus), with SLACK_ECO.
+
+``scan_*`` ports serve only the scan test, with
 10 ns of budget at the 50 ns shift period.
 
 ECO window
