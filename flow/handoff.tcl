@@ -27,12 +27,16 @@ read_db $build/final/$design(top).odb
 
 # ABSTRACT, NETLIST AND CONSTRAINTS
 # The abstract covers every routing layer that the block uses, so that the top routes nothing
-# over it below TopMetal2. Each mode's constraints are written flat, in a session of their own.
+# over it below TopMetal2. Each mode's constraints are written flat, in a session of their own,
+# with the tree marked as built and the slow corner's parasitics read, so that the port budgets
+# name the reference registers that sign-off picks at that corner.
 if {$view eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $handoff/$design(top).lef
     exit
 }
 if {$view in {func shift}} {
+    read_spef $build/final/$design(top).$corner.spef
+    set ::clock_tree_built 1
     read_sdc [expr {$view eq "func" ? $sdc : "constraints/shift.sdc"}]
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $handoff/$design(top)_$view.sdc
