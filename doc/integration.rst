@@ -31,7 +31,9 @@ Views
        with the kit's rules, its capacitance scaled by 1.12, 1.0 and 0.88 as sign-off scales it
        for its corners
    * - Constraints
-     - ``woad_sfb_func.sdc`` and ``woad_sfb_shift.sdc``, flat, with propagated clocks
+     - ``woad_sfb_func.sdc`` and ``woad_sfb_shift.sdc``, flat, with propagated clocks, each port
+       budget counted from the clock pin of a register near the mean clock arrival at the slow
+       corner (``-reference_pin``)
    * - Reference arrivals
      - ``woad_sfb_slow_arrivals.txt`` and the same for ``typ`` and ``fast``, the early and late
        clock arrival (ns) of the register that the port budgets count from, for each clock
