@@ -146,10 +146,10 @@ output is driven through a port buffer at its pin. In the base revision each bit
 register to pin is 217 to 828 um long (21.7 mm for the bus), and the bus has +3.75 ns of setup
 slack at the slow corner and +0.23 ns of hold slack at the fast corner (sign-off timing of the
 run 6 layout). In the ECO revision the wires run to the east edge, 534 to 929 um a bit (24.0 mm
-for the bus), with SLACK_ECO.
+for the bus), and the bus has +2.78 ns of setup slack against its 3.8 ns budget at the slow
+corner and +0.26 ns of hold slack at the fast corner (run 7).
 
-``scan_*`` ports serve only the scan test, with
-10 ns of budget at the 50 ns shift period.
+``scan_*`` ports serve only the scan test, with 10 ns of budget at the 50 ns shift period.
 
 ECO window
 ----------
@@ -179,8 +179,9 @@ block's clock pins. The check then fails on any warning or error while the views
 of the abstract that the final DEF lacks or has on another layer, on a model pin that is not a
 signal pin of the abstract, on a supply shape that is not on TopMetal1, is narrower than a
 TopVia2 landing (1.9 um) or lies under an obstruction on TopVia2 or TopMetal2, and on negative
-slack at any port. Both revisions passed at the slow, typical and fast corners. The least slack
-at the top was a hold slack of 0.066 ns at ``in_data[21]`` at the fast corner in both revisions.
+slack at any port. Both revisions passed at the slow, typical and fast corners (runs 6 and 7).
+The least slack at the top was a hold slack of 0.060 ns at ``in_data[21]`` at the fast corner in
+both revisions.
 The models were timed with propagated clocks, which is how the top level should time them.
 
 ``make check-timing-model`` and ``make check-eco-timing-model`` compare the models with the
@@ -195,7 +196,7 @@ arc of ``in_valid`` in a copy of the fast model by 0.1 ns and sees the check fai
 alone (+100.3 ps against a limit of 20 ps).
 
 The largest difference (model less block) in each port group, over all four figures, on the
-routed base layout and on the ECO layout made from it:
+routed base layout of run 6 and on the ECO layout of run 7:
 
 .. list-table::
    :header-rows: 1
@@ -221,20 +222,20 @@ routed base layout and on the ECO layout made from it:
      - +1.0
      - +1.0
    * - Ring ports
-     - +3.2
-     - +2.2
-     - +3.2
-     - +2.2
+     - -2.3
+     - -2.0
+     - -2.3
+     - -2.0
    * - Scan ports
-     - -2.0
+     - -3.0
      - +1.0
-     - -2.0
+     - -3.0
      - +1.0
    * - Resets
-     - -0.4
-     - +0.3
-     - -0.4
-     - +0.3
+     - -0.2
+     - +0.4
+     - -0.2
+     - +0.4
 
 Every port falls in one of these groups, and ``scan_en`` and ``scan_mode`` have no path in the
 functional mode. The reset figures compare the clocked recovery
@@ -252,7 +253,7 @@ Exceptions the models leave out
 
 The models carry clocked arcs only. These ports have exceptions in ``constraints/*.sdc`` that a
 model cannot hold, and the top level must write them itself. The block's own part of the reset
-paths (the figure in the NOTE lines of ``make check-timing-model``) was 0.48 ns for ``rst_n``
+paths (the figure in the NOTE lines of ``make check-timing-model``) was 0.49 ns for ``rst_n``
 and 0.36 ns for ``ring_rst_n`` at the slow corner, and 0.20 ns and 0.15 ns at the fast corner.
 
 .. list-table::
