@@ -8,32 +8,37 @@ divided groups of narrow bins, and level two builds the composite band from eigh
 register ring on its own clock loads the carrier plans, which change at a superframe strobe without
 losing an output sample.
 
-![Routed layout, run 4](runs/r04_routed.png)
+![Routed layout, run 6](runs/r06_routed.png)
 
-The picture is the routed block of run 4 ([runs/r04_freeze.rst](runs/r04_freeze.rst)), at TAPS 6
+The picture is the routed block of run 6 ([runs/r06_hold.rst](runs/r06_hold.rst)), at TAPS 6
 with 11 SRAMs: input bins in the west, the tap banks in two columns, the output stage in the
-south-east corner.
+south-east corner. The same run's record has the die coloured by unit and its routing
+congestion.
+
+## Release 1.0
+
+RELEASE_PARAGRAPH
 
 ## Targets and results
 
-The base revision's figures come from the whole sign-off run of run 4, on the layout that commit
-95db9fc builds from the frozen RTL (commit 6f75412). The ECO revision's come from the whole
-sign-off run of run 5, on that base, with the ECO of commit ace3d46. `make signoff` at commit
-8822d65 rebuilt both revisions from an empty build folder and gave the same figures, with
-SIGNOFF PASS for each and the record compared.
+The base revision's figures come from the whole sign-off run of run 6, on the layout that the
+flow of commit 23de22a builds from the frozen RTL (commit 6f75412). The ECO revision's come from
+the whole sign-off run of run 7, on that base, with the ECO of commit 24a4902. Later commits
+change no stage of the flow. RELEASE_FIGURES
 
 | Target | Limit | Base revision | ECO revision |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Setup, slow corner, `func` | 8.333 ns period, 250 ps uncertainty, 5% derate | +0.919 ns | +0.919 ns |
-| Hold, fast corner | 0 ns, 50 ps uncertainty | +0.021 ns | +0.021 ns |
-| Modulator bus input delay | 3.3 ns base, 4.2 ns ECO | met | met |
-| DAC bus output delay | 3.0 ns base, 3.8 ns ECO | met | met, at least +2.73 ns at slow |
-| Clock insertion, `clk`, slow | at most 3.0 ns | 2.159 ns | unchanged |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.403 ns | 0.404 ns |
+| Hold, fast corner, `func` and `shift` | 0 ns, 50 ps uncertainty | +0.063 ns | +0.063 ns |
+| Hold, slow corner | 0 ns, 50 ps uncertainty | +0.160 ns | +0.160 ns |
+| Modulator bus input delay | 3.3 ns base, 4.2 ns ECO | met, +3.597 ns | met, +2.697 ns |
+| DAC bus output delay | 3.0 ns base, 3.8 ns ECO | met, +3.753 ns | met, +2.782 ns |
+| Clock insertion, `clk`, slow | at most 3.0 ns | 2.227 ns | unchanged |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.438 ns | unchanged |
 | Latency, both levels | at most 52 cycles | 46 cycles | unchanged |
 | Cycles per composite sample | 2.0 | 2.0 (6,768 cycles, 3,384 samples) | unchanged |
-| Placed cells | about 32,000 | 36,410 (14% over, see run 1) | 36,410, 33 moved, none added |
+| Placed cells | about 32,000 | 36,411 (14% over, see run 1) | 36,411, 33 moved, none added |
 | SRAM macros | 11 to 15 (TAPS 6 to 10) | 11 (TAPS 6) | 11 |
 | Utilization at first placement | 52% | 51.6% | unchanged |
 | Die | 2:1 at 52%, fixed at freeze | 2751.84 x 1375.92 um | unchanged |
@@ -43,9 +48,12 @@ SIGNOFF PASS for each and the record compared.
 | Coverage, lines and branches | 90% each | 99.7%, 98.9% | same RTL and bench |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | same RTL and bench |
 
-Insertion and skew come from the project's clock check over every sink, the SRAMs included, which
-each lead their registers by 0.25 to 0.29 ns on purpose. At the fast corner they are 1.028 ns and
-0.233 ns; `ring_clk` has 0.652 ns and 0.087 ns at the slow corner.
+Slacks at the ports are the worst of each bus at the slow corner. Insertion and skew come from
+the project's clock check over every sink, the SRAMs included, which each lead their registers
+by 0.24 to 0.30 ns on purpose. At the fast corner they are 0.994 ns and 0.214 ns; `ring_clk` has
+0.664 ns and 0.090 ns at the slow corner. The drop is on a top grid with a TopMetal2 strap of
+each net every 200 um; with one every 600 um it is 0.13% and 0.12%. Of the power, 34% goes to
+the clock network, 34% to the registers, 19% to the SRAMs and 13% to the logic.
 
 ## Status
 
@@ -55,28 +63,39 @@ Closed:
   bit-exact model (`model/`) and its twelve generated cases (`tests/cases/`).
 - The RTL at TAPS 6 (`rtl/`), frozen at commit 6f75412, and its self-checking testbench (`tb/`).
 - Constraints for `func` and `shift` (`constraints/`), and the flow from synthesis to GDS with
-  scan, power grid, own clock tree, repair, routing and fill (`flow/`, `Makefile`).
+  scan, power grid, own clock tree, repair, routing, a hold repair on the extracted routes, and
+  fill (`flow/`, `Makefile`).
 - The block is flat, so no flat-timing script across a hierarchy is needed.
-- The base revision signed off: one whole run of the sign-off command gave SIGNOFF PASS, and the
-  project's own checks (floorplan and scan targets, clock insertion and skew, scan shift through
-  all eight chains, four-state reset check) pass on the routed netlist.
-- The ECO revision signed off (`eco/`): the DAC bus moved to the southern half of the east edge on
-  the routed base database, planned in Python from the base DEF and carried out by one layout
-  script, 33 cells moved, none added, resized or removed, with its own pin order, constraints
-  (`constraints/eco/`) and sign-off configuration (`signoff/sfb_eco.toml`, with its `[frozen]`
-  exceptions generated by the plan into `signoff/sfb_eco.frozen.toml`). One whole sign-off run gave SIGNOFF PASS,
-  equivalence to the unchanged RTL included, and the project's checks pass on its layout and
-  netlist ([runs/r05_eco.rst](runs/r05_eco.rst)).
+- The base revision signed off (run 6): one whole run of the sign-off command gave SIGNOFF PASS,
+  and the project's own checks (floorplan and scan targets, clock insertion and skew, scan shift
+  through all eight chains, four-state reset check) pass on the routed netlist. Hold at the fast
+  corner is +0.063 ns, after a post-route repair on parasitics scaled as sign-off scales them.
+- The ECO revision signed off (run 7, `eco/`): the DAC bus moved to the southern half of the east
+  edge, planned by a Python script and applied by a Tcl stage on the routed base database, 33
+  cells moved and none added, resized or removed, which a Python check of the two layouts
+  confirms. It has its own pin order, constraints (`constraints/eco/`) and sign-off
+  configuration (`signoff/sfb_eco.toml`, with a generated `[frozen]` list). One whole sign-off
+  run gave SIGNOFF PASS, equivalence to the unchanged RTL included.
 - Hand-off views of both revisions (`make handoff`, `make eco-handoff`): GDS, abstract, timing
-  models at three corners, netlist, SPEF and the flat SDC of both modes.
+  models at three corners, netlist, SPEF at three corners and the flat SDC of both modes. They
+  load in a one-instance top at every corner, and every port's model arcs lie within 3.0 ps of
+  the routed block's at the slow and fast corners.
 
 Open:
 
-- Hold at the fast corner has +0.021 ns at sign-off, a thin margin.
 - The placed cell count is 14% over the 32,000 of the requirements at the smallest TAPS. This is
   recorded in run 1 and run 4, and no cell was added or cut to move it.
 - One control mutant survives (`u_ring.core_command_acknowledge_q` without its reset); see
   [doc/verification.rst](doc/verification.rst), which also lists what the bench does not check.
+- The timing models leave out the resets' 8 ns bounds and the crossings' maximum delays. The
+  integration notes give the constraints that the top level must write for them; those were not
+  run at a top level.
+- The sign-off command checks DRC without the density rules and treats the SRAMs as black boxes
+  in DRC and LVS, and its RTL check rests on random cycles for 163 of 16,560 compare points (the
+  equivalence check proves the netlists in full). These are the command's own notes.
+- The flow's extraction reads hold up to 15 ps better than sign-off's on the SRAM branches of
+  the clock, because the two treat the double-width trunk wires differently. The post-route
+  repair's margin covers it.
 
 ## Use
 
