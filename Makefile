@@ -11,7 +11,7 @@ include tools/checks.mk
 RTL := rtl/sfb_pkg.sv $(filter-out rtl/sfb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDES := $(wildcard rtl/*.svh)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/load.tcl flow/settings.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/load.tcl flow/settings.tcl $(FLOW_HOOKS) $(CONSTRAINTS)
 STAGES := floorplan scan pdn place_global scan_stitch place_detail cts repair_timing route_global route_detail hold_repair final
 
 # A stage depends on the content of its inputs, not on their dates: each input has a stamp that

@@ -289,7 +289,7 @@ for {set round 0} {$round < $cts(sram_rounds)} {incr round} {
 
 # REPORTS
 foreach corner {slow fast} {
-    report_clock_latency -corner $corner -digits 3
+    report_clock_latency -scenes $corner -digits 3
 }
 report_clock_skew -digits 3
 report_worst_slack -max -digits 3

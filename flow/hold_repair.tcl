@@ -18,15 +18,14 @@ foreach corner {slow fast} {
 
 # HOLD REPAIR
 # The repair sees the routed parasitics as the sign-off extracts them, and its margin covers
-# what the two extractions still disagree on. Only the ends below the margin are repaired,
-# because by default the repair also pads ends that meet it, which took 320 buffers for one
-# failing end. Cells placed before are locked, so that legalization moves only the new cells.
+# what the two extractions still disagree on. Only the ends below the margin are padded. Cells
+# placed before are locked, so that legalization moves only the new cells.
 set placed [dict create]
 foreach inst [$block getInsts] {
     dict set placed $inst [$inst getPlacementStatus]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $repair(routed_hold_margin) -hold_missed_only
+repair_missed_hold $repair(routed_hold_margin)
 
 set added {}
 foreach inst [$block getInsts] {

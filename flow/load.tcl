@@ -44,6 +44,16 @@ proc set_corner_rc {} {
     }
 }
 
+# TOOL HOOKS
+# Steps that the router's own options serve better are procedures, written here with OpenROAD's
+# commands. The tool include can replace them with a file of its own.
+proc repair_missed_hold {margin} {
+    repair_timing -hold -hold_margin $margin
+}
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+}
+
 # Each stage starts from the checkpoint of the stage before it, or from the netlist.
 proc load_stage {stage} {
     global build design platform

@@ -228,7 +228,7 @@ foreach group [$block getGroups] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+global_placement -timing_driven -density $place(density)
 
 # Ties now regroup by place, next to their loads, and repair keeps them as they are.
 set shared [lmap master {sg13g2_tiehi sg13g2_tielo} { share_ties $master place }]

@@ -68,7 +68,6 @@ set scan(port_buffer) sg13g2_buf_2
 
 # PLACEMENT
 set place(density) 0.60
-set place(seed) 1
 set place(setup_margin) 0.0
 
 # CLOCK TREE
