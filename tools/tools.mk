@@ -9,6 +9,8 @@ synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3)
 
 # LAYOUT
 # $(call layout,SCRIPT) runs one stage's script, which reads FLOW_BUILD from the environment.
+# The hook file replaces the flow's procedures where the router's own options serve better.
+export FLOW_HOOKS := tools/hooks.tcl
 layout = $(LAYPNR) -exit $(1)
 
 # Lines of a layout log that show a constraint naming nothing that exists.
