@@ -32,7 +32,15 @@ The 20 worst hold ends of run 4 at the fast corner, by class, were the same in `
      - 0
      - below the 20th end (+0.081)
 
-The worst five in ``func`` (``shift`` gave the same ends, within 6 fs)::
+The worst five in ``func``::
+
+   0.0205  u_input.g_bank[2].u_ram.g_512.u_macro/B_ADDR[3]  <- u_input.g_bank[2].u_ram.read_address_q[3]/Q
+   0.0626  u_input.port_superframe_q/D                      <- in_superframe
+   0.0627  u_input.port_data_q[21]/D                        <- in_data[21]
+   0.0645  u_input.port_bin_q[4]/D                          <- in_bin[4]
+   0.0691  u_output.delay_q[1][6]/SCD                       <- u_engine.result_branch[0]/Q
+
+and in ``shift``, the same ends within 11 fs::
 
    0.0205  u_input.g_bank[2].u_ram.g_512.u_macro/B_ADDR[3]  <- u_input.g_bank[2].u_ram.read_address_q[3]/Q
    0.0626  u_input.port_superframe_q/D                      <- in_superframe
@@ -79,6 +87,11 @@ Fix
   were routed again, with no violation left.
 - One delay cell was added (``sg13g2_dlygate4sd1_1`` before ``B_ADDR[3]`` of IB2). Nothing
   else changed: 36,411 placed cells against 36,410.
+
+Later, commits 01edc51 and 0bad83d kept the layout scripts to OpenROAD's options: the repair's
+router-specific option moved into a hook file under ``tools/``, and the placer's seed option,
+which gave the default of 1, was dropped. A rebuild from the RTL with them wrote a final DEF and
+netlist byte for byte equal to run 6's.
 
 Results
 -------

@@ -15,16 +15,12 @@ with 11 SRAMs: input bins in the west, the tap banks in two columns, the output 
 south-east corner. The same run's record has the die coloured by unit and its routing
 congestion.
 
-## Release 1.0
-
-RELEASE_PARAGRAPH
-
 ## Targets and results
 
 The base revision's figures come from the whole sign-off run of run 6, on the layout that the
 flow of commit 23de22a builds from the frozen RTL (commit 6f75412). The ECO revision's come from
 the whole sign-off run of run 7, on that base, with the ECO of commit 24a4902. Later commits
-change no stage of the flow. RELEASE_FIGURES
+rebuild the same base layout byte for byte (run 6's record says how this was checked).
 
 | Target | Limit | Base revision | ECO revision |
 |---|---|---|---|
@@ -100,8 +96,9 @@ Open:
 ## Use
 
 The project needs the sign-off command `signoff`, the IHP SG13G2 kit in `$PDK_ROOT`, the open
-flow's IHP platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout and Python 3 with NumPy and
-pytest. The synthesis, layout, simulation and equivalence tools, and which step each runs, are
+flow's IHP platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, ImageMagick (for the
+pictures) and Python 3 with NumPy and pytest. Only SIGNOFF PASS from the sign-off command counts
+as signed off. The synthesis, layout, simulation and equivalence tools, and which step each runs, are
 listed in [tools/README.rst](tools/README.rst).
 
 The test command, which CI runs:
@@ -110,8 +107,9 @@ The test command, which CI runs:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the model's tests,
 the flow through global placement with its checks, the floorplan and scan check (and its failing
-case), the four-state checks, the equivalence proof of the placed netlist, and the early sign-off
-of the placed design. `build/` is scratch space and is never committed.
+case), the hand-off check's failing case, the four-state checks, the equivalence proof of the
+placed netlist, and the early sign-off of the placed design. `build/` is scratch space and is
+never committed.
 
 Other targets:
 
@@ -122,7 +120,7 @@ Other targets:
 | `make eco`, `make eco-handoff` | the ECO revision and its views |
 | `make check-handoff`, `make check-eco-handoff` | each revision's views read in a one-instance top at every corner, with its abstract held to the final DEF |
 | `make check-timing-model`, `make check-eco-timing-model` | each port's model arcs against the routed block at the slow and fast corners |
-| `make signoff` | both revisions from a clean checkout to GDS, the project's checks and the sign-off command on each |
+| `make signoff` | both revisions from a clean checkout to GDS, the project's checks, the hand-off views and their checks, and the sign-off command on each (`SIGNOFF_FLAGS=--release` for a release) |
 | `make check-floorplan`, `make check-clock-tree`, `make scan-shift`, `make equivalence` | single checks |
 | `make pictures` | the routed base block with its cells coloured by unit, and its global-route congestion, as PNGs in `build/sfb/final/` |
 | `make power-split` | the sign-off power table split into clock network, registers, combinational logic and SRAMs (`POWER_TABLE=` another table) |
