@@ -336,8 +336,9 @@ test-check-eco-changes: $(ECO_DB)
 	@echo "check_eco_changes rejected the broken ECO layout for all $$(wc -l < $(ECO_CASE)/expected_changes.txt) expected reasons"
 
 # The plan must refuse a pin order that misses a bit of the DAC bus and repeats another, one that
-# runs past the ECO window, and one whose pins fall on rows that the east tap column cuts short.
-test-eco-plan: $(BUILD)/final/$(TOP).def
+# runs past the ECO window, and one whose pins fall on rows that the east tap column cuts short,
+# and a base layout with a cell where the first port buffer is to go.
+test-eco-plan: $(BUILD)/final/$(TOP).def $(ECO_PLAN)
 	@mkdir -p $(BUILD)/eco-plan-bad
 	@for order in $$(cut -d' ' -f1 $(ECO_CASE)/expected_plan_faults.txt | sort -u); do \
 	    if python3 eco/plan_output_bus.py --def $(BUILD)/final/$(TOP).def --pin-order $(ECO_CASE)/$$order.txt \
@@ -350,6 +351,15 @@ test-eco-plan: $(BUILD)/final/$(TOP).def
 	    grep -qF -- "$$fault" $(BUILD)/eco-plan-bad/$$order.txt || { echo "the ECO plan missed on $$order: $$fault"; exit 1; }; \
 	done < $(ECO_CASE)/expected_plan_faults.txt
 	@echo "the ECO plan refused all $$(cut -d' ' -f1 $(ECO_CASE)/expected_plan_faults.txt | sort -u | wc -l) bad pin orders for the expected reasons"
+	@python3 $(ECO_CASE)/block_buffer_place.py --def $(BUILD)/final/$(TOP).def --edits $(ECO_BUILD)/plan/edits.tcl \
+	    --out $(BUILD)/eco-plan-bad/blocked.def
+	@if python3 eco/plan_output_bus.py --def $(BUILD)/eco-plan-bad/blocked.def --pin-order eco/pin_order.txt \
+	        --settings flow/settings.tcl $(ECO_LEFS) --out $(BUILD)/eco-plan-bad/blocked > $(BUILD)/eco-plan-bad/blocked.txt; then \
+	    echo "the ECO plan put a port buffer on another cell"; exit 1; \
+	fi
+	@grep -qF "would overlap eco_blocker" $(BUILD)/eco-plan-bad/blocked.txt \
+	    || { echo "the ECO plan missed the cell on a port buffer's place"; exit 1; }
+	@echo "the ECO plan refused a port buffer place taken by another cell"
 
 ECO_CHECKS := CHECKS_LAYOUT=$(ECO_BUILD) CHECKS=build/checks-eco SCAN_STAGE=final XCHECK_STAGE=final
 eco-checks: eco check-eco-routed test-check-eco-floorplan check-eco-clock-tree check-eco-changes test-check-eco-changes \

@@ -303,7 +303,8 @@ ECO flow
 The plan refuses a pin order that does not give exactly the 33 DAC ports on the east edge, a
 pin outside the ECO window, a pin whose row does not reach the core's east edge, and a port
 buffer place that overlaps another cell. ``make test-eco-plan`` shows the first three on bad
-pin orders in ``tests/cases/eco``.
+pin orders in ``tests/cases/eco``, and the fourth on a copy of the base DEF with a cell where the
+first port buffer is to go (``tests/cases/eco/block_buffer_place.py``).
 
 The plan also writes the ``[frozen]`` exceptions of the ECO's sign-off into
 ``signoff/sfb_eco.frozen.toml``, which ``signoff/sfb_eco.toml`` includes. They are the moved
@@ -316,10 +317,10 @@ as it stands.
 changed when it is added, removed, resized (another master), moved (another place or
 orientation) or reconnected. The check fails above 1,500 changed cells, on any change to a flop,
 latch or clock gate (``sg13g2_*df*``, ``sg13g2_dlh*``, ``sg13g2_dll*`` and ``*lgcp*``, but not the
-delay cells), and when a revision's DEF and netlist hold different cells. On the current ECO it
+delay cells), and when a revision's DEF and netlist hold different cells. On the run 7 ECO it
 prints::
 
-   ECO cells: 36,410 in the base (4,350 sequential), 36,410 in the ECO, fill aside
+   ECO cells: 36,411 in the base (4,350 sequential), 36,411 in the ECO, fill aside
    ECO changes: added 0, removed 0, resized 0, moved 33, reconnected 0, 33 cells in all
    ECO sequential changes: 0
 
