@@ -104,10 +104,21 @@ Runs
      - 0
      - 36,411 (33 moved)
      - 606,396 cells, 52.4%
+   * - :doc:`r08_release`
+     - dfb2346
+     - 6
+     - release, both revisions
+     - +0.919
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 36,411
+     - 606,396 cells, 52.4%
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
-Run 2's figures are the flow's own, on the layout extracted with the platform's rules. The figures of runs 3 to 7
+Run 2's figures are the flow's own, on the layout extracted with the platform's rules. The figures of runs 3 to 8
 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
 that of the global route, over the layers' real capacity. Area is the standard cells' without
 fill, and the utilization counts the macros.

@@ -15,6 +15,18 @@ with 11 SRAMs: input bins in the west, the tap banks in two columns, the output 
 south-east corner. The same run's record has the die coloured by unit and its routing
 congestion.
 
+## Release 1.0
+
+Release 1.0 is commit dfb2346, tagged `v1.0`. From a fresh clone of it and an empty build folder,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt both revisions from the RTL, ran the project's
+checks and the hand-off checks, and gave SIGNOFF PASS for the base revision (30 checks) and for
+the ECO revision (31 checks), with the figures compared with the record, in 47 minutes (run 8,
+[runs/r08_release.rst](runs/r08_release.rst), which also lists the SHA-256 and size of every
+hand-off view). The rebuilt layouts are byte for byte those of runs 6 and 7. A release run leaves
+out the kit's extra DRC rules on a block of this size (the command's own note), and the whole
+runs 6 and 7 ran them clean. Later commits add run records, documents and one failing case of
+the ECO plan's test.
+
 ## Targets and results
 
 The base revision's figures come from the whole sign-off run of run 6, on the layout that the
@@ -72,6 +84,8 @@ Closed:
   confirms. It has its own pin order, constraints (`constraints/eco/`) and sign-off
   configuration (`signoff/sfb_eco.toml`, with a generated `[frozen]` list). One whole sign-off
   run gave SIGNOFF PASS, equivalence to the unchanged RTL included.
+- CI (`make ci`, called by `.ci/run`) passed on a fresh clone of commit dfb2346 with an empty
+  `HOME`: 13 steps, 0 failed, in about 5 minutes.
 - Hand-off views of both revisions (`make handoff`, `make eco-handoff`): GDS, abstract, timing
   models at three corners, netlist, SPEF at three corners and the flat SDC of both modes. They
   load in a one-instance top at every corner, and every port's model arcs lie within 3.0 ps of
@@ -85,7 +99,8 @@ Open:
   [doc/verification.rst](doc/verification.rst), which also lists what the bench does not check.
 - The timing models leave out the resets' 8 ns bounds and the crossings' maximum delays. The
   integration notes give the constraints that the top level must write for them; those were not
-  run at a top level.
+  run at a top level. The typical model is loaded but not compared with the block, and the shift
+  mode has no model.
 - The sign-off command checks DRC without the density rules and treats the SRAMs as black boxes
   in DRC and LVS, and its RTL check rests on random cycles for 163 of 16,560 compare points (the
   equivalence check proves the netlists in full). These are the command's own notes.
