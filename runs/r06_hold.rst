@@ -88,7 +88,7 @@ Fix
 - One delay cell was added (``sg13g2_dlygate4sd1_1`` before ``B_ADDR[3]`` of IB2). Nothing
   else changed: 36,411 placed cells against 36,410.
 
-Later, commits 01edc51 and 0bad83d kept the layout scripts to OpenROAD's options: the repair's
+Later, commits 0db4efc and 6e9df8a kept the layout scripts to OpenROAD's options: the repair's
 router-specific option moved into a hook file under ``tools/``, and the placer's seed option,
 which gave the default of 1, was dropped. A rebuild from the RTL with them wrote a final DEF and
 netlist byte for byte equal to run 6's.
