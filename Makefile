@@ -387,7 +387,7 @@ $(ECO_BUILD)/final/$(TOP).png: $(ECO_DB) eco/image.tcl
 # arrivals that come with the views. The abstract is held to the final DEF and to the top's
 # supply layers, and the top to positive slack at every corner.
 HANDOFF_CORNERS := slow typ fast
-MODEL_CORNERS := slow fast
+MODEL_CORNERS := slow typ fast
 HANDOFF_TECH := $(PLATFORM)/lef/sg13g2_tech.lef
 HANDOFF_TIMEOUT := timeout 900
 

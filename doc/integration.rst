@@ -185,7 +185,7 @@ both revisions.
 The models were timed with propagated clocks, which is how the top level should time them.
 
 ``make check-timing-model`` and ``make check-eco-timing-model`` compare the models with the
-block. At the slow and the fast corner, the routed database with its SPEF and the top with the
+block. At the slow, typical and fast corners, the routed database with its SPEF and the top with the
 model are timed in sessions of their own, under the copy of the constraints that the model was
 written from. Each session writes the worst paths from and to every port, and a script turns
 them into the figures that the model's arcs stand for: setup and hold at inputs (relative to the
@@ -238,9 +238,11 @@ routed base layout of run 6 and on the ECO layout of run 7:
      - +0.4
 
 Every port falls in one of these groups, and ``scan_en`` and ``scan_mode`` have no path in the
-functional mode. The reset figures compare the clocked recovery
-arcs of the models with the block's recovery checks without the resets' bounds (see below). The
-typical model is loaded by ``check-handoff`` but not compared with the block.
+functional mode. The reset figures compare the clocked recovery arcs of the models with the
+block's recovery checks without the resets' bounds (see below). The typical models, compared
+after release 1.0 on the same layouts, differ by at most -1.0 ps (modulator bus inputs), +1.0 ps
+(credit and DAC outputs), -3.1 ps (ring ports), -2.0 ps (scan ports) and -0.3 ps (resets), in
+both revisions.
 
 Two things were seen while building these checks. The models' delay arcs (clock to output)
 leave out the 5% derates, while their setup and hold arcs include them, so the top level must

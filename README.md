@@ -88,8 +88,8 @@ Closed:
   `HOME`: 13 steps, 0 failed, in about 5 minutes.
 - Hand-off views of both revisions (`make handoff`, `make eco-handoff`): GDS, abstract, timing
   models at three corners, netlist, SPEF at three corners and the flat SDC of both modes. They
-  load in a one-instance top at every corner, and every port's model arcs lie within 3.0 ps of
-  the routed block's at the slow and fast corners.
+  load in a one-instance top at every corner, and every port's model arcs lie within 3.1 ps of
+  the routed block's at the slow, typical and fast corners (typical compared after the release).
 
 Open:
 
@@ -99,8 +99,7 @@ Open:
   [doc/verification.rst](doc/verification.rst), which also lists what the bench does not check.
 - The timing models leave out the resets' 8 ns bounds and the crossings' maximum delays. The
   integration notes give the constraints that the top level must write for them; those were not
-  run at a top level. The typical model is loaded but not compared with the block, and the shift
-  mode has no model.
+  run at a top level. The shift mode has no model.
 - The sign-off command checks DRC without the density rules and treats the SRAMs as black boxes
   in DRC and LVS, and its RTL check rests on random cycles for 163 of 16,560 compare points (the
   equivalence check proves the netlists in full). These are the command's own notes.
