@@ -185,9 +185,9 @@ both revisions.
 The models were timed with propagated clocks, which is how the top level should time them.
 
 ``make check-timing-model`` and ``make check-eco-timing-model`` compare the models with the
-block. At the slow, typical and fast corners, the routed database with its SPEF and the top with the
-model are timed in sessions of their own, under the copy of the constraints that the model was
-written from. Each session writes the worst paths from and to every port, and a script turns
+block. At the slow, typical and fast corners, the routed database with its SPEF and the top
+with the model are timed in sessions of their own, under the copy of the constraints that the
+model was written from. Each session writes the worst paths from and to every port, and a script turns
 them into the figures that the model's arcs stand for: setup and hold at inputs (relative to the
 clock pin, library margin included) and the late and early clock to output at outputs. A
 difference above 20 ps, or above 3% of the block's figure where that is larger, fails, as does
