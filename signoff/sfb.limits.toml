@@ -76,3 +76,9 @@ max = 52
 figure = "die_area_um2"
 min = 3785000
 max = 3787000
+
+# POWER
+# Typical corner, on the workload run, in both revisions from release 1.1 on.
+[[goal]]
+figure = "power_mw"
+max = 50.0
