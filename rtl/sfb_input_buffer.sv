@@ -4,6 +4,7 @@ module sfb_input_buffer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // MODULATOR PORT
   input  logic                  in_valid,
@@ -40,32 +41,48 @@ module sfb_input_buffer
   localparam logic [5:0] FILL_FULL = 6'(DEFICIT_LIMIT + FIFO_DEPTH);
 
   // PORT REGISTERS
+  // The sample registers load only when a sample is offered. Every use of them waits for
+  // port_valid_q, so they need not follow the port in the other cycles.
+  logic        port_clk;
   logic        port_valid_q;
   logic [5:0]  port_bin_q;
   logic        port_superframe_q;
   logic [23:0] port_data_q;
 
+  sfb_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .scan_en(scan_en),
+    .gated_clk(port_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_valid_q <= 1'b0;
+    end else begin
+      port_valid_q <= in_valid;
+    end
+  end
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
       port_bin_q <= '0;
       port_superframe_q <= 1'b0;
     end else begin
-      port_valid_q <= in_valid;
       port_bin_q <= in_bin;
       port_superframe_q <= in_superframe;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     port_data_q <= in_data;
   end
 
   assign strobe = port_valid_q & port_superframe_q;
 
   // CLAIMS
-  logic [5:0]      fill_q [BINS];
-  logic [4:0]      write_pointer_q [BINS];
+  logic [5:0]      fill [BINS];
+  logic [4:0]      write_pointer [BINS];
   logic [BINS-1:0] claimed;
   logic [BINS-1:0] starved;
   logic [7:0]      round_zero;
@@ -77,7 +94,7 @@ module sfb_input_buffer
       end else begin
         claimed[b] = read_first & (3'(b / BRANCHES) == round_group) & claim_fifo[b % BRANCHES];
       end
-      starved[b] = claimed[b] & ~fill_q[b][5];
+      starved[b] = claimed[b] & ~fill[b][5];
     end
   end
 
@@ -107,11 +124,11 @@ module sfb_input_buffer
 
   assign strobe_acts = strobe & strobe_ready;
   assign bin_enabled = strobe_acts ? shadow_enabled[port_bin_q] : plan_enabled[port_bin_q];
-  assign port_fill = fill_q[port_bin_q];
+  assign port_fill = fill[port_bin_q];
   assign port_fill_claimed = (claimed[port_bin_q] && port_fill != '0) ? port_fill - 6'd1 : port_fill;
   assign accept = port_valid_q & bin_enabled & (port_fill != FILL_FULL);
   assign store = accept & (port_fill_claimed >= FILL_EMPTY);
-  assign write_slot = write_pointer_q[port_bin_q];
+  assign write_slot = write_pointer[port_bin_q];
 
   // FIFO STATE
   logic [BINS-1:0] fill_up;
@@ -120,34 +137,53 @@ module sfb_input_buffer
   always_comb begin
     for (int b = 0; b < BINS; b++) begin
       fill_up[b] = accept & (port_bin_q == 6'(b));
-      fill_down[b] = claimed[b] & (fill_q[b] != '0);
+      fill_down[b] = claimed[b] & (fill[b] != '0);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int b = 0; b < BINS; b++) begin
-        fill_q[b] <= FILL_EMPTY;
-        write_pointer_q[b] <= '0;
-      end
-    end else begin
-      for (int b = 0; b < BINS; b++) begin
-        if (fill_up[b] && !fill_down[b]) begin
-          fill_q[b] <= fill_q[b] + 6'd1;
-        end else if (fill_down[b] && !fill_up[b]) begin
-          fill_q[b] <= fill_q[b] - 6'd1;
-        end
-        if (store && port_bin_q == 6'(b)) begin
-          write_pointer_q[b] <= write_slot + 5'd1;
-        end
-      end
-    end
-  end
+  // BIN STATE
+  // The fill's gate also opens while the reset is asserted. A simulation that starts its
+  // registers at zero with the reset already low sees no reset edge, and only a clock edge
+  // then gives the fill its reset value, which is not zero.
+  for (genvar b = 0; b < BINS; b++) begin : g_bin
+    logic       fill_clk;
+    logic       pointer_clk;
+    logic [5:0] fill_q;
+    logic [4:0] write_pointer_q;
 
-  always_comb begin
-    for (int b = 0; b < BINS; b++) begin
-      fifo_fill[6 * b +: 6] = fill_q[b];
+    sfb_clock_gate u_fill_gate (
+      .clk(clk),
+      .enable((fill_up[b] ^ fill_down[b]) | ~rst_n),
+      .scan_en(scan_en),
+      .gated_clk(fill_clk)
+    );
+
+    sfb_clock_gate u_pointer_gate (
+      .clk(clk),
+      .enable(store && port_bin_q == 6'(b)),
+      .scan_en(scan_en),
+      .gated_clk(pointer_clk)
+    );
+
+    always_ff @(posedge fill_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fill_q <= FILL_EMPTY;
+      end else begin
+        fill_q <= fill_up[b] ? fill_q + 6'd1 : fill_q - 6'd1;
+      end
     end
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer_q <= '0;
+      end else begin
+        write_pointer_q <= write_pointer_q + 5'd1;
+      end
+    end
+
+    assign fill[b] = fill_q;
+    assign write_pointer[b] = write_pointer_q;
+    assign fifo_fill[6 * b +: 6] = fill_q;
   end
 
   // EVENTS
@@ -172,7 +208,7 @@ module sfb_input_buffer
 
   assign fifo_read = read_valid & (read_source == SOURCE_NARROW || read_source == SOURCE_WIDE);
   assign read_input = (read_source == SOURCE_NARROW) ? read_bin[2:0] : read_bin[5:3];
-  assign read_slot = write_pointer_q[read_bin] - fill_q[read_bin][4:0] + (read_first ? 5'd31 : 5'd30);
+  assign read_slot = write_pointer[read_bin] - fill[read_bin][4:0] + (read_first ? 5'd31 : 5'd30);
   assign read_zero = read_first ? round_zero[read_input] : round_zero_q[read_input];
 
   always_ff @(posedge clk or negedge rst_n) begin

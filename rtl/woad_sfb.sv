@@ -114,6 +114,7 @@ module woad_sfb
   sfb_input_buffer u_input (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(in_valid),
     .in_data(in_data),
     .in_bin(in_bin),
@@ -243,6 +244,7 @@ module woad_sfb
   sfb_output u_output (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .result_valid(result_valid),
     .result_data(result_data),
     .result_level2(result_level2),
