@@ -6,6 +6,7 @@ import numpy as np
 import pytest
 
 import coefficients
+import gate_loads
 import gen_cases
 import sfb_model as model
 import sfb_timing as timing
@@ -297,3 +298,21 @@ def test_status_check_catches_read_inside_swap():
     gen_cases.build(lambda taps: case)
     problems = gen_cases.verify(case, timing.estimate(case.ops, case.timing))
     assert any(problem.startswith("status word") for problem in problems)
+
+
+# GATE LOADS
+
+def test_gate_loads_follow_from_stimulus(tmp_path):
+    stimulus = model.load_stimulus(os.path.join(CASES_DIR, "workload.stim.hex"))
+    loads = gate_loads.gate_loads(stimulus)
+    gate_loads.write_loads(tmp_path / "workload.gates.hex", loads, "workload")
+    assert filecmp.cmp(tmp_path / "workload.gates.hex", os.path.join(CASES_DIR, "workload.gates.hex"), shallow=False)
+    assert loads.offered == sum(loads.stored) + 1  # the closing strobe is for a disabled bin
+    assert loads.claims == loads.writes
+    assert loads.level2_results == loads.outputs
+
+
+def test_gate_loads_refuse_resets_and_withheld_samples():
+    for name in ("underflow", "core_reset"):
+        with pytest.raises(gate_loads.GateLoadError):
+            gate_loads.gate_loads(model.load_stimulus(os.path.join(CASES_DIR, f"{name}.stim.hex")))
