@@ -111,3 +111,67 @@ test-xcheck-fails:
 	        || { echo "$$run: failed for another reason"; exit 1; }; \
 	done
 	@echo "the check rejected the unknown out_valid and ring_out_frame"
+
+# CLOCK GATE LOADS
+# The bench's workload on the RTL with tb/sfb_gate_check.sv bound into the design, which counts
+# the pulses of the clock gates and holds them to the model's loads. The clock gate cell runs as
+# its functional model, and the gates file must be what the generator writes from the stimulus.
+GATE_CHECK ?= build/gate-check
+GATE_RTL ?= rtl
+GATE_BENCH := tb/sfb_tb_pkg.sv tb/sfb_tb.sv tb/sfb_gate_check.sv tb/sg13g2_slgcp_1.v
+GATE_SRAM_MODELS := $(filter $(CHECKS_KIT)/sg13g2_sram/%,$(CHECKS_MODELS))
+GATE_RUN := +test=workload +case=workload +period_ns=8.333
+
+.PHONY: gate-check test-gate-check-fails
+
+# $(call gate_simulate,FOLDER,RTL_FOLDER) runs the workload on the RTL files of RTL_FOLDER, on one
+# thread and built on four, into FOLDER/sim.log.
+define gate_simulate
+	@/usr/bin/time -f %e -o $(1)/runtime.txt $(POPPY) sim --top sfb_tb --timescale 1ns/1ps --threads 1 --build-threads 4 \
+	    -I $(2) $(patsubst rtl/%,$(2)/%,$(CHECKS_RTL)) $(GATE_BENCH) $(GATE_SRAM_MODELS) $(GATE_RUN) \
+	    > $(1)/sim.log 2>&1; echo $$? > $(1)/exit.txt
+endef
+
+gate-check:
+	@rm -rf $(GATE_CHECK)/run && mkdir -p $(GATE_CHECK)/run/loads
+	@python3 model/gate_loads.py --out $(GATE_CHECK)/run/loads > /dev/null
+	@cmp -s $(GATE_CHECK)/run/loads/workload.gates.hex tests/cases/workload.gates.hex \
+	    || { echo "tests/cases/workload.gates.hex is not what model/gate_loads.py writes"; exit 1; }
+	$(call gate_simulate,$(GATE_CHECK)/run,$(GATE_RTL))
+	@grep -E '^(GATES|BENCH)' $(GATE_CHECK)/run/sim.log || { tail -20 $(GATE_CHECK)/run/sim.log; \
+	    echo "no gate report: the run did not build, or a listed gate instance is missing"; exit 1; }
+	@[ "$$(cat $(GATE_CHECK)/run/exit.txt)" = 0 ] && grep -q '^BENCH PASS' $(GATE_CHECK)/run/sim.log \
+	    && grep -qx 'GATES PASS' $(GATE_CHECK)/run/sim.log
+
+# The check must fail on a copy of the RTL whose fill gate of bin 4, which the workload never
+# enables, has its enable tied high, and on one whose port gate has, each for that gate alone.
+# Neither change alters a sample, so the bench itself must still pass.
+GATE_CASE := tests/cases/gates
+test-gate-check-fails:
+	@rm -rf $(GATE_CHECK)/fill $(GATE_CHECK)/port
+	@for fault in fill port; do \
+	    mkdir -p $(GATE_CHECK)/$$fault && cp -r $(GATE_RTL) $(GATE_CHECK)/$$fault/rtl; \
+	done
+	@sed -i -E "/u_fill_gate \(/,/\);/ s/\.enable\((.*)\),$$/.enable((\1) | (b == 4)),/" \
+	    $(GATE_CHECK)/fill/rtl/sfb_input_buffer.sv
+	@sed -i -E "/u_port_gate \(/,/\);/ s/\.enable\((.*)\),$$/.enable(1'b1),/" $(GATE_CHECK)/port/rtl/sfb_input_buffer.sv
+	@for fault in fill port; do \
+	    ! cmp -s $(GATE_RTL)/sfb_input_buffer.sv $(GATE_CHECK)/$$fault/rtl/sfb_input_buffer.sv \
+	        || { echo "no $$fault gate enable to tie high"; exit 1; }; \
+	done
+	$(call gate_simulate,$(GATE_CHECK)/fill,$(GATE_CHECK)/fill/rtl)
+	$(call gate_simulate,$(GATE_CHECK)/port,$(GATE_CHECK)/port/rtl)
+	@for fault in fill port; do \
+	    folder=$(GATE_CHECK)/$$fault; \
+	    grep '^GATES FAIL' $$folder/sim.log; \
+	    [ "$$(cat $$folder/exit.txt)" != 0 ] || { echo "$$fault: the check passed a gate tied high"; exit 1; }; \
+	    grep -q '^BENCH PASS' $$folder/sim.log || { echo "$$fault: the bench failed"; tail -5 $$folder/sim.log; exit 1; }; \
+	    grep -qx 'GATES FAIL' $$folder/sim.log || { echo "$$fault: no GATES FAIL verdict"; exit 1; }; \
+	    grep "^$$fault " $(GATE_CASE)/expected_faults.txt | cut -d' ' -f2- > $$folder/expected.txt; \
+	    while read -r line; do \
+	        grep -qF -- "$$line" $$folder/sim.log || { echo "$$fault: missed: $$line"; exit 1; }; \
+	    done < $$folder/expected.txt; \
+	    [ "$$(grep -c '^GATES FAIL .' $$folder/sim.log)" = "$$(grep -c '^GATES FAIL .' $$folder/expected.txt)" ] \
+	        || { echo "$$fault: failed for a reason that was not expected"; exit 1; }; \
+	done
+	@echo "the gate check rejected the fill gate of bin 4 and the port gate, each tied high, for the expected reasons"
