@@ -142,9 +142,10 @@ module sfb_input_buffer
   end
 
   // BIN STATE
-  // The fill's gate also opens while the reset is asserted. A simulation that starts its
-  // registers at zero with the reset already low sees no reset edge, and only a clock edge
-  // then gives the fill its reset value, which is not zero.
+  // The fill's gate also opens in reset while the fill is not at its reset value. A simulation
+  // that starts its registers at zero with the reset already low sees no reset edge, and only a
+  // clock edge then gives the fill its reset value, which is not zero. Once there, the gate
+  // stays shut for the rest of the reset.
   for (genvar b = 0; b < BINS; b++) begin : g_bin
     logic       fill_clk;
     logic       pointer_clk;
@@ -153,7 +154,7 @@ module sfb_input_buffer
 
     sfb_clock_gate u_fill_gate (
       .clk(clk),
-      .enable((fill_up[b] ^ fill_down[b]) | ~rst_n),
+      .enable((fill_up[b] ^ fill_down[b]) | (~rst_n & (fill_q != FILL_EMPTY))),
       .scan_en(scan_en),
       .gated_clk(fill_clk)
     );
