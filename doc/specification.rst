@@ -342,9 +342,13 @@ round writes its eight results in branch order, and level two reads one sample o
 per round.
 
 The output stage takes the eight results of a level-two round, which arrive one a cycle, and puts
-them on ``out_data`` one every two cycles with ``out_valid`` high for one cycle each. A round's
-results come 16 cycles after the previous round's, so an 8-entry buffer is enough. While level two
-is stopped ``out_valid`` is low.
+them on ``out_data`` one every two cycles with ``out_valid`` high for one cycle each. Result j
+leaves 2j cycles after result 0. Result 0 goes straight to the port register, and the others pass
+through a line of four entries that shifts only on level-two results. Up to result 4, result j is
+in entry j when it leaves. Once the round's last result is in, the line holds still with result j
+in entry 8 - j. This needs a round's results on consecutive cycles and the next round's at least 16
+cycles after the first, which an assertion in the output stage checks. While level two is stopped
+``out_valid`` is low.
 
 Latency
 -------
@@ -409,10 +413,127 @@ Clocks, resets and crossings
      - 50 ns
      - ``scan_en`` 1, ``scan_mode`` 1
 
-There is no divided or generated clock. Clock gates are ``sg13g2_slgcp_1`` cells behind
-``sfb_clock_gate``, with ``scan_en`` on the test enable. Each reset goes through its own
-``sfb_reset_sync`` (asynchronous assertion, release after two clock edges), which ``scan_mode``
-bypasses so that the tester drives the reset directly.
+There is no divided or generated clock. Each reset goes through its own ``sfb_reset_sync``
+(asynchronous assertion, release after two clock edges), which ``scan_mode`` bypasses so that the
+tester drives the reset directly.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``sfb_clock_gate``, with ``scan_en`` on the test
+enable. They clock the register groups below, which hold their value in most cycles. A gate
+replaces its group's data-path enable, so the group has no branch that holds its value and loads
+what the enable selects. A fault that holds a gate's enable high therefore changes what the group
+stores, so that a test can find it. Beside a hold branch the same fault would change nothing. The
+library's fanout limit of 8 applies to clock nets, so each bin of the input buffer has two gates,
+and the gates of larger groups reach their flip-flops through the clock tree's buffers. Widths are
+the RTL's at TAPS 6. Synthesis drops the bits of the accumulators and of the final sum that no
+result uses, which leaves 432 and 44 flip-flops behind those two gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Width
+     - Gate
+     - Enable
+     - Loads
+   * - ``port_bin_q``, ``port_superframe_q``, ``port_data_q``
+     - 31
+     - ``u_input.u_port_gate``
+     - ``in_valid``
+     - the sample on the port
+   * - ``fill_q`` of bin b
+     - 6 in each of 64 bins
+     - ``u_input.g_bin[b].u_fill_gate``
+     - a write or a claim changes the count (``fill_up[b] ^ fill_down[b]``), or the reset is
+       asserted and the count is not at its reset value
+     - the count plus 1 on a write, minus 1 on a claim
+   * - ``write_pointer_q`` of bin b
+     - 5 in each of 64 bins
+     - ``u_input.g_bin[b].u_pointer_gate``
+     - a sample is stored into bin b
+     - the pointer plus 1
+   * - shadow plan
+     - 72
+     - ``u_scheduler.u_shadow_gate``
+     - a legal plan is committed
+     - the committed plan
+   * - old and new plans, lowest bins, strobe reference
+     - 176
+     - ``u_scheduler.u_plan_gate``
+     - the strobe acts
+     - the new plan into the old, the shadow plan into the new
+   * - pre-adder and rotation stages
+     - 166
+     - ``u_idft.u_pipeline_gate``
+     - an input or a scaled input is valid
+     - the next stage
+   * - accumulators
+     - 544
+     - ``u_idft.u_accumulator_gate``
+     - a term is valid
+     - the sums with the new term
+   * - output buffer, ``branch_data``
+     - 297
+     - ``u_idft.u_buffer_gate``
+     - the last term of a round, the start of an unload, or a branch sample leaves
+     - the round's branch samples, or the next shift
+   * - operands of pair i (sample and two coefficients)
+     - 56 in each of 3 pairs
+     - ``u_engine.g_pair[i].u_operand_gate``
+     - ``branch_valid``
+     - the branch sample, the taps' coefficients and selects
+   * - pair sums of pair i
+     - 54 in each of 3 pairs
+     - ``u_engine.g_pair[i].u_sum_gate``
+     - the operands are valid
+     - the sums of the pair's products
+   * - final sum
+     - 58
+     - ``u_engine.u_total_gate``
+     - the pair sums are valid
+     - the sum over the pairs
+   * - ``result_data``
+     - 32
+     - ``u_engine.u_result_gate``
+     - the final sum is valid
+     - the rounded result
+   * - result line ``delay_q``
+     - 128
+     - ``u_output.u_delay_gate``
+     - a level-two result is valid
+     - the result, the line shifted by one entry
+   * - ``out_data``
+     - 32
+     - ``u_output.u_data_gate``
+     - a round starts or a result is emitted
+     - result 0 at the start, the buffered result otherwise
+   * - ``command_capture_q``
+     - 74
+     - ``u_ring.u_command_capture_gate``
+     - the synchronized command request, in its first cycle
+     - the staged command and plan
+   * - ``shift_q`` (on ``ring_clk``)
+     - 32
+     - ``u_ring.u_shift_gate``
+     - a read load or a data bit of a frame
+     - the register read, or the next ring bit
+   * - ``staged_enabled_low_q`` (on ``ring_clk``)
+     - 32
+     - ``u_ring.u_enabled_low_gate``
+     - a write of the low enable register
+     - the shift register
+   * - ``staged_enabled_high_q`` (on ``ring_clk``)
+     - 32
+     - ``u_ring.u_enabled_high_gate``
+     - a write of the high enable register
+     - the shift register
+
+The fill's gate also opens while the reset is asserted and the count is not yet at its reset
+value of 31. The reset acts without it, but a simulation that starts every register at zero with
+the reset already low sees no reset edge, and the count then needs a clock edge to reach 31. Once
+there the gate stays shut, also in the two cycles in which the core reset outlasts the port's.
+
+The port registers load only when a sample is offered. Every use of them waits for the registered
+valid bit, so their value in the other cycles does not matter.
 
 The ring and the core exchange two four-phase transfers, each of held data qualified by a
 synchronized request:
@@ -486,7 +607,7 @@ Units
      - one 512x32 SRAM, 64 samples for each coarse bin
    * - Output stage
      - ``sfb_output``
-     - 8-entry buffer, the two-cycle cadence, port registers
+     - four-entry result line, the two-cycle cadence, port registers
    * - Register ring
      - ``sfb_ring``
      - ring shift path, registers, plan staging, both transfers on the ring side
