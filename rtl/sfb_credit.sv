@@ -4,6 +4,7 @@ module sfb_credit
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // RETURNED CREDITS
   input  logic              credit_valid,
@@ -69,9 +70,7 @@ module sfb_credit
       for (int g = 0; g < GROUPS; g++) begin
         pending_q[g] <= RESET_CREDITS;
       end
-      changed_q <= '0;
       hold_q <= '0;
-      after_last_q <= '0;
       in_credit <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
@@ -84,15 +83,45 @@ module sfb_credit
         end
       end
       if (strobe_acts) begin
-        changed_q <= strobe_changed;
         hold_q <= HOLD_CYCLES;
       end else if (hold_q != '0) begin
         hold_q <= hold_q - 3'd1;
       end
-      if (send) begin
-        after_last_q <= ~((chosen << 1) - 1'b1);
-      end
       in_credit <= {send, send_group};
+    end
+  end
+
+  // GATED STATE
+  logic changed_clk;
+  logic sent_clk;
+
+  sfb_clock_gate u_changed_gate (
+    .clk(clk),
+    .enable(strobe_acts),
+    .scan_en(scan_en),
+    .gated_clk(changed_clk)
+  );
+
+  sfb_clock_gate u_sent_gate (
+    .clk(clk),
+    .enable(send),
+    .scan_en(scan_en),
+    .gated_clk(sent_clk)
+  );
+
+  always_ff @(posedge changed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      changed_q <= '0;
+    end else begin
+      changed_q <= strobe_changed;
+    end
+  end
+
+  always_ff @(posedge sent_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_last_q <= '0;
+    end else begin
+      after_last_q <= ~((chosen << 1) - 1'b1);
     end
   end
 

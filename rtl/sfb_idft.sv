@@ -62,11 +62,18 @@ module sfb_idft
   // reaches the accumulators, because the next round is captured eight cycles after it.
   descriptor_t round_q;
   descriptor_t pending_q;
+  logic        round_clk;
+  logic        pending_clk;
 
-  always_ff @(posedge clk) begin
-    if (read_valid && read_first) begin
-      round_q <= {round_level2, round_node, round_phase, round_depth};
-    end
+  sfb_clock_gate u_round_gate (
+    .clk(clk),
+    .enable(read_valid && read_first),
+    .scan_en(scan_en),
+    .gated_clk(round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
+    round_q <= {round_level2, round_node, round_phase, round_depth};
   end
 
   // INPUT SELECT AND SCALING
@@ -235,10 +242,15 @@ module sfb_idft
   end
 
   // Descriptor of the round in the accumulators
-  always_ff @(posedge clk) begin
-    if (term_valid_q && term_index_q == 3'd0) begin
-      pending_q <= round_q;
-    end
+  sfb_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(term_valid_q && term_index_q == 3'd0),
+    .scan_en(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_q <= round_q;
   end
 
   // OUTPUT BUFFER

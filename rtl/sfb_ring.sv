@@ -207,6 +207,7 @@ module sfb_ring
   // carry a cleared plan to the core.
   logic       enabled_low_clk;
   logic       enabled_high_clk;
+  logic       divided_clk;
   logic [1:0] staged_command_q;  // clear, commit
 
   sfb_clock_gate u_enabled_low_gate (
@@ -223,6 +224,13 @@ module sfb_ring
     .gated_clk(enabled_high_clk)
   );
 
+  sfb_clock_gate u_divided_gate (
+    .clk(ring_clk),
+    .enable(divided_write),
+    .scan_en(scan_en),
+    .gated_clk(divided_clk)
+  );
+
   always_ff @(posedge enabled_low_clk) begin
     staged_enabled_low_q <= shift_q;
   end
@@ -231,10 +239,11 @@ module sfb_ring
     staged_enabled_high_q <= shift_q;
   end
 
+  always_ff @(posedge divided_clk) begin
+    staged_divided_q <= shift_q[GROUPS-1:0];
+  end
+
   always_ff @(posedge ring_clk) begin
-    if (divided_write) begin
-      staged_divided_q <= shift_q[GROUPS-1:0];
-    end
     if (command_start) begin
       staged_command_q <= shift_q[1:0];
     end

@@ -179,11 +179,10 @@ module sfb_scheduler
   end
 
   // SWAP COUNTERS
-  logic [5:0]        old_rounds_q [GROUPS];    // R1, old rounds left per node
   logic [8:0]        level2_rounds_q;          // R2, old rounds left at level two
-  logic [GROUPS-1:0] node_old_q;               // R1 above zero
   logic              level2_old_q;             // R2 above zero
-  logic signed [7:0] backlog_q [GROUPS];       // coarse samples not yet claimed by level two
+  logic [GROUPS-1:0] node_old;                 // R1 above zero
+  logic signed [7:0] backlog [GROUPS];         // coarse samples not yet claimed by level two
   // PLAN OF EACH NODE
   logic [7:0]        node_bins [GROUPS];
   logic [GROUPS-1:0] node_active;
@@ -191,7 +190,7 @@ module sfb_scheduler
 
   always_comb begin
     for (int c = 0; c < GROUPS; c++) begin
-      if (node_old_q[c]) begin
+      if (node_old[c]) begin
         node_bins[c] = old_enabled_q[BRANCHES * c +: BRANCHES];
         node_active[c] = old_active[c];
       end else begin
@@ -245,7 +244,7 @@ module sfb_scheduler
 
   always_comb begin
     for (int c = 0; c < GROUPS; c++) begin
-      lead[c] = 10'(backlog_q[c]);
+      lead[c] = 10'(backlog[c]);
       if (node_new_only[c]) begin
         lead[c] = lead[c] + $signed({1'b0, level2_rounds_q});
       end
@@ -301,6 +300,7 @@ module sfb_scheduler
   logic [GROUPS-1:0] pool;
   logic [GROUPS-1:0] pick;
   logic [2:0]        pick_node;
+  logic              pick_any;
   logic              level1_pick;
 
   // The due node with the lowest lead goes first, the lower index among equal leads.
@@ -330,8 +330,12 @@ module sfb_scheduler
         pick_node = 3'(c);
       end
     end
-    level1_pick = level1_window & (|pick);
   end
+
+  // Some node is picked whenever one is due or a candidate, which is known before the
+  // comparisons above settle. The clock gates of the round registers take this early form.
+  assign pick_any = (|due_q) | (|candidates);
+  assign level1_pick = level1_window & pick_any;
 
   // NODE COUNTERS
   logic [3:0] phase_q [NODES];
@@ -411,7 +415,7 @@ module sfb_scheduler
       if (!reference_fill[5] && reference_level1_claimed) begin
         reference_count = 6'd1;
       end
-      level2_total = 11'(backlog_q[reference_group]) + $signed({2'b0, reference_count, 3'b000});
+      level2_total = 11'(backlog[reference_group]) + $signed({2'b0, reference_count, 3'b000});
     end else if (reference_wide_q) begin
       level2_total = $signed({5'b0, reference_count});
     end
@@ -422,44 +426,89 @@ module sfb_scheduler
   // SWAP
   logic rounds_left;
 
-  assign rounds_left = level2_old_q | (|node_old_q);
+  assign rounds_left = level2_old_q | (|node_old);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < GROUPS; c++) begin
-        old_rounds_q[c] <= '0;
-        backlog_q[c] <= '0;
-      end
-      node_old_q <= '0;
-      level2_rounds_q <= '0;
-      level2_old_q <= 1'b0;
       swap_q <= 1'b0;
       block_q <= 1'b0;
     end else begin
-      for (int c = 0; c < GROUPS; c++) begin
-        if (strobe_acts) begin
-          old_rounds_q[c] <= old_rounds_load[c];
-          node_old_q[c] <= old_rounds_load[c] != '0;
-        end else if (claimed_now[c] && node_old_q[c]) begin
-          old_rounds_q[c] <= old_rounds_q[c] - 6'd1;
-          node_old_q[c] <= old_rounds_q[c] != 6'd1;
-        end
-        if (claimed_now[c]) begin
-          backlog_q[c] <= backlog_q[c] + 8'sd8;
-        end else if (claim_level2 && claim_coarse_q[c] && backlog_q[c] != -8'(DEFICIT_LIMIT)) begin
-          backlog_q[c] <= backlog_q[c] - 8'sd1;
-        end
-      end
-      if (strobe_acts) begin
-        level2_rounds_q <= level2_rounds_load;
-        level2_old_q <= level2_total > 0;
-      end else if (claim_level2 && level2_old_q) begin
-        level2_rounds_q <= level2_rounds_q - 9'd1;
-        level2_old_q <= level2_rounds_q != 9'd1;
-      end
       swap_q <= strobe_acts | (swap_q & rounds_left);
       block_q <= strobe_acts;
     end
+  end
+
+  // Rounds left at level two
+  logic level2_clk;
+
+  sfb_clock_gate u_level2_gate (
+    .clk(clk),
+    .enable(strobe_acts || (claim_level2 && level2_old_q)),
+    .scan_en(scan_en),
+    .gated_clk(level2_clk)
+  );
+
+  always_ff @(posedge level2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level2_rounds_q <= '0;
+      level2_old_q <= 1'b0;
+    end else if (strobe_acts) begin
+      level2_rounds_q <= level2_rounds_load;
+      level2_old_q <= level2_total > 0;
+    end else begin
+      level2_rounds_q <= level2_rounds_q - 9'd1;
+      level2_old_q <= level2_rounds_q != 9'd1;
+    end
+  end
+
+  // Rounds left and backlog of each node
+  // Each node's counters load on a condition of their own, so each node has its own two gates.
+  for (genvar c = 0; c < GROUPS; c++) begin : g_node
+    logic              rounds_clk;
+    logic              backlog_clk;
+    logic [5:0]        old_rounds_q;    // R1
+    logic              node_old_q;
+    logic signed [7:0] backlog_q;
+
+    sfb_clock_gate u_rounds_gate (
+      .clk(clk),
+      .enable(strobe_acts || (claimed_now[c] && node_old_q)),
+      .scan_en(scan_en),
+      .gated_clk(rounds_clk)
+    );
+
+    sfb_clock_gate u_backlog_gate (
+      .clk(clk),
+      .enable(claimed_now[c] || (claim_level2 && claim_coarse_q[c] && backlog_q != -8'(DEFICIT_LIMIT))),
+      .scan_en(scan_en),
+      .gated_clk(backlog_clk)
+    );
+
+    always_ff @(posedge rounds_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        old_rounds_q <= '0;
+        node_old_q <= 1'b0;
+      end else if (strobe_acts) begin
+        old_rounds_q <= old_rounds_load[c];
+        node_old_q <= old_rounds_load[c] != '0;
+      end else begin
+        old_rounds_q <= old_rounds_q - 6'd1;
+        node_old_q <= old_rounds_q != 6'd1;
+      end
+    end
+
+    always_ff @(posedge backlog_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        backlog_q <= '0;
+      end else if (claimed_now[c]) begin
+        backlog_q <= backlog_q + 8'sd8;
+      end else begin
+        backlog_q <= backlog_q - 8'sd1;
+      end
+    end
+
+    assign node_old[c] = node_old_q;
+    assign backlog[c] = backlog_q;
   end
 
   // LEVEL TWO RUNNING
@@ -499,7 +548,7 @@ module sfb_scheduler
       start_node = {1'b0, pick_node};
       start_fifo = '0;
       start_coarse = '0;
-      start_old = |(pick & node_old_q);
+      start_old = |(pick & node_old);
       for (int c = 0; c < GROUPS; c++) begin
         start_fifo = start_fifo | (pick[c] ? node_bins[c] : 8'd0);
       end
@@ -509,7 +558,7 @@ module sfb_scheduler
   // READ COMMAND BUS
   logic       next_valid;
   logic       next_level2;
-  logic [3:0] next_node;
+  logic [2:0] next_node;
   logic [2:0] next_input;
   logic [7:0] next_fifo;
   logic [7:0] next_coarse;
@@ -520,13 +569,13 @@ module sfb_scheduler
   always_comb begin
     if (round_start) begin
       next_level2 = level2_pick;
-      next_node = start_node;
+      next_node = start_node[2:0];
       next_input = '0;
       next_fifo = start_fifo;
       next_coarse = start_coarse;
     end else begin
       next_level2 = round_level2_q;
-      next_node = round_node_q;
+      next_node = round_node_q[2:0];
       next_input = (read_valid_q && read_input_q != 3'd7) ? read_input_q + 3'd1 : read_input_q;
       next_fifo = claim_fifo_q;
       next_coarse = claim_coarse_q;
@@ -547,14 +596,7 @@ module sfb_scheduler
       read_input_q <= '0;
       read_source <= SOURCE_ZERO;
       read_bin <= '0;
-      round_level2_q <= 1'b0;
-      round_node_q <= '0;
-      round_phase <= '0;
-      round_depth <= '0;
-      claim_fifo_q <= '0;
-      claim_coarse_q <= '0;
       round_old_q <= 1'b0;
-      after_last_q <= '0;
       free_q <= 1'b1;
       just_before_q <= '0;
     end else begin
@@ -562,31 +604,66 @@ module sfb_scheduler
       free_q <= ~next_valid | (next_input == 3'd7);
       just_before_q <= '0;
       if (next_valid && next_input == 3'd7 && !next_level2) begin
-        just_before_q[next_node[2:0]] <= 1'b1;
+        just_before_q[next_node] <= 1'b1;
       end
       read_first_q <= round_start;
       read_input_q <= next_input;
       read_source <= next_source;
-      read_bin <= next_level2 ? {next_input, 3'd4} : {next_node[2:0], next_input};
-      round_level2_q <= next_level2;
-      round_node_q <= next_node;
-      claim_fifo_q <= next_fifo;
-      claim_coarse_q <= next_coarse;
-      if (level2_pick) begin
-        round_phase <= phase_q[LEVEL2_NODE];
-        round_depth <= depth_q[LEVEL2_NODE];
-      end else if (level1_pick) begin
-        round_phase <= phase_q[{1'b0, pick_node}];
-        round_depth <= depth_q[{1'b0, pick_node}];
-      end
+      read_bin <= next_level2 ? {next_input, 3'd4} : {next_node, next_input};
       if (round_start) begin
         round_old_q <= start_old | strobe_acts;
       end else begin
         round_old_q <= round_old_q | strobe_acts;
       end
-      if (level1_pick) begin
-        after_last_q <= ~((pick << 1) - 1'b1);
+    end
+  end
+
+  // Round descriptor and claims, loaded at a round's start
+  logic round_clk;
+  logic after_last_clk;
+
+  sfb_clock_gate u_round_gate (
+    .clk(clk),
+    .enable(round_start),
+    .scan_en(scan_en),
+    .gated_clk(round_clk)
+  );
+
+  sfb_clock_gate u_after_last_gate (
+    .clk(clk),
+    .enable(level1_pick),
+    .scan_en(scan_en),
+    .gated_clk(after_last_clk)
+  );
+
+  always_ff @(posedge round_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_level2_q <= 1'b0;
+      round_node_q <= '0;
+      round_phase <= '0;
+      round_depth <= '0;
+      claim_fifo_q <= '0;
+      claim_coarse_q <= '0;
+    end else begin
+      round_level2_q <= level2_pick;
+      round_node_q <= start_node;
+      claim_fifo_q <= start_fifo;
+      claim_coarse_q <= start_coarse;
+      if (level2_pick) begin
+        round_phase <= phase_q[LEVEL2_NODE];
+        round_depth <= depth_q[LEVEL2_NODE];
+      end else begin
+        round_phase <= phase_q[{1'b0, pick_node}];
+        round_depth <= depth_q[{1'b0, pick_node}];
       end
+    end
+  end
+
+  always_ff @(posedge after_last_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_last_q <= '0;
+    end else begin
+      after_last_q <= ~((pick << 1) - 1'b1);
     end
   end
 
@@ -608,6 +685,7 @@ module sfb_scheduler
   sfb_credit u_credit (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .credit_valid(credit_valid),
     .credit_group(credit_group),
     .credit_old(round_old_q),
