@@ -4,6 +4,7 @@ module sfb_coarse_buffer
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // LEVEL-ONE RESULTS
   input  logic              result_valid,
@@ -72,7 +73,6 @@ module sfb_coarse_buffer
         fill_q[c] <= FILL_EMPTY;
         write_pointer_q[c] <= '0;
       end
-      round_zero_q <= '0;
       underflow <= 1'b0;
     end else begin
       for (int c = 0; c < GROUPS; c++) begin
@@ -85,10 +85,25 @@ module sfb_coarse_buffer
           write_pointer_q[c] <= write_pointer_q[c] + 6'd1;
         end
       end
-      if (read_first) begin
-        round_zero_q <= starved;
-      end
       underflow <= |starved;
+    end
+  end
+
+  // ROUND ZEROS
+  logic round_clk;
+
+  sfb_clock_gate u_round_gate (
+    .clk(clk),
+    .enable(read_first),
+    .scan_en(scan_en),
+    .gated_clk(round_clk)
+  );
+
+  always_ff @(posedge round_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_zero_q <= '0;
+    end else begin
+      round_zero_q <= starved;
     end
   end
 
@@ -133,6 +148,7 @@ module sfb_coarse_buffer
   ) u_ram (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .write_enable(store),
     .write_address({result_node, write_pointer_q[result_node]}),
     .write_data(result_data),

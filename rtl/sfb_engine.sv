@@ -100,6 +100,7 @@ module sfb_engine #(
     ) u_ram (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .write_enable(branch_valid && branch_phase == BANK[3:0]),
       .write_address({1'b0, branch_node, branch_index}),
       .write_data({8'b0, branch_data}),

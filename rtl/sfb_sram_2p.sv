@@ -5,12 +5,13 @@ module sfb_sram_2p #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    write_enable,
   input  logic [ADDRESS_BITS-1:0] write_address,
   input  logic [31:0]             write_data,
   input  logic                    read_enable,
   input  logic [ADDRESS_BITS-1:0] read_address,
-  output logic [31:0]             read_data       // two cycles after read_enable
+  output logic [31:0]             read_data       // two cycles after read_enable, then held
 );
 
   // PIN REGISTERS
@@ -19,22 +20,57 @@ module sfb_sram_2p #(
   logic [31:0]             write_data_q;
   logic                    read_enable_q;
   logic [ADDRESS_BITS-1:0] read_address_q;
+  logic                    capture_enable_q;   // read word at the macro's output
   logic [31:0]             read_pins;
+  logic                    write_clk;
+  logic                    read_clk;
+  logic                    capture_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable_q <= 1'b0;
       read_enable_q <= 1'b0;
+      capture_enable_q <= 1'b0;
     end else begin
       write_enable_q <= write_enable;
       read_enable_q <= read_enable;
+      capture_enable_q <= read_enable_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  sfb_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  sfb_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  sfb_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture_enable_q),
+    .scan_en(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_address_q <= write_address;
     write_data_q <= write_data;
+  end
+
+  always_ff @(posedge read_clk) begin
     read_address_q <= read_address;
+  end
+
+  // The capture flops take the macro's output pins directly: the 512-word read path has
+  // little margin, so the read is qualified on the clock alone.
+  always_ff @(posedge capture_clk) begin
     read_data <= read_pins;
   end
 
