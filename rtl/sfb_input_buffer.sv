@@ -260,6 +260,7 @@ module sfb_input_buffer
     ) u_ram (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .write_enable(store && port_bin_q[5:4] == 2'(bank)),
       .write_address({port_bin_q[3:0], write_slot}),
       .write_data({8'b0, port_data_q}),

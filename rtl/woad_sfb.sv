@@ -226,6 +226,7 @@ module woad_sfb
   sfb_coarse_buffer u_coarse (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .result_valid(result_valid),
     .result_data(result_data),
     .result_level2(result_level2),
