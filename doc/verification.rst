@@ -555,3 +555,98 @@ must be known from the second edge of their clock after the release.
 ``make eco-checks`` runs both benches on the ECO layout's netlist, with ``CHECKS_LAYOUT`` set to
 the ECO's build folder. ``make test-scan-shift-fails`` and ``make test-xcheck-fails`` show the checks rejecting a chain tied
 to a constant, a chain report one flop short, and an output forced unknown.
+
+Clock gate check
+----------------
+
+Release 1.1 adds clock gates to the input buffer and the output stage. ``make gate-check`` runs the
+workload (``+test=workload +case=workload +period_ns=8.333``) on the RTL in the four-state simulator
+with the checker ``tb/sfb_gate_check.sv`` bound into ``woad_sfb``, and with the clock gate cell as a
+functional model (``tb/sg13g2_slgcp_1.v``, a latch open while the clock is low and an AND gate). The
+bench itself is unchanged.
+
+The checker counts the rising edges of each gate's ``gated_clk`` while ``scan_en`` is low, from the
+first release of ``rst_n`` on and while it is high. An unknown gated clock is a fault. At the end of
+the run it compares the counts with the loads that ``model/gate_loads.py`` writes from the
+workload's stimulus and the reference model into ``tests/cases/workload.gates.hex``. It prints one
+line for each gate group, a ``GATES FAIL`` line for each bin or gate that differs, and a last line
+``GATES PASS`` or ``GATES FAIL``, and it calls ``$error`` on a mismatch. The target passes only when
+the run exits with 0 and prints both ``BENCH PASS`` and ``GATES PASS``. It first writes the gates
+file again and fails when it differs from the committed one. The gates are listed one a line in the
+checker. A listed gate that the RTL lacks stops the build, and the simulator names the missing
+instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Pulses expected on the workload
+     - Source
+   * - ``u_input.u_port_gate``
+     - one for each sample that the modulator offers, 3,193 with the closing strobe
+     - stimulus, exact
+   * - ``u_input.g_bin[b].u_pointer_gate``
+     - the samples stored into bin b, 56 for each of the 49 narrow bins, 448 for bin 28 and none
+       for the other 14 bins
+     - model, exact
+   * - ``u_input.g_bin[b].u_fill_gate``
+     - the writes plus the claims of bin b, less twice the cycles in which both fall together
+     - writes and claims from the model, the coincident cycles from the design
+   * - ``u_output.u_data_gate``
+     - one for each composite sample on the DAC bus, 3,584
+     - model, exact
+   * - ``u_output.u_delay_gate``
+     - one for each level-two result, eight for each of the 448 level-two rounds, 3,584
+     - model, exact
+
+The model works in signal time, so it gives each bin's writes and claims but not the cycles in which
+a write and a claim of the same bin fall together. The checker counts those cycles from the input
+buffer's own events, ``fill_up[b]`` (a sample accepted into the bin) and ``fill_down[b]`` (a claim
+that changes its count). It also counts the writes and claims themselves and holds them bin by bin
+to the model's, which shows that it reads the right events. A claim in the model is a level-one round
+of the bin's node or a level-two read of a wide bin. The workload has no underflow, so the model
+gives no underflowed claim, and an extra claim in the design would fail the comparison of claims.
+The generator refuses a case with a core reset or a withheld sample, whose writes and claims it does
+not count. The model tests check that it writes the committed file and that it refuses such cases.
+
+``make test-gate-check-fails`` copies the RTL into ``build/gate-check`` twice. In one copy the enable
+of the fill gate of bin 4, which the workload never enables, is tied high, and in the other the
+enable of the port gate. Neither change alters a sample. Each run must still give ``BENCH PASS``, and
+must end with ``GATES FAIL`` and a nonzero exit, with the lines of
+``tests/cases/gates/expected_faults.txt`` for its gate and no other fault. A fill gate of an enabled
+bin is not used there, because the bench itself then fails. With bin 17 tied high it gave a wrong
+sample at cycle 1,733.
+
+These are the runs on commit 5a62704, each in about 4 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate group
+     - Pulses counted
+     - Pulses expected
+   * - port
+     - 3,193
+     - 3,193
+   * - data
+     - 3,584
+     - 3,584
+   * - delay
+     - 3,584
+     - 3,584
+   * - pointer, 64 bins
+     - 3,192
+     - 3,192, no bin differs
+   * - fill, 64 bins
+     - 6,330
+     - 3,192 writes plus 3,192 claims less twice 27 coincident cycles, no bin differs
+   * - fill events
+     - 3,192 writes and 3,192 claims
+     - the same, no bin differs
+
+In the failing case the fill gate of bin 4 gave 9,370 pulses against 0 expected, and the port gate
+9,370 against 3,193, one in every cycle after the reset. Every other group passed and the bench
+passed in both. On commit d9d3f5d, the first with the gates, every fill gate gave two pulses more
+than expected (6,458 in all), in the two cycles in which the core reset outlasts the port's. Commit
+ccc8860 keeps the gate shut there. The same files also build in Verilator 5.046 and give the same
+counts on commit 5a62704, in a run by hand.
