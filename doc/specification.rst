@@ -506,6 +506,77 @@ result uses, which leaves 432 and 44 flip-flops behind those two gates.
      - ``u_output.u_data_gate``
      - a round starts or a result is emitted
      - result 0 at the start, the buffered result otherwise
+   * - ``write_address_q``, ``write_data_q``
+     - 9 + 32 (8 + 32 at the taps)
+     - ``<wrapper>.u_write_gate``
+     - ``write_enable``
+     - the write address and data
+   * - ``read_address_q``
+     - 9 (8 at the taps)
+     - ``<wrapper>.u_read_gate``
+     - ``read_enable``
+     - the read address
+   * - ``read_data``
+     - 32
+     - ``<wrapper>.u_capture_gate``
+     - ``capture_enable_q``, which is ``read_enable_q`` one cycle later
+     - the macro's output pins, with no logic between the pin and the flop
+   * - ``u_coarse.round_zero_q``
+     - 8
+     - ``u_coarse.u_round_gate``
+     - ``read_first``
+     - the starved coarse bins of the claim
+   * - ``u_idft.round_q``
+     - 13
+     - ``u_idft.u_round_gate``
+     - ``read_valid && read_first``
+     - the descriptor of the round that starts
+   * - ``u_idft.pending_q``
+     - 13
+     - ``u_idft.u_pending_gate``
+     - ``term_valid_q && term_index_q == 0``
+     - ``round_q``
+   * - ``u_scheduler.level2_rounds_q``, ``level2_old_q``
+     - 9 + 1
+     - ``u_scheduler.u_level2_gate``
+     - ``strobe_acts || (claim_level2 && level2_old_q)``
+     - R2 at the strobe, else R2 less one
+   * - ``u_scheduler.g_node[c].old_rounds_q``, ``node_old_q``
+     - 6 + 1 for each of 8 nodes
+     - ``u_scheduler.g_node[c].u_rounds_gate``
+     - ``strobe_acts || (claimed_now[c] && node_old_q)``
+     - R1 at the strobe, else R1 less one
+   * - ``u_scheduler.g_node[c].backlog_q``
+     - 8 for each of 8 nodes
+     - ``u_scheduler.g_node[c].u_backlog_gate``
+     - ``claimed_now[c] || (claim_level2 && claim_coarse_q[c] && backlog_q != -DEFICIT_LIMIT)``
+     - the backlog plus 8 at a level-one claim, else less one
+   * - ``u_scheduler.claim_fifo_q``, ``claim_coarse_q``, ``round_level2_q``, ``round_node_q``,
+       ``round_phase``, ``round_depth``
+     - 8 + 8 + 1 + 4 + 4 + 4
+     - ``u_scheduler.u_round_gate``
+     - ``round_start``
+     - the descriptor and claims of the round that starts
+   * - ``u_scheduler.after_last_q``
+     - 8
+     - ``u_scheduler.u_after_last_gate``
+     - ``level1_pick``
+     - the nodes after the one picked
+   * - ``u_scheduler.u_credit.changed_q``
+     - 8
+     - ``u_scheduler.u_credit.u_changed_gate``
+     - ``strobe_acts``
+     - the groups that the strobe changes
+   * - ``u_scheduler.u_credit.after_last_q``
+     - 8
+     - ``u_scheduler.u_credit.u_sent_gate``
+     - ``send``
+     - the groups after the one sent
+   * - ``u_ring.staged_divided_q``
+     - 8 on ``ring_clk``
+     - ``u_ring.u_divided_gate``
+     - ``divided_write``
+     - the divided mask from the shift register
    * - ``command_capture_q``
      - 74
      - ``u_ring.u_command_capture_gate``
@@ -534,6 +605,51 @@ there the gate stays shut, also in the two cycles in which the core reset outlas
 
 The port registers load only when a sample is offered. Every use of them waits for the registered
 valid bit, so their value in the other cycles does not matter.
+
+In the table, ``<wrapper>`` stands for each of the 11 SRAM wrappers (``u_input.g_bank[0..3].u_ram``,
+``u_coarse.u_ram`` and ``u_engine.g_tap[0..5].u_ram``). Their address registers are 9 bits wide
+in the 512-word wrappers and 8 bits in the tap banks. The capture flops still take the macro's
+output pins with no logic in between, since the gate acts on their clock only. The SRAMs' own
+clock pins are not gated.
+
+In the scheduler, ``level1_pick`` is ``level1_window & pick_any``, where ``pick_any`` is
+``|due_q | |candidates``. A node is picked whenever one is due or a candidate, so this equals
+``level1_window & |pick`` but does not wait for the comparisons of the due keys, which leaves the
+gates' enables early in the cycle.
+
+The staged divided mask is a source of the qualified crossing to ``u_ring.command_capture_q``,
+like the two enable masks, which were gated already. A write is accepted only while no transfer
+is pending, so the mask stays stable while the request is in flight.
+
+These groups of eight bits or more hold their value in at least a quarter of the workload's
+cycles but have no gate, because they have no load condition to replace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Width
+     - Hold share
+     - Reason
+   * - ``u_coarse.coarse_data``
+     - 32
+     - 67%
+     - It takes the wrapper's ``read_data`` at every edge and has no load condition. With the
+       capture flops gated, it only repeats their held value. A gate would need a new flop of
+       the read enable, delayed once more, whose only purpose is power.
+   * - ``u_scheduler.ready_q``
+     - 8
+     - 97%
+     - It takes ``ready_next`` at every edge and has no load condition.
+   * - ``u_scheduler.due_q``
+     - 8
+     - 100%
+     - It takes ``due_next`` at every edge and has no load condition.
+   * - ``u_scheduler.just_before_q``
+     - 8
+     - 92%
+     - It is cleared at every edge and set for one node in the cycle of a round's last input.
+       It has no load condition.
 
 The ring and the core exchange two four-phase transfers, each of held data qualified by a
 synchronized request:
