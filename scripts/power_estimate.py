@@ -248,7 +248,7 @@ def list_table(title, header, rows, widths=None):
 def main():
     parser = argparse.ArgumentParser(description="Release 1.1 power estimate from the release 1.0 power table, "
                                      "the register hold shares and the kit's typical Liberty.")
-    parser.add_argument("--table", default="/var/cache/woad-sfb/r11/base10/signoff-full/power/instances.tsv")
+    parser.add_argument("--table", required=True, help="the sign-off power run's instance table of release 1.0")
     parser.add_argument("--netlist", help="routed netlist of the same run (default: layout/final.v beside it)")
     parser.add_argument("--shares", default="build/estimate/hold_shares.tsv")
     parser.add_argument("--liberty", default=LIBERTY)
