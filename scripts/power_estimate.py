@@ -23,6 +23,7 @@ MIDDLE_BUFFERS = 140
 LEAF_FANOUT = 8
 GATE = "sg13g2_slgcp_1"
 WIDTH_BAR = 8
+PLAN = "plan's rule"
 HOLD_BAR = 0.25
 DAC_WIRE_MM = (21.7, 24.0)
 DAC_PORTS = re.compile(r"^(out_data\[\d+\]|out_valid)$")
@@ -30,6 +31,22 @@ DAC_PORTS = re.compile(r"^(out_data\[\d+\]|out_valid)$")
 # Cells of the old tree that the new one keeps: trunk, H-tree, its balance and gate feeds, and the
 # SRAM clock buffers with their delay cells. All other tree buffers belong to the leaf trees.
 KEPT_TREE = re.compile(r"^(clk_trunk_\d+|clk_h\d+_\d+(_a_\d+|_b_\d+|_balance\d+|_gates_\d+)?|ring_clk_tap|clk_sram_.*)$")
+
+# JOINT GROUPS
+# Each bin of the input buffer gates its fill count and write pointer as one group of 11 bits. The
+# two parts change on different events and a gate drives at most 8 flip-flops, so each part has a
+# gate of its own and is costed with its own hold share.
+JOINT_GROUPS = [
+    {"name": "u_input.g_bin[{index}]", "indices": range(64), "width": 11,
+     "parts": ["u_input.fill_q[{index}]", "u_input.write_pointer_q[{index}]"]},
+]
+
+NOTES = [
+    "Release 1.1 also cuts the result line to 4 entries of 32 bits and gates the scheduler's per-node "
+    "registers per node. Both estimates keep the registers and groups of release 1.0.",
+    "The estimates count one gate for each group or part. Where release 1.1 shares a gate among several "
+    "of these groups, the built set counts more gates than are built.",
+]
 
 
 class Fault(Exception):
@@ -222,6 +239,53 @@ def read_shares(path):
     return groups
 
 
+def joint_groups(shares):
+    joints = {}
+    for table_entry in JOINT_GROUPS:
+        for index in table_entry["indices"]:
+            name = table_entry["name"].format(index=index)
+            parts = [part.format(index=index) for part in table_entry["parts"]]
+            missing = [part for part in parts if part not in shares]
+            if missing:
+                raise Fault(f"joint group {name}: part {missing[0]} is not in the hold-share table")
+            width = sum(shares[part]["width"] for part in parts)
+            if width != table_entry["width"]:
+                raise Fault(f"joint group {name}: its parts are {width} bits wide, not {table_entry['width']}")
+            if len({shares[part]["clock"] for part in parts}) != 1:
+                raise Fault(f"joint group {name}: its parts are on different clocks")
+            if any(shares[part]["gated"] != "no" for part in parts):
+                raise Fault(f"joint group {name}: a part is gated in the hold-share table already")
+            joints[name] = parts
+    return joints
+
+
+def read_gated(path, shares, joints):
+    part_of = {part: name for name, parts in joints.items() for part in parts}
+    names = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) > 1:
+                raise Fault(f"{path} line {number}: more than one group in {line.strip()!r}")
+            name = words[0]
+            if name in part_of:
+                raise Fault(f"{path} line {number}: {name} is a part of the joint group {part_of[name]}, "
+                            f"which is listed instead")
+            if name not in shares and name not in joints:
+                raise Fault(f"{path} line {number}: {name} is not a group of the hold-share table "
+                            f"nor a joint group")
+            if name in shares and shares[name]["gated"] != "no":
+                raise Fault(f"{path} line {number}: {name} is gated in release 1.0 already")
+            if name in names:
+                raise Fault(f"{path} line {number}: {name} is listed twice")
+            names.append(name)
+    if not names:
+        raise Fault(f"{path}: no groups")
+    return names
+
+
 def group_of(flop, groups):
     name = re.sub(r"\$.*$", "", flop)
     while name:
@@ -253,6 +317,7 @@ def main():
     parser.add_argument("--shares", default="build/estimate/hold_shares.tsv")
     parser.add_argument("--liberty", default=LIBERTY)
     parser.add_argument("--out", default="build/estimate/estimate.rst")
+    parser.add_argument("--gated", help="groups that the release 1.1 RTL gates and release 1.0 does not, one a line")
     arguments = parser.parse_args()
     netlist = arguments.netlist or os.path.join(os.path.dirname(os.path.dirname(arguments.table)), "layout", "final.v")
 
@@ -382,37 +447,59 @@ def estimate(arguments, netlist):
     tree_registers = base["registers"] + transition_delta
 
     # GATING
-    gating = []
-    below = []
-    for name, group in shares.items():
-        if group["gated"] != "no":
-            continue
+    def gate_part(name):
+        group = shares[name]
         share = group["hold_share"]
-        over = group["width"] >= WIDTH_BAR and share >= HOLD_BAR
-        near = ((group["width"] == WIDTH_BAR - 1 and share >= HOLD_BAR)
-                or (group["width"] >= WIDTH_BAR and 0.20 <= share < HOLD_BAR))
-        if not (over or near):
-            continue
         bits = bits_in_netlist.get(name, 0)
         f = frequency[group["clock"]]
         flop_saving = bits * flop_new * share * f * 1e-12
         leaf_saving = bits * leaf_per_flop * share * f * 1e-12
         buffers = 0 if bits <= LEAF_FANOUT else math.ceil(bits / LEAF_FANOUT)
         gate_load = leaf_load if buffers == 0 else buffers * (capacitance(library, LEAF_CELL, "A") + wire_per_sink)
-        gate_energy = (gate_closed + (1 - share) * output_energy(library, GATE, "GCLK", "CLK", NEW_TRANSITION_NS,
-                                                                 gate_load))
+        gate_energy = gate_closed + (1 - share) * output_energy(library, GATE, "GCLK", "CLK", NEW_TRANSITION_NS,
+                                                                gate_load)
         if buffers:
             gate_energy += (1 - share) * gate_load * volts2
-        gate_power = gate_energy * f * 1e-12
-        entry = {"name": name, "width": group["width"], "bits": bits, "share": share, "clock": group["clock"],
-                 "saving": flop_saving + leaf_saving, "gate": gate_power, "buffers": buffers,
-                 "net": flop_saving + leaf_saving - gate_power, "flop_saving": flop_saving, "leaf_saving": leaf_saving}
-        (gating if over else below).append(entry)
+        return {"bits": bits, "share": share, "flop_saving": flop_saving, "leaf_saving": leaf_saving,
+                "gate": gate_energy * f * 1e-12, "buffers": buffers}
+
+    def gate_entry(name):
+        part_names = joints.get(name, [name])
+        costs = [gate_part(part) for part in part_names]
+        part_shares = [cost["share"] for cost in costs]
+        entry = {"name": name, "joint": name in joints, "parts": part_names, "part_shares": part_shares,
+                 "width": sum(shares[part]["width"] for part in part_names),
+                 "clock": shares[part_names[0]]["clock"], "gates": len(part_names),
+                 # The trace gives each part's hold share alone, so the bars take a lower bound of the
+                 # share at which all parts hold.
+                 "share": max(0.0, sum(part_shares) - (len(part_shares) - 1))}
+        for key in ("bits", "flop_saving", "leaf_saving", "gate", "buffers"):
+            entry[key] = sum(cost[key] for cost in costs)
+        entry["saving"] = entry["flop_saving"] + entry["leaf_saving"]
+        entry["net"] = entry["saving"] - entry["gate"]
+        return entry
+
+    joints = joint_groups(shares)
+    in_joint = {part for parts in joints.values() for part in parts}
+    candidates = [name for name, group in shares.items() if group["gated"] == "no" and name not in in_joint]
+    gating = []
+    below = []
+    for name in candidates + list(joints):
+        entry = gate_entry(name)
+        share = entry["share"]
+        over = entry["width"] >= WIDTH_BAR and share >= HOLD_BAR
+        near = ((entry["width"] == WIDTH_BAR - 1 and share >= HOLD_BAR)
+                or (entry["width"] >= WIDTH_BAR and 0.20 <= share < HOLD_BAR))
+        if over:
+            gating.append(entry)
+        elif near:
+            below.append(entry)
     gating.sort(key=lambda entry: -entry["net"])
     below.sort(key=lambda entry: -entry["net"])
-    taken = [entry for entry in gating if entry["net"] > 0]
-    gated_clock = tree_clock - sum(entry["leaf_saving"] - entry["gate"] for entry in taken)
-    gated_registers = tree_registers - sum(entry["flop_saving"] for entry in taken)
+    sets = {PLAN: [entry for entry in gating if entry["net"] > 0]}
+    if arguments.gated:
+        sets["built set"] = sorted((gate_entry(name) for name in read_gated(arguments.gated, shares, joints)),
+                                   key=lambda entry: -entry["net"])
 
     # ECO REVISION
     dac = [by_instance[name] for name, outputs in drivers.items() if any(DAC_PORTS.match(net) for net in outputs)]
@@ -427,10 +514,12 @@ def estimate(arguments, netlist):
     parts = {
         "release 1.0": dict(base),
         "new tree": {**base, "clock network": tree_clock, "registers": tree_registers},
-        "new tree and gating": {**base, "clock network": gated_clock, "registers": gated_registers},
     }
-    parts["ECO revision"] = {**parts["new tree and gating"],
-                             "combinational": parts["new tree and gating"]["combinational"] + eco_extra}
+    for label, taken in sets.items():
+        gated = {**base, "clock network": tree_clock - sum(entry["leaf_saving"] - entry["gate"] for entry in taken),
+                 "registers": tree_registers - sum(entry["flop_saving"] for entry in taken)}
+        parts[label] = gated
+        parts[f"{label} and ECO"] = {**gated, "combinational": gated["combinational"] + eco_extra}
     for label, values in parts.items():
         if any(not math.isfinite(value) or value < 0 for value in values.values()):
             raise Fault(f"the {label} estimate has a part that is negative or not finite")
@@ -440,21 +529,103 @@ def estimate(arguments, netlist):
     estimate_rows.append(["total"] + [f"{1e3 * totals[label]:.2f}" for label in columns])
     estimate_rows.append(["below 50 mW"] + [f"{GOAL_MW - 1e3 * totals[label]:.2f}" for label in columns])
 
-    def gating_rows(entries):
-        return [[entry["name"], entry["width"], entry["bits"], entry["clock"], f"{100 * entry['share']:.1f}",
-                 f"{1e6 * entry['saving']:.1f}", entry["buffers"], f"{1e6 * entry['gate']:.1f}",
-                 f"{1e6 * entry['net']:.1f}"] for entry in entries]
+    def span(values, scale=1.0, digits=1):
+        low, high = min(values) * scale, max(values) * scale
+        return f"{low:.{digits}f}" if f"{low:.{digits}f}" == f"{high:.{digits}f}" else \
+            f"{low:.{digits}f} to {high:.{digits}f}"
 
-    gating_header = ["group", "width", "flops", "clock", "hold %", "saving uW", "buffers", "gate uW", "net uW"]
+    def part_label(template):
+        return re.sub(r"\[\{index\}\]$", "", template.split(".")[-1])
+
+    def gating_rows(entries):
+        rows_out = []
+        for entry in entries:
+            if entry["joint"]:
+                continue
+            rows_out.append((entry["net"], [entry["name"], entry["width"], entry["bits"], entry["clock"],
+                                            f"{100 * entry['share']:.1f}", f"{1e6 * entry['saving']:.1f}",
+                                            entry["gates"], entry["buffers"], f"{1e6 * entry['gate']:.1f}",
+                                            f"{1e6 * entry['net']:.1f}"]))
+        # Each table entry of joint groups takes one row, with the spread of its parts' hold shares.
+        for table_entry in JOINT_GROUPS:
+            members = [entry for entry in entries if entry["joint"] and entry["name"] in
+                       {table_entry["name"].format(index=index) for index in table_entry["indices"]}]
+            if not members:
+                continue
+            indices = list(table_entry["indices"])
+            holds = " and ".join(
+                f"{part_label(template)} {span([entry['part_shares'][position] for entry in members], 100)}"
+                for position, template in enumerate(table_entry["parts"]))
+            widths = " + ".join(str(shares[part]["width"]) for part in members[0]["parts"])
+            net = sum(entry["net"] for entry in members)
+            rows_out.append((net, [f"{table_entry['name'].format(index=f'{indices[0]}..{indices[-1]}')}, "
+                                   f"{len(members)} groups", f"{table_entry['width']} ({widths}) each",
+                                   sum(entry["bits"] for entry in members), members[0]["clock"], holds,
+                                   f"{1e6 * sum(entry['saving'] for entry in members):.1f}",
+                                   sum(entry["gates"] for entry in members),
+                                   sum(entry["buffers"] for entry in members),
+                                   f"{1e6 * sum(entry['gate'] for entry in members):.1f}", f"{1e6 * net:.1f}"]))
+        rows_out.sort(key=lambda pair: -pair[0])
+        return [row for _, row in rows_out]
+
+    def joint_spread(entries):
+        members = [entry for entry in entries if entry["joint"]]
+        if not members:
+            return []
+        rows_out = []
+        for position, part in enumerate(members[0]["parts"]):
+            label = re.sub(r"\[\d+\]$", "", part.split(".")[-1])
+            shares_of_part = [entry["part_shares"][position] for entry in members]
+            rows_out.append([f"{label} hold %"] + [f"{100 * value:.1f}" for value in
+                                                    (min(shares_of_part), sum(shares_of_part) / len(members),
+                                                     max(shares_of_part))])
+            rows_out.append([f"{label} enable %"] + [f"{100 * (1 - value):.1f}" for value in
+                                                      (max(shares_of_part), sum(shares_of_part) / len(members),
+                                                       min(shares_of_part))])
+        for key, label in (("bits", "flip-flops"), ("saving", "saving uW"), ("gate", "two gates uW"),
+                           ("net", "net uW")):
+            values = [entry[key] for entry in members]
+            scale = 1 if key == "bits" else 1e6
+            rows_out.append([label] + [f"{scale * value:.{0 if key == 'bits' else 2}f}" for value in
+                                       (min(values), sum(values) / len(values), max(values))])
+        return rows_out
+
+    gating_header = ["group", "width", "flops", "clock", "hold %", "saving uW", "gates", "buffers", "gate uW",
+                     "net uW"]
     modules = defaultdict(lambda: [0, 0])
     for entry in gating:
         module = entry["name"].split(".")[0]
         modules[module][0] += 1
         modules[module][1] += entry["width"]
-    text = "\n".join([
+    sections = [
         list_table("Estimate by part (mW, typical corner, workload)", ["part"] + columns, estimate_rows),
-        list_table("Gating of ungated groups of 8 bits or more that hold in at least 25% of their clock's edges",
+        "\n\n".join(NOTES) + "\n",
+        list_table("Gating under the plan's rule, ungated groups of 8 bits or more that hold in at least 25% of "
+                   "their clock's edges, with each bin's fill count and write pointer joined",
                    gating_header, gating_rows(gating)),
+        list_table("Bins of the input buffer, each a joint group of two parts with a gate each (lowest, mean, "
+                   "highest over the bins)", ["figure", "lowest", "mean", "highest"], joint_spread(gating)),
+    ]
+    if "built set" in sets:
+        built = sets["built set"]
+        built_names = {entry["name"] for entry in built}
+        plan_names = {entry["name"] for entry in sets[PLAN]}
+        sections += [
+            list_table(f"Gating of the built set in {arguments.gated}", gating_header, gating_rows(built)),
+            list_table("Built set against the plan's rule", ["groups", "count", "net uW"], [
+                ["in both", len(built_names & plan_names),
+                 f"{1e6 * sum(entry['net'] for entry in built if entry['name'] in plan_names):.1f}"],
+                ["built only", len(built_names - plan_names),
+                 f"{1e6 * sum(entry['net'] for entry in built if entry['name'] not in plan_names):.1f}"],
+                ["plan only", len(plan_names - built_names),
+                 f"{1e6 * sum(entry['net'] for entry in sets[PLAN] if entry['name'] not in built_names):.1f}"],
+            ]),
+            list_table("Groups of the plan's rule that are not built", gating_header,
+                       gating_rows([entry for entry in gating if entry["name"] in plan_names - built_names])),
+            list_table("Built groups outside the plan's rule", gating_header,
+                       gating_rows([entry for entry in built if entry["name"] not in plan_names])),
+        ]
+    sections += [
         list_table("Groups just under the bars (7 bits, or 20% to 25% hold)", gating_header, gating_rows(below)),
         list_table("Groups and bits over the bars by module", ["module", "groups", "bits"],
                    [[module, count, bits] for module, (count, bits) in sorted(modules.items())]),
@@ -475,17 +646,34 @@ def estimate(arguments, netlist):
             ["ECO revision extra", f"{1e3 * eco_extra:.3f} mW"],
             ["flip-flops without a group", f"{len(unmatched)}"],
         ]),
-    ])
+    ]
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as handle:
-        handle.write(text)
+        handle.write("\n".join(sections))
 
     # SUMMARY
-    print(f"{'part':15}" + "".join(f"{label:>22}" for label in columns))
+    print(f"{'part':15}" + "".join(f"{label:>20}" for label in columns))
     for row in estimate_rows:
-        print(f"{row[0]:15}" + "".join(f"{cell:>22}" for cell in row[1:]))
-    print(f"{len(gating)} groups over the bars, {sum(entry['width'] for entry in gating)} bits; "
-          f"{len(taken)} gated with a net saving of {1e3 * sum(entry['net'] for entry in taken):.3f} mW")
+        print(f"{row[0]:15}" + "".join(f"{cell:>20}" for cell in row[1:]))
+    joined = [entry for entry in gating if entry["joint"]]
+    print(f"{len(gating)} groups over the bars ({len(joined)} of them joint), "
+          f"{sum(entry['width'] for entry in gating)} bits")
+    for label, taken in sets.items():
+        print(f"{label}: {len(taken)} groups gated, {sum(entry['gates'] for entry in taken)} gates over "
+              f"{sum(entry['bits'] for entry in taken)} flip-flops, net saving "
+              f"{1e3 * sum(entry['net'] for entry in taken):.3f} mW")
+    for table_entry in JOINT_GROUPS:
+        names = {table_entry["name"].format(index=index) for index in table_entry["indices"]}
+        members = [entry for entry in gating if entry["name"] in names]
+        if members:
+            print(f"{table_entry['name'].format(index='b')}: {len(members)} groups, "
+                  f"{sum(entry['gates'] for entry in members)} gates over {sum(entry['bits'] for entry in members)} "
+                  f"flip-flops, saving {1e3 * sum(entry['saving'] for entry in members):.3f} mW, gates "
+                  f"{1e3 * sum(entry['gate'] for entry in members):.3f} mW, net "
+                  f"{1e3 * sum(entry['net'] for entry in members):.3f} mW "
+                  f"({span([entry['net'] for entry in members], 1e6, 2)} uW a bin)")
+    for note in NOTES:
+        print(f"note  {note}")
     print(f"tables {arguments.out}")
     return 0
 
