@@ -7,6 +7,7 @@ from dataclasses import dataclass, field
 
 import sfb_vectors as vectors
 from sfb_model import BINS, BRANCHES, GROUPS, DEFAULT_TAPS, SignalModel, load_stimulus
+from sfb_timing import FIFO_DEPTH
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -20,6 +21,31 @@ ADDRESS_STORED = 0x040
 ADDRESS_WRITES = 0x080
 ADDRESS_CLAIMS = 0x0C0
 
+# Second set of gates
+ADDRESS_STROBES = 0x003
+ADDRESS_ROUNDS = 0x004
+ADDRESS_LEVEL1_ROUNDS = 0x005
+ADDRESS_LEVEL2_ROUNDS = 0x006
+ADDRESS_COARSE_WRITES = 0x007
+ADDRESS_COARSE_READS = 0x008
+ADDRESS_TAP_READS = 0x009
+ADDRESS_CREDITS = 0x00A
+ADDRESS_DIVIDED_WRITES = 0x00B
+ADDRESS_EPOCHS = 0x00C
+ADDRESS_TAPS = 0x00D
+ADDRESS_BANK_WRITES = 0x010
+ADDRESS_BANK_READS = 0x014
+ADDRESS_TAP_WRITES = 0x020
+ADDRESS_NODE_ROUNDS = 0x030
+ADDRESS_COARSE_CLAIMS = 0x038
+ADDRESS_EPOCH_ROUNDS = 0x100
+
+BANKS = 4
+TAP_BANKS_MAX = 16
+EPOCHS_MAX = 16
+EPOCH_STRIDE = 16
+LEVEL2_ENTRY = 8
+
 
 @dataclass
 class GateLoads:
@@ -29,17 +55,58 @@ class GateLoads:
     stored: list = field(default_factory=lambda: [0] * BINS)
     writes: list = field(default_factory=lambda: [0] * BINS)
     claims: list = field(default_factory=lambda: [0] * BINS)
+    strobes: int = 0
+    level1_rounds: int = 0
+    level2_rounds: int = 0
+    coarse_writes: int = 0
+    coarse_reads: int = 0
+    tap_reads: int = 0
+    credits: int = 0
+    divided_writes: int = 0
+    bank_writes: list = field(default_factory=lambda: [0] * BANKS)
+    bank_reads: list = field(default_factory=lambda: [0] * BANKS)
+    taps: int = DEFAULT_TAPS
+    tap_writes: list = field(default_factory=list)
+    node_rounds: list = field(default_factory=lambda: [0] * GROUPS)
+    coarse_claims: list = field(default_factory=lambda: [0] * GROUPS)
+    epoch_rounds: list = field(default_factory=list)
+
+    @property
+    def rounds(self):
+        return self.level1_rounds + self.level2_rounds
 
     def words(self):
         entries = [
             (ADDRESS_PORT, self.offered, f"port gate: samples offered, {self.offered}"),
             (ADDRESS_DATA, self.outputs, f"data gate: composite samples, {self.outputs}"),
             (ADDRESS_DELAY, self.level2_results, f"delay gate: level-two results, {self.level2_results}"),
+            (ADDRESS_STROBES, self.strobes, f"strobes that act, {self.strobes}"),
+            (ADDRESS_ROUNDS, self.rounds, f"rounds of both levels, {self.rounds}"),
+            (ADDRESS_LEVEL1_ROUNDS, self.level1_rounds, f"level-one rounds, {self.level1_rounds}"),
+            (ADDRESS_LEVEL2_ROUNDS, self.level2_rounds, f"level-two rounds, {self.level2_rounds}"),
+            (ADDRESS_COARSE_WRITES, self.coarse_writes, f"coarse buffer writes, {self.coarse_writes}"),
+            (ADDRESS_COARSE_READS, self.coarse_reads, f"coarse buffer reads, {self.coarse_reads}"),
+            (ADDRESS_TAP_READS, self.tap_reads, f"reads of each tap bank, {self.tap_reads}"),
+            (ADDRESS_CREDITS, self.credits, f"credits at reset and returned by reads, {self.credits}"),
+            (ADDRESS_DIVIDED_WRITES, self.divided_writes, f"ring writes of the divided mask, {self.divided_writes}"),
+            (ADDRESS_EPOCHS, len(self.epoch_rounds), f"plans in turn, {len(self.epoch_rounds)}"),
+            (ADDRESS_TAPS, self.taps, f"taps, {self.taps}"),
         ]
+        for address, counts, what in ((ADDRESS_BANK_WRITES, self.bank_writes, "input bank {} writes"),
+                                      (ADDRESS_BANK_READS, self.bank_reads, "input bank {} reads"),
+                                      (ADDRESS_TAP_WRITES, self.tap_writes, "tap bank {} writes"),
+                                      (ADDRESS_NODE_ROUNDS, self.node_rounds, "node {} level-one rounds"),
+                                      (ADDRESS_COARSE_CLAIMS, self.coarse_claims, "coarse bin {} level-two claims")):
+            entries += [(address + i, count, f"{what.format(i)}, {count}") for i, count in enumerate(counts)]
         for address, counts, what in ((ADDRESS_STORED, self.stored, "samples stored"),
                                       (ADDRESS_WRITES, self.writes, "writes"),
                                       (ADDRESS_CLAIMS, self.claims, "claims")):
             entries += [(address + b, counts[b], f"bin {b} {what}, {counts[b]}") for b in range(BINS)]
+        for number, counts in enumerate(self.epoch_rounds):
+            base = ADDRESS_EPOCH_ROUNDS + EPOCH_STRIDE * number
+            entries += [(base + c, counts[c], f"plan {number} node {c} rounds, {counts[c]}") for c in range(GROUPS)]
+            entries.append((base + LEVEL2_ENTRY, counts[LEVEL2_ENTRY],
+                            f"plan {number} level-two rounds, {counts[LEVEL2_ENTRY]}"))
         return entries
 
 
@@ -54,6 +121,8 @@ def gate_loads(operations, taps=DEFAULT_TAPS):
     model does not follow cycle by cycle, so such cases are refused.
     """
     loads = GateLoads()
+    if taps > TAP_BANKS_MAX:
+        raise GateLoadError(f"{taps} taps")
     for index, operation in enumerate(operations):
         if isinstance(operation, vectors.CoreReset):
             raise GateLoadError(f"word {index}: core reset")
@@ -61,6 +130,8 @@ def gate_loads(operations, taps=DEFAULT_TAPS):
             if operation.withhold:
                 raise GateLoadError(f"word {index}: withheld sample")
             loads.offered += 1
+        if isinstance(operation, vectors.Commit):
+            loads.divided_writes += 1
 
     result = SignalModel(taps).run(operations)
     if len(result.sections) != 1:
@@ -81,6 +152,60 @@ def gate_loads(operations, taps=DEFAULT_TAPS):
             for bin_index in epoch.plan.node_bins(group):
                 loads.claims[bin_index] += section.node_rounds[number][group]
             loads.claims[BRANCHES * group + 4] += section.wide_reads[number][group]
+
+    # ROUNDS
+    # A node's phase counts its rounds from the plan that starts it, modulo the taps, and each
+    # round writes its eight branch samples into the tap bank of its phase.
+    epochs = section.epochs
+    if len(epochs) > EPOCHS_MAX:
+        raise GateLoadError(f"{len(epochs)} plans")
+    loads.strobes = len(epochs) - 1
+    loads.taps = taps
+    loads.tap_writes = [0] * taps
+    for group in range(GROUPS):
+        phase = 0
+        for number, epoch in enumerate(epochs):
+            if not epoch.plan.node_bins(group):
+                continue
+            if number == 0 or not epochs[number - 1].plan.node_bins(group):
+                phase = 0
+            for _ in range(section.node_rounds[number][group]):
+                loads.tap_writes[phase] += BRANCHES
+                phase = (phase + 1) % taps
+    phase = 0
+    for number, epoch in enumerate(epochs):
+        if not epoch.plan.sources():
+            continue
+        if number == 0 or not epochs[number - 1].plan.sources():
+            phase = 0
+        for _ in range(section.level2_rounds[number]):
+            loads.tap_writes[phase] += BRANCHES
+            phase = (phase + 1) % taps
+
+    for number, epoch in enumerate(epochs):
+        loads.epoch_rounds.append(section.node_rounds[number] + [section.level2_rounds[number]])
+        for group in range(GROUPS):
+            loads.node_rounds[group] += section.node_rounds[number][group]
+            if epoch.plan.node_active(group):
+                loads.coarse_claims[group] += section.level2_rounds[number]
+    loads.level1_rounds = sum(loads.node_rounds)
+    loads.level2_rounds = sum(section.level2_rounds)
+    loads.tap_reads = BRANCHES * loads.rounds
+
+    # SRAM ACCESSES
+    # Every claim reads its bin, since the case has no underflow, and every level-one result
+    # is written to the coarse buffer.
+    bank_bins = BINS // BANKS
+    for bank in range(BANKS):
+        loads.bank_writes[bank] = sum(loads.stored[bank * bank_bins:(bank + 1) * bank_bins])
+        loads.bank_reads[bank] = sum(loads.claims[bank * bank_bins:(bank + 1) * bank_bins])
+    loads.coarse_writes = BRANCHES * loads.level1_rounds
+    loads.coarse_reads = sum(loads.coarse_claims)
+
+    # CREDITS
+    # Each group holds FIFO_DEPTH credits after the reset, and each level-one round and each
+    # level-two read of a wide bin returns one.
+    loads.credits = GROUPS * FIFO_DEPTH + loads.level1_rounds + sum(sum(reads) for reads in section.wide_reads)
 
     loads.outputs = len(section.outputs)
     loads.level2_results = BRANCHES * sum(section.level2_rounds)
@@ -112,7 +237,8 @@ def main():
     write_loads(path, loads, arguments.case)
     enabled = sum(1 for count in loads.stored if count)
     print(f"{arguments.case}: {loads.offered} samples offered, {sum(loads.stored)} stored in {enabled} bins, "
-          f"{sum(loads.claims)} claims, {loads.outputs} outputs, {loads.level2_results} level-two results")
+          f"{sum(loads.claims)} claims, {loads.outputs} outputs, {loads.level2_results} level-two results, "
+          f"{loads.level1_rounds} level-one and {loads.level2_rounds} level-two rounds, {loads.strobes} strobes")
 
 
 if __name__ == "__main__":

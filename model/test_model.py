@@ -310,6 +310,12 @@ def test_gate_loads_follow_from_stimulus(tmp_path):
     assert loads.offered == sum(loads.stored) + 1  # the closing strobe is for a disabled bin
     assert loads.claims == loads.writes
     assert loads.level2_results == loads.outputs
+    assert sum(loads.bank_writes) == sum(loads.stored)
+    assert sum(loads.bank_reads) == sum(loads.claims)
+    assert sum(loads.tap_writes) == loads.tap_reads == 8 * loads.rounds
+    assert loads.coarse_writes == loads.coarse_reads  # level two reads every level-one result
+    assert loads.strobes == 2 and loads.divided_writes == 2
+    assert loads.credits == 8 * 32 + loads.level1_rounds + loads.level2_rounds  # bin 28 is read at every level-two round
 
 
 def test_gate_loads_refuse_resets_and_withheld_samples():
