@@ -143,35 +143,58 @@ gate-check:
 	@[ "$$(cat $(GATE_CHECK)/run/exit.txt)" = 0 ] && grep -q '^BENCH PASS' $(GATE_CHECK)/run/sim.log \
 	    && grep -qx 'GATES PASS' $(GATE_CHECK)/run/sim.log
 
-# The check must fail on a copy of the RTL whose fill gate of bin 4, which the workload never
-# enables, has its enable tied high, and on one whose port gate has, each for that gate alone.
-# Neither change alters a sample, so the bench itself must still pass.
+# The check must fail on copies of the RTL with one gate enable tied high each: the fill gate of
+# bin 4, which the workload never enables, the port gate, the write gate of input bank 2 and the
+# scheduler's after-last gate. No tie alters a sample, so the bench itself must still pass. Each
+# run must fail for the lines of its gate in the expected faults and for no fault that the
+# unchanged RTL, run here too, does not also give.
 GATE_CASE := tests/cases/gates
+GATE_FAULTS := fill port bank pick
 test-gate-check-fails:
-	@rm -rf $(GATE_CHECK)/fill $(GATE_CHECK)/port
-	@for fault in fill port; do \
+	@rm -rf $(GATE_CHECK)/base $(addprefix $(GATE_CHECK)/,$(GATE_FAULTS))
+	@mkdir -p $(GATE_CHECK)/base
+	@for fault in $(GATE_FAULTS); do \
 	    mkdir -p $(GATE_CHECK)/$$fault && cp -r $(GATE_RTL) $(GATE_CHECK)/$$fault/rtl; \
 	done
 	@sed -i -E "/u_fill_gate \(/,/\);/ s/\.enable\((.*)\),$$/.enable((\1) | (b == 4)),/" \
 	    $(GATE_CHECK)/fill/rtl/sfb_input_buffer.sv
 	@sed -i -E "/u_port_gate \(/,/\);/ s/\.enable\((.*)\),$$/.enable(1'b1),/" $(GATE_CHECK)/port/rtl/sfb_input_buffer.sv
+	@sed -i -E "s/^(  parameter int DEPTH = [0-9]+,)$$/\1\n  parameter bit TIE_WRITE = 1'b0,/; \
+	    /u_write_gate \(/,/\);/ s/\.enable\((.*)\),$$/.enable((\1) | TIE_WRITE),/" $(GATE_CHECK)/bank/rtl/sfb_sram_2p.sv
+	@sed -i -E "/g_bank/,/u_ram/ s/\.DEPTH\(512\)$$/.DEPTH(512),\n      .TIE_WRITE(bank == 2)/" \
+	    $(GATE_CHECK)/bank/rtl/sfb_input_buffer.sv
+	@sed -i -E "/u_after_last_gate \(/,/\);/ s/\.enable\((.*)\),$$/.enable(1'b1),/" $(GATE_CHECK)/pick/rtl/sfb_scheduler.sv
 	@for fault in fill port; do \
 	    ! cmp -s $(GATE_RTL)/sfb_input_buffer.sv $(GATE_CHECK)/$$fault/rtl/sfb_input_buffer.sv \
 	        || { echo "no $$fault gate enable to tie high"; exit 1; }; \
 	done
+	@grep -q '| TIE_WRITE),' $(GATE_CHECK)/bank/rtl/sfb_sram_2p.sv && grep -q 'TIE_WRITE(bank == 2)' \
+	    $(GATE_CHECK)/bank/rtl/sfb_input_buffer.sv || { echo "no bank write gate enable to tie high"; exit 1; }
+	@! cmp -s $(GATE_RTL)/sfb_scheduler.sv $(GATE_CHECK)/pick/rtl/sfb_scheduler.sv \
+	    || { echo "no pick gate enable to tie high"; exit 1; }
+	$(call gate_simulate,$(GATE_CHECK)/base,$(GATE_RTL))
 	$(call gate_simulate,$(GATE_CHECK)/fill,$(GATE_CHECK)/fill/rtl)
 	$(call gate_simulate,$(GATE_CHECK)/port,$(GATE_CHECK)/port/rtl)
-	@for fault in fill port; do \
+	$(call gate_simulate,$(GATE_CHECK)/bank,$(GATE_CHECK)/bank/rtl)
+	$(call gate_simulate,$(GATE_CHECK)/pick,$(GATE_CHECK)/pick/rtl)
+	@grep -q '^BENCH PASS' $(GATE_CHECK)/base/sim.log && grep -Eqx 'GATES (PASS|FAIL)' $(GATE_CHECK)/base/sim.log \
+	    || { echo "the unchanged RTL gave no gate report"; tail -5 $(GATE_CHECK)/base/sim.log; exit 1; }
+	@grep '^GATES FAIL .' $(GATE_CHECK)/base/sim.log > $(GATE_CHECK)/base/faults.txt || true
+	@[ ! -s $(GATE_CHECK)/base/faults.txt ] || { echo "the unchanged RTL gives these faults too:"; \
+	    cat $(GATE_CHECK)/base/faults.txt; }
+	@for fault in $(GATE_FAULTS); do \
 	    folder=$(GATE_CHECK)/$$fault; \
-	    grep '^GATES FAIL' $$folder/sim.log; \
+	    grep '^GATES FAIL' $$folder/sim.log | grep -vxF -f $(GATE_CHECK)/base/faults.txt; \
 	    [ "$$(cat $$folder/exit.txt)" != 0 ] || { echo "$$fault: the check passed a gate tied high"; exit 1; }; \
 	    grep -q '^BENCH PASS' $$folder/sim.log || { echo "$$fault: the bench failed"; tail -5 $$folder/sim.log; exit 1; }; \
 	    grep -qx 'GATES FAIL' $$folder/sim.log || { echo "$$fault: no GATES FAIL verdict"; exit 1; }; \
 	    grep "^$$fault " $(GATE_CASE)/expected_faults.txt | cut -d' ' -f2- > $$folder/expected.txt; \
+	    [ -s $$folder/expected.txt ] || { echo "$$fault: no expected faults listed"; exit 1; }; \
 	    while read -r line; do \
 	        grep -qF -- "$$line" $$folder/sim.log || { echo "$$fault: missed: $$line"; exit 1; }; \
 	    done < $$folder/expected.txt; \
-	    [ "$$(grep -c '^GATES FAIL .' $$folder/sim.log)" = "$$(grep -c '^GATES FAIL .' $$folder/expected.txt)" ] \
+	    [ "$$(grep '^GATES FAIL .' $$folder/sim.log | grep -cvxF -f $(GATE_CHECK)/base/faults.txt)" \
+	        = "$$(grep -c '^GATES FAIL .' $$folder/expected.txt)" ] \
 	        || { echo "$$fault: failed for a reason that was not expected"; exit 1; }; \
 	done
-	@echo "the gate check rejected the fill gate of bin 4 and the port gate, each tied high, for the expected reasons"
+	@echo "the gate check rejected the fill gate of bin 4, the port gate, the write gate of input bank 2 and the after-last gate, each tied high, for the expected reasons"
