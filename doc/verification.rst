@@ -559,9 +559,11 @@ to a constant, a chain report one flop short, and an output forced unknown.
 Clock gate check
 ----------------
 
-Release 1.1 adds clock gates to the input buffer and the output stage. ``make gate-check`` runs the
-workload (``+test=workload +case=workload +period_ns=8.333``) on the RTL in the four-state simulator
-with the checker ``tb/sfb_gate_check.sv`` bound into ``woad_sfb``, and with the clock gate cell as a
+Release 1.1 adds clock gates in two sets. The first set is in the input buffer and the output
+stage. The second set is in the eleven SRAM wrappers, the coarse buffer, the IDFT, the scheduler,
+the credit unit and the ring. ``make gate-check`` runs the workload
+(``+test=workload +case=workload +period_ns=8.333``) on the RTL in the four-state simulator with
+the checker ``tb/sfb_gate_check.sv`` bound into ``woad_sfb``, and with the clock gate cell as a
 functional model (``tb/sg13g2_slgcp_1.v``, a latch open while the clock is low and an AND gate). The
 bench itself is unchanged.
 
@@ -569,12 +571,16 @@ The checker counts the rising edges of each gate's ``gated_clk`` while ``scan_en
 first release of ``rst_n`` on and while it is high. An unknown gated clock is a fault. At the end of
 the run it compares the counts with the loads that ``model/gate_loads.py`` writes from the
 workload's stimulus and the reference model into ``tests/cases/workload.gates.hex``. It prints one
-line for each gate group, a ``GATES FAIL`` line for each bin or gate that differs, and a last line
-``GATES PASS`` or ``GATES FAIL``, and it calls ``$error`` on a mismatch. The target passes only when
-the run exits with 0 and prints both ``BENCH PASS`` and ``GATES PASS``. It first writes the gates
-file again and fails when it differs from the committed one. The gates are listed one a line in the
-checker. A listed gate that the RTL lacks stops the build, and the simulator names the missing
-instance.
+line for each gate group, a ``GATES FAIL`` line for each gate or bin that differs, and a last line
+``GATES PASS`` or ``GATES FAIL``, and it calls ``$error`` on a mismatch. Each group's line says
+which terms of its expected count come from the model and which from the design. The target passes
+only when the run exits with 0 and prints both ``BENCH PASS`` and ``GATES PASS``. It first writes
+the gates file again and fails when it differs from the committed one. The gates are listed one a
+line in the checker. A listed gate that the RTL lacks stops the build, and the simulator names the
+missing instance.
+
+First set
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -606,18 +612,120 @@ that changes its count). It also counts the writes and claims themselves and hol
 to the model's, which shows that it reads the right events. A claim in the model is a level-one round
 of the bin's node or a level-two read of a wide bin. The workload has no underflow, so the model
 gives no underflowed claim, and an extra claim in the design would fail the comparison of claims.
-The generator refuses a case with a core reset or a withheld sample, whose writes and claims it does
-not count. The model tests check that it writes the committed file and that it refuses such cases.
 
-``make test-gate-check-fails`` copies the RTL into ``build/gate-check`` twice. In one copy the enable
-of the fill gate of bin 4, which the workload never enables, is tied high, and in the other the
-enable of the port gate. Neither change alters a sample. Each run must still give ``BENCH PASS``, and
-must end with ``GATES FAIL`` and a nonzero exit, with the lines of
-``tests/cases/gates/expected_faults.txt`` for its gate and no other fault. A fill gate of an enabled
-bin is not used there, because the bench itself then fails. With bin 17 tied high it gave a wrong
-sample at cycle 1,733.
+Second set
+~~~~~~~~~~
 
-These are the runs on commit 5a62704, each in about 4 s.
+A round here is a round of either level. The model gives each node's level-one rounds and the
+level-two rounds for each plan in turn, and the generator derives the counts below from these, from
+the plans and from the stimulus. A node's phase counts its rounds from the plan that starts it,
+modulo the taps, as the model restarts its history there, and each round writes its eight branch
+samples into the tap bank of its phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Pulses expected
+     - Source
+   * - ``u_input.g_bank[k].u_ram.u_write_gate``
+     - the samples stored into the 16 bins of bank k
+     - model, exact
+   * - ``u_input.g_bank[k].u_ram.u_read_gate`` and ``u_capture_gate``
+     - the claims of the 16 bins of bank k
+     - model, exact without underflow
+   * - ``u_coarse.u_ram.u_write_gate``
+     - eight for each level-one round
+     - model, exact
+   * - ``u_coarse.u_ram.u_read_gate`` and ``u_capture_gate``
+     - the level-two rounds of each plan times the coarse bins that a node feeds in it
+     - model, exact without underflow
+   * - ``u_engine.g_tap[s].u_ram.u_write_gate``
+     - eight for each round whose phase is s
+     - model, exact
+   * - ``u_engine.g_tap[s].u_ram.u_read_gate`` and ``u_capture_gate``
+     - eight for each round
+     - model, exact
+   * - ``u_coarse.u_round_gate``, ``u_idft.u_round_gate``, ``u_idft.u_pending_gate`` and
+       ``u_scheduler.u_round_gate``
+     - one for each round
+     - model, exact
+   * - ``u_scheduler.u_after_last_gate``
+     - one for each level-one round
+     - model, exact
+   * - ``u_scheduler.u_credit.u_changed_gate``
+     - one for each strobe that acts
+     - model, exact
+   * - ``u_scheduler.g_node[c].u_backlog_gate``
+     - node c's level-one rounds plus the level-two rounds that read coarse bin c, less the
+       level-two claims at the backlog floor
+     - model, with the claims at the floor from the design
+   * - ``u_scheduler.u_level2_gate``
+     - one for each strobe that acts, plus the level-two rounds of each plan that a strobe ends,
+       less those that the design claimed from that plan before the strobe acted
+     - model, with the claims before each strobe from the design
+   * - ``u_scheduler.g_node[c].u_rounds_gate``
+     - the same with node c's level-one rounds
+     - model, with the claims before each strobe from the design
+   * - ``u_scheduler.u_credit.u_sent_gate``
+     - 32 credits for each group after the reset plus one for each level-one round and each
+       level-two read of a wide bin, less the credits that the design drops at a regrouping strobe,
+       suppresses as old reads of a regrouped group or still holds at the end
+     - model, with the lost and held credits from the design
+   * - ``u_ring.u_divided_gate``
+     - one for each commit word, since the bench writes the divided mask once for each commit
+     - stimulus, exact
+
+Three gates depend on the cycles in which rounds start, which the model does not give. A strobe
+loads the old rounds still to come into ``level2_rounds_q`` and each node's ``old_rounds_q``, and
+the gate then pulses once for each of them. The model gives all rounds of the plan that the strobe
+ends but not how many the design claimed before it. The checker counts these claims from the
+scheduler's own events, a level-two claim (``claim_level2``) while ``level2_old_q`` is low and a
+level-one claim of node c (``claimed_now[c]``) while ``node_old[c]`` is low, each for the plan in
+force, with a claim in the strobe's own cycle counted before it. A design that loads a wrong count of
+old rounds then gives a pulse count that differs from the model's. The credit gate depends on
+credits that the design drops at a strobe that regroups a group, and on old reads whose credits it
+suppresses, both of which depend on timing. The checker counts these from the credit unit's
+``dropped``, ``pending_q``, ``returned``, ``credit_old`` and ``changed_q``. It also counts the
+credits returned by reads (``credit_valid``) and the strobes that act (``strobe_acts``) and holds
+them to the model's, which shows that it reads the right events. A claim at the backlog floor
+would only follow an underflow of the coarse buffer, and the checker counts those too.
+
+The SRAM read counts hold only without underflow, since a starved claim reads zero without an
+access. The generator refuses a case with a core reset or a withheld sample, whose writes and claims
+it does not count. The model tests check that it writes the committed file, that the counts agree
+with each other and that it refuses such cases. The check counts pulses but does not check in which
+cycle a gate pulses, so a capture gate that pulsed in the cycle of its read would still pass.
+
+No gate is held to its own enable alone, but two groups come close, and we list them as the weak
+points of the check.
+
+- The level-two gate and the eight node-rounds gates. Their old rounds after a strobe are the
+  model's rounds of the plan less a count that the checker takes from the design's claims, so the
+  split of a plan's rounds around the strobe is the design's. On the workload every level-one round
+  comes before the closing strobe, so each node's old rounds were zero, and only the level-two gate
+  tried this formula with a count other than zero (32 old rounds).
+- The credit sent gate. Its lost and held credits come from the design. They were zero on the
+  workload, so its count there is the model's alone.
+
+Failing cases
+~~~~~~~~~~~~~
+
+``make test-gate-check-fails`` copies the RTL into ``build/gate-check`` four times and ties high one
+gate enable in each copy. The tied gates are the fill gate of bin 4, which the workload never
+enables, the port gate, the write gate of input bank 2 and the scheduler's ``u_after_last_gate``. The bank tie adds a
+parameter to the wrapper in its copy and sets it in bank 2 alone. None of these changes alters a
+sample. Each run must still give ``BENCH PASS``, and must end with ``GATES FAIL`` and a nonzero exit,
+with the lines of ``tests/cases/gates/expected_faults.txt`` for its gate. The target also runs the
+unchanged RTL, and a tied run must give no fault beyond its expected lines other than those that the
+unchanged RTL gives too. A fill gate of an enabled bin is not used, because the bench itself then
+fails. With bin 17 tied high it gave a wrong sample at cycle 1,733.
+
+Results
+~~~~~~~
+
+These are the runs of the checker of commit 53ff53a on the RTL of commit 335847b, whose RTL files are those of
+commit 5a62704. Each run took about 4 s.
 
 .. list-table::
    :header-rows: 1
@@ -643,10 +751,65 @@ These are the runs on commit 5a62704, each in about 4 s.
    * - fill events
      - 3,192 writes and 3,192 claims
      - the same, no bin differs
+   * - input bank writes, 4 gates
+     - 3,192
+     - 3,192 (784, 840, 784 and 784), no gate differs
+   * - input bank reads and captures, 4 gates each
+     - 3,192 each
+     - 3,192 claims, no gate differs
+   * - coarse buffer write
+     - 3,136
+     - 3,136, eight for each of 392 level-one rounds
+   * - coarse buffer read and capture
+     - 3,136 each
+     - 3,136, seven coarse bins fed by a node in each of 448 level-two rounds
+   * - tap bank writes, 6 gates
+     - 6,720
+     - 6,720 (1,160, 1,160, 1,104, 1,104, 1,096 and 1,096), no gate differs
+   * - tap bank reads and captures, 6 gates each
+     - 40,320 each
+     - 6,720 for each gate, eight for each of 840 rounds
+   * - coarse round, IDFT round, IDFT pending and scheduler round
+     - 840 each
+     - 840 rounds
+   * - after last
+     - 392
+     - 392 level-one rounds
+   * - level two
+     - 34
+     - 2 strobes plus 448 level-two rounds less 416 claimed before the closing strobe
+   * - node rounds, 8 gates
+     - 16
+     - 2 strobes for each node, no old rounds, no gate differs
+   * - backlog, 8 gates
+     - 3,528
+     - 392 level-one rounds plus 3,136 level-two claims of node-fed coarse bins, none at the floor
+   * - credit changed
+     - 2
+     - 2 strobes
+   * - credit sent
+     - 1,098
+     - 1,096, 256 after the reset and 840 returned by reads, none lost or held. **Fails.**
+   * - ring divided
+     - 2
+     - 2 commit words
+   * - scheduler and credit events
+     - 2 strobes, 840 credits returned
+     - the same
 
-In the failing case the fill gate of bin 4 gave 9,370 pulses against 0 expected, and the port gate
-9,370 against 3,193, one in every cycle after the reset. Every other group passed and the bench
-passed in both. On commit d9d3f5d, the first with the gates, every fill gate gave two pulses more
-than expected (6,458 in all), in the two cycles in which the core reset outlasts the port's. Commit
-ccc8860 keeps the gate shut there. The same files also build in Verilator 5.046 and give the same
-counts on commit 5a62704, in a run by hand.
+The credit unit's sent gate gives two pulses more than it sends credits. Its enable ``send`` is high
+whenever a group has pending credits, and the reset loads 32 into every group, so the gate opens in
+every cycle of the core reset. The checker counts the two cycles in which the core reset outlasts
+``rst_n``, and a run with a probe on the gate placed both pulses there. ``after_last_q`` is held in
+reset then, so no value is lost, but ``make gate-check`` fails on this RTL until the gate is kept
+shut in reset, as commit ccc8860 did for the fill gates. Every other group passed and the bench
+passed.
+
+In the failing case the tied gates gave 9,370 pulses each, one in every cycle after the reset,
+against 0 for the fill gate of bin 4, 3,193 for the port gate, 784 for the write gate of bank 2 and
+392 for the after-last gate. The bench passed in all four runs. Each run also gave the fault of the
+sent gate, which the unchanged RTL gives too, and no other. On commit d9d3f5d, the first with the
+first set of gates, every fill gate gave two pulses more than expected (6,458 in all), in the two
+cycles in which the core reset outlasts the port's. Commit ccc8860 keeps the gate shut there. The
+first set's files also build in Verilator 5.046 and gave the same counts on commit 5a62704, in a run
+by hand. We have not run the second set in Verilator.
