@@ -451,6 +451,11 @@ result uses, which leaves 432 and 44 flip-flops behind those two gates.
      - ``u_input.g_bin[b].u_pointer_gate``
      - a sample is stored into bin b
      - the pointer plus 1
+   * - ``u_input.round_zero_q``
+     - 8
+     - ``u_input.u_round_gate``
+     - ``read_first``
+     - the starved inputs of the round that starts
    * - shadow plan
      - 72
      - ``u_scheduler.u_shadow_gate``
@@ -637,6 +642,11 @@ cycles but have no gate, because they have no load condition to replace:
      - It takes the wrapper's ``read_data`` at every edge and has no load condition. With the
        capture flops gated, it only repeats their held value. A gate would need a new flop of
        the read enable, delayed once more, whose only purpose is power.
+   * - ``u_input.fifo_data``
+     - 24
+     - 54%
+     - It takes the selected bank's ``read_data`` at every edge and has no load condition. With the
+       capture flops gated, it only repeats their held value.
    * - ``u_scheduler.ready_q``
      - 8
      - 97%

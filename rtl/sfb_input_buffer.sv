@@ -212,10 +212,20 @@ module sfb_input_buffer
   assign read_slot = write_pointer[read_bin] - fill[read_bin][4:0] + (read_first ? 5'd31 : 5'd30);
   assign read_zero = read_first ? round_zero[read_input] : round_zero_q[read_input];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ROUND ZEROS
+  logic round_clk;
+
+  sfb_clock_gate u_round_gate (
+    .clk(clk),
+    .enable(read_first),
+    .scan_en(scan_en),
+    .gated_clk(round_clk)
+  );
+
+  always_ff @(posedge round_clk or negedge rst_n) begin
     if (!rst_n) begin
       round_zero_q <= '0;
-    end else if (read_first) begin
+    end else begin
       round_zero_q <= round_zero;
     end
   end
