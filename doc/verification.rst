@@ -568,7 +568,9 @@ functional model (``tb/sg13g2_slgcp_1.v``, a latch open while the clock is low a
 bench itself is unchanged.
 
 The checker counts the rising edges of each gate's ``gated_clk`` while ``scan_en`` is low, from the
-first release of ``rst_n`` on and while it is high. An unknown gated clock is a fault. At the end of
+first release of the core's synchronized reset on and while it is high. Gates whose enables are
+high in reset (the credit unit's sent gate, whose groups are loaded with credits by the reset)
+pulse until that release, which loads nothing, since their registers are held in reset. An unknown gated clock is a fault. At the end of
 the run it compares the counts with the loads that ``model/gate_loads.py`` writes from the
 workload's stimulus and the reference model into ``tests/cases/workload.gates.hex``. It prints one
 line for each gate group, a ``GATES FAIL`` line for each gate or bin that differs, and a last line
@@ -646,8 +648,8 @@ samples into the tap bank of its phase.
    * - ``u_engine.g_tap[s].u_ram.u_read_gate`` and ``u_capture_gate``
      - eight for each round
      - model, exact
-   * - ``u_coarse.u_round_gate``, ``u_idft.u_round_gate``, ``u_idft.u_pending_gate`` and
-       ``u_scheduler.u_round_gate``
+   * - ``u_input.u_round_gate``, ``u_coarse.u_round_gate``, ``u_idft.u_round_gate``,
+       ``u_idft.u_pending_gate`` and ``u_scheduler.u_round_gate``
      - one for each round
      - model, exact
    * - ``u_scheduler.u_after_last_gate``
@@ -716,16 +718,15 @@ gate enable in each copy. The tied gates are the fill gate of bin 4, which the w
 enables, the port gate, the write gate of input bank 2 and the scheduler's ``u_after_last_gate``. The bank tie adds a
 parameter to the wrapper in its copy and sets it in bank 2 alone. None of these changes alters a
 sample. Each run must still give ``BENCH PASS``, and must end with ``GATES FAIL`` and a nonzero exit,
-with the lines of ``tests/cases/gates/expected_faults.txt`` for its gate. The target also runs the
-unchanged RTL, and a tied run must give no fault beyond its expected lines other than those that the
-unchanged RTL gives too. A fill gate of an enabled bin is not used, because the bench itself then
+with the lines of ``tests/cases/gates/expected_faults.txt`` for its gate and no other fault. The
+target also runs the unchanged RTL, which must pass. A fill gate of an enabled bin is not used, because the bench itself then
 fails. With bin 17 tied high it gave a wrong sample at cycle 1,733.
 
 Results
 ~~~~~~~
 
-These are the runs of the checker of commit 53ff53a on the RTL of commit 335847b, whose RTL files are those of
-commit 5a62704. Each run took about 4 s.
+These are the runs of the checker on the RTL of the commit that adds ``u_input.u_round_gate``.
+Each run took about 4 s.
 
 .. list-table::
    :header-rows: 1
@@ -769,7 +770,7 @@ commit 5a62704. Each run took about 4 s.
    * - tap bank reads and captures, 6 gates each
      - 40,320 each
      - 6,720 for each gate, eight for each of 840 rounds
-   * - coarse round, IDFT round, IDFT pending and scheduler round
+   * - input round, coarse round, IDFT round, IDFT pending and scheduler round
      - 840 each
      - 840 rounds
    * - after last
@@ -788,8 +789,8 @@ commit 5a62704. Each run took about 4 s.
      - 2
      - 2 strobes
    * - credit sent
-     - 1,098
-     - 1,096, 256 after the reset and 840 returned by reads, none lost or held. **Fails.**
+     - 1,096
+     - 1,096, 256 after the reset and 840 returned by reads, none lost or held
    * - ring divided
      - 2
      - 2 commit words
@@ -797,19 +798,16 @@ commit 5a62704. Each run took about 4 s.
      - 2 strobes, 840 credits returned
      - the same
 
-The credit unit's sent gate gives two pulses more than it sends credits. Its enable ``send`` is high
-whenever a group has pending credits, and the reset loads 32 into every group, so the gate opens in
-every cycle of the core reset. The checker counts the two cycles in which the core reset outlasts
-``rst_n``, and a run with a probe on the gate placed both pulses there. ``after_last_q`` is held in
-reset then, so no value is lost, but ``make gate-check`` fails on this RTL until the gate is kept
-shut in reset, as commit ccc8860 did for the fill gates. Every other group passed and the bench
+In the failing case the tied gates gave 9,368 pulses each, one in every cycle after the core's
+reset, against 0 for the fill gate of bin 4, 3,193 for the port gate, 784 for the write gate of
+bank 2 and 392 for the after-last gate. The bench passed in all four runs, and the unchanged RTL
 passed.
 
-In the failing case the tied gates gave 9,370 pulses each, one in every cycle after the reset,
-against 0 for the fill gate of bin 4, 3,193 for the port gate, 784 for the write gate of bank 2 and
-392 for the after-last gate. The bench passed in all four runs. Each run also gave the fault of the
-sent gate, which the unchanged RTL gives too, and no other. On commit d9d3f5d, the first with the
-first set of gates, every fill gate gave two pulses more than expected (6,458 in all), in the two
-cycles in which the core reset outlasts the port's. Commit ccc8860 keeps the gate shut there. The
-first set's files also build in Verilator 5.046 and gave the same counts on commit 5a62704, in a run
-by hand. We have not run the second set in Verilator.
+The check failed twice on the RTL while it was written. On the first commit with the first set of
+gates, every fill gate gave two pulses more than expected (6,458 in all), in the two cycles in which
+the core reset outlasts the port's, when the check still counted from the port's reset. The fill
+gate now stays shut in reset once its count is at the reset value. Later the credit unit's sent
+gate gave 1,098 pulses for 1,096 credits, both extra pulses in the same two cycles. Its registers
+are held in reset there, so the check now counts from the core's synchronized reset. The first
+set's files also build in Verilator 5.046 and gave the same counts, in a run by hand. We have not
+run the second set in Verilator.

@@ -61,7 +61,8 @@ module sfb_gate_check #(
     $readmemh(expected_path, expected);
   end
 
-  // Gates count from the first release of the core reset on, while rst_n is high and scan_en low.
+  // Gates count from the first release of the core's synchronized reset on, while it is high and
+  // scan_en low. Gates whose enables are high in reset pulse until then, which loads nothing.
   logic reset_seen = 1'b0;
   logic released = 1'b0;
   logic counting;
@@ -155,7 +156,7 @@ module sfb_gate_check #(
   // Each group holds up to 16 gates, numbered as their instances.
   typedef enum int {
     BANK_WRITE, BANK_READ, BANK_CAPTURE, COARSE_WRITE, COARSE_READ, COARSE_CAPTURE, TAP_WRITE, TAP_READ,
-    TAP_CAPTURE, COARSE_ROUND, IDFT_ROUND, IDFT_PENDING, SCHEDULER_ROUND, AFTER_LAST, LEVEL2, NODE_ROUNDS,
+    TAP_CAPTURE, INPUT_ROUND, COARSE_ROUND, IDFT_ROUND, IDFT_PENDING, SCHEDULER_ROUND, AFTER_LAST, LEVEL2, NODE_ROUNDS,
     BACKLOG, CHANGED, SENT, DIVIDED, GATE_GROUPS
   } gate_group_t;
   localparam int GROUP_GATES = 16;
@@ -205,12 +206,14 @@ module sfb_gate_check #(
     `SFB_GATE_AT(TAP_CAPTURE, s, u_engine.g_tap[s].u_ram.u_capture_gate)
   end
 
+  `SFB_GATE_NAME(INPUT_ROUND, 1, "u_input.u_round_gate")
   `SFB_GATE_NAME(COARSE_ROUND, 1, "u_coarse.u_round_gate")
   `SFB_GATE_NAME(IDFT_ROUND, 1, "u_idft.u_round_gate")
   `SFB_GATE_NAME(IDFT_PENDING, 1, "u_idft.u_pending_gate")
   `SFB_GATE_NAME(SCHEDULER_ROUND, 1, "u_scheduler.u_round_gate")
   `SFB_GATE_NAME(AFTER_LAST, 1, "u_scheduler.u_after_last_gate")
   `SFB_GATE_NAME(LEVEL2, 1, "u_scheduler.u_level2_gate")
+  `SFB_GATE_AT(INPUT_ROUND, 0, u_input.u_round_gate)
   `SFB_GATE_AT(COARSE_ROUND, 0, u_coarse.u_round_gate)
   `SFB_GATE_AT(IDFT_ROUND, 0, u_idft.u_round_gate)
   `SFB_GATE_AT(IDFT_PENDING, 0, u_idft.u_pending_gate)
@@ -480,6 +483,7 @@ module sfb_gate_check #(
       TAP_WRITE: return "tap-write";
       TAP_READ: return "tap-read";
       TAP_CAPTURE: return "tap-capture";
+      INPUT_ROUND: return "input-round";
       COARSE_ROUND: return "coarse-round";
       IDFT_ROUND: return "idft-round";
       IDFT_PENDING: return "idft-pending";
@@ -523,7 +527,7 @@ module sfb_gate_check #(
       COARSE_READ, COARSE_CAPTURE: return word(ADDRESS_COARSE_READS);
       TAP_WRITE: return word(ADDRESS_TAP_WRITES + index);
       TAP_READ, TAP_CAPTURE: return word(ADDRESS_TAP_READS);
-      COARSE_ROUND, IDFT_ROUND, IDFT_PENDING, SCHEDULER_ROUND: return word(ADDRESS_ROUNDS);
+      INPUT_ROUND, COARSE_ROUND, IDFT_ROUND, IDFT_PENDING, SCHEDULER_ROUND: return word(ADDRESS_ROUNDS);
       AFTER_LAST: return word(ADDRESS_LEVEL1_ROUNDS);
       LEVEL2: return word(ADDRESS_STROBES) + model_plan_rounds(LEVEL2_ENTRY) - claimed_before_strobes(LEVEL2_ENTRY);
       NODE_ROUNDS: return word(ADDRESS_STROBES) + model_plan_rounds(index) - claimed_before_strobes(index);
@@ -554,7 +558,7 @@ module sfb_gate_check #(
       COARSE_READ, COARSE_CAPTURE: return "level-two claims of coarse bins fed by a node, model";
       TAP_WRITE: return "8 x rounds in the bank's phase, model";
       TAP_READ, TAP_CAPTURE: return "8 x rounds of both levels, model";
-      COARSE_ROUND, IDFT_ROUND, IDFT_PENDING, SCHEDULER_ROUND: return "rounds of both levels, model";
+      INPUT_ROUND, COARSE_ROUND, IDFT_ROUND, IDFT_PENDING, SCHEDULER_ROUND: return "rounds of both levels, model";
       AFTER_LAST: return "level-one rounds, model";
       LEVEL2: return $sformatf("%0d strobes, model, + %0d level-two rounds of the plans that they end, model, - %0d claimed before the strobes, design",
                                word(ADDRESS_STROBES), model_plan_rounds(LEVEL2_ENTRY), claimed_before_strobes(LEVEL2_ENTRY));
@@ -689,5 +693,5 @@ bind woad_sfb sfb_gate_check #(
   .TAPS(TAPS)
 ) u_gate_check (
   .clk(clk),
-  .rst_n(rst_n)
+  .rst_n(core_rst_n)
 );
