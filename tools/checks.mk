@@ -146,8 +146,8 @@ gate-check:
 # The check must fail on copies of the RTL with one gate enable tied high each: the fill gate of
 # bin 4, which the workload never enables, the port gate, the write gate of input bank 2 and the
 # scheduler's after-last gate. No tie alters a sample, so the bench itself must still pass. Each
-# run must fail for the lines of its gate in the expected faults and for no fault that the
-# unchanged RTL, run here too, does not also give.
+# run must fail for the lines of its gate in the expected faults and for no other, and the
+# unchanged RTL, run here too, must pass.
 GATE_CASE := tests/cases/gates
 GATE_FAULTS := fill port bank pick
 test-gate-check-fails:
@@ -177,14 +177,12 @@ test-gate-check-fails:
 	$(call gate_simulate,$(GATE_CHECK)/port,$(GATE_CHECK)/port/rtl)
 	$(call gate_simulate,$(GATE_CHECK)/bank,$(GATE_CHECK)/bank/rtl)
 	$(call gate_simulate,$(GATE_CHECK)/pick,$(GATE_CHECK)/pick/rtl)
-	@grep -q '^BENCH PASS' $(GATE_CHECK)/base/sim.log && grep -Eqx 'GATES (PASS|FAIL)' $(GATE_CHECK)/base/sim.log \
-	    || { echo "the unchanged RTL gave no gate report"; tail -5 $(GATE_CHECK)/base/sim.log; exit 1; }
-	@grep '^GATES FAIL .' $(GATE_CHECK)/base/sim.log > $(GATE_CHECK)/base/faults.txt || true
-	@[ ! -s $(GATE_CHECK)/base/faults.txt ] || { echo "the unchanged RTL gives these faults too:"; \
-	    cat $(GATE_CHECK)/base/faults.txt; }
+	@[ "$$(cat $(GATE_CHECK)/base/exit.txt)" = 0 ] && grep -q '^BENCH PASS' $(GATE_CHECK)/base/sim.log \
+	    && grep -qx 'GATES PASS' $(GATE_CHECK)/base/sim.log \
+	    || { echo "the unchanged RTL did not pass the gate check"; grep '^GATES FAIL' $(GATE_CHECK)/base/sim.log; exit 1; }
 	@for fault in $(GATE_FAULTS); do \
 	    folder=$(GATE_CHECK)/$$fault; \
-	    grep '^GATES FAIL' $$folder/sim.log | grep -vxF -f $(GATE_CHECK)/base/faults.txt; \
+	    grep '^GATES FAIL' $$folder/sim.log; \
 	    [ "$$(cat $$folder/exit.txt)" != 0 ] || { echo "$$fault: the check passed a gate tied high"; exit 1; }; \
 	    grep -q '^BENCH PASS' $$folder/sim.log || { echo "$$fault: the bench failed"; tail -5 $$folder/sim.log; exit 1; }; \
 	    grep -qx 'GATES FAIL' $$folder/sim.log || { echo "$$fault: no GATES FAIL verdict"; exit 1; }; \
@@ -193,8 +191,7 @@ test-gate-check-fails:
 	    while read -r line; do \
 	        grep -qF -- "$$line" $$folder/sim.log || { echo "$$fault: missed: $$line"; exit 1; }; \
 	    done < $$folder/expected.txt; \
-	    [ "$$(grep '^GATES FAIL .' $$folder/sim.log | grep -cvxF -f $(GATE_CHECK)/base/faults.txt)" \
-	        = "$$(grep -c '^GATES FAIL .' $$folder/expected.txt)" ] \
+	    [ "$$(grep -c '^GATES FAIL .' $$folder/sim.log)" = "$$(grep -c '^GATES FAIL .' $$folder/expected.txt)" ] \
 	        || { echo "$$fault: failed for a reason that was not expected"; exit 1; }; \
 	done
 	@echo "the gate check rejected the fill gate of bin 4, the port gate, the write gate of input bank 2 and the after-last gate, each tied high, for the expected reasons"
