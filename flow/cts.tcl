@@ -31,6 +31,66 @@ set clock_net [$clock_port getNet]
 $clock_net setSigType CLOCK
 [[$block findBTerm ring_clk] getNet] setSigType CLOCK
 set sinks [$clock_net getITerms]
+set leaf_cells [dict create]
+
+# GATED TREES
+# A clock gate drives up to the fanout limit directly. A larger group gets a tree after the gate,
+# whose top buffer stands beside the gate, since the gate is too weak to drive more than one
+# buffer at a distance. The gate then hangs higher in its clock's tree by that tree's depth and
+# the gate's own delay.
+proc gate_height {gate prefix} {
+    global cts
+    set gated [[$gate findITerm GCLK] getNet]
+    set points [lmap iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        list $iterm {*}[pin_centre $iterm] 1
+    }]
+    if {[llength $points] <= $cts(fanout)} {
+        return [expr {1 + $cts(gate_stages)}]
+    }
+    set depth [grow $gated $points "${prefix}_[string map {. _ \\ {} [ {} ] {}} [$gate getName]]" 1]
+    set top [lindex [lmap iterm [$gated getITerms] { if {[$iterm isOutputSignal]} continue; $iterm getInst }] 0]
+    $top setLocation {*}[$gate getLocation]
+    expr {$depth + 1 + $cts(gate_stages)}
+}
+
+# REGIONS
+# The H-tree's leaf regions, each with its registers, clock gates and SRAM clock pins.
+set columns [expr {1 << (($cts(levels) + 1) / 2)}]
+set rows [expr {1 << ($cts(levels) / 2)}]
+proc leaf_of {x y} {
+    global core_x1 core_y1 core_x2 core_y2 columns rows
+    set column [expr {min($columns - 1, max(0, int(($x - $core_x1) * $columns / ($core_x2 - $core_x1))))}]
+    set row [expr {min($rows - 1, max(0, int(($y - $core_y1) * $rows / ($core_y2 - $core_y1))))}]
+    return [list $column $row]
+}
+
+set region_items [dict create]
+set region_srams [dict create]
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    lassign [pin_centre $iterm] x y
+    if {[[$inst getMaster] isBlock]} {
+        dict lappend region_srams [leaf_of $x $y] [list $iterm $x $y]
+    } elseif {[[$inst getMaster] getName] eq $cts(clock_gate)} {
+        dict lappend region_items [leaf_of $x $y] [list $iterm $x $y [gate_height $inst clk_gate]]
+    } else {
+        dict lappend region_items [leaf_of $x $y] [list $iterm $x $y 1]
+    }
+}
+
+proc serves_sinks {x y width height} {
+    global region_items region_srams core_x1 core_y1 core_x2 core_y2 columns rows
+    foreach region [lsort -unique [concat [dict keys $region_items] [dict keys $region_srams]]] {
+        lassign $region column row
+        set centre_x [expr {$core_x1 + ($column + 0.5) * ($core_x2 - $core_x1) / $columns}]
+        set centre_y [expr {$core_y1 + ($row + 0.5) * ($core_y2 - $core_y1) / $rows}]
+        if {abs($centre_x - $x) < $width / 2 && abs($centre_y - $y) < $height / 2} {
+            return 1
+        }
+    }
+    return 0
+}
 
 # TRUNK
 # clk enters at the middle of the south edge. The trunk runs north to the core's centre with a
@@ -49,7 +109,8 @@ for {set step 0} {$step < $trunk_steps} {incr step} {
 
 # H-TREE
 # Each level halves the regions, across the width first. A branch longer than the buffer
-# distance gets repeaters at equal steps. The last level's buffers are the leaf taps.
+# distance gets repeaters at equal steps, and a branch whose half holds no sink is left out. The
+# last level's buffers are the leaf taps.
 set nodes [list [list $centre_x $centre_y [expr {$core_x2 - $core_x1}] [expr {$core_y2 - $core_y1}] $net]]
 for {set level 0} {$level <= $cts(levels)} {incr level} {
     set next {}
@@ -70,6 +131,7 @@ for {set level 0} {$level <= $cts(levels)} {incr level} {
         }
         foreach offset $offsets side {a b} {
             lassign $offset dx dy
+            if {![serves_sinks [expr {$x + $dx}] [expr {$y + $dy}] $width $height]} continue
             set length [expr {abs($dx) + abs($dy)}]
             set steps [expr {int(ceil($length / $cts(buffer_distance)))}]
             set branch $output
@@ -85,106 +147,174 @@ for {set level 0} {$level <= $cts(levels)} {incr level} {
 }
 
 # LEAVES
-# The region's last H-tree buffer is the tap for its free registers, with a tree of equal depth
-# below it. The region's clock gates hang on a gate tap amid them, and each gate drives one
-# buffer beside itself and a shallower tree, as the gate is slower than a buffer. An SRAM's two
-# clock pins are fed from the tap through a buffer in front of the pins, which clocks the SRAM
-# ahead of the registers around it. The passes below even out what equal depth leaves.
-set columns [expr {1 << (($cts(levels) + 1) / 2)}]
-set rows [expr {1 << ($cts(levels) / 2)}]
-proc leaf_of {x y} {
-    global core_x1 core_y1 core_x2 core_y2 columns rows
-    set column [expr {min($columns - 1, max(0, int(($x - $core_x1) * $columns / ($core_x2 - $core_x1))))}]
-    set row [expr {min($rows - 1, max(0, int(($y - $core_y1) * $rows / ($core_y2 - $core_y1))))}]
-    return [list $column $row]
+# Below each tap a tree sized from the region's sinks. Sizes even out one level between regions but
+# not two, so a region has at least one level less than the deepest. Each SRAM's two clock pins get a buffer in
+# front of them, which hangs as high in the region's tree as the SRAM's lead over its registers
+# needs.
+set sram_buffers {}
+set deepest 0
+foreach region [dict keys $region_items] {
+    set deepest [expr {max($deepest, [levels_needed [dict get $region_items $region]])}]
 }
-
-set regions [dict create]
 foreach node $nodes {
-    lassign $node x y width height net
-    set tap [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
-    dict set regions [leaf_of $x $y] [dict create tap $tap registers {} gates {} srams {}]
-}
-foreach iterm $sinks {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-        set kind srams
-    } elseif {[[$inst getMaster] getName] eq $cts(clock_gate)} {
-        set kind gates
-    } else {
-        set kind registers
-    }
-    lassign [pin_centre $iterm] x y
-    dict with regions [leaf_of $x $y] {
-        lappend $kind [list $iterm $x $y]
-    }
-}
-
-set sram_count 0
-set sram_feeds [dict create]
-dict for {region sinks_of} $regions {
-    dict with sinks_of {
-        set tap_output [[$tap findITerm X] getNet]
-        set feed [[$tap findITerm A] getNet]
-        lassign [$tap getLocation] tap_x tap_y
-        set macros_here [lsort -unique [lmap point $srams { [lindex $point 0] getInst }]]
-        foreach inst $macros_here {
-            set pins_of [lmap point $srams { if {[[lindex $point 0] getInst] ne $inst} continue; set point }]
-            lassign [centroid $pins_of] x y
-            set box [$inst getBBox]
-            set y [expr {$y < [microns [expr {([$box yMin] + [$box yMax]) / 2}]] ? $y - $keep_out : $y + $keep_out}]
-            set name "clk_sram_[string map {. _ \\ {} [ {} ] {}} [$inst getName]]"
-            drive [tree_buffer $name $cts(sram_buffer) $x $y $tap_output] $pins_of 0 $name
-            dict set sram_feeds [lindex $tree_cells end] [list $inst $tap_x $tap_y]
-            incr sram_count
+    lassign $node x y width height tap_output
+    set region [leaf_of $x $y]
+    set items [expr {[dict exists $region_items $region] ? [dict get $region_items $region] : {}}]
+    set srams [expr {[dict exists $region_srams $region] ? [dict get $region_srams $region] : {}}]
+    foreach inst [lsort -unique [lmap point $srams { [lindex $point 0] getInst }]] {
+        set pins_of [lmap point $srams { if {[[lindex $point 0] getInst] ne $inst} continue; set point }]
+        lassign [centroid $pins_of] x y
+        set box [$inst getBBox]
+        set y [expr {$y < [microns [expr {([$box yMin] + [$box yMax]) / 2}]] ? $y - $keep_out : $y + $keep_out}]
+        set name "clk_sram_[string map {. _ \\ {} [ {} ] {}} [$inst getName]]"
+        set master [dict get $cts(sram_lead) [[$inst getMaster] getName]]
+        tree_buffer $name [lindex $master 0] $x $y $tap_output
+        set buffer [lindex $tree_cells end]
+        foreach point $pins_of {
+            attach [lindex $point 0] [[$buffer findITerm X] getNet]
         }
-        drive $tap_output $registers $cts(leaf_levels) "[$tap getName]_leaf" 0 [llength $macros_here]
-        for {set first 0} {$first < [llength $gates]} {incr first $cts(fanout)} {
-            set served [lrange $gates $first [expr {$first + $cts(fanout) - 1}]]
-            set gate_tap [tree_buffer "[$tap getName]_gates_$first" $cts(tree_buffer) {*}[centroid $served] $feed]
-            foreach point $served {
-                set gate [[lindex $point 0] getInst]
-                [lindex $point 0] disconnect
-                [lindex $point 0] connect $gate_tap
-                set gated [[$gate findITerm GCLK] getNet]
-                set gated_points [lmap iterm [$gated getITerms] {
-                    if {[$iterm isOutputSignal]} continue
-                    list $iterm {*}[pin_centre $iterm]
-                }]
-                drive $gated $gated_points $cts(gated_levels) "clk_gate_[llength $tree_cells]" 0 0 $gate
-            }
-        }
-        if {[llength $registers] == 0 && [llength $macros_here] == 0} {
-            [$tap findITerm A] disconnect
-            [$tap findITerm X] disconnect
-            odb::dbNet_destroy $tap_output
-            odb::dbInst_destroy $tap
-            set tree_cells [lsearch -all -inline -not -exact $tree_cells $tap]
-        }
+        [$buffer findITerm A] disconnect
+        lappend items [list [$buffer findITerm A] $x $y [lindex $master 1]]
+        lappend sram_buffers $buffer
     }
+    set region_name "clk_leaf_[join $region _]"
+    set depth [grow $tap_output $items $region_name 0 [expr {$deepest - 1}]]
+    puts [format "Region %s: %d sinks, %d levels" $region [llength $items] $depth]
 }
 
 # RING CLOCK
-# ring_clk serves the ring's corner by the west edge: one tap at the centre of its registers and
-# the ring's gates straight on the port, each with the same depth below.
+# ring_clk serves the ring's corner by the west edge: one tap at the middle of its registers with
+# a tree sized as the regions' are.
 set ring_net [[$block findBTerm ring_clk] getNet]
-set ring_registers {}
+set ring_items {}
 foreach iterm [$ring_net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $cts(clock_gate)} {
-        set gated [[$inst findITerm GCLK] getNet]
-        set gated_points [lmap sink [$gated getITerms] {
-            if {[$sink isOutputSignal]} continue
-            list $sink {*}[pin_centre $sink]
-        }]
-        drive $gated $gated_points $cts(ring_gated_levels) "ring_clk_gate_[llength $tree_cells]" 0 0 $inst
+        lappend ring_items [list $iterm {*}[pin_centre $iterm] [gate_height $inst ring_clk_gate]]
     } else {
-        lappend ring_registers [list $iterm {*}[pin_centre $iterm]]
+        lappend ring_items [list $iterm {*}[pin_centre $iterm] 1]
     }
 }
-set ring_tap [tree_buffer ring_clk_tap $cts(tree_buffer) {*}[lrange [medoid $ring_registers] 1 2] $ring_net]
-drive $ring_tap $ring_registers $cts(ring_levels) ring_clk_leaf
-puts [format "Clock tree: %d buffers, %d SRAMs on their own buffers" [llength $tree_cells] $sram_count]
+set ring_tap [tree_buffer ring_clk_tap $cts(tree_buffer) {*}[lrange [medoid $ring_items] 1 2] $ring_net]
+set depth [grow $ring_tap $ring_items ring_clk_leaf]
+puts [format "Ring clock: %d sinks, %d levels" [llength $ring_items] $depth]
+puts [format "Clock tree: %d buffers, %d SRAMs on their own buffers" [llength $tree_cells] [llength $sram_buffers]]
+
+# TREE TIMING
+# Port budgets follow the built tree from here on, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# SIZES
+# Each leaf buffer is the smallest that meets the transition limit at its loads.
+size_for_slew [dict keys $leaf_cells]
+
+proc arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+    if {![regexp {\((ring_)?clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
+# The registers below a net of the tree, through buffers and clock gates.
+proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$inst findITerm X] ne "NULL"} {
+            lappend found {*}[registers_below [[$inst findITerm X] getNet]]
+        } elseif {[$master getName] eq $::cts(clock_gate)} {
+            lappend found {*}[registers_below [[$inst findITerm GCLK] getNet]]
+        } else {
+            lappend found "[get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $found
+}
+
+# BALANCE
+# Buffer sizes even out what the level count leaves, from the top level down: a buffer whose
+# registers arrive on average later than the mean of its clock by more than the tolerance grows
+# one size, and one whose registers arrive earlier shrinks, as far as its transition allows.
+set below [dict create]
+dict for {inst level} $leaf_cells {
+    dict set below $inst [registers_below [[$inst findITerm X] getNet]]
+}
+set top [tcl::mathfunc::max {*}[dict values $leaf_cells]]
+for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
+    for {set level $top} {$level >= 1} {incr level -1} {
+        estimate_parasitics -placement
+        set arrivals [dict create]
+        set means [dict create]
+        foreach clock {clk ring_clk} {
+            set times {}
+            foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+                if {[get_property [get_property $pin instance] is_memory]} continue
+                set time [arrival $pin]
+                if {$time eq ""} continue
+                dict set arrivals [get_full_name $pin] $time
+                lappend times $time
+            }
+            dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+        set grown {}
+        set shrunk {}
+        dict for {inst inst_level} $leaf_cells {
+            if {$inst_level != $level} continue
+            set below_pins [dict get $below $inst]
+            if {[llength $below_pins] == 0} continue
+            set clock [expr {[string match ring_* [$inst getName]] ? "ring_clk" : "clk"}]
+            set mean [expr {[tcl::mathop::+ {*}[lmap pin $below_pins { dict get $arrivals $pin }]] / [llength $below_pins]}]
+            set late [expr {$mean - [dict get $means $clock]}]
+            if {$late > $cts(balance_tolerance)} {
+                if {[resize $inst 1]} { lappend grown $inst }
+            } elseif {$late < -$cts(balance_tolerance)} {
+                if {[resize $inst -1]} { lappend shrunk $inst }
+            }
+        }
+        estimate_parasitics -placement
+        set undone 0
+        foreach inst $shrunk {
+            if {[load_slew $inst] > $cts(leaf_slew)} {
+                resize $inst 1
+                incr undone
+            }
+        }
+        puts [format "Balance round %d, level %d: %d grown, %d shrunk, %d kept for transition" $round $level \
+            [llength $grown] [expr {[llength $shrunk] - $undone}] $undone]
+    }
+}
+
+# SRAM LEAD
+# An SRAM that leads the registers of its wrapper by less than its window at the slow corner gets
+# a larger buffer, in a few rounds.
+proc sram_lead {buffer} {
+    set sram [[lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }] 0] getInst]
+    set wrapper [regsub {\.g_(256|512)\.u_macro$} [$sram getName] {}]
+    set registers [get_pins -quiet "$wrapper.*/CLK"]
+    set sram_pin [get_pins "[get_full_name [get_cells [$sram getName]]]/A_CLK"]
+    set lead [expr {[tcl::mathop::+ {*}[lmap pin $registers { arrival $pin }]] / [llength $registers] - [arrival $sram_pin]}]
+    list $sram $wrapper $lead
+}
+for {set round 0} {$round <= $cts(sram_rounds)} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach buffer $sram_buffers {
+        lassign [sram_lead $buffer] sram wrapper lead
+        lassign [dict get $cts(sram_window) [[$sram getMaster] getName]] least most
+        puts [format "SRAM %-45s leads its registers by %.3f ns" $wrapper $lead]
+        if {$round == $cts(sram_rounds)} continue
+        if {$lead < $least} {
+            incr changed [resize $buffer 1]
+        }
+    }
+    if {$changed == 0} break
+}
 
 # PLACEMENT
 # The tree buffers are legalized and then held, so that later steps keep the tree's balance.
@@ -194,98 +324,15 @@ foreach inst $tree_cells {
 }
 global_connect
 check_placement
-
-# TREE TIMING
-# Port budgets follow the built tree from here on, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc arrival {pin} {
-    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
-    regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-    expr {($early + $late) / 2}
-}
-
-# BALANCE
-# The trees below the taps and the gates have equal depth but not equal delay, since their
-# spread and load differ. A tree whose registers arrive on average earlier than the latest
-# tree's by more than the tolerance gets one more buffer in front of it, in a few rounds.
-proc registers_below {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[$inst findITerm X] ne "NULL" && [regexp {^(ring_)?clk_} [$inst getName]]} {
-            lappend found {*}[registers_below [[$inst findITerm X] getNet]]
-        } elseif {[[$inst getMaster] getName] ne $::cts(clock_gate) && ![[$inst getMaster] isBlock]} {
-            lappend found [get_pins "[get_full_name [get_cells [$inst getName]]]/CLK"]
-        }
-    }
-    return $found
-}
-
-set roots {}
-foreach inst $tree_cells {
-    if {[regexp "^clk_h$cts(levels)_\[0-9\]+\$|^clk_gate_\[0-9\]+_0\$" [$inst getName]] && \
-            [llength [registers_below [[$inst findITerm X] getNet]]]} {
-        lappend roots $inst
+set masters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(ring_)?clk_} [$inst getName]] || [[$inst getMaster] getName] eq $cts(clock_gate)} {
+        dict incr masters [[$inst getMaster] getName]
     }
 }
-for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
-    set means [dict create]
-    foreach root $roots {
-        set below [registers_below [[$root findITerm X] getNet]]
-        dict set means $root [expr {[tcl::mathop::+ {*}[lmap pin $below { arrival $pin }]] / [llength $below]}]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set delayed 0
-    dict for {root mean} $means {
-        if {$latest - $mean > $cts(balance_tolerance)} {
-            lassign [$root getLocation] x y
-            insert_buffer -buffer_cell $cts(tree_buffer) -load_pins [get_pins "[$root getName]/A"] \
-                -location [list [microns $x] [microns $y]] -buffer_name "[$root getName]_balance$round" \
-                -net_name "[$root getName]_balance$round"
-            incr delayed
-        }
-    }
-    puts [format "Balance round %d: trees from %.3f to %.3f ns, %d delayed" $round \
-        [tcl::mathfunc::min {*}[dict values $means]] $latest $delayed]
-    if {$delayed == 0} break
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[string match *_balance* [$inst getName]]} { $inst setPlacementStatus FIRM }
-    }
-    estimate_parasitics -placement
-}
-
-# SRAM OFFSET
-# An SRAM that leads the registers of its wrapper by more than the offset and its tolerance at
-# the slow corner gets one more buffer at the tap, in a few rounds.
-for {set round 0} {$round < $cts(sram_rounds)} {incr round} {
-    set delayed 0
-    dict for {buffer feed} $sram_feeds {
-        lassign $feed inst tap_x tap_y
-        set wrapper [regsub {\.g_(256|512)\.u_macro$} [$inst getName] {}]
-        set registers [get_pins -quiet "$wrapper.*/CLK"]
-        set sram_pin [get_pins "[get_full_name [get_cells [$inst getName]]]/A_CLK"]
-        set lead [expr {[tcl::mathop::+ {*}[lmap pin $registers { arrival $pin }]] / [llength $registers] - [arrival $sram_pin]}]
-        puts [format "SRAM %-45s leads its registers by %.3f ns" $wrapper $lead]
-        if {$lead > $cts(sram_offset) + $cts(sram_tolerance)} {
-            insert_buffer -buffer_cell $cts(sram_buffer) -load_pins [get_pins "[$buffer getName]/A"] \
-                -location [list [microns $tap_x] [microns $tap_y]] -buffer_name "[$buffer getName]_delay$round" \
-                -net_name "[$buffer getName]_delay$round"
-            incr delayed
-        }
-    }
-    if {$delayed == 0} break
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[string match clk_sram_*_delay* [$inst getName]]} { $inst setPlacementStatus FIRM }
-    }
-    estimate_parasitics -placement
-}
+puts "Clock tree cells: [lsort -stride 2 $masters]"
 
 # REPORTS
 foreach corner {slow fast} {

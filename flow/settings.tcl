@@ -77,20 +77,26 @@ set cts(buffer_distance) 400.0
 set cts(entry_depth) 10.0                ;# first trunk buffer above the core's south edge, um
 set cts(macro_clearance) 5.0             ;# tree buffers to a macro's halo, um
 set cts(tree_buffer) sg13g2_buf_16
-set cts(sram_buffer) sg13g2_buf_8
-set cts(sram_offset) 0.25                ;# SRAM clock ahead of its registers at the slow corner, ns
-set cts(sram_tolerance) 0.05
-set cts(sram_rounds) 4
-set cts(balance_tolerance) 0.08          ;# ns, about half a buffer's delay
-set cts(balance_rounds) 3
+set cts(leaf_masters) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# smallest first
+set cts(leaf_slew) 0.20                  ;# at a leaf buffer's loads at the slow corner, ns; about 0.13 ns at typical
 set cts(clock_gate) sg13g2_slgcp_1
-set cts(leaf_buffers) {sg13g2_buf_8 sg13g2_buf_16}   ;# from the registers up, the last for all above
-set cts(leaf_levels) 6                   ;# buffers between a region's tap and its registers
-set cts(gated_levels) 3                  ;# buffers between a clock gate and its registers
-set cts(ring_levels) 3
-set cts(ring_gated_levels) 2
+set cts(gate_stages) 1                   ;# a clock gate's delay in buffer levels
+set cts(balance_tolerance) 0.03          ;# ns
+set cts(balance_rounds) 2
+# An SRAM's own buffer and the level of the region's tree that drives it, for its lead over
+# the registers of its wrapper at the slow corner
+set cts(sram_lead) {
+    RM_IHPSG13_2P_512x32_c2_bm_bist {sg13g2_buf_8 3}
+    RM_IHPSG13_2P_256x32_c2_bm_bist {sg13g2_buf_8 3}
+}
+set cts(sram_window) {
+    RM_IHPSG13_2P_512x32_c2_bm_bist {0.30 1.0}
+    RM_IHPSG13_2P_256x32_c2_bm_bist {0.25 0.30}
+}
+set cts(sram_rounds) 3
+set cts(leaf_buffers) {sg13g2_buf_8 sg13g2_buf_16}   ;# reset tree, from the pins up, the last for all above
 set cts(fanout) 8                        ;# the library's fanout limit binds clock nets too
-set cts(fill) 0.8                        ;# share of the fanout limit that a cluster of registers is planned to use
+set cts(fill) 0.8                        ;# share of the fanout limit that a cluster of the reset tree is planned to use
 set cts(split_slack) 0.5                 ;# a halving may move its cut this share off the middle count
 
 # TIMING REPAIR

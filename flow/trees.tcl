@@ -128,3 +128,143 @@ proc drive {net points levels name {upper 0} {spare 0} {gate ""}} {
         incr index
     }
 }
+
+proc attach {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# The net that feeds the driver of the given net, or the net itself where a port or a cell that is
+# not a buffer drives it.
+proc net_above {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+            return [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    return $net
+}
+
+# Builds a tree from its sinks up to the root net. Items are {iterm x y height}, where height is
+# the level of the buffer that must drive the pin: 1 for a register, more for a clock gate or an
+# SRAM's buffer that takes the place of a buffer level. Each level clusters what it must drive
+# into groups of the fanout limit by place, with a buffer at the middle of each, until the root
+# can drive what is left, or as many as its capacity where the root is weak, and the tree has at
+# least the given number of levels. Items that need more
+# height than the tree reaches hang on the nets above the root. Returns the number of levels; the
+# buffers are added to leaf_cells with their level.
+proc grow {root items name {capacity 0} {least 0}} {
+    global cts block library
+    if {$capacity == 0} {
+        set capacity $cts(fanout)
+    }
+    set level 1
+    set made {}
+    while 1 {
+        set here $made
+        set at_root 0
+        foreach item $items {
+            set height [lindex $item 3]
+            if {$height == $level} {
+                lappend here $item
+            } elseif {$height == $level + 1} {
+                incr at_root
+            }
+        }
+        if {[llength $here] + $at_root <= $capacity && $level > $least} break
+        set made {}
+        set index 0
+        set groups [expr {max(1, int(ceil(double([llength $here]) / $cts(fanout))))}]
+        foreach group [split_points $here $groups $cts(fanout)] {
+            lassign [medoid $group] -> x y
+            set buffer_name "${name}_${level}_$index"
+            set inst [odb::dbInst_create $block [$library findMaster [lindex $cts(leaf_masters) 0]] $buffer_name]
+            set output [odb::dbNet_create $block "${buffer_name}_net"]
+            $output setSigType CLOCK
+            [$inst findITerm X] connect $output
+            $inst setLocation [to_dbu $x] [to_dbu $y]
+            $inst setPlacementStatus PLACED
+            foreach point $group {
+                attach [lindex $point 0] $output
+            }
+            lappend ::tree_cells $inst
+            dict set ::leaf_cells $inst $level
+            lappend made [list [$inst findITerm A] $x $y [expr {$level + 1}]]
+            incr index
+        }
+        incr level
+    }
+    foreach point $here {
+        attach [lindex $point 0] $root
+    }
+    foreach item $items {
+        set net $root
+        for {set height [lindex $item 3]} {$height > $level} {incr height -1} {
+            set net [net_above $net]
+        }
+        if {[lindex $item 3] > $level} {
+            attach [lindex $item 0] $net
+        }
+    }
+    return [expr {$level - 1}]
+}
+
+proc load_pins {inst} {
+    set pins {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $pins
+}
+
+# The slowest transition at the buffer's loads over both corners, which is the slow one's.
+proc load_slew {inst} {
+    tcl::mathfunc::max 0 {*}[lmap pin [load_pins $inst] { get_property $pin slew_max }]
+}
+
+proc resize {inst step} {
+    global cts library
+    set index [expr {[lsearch -exact $cts(leaf_masters) [[$inst getMaster] getName]] + $step}]
+    if {$index < 0 || $index >= [llength $cts(leaf_masters)]} {
+        return 0
+    }
+    $inst swapMaster [$library findMaster [lindex $cts(leaf_masters) $index]]
+    return 1
+}
+
+# Each buffer grows one size at a time until the transition at its loads meets the limit.
+proc size_for_slew {insts} {
+    global cts
+    for {set round 0} {$round < [llength $cts(leaf_masters)]} {incr round} {
+        estimate_parasitics -placement
+        set grown 0
+        foreach inst $insts {
+            if {[load_slew $inst] > $cts(leaf_slew) && [resize $inst 1]} {
+                incr grown
+            }
+        }
+        if {$grown == 0} break
+    }
+}
+
+# The levels that grow would build for the items, counted without placing them.
+proc levels_needed {items {capacity 0}} {
+    global cts
+    if {$capacity == 0} {
+        set capacity $cts(fanout)
+    }
+    set heights [lmap item $items { lindex $item 3 }]
+    set level 1
+    set made 0
+    while 1 {
+        set here [expr {$made + [llength [lsearch -all -exact $heights $level]]}]
+        if {$here + [llength [lsearch -all -exact $heights [expr {$level + 1}]]] <= $capacity} break
+        set made [expr {int(ceil(double($here) / $cts(fanout)))}]
+        incr level
+    }
+    expr {$level - 1}
+}
