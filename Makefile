@@ -119,9 +119,9 @@ test-check-floorplan:
 # The clock trees of a stage, held to the specification's insertion and skew at both corners.
 CLOCK_STAGE ?= final
 check-clock-tree: $(BUILD)/$(CLOCK_STAGE)/arrivals.tsv
-	python3 scripts/check_clock_tree.py --verbose $<
+	python3 scripts/check_clock_tree.py --verbose $< --cells $(BUILD)/$(CLOCK_STAGE)/clock_cells.tsv
 $(BUILD)/%/arrivals.tsv: $(BUILD)/%/$(TOP).odb flow/clock_arrivals.tcl
-	@FLOW_CLOCK_STAGE=$* FLOW_CLOCK_ARRIVALS=$@ $(call layout,flow/clock_arrivals.tcl) > $(@D)/arrivals.log 2>&1 \
+	@FLOW_CLOCK_STAGE=$* FLOW_CLOCK_ARRIVALS=$@ FLOW_CLOCK_CELLS=$(@D)/clock_cells.tsv $(call layout,flow/clock_arrivals.tcl) > $(@D)/arrivals.log 2>&1 \
 	    || (tail -20 $(@D)/arrivals.log; rm -f $@; exit 1)
 
 # The clock check must reject a tree that is too slow, too skewed or not timed at a corner.
@@ -306,9 +306,9 @@ test-check-eco-floorplan: $(call checkpoint,final)
 	@echo "check_floorplan rejected the base layout's 33 south pins against the ECO pin order"
 
 check-eco-clock-tree: $(ECO_BUILD)/final/arrivals.tsv
-	python3 scripts/check_clock_tree.py --verbose $<
+	python3 scripts/check_clock_tree.py --verbose $< --cells $(ECO_BUILD)/final/clock_cells.tsv
 $(ECO_BUILD)/final/arrivals.tsv: $(ECO_DB) flow/clock_arrivals.tcl
-	@FLOW_BUILD=$(ECO_BUILD) FLOW_CLOCK_STAGE=final FLOW_CLOCK_ARRIVALS=$@ $(call layout,flow/clock_arrivals.tcl) \
+	@FLOW_BUILD=$(ECO_BUILD) FLOW_CLOCK_STAGE=final FLOW_CLOCK_ARRIVALS=$@ FLOW_CLOCK_CELLS=$(@D)/clock_cells.tsv $(call layout,flow/clock_arrivals.tcl) \
 	    > $(@D)/arrivals.log 2>&1 || (tail -20 $(@D)/arrivals.log; rm -f $@; exit 1)
 
 # The ECO may change at most 1,500 cells against the base, fill aside, and no flop, latch or

@@ -9,6 +9,15 @@ INSERTION_LIMIT_NS = 3.0
 SKEW_LIMIT_NS = 0.6
 SRAM_WRAPPER = re.compile(r"^(.*\.u_ram)\.")
 
+# Lead of each SRAM over the registers of its wrapper at the slow corner, least and most, by master
+SRAM_LEAD_NS = {
+    "RM_IHPSG13_2P_512x32_c2_bm_bist": (0.30, None),
+    "RM_IHPSG13_2P_256x32_c2_bm_bist": (0.25, 0.30),
+}
+# Transition at an SRAM clock pin at the slow corner. Release 1.0 had 0.054 ns at worst at the
+# tree stage and 0.049 ns after routing, so that the macros' access times do not grow.
+SRAM_SLEW_LIMIT_NS = 0.055
+
 
 def read_arrivals(path):
     arrivals = {}
@@ -18,8 +27,10 @@ def read_arrivals(path):
             arrivals.setdefault(key, []).append({
                 "kind": row["kind"],
                 "pin": row["pin"],
+                "cell": row["cell"],
                 "early": float(row["early_ns"]),
                 "late": float(row["late_ns"]),
+                "slew": None if row["slew_ns"] == "-" else float(row["slew_ns"]),
             })
     return arrivals
 
@@ -40,10 +51,32 @@ def sram_offsets(sinks):
             for wrapper, times in macros.items() if wrapper in registers}
 
 
+def sram_leads(sinks):
+    """Lead of each SRAM over its wrapper's registers, its master and the slowest transition at its pins."""
+    offsets = sram_offsets(sinks)
+    leads = {}
+    for sink in sinks:
+        match = SRAM_WRAPPER.match(sink["pin"])
+        if sink["kind"] != "macro" or not match or match.group(1) not in offsets:
+            continue
+        wrapper = match.group(1)
+        _, slew = leads.get(wrapper, (sink["cell"], 0.0))
+        if sink["slew"] is None:
+            raise ValueError(f"no transition at {sink['pin']}")
+        leads[wrapper] = (sink["cell"], max(slew, sink["slew"]))
+    return {wrapper: (cell, offsets[wrapper], slew) for wrapper, (cell, slew) in leads.items()}
+
+
+def read_cells(path):
+    with open(path) as source:
+        return {row["master"]: int(row["cells"]) for row in csv.DictReader(source, delimiter="\t")}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the clock trees to the insertion and skew limits.")
     parser.add_argument("arrivals", help="table of clock arrivals at every sink and corner")
     parser.add_argument("--verbose", action="store_true", help="list every SRAM's offset")
+    parser.add_argument("--cells", help="table of the clock tree's cells by master")
     arguments = parser.parse_args()
 
     arrivals = read_arrivals(arguments.arrivals)
@@ -68,10 +101,31 @@ def main():
         if arguments.verbose:
             for wrapper, offset in sorted(offsets.items()):
                 print(f"    {wrapper:40} {offset:6.3f}")
+        if corner == "slow" and clock == "clk":
+            checks += 1
+            leads = sram_leads(sinks)
+            for wrapper, (cell, lead, slew) in sorted(leads.items()):
+                print(f"    SRAM {wrapper:36} {cell:32} lead {lead:6.3f} ns, pin transition {slew:6.3f} ns")
+                if cell not in SRAM_LEAD_NS:
+                    faults.append(f"{wrapper}: no lead window for {cell}")
+                    continue
+                least, most = SRAM_LEAD_NS[cell]
+                checks += 2
+                if lead < least or (most is not None and lead > most):
+                    window = f"at least {least}" if most is None else f"{least} to {most}"
+                    faults.append(f"{wrapper} ({cell}) at slow: lead {lead:.3f} ns outside {window} ns")
+                if slew > SRAM_SLEW_LIMIT_NS:
+                    faults.append(f"{wrapper} at slow: SRAM clock pin transition {slew:.3f} ns over {SRAM_SLEW_LIMIT_NS} ns")
+            if not leads:
+                faults.append("no SRAM leads at the slow corner")
         if insertion > INSERTION_LIMIT_NS:
             faults.append(f"{clock} at {corner}: insertion {insertion:.3f} ns over {INSERTION_LIMIT_NS} ns")
         if skew > SKEW_LIMIT_NS:
             faults.append(f"{clock} at {corner}: skew {skew:.3f} ns over {SKEW_LIMIT_NS} ns")
+    if arguments.cells:
+        cells = read_cells(arguments.cells)
+        print("clock tree cells: " + ", ".join(f"{master} {count}" for master, count in sorted(cells.items()))
+              + f", {sum(cells.values())} in all")
     for fault in faults:
         print(f"FAIL  {fault}")
     print(f"{checks - len(faults)} passed, {len(faults)} failed")
