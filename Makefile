@@ -178,6 +178,17 @@ test-power-split:
 	done < $(POWER_CASE)/expected_faults.txt
 	@echo "power_split rejected the bad table for all $$(wc -l < $(POWER_CASE)/expected_faults.txt) expected reasons"
 
+# CLOCK POWER
+# The power of a stage by group at the typical corner, on wires estimated from its placement, with
+# the sign-off's activity of the workload on every pin whose name still holds.
+POWER_STAGE ?= cts
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+.PHONY: clock-power
+clock-power: $(call checkpoint,$(POWER_STAGE))
+	@FLOW_POWER_STAGE=$(POWER_STAGE) FLOW_POWER_ACTIVITY=$(POWER_ACTIVITY) $(call layout,flow/clock_power.tcl) \
+	    > $(BUILD)/$(POWER_STAGE)/power.log 2>&1 || (tail -20 $(BUILD)/$(POWER_STAGE)/power.log; exit 1)
+	@grep -E '^(Activity|Group|Sequential|Combinational|Clock|Macro|Total) ' $(BUILD)/$(POWER_STAGE)/power.log
+
 # EQUIVALENCE
 # The netlist of a stage before scan stitching, proved equal to the RTL with the scan enable low.
 EQUIVALENCE_STAGE ?= place_global
