@@ -204,24 +204,75 @@ Clock tree
 centre, and an H-tree on Metal4 and Metal5 halves the core four times, across the width first,
 down to 16 leaf regions of 683 x 338 um. A branch longer than 400 um gets repeaters at equal
 steps, and a node that falls on a macro moves to the nearer of its long edges. The trunk and
-H-tree use ``sg13g2_buf_16`` and route at double width and spacing.
+H-tree use ``sg13g2_buf_16`` and route at double width and spacing. A branch whose half of the
+core holds no sink is left out with its repeaters.
 
-Below each leaf region's tap every free register sees six buffers, clustered by place: the
-lowest buffers each drive about six registers near each other, and the levels above share out
-the clusters with an equal fanout, never more than eight. The region's clock gates hang on a
-gate tap of their own. Each gate drives one buffer beside it, then a tree of two levels. The
-trees do not arrive together, since their spread, their loads and the gates differ, so a tree
-whose registers arrive on average more than 0.08 ns before the latest one gets another buffer
-at its root, in up to three rounds. Each SRAM's two clock pins get a buffer in front of them,
-fed from the region's tap, and more buffers at the tap until the SRAM leads the registers of its
-wrapper by 0.25 to 0.3 ns at the slow corner. ``ring_clk`` has its own tap in the ring corner
-with three levels below it, and the ring's gates two.
+Below each leaf region's tap the tree is grown from the sinks up. The registers are clustered by
+place into groups of at most eight, each with a buffer at its middle, and each level above
+groups the buffers below it in the same way until the tap can drive what is left. A region thus
+has as many levels as its sink count needs: two for most regions and three for the region of
+633 sinks. Sizes even out one level between regions but not two, so the two regions of about 60
+registers get two levels rather than one. Each buffer is first the smallest that keeps the
+transition at its loads within 0.2 ns at the slow corner (about 0.13 ns at typical), and the
+balance pass then grows a buffer whose registers arrive late and shrinks one whose registers
+arrive early, from the top level down, as far as that transition allows. No buffer is added
+for balance.
+
+A clock gate with at most eight loads drives them directly. A larger group gets a tree of its
+own after the gate, whose top buffer stands beside the gate, since the gate is too weak to drive
+buffers at a distance. The gate's clock pin is a sink of its region's tree, one level above the
+buffers that its own tree replaces, as the gate is about as slow as a buffer. Gates are found by
+their master, and groups larger than the tree below a tap hang on the H-tree above it. Each
+SRAM's two clock pins get an ``sg13g2_buf_8`` in front of them, driven from the third level above
+the registers, so that the SRAM leads the registers of its wrapper. An SRAM that leads by less
+than its window gets an ``sg13g2_buf_16`` instead. ``ring_clk`` has its own tap in the ring
+corner with a tree grown in the same way.
 
 The project's clock check (``make check-clock-tree``) reads the arrival of the rising edge at
 every register, clock gate and SRAM clock pin at both corners, and holds the latest to 3.0 ns and
 the spread of the sinks, SRAM pins included, to 0.6 ns. Clock gates are nodes of the tree and
-are reported apart. On the extracted routed block of run 6, with the capacitance of each corner
-scaled as sign-off scales it:
+are reported apart. At the slow corner it also holds each SRAM's lead over the registers of its
+wrapper to at least 0.30 ns for the 512x32 macros and to 0.25 to 0.30 ns for the 256x32 tap
+banks, and the transition at the SRAM clock pins to 0.055 ns. Release 1.0 had 0.054 ns at worst
+there at the tree stage and 0.049 ns after routing. The check prints the tree's cells by master.
+
+These are the flow's own figures at the tree stage on the release 1.0 netlist, with wires
+estimated from the placement, not sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - This tree
+   * - Tree cells (buffers and gates)
+     - 1,433
+     - 702
+   * - ``clk`` insertion at slow (ns)
+     - 2.330
+     - 1.904
+   * - ``clk`` skew at slow, all sinks and registers (ns)
+     - 0.535 and 0.333
+     - 0.552 and 0.260
+   * - ``clk`` skew at fast, all sinks and registers (ns)
+     - 0.288 and 0.201
+     - 0.244 and 0.127
+   * - SRAM lead at slow, 512x32 (ns)
+     - 0.248 to 0.278
+     - 0.324 to 0.354
+   * - SRAM lead at slow, 256x32 (ns)
+     - 0.254 to 0.304
+     - 0.313 to 0.361
+   * - Clock power at typical (mW)
+     - 22.4
+     - 7.6
+
+Clock power comes from ``make clock-power``, which reads the sign-off's activity of the workload
+on the pins whose names still hold (125,971 of 132,928 here) and estimates wires from the
+placement. The 256x32 banks still lead by more than 0.30 ns, so the check fails on them.
+
+On the extracted routed block of run 6 (release 1.0), with the capacitance of each corner scaled
+as sign-off scales it:
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +309,7 @@ scaled as sign-off scales it:
      -
 
 Insertion is the late arrival with the 5% derate, and skew the spread of the arrivals midway
-between early and late. The tree has 1,416 buffers.
+between early and late. The release 1.0 tree had 1,416 buffers.
 
 Timing repair
 -------------
