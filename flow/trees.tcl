@@ -199,16 +199,69 @@ proc grow {root items name {capacity 0} {least 0}} {
     foreach point $here {
         attach [lindex $point 0] $root
     }
+    set hung [dict create]
     foreach item $items {
         set net $root
         for {set height [lindex $item 3]} {$height > $level} {incr height -1} {
             set net [net_above $net]
         }
         if {[lindex $item 3] > $level} {
-            attach [lindex $item 0] $net
+            dict lappend hung $net $item
         }
     }
+    dict for {net hanging} $hung {
+        hang $net $hanging
+    }
     return [expr {$level - 1}]
+}
+
+proc load_count {net} {
+    llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+}
+
+# Hangs items on a net above a tree without taking it past the fanout limit. The items nearest
+# the net's driver take the room that is left, and the rest go to added buffers of the driver's
+# master beside it, fed from the net above the driver, so that they keep their height.
+proc hang {net items} {
+    global cts
+    set room [expr {max(0, $cts(fanout) - [load_count $net])}]
+    if {[llength $items] <= $room} {
+        foreach item $items {
+            attach [lindex $item 0] $net
+        }
+        return
+    }
+    set above [net_above $net]
+    set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
+    if {$above eq $net} {
+        error "clock net [$net getName] has room for $room of [llength $items] items and no buffer above it"
+    }
+    lassign [$driver getLocation] x y
+    set x [microns $x]
+    set y [microns $y]
+    set sorted [lsort -real -index 0 [lmap item $items {
+        list [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}] $item
+    }]]
+    set sorted [lmap entry $sorted { lindex $entry 1 }]
+    foreach item [lrange $sorted 0 $room-1] {
+        attach [lindex $item 0] $net
+    }
+    set rest [lrange $sorted $room end]
+    set added {}
+    set index [llength [lsearch -all -glob [lmap inst $::tree_cells { $inst getName }] "[$driver getName]_extra_*"]]
+    foreach group [split_points $rest [expr {int(ceil(double([llength $rest]) / $cts(fanout)))}] $cts(fanout)] {
+        set output [tree_buffer "[$driver getName]_extra_$index" [[$driver getMaster] getName] $x $y $above]
+        set buffer [lindex $::tree_cells end]
+        [$buffer findITerm A] disconnect
+        $output setSigType CLOCK
+        foreach item $group {
+            attach [lindex $item 0] $output
+        }
+        lappend added [list [$buffer findITerm A] $x $y]
+        incr index
+    }
+    puts [format "Clock net %s: %d items hung, %d on %d added buffers" [$net getName] [llength $items] [llength $rest] [llength $added]]
+    hang $above $added
 }
 
 proc load_pins {inst} {
