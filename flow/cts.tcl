@@ -150,8 +150,11 @@ for {set level 0} {$level <= $cts(levels)} {incr level} {
 # Below each tap a tree sized from the region's sinks. Sizes even out one level between regions but
 # not two, so a region has at least one level less than the deepest. Each SRAM's two clock pins get a buffer in
 # front of them, which hangs as high in the region's tree as the SRAM's lead over its registers
-# needs.
+# needs. Where a whole level is too much, a driver of its own beside the tap feeds the SRAM's
+# buffer from the net above the tap, and its size sets the lead.
 set sram_buffers {}
+set sram_drivers [dict create]
+set sram_paths [dict create]
 set deepest 0
 foreach region [dict keys $region_items] {
     set deepest [expr {max($deepest, [levels_needed [dict get $region_items $region]])}]
@@ -159,6 +162,7 @@ foreach region [dict keys $region_items] {
 foreach node $nodes {
     lassign $node x y width height tap_output
     set region [leaf_of $x $y]
+    set tap_place [lmap value [[[lindex [lmap iterm [$tap_output getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getInst] getLocation] { microns $value }]
     set items [expr {[dict exists $region_items $region] ? [dict get $region_items $region] : {}}]
     set srams [expr {[dict exists $region_srams $region] ? [dict get $region_srams $region] : {}}]
     foreach inst [lsort -unique [lmap point $srams { [lindex $point 0] getInst }]] {
@@ -167,14 +171,24 @@ foreach node $nodes {
         set box [$inst getBBox]
         set y [expr {$y < [microns [expr {([$box yMin] + [$box yMax]) / 2}]] ? $y - $keep_out : $y + $keep_out}]
         set name "clk_sram_[string map {. _ \\ {} [ {} ] {}} [$inst getName]]"
-        set master [dict get $cts(sram_lead) [[$inst getMaster] getName]]
-        tree_buffer $name [lindex $master 0] $x $y $tap_output
+        lassign [dict get $cts(sram_lead) [[$inst getMaster] getName]] master height driver_master
+        tree_buffer $name $master $x $y $tap_output
         set buffer [lindex $tree_cells end]
         foreach point $pins_of {
             attach [lindex $point 0] [[$buffer findITerm X] getNet]
         }
         [$buffer findITerm A] disconnect
-        lappend items [list [$buffer findITerm A] $x $y [lindex $master 1]]
+        set input [$buffer findITerm A]
+        if {$driver_master ne ""} {
+            set driven [tree_buffer "${name}_driver" $driver_master $x $y $tap_output]
+            set driver [lindex $tree_cells end]
+            [$driver findITerm A] disconnect
+            $input connect $driven
+            set input [$driver findITerm A]
+            dict set sram_drivers $buffer $driver
+            dict set sram_paths $buffer [list $x $y {*}$tap_place]
+        }
+        lappend items [list $input $x $y $height]
         lappend sram_buffers $buffer
     }
     set region_name "clk_leaf_[join $region _]"
@@ -238,14 +252,22 @@ proc registers_below {net} {
 }
 
 # BALANCE
-# Buffer sizes even out what the level count leaves, from the top level down: a buffer whose
+# Buffer sizes even out what the level count leaves, from the taps down: a buffer whose
 # registers arrive on average later than the mean of its clock by more than the tolerance grows
 # one size, and one whose registers arrive earlier shrinks, as far as its transition allows.
+# The taps take part one level above the deepest leaf tree, since a tap of a light region is as
+# strong as one of the heaviest and leaves its registers early.
+set balanced $leaf_cells
+set top [expr {[tcl::mathfunc::max {*}[dict values $leaf_cells]] + 1}]
+foreach inst $tree_cells {
+    if {[regexp "^(clk_h$cts(levels)_\\d+|ring_clk_tap)\$" [$inst getName]]} {
+        dict set balanced $inst $top
+    }
+}
 set below [dict create]
-dict for {inst level} $leaf_cells {
+dict for {inst level} $balanced {
     dict set below $inst [registers_below [[$inst findITerm X] getNet]]
 }
-set top [tcl::mathfunc::max {*}[dict values $leaf_cells]]
 for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
     for {set level $top} {$level >= 1} {incr level -1} {
         estimate_parasitics -placement
@@ -264,7 +286,7 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
         }
         set grown {}
         set shrunk {}
-        dict for {inst inst_level} $leaf_cells {
+        dict for {inst inst_level} $balanced {
             if {$inst_level != $level} continue
             set below_pins [dict get $below $inst]
             if {[llength $below_pins] == 0} continue
@@ -291,26 +313,92 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
 }
 
 # SRAM LEAD
-# An SRAM that leads the registers of its wrapper by less than its window at the slow corner gets
-# a larger buffer, in a few rounds.
+# An SRAM with a driver of its own gets the smallest driver whose lead reaches its aim at the slow
+# corner, from sg13g2_buf_1 up. Where the smallest driver beside the SRAM's buffer still leads by
+# more, the driver moves towards the tap in steps, so that its weak output drives more of the wire.
+# Each takes the setting whose lead comes nearest the aim, and none that leaves the transition at
+# the SRAM's clock pins over the limit. Each round is legalized before it is timed, since
+# legalization moved leads by up to 0.02 ns. An SRAM without
+# one that leads by less than its window gets a larger buffer.
+# Moves a driver the given number of steps from beside its SRAM's buffer towards the tap.
+proc set_driver_step {driver path step} {
+    global cts
+    lassign $path x1 y1 x2 y2
+    set share [expr {double($step) / $cts(sram_steps) * $cts(sram_reach)}]
+    lassign [clear_of_macros [expr {$x1 + $share * ($x2 - $x1)}] [expr {$y1 + $share * ($y2 - $y1)}]] x y
+    $driver setLocation [to_dbu $x] [to_dbu $y]
+}
+
 proc sram_lead {buffer} {
     set sram [[lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }] 0] getInst]
     set wrapper [regsub {\.g_(256|512)\.u_macro$} [$sram getName] {}]
     set registers [get_pins -quiet "$wrapper.*/CLK"]
-    set sram_pin [get_pins "[get_full_name [get_cells [$sram getName]]]/A_CLK"]
-    set lead [expr {[tcl::mathop::+ {*}[lmap pin $registers { arrival $pin }]] / [llength $registers] - [arrival $sram_pin]}]
-    list $sram $wrapper $lead
+    set sram_name [get_full_name [get_cells [$sram getName]]]
+    set lead [expr {[tcl::mathop::+ {*}[lmap pin $registers { arrival $pin }]] / [llength $registers] - [arrival [get_pins $sram_name/A_CLK]]}]
+    set slew [tcl::mathfunc::max {*}[lmap pin [get_pins "$sram_name/A_CLK $sram_name/B_CLK"] { get_property $pin slew_max }]]
+    list $sram $wrapper $lead $slew
 }
-for {set round 0} {$round <= $cts(sram_rounds)} {incr round} {
+dict for {buffer driver} $sram_drivers {
+    $driver swapMaster [$library findMaster [lindex $cts(leaf_masters) 0]]
+}
+set settled {}
+set last_leads [dict create]
+set steps [dict create]
+for {set round 0} {$round <= [llength $cts(leaf_masters)] + $cts(sram_steps)} {incr round} {
+    detailed_placement
     estimate_parasitics -placement
     set changed 0
     foreach buffer $sram_buffers {
-        lassign [sram_lead $buffer] sram wrapper lead
-        lassign [dict get $cts(sram_window) [[$sram getMaster] getName]] least most
-        puts [format "SRAM %-45s leads its registers by %.3f ns" $wrapper $lead]
-        if {$round == $cts(sram_rounds)} continue
-        if {$lead < $least} {
-            incr changed [resize $buffer 1]
+        lassign [sram_lead $buffer] sram wrapper lead slew
+        set master [[$sram getMaster] getName]
+        lassign [dict get $cts(sram_window) $master] least most
+        if {[dict exists $sram_drivers $buffer]} {
+            set driver [dict get $sram_drivers $buffer]
+            set step [expr {[dict exists $steps $buffer] ? [dict get $steps $buffer] : 0}]
+            puts [format "SRAM %-45s leads its registers by %.3f ns with a %s driver %d steps out, pin transition %.3f ns" \
+                $wrapper $lead [[$driver getMaster] getName] $step $slew]
+            if {$buffer in $settled} continue
+            set aim [dict get $cts(sram_aim) $master]
+            set smallest [expr {[[$driver getMaster] getName] eq [lindex $cts(leaf_masters) 0]}]
+            if {$slew > $cts(sram_slew) && $step > 0} {
+                set_driver_step $driver [dict get $sram_paths $buffer] [expr {$step - 1}]
+                dict set steps $buffer [expr {$step - 1}]
+                lappend settled $buffer
+                incr changed
+            } elseif {$slew > $cts(sram_slew) || ($lead < $aim && $step == 0)} {
+                if {[resize $driver 1]} {
+                    if {$slew <= $cts(sram_slew)} {
+                        dict set last_leads $buffer $lead
+                    }
+                    incr changed
+                } else {
+                    lappend settled $buffer
+                }
+            } elseif {$lead > $aim && $smallest && $step < $cts(sram_steps)} {
+                set_driver_step $driver [dict get $sram_paths $buffer] [expr {$step + 1}]
+                dict set steps $buffer [expr {$step + 1}]
+                dict set last_leads $buffer $lead
+                incr changed
+            } else {
+                if {[dict exists $last_leads $buffer] && abs($aim - [dict get $last_leads $buffer]) < abs($lead - $aim)} {
+                    if {$step > 0} {
+                        set_driver_step $driver [dict get $sram_paths $buffer] [expr {$step - 1}]
+                        dict set steps $buffer [expr {$step - 1}]
+                    } else {
+                        resize $driver -1
+                    }
+                    incr changed
+                }
+                lappend settled $buffer
+            }
+            continue
+        }
+        puts [format "SRAM %-45s leads its registers by %.3f ns, pin transition %.3f ns" $wrapper $lead $slew]
+        if {$buffer in $settled} continue
+        if {$lead < $least && [resize $buffer 1]} {
+            incr changed
+        } else {
+            lappend settled $buffer
         }
     }
     if {$changed == 0} break

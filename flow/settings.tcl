@@ -83,17 +83,25 @@ set cts(clock_gate) sg13g2_slgcp_1
 set cts(gate_stages) 1                   ;# a clock gate's delay in buffer levels
 set cts(balance_tolerance) 0.03          ;# ns
 set cts(balance_rounds) 2
-# An SRAM's own buffer and the level of the region's tree that drives it, for its lead over
-# the registers of its wrapper at the slow corner
+# An SRAM's own buffer, the level of the region's tree that drives it and the driver between
+# them, if any, for its lead over the registers of its wrapper at the slow corner. The driver's
+# size is set by the lead, from the smallest up.
 set cts(sram_lead) {
-    RM_IHPSG13_2P_512x32_c2_bm_bist {sg13g2_buf_8 3}
-    RM_IHPSG13_2P_256x32_c2_bm_bist {sg13g2_buf_8 3}
+    RM_IHPSG13_2P_512x32_c2_bm_bist {sg13g2_buf_16 4 sg13g2_buf_1}
+    RM_IHPSG13_2P_256x32_c2_bm_bist {sg13g2_buf_16 4 sg13g2_buf_1}
 }
 set cts(sram_window) {
     RM_IHPSG13_2P_512x32_c2_bm_bist {0.30 1.0}
     RM_IHPSG13_2P_256x32_c2_bm_bist {0.25 0.30}
 }
-set cts(sram_rounds) 3
+# Routing has added up to 0.03 ns to the lead, so the aim lies below the window's middle.
+set cts(sram_aim) {
+    RM_IHPSG13_2P_512x32_c2_bm_bist 0.33
+    RM_IHPSG13_2P_256x32_c2_bm_bist 0.265
+}
+set cts(sram_steps) 10                   ;# steps of a driver from its SRAM's buffer towards the tap
+set cts(sram_reach) 1.0                  ;# share of the way to the tap that the last step reaches
+set cts(sram_slew) 0.053                 ;# at an SRAM's clock pins at the slow corner, ns; the check allows 0.055
 set cts(leaf_buffers) {sg13g2_buf_8 sg13g2_buf_16}   ;# reset tree, from the pins up, the last for all above
 set cts(fanout) 8                        ;# the library's fanout limit binds clock nets too
 set cts(fill) 0.8                        ;# share of the fanout limit that a cluster of the reset tree is planned to use
