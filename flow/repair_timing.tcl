@@ -9,12 +9,23 @@ source flow/trees.tcl
 # and placement repair left it a long chain of buffers. Its buffers are taken out, and the reset
 # is driven again from a strong buffer beside the synchronizer's bypass mux through a tree of
 # equal depth, as the clock's leaves are.
+# Placement repair may have put buffers or inverters between the synchronizer and the mux.
 set reset_mux ""
 foreach inst [$block getInsts] {
     if {![regexp {^u_core_reset\.stage_q\\?\[1\\?\]} [$inst getName]]} continue
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-        if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
-            set reset_mux [$iterm getInst]
+    set nets [list [[$inst findITerm Q] getNet]]
+    while {[llength $nets] && $reset_mux eq ""} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_mux2_* $master]} {
+                set reset_mux [$iterm getInst]
+            } elseif {[string match sg13g2_buf_* $master]} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            }
         }
     }
 }
