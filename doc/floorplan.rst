@@ -222,10 +222,18 @@ A clock gate with at most eight loads drives them directly. A larger group gets 
 own after the gate, whose top buffer stands beside the gate, since the gate is too weak to drive
 buffers at a distance. The gate's clock pin is a sink of its region's tree, one level above the
 buffers that its own tree replaces, as the gate is about as slow as a buffer. Gates are found by
-their master, and groups larger than the tree below a tap hang on the H-tree above it. Each
-SRAM's two clock pins get an ``sg13g2_buf_8`` in front of them, driven from the third level above
-the registers, so that the SRAM leads the registers of its wrapper. An SRAM that leads by less
-than its window gets an ``sg13g2_buf_16`` instead. ``ring_clk`` has its own tap in the ring
+their master, and groups larger than the tree below a tap hang on the H-tree above it. Before an
+item hangs on a net, the net's loads are counted; what does not fit goes to an added buffer of
+the same master beside the net's driver, fed from the net above, so that no clock net drives
+more than eight loads. Each SRAM's two clock pins get an ``sg13g2_buf_16`` in front of them,
+fed by a driver of its own that hangs on the net above the region's tap. The driver starts as an
+``sg13g2_buf_1`` beside the SRAM's buffer. Where the SRAM then leads by less than its aim, the
+driver grows one size a round; where it leads by more, the driver moves towards the tap in ten
+steps, so that its weak output drives more of the wire. Each round is legalized and timed at the
+slow corner, and each SRAM keeps the setting nearest its aim (0.265 ns for the 256x32 banks and
+0.33 ns for the 512x32) whose pin transition stays within 0.053 ns. The taps take part in the
+balance pass one level above the leaf trees, since a tap of a light region was as strong as one
+of the heaviest and left its registers up to 0.1 ns early. ``ring_clk`` has its own tap in the ring
 corner with a tree grown in the same way.
 
 The project's clock check (``make check-clock-tree``) reads the arrival of the rising edge at
@@ -266,6 +274,49 @@ estimated from the placement, not sign-off's:
    * - Clock power at typical (mW)
      - 22.4
      - 7.6
+
+With the changes above, on the release 1.0 netlist at the tree stage, the flow reads 714 tree
+cells, a register skew of 0.244 ns at slow (0.105 ns at fast), 0.509 ns over all sinks, and SRAM
+leads of 0.25 to 0.32 ns for the 256x32 banks (``g_tap[2]`` at 0.319 ns stays over its window)
+and 0.33 to 0.39 ns for the 512x32. No clock net drives more than eight loads. We did not route
+that netlist again.
+
+On the netlist with both sets of new clock gates (206 gates in all), the flow reads these
+figures, with the routed block extracted as described under timing repair. Clock power takes
+wires estimated from the placement at both stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tree stage
+     - Routed
+   * - Tree cells (buffers and gates)
+     - 823
+     - 823
+   * - ``clk`` insertion at slow (ns)
+     - 2.106
+     - 2.107
+   * - ``clk`` skew at slow, all sinks and registers (ns)
+     - 0.725 and 0.585
+     - 0.701 and 0.565
+   * - ``clk`` skew at fast, all sinks and registers (ns)
+     - 0.300 and 0.248
+     - 0.298 and 0.254
+   * - SRAM lead at slow, 512x32 (ns)
+     - 0.298 to 0.376
+     - 0.341 to 0.446
+   * - SRAM lead at slow, 256x32 (ns)
+     - 0.262 to 0.373
+     - 0.266 to 0.436
+   * - Clock power at typical (mW)
+     - 6.9
+     - 6.9
+
+The tree has more cells than the 750 we aim at, its skew at slow is over the check's 0.6 ns, four
+256x32 banks lead by more than 0.30 ns after routing, and gates that drive their registers
+directly reach 0.199 ns of clock-pin transition at typical on the routed block. These remain to
+be fixed.
 
 Clock power comes from ``make clock-power``, which reads the sign-off's activity of the workload
 on the pins whose names still hold (125,971 of 132,928 here) and estimates wires from the
