@@ -329,11 +329,21 @@ proc set_driver_step {driver path step} {
     $driver setLocation [to_dbu $x] [to_dbu $y]
 }
 
+# The clock pins of each wrapper's flip-flops, those behind the wrapper's own clock gates
+# included and the gates themselves left out, as the clock check counts them.
+set wrapper_registers [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] is_memory]} continue
+    if {[regexp {^(.*\.u_ram)\.} [get_full_name $pin] -> wrapper]} {
+        dict lappend wrapper_registers $wrapper $pin
+    }
+}
+
 proc sram_lead {buffer} {
     set sram [[lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }] 0] getInst]
-    set wrapper [regsub {\.g_(256|512)\.u_macro$} [$sram getName] {}]
-    set registers [get_pins -quiet "$wrapper.*/CLK"]
     set sram_name [get_full_name [get_cells [$sram getName]]]
+    set wrapper [regsub {\.g_(256|512)\.u_macro$} $sram_name {}]
+    set registers [dict get $::wrapper_registers $wrapper]
     set lead [expr {[tcl::mathop::+ {*}[lmap pin $registers { arrival $pin }]] / [llength $registers] - [arrival [get_pins $sram_name/A_CLK]]}]
     set slew [tcl::mathfunc::max {*}[lmap pin [get_pins "$sram_name/A_CLK $sram_name/B_CLK"] { get_property $pin slew_max }]]
     list $sram $wrapper $lead $slew
