@@ -33,25 +33,94 @@ $clock_net setSigType CLOCK
 set sinks [$clock_net getITerms]
 set leaf_cells [dict create]
 
-# GATED TREES
-# A clock gate drives up to the fanout limit directly. A larger group gets a tree after the gate,
-# whose top buffer stands beside the gate, since the gate is too weak to drive more than one
-# buffer at a distance. The gate then hangs higher in its clock's tree by that tree's depth and
-# the gate's own delay.
-proc gate_height {gate prefix} {
-    global cts
-    set gated [[$gate findITerm GCLK] getNet]
-    set points [lmap iterm [$gated getITerms] {
+# CLOCK GATES
+# Placement leaves a gate by its enable logic, up to 165 um from the registers that it clocks,
+# and the gate drives no better than the smallest buffer. Each gate moves to the middle of its
+# registers. A gate with at most the fanout limit clocks its registers directly. A larger group
+# gets a tree after the gate, of which the gate drives up to cts(gate_drive) buffers beside it.
+# The trees are sized, and then a gate that leaves its loads a transition over the gate limit gets
+# a buffer beside it, which drives its registers or the buffers beside it; those buffers then go
+# back to the middle of their registers. The gates' clock pins are off their nets while this is
+# timed, so that the clock net, which has no tree yet, does not slow the gates' inputs. A gate
+# hangs higher in its clock's tree by the depth of its own tree and its own delay.
+proc gate_points {gate} {
+    lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
         list $iterm {*}[pin_centre $iterm] 1
-    }]
-    if {[llength $points] <= $cts(fanout)} {
-        return [expr {1 + $cts(gate_stages)}]
     }
-    set depth [grow $gated $points "${prefix}_[string map {. _ \\ {} [ {} ] {}} [$gate getName]]" 1]
-    set top [lindex [lmap iterm [$gated getITerms] { if {[$iterm isOutputSignal]} continue; $iterm getInst }] 0]
-    $top setLocation {*}[$gate getLocation]
-    expr {$depth + 1 + $cts(gate_stages)}
+}
+
+proc gate_slew {gate} {
+    tcl::mathfunc::max {*}[lmap point [gate_points $gate] { iterm_slew [lindex $point 0] }]
+}
+
+proc gate_name {gate} {
+    string map {. _ \\ {} [ {} ] {}} [$gate getName]
+}
+
+set ring_net [[$block findBTerm ring_clk] getNet]
+set gates [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne $cts(clock_gate)} continue; set inst }]
+set gate_clocks [dict create]
+set gate_depths [dict create]
+set gate_trees {}
+set homes [dict create]
+foreach gate $gates {
+    set points [gate_points $gate]
+    lassign [medoid $points] -> x y
+    $gate setLocation [to_dbu $x] [to_dbu $y]
+    set clock_of [[$gate findITerm CLK] getNet]
+    dict set gate_clocks $gate $clock_of
+    [$gate findITerm CLK] disconnect
+    if {[llength $points] <= $cts(fanout)} {
+        dict set gate_depths $gate 0
+        continue
+    }
+    set prefix [expr {$clock_of eq $ring_net ? "ring_clk_gate" : "clk_gate"}]
+    set before [dict keys $leaf_cells]
+    dict set gate_depths $gate [grow [[$gate findITerm GCLK] getNet] $points "${prefix}_[gate_name $gate]" $cts(gate_drive)]
+    foreach inst [dict keys $leaf_cells] {
+        if {$inst ni $before} { lappend gate_trees $inst }
+    }
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        dict set homes $inst [$inst getLocation]
+        $inst setLocation {*}[$gate getLocation]
+    }
+}
+size_for_slew $gate_trees
+estimate_parasitics -placement
+set buffered 0
+foreach gate $gates {
+    set points [gate_points $gate]
+    set slew [gate_slew $gate]
+    if {$slew <= $cts(gate_slew)} continue
+    set prefix [expr {[dict get $gate_clocks $gate] eq $ring_net ? "ring_clk_gate" : "clk_gate"}]
+    set depth [dict get $gate_depths $gate]
+    lassign [$gate getLocation] x y
+    set output [tree_buffer "${prefix}_[gate_name $gate]_[expr {$depth + 1}]_0" [lindex $cts(leaf_masters) 0] \
+        [microns $x] [microns $y] [[$gate findITerm GCLK] getNet]]
+    $output setSigType CLOCK
+    foreach point $points {
+        set inst [[lindex $point 0] getInst]
+        if {[dict exists $homes $inst]} {
+            $inst setLocation {*}[dict get $homes $inst]
+            $inst swapMaster [$library findMaster [lindex $cts(leaf_masters) 0]]
+        }
+        attach [lindex $point 0] $output
+    }
+    dict set leaf_cells [lindex $tree_cells end] [expr {$depth + 1}]
+    dict set gate_depths $gate [expr {$depth + 1}]
+    incr buffered
+    puts [format "Clock gate %s: %d loads at %.3f ns, buffered" [$gate getName] [llength $points] $slew]
+}
+dict for {gate net} $gate_clocks {
+    [$gate findITerm CLK] connect $net
+}
+puts [format "Clock gates: %d moved to their registers, %d buffered" [llength $gates] $buffered]
+
+proc gate_height {gate} {
+    expr {[dict get $::gate_depths $gate] + 1 + $::cts(gate_stages)}
 }
 
 # REGIONS
@@ -73,7 +142,7 @@ foreach iterm $sinks {
     if {[[$inst getMaster] isBlock]} {
         dict lappend region_srams [leaf_of $x $y] [list $iterm $x $y]
     } elseif {[[$inst getMaster] getName] eq $cts(clock_gate)} {
-        dict lappend region_items [leaf_of $x $y] [list $iterm $x $y [gate_height $inst clk_gate]]
+        dict lappend region_items [leaf_of $x $y] [list $iterm $x $y [gate_height $inst]]
     } else {
         dict lappend region_items [leaf_of $x $y] [list $iterm $x $y 1]
     }
@@ -199,18 +268,19 @@ foreach node $nodes {
 # RING CLOCK
 # ring_clk serves the ring's corner by the west edge: one tap at the middle of its registers with
 # a tree sized as the regions' are.
-set ring_net [[$block findBTerm ring_clk] getNet]
 set ring_items {}
 foreach iterm [$ring_net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $cts(clock_gate)} {
-        lappend ring_items [list $iterm {*}[pin_centre $iterm] [gate_height $inst ring_clk_gate]]
+        lappend ring_items [list $iterm {*}[pin_centre $iterm] [gate_height $inst]]
     } else {
         lappend ring_items [list $iterm {*}[pin_centre $iterm] 1]
     }
 }
 set ring_tap [tree_buffer ring_clk_tap $cts(tree_buffer) {*}[lrange [medoid $ring_items] 1 2] $ring_net]
-set depth [grow $ring_tap $ring_items ring_clk_leaf]
+# ring_clk's port drives the tap alone, so the tree reaches as high as its highest gate.
+set highest [tcl::mathfunc::max {*}[lmap item $ring_items { lindex $item 3 }]]
+set depth [grow $ring_tap $ring_items ring_clk_leaf 0 [expr {$highest - 1}]]
 puts [format "Ring clock: %d sinks, %d levels" [llength $ring_items] $depth]
 puts [format "Clock tree: %d buffers, %d SRAMs on their own buffers" [llength $tree_cells] [llength $sram_buffers]]
 
@@ -264,6 +334,13 @@ foreach inst $tree_cells {
         dict set balanced $inst $top
     }
 }
+# A buffer that a clock gate drives beside it grows only as far as the gate's transition allows.
+set beside_gates [dict create]
+foreach gate $gates {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { dict set beside_gates [$iterm getInst] $gate }
+    }
+}
 set below [dict create]
 dict for {inst level} $balanced {
     dict set below $inst [registers_below [[$inst findITerm X] getNet]]
@@ -304,6 +381,12 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
         foreach inst $shrunk {
             if {[load_slew $inst] > $cts(leaf_slew)} {
                 resize $inst 1
+                incr undone
+            }
+        }
+        foreach inst $grown {
+            if {[dict exists $beside_gates $inst] && [gate_slew [dict get $beside_gates $inst]] > $cts(gate_slew)} {
+                resize $inst -1
                 incr undone
             }
         }

@@ -81,6 +81,8 @@ set cts(leaf_masters) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g
 set cts(leaf_slew) 0.20                  ;# at a leaf buffer's loads at the slow corner, ns; about 0.13 ns at typical
 set cts(clock_gate) sg13g2_slgcp_1
 set cts(gate_stages) 1                   ;# a clock gate's delay in buffer levels
+set cts(gate_slew) 0.21                  ;# at a gate's registers at the slow corner, ns, over which it gets a buffer
+set cts(gate_drive) 3                    ;# buffers that a gate drives beside it
 set cts(balance_tolerance) 0.03          ;# ns
 set cts(balance_rounds) 2
 # An SRAM's own buffer, the level of the region's tree that drives it and the driver between

@@ -279,6 +279,10 @@ proc load_slew {inst} {
     tcl::mathfunc::max 0 {*}[lmap pin [load_pins $inst] { get_property $pin slew_max }]
 }
 
+proc iterm_slew {iterm} {
+    get_property [get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"] slew_max
+}
+
 proc resize {inst step} {
     global cts library
     set index [expr {[lsearch -exact $cts(leaf_masters) [[$inst getMaster] getName]] + $step}]
