@@ -148,6 +148,49 @@ foreach iterm $sinks {
     }
 }
 
+# SMALL REGIONS
+# A region with fewer items than cts(region_least) joins the region whose centre is nearest to
+# its items, and its branch of the H-tree is left out. On its own such a region got two levels of
+# single-load buffers under a tap as strong as the others, which left its registers up to 0.4 ns
+# early.
+proc region_centre {region} {
+    global core_x1 core_y1 core_x2 core_y2 columns rows
+    lassign $region column row
+    list [expr {$core_x1 + ($column + 0.5) * ($core_x2 - $core_x1) / $columns}] \
+        [expr {$core_y1 + ($row + 0.5) * ($core_y2 - $core_y1) / $rows}]
+}
+
+proc region_size {region} {
+    global region_items region_srams
+    expr {([dict exists $region_items $region] ? [llength [dict get $region_items $region]] : 0) + \
+        ([dict exists $region_srams $region] ? [llength [dict get $region_srams $region]] / 2 : 0)}
+}
+
+set regions [lsort -unique [concat [dict keys $region_items] [dict keys $region_srams]]]
+set small [lmap region $regions { if {[region_size $region] >= $cts(region_least)} continue; set region }]
+foreach region $small {
+    set points [concat [expr {[dict exists $region_items $region] ? [dict get $region_items $region] : {}}] \
+        [expr {[dict exists $region_srams $region] ? [dict get $region_srams $region] : {}}]]
+    lassign [centroid $points] x y
+    set nearest {}
+    foreach other $regions {
+        if {$other in $small} continue
+        lassign [region_centre $other] centre_x centre_y
+        set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $other]
+        }
+    }
+    set target [lindex $nearest 1]
+    foreach kind {region_items region_srams} {
+        if {[dict exists [set $kind] $region]} {
+            dict lappend $kind $target {*}[dict get [set $kind] $region]
+            dict unset $kind $region
+        }
+    }
+    puts [format "Region %s: %d items join region %s" $region [llength $points] $target]
+}
+
 proc serves_sinks {x y width height} {
     global region_items region_srams core_x1 core_y1 core_x2 core_y2 columns rows
     foreach region [lsort -unique [concat [dict keys $region_items] [dict keys $region_srams]]] {

@@ -83,6 +83,7 @@ set cts(clock_gate) sg13g2_slgcp_1
 set cts(gate_stages) 1                   ;# a clock gate's delay in buffer levels
 set cts(gate_slew) 0.21                  ;# at a gate's registers at the slow corner, ns, over which it gets a buffer
 set cts(gate_drive) 3                    ;# buffers that a gate drives beside it
+set cts(region_least) 10                 ;# items below which a leaf region joins its neighbour
 set cts(balance_tolerance) 0.03          ;# ns
 set cts(balance_rounds) 2
 # An SRAM's own buffer, the level of the region's tree that drives it and the driver between
