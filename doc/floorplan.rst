@@ -218,23 +218,40 @@ balance pass then grows a buffer whose registers arrive late and shrinks one who
 arrive early, from the top level down, as far as that transition allows. No buffer is added
 for balance.
 
-A clock gate with at most eight loads drives them directly. A larger group gets a tree of its
-own after the gate, whose top buffer stands beside the gate, since the gate is too weak to drive
-buffers at a distance. The gate's clock pin is a sink of its region's tree, one level above the
-buffers that its own tree replaces, as the gate is about as slow as a buffer. Gates are found by
-their master, and groups larger than the tree below a tap hang on the H-tree above it. Before an
-item hangs on a net, the net's loads are counted; what does not fit goes to an added buffer of
-the same master beside the net's driver, fed from the net above, so that no clock net drives
-more than eight loads. Each SRAM's two clock pins get an ``sg13g2_buf_16`` in front of them,
+Placement leaves a clock gate by its enable logic, and some gates stood up to 165 um from the
+registers that they clock. Since ``sg13g2_slgcp_1`` drives no better than ``sg13g2_buf_1``, the
+tree stage first moves each gate to the middle of its registers. A gate with at most eight
+loads then drives them directly, unless the transition at its registers stays over 0.21 ns at
+the slow corner, about 0.14 ns at typical. Such a gate gets one buffer beside it, sized with the
+leaf buffers. All gates of eight registers needed one, and 5 of 8 gates of seven and 15 of 64
+gates of six.
+A larger group gets a tree of its own after the gate, and the gate drives up to three of its
+buffers beside it in place of a single top buffer. Where the gate's transition into those
+buffers is over 0.21 ns once they are sized, a top buffer is put back beside the gate and the
+buffers return to the middle of their registers. The balance pass grows a buffer beside a gate
+only as far as the gate's transition allows. These transitions are timed with the gates' clock
+pins off their nets, so that the clock net, which has no tree yet, does not slow the gates'
+inputs. The gate's clock pin is a sink of its region's tree, one level above the depth of its
+own tree, as the gate is about as slow as a buffer. Gates are found by their master, and groups
+larger than the tree below a tap hang on the H-tree above it. Before an item hangs on a net, the
+net's loads are counted; what does not fit goes to an added buffer of the same master beside the
+net's driver, fed from the net above, so that no clock net drives more than eight loads. Each SRAM's two clock pins get an ``sg13g2_buf_16`` in front of them,
 fed by a driver of its own that hangs on the net above the region's tap. The driver starts as an
 ``sg13g2_buf_1`` beside the SRAM's buffer. Where the SRAM then leads by less than its aim, the
 driver grows one size a round; where it leads by more, the driver moves towards the tap in ten
 steps, so that its weak output drives more of the wire. Each round is legalized and timed at the
 slow corner, and each SRAM keeps the setting nearest its aim (0.265 ns for the 256x32 banks and
-0.33 ns for the 512x32) whose pin transition stays within 0.053 ns. The taps take part in the
+0.33 ns for the 512x32) whose pin transition stays within 0.053 ns. The lead is taken over the
+flip-flops of the SRAM's wrapper, those behind the wrapper's own clock gates included, as the
+clock check takes it; an earlier version also averaged the gates' clock pins, which arrive early,
+and so read the lead up to 0.022 ns short. The taps take part in the
 balance pass one level above the leaf trees, since a tap of a light region was as strong as one
-of the heaviest and left its registers up to 0.1 ns early. ``ring_clk`` has its own tap in the ring
-corner with a tree grown in the same way.
+of the heaviest and left its registers up to 0.1 ns early. A leaf region with fewer than ten
+items joins the region whose centre lies nearest to its items, and its branch of the H-tree is
+not built. On their own, the regions of one and two registers got two levels of single-load
+buffers and left those registers 0.3 to 0.4 ns early. ``ring_clk`` has its own tap in the ring
+corner with a tree grown in the same way, as deep as its highest gate needs, since the ring's
+port drives the tap alone.
 
 The project's clock check (``make check-clock-tree``) reads the arrival of the rising edge at
 every register, clock gate and SRAM clock pin at both corners, and holds the latest to 3.0 ns and
@@ -282,45 +299,79 @@ and 0.33 to 0.39 ns for the 512x32. No clock net drives more than eight loads. W
 that netlist again.
 
 On the netlist with both sets of new clock gates (206 gates in all), the flow reads these
-figures, with the routed block extracted as described under timing repair. Clock power takes
-wires estimated from the placement at both stages.
+figures, with the routed block extracted as described under timing repair. The first two
+columns are the tree before the gates were moved and buffered and before the small regions were
+joined, the last two the present tree.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Before, tree stage
+     - Before, routed
      - Tree stage
      - Routed
    * - Tree cells (buffers and gates)
      - 823
      - 823
+     - 835
+     - 835
    * - ``clk`` insertion at slow (ns)
      - 2.106
      - 2.107
+     - 2.185
+     - 2.195
    * - ``clk`` skew at slow, all sinks and registers (ns)
      - 0.725 and 0.585
      - 0.701 and 0.565
+     - 0.705 and 0.482
+     - 0.677 and 0.503
    * - ``clk`` skew at fast, all sinks and registers (ns)
      - 0.300 and 0.248
      - 0.298 and 0.254
+     - 0.296 and 0.219
+     - 0.289 and 0.225
    * - SRAM lead at slow, 512x32 (ns)
      - 0.298 to 0.376
      - 0.341 to 0.446
+     - 0.318 to 0.334
+     - 0.317 to 0.401
    * - SRAM lead at slow, 256x32 (ns)
      - 0.262 to 0.373
      - 0.266 to 0.436
-   * - Clock power at typical (mW)
-     - 6.9
-     - 6.9
+     - 0.249 to 0.285
+     - 0.241 to 0.284
+   * - Worst clock-pin transition at typical (ns)
+     -
+     - 0.199
+     -
+     - 0.129
 
-The tree has more cells than the 750 we aim at, its skew at slow is over the check's 0.6 ns, four
-256x32 banks lead by more than 0.30 ns after routing, and gates that drive their registers
-directly reach 0.199 ns of clock-pin transition at typical on the routed block. These remain to
-be fixed.
+The transition at typical is the flow's own, from the routed block timed with the typical
+libraries on the extraction at its nominal capacitance. On the clock pins it reads 0.63 to 0.66
+of the slow corner's value, so the 0.21 ns gate limit at slow stands for about 0.14 ns at
+typical. The tree cells are 206 gates, 51 ``sg13g2_buf_16``, 122 ``sg13g2_buf_8``, 120
+``sg13g2_buf_4``, 294 ``sg13g2_buf_2`` and 42 ``sg13g2_buf_1``. The 39 buffers behind gates
+outweigh the 23 top buffers that gates with trees no longer need and the three taps of the joined
+regions.
+
+The sign-off preview (slack, clocks and electrical checks only) of the present routed block
+passes all three: setup +1.148 ns at slow, hold +0.070 ns at fast, clock-pin transition at
+typical 126 ps at worst with no pin over 150 ps, and port skew 0.153 ns at slow. The flow reads
+setup +1.065 ns and hold +0.072 ns.
+
+Three targets are still missed. The tree has 835 cells against the 750 we aim at. The flow's skew
+over all sinks at slow is 0.677 ns after routing, over the check's 0.6 ns: the SRAM pins lead
+their wrappers by design, and the registers still spread over 0.50 ns. The latest are the capture
+flops of ``g_tap[4]`` and ``g_tap[5]``, whose gates hang two levels down in the region that the
+small regions to its north and south joined, which made that region four levels deep. The bank ``g_tap[5]`` leads by 0.241 ns after routing (0.249 ns at the
+tree stage), under its window, so the check fails on it and on the skew.
 
 Clock power comes from ``make clock-power``, which reads the sign-off's activity of the workload
-on the pins whose names still hold (125,971 of 132,928 here) and estimates wires from the
-placement. The 256x32 banks still lead by more than 0.30 ns, so the check fails on them.
+on the pins whose names still hold and estimates wires from the placement. With the activity of
+release 1.0's sign-off, whose names hold on only 65,015 of the 132,928 pins of this netlist, it
+reads 6.5 mW at the tree stage and 6.6 mW routed. That figure is not comparable with the 6.9 mW
+read before on an activity that held on 125,971 pins, which we did not have for this run.
 
 On the extracted routed block of run 6 (release 1.0), with the capacitance of each corner scaled
 as sign-off scales it:
