@@ -4,6 +4,24 @@ set_routing_layers -signal $routing(signal_layers) -clock $cts(tree_layers)
 
 source flow/trees.tcl
 
+# WIRE ESTIMATE
+# Long clock wires are priced by the layer that they will route on. The platform's Metal5 value
+# gives about 0.09 fF/um at slow, where the routed, extracted horizontal clock wires read 0.14 to
+# 0.16, so the gated trees that run along an SRAM's edge came out up to 0.13 ns late after
+# routing. The tree stage raises that layer's capacitance by the measured ratio.
+set channel [open $platform/setRC.tcl]
+set rc_text [read $channel]
+close $channel
+foreach {layer factor} $cts(layer_capacitance) {
+    if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $rc_text -> resistance capacitance]} {
+        error "no wire values for $layer in $platform/setRC.tcl"
+    }
+    foreach {corner scale} $timing(rc_scale) {
+        set_layer_rc -layer $layer -resistance [expr {$resistance * $scale}] \
+            -capacitance [expr {$capacitance * $scale * $factor}] -corner $corner
+    }
+}
+
 # CORE AND MACROS
 # Tree buffers that would fall on a macro or its halo move to the nearer of its two long edges.
 set core [$block getCoreArea]

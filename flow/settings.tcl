@@ -86,6 +86,7 @@ set cts(gate_drive) 3                    ;# buffers that a gate drives beside it
 set cts(region_least) 10                 ;# items below which a leaf region joins its neighbour
 set cts(balance_tolerance) 0.03          ;# ns
 set cts(balance_rounds) 2
+set cts(layer_capacitance) {Metal5 1.5}  ;# routed clock wires over the platform's value
 # An SRAM's own buffer, the level of the region's tree that drives it and the driver between
 # them, if any, for its lead over the registers of its wrapper at the slow corner. The driver's
 # size is set by the lead, from the smallest up.
