@@ -458,8 +458,10 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
 
 # SRAM LEAD
 # An SRAM with a driver of its own gets the smallest driver whose lead reaches its aim at the slow
-# corner, from sg13g2_buf_1 up. Where the smallest driver beside the SRAM's buffer still leads by
-# more, the driver moves towards the tap in steps, so that its weak output drives more of the wire.
+# corner, from sg13g2_buf_1 up. Where the driver beside the SRAM's buffer leads by more, the
+# driver moves towards the tap in steps, so that its output drives more of the wire. A driver that
+# has grown steps out too: one size apart the lead moved by about 0.05 ns, and an SRAM whose aim
+# fell between two sizes kept the smaller one under its window.
 # Each takes the setting whose lead comes nearest the aim, and none that leaves the transition at
 # the SRAM's clock pins over the limit. Each round is legalized before it is timed, since
 # legalization moved leads by up to 0.02 ns. An SRAM without
@@ -512,8 +514,7 @@ for {set round 0} {$round <= [llength $cts(leaf_masters)] + $cts(sram_steps)} {i
             puts [format "SRAM %-45s leads its registers by %.3f ns with a %s driver %d steps out, pin transition %.3f ns" \
                 $wrapper $lead [[$driver getMaster] getName] $step $slew]
             if {$buffer in $settled} continue
-            set aim [dict get $cts(sram_aim) $master]
-            set smallest [expr {[[$driver getMaster] getName] eq [lindex $cts(leaf_masters) 0]}]
+            set aim [expr {[dict get $cts(sram_aim) $master] + [dict get $cts(sram_route_offset) $master]}]
             if {$slew > $cts(sram_slew) && $step > 0} {
                 set_driver_step $driver [dict get $sram_paths $buffer] [expr {$step - 1}]
                 dict set steps $buffer [expr {$step - 1}]
@@ -528,7 +529,7 @@ for {set round 0} {$round <= [llength $cts(leaf_masters)] + $cts(sram_steps)} {i
                 } else {
                     lappend settled $buffer
                 }
-            } elseif {$lead > $aim && $smallest && $step < $cts(sram_steps)} {
+            } elseif {$lead > $aim && $step < $cts(sram_steps)} {
                 set_driver_step $driver [dict get $sram_paths $buffer] [expr {$step + 1}]
                 dict set steps $buffer [expr {$step + 1}]
                 dict set last_leads $buffer $lead

@@ -98,10 +98,16 @@ set cts(sram_window) {
     RM_IHPSG13_2P_512x32_c2_bm_bist {0.30 1.0}
     RM_IHPSG13_2P_256x32_c2_bm_bist {0.25 0.30}
 }
-# Routing has added up to 0.03 ns to the lead, so the aim lies below the window's middle.
 set cts(sram_aim) {
-    RM_IHPSG13_2P_512x32_c2_bm_bist 0.33
-    RM_IHPSG13_2P_256x32_c2_bm_bist 0.265
+    RM_IHPSG13_2P_512x32_c2_bm_bist 0.31
+    RM_IHPSG13_2P_256x32_c2_bm_bist 0.27
+}
+# With the Metal5 estimate raised, routing still took the leads 0.011 ns lower on average, and by
+# up to 0.030 ns (from 0.011 higher). The loop aims above by the largest drop where only the floor
+# binds, and by the mean where the window binds on both sides.
+set cts(sram_route_offset) {
+    RM_IHPSG13_2P_512x32_c2_bm_bist 0.030
+    RM_IHPSG13_2P_256x32_c2_bm_bist 0.011
 }
 set cts(sram_steps) 10                   ;# steps of a driver from its SRAM's buffer towards the tap
 set cts(sram_reach) 1.0                  ;# share of the way to the tap that the last step reaches
