@@ -363,6 +363,26 @@ proc arrival {pin} {
     expr {($early + $late) / 2}
 }
 
+# The arrival of each register's clock pin, SRAMs left out, and the mean and spread of each clock.
+proc register_arrivals {} {
+    set arrivals [dict create]
+    set means [dict create]
+    set spreads [dict create]
+    foreach clock {clk ring_clk} {
+        set times {}
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            if {[get_property [get_property $pin instance] is_memory]} continue
+            set time [arrival $pin]
+            if {$time eq ""} continue
+            dict set arrivals [get_full_name $pin] $time
+            lappend times $time
+        }
+        dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        dict set spreads $clock [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    }
+    list $arrivals $means $spreads
+}
+
 # The registers below a net of the tree, through buffers and clock gates.
 proc registers_below {net} {
     set found {}
@@ -409,19 +429,7 @@ dict for {inst level} $balanced {
 for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
     for {set level $top} {$level >= 1} {incr level -1} {
         estimate_parasitics -placement
-        set arrivals [dict create]
-        set means [dict create]
-        foreach clock {clk ring_clk} {
-            set times {}
-            foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-                if {[get_property [get_property $pin instance] is_memory]} continue
-                set time [arrival $pin]
-                if {$time eq ""} continue
-                dict set arrivals [get_full_name $pin] $time
-                lappend times $time
-            }
-            dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        }
+        lassign [register_arrivals] arrivals means spreads
         set grown {}
         set shrunk {}
         dict for {inst inst_level} $balanced {
@@ -454,6 +462,156 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
         puts [format "Balance round %d, level %d: %d grown, %d shrunk, %d kept for transition" $round $level \
             [llength $grown] [expr {[llength $shrunk] - $undone}] $undone]
     }
+}
+
+# TRIM
+# What the sizes cannot even out is moved by a level. Each clock gate and each buffer that drives
+# registers is judged by the mean arrival of the registers below it at the slow corner against
+# the mean of its clock. One later than the tolerance hangs on the net above its own, where that
+# net has room under the fanout limit. One earlier shrinks a size where the transition allows,
+# and otherwise hangs on the output of the nearest buffer beside it that has room. A move is
+# made only where the delay of the level that it takes out or adds, as timed, brings the
+# registers nearer the mean. A gate's own output takes no more loads, and no buffer is left
+# without loads. Each move is timed and stays only where its registers came nearer the mean and
+# the clock's register spread did not grow; each round is then legalized and timed again.
+proc clock_of_inst {inst} {
+    expr {[string match ring_* [$inst getName]] || ([dict exists $::gate_clocks $inst] && \
+        [dict get $::gate_clocks $inst] eq $::ring_net) ? "ring_clk" : "clk"}
+}
+
+proc unit_input {inst} {
+    $inst findITerm [expr {[dict exists $::gate_clocks $inst] ? "CLK" : "A"}]
+}
+
+proc unit_off {inst arrivals means} {
+    set below [dict get $::trim_below $inst]
+    expr {[tcl::mathop::+ {*}[lmap pin $below { dict get $arrivals $pin }]] / [llength $below] - \
+        [dict get $means [clock_of_inst $inst]]}
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc sta_pin {iterm} {
+    get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"
+}
+
+# The delay that a buffer adds, from its input to the first of its loads.
+proc stage_delay {inst} {
+    set load [lindex [lmap iterm [[[$inst findITerm X] getNet] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0]
+    expr {[arrival [sta_pin $load]] - [arrival [sta_pin [$inst findITerm A]]]}
+}
+
+set trim_below [dict create]
+foreach gate $gates {
+    dict set trim_below $gate [registers_below [[$gate findITerm GCLK] getNet]]
+}
+dict for {inst level} $leaf_cells {
+    if {$level != 1} continue
+    set direct [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getInst] findITerm X] ne "NULL"} continue
+        set iterm
+    }]
+    if {[llength $direct] == 0} continue
+    dict set trim_below $inst [registers_below [[$inst findITerm X] getNet]]
+}
+dict for {inst below_pins} $trim_below {
+    if {[llength $below_pins] == 0} { dict unset trim_below $inst }
+}
+
+estimate_parasitics -placement
+lassign [register_arrivals] arrivals means spreads
+set trim_kept {}
+puts [format "Trim start: register spread %.3f ns at slow, mean %.3f ns" [dict get $spreads clk] [dict get $means clk]]
+for {set round 0} {$round < $cts(trim_rounds)} {incr round} {
+    set order [lsort -real -decreasing -index 0 [lmap inst [dict keys $trim_below] {
+        list [expr {abs([unit_off $inst $arrivals $means])}] $inst
+    }]]
+    set tried 0
+    set kept 0
+    foreach entry $order {
+        lassign $entry size inst
+        if {$size <= $cts(trim_tolerance)} break
+        set off [unit_off $inst $arrivals $means]
+        if {abs($off) <= $cts(trim_tolerance)} continue
+        set input [unit_input $inst]
+        set net [$input getNet]
+        if {[load_count $net] < 2} continue
+        set change ""
+        set target ""
+        if {$off > 0} {
+            set above [net_above $net]
+            if {$above eq $net || [load_count $above] >= $cts(fanout)} continue
+            if {[[[driver_of $above] getMaster] getName] eq $cts(clock_gate)} continue
+            set predicted [expr {$off - [stage_delay [driver_of $net]]}]
+            set target $above
+        } else {
+            if {![dict exists $gate_clocks $inst] && [resize $inst -1]} {
+                if {[load_slew $inst] <= $cts(leaf_slew)} {
+                    set change size
+                } else {
+                    resize $inst 1
+                }
+            }
+            if {$change eq ""} {
+                lassign [$inst getLocation] x y
+                set nearest {}
+                foreach iterm [$net getITerms] {
+                    set other [$iterm getInst]
+                    if {![$iterm isInputSignal] || $other eq $inst || [$other findITerm X] eq "NULL"} continue
+                    if {[string match clk_sram_* [$other getName]]} continue
+                    if {[load_count [[$other findITerm X] getNet]] >= $cts(fanout)} continue
+                    lassign [$other getLocation] other_x other_y
+                    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                        set nearest [list $distance $other]
+                    }
+                }
+                if {$nearest eq ""} continue
+                set other [lindex $nearest 1]
+                set predicted [expr {$off + [stage_delay $other]}]
+                set target [[$other findITerm X] getNet]
+            }
+        }
+        if {$change eq ""} {
+            if {abs($predicted) > abs($off) - 0.02} continue
+            attach $input $target
+            set change net
+        }
+        incr tried
+        estimate_parasitics -placement
+        lassign [register_arrivals] trial_arrivals trial_means trial_spreads
+        set now [unit_off $inst $trial_arrivals $trial_means]
+        set wider [expr {[dict get $trial_spreads clk] > [dict get $spreads clk] + 0.0005 || \
+            [dict get $trial_spreads ring_clk] > [dict get $spreads ring_clk] + 0.0005}]
+        set verdict kept
+        if {abs($now) < abs($off) && !$wider} {
+            set arrivals $trial_arrivals
+            set means $trial_means
+            set spreads $trial_spreads
+            lappend trim_kept [list $inst $change $net]
+            incr kept
+        } else {
+            if {$change eq "net"} {
+                attach $input $net
+            } else {
+                resize $inst 1
+            }
+            set verdict undone
+        }
+        puts [format "Trim %s %s: %+.3f ns to %+.3f ns, spread %.3f ns, %s" [$inst getName] \
+            [expr {$change eq "size" ? "smaller" : ($off > 0 ? "up" : "down")}] $off $now [dict get $trial_spreads clk] $verdict]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [register_arrivals] arrivals means spreads
+    puts [format "Trim round %d: %d moves tried, %d kept, register spread %.3f ns at slow, ring clock %.3f ns" \
+        $round $tried $kept [dict get $spreads clk] [dict get $spreads ring_clk]]
+    if {$kept == 0} break
 }
 
 # SRAM LEAD
@@ -494,69 +652,103 @@ proc sram_lead {buffer} {
     set slew [tcl::mathfunc::max {*}[lmap pin [get_pins "$sram_name/A_CLK $sram_name/B_CLK"] { get_property $pin slew_max }]]
     list $sram $wrapper $lead $slew
 }
-dict for {buffer driver} $sram_drivers {
-    $driver swapMaster [$library findMaster [lindex $cts(leaf_masters) 0]]
-}
-set settled {}
-set last_leads [dict create]
-set steps [dict create]
-for {set round 0} {$round <= [llength $cts(leaf_masters)] + $cts(sram_steps)} {incr round} {
-    detailed_placement
-    estimate_parasitics -placement
-    set changed 0
+# A trim move can take a wrapper's registers so early, or so late, that no driver setting brings
+# the SRAM's lead near its aim. The trim moves under such a wrapper are then undone, latest first,
+# until the lead comes near the aim or passes it, and the loop runs once more from the start.
+set redo {}
+foreach pass {1 2} {
+    if {$pass == 2 && [llength $redo] == 0} break
+    dict for {buffer driver} $sram_drivers {
+        set_driver_step $driver [dict get $sram_paths $buffer] 0
+    }
+    dict for {buffer driver} $sram_drivers {
+        $driver swapMaster [$library findMaster [lindex $cts(leaf_masters) 0]]
+    }
+    set settled {}
+    set last_leads [dict create]
+    set steps [dict create]
+    for {set round 0} {$round <= [llength $cts(leaf_masters)] + $cts(sram_steps)} {incr round} {
+        detailed_placement
+        estimate_parasitics -placement
+        set changed 0
+        foreach buffer $sram_buffers {
+            lassign [sram_lead $buffer] sram wrapper lead slew
+            set master [[$sram getMaster] getName]
+            lassign [dict get $cts(sram_window) $master] least most
+            if {[dict exists $sram_drivers $buffer]} {
+                set driver [dict get $sram_drivers $buffer]
+                set step [expr {[dict exists $steps $buffer] ? [dict get $steps $buffer] : 0}]
+                puts [format "SRAM %-45s leads its registers by %.3f ns with a %s driver %d steps out, pin transition %.3f ns" \
+                    $wrapper $lead [[$driver getMaster] getName] $step $slew]
+                if {$buffer in $settled} continue
+                set aim [expr {[dict get $cts(sram_aim) $master] + [dict get $cts(sram_route_offset) $master]}]
+                if {$slew > $cts(sram_slew) && $step > 0} {
+                    set_driver_step $driver [dict get $sram_paths $buffer] [expr {$step - 1}]
+                    dict set steps $buffer [expr {$step - 1}]
+                    lappend settled $buffer
+                    incr changed
+                } elseif {$slew > $cts(sram_slew) || ($lead < $aim && $step == 0)} {
+                    if {[resize $driver 1]} {
+                        if {$slew <= $cts(sram_slew)} {
+                            dict set last_leads $buffer $lead
+                        }
+                        incr changed
+                    } else {
+                        lappend settled $buffer
+                    }
+                } elseif {$lead > $aim && $step < $cts(sram_steps)} {
+                    set_driver_step $driver [dict get $sram_paths $buffer] [expr {$step + 1}]
+                    dict set steps $buffer [expr {$step + 1}]
+                    dict set last_leads $buffer $lead
+                    incr changed
+                } else {
+                    if {[dict exists $last_leads $buffer] && abs($aim - [dict get $last_leads $buffer]) < abs($lead - $aim)} {
+                        if {$step > 0} {
+                            set_driver_step $driver [dict get $sram_paths $buffer] [expr {$step - 1}]
+                            dict set steps $buffer [expr {$step - 1}]
+                        } else {
+                            resize $driver -1
+                        }
+                        incr changed
+                    }
+                    lappend settled $buffer
+                }
+                continue
+            }
+            puts [format "SRAM %-45s leads its registers by %.3f ns, pin transition %.3f ns" $wrapper $lead $slew]
+            if {$buffer in $settled} continue
+            if {$lead < $least && [resize $buffer 1]} {
+                incr changed
+            } else {
+                lappend settled $buffer
+            }
+        }
+        if {$changed == 0} break
+    }
+    if {$pass == 2} break
     foreach buffer $sram_buffers {
         lassign [sram_lead $buffer] sram wrapper lead slew
         set master [[$sram getMaster] getName]
-        lassign [dict get $cts(sram_window) $master] least most
-        if {[dict exists $sram_drivers $buffer]} {
-            set driver [dict get $sram_drivers $buffer]
-            set step [expr {[dict exists $steps $buffer] ? [dict get $steps $buffer] : 0}]
-            puts [format "SRAM %-45s leads its registers by %.3f ns with a %s driver %d steps out, pin transition %.3f ns" \
-                $wrapper $lead [[$driver getMaster] getName] $step $slew]
-            if {$buffer in $settled} continue
-            set aim [expr {[dict get $cts(sram_aim) $master] + [dict get $cts(sram_route_offset) $master]}]
-            if {$slew > $cts(sram_slew) && $step > 0} {
-                set_driver_step $driver [dict get $sram_paths $buffer] [expr {$step - 1}]
-                dict set steps $buffer [expr {$step - 1}]
-                lappend settled $buffer
-                incr changed
-            } elseif {$slew > $cts(sram_slew) || ($lead < $aim && $step == 0)} {
-                if {[resize $driver 1]} {
-                    if {$slew <= $cts(sram_slew)} {
-                        dict set last_leads $buffer $lead
-                    }
-                    incr changed
-                } else {
-                    lappend settled $buffer
-                }
-            } elseif {$lead > $aim && $step < $cts(sram_steps)} {
-                set_driver_step $driver [dict get $sram_paths $buffer] [expr {$step + 1}]
-                dict set steps $buffer [expr {$step + 1}]
-                dict set last_leads $buffer $lead
-                incr changed
+        set aim [expr {[dict get $cts(sram_aim) $master] + [dict get $cts(sram_route_offset) $master]}]
+        set missed [expr {$lead - $aim}]
+        if {abs($missed) <= $cts(sram_reach_slack)} continue
+        set wrapper_pins [lmap pin [dict get $wrapper_registers $wrapper] { get_full_name $pin }]
+        foreach move [lreverse $trim_kept] {
+            lassign $move inst change old
+            if {[llength [lmap pin [dict get $trim_below $inst] { if {$pin ni $wrapper_pins} continue; set pin }]] == 0} continue
+            if {$change eq "net"} {
+                attach [unit_input $inst] $old
             } else {
-                if {[dict exists $last_leads $buffer] && abs($aim - [dict get $last_leads $buffer]) < abs($lead - $aim)} {
-                    if {$step > 0} {
-                        set_driver_step $driver [dict get $sram_paths $buffer] [expr {$step - 1}]
-                        dict set steps $buffer [expr {$step - 1}]
-                    } else {
-                        resize $driver -1
-                    }
-                    incr changed
-                }
-                lappend settled $buffer
+                resize $inst 1
             }
-            continue
+            set trim_kept [lsearch -all -inline -not -exact $trim_kept $move]
+            estimate_parasitics -placement
+            lassign [sram_lead $buffer] sram wrapper lead slew
+            puts [format "SRAM %s: trim move of %s undone, lead %.3f ns" $wrapper [$inst getName] $lead]
+            if {abs($lead - $aim) <= $cts(sram_reach_slack) || ($lead - $aim) * $missed < 0} break
         }
-        puts [format "SRAM %-45s leads its registers by %.3f ns, pin transition %.3f ns" $wrapper $lead $slew]
-        if {$buffer in $settled} continue
-        if {$lead < $least && [resize $buffer 1]} {
-            incr changed
-        } else {
-            lappend settled $buffer
-        }
+        lappend redo $buffer
     }
-    if {$changed == 0} break
 }
 
 # PLACEMENT

@@ -86,6 +86,8 @@ set cts(gate_drive) 3                    ;# buffers that a gate drives beside it
 set cts(region_least) 10                 ;# items below which a leaf region joins its neighbour
 set cts(balance_tolerance) 0.03          ;# ns
 set cts(balance_rounds) 2
+set cts(trim_tolerance) 0.08             ;# ns, about half a buffer level at slow
+set cts(trim_rounds) 4
 set cts(layer_capacitance) {Metal5 1.5}  ;# routed clock wires over the platform's value
 # An SRAM's own buffer, the level of the region's tree that drives it and the driver between
 # them, if any, for its lead over the registers of its wrapper at the slow corner. The driver's
@@ -109,6 +111,7 @@ set cts(sram_route_offset) {
     RM_IHPSG13_2P_512x32_c2_bm_bist 0.030
     RM_IHPSG13_2P_256x32_c2_bm_bist 0.011
 }
+set cts(sram_reach_slack) 0.015          ;# lead off its aim, ns, beyond which trim moves in the wrapper are undone
 set cts(sram_steps) 10                   ;# steps of a driver from its SRAM's buffer towards the tap
 set cts(sram_reach) 1.0                  ;# share of the way to the tap that the last step reaches
 set cts(sram_slew) 0.053                 ;# at an SRAM's clock pins at the slow corner, ns; the check allows 0.055
