@@ -238,10 +238,13 @@ net's loads are counted; what does not fit goes to an added buffer of the same m
 net's driver, fed from the net above, so that no clock net drives more than eight loads. Each SRAM's two clock pins get an ``sg13g2_buf_16`` in front of them,
 fed by a driver of its own that hangs on the net above the region's tap. The driver starts as an
 ``sg13g2_buf_1`` beside the SRAM's buffer. Where the SRAM then leads by less than its aim, the
-driver grows one size a round; where it leads by more, the driver moves towards the tap in ten
-steps, so that its weak output drives more of the wire. Each round is legalized and timed at the
-slow corner, and each SRAM keeps the setting nearest its aim (0.265 ns for the 256x32 banks and
-0.33 ns for the 512x32) whose pin transition stays within 0.053 ns. The lead is taken over the
+driver grows one size a round; where it leads by more, the driver of whatever size moves towards
+the tap in ten steps, so that its output drives more of the wire. Each round is legalized and
+timed at the slow corner, and each SRAM keeps the setting nearest its aim whose pin transition
+stays within 0.053 ns. The aims after routing are 0.27 ns for the 256x32 banks and 0.31 ns for
+the 512x32. An earlier version stepped out only the smallest driver, and ``g_tap[5]``, which led
+by 0.249 ns with an ``sg13g2_buf_1`` and 0.297 ns with an ``sg13g2_buf_2``, kept the smaller one
+under its window. The lead is taken over the
 flip-flops of the SRAM's wrapper, those behind the wrapper's own clock gates included, as the
 clock check takes it; an earlier version also averaged the gates' clock pins, which arrive early,
 and so read the lead up to 0.022 ns short. The taps take part in the
@@ -252,6 +255,31 @@ not built. On their own, the regions of one and two registers got two levels of 
 buffers and left those registers 0.3 to 0.4 ns early. ``ring_clk`` has its own tap in the ring
 corner with a tree grown in the same way, as deep as its highest gate needs, since the ring's
 port drives the tap alone.
+
+After the balance pass a trim pass moves what sizes cannot even out. Each clock gate and each
+buffer that drives registers is judged by the mean arrival of the registers below it at the slow
+corner. One more than 0.08 ns later than its clock's mean hangs on the net above its own, where
+that net has fewer than eight loads, and one more than 0.08 ns earlier gets one size smaller or
+hangs on the output of the nearest buffer beside it. A move is made only where the delay of the
+level that it takes out or adds, as timed, brings the registers nearer the mean. Each move is then
+timed, and it stays only where its registers came nearer the mean and the register spread of its
+clock did not grow. Four rounds are run, each legalized and timed. No buffer and no level is added.
+A move under an SRAM wrapper changes that SRAM's lead, and on this netlist the trim took the
+capture flops of ``g_tap[4]`` so early that even an ``sg13g2_buf_16`` driver left a lead of
+0.208 ns. Where the lead loop ends more than 0.015 ns off the aim, the trim moves under that
+wrapper are undone, latest first, and the loop runs again. On this netlist that undid six of 32
+moves, in ``g_tap[2]``, ``g_tap[4]``, ``g_bank[0]`` and ``g_bank[2]``.
+
+The tree stage estimates wires from the placement, and long clock wires are priced by the layer
+they will route on. On Metal5 the platform's capacitance gives about 0.09 fF/um at slow, while
+the routed and extracted horizontal clock wires read 0.14 to 0.16 fF/um. The gated trees that run
+along an SRAM's long edge, up to 580 um of Metal5, thus came out up to 0.13 ns late after
+routing, and the leads of the coarse buffer and ``g_bank[1]``, whose wrapper registers sit behind
+such trees, grew from 0.334 and 0.333 ns to 0.401 and 0.394 ns. The tree stage now prices Metal5
+at 1.5 times the platform's value. With that, routing still moved the leads by 0.011 ns down on
+average and by 0.030 ns down at most (``g_bank[0]``), so the loop aims above the routed aims by
+the largest drop for the 512x32, whose window has no ceiling, and by the mean for the 256x32. The
+clock check at the tree stage reads its own estimate without this correction.
 
 The project's clock check (``make check-clock-tree``) reads the arrival of the rising edge at
 every register, clock gate and SRAM clock pin at both corners, and holds the latest to 3.0 ns and
@@ -355,17 +383,60 @@ typical. The tree cells are 206 gates, 51 ``sg13g2_buf_16``, 122 ``sg13g2_buf_8`
 outweigh the 23 top buffers that gates with trees no longer need and the three taps of the joined
 regions.
 
-The sign-off preview (slack, clocks and electrical checks only) of the present routed block
-passes all three: setup +1.148 ns at slow, hold +0.070 ns at fast, clock-pin transition at
-typical 126 ps at worst with no pin over 150 ps, and port skew 0.153 ns at slow. The flow reads
-setup +1.065 ns and hold +0.072 ns.
+The sign-off preview (slack, clocks and electrical checks only) of that routed block passed all
+three: setup +1.148 ns at slow, hold +0.070 ns at fast, clock-pin transition at typical 126 ps at
+worst with no pin over 150 ps, and port skew 0.153 ns at slow. The flow read setup +1.065 ns and
+hold +0.072 ns. Its skew over all sinks at slow was 0.677 ns after routing, over the check's
+0.6 ns, with the registers spread over 0.503 ns, and ``g_tap[5]`` led by 0.241 ns, under its
+window.
 
-Three targets are still missed. The tree has 835 cells against the 750 we aim at. The flow's skew
-over all sinks at slow is 0.677 ns after routing, over the check's 0.6 ns: the SRAM pins lead
-their wrappers by design, and the registers still spread over 0.50 ns. The latest are the capture
-flops of ``g_tap[4]`` and ``g_tap[5]``, whose gates hang two levels down in the region that the
-small regions to its north and south joined, which made that region four levels deep. The bank ``g_tap[5]`` leads by 0.241 ns after routing (0.249 ns at the
-tree stage), under its window, so the check fails on it and on the skew.
+With the trim pass, the Metal5 estimate and the new SRAM aims, the flow reads these figures. The
+tree stage's column is the clock check's, on the estimate without the Metal5 correction; on the
+tree stage's own estimate the skew over all sinks at slow reads 0.607 ns and over the registers
+0.418 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tree stage
+     - Routed
+   * - Tree cells (buffers and gates)
+     - 835
+     - 835
+   * - ``clk`` insertion at slow (ns)
+     - 2.059
+     - 2.051
+   * - ``clk`` skew at slow, all sinks and registers (ns)
+     - 0.586 and 0.395
+     - 0.552 and 0.415
+   * - ``clk`` skew at fast, all sinks and registers (ns)
+     - 0.281 and 0.219
+     - 0.241 and 0.192
+   * - SRAM lead at slow, 512x32 (ns)
+     - 0.308 to 0.342
+     - 0.319 to 0.358
+   * - SRAM lead at slow, 256x32 (ns)
+     - 0.261 to 0.285
+     - 0.255 to 0.286
+   * - Worst SRAM clock-pin transition at slow (ns)
+     - 0.048
+     - 0.047
+
+The check passes all 35 items on the routed block. The tree cells are 206 gates, 56
+``sg13g2_buf_16``, 115 ``sg13g2_buf_8``, 121 ``sg13g2_buf_4``, 308 ``sg13g2_buf_2`` and 29
+``sg13g2_buf_1``. The flow reads setup +0.898 ns and hold +0.074 ns on the routed block. The
+sign-off preview (slack, clocks and electrical checks only) passes all three: setup +0.966 ns at
+slow, hold +0.070 ns at fast, clock-pin transition at typical 126.75 ps at worst with no pin over
+150 ps, clock skew 0.422 ns, port skew 0.157 ns at slow and no pin over the fanout limit of eight.
+
+Two aims are still missed. The tree has 835 cells against the 750 we aimed at, which 206 gates
+leave out of reach without trading the limits above. The registers still spread over 0.415 ns
+at slow after routing, against about 0.32 ns: the trim cannot move an early group by less than a
+whole level, which overshoots, and the trim moves undone for the SRAM leads put back part of the
+spread. The skew over all sinks is 0.552 ns, within the 0.6 ns limit but over the 0.5 ns we aimed
+at. The lead of ``g_tap[5]`` is 0.255 ns, 0.005 ns inside its window, with the largest driver
+beside its buffer.
 
 Clock power comes from ``make clock-power``, which reads the sign-off's activity of the workload
 on the pins whose names still hold and estimates wires from the placement. With the activity of
