@@ -62,8 +62,8 @@ $(eval $(call stage_rule,pdn,$(call checkpoint,scan)))
 $(eval $(call stage_rule,place_global,$(call checkpoint,pdn)))
 $(eval $(call stage_rule,scan_stitch,$(call checkpoint,place_global)))
 $(eval $(call stage_rule,place_detail,$(call checkpoint,scan_stitch)))
-$(eval $(call stage_rule,cts,$(call checkpoint,place_detail)))
-$(eval $(call stage_rule,repair_timing,$(call checkpoint,cts)))
+$(eval $(call stage_rule,cts,$(call checkpoint,place_detail) flow/trees.tcl))
+$(eval $(call stage_rule,repair_timing,$(call checkpoint,cts) flow/trees.tcl))
 $(eval $(call stage_rule,route_global,$(call checkpoint,repair_timing)))
 $(eval $(call stage_rule,route_detail,$(call checkpoint,route_global)))
 $(eval $(call stage_rule,hold_repair,$(call checkpoint,route_detail)))
@@ -119,9 +119,9 @@ test-check-floorplan:
 # The clock trees of a stage, held to the specification's insertion and skew at both corners.
 CLOCK_STAGE ?= final
 check-clock-tree: $(BUILD)/$(CLOCK_STAGE)/arrivals.tsv
-	python3 scripts/check_clock_tree.py --verbose $<
+	python3 scripts/check_clock_tree.py --verbose $< --cells $(BUILD)/$(CLOCK_STAGE)/clock_cells.tsv
 $(BUILD)/%/arrivals.tsv: $(BUILD)/%/$(TOP).odb flow/clock_arrivals.tcl
-	@FLOW_CLOCK_STAGE=$* FLOW_CLOCK_ARRIVALS=$@ $(call layout,flow/clock_arrivals.tcl) > $(@D)/arrivals.log 2>&1 \
+	@FLOW_CLOCK_STAGE=$* FLOW_CLOCK_ARRIVALS=$@ FLOW_CLOCK_CELLS=$(@D)/clock_cells.tsv $(call layout,flow/clock_arrivals.tcl) > $(@D)/arrivals.log 2>&1 \
 	    || (tail -20 $(@D)/arrivals.log; rm -f $@; exit 1)
 
 # The clock check must reject a tree that is too slow, too skewed or not timed at a corner.
@@ -177,6 +177,17 @@ test-power-split:
 	    grep -qF -- "$$fault" $(BUILD)/power_split_bad.txt || { echo "power_split missed: $$fault"; exit 1; }; \
 	done < $(POWER_CASE)/expected_faults.txt
 	@echo "power_split rejected the bad table for all $$(wc -l < $(POWER_CASE)/expected_faults.txt) expected reasons"
+
+# CLOCK POWER
+# The power of a stage by group at the typical corner, on wires estimated from its placement, with
+# the sign-off's activity of the workload on every pin whose name still holds.
+POWER_STAGE ?= cts
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+.PHONY: clock-power
+clock-power: $(call checkpoint,$(POWER_STAGE))
+	@FLOW_POWER_STAGE=$(POWER_STAGE) FLOW_POWER_ACTIVITY=$(POWER_ACTIVITY) $(call layout,flow/clock_power.tcl) \
+	    > $(BUILD)/$(POWER_STAGE)/power.log 2>&1 || (tail -20 $(BUILD)/$(POWER_STAGE)/power.log; exit 1)
+	@grep -E '^(Activity|Group|Sequential|Combinational|Clock|Macro|Total) ' $(BUILD)/$(POWER_STAGE)/power.log
 
 # EQUIVALENCE
 # The netlist of a stage before scan stitching, proved equal to the RTL with the scan enable low.
@@ -306,9 +317,9 @@ test-check-eco-floorplan: $(call checkpoint,final)
 	@echo "check_floorplan rejected the base layout's 33 south pins against the ECO pin order"
 
 check-eco-clock-tree: $(ECO_BUILD)/final/arrivals.tsv
-	python3 scripts/check_clock_tree.py --verbose $<
+	python3 scripts/check_clock_tree.py --verbose $< --cells $(ECO_BUILD)/final/clock_cells.tsv
 $(ECO_BUILD)/final/arrivals.tsv: $(ECO_DB) flow/clock_arrivals.tcl
-	@FLOW_BUILD=$(ECO_BUILD) FLOW_CLOCK_STAGE=final FLOW_CLOCK_ARRIVALS=$@ $(call layout,flow/clock_arrivals.tcl) \
+	@FLOW_BUILD=$(ECO_BUILD) FLOW_CLOCK_STAGE=final FLOW_CLOCK_ARRIVALS=$@ FLOW_CLOCK_CELLS=$(@D)/clock_cells.tsv $(call layout,flow/clock_arrivals.tcl) \
 	    > $(@D)/arrivals.log 2>&1 || (tail -20 $(@D)/arrivals.log; rm -f $@; exit 1)
 
 # The ECO may change at most 1,500 cells against the base, fill aside, and no flop, latch or

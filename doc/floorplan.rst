@@ -204,24 +204,248 @@ Clock tree
 centre, and an H-tree on Metal4 and Metal5 halves the core four times, across the width first,
 down to 16 leaf regions of 683 x 338 um. A branch longer than 400 um gets repeaters at equal
 steps, and a node that falls on a macro moves to the nearer of its long edges. The trunk and
-H-tree use ``sg13g2_buf_16`` and route at double width and spacing.
+H-tree use ``sg13g2_buf_16`` and route at double width and spacing. A branch whose half of the
+core holds no sink is left out with its repeaters.
 
-Below each leaf region's tap every free register sees six buffers, clustered by place: the
-lowest buffers each drive about six registers near each other, and the levels above share out
-the clusters with an equal fanout, never more than eight. The region's clock gates hang on a
-gate tap of their own. Each gate drives one buffer beside it, then a tree of two levels. The
-trees do not arrive together, since their spread, their loads and the gates differ, so a tree
-whose registers arrive on average more than 0.08 ns before the latest one gets another buffer
-at its root, in up to three rounds. Each SRAM's two clock pins get a buffer in front of them,
-fed from the region's tap, and more buffers at the tap until the SRAM leads the registers of its
-wrapper by 0.25 to 0.3 ns at the slow corner. ``ring_clk`` has its own tap in the ring corner
-with three levels below it, and the ring's gates two.
+Below each leaf region's tap the tree is grown from the sinks up. The registers are clustered by
+place into groups of at most eight, each with a buffer at its middle, and each level above
+groups the buffers below it in the same way until the tap can drive what is left. A region thus
+has as many levels as its sink count needs: two for most regions and three for the region of
+633 sinks. Sizes even out one level between regions but not two, so the two regions of about 60
+registers get two levels rather than one. Each buffer is first the smallest that keeps the
+transition at its loads within 0.2 ns at the slow corner (about 0.13 ns at typical), and the
+balance pass then grows a buffer whose registers arrive late and shrinks one whose registers
+arrive early, from the top level down, as far as that transition allows. No buffer is added
+for balance.
+
+Placement leaves a clock gate by its enable logic, and some gates stood up to 165 um from the
+registers that they clock. Since ``sg13g2_slgcp_1`` drives no better than ``sg13g2_buf_1``, the
+tree stage first moves each gate to the middle of its registers. A gate with at most eight
+loads then drives them directly, unless the transition at its registers stays over 0.21 ns at
+the slow corner, about 0.14 ns at typical. Such a gate gets one buffer beside it, sized with the
+leaf buffers. All gates of eight registers needed one, and 5 of 8 gates of seven and 15 of 64
+gates of six.
+A larger group gets a tree of its own after the gate, and the gate drives up to three of its
+buffers beside it in place of a single top buffer. Where the gate's transition into those
+buffers is over 0.21 ns once they are sized, a top buffer is put back beside the gate and the
+buffers return to the middle of their registers. The balance pass grows a buffer beside a gate
+only as far as the gate's transition allows. These transitions are timed with the gates' clock
+pins off their nets, so that the clock net, which has no tree yet, does not slow the gates'
+inputs. The gate's clock pin is a sink of its region's tree, one level above the depth of its
+own tree, as the gate is about as slow as a buffer. Gates are found by their master, and groups
+larger than the tree below a tap hang on the H-tree above it. Before an item hangs on a net, the
+net's loads are counted; what does not fit goes to an added buffer of the same master beside the
+net's driver, fed from the net above, so that no clock net drives more than eight loads. Each SRAM's two clock pins get an ``sg13g2_buf_16`` in front of them,
+fed by a driver of its own that hangs on the net above the region's tap. The driver starts as an
+``sg13g2_buf_1`` beside the SRAM's buffer. Where the SRAM then leads by less than its aim, the
+driver grows one size a round; where it leads by more, the driver of whatever size moves towards
+the tap in ten steps, so that its output drives more of the wire. Each round is legalized and
+timed at the slow corner, and each SRAM keeps the setting nearest its aim whose pin transition
+stays within 0.053 ns. The aims after routing are 0.27 ns for the 256x32 banks and 0.31 ns for
+the 512x32. An earlier version stepped out only the smallest driver, and ``g_tap[5]``, which led
+by 0.249 ns with an ``sg13g2_buf_1`` and 0.297 ns with an ``sg13g2_buf_2``, kept the smaller one
+under its window. The lead is taken over the
+flip-flops of the SRAM's wrapper, those behind the wrapper's own clock gates included, as the
+clock check takes it; an earlier version also averaged the gates' clock pins, which arrive early,
+and so read the lead up to 0.022 ns short. The taps take part in the
+balance pass one level above the leaf trees, since a tap of a light region was as strong as one
+of the heaviest and left its registers up to 0.1 ns early. A leaf region with fewer than ten
+items joins the region whose centre lies nearest to its items, and its branch of the H-tree is
+not built. On their own, the regions of one and two registers got two levels of single-load
+buffers and left those registers 0.3 to 0.4 ns early. ``ring_clk`` has its own tap in the ring
+corner with a tree grown in the same way, as deep as its highest gate needs, since the ring's
+port drives the tap alone.
+
+After the balance pass a trim pass moves what sizes cannot even out. Each clock gate and each
+buffer that drives registers is judged by the mean arrival of the registers below it at the slow
+corner. One more than 0.08 ns later than its clock's mean hangs on the net above its own, where
+that net has fewer than eight loads, and one more than 0.08 ns earlier gets one size smaller or
+hangs on the output of the nearest buffer beside it. A move is made only where the delay of the
+level that it takes out or adds, as timed, brings the registers nearer the mean. Each move is then
+timed, and it stays only where its registers came nearer the mean and the register spread of its
+clock did not grow. Four rounds are run, each legalized and timed. No buffer and no level is added.
+A move under an SRAM wrapper changes that SRAM's lead, and on this netlist the trim took the
+capture flops of ``g_tap[4]`` so early that even an ``sg13g2_buf_16`` driver left a lead of
+0.208 ns. Where the lead loop ends more than 0.015 ns off the aim, the trim moves under that
+wrapper are undone, latest first, and the loop runs again. On this netlist that undid six of 32
+moves, in ``g_tap[2]``, ``g_tap[4]``, ``g_bank[0]`` and ``g_bank[2]``.
+
+The tree stage estimates wires from the placement, and long clock wires are priced by the layer
+they will route on. On Metal5 the platform's capacitance gives about 0.09 fF/um at slow, while
+the routed and extracted horizontal clock wires read 0.14 to 0.16 fF/um. The gated trees that run
+along an SRAM's long edge, up to 580 um of Metal5, thus came out up to 0.13 ns late after
+routing, and the leads of the coarse buffer and ``g_bank[1]``, whose wrapper registers sit behind
+such trees, grew from 0.334 and 0.333 ns to 0.401 and 0.394 ns. The tree stage now prices Metal5
+at 1.5 times the platform's value. With that, routing still moved the leads by 0.011 ns down on
+average and by 0.030 ns down at most (``g_bank[0]``), so the loop aims above the routed aims by
+the largest drop for the 512x32, whose window has no ceiling, and by the mean for the 256x32. The
+clock check at the tree stage reads its own estimate without this correction.
 
 The project's clock check (``make check-clock-tree``) reads the arrival of the rising edge at
 every register, clock gate and SRAM clock pin at both corners, and holds the latest to 3.0 ns and
 the spread of the sinks, SRAM pins included, to 0.6 ns. Clock gates are nodes of the tree and
-are reported apart. On the extracted routed block of run 6, with the capacitance of each corner
-scaled as sign-off scales it:
+are reported apart. At the slow corner it also holds each SRAM's lead over the registers of its
+wrapper to at least 0.30 ns for the 512x32 macros and to 0.25 to 0.30 ns for the 256x32 tap
+banks, and the transition at the SRAM clock pins to 0.055 ns. Release 1.0 had 0.054 ns at worst
+there at the tree stage and 0.049 ns after routing. The check prints the tree's cells by master.
+
+These are the flow's own figures at the tree stage on the release 1.0 netlist, with wires
+estimated from the placement, not sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - This tree
+   * - Tree cells (buffers and gates)
+     - 1,433
+     - 702
+   * - ``clk`` insertion at slow (ns)
+     - 2.330
+     - 1.904
+   * - ``clk`` skew at slow, all sinks and registers (ns)
+     - 0.535 and 0.333
+     - 0.552 and 0.260
+   * - ``clk`` skew at fast, all sinks and registers (ns)
+     - 0.288 and 0.201
+     - 0.244 and 0.127
+   * - SRAM lead at slow, 512x32 (ns)
+     - 0.248 to 0.278
+     - 0.324 to 0.354
+   * - SRAM lead at slow, 256x32 (ns)
+     - 0.254 to 0.304
+     - 0.313 to 0.361
+   * - Clock power at typical (mW)
+     - 22.4
+     - 7.6
+
+With the changes above, on the release 1.0 netlist at the tree stage, the flow reads 714 tree
+cells, a register skew of 0.244 ns at slow (0.105 ns at fast), 0.509 ns over all sinks, and SRAM
+leads of 0.25 to 0.32 ns for the 256x32 banks (``g_tap[2]`` at 0.319 ns stays over its window)
+and 0.33 to 0.39 ns for the 512x32. No clock net drives more than eight loads. We did not route
+that netlist again.
+
+On the netlist with both sets of new clock gates (206 gates in all), the flow reads these
+figures, with the routed block extracted as described under timing repair. The first two
+columns are the tree before the gates were moved and buffered and before the small regions were
+joined, the last two the present tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before, tree stage
+     - Before, routed
+     - Tree stage
+     - Routed
+   * - Tree cells (buffers and gates)
+     - 823
+     - 823
+     - 835
+     - 835
+   * - ``clk`` insertion at slow (ns)
+     - 2.106
+     - 2.107
+     - 2.185
+     - 2.195
+   * - ``clk`` skew at slow, all sinks and registers (ns)
+     - 0.725 and 0.585
+     - 0.701 and 0.565
+     - 0.705 and 0.482
+     - 0.677 and 0.503
+   * - ``clk`` skew at fast, all sinks and registers (ns)
+     - 0.300 and 0.248
+     - 0.298 and 0.254
+     - 0.296 and 0.219
+     - 0.289 and 0.225
+   * - SRAM lead at slow, 512x32 (ns)
+     - 0.298 to 0.376
+     - 0.341 to 0.446
+     - 0.318 to 0.334
+     - 0.317 to 0.401
+   * - SRAM lead at slow, 256x32 (ns)
+     - 0.262 to 0.373
+     - 0.266 to 0.436
+     - 0.249 to 0.285
+     - 0.241 to 0.284
+   * - Worst clock-pin transition at typical (ns)
+     -
+     - 0.199
+     -
+     - 0.129
+
+The transition at typical is the flow's own, from the routed block timed with the typical
+libraries on the extraction at its nominal capacitance. On the clock pins it reads 0.63 to 0.66
+of the slow corner's value, so the 0.21 ns gate limit at slow stands for about 0.14 ns at
+typical. The tree cells are 206 gates, 51 ``sg13g2_buf_16``, 122 ``sg13g2_buf_8``, 120
+``sg13g2_buf_4``, 294 ``sg13g2_buf_2`` and 42 ``sg13g2_buf_1``. The 39 buffers behind gates
+outweigh the 23 top buffers that gates with trees no longer need and the three taps of the joined
+regions.
+
+The sign-off preview (slack, clocks and electrical checks only) of that routed block passed all
+three: setup +1.148 ns at slow, hold +0.070 ns at fast, clock-pin transition at typical 126 ps at
+worst with no pin over 150 ps, and port skew 0.153 ns at slow. The flow read setup +1.065 ns and
+hold +0.072 ns. Its skew over all sinks at slow was 0.677 ns after routing, over the check's
+0.6 ns, with the registers spread over 0.503 ns, and ``g_tap[5]`` led by 0.241 ns, under its
+window.
+
+With the trim pass, the Metal5 estimate and the new SRAM aims, the flow reads these figures. The
+tree stage's column is the clock check's, on the estimate without the Metal5 correction; on the
+tree stage's own estimate the skew over all sinks at slow reads 0.607 ns and over the registers
+0.418 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tree stage
+     - Routed
+   * - Tree cells (buffers and gates)
+     - 835
+     - 835
+   * - ``clk`` insertion at slow (ns)
+     - 2.059
+     - 2.051
+   * - ``clk`` skew at slow, all sinks and registers (ns)
+     - 0.586 and 0.395
+     - 0.552 and 0.415
+   * - ``clk`` skew at fast, all sinks and registers (ns)
+     - 0.281 and 0.219
+     - 0.241 and 0.192
+   * - SRAM lead at slow, 512x32 (ns)
+     - 0.308 to 0.342
+     - 0.319 to 0.358
+   * - SRAM lead at slow, 256x32 (ns)
+     - 0.261 to 0.285
+     - 0.255 to 0.286
+   * - Worst SRAM clock-pin transition at slow (ns)
+     - 0.048
+     - 0.047
+
+The check passes all 35 items on the routed block. The tree cells are 206 gates, 56
+``sg13g2_buf_16``, 115 ``sg13g2_buf_8``, 121 ``sg13g2_buf_4``, 308 ``sg13g2_buf_2`` and 29
+``sg13g2_buf_1``. The flow reads setup +0.898 ns and hold +0.074 ns on the routed block. The
+sign-off preview (slack, clocks and electrical checks only) passes all three: setup +0.966 ns at
+slow, hold +0.070 ns at fast, clock-pin transition at typical 126.75 ps at worst with no pin over
+150 ps, clock skew 0.422 ns, port skew 0.157 ns at slow and no pin over the fanout limit of eight.
+
+Two aims are still missed. The tree has 835 cells against the 750 we aimed at, which 206 gates
+leave out of reach without trading the limits above. The registers still spread over 0.415 ns
+at slow after routing, against about 0.32 ns: the trim cannot move an early group by less than a
+whole level, which overshoots, and the trim moves undone for the SRAM leads put back part of the
+spread. The skew over all sinks is 0.552 ns, within the 0.6 ns limit but over the 0.5 ns we aimed
+at. The lead of ``g_tap[5]`` is 0.255 ns, 0.005 ns inside its window, with the largest driver
+beside its buffer.
+
+Clock power comes from ``make clock-power``, which reads the sign-off's activity of the workload
+on the pins whose names still hold and estimates wires from the placement. With the activity of
+release 1.0's sign-off, whose names hold on only 65,015 of the 132,928 pins of this netlist, it
+reads 6.5 mW at the tree stage and 6.6 mW routed. That figure is not comparable with the 6.9 mW
+read before on an activity that held on 125,971 pins, which we did not have for this run.
+
+On the extracted routed block of run 6 (release 1.0), with the capacitance of each corner scaled
+as sign-off scales it:
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +482,7 @@ scaled as sign-off scales it:
      -
 
 Insertion is the late arrival with the 5% derate, and skew the spread of the arrivals midway
-between early and late. The tree has 1,416 buffers.
+between early and late. The release 1.0 tree had 1,416 buffers.
 
 Timing repair
 -------------

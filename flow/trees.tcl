@@ -128,3 +128,200 @@ proc drive {net points levels name {upper 0} {spare 0} {gate ""}} {
         incr index
     }
 }
+
+proc attach {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# The net that feeds the driver of the given net, or the net itself where a port or a cell that is
+# not a buffer drives it.
+proc net_above {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+            return [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    return $net
+}
+
+# Builds a tree from its sinks up to the root net. Items are {iterm x y height}, where height is
+# the level of the buffer that must drive the pin: 1 for a register, more for a clock gate or an
+# SRAM's buffer that takes the place of a buffer level. Each level clusters what it must drive
+# into groups of the fanout limit by place, with a buffer at the middle of each, until the root
+# can drive what is left, or as many as its capacity where the root is weak, and the tree has at
+# least the given number of levels. Items that need more
+# height than the tree reaches hang on the nets above the root. Returns the number of levels; the
+# buffers are added to leaf_cells with their level.
+proc grow {root items name {capacity 0} {least 0}} {
+    global cts block library
+    if {$capacity == 0} {
+        set capacity $cts(fanout)
+    }
+    set level 1
+    set made {}
+    while 1 {
+        set here $made
+        set at_root 0
+        foreach item $items {
+            set height [lindex $item 3]
+            if {$height == $level} {
+                lappend here $item
+            } elseif {$height == $level + 1} {
+                incr at_root
+            }
+        }
+        if {[llength $here] + $at_root <= $capacity && $level > $least} break
+        set made {}
+        set index 0
+        set groups [expr {max(1, int(ceil(double([llength $here]) / $cts(fanout))))}]
+        foreach group [split_points $here $groups $cts(fanout)] {
+            lassign [medoid $group] -> x y
+            set buffer_name "${name}_${level}_$index"
+            set inst [odb::dbInst_create $block [$library findMaster [lindex $cts(leaf_masters) 0]] $buffer_name]
+            set output [odb::dbNet_create $block "${buffer_name}_net"]
+            $output setSigType CLOCK
+            [$inst findITerm X] connect $output
+            $inst setLocation [to_dbu $x] [to_dbu $y]
+            $inst setPlacementStatus PLACED
+            foreach point $group {
+                attach [lindex $point 0] $output
+            }
+            lappend ::tree_cells $inst
+            dict set ::leaf_cells $inst $level
+            lappend made [list [$inst findITerm A] $x $y [expr {$level + 1}]]
+            incr index
+        }
+        incr level
+    }
+    foreach point $here {
+        attach [lindex $point 0] $root
+    }
+    set hung [dict create]
+    foreach item $items {
+        set net $root
+        for {set height [lindex $item 3]} {$height > $level} {incr height -1} {
+            set net [net_above $net]
+        }
+        if {[lindex $item 3] > $level} {
+            dict lappend hung $net $item
+        }
+    }
+    dict for {net hanging} $hung {
+        hang $net $hanging
+    }
+    return [expr {$level - 1}]
+}
+
+proc load_count {net} {
+    llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+}
+
+# Hangs items on a net above a tree without taking it past the fanout limit. The items nearest
+# the net's driver take the room that is left, and the rest go to added buffers of the driver's
+# master beside it, fed from the net above the driver, so that they keep their height.
+proc hang {net items} {
+    global cts
+    set room [expr {max(0, $cts(fanout) - [load_count $net])}]
+    if {[llength $items] <= $room} {
+        foreach item $items {
+            attach [lindex $item 0] $net
+        }
+        return
+    }
+    set above [net_above $net]
+    set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
+    if {$above eq $net} {
+        error "clock net [$net getName] has room for $room of [llength $items] items and no buffer above it"
+    }
+    lassign [$driver getLocation] x y
+    set x [microns $x]
+    set y [microns $y]
+    set sorted [lsort -real -index 0 [lmap item $items {
+        list [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}] $item
+    }]]
+    set sorted [lmap entry $sorted { lindex $entry 1 }]
+    foreach item [lrange $sorted 0 $room-1] {
+        attach [lindex $item 0] $net
+    }
+    set rest [lrange $sorted $room end]
+    set added {}
+    set index [llength [lsearch -all -glob [lmap inst $::tree_cells { $inst getName }] "[$driver getName]_extra_*"]]
+    foreach group [split_points $rest [expr {int(ceil(double([llength $rest]) / $cts(fanout)))}] $cts(fanout)] {
+        set output [tree_buffer "[$driver getName]_extra_$index" [[$driver getMaster] getName] $x $y $above]
+        set buffer [lindex $::tree_cells end]
+        [$buffer findITerm A] disconnect
+        $output setSigType CLOCK
+        foreach item $group {
+            attach [lindex $item 0] $output
+        }
+        lappend added [list [$buffer findITerm A] $x $y]
+        incr index
+    }
+    puts [format "Clock net %s: %d items hung, %d on %d added buffers" [$net getName] [llength $items] [llength $rest] [llength $added]]
+    hang $above $added
+}
+
+proc load_pins {inst} {
+    set pins {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $pins
+}
+
+# The slowest transition at the buffer's loads over both corners, which is the slow one's.
+proc load_slew {inst} {
+    tcl::mathfunc::max 0 {*}[lmap pin [load_pins $inst] { get_property $pin slew_max }]
+}
+
+proc iterm_slew {iterm} {
+    get_property [get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"] slew_max
+}
+
+proc resize {inst step} {
+    global cts library
+    set index [expr {[lsearch -exact $cts(leaf_masters) [[$inst getMaster] getName]] + $step}]
+    if {$index < 0 || $index >= [llength $cts(leaf_masters)]} {
+        return 0
+    }
+    $inst swapMaster [$library findMaster [lindex $cts(leaf_masters) $index]]
+    return 1
+}
+
+# Each buffer grows one size at a time until the transition at its loads meets the limit.
+proc size_for_slew {insts} {
+    global cts
+    for {set round 0} {$round < [llength $cts(leaf_masters)]} {incr round} {
+        estimate_parasitics -placement
+        set grown 0
+        foreach inst $insts {
+            if {[load_slew $inst] > $cts(leaf_slew) && [resize $inst 1]} {
+                incr grown
+            }
+        }
+        if {$grown == 0} break
+    }
+}
+
+# The levels that grow would build for the items, counted without placing them.
+proc levels_needed {items {capacity 0}} {
+    global cts
+    if {$capacity == 0} {
+        set capacity $cts(fanout)
+    }
+    set heights [lmap item $items { lindex $item 3 }]
+    set level 1
+    set made 0
+    while 1 {
+        set here [expr {$made + [llength [lsearch -all -exact $heights $level]]}]
+        if {$here + [llength [lsearch -all -exact $heights [expr {$level + 1}]]] <= $capacity} break
+        set made [expr {int(ceil(double($here) / $cts(fanout)))}]
+        incr level
+    }
+    expr {$level - 1}
+}
