@@ -189,6 +189,30 @@ clock-power: $(call checkpoint,$(POWER_STAGE))
 	    > $(BUILD)/$(POWER_STAGE)/power.log 2>&1 || (tail -20 $(BUILD)/$(POWER_STAGE)/power.log; exit 1)
 	@grep -E '^(Activity|Group|Sequential|Combinational|Clock|Macro|Total) ' $(BUILD)/$(POWER_STAGE)/power.log
 
+# DELAY CELLS
+# The routed netlist's delay cells by the class of path that each serves and by master.
+DELAY_NETLIST ?= $(BUILD)/final/$(TOP).v
+DELAY_VIEWS := --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach master,$(SRAM_MASTERS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)
+.PHONY: delay-cells test-delay-cells
+delay-cells:
+	python3 scripts/delay_cells.py $(DELAY_NETLIST) $(DELAY_VIEWS)
+
+# The count must refuse a netlist with a broken statement, an unknown master, a pin its master does
+# not have, chains that cannot be traced, and a netlist without delay cells, each for its own reason.
+DELAY_CASE := tests/cases/delay
+test-delay-cells:
+	@mkdir -p $(BUILD)/delay-cells-bad
+	@for netlist in $$(cut -d' ' -f1 $(DELAY_CASE)/expected_faults.txt | sort -u); do \
+	    if python3 scripts/delay_cells.py $(DELAY_CASE)/$$netlist.v $(DELAY_VIEWS) > $(BUILD)/delay-cells-bad/$$netlist.txt; then \
+	        echo "delay_cells counted the bad netlist $$netlist"; exit 1; \
+	    fi; \
+	done
+	@while read -r netlist fault; do \
+	    grep -qF -- "$$fault" $(BUILD)/delay-cells-bad/$$netlist.txt || { echo "delay_cells missed on $$netlist: $$fault"; exit 1; }; \
+	done < $(DELAY_CASE)/expected_faults.txt
+	@echo "delay_cells refused both bad netlists for all $$(wc -l < $(DELAY_CASE)/expected_faults.txt) expected reasons"
+
 # EQUIVALENCE
 # The netlist of a stage before scan stitching, proved equal to the RTL with the scan enable low.
 EQUIVALENCE_STAGE ?= place_global
