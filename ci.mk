@@ -3,7 +3,8 @@
 # counts them.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := ci-signoff ci-model ci-flow check-floorplan test-check-floorplan test-check-handoff xcheck-rtl xcheck-netlist \
-    test-xcheck-fails scan-shift test-scan-shift-fails gate-check test-gate-check-fails equivalence ci-early
+    test-xcheck-fails scan-shift test-scan-shift-fails gate-check test-gate-check-fails test-check-clock-tree \
+    test-delay-cells test-power-split equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
