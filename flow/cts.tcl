@@ -593,7 +593,7 @@ for {set round 0} {$round < $cts(trim_rounds)} {incr round} {
             set arrivals $trial_arrivals
             set means $trial_means
             set spreads $trial_spreads
-            lappend trim_kept [list $inst $change $net]
+            lappend trim_kept [list $inst $change $net [expr {$change eq "size" ? "smaller" : ($off > 0 ? "up" : "down")}]]
             incr kept
         } else {
             if {$change eq "net"} {
@@ -615,15 +615,25 @@ for {set round 0} {$round < $cts(trim_rounds)} {incr round} {
 }
 
 # SRAM LEAD
-# An SRAM with a driver of its own gets the smallest driver whose lead reaches its aim at the slow
-# corner, from sg13g2_buf_1 up. Where the driver beside the SRAM's buffer leads by more, the
-# driver moves towards the tap in steps, so that its output drives more of the wire. A driver that
-# has grown steps out too: one size apart the lead moved by about 0.05 ns, and an SRAM whose aim
-# fell between two sizes kept the smaller one under its window.
-# Each takes the setting whose lead comes nearest the aim, and none that leaves the transition at
-# the SRAM's clock pins over the limit. Each round is legalized before it is timed, since
-# legalization moved leads by up to 0.02 ns. An SRAM without
-# one that leads by less than its window gets a larger buffer.
+# Each SRAM's lead over its wrapper's registers at the slow corner is set after the trim, which
+# may have moved the wrapper's registers by a level. An SRAM with a driver of its own starts from
+# sg13g2_buf_1 beside its buffer. Where it leads by less than its aim, the driver grows a size at a
+# time. Where it leads by more, the driver moves towards the tap in steps, so that its output
+# drives more of the wire; a driver that has grown steps out too, since one size apart the lead
+# moved by about 0.05 ns. Where the largest driver beside the buffer still leads by less than
+# its aim, by more than the reach slack, the driver hangs on the net above its own and starts from
+# the smallest size; on a full net it gets an added buffer of its own. Where a driver at its last
+# step leads by more, a buffer of its own shrinks. Where the smallest driver still does, the driver
+# gets a buffer of its own between it and its net, of the largest size, which then shrinks, and
+# after that hangs on the nearest net below its own that has room. A driver that has moved one
+# way does not move back. Each takes the setting that it has tried whose lead came nearest the
+# aim, and none that leaves the transition at the SRAM's clock pins over the limit. Each round is
+# legalized before it is timed, since legalization moved leads by up to 0.02 ns.
+# A tree level is 0.1 to 0.25 ns at slow, more than the 0.05 ns window of the 256x32 SRAMs, and
+# the driver's sizes and steps did not always bridge it: g_tap[5] led by 0.224 ns at most on its
+# net and 0.326 ns at least on the net above, around an aim of 0.281 ns. The buffers of its own
+# fill that gap.
+
 # Moves a driver the given number of steps from beside its SRAM's buffer towards the tap.
 proc set_driver_step {driver path step} {
     global cts
@@ -652,103 +662,272 @@ proc sram_lead {buffer} {
     set slew [tcl::mathfunc::max {*}[lmap pin [get_pins "$sram_name/A_CLK $sram_name/B_CLK"] { get_property $pin slew_max }]]
     list $sram $wrapper $lead $slew
 }
-# A trim move can take a wrapper's registers so early, or so late, that no driver setting brings
-# the SRAM's lead near its aim. The trim moves under such a wrapper are then undone, latest first,
-# until the lead comes near the aim or passes it, and the loop runs once more from the start.
-set redo {}
-foreach pass {1 2} {
-    if {$pass == 2 && [llength $redo] == 0} break
-    dict for {buffer driver} $sram_drivers {
-        set_driver_step $driver [dict get $sram_paths $buffer] 0
+
+proc sram_aim {sram} {
+    set master [[$sram getMaster] getName]
+    expr {[dict get $::cts(sram_aim) $master] + [dict get $::cts(sram_route_offset) $master]}
+}
+
+# The cell whose input net sets an SRAM's height in the tree: its driver, or its buffer.
+proc sram_unit {buffer} {
+    expr {[dict exists $::sram_drivers $buffer] ? [dict get $::sram_drivers $buffer] : $buffer}
+}
+
+# The output nets of the tree buffers that the net drives, with room under the fanout limit,
+# nearest the point first. SRAM buffers and drivers are left out, since their nets serve one SRAM.
+proc nets_below {net x y} {
+    global cts
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [$inst findITerm X] eq "NULL" || [string match clk_sram_* [$inst getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {[load_count $output] >= $cts(fanout)} continue
+        lassign [$inst getLocation] other_x other_y
+        lappend found [list [expr {abs([microns $other_x] - $x) + abs([microns $other_y] - $y)}] $output]
     }
-    dict for {buffer driver} $sram_drivers {
-        $driver swapMaster [$library findMaster [lindex $cts(leaf_masters) 0]]
+    lmap entry [lsort -real -index 0 $found] { lindex $entry 1 }
+}
+
+# A driver that has changed nets steps out towards the driver of its new net.
+proc follow_net {buffer} {
+    global sram_paths
+    set source [driver_of [[[sram_unit $buffer] findITerm A] getNet]]
+    lassign [$source getLocation] x y
+    dict set sram_paths $buffer [list {*}[lrange [dict get $sram_paths $buffer] 0 1] [microns $x] [microns $y]]
+}
+
+# Puts an SRAM's driver, or its buffer, back to a setting that it has tried.
+proc restore_setting {buffer setting} {
+    global library sram_drivers sram_paths steps cts
+    lassign $setting gap lead net master step path own_master
+    set unit [sram_unit $buffer]
+    set input [$unit findITerm A]
+    if {[$input getNet] ne $net} {
+        if {[load_count $net] < $cts(fanout)} {
+            attach $input $net
+        } else {
+            lassign [$unit getLocation] x y
+            hang $net [list [list $input [microns $x] [microns $y]]]
+        }
     }
-    set settled {}
-    set last_leads [dict create]
-    set steps [dict create]
-    for {set round 0} {$round <= [llength $cts(leaf_masters)] + $cts(sram_steps)} {incr round} {
+    $unit swapMaster [$library findMaster $master]
+    if {$own_master ne "" && [own_buffer $unit] ne ""} {
+        [own_buffer $unit] swapMaster [$library findMaster $own_master]
+    }
+    if {[dict exists $sram_drivers $buffer]} {
+        dict set sram_paths $buffer $path
+        set_driver_step $unit $path $step
+        dict set steps $buffer $step
+    }
+}
+
+# The buffer that an SRAM's driver hangs on where it drives nothing else, as the buffers that
+# hang adds beside a full net do.
+proc own_buffer {unit} {
+    set net [[$unit findITerm A] getNet]
+    set source [driver_of $net]
+    if {$source eq "" || [load_count $net] != 1 || ![string match *_extra_* [$source getName]]} {
+        return ""
+    }
+    return $source
+}
+
+proc tried_best {buffer} {
+    lindex [lsort -real -index 0 [dict get $::tried $buffer]] 0
+}
+
+# Goes back to the setting tried whose lead came nearest the aim, where it beats the present one.
+proc set_best {buffer wrapper lead aim} {
+    set best [tried_best $buffer]
+    if {$best eq "" || [lindex $best 0] >= abs($lead - $aim) - 0.002} {
+        return 0
+    }
+    restore_setting $buffer $best
+    puts [format "SRAM %s: back to the %s on %s %d steps out, lead %.3f ns" $wrapper \
+        [lindex $best 3] [[lindex $best 2] getName] [lindex $best 4] [lindex $best 1]]
+    return 1
+}
+
+# Sets the lead of the given SRAM buffers. Moves are made at the end of a round, one driver at a
+# time, so that each driver hung on a full net gets an added buffer of its own.
+proc settle_leads {buffers} {
+    global cts library sram_buffers sram_drivers sram_paths steps tried moved hung_on deepened
+    foreach buffer $buffers {
+        set unit [sram_unit $buffer]
+        if {[dict exists $sram_drivers $buffer]} {
+            set_driver_step $unit [dict get $sram_paths $buffer] 0
+            $unit swapMaster [$library findMaster [lindex $cts(leaf_masters) 0]]
+        }
+        dict set steps $buffer 0
+        dict set tried $buffer {}
+        dict set moved $buffer ""
+        dict unset deepened $buffer
+        dict unset hung_on $buffer
+    }
+    set settled [lmap buffer $sram_buffers { if {$buffer in $buffers} continue; set buffer }]
+    set rounds [expr {6 * ([llength $cts(leaf_masters)] + $cts(sram_steps))}]
+    for {set round 0} {$round <= $rounds} {incr round} {
         detailed_placement
         estimate_parasitics -placement
         set changed 0
+        set hangs [dict create]
         foreach buffer $sram_buffers {
             lassign [sram_lead $buffer] sram wrapper lead slew
-            set master [[$sram getMaster] getName]
-            lassign [dict get $cts(sram_window) $master] least most
-            if {[dict exists $sram_drivers $buffer]} {
-                set driver [dict get $sram_drivers $buffer]
-                set step [expr {[dict exists $steps $buffer] ? [dict get $steps $buffer] : 0}]
-                puts [format "SRAM %-45s leads its registers by %.3f ns with a %s driver %d steps out, pin transition %.3f ns" \
-                    $wrapper $lead [[$driver getMaster] getName] $step $slew]
-                if {$buffer in $settled} continue
-                set aim [expr {[dict get $cts(sram_aim) $master] + [dict get $cts(sram_route_offset) $master]}]
-                if {$slew > $cts(sram_slew) && $step > 0} {
-                    set_driver_step $driver [dict get $sram_paths $buffer] [expr {$step - 1}]
-                    dict set steps $buffer [expr {$step - 1}]
-                    lappend settled $buffer
-                    incr changed
-                } elseif {$slew > $cts(sram_slew) || ($lead < $aim && $step == 0)} {
-                    if {[resize $driver 1]} {
-                        if {$slew <= $cts(sram_slew)} {
-                            dict set last_leads $buffer $lead
-                        }
-                        incr changed
-                    } else {
-                        lappend settled $buffer
-                    }
-                } elseif {$lead > $aim && $step < $cts(sram_steps)} {
-                    set_driver_step $driver [dict get $sram_paths $buffer] [expr {$step + 1}]
-                    dict set steps $buffer [expr {$step + 1}]
-                    dict set last_leads $buffer $lead
-                    incr changed
-                } else {
-                    if {[dict exists $last_leads $buffer] && abs($aim - [dict get $last_leads $buffer]) < abs($lead - $aim)} {
-                        if {$step > 0} {
-                            set_driver_step $driver [dict get $sram_paths $buffer] [expr {$step - 1}]
-                            dict set steps $buffer [expr {$step - 1}]
-                        } else {
-                            resize $driver -1
-                        }
-                        incr changed
-                    }
-                    lappend settled $buffer
-                }
+            set unit [sram_unit $buffer]
+            set master [[$unit getMaster] getName]
+            set step [dict get $steps $buffer]
+            set input [$unit findITerm A]
+            set net [$input getNet]
+            puts [format "SRAM %-45s leads its registers by %.3f ns with a %s %s %d steps out on %s, pin transition %.3f ns" \
+                $wrapper $lead $master [expr {$unit eq $buffer ? "buffer" : "driver"}] $step [$net getName] $slew]
+            if {$buffer in $settled} continue
+            set aim [sram_aim $sram]
+            if {$slew <= $cts(sram_slew)} {
+                set path [expr {[dict exists $sram_paths $buffer] ? [dict get $sram_paths $buffer] : {}}]
+                set own [own_buffer $unit]
+                set own_master [expr {$own eq "" ? "" : [[$own getMaster] getName]}]
+                dict lappend tried $buffer [list [expr {abs($lead - $aim)}] $lead $net $master $step $path $own_master]
+            }
+            set smallest [expr {$master eq [lindex $cts(leaf_masters) 0]}]
+            set last_step [expr {$unit eq $buffer || $step == $cts(sram_steps)}]
+            lassign [$unit getLocation] x y
+            set place [list $input [microns $x] [microns $y]]
+            set own [own_buffer $unit]
+            if {$slew > $cts(sram_slew) && $step > 0} {
+                set_driver_step $unit [dict get $sram_paths $buffer] [expr {$step - 1}]
+                dict set steps $buffer [expr {$step - 1}]
+                lappend settled $buffer
+                incr changed
                 continue
             }
-            puts [format "SRAM %-45s leads its registers by %.3f ns, pin transition %.3f ns" $wrapper $lead $slew]
-            if {$buffer in $settled} continue
-            if {$lead < $least && [resize $buffer 1]} {
+            if {$slew > $cts(sram_slew) || ($lead < $aim && $step == 0)} {
+                if {[resize $unit 1]} {
+                    incr changed
+                    continue
+                }
+                set above [net_above $net]
+                if {$slew <= $cts(sram_slew) && $lead < $aim - $cts(sram_reach_slack) && [dict get $moved $buffer] ne "down" \
+                    && $above ne $net} {
+                    dict lappend hangs $above $place
+                    dict set hung_on $buffer $above
+                    dict set moved $buffer up
+                    incr changed
+                    continue
+                }
+            } elseif {$lead > $aim && !$last_step} {
+                set_driver_step $unit [dict get $sram_paths $buffer] [expr {$step + 1}]
+                dict set steps $buffer [expr {$step + 1}]
                 incr changed
-            } else {
-                lappend settled $buffer
+                continue
+            } elseif {$lead > $aim && $last_step && $own ne "" && [resize $own -1]} {
+                incr changed
+                continue
+            } elseif {$lead > $aim + $cts(sram_reach_slack) && $smallest && ![dict exists $deepened $buffer]} {
+                set lower [tree_buffer "[$unit getName]_extra_0" [lindex $cts(leaf_masters) end] {*}[lrange $place 1 2] $net]
+                attach $input $lower
+                set_driver_step $unit [dict get $sram_paths $buffer] 0
+                dict set steps $buffer 0
+                dict set deepened $buffer 1
+                dict set moved $buffer down
+                puts [format "SRAM %s: %s hangs down on a buffer of its own on %s" $wrapper [$unit getName] [$net getName]]
+                incr changed
+                continue
+            } elseif {$lead > $aim + $cts(sram_reach_slack) && $smallest && [dict get $moved $buffer] ne "up"} {
+                set from [expr {[dict exists $hung_on $buffer] ? [dict get $hung_on $buffer] : \
+                    ($own ne "" ? [[$own findITerm A] getNet] : $net)}]
+                set below [lindex [nets_below $from {*}[lrange $place 1 2]] 0]
+                if {$below ne ""} {
+                    dict lappend hangs $below $place
+                    dict set moved $buffer down
+                    incr changed
+                    continue
+                }
+            }
+            if {[set_best $buffer $wrapper $lead $aim]} {
+                incr changed
+            }
+            lappend settled $buffer
+        }
+        # Hung drivers start again from the smallest size beside their buffers, and step out
+        # towards the driver of their new net.
+        dict for {net places} $hangs {
+            foreach place $places {
+                hang $net [list $place]
+                set unit [[lindex $place 0] getInst]
+                set buffer [lindex [lmap buffer $sram_buffers { if {[sram_unit $buffer] ne $unit} continue; set buffer }] 0]
+                $unit swapMaster [$library findMaster [lindex $cts(leaf_masters) 0]]
+                dict set steps $buffer 0
+                if {$unit ne $buffer} {
+                    follow_net $buffer
+                    set_driver_step $unit [dict get $sram_paths $buffer] 0
+                }
+                puts [format "SRAM %s: %s hangs %s on %s" [lindex [sram_lead $buffer] 1] [$unit getName] \
+                    [dict get $moved $buffer] [[[lindex $place 0] getNet] getName]]
             }
         }
         if {$changed == 0} break
     }
-    if {$pass == 2} break
-    foreach buffer $sram_buffers {
-        lassign [sram_lead $buffer] sram wrapper lead slew
-        set master [[$sram getMaster] getName]
-        set aim [expr {[dict get $cts(sram_aim) $master] + [dict get $cts(sram_route_offset) $master]}]
-        set missed [expr {$lead - $aim}]
-        if {abs($missed) <= $cts(sram_reach_slack)} continue
-        set wrapper_pins [lmap pin [dict get $wrapper_registers $wrapper] { get_full_name $pin }]
-        foreach move [lreverse $trim_kept] {
-            lassign $move inst change old
-            if {[llength [lmap pin [dict get $trim_below $inst] { if {$pin ni $wrapper_pins} continue; set pin }]] == 0} continue
-            if {$change eq "net"} {
-                attach [unit_input $inst] $old
-            } else {
-                resize $inst 1
-            }
-            set trim_kept [lsearch -all -inline -not -exact $trim_kept $move]
-            estimate_parasitics -placement
-            lassign [sram_lead $buffer] sram wrapper lead slew
-            puts [format "SRAM %s: trim move of %s undone, lead %.3f ns" $wrapper [$inst getName] $lead]
-            if {abs($lead - $aim) <= $cts(sram_reach_slack) || ($lead - $aim) * $missed < 0} break
+    drop_idle_buffers
+}
+
+# Buffers that a move left without loads.
+proc drop_idle_buffers {} {
+    global tree_cells leaf_cells
+    set dropped 1
+    while {$dropped} {
+        set dropped 0
+        foreach inst $tree_cells {
+            set output [[$inst findITerm X] getNet]
+            if {[load_count $output] > 0} continue
+            set tree_cells [lsearch -all -inline -not -exact $tree_cells $inst]
+            dict unset leaf_cells $inst
+            puts "Clock buffer [$inst getName]: no loads left, removed"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            set dropped 1
+            break
         }
-        lappend redo $buffer
     }
+}
+
+set steps [dict create]
+set tried [dict create]
+set moved [dict create]
+set hung_on [dict create]
+set deepened [dict create]
+settle_leads $sram_buffers
+
+# LAST RESORT
+# Where no setting brings an SRAM's lead into its window, the trim moves under its wrapper that
+# took the lead out, up where it is short and down or smaller where it is long, are undone,
+# latest first, until the lead is inside, and its lead is set again. Each is printed, since it
+# gives up register skew for the lead.
+set redo {}
+foreach buffer $sram_buffers {
+    lassign [sram_lead $buffer] sram wrapper lead slew
+    lassign [dict get $cts(sram_window) [[$sram getMaster] getName]] least most
+    if {$lead >= $least && $lead <= $most} continue
+    set wrapper_pins [lmap pin [dict get $wrapper_registers $wrapper] { get_full_name $pin }]
+    foreach move [lreverse $trim_kept] {
+        lassign $move inst change old direction
+        if {($lead < $least) != ($direction eq "up")} continue
+        if {[llength [lmap pin [dict get $trim_below $inst] { if {$pin ni $wrapper_pins} continue; set pin }]] == 0} continue
+        if {$change eq "net"} {
+            attach [unit_input $inst] $old
+        } else {
+            resize $inst 1
+        }
+        set trim_kept [lsearch -all -inline -not -exact $trim_kept $move]
+        estimate_parasitics -placement
+        lassign [sram_lead $buffer] sram wrapper lead slew
+        puts [format "SRAM %s: last resort, trim move of %s undone, lead %.3f ns" $wrapper [$inst getName] $lead]
+        if {$lead >= $least && $lead <= $most} break
+    }
+    lappend redo $buffer
+}
+if {[llength $redo] > 0} {
+    settle_leads $redo
 }
 
 # PLACEMENT

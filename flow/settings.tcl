@@ -111,9 +111,9 @@ set cts(sram_route_offset) {
     RM_IHPSG13_2P_512x32_c2_bm_bist 0.030
     RM_IHPSG13_2P_256x32_c2_bm_bist 0.011
 }
-set cts(sram_reach_slack) 0.015          ;# lead off its aim, ns, beyond which trim moves in the wrapper are undone
 set cts(sram_steps) 10                   ;# steps of a driver from its SRAM's buffer towards the tap
 set cts(sram_reach) 1.0                  ;# share of the way to the tap that the last step reaches
+set cts(sram_reach_slack) 0.015          ;# lead off its aim, ns, beyond which a driver changes nets
 set cts(sram_slew) 0.053                 ;# at an SRAM's clock pins at the slow corner, ns; the check allows 0.055
 set cts(leaf_buffers) {sg13g2_buf_8 sg13g2_buf_16}   ;# reset tree, from the pins up, the last for all above
 set cts(fanout) 8                        ;# the library's fanout limit binds clock nets too
