@@ -241,7 +241,17 @@ fed by a driver of its own that hangs on the net above the region's tap. The dri
 driver grows one size a round; where it leads by more, the driver of whatever size moves towards
 the tap in ten steps, so that its output drives more of the wire. Each round is legalized and
 timed at the slow corner, and each SRAM keeps the setting nearest its aim whose pin transition
-stays within 0.053 ns. The aims after routing are 0.27 ns for the 256x32 banks and 0.31 ns for
+stays within 0.053 ns. Where the largest driver beside the buffer still leads by more than
+0.015 ns less than the aim, the driver hangs on the net above its own and starts again from the
+smallest size; on a full net it gets an added buffer of its own beside the net's driver, so that
+no net drives more than eight loads. Where a driver at its last step leads by more than the aim,
+such a buffer shrinks. Where the smallest driver still leads by more than 0.015 ns over the aim,
+the driver gets a buffer of its own between it and its net, which starts at ``sg13g2_buf_16``
+and shrinks, and after that hangs on the nearest net below that has room. A driver that has
+moved up does not move down, and the other way round. A tree level is 0.1 to 0.25 ns at slow,
+more than the 0.05 ns window of the 256x32 banks, and sizes and steps alone did not bridge it:
+``g_tap[5]`` led by 0.224 ns at most on its net and by 0.326 ns at least on the net above, around
+an aim of 0.281 ns. The buffers of its own fill that gap. The aims after routing are 0.27 ns for the 256x32 banks and 0.31 ns for
 the 512x32. An earlier version stepped out only the smallest driver, and ``g_tap[5]``, which led
 by 0.249 ns with an ``sg13g2_buf_1`` and 0.297 ns with an ``sg13g2_buf_2``, kept the smaller one
 under its window. The lead is taken over the
@@ -263,12 +273,15 @@ that net has fewer than eight loads, and one more than 0.08 ns earlier gets one 
 hangs on the output of the nearest buffer beside it. A move is made only where the delay of the
 level that it takes out or adds, as timed, brings the registers nearer the mean. Each move is then
 timed, and it stays only where its registers came nearer the mean and the register spread of its
-clock did not grow. Four rounds are run, each legalized and timed. No buffer and no level is added.
-A move under an SRAM wrapper changes that SRAM's lead, and on this netlist the trim took the
-capture flops of ``g_tap[4]`` so early that even an ``sg13g2_buf_16`` driver left a lead of
-0.208 ns. Where the lead loop ends more than 0.015 ns off the aim, the trim moves under that
-wrapper are undone, latest first, and the loop runs again. On this netlist that undid six of 32
-moves, in ``g_tap[2]``, ``g_tap[4]``, ``g_bank[0]`` and ``g_bank[2]``.
+clock did not grow. Four rounds are run, each legalized and timed. The trim adds no buffer and
+no level. It moves gates and buffers inside the SRAM wrappers as elsewhere, and the SRAM lead loop
+runs after it, so that each SRAM follows its wrapper's registers. An earlier version undid the
+trim moves under a wrapper whose lead the loop could not reach. On the netlist with
+``u_input.u_round_gate`` it undid the moves of the capture and read gates of ``g_tap[4]`` and
+``g_tap[5]`` and of one leaf buffer, and left the read flops of ``g_tap[5]`` at 2.09 to 2.15 ns
+after routing. The undo is now a last resort, for an SRAM whose lead no setting brings into its
+window. It undoes only the moves that took the lead out, up where the lead is short and down or
+smaller where it is long, and it prints each. On this netlist it undoes nothing.
 
 The tree stage estimates wires from the placement, and long clock wires are priced by the layer
 they will route on. On Metal5 the platform's capacitance gives about 0.09 fF/um at slow, while
@@ -437,6 +450,91 @@ whole level, which overshoots, and the trim moves undone for the SRAM leads put 
 spread. The skew over all sinks is 0.552 ns, within the 0.6 ns limit but over the 0.5 ns we aimed
 at. The lead of ``g_tap[5]`` is 0.255 ns, 0.005 ns inside its window, with the largest driver
 beside its buffer.
+
+The netlist with ``u_input.u_round_gate``, one more gate of eight registers, broke that tree.
+The same scripts read the skew over all sinks at 0.735 ns at slow after routing, and the lead of
+``g_tap[2]`` at 0.300 ns, at the edge of its window. With the lead loop moving drivers between
+nets and no trim move undone, the flow reads these figures on that netlist. The tree stage's
+column is the clock check's, on the estimate without the Metal5 correction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before, routed
+     - Tree stage
+     - Routed
+   * - Tree cells (buffers and gates)
+     - 836
+     - 840
+     - 840
+   * - ``clk`` insertion at slow (ns)
+     - 2.258
+     - 2.090
+     - 2.128
+   * - ``clk`` skew at slow, all sinks and registers (ns)
+     - 0.735 and 0.575
+     - 0.631 and 0.412
+     - 0.614 and 0.458
+   * - ``clk`` skew at fast, all sinks and registers (ns)
+     - 0.322 and 0.276
+     - 0.306 and 0.228
+     - 0.270 and 0.225
+   * - SRAM lead at slow, 512x32 (ns)
+     - 0.313 to 0.336
+     - 0.303 to 0.323
+     - 0.320 to 0.348
+   * - SRAM lead at slow, 256x32 (ns)
+     - 0.262 to 0.300
+     - 0.250 to 0.260
+     - 0.244 to 0.278
+   * - Worst SRAM clock-pin transition at slow (ns)
+     - 0.044
+     - 0.049
+     - 0.046
+
+The tree cells are 207 gates, 64 ``sg13g2_buf_16``, 119 ``sg13g2_buf_8``, 125 ``sg13g2_buf_4``,
+297 ``sg13g2_buf_2`` and 28 ``sg13g2_buf_1``. The drivers of ``g_tap[4]`` and ``g_tap[5]`` hang
+one net higher, on added buffers beside the tap, and the drivers of ``g_tap[2]`` and
+``g_tap[5]`` each have a buffer of their own. The flow reads setup +0.991 ns and hold +0.073 ns on
+the routed block, and the router leaves no DRC violation.
+
+The sign-off preview (slack, clocks and electrical checks only) of this routed block passes all
+three: setup +1.078 ns at slow, hold +0.058 ns at fast, clock-pin transition at typical 123.25 ps
+at worst with no pin over 150 ps, clock skew 0.451 ns, port skew 0.166 ns at slow and no pin over
+the fanout limit of eight.
+
+We ran the tree stage twice more on the same placement, to see whether the result rests on a
+lucky setting. The clock check reads these figures at slow at the tree stage. We did not route
+these two runs, and we kept the settings above, which the runs give no reason to change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Skew, all sinks (ns)
+     - Skew, registers (ns)
+     - 256x32 leads (ns)
+   * - Settings above
+     - 0.631
+     - 0.412
+     - 0.250 to 0.260
+   * - Trim tolerance 0.07 ns (0.08)
+     - 0.631
+     - 0.412
+     - 0.250 to 0.260
+   * - Balance tolerance 0.035 ns (0.03)
+     - 0.609
+     - 0.412
+     - 0.249 to 0.261
+
+The routed block still fails the clock check in three items. The skew over all sinks is
+0.614 ns at slow, from the clock pins of the coarse buffer at 1.413 ns to the result flops of the
+engine at 2.027 ns. The registers spread over 0.458 ns, and the coarse buffer leads its early
+wrapper registers by 0.348 ns. The leads of ``g_tap[2]`` and ``g_tap[5]`` are 0.244 ns, under
+their window. The loop read 0.270 and 0.278 ns for them at the tree stage. Routing took the leads
+of the SRAMs whose drivers have buffers of their own 0.026 and 0.034 ns lower, against 0.003 to
+0.011 ns for the others, more than the 0.011 ns that the loop allows for.
 
 Clock power comes from ``make clock-power``, which reads the sign-off's activity of the workload
 on the pins whose names still hold and estimates wires from the placement. With the activity of
