@@ -471,9 +471,10 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
 # net has room under the fanout limit. One earlier shrinks a size where the transition allows,
 # and otherwise hangs on the output of the nearest buffer beside it that has room. A move is
 # made only where the delay of the level that it takes out or adds, as timed, brings the
-# registers nearer the mean. A gate's own output takes no more loads, and no buffer is left
-# without loads. Each move is timed and stays only where its registers came nearer the mean and
-# the clock's register spread did not grow; each round is then legalized and timed again.
+# registers nearer the mean by the trim gain. A gate's own output takes no more loads, and no
+# buffer is left without loads. Each move is timed and stays only where its registers came nearer
+# the mean by the trim gain and the clock's register spread did not grow; each round is then
+# legalized and timed again.
 proc clock_of_inst {inst} {
     expr {[string match ring_* [$inst getName]] || ([dict exists $::gate_clocks $inst] && \
         [dict get $::gate_clocks $inst] eq $::ring_net) ? "ring_clk" : "clk"}
@@ -578,7 +579,7 @@ for {set round 0} {$round < $cts(trim_rounds)} {incr round} {
             }
         }
         if {$change eq ""} {
-            if {abs($predicted) > abs($off) - 0.02} continue
+            if {abs($predicted) > abs($off) - $cts(trim_gain)} continue
             attach $input $target
             set change net
         }
@@ -589,7 +590,7 @@ for {set round 0} {$round < $cts(trim_rounds)} {incr round} {
         set wider [expr {[dict get $trial_spreads clk] > [dict get $spreads clk] + 0.0005 || \
             [dict get $trial_spreads ring_clk] > [dict get $spreads ring_clk] + 0.0005}]
         set verdict kept
-        if {abs($now) < abs($off) && !$wider} {
+        if {abs($now) < abs($off) - $cts(trim_gain) && !$wider} {
             set arrivals $trial_arrivals
             set means $trial_means
             set spreads $trial_spreads

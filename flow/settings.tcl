@@ -88,6 +88,10 @@ set cts(balance_tolerance) 0.03          ;# ns
 set cts(balance_rounds) 2
 set cts(trim_tolerance) 0.08             ;# ns, about half a buffer level at slow
 set cts(trim_rounds) 4
+# A trim move stays only where it brings its registers this much nearer their clock's mean, ns.
+# Routing moves a group by up to about 0.08 ns against the tree stage's estimate, so a move that
+# overshoots and barely improves ends up at the far end of the spread.
+set cts(trim_gain) 0.04
 set cts(layer_capacitance) {Metal5 1.5}  ;# routed clock wires over the platform's value
 # An SRAM's own buffer, the level of the region's tree that drives it and the driver between
 # them, if any, for its lead over the registers of its wrapper at the slow corner. The driver's
