@@ -12,7 +12,7 @@ RTL := rtl/sfb_pkg.sv $(filter-out rtl/sfb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDES := $(wildcard rtl/*.svh)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/load.tcl flow/settings.tcl $(FLOW_HOOKS) $(CONSTRAINTS)
-STAGES := floorplan scan pdn place_global scan_stitch place_detail cts repair_timing route_global route_detail hold_repair final
+STAGES := floorplan scan pdn place_global scan_stitch place_detail cts repair_timing route_global route_detail clock_trim hold_repair final
 
 # A stage depends on the content of its inputs, not on their dates: each input has a stamp that
 # changes only when the input's checksum does.
@@ -66,7 +66,8 @@ $(eval $(call stage_rule,cts,$(call checkpoint,place_detail) flow/trees.tcl))
 $(eval $(call stage_rule,repair_timing,$(call checkpoint,cts) flow/trees.tcl))
 $(eval $(call stage_rule,route_global,$(call checkpoint,repair_timing)))
 $(eval $(call stage_rule,route_detail,$(call checkpoint,route_global)))
-$(eval $(call stage_rule,hold_repair,$(call checkpoint,route_detail)))
+$(eval $(call stage_rule,clock_trim,$(call checkpoint,route_detail) flow/trees.tcl))
+$(eval $(call stage_rule,hold_repair,$(call checkpoint,clock_trim)))
 $(eval $(call stage_rule,final,$(call checkpoint,hold_repair)))
 
 # GDS

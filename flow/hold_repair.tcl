@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage route_detail
+load_stage clock_trim
 set_routing_layers -signal $routing(signal_layers) -clock $cts(tree_layers)
 set block [ord::get_db_block]
 set reports $build/hold_repair

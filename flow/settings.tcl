@@ -124,6 +124,23 @@ set cts(fanout) 8                        ;# the library's fanout limit binds clo
 set cts(fill) 0.8                        ;# share of the fanout limit that a cluster of the reset tree is planned to use
 set cts(split_slack) 0.5                 ;# a halving may move its cut this share off the middle count
 
+# CLOCK TRIM
+# Resizes of the routed tree's cells, judged on extracted parasitics. The SRAM windows lie
+# 0.005 ns inside the clock check's. The 512x32 window has a ceiling that the check does not
+# have, since a longer lead makes those SRAMs the earliest sinks.
+set clock_trim(sram_window) {
+    RM_IHPSG13_2P_512x32_c2_bm_bist {0.305 0.325}
+    RM_IHPSG13_2P_256x32_c2_bm_bist {0.255 0.295}
+}
+set clock_trim(skew) 0.57                ;# all sinks at slow, ns; the check allows 0.6
+set clock_trim(fast_skew) 0.58           ;# all sinks at fast, ns
+set clock_trim(slew) 0.21                ;# at clock pins at slow, ns; 0.15 ns at typical
+set clock_trim(rounds) 4
+set clock_trim(trials) 30                ;# groups of cells tried in a round
+set clock_trim(centring) 0.008           ;# lead off the middle of its window, ns, beyond which its SRAM's cells are tried
+set clock_trim(ends) 8                   ;# sinks at each end of the spread whose cells are tried
+set clock_trim(gain) 0.002               ;# least drop of the cost for a resize to stand
+
 # TIMING REPAIR
 set repair(setup_margin) 0.05
 set repair(hold_margin) 0.1
