@@ -536,6 +536,97 @@ their window. The loop read 0.270 and 0.278 ns for them at the tree stage. Routi
 of the SRAMs whose drivers have buffers of their own 0.026 and 0.034 ns lower, against 0.003 to
 0.011 ns for the others, more than the 0.011 ns that the loop allows for.
 
+Routing moves single groups by 0.03 to 0.08 ns against the tree stage's estimate, while the
+256x32 window is 0.05 ns wide and one size or level of the tree moves a group by about as much.
+Two changes close the check:
+
+- The trim pass keeps a move only where it brings its registers at least 0.04 ns nearer their
+  clock's mean. It had kept a move of ``u_engine.u_result_gate`` from 0.141 ns early to 0.140 ns
+  late, and routing added 0.08 ns to it, which made the result flops the latest sinks.
+- A clock trim stage runs between detailed routing and the last hold repair. It extracts the
+  routed block as the hold repair does and measures at slow each SRAM's lead, as the clock check
+  takes it, and the arrivals of all sinks. It then resizes existing tree cells one size at a time
+  on those parasitics: each SRAM's buffer, driver and the driver's own buffer, singly and in
+  pairs, where the lead is off the middle of its window, and the leaf buffers and the buffers
+  beside or below a clock gate above the latest and earliest sinks. A resize stays where it
+  lowers a cost that weighs leads outside 0.255 to 0.295 ns (256x32) or 0.305 to 0.325 ns
+  (512x32) most, then the skew over all sinks and the leads' distance from the middle of their
+  windows, and where the transition at the clock pins stays within 0.21 ns at slow and at the
+  SRAM pins within 0.053 ns. The changed cells are legalized with all others locked, their nets
+  are routed again and the block is extracted and measured again, for up to four rounds. No cell
+  is added or removed, and no sink changes level.
+
+One size of the buffer in front of the driver of ``g_tap[5]`` moved its lead by 0.05 ns, and
+the larger size made the SRAM later, not earlier, so the stage measures each move rather than
+assuming its sign. The hold repair now starts from the
+clock trim stage's block. On the netlist with ``u_input.u_round_gate`` the flow reads these
+figures. The tree stage's column is the clock check's, on the estimate without the Metal5
+correction, and the column before the trim is the clock trim stage's first measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tree stage
+     - Routed, before the trim
+     - After the trim
+     - Final
+   * - Tree cells (buffers and gates)
+     - 840
+     - 840
+     - 840
+     - 840
+   * - ``clk`` insertion at slow (ns)
+     - 2.090
+     -
+     - 2.073
+     - 2.073
+   * - ``clk`` skew at slow, all sinks and registers (ns)
+     - 0.609 and 0.412
+     - 0.550 and 0.410
+     - 0.538 and 0.410
+     - 0.538 and 0.410
+   * - ``clk`` skew at fast, all sinks and registers (ns)
+     - 0.293 and 0.228
+     - 0.259 and 0.212
+     - 0.259 and 0.212
+     - 0.259 and 0.212
+   * - SRAM lead at slow, 512x32 (ns)
+     - 0.303 to 0.323
+     - 0.316 to 0.347
+     - 0.316 to 0.336
+     - 0.316 to 0.336
+   * - SRAM lead at slow, 256x32 (ns)
+     - 0.250 to 0.260
+     - 0.244 to 0.276
+     - 0.264 to 0.276
+     - 0.264 to 0.276
+   * - Worst SRAM clock-pin transition at slow (ns)
+     - 0.050
+     - 0.047
+     - 0.049
+     - 0.049
+
+The clock trim stage ran three rounds and changed seven cells, all in front of SRAMs: the
+buffer and driver of the coarse buffer, of ``g_tap[2]`` and of ``g_tap[5]``, and the buffer of
+the driver of ``g_tap[5]``. The first round took ``g_tap[5]`` from 0.244 ns to 0.304 ns, over its
+window, and the second brought it back to 0.276 ns; the third found no move that helped. None
+of the resizes that it tried on the leaf and gate buffers above the latest and earliest sinks
+was kept.
+The check passes all 35 items on the final block. The registers spread from 1.565 to 1.974 ns
+at slow, with a mean of 1.812 ns. The earliest sinks are the clock pins of ``g_bank[2]`` and
+``g_bank[3]`` at 1.436 ns, and the latest the read flops of ``g_tap[5]``. The tree cells are
+207 gates, 59 ``sg13g2_buf_16``, 123 ``sg13g2_buf_8``, 127 ``sg13g2_buf_4``, 295
+``sg13g2_buf_2`` and 29 ``sg13g2_buf_1``. The flow reads setup +1.046 ns and hold +0.071 ns on
+the final block, after the hold repair added three cells, and the router leaves no DRC
+violation.
+
+The sign-off preview (slack, clocks and electrical checks only) of the final block passes all
+three: setup +1.076 ns at slow, hold +0.062 ns at fast, clock-pin transition at typical
+121.36 ps at worst, clock skew 0.421 ns, port skew 0.156 ns at slow and no pin over the fanout
+limit of eight. The routed netlist holds 623 delay cells, 619 of them on SRAM inputs. We did not
+run the full sign-off on this block.
+
 Clock power comes from ``make clock-power``, which reads the sign-off's activity of the workload
 on the pins whose names still hold and estimates wires from the placement. With the activity of
 release 1.0's sign-off, whose names hold on only 65,015 of the 132,928 pins of this netlist, it
@@ -596,7 +687,8 @@ own copy of the result with the capacitance scaled by 1.12 (slow) or 0.88 (fast)
 scales it. A last hold repair then pads only the ends below 0.07 ns: the 0.05 ns that we keep
 at sign-off, plus the 15 ps by which this extraction still reads hold better than sign-off's
 (see run 6), rounded up. Cells placed earlier stay where they are, and only the nets that reach
-a new cell are routed again. On the run 6 layout this repair added one delay cell.
+a new cell are routed again. On the run 6 layout this repair added one delay cell. It now runs
+on the block that the clock trim stage leaves (see Clock tree).
 
 Checks
 ------
