@@ -88,6 +88,10 @@ set cts(balance_tolerance) 0.03          ;# ns
 set cts(balance_rounds) 2
 set cts(trim_tolerance) 0.08             ;# ns, about half a buffer level at slow
 set cts(trim_rounds) 4
+# A trim move stays only where it brings its registers this much nearer their clock's mean, ns.
+# Routing moves a group by up to about 0.08 ns against the tree stage's estimate, so a move that
+# overshoots and barely improves ends up at the far end of the spread.
+set cts(trim_gain) 0.04
 set cts(layer_capacitance) {Metal5 1.5}  ;# routed clock wires over the platform's value
 # An SRAM's own buffer, the level of the region's tree that drives it and the driver between
 # them, if any, for its lead over the registers of its wrapper at the slow corner. The driver's
@@ -111,14 +115,31 @@ set cts(sram_route_offset) {
     RM_IHPSG13_2P_512x32_c2_bm_bist 0.030
     RM_IHPSG13_2P_256x32_c2_bm_bist 0.011
 }
-set cts(sram_reach_slack) 0.015          ;# lead off its aim, ns, beyond which trim moves in the wrapper are undone
 set cts(sram_steps) 10                   ;# steps of a driver from its SRAM's buffer towards the tap
 set cts(sram_reach) 1.0                  ;# share of the way to the tap that the last step reaches
+set cts(sram_reach_slack) 0.015          ;# lead off its aim, ns, beyond which a driver changes nets
 set cts(sram_slew) 0.053                 ;# at an SRAM's clock pins at the slow corner, ns; the check allows 0.055
 set cts(leaf_buffers) {sg13g2_buf_8 sg13g2_buf_16}   ;# reset tree, from the pins up, the last for all above
 set cts(fanout) 8                        ;# the library's fanout limit binds clock nets too
 set cts(fill) 0.8                        ;# share of the fanout limit that a cluster of the reset tree is planned to use
 set cts(split_slack) 0.5                 ;# a halving may move its cut this share off the middle count
+
+# CLOCK TRIM
+# Resizes of the routed tree's cells, judged on extracted parasitics. The SRAM windows lie
+# 0.005 ns inside the clock check's. The 512x32 window has a ceiling that the check does not
+# have, since a longer lead makes those SRAMs the earliest sinks.
+set clock_trim(sram_window) {
+    RM_IHPSG13_2P_512x32_c2_bm_bist {0.305 0.325}
+    RM_IHPSG13_2P_256x32_c2_bm_bist {0.255 0.295}
+}
+set clock_trim(skew) 0.57                ;# all sinks at slow, ns; the check allows 0.6
+set clock_trim(fast_skew) 0.58           ;# all sinks at fast, ns
+set clock_trim(slew) 0.21                ;# at clock pins at slow, ns; 0.15 ns at typical
+set clock_trim(rounds) 4
+set clock_trim(trials) 30                ;# groups of cells tried in a round
+set clock_trim(centring) 0.008           ;# lead off the middle of its window, ns, beyond which its SRAM's cells are tried
+set clock_trim(ends) 8                   ;# sinks at each end of the spread whose cells are tried
+set clock_trim(gain) 0.002               ;# least drop of the cost for a resize to stand
 
 # TIMING REPAIR
 set repair(setup_margin) 0.05
