@@ -115,6 +115,22 @@ set cts(sram_route_offset) {
     RM_IHPSG13_2P_512x32_c2_bm_bist 0.030
     RM_IHPSG13_2P_256x32_c2_bm_bist 0.011
 }
+# Transition at each SRAM's clock pins at the slow corner in release 1.0's routed block, as the
+# clock check measured it there. An SRAM's clock may be no slower, so that its access time does
+# not grow.
+set cts(sram_transition) {
+    u_coarse.u_ram 0.0462
+    u_engine.g_tap[0].u_ram 0.0434
+    u_engine.g_tap[1].u_ram 0.0448
+    u_engine.g_tap[2].u_ram 0.0428
+    u_engine.g_tap[3].u_ram 0.0443
+    u_engine.g_tap[4].u_ram 0.0493
+    u_engine.g_tap[5].u_ram 0.0446
+    u_input.g_bank[0].u_ram 0.0430
+    u_input.g_bank[1].u_ram 0.0450
+    u_input.g_bank[2].u_ram 0.0436
+    u_input.g_bank[3].u_ram 0.0434
+}
 set cts(sram_steps) 10                   ;# steps of a driver from its SRAM's buffer towards the tap
 set cts(sram_reach) 1.0                  ;# share of the way to the tap that the last step reaches
 set cts(sram_reach_slack) 0.015          ;# lead off its aim, ns, beyond which a driver changes nets

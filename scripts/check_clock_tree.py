@@ -14,9 +14,20 @@ SRAM_LEAD_NS = {
     "RM_IHPSG13_2P_512x32_c2_bm_bist": (0.30, None),
     "RM_IHPSG13_2P_256x32_c2_bm_bist": (0.25, 0.30),
 }
-# Transition at an SRAM clock pin at the slow corner. Release 1.0 had 0.054 ns at worst at the
-# tree stage and 0.049 ns after routing, so that the macros' access times do not grow.
-SRAM_SLEW_LIMIT_NS = 0.055
+# Transition at the SRAM clock pins at the slow corner, against release 1.0's figures, which the
+# flow's settings keep. A pin slower than release 1.0's slowest fails; one slower than its own
+# SRAM's figure in release 1.0 is listed.
+SRAM_TRANSITION = re.compile(r"^\s*set\s+cts\(sram_transition\)\s+\{(.*?)\}", re.S | re.M)
+
+
+def read_transitions(path):
+    match = SRAM_TRANSITION.search(open(path).read())
+    if not match:
+        raise ValueError(f"{path}: no cts(sram_transition)")
+    words = match.group(1).split()
+    if not words or len(words) % 2:
+        raise ValueError(f"{path}: cts(sram_transition) is not a list of SRAMs and transitions")
+    return {wrapper: float(value) for wrapper, value in zip(words[::2], words[1::2])}
 
 
 def read_arrivals(path):
@@ -77,11 +88,16 @@ def main():
     parser.add_argument("arrivals", help="table of clock arrivals at every sink and corner")
     parser.add_argument("--verbose", action="store_true", help="list every SRAM's offset")
     parser.add_argument("--cells", help="table of the clock tree's cells by master")
+    parser.add_argument("--settings", default="flow/settings.tcl",
+                        help="the flow's settings, with each SRAM's clock pin transition in release 1.0")
     arguments = parser.parse_args()
+
+    transitions = read_transitions(arguments.settings)
 
     arrivals = read_arrivals(arguments.arrivals)
     checks = 4 + 2 * len(arrivals)
     faults = []
+    slower = []
     for clock in ("clk", "ring_clk"):
         for corner in ("slow", "fast"):
             if (clock, corner) not in arrivals:
@@ -105,7 +121,7 @@ def main():
             checks += 1
             leads = sram_leads(sinks)
             for wrapper, (cell, lead, slew) in sorted(leads.items()):
-                print(f"    SRAM {wrapper:36} {cell:32} lead {lead:6.3f} ns, pin transition {slew:6.3f} ns")
+                print(f"    SRAM {wrapper:36} {cell:32} lead {lead:6.3f} ns, pin transition {slew:6.4f} ns")
                 if cell not in SRAM_LEAD_NS:
                     faults.append(f"{wrapper}: no lead window for {cell}")
                     continue
@@ -114,8 +130,15 @@ def main():
                 if lead < least or (most is not None and lead > most):
                     window = f"at least {least}" if most is None else f"{least} to {most}"
                     faults.append(f"{wrapper} ({cell}) at slow: lead {lead:.3f} ns outside {window} ns")
-                if slew > SRAM_SLEW_LIMIT_NS:
-                    faults.append(f"{wrapper} at slow: SRAM clock pin transition {slew:.3f} ns over {SRAM_SLEW_LIMIT_NS} ns")
+                if wrapper not in transitions:
+                    faults.append(f"{wrapper}: no release 1.0 clock pin transition in {arguments.settings}")
+                    continue
+                if slew > max(transitions.values()):
+                    faults.append(f"{wrapper} at slow: SRAM clock pin transition {slew:.4f} ns over release 1.0's "
+                                  f"slowest, {max(transitions.values()):.4f} ns")
+                elif slew > transitions[wrapper]:
+                    slower.append(f"{wrapper} at slow: SRAM clock pin transition {slew:.4f} ns, "
+                                  f"{1000 * (slew - transitions[wrapper]):.1f} ps slower than in release 1.0")
             if not leads:
                 faults.append("no SRAM leads at the slow corner")
         if insertion > INSERTION_LIMIT_NS:
@@ -126,6 +149,8 @@ def main():
         cells = read_cells(arguments.cells)
         print("clock tree cells: " + ", ".join(f"{master} {count}" for master, count in sorted(cells.items()))
               + f", {sum(cells.values())} in all")
+    for line in slower:
+        print(f"SLOWER  {line}")
     for fault in faults:
         print(f"FAIL  {fault}")
     print(f"{checks - len(faults)} passed, {len(faults)} failed")
