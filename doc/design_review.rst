@@ -5,8 +5,8 @@ Before design work the plan was read against the requirements, case by case. Con
 were worked through it (area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own hazards), and only the
 faults that a failing case could show were kept. A second reading of the plan later gave four
-more cases. Each fault below is fixed
-in the specification, and each names the test or run that covers it. Runs of the testbench are
+more cases, and the plan for clock power and area four more. Each fault below is fixed in the
+specification, and each names the test or run that covers it. Runs of the testbench are
 named by their ``+test`` argument (see :doc:`verification`).
 
 First review
@@ -141,3 +141,54 @@ Second reading
      - The core's synchronizer of the ring's acknowledge resets to 1, so the core waits for the real
        acknowledge to fall. The status transfer repeats, and ``pending`` waits for two status words.
      - ``core_reset`` (four-cycle resets over one status period)
+
+Clock power and area
+--------------------
+
+The plan to cut the clock's power (a tree sized from its sinks, and gates on the register groups
+that hold) was read against the requirements and the rest of the plan in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - A gate added beside a group's data-path enable turns an enable stuck at 1 into the old
+       logic, which passes the same locked testbench, so the mutant survives and no better test
+       may be written.
+     - High
+     - A gate replaces its group's data-path enable, so a stuck enable changes what is stored.
+       Pulse counts of the new gates against the model's loads stand in a new bench file beside
+       the locked ones. A survivor in the new logic is listed by name.
+     - The mutants check of the whole runs 9 and 10; ``make gate-check`` and its failing case
+       ``make test-gate-check-fails`` (gates tied high)
+   * - R13
+     - The placed-cell target could not be met by the tree alone: 36,400 cells less the tree's
+       683 saved is 35,717, and the SRAMs' delay cells stay.
+     - Medium
+     - The target is at most 35,700 placed cells. The hold multiplexers that the gates remove are
+       its margin for the new gates.
+     - The placed count in the records of runs 9 and 10
+   * - R14
+     - Smaller leaf buffers on the SRAM clock pins, with a lead of 0.25 ns and a slower edge at the
+       macro, would take about 0.12 ns from the read path of the 512x32 macros.
+     - Medium
+     - Each SRAM keeps its own clock buffer, at least ``sg13g2_buf_8``, with a pin transition no
+       slower than before. The 512x32 macros lead by at least 0.30 ns, the 256x32 by 0.25 to
+       0.30 ns.
+     - The clock check's lead and pin transition for each macro (``make check-clock-tree``), and
+       setup of the SRAM reads in the whole run 9
+   * - R15
+     - The 50 mW target had no margin: the tree alone gives 49.99 mW, the gating was not
+       estimated, slower edges raise the flops' internal energy, and the ECO revision adds cells.
+     - Medium
+     - The gating is estimated group by group, and the whole estimate is redone from the measured
+       activity before the RTL changes, with the ECO's cells added. Work goes ahead at 1 mW or more
+       under the goal.
+     - The estimate (``scripts/hold_shares.py``, ``scripts/power_estimate.py``) beside the
+       measured split in the run 9 record, and the power figure of the whole runs 9 and 10

@@ -61,16 +61,17 @@ block's coordinates. That gives 189 feed points on ``VDD`` and 162 on ``VSS``. S
 the grid at exactly these points, which ``make feeds`` writes into the sign-off configuration
 from the final DEF (``FEED_PITCH`` and ``FEED_OFFSET`` set another top grid).
 
-With these feeds and the workload's activity the block draws 64.1 mW at the typical corner
-(run 6), and sign-off finds a static drop of 1.29 mV (0.11% of the supply) on ``VDD`` and
-0.95 mV (0.08%) on ``VSS``. The specification's 3% per rail is shared between the block and the
+With these feeds and the workload's activity the block draws 38.8 mW at the typical corner
+(run 9, release 1.1; release 1.0 drew 64.1 mW), and sign-off finds a static drop of 0.76 mV
+(0.06% of the supply) on ``VDD`` and 0.86 mV (0.07%) on ``VSS``. The specification's 3% per rail is shared between the block and the
 top level, so the top grid may drop up to about 2.8% down to the crossings.
 
 The coarsest top grid that we checked has a TopMetal2 strap of each net every 600 um, ``VDD``
 at y = 100 + 600k um and ``VSS`` 300 um above each. Its 81 feed points on ``VDD`` and 54 on
 ``VSS`` (``scripts/feed_points.py --pitch 600 --offset 100``, which ``make feeds FEED_PITCH=600``
 runs) gave 1.54 mV (0.13%) on ``VDD`` and 1.44 mV (0.12%) on ``VSS`` in the sign-off's ``ir``
-check on the run 6 layout, run on its own with that configuration.
+check on the release 1.0 layout of run 6, run on its own with that configuration. We did not
+repeat it on release 1.1, which draws less.
 
 Pins
 ----
@@ -143,9 +144,9 @@ latency of ``clk`` or ``ring_clk``.
 The modulator bus and the ring ports have their registers at their pins. The DAC bus does
 not: its 33 output registers stand with the output stage in the south-east corner, and each
 output is driven through a port buffer at its pin. In the base revision each bit's wire from
-register to pin is 217 to 828 um long (21.7 mm for the bus), and the bus has +3.75 ns of setup
-slack at the slow corner and +0.23 ns of hold slack at the fast corner (sign-off timing of the
-run 6 layout). In the ECO revision the wires run to the east edge, 534 to 929 um a bit (24.0 mm
+register to pin is 217 to 828 um long (21.7 mm for the bus, release 1.0), and the bus has
++3.73 ns of setup slack at the slow corner and +0.23 ns of hold slack at the fast corner (the
+hand-off check's top-level timing of the run 9 layout). In the ECO revision the wires run to the east edge, 534 to 929 um a bit (24.0 mm
 for the bus), and the bus has +2.78 ns of setup slack against its 3.8 ns budget at the slow
 corner and +0.26 ns of hold slack at the fast corner (run 7).
 

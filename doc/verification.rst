@@ -519,6 +519,17 @@ What is not checked
 - One mutant survives: ``u_ring.core_command_acknowledge_q`` without its reset. A core reset also
   clears the request synchronizer, so the stale acknowledge lasts one clock edge, and its only
   visible effect is whether a cut command is done again, which the specification allows either way.
+- Two mutants in the new clock gates survive: ``store`` stuck at 1 in the enable of the pointer
+  gates of bins 15 and 33 (``u_input.g_bin[15].u_pointer_gate``, ``u_input.g_bin[33].u_pointer_gate``).
+  In every run of the locked bench, the port register holds bin 15 or 33 only in cycles in which a
+  sample of that bin is stored, so the stuck term never adds a pointer step. A run that follows a
+  sample of such a bin with an idle cycle, or with a refused sample, would kill them. The bench is
+  locked, and the clock gate check does not see them either, since it counts the gates' pulses on
+  the same workload.
+- On an earlier draft of the scheduler's gates, with another draw of mutants, the floor test
+  ``backlog_q != -DEFICIT_LIMIT`` stuck true in the enable of ``g_node[1].u_backlog_gate``
+  survived. Killing it takes a run in which level two keeps claiming a coarse bin that level one
+  leaves empty for about 31 rounds. No run does that (see the lead rule above).
 
 Scan and reset checks
 ---------------------

@@ -115,6 +115,17 @@ Runs
      - 0
      - 36,411
      - 606,396 cells, 52.4%
+   * - :doc:`r09_power`
+     - 8d9d400
+     - 6
+     - sign-off
+     - +1.076
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 34,428
+     - 567,748 cells, 51.4%
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
