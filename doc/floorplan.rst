@@ -200,478 +200,146 @@ shift order. At ``TAPS = 6`` chains 0 to 6 hold 599 flops each and chain 7 holds
 Clock tree
 ----------
 
-``clk`` enters at the middle of the south edge. A trunk of two buffers runs north to the core's
-centre, and an H-tree on Metal4 and Metal5 halves the core four times, across the width first,
-down to 16 leaf regions of 683 x 338 um. A branch longer than 400 um gets repeaters at equal
-steps, and a node that falls on a macro moves to the nearer of its long edges. The trunk and
-H-tree use ``sg13g2_buf_16`` and route at double width and spacing. A branch whose half of the
-core holds no sink is left out with its repeaters.
+``clk`` enters at the middle of the south edge. A trunk of two ``sg13g2_buf_16`` runs north to
+the core's centre, and an H-tree of the same buffer halves the core four times, across the width
+first, down to 16 leaf regions of 683 x 338 um. A branch longer than 400 um gets repeaters at
+equal steps, and a buffer that would fall on a macro moves to the nearer of its long edges. A
+branch whose half of the core holds no sink is not built. The trunk and H-tree route on Metal4
+and Metal5 at double width and spacing, and the last H-tree buffers are the leaf regions' taps.
 
-Below each leaf region's tap the tree is grown from the sinks up. The registers are clustered by
-place into groups of at most eight, each with a buffer at its middle, and each level above
-groups the buffers below it in the same way until the tap can drive what is left. A region thus
-has as many levels as its sink count needs: two for most regions and three for the region of
-633 sinks. Sizes even out one level between regions but not two, so the two regions of about 60
-registers get two levels rather than one. Each buffer is first the smallest that keeps the
-transition at its loads within 0.2 ns at the slow corner (about 0.13 ns at typical), and the
-balance pass then grows a buffer whose registers arrive late and shrinks one whose registers
-arrive early, from the top level down, as far as that transition allows. No buffer is added
-for balance.
+Below each tap the tree is grown from the sinks up. The sinks are clustered by place into groups
+of at most eight, each driven by a buffer at its middle, and each level above groups the buffers
+below it in the same way until the tap can drive what is left. A region has as many levels as its
+sink count needs, and at least one less than the deepest region, since sizes can even out one
+level between regions but not two. A region with fewer than ten items joins the region whose
+centre lies nearest to them, and its H-tree branch is not built. No clock net drives more than
+eight loads, and an item that must hang on a full net goes to an added buffer beside the net's
+driver.
 
-Placement leaves a clock gate by its enable logic, and some gates stood up to 165 um from the
-registers that they clock. Since ``sg13g2_slgcp_1`` drives no better than ``sg13g2_buf_1``, the
-tree stage first moves each gate to the middle of its registers. A gate with at most eight
-loads then drives them directly, unless the transition at its registers stays over 0.21 ns at
-the slow corner, about 0.14 ns at typical. Such a gate gets one buffer beside it, sized with the
-leaf buffers. All gates of eight registers needed one, and 5 of 8 gates of seven and 15 of 64
-gates of six.
-A larger group gets a tree of its own after the gate, and the gate drives up to three of its
-buffers beside it in place of a single top buffer. Where the gate's transition into those
-buffers is over 0.21 ns once they are sized, a top buffer is put back beside the gate and the
-buffers return to the middle of their registers. The balance pass grows a buffer beside a gate
-only as far as the gate's transition allows. These transitions are timed with the gates' clock
-pins off their nets, so that the clock net, which has no tree yet, does not slow the gates'
-inputs. The gate's clock pin is a sink of its region's tree, one level above the depth of its
-own tree, as the gate is about as slow as a buffer. Gates are found by their master, and groups
-larger than the tree below a tap hang on the H-tree above it. Before an item hangs on a net, the
-net's loads are counted; what does not fit goes to an added buffer of the same master beside the
-net's driver, fed from the net above, so that no clock net drives more than eight loads. Each SRAM's two clock pins get an ``sg13g2_buf_16`` in front of them,
-fed by a driver of its own that hangs on the net above the region's tap. The driver starts as an
-``sg13g2_buf_1`` beside the SRAM's buffer. Where the SRAM then leads by less than its aim, the
-driver grows one size a round; where it leads by more, the driver of whatever size moves towards
-the tap in ten steps, so that its output drives more of the wire. Each round is legalized and
-timed at the slow corner, and each SRAM keeps the setting nearest its aim whose pin transition
-stays within 0.053 ns. Where the largest driver beside the buffer still leads by more than
-0.015 ns less than the aim, the driver hangs on the net above its own and starts again from the
-smallest size; on a full net it gets an added buffer of its own beside the net's driver, so that
-no net drives more than eight loads. Where a driver at its last step leads by more than the aim,
-such a buffer shrinks. Where the smallest driver still leads by more than 0.015 ns over the aim,
-the driver gets a buffer of its own between it and its net, which starts at ``sg13g2_buf_16``
-and shrinks, and after that hangs on the nearest net below that has room. A driver that has
-moved up does not move down, and the other way round. A tree level is 0.1 to 0.25 ns at slow,
-more than the 0.05 ns window of the 256x32 banks, and sizes and steps alone did not bridge it:
-``g_tap[5]`` led by 0.224 ns at most on its net and by 0.326 ns at least on the net above, around
-an aim of 0.281 ns. The buffers of its own fill that gap. The aims after routing are 0.27 ns for the 256x32 banks and 0.31 ns for
-the 512x32. An earlier version stepped out only the smallest driver, and ``g_tap[5]``, which led
-by 0.249 ns with an ``sg13g2_buf_1`` and 0.297 ns with an ``sg13g2_buf_2``, kept the smaller one
-under its window. The lead is taken over the
-flip-flops of the SRAM's wrapper, those behind the wrapper's own clock gates included, as the
-clock check takes it; an earlier version also averaged the gates' clock pins, which arrive early,
-and so read the lead up to 0.022 ns short. The taps take part in the
-balance pass one level above the leaf trees, since a tap of a light region was as strong as one
-of the heaviest and left its registers up to 0.1 ns early. A leaf region with fewer than ten
-items joins the region whose centre lies nearest to its items, and its branch of the H-tree is
-not built. On their own, the regions of one and two registers got two levels of single-load
-buffers and left those registers 0.3 to 0.4 ns early. ``ring_clk`` has its own tap in the ring
-corner with a tree grown in the same way, as deep as its highest gate needs, since the ring's
-port drives the tap alone.
+Each buffer starts as the smallest that keeps the transition at its loads within 0.20 ns at the
+slow corner. A balance pass then grows by one size each buffer whose registers arrive on average
+more than 0.03 ns after the mean of their clock, and shrinks one whose registers arrive that much
+early, as far as the transition allows, from the taps down. A trim pass then judges each clock
+gate and each buffer that drives registers directly by the mean arrival of its registers. One more
+than 0.08 ns late hangs on the net above its own, and one more than 0.08 ns early shrinks a size
+or hangs on the output of a buffer beside it. A move stays only where it brings its registers at
+least 0.04 ns nearer the mean without widening the register spread. Neither pass adds a buffer.
 
-After the balance pass a trim pass moves what sizes cannot even out. Each clock gate and each
-buffer that drives registers is judged by the mean arrival of the registers below it at the slow
-corner. One more than 0.08 ns later than its clock's mean hangs on the net above its own, where
-that net has fewer than eight loads, and one more than 0.08 ns earlier gets one size smaller or
-hangs on the output of the nearest buffer beside it. A move is made only where the delay of the
-level that it takes out or adds, as timed, brings the registers nearer the mean. Each move is then
-timed, and it stays only where its registers came nearer the mean and the register spread of its
-clock did not grow. Four rounds are run, each legalized and timed. The trim adds no buffer and
-no level. It moves gates and buffers inside the SRAM wrappers as elsewhere, and the SRAM lead loop
-runs after it, so that each SRAM follows its wrapper's registers. An earlier version undid the
-trim moves under a wrapper whose lead the loop could not reach. On the netlist with
-``u_input.u_round_gate`` it undid the moves of the capture and read gates of ``g_tap[4]`` and
-``g_tap[5]`` and of one leaf buffer, and left the read flops of ``g_tap[5]`` at 2.09 to 2.15 ns
-after routing. The undo is now a last resort, for an SRAM whose lead no setting brings into its
-window. It undoes only the moves that took the lead out, up where the lead is short and down or
-smaller where it is long, and it prints each. On this netlist it undoes nothing.
+Clock gates (``sg13g2_slgcp_1``) are nodes of the tree. Placement leaves a gate by its enable
+logic, and the tree stage first moves each gate to the middle of its registers. A gate with at
+most eight registers drives them directly. A larger group gets a tree behind the gate, and the
+gate drives up to three of its top buffers, which stand beside it. Where the transition at a
+gate's loads is still over 0.21 ns at slow, the gate gets one buffer beside it, and the buffers of
+its tree go back to the middle of their registers. The balance pass grows a buffer beside a gate
+only as far as the gate's transition allows. The gate's clock pin is a sink of its region's tree
+one level above the depth of its own tree, as a gate is about as slow as a buffer.
 
-The tree stage estimates wires from the placement, and long clock wires are priced by the layer
-they will route on. On Metal5 the platform's capacitance gives about 0.09 fF/um at slow, while
-the routed and extracted horizontal clock wires read 0.14 to 0.16 fF/um. The gated trees that run
-along an SRAM's long edge, up to 580 um of Metal5, thus came out up to 0.13 ns late after
-routing, and the leads of the coarse buffer and ``g_bank[1]``, whose wrapper registers sit behind
-such trees, grew from 0.334 and 0.333 ns to 0.401 and 0.394 ns. The tree stage now prices Metal5
-at 1.5 times the platform's value. With that, routing still moved the leads by 0.011 ns down on
-average and by 0.030 ns down at most (``g_bank[0]``), so the loop aims above the routed aims by
-the largest drop for the 512x32, whose window has no ceiling, and by the mean for the 256x32. The
-clock check at the tree stage reads its own estimate without this correction.
+``ring_clk`` has a separate ``sg13g2_buf_16`` tap at the middle of its registers, with a tree grown
+in the same way and as deep as its highest gate needs, since the ring's port drives the tap alone.
+
+Each SRAM's two clock pins get an ``sg13g2_buf_16`` beside them, just outside the macro's halo,
+fed by a driver that sets the SRAM's lead. The lead is the mean arrival of the flip-flops of the
+SRAM's wrapper, those behind the wrapper's clock gates included, less that of the SRAM's clock
+pins. It must be at least 0.30 ns for the 512x32 macros and 0.25 to 0.30 ns for the 256x32 tap
+banks, at slow on the routed block, and we aim at 0.31 and 0.27 ns. Routing takes the leads
+0.011 ns lower on average and 0.030 ns at most. The tree stage therefore aims higher by the
+largest drop for the 512x32, whose window has no ceiling, and by the mean for the 256x32 (0.34
+and 0.281 ns).
+
+The driver hangs where a fourth tree level would, which in a region of two levels is the net above
+the tap. After the trim pass it starts as an ``sg13g2_buf_1`` beside the SRAM's buffer. Where the
+SRAM leads by less than its aim, the driver grows one size a round. Where it leads by more, the
+driver moves towards the tap in ten steps, so that its output drives more of the wire. A tree
+level is 0.1 to 0.25 ns at slow, more than the 256x32 window, and the driver can therefore also
+change level. Where even the largest driver falls more than 0.015 ns short of the aim, it hangs on
+the net above. Where the smallest driver at its last step still leads more than 0.015 ns past the
+aim, it gets a buffer between it and its net, which starts at ``sg13g2_buf_16`` and shrinks, and
+then hangs on the nearest net below that has room. Each round is legalized and timed at slow, and
+each SRAM keeps the setting nearest its aim whose clock-pin transition is within 0.053 ns. Where
+no setting brings a lead into its window, the trim moves under its wrapper that pushed the lead
+out are undone, latest first, and printed. The tree cells are then legalized and held in place.
+
+The tree stage estimates wires from the placement and prices Metal5 at 1.5 times the platform's
+capacitance. The platform's value gives about 0.09 fF/um at slow, where the routed and extracted
+horizontal clock wires read 0.14 to 0.16 fF/um, and the gated trees along an SRAM's long edge run
+up to 580 um on Metal5. The clock check at the tree stage reads the platform's values.
+
+A clock trim stage runs between detailed routing and the last hold repair. On the extracted routed
+block it resizes existing tree cells one size at a time, where that lowers a cost. The candidates
+are each SRAM's buffer and driver, singly and in pairs, where the lead is off the middle of its
+window, and the leaf buffers and the buffers beside or below a gate, up to three levels above the
+nine latest and nine earliest sinks. The trunk, the H-tree and the gates keep their cells. The
+cost weighs most the leads outside 0.255 to 0.295 ns (256x32) and 0.305 to 0.325 ns (512x32), then
+the skew over all sinks at slow and the leads' distance from the middle of their windows. A resize
+must keep the transition within 0.21 ns at the clock pins and 0.053 ns at the SRAM pins. The
+resized cells are legalized with all others locked, only their nets are routed again, and the
+block is extracted and measured again, for up to four rounds. No cell is added or removed.
 
 The project's clock check (``make check-clock-tree``) reads the arrival of the rising edge at
-every register, clock gate and SRAM clock pin at both corners, and holds the latest to 3.0 ns and
-the spread of the sinks, SRAM pins included, to 0.6 ns. Clock gates are nodes of the tree and
-are reported apart. At the slow corner it also holds each SRAM's lead over the registers of its
-wrapper to at least 0.30 ns for the 512x32 macros and to 0.25 to 0.30 ns for the 256x32 tap
-banks, and the transition at the SRAM clock pins to 0.055 ns. Release 1.0 had 0.054 ns at worst
-there at the tree stage and 0.049 ns after routing. The check prints the tree's cells by master.
+every register, clock gate and SRAM clock pin of both clocks at both corners. On the final block
+it reads the extraction, with each corner's capacitance scaled as sign-off scales it. Insertion is
+the late arrival with the 5% derate, and skew the spread of the arrivals midway between early and
+late over registers and SRAM pins. The check holds 35 items:
 
-These are the flow's own figures at the tree stage on the release 1.0 netlist, with wires
-estimated from the placement, not sign-off's:
+- Each clock has arrivals at each corner, an insertion of at most 3.0 ns and a skew of at most
+  0.6 ns.
+- Each SRAM's lead at slow lies inside its window above.
+- No SRAM clock pin at slow is slower than release 1.0's slowest SRAM pin (0.0493 ns). A pin
+  slower than its own SRAM's figure in release 1.0 (``cts(sram_transition)``) is listed but
+  passes.
+
+It prints each SRAM's lead and pin transition, and the tree's cells by master. The figures below
+are the flow's clock check on the extracted routed block of run 9 (release 1.1, the flow of
+commit 8d9d400) and of run 6 (release 1.0), at the slow corner unless stated.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0
-     - This tree
-   * - Tree cells (buffers and gates)
-     - 1,433
-     - 702
-   * - ``clk`` insertion at slow (ns)
-     - 2.330
-     - 1.904
-   * - ``clk`` skew at slow, all sinks and registers (ns)
-     - 0.535 and 0.333
-     - 0.552 and 0.260
-   * - ``clk`` skew at fast, all sinks and registers (ns)
-     - 0.288 and 0.201
-     - 0.244 and 0.127
-   * - SRAM lead at slow, 512x32 (ns)
-     - 0.248 to 0.278
-     - 0.324 to 0.354
-   * - SRAM lead at slow, 256x32 (ns)
-     - 0.254 to 0.304
-     - 0.313 to 0.361
-   * - Clock power at typical (mW)
-     - 22.4
-     - 7.6
-
-With the changes above, on the release 1.0 netlist at the tree stage, the flow reads 714 tree
-cells, a register skew of 0.244 ns at slow (0.105 ns at fast), 0.509 ns over all sinks, and SRAM
-leads of 0.25 to 0.32 ns for the 256x32 banks (``g_tap[2]`` at 0.319 ns stays over its window)
-and 0.33 to 0.39 ns for the 512x32. No clock net drives more than eight loads. We did not route
-that netlist again.
-
-On the netlist with both sets of new clock gates (206 gates in all), the flow reads these
-figures, with the routed block extracted as described under timing repair. The first two
-columns are the tree before the gates were moved and buffered and before the small regions were
-joined, the last two the present tree.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Before, tree stage
-     - Before, routed
-     - Tree stage
-     - Routed
-   * - Tree cells (buffers and gates)
-     - 823
-     - 823
-     - 835
-     - 835
-   * - ``clk`` insertion at slow (ns)
-     - 2.106
-     - 2.107
-     - 2.185
-     - 2.195
-   * - ``clk`` skew at slow, all sinks and registers (ns)
-     - 0.725 and 0.585
-     - 0.701 and 0.565
-     - 0.705 and 0.482
-     - 0.677 and 0.503
-   * - ``clk`` skew at fast, all sinks and registers (ns)
-     - 0.300 and 0.248
-     - 0.298 and 0.254
-     - 0.296 and 0.219
-     - 0.289 and 0.225
-   * - SRAM lead at slow, 512x32 (ns)
-     - 0.298 to 0.376
-     - 0.341 to 0.446
-     - 0.318 to 0.334
-     - 0.317 to 0.401
-   * - SRAM lead at slow, 256x32 (ns)
-     - 0.262 to 0.373
-     - 0.266 to 0.436
-     - 0.249 to 0.285
-     - 0.241 to 0.284
-   * - Worst clock-pin transition at typical (ns)
-     -
-     - 0.199
-     -
-     - 0.129
-
-The transition at typical is the flow's own, from the routed block timed with the typical
-libraries on the extraction at its nominal capacitance. On the clock pins it reads 0.63 to 0.66
-of the slow corner's value, so the 0.21 ns gate limit at slow stands for about 0.14 ns at
-typical. The tree cells are 206 gates, 51 ``sg13g2_buf_16``, 122 ``sg13g2_buf_8``, 120
-``sg13g2_buf_4``, 294 ``sg13g2_buf_2`` and 42 ``sg13g2_buf_1``. The 39 buffers behind gates
-outweigh the 23 top buffers that gates with trees no longer need and the three taps of the joined
-regions.
-
-The sign-off preview (slack, clocks and electrical checks only) of that routed block passed all
-three: setup +1.148 ns at slow, hold +0.070 ns at fast, clock-pin transition at typical 126 ps at
-worst with no pin over 150 ps, and port skew 0.153 ns at slow. The flow read setup +1.065 ns and
-hold +0.072 ns. Its skew over all sinks at slow was 0.677 ns after routing, over the check's
-0.6 ns, with the registers spread over 0.503 ns, and ``g_tap[5]`` led by 0.241 ns, under its
-window.
-
-With the trim pass, the Metal5 estimate and the new SRAM aims, the flow reads these figures. The
-tree stage's column is the clock check's, on the estimate without the Metal5 correction; on the
-tree stage's own estimate the skew over all sinks at slow reads 0.607 ns and over the registers
-0.418 ns.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Tree stage
-     - Routed
-   * - Tree cells (buffers and gates)
-     - 835
-     - 835
-   * - ``clk`` insertion at slow (ns)
-     - 2.059
-     - 2.051
-   * - ``clk`` skew at slow, all sinks and registers (ns)
-     - 0.586 and 0.395
-     - 0.552 and 0.415
-   * - ``clk`` skew at fast, all sinks and registers (ns)
-     - 0.281 and 0.219
-     - 0.241 and 0.192
-   * - SRAM lead at slow, 512x32 (ns)
-     - 0.308 to 0.342
-     - 0.319 to 0.358
-   * - SRAM lead at slow, 256x32 (ns)
-     - 0.261 to 0.285
-     - 0.255 to 0.286
-   * - Worst SRAM clock-pin transition at slow (ns)
-     - 0.048
-     - 0.047
-
-The check passes all 35 items on the routed block. The tree cells are 206 gates, 56
-``sg13g2_buf_16``, 115 ``sg13g2_buf_8``, 121 ``sg13g2_buf_4``, 308 ``sg13g2_buf_2`` and 29
-``sg13g2_buf_1``. The flow reads setup +0.898 ns and hold +0.074 ns on the routed block. The
-sign-off preview (slack, clocks and electrical checks only) passes all three: setup +0.966 ns at
-slow, hold +0.070 ns at fast, clock-pin transition at typical 126.75 ps at worst with no pin over
-150 ps, clock skew 0.422 ns, port skew 0.157 ns at slow and no pin over the fanout limit of eight.
-
-Two aims are still missed. The tree has 835 cells against the 750 we aimed at, which 206 gates
-leave out of reach without trading the limits above. The registers still spread over 0.415 ns
-at slow after routing, against about 0.32 ns: the trim cannot move an early group by less than a
-whole level, which overshoots, and the trim moves undone for the SRAM leads put back part of the
-spread. The skew over all sinks is 0.552 ns, within the 0.6 ns limit but over the 0.5 ns we aimed
-at. The lead of ``g_tap[5]`` is 0.255 ns, 0.005 ns inside its window, with the largest driver
-beside its buffer.
-
-The netlist with ``u_input.u_round_gate``, one more gate of eight registers, broke that tree.
-The same scripts read the skew over all sinks at 0.735 ns at slow after routing, and the lead of
-``g_tap[2]`` at 0.300 ns, at the edge of its window. With the lead loop moving drivers between
-nets and no trim move undone, the flow reads these figures on that netlist. The tree stage's
-column is the clock check's, on the estimate without the Metal5 correction.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Before, routed
-     - Tree stage
-     - Routed
-   * - Tree cells (buffers and gates)
-     - 836
-     - 840
-     - 840
-   * - ``clk`` insertion at slow (ns)
-     - 2.258
-     - 2.090
-     - 2.128
-   * - ``clk`` skew at slow, all sinks and registers (ns)
-     - 0.735 and 0.575
-     - 0.631 and 0.412
-     - 0.614 and 0.458
-   * - ``clk`` skew at fast, all sinks and registers (ns)
-     - 0.322 and 0.276
-     - 0.306 and 0.228
-     - 0.270 and 0.225
-   * - SRAM lead at slow, 512x32 (ns)
-     - 0.313 to 0.336
-     - 0.303 to 0.323
-     - 0.320 to 0.348
-   * - SRAM lead at slow, 256x32 (ns)
-     - 0.262 to 0.300
-     - 0.250 to 0.260
-     - 0.244 to 0.278
-   * - Worst SRAM clock-pin transition at slow (ns)
-     - 0.044
-     - 0.049
-     - 0.046
-
-The tree cells are 207 gates, 64 ``sg13g2_buf_16``, 119 ``sg13g2_buf_8``, 125 ``sg13g2_buf_4``,
-297 ``sg13g2_buf_2`` and 28 ``sg13g2_buf_1``. The drivers of ``g_tap[4]`` and ``g_tap[5]`` hang
-one net higher, on added buffers beside the tap, and the drivers of ``g_tap[2]`` and
-``g_tap[5]`` each have a buffer of their own. The flow reads setup +0.991 ns and hold +0.073 ns on
-the routed block, and the router leaves no DRC violation.
-
-The sign-off preview (slack, clocks and electrical checks only) of this routed block passes all
-three: setup +1.078 ns at slow, hold +0.058 ns at fast, clock-pin transition at typical 123.25 ps
-at worst with no pin over 150 ps, clock skew 0.451 ns, port skew 0.166 ns at slow and no pin over
-the fanout limit of eight.
-
-We ran the tree stage twice more on the same placement, to see whether the result rests on a
-lucky setting. The clock check reads these figures at slow at the tree stage. We did not route
-these two runs, and we kept the settings above, which the runs give no reason to change.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Skew, all sinks (ns)
-     - Skew, registers (ns)
-     - 256x32 leads (ns)
-   * - Settings above
-     - 0.631
-     - 0.412
-     - 0.250 to 0.260
-   * - Trim tolerance 0.07 ns (0.08)
-     - 0.631
-     - 0.412
-     - 0.250 to 0.260
-   * - Balance tolerance 0.035 ns (0.03)
-     - 0.609
-     - 0.412
-     - 0.249 to 0.261
-
-The routed block still fails the clock check in three items. The skew over all sinks is
-0.614 ns at slow, from the clock pins of the coarse buffer at 1.413 ns to the result flops of the
-engine at 2.027 ns. The registers spread over 0.458 ns, and the coarse buffer leads its early
-wrapper registers by 0.348 ns. The leads of ``g_tap[2]`` and ``g_tap[5]`` are 0.244 ns, under
-their window. The loop read 0.270 and 0.278 ns for them at the tree stage. Routing took the leads
-of the SRAMs whose drivers have buffers of their own 0.026 and 0.034 ns lower, against 0.003 to
-0.011 ns for the others, more than the 0.011 ns that the loop allows for.
-
-Routing moves single groups by 0.03 to 0.08 ns against the tree stage's estimate, while the
-256x32 window is 0.05 ns wide and one size or level of the tree moves a group by about as much.
-Two changes close the check:
-
-- The trim pass keeps a move only where it brings its registers at least 0.04 ns nearer their
-  clock's mean. It had kept a move of ``u_engine.u_result_gate`` from 0.141 ns early to 0.140 ns
-  late, and routing added 0.08 ns to it, which made the result flops the latest sinks.
-- A clock trim stage runs between detailed routing and the last hold repair. It extracts the
-  routed block as the hold repair does and measures at slow each SRAM's lead, as the clock check
-  takes it, and the arrivals of all sinks. It then resizes existing tree cells one size at a time
-  on those parasitics: each SRAM's buffer, driver and the driver's own buffer, singly and in
-  pairs, where the lead is off the middle of its window, and the leaf buffers and the buffers
-  beside or below a clock gate above the latest and earliest sinks. A resize stays where it
-  lowers a cost that weighs leads outside 0.255 to 0.295 ns (256x32) or 0.305 to 0.325 ns
-  (512x32) most, then the skew over all sinks and the leads' distance from the middle of their
-  windows, and where the transition at the clock pins stays within 0.21 ns at slow and at the
-  SRAM pins within 0.053 ns. The changed cells are legalized with all others locked, their nets
-  are routed again and the block is extracted and measured again, for up to four rounds. No cell
-  is added or removed, and no sink changes level.
-
-One size of the buffer in front of the driver of ``g_tap[5]`` moved its lead by 0.05 ns, and
-the larger size made the SRAM later, not earlier, so the stage measures each move rather than
-assuming its sign. The hold repair now starts from the
-clock trim stage's block. On the netlist with ``u_input.u_round_gate`` the flow reads these
-figures. The tree stage's column is the clock check's, on the estimate without the Metal5
-correction, and the column before the trim is the clock trim stage's first measure.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Tree stage
-     - Routed, before the trim
-     - After the trim
-     - Final
-   * - Tree cells (buffers and gates)
-     - 840
-     - 840
-     - 840
-     - 840
-   * - ``clk`` insertion at slow (ns)
-     - 2.090
-     -
-     - 2.073
-     - 2.073
-   * - ``clk`` skew at slow, all sinks and registers (ns)
-     - 0.609 and 0.412
-     - 0.550 and 0.410
-     - 0.538 and 0.410
-     - 0.538 and 0.410
-   * - ``clk`` skew at fast, all sinks and registers (ns)
-     - 0.293 and 0.228
-     - 0.259 and 0.212
-     - 0.259 and 0.212
-     - 0.259 and 0.212
-   * - SRAM lead at slow, 512x32 (ns)
-     - 0.303 to 0.323
-     - 0.316 to 0.347
-     - 0.316 to 0.336
-     - 0.316 to 0.336
-   * - SRAM lead at slow, 256x32 (ns)
-     - 0.250 to 0.260
-     - 0.244 to 0.276
-     - 0.264 to 0.276
-     - 0.264 to 0.276
-   * - Worst SRAM clock-pin transition at slow (ns)
-     - 0.050
-     - 0.047
+     - Release 1.1
+   * - Tree cells
+     - 1,433 (1,416 buffers, 17 gates)
+     - 840 (207 gates, 59 ``sg13g2_buf_16``, 123 ``sg13g2_buf_8``, 127 ``sg13g2_buf_4``,
+       295 ``sg13g2_buf_2``, 29 ``sg13g2_buf_1``)
+   * - ``clk`` insertion, slow and fast (ns)
+     - 2.227 and 0.994
+     - 2.073 and 0.918
+   * - ``clk`` skew over all sinks, slow and fast (ns)
+     - 0.438 and 0.214
+     - 0.538 and 0.259
+   * - ``clk`` skew over the registers, slow and fast (ns)
+     - 0.299 and 0.151
+     - 0.410 and 0.212
+   * - SRAM lead, 512x32 and 256x32 (ns)
+     - 0.256 to 0.299 and 0.245 to 0.291
+     - 0.316 to 0.336 and 0.264 to 0.276
+   * - Worst SRAM clock-pin transition (ns)
      - 0.049
      - 0.049
+   * - ``ring_clk`` insertion and skew, slow (ns)
+     - 0.664 and 0.090
+     - not recorded
+   * - ``ring_clk`` insertion and skew, fast (ns)
+     - 0.283 and 0.037
+     - not recorded
 
-The clock trim stage ran three rounds and changed seven cells, all in front of SRAMs: the
-buffer and driver of the coarse buffer, of ``g_tap[2]`` and of ``g_tap[5]``, and the buffer of
-the driver of ``g_tap[5]``. The first round took ``g_tap[5]`` from 0.244 ns to 0.304 ns, over its
-window, and the second brought it back to 0.276 ns; the third found no move that helped. None
-of the resizes that it tried on the leaf and gate buffers above the latest and earliest sinks
-was kept.
-The check passes all 35 items on the final block. The registers spread from 1.565 to 1.974 ns
-at slow, with a mean of 1.812 ns. The earliest sinks are the clock pins of ``g_bank[2]`` and
-``g_bank[3]`` at 1.436 ns, and the latest the read flops of ``g_tap[5]``. The tree cells are
-207 gates, 59 ``sg13g2_buf_16``, 123 ``sg13g2_buf_8``, 127 ``sg13g2_buf_4``, 295
-``sg13g2_buf_2`` and 29 ``sg13g2_buf_1``. The flow reads setup +1.046 ns and hold +0.071 ns on
-the final block, after the hold repair added three cells, and the router leaves no DRC
-violation.
+The check passes all 35 items on run 9's block, ``ring_clk`` included. Release 1.0 was not held
+to the lead windows, and five of its 512x32 macros and one 256x32 bank lie outside them. In run 9
+the clock trim stage changed seven cells in front of three SRAMs (the coarse buffer,
+``g_tap[2]`` and ``g_tap[5]``) in two rounds, and a third round found nothing more. The first
+round took the 256x32 leads from 0.244 to 0.276 ns to 0.264 to 0.304 ns, and the second brought
+``g_tap[5]`` back from 0.304 to 0.276 ns. The three SRAMs' own buffers went from
+``sg13g2_buf_16`` to ``sg13g2_buf_8``. Sign-off's power table of run 9 puts the
+clock network at 5.65 mW at typical (21.95 mW in release 1.0). Three aims are not met:
 
-The sign-off preview (slack, clocks and electrical checks only) of the final block passes all
-three: setup +1.076 ns at slow, hold +0.062 ns at fast, clock-pin transition at typical
-121.36 ps at worst, clock skew 0.421 ns, port skew 0.156 ns at slow and no pin over the fanout
-limit of eight. The routed netlist holds 623 delay cells, 619 of them on SRAM inputs. We did not
-run the full sign-off on this block.
-
-Clock power comes from ``make clock-power``, which reads the sign-off's activity of the workload
-on the pins whose names still hold and estimates wires from the placement. With the activity of
-release 1.0's sign-off, whose names hold on only 65,015 of the 132,928 pins of this netlist, it
-reads 6.5 mW at the tree stage and 6.6 mW routed. That figure is not comparable with the 6.9 mW
-read before on an activity that held on 125,971 pins, which we did not have for this run.
-
-On the extracted routed block of run 6 (release 1.0), with the capacitance of each corner scaled
-as sign-off scales it:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Corner
-     - Insertion (ns)
-     - Skew, all sinks (ns)
-     - Skew, registers (ns)
-     - SRAM lead (ns)
-   * - ``clk``
-     - slow
-     - 2.227
-     - 0.438
-     - 0.299
-     - 0.245 to 0.299
-   * - ``clk``
-     - fast
-     - 0.994
-     - 0.214
-     - 0.151
-     - 0.119 to 0.153
-   * - ``ring_clk``
-     - slow
-     - 0.664
-     - 0.090
-     - 0.090
-     -
-   * - ``ring_clk``
-     - fast
-     - 0.283
-     - 0.037
-     - 0.037
-     -
-
-Insertion is the late arrival with the 5% derate, and skew the spread of the arrivals midway
-between early and late. The release 1.0 tree had 1,416 buffers.
+- The tree has 840 cells against the target of 750. Its 633 buffers lie under the 680 that the
+  plan priced, but the 190 new gates of release 1.1 are tree cells too.
+- Four SRAMs have clock pins slower than in release 1.0, by 2.5 ps (coarse buffer), 0.6 ps
+  (``g_tap[0]``), 3.7 ps (``g_tap[2]``) and 0.4 ps (``g_tap[3]``). Each is within release 1.0's
+  slowest pin, and the check lists them.
+- At the tree stage the check reads 0.609 ns of skew over all sinks at slow and fails there. That
+  figure is an estimate, and only the routed figure is held to the limit.
 
 Timing repair
 -------------
