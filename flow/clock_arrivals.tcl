@@ -12,9 +12,10 @@ if {[file exists $build/$stage/$design(top).fast.spef]} {
 
 # CLOCK PINS
 # Every register and clock gate, and each SRAM's clock pins, with the early and late arrival of
-# the rising edge at each corner, and at the SRAM pins the slowest transition.
+# the rising edge at each corner, and at the SRAM pins the slowest transition and the master of
+# the cell that drives them.
 set report [open $::env(FLOW_CLOCK_ARRIVALS) w]
-puts $report "clock\tcorner\tkind\tpin\tcell\tearly_ns\tlate_ns\tslew_ns"
+puts $report "clock\tcorner\tkind\tpin\tcell\tearly_ns\tlate_ns\tslew_ns\tdriver"
 set gates [get_cells -hierarchical -filter "ref_name == $cts(clock_gate)"]
 set kinds [dict create macro [get_pins -hierarchical {*/A_CLK */B_CLK}] \
     gate [get_pins -of_objects $gates -filter "name == CLK"] register [all_registers -edge_triggered -clock_pins]]
@@ -28,7 +29,13 @@ foreach clock {clk ring_clk} {
             with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
             if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} continue
             set slew -
+            set driver -
             if {$kind eq "macro"} {
+                foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+                    if {[get_property $net_pin direction] eq "output"} {
+                        set driver [get_property [get_property $net_pin instance] ref_name]
+                    }
+                }
                 with_output_to_variable text { report_slews -scenes $corner -digits 4 $pin }
                 set slews [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] "\n"] end]]
                 if {[llength $slews] != 4} {
@@ -36,7 +43,7 @@ foreach clock {clk ring_clk} {
                 }
                 set slew [tcl::mathfunc::max {*}$slews]
             }
-            puts $report "$clock\t$corner\t$kind\t[get_full_name $pin]\t$cell\t$early\t$late\t$slew"
+            puts $report "$clock\t$corner\t$kind\t[get_full_name $pin]\t$cell\t$early\t$late\t$slew\t$driver"
         }
       }
     }

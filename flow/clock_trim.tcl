@@ -197,11 +197,16 @@ proc candidates {state} {
     return $unique
 }
 
-# The master one size away, or nothing at either end of the list.
+# The master one size away, or nothing at either end of the list. An SRAM's own buffer stays
+# at least as strong as in release 1.0.
 proc next_master {inst step} {
     global cts
     set index [expr {[lsearch -exact $cts(leaf_masters) [[$inst getMaster] getName]] + $step}]
     if {$index < 0 || $index >= [llength $cts(leaf_masters)]} {
+        return ""
+    }
+    if {[regexp {^clk_sram_.*_u_macro$} [$inst getName]] && \
+            $index < [lsearch -exact $cts(leaf_masters) $cts(sram_buffer_least)]} {
         return ""
     }
     lindex $cts(leaf_masters) $index

@@ -134,7 +134,8 @@ set cts(sram_transition) {
 set cts(sram_steps) 10                   ;# steps of a driver from its SRAM's buffer towards the tap
 set cts(sram_reach) 1.0                  ;# share of the way to the tap that the last step reaches
 set cts(sram_reach_slack) 0.015          ;# lead off its aim, ns, beyond which a driver changes nets
-set cts(sram_slew) 0.053                 ;# at an SRAM's clock pins at the slow corner, ns; the check allows 0.055
+set cts(sram_slew) 0.053                 ;# at an SRAM's clock pins at the slow corner, ns, on estimated wires
+set cts(sram_buffer_least) sg13g2_buf_8  ;# release 1.0's SRAM buffer, the smallest that the clock trim leaves
 set cts(leaf_buffers) {sg13g2_buf_8 sg13g2_buf_16}   ;# reset tree, from the pins up, the last for all above
 set cts(fanout) 8                        ;# the library's fanout limit binds clock nets too
 set cts(fill) 0.8                        ;# share of the fanout limit that a cluster of the reset tree is planned to use

@@ -18,6 +18,9 @@ SRAM_LEAD_NS = {
 # flow's settings keep. A pin slower than release 1.0's slowest fails; one slower than its own
 # SRAM's figure in release 1.0 is listed.
 SRAM_TRANSITION = re.compile(r"^\s*set\s+cts\(sram_transition\)\s+\{(.*?)\}", re.S | re.M)
+# The cell that drives an SRAM's clock pins is a buffer at least as strong as release 1.0's.
+SRAM_BUFFER_LEAST = 8
+BUFFER = re.compile(r"^sg13g2_buf_(\d+)$")
 
 
 def read_transitions(path):
@@ -42,6 +45,7 @@ def read_arrivals(path):
                 "early": float(row["early_ns"]),
                 "late": float(row["late_ns"]),
                 "slew": None if row["slew_ns"] == "-" else float(row["slew_ns"]),
+                "driver": row["driver"],
             })
     return arrivals
 
@@ -63,7 +67,8 @@ def sram_offsets(sinks):
 
 
 def sram_leads(sinks):
-    """Lead of each SRAM over its wrapper's registers, its master and the slowest transition at its pins."""
+    """Lead of each SRAM over its wrapper's registers, its master, the slowest transition at its pins
+    and the masters that drive them."""
     offsets = sram_offsets(sinks)
     leads = {}
     for sink in sinks:
@@ -71,11 +76,12 @@ def sram_leads(sinks):
         if sink["kind"] != "macro" or not match or match.group(1) not in offsets:
             continue
         wrapper = match.group(1)
-        _, slew = leads.get(wrapper, (sink["cell"], 0.0))
+        _, slew, drivers = leads.get(wrapper, (sink["cell"], 0.0, set()))
         if sink["slew"] is None:
             raise ValueError(f"no transition at {sink['pin']}")
-        leads[wrapper] = (sink["cell"], max(slew, sink["slew"]))
-    return {wrapper: (cell, offsets[wrapper], slew) for wrapper, (cell, slew) in leads.items()}
+        leads[wrapper] = (sink["cell"], max(slew, sink["slew"]), drivers | {sink["driver"]})
+    return {wrapper: (cell, offsets[wrapper], slew, sorted(drivers))
+            for wrapper, (cell, slew, drivers) in leads.items()}
 
 
 def read_cells(path):
@@ -120,8 +126,15 @@ def main():
         if corner == "slow" and clock == "clk":
             checks += 1
             leads = sram_leads(sinks)
-            for wrapper, (cell, lead, slew) in sorted(leads.items()):
-                print(f"    SRAM {wrapper:36} {cell:32} lead {lead:6.3f} ns, pin transition {slew:6.4f} ns")
+            for wrapper, (cell, lead, slew, drivers) in sorted(leads.items()):
+                print(f"    SRAM {wrapper:36} {cell:32} lead {lead:6.3f} ns, pin transition {slew:6.4f} ns, "
+                      f"driven by {', '.join(drivers)}")
+                checks += 1
+                weak = [driver for driver in drivers
+                        if not BUFFER.match(driver) or int(BUFFER.match(driver).group(1)) < SRAM_BUFFER_LEAST]
+                if weak:
+                    faults.append(f"{wrapper} at slow: SRAM clock pins driven by {', '.join(weak)}, "
+                                  f"not a buffer of strength {SRAM_BUFFER_LEAST} or more")
                 if cell not in SRAM_LEAD_NS:
                     faults.append(f"{wrapper}: no lead window for {cell}")
                     continue
