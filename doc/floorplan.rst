@@ -273,13 +273,16 @@ cost weighs most the leads outside 0.255 to 0.295 ns (256x32) and 0.305 to 0.325
 the skew over all sinks at slow and the leads' distance from the middle of their windows. A resize
 must keep the transition within 0.21 ns at the clock pins and 0.053 ns at the SRAM pins. The
 resized cells are legalized with all others locked, only their nets are routed again, and the
-block is extracted and measured again, for up to four rounds. No cell is added or removed.
+block is extracted and measured again, for up to four rounds. No cell is added or removed, and
+an SRAM's own buffer never goes below ``sg13g2_buf_8``, its size in release 1.0. Note that the
+0.053 ns that the tree stage and the trim allow at an SRAM pin is looser than the check's
+0.0493 ns, so the check, not the flow, holds the pins to release 1.0.
 
 The project's clock check (``make check-clock-tree``) reads the arrival of the rising edge at
 every register, clock gate and SRAM clock pin of both clocks at both corners. On the final block
 it reads the extraction, with each corner's capacitance scaled as sign-off scales it. Insertion is
 the late arrival with the 5% derate, and skew the spread of the arrivals midway between early and
-late over registers and SRAM pins. The check holds 35 items:
+late over registers and SRAM pins. The check holds 46 items:
 
 - Each clock has arrivals at each corner, an insertion of at most 3.0 ns and a skew of at most
   0.6 ns.
@@ -287,8 +290,10 @@ late over registers and SRAM pins. The check holds 35 items:
 - No SRAM clock pin at slow is slower than release 1.0's slowest SRAM pin (0.0493 ns). A pin
   slower than its own SRAM's figure in release 1.0 (``cts(sram_transition)``) is listed but
   passes.
+- Each SRAM's clock pins are driven by a buffer of ``sg13g2_buf_8`` or larger, release 1.0's
+  SRAM buffer.
 
-It prints each SRAM's lead and pin transition, and the tree's cells by master. The figures below
+It prints each SRAM's lead, pin transition and driver, and the tree's cells by master. The figures below
 are the flow's clock check on the extracted routed block of run 9 (release 1.1, the flow of
 commit 8d9d400) and of run 6 (release 1.0), at the slow corner unless stated.
 
@@ -319,12 +324,12 @@ commit 8d9d400) and of run 6 (release 1.0), at the slow corner unless stated.
      - 0.049
    * - ``ring_clk`` insertion and skew, slow (ns)
      - 0.664 and 0.090
-     - not recorded
+     - 0.785 and 0.089
    * - ``ring_clk`` insertion and skew, fast (ns)
      - 0.283 and 0.037
-     - not recorded
+     - 0.318 and 0.032
 
-The check passes all 35 items on run 9's block, ``ring_clk`` included. Release 1.0 was not held
+The check passes all 46 items on run 9's block, ``ring_clk`` included. Release 1.0 was not held
 to the lead windows, and five of its 512x32 macros and one 256x32 bank lie outside them. In run 9
 the clock trim stage changed seven cells in front of three SRAMs (the coarse buffer,
 ``g_tap[2]`` and ``g_tap[5]``) in two rounds, and a third round found nothing more. The first

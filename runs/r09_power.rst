@@ -28,8 +28,9 @@ The run gave SIGNOFF PASS, 29 checks, at 38.8 mW::
    SIGNOFF PASS sfb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The project's checks passed on the same layout: floorplan and scan targets (179 of 179, placed
-and routed), the clock check (35 of 35), scan shift through all eight chains, the four-state
-reset check on RTL and netlist, the clock gate check, and the hand-off views and their checks.
+and routed), the clock check (35 of 35, and 46 of 46 on the same block once it also held each
+SRAM's driver to release 1.0's size), scan shift through all eight chains, the four-state reset
+check on RTL and netlist, the clock gate check, and the hand-off views and their checks.
 
 Estimate before the RTL change
 ------------------------------
@@ -111,7 +112,9 @@ their neighbour, and their H-tree branches are not built. Clock gates drive up t
 directly, or up to three buffers beside them. A balance pass sizes buffers, a trim pass moves a
 group by one level where it gains at least 0.04 ns, and each SRAM's buffer gets a driver of its own
 that sets its lead. After detailed routing, the clock trim stage resizes SRAM buffers and drivers
-on the extracted block (five cells in two rounds in this run) and reroutes only their nets::
+on the extracted block and reroutes only their nets. In this run it changed seven cells in front of
+three SRAMs in two rounds, and a third round found nothing more. Three SRAMs' own buffers went
+from ``buf_16`` to ``buf_8``, release 1.0's size for every SRAM::
 
    Clock trim round 0: skew at slow 0.550 ns (registers 0.410), at fast 0.259 ns (registers 0.212),
      mean 1.811 ns, 256x32 leads 0.244 to 0.276 ns, 512x32 leads 0.316 to 0.347 ns
