@@ -165,8 +165,9 @@ that hold) was read against the requirements and the rest of the plan in the sam
      - A gate replaces its group's data-path enable, so a stuck enable changes what is stored.
        Pulse counts of the new gates against the model's loads stand in a new bench file beside
        the locked ones. A survivor in the new logic is listed by name.
-     - The mutants check of the whole runs 9 and 10; ``make gate-check`` and its failing case
-       ``make test-gate-check-fails`` (gates tied high)
+     - The mutants check of runs 9 and 10, run 10 with the ``gaps`` run as an extra bench, which
+       catches the two pointer-gate mutants that survive run 9; ``make gate-check`` and its
+       failing case ``make test-gate-check-fails`` (gates tied high)
    * - R13
      - The placed-cell target could not be met by the tree alone: 36,400 cells less the tree's
        683 saved is 35,717, and the SRAMs' delay cells stay.

@@ -253,6 +253,22 @@ add procedures of the bench to their case.
      - three random legal plans
      - every sample across two swaps
 
+The sign-off command takes twelve runs of a bench at most, so a thirteenth run of the same bench
+is given to it as an extra bench (``[[extra_bench]]`` in ``signoff/sfb.toml`` and
+``signoff/sfb_eco.toml``). It counts for coverage and the mutants, but not at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+     - What it checks beyond every sample and the checks above
+   * - ``gaps``
+     - the workload's plan for 448 level-two rounds with other carriers, and three idle cycles
+       after each bin's first two samples, so that the port register holds every enabled bin in
+       cycles with no store
+     - that the pointer gates step only on a store
+
 Register checks in ``commit_rules``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -477,6 +493,10 @@ one thread.
      - 12,734
      - 0.09
      - pass
+   * - ``gaps`` (extra bench)
+     - 9,657
+     - 0.26
+     - pass
 
 The twelve runs take about 1.5 s together, and up to 2.3 s when the machine is busy. The four-state simulator gives the same results.
 
@@ -519,13 +539,14 @@ What is not checked
 - One mutant survives: ``u_ring.core_command_acknowledge_q`` without its reset. A core reset also
   clears the request synchronizer, so the stale acknowledge lasts one clock edge, and its only
   visible effect is whether a cut command is done again, which the specification allows either way.
-- Two mutants in the new clock gates survive: ``store`` stuck at 1 in the enable of the pointer
-  gates of bins 15 and 33 (``u_input.g_bin[15].u_pointer_gate``, ``u_input.g_bin[33].u_pointer_gate``).
-  In every run of the locked bench, the port register holds bin 15 or 33 only in cycles in which a
-  sample of that bin is stored, so the stuck term never adds a pointer step. A run that follows a
-  sample of such a bin with an idle cycle, or with a refused sample, would kill them. The bench is
-  locked, and the clock gate check does not see them either, since it counts the gates' pulses on
-  the same workload.
+- Two mutants in the new clock gates survive the twelve runs: ``store`` stuck at 1 in the enable
+  of the pointer gates of bins 15 and 33 (``u_input.g_bin[15].u_pointer_gate``,
+  ``u_input.g_bin[33].u_pointer_gate``). In the twelve runs the port register holds bin 15 or 33
+  only in cycles in which a sample of that bin is stored, so the stuck term never adds a pointer
+  step, and the clock gate check counts pulses on the same workload. The ``gaps`` run catches
+  both (sign-off's mutants check with the extra bench, 30 of 30 and 19 of 20). A release run
+  counts the twelve runs alone, and there they stand as survivors (29 of 30 and 18 of 20, above
+  the bars).
 - On an earlier draft of the scheduler's gates, with another draw of mutants, the floor test
   ``backlog_q != -DEFICIT_LIMIT`` stuck true in the enable of ``g_node[1].u_backlog_gate``
   survived. Killing it takes a run in which level two keeps claiming a coarse bin that level one

@@ -574,10 +574,35 @@ def case_random(taps):
     return case
 
 
+# Idle cycles after each bin's first two samples, so that the port register holds every bin in
+# cycles with no store behind it. The cycle estimate finds no underflow with these pauses.
+GAP_CYCLES = 3
+GAP_SAMPLES = 2
+
+
+def case_gaps(taps):
+    case = Case("gaps", 113, taps)
+    nodes = {group: LEGAL_NARROW for group in (0, 1, 2, 4, 5, 6, 7)}
+    plan = make_plan(nodes, wide=(3,))
+    case.commit(plan)
+    case.superframe(plan, 448, events={160: [case.close_at(plan)]})
+    case.finish()
+    paused = {}
+    ops = []
+    for operation in case.ops:
+        ops.append(operation)
+        if isinstance(operation, Sample) and not operation.no_credit:
+            paused[operation.bin] = paused.get(operation.bin, 0) + 1
+            if paused[operation.bin] <= GAP_SAMPLES:
+                ops.append(Wait(GAP_CYCLES))
+    case.ops = ops
+    return case
+
+
 CASES = [
     case_workload, case_latency, case_swap_divide, case_swap_merge, case_full_scale,
     case_commit_rules, case_underflow, case_overflow, case_core_reset, case_ring_reset,
-    case_credit_window, case_random,
+    case_credit_window, case_random, case_gaps,
 ]
 
 
