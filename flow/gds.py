@@ -55,7 +55,10 @@ def main():
             faults += 1
     if faults:
         return 1
-    result.write(arguments.out)
+    # The stream carries no write time, so that a rebuild gives the same file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(arguments.out, options)
     print(f"GDS {arguments.out}: {sum(1 for _ in result.each_cell())} cells")
     return 0
 
