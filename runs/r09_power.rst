@@ -161,7 +161,12 @@ in release 1.0, so the macros' access times did not cost the read path its margi
 
 The tree has 840 cells against the target of 750. Its 633 buffers lie under the 680 that the plan
 priced, but the gating rule gave 190 new gates where the plan counted 64, and each gate is a tree
-cell.
+cell. A count of the tree on the routed DEF shows the target out of reach with these gates. Under
+the fanout limit of eight, the 3,657 registers behind the 207 gates need at least 380 buffers in
+the gated trees (450 are placed), the 451 ungated registers of ``clk`` at least 57 leaf buffers and
+the 140 of ``ring_clk`` at least 18, and the trunk and H-tree take 33 and the SRAMs' own buffers 11.
+That is 706 cells before any level above the leaves, any SRAM driver and any buffer that a gate's
+weak output needs (``sg13g2_slgcp_1`` drives about as well as ``sg13g2_buf_1``).
 
 Timing and hold repair
 ----------------------

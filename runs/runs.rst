@@ -126,10 +126,21 @@ Runs
      - 0
      - 34,428
      - 567,748 cells, 51.4%
+   * - :doc:`r10_eco`
+     - a6af6f5
+     - 6
+     - ECO sign-off without ``ir``, ``drc`` and ``lvs``
+     - +1.076
+     - 0
+     - +0.062
+     - 0
+     - not run
+     - 34,428 (33 moved)
+     - 567,748 cells, 51.4%
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
-Run 2's figures are the flow's own, on the layout extracted with the platform's rules. The figures of runs 3 to 8
+Run 2's figures are the flow's own, on the layout extracted with the platform's rules. The figures of runs 3 to 10
 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
 that of the global route, over the layers' real capacity. Area is the standard cells' without
 fill, and the utilization counts the macros.
