@@ -146,9 +146,10 @@ not: its 33 output registers stand with the output stage in the south-east corne
 output is driven through a port buffer at its pin. In the base revision each bit's wire from
 register to pin is 217 to 828 um long (21.7 mm for the bus, release 1.0), and the bus has
 +3.73 ns of setup slack at the slow corner and +0.23 ns of hold slack at the fast corner (the
-hand-off check's top-level timing of the run 9 layout). In the ECO revision the wires run to the east edge, 534 to 929 um a bit (24.0 mm
-for the bus), and the bus has +2.78 ns of setup slack against its 3.8 ns budget at the slow
-corner and +0.26 ns of hold slack at the fast corner (run 7).
+hand-off check's top-level timing of the run 9 layout). In the ECO revision the wires run to the east edge (534 to 929 um a bit and 24.0 mm
+for the bus in release 1.0), and the bus has +2.94 ns of setup slack against its 3.8 ns budget
+at the slow corner and +0.25 ns of hold slack at the fast corner (the hand-off check's top-level
+timing of the run 10 layout).
 
 ``scan_*`` ports serve only the scan test, with 10 ns of budget at the 50 ns shift period.
 
@@ -197,7 +198,7 @@ arc of ``in_valid`` in a copy of the fast model by 0.1 ns and sees the check fai
 alone (+100.3 ps against a limit of 20 ps).
 
 The largest difference (model less block) in each port group, over all four figures, on the
-routed base layout of run 6 and on the ECO layout of run 7:
+routed base layout of run 9 and on the ECO layout of run 10:
 
 .. list-table::
    :header-rows: 1
@@ -208,14 +209,14 @@ routed base layout of run 6 and on the ECO layout of run 7:
      - ECO, slow (ps)
      - ECO, fast (ps)
    * - Modulator bus inputs
-     - +1.1
+     - +0.8
      - +0.5
-     - +1.1
+     - +0.8
      - +0.5
    * - Credit outputs
+     - +0.0
      - +1.0
-     - +1.0
-     - +1.0
+     - +0.0
      - +1.0
    * - DAC bus outputs
      - +1.0
@@ -223,27 +224,26 @@ routed base layout of run 6 and on the ECO layout of run 7:
      - +1.0
      - +1.0
    * - Ring ports
-     - -2.3
-     - -2.0
-     - -2.3
-     - -2.0
+     - +2.3
+     - +2.1
+     - +2.3
+     - +2.1
    * - Scan ports
-     - -3.0
      - +1.0
-     - -3.0
+     - +1.0
+     - +1.0
      - +1.0
    * - Resets
-     - -0.2
      - +0.4
-     - -0.2
+     - -0.5
      - +0.4
+     - -0.5
 
 Every port falls in one of these groups, and ``scan_en`` and ``scan_mode`` have no path in the
 functional mode. The reset figures compare the clocked recovery arcs of the models with the
-block's recovery checks without the resets' bounds (see below). The typical models, compared
-after release 1.0 on the same layouts, differ by at most -1.0 ps (modulator bus inputs), +1.0 ps
-(credit and DAC outputs), -3.1 ps (ring ports), -2.0 ps (scan ports) and -0.3 ps (resets), in
-both revisions.
+block's recovery checks without the resets' bounds (see below). The typical models differ by at
+most +0.5 ps (modulator bus inputs), +1.0 ps (credit, DAC and scan ports), +2.1 ps (ring ports)
+and -0.4 ps (resets), in both revisions.
 
 Two things were seen while building these checks. The models' delay arcs (clock to output)
 leave out the 5% derates, while their setup and hold arcs include them, so the top level must
@@ -256,8 +256,9 @@ Exceptions the models leave out
 
 The models carry clocked arcs only. These ports have exceptions in ``constraints/*.sdc`` that a
 model cannot hold, and the top level must write them itself. The block's own part of the reset
-paths (the figure in the NOTE lines of ``make check-timing-model``) was 0.49 ns for ``rst_n``
-and 0.36 ns for ``ring_rst_n`` at the slow corner, and 0.20 ns and 0.15 ns at the fast corner.
+paths (the figure in the NOTE lines of ``make check-timing-model``) is 0.82 ns for ``rst_n``
+and 0.37 ns for ``ring_rst_n`` at the slow corner, and 0.33 ns and 0.15 ns at the fast corner,
+in both revisions of release 1.1 (0.49, 0.36, 0.20 and 0.15 ns in release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -320,10 +321,10 @@ as it stands.
 changed when it is added, removed, resized (another master), moved (another place or
 orientation) or reconnected. The check fails above 1,500 changed cells, on any change to a flop,
 latch or clock gate (``sg13g2_*df*``, ``sg13g2_dlh*``, ``sg13g2_dll*`` and ``*lgcp*``, but not the
-delay cells), and when a revision's DEF and netlist hold different cells. On the run 7 ECO it
+delay cells), and when a revision's DEF and netlist hold different cells. On the run 10 ECO it
 prints::
 
-   ECO cells: 36,411 in the base (4,350 sequential), 36,411 in the ECO, fill aside
+   ECO cells: 34,428 in the base (4,455 sequential), 34,428 in the ECO, fill aside
    ECO changes: added 0, removed 0, resized 0, moved 33, reconnected 0, 33 cells in all
    ECO sequential changes: 0
 
