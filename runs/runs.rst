@@ -137,10 +137,21 @@ Runs
      - not run
      - 34,428 (33 moved)
      - 567,748 cells, 51.4%
+   * - :doc:`r11_release`
+     - 9712a54
+     - 6
+     - release, both revisions
+     - +1.076
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 34,428
+     - 567,748 cells, 51.4%
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
-Run 2's figures are the flow's own, on the layout extracted with the platform's rules. The figures of runs 3 to 10
+Run 2's figures are the flow's own, on the layout extracted with the platform's rules. The figures of runs 3 to 11
 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
 that of the global route, over the layers' real capacity. Area is the standard cells' without
 fill, and the utilization counts the macros.

@@ -31,8 +31,11 @@ changes make the difference:
   trim stage after routing sets the SRAMs' leads on the extracted block. The tree has 840 cells
   instead of 1,433.
 
-Release 1.1 is the commit tagged `v1.1`. Its release run (run 11) builds both revisions from a
-fresh clone with an empty build folder and judges them with `make signoff SIGNOFF_FLAGS=--release`.
+Release 1.1 is commit 9712a54, tagged `v1.1`. Its release run (run 11,
+[runs/r11_release.rst](runs/r11_release.rst)) built both revisions from a fresh clone with an
+empty build folder and gave SIGNOFF PASS for both with `make signoff SIGNOFF_FLAGS=--release`, with
+the same layouts, byte for byte, as runs 9 and 10. The record lists the SHA-256 of every hand-off
+view.
 
 Release 1.0 is commit dfb2346, tagged `v1.0`, and still builds from its tag (`git checkout v1.0`,
 then `make signoff`). Its release run
@@ -48,7 +51,7 @@ come from its runs 6 and 7.
 
 | Target | Limit | Release 1.0 | Release 1.1, base | Release 1.1, ECO |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | every check passed, in two runs |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run 11) |
 | Power, typical corner, workload (`power_mw`) | at most 50 mW | 64.1 mW | 38.8 mW | 38.8 mW |
 | Clock tree cells (buffers and gates) | at most 750 | 1,433 | 840, missed | unchanged |
 | Placed standard cells | at most 35,700 | 36,400 | 34,417 | 34,417 (33 moved) |
@@ -90,7 +93,9 @@ Closed:
 - The ECO revision of release 1.1 (run 10), on the same base: every check of the sign-off command
   passed, `ir`, `drc` and `lvs` in a run of their own and the rest in one run with `--record`, and
   the ECO's own checks pass (change check, pin order, clock check, scan shift, four-state check,
-  hand-off views). Its whole verdict comes from the release run.
+  hand-off views).
+- Release 1.1 (run 11): SIGNOFF PASS for both revisions from a fresh clone and an empty build
+  folder, with `--release`.
 - The power estimate before the RTL change (`scripts/hold_shares.py`, `scripts/power_estimate.py`):
   44.8 mW for the gates as built, 5.2 mW under the goal; run 9 measured 38.8 mW.
 - Specification, interface, review table (findings R1 to R15), floorplan, pin order and
