@@ -46,8 +46,9 @@ fresh clone, and its figures stand in the table below.
 
 The release 1.1 figures of the base revision come from the whole sign-off run of run 9, on the
 layout that the flow of commit 8d9d400 builds from the RTL. The ECO revision's come from run 10
-on that base, with the flow of commit a6af6f5, which builds the same base layout. Release 1.0's
-come from its runs 6 and 7.
+on that base, with the flow of commit a6af6f5, which builds the same base layout. The release
+run of commit 9712a54 (run 11) rebuilt both layouts byte for byte, and its figures agree with
+these. Release 1.0's come from its runs 6 and 7.
 
 | Target | Limit | Release 1.0 | Release 1.1, base | Release 1.1, ECO |
 |---|---|---|---|---|
