@@ -280,8 +280,9 @@ for {set level 0} {$level <= $cts(levels)} {incr level} {
 # Below each tap a tree sized from the region's sinks. Sizes even out one level between regions but
 # not two, so a region has at least one level less than the deepest. Each SRAM's two clock pins get a buffer in
 # front of them, which hangs as high in the region's tree as the SRAM's lead over its registers
-# needs. Where a whole level is too much, a driver of its own beside the tap feeds the SRAM's
-# buffer from the net above the tap, and its size sets the lead.
+# needs. Where a whole level is too much, a driver of its own feeds the SRAM's buffer from a net of
+# the region's tree. It starts beside the SRAM's buffer and steps towards the tap, and its size and
+# place set the lead.
 set sram_buffers {}
 set sram_drivers [dict create]
 set sram_paths [dict create]
