@@ -223,18 +223,21 @@ def write_loads(path, loads, case_name):
 
 def main():
     parser = argparse.ArgumentParser()
+    # A case in a level's folder is named as the bench's +case names it, such as t8/workload
     parser.add_argument("--case", default="workload")
     parser.add_argument("--taps", type=int, default=DEFAULT_TAPS)
-    parser.add_argument("--out", default=CASES_DIR)
+    parser.add_argument("--out", help="folder of the gates file; default the case's own")
     arguments = parser.parse_args()
 
     stimulus = os.path.join(CASES_DIR, f"{arguments.case}.stim.hex")
+    name = os.path.basename(arguments.case)
     try:
         loads = gate_loads(load_stimulus(stimulus), arguments.taps)
     except GateLoadError as error:
         sys.exit(f"{arguments.case}: no gate loads: {error}")
-    path = os.path.join(arguments.out, f"{arguments.case}.gates.hex")
-    write_loads(path, loads, arguments.case)
+    out = arguments.out or os.path.dirname(stimulus)
+    path = os.path.join(out, f"{name}.gates.hex")
+    write_loads(path, loads, name)
     enabled = sum(1 for count in loads.stored if count)
     print(f"{arguments.case}: {loads.offered} samples offered, {sum(loads.stored)} stored in {enabled} bins, "
           f"{sum(loads.claims)} claims, {loads.outputs} outputs, {loads.level2_results} level-two results, "
