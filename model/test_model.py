@@ -15,6 +15,7 @@ from sfb_model import Epoch, Plan, SignalModel
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
+EIGHT_TAPS_DIR = os.path.join(CASES_DIR, "t8")
 COMPOSITE_RATE = 60.0
 NARROW_SPACING = COMPOSITE_RATE / 64
 COARSE_SPACING = COMPOSITE_RATE / 8
@@ -31,10 +32,10 @@ def wrap(value, bits):
     return (value + half) % (2 * half) - half
 
 
-def synthesize(plan, samples, limit=model.saturate):
+def synthesize(plan, samples, limit=model.saturate, taps=model.DEFAULT_TAPS):
     """Composite output of one plan fed with the given samples per bin, from a stopped level two."""
     epochs = [Epoch(model.EMPTY_PLAN), Epoch(plan, samples=defaultdict(list, samples))]
-    return SignalModel(limit=limit).evaluate(epochs, complete=False).outputs
+    return SignalModel(taps, limit=limit).evaluate(epochs, complete=False).outputs
 
 
 def qpsk(rng, count, amplitude=700):
@@ -111,6 +112,11 @@ def error_against_float(operations, limit):
 @pytest.fixture(scope="module")
 def built_cases():
     return {function.__name__: gen_cases.build(function) for function in gen_cases.CASES}
+
+
+@pytest.fixture(scope="module")
+def built_eight_tap_cases():
+    return {function.__name__: gen_cases.build(function, 8) for function in gen_cases.CASES}
 
 
 # ARITHMETIC
@@ -192,9 +198,11 @@ def test_model_refuses_and_flags_commits():
 
 # SPECTRUM
 
-def test_each_bin_lands_at_its_place():
+def carrier_fractions(taps):
+    """Power of a QPSK carrier on each bin in turn, in its own band and in a neighbour's."""
     rng = np.random.default_rng(2)
     fractions = {}
+    neighbours = {}
     for group in range(8):
         for k in range(8):
             bin_index = 8 * group + k
@@ -206,13 +214,28 @@ def test_each_bin_lands_at_its_place():
                 plan = gen_cases.make_plan({group: (k,)})
                 samples = {bin_index: qpsk(rng, 40)}
                 half_width = NARROW_SPACING / 2
-            frequency, power = spectrum(synthesize(plan, samples))
+            frequency, power = spectrum(synthesize(plan, samples, taps=taps))
             fractions[bin_index] = band_fraction(frequency, power, bin_centre(bin_index), half_width)
             neighbour = bin_index ^ 8 if k == 4 else bin_index ^ 1
-            assert band_fraction(frequency, power, bin_centre(neighbour), half_width) < 0.1
+            neighbours[bin_index] = band_fraction(frequency, power, bin_centre(neighbour), half_width)
+    worst = min(fractions, key=fractions.get)
+    print(f"TAPS {taps}: least {100 * fractions[worst]:.1f}% in its own band (bin {worst}), "
+          f"most {100 * max(neighbours.values()):.1f}% in a neighbour's")
+    return fractions, neighbours
+
+
+def test_each_bin_lands_at_its_place():
+    fractions, neighbours = carrier_fractions(6)
+    assert max(neighbours.values()) < 0.1, neighbours
     # The 48-coefficient prototype of TAPS 6 leaves up to 15% of a narrow carrier's power outside
     # its own band, against under 10% with 64 coefficients.
     assert min(fractions.values()) > 0.8, fractions
+
+
+def test_eight_taps_keep_each_carrier_in_its_band():
+    fractions, neighbours = carrier_fractions(8)
+    assert max(neighbours.values()) < 0.1, neighbours
+    assert min(fractions.values()) > 0.9, fractions
 
 
 def test_guard_bin_splits_across_both_edges():
@@ -254,6 +277,14 @@ def test_generator_is_deterministic(tmp_path, built_cases):
         for suffix in ("stim", "expect"):
             file_name = f"{case.name}.{suffix}.hex"
             assert filecmp.cmp(tmp_path / file_name, os.path.join(CASES_DIR, file_name), shallow=False), file_name
+
+
+def test_eight_tap_cases_are_generated(tmp_path, built_eight_tap_cases):
+    for case, result in built_eight_tap_cases.values():
+        gen_cases.write_case(case, result, str(tmp_path))
+        for suffix in ("stim", "expect"):
+            file_name = f"{case.name}.{suffix}.hex"
+            assert filecmp.cmp(tmp_path / file_name, os.path.join(EIGHT_TAPS_DIR, file_name), shallow=False), file_name
 
 
 def test_expected_files_follow_from_stimulus(built_cases):
@@ -316,6 +347,15 @@ def test_gate_loads_follow_from_stimulus(tmp_path):
     assert loads.coarse_writes == loads.coarse_reads  # level two reads every level-one result
     assert loads.strobes == 2 and loads.divided_writes == 2
     assert loads.credits == 8 * 32 + loads.level1_rounds + loads.level2_rounds  # bin 28 is read at every level-two round
+
+
+def test_eight_tap_gate_loads_follow_from_stimulus(tmp_path):
+    stimulus = model.load_stimulus(os.path.join(EIGHT_TAPS_DIR, "workload.stim.hex"))
+    loads = gate_loads.gate_loads(stimulus, 8)
+    gate_loads.write_loads(tmp_path / "workload.gates.hex", loads, "workload")
+    assert filecmp.cmp(tmp_path / "workload.gates.hex", os.path.join(EIGHT_TAPS_DIR, "workload.gates.hex"), shallow=False)
+    assert loads.taps == 8 and len(loads.tap_writes) == 8
+    assert sum(loads.tap_writes) == loads.tap_reads == 8 * loads.rounds
 
 
 def test_gate_loads_refuse_resets_and_withheld_samples():
