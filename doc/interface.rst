@@ -197,7 +197,8 @@ Registers
    * - 0
      - ``ID``
      - read
-     - ``32'h5346_4200 + TAPS``
+     - ``32'h5346_4200 + TAPS``, which is ``32'h5346_4206`` in ``sfb`` and ``32'h5346_4208`` in
+       ``sfb_t8``
    * - 1
      - ``ENABLE_LO``
      - read, write
