@@ -8,7 +8,7 @@ serving the pair. The modulator bus enters on the west part of the south edge, t
 leaves at its east end, and the ring and scan pins sit on the west edge. The floorplan script
 (``flow/floorplan.tcl``) finds every macro by its master and instance name and derives all places
 from the core size, and its numbers live in ``flow/settings.tcl``. The figures below are those of
-the current netlist at ``TAPS = 6``.
+the base block at ``TAPS = 6``, and the eight-tap derivative has its own section at the end.
 
 .. code-block:: text
 
@@ -65,7 +65,7 @@ kind by the cells that carry it and count its loads in the netlist:
      - 1,330,850
 
 The core must hold (590,939 + 1,330,850) / 0.52 = 3.696 mm2. With a die of 2:1 and a margin of
-one row height (11.34 um) north and south and 10.08 um east and west, both on the track grids,
+three rows (11.34 um) north and south and 10.08 um east and west, both on the track grids,
 the die comes to 2751.84 x 1375.92 um and the core to 2731.68 x 1353.24 um (3.697 mm2, 52.0%).
 The script prints these figures. Once the outline is frozen at RTL freeze,
 ``floorplan(core_size)`` holds the core and the derivation is no longer used.
@@ -373,3 +373,177 @@ grid stage itself fails if either supply does not form one grid. ``make check-fl
 the placed layout with its chains to the targets of this document, and ``make
 test-check-floorplan`` shows that the check rejects a layout that breaks them. ``make
 check-clock-tree`` and ``make test-check-clock-tree`` do the same for the clock tree.
+
+Eight-tap derivative
+--------------------
+
+The derivative ``sfb_t8`` has 13 SRAMs, the base's five 512x32 macros (four input banks and the
+coarse buffer) and eight 256x32 tap banks. It uses the base's floorplan script, settings and pin order. Its own
+values, the frozen core size and the SRAM clock-pin table, are in ``flow/sfb_t8.tcl``, which the
+flow reads after ``flow/settings.tcl``. The figures below are the floorplan script's on the
+derivative's first synthesis (33,821 cells, 4,508 flops, 13 macros).
+
+.. code-block:: text
+
+    north
+    +----------------------------------------------------------------------------+
+    | [IB0 N ]   |                 | [T0 N ]        |       | [T4 N ]       |    |
+    |  input 0   |  IDFT,          |  pair 0        | final |  pair 2       |    |
+    | [IB1 FS]   |  scheduler,     | [T1 FS]        | adder | [T5 FS]       |    |
+    | [IB2 N ]   |  input select   | [T2 N ]        |       | [T6 N ]       |    |
+    |  input 1   |                 |  pair 1        |       |  pair 3       |    |
+    | [IB3 FS]   |                 | [T3 FS]        |       | [T7 FS]       |ECO |
+    |            |                 |  coarse        |                       |    |
+    | ring  |                      | [CB FS ]       |       output stage  window |
+    | corner|  capture, credits, ring and engine control                         |
+    +----------------------------------------------------------------------------+
+     south: in_* (west part)     clk rst_n     out_* (east end)
+
+Core size
+~~~~~~~~~
+
+The core is sized by the base's rule, at 52% with the same allowance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - Area (um2)
+   * - Synthesized cells
+     - netlist, without the constant buffers that placement removes
+     - 500,103
+   * - Scan flops
+     - each of the 4,508 flops grows to its scan twin
+     - 65,435
+   * - Tie cells
+     - 6,155 tied pins, eight to a tie cell
+     - 5,588
+   * - Hold cells
+     - two delay cells on each of 686 SRAM inputs driven by logic
+     - 22,404
+   * - Buffer trees
+     - clock (4,749 sinks), ``scan_en`` (4,723 pins) and resets (1,781 pins) with a fanout of
+       eight, in ``sg13g2_buf_4``
+     - 23,340
+   * - Repair
+     - 5% of the synthesized cells
+     - 25,005
+   * - Cells with the allowance
+     - 28.3% over synthesis
+     - 641,876
+   * - Macros
+     - 5 x 512x32 and 8 x 256x32
+     - 1,523,384
+
+The core must hold (641,876 + 1,523,384) / 0.52 = 4.164 mm2. With the base's margins the die
+comes to 2918.16 x 1459.08 um (4.258 mm2, inside the specification's band of 4.15 to 4.37 mm2)
+and the core to 2897.76 x 1436.40 um (4.162 mm2, 52.0%). The flow now takes this core from
+``flow/sfb_t8.tcl`` and no longer derives it.
+
+Routed figures are in the run record of the derivative's closure.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The four tap pairs are counted as in the base. The west tap column takes the first two (T0 and
+T1, T2 and T3) with the coarse buffer under them, and the east tap column takes T4 and T5, T6 and
+T7. The input column is as in the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column or channel
+     - Figure
+   * - Input column
+     - ends 327.3 um above the core's south edge
+   * - West tap column, with the coarse buffer
+     - ends 178.7 um above the core's south edge
+   * - East tap column
+     - ends 498.5 um above the core's south edge
+   * - IDFT channel
+     - 530.0 um wide
+   * - Final-adder channel
+     - 176.7 um wide, for the sums of four pairs
+   * - Tap channels
+     - 160 um, as in the base
+   * - Input and coarse channels, ring corner
+     - 80 um, 80 um and 200 um, as in the base
+
+The IDFT and final-adder channels share the free width 3:1 as in the base, and both are wider
+than the base's 405 and 135 um, because the die is wider. The output stage keeps the south-east
+corner under the east tap column. That column holds two pairs as in the base, so the corner gains
+the core's added height of 83.16 um.
+
+Routed figures are in the run record of the derivative's closure.
+
+ECO window and east clearance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO window keeps the base's rule. No pin, supply strap, blockage or halo lies within 50 um
+of the die's east edge south of its middle, which on this die is x > 2868.16 um and y < 729.54
+um. The east tap column stands 50 um off the core's east edge, 40 um beyond its halo, and its
+lowest bank, T7, reaches into the southern half. As in the base, the row pieces between the
+column and the core's east edge are removed from that bank upwards, 168 of them, because only
+straps inside the window could feed them. The supply straps are laid from the
+window's west line as in the base, and their places are given in :doc:`integration`.
+
+The ECO revision ``sfb_t8_eco`` moves the DAC bus into the window with the same ECO script and
+pin order. Its last pin stands at y = 394.80 um, under the lowest halo of the east tap column
+(y = 499.86 um), so every pin's row reaches the core's east edge as the ECO plan requires.
+
+Routed figures are in the run record of the derivative's closure.
+
+Pins
+~~~~
+
+The pin order is the base's, and every group starts at the same share of its edge, so the places
+scale with the die. On Metal2 (south) they lie on the 0.48 um tracks, on Metal3 (west and east)
+on the 0.42 um tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge, start, pitch
+     - First to last pin
+     - Place (um)
+   * - Modulator bus
+     - south, 0.020, 9.6 um
+     - ``in_valid`` to ``in_credit[3]``
+     - x = 58.56 to 394.56
+   * - Clock and reset
+     - south, 0.500, 9.6 um
+     - ``clk``, ``rst_n``
+     - x = 1459.20, 1468.80
+   * - DAC bus, ``sfb_t8``
+     - south, 0.860, 9.6 um
+     - ``out_valid`` to ``out_data[31]``
+     - x = 2509.44 to 2816.64
+   * - Register ring
+     - west, 0.020, 5.04 um
+     - ``ring_clk`` to ``ring_out_data``
+     - y = 28.98 to 54.18
+   * - Scan
+     - west, 0.060, 5.04 um
+     - ``scan_en`` to ``scan_out[6]``
+     - y = 87.36 to 173.04
+   * - DAC bus, ``sfb_t8_eco``
+     - east, 0.060, 9.6 um
+     - ``out_valid`` to ``out_data[31]``
+     - y = 87.36 to 394.80, in steps of 9.24 or 9.66 um
+
+Clock tree, scan and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree, the scan chains and the power grid are built by the base's rules. The H-tree's
+16 leaf regions are 724 x 359 um. Each of the 13 SRAMs has its own clock buffer and the same lead
+window as in the base. Tap banks 6 and 7 had no clock in release 1.0, so ``flow/sfb_t8.tcl``
+gives each of them release 1.0's slowest SRAM pin, 0.0493 ns, as its own figure, beside the
+release 1.0 figures of the other eleven SRAMs. The clock check holds every SRAM pin to 0.0493 ns
+and lists one slower than its own figure, as in the base.
+
+The floorplan and clock checks hold the derivative's layouts when they run with
+``DESIGN=sfb_t8``, which also reads ``flow/sfb_t8.tcl`` after the settings.
+
+Routed figures are in the run record of the derivative's closure.
