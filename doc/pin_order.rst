@@ -102,3 +102,6 @@ Changes
 -------
 
 The places scale with the die, which is fixed at RTL freeze; the order does not change.
+
+The eight-tap derivative ``sfb_t8`` and its ECO revision keep this order and these shares on
+their wider die. Their places are listed in :doc:`floorplan`, under Eight-tap derivative.
