@@ -2,7 +2,8 @@ Integration
 ===========
 
 Woad-SFB is one flat hard block, ``woad_sfb``, on a die of 2751.84 x 1375.92 um at ``TAPS = 6``.
-It has one supply domain, two clocks and no pads. These notes give what the top level needs to
+Its eight-tap derivative has a larger die and is covered in the last section. The block has one
+supply domain, two clocks and no pads. These notes give what the top level needs to
 place, feed, clock and time it. The block's own layout is described in the floorplan notes, and
 its pin order in the pin order notes.
 
@@ -332,3 +333,74 @@ prints::
 (a flop resized, another reconnected, a clock gate swapped for a latch and 1,500 more cells moved)
 and expects a fault for each. ``make eco-checks``, and so ``make signoff``, runs both tests and
 the check.
+
+Eight-tap derivative
+--------------------
+
+Release 1.2 adds ``sfb_t8``, the block at ``TAPS = 8`` with 13 SRAMs, and its ECO revision
+``sfb_t8_eco``. They have the ports, clocks, modes, port budgets and exceptions of ``sfb`` and
+``sfb_eco``, and the same set of views. Their outline, pins, supply straps and timing differ, so
+a top level takes the views of the revision that it places. The port budgets, the exceptions and
+the checks of the views above apply to them, with ``sfb_t8`` in place of the base revision and
+``sfb_t8_eco`` in place of the ECO revision. The figures above are the base's.
+
+The base's targets build and check the derivative with ``DESIGN=sfb_t8``, and its files lie in
+``build/sfb_t8`` and ``build/sfb_t8_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make DESIGN=sfb_t8 gds``
+     - ``sfb_t8`` from the RTL to its GDS, in ``build/sfb_t8/final``
+   * - ``make DESIGN=sfb_t8 handoff``
+     - its hand-off views, in ``build/sfb_t8/handoff``
+   * - ``make DESIGN=sfb_t8 eco``
+     - ``sfb_t8_eco`` on the routed ``sfb_t8`` database, in ``build/sfb_t8_eco/final``
+   * - ``make DESIGN=sfb_t8 eco-handoff``
+     - its hand-off views, in ``build/sfb_t8_eco/handoff``
+   * - ``make DESIGN=sfb_t8 check-handoff``, ``make DESIGN=sfb_t8 check-eco-handoff``
+     - each revision's views read in a one-instance top at every corner, as described above
+   * - ``make DESIGN=sfb_t8 signoff``
+     - both revisions to GDS, the project's checks, the hand-off views and their checks, and
+       the sign-off command on each
+
+The ECO plan writes the derivative's ``[frozen]`` exceptions into
+``signoff/sfb_t8_eco.frozen.toml``, by the names that the derivative's base flow gives the DAC
+port buffers. Like the base's file, it is committed with any change of the flow that renames
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``sfb_t8``
+     - ``sfb_t8_eco``
+   * - Die
+     - 2918.16 x 1459.08 um
+     - the same
+   * - ``clk``, ``rst_n``
+     - south edge, x = 1459.20 um and 1468.80 um
+     - the same
+   * - Modulator bus
+     - south edge, Metal2, x = 58.56 um to 394.56 um
+     - the same
+   * - DAC bus
+     - south edge, Metal2, x = 2509.44 um to 2816.64 um
+     - east edge, Metal3, y = 87.36 um to 394.80 um
+   * - ``ring_clk``
+     - west edge, y = 28.98 um
+     - the same
+   * - ECO window
+     - x > 2868.16 um, y < 729.54 um, free of pins, straps, blockages and halos
+     - holds the DAC pins and their port buffers
+
+The other pins' places are in the floorplan notes. The supply straps follow the base's rule. They
+are 6 um wide and run from y = 11.12 um to 1447.96 um. The 57 straps stand every 50 um from
+x = 63.16 um to 2863.16 um, and both the westernmost and the easternmost are ``VSS`` straps, so
+``VSS`` has 29 and ``VDD`` 28. The easternmost stands just outside the ECO window, as in the base,
+and the final DEF gives the pattern exactly. ``make DESIGN=sfb_t8 feeds`` writes the feed points
+of a top grid from that DEF.
+
+Routed figures are in the run record of the derivative's closure.
