@@ -1,9 +1,36 @@
-DESIGN := sfb
+DESIGN ?= sfb
 TOP := woad_sfb
-TAPS ?= 6
+
+# LEVELS
+# The base block and its eight-tap derivative share the RTL and the flow. Each level's tap count
+# is set here once, and reaches synthesis, the equivalence reference, every simulation of the
+# project's checks and, by a check, the define of the level's design file. The ECO revision of a
+# level is built from that level's routed database.
+LEVELS := sfb sfb_t8
+TAPS_sfb := 6
+TAPS_sfb_t8 := 8
+SRAMS_sfb := 11
+SRAMS_sfb_t8 := 13
+DESIGN_FILE_sfb := design.json
+DESIGN_FILE_sfb_t8 := designs/sfb_t8.json
+CASES_sfb := tests/cases
+CASES_sfb_t8 := tests/cases/t8
+LEVEL_SETTINGS_sfb :=
+LEVEL_SETTINGS_sfb_t8 := flow/sfb_t8.tcl
+ifeq ($(filter $(DESIGN),$(LEVELS)),)
+$(error DESIGN=$(DESIGN) is no level; the levels are $(LEVELS))
+endif
+
+TAPS ?= $(TAPS_$(DESIGN))
+SRAMS := $(SRAMS_$(DESIGN))
+DESIGN_FILE := $(DESIGN_FILE_$(DESIGN))
+CASES := $(CASES_$(DESIGN))
+LEVEL_SETTINGS := $(LEVEL_SETTINGS_$(DESIGN))
 BUILD ?= build/$(DESIGN)
 HASH := $(BUILD)/hash
 export FLOW_BUILD := $(BUILD)
+export FLOW_LEVEL_SETTINGS := $(LEVEL_SETTINGS)
+SETTINGS_ARGS := $(addprefix --settings ,flow/settings.tcl $(LEVEL_SETTINGS))
 
 include tools/tools.mk
 include tools/checks.mk
@@ -11,7 +38,7 @@ include tools/checks.mk
 RTL := rtl/sfb_pkg.sv $(filter-out rtl/sfb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDES := $(wildcard rtl/*.svh)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/load.tcl flow/settings.tcl $(FLOW_HOOKS) $(CONSTRAINTS)
+FLOW_COMMON := flow/load.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(FLOW_HOOKS) $(CONSTRAINTS)
 STAGES := floorplan scan pdn place_global scan_stitch place_detail cts repair_timing route_global route_detail clock_trim hold_repair final
 
 # A stage depends on the content of its inputs, not on their dates: each input has a stamp that
@@ -36,14 +63,30 @@ $(BUILD)/parameters.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "TAPS $(TAPS)" | cmp -s - $@ || echo "TAPS $(TAPS)" > $@
 
+# The design file must select the level's tap count, and the netlist must hold the level's SRAMs,
+# or the build stops here.
 synth: $(BUILD)/synth/$(TOP).v
-$(BUILD)/synth/$(TOP).v: $(BUILD)/parameters.txt $(call stamp,$(RTL) $(RTL_INCLUDES) $(CONSTRAINTS) tools/synth.tcl)
+$(BUILD)/synth/$(TOP).v: $(BUILD)/parameters.txt $(call stamp,$(RTL) $(RTL_INCLUDES) $(CONSTRAINTS) tools/synth.tcl $(DESIGN_FILE))
 	@mkdir -p $(@D)
+	@python3 scripts/check_level.py design --design-file $(DESIGN_FILE) --rtl rtl/woad_sfb.sv --taps $(TAPS_$(DESIGN)) --level $(DESIGN)
 	@echo "synthesis, TAPS=$(TAPS)"
 	@rm -rf $(@D)/stages
 	@/usr/bin/time -f %e -o $(@D)/runtime.txt $(call synthesize,$(@D),$(TAPS),$(RTL)) > $(@D)/synth.log 2>&1 \
 	    || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -h '^SYNTHESIS' $(@D)/synth.log
+	@python3 scripts/check_level.py netlist --summary $(@D)/summary.txt --level $(DESIGN) --srams $(SRAMS)
+
+# The level check must stop a six-tap build in the derivative's folder.
+.PHONY: test-check-level
+test-check-level:
+	@rm -rf build/sfb_t8/six_taps && mkdir -p build/sfb_t8
+	@if $(MAKE) --no-print-directory DESIGN=sfb_t8 TAPS=6 BUILD=build/sfb_t8/six_taps synth > build/sfb_t8/six_taps.txt 2>&1; then \
+	    echo "a six-tap build of sfb_t8 passed the level check"; exit 1; \
+	fi
+	@grep -F "LEVEL FAIL sfb_t8: the netlist holds 11 SRAMs, the level has 13" build/sfb_t8/six_taps.txt \
+	    || { tail -5 build/sfb_t8/six_taps.txt; echo "the six-tap build failed for another reason"; exit 1; }
+	@test ! -f build/sfb_t8/six_taps/synth/$(TOP).v || { echo "the six-tap netlist was left behind"; exit 1; }
+	@echo "the level check stopped the six-tap build of sfb_t8"
 
 # LAYOUT STAGES
 # Each stage is one script, and writes its database and DEF into its own folder.
@@ -98,18 +141,18 @@ $(BUILD)/place_global/check.txt: $(call stamp,flow/check_flow.tcl $(FLOW_COMMON)
 FLOORPLAN_CHECK_STAGE ?= scan_stitch
 check-floorplan: $(call checkpoint,$(FLOORPLAN_CHECK_STAGE))
 	python3 scripts/check_floorplan.py --def $(BUILD)/$(FLOORPLAN_CHECK_STAGE)/$(TOP).def \
-	    --chains $(BUILD)/scan_stitch/chains.txt
+	    --chains $(BUILD)/scan_stitch/chains.txt $(SETTINGS_ARGS) --taps $(TAPS)
 
 # The routed layout, held to the same targets, with its chains kept through the tree and repairs.
 check-routed: $(call checkpoint,final)
-	python3 scripts/check_floorplan.py --def $(BUILD)/final/$(TOP).def --chains $(BUILD)/scan_stitch/chains.txt
+	python3 scripts/check_floorplan.py --def $(BUILD)/final/$(TOP).def --chains $(BUILD)/scan_stitch/chains.txt $(SETTINGS_ARGS) --taps $(TAPS)
 
 # The check must reject a layout that breaks its rules, each for its own reason.
 FLOORPLAN_CASE := tests/cases/floorplan
 test-check-floorplan:
 	@mkdir -p $(BUILD)
 	@if python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/bad_floorplan.def \
-	        --chains $(FLOORPLAN_CASE)/bad_chains.txt > $(BUILD)/check_floorplan_bad.txt; then \
+	        --chains $(FLOORPLAN_CASE)/bad_chains.txt --taps 8 > $(BUILD)/check_floorplan_bad.txt; then \
 	    echo "check_floorplan passed a layout that breaks the floorplan"; exit 1; \
 	fi
 	@while read -r fault; do \
@@ -120,7 +163,7 @@ test-check-floorplan:
 # The clock trees of a stage, held to the specification's insertion and skew at both corners.
 CLOCK_STAGE ?= final
 check-clock-tree: $(BUILD)/$(CLOCK_STAGE)/arrivals.tsv
-	python3 scripts/check_clock_tree.py --verbose $< --cells $(BUILD)/$(CLOCK_STAGE)/clock_cells.tsv
+	python3 scripts/check_clock_tree.py --verbose $< --cells $(BUILD)/$(CLOCK_STAGE)/clock_cells.tsv $(SETTINGS_ARGS)
 $(BUILD)/%/arrivals.tsv: $(BUILD)/%/$(TOP).odb flow/clock_arrivals.tcl
 	@FLOW_CLOCK_STAGE=$* FLOW_CLOCK_ARRIVALS=$@ FLOW_CLOCK_CELLS=$(@D)/clock_cells.tsv $(call layout,flow/clock_arrivals.tcl) > $(@D)/arrivals.log 2>&1 \
 	    || (tail -20 $(@D)/arrivals.log; rm -f $@; exit 1)
@@ -147,11 +190,19 @@ feeds: $(call checkpoint,final)
 
 # The whole sign-off of the routed block and the project's own checks. EXTRA_CHECKS names more
 # make targets that must pass, such as simulations of the netlist.
-SIGNOFF_OUT ?= build/signoff-full
+SIGNOFF_OUT ?= build/signoff-$(DESIGN)
 SIGNOFF_FLAGS ?=
-EXTRA_CHECKS ?= scan-shift test-scan-shift-fails xcheck-rtl xcheck-netlist test-xcheck-fails
-# Both revisions are judged, the base first and then the ECO built on it.
-signoff: signoff-base eco-signoff
+EXTRA_CHECKS ?= scan-shift test-scan-shift-fails xcheck-rtl xcheck-netlist test-xcheck-fails gate-check test-check-level
+# Every level is judged in both revisions, the base first and then the ECO built on it. A level
+# that fails does not stop the next, and the run fails at its end.
+.PHONY: signoff-level
+signoff:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory DESIGN=$$level signoff-level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed for:$$failed"; exit 1; fi
+signoff-level: signoff-base eco-signoff
 signoff-base: SCAN_STAGE = final
 signoff-base: XCHECK_STAGE = final
 signoff-base: gds check-floorplan check-routed check-clock-tree test-check-floorplan test-check-clock-tree $(EXTRA_CHECKS) \
@@ -222,7 +273,7 @@ equivalence: $(call checkpoint,$(EQUIVALENCE_STAGE)) $(BUILD)/synth/$(TOP).v
 	@mkdir -p $(BUILD)/equivalence/in
 	@FLOW_NETLIST_STAGE=$(EQUIVALENCE_STAGE) FLOW_NETLIST=$(EQUIVALENCE_FOLDER)/in/net.v \
 	    $(call layout,flow/netlist.tcl) > $(BUILD)/equivalence/netlist.log 2>&1 || (tail -20 $(BUILD)/equivalence/netlist.log; exit 1)
-	$(call prove_equal,$(EQUIVALENCE_FOLDER),$(TOP),$(RTL),$(BUILD)/synth/stages)
+	$(call prove_equal,$(EQUIVALENCE_FOLDER),$(TOP),$(RTL),$(BUILD)/synth/stages,$(TAPS))
 
 # HAND-OFF VIEWS
 # $(call handoff_views,BUILD,FUNC_SDC) writes the abstract, a timing model for each corner and
@@ -284,7 +335,7 @@ test-pictures:
 # it. The plan reads the routed base DEF and the ECO pin order and writes the router's commands,
 # which eco/apply.tcl carries out. The ECO's views lie in their own build folder.
 ECO_BUILD ?= build/$(DESIGN)_eco
-ECO_SIGNOFF_OUT ?= build/signoff-eco
+ECO_SIGNOFF_OUT ?= build/signoff-$(DESIGN)_eco
 ECO_THREADS ?= 4
 ECO_DB := $(ECO_BUILD)/final/$(TOP).odb
 ECO_GDS := $(ECO_BUILD)/final/$(TOP).gds
@@ -300,11 +351,11 @@ $(BUILD)/final/$(TOP).def: $(call checkpoint,final) ;
 # moves. When the base flow names them otherwise, the file changes in the work tree and the plan
 # says so. The ECO's sign-off reads the file as it stands, so it is committed with the change of
 # the base flow that renamed them.
-$(ECO_PLAN) $(ECO_FROZEN) &: $(call stamp,$(BUILD)/final/$(TOP).def eco/plan_output_bus.py eco/pin_order.txt flow/settings.tcl)
+$(ECO_PLAN) $(ECO_FROZEN) &: $(call stamp,$(BUILD)/final/$(TOP).def eco/plan_output_bus.py eco/pin_order.txt flow/settings.tcl $(LEVEL_SETTINGS))
 	@mkdir -p $(ECO_BUILD)/plan
 	@echo "eco plan"
 	@python3 eco/plan_output_bus.py --def $(BUILD)/final/$(TOP).def --pin-order eco/pin_order.txt \
-	    --settings flow/settings.tcl $(ECO_LEFS) --out $(ECO_BUILD)/plan --frozen $(ECO_FROZEN)
+	    $(SETTINGS_ARGS) $(ECO_LEFS) --out $(ECO_BUILD)/plan --frozen $(ECO_FROZEN)
 
 $(ECO_DB): $(call stamp,$(call checkpoint,final) eco/apply.tcl $(ECO_PLAN) constraints/eco/func.sdc $(FLOW_COMMON))
 	@mkdir -p $(@D) $(ECO_BUILD)/scan_stitch
@@ -329,12 +380,12 @@ $(ECO_GDS): $(ECO_DB) flow/gds.py
 .PHONY: check-eco-routed test-check-eco-floorplan check-eco-clock-tree eco-checks
 check-eco-routed: $(ECO_DB)
 	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final/$(TOP).def --chains $(ECO_BUILD)/scan_stitch/chains.txt \
-	    --pin-order eco/pin_order.txt
+	    --pin-order eco/pin_order.txt $(SETTINGS_ARGS) --taps $(TAPS)
 
 # The base layout, judged by the ECO revision's pin order, must fail on each pin of the DAC bus.
 test-check-eco-floorplan: $(call checkpoint,final)
 	@if python3 scripts/check_floorplan.py --def $(BUILD)/final/$(TOP).def --chains $(BUILD)/scan_stitch/chains.txt \
-	        --pin-order eco/pin_order.txt > $(BUILD)/check_eco_floorplan_base.txt; then \
+	        --pin-order eco/pin_order.txt $(SETTINGS_ARGS) --taps $(TAPS) > $(BUILD)/check_eco_floorplan_base.txt; then \
 	    echo "check_floorplan passed the DAC bus on the south edge against the ECO pin order"; exit 1; \
 	fi
 	@[ "$$(grep -c 'not on the southern half of the east edge' $(BUILD)/check_eco_floorplan_base.txt)" = 33 ] \
@@ -342,7 +393,7 @@ test-check-eco-floorplan: $(call checkpoint,final)
 	@echo "check_floorplan rejected the base layout's 33 south pins against the ECO pin order"
 
 check-eco-clock-tree: $(ECO_BUILD)/final/arrivals.tsv
-	python3 scripts/check_clock_tree.py --verbose $< --cells $(ECO_BUILD)/final/clock_cells.tsv
+	python3 scripts/check_clock_tree.py --verbose $< --cells $(ECO_BUILD)/final/clock_cells.tsv $(SETTINGS_ARGS)
 $(ECO_BUILD)/final/arrivals.tsv: $(ECO_DB) flow/clock_arrivals.tcl
 	@FLOW_BUILD=$(ECO_BUILD) FLOW_CLOCK_STAGE=final FLOW_CLOCK_ARRIVALS=$@ FLOW_CLOCK_CELLS=$(@D)/clock_cells.tsv $(call layout,flow/clock_arrivals.tcl) \
 	    > $(@D)/arrivals.log 2>&1 || (tail -20 $(@D)/arrivals.log; rm -f $@; exit 1)
@@ -378,7 +429,7 @@ test-eco-plan: $(BUILD)/final/$(TOP).def $(ECO_PLAN)
 	@mkdir -p $(BUILD)/eco-plan-bad
 	@for order in $$(cut -d' ' -f1 $(ECO_CASE)/expected_plan_faults.txt | sort -u); do \
 	    if python3 eco/plan_output_bus.py --def $(BUILD)/final/$(TOP).def --pin-order $(ECO_CASE)/$$order.txt \
-	            --settings flow/settings.tcl $(ECO_LEFS) --out $(BUILD)/eco-plan-bad/$$order \
+	            $(SETTINGS_ARGS) $(ECO_LEFS) --out $(BUILD)/eco-plan-bad/$$order \
 	            > $(BUILD)/eco-plan-bad/$$order.txt; then \
 	        echo "the ECO plan took the bad pin order $$order"; exit 1; \
 	    fi; \
@@ -390,7 +441,7 @@ test-eco-plan: $(BUILD)/final/$(TOP).def $(ECO_PLAN)
 	@python3 $(ECO_CASE)/block_buffer_place.py --def $(BUILD)/final/$(TOP).def --edits $(ECO_BUILD)/plan/edits.tcl \
 	    --out $(BUILD)/eco-plan-bad/blocked.def
 	@if python3 eco/plan_output_bus.py --def $(BUILD)/eco-plan-bad/blocked.def --pin-order eco/pin_order.txt \
-	        --settings flow/settings.tcl $(ECO_LEFS) --out $(BUILD)/eco-plan-bad/blocked > $(BUILD)/eco-plan-bad/blocked.txt; then \
+	        $(SETTINGS_ARGS) $(ECO_LEFS) --out $(BUILD)/eco-plan-bad/blocked > $(BUILD)/eco-plan-bad/blocked.txt; then \
 	    echo "the ECO plan put a port buffer on another cell"; exit 1; \
 	fi
 	@grep -qF "would overlap eco_blocker" $(BUILD)/eco-plan-bad/blocked.txt \
@@ -409,7 +460,9 @@ eco-signoff: eco eco-checks eco-handoff-checks
 	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The south-east corner with the output stage and the moved pins, in few colours to keep it small.
-ECO_IMAGE_AREA ?= 1950 0 2752 700
+ECO_IMAGE_AREA_sfb := 1950 0 2752 700
+ECO_IMAGE_AREA_sfb_t8 := 2116 0 2918 700
+ECO_IMAGE_AREA ?= $(ECO_IMAGE_AREA_$(DESIGN))
 eco-image: $(ECO_BUILD)/final/$(TOP).png
 $(ECO_BUILD)/final/$(TOP).png: $(ECO_DB) eco/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_BUILD)/final/$(TOP).def IMAGE_PNG=$(@D)/corner.png \

@@ -1,10 +1,12 @@
 # CONTINUOUS INTEGRATION
 # Each step runs on its own, so that one failure does not hide the others, and the last line
-# counts them.
+# counts them. Steps named t8-* run the same target on the eight-tap derivative.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := ci-signoff ci-model ci-flow check-floorplan test-check-floorplan test-check-handoff xcheck-rtl xcheck-netlist \
     test-xcheck-fails scan-shift test-scan-shift-fails gate-check test-gate-check-fails test-check-clock-tree \
-    test-delay-cells test-power-split equivalence ci-early
+    test-delay-cells test-power-split equivalence ci-early \
+    test-check-level t8-ci-signoff t8-ci-flow t8-check-floorplan t8-xcheck-rtl t8-xcheck-netlist t8-scan-shift \
+    t8-gate-check t8-equivalence t8-ci-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -17,14 +19,17 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The sign-off command's own checks of the sources: the lock, design.json, every bench run, coverage
-# and the mutants.
+t8-%:
+	$(MAKE) --no-print-directory DESIGN=sfb_t8 CHECKS=build/checks-sfb_t8 $*
+
+# The sign-off command's own checks of the sources: the lock, the design file, every bench run,
+# coverage and the mutants.
 ci-signoff:
-	signoff run signoff/sfb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
 
 # Constraints and the placed design before routing, in every mode and corner.
 ci-early: $(call checkpoint,scan_stitch)
-	signoff run signoff/sfb.toml --early $(BUILD)/scan_stitch/$(TOP).def --out $(CI_OUT)/early
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/scan_stitch/$(TOP).def --out $(CI_OUT)/early

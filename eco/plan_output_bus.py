@@ -13,13 +13,15 @@ class Refusal(Exception):
     pass
 
 
-def read_settings(path):
+def read_settings(paths):
+    """The flow's settings, a level's own file after the base's."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\((\w+)\)\s+(\{[^}]*\}|\S+)", line)
-        if match:
-            group, key, value = match.groups()
-            settings[f"{group}({key})"] = value.strip("{}")
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\((\w+)\)\s+(\{[^}]*\}|\S+)", line)
+            if match:
+                group, key, value = match.groups()
+                settings[f"{group}({key})"] = value.strip("{}")
     return settings
 
 
@@ -333,14 +335,14 @@ def main():
     parser = argparse.ArgumentParser(description="Plans the move of the DAC bus to the east edge of the routed base.")
     parser.add_argument("--def", dest="def_path", required=True, help="routed base DEF")
     parser.add_argument("--pin-order", default="eco/pin_order.txt")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="the flow's settings, then a level's own")
     parser.add_argument("--lef", action="append", help="technology LEF, then the cells' and the SRAMs' LEFs")
     parser.add_argument("--out", required=True, help="folder for the router's command files")
     parser.add_argument("--frozen", help="sign-off include to write the [frozen] exceptions into")
     arguments = parser.parse_args()
 
     try:
-        settings = read_settings(arguments.settings)
+        settings = read_settings(arguments.settings or ["flow/settings.tcl"])
         lefs = arguments.lef
         if not lefs:
             platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")

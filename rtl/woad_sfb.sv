@@ -1,8 +1,14 @@
 // Woad-SFB nonuniform synthesis filter bank.
+
+// A derivative's design file sets the tap count by this define.
+`ifndef SFB_TAPS
+`define SFB_TAPS 6
+`endif
+
 module woad_sfb
   import sfb_pkg::*;
 #(
-  parameter int TAPS = 6
+  parameter int TAPS = `SFB_TAPS
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -23,14 +23,20 @@ SRAM_BUFFER_LEAST = 8
 BUFFER = re.compile(r"^sg13g2_buf_(\d+)$")
 
 
-def read_transitions(path):
-    match = SRAM_TRANSITION.search(open(path).read())
-    if not match:
-        raise ValueError(f"{path}: no cts(sram_transition)")
-    words = match.group(1).split()
-    if not words or len(words) % 2:
-        raise ValueError(f"{path}: cts(sram_transition) is not a list of SRAMs and transitions")
-    return {wrapper: float(value) for wrapper, value in zip(words[::2], words[1::2])}
+def read_transitions(paths):
+    """Each SRAM's clock pin transition from the last of the settings files that lists them."""
+    transitions = None
+    for path in paths:
+        match = SRAM_TRANSITION.search(open(path).read())
+        if not match:
+            continue
+        words = match.group(1).split()
+        if not words or len(words) % 2:
+            raise ValueError(f"{path}: cts(sram_transition) is not a list of SRAMs and transitions")
+        transitions = {wrapper: float(value) for wrapper, value in zip(words[::2], words[1::2])}
+    if transitions is None:
+        raise ValueError(f"{', '.join(paths)}: no cts(sram_transition)")
+    return transitions
 
 
 def read_arrivals(path):
@@ -94,11 +100,12 @@ def main():
     parser.add_argument("arrivals", help="table of clock arrivals at every sink and corner")
     parser.add_argument("--verbose", action="store_true", help="list every SRAM's offset")
     parser.add_argument("--cells", help="table of the clock tree's cells by master")
-    parser.add_argument("--settings", default="flow/settings.tcl",
-                        help="the flow's settings, with each SRAM's clock pin transition in release 1.0")
+    parser.add_argument("--settings", action="append",
+                        help="the flow's settings, then a level's own, with each SRAM's clock pin transition")
     arguments = parser.parse_args()
 
-    transitions = read_transitions(arguments.settings)
+    settings = arguments.settings or ["flow/settings.tcl"]
+    transitions = read_transitions(settings)
 
     arrivals = read_arrivals(arguments.arrivals)
     checks = 4 + 2 * len(arrivals)
@@ -144,7 +151,7 @@ def main():
                     window = f"at least {least}" if most is None else f"{least} to {most}"
                     faults.append(f"{wrapper} ({cell}) at slow: lead {lead:.3f} ns outside {window} ns")
                 if wrapper not in transitions:
-                    faults.append(f"{wrapper}: no release 1.0 clock pin transition in {arguments.settings}")
+                    faults.append(f"{wrapper}: no release 1.0 clock pin transition in {', '.join(settings)}")
                     continue
                 if slew > max(transitions.values()):
                     faults.append(f"{wrapper} at slow: SRAM clock pin transition {slew:.4f} ns over release 1.0's "

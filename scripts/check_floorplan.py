@@ -19,13 +19,15 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def read_settings(path):
+def read_settings(paths):
+    """The flow's settings, a level's own file after the base's."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\((\w+)\)\s+(\{[^}]*\}|\S+)", line)
-        if match:
-            group, key, value = match.groups()
-            settings[f"{group}.{key}"] = value.strip("{}")
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\((\w+)\)\s+(\{[^}]*\}|\S+)", line)
+            if match:
+                group, key, value = match.groups()
+                settings[f"{group}.{key}"] = value.strip("{}")
     return settings
 
 
@@ -298,6 +300,52 @@ def check_macros(check, layout, boxes):
                   f"only {len(pairs)} macro pairs share a channel, {wanted} wanted for {taps} tap banks")
 
 
+def check_columns(check, layout, boxes, taps):
+    """The macro columns of the plan at the level's tap count: input banks west, the first half of
+    the tap pairs in the west tap column with the coarse buffer under them, the rest in the east
+    tap column, the final sum between the columns and the DAC registers in the south-east corner."""
+    inputs = [box for name, box in boxes.items() if name.startswith("u_input.g_bank[")]
+    coarse = [box for name, box in boxes.items() if name.startswith("u_coarse.")]
+    banks = {}
+    for name, box in boxes.items():
+        match = re.match(r"u_engine\.g_tap\[(\d+)\]\.", name)
+        if match:
+            banks[int(match.group(1))] = box
+    check.require(len(boxes) == 5 + taps, f"{len(boxes)} SRAMs for {taps} taps",
+                  f"{len(boxes)} SRAMs placed, the level has {5 + taps}")
+    check.require(sorted(banks) == list(range(taps)), f"tap banks 0 to {taps - 1}",
+                  f"tap banks {sorted(banks)}, the level has 0 to {taps - 1}")
+    if len(inputs) != 4 or len(coarse) != 1 or sorted(banks) != list(range(taps)):
+        check.faults.append("the macro columns cannot be judged without every SRAM of the level")
+        return
+    west_banks = 2 * (((taps + 1) // 2) // 2)
+    west = [banks[index] for index in range(west_banks)]
+    east = [banks[index] for index in range(west_banks, taps)]
+    west_x = {box[0] for box in west}
+    east_x = {box[0] for box in east}
+    check.require(len(west_x) == 1 and len(east_x) == 1,
+                  f"tap banks 0 to {west_banks - 1} in the west column, {west_banks} to {taps - 1} in the east",
+                  f"tap banks 0 to {west_banks - 1} and {west_banks} to {taps - 1} do not stand in two columns")
+    west_edge = max(box[2] for box in west)
+    east_edge = min(box[0] for box in east)
+    check.require(max(box[2] for box in inputs) < min(box[0] for box in west) and west_edge < east_edge,
+                  "input column, west tap column and east tap column from west to east",
+                  "the input, west tap and east tap columns are not in order from west to east")
+    box = coarse[0]
+    check.require(box[0] >= min(box[0] for box in west) and box[2] <= west_edge and box[3] <= min(b[1] for b in west),
+                  "coarse buffer under the west tap column",
+                  "the coarse buffer does not stand under the west tap column")
+    sums = [component for name, component in layout.components.items() if re.match(r"u_engine\.total_[iq]_q\[", name)]
+    inside = [component for component in sums if west_edge <= component["x"] <= east_edge]
+    check.require(sums and len(inside) == len(sums), f"final sum registers between the tap columns ({len(sums)})",
+                  f"{len(sums) - len(inside)} of {len(sums)} final sum registers outside the channel between the tap columns")
+    south = min(box[1] for box in east)
+    outputs = [component for name, component in layout.components.items() if name.startswith("u_output.out_data")]
+    corner = [component for component in outputs if component["x"] >= east_edge and component["y"] < south]
+    check.require(outputs and len(corner) == len(outputs), f"DAC registers in the south-east corner ({len(outputs)})",
+                  f"{len(outputs) - len(corner)} of {len(outputs)} DAC registers outside the south-east corner")
+
+
 def clock_root(layout, net, seen=None):
     seen = seen or set()
     if net in seen:
@@ -393,13 +441,14 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed layout to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF with stitched chains")
     parser.add_argument("--chains", required=True, help="chain report of the stitch stage")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="the flow's settings, then a level's own")
     parser.add_argument("--pin-order", default="flow/pin_order.txt")
+    parser.add_argument("--taps", type=int, help="the level's tap count, to which the macro columns are held")
     parser.add_argument("--verbose", action="store_true", help="list the checks that passed too")
     arguments = parser.parse_args()
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-    settings = read_settings(arguments.settings)
+    settings = read_settings(arguments.settings or ["flow/settings.tcl"])
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
     lefs += [os.path.join(kit, "sg13g2_sram", "lef", f"{master}.lef") for master in settings["design.sram_masters"].split()]
     sizes = read_lef_sizes(lefs)
@@ -413,6 +462,8 @@ def main():
     check_keep_outs(check, layout, boxes, core, settings, east_ports)
     check_pins(check, layout, order, settings)
     check_macros(check, layout, boxes)
+    if arguments.taps is not None:
+        check_columns(check, layout, boxes, arguments.taps)
     check_chains(check, layout, arguments.chains, settings)
     check_layers(check, layout, settings)
 
