@@ -5,9 +5,10 @@ Before design work the plan was read against the requirements, case by case. Con
 were worked through it (area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own hazards), and only the
 faults that a failing case could show were kept. A second reading of the plan later gave four
-more cases, and the plan for clock power and area four more. Each fault below is fixed in the
-specification, and each names the test or run that covers it. Runs of the testbench are
-named by their ``+test`` argument (see :doc:`verification`).
+more cases, the plan for clock power and area four more, and the eight-tap derivative three.
+Each fault below is fixed in the specification, the design or the flow, and each names the test
+or run that covers it. Runs of the testbench are named by their ``+test`` argument (see
+:doc:`verification`).
 
 First review
 ------------
@@ -193,3 +194,51 @@ that hold) was read against the requirements and the rest of the plan in the sam
        under the goal.
      - The estimate (``scripts/hold_shares.py``, ``scripts/power_estimate.py``) beside the
        measured split in the run 9 record, and the power figure of the whole runs 9 and 10
+
+Eight-tap derivative
+--------------------
+
+The plan for the eight-tap derivative ``sfb_t8`` and its first build were read against the
+requirements in the same way. Runs 12 and 13 are the closure runs of ``sfb_t8`` and
+``sfb_t8_eco``, and their records give the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - Eight taps reached neither synthesis nor the equivalence reference. ``TAPS ?= 6``, passed to
+       synthesis as a parameter, overrides the define's default, and the equivalence reference and
+       the project's simulations were elaborated with neither. A derivative build gave a netlist
+       of 11 SRAMs, equivalence passed against a six-tap reference, and ``ID`` read 6.
+     - High
+     - One TAPS for each build level is set once in the Makefile and passed to synthesis, the
+       equivalence reference and every simulation, and a check holds the design file's define to
+       it. A flow check stops a derivative build whose netlist does not hold 13 SRAMs.
+     - ``make test-check-level``, in which the check stops a six-tap build of ``sfb_t8`` at its
+       11 SRAMs, and the equivalence of the derivative's netlists against an eight-tap reference in
+       run 12
+   * - R17
+     - The derivative dropped the base interface, which is still required, since the DAC bus moves
+       east only once the neighbour approves it. The catch-all budgets of 3.3 and 3.0 ns would
+       also have judged a DAC bus on the east edge.
+     - High
+     - ``sfb_t8`` keeps the base interface and the ECO window. ``sfb_t8_eco`` is made from it by
+       the ECO script of ``sfb_eco`` and signed off with the ECO's budgets and a ``[frozen]`` table.
+       Both revisions' sign-off configurations include the same locked limits.
+     - The whole sign-off runs of both revisions (runs 12 and 13), with the ECO change check, the
+       pin order checks and the floorplan checks of both layouts
+   * - R18
+     - The extra ``gaps`` run and the clock gate check were fixed at six taps, so they held the
+       derivative to six-tap results.
+     - Medium
+     - The model generates the ``gaps`` case and the gate check's pulses at eight taps beside the
+       derivative's other cases, and the derivative's sign-off configuration and gate check use
+       them.
+     - The whole sign-off run of ``sfb_t8`` (run 12), bench and mutants with the eight-tap
+       ``gaps`` run, and its clock gate check (``make DESIGN=sfb_t8 gate-check``)
