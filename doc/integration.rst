@@ -362,9 +362,12 @@ The base's targets build and check the derivative with ``DESIGN=sfb_t8``, and it
      - its hand-off views, in ``build/sfb_t8_eco/handoff``
    * - ``make DESIGN=sfb_t8 check-handoff``, ``make DESIGN=sfb_t8 check-eco-handoff``
      - each revision's views read in a one-instance top at every corner, as described above
-   * - ``make DESIGN=sfb_t8 signoff``
-     - both revisions to GDS, the project's checks, the hand-off views and their checks, and
-       the sign-off command on each
+   * - ``make DESIGN=sfb_t8 signoff-level``
+     - both revisions of the derivative to GDS, the project's checks, the hand-off views and
+       their checks, and the sign-off command on each, into ``build/signoff-sfb_t8`` and
+       ``build/signoff-sfb_t8_eco``
+   * - ``make signoff``
+     - the same for every level, the base block's revisions first
 
 The ECO plan writes the derivative's ``[frozen]`` exceptions into
 ``signoff/sfb_t8_eco.frozen.toml``, by the names that the derivative's base flow gives the DAC
