@@ -13,15 +13,15 @@ CHECKS_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
     $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
     $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # $(call checks_simulate,FOLDER,BENCH_TOP,FILES) runs one four-state simulation on one thread, from
 # an unknown start, into FOLDER/sim.log. Netlists run with the kit's cell models and without
-# their timing.
+# their timing. The RTL elaborates at the level's tap count.
 define checks_simulate
 	@/usr/bin/time -f %e -o $(1)/runtime.txt $(POPPY) sim --top $(2) --timescale 1ns/1ps -nospecify \
-	    +define+FUNCTIONAL --threads 1 --build-threads 1 $(3) $(CHECKS_MODELS) > $(1)/sim.log 2>&1; \
-	    echo $$? > $(1)/exit.txt
+	    +define+FUNCTIONAL +define+SFB_TAPS=$(TAPS) --threads 1 --build-threads 1 $(3) $(CHECKS_MODELS) \
+	    > $(1)/sim.log 2>&1; echo $$? > $(1)/exit.txt
 endef
 
 # $(call checks_netlist,FOLDER,STAGE) copies a stage's netlist, or its layout and the chain report,
@@ -116,11 +116,14 @@ test-xcheck-fails:
 # The bench's workload on the RTL with tb/sfb_gate_check.sv bound into the design, which counts
 # the pulses of the clock gates and holds them to the model's loads. The clock gate cell runs as
 # its functional model, and the gates file must be what the generator writes from the stimulus.
-GATE_CHECK ?= build/gate-check
+# Each level runs its own workload at its own tap count, in a folder of its own.
+GATE_CHECK ?= $(if $(filter sfb,$(DESIGN)),build/gate-check,build/gate-check-$(DESIGN))
 GATE_RTL ?= rtl
 GATE_BENCH := tb/sfb_tb_pkg.sv tb/sfb_tb.sv tb/sfb_gate_check.sv tb/sg13g2_slgcp_1.v
 GATE_SRAM_MODELS := $(filter $(CHECKS_KIT)/sg13g2_sram/%,$(CHECKS_MODELS))
-GATE_RUN := +test=workload +case=workload +period_ns=8.333
+GATE_WORKLOAD := $(patsubst tests/cases/%,%,$(CASES)/workload)
+GATE_LOADS := $(CASES)/workload.gates.hex
+GATE_RUN := +test=workload +case=$(GATE_WORKLOAD) +period_ns=8.333
 
 .PHONY: gate-check test-gate-check-fails
 
@@ -128,15 +131,15 @@ GATE_RUN := +test=workload +case=workload +period_ns=8.333
 # thread and built on four, into FOLDER/sim.log.
 define gate_simulate
 	@/usr/bin/time -f %e -o $(1)/runtime.txt $(POPPY) sim --top sfb_tb --timescale 1ns/1ps --threads 1 --build-threads 4 \
-	    -I $(2) $(patsubst rtl/%,$(2)/%,$(CHECKS_RTL)) $(GATE_BENCH) $(GATE_SRAM_MODELS) $(GATE_RUN) \
-	    > $(1)/sim.log 2>&1; echo $$? > $(1)/exit.txt
+	    +define+SFB_TAPS=$(TAPS) -I $(2) $(patsubst rtl/%,$(2)/%,$(CHECKS_RTL)) $(GATE_BENCH) $(GATE_SRAM_MODELS) \
+	    $(GATE_RUN) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit.txt
 endef
 
 gate-check:
 	@rm -rf $(GATE_CHECK)/run && mkdir -p $(GATE_CHECK)/run/loads
-	@python3 model/gate_loads.py --out $(GATE_CHECK)/run/loads > /dev/null
-	@cmp -s $(GATE_CHECK)/run/loads/workload.gates.hex tests/cases/workload.gates.hex \
-	    || { echo "tests/cases/workload.gates.hex is not what model/gate_loads.py writes"; exit 1; }
+	@python3 model/gate_loads.py --taps $(TAPS) --case $(GATE_WORKLOAD) --out $(GATE_CHECK)/run/loads > /dev/null
+	@cmp -s $(GATE_CHECK)/run/loads/workload.gates.hex $(GATE_LOADS) \
+	    || { echo "$(GATE_LOADS) is not what model/gate_loads.py writes at $(TAPS) taps"; exit 1; }
 	$(call gate_simulate,$(GATE_CHECK)/run,$(GATE_RTL))
 	@grep -E '^(GATES|BENCH)' $(GATE_CHECK)/run/sim.log || { tail -20 $(GATE_CHECK)/run/sim.log; \
 	    echo "no gate report: the run did not build, or a listed gate instance is missing"; exit 1; }
