@@ -131,6 +131,10 @@ A run reads ``tests/cases/NAME.stim.hex`` and ``tests/cases/NAME.expect.hex``, w
 ``+test`` argument unless ``+case`` names another. Both hold 64-bit words in hexadecimal, one a line,
 after a comment line that names the generator. The opcode is in bits 63:60.
 
+The eight-tap derivative ``sfb_t8`` has its own cases in ``tests/cases/t8``, and its runs name
+them as ``+case=t8/NAME`` beside ``+test=NAME``. :doc:`model` (Cases, Eight taps) says how they
+are generated.
+
 .. list-table:: Stimulus words
    :header-rows: 1
 
@@ -255,7 +259,8 @@ add procedures of the bench to their case.
 
 The sign-off command takes twelve runs of a bench at most, so a thirteenth run of the same bench
 is given to it as an extra bench (``[[extra_bench]]`` in ``signoff/sfb.toml`` and
-``signoff/sfb_eco.toml``). It counts for coverage and the mutants, but not at a release.
+``signoff/sfb_eco.toml``, and with ``+case=t8/gaps`` in ``signoff/sfb_t8.toml``). It counts for
+coverage and the mutants, but not at a release.
 
 .. list-table::
    :header-rows: 1
@@ -532,8 +537,8 @@ What is not checked
   status word arrives, are not aimed at.
 - No run breaks the lead rule, so level two never reads an unwritten coarse sample, and the coarse
   buffer's deficit handling is not exercised.
-- TAPS other than the default, and clock periods other than 8.333 ns, are not run by the sign-off
-  list. The bench itself passed at 10 ns on four runs.
+- TAPS other than 6 and 8, and clock periods other than 8.333 ns, are not run by the sign-off
+  lists. The bench itself passed at 10 ns on four runs.
 - Scan is held off apart from the pulses of ``core_reset``. The scan chains are checked by the
   project's shift simulation.
 - One mutant survives: ``u_ring.core_command_acknowledge_q`` without its reset. A core reset also
@@ -597,7 +602,10 @@ the credit unit and the ring. ``make gate-check`` runs the workload
 (``+test=workload +case=workload +period_ns=8.333``) on the RTL in the four-state simulator with
 the checker ``tb/sfb_gate_check.sv`` bound into ``woad_sfb``, and with the clock gate cell as a
 functional model (``tb/sg13g2_slgcp_1.v``, a latch open while the clock is low and an AND gate). The
-bench itself is unchanged.
+bench itself is unchanged. Each level runs its own workload at its own tap count, in a folder of its
+own. ``make DESIGN=sfb_t8 gate-check`` runs ``+case=t8/workload`` on the RTL at 8 taps, holds it to
+``tests/cases/t8/workload.gates.hex`` and writes into ``build/gate-check-sfb_t8``. Its results are
+in the section on the eight-tap derivative below.
 
 The checker counts the rising edges of each gate's ``gated_clk`` while ``scan_en`` is low, from the
 first release of the core's synchronized reset on and while it is high. Gates whose enables are
@@ -745,7 +753,8 @@ points of the check.
 Failing cases
 ~~~~~~~~~~~~~
 
-``make test-gate-check-fails`` copies the RTL into ``build/gate-check`` four times and ties high one
+``make test-gate-check-fails`` copies the RTL into the level's gate check folder (``build/gate-check``
+for ``sfb``) four times and ties high one
 gate enable in each copy. The tied gates are the fill gate of bin 4, which the workload never
 enables, the port gate, the write gate of input bank 2 and the scheduler's ``u_after_last_gate``. The bank tie adds a
 parameter to the wrapper in its copy and sets it in bank 2 alone. None of these changes alters a
@@ -843,3 +852,124 @@ gate gave 1,098 pulses for 1,096 credits, both extra pulses in the same two cycl
 are held in reset there, so the check now counts from the core's synchronized reset. The first
 set's files also build in Verilator 5.046 and gave the same counts, in a run by hand. We have not
 run the second set in Verilator.
+
+Eight-tap derivative
+--------------------
+
+``sfb_t8`` is the same RTL with TAPS = 8, which its design file selects with the define
+``SFB_TAPS``. Every run below read ``ID`` as ``32'h5346_4208``. The twelve runs and the ``gaps``
+run read the eight-tap cases (:doc:`model`, Cases).
+
+Bench, coverage and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the sign-off command's checks of the sources on both levels, the released one to confirm
+that nothing moved.
+
+.. code-block:: sh
+
+   signoff run signoff/sfb_t8.toml --only lock,design,bench,coverage,mutants --out build/signoff-t8-func
+   signoff run signoff/sfb.toml --only lock,design,bench,coverage,mutants --out build/signoff-sfb-func
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - ``sfb_t8``
+     - ``sfb``
+   * - Lock, design file, bench
+     - pass
+     - pass
+     - pass
+   * - Coverage, lines
+     - 90%
+     - 85.1% (927 of 1,089), failed
+     - 99.7% (911 of 914)
+   * - Coverage, branches
+     - 90%
+     - 70.1% (377 of 538), failed
+     - 98.9% (361 of 365)
+   * - Mutants caught, with the ``gaps`` run
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - Mutants caught, the twelve runs alone
+     - the same at a release
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - Time of the run
+     -
+     - 148 s
+     - 158 s
+
+The twelve runs of the derivative passed with the same ``clk`` cycles as at six taps (see Results
+above), with a latency of 46 cycles and a window of 6,768 cycles for 3,384 samples. The ``gaps`` run
+passed with 9,657 cycles. The released level gave the figures of release 1.1 again.
+
+The derivative's coverage fails because of the coefficient table. Of its 162 unreached lines and
+161 unreached branches, 160 lines and 158 branches are in the table's case statement: the arms for
+9 and 10 taps, the table's last default and the default of the 8-tap arm. TAPS is a parameter, so no
+run can reach them. The sign-off command leaves out code that constants switch off, but at 8 taps
+it leaves out the arms before the 8-tap arm and none after it (112 points in all), while at 6 taps
+it leaves out every arm after the first (285 points in all). Every other point that the derivative
+leaves unreached is one that the six-tap level leaves too. The derivative's sign-off configuration
+has no exclusion for the table yet. In a trial run with the table's lines in ``sfb_engine``
+excluded (``9: begin``, ``10: begin`` and ``value =``), the twelve runs reached 99.8% of the lines
+and 99.1% of the branches.
+
+The mutant draw of the derivative differs from the six-tap draw in one mutant, which sits in the
+coefficient table, and both levels give every mutant the same verdict. These survive:
+
+- ``u_ring.core_command_acknowledge_q`` without its reset survives every run, for the reason given
+  in What is not checked.
+- ``store`` stuck at 1 in the enable of ``u_input.g_bin[15].u_pointer_gate`` and of
+  ``u_input.g_bin[33].u_pointer_gate`` survive the twelve runs, and the ``gaps`` run catches both,
+  as at six taps.
+
+No new test was needed for the derivative's mutants.
+
+Clock gate check at eight taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make DESIGN=sfb_t8 gate-check test-gate-check-fails`` passed. Every gate group passed, and each
+count is the six-tap one (see Results of the clock gate check) except those of the tap banks, of
+which the derivative has eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate group
+     - Pulses counted
+     - Pulses expected
+   * - tap bank writes, 8 gates
+     - 6,720
+     - 6,720 (840 each), no gate differs
+   * - tap bank reads and captures, 8 gates each
+     - 53,760 each
+     - 6,720 for each gate, eight for each of 840 rounds
+
+The four tied gates failed as at six taps, each for its expected lines alone, and the unchanged RTL
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tied gate
+     - Failure
+   * - fill gate of bin 4
+     - 9,368 pulses, 0 expected
+   * - port gate
+     - 9,368 pulses, 3,193 expected
+   * - write gate of input bank 2
+     - 9,368 pulses, 784 expected
+   * - after-last gate
+     - 9,368 pulses, 392 expected
+
+No expected line depends on the taps, so both levels share the expected faults. Each run took 3.1 to
+4.0 s. With the six-tap gates file in place of the eight-tap one, ``make DESIGN=sfb_t8 gate-check``
+stopped before the simulation, as the file is not what the generator writes at 8 taps.
+
+The four-state reset check of the RTL at 8 taps passed with no unknown output, and its first ring
+frame returned ``ID`` as ``32'h5346_4208``. We ran it with
+``make DESIGN=sfb_t8 CHECKS=build/checks-t8 xcheck-rtl``.
