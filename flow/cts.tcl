@@ -469,7 +469,10 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
 # What the sizes cannot even out is moved by a level. Each clock gate and each buffer that drives
 # registers is judged by the mean arrival of the registers below it at the slow corner against
 # the mean of its clock. One later than the tolerance hangs on the net above its own, where that
-# net has room under the fanout limit. One earlier shrinks a size where the transition allows,
+# net has room under the fanout limit. With cts(trim_siblings) set, it also tries the nets of that
+# level beside it and the net above them, each timed, and takes the one that brings its registers
+# nearest the mean, because a net above that the SRAMs' drivers have filled leaves a gate with
+# its own tree late by a whole level. One earlier shrinks a size where the transition allows,
 # and otherwise hangs on the output of the nearest buffer beside it that has room. A move is
 # made only where the delay of the level that it takes out or adds, as timed, brings the
 # registers nearer the mean by the trim gain. A gate's own output takes no more loads, and no
@@ -500,6 +503,38 @@ proc driver_of {net} {
 
 proc sta_pin {iterm} {
     get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"
+}
+
+# Nets that a late unit may move up to: the net above its own, the nets of the same level beside
+# that one, nearest first, and the net above that, each with room and not a gate's output.
+proc late_targets {net inst} {
+    global cts
+    set above [net_above $net]
+    if {$above eq $net} { return {} }
+    set targets {}
+    set beside {}
+    lassign [$inst getLocation] x y
+    set driver [driver_of $above]
+    set feed [net_above $above]
+    if {$feed ne $above} {
+        foreach iterm [$feed getITerms] {
+            set other [$iterm getInst]
+            if {![$iterm isInputSignal] || [$other findITerm X] eq "NULL"} continue
+            if {[string match clk_sram_* [$other getName]]} continue
+            set output [[$other findITerm X] getNet]
+            lassign [$other getLocation] other_x other_y
+            lappend beside [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $output]
+        }
+        lappend beside [list Inf $feed]
+    }
+    foreach candidate [concat [list [list 0 $above]] [lsort -real -index 0 $beside]] {
+        set target [lindex $candidate 1]
+        if {$target in $targets || [load_count $target] >= $cts(fanout)} continue
+        set target_driver [driver_of $target]
+        if {$target_driver eq "" || [[$target_driver getMaster] getName] eq $cts(clock_gate)} continue
+        lappend targets $target
+    }
+    return $targets
 }
 
 # The delay that a buffer adds, from its input to the first of its loads.
@@ -543,6 +578,39 @@ for {set round 0} {$round < $cts(trim_rounds)} {incr round} {
         set input [unit_input $inst]
         set net [$input getNet]
         if {[load_count $net] < 2} continue
+        if {$off > 0 && $cts(trim_siblings)} {
+            # Each target is timed, and the one that brings the registers nearest the mean stays.
+            set targets [late_targets $net $inst]
+            if {[llength $targets] == 0} continue
+            incr tried
+            set best {}
+            foreach target $targets {
+                attach $input $target
+                estimate_parasitics -placement
+                lassign [register_arrivals] trial_arrivals trial_means trial_spreads
+                set now [unit_off $inst $trial_arrivals $trial_means]
+                set wider [expr {[dict get $trial_spreads clk] > [dict get $spreads clk] + 0.0005 || \
+                    [dict get $trial_spreads ring_clk] > [dict get $spreads ring_clk] + 0.0005}]
+                if {abs($now) < abs($off) - $cts(trim_gain) && !$wider && \
+                        ($best eq "" || abs($now) < abs([lindex $best 1]))} {
+                    set best [list $target $now $trial_arrivals $trial_means $trial_spreads]
+                }
+                attach $input $net
+            }
+            if {$best ne ""} {
+                lassign $best target now arrivals means spreads
+                attach $input $target
+                lappend trim_kept [list $inst net $net up]
+                incr kept
+                set verdict "kept on [$target getName]"
+            } else {
+                set now $off
+                set verdict "undone, [llength $targets] nets tried"
+            }
+            puts [format "Trim %s up: %+.3f ns to %+.3f ns, spread %.3f ns, %s" [$inst getName] $off $now \
+                [dict get $spreads clk] $verdict]
+            continue
+        }
         set change ""
         set target ""
         if {$off > 0} {

@@ -92,6 +92,7 @@ set cts(trim_rounds) 4
 # Routing moves a group by up to about 0.08 ns against the tree stage's estimate, so a move that
 # overshoots and barely improves ends up at the far end of the spread.
 set cts(trim_gain) 0.04
+set cts(trim_siblings) 0                 ;# a late unit may also move to a net beside the one above, or two up
 set cts(layer_capacitance) {Metal5 1.5}  ;# routed clock wires over the platform's value
 # An SRAM's own buffer, the level of the region's tree that drives it and the driver between
 # them, if any, for its lead over the registers of its wrapper at the slow corner. The driver's
@@ -174,3 +175,9 @@ set routing(hold_reach) 0.05
 
 # FINAL
 set final(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# LEVEL
+# A derivative's own values, which replace the ones above.
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
+    source $::env(FLOW_LEVEL_SETTINGS)
+}

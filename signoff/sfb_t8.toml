@@ -18,6 +18,15 @@ figure = "die_area_um2"
 min = 4257000
 max = 4259000
 
+# COVERAGE
+# The generated coefficient table holds an arm for each tap count from 6 to 10. At eight taps
+# the arms for 9 and 10 taps and the table's default can never be reached, and the coverage
+# check leaves out only the arms before the level's own.
+[[coverage.exclude]]
+module = "sfb_engine"
+text = ["9: begin", "10: begin", "value = "]
+reason = "arms of the coefficient table for nine and ten taps, which TAPS 8 switches off, and its default, which no index at eight taps reaches"
+
 [vars]
 build = "build/sfb_t8"          # -D build=FOLDER judges another build of the flow
 

@@ -1,0 +1,39 @@
+# FLOORPLAN
+set floorplan(core_size) {2897.76 1436.40}  ;# frozen from the derivative's first synthesis and placement
+
+# CLOCK TREE
+# Taps 6 and 7 had no clock in release 1.0, so their pins are held to release 1.0's slowest.
+set cts(sram_transition) {
+    u_coarse.u_ram 0.0462
+    u_engine.g_tap[0].u_ram 0.0434
+    u_engine.g_tap[1].u_ram 0.0448
+    u_engine.g_tap[2].u_ram 0.0428
+    u_engine.g_tap[3].u_ram 0.0443
+    u_engine.g_tap[4].u_ram 0.0493
+    u_engine.g_tap[5].u_ram 0.0446
+    u_engine.g_tap[6].u_ram 0.0493
+    u_engine.g_tap[7].u_ram 0.0493
+    u_input.g_bank[0].u_ram 0.0430
+    u_input.g_bank[1].u_ram 0.0450
+    u_input.g_bank[2].u_ram 0.0436
+    u_input.g_bank[3].u_ram 0.0434
+}
+
+# The capture gates of taps 3 to 5 and 7 stood under full nets and arrived 0.18 to 0.26 ns late
+# at the tree stage, so a late unit may take a net beside the full one.
+set cts(trim_siblings) 1
+
+# CLOCK TRIM
+# The latest end of the routed spread is the read capture of four tap banks, 96 registers behind
+# their gates, so the trim tries the cells above the latest and earliest 100 sinks, not 8, and
+# more groups a round. Their gates' beside buffers shrink, which lightens the gate.
+set clock_trim(ends) 100
+set clock_trim(trials) 60
+set clock_trim(rounds) 6
+
+# The check holds the 512x32 leads to 0.30 ns with no ceiling. With the base's ceiling of
+# 0.325 ns the trim took input bank 3 from 0.339 to 0.294 ns, below the floor, for 13 ps of skew.
+set clock_trim(sram_window) {
+    RM_IHPSG13_2P_512x32_c2_bm_bist {0.305 0.345}
+    RM_IHPSG13_2P_256x32_c2_bm_bist {0.255 0.295}
+}
