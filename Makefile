@@ -300,21 +300,26 @@ $(BUILD)/final/$(TOP).png: $(call checkpoint,final) flow/image.tcl
 	    openroad -exit -no_init flow/image.tcl > $(@D)/image.log 2>&1 || (tail -20 $(@D)/image.log; exit 1)
 
 # The routed block with its cells coloured by unit, and the congestion of a global route run again
-# on it, both in few colours so that they can be kept with the run records.
+# on it, both in few colours so that they can be kept with the run records. PICTURE_STAGE=place_detail
+# draws the placed block of a trial instead.
 PICTURE_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef \
     $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)
-PICTURES := $(BUILD)/final/$(TOP)_units.png $(BUILD)/final/$(TOP)_congestion.png
+PICTURE_STAGE ?= final
+PICTURE_DIR := $(BUILD)/$(PICTURE_STAGE)
+PICTURE_STATE := $(if $(filter final,$(PICTURE_STAGE)),routed,placed)
+PICTURES := $(PICTURE_DIR)/$(TOP)_units.png $(PICTURE_DIR)/$(TOP)_congestion.png
 .PHONY: pictures
 pictures: $(PICTURES)
-$(BUILD)/final/$(TOP)_units.png: $(call checkpoint,final) scripts/pictures.py
-	python3 scripts/pictures.py units --def $(BUILD)/final/$(TOP).def $(addprefix --lef ,$(PICTURE_LEFS)) --out $@
-$(BUILD)/final/congestion.tsv: $(call checkpoint,final) flow/congestion.tcl
-	@FLOW_CONGESTION=$@ timeout 900 $(call layout,flow/congestion.tcl) > $(@D)/congestion.log 2>&1 \
-	    || (tail -20 $(@D)/congestion.log; rm -f $@; exit 1)
+$(PICTURE_DIR)/$(TOP)_units.png: $(call checkpoint,$(PICTURE_STAGE)) scripts/pictures.py
+	python3 scripts/pictures.py units --def $(PICTURE_DIR)/$(TOP).def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	    --state $(PICTURE_STATE) --out $@
+$(PICTURE_DIR)/congestion.tsv: $(call checkpoint,$(PICTURE_STAGE)) flow/congestion.tcl
+	@FLOW_CONGESTION=$@ FLOW_CONGESTION_STAGE=$(PICTURE_STAGE) timeout 900 $(call layout,flow/congestion.tcl) \
+	    > $(@D)/congestion.log 2>&1 || (tail -20 $(@D)/congestion.log; rm -f $@; exit 1)
 	@grep -h '^CONGESTION' $(@D)/congestion.log
-$(BUILD)/final/$(TOP)_congestion.png: $(BUILD)/final/congestion.tsv scripts/pictures.py
-	python3 scripts/pictures.py congestion --table $< --def $(BUILD)/final/$(TOP).def \
-	    $(addprefix --lef ,$(PICTURE_LEFS)) --out $@
+$(PICTURE_DIR)/$(TOP)_congestion.png: $(PICTURE_DIR)/congestion.tsv scripts/pictures.py
+	python3 scripts/pictures.py congestion --table $< --def $(PICTURE_DIR)/$(TOP).def \
+	    $(addprefix --lef ,$(PICTURE_LEFS)) --state $(PICTURE_STATE) --out $@
 
 # The unit map must refuse a layout in which a unit has no cells, since its names have changed.
 PICTURES_CASE := tests/cases/pictures

@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 set_thread_count 4
-load_stage final
+load_stage [expr {[info exists ::env(FLOW_CONGESTION_STAGE)] ? $::env(FLOW_CONGESTION_STAGE) : "final"}]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 

@@ -298,7 +298,7 @@ def draw_units(arguments):
         canvas.rectangles(colour, groups[unit])
     macros = canvas.outline_macros(sizes, blocks, "#fdfdfd", 2, 22)
     canvas.outline_die()
-    canvas.text(canvas.margin, 28, f"{design.get('name', 'woad_sfb')}, routed: standard cells by unit "
+    canvas.text(canvas.margin, 28, f"{design.get('name', 'woad_sfb')}, {arguments.state}: standard cells by unit "
                 f"({cells:,} cells without fill), {macros} SRAMs outlined", size=18, bold=True)
 
     entries = [(f"{unit} ({LEGEND_PATHS.get(unit, prefix.rstrip('.'))})", colour, counts[unit])
@@ -386,7 +386,7 @@ def draw_congestion(arguments):
     canvas.outline_macros(sizes, blocks, None, 1, 18)
     canvas.outline_die()
     gcell = next(iter(cells))
-    canvas.text(canvas.margin, 28, f"{design.get('name', 'woad_sfb')}, routed: global-route demand over capacity "
+    canvas.text(canvas.margin, 28, f"{design.get('name', 'woad_sfb')}, {arguments.state}: global-route demand over capacity "
                 f"per {gcell[2] - gcell[0]:.1f} um gcell, Metal2 to Metal5, the tighter direction", size=18, bold=True)
 
     legend_top = canvas.top + canvas.die_height + 18
@@ -422,6 +422,7 @@ def main():
         command.add_argument("--lef", action="append", required=True, help="cell and SRAM LEF, once each")
         command.add_argument("--width", type=int, default=2000, help="picture width, px")
         command.add_argument("--out", required=True, help="PNG to write")
+        command.add_argument("--state", default="routed", help="the layout's state, for the title")
     arguments = parser.parse_args()
     try:
         return draw_units(arguments) if arguments.command == "units" else draw_congestion(arguments)
