@@ -6,7 +6,7 @@ CI_STEPS := ci-signoff ci-model ci-flow check-floorplan test-check-floorplan tes
     test-xcheck-fails scan-shift test-scan-shift-fails gate-check test-gate-check-fails test-check-clock-tree \
     test-delay-cells test-power-split equivalence ci-early \
     test-check-level t8-ci-signoff t8-ci-flow t8-check-floorplan t8-xcheck-rtl t8-xcheck-netlist t8-scan-shift \
-    t8-gate-check t8-equivalence t8-ci-early
+    t8-gate-check t8-test-gate-check-fails t8-equivalence t8-ci-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
