@@ -2,11 +2,11 @@
 # Each step runs on its own, so that one failure does not hide the others, and the last line
 # counts them. Steps named t8-* run the same target on the eight-tap derivative.
 CI_OUT := $(BUILD)/ci
+T8_STEPS := ci-signoff ci-flow check-floorplan xcheck-rtl xcheck-netlist scan-shift gate-check test-gate-check-fails \
+    equivalence ci-early
 CI_STEPS := ci-signoff ci-model ci-flow check-floorplan test-check-floorplan test-check-handoff xcheck-rtl xcheck-netlist \
     test-xcheck-fails scan-shift test-scan-shift-fails gate-check test-gate-check-fails test-check-clock-tree \
-    test-delay-cells test-power-split equivalence ci-early \
-    test-check-level t8-ci-signoff t8-ci-flow t8-check-floorplan t8-xcheck-rtl t8-xcheck-netlist t8-scan-shift \
-    t8-gate-check t8-test-gate-check-fails t8-equivalence t8-ci-early
+    test-delay-cells test-power-split equivalence ci-early test-check-level $(addprefix t8-,$(T8_STEPS))
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -19,8 +19,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-t8-%:
-	$(MAKE) --no-print-directory DESIGN=sfb_t8 CHECKS=build/checks-sfb_t8 $*
+$(addprefix t8-,$(T8_STEPS)):
+	$(MAKE) --no-print-directory DESIGN=sfb_t8 CHECKS=build/checks-sfb_t8 $(patsubst t8-%,%,$@)
 
 # The sign-off command's own checks of the sources: the lock, the design file, every bench run,
 # coverage and the mutants.
