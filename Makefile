@@ -413,6 +413,8 @@ check-eco-changes: $(ECO_DB)
 # The change check must reject a copy of the ECO layout with a flop resized, another reconnected,
 # a clock gate swapped for a latch and 1,500 more cells moved by a site, each for its own reason.
 ECO_CASE := tests/cases/eco
+# The bad pin orders' faults name pin places, which scale with the level's die.
+ECO_PLAN_FAULTS := $(ECO_CASE)/expected_plan_faults$(if $(filter sfb,$(DESIGN)),,_$(DESIGN)).txt
 ECO_BAD := $(ECO_BUILD)/changes-bad
 test-check-eco-changes: $(ECO_DB)
 	@mkdir -p $(ECO_BAD)
@@ -432,7 +434,7 @@ test-check-eco-changes: $(ECO_DB)
 # and a base layout with a cell where the first port buffer is to go.
 test-eco-plan: $(BUILD)/final/$(TOP).def $(ECO_PLAN)
 	@mkdir -p $(BUILD)/eco-plan-bad
-	@for order in $$(cut -d' ' -f1 $(ECO_CASE)/expected_plan_faults.txt | sort -u); do \
+	@for order in $$(cut -d' ' -f1 $(ECO_PLAN_FAULTS) | sort -u); do \
 	    if python3 eco/plan_output_bus.py --def $(BUILD)/final/$(TOP).def --pin-order $(ECO_CASE)/$$order.txt \
 	            $(SETTINGS_ARGS) $(ECO_LEFS) --out $(BUILD)/eco-plan-bad/$$order \
 	            > $(BUILD)/eco-plan-bad/$$order.txt; then \
@@ -441,8 +443,8 @@ test-eco-plan: $(BUILD)/final/$(TOP).def $(ECO_PLAN)
 	done
 	@while read -r order fault; do \
 	    grep -qF -- "$$fault" $(BUILD)/eco-plan-bad/$$order.txt || { echo "the ECO plan missed on $$order: $$fault"; exit 1; }; \
-	done < $(ECO_CASE)/expected_plan_faults.txt
-	@echo "the ECO plan refused all $$(cut -d' ' -f1 $(ECO_CASE)/expected_plan_faults.txt | sort -u | wc -l) bad pin orders for the expected reasons"
+	done < $(ECO_PLAN_FAULTS)
+	@echo "the ECO plan refused all $$(cut -d' ' -f1 $(ECO_PLAN_FAULTS) | sort -u | wc -l) bad pin orders for the expected reasons"
 	@python3 $(ECO_CASE)/block_buffer_place.py --def $(BUILD)/final/$(TOP).def --edits $(ECO_BUILD)/plan/edits.tcl \
 	    --out $(BUILD)/eco-plan-bad/blocked.def
 	@if python3 eco/plan_output_bus.py --def $(BUILD)/eco-plan-bad/blocked.def --pin-order eco/pin_order.txt \
