@@ -7,6 +7,17 @@ file mkdir $reports
 
 # FILL
 # Plain fill cells only: the decap cells break the Metal1 spacing rule beside some cells.
+# A partial blockage that the ECO window cut to a sliver keeps the sites under it empty, and two
+# empty sites side by side leave an NWell notch under the kit's 0.62 um spacing. Blockages
+# narrower than final(sliver_width) go before the fill.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] - [$box xMin] >= $final(sliver_width) * $dbu} continue
+    puts [format "Fill: blockage of %.2f um at x = %.2f um dropped" \
+        [expr {double([$box xMax] - [$box xMin]) / $dbu}] [expr {double([$box xMin]) / $dbu}]]
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement $final(fillers)
 global_connect
 check_placement

@@ -175,6 +175,7 @@ set routing(hold_reach) 0.05
 
 # FINAL
 set final(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set final(sliver_width) 0.0              ;# blockages narrower than this are dropped before the fill, um
 
 # LEVEL
 # A derivative's own values, which replace the ones above.

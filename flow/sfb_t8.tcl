@@ -37,3 +37,9 @@ set clock_trim(sram_window) {
     RM_IHPSG13_2P_512x32_c2_bm_bist {0.305 0.345}
     RM_IHPSG13_2P_256x32_c2_bm_bist {0.255 0.295}
 }
+
+# FINAL
+# The ECO window cuts the mouth blockage of the T6 and T7 channel to 0.32 um, which left two
+# sites empty in 42 rows and an NWell notch (NW.b) at x = 2868 um. The base's sliver is 0.08 um
+# wide, leaves one site, and stays as released.
+set final(sliver_width) 0.48
