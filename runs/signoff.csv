@@ -35,3 +35,21 @@ sfb_eco,setup_slack_ns,1.07583
 sfb_eco,synth_cells,30079
 sfb_eco,timed_endpoints,20249
 sfb_eco,wire_length_um,2.07368e+06
+sfb_t8,bench_cycles,9379
+sfb_t8,bench_latency_cycles,46
+sfb_t8,bench_output_samples,3384
+sfb_t8,bench_window_cycles,6768
+sfb_t8,cell_area_um2,622874
+sfb_t8,core_area_um2,4.16234e+06
+sfb_t8,cycles_per_output,2
+sfb_t8,die_area_um2,4.25783e+06
+sfb_t8,excepted_endpoints,352
+sfb_t8,exceptions,11
+sfb_t8,hold_slack_ns,0.068887
+sfb_t8,max_delays_ns,8
+sfb_t8,period_ns,8.333
+sfb_t8,power_mw,45.143
+sfb_t8,setup_slack_ns,1.10008
+sfb_t8,synth_cells,33808
+sfb_t8,timed_endpoints,21479
+sfb_t8,wire_length_um,2.30278e+06
