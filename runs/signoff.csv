@@ -53,3 +53,21 @@ sfb_t8,setup_slack_ns,1.10008
 sfb_t8,synth_cells,33808
 sfb_t8,timed_endpoints,21479
 sfb_t8,wire_length_um,2.30278e+06
+sfb_t8_eco,bench_cycles,9379
+sfb_t8_eco,bench_latency_cycles,46
+sfb_t8_eco,bench_output_samples,3384
+sfb_t8_eco,bench_window_cycles,6768
+sfb_t8_eco,cell_area_um2,622874
+sfb_t8_eco,core_area_um2,4.16234e+06
+sfb_t8_eco,cycles_per_output,2
+sfb_t8_eco,die_area_um2,4.25783e+06
+sfb_t8_eco,excepted_endpoints,352
+sfb_t8_eco,exceptions,11
+sfb_t8_eco,hold_slack_ns,0.068845
+sfb_t8_eco,max_delays_ns,8
+sfb_t8_eco,period_ns,8.333
+sfb_t8_eco,power_mw,45.1447
+sfb_t8_eco,setup_slack_ns,1.10008
+sfb_t8_eco,synth_cells,33808
+sfb_t8_eco,timed_endpoints,21479
+sfb_t8_eco,wire_length_um,2.30495e+06
