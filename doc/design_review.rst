@@ -199,8 +199,9 @@ Eight-tap derivative
 --------------------
 
 The plan for the eight-tap derivative ``sfb_t8`` and its first build were read against the
-requirements in the same way. Runs 12 and 13 are the closure runs of ``sfb_t8`` and
-``sfb_t8_eco``, and their records give the results.
+requirements in the same way. Run 12 is the derivative's trial, and
+runs 13 and 14 are the closure runs of ``sfb_t8`` and ``sfb_t8_eco``. Their records give the
+results.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +223,7 @@ requirements in the same way. Runs 12 and 13 are the closure runs of ``sfb_t8`` 
        it. A flow check stops a derivative build whose netlist does not hold 13 SRAMs.
      - ``make test-check-level``, in which the check stops a six-tap build of ``sfb_t8`` at its
        11 SRAMs, and the equivalence of the derivative's netlists against an eight-tap reference in
-       run 12
+       run 13
    * - R17
      - The derivative dropped the base interface, which is still required, since the DAC bus moves
        east only once the neighbour approves it. The catch-all budgets of 3.3 and 3.0 ns would
@@ -231,7 +232,7 @@ requirements in the same way. Runs 12 and 13 are the closure runs of ``sfb_t8`` 
      - ``sfb_t8`` keeps the base interface and the ECO window. ``sfb_t8_eco`` is made from it by
        the ECO script of ``sfb_eco`` and signed off with the ECO's budgets and a ``[frozen]`` table.
        Both revisions' sign-off configurations include the same locked limits.
-     - The whole sign-off runs of both revisions (runs 12 and 13), with the ECO change check, the
+     - The whole sign-off runs of both revisions (runs 13 and 14), with the ECO change check, the
        pin order checks and the floorplan checks of both layouts
    * - R18
      - The extra ``gaps`` run and the clock gate check were fixed at six taps, so they held the
@@ -240,5 +241,5 @@ requirements in the same way. Runs 12 and 13 are the closure runs of ``sfb_t8`` 
      - The model generates the ``gaps`` case and the gate check's pulses at eight taps beside the
        derivative's other cases, and the derivative's sign-off configuration and gate check use
        them.
-     - The whole sign-off run of ``sfb_t8`` (run 12), bench and mutants with the eight-tap
+     - The whole sign-off run of ``sfb_t8`` (run 13), bench and mutants with the eight-tap
        ``gaps`` run, and its clock gate check (``make DESIGN=sfb_t8 gate-check``)

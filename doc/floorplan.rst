@@ -441,7 +441,8 @@ comes to 2918.16 x 1459.08 um (4.258 mm2, inside the specification's band of 4.1
 and the core to 2897.76 x 1436.40 um (4.162 mm2, 52.0%). The flow now takes this core from
 ``flow/sfb_t8.tcl`` and no longer derives it.
 
-Routed figures are in the run record of the derivative's closure.
+At the first placement the cells and macros fill 50.7% of the core, within the check's three
+points of 52%, and the routed block holds 38,643 standard cells (runs 12 and 13).
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -475,7 +476,11 @@ than the base's 405 and 135 um, because the die is wider. The output stage keeps
 corner under the east tap column. That column holds two pairs as in the base, so the corner gains
 the core's added height of 83.16 um.
 
-Routed figures are in the run record of the derivative's closure.
+Global placement fills each tap channel's region to 40.2 to 40.3% of its area, as the base's
+three (40.1 to 40.4%), so the tap channels keep 160 um. The final-adder channel is the tightest
+part of the routes: the global route of the routed placement has two gcells above 100% there, the
+tightest at 133% where the four partial sums meet, and detailed routing closes it with no
+violation (run 13).
 
 ECO window and east clearance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,7 +497,8 @@ The ECO revision ``sfb_t8_eco`` moves the DAC bus into the window with the same 
 pin order. Its last pin stands at y = 394.80 um, under the lowest halo of the east tap column
 (y = 499.86 um), so every pin's row reaches the core's east edge as the ECO plan requires.
 
-Routed figures are in the run record of the derivative's closure.
+In ``sfb_t8_eco`` the 33 port buffers stand at x = 2905.92 um beside their pins, and the DAC
+bus keeps +2.842 ns at the slow corner against its 3.8 ns budget (run 14).
 
 Pins
 ~~~~
@@ -546,4 +552,10 @@ and lists one slower than its own figure, as in the base.
 The floorplan and clock checks hold the derivative's layouts when they run with
 ``DESIGN=sfb_t8``, which also reads ``flow/sfb_t8.tcl`` after the settings.
 
-Routed figures are in the run record of the derivative's closure.
+The derivative's tree differs from the base's in two settings of ``flow/sfb_t8.tcl``. A late
+unit of the tree stage's trim may take the nets beside a full net above its own, or the net above
+those, each timed, because the SRAM drivers had filled the nets above four tap banks' capture
+gates. The clock trim after routing tries the cells above the 100 latest and earliest sinks, and
+the 512x32 window's ceiling is 0.345 ns, above the base's 0.325 ns, because the check sets none.
+The routed block reads 2.232 ns of insertion and 0.582 ns of skew over every sink at the slow
+corner, with 881 tree cells (run 13). The eight chains hold 4,508 flops, up to 624 in a chain.

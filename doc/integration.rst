@@ -406,4 +406,11 @@ x = 63.16 um to 2863.16 um, and both the westernmost and the easternmost are ``V
 and the final DEF gives the pattern exactly. ``make DESIGN=sfb_t8 feeds`` writes the feed points
 of a top grid from that DEF.
 
-Routed figures are in the run record of the derivative's closure.
+The derivative draws 45.1 mW at the typical corner on its workload (run 13), and its static drop
+with feed points every 200 um is 0.97 mV (0.081%) on ``VDD`` and 0.94 mV (0.078%) on ``VSS``.
+Its buses keep, at the slow corner of the hand-off check's top, +3.367 ns on the modulator inputs
+and +3.567 ns on the DAC outputs in ``sfb_t8``, and +2.467 ns and +2.842 ns in ``sfb_t8_eco``
+against the ECO's budgets. Its timing models differ from the block by at most 3.7 ps
+(``ring_in_data`` setup at the fast corner) over 540 figures. The block's own part of the reset
+paths is 0.75 ns for ``rst_n`` and 0.36 ns for ``ring_rst_n`` at the slow corner, and 0.30 ns and
+0.15 ns at the fast corner, which the top level subtracts from its 8.0 ns bounds as for the base.
