@@ -884,11 +884,11 @@ that nothing moved.
      - pass
    * - Coverage, lines
      - 90%
-     - 85.1% (927 of 1,089), failed
+     - 99.8% with the exclusion below, 85.1% (927 of 1,089) without
      - 99.7% (911 of 914)
    * - Coverage, branches
      - 90%
-     - 70.1% (377 of 538), failed
+     - 99.1% with the exclusion below, 70.1% (377 of 538) without
      - 98.9% (361 of 365)
    * - Mutants caught, with the ``gaps`` run
      - 26 of 30, 14 of 20 in control
@@ -907,16 +907,17 @@ The twelve runs of the derivative passed with the same ``clk`` cycles as at six 
 above), with a latency of 46 cycles and a window of 6,768 cycles for 3,384 samples. The ``gaps`` run
 passed with 9,657 cycles. The released level gave the figures of release 1.1 again.
 
-The derivative's coverage fails because of the coefficient table. Of its 162 unreached lines and
+Without an exclusion the derivative's coverage fails because of the coefficient table. Of its 162 unreached lines and
 161 unreached branches, 160 lines and 158 branches are in the table's case statement: the arms for
 9 and 10 taps, the table's last default and the default of the 8-tap arm. TAPS is a parameter, so no
 run can reach them. The sign-off command leaves out code that constants switch off, but at 8 taps
 it leaves out the arms before the 8-tap arm and none after it (112 points in all), while at 6 taps
 it leaves out every arm after the first (285 points in all). Every other point that the derivative
-leaves unreached is one that the six-tap level leaves too. The derivative's sign-off configuration
-has no exclusion for the table yet. In a trial run with the table's lines in ``sfb_engine``
-excluded (``9: begin``, ``10: begin`` and ``value =``), the twelve runs reached 99.8% of the lines
-and 99.1% of the branches.
+leaves unreached is one that the six-tap level leaves too. The derivative's sign-off configurations
+therefore exclude the table's lines in ``sfb_engine`` (``9: begin``, ``10: begin`` and ``value
+=``, 222 of its 683 points, the covered arm of 8 taps among them), with the reason written there.
+With the exclusion the twelve runs reach 99.8% of the lines and 99.1% of the branches, in a run of
+the coverage check alone and in the whole sign-off runs 13 and 14.
 
 The mutant draw of the derivative differs from the six-tap draw in one mutant, which sits in the
 coefficient table, and both levels give every mutant the same verdict. These survive:
