@@ -148,10 +148,43 @@ Runs
      - 0
      - 34,428
      - 567,748 cells, 51.4%
+   * - :doc:`r12_t8_trial`
+     - dbabbd2
+     - 8
+     - global route
+     - +0.840
+     - 0
+     - +0.100 (flow)
+     - 1 gcell
+     - not routed
+     - 36,218
+     - 587,639 cells, 50.7%
+   * - :doc:`r13_t8_closure`
+     - 254770f
+     - 8
+     - sign-off, DRC failed (NW.b)
+     - +1.100
+     - 0
+     - +0.069
+     - 1 gcell
+     - 42
+     - 38,643
+     - 622,874 cells, 51.6%
+   * - :doc:`r14_t8_eco`
+     - c3495df
+     - 8
+     - ECO sign-off without ``drc``
+     - +1.100
+     - 0
+     - +0.069
+     - 1 gcell
+     - not run
+     - 38,643 (33 moved)
+     - 622,874 cells, 51.6%
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
 Run 2's figures are the flow's own, on the layout extracted with the platform's rules. The figures of runs 3 to 11
-are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
+and 13 to 15 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
 that of the global route, over the layers' real capacity. Area is the standard cells' without
 fill, and the utilization counts the macros.
