@@ -181,6 +181,17 @@ Runs
      - not run
      - 38,643 (33 moved)
      - 622,874 cells, 51.6%
+   * - :doc:`r15_release`
+     - 8078a09
+     - 6, 8
+     - release, all four revisions
+     - +1.076, +1.100
+     - 0
+     - +0.062, +0.069
+     - 0, 1 gcell
+     - 0
+     - 34,428, 38,643
+     - 567,748 and 622,874 cells
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
