@@ -71,12 +71,12 @@ figure = "bench_latency_cycles"
 max = 52
 
 # OUTLINE
-# The 2:1 die that 52% starting utilization gives for 13 SRAMs (1.52 mm2) and about 0.63 mm2 of
-# cells is about 4.27 mm2. This band holds until the derivative's outline is frozen.
+# Frozen with the derivative's first synthesis: 2918.16 x 1459.08 um, the 2:1 die that 52%
+# starting utilization gives.
 [[goal]]
 figure = "die_area_um2"
-min = 4150000
-max = 4370000
+min = 4257000
+max = 4259000
 
 # POWER
 # Typical corner, on the derivative's workload run, in both its revisions; the same budget a
