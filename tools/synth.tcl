@@ -34,6 +34,14 @@ set_keep_hierarchy -all -across
 read_rtl -top $top -include rtl -parameter TAPS=$taps {*}$sources
 link_design
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+
+# Nets that a metal-only change is planned to tap keep their names and their drivers, so the
+# change can find them in the routed netlist.
+if {[info exists env(SYNTH_KEEP_NETS)]} {
+    foreach net $env(SYNTH_KEEP_NETS) {
+        set_dont_touch [get_nets $net]
+    }
+}
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # BUILD
