@@ -17,6 +17,10 @@ CASES_sfb := tests/cases
 CASES_sfb_t8 := tests/cases/t8
 LEVEL_SETTINGS_sfb :=
 LEVEL_SETTINGS_sfb_t8 := flow/sfb_t8.tcl
+# Nets that the metal-only revisions tap keep their names and drivers through synthesis. The
+# derivative has no metal revision and keeps the netlist of its release.
+KEEP_NETS_sfb := u_input/bin_enabled u_scheduler/clear u_ring/read_load u_ring/status_start u_ring/status_capture
+KEEP_NETS_sfb_t8 :=
 ifeq ($(filter $(DESIGN),$(LEVELS)),)
 $(error DESIGN=$(DESIGN) is no level; the levels are $(LEVELS))
 endif
@@ -31,6 +35,7 @@ HASH := $(BUILD)/hash
 export FLOW_BUILD := $(BUILD)
 export FLOW_LEVEL_SETTINGS := $(LEVEL_SETTINGS)
 SETTINGS_ARGS := $(addprefix --settings ,flow/settings.tcl $(LEVEL_SETTINGS))
+export SYNTH_KEEP_NETS := $(KEEP_NETS_$(DESIGN))
 
 include tools/tools.mk
 include tools/checks.mk
@@ -58,10 +63,12 @@ $(HASH)/%.sha: % FORCE
 FORCE:
 
 # SYNTHESIS
-# The parameter file changes only when TAPS does, so that a new value rebuilds the design.
+# The parameter file changes only when TAPS or the kept nets do, so that a new value rebuilds the
+# design.
+PARAMETERS := TAPS $(TAPS)$(if $(SYNTH_KEEP_NETS), KEEP $(SYNTH_KEEP_NETS))
 $(BUILD)/parameters.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "TAPS $(TAPS)" | cmp -s - $@ || echo "TAPS $(TAPS)" > $@
+	@echo "$(PARAMETERS)" | cmp -s - $@ || echo "$(PARAMETERS)" > $@
 
 # The design file must select the level's tap count, and the netlist must hold the level's SRAMs,
 # or the build stops here.

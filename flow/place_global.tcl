@@ -39,7 +39,7 @@ proc share_ties {master_name order} {
     set ties {}
     set loads {}
     foreach inst [$block getInsts] {
-        if {[$inst getMaster] ne $master} continue
+        if {[$inst getMaster] ne $master || [string match spare_* [$inst getName]]} continue
         lappend ties $inst
         set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getNet]
         foreach iterm [$net getITerms] {
@@ -227,6 +227,11 @@ foreach group [$block getGroups] {
         [llength [$group getInsts]] [expr {$used / $dbu / $dbu}] [expr {100.0 * $used / $area}]]
 }
 
+# SPARE CELLS
+if {$spares(columns) > 0} {
+    source flow/spares.tcl
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place(density)
 
@@ -234,7 +239,7 @@ global_placement -timing_driven -density $place(density)
 set shared [lmap master {sg13g2_tiehi sg13g2_tielo} { share_ties $master place }]
 puts "Ties regrouped by place: [join $shared { and }]"
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set_dont_touch [get_cells [$inst getName]]
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { set_dont_touch [get_nets [[$iterm getNet] getName]] }

@@ -4,6 +4,14 @@ load_stage cts
 set_routing_layers -signal $routing(signal_layers) -clock $cts(tree_layers)
 source flow/trees.tcl
 
+# SPARE FLOPS
+# The tree has taken the spare flops' clock pins, so from here on repair leaves them alone too.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
 # RESET TREE
 # The synchronized core reset reaches every core register with a reset, across the whole die,
 # and placement repair left it a long chain of buffers. Its buffers are taken out, and the reset

@@ -70,6 +70,28 @@ set scan(port_buffer) sg13g2_buf_2
 set place(density) 0.60
 set place(setup_margin) 0.0
 
+# SPARE CELLS
+# Islands on a grid of columns by rows over the core, placed before global placement. An island
+# holds what a late change of function takes, and the ring's island two flops on ring_clk more.
+set spares(columns) 8
+set spares(rows) 7
+set spares(width) 40.0                   ;# widest row of an island, um
+set spares(clearance) 10.0               ;# island to a halo, a blockage or the ECO window, um
+set spares(mix) {
+    flop sg13g2_sdfrbp_1 2
+    inv sg13g2_inv_1 1
+    nand2 sg13g2_nand2_1 1
+    nor2 sg13g2_nor2_1 1
+    and2 sg13g2_and2_1 1
+    or2 sg13g2_or2_1 1
+    nor2b sg13g2_nor2b_1 1
+    mux2 sg13g2_mux2_1 1
+    a21o sg13g2_a21o_1 1
+    buf sg13g2_buf_4 1
+    delay sg13g2_dlygate4sd3_1 1
+}
+set spares(ring_mix) {ring_flop sg13g2_sdfrbp_1 2}
+
 # CLOCK TREE
 set cts(tree_layers) Metal4-Metal5       ;# trunk, H-tree and leaf buffers; register nets route with the signals
 set cts(levels) 4                        ;# H-tree levels below the centre, 16 leaf regions
@@ -145,9 +167,11 @@ set cts(split_slack) 0.5                 ;# a halving may move its cut this shar
 # CLOCK TRIM
 # Resizes of the routed tree's cells, judged on extracted parasitics. The SRAM windows lie
 # 0.005 ns inside the clock check's. The 512x32 window has a ceiling that the check does not
-# have, since a longer lead makes those SRAMs the earliest sinks.
+# have, since a longer lead makes those SRAMs the earliest sinks. With a ceiling of 0.325 ns the
+# trim took input bank 3 of the derivative from 0.339 to 0.294 ns, and input bank 1 of the base
+# with spares from 0.340 to 0.279 ns, below the floor, so the ceiling is 0.345 ns.
 set clock_trim(sram_window) {
-    RM_IHPSG13_2P_512x32_c2_bm_bist {0.305 0.325}
+    RM_IHPSG13_2P_512x32_c2_bm_bist {0.305 0.345}
     RM_IHPSG13_2P_256x32_c2_bm_bist {0.255 0.295}
 }
 set clock_trim(skew) 0.57                ;# all sinks at slow, ns; the check allows 0.6
@@ -175,7 +199,10 @@ set routing(hold_reach) 0.05
 
 # FINAL
 set final(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set final(sliver_width) 0.0              ;# blockages narrower than this are dropped before the fill, um
+# A channel-mouth blockage that the ECO window cuts to a sliver leaves sites empty beside it, and
+# the fill then leaves NWell notches (NW.b). Blockages narrower than a site are dropped before the
+# fill: the derivative's 0.32 um sliver left two sites empty in 42 rows, the base's is 0.08 um.
+set final(sliver_width) 0.48             ;# um
 
 # LEVEL
 # A derivative's own values, which replace the ones above.

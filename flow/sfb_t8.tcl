@@ -1,6 +1,10 @@
 # FLOORPLAN
 set floorplan(core_size) {2897.76 1436.40}  ;# frozen from the derivative's first synthesis and placement
 
+# SPARE CELLS
+# The derivative stays as released, without spares.
+set spares(columns) 0
+
 # CLOCK TREE
 # Taps 6 and 7 had no clock in release 1.0, so their pins are held to release 1.0's slowest.
 set cts(sram_transition) {
@@ -30,16 +34,3 @@ set cts(trim_siblings) 1
 set clock_trim(ends) 100
 set clock_trim(trials) 60
 set clock_trim(rounds) 6
-
-# The check holds the 512x32 leads to 0.30 ns with no ceiling. With the base's ceiling of
-# 0.325 ns the trim took input bank 3 from 0.339 to 0.294 ns, below the floor, for 13 ps of skew.
-set clock_trim(sram_window) {
-    RM_IHPSG13_2P_512x32_c2_bm_bist {0.305 0.345}
-    RM_IHPSG13_2P_256x32_c2_bm_bist {0.255 0.295}
-}
-
-# FINAL
-# The ECO window cuts the mouth blockage of the T6 and T7 channel to 0.32 um, which left two
-# sites empty in 42 rows and an NWell notch (NW.b) at x = 2868 um. The base's sliver is 0.08 um
-# wide, leaves one site, and stays as released.
-set final(sliver_width) 0.48
