@@ -484,6 +484,26 @@ $(ECO_BUILD)/final/$(TOP).png: $(ECO_DB) eco/image.tcl
 	    openroad -exit -no_init eco/image.tcl > $(@D)/image.log 2>&1 || (tail -20 $(@D)/image.log; exit 1)
 	convert $(@D)/corner.png -colors 24 $@
 
+# METAL REVISION RTL
+# The metal revisions sfb_m1 and sfb_eco_m1 take a late change of function: STATUS bit 9
+# (disabled_drop) and the metal revision in STATUS bits 31:28. rtl/ stays as it is, so that make
+# rebuilds sfb and sfb_eco. The change is a patch in eco/, applied here to a copy of rtl/ that
+# designs/sfb_m1.json names. The patch must apply exactly: a hunk moved or fuzzed stops the build.
+M1_RTL := build/sfb_m1/rtl
+M1_PATCH := eco/status_drop.patch
+M1_RTL_MARK := $(M1_RTL)/patched.txt
+M1_SOURCES := $(patsubst rtl/%,$(M1_RTL)/%,$(RTL))
+.PHONY: rtl-m1
+rtl-m1: $(M1_RTL_MARK)
+$(M1_RTL_MARK): $(call stamp,$(RTL) $(RTL_INCLUDES) $(M1_PATCH))
+	@rm -rf $(M1_RTL) && mkdir -p $(M1_RTL)
+	@cp $(RTL) $(RTL_INCLUDES) $(M1_RTL)/
+	@out=$$(patch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(dir $(M1_RTL)) -p1 < $(M1_PATCH) 2>&1) \
+	        && ! printf '%s\n' "$$out" | grep -q '^Hunk' \
+	    || { printf '%s\n' "$$out"; rm -rf $(M1_RTL); echo "$(M1_PATCH) does not apply exactly to rtl/ as it stands"; exit 1; }
+	@cd $(M1_RTL) && sha256sum $(notdir $(RTL) $(RTL_INCLUDES)) > $(@F).tmp && mv $(@F).tmp $(@F)
+	@echo "patched RTL of the metal revisions in $(M1_RTL)"
+
 # HAND-OFF CHECKS
 # The views are read as a top level reads them: the abstract and one corner's model in a top of
 # one instance, a session a corner, with the project's port budgets moved by the reference

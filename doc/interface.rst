@@ -131,10 +131,11 @@ one credit. A credit is returned on ``in_credit`` with bit 3 high and the group 
 most one a cycle. After a core reset the modulator's counts are zero, and the block returns 32
 credits for every group, one a cycle.
 
-A sample for a disabled bin, or one that finds its FIFO full, is dropped and sets ``overflow``. A
-bin whose sample has not arrived when its round is due reads as zero for that round and sets
-``underflow``. Its late sample is discarded on arrival, so the bin stays aligned with its
-neighbours, and the credit for it is returned with the round.
+A sample for a disabled bin, or one that finds its FIFO full, is dropped and sets ``overflow``. In
+the metal revisions a sample dropped because its bin is disabled also sets ``disabled_drop``, so the
+two causes can be told apart. A bin whose sample has not arrived when its round is due reads as zero
+for that round and sets ``underflow``. Its late sample is discarded on arrival, so the bin stays
+aligned with its neighbours, and the credit for it is returned with the round.
 
 Plans change at a strobe only when a plan is armed (see the register ring below). The modulator
 switches its own carrier plan at the strobe only after it has read back ``armed``. At a strobe that
@@ -227,8 +228,8 @@ Registers
 The staging registers have no reset. A write to ``COMMAND`` with bit 0 or bit 1 set starts a
 command transfer to the core. While it is pending, writes to addresses 1 to 4 are refused and set
 ``write_refused``. A commit checks the staged plan (rules in :doc:`specification`), and either arms
-it or refuses it. A clear clears ``refused``, ``underflow``, ``overflow``, ``late_strobe`` and
-``write_refused``. With both bits set, the clear is done first.
+it or refuses it. A clear clears ``refused``, ``underflow``, ``overflow``, ``disabled_drop``,
+``late_strobe`` and ``write_refused``. With both bits set, the clear is done first.
 
 .. list-table::
    :header-rows: 1
@@ -263,16 +264,44 @@ it or refuses it. A clear clears ``refused``, ``underflow``, ``overflow``, ``lat
    * - 8
      - ``pending``
      - a command is in flight, or the status below does not yet show its outcome
-   * - 31:9
+   * - 9
+     - ``disabled_drop``
+     - sticky: a sample was dropped because its bin is disabled
+   * - 27:10
      -
      - 0
+   * - 31:28
+     - ``revision``
+     - metal revision, constant
 
-Bits 0 to 6 are the core's, copied to the ring by the repeating status transfer. ``pending`` stays
-high until the command transfer has finished and two further status words have arrived, so when it
-is low bits 0 to 6 show the command's outcome. A plan change is therefore: write ``ENABLE_LO``,
-``ENABLE_HI`` and ``DIVIDED``; write ``COMMAND`` with both bits set; read ``STATUS`` until
-``pending`` is low; strobe at the next superframe if ``armed`` is set, or correct the plan if
-``refused`` is set.
+The metal revisions ``sfb_m1`` and ``sfb_eco_m1`` add ``disabled_drop`` and the revision field, and
+change nothing else. The base revisions read 0 in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Bit 9
+     - Bits 31:28
+   * - ``sfb``, ``sfb_eco``
+     - 0
+     - 0
+   * - ``sfb_m1``, ``sfb_eco_m1``
+     - ``disabled_drop``
+     - 1
+
+The revision field reads the same value at all times, in and after either reset. ``overflow`` keeps
+its meaning in every revision and is set by every drop, so ``disabled_drop`` is never seen without
+``overflow``. A sample is dropped for a disabled bin in the plan that the write decision uses, which
+is the armed plan for the sample of a strobe that acts and the write-side plan for every other
+sample.
+
+Bits 0 to 6 and bit 9 are the core's, copied to the ring by the repeating status transfer.
+``pending`` stays high until the command transfer has finished and two further status words have
+arrived, so when it is low the core's bits show the command's outcome. A plan change is therefore:
+write ``ENABLE_LO``, ``ENABLE_HI`` and ``DIVIDED``; write ``COMMAND`` with both bits set; read
+``STATUS`` until ``pending`` is low; strobe at the next superframe if ``armed`` is set, or correct
+the plan if ``refused`` is set.
 
 Resets
 ------
@@ -289,8 +318,8 @@ its release, and the ring ignores its inputs likewise for ``ring_rst_n`` and ``r
      - Ring (``ring_clk``)
    * - ``rst_n`` alone
      - Plans cleared, nothing armed, no swap, level two stopped, FIFOs and coarse buffer empty,
-       sticky bits cleared. ``in_credit`` and ``out_valid`` low. After release, 32 credits for
-       each group, one a cycle.
+       sticky bits cleared (``disabled_drop`` included). ``in_credit`` and ``out_valid`` low. After
+       release, 32 credits for each group, one a cycle.
      - Goes on. A command waits with ``pending`` high until the core is out of reset. ``STATUS``
        keeps its last value until the core's next status word. A command acknowledged just before
        the reset may be done again after it, with the same outcome.
@@ -298,7 +327,8 @@ its release, and the ring ignores its inputs likewise for ``ring_rst_n`` and ``r
      - Goes on with its plans and data. A command whose request drops within two cycles of its
        capture is not acted on. The status transfer resumes when the ring is back.
      - Outputs low. Staging registers keep their content. ``STATUS`` reads 0 until the next status
-       word, and ``pending`` reads 1 until the core's acknowledge is seen low.
+       word, except that ``pending`` reads 1 until the core's acknowledge is seen low and bits 31:28
+       still read the revision.
 
 Requests that meet
 ------------------
@@ -319,9 +349,12 @@ Requests that meet
    * - A ring write to addresses 1 to 4 while a command is pending
      - Refused. ``write_refused`` is set and the frame passes unchanged.
    * - A clear and a new sticky event in the same cycle
-     - The event wins and its bit stays set.
-   * - A strobe sample for a disabled bin
-     - The strobe acts. The sample is dropped and ``overflow`` is set.
+     - The event wins and its bit stays set. This holds for ``disabled_drop`` too.
+   * - A strobe sample for a bin that the armed plan disables
+     - The strobe acts. The sample is dropped and sets ``overflow``, and in the metal revisions
+       ``disabled_drop``.
+   * - A strobe sample for a bin that the armed plan enables and the old plan disables
+     - The strobe acts. The sample is taken as for an enabled bin and sets neither bit.
    * - A sample written to a bin in the cycle in which its round starts, or later
      - The round does not see it. If the round found the bin empty, the sample is discarded.
    * - Several groups with pending credits

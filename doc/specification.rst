@@ -370,8 +370,9 @@ Input buffer and credits
 Each bin index has a 32-sample FIFO in the input SRAMs, with a write pointer, a read pointer and a
 signed count. A sample on the port is written when its bin is enabled in the write-side plan (the
 plan of the superframe being written) and its FIFO is not full. A sample for a disabled bin or a
-full FIFO is dropped and sets the ``overflow`` status bit. A sample written while the count is
-negative is discarded, as described above.
+full FIFO is dropped and sets the ``overflow`` status bit. In the metal revisions a drop for a
+disabled bin also sets ``disabled_drop``. A sample written while the count is negative is
+discarded, as described above.
 
 A round claims its samples in the cycle in which it starts, although it reads them over the next
 eight cycles. Counts, readiness, underflows and the old-round counts of a swap all follow the
@@ -718,8 +719,9 @@ synchronized request:
 
 - the command transfer, from the ring to the core, carries a command (commit, clear) and the
   72-bit staged plan;
-- the status transfer, from the core to the ring, carries the 7-bit status word and repeats
-  whenever the previous one has finished, so the ring's copy is always recent.
+- the status transfer, from the core to the ring, carries the 7-bit status word (8 bits in the
+  metal revisions) and repeats whenever the previous one has finished, so the ring's copy is
+  always recent.
 
 The requester holds the data and raises its request, the other side takes the data once the
 synchronized request is high and raises its acknowledge, the requester drops the request, and the
@@ -744,6 +746,29 @@ either side alone safe:
 
 Every crossing and asynchronous input has ``set_max_delay`` of at most 8.0 ns. The reset behaviour
 of each domain alone is listed in :doc:`interface`.
+
+Metal revisions
+~~~~~~~~~~~~~~~
+
+The metal revisions ``sfb_m1`` and ``sfb_eco_m1`` are built from a patched copy of the RTL and are
+to be implemented on the routed layouts of ``sfb`` and ``sfb_eco`` with spare cells, changing metal
+layers only. We therefore kept the change to four flip-flops and a little logic:
+
+- ``STATUS`` bit 9, ``disabled_drop``, is a sticky bit for a sample dropped because its bin is
+  disabled in the plan of the write decision. ``overflow`` is still set by every drop.
+- The status word gains this bit as its bit 7, so the status transfer carries 8 bits and the
+  ring's hold and capture registers each gain one flip-flop. The ring places it at ``STATUS``
+  bit 9, above ``write_refused`` and ``pending``, which keep their places.
+- ``STATUS`` bits 31:28 read the constant 1, the metal revision. The ``ID`` register does not
+  change.
+
+The drop for a disabled bin is registered in the input buffer beside the ``overflow`` event, from
+the plan selection that the accept decision uses and on the same edge. Both sticky bits in the
+scheduler then load on one edge, and the status hold register samples them together, so no status
+word shows ``disabled_drop`` without ``overflow``. An event taken one stage earlier would set bit 9
+a cycle ahead of bit 5, and a word sampled in that cycle would show bit 9 alone.
+
+The base revisions keep the unpatched RTL and read 0 in ``STATUS`` bits 9 and 31:28.
 
 Scan
 ----
