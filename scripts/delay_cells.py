@@ -601,6 +601,7 @@ def main():
     counts = {name: Counter() for name in CLASSES}
     details = {name: Counter() for name in CLASSES}
     origins = Counter()
+    spares = 0
     cells = [instance for instance, (master, _, _) in netlist.instances.items() if master in DELAY_MASTERS]
     for cell in cells:
         master = netlist.instances[cell][0]
@@ -611,6 +612,9 @@ def main():
             faults.append(f"{cell} ({master}): cannot trace: {error}")
             continue
         name, detail = class_of(start, start_cone, direct, cone)
+        if name is None and detail == "no ends" and cell.startswith("spare_"):
+            spares += 1
+            continue
         if name is None:
             faults.append(f"{cell} ({master}): cannot class its chain: {detail}")
             continue
@@ -621,7 +625,7 @@ def main():
             print(f"{cell}  {master}  {name}  {detail}  chain {' '.join(backward_chain[::-1] + forward_chain)}")
 
     if cells and not faults:
-        print(f"{len(cells)} delay cells in {arguments.netlist}")
+        print(f"{len(cells) - spares} delay cells in {arguments.netlist}, and {spares} spare delay cells that drive nothing")
         print_table(counts, details, origins)
     if not cells:
         faults.append(f"{arguments.netlist}: no delay cells")
