@@ -166,6 +166,13 @@ test-check-floorplan:
 	    grep -qF -- "$$fault" $(BUILD)/check_floorplan_bad.txt || { echo "check_floorplan missed: $$fault"; exit 1; }; \
 	done < $(FLOORPLAN_CASE)/expected_faults.txt
 	@echo "check_floorplan rejected the bad layout for all $$(wc -l < $(FLOORPLAN_CASE)/expected_faults.txt) expected reasons"
+	@if python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/bad_floorplan.def --chains $(FLOORPLAN_CASE)/bad_chains.txt \
+	        --settings flow/settings.tcl --settings flow/sfb_t8.tcl --taps 8 > $(BUILD)/check_floorplan_bad_t8.txt; then \
+	    echo "check_floorplan passed spare cells in a level without spares"; exit 1; \
+	fi
+	@grep -qF "the level has no spares, but the layout holds 17 spare_* cells" $(BUILD)/check_floorplan_bad_t8.txt \
+	    || { echo "check_floorplan missed the spare cells of a level without spares"; exit 1; }
+	@echo "check_floorplan rejected spare cells in a level without spares"
 
 # The clock trees of a stage, held to the specification's insertion and skew at both corners.
 CLOCK_STAGE ?= final
@@ -314,9 +321,15 @@ PICTURE_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef \
 PICTURE_STAGE ?= final
 PICTURE_DIR := $(BUILD)/$(PICTURE_STAGE)
 PICTURE_STATE := $(if $(filter final,$(PICTURE_STAGE)),routed,placed)
-PICTURES := $(PICTURE_DIR)/$(TOP)_units.png $(PICTURE_DIR)/$(TOP)_congestion.png
+SPARE_PICTURE_sfb := $(PICTURE_DIR)/$(TOP)_spares.png
+SPARE_PICTURE_sfb_t8 :=
+PICTURES := $(PICTURE_DIR)/$(TOP)_units.png $(PICTURE_DIR)/$(TOP)_congestion.png $(SPARE_PICTURE_$(DESIGN))
 .PHONY: pictures
 pictures: $(PICTURES)
+# The spare islands over the block, for the levels that have them
+$(PICTURE_DIR)/$(TOP)_spares.png: $(call checkpoint,$(PICTURE_STAGE)) scripts/pictures.py
+	python3 scripts/pictures.py spares --def $(PICTURE_DIR)/$(TOP).def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	    --state $(PICTURE_STATE) --out $@
 $(PICTURE_DIR)/$(TOP)_units.png: $(call checkpoint,$(PICTURE_STAGE)) scripts/pictures.py
 	python3 scripts/pictures.py units --def $(PICTURE_DIR)/$(TOP).def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	    --state $(PICTURE_STATE) --out $@
@@ -341,6 +354,12 @@ test-pictures:
 	    grep -qF -- "$$fault" $(BUILD)/pictures_bad.txt || { echo "pictures missed: $$fault"; exit 1; }; \
 	done < $(PICTURES_CASE)/expected_faults.txt
 	@echo "pictures refused the bad layout for all $$(wc -l < $(PICTURES_CASE)/expected_faults.txt) expected reasons"
+	@if python3 scripts/pictures.py spares --def $(PICTURES_CASE)/bad_units.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	        --out $(BUILD)/pictures_bad_spares.png > $(BUILD)/pictures_bad_spares.txt; then \
+	    echo "pictures drew a spare map of a layout without spares"; exit 1; \
+	fi
+	@grep -qF "no spare cells in the layout" $(BUILD)/pictures_bad_spares.txt || { echo "pictures missed: no spare cells in the layout"; exit 1; }
+	@echo "pictures refused a spare map of a layout without spares"
 
 # ECO REVISION
 # The DAC bus moves to the east edge on the routed base database, which stays as the flow left

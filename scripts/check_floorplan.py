@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
+from collections import defaultdict
 
 SUPPLY_USES = {"POWER", "GROUND"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -13,6 +15,13 @@ OUTPUT_PINS = {"X", "Y", "Q", "QN", "GCLK", "L_HI", "L_LO"}
 MIN_CHANNEL_UM = 60.0
 EAST_COLUMN_CLEARANCE_UM = 40.0
 UTILIZATION_TOLERANCE = 0.03
+SPARE_SHARE = (0.005, 0.015)
+RING_ISLAND_REACH_UM = 100.0
+SPARE_NAME = re.compile(r"^spare_(ring|c(\d+)r(\d+))_(\w+?)_(\d+)$")
+TIES = {"tielo": ("sg13g2_tielo", "L_LO"), "tiehi": ("sg13g2_tiehi", "L_HI")}
+TREE_BUFFER = re.compile(r"^clk_(trunk_|h)")
+SCAN_PATH_CELLS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
+LISTED_FAULTS = 8
 
 
 def plain(name):
@@ -23,11 +32,9 @@ def read_settings(paths):
     """The flow's settings, a level's own file after the base's."""
     settings = {}
     for path in paths:
-        for line in open(path):
-            match = re.match(r"\s*set\s+(\w+)\((\w+)\)\s+(\{[^}]*\}|\S+)", line)
-            if match:
-                group, key, value = match.groups()
-                settings[f"{group}.{key}"] = value.strip("{}")
+        for match in re.finditer(r"^[ \t]*set[ \t]+(\w+)\((\w+)\)[ \t]+(\{[^}]*\}|\S+)", open(path).read(), re.M):
+            group, key, value = match.groups()
+            settings[f"{group}.{key}"] = value.strip("{}")
     return settings
 
 
@@ -46,6 +53,32 @@ def read_lef_sizes(paths):
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
     return sizes
+
+
+def read_lef_pins(paths):
+    """The signal pins of each macro and their directions."""
+    pins = defaultdict(dict)
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+                pins[macro][pin] = "INPUT"
+            elif macro and pin and words[0] == "DIRECTION":
+                pins[macro][pin] = words[1]
+            elif macro and pin and words[0] == "USE" and words[1] in SUPPLY_USES:
+                del pins[macro][pin]
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    return pins
 
 
 def expand_ports(words):
@@ -425,6 +458,352 @@ def check_chains(check, layout, chains_path, settings):
                       f"chain {index} mixes or misses its clock: {sorted(str(clock) for clock in clocks)}")
         check.require(not re.search(r"stage_q\[0\]", members[-1]), f"chain {index} ends off a synchronizer's first stage",
                       f"chain {index} ends on the synchronizer first stage {members[-1]}")
+    return chains
+
+
+# SPARE CELLS
+def tcl_round(value):
+    return math.floor(value + 0.5)
+
+
+def read_mix(text):
+    words = text.split()
+    if not words or len(words) % 3:
+        return None
+    return [(words[index], words[index + 1], int(words[index + 2])) for index in range(0, len(words), 3)]
+
+
+def gap(first, second):
+    """How far two boxes stand apart along the axis that separates them most, negative where they overlap."""
+    return max(second[0] - first[2], first[0] - second[2], second[1] - first[3], first[1] - second[3])
+
+
+def settle(check, faults, passed):
+    if faults:
+        check.faults += faults[:LISTED_FAULTS]
+        if len(faults) > LISTED_FAULTS:
+            check.faults.append(f"... and {len(faults) - LISTED_FAULTS} more like the above")
+    else:
+        check.passed.append(passed)
+
+
+def island_size(mix, pins, sizes, settings):
+    """An island's width and height in um, its cells and ties packed into rows as the flow packs them."""
+    tie_loads = int(settings["floorplan.tie_loads"])
+    widest = float(settings["spares.width"])
+    low = high = 0
+    masters = []
+    for _kind, master, count in mix:
+        masters += [master] * count
+        for pin, direction in pins[master].items():
+            if direction != "INPUT" or pin in ("CLK", "SCE", "SCD"):
+                continue
+            if pin == "RESET_B":
+                high += count
+            else:
+                low += count
+    masters += [TIES["tielo"][0]] * -(-low // tie_loads) + [TIES["tiehi"][0]] * -(-high // tie_loads)
+    widths = [0.0]
+    for master in masters:
+        width = sizes[master][0]
+        if widths[-1] > 0 and widths[-1] + width > widest:
+            widths.append(0.0)
+        widths[-1] += width
+    return max(widths), len(widths) * sizes[settings["design.site"]][1]
+
+
+def island_origin(layout, point, size, core, site, keep_outs, clearance):
+    """The lower left corner of an island centred on a point, in um, or None where the island would
+    come within the clearance of a keep-out or miss a row."""
+    units = layout.units
+    core_x1, core_y1 = core[0] / units, core[1] / units
+    width, height = size
+    x1 = core_x1 + tcl_round((point[0] - width / 2 - core_x1) / site[0]) * site[0]
+    y1 = core_y1 + tcl_round((point[1] - height / 2 - core_y1) / site[1]) * site[1]
+    island = (x1, y1, x1 + width, y1 + height)
+    if any(gap(island, box) < clearance for box in keep_outs):
+        return None
+    for index in range(round(height / site[1])):
+        y = tcl_round((y1 + index * site[1]) * units)
+        if not any(abs(row[1] - y) <= 1 and row[0] <= tcl_round(x1 * units) and tcl_round((x1 + width) * units) <= row[0] + row[2] * row[3]
+                   for row in layout.rows):
+            return None
+    return x1, y1
+
+
+def flop_clock(layout, name):
+    return clock_root(layout, layout.net_of.get((name, "CLK")))
+
+
+def off_scan_path(layout, pins, net, seen):
+    """The loads of a net, through buffers and delay cells, that are neither scan inputs nor scan-out ports."""
+    if net is None or net in seen:
+        return []
+    seen.add(net)
+    strays = []
+    for inst, pin in layout.nets.get(net, []):
+        if inst == "PIN":
+            if not pin.startswith("scan_out"):
+                strays.append(pin)
+            continue
+        master = layout.components.get(inst, {}).get("master", "")
+        if pins[master].get(pin) != "INPUT" or pin == "SCD":
+            continue
+        if not master.startswith(SCAN_PATH_CELLS):
+            strays.append(f"{inst}/{pin}")
+            continue
+        for output in [other for other, direction in pins[master].items() if direction == "OUTPUT"]:
+            strays += off_scan_path(layout, pins, layout.net_of.get((inst, output)), seen)
+    return strays
+
+
+def check_spares(check, layout, sizes, pins, boxes, core, settings, chains):
+    spares = {name: component for name, component in layout.components.items() if name.startswith("spare_")}
+    columns = int(settings.get("spares.columns", "-1"))
+    if columns == 0:
+        check.require(not spares, "no spares to check: the level has spares(columns) 0 and the layout no spare_* cell",
+                      f"the level has no spares, but the layout holds {len(spares)} spare_* cells, such as {', '.join(sorted(spares)[:3])}")
+        return
+    mix = read_mix(settings.get("spares.mix", ""))
+    ring_mix = read_mix(settings.get("spares.ring_mix", ""))
+    if columns < 0 or mix is None or ring_mix is None or "spares.rows" not in settings:
+        check.faults.append("the settings give no spare grid or mix, so the spares cannot be judged")
+        return
+    if not spares:
+        check.faults.append(f"the settings ask for spares on a {columns}x{settings['spares.rows']} grid, but the layout holds no spare_* cell")
+        return
+    rows = int(settings["spares.rows"])
+    clearance = float(settings["spares.clearance"])
+    tie_loads = int(settings["floorplan.tie_loads"])
+    ring_chain = int(settings["scan.ring_chain"])
+    units = layout.units
+    site = sizes[settings["design.site"]]
+    unknown = sorted({component["master"] for component in spares.values() if component["master"] not in sizes}
+                     | {master for _kind, master, _count in mix + ring_mix if master not in sizes})
+    if unknown:
+        check.faults.append(f"spare masters missing from the LEFs: {', '.join(unknown)}")
+        return
+
+    # Islands
+    islands = defaultdict(dict)
+    misnamed = []
+    for name, component in spares.items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            misnamed.append(name)
+            continue
+        island, column, row, kind, index = match.groups()
+        islands[island][name] = (kind, int(index))
+        if column is not None and not (int(column) < columns and int(row) < rows):
+            misnamed.append(name)
+    settle(check, [f"spare cell {name} is not named spare_<island>_<kind>_<index> on the {columns}x{rows} grid or the ring"
+                   for name in sorted(misnamed)], "every spare cell named for its island, kind and index")
+
+    def cell_box(name):
+        component = layout.components[name]
+        width, height = sizes[component["master"]]
+        return (component["x"] / units, component["y"] / units, component["x"] / units + width, component["y"] / units + height)
+
+    island_box = {}
+    for island, cells in islands.items():
+        cell_boxes = [cell_box(name) for name in cells]
+        island_box[island] = (min(b[0] for b in cell_boxes), min(b[1] for b in cell_boxes),
+                              max(b[2] for b in cell_boxes), max(b[3] for b in cell_boxes))
+
+    # Keep-outs, as the flow takes them
+    die = [value / units for value in layout.die]
+    window = (die[2] - float(settings["floorplan.eco_window_depth"]), die[1], die[2], (die[1] + die[3]) / 2)
+    halo = float(settings["floorplan.halo"])
+    keep_outs = [("the ECO window", window)]
+    keep_outs += [(f"the halo of {name}", (box[0] / units - halo, box[1] / units - halo, box[2] / units + halo, box[3] / units + halo))
+                  for name, box in boxes.items()]
+    keep_outs += [(f"the placement blockage ({box[0] / units:.1f}, {box[1] / units:.1f}) to ({box[2] / units:.1f}, {box[3] / units:.1f}) um",
+                   tuple(value / units for value in box)) for box in layout.blockages]
+
+    # Count and share
+    cells = [component for component in layout.components.values()
+             if not component["master"].startswith(("RM_IHPSG13_", "sg13g2_fill", "sg13g2_decap"))]
+    gates = {name for island in islands.values() for name, (kind, _) in island.items() if kind not in TIES}
+    share = len(gates) / max(len(cells), 1)
+    check.require(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                  f"{len(gates)} spare cells and {len(spares) - len(gates)} spare ties in {len(islands)} islands, "
+                  f"{100 * share:.2f}% of {len(cells):,} placed standard cells",
+                  f"{len(gates)} spare cells are {100 * share:.2f}% of {len(cells):,} placed standard cells, "
+                  f"outside {100 * SPARE_SHARE[0]:.1f}% to {100 * SPARE_SHARE[1]:.1f}%")
+
+    # Mix
+    faults = []
+    for island in sorted(islands):
+        wanted = {kind: (master, count) for kind, master, count in (ring_mix + mix if island == "ring" else mix)}
+        wanted.update({kind: (master, None) for kind, (master, _pin) in TIES.items()})
+        held = defaultdict(list)
+        for name, (kind, index) in islands[island].items():
+            held[kind].append((index, layout.components[name]["master"], name))
+        problems = []
+        for kind, (master, count) in wanted.items():
+            found = sorted(held.get(kind, []))
+            if not found and count:
+                problems.append(f"no {kind} ({master})")
+            elif count and [index for index, *_ in found] != list(range(count)):
+                problems.append(f"{len(found)} {kind} where {count} are wanted")
+            problems += [f"{name} on {other}, not {master}" for _index, other, name in found if other != master]
+        problems += [f"{len(held[kind])} {kind}, which the mix does not list" for kind in sorted(set(held) - set(wanted))]
+        if problems:
+            faults.append(f"island {island} does not hold its mix: {', '.join(problems)}")
+    settle(check, faults, f"every island holds its mix of the settings ({sum(count for *_, count in mix)} spares, "
+                          f"{sum(count for *_, count in ring_mix)} more in the ring's)")
+
+    # Keep-outs
+    faults = []
+    for island, box in sorted(island_box.items()):
+        for what, keep_out in keep_outs:
+            if gap(box, keep_out) < clearance:
+                faults.append(f"island {island} comes within {clearance:g} um of {what}")
+    settle(check, faults, f"every island {clearance:g} um clear of the macro halos, placement blockages and the ECO window")
+
+    # Grid
+    def on_site(name):
+        x, y = layout.components[name]["x"], layout.components[name]["y"]
+        return any(row[1] == y and row[0] <= x < row[0] + row[2] * row[3] and (x - row[0]) % row[3] == 0 for row in layout.rows)
+
+    faults = []
+    for island in sorted(islands):
+        off = [name for name in islands[island] if not on_site(name)]
+        if off:
+            faults.append(f"island {island} has cells off the rows or the site grid, such as {sorted(off)[0]}")
+    width = (core[2] - core[0]) / units / columns
+    height = (core[3] - core[1]) / units / rows
+    grid_size = island_size(mix, pins, sizes, settings)
+    clear_of = [box for _what, box in keep_outs] + ([island_box["ring"]] if "ring" in island_box else [])
+    clear = 0
+    for row in range(rows):
+        for column in range(columns):
+            island = f"c{column}r{row}"
+            point = (core[0] / units + (column + 0.5) * width, core[1] / units + (row + 0.5) * height)
+            box = island_box.get(island)
+            if box is None:
+                if island_origin(layout, point, grid_size, core, site, clear_of, clearance) is not None:
+                    clear += 1
+                    faults.append(f"grid point {island} at ({point[0]:.1f}, {point[1]:.1f}) um is clear of the keep-outs, but holds no island")
+                continue
+            clear += 1
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            if abs(centre[0] - point[0]) > (box[2] - box[0]) / 2 or abs(centre[1] - point[1]) > (box[3] - box[1]) / 2:
+                faults.append(f"island {island} is centred at ({centre[0]:.1f}, {centre[1]:.1f}) um, more than half an island "
+                              f"from its grid point ({point[0]:.1f}, {point[1]:.1f})")
+    settle(check, faults, f"{len(islands) - ('ring' in islands)} islands centred on {clear} clear grid points of {columns * rows}, "
+                          f"on the rows and site grid")
+
+    # Ring island
+    ring_registers = [name for name, component in layout.components.items()
+                      if not name.startswith("spare_") and "CLK" in pins[component["master"]] and "Q" in pins[component["master"]]
+                      and flop_clock(layout, name) == "ring_clk"]
+    if "ring" not in island_box:
+        check.faults.append("the layout has no ring island")
+    elif not ring_registers:
+        check.faults.append("no ring_clk register to hold the ring island to")
+    else:
+        box = island_box["ring"]
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        distance, nearest = min((math.dist(centre, ((b[0] + b[2]) / 2, (b[1] + b[3]) / 2)), name)
+                                for name in ring_registers for b in [cell_box(name)])
+        check.require(distance <= RING_ISLAND_REACH_UM,
+                      f"ring island {distance:.1f} um from {nearest}, the nearest of {len(ring_registers)} ring_clk registers",
+                      f"ring island {distance:.1f} um from {nearest}, the nearest ring_clk register, more than {RING_ISLAND_REACH_UM:.0f} um")
+
+    # Clock tree buffers
+    tree = {name: component for name, component in layout.components.items() if TREE_BUFFER.match(name)}
+    if not tree:
+        check.passed.append("no clock tree yet (no clk_trunk_* or clk_h* buffer), so the islands are held to its buffers in the routed layout")
+    elif island_box:
+        faults = []
+        nearest = math.inf
+        for name in sorted(tree):
+            for island, box in sorted(island_box.items()):
+                distance = gap(cell_box(name), box)
+                nearest = min(nearest, distance)
+                if distance < clearance:
+                    faults.append(f"tree buffer {name} stands {max(distance, 0):.1f} um from island {island}, within {clearance:g} um")
+        settle(check, faults, f"the {len(tree)} trunk and H-tree buffers at least {nearest:.1f} um from every island")
+
+    # Ties
+    faults = []
+    inputs = 0
+    for island in sorted(islands):
+        for name, (kind, _index) in sorted(islands[island].items()):
+            master = layout.components[name]["master"]
+            if kind in TIES:
+                net = layout.net_of.get((name, TIES[kind][1]))
+                loads = [member for member in layout.nets.get(net, []) if member != (name, TIES[kind][1])]
+                if len(loads) > tie_loads:
+                    faults.append(f"tie {name} drives {len(loads)} loads, more than {tie_loads}")
+                strangers = [f"{inst}/{pin}" for inst, pin in loads if not inst.startswith(f"spare_{island}_")]
+                if strangers:
+                    faults.append(f"tie {name} drives {strangers[0]}, which is not a spare of island {island}")
+                continue
+            for pin, direction in sorted(pins[master].items()):
+                if direction != "INPUT" or pin in ("CLK", "SCE", "SCD"):
+                    continue
+                inputs += 1
+                level = "tiehi" if pin == "RESET_B" else "tielo"
+                net = layout.net_of.get((name, pin))
+                drivers = [(inst, other) for inst, other in layout.nets.get(net, []) if inst == "PIN"
+                           or pins[layout.components.get(inst, {}).get("master")].get(other) == "OUTPUT"]
+                wanted = re.compile(rf"^spare_{island}_{level}_\d+$")
+                if net is None:
+                    faults.append(f"spare input {name}/{pin} is unconnected, not tied {'high' if level == 'tiehi' else 'low'}")
+                elif len(drivers) != 1 or not wanted.match(drivers[0][0]) or drivers[0][1] != TIES[level][1]:
+                    driver = "/".join(drivers[0]) if drivers else "nothing"
+                    faults.append(f"spare input {name}/{pin} is driven by {driver} on net {net}, not by a {level} cell of island {island}")
+    settle(check, faults, f"all {inputs} spare inputs tied through their islands' own ties, reset high and the rest low, "
+                          f"at most {tie_loads} loads a tie")
+
+    # Open outputs
+    faults = []
+    for island in sorted(islands):
+        for name, (kind, _index) in sorted(islands[island].items()):
+            master = layout.components[name]["master"]
+            if kind in TIES:
+                continue
+            for pin, direction in sorted(pins[master].items()):
+                if direction != "OUTPUT":
+                    continue
+                net = layout.net_of.get((name, pin))
+                loads = [f"{inst}/{other}" for inst, other in layout.nets.get(net, []) if (inst, other) != (name, pin)]
+                if "CLK" in pins[master] and pin == "Q":
+                    strays = off_scan_path(layout, pins, net, set())
+                    if strays:
+                        faults.append(f"spare flop output {name}/Q drives {', '.join(strays[:3])}, off the scan path")
+                elif loads:
+                    faults.append(f"spare output {name}/{pin} drives {', '.join(loads[:3])} and must be open")
+    settle(check, faults, "spare gate outputs open, spare flop outputs on the scan path alone")
+
+    # Clocks and chains
+    chained = {flop: index for index, chain in chains.items() for flop in chain["flops"]}
+    ring_kinds = {kind for kind, *_ in ring_mix}
+    faults = []
+    unchained = []
+    flops = 0
+    for island in sorted(islands):
+        for name, (kind, _index) in sorted(islands[island].items()):
+            if "CLK" not in pins[layout.components[name]["master"]]:
+                continue
+            flops += 1
+            wanted = "ring_clk" if kind in ring_kinds else "clk"
+            clock = flop_clock(layout, name)
+            if clock != wanted:
+                faults.append(f"spare flop {name} is clocked from {clock or 'no port'}, not from {wanted}")
+            if source_of(layout, layout.net_of.get((name, "SCE"))) != ("PIN", "scan_en"):
+                faults.append(f"spare flop {name} has SCE off scan_en")
+            if name not in chained:
+                unchained.append(name)
+            elif kind in ring_kinds and chained[name] != ring_chain:
+                faults.append(f"spare ring flop {name} is in chain {chained[name]}, not in the ring chain {ring_chain}")
+            elif kind not in ring_kinds and chained[name] == ring_chain:
+                faults.append(f"spare flop {name} of clk is in the ring chain {ring_chain}")
+    settle(check, faults, f"all {flops} spare flops on their clock trees, clk and the ring's on ring_clk, SCE on scan_en")
+    settle(check, [f"{len(unchained)} spare flops in no chain, such as {', '.join(unchained[:3])}"] if unchained else [],
+           f"all {flops} spare flops in the chains, the ring's in chain {ring_chain}")
 
 
 def check_layers(check, layout, settings):
@@ -469,8 +848,9 @@ def main():
     check_macros(check, layout, boxes)
     if arguments.taps is not None:
         check_columns(check, layout, boxes, arguments.taps)
-    check_chains(check, layout, arguments.chains, settings)
+    chains = check_chains(check, layout, arguments.chains, settings)
     check_layers(check, layout, settings)
+    check_spares(check, layout, sizes, read_lef_pins(lefs), boxes, core, settings, chains)
 
     if arguments.verbose:
         for line in check.passed:

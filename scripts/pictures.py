@@ -52,6 +52,15 @@ STEPS = ["#fffde6", "#fff1a8", "#ffdd7a", "#fec35a", "#fda343", "#f77f33", "#e85
 OVERFLOW = "#1f3cff"
 NO_TRACKS = "#cfcfcf"
 
+# SPARE MAP
+SPARE = re.compile(r"^spare_(ring|c\d+r\d+)_(\w+?)_\d+$")
+SPARE_COLOUR = "#e0301e"
+SPARE_TIE_COLOUR = "#7a1016"
+ISLAND_COLOUR = "#b8000a"
+TREE_BUFFER = re.compile(r"^clk_(trunk_|h)")
+TREE_COLOUR = "#1f3cff"
+CELL_COLOUR = "#d9d9d9"
+
 
 def plain(name):
     return name.replace("\\", "")
@@ -405,6 +414,74 @@ def draw_congestion(arguments):
     return 0
 
 
+# SPARE MAP
+def draw_spares(arguments):
+    sizes, _, blocks = read_lef(arguments.lef)
+    design = read_def(arguments.def_file, with_nets=False)
+    components = design["components"]
+    faults = []
+    unknown = sorted({master for master, *_ in components.values() if master not in sizes})
+    if unknown:
+        faults.append(f"masters missing from the LEFs: {', '.join(unknown)}")
+    spares = [name for name in components if name.startswith("spare_")]
+    misnamed = sorted(name for name in spares if not SPARE.match(name))
+    if not spares:
+        faults.append("no spare cells in the layout")
+    if misnamed:
+        faults.append(f"spare cells not named spare_<island>_<kind>_<index>: {', '.join(misnamed[:4])}")
+    if faults:
+        return report(faults)
+
+    islands = defaultdict(list)
+    ties = []
+    gates = []
+    for name in spares:
+        island, kind = SPARE.match(name).groups()
+        cell = box(design, sizes, name)
+        islands[island].append(cell)
+        (ties if kind in ("tielo", "tiehi") else gates).append(cell)
+    others = [box(design, sizes, name) for name, (master, *_) in components.items()
+              if not name.startswith("spare_") and master not in blocks and not FILL.match(master)]
+    dbu = design["dbu"]
+    tree = [box(design, sizes, name) for name in components if TREE_BUFFER.match(name)]
+    outlines = {}
+    for island, cells in islands.items():
+        outlines[island] = (min(c[0] for c in cells) - 6 * dbu, min(c[1] for c in cells) - 6 * dbu,
+                            max(c[2] for c in cells) + 6 * dbu, max(c[3] for c in cells) + 6 * dbu)
+    print(f"{len(gates)} spare cells and {len(ties)} spare ties in {len(islands)} islands, {len(tree)} trunk and H-tree buffers")
+    for island, (x0, y0, x1, y1) in sorted(outlines.items()):
+        print(f"{island:6} {len(islands[island]):3d} cells, centre ({(x0 + x1) / 2 / dbu:7.1f}, {(y0 + y1) / 2 / dbu:7.1f}) um")
+
+    # The cells are a few pixels wide at this scale, so tree buffers are drawn 4 um larger and islands outlined 6 um out.
+    canvas = Canvas(design, arguments.width, top=44, bottom=70)
+    canvas.rectangles(CELL_COLOUR, others)
+    canvas.outline_macros(sizes, blocks, "#fdfdfd", 2, 22)
+    canvas.rectangles(TREE_COLOUR, [(x0 - 4 * dbu, y0 - 4 * dbu, x1 + 4 * dbu, y1 + 4 * dbu) for x0, y0, x1, y1 in tree])
+    canvas.rectangles("#fff4f2", outlines.values(), stroke=ISLAND_COLOUR, stroke_width=2)
+    canvas.rectangles(SPARE_COLOUR, gates)
+    canvas.rectangles(SPARE_TIE_COLOUR, ties)
+    for island, (x0, y0, x1, y1) in outlines.items():
+        x, y = canvas.point((x0 + x1) / 2, y1)
+        canvas.text(x, y - 4, island, size=14, bold=True, anchor="middle", colour=ISLAND_COLOUR)
+    canvas.outline_die()
+    canvas.text(canvas.margin, 28, f"{design.get('name', 'woad_sfb')}, {arguments.state}: {len(gates)} spare cells and "
+                f"{len(ties)} spare ties in {len(islands)} islands, "
+                f"{'with the clock trunk and H-tree buffers' if tree else 'no clock tree yet'}", size=18, bold=True)
+
+    entries = [("spare cells", SPARE_COLOUR), ("spare ties", SPARE_TIE_COLOUR), ("island outline, 6 um out", "#fff4f2")]
+    if tree:
+        entries.append(("clock trunk and H-tree buffers (clk_trunk_*, clk_h*), drawn 4 um larger", TREE_COLOUR))
+    entries.append(("other standard cells", CELL_COLOUR))
+    x = canvas.margin
+    legend_top = canvas.top + canvas.die_height + 18
+    for label, colour in entries:
+        canvas.swatch(x, legend_top, colour, 18)
+        canvas.text(x + 26, legend_top + 15, label, size=15)
+        x += 26 + 8.5 * len(label) + 30
+    canvas.save(arguments.out + ".mvg", arguments.out)
+    return 0
+
+
 def report(faults):
     for fault in faults:
         print(f"FAIL  {fault}")
@@ -417,7 +494,8 @@ def main():
     units = commands.add_parser("units", help="standard cells coloured by unit, with the SRAMs outlined")
     congestion = commands.add_parser("congestion", help="global-route demand over capacity per gcell")
     congestion.add_argument("--table", required=True, help="gcell table of the rerun global route")
-    for command in (units, congestion):
+    spares = commands.add_parser("spares", help="spare cells and their islands, with the clock tree's buffers")
+    for command in (units, congestion, spares):
         command.add_argument("--def", dest="def_file", required=True, help="routed DEF")
         command.add_argument("--lef", action="append", required=True, help="cell and SRAM LEF, once each")
         command.add_argument("--width", type=int, default=2000, help="picture width, px")
@@ -425,7 +503,8 @@ def main():
         command.add_argument("--state", default="routed", help="the layout's state, for the title")
     arguments = parser.parse_args()
     try:
-        return draw_units(arguments) if arguments.command == "units" else draw_congestion(arguments)
+        draw = {"units": draw_units, "congestion": draw_congestion, "spares": draw_spares}[arguments.command]
+        return draw(arguments)
     except (OSError, ValueError, subprocess.CalledProcessError) as error:
         print(f"FAIL  {error}")
         return 1
