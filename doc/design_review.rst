@@ -5,10 +5,10 @@ Before design work the plan was read against the requirements, case by case. Con
 were worked through it (area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own hazards), and only the
 faults that a failing case could show were kept. A second reading of the plan later gave four
-more cases, the plan for clock power and area four more, and the eight-tap derivative three.
-Each fault below is fixed in the specification, the design or the flow, and each names the test
-or run that covers it. Runs of the testbench are named by their ``+test`` argument (see
-:doc:`verification`).
+more cases, the plan for clock power and area four more, the eight-tap derivative three and the
+metal-only revisions three. Each fault below is fixed in the specification, the design or the
+flow, and each names the test or run that covers it. Runs of the testbench are named by their
+``+test`` argument (see :doc:`verification`).
 
 First review
 ------------
@@ -243,3 +243,50 @@ results.
        them.
      - The whole sign-off run of ``sfb_t8`` (run 13), bench and mutants with the eight-tap
        ``gaps`` run, and its clock gate check (``make DESIGN=sfb_t8 gate-check``)
+
+Metal-only revisions
+--------------------
+
+The spare cells and the first metal-only revisions of release 1.3 were read the same way. Three
+faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - A metal revision made from ``sfb`` alone fits only one of the two delivered revisions.
+       ``sfb_eco`` moves 33 port buffers and the DAC pins, so its cell layers differ from those of
+       ``sfb``. If the DAC block's move is approved, the chip has spares but neither
+       ``disabled_drop`` nor the revision field.
+     - High
+     - The same plan and patch also make ``sfb_eco_m1`` from the routed ``sfb_eco``, frozen against
+       it and judged at the ECO's budgets.
+     - The whole sign-off runs of ``sfb_m1`` and ``sfb_eco_m1`` with their ``[frozen]`` tables, and
+       the mask list of each against its own base (see :doc:`integration`)
+   * - R20
+     - A ``disabled_drop`` sticky bit fed straight from the drop condition is set one edge before
+       ``overflow``, whose event is registered in the input buffer first. A status word taken in
+       that cycle shows bit 9 without bit 5, and a clear in it leaves ``overflow`` alone set for
+       the same drop.
+     - Medium
+     - Bit 9's event is registered beside ``overflow``'s in the input buffer, so both sticky bits
+       load on the same edge. The change takes four registers, three on ``clk`` and one on
+       ``ring_clk``.
+     - The status testbench's cases of a clear swept over the cycles after a drop and of status
+       words taken just after a drop (``make status-bench``)
+   * - R21
+     - Bit 9 defined on the active plan contradicts the strobe rule. A strobe sample that acts is
+       accepted or dropped by the armed plan, so a sample for a bin that the old plan disables and
+       the new one enables would be stored yet set bit 9, and the reverse case would drop a sample
+       and leave bit 9 clear.
+     - Medium
+     - Bit 9's event is a drop made by the existing accept decision for a disabled bin, in the
+       plan that the decision uses. The strobe row, the clear list and the ring reset row of the
+       interface notes take bit 9, and bits 31:28 read the revision at all times.
+     - The status testbench's strobe cases in both directions (``make status-bench``)

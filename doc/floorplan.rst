@@ -149,6 +149,68 @@ at x = 2099 to 2268 um and y = 223 to 382 um in the routed block. They lie 363 t
 630 um) from their own pins on the south edge and 483 to 653 um (mean 560 um) from the southern
 half of the east edge, both counted along x and y.
 
+Spare cells
+-----------
+
+From release 1.3 the base level carries spare cells, so that a late change of function can be
+made with new metal and via masks alone (``sfb_m1`` and ``sfb_eco_m1`` in the integration notes).
+The spares stand in islands on a regular grid, because a change may join logic anywhere on the
+die and a long wire to a spare costs more delay than its gate. ``flow/spares.tcl`` places them
+before global placement, at fixed places, so that placement fills the rows around them.
+
+An island holds what a small change needs, and its mix is set in ``flow/settings.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In each island
+     - Why
+   * - ``flop``
+     - ``sg13g2_sdfrbp_1``
+     - 2
+     - a new register, with reset, clocked by ``clk``'s tree and stitched into its chain
+   * - ``inv``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``nor2b``
+     - ``sg13g2_*_1``
+     - 1 each
+     - the common gates, ``nor2b`` for an AND with one input inverted
+   * - ``mux2``, ``a21o``
+     - ``sg13g2_mux2_1``, ``sg13g2_a21o_1``
+     - 1 each
+     - a register's load enable and a sticky bit's set-or-hold
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+     - a net at the fanout limit of eight, which an ECO cannot rebuffer otherwise
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - a hold repair, since an ECO cannot place a new delay cell
+
+The island beside the ring's registers also holds two ``ring_flop`` (``sg13g2_sdfrbp_1`` on
+``ring_clk``'s tree, in chain 7). Every data input of a spare is tied low and every flop's reset
+high through the island's own tie cells, at most eight loads each, and the gates' outputs are
+open. The spares and their tie nets are kept from repair, resizing and buffer removal. The flops
+are kept from the clock tree on, because the tree must first take their clock pins.
+
+Grid and count
+~~~~~~~~~~~~~~
+
+The grid has 8 columns and 7 rows over the core, and an island is centred on the middle of each
+grid cell, at x = 10.08 + (i + 0.5) x 341.46 um and y = 11.34 + (j + 0.5) x 193.32 um. The column
+count keeps every island off the clock tree: the trunk and H-tree buffers stand on multiples of an
+eighth of the core width, and the islands halfway between them, 171 um away. A grid point whose
+island would come within 10 um of a macro halo, a channel mouth or the ECO window, or would miss
+a row, is left out. Of the 56 points, 33 keep their island, most of them in the logic column
+between the input banks and the west tap column, in the channels of the west tap column and in
+the south of the die. The ring's island stands at the middle of the ring's corner.
+
+An island has 12 spares and 4 tie cells, and the ring's 14 and 4, so the block holds 410 spares
+in 34 islands with 136 tie cells. That is 1.2% of the 34,822 placed cells, against about 1% in the
+plan. An island takes two rows, 40 um by 7.56 um, and the islands together 0.4% of the core area
+that the macros leave.
+
 Pins and layers
 ---------------
 
