@@ -625,4 +625,43 @@ test-check-timing-model: check-timing-model
 clean:
 	rm -rf $(BUILD)
 
+# STATUS BENCH
+# The status bench on the base RTL as revision 0, and on the metal revisions' patched copy of the
+# RTL as revision 1. Both must pass every case.
+STATUS_BENCH := tb/sfb_tb_pkg.sv tb/sfb_status_tb.sv
+STATUS_CASES := drop sticky clear transfer strobe resets first_access
+STATUS_FOLDER = $(CHECKS)/status-bench
+STATUS_BAD_FOLDER = $(CHECKS)/status-bench-bad
+
+.PHONY: status-bench test-status-bench-fails
+status-bench: $(M1_RTL_MARK)
+	@rm -rf $(STATUS_FOLDER) && mkdir -p $(STATUS_FOLDER)/base $(STATUS_FOLDER)/metal
+	$(call checks_simulate,$(STATUS_FOLDER)/base,sfb_status_tb,+test=all +revision=0 -I rtl $(CHECKS_RTL) $(STATUS_BENCH))
+	$(call checks_simulate,$(STATUS_FOLDER)/metal,sfb_status_tb,+test=all +revision=1 -I $(M1_RTL) $(M1_SOURCES) $(STATUS_BENCH))
+	@for run in base metal; do \
+	    log=$(STATUS_FOLDER)/$$run/sim.log; \
+	    echo "$$run:"; grep -E '^(STATUS|BENCH)' $$log || tail -20 $$log; \
+	    [ "$$(cat $(STATUS_FOLDER)/$$run/exit.txt)" = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] \
+	        && ! grep -q '^BENCH FAIL' $$log || { echo "the status bench failed on the $$run RTL"; exit 1; }; \
+	    [ "$$(grep -c '^STATUS case' $$log)" = $(words $(STATUS_CASES)) ] || { echo "$$run: not every case ran"; exit 1; }; \
+	done
+
+# The bench must fail on the base RTL taken as revision 1, in the bit 9 checks of every case and
+# in bits 31:28, and for no other reason.
+test-status-bench-fails:
+	@rm -rf $(STATUS_BAD_FOLDER) && mkdir -p $(STATUS_BAD_FOLDER)
+	$(call checks_simulate,$(STATUS_BAD_FOLDER),sfb_status_tb,+test=all +revision=1 -I rtl $(CHECKS_RTL) $(STATUS_BENCH))
+	@log=$(STATUS_BAD_FOLDER)/sim.log; \
+	grep '^STATUS case' $$log; \
+	[ "$$(cat $(STATUS_BAD_FOLDER)/exit.txt)" != 0 ] || { echo "the bench passed the base RTL as revision 1"; exit 1; }; \
+	[ "$$(grep -c '^STATUS case' $$log)" = $(words $(STATUS_CASES)) ] || { echo "the bench did not reach every case"; exit 1; }; \
+	for case in $(STATUS_CASES); do \
+	    grep -q "^BENCH FAIL $$case: .*: bit 9 reads 0, expected 1$$" $$log || { echo "$$case: no failure of bit 9"; exit 1; }; \
+	    grep -q "^BENCH FAIL $$case: .*: bits 31:28 read 0, expected 1$$" $$log || { echo "$$case: no failure of bits 31:28"; exit 1; }; \
+	done; \
+	! grep '^BENCH FAIL' $$log | grep -v -e ': bit 9 reads 0, expected 1$$' -e ': bits 31:28 read 0, expected 1$$' \
+	    -e '^BENCH FAIL [0-9]* checks failed$$' || { echo "the bench failed for another reason"; exit 1; }; \
+	echo "the status bench rejected the base RTL as revision 1 in every case, with $$(grep -c ': bit 9 reads' $$log)" \
+	    "failures of bit 9 and $$(grep -c ': bits 31:28 read' $$log) of bits 31:28 and no other"
+
 include ci.mk

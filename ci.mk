@@ -6,7 +6,8 @@ T8_STEPS := ci-signoff ci-flow check-floorplan xcheck-rtl xcheck-netlist scan-sh
     equivalence ci-early
 CI_STEPS := ci-signoff ci-model ci-flow check-floorplan test-check-floorplan test-check-handoff xcheck-rtl xcheck-netlist \
     test-xcheck-fails scan-shift test-scan-shift-fails gate-check test-gate-check-fails test-check-clock-tree \
-    test-delay-cells test-power-split equivalence ci-early test-check-level $(addprefix t8-,$(T8_STEPS))
+    test-delay-cells test-power-split equivalence ci-early test-check-level ci-m1 status-bench test-status-bench-fails \
+    $(addprefix t8-,$(T8_STEPS))
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -26,6 +27,10 @@ $(addprefix t8-,$(T8_STEPS)):
 # coverage and the mutants.
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff
+
+# The metal revisions' design file, on the patched copy of the RTL.
+ci-m1: rtl-m1
+	signoff run signoff/sfb_m1.toml --only lock,design,bench --out $(CI_OUT)/signoff-m1
 
 ci-model:
 	python3 -m pytest -q model/test_model.py

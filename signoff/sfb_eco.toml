@@ -2,13 +2,19 @@ include = ["signoff/sfb.limits.toml", "signoff/sfb.feeds.toml", "signoff/sfb_eco
 design = "design.json"
 patience = 3
 
-# EXTRA BENCH
+# EXTRA BENCHES
 # The testbench on a case that pauses after each bin's first two samples, so that the port
 # register holds every bin in cycles with no store, which the pointer gates' enables must ignore.
 [[extra_bench]]
 top = "sfb_tb"
 files = ["tb/sfb_tb_pkg.sv", "tb/sfb_tb.sv"]
 plusargs = ["+test=gaps +case=gaps"]
+
+# The status bench: STATUS bit 9 and the revision in bits 31:28, revision 0 here.
+[[extra_bench]]
+top = "sfb_status_tb"
+files = ["tb/sfb_tb_pkg.sv", "tb/sfb_status_tb.sv"]
+plusargs = ["+test=all +revision=0"]
 
 [vars]
 build = "build/sfb"             # the base revision, which the ECO starts from
