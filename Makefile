@@ -216,7 +216,9 @@ signoff:
 	    $(MAKE) --no-print-directory DESIGN=$$level signoff-level || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed for:$$failed"; exit 1; fi
-signoff-level: signoff-base eco-signoff
+# The base level also has its metal revisions, each built on one of its routed revisions.
+METAL_SIGNOFF_sfb := m1-signoff eco-m1-signoff
+signoff-level: signoff-base eco-signoff $(METAL_SIGNOFF_$(DESIGN))
 signoff-base: SCAN_STAGE = final
 signoff-base: XCHECK_STAGE = final
 signoff-base: gds check-floorplan check-routed check-clock-tree test-check-floorplan test-check-clock-tree $(EXTRA_CHECKS) \
@@ -522,6 +524,278 @@ $(M1_RTL_MARK): $(call stamp,$(RTL) $(RTL_INCLUDES) $(M1_PATCH))
 	    || { printf '%s\n' "$$out"; rm -rf $(M1_RTL); echo "$(M1_PATCH) does not apply exactly to rtl/ as it stands"; exit 1; }
 	@cd $(M1_RTL) && sha256sum $(notdir $(RTL) $(RTL_INCLUDES)) > $(@F).tmp && mv $(@F).tmp $(@F)
 	@echo "patched RTL of the metal revisions in $(M1_RTL)"
+
+# METAL REVISIONS
+# sfb_m1 and sfb_eco_m1 carry the change of the metal revision RTL on spare cells of their routed
+# bases, sfb and sfb_eco. Every base cell keeps its place and master, and only connections and the
+# wires on Metal1 to Metal5 change. The plan picks the spares and the nets that they tap, and
+# eco/apply_spares.tcl reconnects them and routes the touched nets again. One plan serves both
+# bases, so the plan on sfb_eco must equal the plan on sfb but for port buffers. The plan on sfb
+# also writes the spare flops' crossing into the sign-off include of both revisions.
+M1_BUILD ?= build/sfb_m1
+ECO_M1_BUILD ?= build/sfb_eco_m1
+M1_THREADS ?= 4
+M1_DB := $(M1_BUILD)/final/$(TOP).odb
+ECO_M1_DB := $(ECO_M1_BUILD)/final/$(TOP).odb
+M1_GDS := $(M1_BUILD)/final/$(TOP).gds
+ECO_M1_GDS := $(ECO_M1_BUILD)/final/$(TOP).gds
+M1_SYNTH := $(M1_BUILD)/synth/$(TOP).v
+M1_SPARES := signoff/sfb_m1.spares.toml
+M1_PLAN_INPUTS := eco/plan_spares.py scripts/check_eco_changes.py flow/settings.tcl $(LEVEL_SETTINGS) $(CONSTRAINTS)
+# Hold slack that the stage's measured new endpoints must reach, or a second round of the plan
+# adds delay cells. A higher value tries the second round out.
+M1_HOLD_MARGIN ?= $(shell sed -n 's/^set repair(routed_hold_margin) *\([0-9.]*\).*/\1/p' flow/settings.tcl)
+M1_LEVEL_CHECK = [ "$(DESIGN)" = sfb ] || { echo "the metal revisions are built on sfb alone, not on $(DESIGN)"; exit 1; }
+.PHONY: m1-plan eco-m1-plan m1 eco-m1 m1-synth check-m1-changes check-eco-m1-changes test-check-metal-changes \
+    test-spare-plan m1-checks
+m1: $(M1_GDS)
+eco-m1: $(ECO_M1_GDS)
+$(BUILD)/final/$(TOP).v: $(call checkpoint,final) ;
+$(ECO_BUILD)/final/$(TOP).def $(ECO_BUILD)/final/$(TOP).v: $(ECO_DB) ;
+
+# $(call plan_spares,BASE,FOLDER) plans the change on the routed base BASE into FOLDER.
+plan_spares = python3 eco/plan_spares.py --def $(1)/final/$(TOP).def --netlist $(1)/final/$(TOP).v \
+    --arrivals $(1)/final/arrivals.tsv $(SETTINGS_ARGS) $(ECO_LEFS) --hold-margin $(M1_HOLD_MARGIN) --out $(2)
+
+m1-plan: $(M1_BUILD)/plan/plan.json
+$(M1_BUILD)/plan/plan.json $(M1_SPARES) &: $(call stamp,$(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v \
+        $(BUILD)/final/arrivals.tsv $(M1_PLAN_INPUTS))
+	@$(M1_LEVEL_CHECK)
+	@mkdir -p $(M1_BUILD)/plan
+	@echo "metal plan on $(BUILD)"
+	@$(call plan_spares,$(BUILD),$(M1_BUILD)/plan) --spares-toml $(M1_SPARES) --target m1-plan
+
+eco-m1-plan: $(ECO_M1_BUILD)/plan/plan.json
+$(ECO_M1_BUILD)/plan/plan.json: $(call stamp,$(M1_BUILD)/plan/plan.json $(ECO_BUILD)/final/$(TOP).def \
+        $(ECO_BUILD)/final/$(TOP).v $(ECO_BUILD)/final/arrivals.tsv $(M1_PLAN_INPUTS))
+	@$(M1_LEVEL_CHECK)
+	@mkdir -p $(@D)
+	@echo "metal plan on $(ECO_BUILD)"
+	@$(call plan_spares,$(ECO_BUILD),$(@D)) --same-as $(M1_BUILD)/plan/plan.json
+
+# $(call run_metal_stage,BASE,BUILD,SDC,PLAN) runs the stage once, from the base.
+define run_metal_stage
+FLOW_BUILD=$(1) FLOW_M1_BUILD=$(2) FLOW_M1_SDC=$(3) FLOW_M1_PLAN=$(4) FLOW_THREADS=$(M1_THREADS) \
+    /usr/bin/time -f %e -o $(2)/final/runtime.txt $(call layout,eco/apply_spares.tcl) > $(2)/final/m1.log 2>&1 \
+    || { tail -20 $(2)/final/m1.log; exit 1; }; \
+! $(call constraint_faults,$(2)/final/m1.log) || exit 1; \
+grep -h '^METAL ECO: spares' $(2)/final/m1.log
+endef
+
+hold_short = awk -F'\t' -v margin=$(M1_HOLD_MARGIN) '$$4 == "hold" && $$2 ~ /\/D$$/ && $$5 < margin { short = 1 } \
+    END { exit !short }' $(1)/final/new_paths.tsv
+
+# $(call metal_stage,BASE,BUILD,SDC,SAME_AS) runs the stage with the plan in BUILD/plan. Where a new
+# endpoint's measured hold is short of M1_HOLD_MARGIN, a second round plans delay cells from the
+# measured slack into BUILD/plan_hold, and the stage runs again from the base. SAME_AS names the
+# final plan of the other revision, which a second round must equal.
+define metal_stage
+	@rm -rf $(2)/final $(2)/plan_hold && mkdir -p $(2)/final $(2)/scan_stitch
+	@cp $(1)/scan_stitch/chains.txt $(2)/scan_stitch/chains.txt
+	@echo "metal revision $(notdir $(2))"
+	@$(call run_metal_stage,$(1),$(2),$(3),$(2)/plan)
+	@plan=$(2)/plan; \
+	if $(call hold_short,$(2)); then \
+	    echo "metal revision $(notdir $(2)): hold short of $(M1_HOLD_MARGIN) ns at a new endpoint, second round"; \
+	    mv $(2)/final/m1.log $(2)/final/m1_first.log; \
+	    $(call plan_spares,$(1),$(2)/plan_hold) --hold-report $(2)/final/new_paths.tsv $(4) || exit 1; \
+	    plan=$(2)/plan_hold; \
+	    $(call run_metal_stage,$(1),$(2),$(3),$(2)/plan_hold); \
+	    ! $(call hold_short,$(2)) || { echo "hold is still short of $(M1_HOLD_MARGIN) ns after the second round"; exit 1; }; \
+	fi; \
+	cp $$plan/plan.json $$plan/plan.txt $(2)/final/
+endef
+
+$(M1_DB): $(call stamp,$(M1_BUILD)/plan/plan.json $(call checkpoint,final) eco/apply_spares.tcl $(FLOW_COMMON))
+	$(call metal_stage,$(BUILD),$(M1_BUILD),constraints/func.sdc,)
+
+# The ECO revision's metal revision follows the other in a second round too.
+$(ECO_M1_DB): $(M1_DB) $(call stamp,$(ECO_M1_BUILD)/plan/plan.json $(ECO_DB) eco/apply_spares.tcl \
+        constraints/eco/func.sdc $(FLOW_COMMON))
+	$(call metal_stage,$(ECO_BUILD),$(ECO_M1_BUILD),constraints/eco/func.sdc,--same-as $(M1_BUILD)/final/plan.json)
+	@if [ -d $(M1_BUILD)/plan_hold ] && [ ! -d $(ECO_M1_BUILD)/plan_hold ]; then \
+	    echo "sfb_m1 took a second round of delay cells and sfb_eco_m1 did not, so their plans differ"; exit 1; \
+	fi
+
+# $(call merge_gds,BUILD) writes the GDS of BUILD's final DEF with the cells' and SRAMs' own layouts.
+define merge_gds
+	@$(PYTHON_EXE) flow/gds.py --def $(1)/final/$(TOP).def --top $(TOP) --map $(PLATFORM)/sg13g2.map \
+	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(foreach master,$(SRAM_MASTERS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef) \
+	    --gds $(PLATFORM)/gds/sg13g2_stdcell.gds \
+	    $(foreach master,$(SRAM_MASTERS),--gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(master).gds) \
+	    --out $(1)/final/$(TOP).gds > $(1)/final/gds.log 2>&1 || (tail -20 $(1)/final/gds.log; exit 1)
+endef
+$(M1_GDS): $(M1_DB) flow/gds.py
+	@echo "metal revision gds"
+	$(call merge_gds,$(M1_BUILD))
+$(ECO_M1_GDS): $(ECO_M1_DB) flow/gds.py
+	@echo "ECO metal revision gds"
+	$(call merge_gds,$(ECO_M1_BUILD))
+
+# The patched RTL, synthesized as the base is, is the equivalence reference of both revisions.
+m1-synth: $(M1_SYNTH)
+$(M1_SYNTH): $(M1_RTL_MARK) $(BUILD)/parameters.txt $(call stamp,$(CONSTRAINTS) tools/synth.tcl)
+	@$(M1_LEVEL_CHECK)
+	@mkdir -p $(@D)
+	@echo "synthesis of the metal revision RTL, TAPS=$(TAPS)"
+	@rm -rf $(@D)/stages
+	@/usr/bin/time -f %e -o $(@D)/runtime.txt $(call synthesize,$(@D),$(TAPS),$(M1_SOURCES)) > $(@D)/synth.log 2>&1 \
+	    || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -h '^SYNTHESIS' $(@D)/synth.log
+	@python3 scripts/check_level.py netlist --summary $(@D)/summary.txt --level $(DESIGN) --srams $(SRAMS)
+
+# Each metal revision against its base: no cell added, removed, moved or resized, the fill and
+# the supply grid as they were, and every reconnection listed.
+check-m1-changes: $(M1_DB)
+	python3 scripts/check_eco_changes.py --metal-only --base-def $(BUILD)/final/$(TOP).def \
+	    --base-netlist $(BUILD)/final/$(TOP).v --eco-def $(M1_BUILD)/final/$(TOP).def --eco-netlist $(M1_BUILD)/final/$(TOP).v
+check-eco-m1-changes: $(ECO_M1_DB)
+	python3 scripts/check_eco_changes.py --metal-only --base-def $(ECO_BUILD)/final/$(TOP).def \
+	    --base-netlist $(ECO_BUILD)/final/$(TOP).v --eco-def $(ECO_M1_BUILD)/final/$(TOP).def \
+	    --eco-netlist $(ECO_M1_BUILD)/final/$(TOP).v
+
+# The metal check must reject a copy of the metal revision with a flop resized, a clock gate
+# swapped for a latch and 1,500 cells moved by a site, each for its own reason.
+SPARES_CASE := tests/cases/spares
+METAL_BAD := $(M1_BUILD)/changes-bad
+test-check-metal-changes: $(M1_DB)
+	@mkdir -p $(METAL_BAD)
+	@python3 $(ECO_CASE)/break_eco.py --def $(M1_BUILD)/final/$(TOP).def --netlist $(M1_BUILD)/final/$(TOP).v \
+	    --out-def $(METAL_BAD)/$(TOP).def --out-netlist $(METAL_BAD)/$(TOP).v
+	@if python3 scripts/check_eco_changes.py --metal-only --base-def $(BUILD)/final/$(TOP).def \
+	        --base-netlist $(BUILD)/final/$(TOP).v --eco-def $(METAL_BAD)/$(TOP).def --eco-netlist $(METAL_BAD)/$(TOP).v \
+	        > $(METAL_BAD)/check.txt; then \
+	    echo "check_eco_changes passed a metal revision with cells added, removed, resized and moved"; exit 1; \
+	fi
+	@while read -r fault; do \
+	    grep -qF -- "$$fault" $(METAL_BAD)/check.txt || { echo "check_eco_changes missed: $$fault"; exit 1; }; \
+	done < $(SPARES_CASE)/expected_metal_changes.txt
+	@echo "check_eco_changes rejected the broken metal revision for all $$(wc -l < $(SPARES_CASE)/expected_metal_changes.txt) expected reasons"
+
+# The plan must refuse a base without spare muxes, one whose kept net status_start has another
+# name, and, against the plan on the base, one without the spare that the plan gave bit28_gate.
+SPARE_PLAN_BAD := $(M1_BUILD)/plan-bad
+SPARE_EDIT_no_mux2 := --drop-kind mux2
+SPARE_EDIT_renamed_net := --rename-net u_ring.status_start u_ring.status_begin
+SPARE_EDIT_taken_or2 := --drop-used $(M1_BUILD)/plan/plan.json bit28_gate
+SPARE_PLAN_taken_or2 := --same-as $(M1_BUILD)/plan/plan.json
+test-spare-plan: $(M1_BUILD)/plan/plan.json
+	@rm -rf $(SPARE_PLAN_BAD) && mkdir -p $(SPARE_PLAN_BAD)
+	@for case in $$(cut -d' ' -f1 $(SPARES_CASE)/expected_plan_faults.txt | sort -u); do \
+	    case "$$case" in \
+	        no_mux2) edit="$(SPARE_EDIT_no_mux2)"; extra="" ;; \
+	        renamed_net) edit="$(SPARE_EDIT_renamed_net)"; extra="" ;; \
+	        taken_or2) edit="$(SPARE_EDIT_taken_or2)"; extra="$(SPARE_PLAN_taken_or2)" ;; \
+	        *) echo "no edit for the case $$case"; exit 1 ;; \
+	    esac; \
+	    python3 $(SPARES_CASE)/break_base.py --def $(BUILD)/final/$(TOP).def --netlist $(BUILD)/final/$(TOP).v $$edit \
+	        --out-def $(SPARE_PLAN_BAD)/$$case.def --out-netlist $(SPARE_PLAN_BAD)/$$case.v || exit 1; \
+	    if python3 eco/plan_spares.py --def $(SPARE_PLAN_BAD)/$$case.def --netlist $(SPARE_PLAN_BAD)/$$case.v \
+	            --arrivals $(BUILD)/final/arrivals.tsv $(SETTINGS_ARGS) $(ECO_LEFS) $$extra --out $(SPARE_PLAN_BAD)/$$case \
+	            > $(SPARE_PLAN_BAD)/$$case.txt; then \
+	        echo "the metal plan took the bad base $$case"; exit 1; \
+	    fi; \
+	done
+	@while read -r case fault; do \
+	    grep -qF -- "$$fault" $(SPARE_PLAN_BAD)/$$case.txt || { echo "the metal plan missed on $$case: $$fault"; exit 1; }; \
+	done < $(SPARES_CASE)/expected_plan_faults.txt
+	@echo "the metal plan refused all $$(cut -d' ' -f1 $(SPARES_CASE)/expected_plan_faults.txt | sort -u | wc -l) bad bases for the expected reasons"
+
+m1-checks: check-m1-changes check-eco-m1-changes test-check-metal-changes test-spare-plan
+
+# METAL REVISION SIGN-OFF
+# Each metal revision's layout is held to the floorplan, scan and clock targets of its base, with
+# the spares that the plan wired left out of the spare rules. Its netlist is shifted through every
+# chain and simulated from an unknown state, its views are written and checked, and the sign-off
+# command judges it against its base with the patched RTL as the reference.
+M1_SIGNOFF_OUT ?= build/signoff-sfb_m1
+ECO_M1_SIGNOFF_OUT ?= build/signoff-sfb_eco_m1
+.PHONY: m1-signoff eco-m1-signoff check-m1-routed check-eco-m1-routed check-m1-clock-tree check-eco-m1-clock-tree \
+    m1-project-checks eco-m1-project-checks m1-handoff eco-m1-handoff
+
+check-m1-routed: $(M1_DB)
+	python3 scripts/check_floorplan.py --def $(M1_BUILD)/final/$(TOP).def --chains $(M1_BUILD)/scan_stitch/chains.txt \
+	    $(SETTINGS_ARGS) --taps $(TAPS) --used-spares $(M1_BUILD)/final/plan.json
+check-eco-m1-routed: $(ECO_M1_DB)
+	python3 scripts/check_floorplan.py --def $(ECO_M1_BUILD)/final/$(TOP).def --chains $(ECO_M1_BUILD)/scan_stitch/chains.txt \
+	    --pin-order eco/pin_order.txt $(SETTINGS_ARGS) --taps $(TAPS) --used-spares $(ECO_M1_BUILD)/final/plan.json
+
+# $(call clock_arrivals,BUILD) writes BUILD/final/arrivals.tsv and the tree's cells.
+define clock_arrivals
+	@FLOW_BUILD=$(1) FLOW_CLOCK_STAGE=final FLOW_CLOCK_ARRIVALS=$(1)/final/arrivals.tsv FLOW_CLOCK_CELLS=$(1)/final/clock_cells.tsv \
+	    $(call layout,flow/clock_arrivals.tcl) > $(1)/final/arrivals.log 2>&1 \
+	    || (tail -20 $(1)/final/arrivals.log; rm -f $(1)/final/arrivals.tsv; exit 1)
+endef
+$(M1_BUILD)/final/arrivals.tsv: $(M1_DB) flow/clock_arrivals.tcl
+	$(call clock_arrivals,$(M1_BUILD))
+$(ECO_M1_BUILD)/final/arrivals.tsv: $(ECO_M1_DB) flow/clock_arrivals.tcl
+	$(call clock_arrivals,$(ECO_M1_BUILD))
+check-m1-clock-tree: $(M1_BUILD)/final/arrivals.tsv
+	python3 scripts/check_clock_tree.py --verbose $< --cells $(M1_BUILD)/final/clock_cells.tsv $(SETTINGS_ARGS)
+check-eco-m1-clock-tree: $(ECO_M1_BUILD)/final/arrivals.tsv
+	python3 scripts/check_clock_tree.py --verbose $< --cells $(ECO_M1_BUILD)/final/clock_cells.tsv $(SETTINGS_ARGS)
+
+# The mask list of each metal revision against its base
+.PHONY: m1-masks eco-m1-masks
+m1-masks: $(GDS) $(M1_GDS)
+	$(call mask_list,$(GDS),$(M1_GDS),$(M1_BUILD)/masks)
+eco-m1-masks: $(ECO_GDS) $(ECO_M1_GDS)
+	$(call mask_list,$(ECO_GDS),$(ECO_M1_GDS),$(ECO_M1_BUILD)/masks)
+
+m1-project-checks: m1 check-m1-routed check-m1-clock-tree check-m1-changes test-check-metal-changes test-spare-plan \
+    m1-masks test-mask-list-fails
+	$(MAKE) --no-print-directory CHECKS_LAYOUT=$(M1_BUILD) CHECKS=build/checks-m1 SCAN_STAGE=final XCHECK_STAGE=final \
+	    scan-shift xcheck-netlist
+eco-m1-project-checks: eco-m1 check-eco-m1-routed check-eco-m1-clock-tree check-eco-m1-changes eco-m1-masks
+	$(MAKE) --no-print-directory CHECKS_LAYOUT=$(ECO_M1_BUILD) CHECKS=build/checks-eco-m1 SCAN_STAGE=final XCHECK_STAGE=final \
+	    scan-shift xcheck-netlist
+
+m1-handoff: $(M1_GDS) flow/handoff.tcl
+	$(call handoff_views,$(M1_BUILD),constraints/func.sdc)
+	$(call check_handoff,$(M1_BUILD),constraints/func.sdc)
+	$(call check_timing_model,$(M1_BUILD),constraints/func.sdc)
+eco-m1-handoff: $(ECO_M1_GDS) flow/handoff.tcl
+	$(call handoff_views,$(ECO_M1_BUILD),constraints/eco/func.sdc)
+	$(call check_handoff,$(ECO_M1_BUILD),constraints/eco/func.sdc)
+	$(call check_timing_model,$(ECO_M1_BUILD),constraints/eco/func.sdc)
+
+m1-signoff: m1-synth m1-project-checks m1-handoff
+	signoff run signoff/sfb_m1.toml --out $(M1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+eco-m1-signoff: m1-synth eco-m1-project-checks eco-m1-handoff
+	signoff run signoff/sfb_eco_m1.toml --out $(ECO_M1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# MASK LIST
+# The GDS layers that differ between a base layout and its metal revision, found by an XOR of
+# every layer of both flat layouts. Only the metal and via layers up to Metal5 may differ, and at
+# least one must. The flow's map names only the routing layers, so the kit's layer properties name
+# the others.
+MASK_LAYERS := Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
+MASK_MAPS := --map $(PLATFORM)/sg13g2.map --map $(PLATFORM)/sg13g2.lyp
+MASK_THREADS := 4
+mask_list_run = mkdir -p $(3) && $(PYTHON_EXE) scripts/mask_list.py --base $(1) --revision $(2) $(MASK_MAPS) \
+    --allowed $(MASK_LAYERS) --threads $(MASK_THREADS) --out $(3)/mask_list.tsv > $(3)/mask_list.txt 2>&1
+
+# $(call mask_list,BASE_GDS,REVISION_GDS,OUT_FOLDER) writes the table and the log into OUT_FOLDER.
+define mask_list
+	@$(call mask_list_run,$(1),$(2),$(3)); status=$$?; cat $(3)/mask_list.txt; exit $$status
+endef
+
+# The mask list must refuse the ECO revision against its base, because the moved port buffers
+# change front-end layers, and name each of them.
+MASK_CASE := tests/cases/masks
+MASK_BAD := $(ECO_BUILD)/mask-list-bad
+.PHONY: test-mask-list-fails
+test-mask-list-fails: $(GDS) $(ECO_GDS)
+	@if $(call mask_list_run,$(GDS),$(ECO_GDS),$(MASK_BAD)); then \
+	    cat $(MASK_BAD)/mask_list.txt; echo "the mask list passed the ECO revision"; exit 1; \
+	fi
+	@while read -r fault; do \
+	    grep -qxF -- "$$fault" $(MASK_BAD)/mask_list.txt || { echo "the mask list missed: $$fault"; exit 1; }; \
+	done < $(MASK_CASE)/expected_faults.txt
+	@[ "$$(grep -c '^FAIL' $(MASK_BAD)/mask_list.txt)" = "$$(wc -l < $(MASK_CASE)/expected_faults.txt)" ] \
+	    || { echo "the mask list failed on a layer that was not expected"; exit 1; }
+	@echo "the mask list refused the ECO revision for all $$(wc -l < $(MASK_CASE)/expected_faults.txt) front-end layers"
 
 # HAND-OFF CHECKS
 # The views are read as a top level reads them: the abstract and one corner's model in a top of

@@ -10,6 +10,11 @@ FILL = re.compile(r"^sg13g2_(fill|decap)_")
 SEQUENTIAL = re.compile(r"^sg13g2_(s?df\w*|dl[hl]\w*|s?lgcp\w*)$")
 
 
+# Layers that a metal-only change may draw on
+METAL_LAYERS = re.compile(r"^(Metal[1-5]|Via[1-4])$")
+METAL_VIAS = re.compile(r"^Via[1-4]_")
+
+
 class Unreadable(Exception):
     pass
 
@@ -36,6 +41,67 @@ def read_def(path):
     if len(lines) != int(match.group(1)):
         raise Unreadable(f"{path} states {match.group(1)} components and lists {len(lines)}")
     return components
+
+
+def read_wiring(path):
+    """Each signal net's routing, the supply nets' text, the fill, and the layers of the DEF's vias."""
+    text = open(path).read()
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not nets or not special or not components:
+        raise Unreadable(f"{path} lacks a NETS, SPECIALNETS or COMPONENTS section")
+    routes = {}
+    for block in re.split(r"\n\s+- ", nets.group(1))[1:]:
+        name = plain(block.split()[0])
+        routing = block.split("+ ROUTED", 1)
+        routes[name] = " ".join(routing[1].split()) if len(routing) > 1 else ""
+    fill = sorted(line.split(None, 2)[1] + " " + line.split(None, 2)[2].strip()
+                  for line in components.group(1).splitlines()
+                  if len(line.split()) > 2 and FILL.match(line.split()[2]))
+    vias = {}
+    found = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
+    for block in re.split(r"\n\s+- ", found.group(1))[1:] if found else []:
+        vias[block.split()[0]] = set(re.findall(r"\+ (?:RECT|POLYGON) (\S+)", block)) | set(
+            re.findall(r"\+ LAYERS (\S+) (\S+) (\S+)", block)[0] if "+ LAYERS" in block else ())
+    return routes, " ".join(special.group(1).split()), fill, vias
+
+
+def route_layers(routing, vias):
+    """Layers that a net's routing draws on, with each via's own layers."""
+    layers = set()
+    for statement in re.split(r"\bNEW\b", routing):
+        words = statement.split()
+        if not words:
+            continue
+        layers.add(words[0])
+        for word in words[1:]:
+            if word in vias:
+                layers |= vias[word]
+            elif re.match(r"^[A-Za-z]\w*_\w+$", word):
+                layers.add(word if not METAL_VIAS.match(word) else "Via" + word[3])
+    return layers
+
+
+def metal_faults(changes, base_path, eco_path):
+    """A metal-only change keeps every cell and the fill, and draws only on Metal1 to Metal5."""
+    faults = [f"{len(changes[kind]):,} {'cell' if len(changes[kind]) == 1 else 'cells'} {kind}, where a metal-only "
+              f"change allows none: {', '.join(sorted(changes[kind])[:4])}"
+              for kind in ("added", "removed", "moved", "resized") if changes[kind]]
+    base_routes, base_special, base_fill, _vias = read_wiring(base_path)
+    eco_routes, eco_special, eco_fill, eco_vias = read_wiring(eco_path)
+    if base_special != eco_special:
+        faults.append("the supply nets' wiring differs from the base's")
+    if base_fill != eco_fill:
+        faults.append(f"the fill differs from the base's ({len(base_fill):,} cells against {len(eco_fill):,})")
+    rerouted = sorted(name for name in eco_routes if base_routes.get(name) != eco_routes[name])
+    for name in rerouted:
+        outside = sorted(layer for layer in route_layers(eco_routes[name], eco_vias) if not METAL_LAYERS.match(layer))
+        if outside:
+            faults.append(f"net {name} is routed on {', '.join(outside)}, outside Metal1 to Metal5 and Via1 to Via4")
+    summary = (f"nets rerouted {len(rerouted):,} ({len(set(eco_routes) - set(base_routes)):,} new), "
+               f"nets gone {len(set(base_routes) - set(eco_routes)):,}")
+    return faults, summary, rerouted
 
 
 def read_netlist(path):
@@ -135,6 +201,8 @@ def main():
     parser.add_argument("--eco-netlist", required=True)
     parser.add_argument("--limit", type=int, default=CHANGE_LIMIT, help="most cells an ECO may change")
     parser.add_argument("--verbose", action="store_true", help="name every changed cell")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="allow no cell added, removed, moved or resized, and list every reconnection")
     arguments = parser.parse_args()
 
     try:
@@ -147,20 +215,38 @@ def main():
     faults = agree(base, base_cells, "base") + agree(eco, eco_cells, "ECO")
     changes = compare(base, eco, base_cells, eco_cells)
     changed = set().union(*changes.values())
-    faults += sequential_faults(changes, base, eco, base_cells, eco_cells)
-    if len(changed) > arguments.limit:
-        faults.append(f"{len(changed):,} cells changed, more than the {arguments.limit:,} that an ECO may change")
+    if arguments.metal_only:
+        try:
+            found, wiring, rerouted = metal_faults(changes, arguments.base_def, arguments.eco_def)
+            faults += found
+        except (OSError, Unreadable) as error:
+            print(f"ECO CHANGES FAIL  {error}")
+            return 1
+    else:
+        faults += sequential_faults(changes, base, eco, base_cells, eco_cells)
+        if len(changed) > arguments.limit:
+            faults.append(f"{len(changed):,} cells changed, more than the {arguments.limit:,} that an ECO may change")
 
     flops = sum(1 for master, *_place in base.values() if SEQUENTIAL.match(master))
     print(f"ECO cells: {len(base):,} in the base ({flops:,} sequential), {len(eco):,} in the ECO, fill aside")
     print("ECO changes: " + ", ".join(f"{kind} {len(names):,}" for kind, names in changes.items())
           + f", {len(changed):,} cells in all")
-    sequential = sum(1 for fault in faults if fault.startswith("sequential"))
-    print(f"ECO sequential changes: {sequential}")
+    if arguments.metal_only:
+        print(f"ECO wiring: {wiring}")
+        for name in sorted(changes["reconnected"]):
+            before, after = base_cells[name][1], eco_cells[name][1]
+            pins = sorted(pin for pin in set(before) | set(after) if before.get(pin) != after.get(pin))
+            print(f"reconnected  {name} ({eco_cells[name][0]}): "
+                  + ", ".join(f"{pin} {before.get(pin) or '-'} to {after.get(pin) or '-'}" for pin in pins))
+    else:
+        sequential = sum(1 for fault in faults if fault.startswith("sequential"))
+        print(f"ECO sequential changes: {sequential}")
     if arguments.verbose:
         for kind, names in changes.items():
             for name in sorted(names):
                 print(f"{kind:12} {name}")
+        for name in rerouted if arguments.metal_only else []:
+            print(f"rerouted     {name}")
     for fault in faults:
         print(f"ECO CHANGES FAIL  {fault}")
     return 1 if faults else 0

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import math
 import os
 import re
@@ -557,7 +558,7 @@ def off_scan_path(layout, pins, net, seen):
     return strays
 
 
-def check_spares(check, layout, sizes, pins, boxes, core, settings, chains):
+def check_spares(check, layout, sizes, pins, boxes, core, settings, chains, used=()):
     spares = {name: component for name, component in layout.components.items() if name.startswith("spare_")}
     columns = int(settings.get("spares.columns", "-1"))
     if columns == 0:
@@ -741,6 +742,8 @@ def check_spares(check, layout, sizes, pins, boxes, core, settings, chains):
                 if strangers:
                     faults.append(f"tie {name} drives {strangers[0]}, which is not a spare of island {island}")
                 continue
+            if name in used:
+                continue
             for pin, direction in sorted(pins[master].items()):
                 if direction != "INPUT" or pin in ("CLK", "SCE", "SCD"):
                     continue
@@ -763,7 +766,7 @@ def check_spares(check, layout, sizes, pins, boxes, core, settings, chains):
     for island in sorted(islands):
         for name, (kind, _index) in sorted(islands[island].items()):
             master = layout.components[name]["master"]
-            if kind in TIES:
+            if kind in TIES or name in used:
                 continue
             for pin, direction in sorted(pins[master].items()):
                 if direction != "OUTPUT":
@@ -777,6 +780,11 @@ def check_spares(check, layout, sizes, pins, boxes, core, settings, chains):
                 elif loads:
                     faults.append(f"spare output {name}/{pin} drives {', '.join(loads[:3])} and must be open")
     settle(check, faults, "spare gate outputs open, spare flop outputs on the scan path alone")
+    if used:
+        spares = {name for island in islands.values() for name in island}
+        missing = sorted(set(used) - spares)
+        settle(check, [f"the metal plan uses {', '.join(missing[:3])}, which the layout has as no spare"] if missing else [],
+               f"{len(used)} spares wired by the metal revision, left out of the tie and open-output rules")
 
     # Clocks and chains
     chained = {flop: index for index, chain in chains.items() for flop in chain["flops"]}
@@ -829,6 +837,7 @@ def main():
     parser.add_argument("--pin-order", default="flow/pin_order.txt")
     parser.add_argument("--taps", type=int, help="the level's tap count, to which the macro columns are held")
     parser.add_argument("--verbose", action="store_true", help="list the checks that passed too")
+    parser.add_argument("--used-spares", help="plan of a metal revision, whose wired spares are not held to the tie and open-output rules")
     arguments = parser.parse_args()
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -850,7 +859,10 @@ def main():
         check_columns(check, layout, boxes, arguments.taps)
     chains = check_chains(check, layout, arguments.chains, settings)
     check_layers(check, layout, settings)
-    check_spares(check, layout, sizes, read_lef_pins(lefs), boxes, core, settings, chains)
+    used = ()
+    if arguments.used_spares:
+        used = {plain(role["cell"]) for role in json.load(open(arguments.used_spares))["roles"].values()}
+    check_spares(check, layout, sizes, read_lef_pins(lefs), boxes, core, settings, chains, used)
 
     if arguments.verbose:
         for line in check.passed:
