@@ -5,6 +5,25 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set library [lindex [[ord::get_db] getLibs] 0]
 
+# KEPT NETS
+# The nets that a later metal-only change taps keep their drivers through layout too. Setup
+# repair otherwise rebuilds the cone behind them: it merged the driver of u_input.bin_enabled
+# with the inverter after it, and no net carried the value any more. The nets themselves stay
+# free, so that repair can still buffer them.
+if {[info exists ::env(SYNTH_KEEP_NETS)]} {
+    foreach name $::env(SYNTH_KEEP_NETS) {
+        set net [$block findNet [string map {/ .} $name]]
+        if {$net eq "NULL"} {
+            error "kept net $name is not in the netlist"
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set_dont_touch [get_cells [[$iterm getInst] getName]]
+            }
+        }
+    }
+}
+
 proc master_area {name} {
     global library dbu
     set master [$library findMaster $name]

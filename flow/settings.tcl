@@ -169,9 +169,11 @@ set cts(split_slack) 0.5                 ;# a halving may move its cut this shar
 # 0.005 ns inside the clock check's. The 512x32 window has a ceiling that the check does not
 # have, since a longer lead makes those SRAMs the earliest sinks. With a ceiling of 0.325 ns the
 # trim took input bank 3 of the derivative from 0.339 to 0.294 ns, and input bank 1 of the base
-# with spares from 0.340 to 0.279 ns, below the floor, so the ceiling is 0.345 ns.
+# with spares from 0.340 to 0.279 ns, below the floor, so the ceiling is 0.345 ns. The routes
+# drawn again after a resize left the coarse buffer's lead 0.006 ns under the trim's estimate,
+# at 0.300 ns against a floor of 0.305 ns, so the 512x32 floor keeps 0.010 ns.
 set clock_trim(sram_window) {
-    RM_IHPSG13_2P_512x32_c2_bm_bist {0.305 0.345}
+    RM_IHPSG13_2P_512x32_c2_bm_bist {0.310 0.345}
     RM_IHPSG13_2P_256x32_c2_bm_bist {0.255 0.295}
 }
 set clock_trim(skew) 0.57                ;# all sinks at slow, ns; the check allows 0.6

@@ -34,3 +34,9 @@ set cts(trim_siblings) 1
 set clock_trim(ends) 100
 set clock_trim(trials) 60
 set clock_trim(rounds) 6
+
+# The derivative stays as released, with the 512x32 floor of 0.305 ns.
+set clock_trim(sram_window) {
+    RM_IHPSG13_2P_512x32_c2_bm_bist {0.305 0.345}
+    RM_IHPSG13_2P_256x32_c2_bm_bist {0.255 0.295}
+}
