@@ -334,6 +334,102 @@ prints::
 and expects a fault for each. ``make eco-checks``, and so ``make signoff``, runs both tests and
 the check.
 
+Metal-only revisions
+--------------------
+
+Release 1.3 adds ``sfb_m1`` and ``sfb_eco_m1``. Each is its base (``sfb`` or ``sfb_eco``) with
+``STATUS`` bit 9 (``disabled_drop``) and the metal revision in bits 31:28 (see the interface
+notes), wired from the base's spare cells. Every cell of the base stands where it stood, with its
+master, and only metal and via masks change, so a top level that has placed either base keeps
+its placement, its power grid and its clock plan. Both metal revisions are delivered, as both
+bases are, because the DAC block's move is still open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Base
+     - Build folder
+     - Port budgets
+   * - ``sfb_m1``
+     - ``sfb``
+     - ``build/sfb_m1``
+     - the base's, 3.3 and 3.0 ns
+   * - ``sfb_eco_m1``
+     - ``sfb_eco``
+     - ``build/sfb_eco_m1``
+     - the ECO's, 4.2 and 3.8 ns
+
+The views are those of the base, written afresh from the metal revision's own layout by ``make
+m1-handoff`` and ``make eco-m1-handoff`` into each build folder's ``handoff``. The abstract, the
+pins, the supply pins and the outline are the base's. The timing models differ from the base's
+only where the new wires load base nets.
+
+Change and masks
+~~~~~~~~~~~~~~~~
+
+``make m1`` and ``make eco-m1`` run ``eco/plan_spares.py`` on each routed base and then
+``eco/apply_spares.tcl``. The plan finds the nets and registers that the change joins by name
+(the nets that synthesis and layout keep for it, and the registers), picks the nearest free spare
+of each kind, estimates each new net's wire and driver delay, and plans a spare delay cell where a
+new path's estimated hold at the fast corner falls under 0.07 ns. A net that is already at the
+fanout limit gets a spare buffer. The stage frees the spares it uses from their ties, connects
+them, routes the 40 touched nets again and extracts. The plan on ``sfb_eco`` must equal the plan on
+``sfb`` but for the moved port buffers, so both revisions carry the same change in the same cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare
+     - Island
+   * - the drop event (``u_input.disabled_drop``) and its gate
+     - ``spare_c2r1_flop_0``, ``spare_c2r1_nor2b_0``
+     - c2r1, beside the input buffer's accept logic
+   * - the sticky bit (``u_scheduler.disabled_drop_q``), its set-or-hold and the clear's inverter
+     - ``spare_c0r0_flop_1``, ``spare_c0r0_a21o_0``, ``spare_c0r0_inv_0``
+     - c0r0
+   * - the status hold bit (``u_ring.status_hold_q[7]``), its load mux and a buffer for
+       ``status_start``, whose nets were all at the fanout limit
+     - ``spare_c0r0_flop_0``, ``spare_c0r0_mux2_0``, ``spare_c0r0_buf_0``
+     - c0r0
+   * - the read decode of ``STATUS`` and the bit 28 gate
+     - ``spare_c0r0_nor2_0``, ``spare_c0r0_and2_0``, ``spare_c0r0_or2_0``
+     - c0r0
+   * - the status capture bit (``u_ring.status_capture_q[7]`` on ``ring_clk``), its load mux, the
+       read gate and the bit 9 gate
+     - ``spare_ring_ring_flop_0``, ``spare_ring_mux2_0``, ``spare_ring_nand2_0``,
+       ``spare_ring_a21o_0``
+     - ring
+
+No delay cell was needed: the least new-path hold at the fast corner is +0.235 ns in both revisions.
+``make check-m1-changes`` holds each revision to no cell added, removed, moved or resized against
+its base, and lists the 18 reconnected cells (the 15 spares, the two ring shift flops that load
+the new bits and the one base gate moved behind the spare buffer).
+
+The mask list comes from an XOR of every GDS layer of the base and the metal revision
+(``scripts/mask_list.py``, in ``make m1-masks`` and ``make eco-m1-masks``). It fails when a layer
+other than Metal1 to Metal5 and Via1 to Via4 differs, or when none does, and ``make
+test-mask-list-fails`` shows it refusing ``sfb_eco`` against ``sfb`` on Activ, Cont and GatPoly.
+For ``sfb_m1`` against ``sfb`` the new masks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - XOR area (um2)
+   * - Metal2, Via1
+     - 63.0, 1.0
+   * - Metal3, Via2
+     - 234.9, 5.2
+   * - Metal4, Via3
+     - 134.2, 0.9
+   * - Metal5, Via4
+     - 277.7, 0.6
+
+Metal1, TopVia1, TopMetal1 and every front-end layer are unchanged, so the fab needs eight new
+masks. The list for ``sfb_eco_m1`` against ``sfb_eco`` is in the run record.
+
 Eight-tap derivative
 --------------------
 
