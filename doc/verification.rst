@@ -14,6 +14,9 @@ The bench is ``tb/sfb_tb.sv`` with its constants in ``tb/sfb_tb_pkg.sv``. It ins
 block as ``dut`` with its default parameters and reads TAPS from the ``ID`` register. It uses no
 DPI, writes no files and does not look inside the block.
 
+The two ``STATUS`` fields that the metal revisions add are checked by a second bench,
+``sfb_status_tb`` (see Metal revisions below).
+
 Testbench
 ---------
 
@@ -258,9 +261,11 @@ add procedures of the bench to their case.
      - every sample across two swaps
 
 The sign-off command takes twelve runs of a bench at most, so a thirteenth run of the same bench
-is given to it as an extra bench (``[[extra_bench]]`` in ``signoff/sfb.toml`` and
-``signoff/sfb_eco.toml``, and with ``+case=t8/gaps`` in ``signoff/sfb_t8.toml``). It counts for
-coverage and the mutants, but not at a release.
+is given to it as an extra bench (``[[extra_bench]]``). Every level's configuration has it, and the
+eight-tap ones run it with ``+case=t8/gaps``. The six-tap levels also run the status bench as an
+extra bench, with ``+test=all +revision=0`` in ``signoff/sfb.toml`` and ``signoff/sfb_eco.toml``
+and with ``+test=all +revision=1`` in ``signoff/sfb_m1.toml`` and ``signoff/sfb_eco_m1.toml``.
+Extra benches count for coverage and the mutants, but not at a release.
 
 .. list-table::
    :header-rows: 1
@@ -435,6 +440,13 @@ Design review
    * - S4
      - ``core_reset``
      - the status sweep
+   * - R20
+     - status bench, ``clear`` and ``transfer``
+     - bits 5 and 9 equal in every read, with drops swept over the cycles after a clear and over
+       the status words taken for a read
+   * - R21
+     - status bench, ``strobe``
+     - a strobe sample that the armed plan stores sets neither bit, and one that it drops sets both
 
 Results
 -------
@@ -533,8 +545,9 @@ What is not checked
 - Ring resets are swept over the command transfer only, not over the status transfer.
 - The old lead at a strobe is set by the waits of a case and known from the cycle estimate. The
   bench does not see it.
-- A strobe and a command that reach the core in the same cycle, and a ring read of ``STATUS`` while a
-  status word arrives, are not aimed at.
+- A strobe and a command that reach the core in the same cycle are not aimed at. A ring read of
+  ``STATUS`` while a status word arrives is aimed at only by the status bench's ``transfer`` case,
+  for bits 5 and 9.
 - No run breaks the lead rule, so level two never reads an unwritten coarse sample, and the coarse
   buffer's deficit handling is not exercised.
 - TAPS other than 6 and 8, and clock periods other than 8.333 ns, are not run by the sign-off
@@ -552,6 +565,12 @@ What is not checked
   both (sign-off's mutants check with the extra bench, 30 of 30 and 19 of 20). A release run
   counts the twelve runs alone, and there they stand as survivors (29 of 30 and 18 of 20, above
   the bars).
+- The twelve runs never read ``STATUS`` bit 9 or bits 31:28, and a release counts them alone. Only
+  the status bench, an extra bench, checks the two fields. No mutant of the present draw fell in
+  the new logic, but one drawn there in a later draw could survive the runs that a release counts.
+- The status bench cannot show that ``STATUS`` reads 0 after a ring reset while the core runs,
+  because a new status word reaches the ring before a read's bit 7 is sampled. It shows this with
+  the core held in reset.
 - On an earlier draft of the scheduler's gates, with another draw of mutants, the floor test
   ``backlog_q != -DEFICIT_LIMIT`` stuck true in the enable of ``g_node[1].u_backlog_gate``
   survived. Killing it takes a run in which level two keeps claiming a coarse bin that level one
@@ -884,11 +903,11 @@ that nothing moved.
      - pass
    * - Coverage, lines
      - 90%
-     - 99.8% with the exclusion below, 85.1% (927 of 1,089) without
+     - 99.8% (927 of 929) with the exclusion below, 85.1% (927 of 1,089) without
      - 99.7% (911 of 914)
    * - Coverage, branches
      - 90%
-     - 99.1% with the exclusion below, 70.1% (377 of 538) without
+     - 99.2% (377 of 380) with the exclusion below, 70.1% (377 of 538) without
      - 98.9% (361 of 365)
    * - Mutants caught, with the ``gaps`` run
      - 26 of 30, 14 of 20 in control
@@ -913,11 +932,22 @@ Without an exclusion the derivative's coverage fails because of the coefficient 
 run can reach them. The sign-off command leaves out code that constants switch off, but at 8 taps
 it leaves out the arms before the 8-tap arm and none after it (112 points in all), while at 6 taps
 it leaves out every arm after the first (285 points in all). Every other point that the derivative
-leaves unreached is one that the six-tap level leaves too. The derivative's sign-off configurations
-therefore exclude the table's lines in ``sfb_engine`` (``9: begin``, ``10: begin`` and ``value
-=``, 222 of its 683 points, the covered arm of 8 taps among them), with the reason written there.
-With the exclusion the twelve runs reach 99.8% of the lines and 99.1% of the branches, in a run of
-the coverage check alone and in the whole sign-off runs 13 and 14.
+leaves unreached is one that the six-tap level leaves too.
+
+``signoff/sfb_t8.toml`` therefore excludes the arms for 9 and 10 taps and the defaults alone
+(``9: begin``, ``10: begin``, ``7'd`` and ``default: value = '0;``), 158 of the 683 points of
+``sfb_engine``, with the reason written there. The coverage check matches the code's text, which
+holds no comments, so the generator (``model/coefficients.py``) writes the indexes of those two arms
+as 7-bit literals, which no other line has. The 64 index lines of the 8-tap arm thus stay counted,
+and every one of them is covered. With the exclusion the twelve runs reach 99.8% of the lines (927
+of 929) and 99.2% of the branches (377 of 380), in a run of the coverage check alone. The points
+left unreached are lines 415 and 416 of ``rtl/sfb_scheduler.sv`` and the branches at
+``rtl/sfb_idft.sv:118``, ``rtl/sfb_ring.sv:62`` and ``rtl/sfb_scheduler.sv:415``, none of them in
+the table.
+
+The whole sign-off runs 13 and 14 were made with the earlier exclusion, which named every ``value
+=`` line of the table (222 points, the covered 8-tap arm among them), and gave 99.8% and 99.1%.
+``signoff/sfb_t8_eco.toml`` still holds that earlier exclusion.
 
 The mutant draw of the derivative differs from the six-tap draw in one mutant, which sits in the
 coefficient table, and both levels give every mutant the same verdict. These survive:
@@ -974,3 +1004,193 @@ stopped before the simulation, as the file is not what the generator writes at 8
 The four-state reset check of the RTL at 8 taps passed with no unknown output, and its first ring
 frame returned ``ID`` as ``32'h5346_4208``. We ran it with
 ``make DESIGN=sfb_t8 CHECKS=build/checks-t8 xcheck-rtl``.
+
+Metal revisions
+---------------
+
+The metal revisions ``sfb_m1`` and ``sfb_eco_m1`` add ``STATUS`` bit 9 (``disabled_drop``) and the
+metal revision in bits 31:28 (:doc:`specification`, Metal revisions, and :doc:`interface`,
+Registers). ``rtl/`` stays the RTL of the base revisions. ``make rtl-m1`` applies
+``eco/status_drop.patch`` to a copy of it in ``build/sfb_m1/rtl`` and stops when a hunk does not
+apply exactly. The design file ``designs/sfb_m1.json``, which the sign-off configurations of both
+revisions name, lists that copy and keeps the locked bench with its twelve runs.
+
+Locked bench on the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench reads only bits 8:0 of ``STATUS``, the ``ID`` register and addresses 6 and 7, so it
+runs unchanged on the patched RTL. We ran the sign-off command's checks of the sources on it.
+
+.. code-block:: sh
+
+   signoff run signoff/sfb_m1.toml --only lock,design,bench,coverage,mutants
+
+The bench passed all 16 items, the twelve runs and the ``gaps`` run among them. The figures below
+were taken before the status bench was added as an extra bench, so they count the locked bench and
+the ``gaps`` run alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - ``sfb_m1``
+   * - Lock, design file, bench
+     - pass
+     - pass
+   * - Coverage, lines
+     - 90%
+     - 99.7% (917 of 920)
+   * - Coverage, branches
+     - 90%
+     - 98.9% (361 of 365)
+   * - Mutants caught, with the ``gaps`` run
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 19 of 20
+   * - Mutants caught, the twelve runs alone
+     - the same at a release
+     - 29 of 30, 18 of 20
+
+With the ``gaps`` run the one mutant that survives in control logic is
+``u_ring.core_command_acknowledge_q`` without its reset, as in the base (see What is not checked).
+
+Status bench
+~~~~~~~~~~~~
+
+``tb/sfb_status_tb.sv`` (module ``sfb_status_tb``) checks the two new fields. It was written from
+the specification by someone other than the author of the patch. It imports ``tb/sfb_tb_pkg.sv``,
+has its own ring master and drives the block at its ports only. Each case starts with a core reset,
+which leaves every bin disabled, and no plan of the bench enables bin 9. Every plan divides group 0
+and never sends a sample to all of its enabled bins, so level two never starts and the FIFOs keep
+what they are sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+revision=0`` or ``+revision=1``
+     - the revision expected, required
+   * - ``+test=NAME`` or ``+test=all``
+     - one case, or every case in the order of the table below (the default)
+   * - ``+timeout=N``
+     - watchdog in ``clk`` cycles, 250,000 by default
+
+Every read of ``STATUS`` must show the revision in bits 31:28, zeros in bits 27:10 and no unknown
+bit. In revision 0 bit 9 must read 0 always. While every drop since the last clear or core reset
+was for a disabled bin, bit 9 must equal bit 5 in every read. A run passes when its last line is
+``BENCH PASS``, and each failed check prints ``BENCH FAIL`` with the case's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it drives
+     - What it checks
+   * - ``drop``
+     - a sample for disabled bin 9, then a 33rd sample into the full FIFO of an enabled bin, then
+       a sample for a bin that the active plan disables
+     - bits 5 and 9 set by the disabled bin, bit 5 alone by the full FIFO
+   * - ``sticky``
+     - a drop, four reads, a commit without clear, a stored strobe sample and a second drop
+     - both bits stay set throughout
+   * - ``clear``
+     - a clear after a drop, a commit with clear, and a drop swept from 0 to 30 ``clk`` cycles after
+       the ring edge that samples bit 39 of a clear's frame
+     - both bits cleared by a clear, bits 5 and 9 equal in every trial, and a drop that meets the
+       clear in the same cycle keeps both set
+   * - ``transfer``
+     - a drop swept from 10 to 76 ``clk`` cycles against a ``STATUS`` read, so that some status
+       words are taken just after the drop
+     - bits 5 and 9 equal in every read, both set in the read that follows
+   * - ``strobe``
+     - a strobe sample for a bin that the armed plan enables and the old plan disables, and one for
+       a bin that the armed plan disables
+     - the first stored with neither bit set (its FIFO then takes 31 more), the second dropped with
+       both set
+   * - ``resets``
+     - a ring reset alone, a ring reset while the core is held in reset, and a core reset alone
+     - the ring reset alone keeps both bits, the ring reset with the core held clears the ring's
+       copy until the core is released, and the core reset clears both
+   * - ``first_access``
+     - ``in_valid`` through a core reset up to the second edge after its release, a sample at the
+       first cycle allowed after it, and ring frames at the second and third ``ring_clk`` edges
+       after a ring reset's release
+     - the early samples ignored, the first allowed sample dropped with both bits set, the frame at
+       the second edge one bit short, and the read at the first allowed edge returned with bits 6:0
+       either 0 or those of the drop
+
+The clear and transfer sweeps fail unless they see both outcomes, which shows that they span the
+event they aim at.
+
+Some results depend on the bench's own choices.
+
+- After a ring reset ``pending`` reads 1 until two status words have arrived, so bits 8:0 read
+  0x100 there.
+- The full-FIFO drop sends a sample without a credit on purpose, since a modulator would never send
+  it.
+- The clocks run at 8.340 and 40.032 ns, so that the phase of the two repeats from trial to trial.
+  Both are within the sign-off's 1%.
+
+Results of the status bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make status-bench`` runs the bench in the simulator on the base RTL as revision 0 and on the
+patched copy as revision 1. Both runs passed every case, with 281 reads of ``STATUS`` in 101,982
+``clk`` cycles, in about 6 s of wall time. ``make test-status-bench-fails`` runs it on the base RTL
+as revision 1 and requires failures of bit 9 and of bits 31:28 in every case and no other failure.
+It gave 185 failures of bit 9 and 281 of bits 31:28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reads of ``STATUS``
+     - Revisions 0 and 1
+     - Failures, base RTL as revision 1
+   * - ``drop``
+     - 12
+     - pass
+     - 15
+   * - ``sticky``
+     - 10
+     - pass
+     - 20
+   * - ``clear``
+     - 100
+     - pass, 14 drops cleared and 17 kept, the first kept at 14 cycles
+     - 156
+   * - ``transfer``
+     - 135
+     - pass, 40 reads showed the drop and 27 did not yet
+     - 242
+   * - ``strobe``
+     - 10
+     - pass
+     - 11
+   * - ``resets``
+     - 9
+     - pass
+     - 14
+   * - ``first_access``
+     - 5
+     - pass
+     - 8
+
+We also ran the bench in Verilator as the sign-off command runs benches. Each case took about 0.1 to
+0.5 s and the ``all`` run 1.1 s. It builds as in Running a run by hand, with ``--top sfb_status_tb``
+and ``tb/sfb_tb_pkg.sv tb/sfb_status_tb.sv``, and for revision 1 with the files and include folder
+of ``build/sfb_m1/rtl``.
+
+To see that the bench finds faults in the new logic, we ran it in the simulator on six faulty
+copies of the patch, and it failed on each:
+
+- bit 9 registered one cycle after bit 5
+- a clear that wins over an event in the same cycle
+- the active plan deciding every drop, strobe samples included
+- bit 9 set by full-FIFO drops
+- the ring's copy of bit 9 not cleared by a ring reset
+- bit 9 not cleared by a core reset
+
+CI runs ``ci-m1`` (``make rtl-m1``, then the lock, design file and bench checks of
+``signoff/sfb_m1.toml``), ``status-bench`` and ``test-status-bench-fails``.

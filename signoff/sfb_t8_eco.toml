@@ -19,12 +19,14 @@ max = 4259000
 
 # COVERAGE
 # The generated coefficient table holds an arm for each tap count from 6 to 10. At eight taps
-# the arms for 9 and 10 taps and the table's default can never be reached, and the coverage
-# check leaves out only the arms before the level's own.
+# the arms for 9 and 10 taps and the defaults can never be reached, and the coverage check leaves
+# out only the arms before the level's own. The generator writes the indexes of the arms for 9
+# and 10 taps as 7-bit literals, so the exclusion names those arms alone and every index line of
+# the eight-tap arm stays counted.
 [[coverage.exclude]]
 module = "sfb_engine"
-text = ["9: begin", "10: begin", "value = "]
-reason = "arms of the coefficient table for nine and ten taps, which TAPS 8 switches off, and its default, which no index at eight taps reaches"
+text = ["9: begin", "10: begin", "7'd", "default: value = '0;"]
+reason = "arms of the coefficient table for nine and ten taps, which TAPS 8 switches off, and the defaults of the table and of each arm, which no tap count from 6 to 10 and no index at eight taps reach"
 
 [vars]
 build = "build/sfb_t8"          # the base revision, which the ECO starts from
