@@ -3,20 +3,20 @@ sfb,bench_cycles,9379
 sfb,bench_latency_cycles,46
 sfb,bench_output_samples,3384
 sfb,bench_window_cycles,6768
-sfb,cell_area_um2,567748
+sfb,cell_area_um2,576771
 sfb,core_area_um2,3.69662e+06
 sfb,cycles_per_output,2
 sfb,die_area_um2,3.78631e+06
 sfb,excepted_endpoints,352
 sfb,exceptions,11
-sfb,hold_slack_ns,0.061943
+sfb,hold_slack_ns,0.067954
 sfb,max_delays_ns,8
 sfb,period_ns,8.333
-sfb,power_mw,38.8336
-sfb,setup_slack_ns,1.07583
-sfb,synth_cells,30079
-sfb,timed_endpoints,20249
-sfb,wire_length_um,2.07197e+06
+sfb,power_mw,39.127
+sfb,setup_slack_ns,1.077
+sfb,synth_cells,29974
+sfb,timed_endpoints,20389
+sfb,wire_length_um,2.08692e+06
 sfb_eco,bench_cycles,9379
 sfb_eco,bench_latency_cycles,46
 sfb_eco,bench_output_samples,3384
