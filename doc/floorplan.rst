@@ -207,9 +207,11 @@ between the input banks and the west tap column, in the channels of the west tap
 the south of the die. The ring's island stands at the middle of the ring's corner.
 
 An island has 12 spares and 4 tie cells, and the ring's 14 and 4, so the block holds 410 spares
-in 34 islands with 136 tie cells. That is 1.2% of the 34,822 placed cells, against about 1% in the
-plan. An island takes two rows, 40 um by 7.56 um, and the islands together 0.4% of the core area
-that the macros leave.
+in 34 islands with 136 tie cells. That is 1.2% of the 34,982 placed cells of run 16, against about
+1% in the plan. An island takes two rows, 40 um by 7.56 um, and the islands together 0.4% of the
+core area that the macros leave. Two channels hold no island, the one between input banks 1 and
+2 and the coarse channel, since their grid points lie within 10 um of a halo, and a change there
+takes spares up to 482 um away. The islands are pictured in run 16's record.
 
 Pins and layers
 ---------------
