@@ -21,20 +21,20 @@ sfb_eco,bench_cycles,9379
 sfb_eco,bench_latency_cycles,46
 sfb_eco,bench_output_samples,3384
 sfb_eco,bench_window_cycles,6768
-sfb_eco,cell_area_um2,567748
+sfb_eco,cell_area_um2,576771
 sfb_eco,core_area_um2,3.69662e+06
 sfb_eco,cycles_per_output,2
 sfb_eco,die_area_um2,3.78631e+06
 sfb_eco,excepted_endpoints,352
 sfb_eco,exceptions,11
-sfb_eco,hold_slack_ns,0.061728
+sfb_eco,hold_slack_ns,0.067954
 sfb_eco,max_delays_ns,8
 sfb_eco,period_ns,8.333
-sfb_eco,power_mw,38.8371
-sfb_eco,setup_slack_ns,1.07583
-sfb_eco,synth_cells,30079
-sfb_eco,timed_endpoints,20249
-sfb_eco,wire_length_um,2.07368e+06
+sfb_eco,power_mw,39.1361
+sfb_eco,setup_slack_ns,1.077
+sfb_eco,synth_cells,29974
+sfb_eco,timed_endpoints,20389
+sfb_eco,wire_length_um,2.09075e+06
 sfb_t8,bench_cycles,9379
 sfb_t8,bench_latency_cycles,46
 sfb_t8,bench_output_samples,3384
