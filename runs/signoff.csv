@@ -35,6 +35,24 @@ sfb_eco,setup_slack_ns,1.077
 sfb_eco,synth_cells,29974
 sfb_eco,timed_endpoints,20389
 sfb_eco,wire_length_um,2.09075e+06
+sfb_eco_m1,bench_cycles,9379
+sfb_eco_m1,bench_latency_cycles,46
+sfb_eco_m1,bench_output_samples,3384
+sfb_eco_m1,bench_window_cycles,6768
+sfb_eco_m1,cell_area_um2,576771
+sfb_eco_m1,core_area_um2,3.69662e+06
+sfb_eco_m1,cycles_per_output,2
+sfb_eco_m1,die_area_um2,3.78631e+06
+sfb_eco_m1,excepted_endpoints,356
+sfb_eco_m1,exceptions,11
+sfb_eco_m1,hold_slack_ns,0.067954
+sfb_eco_m1,max_delays_ns,8
+sfb_eco_m1,period_ns,8.333
+sfb_eco_m1,power_mw,39.1369
+sfb_eco_m1,setup_slack_ns,1.077
+sfb_eco_m1,synth_cells,29922
+sfb_eco_m1,timed_endpoints,20400
+sfb_eco_m1,wire_length_um,2.09329e+06
 sfb_m1,bench_cycles,9379
 sfb_m1,bench_latency_cycles,46
 sfb_m1,bench_output_samples,3384
