@@ -619,7 +619,56 @@ The floorplan and clock checks hold the derivative's layouts when they run with
 The derivative's tree differs from the base's in two settings of ``flow/sfb_t8.tcl``. A late
 unit of the tree stage's trim may take the nets beside a full net above its own, or the net above
 those, each timed, because the SRAM drivers had filled the nets above four tap banks' capture
-gates. The clock trim after routing tries the cells above the 100 latest and earliest sinks, and
-the 512x32 window's ceiling is 0.345 ns, above the base's 0.325 ns, because the check sets none.
+gates. The clock trim after routing tries the cells above the 100 latest and earliest sinks.
 The routed block reads 2.232 ns of insertion and 0.582 ns of skew over every sink at the slow
 corner, with 881 tree cells (run 13). The eight chains hold 4,508 flops, up to 624 in a chain.
+
+Settings of one level alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes the base's layout and keeps the derivative's as released in 1.2. Two
+settings that the derivative had alone moved to the base, because the base's layout now changes
+anyway: the fill's removal of blockages narrower than a site (``final(sliver_width)``) and the
+clock trim's 512x32 ceiling of 0.345 ns. These stay one level's alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - ``sfb``
+     - ``sfb_t8``
+     - Reason
+   * - ``floorplan(core_size)``
+     - 2731.68 x 1353.24 um
+     - 2897.76 x 1436.40 um
+     - each outline is frozen from its level's first synthesis
+   * - ``spares(columns)``
+     - 8 (34 islands)
+     - 0
+     - the derivative has no metal revision and stays as released
+   * - ``KEEP_NETS_*`` (Makefile)
+     - five nets
+     - none
+     - the nets that the metal revisions tap; the derivative's netlist stays as released
+   * - ``cts(sram_transition)``
+     - 11 SRAMs
+     - 13 SRAMs, taps 6 and 7 at 0.0493 ns
+     - the derivative's taps 6 and 7 had no clock in release 1.0
+   * - ``cts(trim_siblings)``
+     - 0
+     - 1
+     - the derivative's full nets above four capture gates (run 13)
+   * - ``clock_trim(ends)``, ``(trials)``, ``(rounds)``
+     - 8, 30, 4
+     - 100, 60, 6
+     - the derivative's latest sinks are 96 registers behind four gates (run 13)
+   * - ``clock_trim(sram_window)``, 512x32 floor
+     - 0.310 ns
+     - 0.305 ns
+     - the base's coarse lead fell to 0.300 ns after a resize (run 16); the derivative stays as
+       released
+
+Each of the derivative's own values keeps its release 1.2 layout, and the base's tree and trim
+settings were tried on the derivative in runs 12 and 13 and left skew over 0.6 ns there. Their
+move to one value for both levels would need the derivative's layout to change, which release 1.3
+does not ask for.
