@@ -8,32 +8,35 @@ divided groups of narrow bins, and level two builds the composite band from eigh
 register ring on its own clock loads the carrier plans, which change at a superframe strobe without
 losing an output sample.
 
-![Routed layout of the eight-tap derivative, run 13](runs/r13_routed.png)
+![Spare islands over the routed base block, run 16](runs/r16_spares.png)
 
-The picture is the routed eight-tap derivative `sfb_t8` of release 1.2, run 13
-([runs/r13_t8_closure.rst](runs/r13_t8_closure.rst)), with 13 SRAMs: input bins in the west, the
-tap banks in two columns of two pairs with the final adder between them, the coarse buffer under
-the west column and the output stage in the south-east corner. The same record has the die
-coloured by unit and its routing congestion. The base block of release 1.1 is pictured in run 9's
-record ([runs/r09_power.rst](runs/r09_power.rst)).
+The picture is the routed base block `sfb` of release 1.3, run 16
+([runs/r16_spares.rst](runs/r16_spares.rst)), with its 11 SRAMs outlined and its 34 islands of
+spare cells in red: input bins in the west, the tap banks in two columns with the coarse buffer
+under the western one, and the output stage in the south-east corner. The same record has the die
+coloured by unit and its routing congestion. The eight-tap derivative is pictured in run 13's
+record ([runs/r13_t8_closure.rst](runs/r13_t8_closure.rst)).
 
 ## Levels and releases
 
-The same RTL and flow build two levels, each in two revisions:
+The same RTL and flow build two levels. The base level has, from release 1.3, spare cells and two
+metal-only revisions that carry a late change of function on them:
 
-| Level | TAPS | SRAMs, multipliers | Base revision | ECO revision (DAC bus on the east edge) |
-|---|---|---|---|---|
-| `sfb` | 6 | 11, 12 | `sfb` | `sfb_eco` |
-| `sfb_t8` | 8 | 13, 16 | `sfb_t8` | `sfb_t8_eco` |
+| Level | TAPS | SRAMs, multipliers | Base | ECO revision (DAC bus on the east edge) | Metal-only revisions |
+|---|---|---|---|---|---|
+| `sfb` | 6 | 11, 12 | `sfb` | `sfb_eco` | `sfb_m1` on `sfb`, `sfb_eco_m1` on `sfb_eco` |
+| `sfb_t8` | 8 | 13, 16 | `sfb_t8` | `sfb_t8_eco` | none |
 
-The eight-tap derivative has the 64-coefficient prototype, which keeps a narrow carrier's power
-outside its own band under 10% (at least 91.8% inside, against 85.4% at six taps), for gateways
-with narrower guard bands. Its design file (`designs/sfb_t8.json`) selects eight taps by the
-define `SFB_TAPS`, and the Makefile sets each level's tap count once (`make DESIGN=sfb_t8 ...`).
-A build stops when its netlist does not hold the level's SRAMs.
+The metal revisions add `STATUS` bit 9 (`disabled_drop`, a sample dropped because its bin is
+disabled) and the metal revision in `STATUS` bits 31:28, from a patch in `eco/` applied to a copy
+of the RTL (`make rtl-m1`). They are wired from the base's spares with every cell in its place, so
+only Metal2 to Metal5 and Via1 to Via4 change. The eight-tap derivative (`designs/sfb_t8.json`,
+`make DESIGN=sfb_t8 ...`) stays as released in 1.2: rebuilt by this flow, its final DEF and GDS
+equal run 15's byte for byte.
 
 | Release | Commit | Contents | Release run |
 |---|---|---|---|
+| 1.3 | not yet released | spares in `sfb`, `sfb_m1` and `sfb_eco_m1`; `sfb_t8` and `sfb_t8_eco` as in 1.2 | not yet run |
 | 1.2 | 8078a09 | all four revisions; `sfb` and `sfb_eco` as in release 1.1 | run 15, [runs/r15_release.rst](runs/r15_release.rst) |
 | 1.1 | 9712a54 | `sfb` and `sfb_eco` at 38.8 mW | run 11, [runs/r11_release.rst](runs/r11_release.rst) |
 | 1.0 | dfb2346 | `sfb` and `sfb_eco` at 64.1 mW | run 8, [runs/r08_release.rst](runs/r08_release.rst) |
@@ -41,103 +44,110 @@ A build stops when its netlist does not hold the level's SRAMs.
 Each release builds from its commit: `git checkout COMMIT`, then `make signoff`, which builds
 every revision of that release from the RTL and judges it (`make signoff
 SIGNOFF_FLAGS=--release` as a release run does). The release tags are not part of the landed
-repository. Release 1.2 leaves `sfb` and `sfb_eco` as they were: rebuilt by its flow, their
-final DEF and GDS are byte for byte those of run 11.
+repository.
 
 ## Targets and results
 
-The derivative's figures come from the release run 15 of commit 8078a09 and from the whole
-sign-off runs 13 (`sfb_t8`) and 14 (`sfb_t8_eco`) with `--record`, whose layouts differ from the
-released ones by the fill alone. The `sfb` columns are release 1.1's (runs 9 and 10), which the
-release run rebuilt byte for byte and confirmed. Mutants are counted over the twelve runs, as a
-release counts them; with the `gaps` run both levels catch 30 of 30 and 19 of 20.
+The figures of release 1.3 come from the layouts that the tree of commit b4a55f1 builds: sign-off
+runs with `--record` of `sfb` (run 16), `sfb_eco` (run 17), `sfb_m1` (run 18) and `sfb_eco_m1`
+(run 19). Runs 17 and 19 left out DRC, which then passed in a run of its own on each layout. The
+derivative's columns are release 1.2's (runs 13 to 15), whose layouts this flow rebuilds byte for
+byte. Mutants are counted over the twelve runs, as a release counts them.
 
-| Target | Limit | `sfb` | `sfb_eco` | `sfb_t8` | `sfb_t8_eco` |
-|---|---|---|---|---|---|
-| Sign-off verdict, release run 15 | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| Power, typical corner, workload | at most 50 mW | 38.8 mW | 38.8 mW | 45.1 mW | 45.1 mW |
-| Setup, slow corner, `func` | not below 0 (`sfb`: +0.8 ns) | +1.076 ns | +1.076 ns | +1.100 ns | +1.100 ns |
-| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.062 ns | +0.062 ns | +0.069 ns | +0.069 ns |
-| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.073 ns | unchanged | 2.232 ns | unchanged |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.538 ns | unchanged | 0.582 ns | unchanged |
-| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.316 to 0.336 ns | unchanged | 0.314 to 0.345 ns | unchanged |
-| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.264 to 0.276 ns | unchanged | 0.254 to 0.285 ns | unchanged |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.354 ns | +2.454 ns | +3.367 ns | +2.467 ns |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.729 ns | +2.941 ns | +3.567 ns | +2.842 ns |
-| Latency, both levels | at most 52 cycles | 46 cycles | 46 | 46 cycles | 46 |
-| Cycles per composite sample | 2.0 | 2.0 | 2.0 | 2.0 (6,768 cycles, 3,384 samples) | 2.0 |
-| Placed standard cells | `sfb` at most 35,700; `sfb_t8` reported | 34,417 | 33 moved | 38,643 | 33 moved |
-| Clock tree cells (buffers and gates) | `sfb` at most 750 | 840, missed | unchanged | 881 (215 gates) | unchanged |
-| Die | 2:1 at 52%, frozen | 2751.84 x 1375.92 um | unchanged | 2918.16 x 1459.08 um (4.258 mm2) | unchanged |
-| Static IR drop | at most 3% per rail | 0.06%, 0.07% | 0.06%, 0.07% | 0.08%, 0.08% | 0.08%, 0.08% |
-| DRC, LVS | clean, no waiver | clean | clean | clean (after the fill repair) | clean |
-| Coverage, lines and branches | 90% each | 99.7%, 98.9% | same | 99.8%, 99.1% | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29, 18 | 29 of 30, 18 of 20 | 29, 18 |
+| Target | Limit | `sfb` | `sfb_eco` | `sfb_m1` | `sfb_eco_m1` | `sfb_t8` | `sfb_t8_eco` |
+|---|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS (run 16) | 29 passed (run 17), DRC passed alone | PASS (run 18) | 29 passed (run 19), DRC passed alone | PASS (run 15) | PASS (run 15) |
+| Power, typical corner, workload | at most 50 mW | 39.1 mW | 39.1 mW | 39.1 mW | 39.1 mW | 45.1 mW | 45.1 mW |
+| Setup, slow corner, `func` | not below 0 (`sfb`: +0.8 ns) | +1.077 ns | +1.077 ns | +1.077 ns | +1.077 ns | +1.100 ns | +1.100 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.068 ns | +0.068 ns | +0.068 ns | +0.068 ns | +0.069 ns | +0.069 ns |
+| New paths of the metal revisions, slow setup, fast hold | not below 0, at least +0.05 ns | | | +4.132, +0.235 ns | +4.132, +0.235 ns | | |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.077 ns | the base's tree | the base's tree | the base's tree | 2.232 ns | unchanged |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.566 ns | the base's tree | the base's tree | the base's tree | 0.582 ns | unchanged |
+| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.319 to 0.353 ns | the base's | the base's | the base's | 0.314 to 0.345 ns | unchanged |
+| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.253 to 0.288 ns | the base's | the base's | the base's | 0.254 to 0.285 ns | unchanged |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.298 ns | +2.398 ns | +3.297 ns | +2.397 ns | +3.367 ns | +2.467 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.948 ns | +3.061 ns | +3.948 ns | +3.061 ns | +3.567 ns | +2.842 ns |
+| Latency | at most 52 cycles | 46 cycles | 46 | 46 | 46 | 46 | 46 |
+| Cycles per composite sample | 2.0 | 2.0 (6,768 cycles, 3,384 samples) | 2.0 | 2.0 | 2.0 | 2.0 | 2.0 |
+| Placed standard cells | `sfb` at most 35,700; `sfb_t8` reported | 34,982 with 410 spares | 33 moved | 0 added, removed, moved or resized | the same | 38,643 | 33 moved |
+| Clock tree cells (buffers and gates) | `sfb` at most 750 | 844, missed | unchanged | unchanged | unchanged | 881 (215 gates) | unchanged |
+| Die | 2:1 at 52%, frozen | 2751.84 x 1375.92 um | unchanged | unchanged | unchanged | 2918.16 x 1459.08 um | unchanged |
+| Static IR drop | at most 3% per rail | 0.06%, 0.05% | 0.06%, 0.05% | 0.06%, 0.05% | 0.06%, 0.05% | 0.08%, 0.08% | 0.08%, 0.08% |
+| DRC, LVS | clean, no waiver | clean (extra rules too), clean | clean (extra rules too, run of its own), clean | clean (extra rules too), clean | clean (extra rules too, run of its own), clean | clean | clean |
+| Masks changed against the base | Metal1 to Metal5, Via1 to Via4 at most | | | Metal2 to Metal5, Via1 to Via4 | Metal2 to Metal5, Via1 to Via4 | | |
+| Coverage, lines and branches | 90% each | 99.7%, 98.9% | same | 99.7%, 98.9% | same | 99.8%, 99.2% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29, 18 | 29 of 30, 18 of 20 | 29, 18 | 29 of 30, 18 of 20 | 29, 18 |
 
 The port slacks are the worst of each bus at the slow corner in the hand-off check's top-level
 timing of the block's own views. Insertion, skew and the SRAM leads come from the project's clock
-check over every sink. The power split of `sfb_t8` is 6.17 mW clock network, 14.95 mW registers,
-9.22 mW logic and 14.81 mW SRAMs (`make DESIGN=sfb_t8 power-split`). Its hold repair placed 723
-delay cells, 711 of them on SRAM inputs (`make DESIGN=sfb_t8 delay-cells`).
+check over every sink. The power split of `sfb` is 5.77 mW clock network, 14.01 mW registers, 7.70
+mW logic and 11.65 mW SRAMs (`make power-split`), that of `sfb_t8` 6.17, 14.95, 9.22 and 14.81
+mW. The base's hold repair placed 619 delay cells, 600 of them on SRAM inputs (`make
+delay-cells`).
 
 ## Status
 
 Closed:
 
-- Release 1.2 (run 15): SIGNOFF PASS for all four revisions from a fresh clone of commit 8078a09
-  and an empty build folder, with `make signoff SIGNOFF_FLAGS=--release` (101 minutes). The
-  record lists the SHA-256 of every hand-off view.
-- `sfb_t8` (runs 12 and 13): outline frozen from its first synthesis, every target of its table
-  met, and the project's checks passed (floorplan and scan with the macro columns at eight taps,
-  the clock check with every SRAM's lead, driver and pin transition, scan shift, four-state
-  checks, clock gate check, hand-off views). Its first whole run failed DRC alone, on 42 NWell
-  notches that a blockage sliver at the ECO window left in the fill; the repaired layout passed
-  DRC with the kit's extra rules and the release run.
-- `sfb_t8_eco` (run 14): the existing ECO script moved the DAC bus and its 33 port buffers and
-  nothing else, proved equal to the RTL, with its own checks passed; its whole run left out DRC,
-  which the release run judged.
-- `sfb` and `sfb_eco` keep release 1.1's layouts: rebuilt by the flow of release 1.2, the final DEF
-  and GDS of both equal run 11's (SHA-256 in its record).
-- The derivative's model (spectral check at the 90% floor), its twelve cases, the `gaps` case and
-  the clock gate check's pulses at eight taps (`tests/cases/t8/`), and its clock gate check.
-- The level check (review finding R16): synthesis, the equivalence reference, every simulation and
-  the design file's define take the level's tap count, and `make test-check-level` sees a six-tap
-  build of `sfb_t8` stopped at its 11 SRAMs.
-- Specification, interface, review table (findings R1 to R18), floorplan, pin order and
+- `sfb` with spares (run 16): 410 spares in 34 islands on a grid, one beside the ring's
+  registers (1.2% of the placed cells), closed again at every target of release 1.1 and signed
+  off with SIGNOFF PASS, the kit's extra DRC rules included. The floorplan and scan check holds
+  the islands to their grid, mix, keep-outs, ties and chains, and refuses a bad layout for each
+  rule; `runs/r16_spares.png` shows the islands.
+- `sfb_eco` on it (run 17): the existing ECO script moved the DAC bus and its 33 port buffers and
+  nothing else; every check passed, DRC (extra rules included) in a run of its own.
+- `sfb_m1` and `sfb_eco_m1` (runs 18 and 19): one plan maps the change onto the same 15 spares
+  of both bases and one stage wires them, with no cell added, removed, moved or resized and 40
+  nets routed again. `sfb_m1` passed a whole sign-off run (SIGNOFF PASS, extra DRC rules
+  included); `sfb_eco_m1` passed every check, DRC (extra rules included) in a run of its own.
+  Both passed the frozen check against their bases, equivalence with the patched RTL, the
+  crossings check with the new capture flop, and the project's checks (floorplan and spares,
+  clock, change, scan shift through the new flops, four-state, hand-off views). The mask list of each against its base gives
+  Metal2 to Metal5 and Via1 to Via4 alone, and refuses `sfb_eco` against `sfb` on front-end
+  layers.
+- The change (`eco/status_drop.patch`): specified in the specification and interface notes; the
+  locked bench passes on the patched RTL, and a status bench of its own (`tb/sfb_status_tb.sv`,
+  `make status-bench`) checks bit 9 and bits 31:28 in seven cases on both RTLs and fails on the
+  base RTL taken as revision 1 (`make test-status-bench-fails`). Review findings R19 to R21 are
+  in the review table with the runs and cases that cover them.
+- The derivative's coverage exclusion names only the nine- and ten-tap arms and the defaults
+  (158 of 683 points left out, 99.8% lines, 99.2% branches), and none of the uncovered lines is in
+  the eight-tap arm.
+- Release 1.2 (run 15), and releases 1.1 and 1.0 before it, as their records state.
+- Specification, interface, review table (findings R1 to R21), floorplan, pin order and
   integration notes (`doc/`), the bit-exact model (`model/`) and its generated cases
-  (`tests/cases/`).
-- The RTL (`rtl/`) with its locked self-checking testbench (`tb/sfb_tb.sv`, `tb/sfb_tb_pkg.sv`)
-  and the clock gate check beside it (`tb/sfb_gate_check.sv`).
-- Constraints for `func` and `shift` (`constraints/`), and the flow from synthesis to GDS with
-  scan, power grid, own clock tree, clock trim, repair, routing, a hold repair on the extracted
-  routes, and fill (`flow/`, `Makefile`). The block is flat, so no flat-timing script across a
-  hierarchy is needed.
+  (`tests/cases/`), the RTL (`rtl/`) with its locked testbench, and the flow from synthesis to
+  GDS with scan, spares, power grid, own clock tree, clock trim, repair, routing, a hold repair on
+  the extracted routes and fill (`flow/`, `Makefile`), the ECO and the metal-only stages (`eco/`).
 
 Open:
 
-- The clock tree of `sfb` has 840 cells against release 1.1's target of 750. Under the fanout
-  limit of eight its 207 gates need at least 706 cells before any level above the leaves, SRAM
-  driver or buffer for a gate's weak output (run 9's record). This stands in `signoff/pending`
-  under the project's own key. The derivative's tree has 881 cells for 215 gates and 13 SRAMs.
+- Release 1.3 has no release run yet: `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout and an empty build folder, over all six revisions, is still to be run, so release 1.3
+  is not signed off as one release. `sfb_eco` and `sfb_eco_m1` passed their checks in two runs
+  each, not in one whole run.
+- The clock tree of `sfb` has 844 cells against release 1.1's target of 750 (`signoff/pending`,
+  the project's own key). Under the fanout limit of eight its 207 gates need at least 706 cells
+  before any level above the leaves. The derivative's tree has 881 cells for 215 gates.
+- The skew of `sfb` keeps 34 ps to the limit (0.566 ns), that of `sfb_t8` 18 ps (0.582 ns).
 - The clock check lists SRAM clock pins slower than release 1.0's own figure, each within release
-  1.0's slowest pin: four in `sfb` (0.4 to 3.7 ps) and five in `sfb_t8` (0.7 to 3.2 ps).
-- Survivors: two mutants in the pointer gates of bins 15 and 33 survive the twelve runs at both
-  levels (the `gaps` run catches both, but a release run counts the twelve runs alone), and one
-  mutant in the ring survives every run as in release 1.0. See
-  [doc/verification.rst](doc/verification.rst), which also lists what the bench does not check.
-- The placed cell count of `sfb` is 8% over the 32,000 of the requirements at the smallest TAPS,
-  with no cell added or cut to move it. The derivative's 38,643 are reported, as its plan asks.
+  1.0's slowest pin: three in `sfb` (0.4 to 3.6 ps) and five in `sfb_t8` (0.7 to 3.2 ps).
+- Two channels of `sfb` hold no spare island (between input banks 1 and 2, and the coarse
+  channel), so a change there takes spares up to 482 um away.
+- Survivors: two mutants in the pointer gates of bins 15 and 33 survive the twelve runs (the
+  `gaps` run catches both, but a release counts the twelve runs alone), and one mutant in the
+  ring survives every run. The twelve runs never read `STATUS` bit 9 or bits 31:28, so a mutant
+  drawn in the metal revisions' new logic would survive a release count; the status bench catches
+  such faults as an extra bench. See [doc/verification.rst](doc/verification.rst).
+- The placed cell count of `sfb` is 9% over the 32,000 of the requirements at the smallest TAPS,
+  410 spares included, with no cell added or cut to move it.
 - The timing models leave out the resets' 8 ns bounds and the crossings' maximum delays. The
   integration notes give the constraints that the top level must write for them; those were not
   run at a top level. The shift mode has no model.
 - The sign-off command checks DRC without the density rules and treats the SRAMs as black boxes
-  in DRC and LVS, and its RTL check rests on random cycles for part of the compare points (209 of
-  17,683 at eight taps); the equivalence check proves the netlists in full. These are the
-  command's own notes. At eight taps its coverage check leaves out only the coefficient arms of
-  smaller tap counts, so the derivative's configuration excludes those of nine and ten taps, with
-  the reason written there.
-- The derivative's skew of 0.582 ns keeps 18 ps to the limit. The tree stage's estimate reads
-  higher; only the routed figure is held to the limit.
+  in DRC and LVS, and its RTL check rests on random cycles for part of the compare points (163 of
+  16,305 in `sfb`); the equivalence check proves the netlists in full. These are the command's
+  own notes.
 
 ## Use
 
@@ -155,8 +165,10 @@ It runs, for both levels, the sign-off command's lock, design, bench, coverage a
 the flow through global placement with its checks, the floorplan and scan check, the four-state
 checks, the scan shift, the clock gate check and its failing case, the equivalence proof of the
 placed netlist and the early sign-off of the placed design; and once, the model's tests, the
-level check's failing case, and the failing cases of the floorplan, hand-off, four-state, scan,
-clock, delay-cell and power-split checks. `build/` is scratch space and is never committed.
+level check's failing case, the failing cases of the floorplan, hand-off, four-state, scan,
+clock, delay-cell and power-split checks, the metal revisions' design file on the patched RTL
+(lock, design and bench), and the status bench with its failing case. `build/` is scratch space
+and is never committed.
 
 Every target below builds the base level `sfb`; `DESIGN=sfb_t8` selects the derivative, with
 its build folders `build/sfb_t8` and `build/sfb_t8_eco`.
@@ -166,12 +178,17 @@ its build folders `build/sfb_t8` and `build/sfb_t8_eco`.
 | `make gds` | the base revision from the RTL to its GDS, one checkpoint a stage |
 | `make handoff` | the base revision's hand-off views (GDS, abstract, timing models, netlist, SPEF, SDC) |
 | `make eco`, `make eco-handoff` | the ECO revision and its views |
+| `make rtl-m1`, `make m1-synth` | the patched copy of the RTL for the metal revisions, and its synthesis |
+| `make m1`, `make eco-m1` | the metal revisions, wired from the spares of the routed `sfb` and `sfb_eco` |
+| `make m1-project-checks`, `make eco-m1-project-checks`, `make m1-handoff`, `make eco-m1-handoff` | their floorplan, clock, change, scan and four-state checks, mask lists, views and view checks |
+| `make m1-signoff`, `make eco-m1-signoff` | the same, then the sign-off command on each metal revision |
+| `make status-bench`, `make test-status-bench-fails` | the status bench on both RTLs, and its failing case |
 | `make check-handoff`, `make check-eco-handoff` | each revision's views read in a one-instance top at every corner, with its abstract held to the final DEF |
 | `make check-timing-model`, `make check-eco-timing-model` | each port's model arcs against the routed block at the slow and fast corners |
-| `make signoff` | both revisions of both levels from a clean checkout to GDS, the project's checks, the hand-off views and their checks, and the sign-off command on each (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | all six revisions from a clean checkout to GDS, the project's checks, the hand-off views and their checks, and the sign-off command on each (`SIGNOFF_FLAGS=--release` for a release) |
 | `make signoff-level` | the same for the level that `DESIGN` names |
 | `make check-floorplan`, `make check-clock-tree`, `make scan-shift`, `make equivalence`, `make test-check-level` | single checks |
-| `make pictures` | the routed block with its cells coloured by unit, and its global-route congestion, as PNGs in `build/sfb/final/` (`PICTURE_STAGE=place_detail` for the placed block) |
+| `make pictures` | the routed block with its cells coloured by unit, its global-route congestion and its spare islands, as PNGs in `build/sfb/final/` (`PICTURE_STAGE=place_detail` for the placed block) |
 | `make power-split` | the sign-off power table split into clock network, registers, combinational logic and SRAMs (`POWER_TABLE=` another table) |
 | `make eco-checks`, `make check-eco-changes` | the ECO layout's checks, and the cells that the ECO changed |
 | `make gate-check` | the workload with a checker that holds every clock gate's pulses to the model's loads |
@@ -191,9 +208,9 @@ Cases are regenerated with `python3 model/gen_cases.py`, and the derivative's wi
   what happens when requests meet.
 - [doc/design_review.rst](doc/design_review.rst): review findings and what covers each.
 - [doc/floorplan.rst](doc/floorplan.rst), [doc/pin_order.rst](doc/pin_order.rst): floorplan,
-  channels, grid and the pin order of both levels and revisions.
+  channels, spare cells, grid and the pin order of both levels and revisions.
 - [doc/integration.rst](doc/integration.rst): views, supplies, clocks and port budgets for the top
-  level.
+  level, and the metal-only revisions with their mask list.
 - [doc/model.rst](doc/model.rst), [doc/verification.rst](doc/verification.rst): the model and the
   test plan.
 - [runs/runs.rst](runs/runs.rst): the runs and their records.
