@@ -102,9 +102,9 @@ Closed:
   included); `sfb_eco_m1` passed every check, DRC (extra rules included) in a run of its own.
   Both passed the frozen check against their bases, equivalence with the patched RTL, the
   crossings check with the new capture flop, and the project's checks (floorplan and spares,
-  clock, change, scan shift through the new flops, four-state, hand-off views). The mask list of each against its base gives
-  Metal2 to Metal5 and Via1 to Via4 alone, and refuses `sfb_eco` against `sfb` on front-end
-  layers.
+  clock, change, scan shift through the new flops, four-state, hand-off views). The mask list of
+  each against its base gives Metal2 to Metal5 and Via1 to Via4 alone, and refuses `sfb_eco`
+  against `sfb` on front-end layers.
 - The change (`eco/status_drop.patch`): specified in the specification and interface notes; the
   locked bench passes on the patched RTL, and a status bench of its own (`tb/sfb_status_tb.sv`,
   `make status-bench`) checks bit 9 and bits 31:28 in seven cases on both RTLs and fails on the
