@@ -362,8 +362,9 @@ bases are, because the DAC block's move is still open.
 
 The views are those of the base, written afresh from the metal revision's own layout by ``make
 m1-handoff`` and ``make eco-m1-handoff`` into each build folder's ``handoff``. The abstract, the
-pins, the supply pins and the outline are the base's. The timing models differ from the base's
-only where the new wires load base nets.
+pins, the supply pins and the outline are the base's. The timing models are written from the
+metal revision's own extracted layout, and the hand-off checks of run 18 read the bus slacks of
+the base within 1 ps (modulator inputs +3.297 ns, DAC bus +3.948 ns at the slow corner).
 
 Change and masks
 ~~~~~~~~~~~~~~~~
