@@ -267,7 +267,7 @@ faults were shown.
      - High
      - The same plan and patch also make ``sfb_eco_m1`` from the routed ``sfb_eco``, frozen against
        it and judged at the ECO's budgets.
-     - The sign-off runs of ``sfb_m1`` and ``sfb_eco_m1`` (runs 18 and 19) with their ``[frozen]``
+     - The sign-off runs of ``sfb_m1`` and ``sfb_eco_m1`` (runs 18 to 20) with their ``[frozen]``
        tables, the plan's check that both revisions take the same spares, and the mask list of
        each against its own base (see :doc:`integration`)
    * - R20

@@ -1,5 +1,5 @@
-Runs 18 and 19: the metal-only revisions
-========================================
+Runs 18 to 20: the metal-only revisions
+=======================================
 
 ``sfb_m1`` (run 18) and ``sfb_eco_m1`` (run 19) carry ``STATUS`` bit 9 (``disabled_drop``) and the
 metal revision in bits 31:28 on the spares of run 16's ``sfb`` and run 17's ``sfb_eco``. The plan
@@ -147,8 +147,13 @@ Then ``signoff run signoff/sfb_eco_m1.toml --only drc`` judged the same layout::
    PASS  drc          3 of 3 items passed, 2595 s
            note: density was not checked
 
-The kit's DRC deck, its extra rules included (862 rules), found nothing, so every check of
-``signoff/sfb_eco_m1.toml`` has passed on this layout, in two runs.
+The kit's DRC deck, its extra rules included (862 rules), found nothing. Run 20 then judged the
+same layout in one whole run without ``--record``, which compared its figures with those that run
+19 recorded::
+
+   PASS  drc          3 of 3 items passed, 2519 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sfb_eco_m1: 31 passed; not applicable: rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +190,7 @@ The kit's DRC deck, its extra rules included (862 rules), found nothing, so ever
 Not checked
 -----------
 
-- One verdict over every check of ``sfb_eco_m1``: its checks passed in two runs, and the release
-  run, which gives the one verdict, has not yet run on these layouts.
+- A release run over all six revisions, which has not yet run on these layouts.
 - The density rules of DRC, which the sign-off command leaves out, and the inside of the SRAMs.
 - Whether the change's function matches the specification rests on the status bench (run on
   the RTL) and on the equivalence of the layouts with the patched RTL. The gate-level simulation

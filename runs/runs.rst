@@ -236,10 +236,21 @@ Runs
      - 0 (run of its own)
      - 34,982 (0 moved)
      - 576,771 cells, 51.6%
+   * - :doc:`r18_metal`
+     - b4a55f1
+     - 6
+     - metal-only sign-off, ``sfb_eco_m1``, whole (run 20)
+     - +1.077
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 34,982 (0 moved)
+     - 576,771 cells, 51.6%
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
 Run 2's figures are the flow's own, on the layout extracted with the platform's rules. The figures of runs 3 to 11
-and 13 to 19 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
+and 13 to 20 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
 that of the global route, over the layers' real capacity. Area is the standard cells' without
 fill, and the utilization counts the macros.

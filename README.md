@@ -50,13 +50,14 @@ repository.
 
 The figures of release 1.3 come from the layouts that the tree of commit b4a55f1 builds: sign-off
 runs with `--record` of `sfb` (run 16), `sfb_eco` (run 17), `sfb_m1` (run 18) and `sfb_eco_m1`
-(run 19). Runs 17 and 19 left out DRC, which then passed in a run of its own on each layout. The
-derivative's columns are release 1.2's (runs 13 to 15), whose layouts this flow rebuilds byte for
-byte. Mutants are counted over the twelve runs, as a release counts them.
+(run 19). Runs 17 and 19 left out DRC, which then passed in a run of its own on each layout, and
+run 20 judged `sfb_eco_m1` again in one whole run. The derivative's columns are release 1.2's
+(runs 13 to 15), whose layouts this flow rebuilds byte for byte. Mutants are counted over the
+twelve runs, as a release counts them.
 
 | Target | Limit | `sfb` | `sfb_eco` | `sfb_m1` | `sfb_eco_m1` | `sfb_t8` | `sfb_t8_eco` |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (run 16) | 29 passed (run 17), DRC passed alone | PASS (run 18) | 29 passed (run 19), DRC passed alone | PASS (run 15) | PASS (run 15) |
+| Sign-off verdict | SIGNOFF PASS | PASS (run 16) | 29 passed (run 17), DRC passed alone | PASS (run 18) | PASS (run 20) | PASS (run 15) | PASS (run 15) |
 | Power, typical corner, workload | at most 50 mW | 39.1 mW | 39.1 mW | 39.1 mW | 39.1 mW | 45.1 mW | 45.1 mW |
 | Setup, slow corner, `func` | not below 0 (`sfb`: +0.8 ns) | +1.077 ns | +1.077 ns | +1.077 ns | +1.077 ns | +1.100 ns | +1.100 ns |
 | Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.068 ns | +0.068 ns | +0.068 ns | +0.068 ns | +0.069 ns | +0.069 ns |
@@ -96,15 +97,14 @@ Closed:
   rule; `runs/r16_spares.png` shows the islands.
 - `sfb_eco` on it (run 17): the existing ECO script moved the DAC bus and its 33 port buffers and
   nothing else; every check passed, DRC (extra rules included) in a run of its own.
-- `sfb_m1` and `sfb_eco_m1` (runs 18 and 19): one plan maps the change onto the same 15 spares
-  of both bases and one stage wires them, with no cell added, removed, moved or resized and 40
-  nets routed again. `sfb_m1` passed a whole sign-off run (SIGNOFF PASS, extra DRC rules
-  included); `sfb_eco_m1` passed every check, DRC (extra rules included) in a run of its own.
-  Both passed the frozen check against their bases, equivalence with the patched RTL, the
-  crossings check with the new capture flop, and the project's checks (floorplan and spares,
-  clock, change, scan shift through the new flops, four-state, hand-off views). The mask list of
-  each against its base gives Metal2 to Metal5 and Via1 to Via4 alone, and refuses `sfb_eco`
-  against `sfb` on front-end layers.
+- `sfb_m1` and `sfb_eco_m1` (runs 18 to 20): one plan maps the change onto the same 15 spares of
+  both bases and one stage wires them, with no cell added, removed, moved or resized and 40 nets
+  routed again. `sfb_m1` passed a whole sign-off run (SIGNOFF PASS, extra DRC rules included),
+  and so did `sfb_eco_m1` in run 20. Both passed the frozen check against their bases,
+  equivalence with the patched RTL, the crossings check with the new capture flop, and the
+  project's checks (floorplan and spares, clock, change, scan shift through the new flops, four-
+  state, hand-off views). The mask list of each against its base gives Metal2 to Metal5 and Via1
+  to Via4 alone, and refuses `sfb_eco` against `sfb` on front-end layers.
 - The change (`eco/status_drop.patch`): specified in the specification and interface notes; the
   locked bench passes on the patched RTL, and a status bench of its own (`tb/sfb_status_tb.sv`,
   `make status-bench`) checks bit 9 and bits 31:28 in seven cases on both RTLs and fails on the
@@ -124,8 +124,8 @@ Open:
 
 - Release 1.3 has no release run yet: `make signoff SIGNOFF_FLAGS=--release` from a clean
   checkout and an empty build folder, over all six revisions, is still to be run, so release 1.3
-  is not signed off as one release. `sfb_eco` and `sfb_eco_m1` passed their checks in two runs
-  each, not in one whole run.
+  is not signed off as one release. `sfb_eco` passed its checks in two runs, not in one whole
+  run.
 - The clock tree of `sfb` has 844 cells against release 1.1's target of 750 (`signoff/pending`,
   the project's own key). Under the fanout limit of eight its 207 gates need at least 706 cells
   before any level above the leaves. The derivative's tree has 881 cells for 215 gates.
