@@ -938,4 +938,36 @@ test-status-bench-fails:
 	echo "the status bench rejected the base RTL as revision 1 in every case, with $$(grep -c ': bit 9 reads' $$log)" \
 	    "failures of bit 9 and $$(grep -c ': bits 31:28 read' $$log) of bits 31:28 and no other"
 
+# RELEASE RECORD
+# A release record lists the size and SHA-256 of every hand-off view that the release run wrote,
+# and compares the views of revisions that a release keeps with an earlier record's table.
+# make handoff-table HANDOFF_REVISIONS="sfb sfb_eco" prints the table;
+# make handoff-same HANDOFF_RECORD=runs/NAME.rst HANDOFF_REVISIONS="..." compares.
+HANDOFF_REVISIONS ?= sfb sfb_eco
+HANDOFF_RECORD ?=
+.PHONY: handoff-table handoff-same test-handoff-table-fails
+handoff-table:
+	@python3 scripts/handoff_table.py --build $(BUILD) $(HANDOFF_REVISIONS)
+handoff-same:
+	@test -n "$(HANDOFF_RECORD)" || { echo "name the earlier record: HANDOFF_RECORD=runs/NAME.rst"; exit 1; }
+	python3 scripts/handoff_table.py --build $(BUILD) --against $(HANDOFF_RECORD) --same $(HANDOFF_REVISIONS)
+
+# The comparison must refuse an edited view, a missing view and a revision that the record does not
+# list, and pass the revision whose view is the record's.
+TABLE_CASE := tests/cases/handoff_table
+test-handoff-table-fails:
+	@mkdir -p $(BUILD)/handoff-table-bad
+	@if python3 scripts/handoff_table.py --build $(TABLE_CASE)/views --against $(TABLE_CASE)/record.rst \
+	    --same good bad short absent > $(BUILD)/handoff-table-bad/check.txt; then \
+	    cat $(BUILD)/handoff-table-bad/check.txt; echo "the comparison passed the bad views"; exit 1; \
+	fi
+	@while read -r fault; do \
+	    grep -qF -- "$$fault" $(BUILD)/handoff-table-bad/check.txt || { echo "the comparison missed: $$fault"; exit 1; }; \
+	done < $(TABLE_CASE)/expected_faults.txt
+	@[ "$$(grep -c '^FAIL' $(BUILD)/handoff-table-bad/check.txt)" = "$$(wc -l < $(TABLE_CASE)/expected_faults.txt)" ] \
+	    || { echo "the comparison failed a view that was not expected"; exit 1; }
+	@grep -qx 'good: 1 of 1 views equal the record' $(BUILD)/handoff-table-bad/check.txt \
+	    || { echo "the comparison did not pass the good view"; exit 1; }
+	@echo "the comparison refused all $$(wc -l < $(TABLE_CASE)/expected_faults.txt) bad views and passed the good one"
+
 include ci.mk

@@ -7,6 +7,7 @@ T8_STEPS := ci-signoff ci-flow check-floorplan xcheck-rtl xcheck-netlist scan-sh
 CI_STEPS := ci-signoff ci-model ci-flow check-floorplan test-check-floorplan test-check-handoff xcheck-rtl xcheck-netlist \
     test-xcheck-fails scan-shift test-scan-shift-fails gate-check test-gate-check-fails test-check-clock-tree \
     test-delay-cells test-power-split equivalence ci-early test-check-level ci-m1 status-bench test-status-bench-fails \
+    test-handoff-table-fails \
     $(addprefix t8-,$(T8_STEPS))
 
 .PHONY: ci $(CI_STEPS)

@@ -167,8 +167,8 @@ checks, the scan shift, the clock gate check and its failing case, the equivalen
 placed netlist and the early sign-off of the placed design; and once, the model's tests, the
 level check's failing case, the failing cases of the floorplan, hand-off, four-state, scan,
 clock, delay-cell and power-split checks, the metal revisions' design file on the patched RTL
-(lock, design and bench), and the status bench with its failing case. `build/` is scratch space
-and is never committed.
+(lock, design and bench), the status bench with its failing case, and the failing case of the
+release record's view comparison. `build/` is scratch space and is never committed.
 
 Every target below builds the base level `sfb`; `DESIGN=sfb_t8` selects the derivative, with
 its build folders `build/sfb_t8` and `build/sfb_t8_eco`.
@@ -183,6 +183,7 @@ its build folders `build/sfb_t8` and `build/sfb_t8_eco`.
 | `make m1-project-checks`, `make eco-m1-project-checks`, `make m1-handoff`, `make eco-m1-handoff` | their floorplan, clock, change, scan and four-state checks, mask lists, views and view checks |
 | `make m1-signoff`, `make eco-m1-signoff` | the same, then the sign-off command on each metal revision |
 | `make status-bench`, `make test-status-bench-fails` | the status bench on both RTLs, and its failing case |
+| `make handoff-table`, `make handoff-same HANDOFF_RECORD=...`, `make test-handoff-table-fails` | a release record's table of hand-off views (size and SHA-256), the views of `HANDOFF_REVISIONS` compared with an earlier record's table, and the comparison's failing case |
 | `make check-handoff`, `make check-eco-handoff` | each revision's views read in a one-instance top at every corner, with its abstract held to the final DEF |
 | `make check-timing-model`, `make check-eco-timing-model` | each port's model arcs against the routed block at the slow and fast corners |
 | `make signoff` | all six revisions from a clean checkout to GDS, the project's checks, the hand-off views and their checks, and the sign-off command on each (`SIGNOFF_FLAGS=--release` for a release) |
