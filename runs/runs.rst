@@ -247,10 +247,21 @@ Runs
      - 0
      - 34,982 (0 moved)
      - 576,771 cells, 51.6%
+   * - :doc:`r21_release`
+     - a8e4764
+     - 6, 8
+     - release, all six revisions
+     - +1.077, +1.100
+     - 0
+     - +0.068, +0.069
+     - 0, 1 gcell
+     - 0
+     - 34,982, 38,643
+     - 576,771 and 622,874 cells
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
 Run 2's figures are the flow's own, on the layout extracted with the platform's rules. The figures of runs 3 to 11
-and 13 to 20 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
+and 13 to 21 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
 that of the global route, over the layers' real capacity. Area is the standard cells' without
 fill, and the utilization counts the macros.

@@ -36,7 +36,7 @@ equal run 15's byte for byte.
 
 | Release | Commit | Contents | Release run |
 |---|---|---|---|
-| 1.3 | not yet released | spares in `sfb`, `sfb_m1` and `sfb_eco_m1`; `sfb_t8` and `sfb_t8_eco` as in 1.2 | not yet run |
+| 1.3 | a8e4764 | spares in `sfb`, `sfb_m1` and `sfb_eco_m1`; `sfb_t8` and `sfb_t8_eco` as in 1.2 | run 21, [runs/r21_release.rst](runs/r21_release.rst) |
 | 1.2 | 8078a09 | all four revisions; `sfb` and `sfb_eco` as in release 1.1 | run 15, [runs/r15_release.rst](runs/r15_release.rst) |
 | 1.1 | 9712a54 | `sfb` and `sfb_eco` at 38.8 mW | run 11, [runs/r11_release.rst](runs/r11_release.rst) |
 | 1.0 | dfb2346 | `sfb` and `sfb_eco` at 64.1 mW | run 8, [runs/r08_release.rst](runs/r08_release.rst) |
@@ -50,14 +50,16 @@ repository.
 
 The figures of release 1.3 come from the layouts that the tree of commit b4a55f1 builds: sign-off
 runs with `--record` of `sfb` (run 16), `sfb_eco` (run 17), `sfb_m1` (run 18) and `sfb_eco_m1`
-(run 19). Runs 17 and 19 left out DRC, which then passed in a run of its own on each layout, and
-run 20 judged `sfb_eco_m1` again in one whole run. The derivative's columns are release 1.2's
-(runs 13 to 15), whose layouts this flow rebuilds byte for byte. Mutants are counted over the
-twelve runs, as a release counts them.
+(run 19), and the kit's extra DRC rules on each (in runs of their own for `sfb_eco` and
+`sfb_eco_m1`). The release run of commit a8e4764 (run 21) built all six revisions again from a
+clean checkout into the same layouts and views, byte for byte, and passed each with SIGNOFF PASS
+under the release bars. The derivative's columns are release 1.2's (runs 13 to 15), whose
+layouts this flow rebuilds byte for byte. Mutants are counted over the twelve runs, as a release
+counts them.
 
 | Target | Limit | `sfb` | `sfb_eco` | `sfb_m1` | `sfb_eco_m1` | `sfb_t8` | `sfb_t8_eco` |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (run 16) | 29 passed (run 17), DRC passed alone | PASS (run 18) | PASS (run 20) | PASS (run 15) | PASS (run 15) |
+| Sign-off verdict, release run | SIGNOFF PASS | PASS (run 21) | PASS (run 21) | PASS (run 21) | PASS (run 21) | PASS (run 21) | PASS (run 21) |
 | Power, typical corner, workload | at most 50 mW | 39.1 mW | 39.1 mW | 39.1 mW | 39.1 mW | 45.1 mW | 45.1 mW |
 | Setup, slow corner, `func` | not below 0 (`sfb`: +0.8 ns) | +1.077 ns | +1.077 ns | +1.077 ns | +1.077 ns | +1.100 ns | +1.100 ns |
 | Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.068 ns | +0.068 ns | +0.068 ns | +0.068 ns | +0.069 ns | +0.069 ns |
@@ -90,13 +92,18 @@ delay-cells`).
 
 Closed:
 
+- Release 1.3 (run 21): `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+  a8e4764 and an empty build folder gave SIGNOFF PASS for all six revisions in 127 minutes. Every
+  hand-off view (84 files) and every final DEF equal those of runs 16 to 20, and the derivative's
+  views, DEF and GDS equal release 1.2's (run 15); the record lists the SHA-256 of each view.
 - `sfb` with spares (run 16): 410 spares in 34 islands on a grid, one beside the ring's
   registers (1.2% of the placed cells), closed again at every target of release 1.1 and signed
   off with SIGNOFF PASS, the kit's extra DRC rules included. The floorplan and scan check holds
   the islands to their grid, mix, keep-outs, ties and chains, and refuses a bad layout for each
   rule; `runs/r16_spares.png` shows the islands.
 - `sfb_eco` on it (run 17): the existing ECO script moved the DAC bus and its 33 port buffers and
-  nothing else; every check passed, DRC (extra rules included) in a run of its own.
+  nothing else; every check passed, DRC (extra rules included) in a run of its own, and the whole
+  run passed in the release run.
 - `sfb_m1` and `sfb_eco_m1` (runs 18 to 20): one plan maps the change onto the same 15 spares of
   both bases and one stage wires them, with no cell added, removed, moved or resized and 40 nets
   routed again. `sfb_m1` passed a whole sign-off run (SIGNOFF PASS, extra DRC rules included),
@@ -122,10 +129,10 @@ Closed:
 
 Open:
 
-- Release 1.3 has no release run yet: `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout and an empty build folder, over all six revisions, is still to be run, so release 1.3
-  is not signed off as one release. `sfb_eco` passed its checks in two runs, not in one whole
-  run.
+- The release run's DRC leaves out the kit's extra rules (the sign-off command's bar for a
+  release of this size). They passed on the same layouts of `sfb`, `sfb_eco`, `sfb_m1` and
+  `sfb_eco_m1` in runs 16 to 20 and on `sfb_t8` in run 13's record, and were never run on
+  `sfb_t8_eco`.
 - The clock tree of `sfb` has 844 cells against release 1.1's target of 750 (`signoff/pending`,
   the project's own key). Under the fanout limit of eight its 207 gates need at least 706 cells
   before any level above the leaves. The derivative's tree has 881 cells for 215 gates.
