@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 8.333 [get_ports clk]
+source constraints/level.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 
 # MODE

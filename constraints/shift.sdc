@@ -1,4 +1,5 @@
 # CLOCKS
+source constraints/level.sdc
 create_clock -name clk -period 50.0 [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 
