@@ -63,8 +63,29 @@ proc share_ties {master_name order} {
         }
     }
     set loads [lsort -dictionary -index 0 $loads]
+
+    # Groups of at most tie_loads loads in that order. Where a level sets a reach, a group also
+    # ends before a load that lies farther than the reach from its first one, so that no tie
+    # spans an empty stretch of a band.
     set size $floorplan(tie_loads)
-    set count [expr {([llength $loads] + $size - 1) / $size}]
+    set reach [expr {$order eq "place" ? $floorplan(tie_reach) * 1000 : 0}]
+    set groups {}
+    set group {}
+    foreach load $loads {
+        if {[llength $group]} {
+            lassign [lindex $group 0] -> -> first_x first_y
+            lassign $load -> -> x y
+            if {[llength $group] == $size || ($reach > 0 && abs($x - $first_x) + abs($y - $first_y) > $reach)} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        lappend group $load
+    }
+    if {[llength $group]} {
+        lappend groups $group
+    }
+    set count [llength $groups]
     set output [[lindex [lmap iterm [[lindex $ties 0] getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getMTerm]
     for {set index 0} {$index < $count} {incr index} {
         if {$index < [llength $ties]} {
@@ -75,7 +96,7 @@ proc share_ties {master_name order} {
             set net [odb::dbNet_create $block "tie_${master_name}_${index}_net"]
             [$tie findITerm [$output getName]] connect $net
         }
-        set group [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+        set group [lindex $groups $index]
         set sum_x 0
         set sum_y 0
         foreach load $group {

@@ -18,6 +18,7 @@ set floorplan(core_size) {2731.68 1353.24}  ;# frozen at RTL freeze; {} derives 
 # Cells that placement adds to the synthesized netlist, priced by the masters that carry them
 set floorplan(tie_master) sg13g2_tiehi
 set floorplan(tie_loads) 8
+set floorplan(tie_reach) 0                ;# um from a placed tie group's first load to any other, 0 for no limit
 set floorplan(hold_master) sg13g2_dlygate4sd3_1
 set floorplan(hold_cells_per_sram_input) 2
 set floorplan(tree_master) sg13g2_buf_4
@@ -91,6 +92,7 @@ set spares(mix) {
     delay sg13g2_dlygate4sd3_1 1
 }
 set spares(ring_mix) {ring_flop sg13g2_sdfrbp_1 2}
+set spares(every_channel) 0              ;# an island in each macro channel that the grid misses
 
 # CLOCK TREE
 set cts(tree_layers) Metal4-Metal5       ;# trunk, H-tree and leaf buffers; register nets route with the signals

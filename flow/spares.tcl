@@ -232,7 +232,16 @@ set ring_width [expr {[tcl::mathfunc::max {*}[lmap row $ring_rows { row_width $r
 lappend keep_outs [list [lindex $ring_origin 0] [lindex $ring_origin 1] \
     [expr {[lindex $ring_origin 0] + $ring_width}] [expr {[lindex $ring_origin 1] + [llength $ring_rows] * $row_height}]]
 
+# An island's box from its origin and rows
+proc island_box {origin rows} {
+    global row_height
+    lassign $origin x1 y1
+    set width [tcl::mathfunc::max {*}[lmap row $rows { row_width $row }]]
+    list $x1 $y1 [expr {$x1 + $width}] [expr {$y1 + [llength $rows] * $row_height}]
+}
+
 set rows [island_rows [island_cells 0]]
+set island_boxes {}
 set pitch_x [expr {($core_x2 - $core_x1) / $spares(columns)}]
 set pitch_y [expr {($core_y2 - $core_y1) / $spares(rows)}]
 for {set row 0} {$row < $spares(rows)} {incr row} {
@@ -245,6 +254,35 @@ for {set row 0} {$row < $spares(rows)} {incr row} {
             continue
         }
         build_island [format "c%dr%d" $column $row] {*}$origin $rows
+        lappend island_boxes [island_box $origin $rows]
+        incr island_count
+    }
+}
+
+# CHANNEL ISLANDS
+# A level may ask for an island in every macro channel that the grid leaves without one. It
+# stands at the middle of the channel's placement region, named for the channel.
+if {$spares(every_channel)} {
+    foreach group [$block getGroups] {
+        if {![regexp {^channel_(input\d+|pair\d+|coarse)$} [$group getName] -> channel]} continue
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        set x1 [expr {double([$box xMin]) / $dbu}]
+        set y1 [expr {double([$box yMin]) / $dbu}]
+        set x2 [expr {double([$box xMax]) / $dbu}]
+        set y2 [expr {double([$box yMax]) / $dbu}]
+        set held 0
+        foreach island $island_boxes {
+            lassign $island ix1 iy1 ix2 iy2
+            if {$ix1 < $x2 && $x1 < $ix2 && $iy1 < $y2 && $y1 < $iy2} { set held 1 }
+        }
+        if {$held} continue
+        set origin [island_origin [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $rows]
+        if {$origin eq ""} {
+            error "no room for a spare island in the middle of channel $channel"
+        }
+        puts [format "Spares: channel %s gets an island at (%.0f, %.0f) um" $channel {*}$origin]
+        build_island $channel {*}$origin $rows
+        lappend island_boxes [island_box $origin $rows]
         incr island_count
     }
 }
