@@ -6,21 +6,35 @@ TOP := woad_sfb
 # is set here once, and reaches synthesis, the equivalence reference, every simulation of the
 # project's checks and, by a check, the define of the level's design file. The ECO revision of a
 # level is built from that level's routed database.
-LEVELS := sfb sfb_t8
+LEVELS := sfb sfb_t8 sfb_135
 TAPS_sfb := 6
 TAPS_sfb_t8 := 8
+TAPS_sfb_135 := 6
 SRAMS_sfb := 11
 SRAMS_sfb_t8 := 13
+SRAMS_sfb_135 := 11
 DESIGN_FILE_sfb := design.json
 DESIGN_FILE_sfb_t8 := designs/sfb_t8.json
+DESIGN_FILE_sfb_135 := designs/sfb_135.json
 CASES_sfb := tests/cases
 CASES_sfb_t8 := tests/cases/t8
+CASES_sfb_135 := tests/cases
 LEVEL_SETTINGS_sfb :=
 LEVEL_SETTINGS_sfb_t8 := flow/sfb_t8.tcl
+LEVEL_SETTINGS_sfb_135 := flow/sfb_135.tcl
+# The speed grade's core period and crossing bound reach the constraints through the
+# environment, in synthesis, layout and the project's timing checks alike.
+CORE_PERIOD_sfb := 8.333
+CORE_PERIOD_sfb_t8 := 8.333
+CORE_PERIOD_sfb_135 := 7.407
+CROSSING_BOUND_sfb := 8.0
+CROSSING_BOUND_sfb_t8 := 8.0
+CROSSING_BOUND_sfb_135 := 7.0
 # Nets that the metal-only revisions tap keep their names and drivers through synthesis. The
 # derivative has no metal revision and keeps the netlist of its release.
 KEEP_NETS_sfb := u_input/bin_enabled u_scheduler/clear u_ring/read_load u_ring/status_start u_ring/status_capture
 KEEP_NETS_sfb_t8 :=
+KEEP_NETS_sfb_135 :=
 ifeq ($(filter $(DESIGN),$(LEVELS)),)
 $(error DESIGN=$(DESIGN) is no level; the levels are $(LEVELS))
 endif
@@ -36,6 +50,8 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_LEVEL_SETTINGS := $(LEVEL_SETTINGS)
 SETTINGS_ARGS := $(addprefix --settings ,flow/settings.tcl $(LEVEL_SETTINGS))
 export SYNTH_KEEP_NETS := $(KEEP_NETS_$(DESIGN))
+export SFB_CORE_PERIOD := $(CORE_PERIOD_$(DESIGN))
+export SFB_CROSSING_BOUND := $(CROSSING_BOUND_$(DESIGN))
 
 include tools/tools.mk
 include tools/checks.mk
@@ -43,7 +59,7 @@ include tools/checks.mk
 RTL := rtl/sfb_pkg.sv $(filter-out rtl/sfb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDES := $(wildcard rtl/*.svh)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/load.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(FLOW_HOOKS) $(CONSTRAINTS)
+FLOW_COMMON := flow/load.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(FLOW_HOOKS) $(CONSTRAINTS) $(BUILD)/parameters.txt
 STAGES := floorplan scan pdn place_global scan_stitch place_detail cts repair_timing route_global route_detail clock_trim hold_repair final
 
 # A stage depends on the content of its inputs, not on their dates: each input has a stamp that
@@ -65,7 +81,7 @@ FORCE:
 # SYNTHESIS
 # The parameter file changes only when TAPS or the kept nets do, so that a new value rebuilds the
 # design.
-PARAMETERS := TAPS $(TAPS)$(if $(SYNTH_KEEP_NETS), KEEP $(SYNTH_KEEP_NETS))
+PARAMETERS := TAPS $(TAPS)$(if $(SYNTH_KEEP_NETS), KEEP $(SYNTH_KEEP_NETS)) PERIOD $(SFB_CORE_PERIOD) BOUND $(SFB_CROSSING_BOUND)
 $(BUILD)/parameters.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "$(PARAMETERS)" | cmp -s - $@ || echo "$(PARAMETERS)" > $@
@@ -173,6 +189,23 @@ test-check-floorplan:
 	@grep -qF "the level has no spares, but the layout holds 17 spare_* cells" $(BUILD)/check_floorplan_bad_t8.txt \
 	    || { echo "check_floorplan missed the spare cells of a level without spares"; exit 1; }
 	@echo "check_floorplan rejected spare cells in a level without spares"
+	@if python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/bad_channels.def --chains $(FLOORPLAN_CASE)/bad_chains.txt \
+	        --settings flow/settings.tcl --settings flow/sfb_135.tcl > $(BUILD)/check_floorplan_channels.txt; then \
+	    echo "check_floorplan passed macro channels without a spare island in a level that asks for one in each"; exit 1; \
+	fi
+	@while read -r fault; do \
+	    grep -qxF -- "$$fault" $(BUILD)/check_floorplan_channels.txt || { echo "check_floorplan missed: $$fault"; exit 1; }; \
+	done < $(FLOORPLAN_CASE)/channel_faults.txt
+	@test "$$(grep -c 'holds no spare island' $(BUILD)/check_floorplan_channels.txt)" = 2 \
+	    || { echo "check_floorplan faulted other channels than the two without an island"; exit 1; }
+	@! grep -q "is not named spare_" $(BUILD)/check_floorplan_channels.txt \
+	    || { echo "check_floorplan refused the names of the channel islands"; exit 1; }
+	@python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/bad_channels.def --chains $(FLOORPLAN_CASE)/bad_chains.txt \
+	    --settings flow/settings.tcl > $(BUILD)/check_floorplan_channels_base.txt || true
+	@grep -qF "note  2 of 4 macro channels hold no spare island" $(BUILD)/check_floorplan_channels_base.txt \
+	    && ! grep -q "holds no spare island" $(BUILD)/check_floorplan_channels_base.txt \
+	    || { echo "check_floorplan did not list the two channels as not held in a level that does not ask for them"; exit 1; }
+	@echo "check_floorplan rejected the channels without a spare island, and only listed them where the level does not ask"
 
 # The clock trees of a stage, held to the specification's insertion and skew at both corners.
 CLOCK_STAGE ?= final
@@ -221,9 +254,23 @@ METAL_SIGNOFF_sfb := m1-signoff eco-m1-signoff
 signoff-level: signoff-base eco-signoff $(METAL_SIGNOFF_$(DESIGN))
 signoff-base: SCAN_STAGE = final
 signoff-base: XCHECK_STAGE = final
+# A speed grade's views are also held to its reference level's.
+LEVEL_CHECKS_sfb_135 := check-abstract test-check-abstract-moved
+ECO_LEVEL_CHECKS_sfb_135 := check-eco-abstract
 signoff-base: gds check-floorplan check-routed check-clock-tree test-check-floorplan test-check-clock-tree $(EXTRA_CHECKS) \
-    handoff-checks
+    handoff-checks $(LEVEL_CHECKS_$(DESIGN))
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# ENDPOINT CLASSES
+# The worst setup and hold path of each class of endpoint at a stage (SRAM reads by macro size,
+# SRAM inputs, units, ports and crossings), with the endpoints under 0 and 0.1 ns of slack.
+CLASS_STAGE ?= route_global
+.PHONY: endpoint-classes
+endpoint-classes: $(call checkpoint,$(CLASS_STAGE)) flow/endpoint_classes.tcl
+	@FLOW_CLASS_STAGE=$(CLASS_STAGE) FLOW_CLASS_TABLE=$(BUILD)/$(CLASS_STAGE)/classes.tsv \
+	    $(call layout,flow/endpoint_classes.tcl) > $(BUILD)/$(CLASS_STAGE)/classes.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(CLASS_STAGE)/classes.log; rm -f $(BUILD)/$(CLASS_STAGE)/classes.tsv; exit 1)
+	@column -t -s "$$(printf '\t')" $(BUILD)/$(CLASS_STAGE)/classes.tsv
 
 # POWER SPLIT
 # The sign-off power run's table of every instance, split into clock network, registers,
@@ -325,6 +372,7 @@ PICTURE_DIR := $(BUILD)/$(PICTURE_STAGE)
 PICTURE_STATE := $(if $(filter final,$(PICTURE_STAGE)),routed,placed)
 SPARE_PICTURE_sfb := $(PICTURE_DIR)/$(TOP)_spares.png
 SPARE_PICTURE_sfb_t8 :=
+SPARE_PICTURE_sfb_135 := $(PICTURE_DIR)/$(TOP)_spares.png
 PICTURES := $(PICTURE_DIR)/$(TOP)_units.png $(PICTURE_DIR)/$(TOP)_congestion.png $(SPARE_PICTURE_$(DESIGN))
 .PHONY: pictures
 pictures: $(PICTURES)
@@ -442,7 +490,7 @@ check-eco-changes: $(ECO_DB)
 # a clock gate swapped for a latch and 1,500 more cells moved by a site, each for its own reason.
 ECO_CASE := tests/cases/eco
 # The bad pin orders' faults name pin places, which scale with the level's die.
-ECO_PLAN_FAULTS := $(ECO_CASE)/expected_plan_faults$(if $(filter sfb,$(DESIGN)),,_$(DESIGN)).txt
+ECO_PLAN_FAULTS := $(ECO_CASE)/expected_plan_faults$(if $(filter sfb sfb_135,$(DESIGN)),,_$(DESIGN)).txt
 ECO_BAD := $(ECO_BUILD)/changes-bad
 test-check-eco-changes: $(ECO_DB)
 	@mkdir -p $(ECO_BAD)
@@ -491,12 +539,13 @@ eco-checks: eco check-eco-routed test-check-eco-floorplan check-eco-clock-tree c
 eco-handoff: $(ECO_GDS) flow/handoff.tcl
 	$(call handoff_views,$(ECO_BUILD),constraints/eco/func.sdc)
 
-eco-signoff: eco eco-checks eco-handoff-checks
+eco-signoff: eco eco-checks eco-handoff-checks $(ECO_LEVEL_CHECKS_$(DESIGN))
 	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The south-east corner with the output stage and the moved pins, in few colours to keep it small.
 ECO_IMAGE_AREA_sfb := 1950 0 2752 700
 ECO_IMAGE_AREA_sfb_t8 := 2116 0 2918 700
+ECO_IMAGE_AREA_sfb_135 := 1950 0 2752 700
 ECO_IMAGE_AREA ?= $(ECO_IMAGE_AREA_$(DESIGN))
 eco-image: $(ECO_BUILD)/final/$(TOP).png
 $(ECO_BUILD)/final/$(TOP).png: $(ECO_DB) eco/image.tcl
@@ -895,6 +944,69 @@ test-check-timing-model: check-timing-model
 	    $(EDITED_MODEL)/check.txt || { echo "check_timing_model missed the edited arc"; exit 1; }
 	@[ "$$(grep -c '^FAIL' $(EDITED_MODEL)/check.txt)" = 1 ] || { echo "check_timing_model failed another port"; exit 1; }
 	@echo "check_timing_model rejected the edited arc at in_valid"
+
+# ABSTRACT OF A LEVEL
+# A speed grade is a drop-in for its reference level, so its abstract holds the reference's:
+# the same outline and pins, every pin shape where the reference has it, the supply straps
+# included. The obstructions follow the routing and are not compared. The ECO revision is held
+# to the reference's ECO revision. The reference's views are written first where they are missing.
+ABSTRACT_REFERENCE_sfb_135 := sfb
+ABSTRACT_REFERENCE := build/$(ABSTRACT_REFERENCE_$(DESIGN))
+ABSTRACT_CASE := tests/cases/abstract
+ABSTRACT_CHECK := $(BUILD)/abstract_check
+.PHONY: check-abstract check-eco-abstract test-check-abstract-fails test-check-abstract-moved
+check-abstract:
+	@test -n "$(ABSTRACT_REFERENCE_$(DESIGN))" || { echo "$(DESIGN) has no reference level"; exit 1; }
+	@test -f $(ABSTRACT_REFERENCE)/handoff/$(TOP).lef \
+	    || $(MAKE) --no-print-directory DESIGN=$(ABSTRACT_REFERENCE_$(DESIGN)) handoff
+	python3 scripts/check_abstract.py --reference $(ABSTRACT_REFERENCE)/handoff/$(TOP).lef \
+	    --abstract $(BUILD)/handoff/$(TOP).lef
+check-eco-abstract:
+	@test -n "$(ABSTRACT_REFERENCE_$(DESIGN))" || { echo "$(DESIGN) has no reference level"; exit 1; }
+	@test -f $(ABSTRACT_REFERENCE)_eco/handoff/$(TOP).lef \
+	    || $(MAKE) --no-print-directory DESIGN=$(ABSTRACT_REFERENCE_$(DESIGN)) eco-handoff
+	python3 scripts/check_abstract.py --reference $(ABSTRACT_REFERENCE)_eco/handoff/$(TOP).lef \
+	    --abstract $(ECO_BUILD)/handoff/$(TOP).lef
+
+# The abstract check must pass the reference of its cases, and reject a copy with out_data[3] one
+# pin pitch east and a copy without scan_in[0], each for its own reason.
+test-check-abstract-fails:
+	@rm -rf $(ABSTRACT_CHECK)/cases && mkdir -p $(ABSTRACT_CHECK)/cases
+	@python3 scripts/check_abstract.py --reference $(ABSTRACT_CASE)/reference.lef --abstract $(ABSTRACT_CASE)/reference.lef \
+	    > $(ABSTRACT_CHECK)/cases/reference.txt || { cat $(ABSTRACT_CHECK)/cases/reference.txt; \
+	    echo "check_abstract failed the reference of its cases"; exit 1; }
+	@for case in moved_pin missing_pin; do \
+	    if python3 scripts/check_abstract.py --reference $(ABSTRACT_CASE)/reference.lef --abstract $(ABSTRACT_CASE)/$$case.lef \
+	            > $(ABSTRACT_CHECK)/cases/$$case.txt; then \
+	        echo "check_abstract passed $(ABSTRACT_CASE)/$$case.lef"; exit 1; \
+	    fi; \
+	    grep -q '^FAIL' $(ABSTRACT_CHECK)/cases/$$case.txt || { echo "check_abstract gave no reason for $$case"; exit 1; }; \
+	done
+	@cat $(ABSTRACT_CHECK)/cases/moved_pin.txt $(ABSTRACT_CHECK)/cases/missing_pin.txt > $(ABSTRACT_CHECK)/cases/bad.txt
+	@while read -r fault; do \
+	    grep -qxF -- "$$fault" $(ABSTRACT_CHECK)/cases/bad.txt || { echo "check_abstract missed: $$fault"; exit 1; }; \
+	done < $(ABSTRACT_CASE)/expected_faults.txt
+	@[ "$$(grep -c '^FAIL' $(ABSTRACT_CHECK)/cases/bad.txt)" = "$$(wc -l < $(ABSTRACT_CASE)/expected_faults.txt)" ] \
+	    || { echo "check_abstract failed for a reason that was not expected"; exit 1; }
+	@echo "check_abstract rejected the bad abstracts for all $$(wc -l < $(ABSTRACT_CASE)/expected_faults.txt) expected reasons"
+
+# The abstract check must fail on a copy of this level's abstract with one pin moved by a pin
+# pitch along its edge, and on that pin alone.
+ABSTRACT_MOVED := $(ABSTRACT_CHECK)/moved
+ABSTRACT_MOVED_PIN := out_data[3]
+test-check-abstract-moved:
+	@rm -rf $(ABSTRACT_MOVED) && mkdir -p $(ABSTRACT_MOVED)
+	@python3 $(ABSTRACT_CASE)/move_pin.py $(BUILD)/handoff/$(TOP).lef $(ABSTRACT_MOVED)/$(TOP).lef \
+	    --pin '$(ABSTRACT_MOVED_PIN)' --distance 9.6
+	@if python3 scripts/check_abstract.py --reference $(BUILD)/handoff/$(TOP).lef --abstract $(ABSTRACT_MOVED)/$(TOP).lef \
+	        > $(ABSTRACT_MOVED)/check.txt; then \
+	    echo "check_abstract passed an abstract with $(ABSTRACT_MOVED_PIN) moved"; exit 1; \
+	fi
+	@grep '^FAIL' $(ABSTRACT_MOVED)/check.txt || { cat $(ABSTRACT_MOVED)/check.txt; exit 1; }
+	@grep -qF 'FAIL pin $(ABSTRACT_MOVED_PIN) on Metal2 moved by (9.6, 0) um from' $(ABSTRACT_MOVED)/check.txt \
+	    || { echo "check_abstract missed the move of $(ABSTRACT_MOVED_PIN)"; exit 1; }
+	@[ "$$(grep -c '^FAIL' $(ABSTRACT_MOVED)/check.txt)" = 1 ] || { echo "check_abstract failed another pin"; exit 1; }
+	@echo "check_abstract rejected the abstract with $(ABSTRACT_MOVED_PIN) moved, and no other pin"
 
 clean:
 	rm -rf $(BUILD)
