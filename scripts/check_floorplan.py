@@ -18,7 +18,7 @@ EAST_COLUMN_CLEARANCE_UM = 40.0
 UTILIZATION_TOLERANCE = 0.03
 SPARE_SHARE = (0.005, 0.015)
 RING_ISLAND_REACH_UM = 100.0
-SPARE_NAME = re.compile(r"^spare_(ring|c(\d+)r(\d+))_(\w+?)_(\d+)$")
+SPARE_NAME = re.compile(r"^spare_(ring|c(\d+)r(\d+)|input\d+|pair\d+|coarse)_(\w+?)_(\d+)$")
 TIES = {"tielo": ("sg13g2_tielo", "L_LO"), "tiehi": ("sg13g2_tiehi", "L_HI")}
 TREE_BUFFER = re.compile(r"^clk_(trunk_|h)")
 SCAN_PATH_CELLS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
@@ -183,6 +183,7 @@ class Check:
     def __init__(self):
         self.faults = []
         self.passed = []
+        self.notes = []
 
     def require(self, condition, passed, fault):
         if condition:
@@ -207,6 +208,34 @@ def macro_boxes(layout, sizes):
 
 def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def macro_channels(layout, boxes, halo):
+    """The channels that a macro's pins face across to the next macro of its column, whether that
+    macro faces back (a pair at N over FS) or turns its back (the coarse buffer under its column):
+    the upper and lower macro and the channel's box in um, a halo off each."""
+    units = layout.units
+    channels = {}
+    for name, box in boxes.items():
+        side = PIN_EDGE.get(layout.components[name]["orient"])
+        if side is None:
+            continue
+        column = [(other, other_box) for other, other_box in boxes.items()
+                  if other != name and box[0] < other_box[2] and other_box[0] < box[2]]
+        if side == "top":
+            ahead = [(other_box[1], other) for other, other_box in column if other_box[1] >= box[3]]
+            if not ahead:
+                continue
+            upper, lower = min(ahead)[1], name
+        else:
+            ahead = [(-other_box[3], other) for other, other_box in column if other_box[3] <= box[1]]
+            if not ahead:
+                continue
+            upper, lower = name, min(ahead)[1]
+        top, bottom = boxes[upper], boxes[lower]
+        channels[(upper, lower)] = (max(top[0], bottom[0]) / units, bottom[3] / units + halo,
+                                    min(top[2], bottom[2]) / units, top[1] / units - halo)
+    return channels
 
 
 def check_utilization(check, layout, sizes, settings):
@@ -692,8 +721,36 @@ def check_spares(check, layout, sizes, pins, boxes, core, settings, chains, used
             if abs(centre[0] - point[0]) > (box[2] - box[0]) / 2 or abs(centre[1] - point[1]) > (box[3] - box[1]) / 2:
                 faults.append(f"island {island} is centred at ({centre[0]:.1f}, {centre[1]:.1f}) um, more than half an island "
                               f"from its grid point ({point[0]:.1f}, {point[1]:.1f})")
-    settle(check, faults, f"{len(islands) - ('ring' in islands)} islands centred on {clear} clear grid points of {columns * rows}, "
+    grid_islands = sum(1 for island in islands if re.match(r"^c\d+r\d+$", island))
+    settle(check, faults, f"{grid_islands} islands centred on {clear} clear grid points of {columns * rows}, "
                           f"on the rows and site grid")
+
+    # Channels
+    every_channel = settings.get("spares.every_channel")
+    channels = macro_channels(layout, boxes, halo)
+    held_boxes = [box for island, box in island_box.items() if island != "ring"]
+    empty = [(upper, lower, box) for (upper, lower), box in sorted(channels.items(), key=lambda item: (item[1][0], -item[1][1]))
+             if not any(overlaps(box, island) for island in held_boxes)]
+
+    def channel(upper, lower, box):
+        return (f"{upper} at {layout.components[upper]['orient']} over {lower} at {layout.components[lower]['orient']}, "
+                f"({box[0]:.1f}, {box[1]:.1f}) to ({box[2]:.1f}, {box[3]:.1f}) um")
+
+    if every_channel not in ("0", "1"):
+        check.faults.append(f"the settings give spares(every_channel) as {every_channel or 'nothing'}, not 0 or 1, "
+                            f"so the macro channels cannot be judged")
+    elif every_channel == "1" and not channels:
+        check.faults.append("the settings ask for an island in every macro channel, but the layout has no two macros "
+                            "of a column with pins facing across a gap")
+    elif every_channel == "1":
+        settle(check, [f"the channel of {channel(*item)}, holds no spare island" for item in empty],
+               f"every macro channel ({len(channels)}) holds a spare island")
+    elif empty:
+        check.notes.append(f"{len(empty)} of {len(channels)} macro channels hold no spare island, which the level does not "
+                           f"ask for (spares(every_channel) 0): {'; '.join(channel(*item) for item in empty)}")
+    else:
+        check.notes.append(f"every macro channel ({len(channels)}) holds a spare island, though the level does not ask for it "
+                           f"(spares(every_channel) 0)")
 
     # Ring island
     ring_registers = [name for name, component in layout.components.items()
@@ -867,6 +924,8 @@ def main():
     if arguments.verbose:
         for line in check.passed:
             print(f"ok    {line}")
+    for line in check.notes:
+        print(f"note  {line}")
     for line in check.faults:
         print(f"FAIL  {line}")
     print(f"{len(check.passed)} passed, {len(check.faults)} failed")

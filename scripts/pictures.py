@@ -53,7 +53,7 @@ OVERFLOW = "#1f3cff"
 NO_TRACKS = "#cfcfcf"
 
 # SPARE MAP
-SPARE = re.compile(r"^spare_(ring|c\d+r\d+)_(\w+?)_\d+$")
+SPARE = re.compile(r"^spare_(ring|c\d+r\d+|input\d+|pair\d+|coarse)_(\w+?)_\d+$")
 SPARE_COLOUR = "#e0301e"
 SPARE_TIE_COLOUR = "#7a1016"
 ISLAND_COLOUR = "#b8000a"
