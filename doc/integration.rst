@@ -369,6 +369,14 @@ the base within 1 ps (modulator inputs +3.297 ns, DAC bus +3.948 ns at the slow 
 Change and masks
 ~~~~~~~~~~~~~~~~
 
+``sfb`` was synthesized and placed for this change. Five of its nets keep their names and
+drivers through synthesis and layout (``KEEP_NETS_sfb`` in the Makefile: ``u_input/bin_enabled``,
+``u_scheduler/clear``, ``u_ring/read_load``, ``u_ring/status_start`` and
+``u_ring/status_capture``), so the metal revisions tap a base that was prepared for them. A later
+metal-only change of ``sfb`` can tap only what the released netlist holds: a signal that synthesis
+merged into other logic or renamed has no net for a spare to join, and such a change needs new
+base masks. The speed grade keeps no net for a known change.
+
 ``make m1`` and ``make eco-m1`` run ``eco/plan_spares.py`` on each routed base and then
 ``eco/apply_spares.tcl``. The plan finds the nets and registers that the change joins by name
 (the nets that synthesis and layout keep for it, and the registers), picks the nearest free spare
