@@ -125,7 +125,7 @@ endef
 $(eval $(call stage_rule,floorplan,$(BUILD)/synth/$(TOP).v flow/pin_order.txt))
 $(eval $(call stage_rule,scan,$(call checkpoint,floorplan)))
 $(eval $(call stage_rule,pdn,$(call checkpoint,scan)))
-$(eval $(call stage_rule,place_global,$(call checkpoint,pdn)))
+$(eval $(call stage_rule,place_global,$(call checkpoint,pdn) flow/spares.tcl))
 $(eval $(call stage_rule,scan_stitch,$(call checkpoint,place_global)))
 $(eval $(call stage_rule,place_detail,$(call checkpoint,scan_stitch)))
 $(eval $(call stage_rule,cts,$(call checkpoint,place_detail) flow/trees.tcl))

@@ -260,8 +260,9 @@ for {set row 0} {$row < $spares(rows)} {incr row} {
 }
 
 # CHANNEL ISLANDS
-# A level may ask for an island in every macro channel that the grid leaves without one. It
-# stands at the middle of the channel's placement region, named for the channel.
+# A level may ask for an island in every macro channel that the grid leaves without one, named
+# for the channel. It stands at the channel's mid-height, on the grid column nearest the
+# channel's middle, so that it keeps off the H-tree's columns as the grid's islands do.
 if {$spares(every_channel)} {
     foreach group [$block getGroups] {
         if {![regexp {^channel_(input\d+|pair\d+|coarse)$} [$group getName] -> channel]} continue
@@ -276,7 +277,12 @@ if {$spares(every_channel)} {
             if {$ix1 < $x2 && $x1 < $ix2 && $iy1 < $y2 && $y1 < $iy2} { set held 1 }
         }
         if {$held} continue
-        set origin [island_origin [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $rows]
+        set column [expr {round((($x1 + $x2) / 2 - $core_x1) / $pitch_x - 0.5)}]
+        set x [expr {$core_x1 + ($column + 0.5) * $pitch_x}]
+        if {$x < $x1 || $x > $x2} {
+            error "no grid column crosses channel $channel"
+        }
+        set origin [island_origin $x [expr {($y1 + $y2) / 2}] $rows]
         if {$origin eq ""} {
             error "no room for a spare island in the middle of channel $channel"
         }
