@@ -291,3 +291,42 @@ faults were shown.
        plan that the decision uses. The strobe row, the clear list and the ring reset row of the
        interface notes take bit 9, and bits 31:28 read the revision at all times.
      - The status testbench's strobe cases in both directions (``make status-bench``)
+
+Speed grade
+-----------
+
+The plan of the 135 MHz speed grade ``sfb_135``, first written for 140 MHz, was read the same way,
+with the locked limits and the released project. Two faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - The 512x32 read budget was 0.12 ns optimistic, so 140 MHz could not close. The plan took
+       7.45 ns of period and lead from run 6's coarse read, whose clock arrivals already held a
+       lead of about 0.26 to 0.30 ns, so the lead was counted twice. The measured input-bank reads
+       of runs 9, 13 and 16 need about 7.55 to 7.59 ns, and at 7.142 ns with a 0.40 ns lead the
+       read fails by about 0.03 ns.
+     - High
+     - The read budget is taken from the measured input-bank read (about 7.58 ns), and the grade
+       is set where today's lead windows hold it: 135 MHz, about +0.13 ns at the 0.30 ns floor.
+     - The grade's trial at global route, which reports the SRAM read class with each 512x32
+       macro's worst read and the clock check's leads (run 22), and setup of the read paths in the
+       whole sign-off runs of both grade revisions (runs 23 and 24)
+   * - R23
+     - The skew budget of a larger lead added up to exactly the 0.6 ns limit (a 0.45 ns lead and
+       0.15 ns among the flops), and the flops have not spread less than 0.378 ns since release
+       1.1. Release 1.0's tighter spread came with 1,433 tree cells and 21.95 mW of clock network,
+       which at 140 MHz would have broken the power goal.
+     - Medium
+     - The grade keeps the base's tree plan and its lead windows, and the clock network's power is
+       measured on the first tree and added to the estimate before any RTL work.
+     - The project's clock check on the grade (insertion, skew and each lead over every sink,
+       runs 22 and 23), the first tree's clock power in run 22's record, and the power split of
+       the grade's whole run (run 23)
