@@ -45,17 +45,24 @@ proc class_pins {name spec} {
     return $pins
 }
 
-# The worst path of a set of endpoints, as slack, start, end and, for an SRAM read, the lead of
-# the macro's clock over the flop's.
-proc worst_path {pins delay {from {}}} {
-    set arguments [list -path_delay $delay -group_path_count 1 -sort_by_slack]
-    if {[llength $pins]} { lappend arguments -to $pins }
-    if {[llength $from]} { lappend arguments -from $from }
-    set paths [find_timing_paths {*}$arguments]
+# The worst of the paths that find_timing_paths selects by its arguments, as slack, start and end
+proc worst_path_of {arguments} {
+    set paths [find_timing_paths {*}$arguments -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} { return {} }
     set path [lindex $paths 0]
     list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
         [get_full_name [get_property $path endpoint]]
+}
+
+proc worst_path {pins delay {from {}}} {
+    set arguments [list -path_delay $delay]
+    if {[llength $pins]} { lappend arguments -to $pins }
+    if {[llength $from]} { lappend arguments -from $from }
+    worst_path_of $arguments
+}
+
+proc slack_text {slack} {
+    expr {$slack eq "" ? "-" : [format %.3f $slack]}
 }
 
 proc count_below {pins delay limit} {
@@ -77,7 +84,7 @@ foreach {name spec} $classes {
         lassign [worst_path $class_list $delay] slack start end
         puts $channel [join [list $name [expr {$delay eq "max" ? "setup" : "hold"}] [llength $class_list] \
             [count_below $class_list $delay 0.0] [count_below $class_list $delay 0.1] \
-            [expr {$slack eq "" ? "-" : [format %.3f $slack]}] $start $end] "\t"]
+            [slack_text $slack] $start $end] "\t"]
     }
 }
 
@@ -85,33 +92,16 @@ foreach {name spec} $classes {
 foreach {name side} {inputs -from outputs -to} {
     set ports [expr {$name eq "inputs" ? [all_inputs] : [all_outputs]}]
     foreach delay {max min} {
-        set paths [find_timing_paths $side $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
-        set slack -
-        set start -
-        set end -
-        if {[llength $paths]} {
-            set path [lindex $paths 0]
-            set slack [format %.3f [get_property $path slack]]
-            set start [get_full_name [get_property $path startpoint]]
-            set end [get_full_name [get_property $path endpoint]]
-        }
-        puts $channel [join [list ports_$name [expr {$delay eq "max" ? "setup" : "hold"}] [llength $ports] - - $slack $start $end] "\t"]
+        lassign [worst_path_of [list $side $ports -path_delay $delay]] slack start end
+        puts $channel [join [list ports_$name [expr {$delay eq "max" ? "setup" : "hold"}] [llength $ports] - - \
+            [slack_text $slack] $start $end] "\t"]
     }
 }
 
 # Crossings between the two clocks, bounded by set_max_delay
 foreach {from to} {ring_clk clk clk ring_clk} {
-    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -group_path_count 1 -sort_by_slack]
-    set slack -
-    set start -
-    set end -
-    if {[llength $paths]} {
-        set path [lindex $paths 0]
-        set slack [format %.3f [get_property $path slack]]
-        set start [get_full_name [get_property $path startpoint]]
-        set end [get_full_name [get_property $path endpoint]]
-    }
-    puts $channel [join [list crossing_${from}_to_$to setup - - - $slack $start $end] "\t"]
+    lassign [worst_path_of [list -from [get_clocks $from] -to [get_clocks $to] -path_delay max]] slack start end
+    puts $channel [join [list crossing_${from}_to_$to setup - - - [slack_text $slack] $start $end] "\t"]
 }
 
 # SRAM READS
@@ -123,7 +113,7 @@ foreach inst [get_cells -hierarchical *] {
     set name [get_full_name $inst]
     set wrapper [join [lrange [split $name .] 0 end-2] .]
     lassign [worst_path [get_pins -hierarchical $wrapper.read_data*/D -quiet] max [get_cells $name]] slack
-    puts $channel [format "%s\t%s" $name [expr {$slack eq "" ? "-" : [format %.3f $slack]}]]
+    puts $channel [format "%s\t%s" $name [slack_text $slack]]
 }
 close $channel
 puts "ENDPOINT CLASSES written to $output"
