@@ -259,6 +259,7 @@ global_placement -timing_driven -density $place(density)
 # Ties now regroup by place, next to their loads, and repair keeps them as they are.
 set shared [lmap master {sg13g2_tiehi sg13g2_tielo} { share_ties $master place }]
 puts "Ties regrouped by place: [join $shared { and }]"
+global_connect
 foreach inst [$block getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set_dont_touch [get_cells [$inst getName]]
