@@ -17,6 +17,24 @@ sfb,setup_slack_ns,1.077
 sfb,synth_cells,29974
 sfb,timed_endpoints,20389
 sfb,wire_length_um,2.08692e+06
+sfb_135,bench_cycles,9617
+sfb_135,bench_latency_cycles,46
+sfb_135,bench_output_samples,3384
+sfb_135,bench_window_cycles,6768
+sfb_135,cell_area_um2,586483
+sfb_135,core_area_um2,3.69662e+06
+sfb_135,cycles_per_output,2
+sfb_135,die_area_um2,3.78631e+06
+sfb_135,excepted_endpoints,352
+sfb_135,exceptions,11
+sfb_135,hold_slack_ns,0.06959
+sfb_135,max_delays_ns,7
+sfb_135,period_ns,7.407
+sfb_135,power_mw,43.2988
+sfb_135,setup_slack_ns,0.137134
+sfb_135,synth_cells,30244
+sfb_135,timed_endpoints,20397
+sfb_135,wire_length_um,2.10053e+06
 sfb_eco,bench_cycles,9379
 sfb_eco,bench_latency_cycles,46
 sfb_eco,bench_output_samples,3384
