@@ -672,3 +672,87 @@ Each of the derivative's own values keeps its release 1.2 layout, and the base's
 settings were tried on the derivative in runs 12 and 13 and left skew over 0.6 ns there. Their
 move to one value for both levels would need the derivative's layout to change, which release 1.3
 does not ask for.
+
+Speed grade
+-----------
+
+The 135 MHz grade ``sfb_135`` takes the base's floorplan as it stands: the frozen core of
+2731.68 x 1353.24 um, the macro places, the channels, the ECO window, the pins in their order and
+the power grid. Its flow reads ``flow/sfb_135.tcl`` after the base's settings. The abstract check
+(``make DESIGN=sfb_135 check-abstract``, ``scripts/check_abstract.py``) holds the grade's abstract
+to that of ``sfb``: the outline and each of the 97 pins with its direction, use, layer, shape and
+place, the supply straps included. A copy of the grade's abstract with ``out_data[3]`` moved by
+one pin pitch fails it on that pin alone (``make DESIGN=sfb_135 test-check-abstract-moved``), and
+so do the small committed cases of a moved and a missing pin (``make
+test-check-abstract-fails``). The ECO revision's abstract is held to that of ``sfb_eco`` in the
+same way.
+
+Spare islands
+~~~~~~~~~~~~~
+
+The grade carries the base's grid and mix of spares, and an island in every macro channel. The
+grid misses input channel 1 and the coarse channel, because their grid points lie within 10 um of
+a halo, so the grade adds one island in each (``spares(every_channel)``). A channel island stands
+at its channel's mid-height on the grid column nearest the channel's middle, halfway between two
+H-tree columns as the grid's islands are. At the channel's middle the island of input channel 1
+stood on the H-tree buffer ``clk_h4_1`` (run 22). The grade thus holds 434 spares and 144 spare
+ties in 36 islands, 1.19% of its 36,318 placed cells. The floorplan check finds the six macro
+channels from the macros' places and orientations and holds the grade to an island in each. For
+``sfb`` it lists the two empty channels as not held, since the released base stays as it is.
+
+Tie cells
+~~~~~~~~~
+
+Placement regroups the tie cells' loads in eights along a serpentine through 30 um bands. In the
+grade's first trial one band held seven write-data flops of tap bank 5 and a tied pin of input
+bank 2, 2.3 mm apart, on one tie (0.80 ns of transition against the pin's 0.60 ns). In the grade
+a group ends before a load more than 200 um from its first (``floorplan(tie_reach)``), which
+takes 388 low and 326 high ties.
+
+Clock tree and SRAM leads
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built by the base's plan and settings. The 512x32 read sets the grade, and its margin
+grows with the macro's lead over its read flops, so the tree aims the 512x32 leads at 0.345 ns and
+the clock trim holds them to 0.33 to 0.36 ns where the skew allows. After routing and the trim
+the routed block reads 2.041 ns of insertion and 0.498 ns of skew over every sink at the slow
+corner, with the 512x32 leads at 0.319 to 0.365 ns and the 256x32 leads at 0.257 to 0.285 ns
+(848 tree cells, 207 of them gates). The trim took the skew from 0.535 to 0.498 ns and left input
+bank 2 at 0.319 ns and input bank 3 at 0.326 ns, under the aim but above the 0.30 ns floor:
+in its second round none of the 21 resizes that it tried lowered its cost, which weighs the skew
+with the leads outside their windows.
+
+Settings of the grade alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - ``sfb``
+     - ``sfb_135``
+     - Reason
+   * - core period and crossing bound (Makefile)
+     - 8.333 ns, 8.0 ns
+     - 7.407 ns, 7.0 ns
+     - the grade's clock, and a bound under one core period
+   * - ``spares(every_channel)``
+     - 0
+     - 1
+     - an island in every channel; ``sfb`` stays as released
+   * - ``floorplan(tie_reach)``
+     - 0 (no reach)
+     - 200 um
+     - a tie spanned 2.3 mm in the grade's trial; ``sfb``'s ties stay as released
+   * - ``cts(sram_aim)``, 512x32
+     - 0.31 ns
+     - 0.345 ns
+     - the read margin grows with the lead
+   * - ``clock_trim(sram_window)``, 512x32
+     - 0.310 to 0.345 ns
+     - 0.330 to 0.360 ns
+     - the same reason
+   * - ``KEEP_NETS_*`` (Makefile)
+     - five nets
+     - none
+     - the grade keeps no net for a known change

@@ -519,3 +519,56 @@ against the ECO's budgets. Its timing models differ from the block by at most 3.
 (``ring_in_data`` setup at the fast corner) over 540 figures. The block's own part of the reset
 paths is 0.75 ns for ``rst_n`` and 0.36 ns for ``ring_rst_n`` at the slow corner, and 0.30 ns and
 0.15 ns at the fast corner, which the top level subtracts from its 8.0 ns bounds as for the base.
+
+Speed grade
+-----------
+
+Release 1.4 adds ``sfb_135``, the base block with a core clock of 135 MHz (7.407 ns), and its ECO
+revision ``sfb_135_eco``. The grade is a drop-in for ``sfb``: the same function, registers,
+``ID``, ports, pins and pin order, outline, supply straps and macro places, so a top level that
+has placed ``sfb`` swaps one abstract for the other, and ``sfb_135_eco`` for ``sfb_eco`` in the
+same way. ``make DESIGN=sfb_135 check-abstract`` holds the grade's abstract to that of ``sfb``
+(outline, and every pin's name, direction, use, layer, shape and place, supply straps included),
+and the ECO revision's to that of ``sfb_eco``. Both run in ``make signoff``.
+
+What changes for the top level is the clock and the bound on the asynchronous paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``sfb``, ``sfb_eco``
+     - ``sfb_135``, ``sfb_135_eco``
+   * - ``clk``
+     - 8.333 ns
+     - 7.407 ns
+   * - ``ring_clk``, shift clocks
+     - 40 ns, 50 ns
+     - the same
+   * - Modulator and DAC buses
+     - 3.3 and 3.0 ns, ECO 4.2 and 3.8 ns
+     - the same, in nanoseconds
+   * - Ring ports
+     - 16 ns
+     - the same
+   * - Crossings and asynchronous inputs
+     - ``set_max_delay`` 8.0 ns
+     - ``set_max_delay`` 7.0 ns
+
+The neighbours' delays do not shrink with our clock, so the bus budgets stay in nanoseconds and
+the port registers keep less slack than the base's. The constraints of the grade are the base's
+files with the level's period and bound (``constraints/level.sdc``), which the Makefile sets for
+each level and the sign-off configuration gives each mode. The flat constraints among the
+hand-off views carry the numbers. The top level writes the resets' bounds at 7.0 ns, less the
+block's own part of each reset path: 0.75 ns for ``rst_n`` and 0.38 ns for ``ring_rst_n`` at the
+slow corner, and 0.31 ns and 0.15 ns at the fast corner.
+
+``make DESIGN=sfb_135 handoff`` and ``make DESIGN=sfb_135 eco-handoff`` write the views into
+``build/sfb_135/handoff`` and ``build/sfb_135_eco/handoff``, and ``make DESIGN=sfb_135
+signoff-level`` builds, checks and judges both revisions. The ECO plan writes the grade's
+``[frozen]`` exceptions into ``signoff/sfb_135_eco.frozen.toml``.
+
+At the slow corner of the hand-off check's top, ``sfb_135`` keeps +2.343 ns on the modulator
+inputs (``in_valid``), +2.591 ns on the credit outputs and +2.766 ns on the DAC outputs, and its
+timing models differ from the block by at most 4.7 ps (``ring_in_data`` setup at the typical
+corner) over 540 figures.
