@@ -1194,3 +1194,41 @@ copies of the patch, and it failed on each:
 
 CI runs ``ci-m1`` (``make rtl-m1``, then the lock, design file and bench checks of
 ``signoff/sfb_m1.toml``), ``status-bench`` and ``test-status-bench-fails``.
+
+Speed grade
+-----------
+
+The speed grade ``sfb_135`` is the base's RTL at 7.407 ns, with no define of its own, so its
+design file ``designs/sfb_135.json`` lists the base's RTL, the locked bench with its twelve runs and
+the base's cases in ``tests/cases``, and differs from ``design.json`` only in the clock's period.
+Its sign-off configuration takes the ``gaps`` run and the status bench as extra benches, as
+``sfb`` does. The bench counts cycles, so the period changes none of its checks, and the power
+check runs the workload at the grade's period.
+
+The whole sign-off run of ``sfb_135`` (run 23) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - ``sfb_135``
+   * - Bench
+     - every run passes
+     - 16 of 16 items, latency 46 cycles, 6,768 cycles for 3,384 samples
+   * - Coverage, lines and branches
+     - 90% each
+     - 99.7% and 98.9% (911 of 914 lines, 361 of 365 branches)
+   * - Mutants, all and control
+     - 85% and 70%, at a release 26 of 30 and 14 of 20
+     - 30 of 30 and 19 of 20 with the extra benches, 29 of 30 and 18 of 20 with the twelve runs
+   * - Netlist simulation
+     - every run passes
+     - 24 of 24 items
+
+The survivors are those of ``sfb``: the two pointer-gate mutants that only the ``gaps`` run
+catches, and ``u_ring.core_command_acknowledge_q`` without its reset. The project's own checks of
+the grade's routed netlist passed too: scan shift through the eight chains, the four-state checks,
+and the clock gate check on the base's gates file. CI runs the grade's lock, design file and bench
+checks (``g135-ci-signoff``); its coverage and mutants are those of the same RTL and bench, which
+``ci-signoff`` judges on ``sfb``.
