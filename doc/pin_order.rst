@@ -105,3 +105,7 @@ The places scale with the die, which is fixed at RTL freeze; the order does not 
 
 The eight-tap derivative ``sfb_t8`` and its ECO revision keep this order and these shares on
 their wider die. Their places are listed in :doc:`floorplan`, under Eight-tap derivative.
+
+The speed grade ``sfb_135`` and its ECO revision keep this order and the places of ``sfb`` and
+``sfb_eco`` exactly, since the grade is a drop-in for the base. The abstract check holds every pin
+of the grade's abstract to the base's (see :doc:`integration`, Speed grade).
