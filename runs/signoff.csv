@@ -35,6 +35,24 @@ sfb_135,setup_slack_ns,0.137134
 sfb_135,synth_cells,30244
 sfb_135,timed_endpoints,20397
 sfb_135,wire_length_um,2.10053e+06
+sfb_135_eco,bench_cycles,9617
+sfb_135_eco,bench_latency_cycles,46
+sfb_135_eco,bench_output_samples,3384
+sfb_135_eco,bench_window_cycles,6768
+sfb_135_eco,cell_area_um2,586483
+sfb_135_eco,core_area_um2,3.69662e+06
+sfb_135_eco,cycles_per_output,2
+sfb_135_eco,die_area_um2,3.78631e+06
+sfb_135_eco,excepted_endpoints,352
+sfb_135_eco,exceptions,11
+sfb_135_eco,hold_slack_ns,0.06959
+sfb_135_eco,max_delays_ns,7
+sfb_135_eco,period_ns,7.407
+sfb_135_eco,power_mw,43.3001
+sfb_135_eco,setup_slack_ns,0.137134
+sfb_135_eco,synth_cells,30244
+sfb_135_eco,timed_endpoints,20397
+sfb_135_eco,wire_length_um,2.10256e+06
 sfb_eco,bench_cycles,9379
 sfb_eco,bench_latency_cycles,46
 sfb_eco,bench_output_samples,3384
