@@ -258,10 +258,66 @@ Runs
      - 0
      - 34,982, 38,643
      - 576,771 and 622,874 cells
+   * - :doc:`r22_135_trial`
+     - 0437c34, tie reach off
+     - 6
+     - global route, ``sfb_135`` at 7.407 ns, first build
+     - +0.201
+     - 0
+     - +0.102
+     - 0
+     - not routed
+     - reported in the record
+     - 460,111 synthesized
+   * - :doc:`r22_135_trial`
+     - 5f7cf86
+     - 6
+     - global route, ``sfb_135``, the grade's flow
+     - +0.181
+     - 0
+     - +0.100
+     - 0
+     - not routed
+     - 36,316
+     - 460,111 synthesized
+   * - :doc:`r23_135_closure`
+     - 5f7cf86
+     - 6
+     - sign-off, ``sfb_135``, whole
+     - +0.137
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 36,318
+     - 586,483 cells, 51.9%
+   * - :doc:`r24_135_eco`
+     - 7fde24d
+     - 6
+     - sign-off, ``sfb_135_eco``, whole
+     - +0.137
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 36,318 (33 moved)
+     - 586,483 cells, 51.9%
+   * - :doc:`r25_t8_eco_drc`
+     - 11dfbbd's flow
+     - 8
+     - DRC with the extra rules, ``sfb_t8_eco``
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 38,643 (33 moved)
+     - 622,874 cells
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
-Run 2's figures are the flow's own, on the layout extracted with the platform's rules. The figures of runs 3 to 11
-and 13 to 21 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
+Run 2's figures are the flow's own, on the layout extracted with the platform's rules, and run
+22's the flow's own on global-route parasitics. The figures of runs 3 to 11,
+13 to 21 and 23 to 26 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
 that of the global route, over the layers' real capacity. Area is the standard cells' without
 fill, and the utilization counts the macros.
