@@ -21,7 +21,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 120 MHz
+     - core clock, 120 MHz (135 MHz in the speed grade ``sfb_135``)
    * - ``rst_n``
      - in
      - 1
