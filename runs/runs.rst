@@ -313,6 +313,17 @@ Runs
      - 0
      - 38,643 (33 moved)
      - 622,874 cells
+   * - :doc:`r26_release`
+     - 12bcba6
+     - 6, 8, 6
+     - release, all eight revisions
+     - +1.077, +1.100, +0.137
+     - 0
+     - +0.068, +0.069, +0.070
+     - 0
+     - 0
+     - 34,982, 38,643, 36,318
+     - 576,771, 622,874 and 586,483 cells
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.

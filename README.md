@@ -43,7 +43,7 @@ constraints from the level's setting in the Makefile. It needed no RTL change.
 
 | Release | Commit | Contents | Release run |
 |---|---|---|---|
-| 1.4 | 12bcba6 | `sfb_135` and `sfb_135_eco`; the six revisions of 1.3 unchanged | run 26, not yet finished |
+| 1.4 | 12bcba6 | `sfb_135` and `sfb_135_eco`; the six revisions of 1.3 unchanged | run 26, [runs/r26_release.rst](runs/r26_release.rst) |
 | 1.3 | a8e4764 | spares in `sfb`, `sfb_m1` and `sfb_eco_m1`; `sfb_t8` and `sfb_t8_eco` as in 1.2 | run 21, [runs/r21_release.rst](runs/r21_release.rst) |
 | 1.2 | 8078a09 | all four revisions; `sfb` and `sfb_eco` as in release 1.1 | run 15, [runs/r15_release.rst](runs/r15_release.rst) |
 | 1.1 | 9712a54 | `sfb` and `sfb_eco` at 38.8 mW | run 11, [runs/r11_release.rst](runs/r11_release.rst) |
@@ -59,15 +59,14 @@ repository.
 The figures of `sfb`, `sfb_eco`, `sfb_m1` and `sfb_eco_m1` are release 1.3's, from the layouts
 that the tree of commit b4a55f1 builds (runs 16 to 19, the kit's extra DRC rules on each), and the
 derivative's are release 1.2's (runs 13 to 15). This release's tree rebuilds all six into the
-same layouts and views, byte for byte (builds of this tree on one machine, compared with `make
-handoff-same HANDOFF_RECORD=runs/r21_release.rst`). The grade's figures come from sign-off runs
+same layouts and views, byte for byte (run 26). The grade's figures come from sign-off runs
 with `--record` of `sfb_135` (run 23) and `sfb_135_eco` (run 24), with the kit's extra DRC rules,
 on the layouts that the release commit builds. Mutants are counted over the twelve runs, as a
 release counts them.
 
 | Target | Limit | `sfb` | `sfb_eco` | `sfb_m1` | `sfb_eco_m1` | `sfb_t8` | `sfb_t8_eco` | `sfb_135` | `sfb_135_eco` |
 |---|---|---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (run 21) | PASS (run 21) | PASS (run 21) | PASS (run 21) | PASS (run 21) | PASS (run 21) | PASS (run 23) | PASS (run 24) |
+| Sign-off verdict, release run | SIGNOFF PASS | PASS (run 26) | PASS (run 26) | PASS (run 26) | PASS (run 26) | PASS (run 26) | PASS (run 26) | PASS (run 26) | PASS (run 26) |
 | Core clock | 120 MHz; grade 135 MHz | 8.333 ns | 8.333 ns | 8.333 ns | 8.333 ns | 8.333 ns | 8.333 ns | 7.407 ns | 7.407 ns |
 | Power, typical corner, workload | at most 50 mW; grade 56 mW | 39.1 mW | 39.1 mW | 39.1 mW | 39.1 mW | 45.1 mW | 45.1 mW | 43.3 mW | 43.3 mW |
 | Setup, slow corner, `func` | not below 0 (`sfb`: +0.8 ns) | +1.077 ns | +1.077 ns | +1.077 ns | +1.077 ns | +1.100 ns | +1.100 ns | +0.137 ns | +0.137 ns |
@@ -103,9 +102,11 @@ delay-cells`).
 
 Closed:
 
-- Release 1.4 is commit 12bcba6. Its release run (run 26, `make signoff SIGNOFF_FLAGS=--release` from
-  a clean checkout and an empty build folder) has not finished; until it has, release 1.4 is not
-  signed off as a release.
+- Release 1.4 (run 26): `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+  12bcba6 and an empty build folder gave SIGNOFF PASS for all eight revisions in 193 minutes.
+  The hand-off views of the six revisions of release 1.3 equal run 21's record byte for byte
+  (84 of 84), and the grade's views and final DEFs equal those that runs 23 and 24 judged; the
+  record lists the SHA-256 of all 112 views.
 - `sfb_135` (runs 22 and 23): the trial through global route at 7.407 ns with the base's RTL
   found no failing endpoint in any class (512x32 read +0.232 ns, engine +0.247, IDFT +0.181), so
   the grade has no RTL change and its latency stays 46 cycles. Two layout faults were fixed at
@@ -121,8 +122,6 @@ Closed:
   floorplan check holds the grade to that and fails on a layout with two empty channels.
 - The kit's extra DRC rules passed on `sfb_t8_eco`'s own GDS (run 25), so every released layout
   has now passed them.
-- The six released revisions: rebuilt by this release's tree, every hand-off view equals run
-  21's byte for byte (`make handoff-same HANDOFF_RECORD=runs/r21_release.rst`).
 - Release 1.3 (run 21), and releases 1.2, 1.1 and 1.0 before it, as their records state.
 - Specification, interface, review table (findings R1 to R23), floorplan, pin order and
   integration notes (`doc/`), the bit-exact model (`model/`) and its generated cases
