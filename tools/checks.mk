@@ -20,7 +20,7 @@ CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 # their timing. The RTL elaborates at the level's tap count.
 define checks_simulate
 	@/usr/bin/time -f %e -o $(1)/runtime.txt $(POPPY) sim --top $(2) --timescale 1ns/1ps -nospecify \
-	    +define+FUNCTIONAL +define+SFB_TAPS=$(TAPS) --threads 1 --build-threads 1 $(3) $(CHECKS_MODELS) \
+	    +define+FUNCTIONAL +define+SFB_TAPS=$(TAPS) $(addprefix +define+,$(SFB_DEFINES)) --threads 1 --build-threads 1 $(3) $(CHECKS_MODELS) \
 	    > $(1)/sim.log 2>&1; echo $$? > $(1)/exit.txt
 endef
 
@@ -131,7 +131,7 @@ GATE_RUN := +test=workload +case=$(GATE_WORKLOAD) +period_ns=8.333
 # thread and built on four, into FOLDER/sim.log.
 define gate_simulate
 	@/usr/bin/time -f %e -o $(1)/runtime.txt $(POPPY) sim --top sfb_tb --timescale 1ns/1ps --threads 1 --build-threads 4 \
-	    +define+SFB_TAPS=$(TAPS) -I $(2) $(patsubst rtl/%,$(2)/%,$(CHECKS_RTL)) $(GATE_BENCH) $(GATE_SRAM_MODELS) \
+	    +define+SFB_TAPS=$(TAPS) $(addprefix +define+,$(SFB_DEFINES)) -I $(2) $(patsubst rtl/%,$(2)/%,$(CHECKS_RTL)) $(GATE_BENCH) $(GATE_SRAM_MODELS) \
 	    $(GATE_RUN) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit.txt
 endef
 

@@ -31,7 +31,14 @@ set_keep_registers
 set_keep_hierarchy -all -across
 
 # DESIGN
-read_rtl -top $top -include rtl -parameter TAPS=$taps {*}$sources
+# A level's other RTL options come as NAME=VALUE words in SFB_DEFINES.
+set defines {}
+if {[info exists env(SFB_DEFINES)]} {
+    foreach define $env(SFB_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top -include rtl -parameter TAPS=$taps {*}$defines {*}$sources
 link_design
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 

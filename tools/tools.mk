@@ -25,7 +25,7 @@ EQUIVALENCE_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 define prove_equal
-	$(GATESYN) ref --top $(2) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) -I rtl -D SFB_TAPS=$(5) -o $(1)/in/ref.v $(3) \
+	$(GATESYN) ref --top $(2) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) -I rtl -D SFB_TAPS=$(5) $(addprefix -D ,$(SFB_DEFINES)) -o $(1)/in/ref.v $(3) \
 	    > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
 	rm -rf $(1)/in/stages
 	cp -r $(4) $(1)/in/stages
