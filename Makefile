@@ -6,35 +6,53 @@ TOP := woad_sfb
 # is set here once, and reaches synthesis, the equivalence reference, every simulation of the
 # project's checks and, by a check, the define of the level's design file. The ECO revision of a
 # level is built from that level's routed database.
-LEVELS := sfb sfb_t8 sfb_135
+LEVELS := sfb sfb_t8 sfb_135 sfb_150
 TAPS_sfb := 6
 TAPS_sfb_t8 := 8
 TAPS_sfb_135 := 6
+TAPS_sfb_150 := 6
 SRAMS_sfb := 11
 SRAMS_sfb_t8 := 13
 SRAMS_sfb_135 := 11
+SRAMS_sfb_150 := 16
 DESIGN_FILE_sfb := design.json
 DESIGN_FILE_sfb_t8 := designs/sfb_t8.json
 DESIGN_FILE_sfb_135 := designs/sfb_135.json
+DESIGN_FILE_sfb_150 := designs/sfb_150.json
 CASES_sfb := tests/cases
 CASES_sfb_t8 := tests/cases/t8
 CASES_sfb_135 := tests/cases
+CASES_sfb_150 := tests/cases
 LEVEL_SETTINGS_sfb :=
 LEVEL_SETTINGS_sfb_t8 := flow/sfb_t8.tcl
 LEVEL_SETTINGS_sfb_135 := flow/sfb_135.tcl
+LEVEL_SETTINGS_sfb_150 := flow/sfb_150.tcl
 # The speed grade's core period and crossing bound reach the constraints through the
 # environment, in synthesis, layout and the project's timing checks alike.
 CORE_PERIOD_sfb := 8.333
 CORE_PERIOD_sfb_t8 := 8.333
 CORE_PERIOD_sfb_135 := 7.407
+CORE_PERIOD_sfb_150 := 6.666
 CROSSING_BOUND_sfb := 8.0
 CROSSING_BOUND_sfb_t8 := 8.0
 CROSSING_BOUND_sfb_135 := 7.0
+CROSSING_BOUND_sfb_150 := 6.5
 # Nets that the metal-only revisions tap keep their names and drivers through synthesis. The
 # derivative has no metal revision and keeps the netlist of its release.
 KEEP_NETS_sfb := u_input/bin_enabled u_scheduler/clear u_ring/read_load u_ring/status_start u_ring/status_capture
 KEEP_NETS_sfb_t8 :=
 KEEP_NETS_sfb_135 :=
+KEEP_NETS_sfb_150 :=
+# RTL options of a level beside its tap count, as NAME=VALUE, which reach synthesis, the
+# equivalence reference, every simulation and, by a check, the level's design file. Their
+# defaults in the RTL are the released levels' design. The 150 MHz derivative holds its input
+# bins and coarse buffer in 256-word macros.
+DEFINES_sfb :=
+DEFINES_sfb_t8 :=
+DEFINES_sfb_135 :=
+DEFINES_sfb_150 := SFB_BANKS_256=1
+# Macros that a level's netlist must hold, when all are of one master
+SRAM_MASTER_sfb_150 := RM_IHPSG13_2P_256x32_c2_bm_bist
 ifeq ($(filter $(DESIGN),$(LEVELS)),)
 $(error DESIGN=$(DESIGN) is no level; the levels are $(LEVELS))
 endif
@@ -52,6 +70,8 @@ SETTINGS_ARGS := $(addprefix --settings ,flow/settings.tcl $(LEVEL_SETTINGS))
 export SYNTH_KEEP_NETS := $(KEEP_NETS_$(DESIGN))
 export SFB_CORE_PERIOD := $(CORE_PERIOD_$(DESIGN))
 export SFB_CROSSING_BOUND := $(CROSSING_BOUND_$(DESIGN))
+LEVEL_DEFINES ?= $(DEFINES_$(DESIGN))
+export SFB_DEFINES := $(LEVEL_DEFINES)
 
 include tools/tools.mk
 include tools/checks.mk
@@ -81,7 +101,7 @@ FORCE:
 # SYNTHESIS
 # The parameter file changes only when TAPS or the kept nets do, so that a new value rebuilds the
 # design.
-PARAMETERS := TAPS $(TAPS)$(if $(SYNTH_KEEP_NETS), KEEP $(SYNTH_KEEP_NETS)) PERIOD $(SFB_CORE_PERIOD) BOUND $(SFB_CROSSING_BOUND)
+PARAMETERS := TAPS $(TAPS)$(if $(SYNTH_KEEP_NETS), KEEP $(SYNTH_KEEP_NETS)) PERIOD $(SFB_CORE_PERIOD) BOUND $(SFB_CROSSING_BOUND)$(if $(SFB_DEFINES), DEFINES $(SFB_DEFINES))
 $(BUILD)/parameters.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "$(PARAMETERS)" | cmp -s - $@ || echo "$(PARAMETERS)" > $@
@@ -91,13 +111,15 @@ $(BUILD)/parameters.txt: FORCE
 synth: $(BUILD)/synth/$(TOP).v
 $(BUILD)/synth/$(TOP).v: $(BUILD)/parameters.txt $(call stamp,$(RTL) $(RTL_INCLUDES) $(CONSTRAINTS) tools/synth.tcl $(DESIGN_FILE))
 	@mkdir -p $(@D)
-	@python3 scripts/check_level.py design --design-file $(DESIGN_FILE) --rtl rtl/woad_sfb.sv --taps $(TAPS_$(DESIGN)) --level $(DESIGN)
+	@python3 scripts/check_level.py design --design-file $(DESIGN_FILE) --rtl rtl/woad_sfb.sv --taps $(TAPS_$(DESIGN)) \
+	    --level $(DESIGN) $(addprefix --define ,$(DEFINES_$(DESIGN)))
 	@echo "synthesis, TAPS=$(TAPS)"
 	@rm -rf $(@D)/stages
 	@/usr/bin/time -f %e -o $(@D)/runtime.txt $(call synthesize,$(@D),$(TAPS),$(RTL)) > $(@D)/synth.log 2>&1 \
 	    || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -h '^SYNTHESIS' $(@D)/synth.log
-	@python3 scripts/check_level.py netlist --summary $(@D)/summary.txt --level $(DESIGN) --srams $(SRAMS)
+	@python3 scripts/check_level.py netlist --summary $(@D)/summary.txt --level $(DESIGN) --srams $(SRAMS) \
+	    $(addprefix --master ,$(SRAM_MASTER_$(DESIGN)))
 
 # The level check must stop a six-tap build in the derivative's folder.
 .PHONY: test-check-level
@@ -692,7 +714,8 @@ $(M1_SYNTH): $(M1_RTL_MARK) $(BUILD)/parameters.txt $(call stamp,$(CONSTRAINTS) 
 	@/usr/bin/time -f %e -o $(@D)/runtime.txt $(call synthesize,$(@D),$(TAPS),$(M1_SOURCES)) > $(@D)/synth.log 2>&1 \
 	    || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -h '^SYNTHESIS' $(@D)/synth.log
-	@python3 scripts/check_level.py netlist --summary $(@D)/summary.txt --level $(DESIGN) --srams $(SRAMS)
+	@python3 scripts/check_level.py netlist --summary $(@D)/summary.txt --level $(DESIGN) --srams $(SRAMS) \
+	    $(addprefix --master ,$(SRAM_MASTER_$(DESIGN)))
 
 # Each metal revision against its base: no cell added, removed, moved or resized, the fill and
 # the supply grid as they were, and every reconnection listed.

@@ -122,7 +122,6 @@ module sfb_coarse_buffer
   logic        stage1_zero_q;
   logic        stage2_zero_q;
   logic        stage3_zero_q;
-  logic [31:0] ram_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,6 +136,48 @@ module sfb_coarse_buffer
       coarse_zero <= stage3_zero_q;
     end
   end
+
+`ifdef SFB_BANKS_256
+  // COARSE SRAMS
+  // Two banks of 256 words, coarse bins 0 to 3 and 4 to 7.
+  logic        stage1_bank_q;
+  logic        stage2_bank_q;
+  logic        stage3_bank_q;
+  logic [31:0] bank_data [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_bank_q <= 1'b0;
+      stage2_bank_q <= 1'b0;
+      stage3_bank_q <= 1'b0;
+    end else begin
+      stage1_bank_q <= read_coarse[2];
+      stage2_bank_q <= stage1_bank_q;
+      stage3_bank_q <= stage2_bank_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coarse_data <= bank_data[stage3_bank_q];
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    sfb_sram_2p #(
+      .DEPTH(256)
+    ) u_ram (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .write_enable(store && result_node[2] == 1'(bank)),
+      .write_address({result_node[1:0], write_pointer_q[result_node]}),
+      .write_data(result_data),
+      .read_enable(coarse_read && !read_zero && read_coarse[2] == 1'(bank)),
+      .read_address({read_coarse[1:0], read_slot}),
+      .read_data(bank_data[bank])
+    );
+  end
+`else
+  logic [31:0] ram_data;
 
   always_ff @(posedge clk) begin
     coarse_data <= ram_data;
@@ -156,5 +197,6 @@ module sfb_coarse_buffer
     .read_address({read_coarse, read_slot}),
     .read_data(ram_data)
   );
+`endif
 
 endmodule

@@ -1,4 +1,4 @@
-// Input bin buffers: modulator port registers, four bin SRAMs and the 64 bin FIFOs.
+// Input bin buffers: modulator port registers, the bin SRAMs and the 64 bin FIFOs.
 module sfb_input_buffer
   import sfb_pkg::*;
 (
@@ -231,13 +231,17 @@ module sfb_input_buffer
   end
 
   // READ PIPELINE
-  logic        stage1_zero_q;
-  logic [1:0]  stage1_bank_q;
-  logic        stage2_zero_q;
-  logic [1:0]  stage2_bank_q;
-  logic        stage3_zero_q;
-  logic [1:0]  stage3_bank_q;
-  logic [31:0] bank_data [4];
+  // A bank holds the FIFOs of 16 bins in 512 words, or of 8 bins in 256 words.
+  localparam int BANKS = BINS * FIFO_DEPTH / BANK_WORDS;
+  localparam int BANK_BITS = $clog2(BANKS);
+
+  logic                 stage1_zero_q;
+  logic [BANK_BITS-1:0] stage1_bank_q;
+  logic                 stage2_zero_q;
+  logic [BANK_BITS-1:0] stage2_bank_q;
+  logic                 stage3_zero_q;
+  logic [BANK_BITS-1:0] stage3_bank_q;
+  logic [31:0]          bank_data [BANKS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,7 +254,7 @@ module sfb_input_buffer
       fifo_zero <= 1'b0;
     end else begin
       stage1_zero_q <= fifo_read & read_zero;
-      stage1_bank_q <= read_bin[5:4];
+      stage1_bank_q <= read_bin[5 -: BANK_BITS];
       stage2_zero_q <= stage1_zero_q;
       stage2_bank_q <= stage1_bank_q;
       stage3_zero_q <= stage2_zero_q;
@@ -264,18 +268,18 @@ module sfb_input_buffer
   end
 
   // BIN SRAMS
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     sfb_sram_2p #(
-      .DEPTH(512)
+      .DEPTH(BANK_WORDS)
     ) u_ram (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .write_enable(store && port_bin_q[5:4] == 2'(bank)),
-      .write_address({port_bin_q[3:0], write_slot}),
+      .write_enable(store && port_bin_q[5 -: BANK_BITS] == BANK_BITS'(bank)),
+      .write_address({port_bin_q[5-BANK_BITS:0], write_slot}),
       .write_data({8'b0, port_data_q}),
-      .read_enable(fifo_read && !read_zero && read_bin[5:4] == 2'(bank)),
-      .read_address({read_bin[3:0], read_slot}),
+      .read_enable(fifo_read && !read_zero && read_bin[5 -: BANK_BITS] == BANK_BITS'(bank)),
+      .read_address({read_bin[5-BANK_BITS:0], read_slot}),
       .read_data(bank_data[bank])
     );
   end

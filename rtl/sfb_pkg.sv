@@ -14,6 +14,11 @@ package sfb_pkg;
   localparam int LEVEL2_NODE = 8;
   localparam int FIFO_DEPTH = 32;
   localparam int COARSE_DEPTH = 64;
+`ifdef SFB_BANKS_256
+  localparam int BANK_WORDS = 256;    // input and coarse banks
+`else
+  localparam int BANK_WORDS = 512;
+`endif
 
   // PIPELINE
   localparam int READ_LATENCY = 4;    // read command to data at the IDFT

@@ -16,9 +16,15 @@ def check_design(arguments):
     design = json.load(open(arguments.design_file))
     defines = design.get("defines") or {}
     taps = int(defines["SFB_TAPS"]) if "SFB_TAPS" in defines else rtl_default(arguments.rtl)
+    faults = []
     if taps != arguments.taps:
-        return [f"{arguments.design_file} selects {taps} taps, the level has {arguments.taps}"]
-    return []
+        faults.append(f"{arguments.design_file} selects {taps} taps, the level has {arguments.taps}")
+    wanted = dict(item.split("=", 1) for item in arguments.define)
+    given = {name: str(value) for name, value in defines.items() if name != "SFB_TAPS"}
+    for name in sorted(set(wanted) | set(given)):
+        if wanted.get(name) != given.get(name):
+            faults.append(f"{arguments.design_file} sets {name} to {given.get(name)}, the level to {wanted.get(name)}")
+    return faults
 
 
 def check_netlist(arguments):
@@ -29,6 +35,12 @@ def check_netlist(arguments):
     srams = int(match.group(1))
     if srams != arguments.srams:
         return [f"the netlist holds {srams} SRAMs, the level has {arguments.srams}"]
+    if arguments.master:
+        usage = open(arguments.summary.rsplit("/", 1)[0] + "/cell_usage.txt").read()
+        counts = {name: int(count) for count, name in re.findall(r"^\s*(\d+)\s+[\d.]+\s+(RM_\w+)\s*$", usage, re.M)}
+        if counts != {arguments.master: srams}:
+            listed = ", ".join(f"{count} {name}" for name, count in sorted(counts.items())) or "none"
+            return [f"the netlist's SRAMs are {listed}, the level has {arguments.srams} {arguments.master}"]
     return []
 
 
@@ -40,10 +52,12 @@ def main():
     design.add_argument("--rtl", required=True, help="the top's RTL, with the default tap count")
     design.add_argument("--taps", type=int, required=True)
     design.add_argument("--level", default="")
+    design.add_argument("--define", action="append", default=[], help="the level's RTL option, NAME=VALUE")
     netlist = commands.add_parser("netlist", help="the synthesized netlist's SRAMs against the level's")
     netlist.add_argument("--summary", required=True, help="the synthesis summary")
     netlist.add_argument("--level", required=True)
     netlist.add_argument("--srams", type=int, required=True)
+    netlist.add_argument("--master", default="", help="the one master of every SRAM, read from the cell usage")
     arguments = parser.parse_args()
 
     try:
