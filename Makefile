@@ -144,10 +144,10 @@ $(call checkpoint,$(1)): $(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(2))
 	    || (tail -20 $$(@D)/$(1).log; exit 1)
 	@! $$(call constraint_faults,$$(@D)/$(1).log)
 endef
-$(eval $(call stage_rule,floorplan,$(BUILD)/synth/$(TOP).v flow/pin_order.txt))
+$(eval $(call stage_rule,floorplan,$(BUILD)/synth/$(TOP).v flow/pin_order.txt flow/units.tcl))
 $(eval $(call stage_rule,scan,$(call checkpoint,floorplan)))
 $(eval $(call stage_rule,pdn,$(call checkpoint,scan)))
-$(eval $(call stage_rule,place_global,$(call checkpoint,pdn) flow/spares.tcl))
+$(eval $(call stage_rule,place_global,$(call checkpoint,pdn) flow/spares.tcl flow/units.tcl))
 $(eval $(call stage_rule,scan_stitch,$(call checkpoint,place_global)))
 $(eval $(call stage_rule,place_detail,$(call checkpoint,scan_stitch)))
 $(eval $(call stage_rule,cts,$(call checkpoint,place_detail) flow/trees.tcl))
@@ -228,6 +228,14 @@ test-check-floorplan:
 	    && ! grep -q "holds no spare island" $(BUILD)/check_floorplan_channels_base.txt \
 	    || { echo "check_floorplan did not list the two channels as not held in a level that does not ask for them"; exit 1; }
 	@echo "check_floorplan rejected the channels without a spare island, and only listed them where the level does not ask"
+	@if python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/bad_pairs.def --chains $(FLOORPLAN_CASE)/bad_chains.txt \
+	        --settings flow/settings.tcl --settings flow/sfb_150.tcl --taps 6 > $(BUILD)/check_floorplan_pairs.txt; then \
+	    echo "check_floorplan passed pair columns out of order"; exit 1; \
+	fi
+	@while read -r fault; do \
+	    grep -qF -- "$$fault" $(BUILD)/check_floorplan_pairs.txt || { echo "check_floorplan missed: $$fault"; exit 1; }; \
+	done < $(FLOORPLAN_CASE)/pair_faults.txt
+	@echo "check_floorplan rejected the pair columns for all $$(wc -l < $(FLOORPLAN_CASE)/pair_faults.txt) expected reasons"
 
 # The clock trees of a stage, held to the specification's insertion and skew at both corners.
 CLOCK_STAGE ?= final

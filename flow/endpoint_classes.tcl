@@ -14,8 +14,9 @@ set output $::env(FLOW_CLASS_TABLE)
 # endpoint. The SRAM reads end on the flops at each macro's output pins, which the wrappers
 # name read_data; the SRAM inputs are the macros' own pins.
 set classes {
-    read_512x32 {-to {u_input.g_bank*.u_ram.read_data* u_coarse.u_ram.read_data*}}
-    read_256x32 {-to {u_engine.g_tap*.u_ram.read_data*}}
+    input_read {-to {u_input.g_bank*.u_ram.read_data*}}
+    coarse_read {-to {u_coarse.u_ram.read_data* u_coarse.g_bank*.u_ram.read_data*}}
+    tap_read {-to {u_engine.g_tap*.u_ram.read_data*}}
     sram_inputs {-to_macros 1}
     engine {-to {u_engine.*}}
     idft {-to {u_idft.*}}

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/units.tcl
 load_stage synth
 
 set block [ord::get_db_block]
@@ -172,11 +173,13 @@ set coarse_banks {}
 foreach inst $macros {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[regexp {^u_input\.g_bank\\?\[(\d+)\\?\]\.} $name -> index] && [string match *_512x32_* $master]} {
+    if {[regexp {^u_input\.g_bank\\?\[(\d+)\\?\]\.} $name -> index]} {
         lappend input_banks [list $index $inst]
     } elseif {[regexp {^u_engine\.g_tap\\?\[(\d+)\\?\]\.} $name -> index] && [string match *_256x32_* $master]} {
         lappend tap_banks [list $index $inst]
-    } elseif {[regexp {^u_coarse\.} $name] && [string match *_512x32_* $master]} {
+    } elseif {[regexp {^u_coarse\.g_bank\\?\[(\d+)\\?\]\.} $name -> index]} {
+        lappend coarse_banks [list $index $inst]
+    } elseif {[regexp {^u_coarse\.} $name]} {
         lappend coarse_banks [list 0 $inst]
     } else {
         error "macro $name ($master) has no place in the floorplan"
@@ -184,8 +187,13 @@ foreach inst $macros {
 }
 set input_banks [lmap item [lsort -integer -index 0 $input_banks] { lindex $item 1 }]
 set tap_banks [lmap item [lsort -integer -index 0 $tap_banks] { lindex $item 1 }]
-set coarse_bank [lindex $coarse_banks 0 1]
-if {[llength $input_banks] != 4 || [llength $coarse_banks] != 1 || [llength $tap_banks] < 6 || [llength $tap_banks] > 10} {
+set coarse_banks [lmap item [lsort -integer -index 0 $coarse_banks] { lindex $item 1 }]
+set coarse_bank [lindex $coarse_banks 0]
+if {$floorplan(arrangement) eq "pair_columns"} {
+    if {[llength $input_banks] != 8 || [llength $coarse_banks] != 2 || [llength $tap_banks] != 6} {
+        error "pair columns take 8 input banks, 2 coarse banks and 6 tap banks"
+    }
+} elseif {[llength $input_banks] != 4 || [llength $coarse_banks] != 1 || [llength $tap_banks] < 6 || [llength $tap_banks] > 10} {
     error "expected 4 input banks, 1 coarse buffer and 6 to 10 tap banks"
 }
 
@@ -194,25 +202,6 @@ set wide_width [microns [[$coarse_bank getMaster] getWidth]]
 set wide_height [microns [[$coarse_bank getMaster] getHeight]]
 set tap_width [microns [[[lindex $tap_banks 0] getMaster] getWidth]]
 set tap_height [microns [[[lindex $tap_banks 0] getMaster] getHeight]]
-
-# Tap pairs: the west column takes half of the pairs, rounded down, and the east column the rest
-# with a lone bank at its end.
-set pairs {}
-for {set index 0} {$index < [llength $tap_banks]} {incr index 2} {
-    lappend pairs [lrange $tap_banks $index [expr {$index + 1}]]
-}
-set west_pairs [expr {[llength $pairs] / 2}]
-
-# Columns from west to east, in core coordinates
-set input_x $halo
-set east_x [expr {$core_width - $floorplan(east_clearance) - $tap_width}]
-set free_width [expr {$east_x - $input_x - $wide_width - $tap_width - 4 * $halo}]
-if {$free_width < 0} {
-    error "core too narrow for three macro columns"
-}
-set idft_width [expr {(1 - $floorplan(adder_share)) * $free_width}]
-set west_x [expr {$input_x + $wide_width + 2 * $halo + $idft_width}]
-puts [format "IDFT channel %.1f um, final-adder channel %.1f um wide" $idft_width [expr {$free_width - $idft_width}]]
 
 set placed {}
 set channels {}
@@ -229,7 +218,10 @@ proc place_bank {inst x y orientation} {
 proc place_column {banks names x width height channel} {
     global halo floorplan core_height channels
     set top [expr {$core_height - $halo}]
-    foreach pair $banks name $names {
+    if {[llength $channel] == 1} {
+        set channel [lrepeat [llength $banks] $channel]
+    }
+    foreach pair $banks name $names channel $channel {
         lassign $pair upper lower
         place_bank $upper $x [expr {$top - $height}] R0
         set channel_top [expr {$top - $height - $halo}]
@@ -246,19 +238,89 @@ proc place_column {banks names x width height channel} {
     return [expr {$top + $floorplan(pair_gap)}]
 }
 
-set pair_names [lmap index [lsearch -all $pairs *] { set index "pair$index" }]
-set input_bottom [place_column [list [lrange $input_banks 0 1] [lrange $input_banks 2 3]] {input0 input1} \
-    $input_x $wide_width $wide_height $floorplan(input_channel)]
-set west_bottom [place_column [lrange $pairs 0 [expr {$west_pairs - 1}]] [lrange $pair_names 0 [expr {$west_pairs - 1}]] \
-    $west_x $tap_width $tap_height $floorplan(tap_channel)]
-set east_bottom [place_column [lrange $pairs $west_pairs end] [lrange $pair_names $west_pairs end] \
-    $east_x $tap_width $tap_height $floorplan(tap_channel)]
+if {$floorplan(arrangement) eq "pair_columns"} {
+    # PAIR COLUMNS
+    # Three columns of pairs: input banks 0 to 5 west; input banks 6 and 7, taps 0 and 1 and the coarse
+    # pair in the middle; taps 2 to 5 east. The space between the west and middle columns holds the
+    # IDFT, the scheduler and the input select, where the read selects of all ten banks meet, and the
+    # space between the middle and east columns the final adder. The IDFT channel is as wide as its
+    # cells need over the core's height at the placement density, with the same allowance as the
+    # core, and the final-adder channel takes the rest, where the tap channels open.
+    proc unit_area {prefixes} {
+        set cells [with_prefix $prefixes]
+        set registers [lmap inst $cells { if {[$inst findITerm D] eq "NULL"} continue; set inst }]
+        set area 0.0
+        foreach inst [concat $cells [fan_in $registers]] {
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+        return $area
+    }
 
-# The coarse buffer faces up into its own channel under the west tap column.
-set coarse_top [expr {$west_bottom - 2 * $halo - $floorplan(coarse_channel)}]
-place_bank $coarse_bank $west_x [expr {$coarse_top - $wide_height}] MX
-lappend channels [list coarse $west_x [expr {$west_x + $wide_width}] [expr {$coarse_top + $halo}] [expr {$west_bottom - $halo}]]
-set west_bottom [expr {$coarse_top - $wide_height}]
+    set bank_width [microns [[$coarse_bank getMaster] getWidth]]
+    set bank_height [microns [[$coarse_bank getMaster] getHeight]]
+    set west_x $halo
+    set east_x [expr {$core_width - $floorplan(east_clearance) - $bank_width}]
+    set free_width [expr {$east_x - $west_x - 2 * $bank_width - 4 * $halo}]
+    set idft_area [unit_area $floorplan(idft_units)]
+    set adder_area [unit_area $floorplan(adder_units)]
+    if {$free_width < 0 || $idft_area <= 0 || $adder_area <= 0} {
+        error "core too narrow for three macro columns, or no cells found for the middle channels"
+    }
+    set idft_width [expr {$idft_area * $cell_area / $logic_area / ($core_height * $place(density))}]
+    if {$idft_width > $free_width - $adder_area / ($core_height * $place(density))} {
+        error [format "the IDFT channel needs %.1f um of the %.1f um between the columns" $idft_width $free_width]
+    }
+    set middle_x [expr {$west_x + $bank_width + 2 * $halo + $idft_width}]
+    puts [format "IDFT channel %.1f um wide for %.0f um2, final-adder channel %.1f um wide for %.0f um2" \
+        $idft_width $idft_area [expr {$free_width - $idft_width}] $adder_area]
+
+    set input_channel $floorplan(input_channel)
+    set tap_channel $floorplan(tap_channel)
+    set input_bottom [place_column [list [lrange $input_banks 0 1] [lrange $input_banks 2 3] [lrange $input_banks 4 5]] \
+        {input0 input1 input2} $west_x $bank_width $bank_height $input_channel]
+    set middle_bottom [place_column [list [lrange $input_banks 6 7] [lrange $tap_banks 0 1] $coarse_banks] \
+        {input3 pair0 coarse} $middle_x $bank_width $bank_height \
+        [list $input_channel $tap_channel $floorplan(coarse_channel)]]
+    set east_bottom [place_column [list [lrange $tap_banks 2 3] [lrange $tap_banks 4 5]] {pair1 pair2} \
+        $east_x $bank_width $bank_height $tap_channel]
+    set columns [list input $input_bottom middle $middle_bottom "east tap" $east_bottom]
+} else {
+    # Tap pairs: the west column takes half of the pairs, rounded down, and the east column the rest
+    # with a lone bank at its end.
+    set pairs {}
+    for {set index 0} {$index < [llength $tap_banks]} {incr index 2} {
+        lappend pairs [lrange $tap_banks $index [expr {$index + 1}]]
+    }
+    set west_pairs [expr {[llength $pairs] / 2}]
+
+    # Columns from west to east, in core coordinates
+    set input_x $halo
+    set east_x [expr {$core_width - $floorplan(east_clearance) - $tap_width}]
+    set free_width [expr {$east_x - $input_x - $wide_width - $tap_width - 4 * $halo}]
+    if {$free_width < 0} {
+        error "core too narrow for three macro columns"
+    }
+    set idft_width [expr {(1 - $floorplan(adder_share)) * $free_width}]
+    set west_x [expr {$input_x + $wide_width + 2 * $halo + $idft_width}]
+    puts [format "IDFT channel %.1f um, final-adder channel %.1f um wide" $idft_width [expr {$free_width - $idft_width}]]
+
+    set pair_names [lmap index [lsearch -all $pairs *] { set index "pair$index" }]
+    set input_bottom [place_column [list [lrange $input_banks 0 1] [lrange $input_banks 2 3]] {input0 input1} \
+        $input_x $wide_width $wide_height $floorplan(input_channel)]
+    set west_bottom [place_column [lrange $pairs 0 [expr {$west_pairs - 1}]] [lrange $pair_names 0 [expr {$west_pairs - 1}]] \
+        $west_x $tap_width $tap_height $floorplan(tap_channel)]
+    set east_bottom [place_column [lrange $pairs $west_pairs end] [lrange $pair_names $west_pairs end] \
+        $east_x $tap_width $tap_height $floorplan(tap_channel)]
+
+    # The coarse buffer faces up into its own channel under the west tap column.
+    set coarse_top [expr {$west_bottom - 2 * $halo - $floorplan(coarse_channel)}]
+    place_bank $coarse_bank $west_x [expr {$coarse_top - $wide_height}] MX
+    lappend channels [list coarse $west_x [expr {$west_x + $wide_width}] [expr {$coarse_top + $halo}] [expr {$west_bottom - $halo}]]
+    set west_bottom [expr {$coarse_top - $wide_height}]
+    set columns [list input $input_bottom "west tap" $west_bottom "east tap" $east_bottom]
+}
 
 # The output stage takes the south-east corner under the east tap column, near the DAC bus on
 # the south edge and the ECO's pin window on the east edge.
@@ -268,7 +330,7 @@ lappend channels [list output $east_x [expr {$east_x + $tap_width}] $halo [expr 
 # ring pins, so that ring_clk needs only a small tree there.
 lappend channels [list ring 0 $floorplan(ring_width) 0 [expr {$input_bottom - 2 * $halo}]]
 
-foreach {column bottom} [list input $input_bottom "west tap" $west_bottom "east tap" $east_bottom] {
+foreach {column bottom} $columns {
     if {$bottom < 2 * $halo} {
         error "the $column column does not fit the core height"
     }

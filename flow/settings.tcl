@@ -32,6 +32,10 @@ set floorplan(tap_channel) 160.0          ;# between the pins of a tap pair
 set floorplan(coarse_channel) 80.0        ;# between the back of the west tap column and CB
 set floorplan(pair_gap) 20.0              ;# back to back between two pairs
 set floorplan(adder_share) 0.25           ;# final-adder channel's share of the free width
+set floorplan(arrangement) tap_columns    ;# input, west tap and east tap columns; pair_columns for 8 input and 2 coarse banks
+# Registers whose cells, with the logic in front of them, size the channels between pair columns
+set floorplan(idft_units) {u_idft. u_scheduler. u_input.g_bin u_input.fifo_ u_input.round_ u_input.port_ u_coarse.coarse_ u_coarse.fill_ u_coarse.write_pointer_}
+set floorplan(adder_units) {u_engine.total_ u_engine.result_}
 set floorplan(mouth_depth) 20.0           ;# partial blockage at a channel's open end
 set floorplan(mouth_density) 50           ;# percent of the sites that placement may fill there
 set floorplan(ring_width) 200.0           ;# ring_clk corner west of the input capture, um

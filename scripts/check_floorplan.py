@@ -329,7 +329,7 @@ def check_pins(check, layout, order, settings):
     check.require(not wrong, "ring and scan pins on the west edge", f"ring or scan pins off the west edge: {', '.join(wrong[:8])}")
 
 
-def check_macros(check, layout, boxes):
+def check_macros(check, layout, boxes, arrangement="tap_columns"):
     for name, box in boxes.items():
         orient = layout.components[name]["orient"]
         check.require(orient in PIN_EDGE, f"{name} at {orient}", f"macro {name} at {orient}: only N, FN, S and FS keep its Metal2 pins upright")
@@ -358,9 +358,58 @@ def check_macros(check, layout, boxes):
                       f"{first} and {second} share a channel",
                       f"{first} and {second} face each other but not as N over FS")
     taps = sum(1 for component in layout.components.values() if "256x32" in component["master"])
-    wanted = 2 + taps // 2
+    wanted = len(boxes) // 2 if arrangement == "pair_columns" else 2 + taps // 2
     check.require(len(pairs) >= wanted, f"{len(pairs)} macro pairs face shared channels",
                   f"only {len(pairs)} macro pairs share a channel, {wanted} wanted for {taps} tap banks")
+
+
+def check_pair_columns(check, layout, boxes, taps):
+    """The three columns of pairs: input banks 0 to 5 west, input banks 6 and 7 over tap banks 0 and
+    1 over the coarse banks in the middle, tap banks 2 to 5 east, each pair around one channel, the
+    final sum between the middle and east columns and the DAC registers in the south-east corner."""
+    def index_of(pattern):
+        found = {}
+        for name, box in boxes.items():
+            match = re.match(pattern, name)
+            if match:
+                found[int(match.group(1))] = box
+        return found
+
+    inputs = index_of(r"u_input\.g_bank\[(\d+)\]\.")
+    banks = index_of(r"u_engine\.g_tap\[(\d+)\]\.")
+    coarse = index_of(r"u_coarse\.g_bank\[(\d+)\]\.")
+    complete = sorted(inputs) == list(range(8)) and sorted(banks) == list(range(taps)) and sorted(coarse) == [0, 1]
+    check.require(complete and len(boxes) == 10 + taps, f"input banks 0 to 7, tap banks 0 to {taps - 1}, coarse banks 0 and 1",
+                  f"the SRAMs are input banks {sorted(inputs)}, tap banks {sorted(banks)} and coarse banks {sorted(coarse)}, "
+                  f"the level has 0 to 7, 0 to {taps - 1} and 0 to 1")
+    if not complete:
+        check.faults.append("the macro columns cannot be judged without every SRAM of the level")
+        return
+    columns = {
+        "west": [inputs[index] for index in range(6)],
+        "middle": [inputs[6], inputs[7], banks[0], banks[1], coarse[0], coarse[1]],
+        "east": [banks[index] for index in range(2, taps)],
+    }
+    for name, column in columns.items():
+        x = {box[0] for box in column}
+        tops = [box[3] for box in column]
+        check.require(len(x) == 1 and tops == sorted(tops, reverse=True),
+                      f"{name} column in one line, in order from the north",
+                      f"the {name} column's banks do not stand in one line in order from the north")
+    west_edge = max(box[2] for box in columns["west"])
+    middle = (min(box[0] for box in columns["middle"]), max(box[2] for box in columns["middle"]))
+    east_edge = min(box[0] for box in columns["east"])
+    check.require(west_edge < middle[0] and middle[1] < east_edge, "west, middle and east columns from west to east",
+                  "the west, middle and east columns are not in order from west to east")
+    sums = [component for name, component in layout.components.items() if re.match(r"u_engine\.total_[iq]_q\[", name)]
+    inside = [component for component in sums if middle[1] <= component["x"] <= east_edge]
+    check.require(sums and len(inside) == len(sums), f"final sum registers between the middle and east columns ({len(sums)})",
+                  f"{len(sums) - len(inside)} of {len(sums)} final sum registers outside the channel between the middle and east columns")
+    south = min(box[1] for box in columns["east"])
+    outputs = [component for name, component in layout.components.items() if name.startswith("u_output.out_data")]
+    corner = [component for component in outputs if component["x"] >= east_edge and component["y"] < south]
+    check.require(outputs and len(corner) == len(outputs), f"DAC registers in the south-east corner ({len(outputs)})",
+                  f"{len(outputs) - len(corner)} of {len(outputs)} DAC registers outside the south-east corner")
 
 
 def check_columns(check, layout, boxes, taps):
@@ -911,8 +960,11 @@ def main():
     core = check_utilization(check, layout, sizes, settings)
     check_keep_outs(check, layout, boxes, core, settings, east_ports)
     check_pins(check, layout, order, settings)
-    check_macros(check, layout, boxes)
-    if arguments.taps is not None:
+    arrangement = settings.get("floorplan.arrangement", "tap_columns")
+    check_macros(check, layout, boxes, arrangement)
+    if arguments.taps is not None and arrangement == "pair_columns":
+        check_pair_columns(check, layout, boxes, arguments.taps)
+    elif arguments.taps is not None:
         check_columns(check, layout, boxes, arguments.taps)
     chains = check_chains(check, layout, arguments.chains, settings)
     check_layers(check, layout, settings)

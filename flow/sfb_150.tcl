@@ -1,0 +1,55 @@
+# FLOORPLAN
+# Sixteen macros of one size stand in three columns of pairs.
+set floorplan(core_size) {2897.76 1436.40}  ;# frozen from the derivative's first synthesis and placement
+set floorplan(arrangement) pair_columns
+
+# SPARE CELLS
+# The grade's islands, with one in every macro channel.
+set spares(every_channel) 1
+
+# TIE CELLS
+set floorplan(tie_reach) 200.0
+
+# CLOCK TREE
+# The input and coarse banks had no 256x32 clock in release 1.0, so their pins are held to
+# release 1.0's slowest.
+set cts(sram_transition) {
+    u_coarse.g_bank[0].u_ram 0.0493
+    u_coarse.g_bank[1].u_ram 0.0493
+    u_engine.g_tap[0].u_ram 0.0434
+    u_engine.g_tap[1].u_ram 0.0448
+    u_engine.g_tap[2].u_ram 0.0428
+    u_engine.g_tap[3].u_ram 0.0443
+    u_engine.g_tap[4].u_ram 0.0493
+    u_engine.g_tap[5].u_ram 0.0446
+    u_input.g_bank[0].u_ram 0.0493
+    u_input.g_bank[1].u_ram 0.0493
+    u_input.g_bank[2].u_ram 0.0493
+    u_input.g_bank[3].u_ram 0.0493
+    u_input.g_bank[4].u_ram 0.0493
+    u_input.g_bank[5].u_ram 0.0493
+    u_input.g_bank[6].u_ram 0.0493
+    u_input.g_bank[7].u_ram 0.0493
+}
+
+# Sixteen capture groups behind their gates, as in the eight-tap derivative, so a late unit may
+# take a net beside a full one.
+set cts(trim_siblings) 1
+
+# The first tree's trim stopped at a register spread of 0.324 ns with units 0.08 ns off the mean
+# left alone, against a budget of 0.30 ns.
+set cts(trim_tolerance) 0.05
+set cts(trim_rounds) 6
+
+# Routing took the leads 0.012 to 0.056 ns under the tree stage's estimate, against 0.011 ns in
+# the base, and tap bank 4's buf_1 driver two steps out left 0.051 ns at its pins.
+set cts(sram_route_offset) {
+    RM_IHPSG13_2P_512x32_c2_bm_bist 0.030
+    RM_IHPSG13_2P_256x32_c2_bm_bist 0.018
+}
+set cts(sram_slew) 0.046
+
+# CLOCK TRIM
+set clock_trim(ends) 100
+set clock_trim(trials) 60
+set clock_trim(rounds) 6
