@@ -1,0 +1,123 @@
+include = ["signoff/sfb_150.limits.toml", "signoff/sfb_150.feeds.toml"]
+design = "designs/sfb_150.json"
+patience = 3
+
+# OUTLINE
+# Frozen at the derivative's first placement: 2918.16 x 1459.08 um, the 2:1 die that 52% starting
+# utilization gives. It narrows the locked band.
+[[goal]]
+figure = "die_area_um2"
+min = 4257000
+max = 4259000
+
+# EXTRA BENCHES
+# The testbench on a case that pauses after each bin's first two samples, so that the port
+# register holds every bin in cycles with no store, which the pointer gates' enables must ignore.
+[[extra_bench]]
+top = "sfb_tb"
+files = ["tb/sfb_tb_pkg.sv", "tb/sfb_tb.sv"]
+plusargs = ["+test=gaps +case=gaps"]
+
+# The status bench: STATUS bit 9 and the revision in bits 31:28, revision 0 here.
+[[extra_bench]]
+top = "sfb_status_tb"
+files = ["tb/sfb_tb_pkg.sv", "tb/sfb_status_tb.sv"]
+plusargs = ["+test=all +revision=0"]
+
+[vars]
+build = "build/sfb_150"         # -D build=FOLDER judges another build of the flow
+
+[files]
+synth = "$build/synth/woad_sfb.v"
+def = "$build/final/woad_sfb.def"
+gds = "$build/final/woad_sfb.gds"
+
+# The derivative's core period and crossing bound, as the Makefile gives them to the flow
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SFB_CORE_PERIOD = "6.666", SFB_CROSSING_BOUND = "6.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { SFB_CORE_PERIOD = "6.666", SFB_CROSSING_BOUND = "6.5" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for their scan twins after the floorplan and stitched into eight chains after global placement; the RTL ties scan_out low"
+
+# CROSSINGS
+# Each four-phase transfer between clk and ring_clk has one two-stage synchronizer for each of
+# its request and acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_command_request_q"]
+to = ["u_ring.u_command_request_sync.stage_q"]
+reason = "plan transfer request from the ring to the core, through u_ring.u_command_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_command_acknowledge_q"]
+to = ["u_ring.u_command_acknowledge_sync.stage_q"]
+reason = "plan transfer acknowledge from the core back to the ring, through u_ring.u_command_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_status_request_q"]
+to = ["u_ring.u_status_request_sync.stage_q"]
+reason = "status transfer request from the core to the ring, through u_ring.u_status_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_status_acknowledge_q"]
+to = ["u_ring.u_status_acknowledge_sync.stage_q"]
+reason = "status transfer acknowledge from the ring back to the core, through u_ring.u_status_acknowledge_sync"
+
+# The staged plan and the status word are held stable while their synchronized request
+# enables the capture on the other clock.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.staged_command_q", "u_ring.staged_divided_q", "u_ring.staged_enabled_high_q", "u_ring.staged_enabled_low_q"]
+to = ["u_ring.command_capture_q"]
+reason = "held plan, captured on clk through the clock gate that the synchronized command request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_hold_q"]
+to = ["u_ring.status_capture_q"]
+reason = "held status word, captured on ring_clk when the synchronized status request rises"
+
+# Each reset asserts at any time and is released through its own synchronizer. In the shift
+# mode the tester holds both resets released, which the constraints of that mode state.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage_q"]
+modes = ["func"]
+reason = "core reset, released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage_q"]
+modes = ["func"]
+reason = "ring reset, released through u_ring_reset"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "test mode, set before a test and held through it"
+
+# POWER
+# The top level feeds the block's TopMetal1 straps where its own TopMetal2 straps cross them,
+# as the integration notes state; the points are generated from the final DEF.
+[power]
+mode = "func"
+workload = "+test=workload +case=workload"
