@@ -403,6 +403,7 @@ PICTURE_STATE := $(if $(filter final,$(PICTURE_STAGE)),routed,placed)
 SPARE_PICTURE_sfb := $(PICTURE_DIR)/$(TOP)_spares.png
 SPARE_PICTURE_sfb_t8 :=
 SPARE_PICTURE_sfb_135 := $(PICTURE_DIR)/$(TOP)_spares.png
+SPARE_PICTURE_sfb_150 := $(PICTURE_DIR)/$(TOP)_spares.png
 PICTURES := $(PICTURE_DIR)/$(TOP)_units.png $(PICTURE_DIR)/$(TOP)_congestion.png $(SPARE_PICTURE_$(DESIGN))
 .PHONY: pictures
 pictures: $(PICTURES)
@@ -576,6 +577,7 @@ eco-signoff: eco eco-checks eco-handoff-checks $(ECO_LEVEL_CHECKS_$(DESIGN))
 ECO_IMAGE_AREA_sfb := 1950 0 2752 700
 ECO_IMAGE_AREA_sfb_t8 := 2116 0 2918 700
 ECO_IMAGE_AREA_sfb_135 := 1950 0 2752 700
+ECO_IMAGE_AREA_sfb_150 := 2116 0 2918 700
 ECO_IMAGE_AREA ?= $(ECO_IMAGE_AREA_$(DESIGN))
 eco-image: $(ECO_BUILD)/final/$(TOP).png
 $(ECO_BUILD)/final/$(TOP).png: $(ECO_DB) eco/image.tcl

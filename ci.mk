@@ -1,16 +1,17 @@
 # CONTINUOUS INTEGRATION
 # Each step runs on its own, so that one failure does not hide the others, and the last line
-# counts them. Steps named t8-* run the same target on the eight-tap derivative, and g135-* on
-# the 135 MHz speed grade, whose RTL is the base's.
+# counts them. Steps named t8-* run the same target on the eight-tap derivative, g135-* on the
+# 135 MHz speed grade, whose RTL is the base's, and f150-* on the 150 MHz derivative.
 CI_OUT := $(BUILD)/ci
 T8_STEPS := ci-signoff ci-flow check-floorplan xcheck-rtl xcheck-netlist scan-shift gate-check test-gate-check-fails \
     equivalence ci-early
 G135_STEPS := ci-signoff ci-flow check-floorplan ci-early
+F150_STEPS := ci-signoff ci-flow check-floorplan equivalence ci-early
 CI_STEPS := ci-signoff ci-model ci-flow check-floorplan test-check-floorplan test-check-handoff xcheck-rtl xcheck-netlist \
     test-xcheck-fails scan-shift test-scan-shift-fails gate-check test-gate-check-fails test-check-clock-tree \
     test-delay-cells test-power-split equivalence ci-early test-check-level ci-m1 status-bench test-status-bench-fails \
     test-handoff-table-fails test-check-abstract-fails \
-    $(addprefix t8-,$(T8_STEPS)) $(addprefix g135-,$(G135_STEPS))
+    $(addprefix t8-,$(T8_STEPS)) $(addprefix g135-,$(G135_STEPS)) $(addprefix f150-,$(F150_STEPS))
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -28,6 +29,9 @@ $(addprefix t8-,$(T8_STEPS)):
 
 $(addprefix g135-,$(G135_STEPS)):
 	$(MAKE) --no-print-directory DESIGN=sfb_135 CHECKS=build/checks-sfb_135 $(patsubst g135-%,%,$@)
+
+$(addprefix f150-,$(F150_STEPS)):
+	$(MAKE) --no-print-directory DESIGN=sfb_150 CHECKS=build/checks-sfb_150 $(patsubst f150-%,%,$@)
 
 # The sign-off command's own checks of the sources: the lock, the design file, every bench run,
 # coverage and the mutants. The speed grade's RTL and bench are the base's, whose coverage and

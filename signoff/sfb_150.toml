@@ -18,6 +18,14 @@ top = "sfb_tb"
 files = ["tb/sfb_tb_pkg.sv", "tb/sfb_tb.sv"]
 plusargs = ["+test=gaps +case=gaps"]
 
+# The testbench on two cases of the derivative's bank select. One walks the wide carrier through
+# the eight groups beside seven nodes, the other runs each group alone as a node and then eight
+# wide carriers, so that every input bank and both coarse banks carry samples in turn.
+[[extra_bench]]
+top = "sfb_tb"
+files = ["tb/sfb_tb_pkg.sv", "tb/sfb_tb.sv"]
+plusargs = ["+test=banks_rotate +case=banks/rotate", "+test=banks_alone +case=banks/alone"]
+
 # The status bench: STATUS bit 9 and the revision in bits 31:28, revision 0 here.
 [[extra_bench]]
 top = "sfb_status_tb"
