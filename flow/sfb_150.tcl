@@ -11,17 +11,18 @@ set spares(every_channel) 1
 set floorplan(tie_reach) 200.0
 
 # CLOCK TREE
-# The input and coarse banks had no 256x32 clock in release 1.0, so their pins are held to
-# release 1.0's slowest.
+# Every macro stands in a new place on a tree of its own, so each is held to release 1.0's
+# slowest SRAM clock pin. With tap bank 0 held to its own 0.0434 ns, the routed trim could not
+# shrink its buffer, and its lead stayed at 0.303 ns.
 set cts(sram_transition) {
     u_coarse.g_bank[0].u_ram 0.0493
     u_coarse.g_bank[1].u_ram 0.0493
-    u_engine.g_tap[0].u_ram 0.0434
-    u_engine.g_tap[1].u_ram 0.0448
-    u_engine.g_tap[2].u_ram 0.0428
-    u_engine.g_tap[3].u_ram 0.0443
+    u_engine.g_tap[0].u_ram 0.0493
+    u_engine.g_tap[1].u_ram 0.0493
+    u_engine.g_tap[2].u_ram 0.0493
+    u_engine.g_tap[3].u_ram 0.0493
     u_engine.g_tap[4].u_ram 0.0493
-    u_engine.g_tap[5].u_ram 0.0446
+    u_engine.g_tap[5].u_ram 0.0493
     u_input.g_bank[0].u_ram 0.0493
     u_input.g_bank[1].u_ram 0.0493
     u_input.g_bank[2].u_ram 0.0493
@@ -42,12 +43,14 @@ set cts(trim_tolerance) 0.05
 set cts(trim_rounds) 6
 
 # Routing took the leads 0.012 to 0.056 ns under the tree stage's estimate, against 0.011 ns in
-# the base, and tap bank 4's buf_1 driver two steps out left 0.051 ns at its pins.
+# the base, and tap bank 4's buf_1 driver two steps out left 0.051 ns at its pins. The SRAM pin
+# transition also bounds the routed trim, which at 0.046 ns could not shrink tap bank 0's buffer
+# to bring its lead of 0.303 ns into its window.
 set cts(sram_route_offset) {
     RM_IHPSG13_2P_512x32_c2_bm_bist 0.030
     RM_IHPSG13_2P_256x32_c2_bm_bist 0.018
 }
-set cts(sram_slew) 0.046
+set cts(sram_slew) 0.049
 
 # CLOCK TRIM
 set clock_trim(ends) 100
