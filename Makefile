@@ -372,7 +372,15 @@ equivalence: $(call checkpoint,$(EQUIVALENCE_STAGE)) $(BUILD)/synth/$(TOP).v
 # $(call handoff_views,BUILD,FUNC_SDC) writes the abstract, a timing model for each corner and
 # the flat constraints of both modes into BUILD/handoff, beside copies of the GDS, the netlist and
 # the SPEF. Each view is written in a session of its own.
-HANDOFF_VIEWS := abstract func shift slow typ fast
+# A level that sets SHIFT_MODELS also gets a timing model of the shift mode for each corner, as
+# shift_CORNER, in both revisions. The released levels hand off the functional models alone.
+SHIFT_MODELS_sfb :=
+SHIFT_MODELS_sfb_t8 :=
+SHIFT_MODELS_sfb_135 :=
+SHIFT_MODELS_sfb_150 := 1
+SHIFT_MODELS := $(SHIFT_MODELS_$(DESIGN))
+TIMING_VIEWS := $(strip slow typ fast $(if $(SHIFT_MODELS),shift_slow shift_typ shift_fast))
+HANDOFF_VIEWS := abstract func shift $(TIMING_VIEWS)
 define handoff_views
 	@rm -rf $(1)/handoff && mkdir -p $(1)/handoff
 	@for view in $(HANDOFF_VIEWS); do \
@@ -884,15 +892,17 @@ test-mask-list-fails: $(GDS) $(ECO_GDS)
 # one instance, a session a corner, with the project's port budgets moved by the reference
 # arrivals that come with the views. The abstract is held to the final DEF and to the top's
 # supply layers, and the top to positive slack at every corner.
-HANDOFF_CORNERS := slow typ fast
-MODEL_CORNERS := slow typ fast
+# Each timing view of the level, functional or shift, is read at the top and held to the block.
+HANDOFF_CORNERS := $(TIMING_VIEWS)
+MODEL_CORNERS := $(TIMING_VIEWS)
 HANDOFF_TECH := $(PLATFORM)/lef/sg13g2_tech.lef
 HANDOFF_TIMEOUT := timeout 900
 
-# $(call handoff_session,BUILD,SDC,CHECK,CORNER,SCRIPT,OUTPUT) runs one session into OUTPUT, and
-# fails on a view or a constraint that did not load cleanly.
+# $(call handoff_session,BUILD,SDC,CHECK,VIEW,SCRIPT,OUTPUT) runs one session into OUTPUT, and
+# fails on a view or a constraint that did not load cleanly. VIEW is a timing view, a corner or
+# shift_CORNER, and a shift view reads the shift constraints in place of SDC.
 define handoff_session
-FLOW_BUILD=$(1) FLOW_HANDOFF_SDC=$(2) FLOW_HANDOFF_CHECK=$(3) FLOW_HANDOFF_CORNER=$(4) FLOW_HANDOFF_OUT=$(6) \
+FLOW_BUILD=$(1) FLOW_HANDOFF_SDC=$(2) FLOW_HANDOFF_CHECK=$(3) FLOW_HANDOFF_VIEW=$(4) FLOW_HANDOFF_OUT=$(6) \
     $(HANDOFF_TIMEOUT) $(call layout,$(5)) > $(6)/$(3)_$(4).log 2>&1 || { tail -20 $(6)/$(3)_$(4).log; exit 1; }; \
     ! grep -E '^\[(WARNING|ERROR)' $(6)/$(3)_$(4).log || exit 1
 endef
@@ -903,12 +913,12 @@ handoff_ready = test -f $(1)/handoff/$(TOP)_slow_arrivals.txt || { echo "no hand
 define check_handoff
 	@$(call handoff_ready,$(1))
 	@mkdir -p $(1)/handoff_check
-	@for corner in $(HANDOFF_CORNERS); do \
-	    $(call handoff_session,$(1),$(2),budgets,$$corner,flow/handoff_top.tcl,$(1)/handoff_check); \
+	@for view in $(HANDOFF_CORNERS); do \
+	    $(call handoff_session,$(1),$(2),budgets,$$view,flow/handoff_top.tcl,$(1)/handoff_check); \
 	done
 	python3 scripts/check_handoff.py --lef $(1)/handoff/$(TOP).lef --def $(1)/final/$(TOP).def --tech $(HANDOFF_TECH) \
-	    --models $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(1)/handoff/$(TOP)_$(corner).lib) \
-	    --paths $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(1)/handoff_check/top_$(corner).json)
+	    --models $(foreach view,$(HANDOFF_CORNERS),$(view)=$(1)/handoff/$(TOP)_$(view).lib) \
+	    --paths $(foreach view,$(HANDOFF_CORNERS),$(view)=$(1)/handoff_check/top_$(view).json)
 endef
 
 # $(call check_timing_model,BUILD,SDC): the block and its model, each corner in sessions of their
@@ -916,9 +926,9 @@ endef
 define check_timing_model
 	@$(call handoff_ready,$(1))
 	@mkdir -p $(1)/handoff_check
-	@for corner in $(MODEL_CORNERS); do \
-	    $(call handoff_session,$(1),$(2),block,$$corner,flow/handoff_block.tcl,$(1)/handoff_check); \
-	    $(call handoff_session,$(1),$(2),model,$$corner,flow/handoff_top.tcl,$(1)/handoff_check); \
+	@for view in $(MODEL_CORNERS); do \
+	    $(call handoff_session,$(1),$(2),block,$$view,flow/handoff_block.tcl,$(1)/handoff_check); \
+	    $(call handoff_session,$(1),$(2),model,$$view,flow/handoff_top.tcl,$(1)/handoff_check); \
 	done
 	python3 scripts/check_timing_model.py --block $(1)/handoff_check --model $(1)/handoff_check \
 	    --corners $(MODEL_CORNERS) --table $(1)/handoff_check/model_figures.tsv
@@ -942,9 +952,40 @@ check-timing-model:
 check-eco-timing-model:
 	$(call check_timing_model,$(ECO_BUILD),constraints/eco/func.sdc)
 
+# $(call edit_model,VIEW,PIN,TIMING_TYPE,NS,CHECK,OUTPUT) copies the model of a timing view into
+# OUTPUT with every value of one arc moved by NS, and reads the copy in a top session of CHECK.
+define edit_model
+	@$(call handoff_ready,$(BUILD))
+	@rm -rf $(6) && mkdir -p $(6)
+	@python3 $(HANDOFF_CASE)/edit_arc.py $(BUILD)/handoff/$(TOP)_$(1).lib $(6)/$(TOP)_$(1).lib \
+	    --pin $(2) --timing-type $(3) --add-ns $(4)
+	@FLOW_HANDOFF_MODEL=$(6)/$(TOP)_$(1).lib \
+	    $(call handoff_session,$(BUILD),constraints/func.sdc,$(5),$(1),flow/handoff_top.tcl,$(6))
+endef
+
+# $(call fails_once,REPORT,FAULT,CHECK): REPORT of a check that failed must hold a line that
+# matches FAULT, an extended regular expression, and no other fault.
+define fails_once
+	@grep '^FAIL' $(1)
+	@grep -Eq -- "$(2)" $(1) || { echo "$(3) missed the edited arc"; exit 1; }
+	@[ "$$(grep -c '^FAIL' $(1))" = 1 ] || { echo "$(3) failed another port"; exit 1; }
+endef
+
 # The hand-off check must reject an abstract whose pins and supplies break its rules, a model
-# that lacks a pin and a top level with negative slack, each for its own reason.
+# that lacks a pin and a top level with negative slack, each for its own reason. Where the level
+# has shift models, it must also fail on a top that reads the fast shift model with the hold arc
+# at scan_in[0] 1 ns later, at that port alone.
 HANDOFF_CASE := tests/cases/handoff
+define rejects_late_hold
+	$(call edit_model,$(1),$(2),hold_rising,1.0,budgets,$(BUILD)/handoff_check/late_hold)
+	@if python3 scripts/check_handoff.py --lef $(BUILD)/handoff/$(TOP).lef --def $(BUILD)/final/$(TOP).def \
+	        --tech $(HANDOFF_TECH) --models $(1)=$(BUILD)/handoff_check/late_hold/$(TOP)_$(1).lib \
+	        --paths $(1)=$(BUILD)/handoff_check/late_hold/top_$(1).json > $(BUILD)/handoff_check/late_hold/check.txt; then \
+	    echo "check_handoff passed a top that misses hold at $(2)"; exit 1; \
+	fi
+	$(call fails_once,$(BUILD)/handoff_check/late_hold/check.txt,^FAIL $(1): hold slack -[0-9.]+ ns at port $(3)$$,check_handoff)
+	@echo "check_handoff rejected the $(1) model with a late hold arc at $(2)"
+endef
 test-check-handoff:
 	@mkdir -p $(BUILD)
 	@if python3 scripts/check_handoff.py --lef $(HANDOFF_CASE)/bad_abstract.lef --def $(HANDOFF_CASE)/bad_block.def \
@@ -958,25 +999,24 @@ test-check-handoff:
 	@[ "$$(grep -c '^FAIL' $(BUILD)/check_handoff_bad.txt)" = "$$(wc -l < $(HANDOFF_CASE)/expected_faults.txt)" ] \
 	    || { echo "check_handoff failed for a reason that was not expected"; exit 1; }
 	@echo "check_handoff rejected the bad views for all $$(wc -l < $(HANDOFF_CASE)/expected_faults.txt) expected reasons"
+	$(if $(SHIFT_MODELS),$(call rejects_late_hold,shift_fast,scan_in[0],scan_in\[0\]))
 
 # The model check must fail on a copy of the fast model whose setup arc at in_valid is 0.1 ns
-# later, and on that port alone.
+# later, and on that port alone. Where the level has shift models, the same holds for the setup
+# arc at scan_in[0] in the slow shift model.
 EDITED_MODEL := $(BUILD)/handoff_check/edited
-test-check-timing-model: check-timing-model
-	@rm -rf $(EDITED_MODEL) && mkdir -p $(EDITED_MODEL)
-	@python3 $(HANDOFF_CASE)/edit_arc.py $(BUILD)/handoff/$(TOP)_fast.lib $(EDITED_MODEL)/$(TOP)_fast.lib \
-	    --pin in_valid --timing-type setup_rising --add-ns 0.1
-	@FLOW_HANDOFF_MODEL=$(EDITED_MODEL)/$(TOP)_fast.lib \
-	    $(call handoff_session,$(BUILD),constraints/func.sdc,model,fast,flow/handoff_top.tcl,$(EDITED_MODEL))
-	@if python3 scripts/check_timing_model.py --block $(BUILD)/handoff_check --model $(EDITED_MODEL) --corners fast \
-	        > $(EDITED_MODEL)/check.txt; then \
+define rejects_late_setup
+	$(call edit_model,$(1),$(2),setup_rising,0.1,model,$(EDITED_MODEL)/$(1))
+	@if python3 scripts/check_timing_model.py --block $(BUILD)/handoff_check --model $(EDITED_MODEL)/$(1) --corners $(1) \
+	        > $(EDITED_MODEL)/$(1)/check.txt; then \
 	    echo "check_timing_model passed a model with an edited arc"; exit 1; \
 	fi
-	@grep '^FAIL' $(EDITED_MODEL)/check.txt
-	@grep -Eq "^FAIL fast: in_valid setup of the model differs from the block's by \+(9[89]|10[012])\.[0-9] ps" \
-	    $(EDITED_MODEL)/check.txt || { echo "check_timing_model missed the edited arc"; exit 1; }
-	@[ "$$(grep -c '^FAIL' $(EDITED_MODEL)/check.txt)" = 1 ] || { echo "check_timing_model failed another port"; exit 1; }
-	@echo "check_timing_model rejected the edited arc at in_valid"
+	$(call fails_once,$(EDITED_MODEL)/$(1)/check.txt,^FAIL $(1): $(3) setup of the model differs from the block's by \+(9[89]|10[012])\.[0-9] ps,check_timing_model)
+	@echo "check_timing_model rejected the edited arc at $(2) in the $(1) model"
+endef
+test-check-timing-model: check-timing-model
+	$(call rejects_late_setup,fast,in_valid,in_valid)
+	$(if $(SHIFT_MODELS),$(call rejects_late_setup,shift_slow,scan_in[0],scan_in\[0\]))
 
 # ABSTRACT OF A LEVEL
 # A speed grade is a drop-in for its reference level, so its abstract holds the reference's:

@@ -1,7 +1,6 @@
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
 set view $::env(FLOW_HANDOFF_VIEW)
-set sdc $::env(FLOW_HANDOFF_SDC)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set handoff $build/handoff
@@ -17,7 +16,12 @@ foreach master $design(sram_masters) {
     read_lef $kit/sg13g2_sram/lef/$master.lef
 }
 set libraries {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
-set corner [expr {[dict exists $libraries $view] ? $view : "slow"}]
+# The views func and shift are the flat constraints of the two modes. A corner's name is its
+# functional model, and shift_ before it the shift model. FLOW_HANDOFF_SDC holds the revision's
+# functional constraints, and the shift mode reads constraints/shift.sdc in every revision.
+regexp {^(shift)?_?(.*)$} $view -> mode corner
+set sdc [expr {$mode eq "shift" ? "constraints/shift.sdc" : $::env(FLOW_HANDOFF_SDC)}]
+set corner [expr {[dict exists $libraries $corner] ? $corner : "slow"}]
 lassign [dict get $libraries $corner] cells srams
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 foreach master $design(sram_masters) {
@@ -37,7 +41,7 @@ if {$view eq "abstract"} {
 if {$view in {func shift}} {
     read_spef $build/final/$design(top).$corner.spef
     set ::clock_tree_built 1
-    read_sdc [expr {$view eq "func" ? $sdc : "constraints/shift.sdc"}]
+    read_sdc $sdc
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $handoff/$design(top)_$view.sdc
     exit
@@ -65,7 +69,7 @@ read_sdc $sdc
 cd $here
 set_propagated_clock [all_clocks]
 read_spef $build/final/$design(top).$corner.spef
-write_timing_model -library_name $design(top)_$corner -cell_name $design(top) $handoff/$design(top)_$corner.lib
+write_timing_model -library_name $design(top)_$view -cell_name $design(top) $handoff/$design(top)_$view.lib
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -74,7 +78,7 @@ report_worst_slack -min -digits 3
 # can't carry. The early and late arrival of that register's clock pin go beside the model, so
 # that a top level can move its port delays by them.
 set ::clock_tree_built 1
-set channel [open $handoff/$design(top)_${corner}_arrivals.txt w]
+set channel [open $handoff/$design(top)_${view}_arrivals.txt w]
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set pin [lindex [at_mean_arrival $name] end]

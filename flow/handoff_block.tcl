@@ -1,7 +1,9 @@
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
-set corner $::env(FLOW_HANDOFF_CORNER)
-set sdc $::env(FLOW_HANDOFF_SDC)
+# A shift view, shift_ and the corner, reads the shift constraints in place of the functional ones.
+set view $::env(FLOW_HANDOFF_VIEW)
+regexp {^(shift)?_?(.*)$} $view -> mode corner
+set sdc [expr {$mode eq "shift" ? "constraints/shift.sdc" : $::env(FLOW_HANDOFF_SDC)}]
 set out $::env(FLOW_HANDOFF_OUT)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -33,4 +35,4 @@ read_spef $build/final/$design(top).$corner.spef
 # PORT PATHS
 source flow/port_paths.tcl
 file mkdir $out
-write_port_paths_both $out/block_$corner
+write_port_paths_both $out/block_$view

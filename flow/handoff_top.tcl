@@ -1,10 +1,12 @@
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
-set corner $::env(FLOW_HANDOFF_CORNER)
-set sdc $::env(FLOW_HANDOFF_SDC)
+# A shift view, shift_ and the corner, reads the shift constraints in place of the functional ones.
+set view $::env(FLOW_HANDOFF_VIEW)
+regexp {^(shift)?_?(.*)$} $view -> mode corner
+set sdc [expr {$mode eq "shift" ? "constraints/shift.sdc" : $::env(FLOW_HANDOFF_SDC)}]
 set out $::env(FLOW_HANDOFF_OUT)
 set handoff $build/handoff
-set model [expr {[info exists ::env(FLOW_HANDOFF_MODEL)] ? $::env(FLOW_HANDOFF_MODEL) : "$handoff/$design(top)_$corner.lib"}]
+set model [expr {[info exists ::env(FLOW_HANDOFF_MODEL)] ? $::env(FLOW_HANDOFF_MODEL) : "$handoff/$design(top)_$view.lib"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count 4
 file mkdir $out
@@ -63,7 +65,7 @@ if {$::env(FLOW_HANDOFF_CHECK) eq "model"} {
     read_sdc $sdc
     cd $here
     set_propagated_clock [all_clocks]
-    write_port_paths_both $out/model_$corner
+    write_port_paths_both $out/model_$view
     exit
 }
 
@@ -73,7 +75,7 @@ if {$::env(FLOW_HANDOFF_CHECK) eq "model"} {
 # moved by that register's arrival, early or late as the reference pin gives it, from the table
 # that comes with the views.
 set arrivals {}
-set channel [open $handoff/$design(top)_${corner}_arrivals.txt]
+set channel [open $handoff/$design(top)_${view}_arrivals.txt]
 foreach line [split [string trim [read $channel]] "\n"] {
     lassign $line clock early late
     dict set arrivals $clock [dict create early $early late $late]
@@ -107,7 +109,7 @@ proc budget_driving_cell {args} {
     set_driving_cell {*}[lrange $args 0 end-1] $ports
 }
 
-set copy $out/sdc_$corner
+set copy $out/sdc_$view
 file delete -force $copy
 foreach file [glob constraints/*.sdc constraints/*/*.sdc] {
     file mkdir [file join $copy [file dirname $file]]
@@ -128,4 +130,4 @@ report_checks -path_delay max -format full_clock_expanded -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_port_paths $out/top_$corner.json
+write_port_paths $out/top_$view.json
