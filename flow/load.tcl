@@ -50,6 +50,10 @@ proc set_corner_rc {} {
 proc repair_missed_hold {margin} {
     repair_timing -hold -hold_margin $margin
 }
+proc route_in_detail {drc_report} {
+    global routing
+    detailed_route -output_drc $drc_report -droute_end_iter $routing(iterations) -verbose 1
+}
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }

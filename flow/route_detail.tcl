@@ -8,7 +8,7 @@ file mkdir $reports
 # DETAILED ROUTE
 # The router follows the global routes that the stage before saved, and cures the antenna
 # violations that bridges can cure.
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter $routing(iterations) -verbose 1
+route_in_detail $reports/drc.rpt
 check_antennas -report_file $reports/antennas.txt
 
 save_stage route_detail

@@ -201,6 +201,7 @@ set repair(routed_hold_margin) 0.07      ;# hold target of 0.05 ns plus the 0.01
 set routing(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set routing(diode) sg13g2_antennanp
 set routing(antenna_margin) 10            ;# percent below the allowed ratios
+set routing(antenna_bridges) 0            ;# detailed routing cures antenna violations by metal bridges alone, with no diode
 set routing(iterations) 64
 set routing(setup_reach) 0.1              ;# worst slack on the global routes that routing may start on, ns
 set routing(hold_reach) 0.05

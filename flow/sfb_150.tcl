@@ -56,3 +56,8 @@ set cts(sram_slew) 0.049
 set clock_trim(ends) 100
 set clock_trim(trials) 60
 set clock_trim(rounds) 6
+
+# ROUTING
+# Detailed routing cured an antenna violation on the H-tree net clk_h4_5_net with a diode, its
+# ninth load against the fanout limit of eight, so the level cures them by bridges alone.
+set routing(antenna_bridges) 1
