@@ -1,0 +1,154 @@
+include = ["signoff/sfb_150.limits.toml", "signoff/sfb_150.feeds.toml", "signoff/sfb_150_eco.frozen.toml"]
+design = "designs/sfb_150.json"
+patience = 3
+
+# OUTLINE
+# The base revision's frozen die
+[[goal]]
+figure = "die_area_um2"
+min = 4257000
+max = 4259000
+
+# EXTRA BENCHES
+# The testbench on a case that pauses after each bin's first two samples, so that the port
+# register holds every bin in cycles with no store, which the pointer gates' enables must ignore.
+[[extra_bench]]
+top = "sfb_tb"
+files = ["tb/sfb_tb_pkg.sv", "tb/sfb_tb.sv"]
+plusargs = ["+test=gaps +case=gaps"]
+
+# The testbench on two cases of the derivative's bank select. One walks the wide carrier through
+# the eight groups beside seven nodes, the other runs each group alone as a node and then eight
+# wide carriers, so that every input bank and both coarse banks carry samples in turn.
+[[extra_bench]]
+top = "sfb_tb"
+files = ["tb/sfb_tb_pkg.sv", "tb/sfb_tb.sv"]
+plusargs = ["+test=banks_rotate +case=banks/rotate", "+test=banks_alone +case=banks/alone"]
+
+# The status bench: STATUS bit 9 and the revision in bits 31:28, revision 0 here.
+[[extra_bench]]
+top = "sfb_status_tb"
+files = ["tb/sfb_tb_pkg.sv", "tb/sfb_status_tb.sv"]
+plusargs = ["+test=all +revision=0"]
+
+[vars]
+build = "build/sfb_150"         # the base revision, which the ECO starts from
+eco = "build/sfb_150_eco"
+
+[files]
+synth = "$build/synth/woad_sfb.v"
+def = "$eco/final/woad_sfb.def"
+gds = "$eco/final/woad_sfb.gds"
+
+# The derivative's core period and crossing bound, as the Makefile gives them to the flow
+[[mode]]
+name = "func"
+sdc = ["constraints/eco/func.sdc"]
+vars = { SFB_CORE_PERIOD = "6.666", SFB_CROSSING_BOUND = "6.5" }
+
+# The scan shift budgets do not change with the ECO.
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { SFB_CORE_PERIOD = "6.666", SFB_CROSSING_BOUND = "6.5" }
+
+# BUS BUDGETS
+# The ECO revision's modulator inputs and DAC outputs. The credit return keeps the modulator's
+# output budget of the base revision.
+[[timing.port]]
+name = ["in_valid", "in_data*", "in_bin*", "in_superframe"]
+modes = ["func"]
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["out_valid", "out_data*"]
+modes = ["func"]
+output_ns = [0.0, 3.8]
+
+# FROZEN BASE
+# Only the DAC bus pins and their port buffers move, from the south edge to the southern half of
+# the east edge. The ECO plan lists them under except in the generated include, by the names that
+# the base flow gave the buffers.
+[frozen]
+start = "$build/final/woad_sfb.def"
+keep = ["clock_tree", "pins", "pin_order", "outline", "placement", "logic"]
+reason = "the ECO moves the DAC bus to the east edge, and its port buffers beside the new pins"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for their scan twins after the floorplan and stitched into eight chains after global placement; the RTL ties scan_out low"
+
+# CROSSINGS
+# Each four-phase transfer between clk and ring_clk has one two-stage synchronizer for each of
+# its request and acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_command_request_q"]
+to = ["u_ring.u_command_request_sync.stage_q"]
+reason = "plan transfer request from the ring to the core, through u_ring.u_command_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_command_acknowledge_q"]
+to = ["u_ring.u_command_acknowledge_sync.stage_q"]
+reason = "plan transfer acknowledge from the core back to the ring, through u_ring.u_command_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_status_request_q"]
+to = ["u_ring.u_status_request_sync.stage_q"]
+reason = "status transfer request from the core to the ring, through u_ring.u_status_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_status_acknowledge_q"]
+to = ["u_ring.u_status_acknowledge_sync.stage_q"]
+reason = "status transfer acknowledge from the ring back to the core, through u_ring.u_status_acknowledge_sync"
+
+# The staged plan and the status word are held stable while their synchronized request
+# enables the capture on the other clock.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.staged_command_q", "u_ring.staged_divided_q", "u_ring.staged_enabled_high_q", "u_ring.staged_enabled_low_q"]
+to = ["u_ring.command_capture_q"]
+reason = "held plan, captured on clk through the clock gate that the synchronized command request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_hold_q"]
+to = ["u_ring.status_capture_q"]
+reason = "held status word, captured on ring_clk when the synchronized status request rises"
+
+# Each reset asserts at any time and is released through its own synchronizer. In the shift
+# mode the tester holds both resets released, which the constraints of that mode state.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage_q"]
+modes = ["func"]
+reason = "core reset, released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage_q"]
+modes = ["func"]
+reason = "ring reset, released through u_ring_reset"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "test mode, set before a test and held through it"
+
+# POWER
+# The top level feeds the block's TopMetal1 straps where its own TopMetal2 straps cross them,
+# as the integration notes state; the points are generated from the final DEF.
+[power]
+mode = "func"
+workload = "+test=workload +case=workload"
