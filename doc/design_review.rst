@@ -5,10 +5,10 @@ Before design work the plan was read against the requirements, case by case. Con
 were worked through it (area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own hazards), and only the
 faults that a failing case could show were kept. A second reading of the plan later gave four
-more cases, the plan for clock power and area four more, the eight-tap derivative three and the
-metal-only revisions three. Each fault below is fixed in the specification, the design or the
-flow, and each names the test or run that covers it. Runs of the testbench are named by their
-``+test`` argument (see :doc:`verification`).
+more cases, the plan for clock power and area four more, the eight-tap derivative three, the
+metal-only revisions three, the speed grade two and the 150 MHz derivative four. Each fault below
+is fixed in the specification, the design or the flow, and each names the test or run that covers
+it. Runs of the testbench are named by their ``+test`` argument (see :doc:`verification`).
 
 First review
 ------------
@@ -330,3 +330,52 @@ with the locked limits and the released project. Two faults were shown.
      - The project's clock check on the grade (insertion, skew and each lead over every sink,
        runs 22 and 23), the first tree's clock power in run 22's record, and the power split of
        the grade's whole run (run 23)
+
+150 MHz derivative
+------------------
+
+The plan of the 150 MHz derivative ``sfb_150``, with its input bins and coarse buffer in 256x32
+banks, was read the same way, with the locked limits and the released project. Four faults were
+shown. Run 27 is the derivative's trial through global route, and runs 28 and 29 are the closure
+and sign-off runs of ``sfb_150`` and ``sfb_150_eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - The skew budget leaned on tree settings that the level did not carry. With the base's
+       settings, the first tree of ``sfb_t8`` came to 0.692 ns of skew (run 13).
+     - Medium
+     - The level's settings start from the tree and trim settings of ``sfb_t8``, beside the
+       grade's tie reach and channel islands. The budget is a register spread of at most 0.30 ns
+       with every lead at most 0.30 ns.
+     - The clock check at global route on the first tree (run 27, a register spread of 0.325 ns
+       and leads of 0.236 to 0.268 ns, which led to the level's own trim settings), and over every
+       sink in the whole sign-off runs (runs 28 and 29)
+   * - R25
+     - The input-bank read margin was quoted at +0.8 ns, where about +0.44 ns was to be expected.
+     - Low
+     - Every 256x32 read is budgeted at about +0.44 ns at global route and +0.34 ns at sign-off.
+     - The trial's read classes with each macro's lead (run 27, worst reads +0.531 to
+       +0.830 ns), and setup in both whole sign-off runs (runs 28 and 29)
+   * - R26
+     - The outline and the column heights were misstated.
+     - Low
+     - The figures are restated from the rule: a core of about 2,895 x 1,435 um, a die of about
+       2,915 x 1,458 um, and columns of 1,172, 1,252 and 938 um with their halos.
+     - The frozen outline (2918.16 x 1459.08 um), the floorplan check, and the die goal of the
+       whole sign-off run
+   * - R27
+     - Two banks are written in one cycle, not one, since an input sample and a coarse result can
+       be stored in the same cycle.
+     - Low
+     - The specification says one read, and at most one input-bank write and one coarse-bank
+       write, a cycle, each write on its own bank's write port.
+     - The locked bench's ``workload`` and swap runs on the derivative's design file, and the
+       bank bench

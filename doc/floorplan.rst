@@ -8,7 +8,8 @@ serving the pair. The modulator bus enters on the west part of the south edge, t
 leaves at its east end, and the ring and scan pins sit on the west edge. The floorplan script
 (``flow/floorplan.tcl``) finds every macro by its master and instance name and derives all places
 from the core size, and its numbers live in ``flow/settings.tcl``. The figures below are those of
-the base block at ``TAPS = 6``, and the eight-tap derivative has its own section at the end.
+the base block at ``TAPS = 6``, and the eight-tap derivative, the speed grade and the 150 MHz
+derivative have their own sections at the end.
 
 .. code-block:: text
 
@@ -756,3 +757,228 @@ Settings of the grade alone
      - five nets
      - none
      - the grade keeps no net for a known change
+
+150 MHz derivative
+------------------
+
+The derivative ``sfb_150`` holds 16 macros of one kind, ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+(702.83 x 136.97 um): eight input banks, six tap banks and two coarse banks (see
+:doc:`specification`, 150 MHz derivative). It has its own outline and arranges the macros in
+three columns of pairs (``floorplan(arrangement)`` set to ``pair_columns``). The floorplan script
+and the base's settings serve it, and its own values are in ``flow/sfb_150.tcl``, which the flow
+reads after ``flow/settings.tcl``. The figures below are the floorplan script's on the
+derivative's synthesis at 6.666 ns (31,404 cells, 4,627 flops, 16 macros).
+
+.. code-block:: text
+
+    north
+    +----------------------------------------------------------------------------+
+    | [IB0 N ]   |                | [IB6 N ]   |       | [T2 N ]        |        |
+    |  input 0   |  IDFT,         |  input 3   | final |  pair 1        |        |
+    | [IB1 FS]   |  scheduler,    | [IB7 FS]   | adder | [T3 FS]        |        |
+    | [IB2 N ]   |  input and     | [T0 N ]    |       | [T4 N ]        |        |
+    |  input 1   |  coarse        |  pair 0    |       |  pair 2        |        |
+    | [IB3 FS]   |  selects       | [T1 FS]    |       | [T5 FS]        |  ECO   |
+    | [IB4 N ]   |                | [CB0 N ]   |                                 |
+    |  input 2   |                |  coarse    |          output stage  window   |
+    | [IB5 FS]   |                | [CB1 FS]   |                                 |
+    | ring  |  capture,               engine control                             |
+    | corner|  credits                                                           |
+    +----------------------------------------------------------------------------+
+     south: in_* (west part)     clk rst_n     out_* (east end)
+
+Core size
+~~~~~~~~~
+
+The core is sized by the base's rule from the derivative's own synthesis, at 52% and 2:1. The
+cells with the allowance come to 628,725 um2, 31.0% over synthesis, and the macros to
+1,540,266 um2. With the base's margins the die comes to 2918.16 x 1459.08 um (4,257,883 um2) and
+the core to 2897.76 x 1436.40 um. This is the die of ``sfb_t8``, by coincidence of the rule. We
+froze the outline in ``flow/sfb_150.tcl`` at the first placement, before any closure work, and
+the derivative's sign-off configuration narrows the die goal to 4,257,000 to 4,259,000 um2. At
+the first placement the cells and macros fill 51.0% of the core.
+
+Pair columns
+~~~~~~~~~~~~
+
+Each pair stands N over FS around one channel, as in the base. Pairs stand back to back 20 um
+apart, every macro has a 10 um halo, and the columns fill from the north edge down.
+
+- The west column stands at the core's west edge plus the halo and holds input banks 0 and 1
+  (input channel 0), 2 and 3 (input channel 1) and 4 and 5 (input channel 2). Below it are the
+  input capture, the credits and the ring corner.
+- The middle column holds input banks 6 and 7 (input channel 3), tap banks 0 and 1 (pair 0) and
+  the coarse banks 0 and 1 around the coarse channel. The engine's control fits below it.
+- The east column stands 50 um off the core's east edge and holds tap banks 2 and 3 (pair 1) and
+  4 and 5 (pair 2). The output stage fills the south-east corner under it.
+- The IDFT channel between the west and middle columns holds the IDFT, the scheduler, the input
+  FIFO state and the read selects of all ten banks behind the IDFT.
+- The final-adder channel between the middle and east columns holds the final sum registers,
+  and the tap channels of the three pairs open into it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column or channel
+     - Figure
+   * - West column
+     - 1,172 um tall, ends 264.6 um above the core's south edge
+   * - Middle column
+     - 1,252 um tall, ends 184.6 um above the core's south edge
+   * - East column
+     - 938 um tall, ends 498.5 um above the core's south edge
+   * - IDFT channel
+     - 529.6 um wide
+   * - Final-adder channel
+     - 159.7 um wide
+   * - Tap, input and coarse channels
+     - 160 um, 80 um and 80 um, as in the base
+
+The column heights include the halos. The base shares the free width 3:1 between its two logic
+channels. Here the IDFT channel is sized from the cells that it holds. These are the registers
+named ``u_idft.``, ``u_scheduler.``, ``u_input.g_bin``, ``u_input.fifo_``, ``u_input.round_``,
+``u_input.port_``, ``u_coarse.coarse_``, ``u_coarse.fill_`` and ``u_coarse.write_pointer_`` with
+the logic in front of them (``floorplan(idft_units)``), 348,512 um2 in the netlist. Their area
+times the core's allowance (1.31), over the core height at the placement density of 0.60, gives
+529.6 um. The final-adder channel takes the rest of the free width, 159.7 um, for the final sum
+registers (``u_engine.total_*``, 11,157 um2) and the routes from the three pairs. Each channel's
+region holds what it holds in the base: a tap pair's channel its banks' wrappers and multipliers,
+an input channel its two banks' wrappers, and the coarse channel the coarse buffer.
+
+The ECO window keeps the base's rule, on the same lines as on ``sfb_t8``'s die. It stays free,
+and the row pieces east of the east column are removed from its lowest bank upwards, as in the
+base. The pins keep the base's order and sides (``flow/pin_order.txt``), and their places follow
+from the base's rule on the derivative's edges.
+
+The floorplan check holds the level to the pair columns: each column's banks in one line and in
+order from the north, the columns in order from west to east, the final sum registers between
+the middle and east columns, the DAC registers in the south-east corner, and eight pairs that
+share channels. ``make test-check-floorplan`` shows it failing on
+``tests/cases/floorplan/bad_pairs.def`` for all four expected reasons. The placed ``sfb_150``
+passed 211 of 211 items.
+
+Spares and tie cells
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries the grade's grid and mix of spares, with an island in every macro channel
+(``spares(every_channel)``), and the grade's tie reach of 200 um (``floorplan(tie_reach)``). It
+keeps no net for a known change.
+
+Clock tree and SRAM leads
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree follows the base's plan: a trunk from the south, the H-tree on Metal4 and Metal5, leaf
+trees, and the clock gates at the leaves. Every macro is a 256x32, so every lead must lie in
+0.25 to 0.30 ns. The settings start from ``sfb_t8``'s. A late unit of the tree stage's trim may
+take a net beside a full one (``cts(trim_siblings)``), and the routed clock trim tries the cells
+above the 100 latest and earliest sinks, with 60 trials a round in up to six rounds. The level
+adds four settings of its own, from its first tree (run 27):
+
+- The tree stage's trim takes units 0.05 ns off their clock's mean (0.08 ns in the base), in up
+  to six rounds. The first tree's trim stopped at a register spread of 0.324 ns and left units
+  0.08 ns off the mean alone.
+- The tree stage adds 0.018 ns to the 256x32 aim for what routing takes (0.011 ns in the base),
+  because routing took the leads further under the tree stage's estimate than in the base, and
+  four leads of the first tree lay under 0.25 ns.
+- Every macro's clock pin is held to release 1.0's slowest SRAM pin, 0.0493 ns, since every
+  macro stands in a new place. Held to its own 0.0434 ns, tap bank 0 kept a lead of 0.303 ns,
+  because the routed trim could not shrink its buffer.
+- The tree stage and the trim bound the SRAM pin transition at 0.049 ns (0.053 ns in the base).
+  In the first tree tap bank 4's ``sg13g2_buf_1`` driver gave 0.0507 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - First tree, global route (run 27)
+     - Routed, after the clock trim (run 28)
+   * - ``clk`` insertion (ns)
+     - 2.051
+     - 2.099
+   * - ``clk`` skew over all sinks (ns)
+     - 0.461
+     - 0.402
+   * - ``clk`` skew over the registers (ns)
+     - 0.325
+     - 0.279
+   * - SRAM leads (ns)
+     - 0.236 to 0.268, four under 0.25
+     - 0.266 to 0.289
+   * - Worst SRAM clock-pin transition (ns)
+     - 0.0507 (tap bank 4)
+     - every pin within 0.0493
+   * - Tree cells
+     -
+     - 923, 222 of them clock gates
+   * - ``ring_clk`` skew (ns)
+     -
+     - 0.078
+
+The routed block passed all 61 items of the clock check.
+
+Routing
+~~~~~~~
+
+In this level detailed routing cures antenna violations by metal bridges alone
+(``routing(antenna_bridges)``), because a diode that the router added on the H-tree net
+``clk_h4_5_net`` was its ninth load against the fanout limit of eight. The global route of run 27
+had 7 gcell edges over capacity (4 on Metal2, 3 on Metal4), the tightest at (1080, 202) um below
+the middle column, and detailed routing closed them with no violation.
+
+Settings of the derivative alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released levels keep their layouts, so these settings are the derivative's alone, in the
+Makefile and ``flow/sfb_150.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - ``sfb``
+     - ``sfb_150``
+     - Reason
+   * - core period and crossing bound (Makefile)
+     - 8.333 ns, 8.0 ns
+     - 6.666 ns, 6.5 ns
+     - the derivative's clock, and a bound under one core period
+   * - ``floorplan(core_size)``
+     - 2731.68 x 1353.24 um
+     - 2897.76 x 1436.40 um
+     - frozen from the derivative's first synthesis and placement
+   * - ``floorplan(arrangement)``
+     - ``tap_columns``
+     - ``pair_columns``
+     - eight input and two coarse banks
+   * - ``spares(every_channel)``, ``floorplan(tie_reach)``
+     - 0, 0
+     - 1, 200 um
+     - the grade's islands and tie reach
+   * - ``cts(trim_siblings)``, ``clock_trim(ends)``, ``(trials)``, ``(rounds)``
+     - 0, and 8, 30, 4
+     - 1, and 100, 60, 6
+     - ``sfb_t8``'s settings, which the level starts from
+   * - ``cts(trim_tolerance)``, ``cts(trim_rounds)``
+     - 0.08 ns, 4
+     - 0.05 ns, 6
+     - the first tree's trim stopped at a register spread of 0.324 ns
+   * - ``cts(sram_route_offset)``, 256x32
+     - 0.011 ns
+     - 0.018 ns
+     - the first tree's leads under the window
+   * - ``cts(sram_transition)``
+     - 11 SRAMs, each its release 1.0 figure
+     - 16 SRAMs at 0.0493 ns
+     - every macro stands in a new place
+   * - ``cts(sram_slew)``
+     - 0.053 ns
+     - 0.049 ns
+     - tap bank 4's pin at 0.0507 ns in the first tree
+   * - ``routing(antenna_bridges)``
+     - 0
+     - 1
+     - a diode overloaded an H-tree net
+   * - ``KEEP_NETS_*`` (Makefile)
+     - five nets
+     - none
+     - the derivative keeps no net for a known change

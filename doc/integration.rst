@@ -2,10 +2,10 @@ Integration
 ===========
 
 Woad-SFB is one flat hard block, ``woad_sfb``, on a die of 2751.84 x 1375.92 um at ``TAPS = 6``.
-Its eight-tap derivative has a larger die and is covered in the last section. The block has one
-supply domain, two clocks and no pads. These notes give what the top level needs to
-place, feed, clock and time it. The block's own layout is described in the floorplan notes, and
-its pin order in the pin order notes.
+Its eight-tap derivative and the 150 MHz derivative have larger dies and are covered in sections of
+their own near the end. The block has one supply domain, two clocks and no pads. These notes give
+what the top level needs to place, feed, clock and time it. The block's own layout is described in
+the floorplan notes, and its pin order in the pin order notes.
 
 Views
 -----
@@ -572,3 +572,98 @@ At the slow corner of the hand-off check's top, ``sfb_135`` keeps +2.343 ns on t
 inputs (``in_valid``), +2.591 ns on the credit outputs and +2.766 ns on the DAC outputs, and its
 timing models differ from the block by at most 4.7 ps (``ring_in_data`` setup at the typical
 corner) over 540 figures.
+
+150 MHz derivative
+------------------
+
+Release 1.5 adds ``sfb_150``, the six-tap block with a core clock of 150 MHz (6.666 ns), and its
+ECO revision ``sfb_150_eco``. They have the function, registers, ``ID``, ports, modes and
+exceptions of ``sfb`` and ``sfb_eco``, the latter at the level's bound, and the pins keep the
+base's order and sides. The derivative is not a drop-in for ``sfb``. It holds 16 macros of 256x32
+in place of the base's 11, stands on its own die of 2918.16 x 1459.08 um, and has its own abstract,
+pin places, supply straps and timing, so a top level takes the views of the revision that it
+places.
+
+What changes for the top level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``sfb``, ``sfb_eco``
+     - ``sfb_150``, ``sfb_150_eco``
+   * - ``clk``
+     - 8.333 ns
+     - 6.666 ns
+   * - ``ring_clk``, shift clocks
+     - 40 ns, 50 ns
+     - the same
+   * - Modulator and DAC buses
+     - 3.3 and 3.0 ns, ECO 4.2 and 3.8 ns
+     - the same, in nanoseconds
+   * - Ring ports
+     - 16 ns
+     - the same
+   * - Crossings, asynchronous inputs and resets
+     - ``set_max_delay`` 8.0 ns
+     - ``set_max_delay`` 6.5 ns
+   * - Power limit
+     - 50 mW
+     - 62.5 mW, the base's energy per composite sample
+   * - Die
+     - 2751.84 x 1375.92 um
+     - 2918.16 x 1459.08 um
+   * - Timing models
+     - functional, at each corner
+     - functional and shift mode, at each corner
+
+As for the speed grade, the bus budgets stay in nanoseconds, since the neighbours' delays do not
+shrink with our clock. The constraints are the base's files with the level's period and bound.
+The top level writes the resets' bounds at 6.5 ns less the block's own part of each reset path,
+which ``make DESIGN=sfb_150 check-timing-model`` prints in its NOTE lines.
+
+The base's targets build and check the derivative with ``DESIGN=sfb_150``.
+``make DESIGN=sfb_150 handoff`` and ``make DESIGN=sfb_150 eco-handoff`` write the views into
+``build/sfb_150/handoff`` and ``build/sfb_150_eco/handoff``, and ``make DESIGN=sfb_150
+signoff-level`` builds, checks and judges both revisions. The ECO plan writes the derivative's
+``[frozen]`` exceptions into ``signoff/sfb_150_eco.frozen.toml``, by the names that the
+derivative's base flow gives the DAC port buffers.
+
+The pins stand in the order of ``flow/pin_order.txt`` on the base's edges (the DAC bus on the east
+edge in ``sfb_150_eco``, from ``eco/pin_order.txt``), and each group starts at the same share of
+its edge, so the places follow the derivative's edges. The supply straps follow the base's rule,
+laid from the west line of the ECO window, and the ECO window is the base's strip on this die. The
+final DEF gives the pins and straps exactly, and ``make DESIGN=sfb_150 feeds`` writes the feed
+points of a top grid from it.
+
+Shift-mode timing models
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside the functional models, both revisions of the derivative hand off a timing model of the
+scan shift mode at each corner, so that a top level can time scan shift through the block. The
+models are ``woad_sfb_shift_slow.lib``, ``woad_sfb_shift_typ.lib`` and ``woad_sfb_shift_fast.lib``,
+each with its reference arrivals in ``woad_sfb_shift_slow_arrivals.txt`` and the same for ``typ``
+and ``fast``. ``SHIFT_MODELS_sfb_150`` in the Makefile selects them. The released revisions
+(``sfb``, ``sfb_eco``, ``sfb_m1``, ``sfb_eco_m1``, ``sfb_t8``, ``sfb_t8_eco``, ``sfb_135`` and
+``sfb_135_eco``) hand off no shift model, and their views are those released.
+
+Each shift model is written as a functional one is, in a session of its own that loads one
+corner, from ``constraints/shift.sdc`` without the input driving cells. In this mode both clocks
+run at 50 ns, every port has a budget of 10 ns, and case analysis holds ``scan_en`` and
+``scan_mode`` at 1 and both resets released at 1. ``scan_en``, ``scan_mode``, ``rst_n`` and
+``ring_rst_n`` therefore have no arcs in the shift models. A top level loads the abstract and the
+shift model of the corner in its shift mode, holds these four pins as the shift constraints
+state, moves its port delays by the shift arrivals as in the functional mode, and times with
+propagated clocks. Neither mode times a change of ``scan_en``.
+
+``make DESIGN=sfb_150 check-handoff`` reads each shift model in the one-instance top at its
+corner, under the shift constraints, beside the functional models, and ``make DESIGN=sfb_150
+check-timing-model`` holds each shift model to the block as it does the functional ones. On the
+routed ``sfb_150`` both passed. The shift models differ from the block by at most 5.2 ps over 534
+figures, and the least slack at the top in the shift mode was a hold slack of 0.081 ns at
+``in_data[23]`` at the fast corner.
+
+``make DESIGN=sfb_150 test-check-handoff`` moves the hold arc of ``scan_in[0]`` in a copy of the
+fast shift model by 1 ns and sees the top fail at that port alone. ``make DESIGN=sfb_150
+test-check-timing-model`` moves the setup arc of ``scan_in[0]`` in a copy of the slow shift model
+by 0.1 ns and sees the model check fail on that port alone.

@@ -109,3 +109,7 @@ their wider die. Their places are listed in :doc:`floorplan`, under Eight-tap de
 The speed grade ``sfb_135`` and its ECO revision keep this order and the places of ``sfb`` and
 ``sfb_eco`` exactly, since the grade is a drop-in for the base. The abstract check holds every pin
 of the grade's abstract to the base's (see :doc:`integration`, Speed grade).
+
+The 150 MHz derivative ``sfb_150`` and its ECO revision keep this order, these sides and these
+shares on their own die of 2918.16 x 1459.08 um, so their places follow from its edges by the same
+rule. Its final DEF gives them (see :doc:`integration`, 150 MHz derivative).

@@ -222,6 +222,12 @@ both.
      - 16
      - 64
      - ``32'h5346_4208``
+   * - ``sfb_150``
+     - 6
+     - 16 (16 x 256x32)
+     - 12
+     - 48
+     - ``32'h5346_4206``
 
 Each tap bank has its own multiplier pair, one for I and one for Q, and the engine groups the
 banks two by two, so ``sfb_t8`` has four pairs (``g_pair[0..3]``) and eight tap wrappers
@@ -257,7 +263,86 @@ The grade's trial at global route found no failing endpoint with the base's RTL,
 no RTL change and no define of its own. Its netlist differs from the base's only in what synthesis
 and layout make of the shorter period. The Makefile sets the core period and the bound of the
 crossings and asynchronous inputs for each level (8.333 and 8.0 ns for ``sfb`` and ``sfb_t8``,
-7.407 and 7.0 ns for ``sfb_135``), and the constraints read them from the environment.
+7.407 and 7.0 ns for ``sfb_135``, 6.666 and 6.5 ns for ``sfb_150``), and the constraints read them
+from the environment.
+
+150 MHz derivative
+------------------
+
+Release 1.5 adds ``sfb_150``, the block at TAPS 6 with a core clock of 150 MHz (6.666 ns). Its
+function, registers, ``ID``, ports, modes and pin order are those of ``sfb``, and the throughput
+stays one composite sample every two cycles, now 75 MS/s. ``ring_clk`` stays 25 MHz and the shift
+clock 20 MHz. The power limit is 62.5 mW, the base's 50 mW scaled by 150/120, which keeps the
+base's energy per composite sample.
+
+Unlike the speed grade, the derivative changes its memories. The measured 512x32 read needs
+about 7.58 ns of period and lead (:doc:`design_review`, R22), so the input bins and the coarse
+buffer move into 256x32 banks, the macro of the tap banks, and the block holds 16 macros of one
+kind. The derivative has its own outline and floorplan (see :doc:`floorplan`).
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Count
+     - Bank
+     - Word address
+     - Word
+   * - Input bins
+     - 8
+     - ``bin[5:3]``, the coarse group
+     - ``{bin[2:0], slot[4:0]}``
+     - ``{8'b0, I[11:0], Q[11:0]}``
+   * - Tap banks
+     - 6
+     - ``n mod TAPS``, as in the base
+     - ``{node[3:0], branch[2:0]}``
+     - ``{8'b0, I[11:0], Q[11:0]}``
+   * - Coarse buffer
+     - 2
+     - ``coarse[2]``
+     - ``{coarse[1:0], slot[5:0]}``
+     - ``{I[15:0], Q[15:0]}``
+
+Every macro is an ``RM_IHPSG13_2P_256x32_c2_bm_bist``. An input bank holds the eight bins of one
+coarse group at 32 samples each, and a coarse bank four coarse bins at 64 samples each, so every
+input and coarse bank is full. The instances are ``u_input.g_bank[0..7].u_ram``,
+``u_engine.g_tap[0..5].u_ram`` and ``u_coarse.g_bank[0..1].u_ram``. As in the base, port A of
+each bank writes and port B reads, and the wrapper ties the read enable of port A and the write
+enable of port B low.
+
+The banks keep these rules in every cycle:
+
+- Of the ten banks behind the IDFT (eight input banks and two coarse banks), exactly one is read
+  in a cycle that reads the buffers, the bank that holds that cycle's input. An input that reads
+  as zero reads no bank.
+- At most one input bank and one coarse bank are written in the same cycle, each on its own
+  write port.
+
+The bank index of a read travels with the read command through the read pipeline
+(``stage3_bank_q``). The read select of the input banks (8 to 1) and of the coarse banks (2 to 1)
+sits in the registered stage after the wrappers' read flops, where ``fifo_data`` and
+``coarse_data`` take the selected bank's ``read_data``. The IDFT therefore still sees one input or
+coarse sample a cycle, four cycles after its command, and the latency is unchanged.
+
+The organization lies behind the define ``SFB_BANKS_256``. The Makefile sets it for this level
+alone (``DEFINES_sfb_150``) and passes it to synthesis, the equivalence reference and every
+simulation, as it does TAPS, and the derivative's design file ``designs/sfb_150.json`` sets it
+too. Without the define the RTL builds the base's memories, and the netlists of ``sfb``,
+``sfb_t8`` and ``sfb_135`` synthesized from it are byte for byte their earlier ones. The level
+check (``scripts/check_level.py``) stops a build whose design file sets other defines than its
+level, and a check after synthesis stops one whose netlist does not hold 16 macros of
+``RM_IHPSG13_2P_256x32_c2_bm_bist``. At 6.666 ns the derivative synthesizes to 31,404 cells with
+4,627 flops, against 4,248 flops in ``sfb``.
+
+With five more wrappers the derivative has 222 clock gates instead of 207, and every wrapper's
+address registers are 8 bits wide. The clock gate table and the Units table give the base's figures.
+
+The derivative's trial at global route (run 27) found no failing class of endpoints with the new
+memories and no other RTL change, so it has no timing define and no added pipeline stage.
 
 Scheduling
 ----------
@@ -460,7 +545,9 @@ filter's own group delay is excluded. The limit is 52 cycles. The pipeline gives
    * - 46
      - ``out_data``
 
-The testbench measures this on the latency run and prints ``FIGURE latency_cycles N``.
+The testbench measures this on the latency run and prints ``FIGURE latency_cycles N``. Every
+level gives 46 cycles, ``sfb_150`` included, whose bank selects sit in the existing read stage
+with no added pipeline stage.
 
 Clocks, resets and crossings
 ----------------------------
@@ -473,7 +560,7 @@ Clocks, resets and crossings
      - ``ring_clk``
      - Case analysis
    * - ``func``
-     - 8.333 ns, 7.407 ns in ``sfb_135``
+     - 8.333 ns, 7.407 ns in ``sfb_135``, 6.666 ns in ``sfb_150``
      - 40 ns
      - ``scan_en`` 0, ``scan_mode`` 0
    * - ``shift``
@@ -759,8 +846,9 @@ either side alone safe:
   clears again, so the repeat is harmless.
 - While a swap is in progress the core takes no command, and the ring keeps its request up.
 
-Every crossing and asynchronous input has ``set_max_delay`` of at most 8.0 ns, and of at most
-7.0 ns in ``sfb_135``. The reset behaviour of each domain alone is listed in :doc:`interface`.
+Every crossing and asynchronous input has ``set_max_delay`` of at most 8.0 ns, of at most 7.0 ns in
+``sfb_135`` and of at most 6.5 ns in ``sfb_150``. The reset behaviour of each domain alone is
+listed in :doc:`interface`.
 
 Metal revisions
 ~~~~~~~~~~~~~~~

@@ -447,6 +447,10 @@ Design review
    * - R21
      - status bench, ``strobe``
      - a strobe sample that the armed plan stores sets neither bit, and one that it drops sets both
+   * - R27
+     - ``workload``, ``swap_divide``, ``swap_merge`` on ``sfb_150``, bank bench
+     - every sample exact on the derivative's banks, and every input bank and both coarse banks
+       driven alone and beside their neighbours (bank bench)
 
 Results
 -------
@@ -1232,3 +1236,140 @@ the grade's routed netlist passed too: scan shift through the eight chains, the 
 and the clock gate check on the base's gates file. CI runs the grade's lock, design file and bench
 checks (``g135-ci-signoff``); its coverage and mutants are those of the same RTL and bench, which
 ``ci-signoff`` judges on ``sfb``.
+
+150 MHz derivative
+------------------
+
+The derivative ``sfb_150`` is the six-tap RTL at 6.666 ns with the define ``SFB_BANKS_256``, which
+puts the input bins in eight 256-word banks and the coarse buffer in two (:doc:`specification`,
+150 MHz derivative). Input bank ``bin[5:3]`` holds bins 8g to 8g+7, and coarse bank ``coarse[2]``
+holds coarse bins 0 to 3 or 4 to 7. Its design file ``designs/sfb_150.json`` lists the locked
+bench with its twelve runs and the six-tap cases in ``tests/cases``. Its sign-off configuration
+takes the ``gaps`` run and the status bench as extra benches, as ``sfb`` does, and adds a bank
+bench.
+
+Bank bench
+~~~~~~~~~~
+
+The bank bench is the testbench ``sfb_tb`` on two cases that ``model/gen_bank_cases.py`` writes
+into ``tests/cases/banks`` from the generator's own plans, model and cycle estimate. Each
+composite sample is compared with the model, as in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+     - Cycles
+   * - ``+test=banks_rotate +case=banks/rotate``
+     - eight plans of one superframe each, in which the wide carrier walks from group 0 to group 7
+       and the other seven groups run as nodes with their seven legal bins, so every swap
+       regroups two neighbouring banks
+     - 30,220
+   * - ``+test=banks_alone +case=banks/alone``
+     - each group in turn as the only node, so each input bank and each coarse bank carries
+       samples alone, and then eight wide carriers, so level two reads the eight input banks in
+       consecutive cycles
+     - 33,592
+
+The two runs check 13,824 and 15,552 outputs. Between them every bin of every input bank is
+enabled, and both coarse banks hold nodes. The bench stays at the ports of ``woad_sfb``, as a
+sign-off bench must, so it does not see the bank traffic itself. The rules of one read, and at
+most one input-bank and one coarse-bank write, a cycle, and each bin's samples in its own bank are
+checked only through the outputs that they produce.
+
+Results
+~~~~~~~
+
+We ran the sign-off command's lock, design file, bench, coverage and mutants checks of
+``sfb_150``, once with the two earlier extra benches and once with the bank bench added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - ``sfb_150``
+   * - Bench
+     - every run passes
+     - 16 of 16 items, latency 46 cycles, 6,768 cycles for 3,384 samples
+   * - Coverage, lines and branches
+     - 90% each
+     - 99.7% and 98.9% (920 of 923 lines, 363 of 367 branches), the same with the twelve runs
+       alone and with every extra bench
+   * - Mutants, all and control
+     - 85% and 70%, at a release 26 of 30 and 14 of 20
+     - 28 of 30 and 18 of 20 with the twelve runs, 29 of 30 and 19 of 20 with the extra benches
+
+The bank bench changes neither figure, and the draw and every verdict are the same with and
+without it. These mutants survive:
+
+- ``backlog_q != -8'(DEFICIT_LIMIT)`` stuck at 1 in the enable of node 1's backlog gate
+  (``rtl/sfb_scheduler.sv``, line 482), which no run kills (see What is not checked).
+- ``u_ring.core_command_acknowledge_q`` without its reset, the survivor of ``sfb`` and
+  ``sfb_135``.
+- ``store`` stuck at 1 in the pointer gates of bins 15 and 33. Both survive the twelve runs alone,
+  and the ``gaps`` run catches both.
+
+Bank-select mutants
+~~~~~~~~~~~~~~~~~~~
+
+Two mutants of the draw fall in the bank select or in the wrappers that serve it.
+``u_coarse.g_bank[0].u_ram.write_address[4]`` stuck at 0 (``rtl/sfb_coarse_buffer.sv``, line 172)
+is caught by ``overflow``. ``u_input.g_bank[5].u_ram.read_data[28]`` stuck at 0
+(``rtl/sfb_sram_2p.sv``, line 73) is proved equivalent, since the input buffer uses bits 23:0
+alone. A third, caught, names a net of ``u_coarse.g_bank[0].u_ram``, but that net is the core
+clock that the wrapper shares with the rest of the block, so we do not count it as bank select.
+Another draw (``--seed 1``) holds no bank-select mutant and catches 24 of 30, below the bar, with
+six survivors in the scheduler, the IDFT and the coarse buffer's fill compare. Sign-off uses the
+default draw, so these do not bind, but they are worth a look when those units change.
+
+Since the draw holds so few bank-select mutants, we also broke the bank select by hand in six
+copies of the RTL in the build folder, and ran the bank cases and the twelve locked runs on each
+in the simulator with the bench's own build options. An unbroken copy passes all fourteen runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Bank runs
+     - Locked runs that fail
+   * - write enable of input bank 5 decoded as bank 4
+     - both fail
+     - 8 of 12
+   * - input bank 4 also written with the bins of bank 5
+     - both fail
+     - 3 of 12 (``workload``, ``swap_divide``, ``full_scale``)
+   * - input read select taken one stage early
+     - both fail
+     - 11 of 12 (all but ``latency``)
+   * - read enable of input bank 6 decoded as bank 7
+     - both fail
+     - 7 of 12
+   * - coarse write bank taken from ``coarse[1]``
+     - both fail
+     - 10 of 12
+   * - coarse read select taken one stage early
+     - both fail
+     - 7 of 12
+
+The locked runs catch every one of these too, so the bank bench adds no catch today. It drives
+every bank on purpose, alone and beside its neighbours, where the locked runs reach the banks only
+through plans chosen to test other things. Through the sign-off command's bench check, on the copy
+with bank 5 decoded as bank 4, ``banks_rotate`` fails at cycle 2,051 in its first plan and
+``banks_alone`` at cycle 19,266, in the plan that runs group 5 alone.
+
+CI runs the derivative's lock, design file, bench, coverage and mutants checks, the flow to global
+placement, the floorplan check, the equivalence check and the early sign-off (``f150-*``).
+
+What stays unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+- The bank traffic rules are not checked directly. A bank that is read or written in a cycle in
+  which it should not be, and whose word no later output uses, passes. A checker bound into
+  ``woad_sfb``, as the clock gate check is, could hold them, but it would run outside the
+  sign-off bench.
+- A fault that only adds a write to a second bank is caught only when the victim bin holds an
+  unread sample at the same word. The copy that also writes bank 4 fails 3 of the 12 locked runs
+  and both bank runs, so this depends on the plans that a case runs.
+- The netlist simulation and the flow checks of ``sfb_150`` were not part of these runs.
