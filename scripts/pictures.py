@@ -42,6 +42,7 @@ FILL = re.compile(r"^sg13g2_fill_\d+$")
 MACRO_LABELS = [
     (re.compile(r"^u_input\.g_bank\[(\d+)\]\."), "IB{}"),
     (re.compile(r"^u_engine\.g_tap\[(\d+)\]\."), "T{}"),
+    (re.compile(r"^u_coarse\.g_bank\[(\d+)\]\."), "CB{}"),
     (re.compile(r"^u_coarse\."), "CB"),
 ]
 
