@@ -116,14 +116,16 @@ test-xcheck-fails:
 # The bench's workload on the RTL with tb/sfb_gate_check.sv bound into the design, which counts
 # the pulses of the clock gates and holds them to the model's loads. The clock gate cell runs as
 # its functional model, and the gates file must be what the generator writes from the stimulus.
-# Each level runs its own workload at its own tap count, in a folder of its own.
+# Each level runs its own workload at its own tap count, in a folder of its own, against its
+# cases' gates file or the one that the level names, written with the level's generator options.
 GATE_CHECK ?= $(if $(filter sfb,$(DESIGN)),build/gate-check,build/gate-check-$(DESIGN))
 GATE_RTL ?= rtl
 GATE_BENCH := tb/sfb_tb_pkg.sv tb/sfb_tb.sv tb/sfb_gate_check.sv tb/sg13g2_slgcp_1.v
 GATE_SRAM_MODELS := $(filter $(CHECKS_KIT)/sg13g2_sram/%,$(CHECKS_MODELS))
 GATE_WORKLOAD := $(patsubst tests/cases/%,%,$(CASES)/workload)
-GATE_LOADS := $(CASES)/workload.gates.hex
-GATE_RUN := +test=workload +case=$(GATE_WORKLOAD) +period_ns=8.333
+GATE_LOADS := $(or $(GATE_LOADS_$(DESIGN)),$(CASES)/workload.gates.hex)
+GATE_OPTIONS := $(GATE_OPTIONS_$(DESIGN))
+GATE_RUN := +test=workload +case=$(GATE_WORKLOAD) +gates=$(GATE_LOADS) +period_ns=8.333
 
 .PHONY: gate-check test-gate-check-fails
 
@@ -137,9 +139,9 @@ endef
 
 gate-check:
 	@rm -rf $(GATE_CHECK)/run && mkdir -p $(GATE_CHECK)/run/loads
-	@python3 model/gate_loads.py --taps $(TAPS) --case $(GATE_WORKLOAD) --out $(GATE_CHECK)/run/loads > /dev/null
+	@python3 model/gate_loads.py --taps $(TAPS) $(GATE_OPTIONS) --case $(GATE_WORKLOAD) --out $(GATE_CHECK)/run/loads > /dev/null
 	@cmp -s $(GATE_CHECK)/run/loads/workload.gates.hex $(GATE_LOADS) \
-	    || { echo "$(GATE_LOADS) is not what model/gate_loads.py writes at $(TAPS) taps"; exit 1; }
+	    || { echo "$(GATE_LOADS) is not what model/gate_loads.py writes at $(TAPS) taps$(if $(GATE_OPTIONS), with $(GATE_OPTIONS))"; exit 1; }
 	$(call gate_simulate,$(GATE_CHECK)/run,$(GATE_RTL))
 	@grep -E '^(GATES|BENCH)' $(GATE_CHECK)/run/sim.log || { tail -20 $(GATE_CHECK)/run/sim.log; \
 	    echo "no gate report: the run did not build, or a listed gate instance is missing"; exit 1; }
@@ -147,12 +149,14 @@ gate-check:
 	    && grep -qx 'GATES PASS' $(GATE_CHECK)/run/sim.log
 
 # The check must fail on copies of the RTL with one gate enable tied high each: the fill gate of
-# bin 4, which the workload never enables, the port gate, the write gate of input bank 2 and the
-# scheduler's after-last gate. No tie alters a sample, so the bench itself must still pass. Each
-# run must fail for the lines of its gate in the expected faults and for no other, and the
-# unchanged RTL, run here too, must pass.
+# bin 4, which the workload never enables, the port gate, the write gate of input bank 2, or the
+# bank that the level names, and the scheduler's after-last gate. No tie alters a sample, so the
+# bench itself must still pass. Each run must fail for the lines of its gate in the expected
+# faults and for no other, and the unchanged RTL, run here too, must pass.
 GATE_CASE := tests/cases/gates
 GATE_FAULTS := fill port bank pick
+GATE_TIED_BANK := $(or $(GATE_TIED_BANK_$(DESIGN)),2)
+GATE_EXPECTED_FAULTS := $(or $(GATE_EXPECTED_FAULTS_$(DESIGN)),$(GATE_CASE)/expected_faults.txt)
 test-gate-check-fails:
 	@rm -rf $(GATE_CHECK)/base $(addprefix $(GATE_CHECK)/,$(GATE_FAULTS))
 	@mkdir -p $(GATE_CHECK)/base
@@ -164,14 +168,14 @@ test-gate-check-fails:
 	@sed -i -E "/u_port_gate \(/,/\);/ s/\.enable\((.*)\),$$/.enable(1'b1),/" $(GATE_CHECK)/port/rtl/sfb_input_buffer.sv
 	@sed -i -E "s/^(  parameter int DEPTH = [0-9]+,)$$/\1\n  parameter bit TIE_WRITE = 1'b0,/; \
 	    /u_write_gate \(/,/\);/ s/\.enable\((.*)\),$$/.enable((\1) | TIE_WRITE),/" $(GATE_CHECK)/bank/rtl/sfb_sram_2p.sv
-	@sed -i -E "/g_bank/,/u_ram/ s/\.DEPTH\(512\)$$/.DEPTH(512),\n      .TIE_WRITE(bank == 2)/" \
+	@sed -i -E "/g_bank/,/u_ram/ s/\.DEPTH\(([A-Z_0-9]+)\)$$/.DEPTH(\1),\n      .TIE_WRITE(bank == $(GATE_TIED_BANK))/" \
 	    $(GATE_CHECK)/bank/rtl/sfb_input_buffer.sv
 	@sed -i -E "/u_after_last_gate \(/,/\);/ s/\.enable\((.*)\),$$/.enable(1'b1),/" $(GATE_CHECK)/pick/rtl/sfb_scheduler.sv
 	@for fault in fill port; do \
 	    ! cmp -s $(GATE_RTL)/sfb_input_buffer.sv $(GATE_CHECK)/$$fault/rtl/sfb_input_buffer.sv \
 	        || { echo "no $$fault gate enable to tie high"; exit 1; }; \
 	done
-	@grep -q '| TIE_WRITE),' $(GATE_CHECK)/bank/rtl/sfb_sram_2p.sv && grep -q 'TIE_WRITE(bank == 2)' \
+	@grep -q '| TIE_WRITE),' $(GATE_CHECK)/bank/rtl/sfb_sram_2p.sv && grep -q 'TIE_WRITE(bank == $(GATE_TIED_BANK))' \
 	    $(GATE_CHECK)/bank/rtl/sfb_input_buffer.sv || { echo "no bank write gate enable to tie high"; exit 1; }
 	@! cmp -s $(GATE_RTL)/sfb_scheduler.sv $(GATE_CHECK)/pick/rtl/sfb_scheduler.sv \
 	    || { echo "no pick gate enable to tie high"; exit 1; }
@@ -189,7 +193,7 @@ test-gate-check-fails:
 	    [ "$$(cat $$folder/exit.txt)" != 0 ] || { echo "$$fault: the check passed a gate tied high"; exit 1; }; \
 	    grep -q '^BENCH PASS' $$folder/sim.log || { echo "$$fault: the bench failed"; tail -5 $$folder/sim.log; exit 1; }; \
 	    grep -qx 'GATES FAIL' $$folder/sim.log || { echo "$$fault: no GATES FAIL verdict"; exit 1; }; \
-	    grep "^$$fault " $(GATE_CASE)/expected_faults.txt | cut -d' ' -f2- > $$folder/expected.txt; \
+	    grep "^$$fault " $(GATE_EXPECTED_FAULTS) | cut -d' ' -f2- > $$folder/expected.txt; \
 	    [ -s $$folder/expected.txt ] || { echo "$$fault: no expected faults listed"; exit 1; }; \
 	    while read -r line; do \
 	        grep -qF -- "$$line" $$folder/sim.log || { echo "$$fault: missed: $$line"; exit 1; }; \
@@ -197,4 +201,4 @@ test-gate-check-fails:
 	    [ "$$(grep -c '^GATES FAIL .' $$folder/sim.log)" = "$$(grep -c '^GATES FAIL .' $$folder/expected.txt)" ] \
 	        || { echo "$$fault: failed for a reason that was not expected"; exit 1; }; \
 	done
-	@echo "the gate check rejected the fill gate of bin 4, the port gate, the write gate of input bank 2 and the after-last gate, each tied high, for the expected reasons"
+	@echo "the gate check rejected the fill gate of bin 4, the port gate, the write gate of input bank $(GATE_TIED_BANK) and the after-last gate, each tied high, for the expected reasons"
