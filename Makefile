@@ -53,6 +53,13 @@ DEFINES_sfb_135 :=
 DEFINES_sfb_150 := SFB_BANKS_256=1
 # Macros that a level's netlist must hold, when all are of one master
 SRAM_MASTER_sfb_150 := RM_IHPSG13_2P_256x32_c2_bm_bist
+# The gate check of a level whose banks are not the released ones: its gates file, the generator's
+# option that writes it, the input bank whose write gate the failing case ties high and the
+# faults expected of that case.
+GATE_LOADS_sfb_150 := tests/cases/b256/workload.gates.hex
+GATE_OPTIONS_sfb_150 := --banks-256
+GATE_TIED_BANK_sfb_150 := 6
+GATE_EXPECTED_FAULTS_sfb_150 := tests/cases/gates/expected_faults_b256.txt
 ifeq ($(filter $(DESIGN),$(LEVELS)),)
 $(error DESIGN=$(DESIGN) is no level; the levels are $(LEVELS))
 endif

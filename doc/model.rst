@@ -263,6 +263,10 @@ Model tests
   the committed expected files from the committed stimulus;
 - that the generators write the eight-tap cases in ``tests/cases/t8`` and their gates file again
   byte for byte at 8 taps, with eight tap banks in the gates file;
+- that the gates file of the 256-word banks in ``tests/cases/b256`` is written again byte for byte,
+  that its eight input banks and two coarse banks add up to the released file's four and one and
+  its other words are the released file's, and that the generator refuses a layout with two words
+  at one address or a word beyond the checker's memory;
 - the cycle estimate of every case (lead rules, exactly 20 old rounds at the seven-node strobe of
   ``swap_divide``, intended underflows and drops, 32 credits at the end, STATUS at each read, under
   20,000 cycles), a case with a short old superframe that the lead check refuses, and a STATUS
@@ -301,6 +305,7 @@ Regenerating
    python3 model/gen_cases.py --taps 8 --out tests/cases/t8
    python3 model/gate_loads.py          # writes tests/cases/workload.gates.hex
    python3 model/gate_loads.py --taps 8 --case t8/workload
+   python3 model/gate_loads.py --banks-256 --out tests/cases/b256
    python3 -m pytest -q model/test_model.py
    python3 model/sfb_model.py tests/cases/workload.stim.hex --expect tests/cases/workload.expect.hex
 

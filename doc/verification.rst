@@ -622,13 +622,26 @@ Clock gate check
 Release 1.1 adds clock gates in two sets. The first set is in the input buffer and the output
 stage. The second set is in the eleven SRAM wrappers, the coarse buffer, the IDFT, the scheduler,
 the credit unit and the ring. ``make gate-check`` runs the workload
-(``+test=workload +case=workload +period_ns=8.333``) on the RTL in the four-state simulator with
+(``+test=workload +case=workload +gates=tests/cases/workload.gates.hex +period_ns=8.333``) on the RTL in the four-state simulator with
 the checker ``tb/sfb_gate_check.sv`` bound into ``woad_sfb``, and with the clock gate cell as a
 functional model (``tb/sg13g2_slgcp_1.v``, a latch open while the clock is low and an AND gate). The
 bench itself is unchanged. Each level runs its own workload at its own tap count, in a folder of its
 own. ``make DESIGN=sfb_t8 gate-check`` runs ``+case=t8/workload`` on the RTL at 8 taps, holds it to
 ``tests/cases/t8/workload.gates.hex`` and writes into ``build/gate-check-sfb_t8``. Its results are
 in the section on the eight-tap derivative below.
+
+``make DESIGN=sfb_150 gate-check`` runs the base workload (``+case=workload``) on the RTL with
+``SFB_BANKS_256``, where the checker lists the write, read and capture gates of eight input banks
+(``u_input.g_bank[0..7]``, bank ``bin >> 3``) and two coarse banks (``u_coarse.g_bank[0..1]``, bank
+``coarse >> 2``). The level names its own gates file, ``tests/cases/b256/workload.gates.hex``,
+written by ``python3 model/gate_loads.py --banks-256 --out tests/cases/b256`` (``GATE_LOADS_sfb_150``
+and ``GATE_OPTIONS_sfb_150`` in the Makefile). That file keeps the released layout and adds words
+only where the released files have none: the bank counts at ``@00e`` (8) and ``@00f`` (2), the
+reads of input banks 0 to 7 at ``@018`` to ``@01f`` after their writes at ``@010`` to ``@017``, and
+the writes and reads of coarse banks 0 and 1 at ``@200`` to ``@203``, after the plans' words. The
+released files' coarse counts at ``@007`` and ``@008`` are there too, as totals. A file of the other
+organization fails the check: the released RTL against the 256-word file gives
+``GATES FAIL the gates file is for 8 input and 2 coarse banks, the design has 4 and 1``.
 
 The checker counts the rising edges of each gate's ``gated_clk`` while ``scan_en`` is low, from the
 first release of the core's synchronized reset on and while it is high. Gates whose enables are
@@ -783,7 +796,9 @@ enables, the port gate, the write gate of input bank 2 and the scheduler's ``u_a
 parameter to the wrapper in its copy and sets it in bank 2 alone. None of these changes alters a
 sample. Each run must still give ``BENCH PASS``, and must end with ``GATES FAIL`` and a nonzero exit,
 with the lines of ``tests/cases/gates/expected_faults.txt`` for its gate and no other fault. The
-target also runs the unchanged RTL, which must pass. A fill gate of an enabled bin is not used, because the bench itself then
+target also runs the unchanged RTL, which must pass. For ``sfb_150`` the tied bank is input bank 6,
+of the eight 256-word banks (``GATE_TIED_BANK_sfb_150``), and the expected faults are in
+``tests/cases/gates/expected_faults_b256.txt``. A fill gate of an enabled bin is not used, because the bench itself then
 fails. With bin 17 tied high it gave a wrong sample at cycle 1,733.
 
 Results

@@ -39,8 +39,23 @@ ADDRESS_TAP_WRITES = 0x020
 ADDRESS_NODE_ROUNDS = 0x030
 ADDRESS_COARSE_CLAIMS = 0x038
 ADDRESS_EPOCH_ROUNDS = 0x100
+WORDS = 0x200
+
+# 256-WORD BANKS
+# Under SFB_BANKS_256 the input bins sit in eight banks and the coarse buffer in two. Eight input
+# banks fill 0x010 to 0x01F, the bank counts take the two free words before them, and the coarse
+# banks' counts come after the plans' words. The released layout has none of these words.
+ADDRESS_BANK_READS_256 = 0x018
+ADDRESS_INPUT_BANKS = 0x00E
+ADDRESS_COARSE_BANKS = 0x00F
+ADDRESS_COARSE_BANK_WRITES = 0x200
+ADDRESS_COARSE_BANK_READS = 0x202
+WORDS_256 = 0x204
 
 BANKS = 4
+COARSE_BANKS = 1
+BANKS_256 = 8
+COARSE_BANKS_256 = 2
 TAP_BANKS_MAX = 16
 EPOCHS_MAX = 16
 EPOCH_STRIDE = 16
@@ -70,6 +85,9 @@ class GateLoads:
     node_rounds: list = field(default_factory=lambda: [0] * GROUPS)
     coarse_claims: list = field(default_factory=lambda: [0] * GROUPS)
     epoch_rounds: list = field(default_factory=list)
+    banks_256: bool = False
+    coarse_bank_writes: list = field(default_factory=list)
+    coarse_bank_reads: list = field(default_factory=list)
 
     @property
     def rounds(self):
@@ -92,11 +110,17 @@ class GateLoads:
             (ADDRESS_EPOCHS, len(self.epoch_rounds), f"plans in turn, {len(self.epoch_rounds)}"),
             (ADDRESS_TAPS, self.taps, f"taps, {self.taps}"),
         ]
-        for address, counts, what in ((ADDRESS_BANK_WRITES, self.bank_writes, "input bank {} writes"),
-                                      (ADDRESS_BANK_READS, self.bank_reads, "input bank {} reads"),
-                                      (ADDRESS_TAP_WRITES, self.tap_writes, "tap bank {} writes"),
-                                      (ADDRESS_NODE_ROUNDS, self.node_rounds, "node {} level-one rounds"),
-                                      (ADDRESS_COARSE_CLAIMS, self.coarse_claims, "coarse bin {} level-two claims")):
+        lists = [(ADDRESS_BANK_WRITES, self.bank_writes, "input bank {} writes"),
+                 (ADDRESS_BANK_READS, self.bank_reads, "input bank {} reads"),
+                 (ADDRESS_TAP_WRITES, self.tap_writes, "tap bank {} writes"),
+                 (ADDRESS_NODE_ROUNDS, self.node_rounds, "node {} level-one rounds"),
+                 (ADDRESS_COARSE_CLAIMS, self.coarse_claims, "coarse bin {} level-two claims")]
+        if self.banks_256:
+            entries += [(ADDRESS_INPUT_BANKS, len(self.bank_writes), f"input banks, {len(self.bank_writes)}"),
+                        (ADDRESS_COARSE_BANKS, len(self.coarse_bank_writes),
+                         f"coarse banks, {len(self.coarse_bank_writes)}")]
+            lists[1] = (ADDRESS_BANK_READS_256, self.bank_reads, "input bank {} reads")
+        for address, counts, what in lists:
             entries += [(address + i, count, f"{what.format(i)}, {count}") for i, count in enumerate(counts)]
         for address, counts, what in ((ADDRESS_STORED, self.stored, "samples stored"),
                                       (ADDRESS_WRITES, self.writes, "writes"),
@@ -107,20 +131,37 @@ class GateLoads:
             entries += [(base + c, counts[c], f"plan {number} node {c} rounds, {counts[c]}") for c in range(GROUPS)]
             entries.append((base + LEVEL2_ENTRY, counts[LEVEL2_ENTRY],
                             f"plan {number} level-two rounds, {counts[LEVEL2_ENTRY]}"))
+        # Last, so that the words stay in order of address
+        if self.banks_256:
+            for address, counts, what in ((ADDRESS_COARSE_BANK_WRITES, self.coarse_bank_writes, "coarse bank {} writes"),
+                                          (ADDRESS_COARSE_BANK_READS, self.coarse_bank_reads, "coarse bank {} reads")):
+                entries += [(address + i, count, f"{what.format(i)}, {count}") for i, count in enumerate(counts)]
         return entries
+
+    def check_layout(self):
+        """Raises on two words at one address, or a word outside the bench's memory."""
+        words = WORDS_256 if self.banks_256 else WORDS
+        taken = {}
+        for address, _, comment in self.words():
+            if address in taken:
+                raise GateLoadError(f"@{address:03x} holds both {taken[address]} and {comment}")
+            if address >= words:
+                raise GateLoadError(f"@{address:03x} ({comment}) is beyond the {words:#x} words of the bench")
+            taken[address] = comment
 
 
 class GateLoadError(Exception):
     pass
 
 
-def gate_loads(operations, taps=DEFAULT_TAPS):
+def gate_loads(operations, taps=DEFAULT_TAPS, banks_256=False):
     """Loads of every gate for a case without core resets or withheld samples.
 
     A withheld sample or a cut section changes stores and claims in ways that the signal-time
     model does not follow cycle by cycle, so such cases are refused.
     """
-    loads = GateLoads()
+    input_banks, coarse_banks = (BANKS_256, COARSE_BANKS_256) if banks_256 else (BANKS, COARSE_BANKS)
+    loads = GateLoads(bank_writes=[0] * input_banks, bank_reads=[0] * input_banks, banks_256=banks_256)
     if taps > TAP_BANKS_MAX:
         raise GateLoadError(f"{taps} taps")
     for index, operation in enumerate(operations):
@@ -195,12 +236,19 @@ def gate_loads(operations, taps=DEFAULT_TAPS):
     # SRAM ACCESSES
     # Every claim reads its bin, since the case has no underflow, and every level-one result
     # is written to the coarse buffer.
-    bank_bins = BINS // BANKS
-    for bank in range(BANKS):
+    bank_bins = BINS // input_banks
+    for bank in range(input_banks):
         loads.bank_writes[bank] = sum(loads.stored[bank * bank_bins:(bank + 1) * bank_bins])
         loads.bank_reads[bank] = sum(loads.claims[bank * bank_bins:(bank + 1) * bank_bins])
     loads.coarse_writes = BRANCHES * loads.level1_rounds
     loads.coarse_reads = sum(loads.coarse_claims)
+    if banks_256:
+        # Coarse bin c, the results of node c, sits in bank c >> 2
+        coarse_bins = GROUPS // coarse_banks
+        for bank in range(coarse_banks):
+            nodes = range(bank * coarse_bins, (bank + 1) * coarse_bins)
+            loads.coarse_bank_writes.append(BRANCHES * sum(loads.node_rounds[group] for group in nodes))
+            loads.coarse_bank_reads.append(sum(loads.coarse_claims[group] for group in nodes))
 
     # CREDITS
     # Each group holds FIFO_DEPTH credits after the reset, and each level-one round and each
@@ -211,11 +259,13 @@ def gate_loads(operations, taps=DEFAULT_TAPS):
     loads.level2_results = BRANCHES * sum(section.level2_rounds)
     if loads.level2_results != loads.outputs:
         raise GateLoadError(f"{loads.level2_results} level-two results for {loads.outputs} outputs")
+    loads.check_layout()
     return loads
 
 
 def write_loads(path, loads, case_name):
-    lines = [HEADER, f"// Expected clock gate pulses of the {case_name} case, with the decimal after each word."]
+    organization = ", input bins in eight and the coarse buffer in two 256-word banks" if loads.banks_256 else ""
+    lines = [HEADER, f"// Expected clock gate pulses of the {case_name} case{organization}, with the decimal after each word."]
     lines += [f"@{address:03x} {count:08x}  // {comment}" for address, count, comment in loads.words()]
     with open(path, "w", encoding="ascii") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -227,12 +277,14 @@ def main():
     parser.add_argument("--case", default="workload")
     parser.add_argument("--taps", type=int, default=DEFAULT_TAPS)
     parser.add_argument("--out", help="folder of the gates file; default the case's own")
+    parser.add_argument("--banks-256", action="store_true",
+                        help="input bins in eight and the coarse buffer in two banks, as under SFB_BANKS_256")
     arguments = parser.parse_args()
 
     stimulus = os.path.join(CASES_DIR, f"{arguments.case}.stim.hex")
     name = os.path.basename(arguments.case)
     try:
-        loads = gate_loads(load_stimulus(stimulus), arguments.taps)
+        loads = gate_loads(load_stimulus(stimulus), arguments.taps, arguments.banks_256)
     except GateLoadError as error:
         sys.exit(f"{arguments.case}: no gate loads: {error}")
     out = arguments.out or os.path.dirname(stimulus)

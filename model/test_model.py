@@ -358,6 +358,33 @@ def test_eight_tap_gate_loads_follow_from_stimulus(tmp_path):
     assert sum(loads.tap_writes) == loads.tap_reads == 8 * loads.rounds
 
 
+def test_gate_loads_of_256_word_banks_follow_from_stimulus(tmp_path):
+    stimulus = model.load_stimulus(os.path.join(CASES_DIR, "workload.stim.hex"))
+    loads = gate_loads.gate_loads(stimulus, banks_256=True)
+    gate_loads.write_loads(tmp_path / "workload.gates.hex", loads, "workload")
+    assert filecmp.cmp(tmp_path / "workload.gates.hex", os.path.join(CASES_DIR, "b256", "workload.gates.hex"), shallow=False)
+    released = gate_loads.gate_loads(stimulus)
+    assert len(loads.bank_writes) == len(loads.bank_reads) == 8
+    assert [sum(loads.bank_writes[2 * bank:2 * bank + 2]) for bank in range(4)] == released.bank_writes
+    assert [sum(loads.bank_reads[2 * bank:2 * bank + 2]) for bank in range(4)] == released.bank_reads
+    assert sum(loads.coarse_bank_writes) == loads.coarse_writes == released.coarse_writes
+    assert sum(loads.coarse_bank_reads) == loads.coarse_reads == released.coarse_reads
+    # Beside the bank words, the file holds the released one's words at the same addresses
+    bank_words = set(range(0x00E, 0x020)) | set(range(0x200, 0x204))
+    assert ({(address, count) for address, count, _ in loads.words() if address not in bank_words}
+            == {(address, count) for address, count, _ in released.words() if address not in bank_words})
+
+
+def test_gate_loads_refuse_overlapping_words(monkeypatch):
+    stimulus = model.load_stimulus(os.path.join(CASES_DIR, "workload.stim.hex"))
+    monkeypatch.setattr(gate_loads, "ADDRESS_COARSE_BANK_READS", 0x201)
+    with pytest.raises(gate_loads.GateLoadError, match="@201 holds both coarse bank 1 writes"):
+        gate_loads.gate_loads(stimulus, banks_256=True)
+    monkeypatch.setattr(gate_loads, "ADDRESS_COARSE_BANK_READS", 0x204)
+    with pytest.raises(gate_loads.GateLoadError, match="beyond the 0x204 words"):
+        gate_loads.gate_loads(stimulus, banks_256=True)
+
+
 def test_gate_loads_refuse_resets_and_withheld_samples():
     for name in ("underflow", "core_reset"):
         with pytest.raises(gate_loads.GateLoadError):

@@ -9,7 +9,15 @@ module sfb_gate_check #(
 
   localparam int BINS = 64;
   localparam int GROUPS = 8;
+`ifdef SFB_BANKS_256
+  localparam int BANKS = 8;
+  localparam int COARSE_BANKS = 2;
+`else
   localparam int BANKS = 4;
+  localparam int COARSE_BANKS = 1;
+`endif
+  localparam int RELEASED_BANKS = 4;
+  localparam int RELEASED_COARSE_BANKS = 1;
   localparam int EPOCHS = 16;
   localparam int EPOCH_STRIDE = 16;
   localparam int LEVEL2_ENTRY = 8;
@@ -36,13 +44,27 @@ module sfb_gate_check #(
   localparam int ADDRESS_DIVIDED_WRITES = 'h00B;
   localparam int ADDRESS_EPOCHS = 'h00C;
   localparam int ADDRESS_TAPS = 'h00D;
+  localparam int ADDRESS_INPUT_BANKS = 'h00E;
+  localparam int ADDRESS_COARSE_BANKS = 'h00F;
   localparam int ADDRESS_BANK_WRITES = 'h010;
-  localparam int ADDRESS_BANK_READS = 'h014;
   localparam int ADDRESS_TAP_WRITES = 'h020;
   localparam int ADDRESS_NODE_ROUNDS = 'h030;
   localparam int ADDRESS_COARSE_CLAIMS = 'h038;
   localparam int ADDRESS_EPOCH_ROUNDS = 'h100;
+  // The released files hold no bank counts, and their one coarse bank's counts are the coarse
+  // buffer's. With 256-word banks, eight input banks fill 'h010 to 'h01F and the coarse banks'
+  // counts come after the plans' words.
+`ifdef SFB_BANKS_256
+  localparam int ADDRESS_BANK_READS = 'h018;
+  localparam int ADDRESS_COARSE_BANK_WRITES = 'h200;
+  localparam int ADDRESS_COARSE_BANK_READS = 'h202;
+  localparam int WORDS = 'h204;
+`else
+  localparam int ADDRESS_BANK_READS = 'h014;
+  localparam int ADDRESS_COARSE_BANK_WRITES = ADDRESS_COARSE_WRITES;
+  localparam int ADDRESS_COARSE_BANK_READS = ADDRESS_COARSE_READS;
   localparam int WORDS = 'h200;
+`endif
 
   logic [31:0] expected [WORDS];
   string       expected_path;
@@ -181,21 +203,32 @@ module sfb_gate_check #(
   end
 
   // GATE LIST, SECOND SET
-  `SFB_GATE_NAME(BANK_WRITE, BANKS, "u_input.g_bank[0..3].u_ram.u_write_gate")
-  `SFB_GATE_NAME(BANK_READ, BANKS, "u_input.g_bank[0..3].u_ram.u_read_gate")
-  `SFB_GATE_NAME(BANK_CAPTURE, BANKS, "u_input.g_bank[0..3].u_ram.u_capture_gate")
+  `SFB_GATE_NAME(BANK_WRITE, BANKS, $sformatf("u_input.g_bank[0..%0d].u_ram.u_write_gate", BANKS - 1))
+  `SFB_GATE_NAME(BANK_READ, BANKS, $sformatf("u_input.g_bank[0..%0d].u_ram.u_read_gate", BANKS - 1))
+  `SFB_GATE_NAME(BANK_CAPTURE, BANKS, $sformatf("u_input.g_bank[0..%0d].u_ram.u_capture_gate", BANKS - 1))
   for (genvar k = 0; k < BANKS; k++) begin : g_bank_gates
     `SFB_GATE_AT(BANK_WRITE, k, u_input.g_bank[k].u_ram.u_write_gate)
     `SFB_GATE_AT(BANK_READ, k, u_input.g_bank[k].u_ram.u_read_gate)
     `SFB_GATE_AT(BANK_CAPTURE, k, u_input.g_bank[k].u_ram.u_capture_gate)
   end
 
+`ifdef SFB_BANKS_256
+  `SFB_GATE_NAME(COARSE_WRITE, COARSE_BANKS, "u_coarse.g_bank[0..1].u_ram.u_write_gate")
+  `SFB_GATE_NAME(COARSE_READ, COARSE_BANKS, "u_coarse.g_bank[0..1].u_ram.u_read_gate")
+  `SFB_GATE_NAME(COARSE_CAPTURE, COARSE_BANKS, "u_coarse.g_bank[0..1].u_ram.u_capture_gate")
+  for (genvar k = 0; k < COARSE_BANKS; k++) begin : g_coarse_gates
+    `SFB_GATE_AT(COARSE_WRITE, k, u_coarse.g_bank[k].u_ram.u_write_gate)
+    `SFB_GATE_AT(COARSE_READ, k, u_coarse.g_bank[k].u_ram.u_read_gate)
+    `SFB_GATE_AT(COARSE_CAPTURE, k, u_coarse.g_bank[k].u_ram.u_capture_gate)
+  end
+`else
   `SFB_GATE_NAME(COARSE_WRITE, 1, "u_coarse.u_ram.u_write_gate")
   `SFB_GATE_NAME(COARSE_READ, 1, "u_coarse.u_ram.u_read_gate")
   `SFB_GATE_NAME(COARSE_CAPTURE, 1, "u_coarse.u_ram.u_capture_gate")
   `SFB_GATE_AT(COARSE_WRITE, 0, u_coarse.u_ram.u_write_gate)
   `SFB_GATE_AT(COARSE_READ, 0, u_coarse.u_ram.u_read_gate)
   `SFB_GATE_AT(COARSE_CAPTURE, 0, u_coarse.u_ram.u_capture_gate)
+`endif
 
   `SFB_GATE_NAME(TAP_WRITE, TAPS, $sformatf("u_engine.g_tap[0..%0d].u_ram.u_write_gate", TAPS - 1))
   `SFB_GATE_NAME(TAP_READ, TAPS, $sformatf("u_engine.g_tap[0..%0d].u_ram.u_read_gate", TAPS - 1))
@@ -331,6 +364,10 @@ module sfb_gate_check #(
     if ((i >= ADDRESS_TAP_WRITES && i < ADDRESS_TAP_WRITES + TAPS) || (i >= ADDRESS_NODE_ROUNDS && i < ADDRESS_EPOCH_ROUNDS)) begin
       return 1'b1;
     end
+    if ((i >= ADDRESS_COARSE_BANK_WRITES && i < ADDRESS_COARSE_BANK_WRITES + COARSE_BANKS) ||
+        (i >= ADDRESS_COARSE_BANK_READS && i < ADDRESS_COARSE_BANK_READS + COARSE_BANKS)) begin
+      return 1'b1;
+    end
     return i >= ADDRESS_EPOCH_ROUNDS && (i - ADDRESS_EPOCH_ROUNDS) / EPOCH_STRIDE < plans
            && (i - ADDRESS_EPOCH_ROUNDS) % EPOCH_STRIDE <= LEVEL2_ENTRY;
   endfunction
@@ -349,6 +386,11 @@ module sfb_gate_check #(
 
   function automatic int word(input int address);
     return int'(expected[address]);
+  endfunction
+
+  // Bank count of a gates file, the released count where the file holds none
+  function automatic int file_banks(input int address, input int released_count);
+    return (expected[address] === UNLOADED) ? released_count : word(address);
   endfunction
 
   function automatic void report_single(input int group);
@@ -523,8 +565,8 @@ module sfb_gate_check #(
     case (group)
       BANK_WRITE: return word(ADDRESS_BANK_WRITES + index);
       BANK_READ, BANK_CAPTURE: return word(ADDRESS_BANK_READS + index);
-      COARSE_WRITE: return word(ADDRESS_COARSE_WRITES);
-      COARSE_READ, COARSE_CAPTURE: return word(ADDRESS_COARSE_READS);
+      COARSE_WRITE: return word(ADDRESS_COARSE_BANK_WRITES + index);
+      COARSE_READ, COARSE_CAPTURE: return word(ADDRESS_COARSE_BANK_READS + index);
       TAP_WRITE: return word(ADDRESS_TAP_WRITES + index);
       TAP_READ, TAP_CAPTURE: return word(ADDRESS_TAP_READS);
       INPUT_ROUND, COARSE_ROUND, IDFT_ROUND, IDFT_PENDING, SCHEDULER_ROUND: return word(ADDRESS_ROUNDS);
@@ -552,10 +594,13 @@ module sfb_gate_check #(
       floors += floor_claims[c];
     end
     case (group)
-      BANK_WRITE: return "samples stored in the bank's 16 bins, model";
-      BANK_READ, BANK_CAPTURE: return "claims of the bank's 16 bins, model";
-      COARSE_WRITE: return "8 x level-one rounds, model";
-      COARSE_READ, COARSE_CAPTURE: return "level-two claims of coarse bins fed by a node, model";
+      BANK_WRITE: return $sformatf("samples stored in the bank's %0d bins, model", BINS / BANKS);
+      BANK_READ, BANK_CAPTURE: return $sformatf("claims of the bank's %0d bins, model", BINS / BANKS);
+      COARSE_WRITE: return (COARSE_BANKS > 1) ? $sformatf("8 x level-one rounds of the bank's %0d nodes, model", GROUPS / COARSE_BANKS)
+                                              : "8 x level-one rounds, model";
+      COARSE_READ, COARSE_CAPTURE: return (COARSE_BANKS > 1)
+          ? $sformatf("level-two claims of the bank's %0d coarse bins fed by a node, model", GROUPS / COARSE_BANKS)
+          : "level-two claims of coarse bins fed by a node, model";
       TAP_WRITE: return "8 x rounds in the bank's phase, model";
       TAP_READ, TAP_CAPTURE: return "8 x rounds of both levels, model";
       INPUT_ROUND, COARSE_ROUND, IDFT_ROUND, IDFT_PENDING, SCHEDULER_ROUND: return "rounds of both levels, model";
@@ -662,6 +707,12 @@ module sfb_gate_check #(
       end
       if (word(ADDRESS_TAPS) != TAPS) begin
         fault($sformatf("the gates file is for %0d taps, the design has %0d", word(ADDRESS_TAPS), TAPS));
+      end
+      if (file_banks(ADDRESS_INPUT_BANKS, RELEASED_BANKS) != BANKS ||
+          file_banks(ADDRESS_COARSE_BANKS, RELEASED_COARSE_BANKS) != COARSE_BANKS) begin
+        fault($sformatf("the gates file is for %0d input and %0d coarse banks, the design has %0d and %0d",
+                        file_banks(ADDRESS_INPUT_BANKS, RELEASED_BANKS),
+                        file_banks(ADDRESS_COARSE_BANKS, RELEASED_COARSE_BANKS), BANKS, COARSE_BANKS));
       end
       for (int g = 0; g < GATE_GROUPS; g++) begin
         if (gate_path[g] == "") begin
