@@ -324,11 +324,33 @@ Runs
      - 0
      - 34,982, 38,643, 36,318
      - 576,771, 622,874 and 586,483 cells
+   * - :doc:`r27_150_trial`
+     - 9708126
+     - 6
+     - global route, ``sfb_150`` at 6.666 ns
+     - +0.111
+     - 0
+     - +0.100
+     - 7
+     - not routed
+     - 31,404 synthesized
+     - 484,477 synthesized
+   * - :doc:`r28_150_closure`
+     - ac6f814
+     - 6
+     - sign-off, ``sfb_150``
+     - +0.414
+     - 0
+     - +0.062
+     - 7
+     - 0
+     - 41,999
+     - 661,755
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
 Run 2's figures are the flow's own, on the layout extracted with the platform's rules, and run
-22's the flow's own on global-route parasitics. The figures of runs 3 to 11,
-13 to 21 and 23 to 26 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
+22's and run 27's the flow's own on global-route parasitics. The figures of runs 3 to 11,
+13 to 21, 23 to 26 and 28 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
 that of the global route, over the layers' real capacity. Area is the standard cells' without
 fill, and the utilization counts the macros.

@@ -53,6 +53,24 @@ sfb_135_eco,setup_slack_ns,0.137134
 sfb_135_eco,synth_cells,30244
 sfb_135_eco,timed_endpoints,20397
 sfb_135_eco,wire_length_um,2.10256e+06
+sfb_150,bench_cycles,9854
+sfb_150,bench_latency_cycles,46
+sfb_150,bench_output_samples,3384
+sfb_150,bench_window_cycles,6768
+sfb_150,cell_area_um2,661755
+sfb_150,core_area_um2,4.16234e+06
+sfb_150,cycles_per_output,2
+sfb_150,die_area_um2,4.25783e+06
+sfb_150,excepted_endpoints,352
+sfb_150,exceptions,11
+sfb_150,hold_slack_ns,0.061688
+sfb_150,max_delays_ns,6.5
+sfb_150,period_ns,6.666
+sfb_150,power_mw,48.3936
+sfb_150,setup_slack_ns,0.414329
+sfb_150,synth_cells,31388
+sfb_150,timed_endpoints,22360
+sfb_150,wire_length_um,2.41683e+06
 sfb_eco,bench_cycles,9379
 sfb_eco,bench_latency_cycles,46
 sfb_eco,bench_output_samples,3384

@@ -363,6 +363,55 @@ def ratio_of(directions):
     return max(ratios) if ratios else None
 
 
+# CHANNELS
+# A pair's channel lies between two macros of one column that face each other across more than
+# the gap of two pairs back to back, and a column channel between two columns over the whole
+# height. Each gets the gcells whose centre lies inside it.
+PAIR_GAP_UM = 40.0
+
+
+def channel_congestion(design, sizes, cells):
+    dbu = design["dbu"]
+    macros = []
+    for name, (master, *_rest) in design["components"].items():
+        if master in sizes and master.startswith("RM_"):
+            outline = tuple(value / dbu for value in box(design, sizes, name))
+            macros.append((outline, macro_label(name)[0]))
+    columns = defaultdict(list)
+    for outline, label in macros:
+        columns[round(outline[0])].append((outline, label))
+    channels = []
+    for _, members in sorted(columns.items()):
+        members.sort(key=lambda item: -item[0][1])
+        for (upper, upper_label), (lower, lower_label) in zip(members, members[1:]):
+            if upper[1] - lower[3] > PAIR_GAP_UM:
+                channels.append((f"{upper_label}/{lower_label}", (upper[0], lower[3], upper[2], upper[1])))
+    edges = sorted((min(outline[0] for outline, _ in members), max(outline[2] for outline, _ in members))
+                   for members in columns.values())
+    die_height = max(key[3] for key in cells)
+    for (_, west_edge), (east_edge, _) in zip(edges, edges[1:]):
+        if east_edge > west_edge:
+            channels.append((f"between columns at x = {west_edge:.0f} to {east_edge:.0f} um",
+                             (west_edge, 0.0, east_edge, die_height)))
+    lines = []
+    for name, (x0, y0, x1, y1) in channels:
+        free = demand = over = count = 0
+        for key, directions in cells.items():
+            centre_x, centre_y = (key[0] + key[2]) / 2, (key[1] + key[3]) / 2
+            if not (x0 <= centre_x <= x1 and y0 <= centre_y <= y1):
+                continue
+            count += 1
+            for cell_free, cell_demand in directions.values():
+                free += cell_free
+                demand += cell_demand
+            ratio = ratio_of(directions)
+            if ratio is not None and ratio > 1.0:
+                over += 1
+        lines.append(f"CHANNEL {name:44} {count:5d} gcells, demand {100.0 * demand / max(free, 1):5.1f}%, "
+                     f"{over} over capacity")
+    return lines
+
+
 def draw_congestion(arguments):
     sizes, _, blocks = read_lef(arguments.lef)
     design = read_def(arguments.def_file, with_nets=False)
@@ -389,6 +438,9 @@ def draw_congestion(arguments):
     print(f"{len(cells)} gcells, {len(known)} with tracks: {sum(r > 0.9 for r in known)} above 90%, "
           f"{sum(r > 1.0 for r in known)} above 100%; the tightest is {100 * worst[1]:.0f}% at "
           f"({worst[0][0]:.1f}, {worst[0][1]:.1f}) to ({worst[0][2]:.1f}, {worst[0][3]:.1f}) um")
+
+    for line in channel_congestion(design, sizes, cells):
+        print(line)
 
     canvas = Canvas(design, arguments.width, top=44, bottom=96)
     for colour, boxes in groups.items():
