@@ -128,7 +128,8 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/parameters.txt $(call stamp,$(RTL) $(RTL_INCLU
 	@python3 scripts/check_level.py netlist --summary $(@D)/summary.txt --level $(DESIGN) --srams $(SRAMS) \
 	    $(addprefix --master ,$(SRAM_MASTER_$(DESIGN)))
 
-# The level check must stop a six-tap build in the derivative's folder.
+# The level check must stop a six-tap build in the eight-tap derivative's folder, and a build of
+# the 150 MHz derivative without its memory define.
 .PHONY: test-check-level
 test-check-level:
 	@rm -rf build/sfb_t8/six_taps && mkdir -p build/sfb_t8
@@ -139,6 +140,15 @@ test-check-level:
 	    || { tail -5 build/sfb_t8/six_taps.txt; echo "the six-tap build failed for another reason"; exit 1; }
 	@test ! -f build/sfb_t8/six_taps/synth/$(TOP).v || { echo "the six-tap netlist was left behind"; exit 1; }
 	@echo "the level check stopped the six-tap build of sfb_t8"
+	@rm -rf build/sfb_150/released_banks && mkdir -p build/sfb_150
+	@if $(MAKE) --no-print-directory DESIGN=sfb_150 LEVEL_DEFINES= BUILD=build/sfb_150/released_banks synth \
+	        > build/sfb_150/released_banks.txt 2>&1; then \
+	    echo "a build of sfb_150 with the released memories passed the level check"; exit 1; \
+	fi
+	@grep -F "LEVEL FAIL sfb_150: the netlist holds 11 SRAMs, the level has 16" build/sfb_150/released_banks.txt \
+	    || { tail -5 build/sfb_150/released_banks.txt; echo "the build failed for another reason"; exit 1; }
+	@test ! -f build/sfb_150/released_banks/synth/$(TOP).v || { echo "the netlist was left behind"; exit 1; }
+	@echo "the level check stopped the build of sfb_150 with the released memories"
 
 # LAYOUT STAGES
 # Each stage is one script, and writes its database and DEF into its own folder.
