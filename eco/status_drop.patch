@@ -24,7 +24,7 @@
  
 --- a/rtl/sfb_pkg.sv
 +++ b/rtl/sfb_pkg.sv
-@@ -33,10 +33,12 @@
+@@ -38,10 +38,12 @@
    localparam int STATUS_UNDERFLOW = 4;
    localparam int STATUS_OVERFLOW = 5;
    localparam int STATUS_LATE_STROBE = 6;
