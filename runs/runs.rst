@@ -346,11 +346,33 @@ Runs
      - 0
      - 41,999
      - 661,755
+   * - :doc:`r29_150_eco`
+     - d48f561
+     - 6
+     - sign-off, ``sfb_150_eco``
+     - +0.414
+     - 0
+     - +0.062
+     - 7
+     - 0
+     - 41,999 (33 moved)
+     - 661,755
+   * - :doc:`r30_rebuilt`
+     - ac6f814
+     - 6, 8, 6
+     - hand-off views of the eight released revisions
+     -
+     -
+     -
+     -
+     -
+     - 34,982, 38,643, 36,318
+     - 
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
 Run 2's figures are the flow's own, on the layout extracted with the platform's rules, and run
 22's and run 27's the flow's own on global-route parasitics. The figures of runs 3 to 11,
-13 to 21, 23 to 26 and 28 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
+13 to 21, 23 to 26, 28 and 29 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
 that of the global route, over the layers' real capacity. Area is the standard cells' without
 fill, and the utilization counts the macros.
