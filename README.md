@@ -6,43 +6,45 @@ arrive from the modulator on 64 narrow bins. A two-level tree of 8-branch polyph
 served by one engine, merges them into a 60 MS/s composite band: level one builds coarse bins from
 divided groups of narrow bins, and level two builds the composite band from eight coarse bins. A
 register ring on its own clock loads the carrier plans, which change at a superframe strobe without
-losing an output sample. A speed grade runs the same block at 135 MHz for 67.5 MS/s slices.
+losing an output sample. A speed grade runs the same block at 135 MHz for 67.5 MS/s slices, and a
+derivative with 256x32 memories runs at 150 MHz for 75 MS/s slices.
 
-![Spare islands over the routed speed grade, run 23](runs/r23_135_spares.png)
+![Cells by unit in the routed 150 MHz derivative, run 28](runs/r28_150_units.png)
 
-The picture is the routed speed grade `sfb_135` of release 1.4, run 23
-([runs/r23_135_closure.rst](runs/r23_135_closure.rst)), with its 11 SRAMs outlined and its 36
-islands of spare cells in red: input bins in the west, the tap banks in two columns with the
-coarse buffer under the western one, and the output stage in the south-east corner. Its floorplan
-is that of the base block `sfb`, with one more island in input channel 1 and one in the coarse
-channel. The base with its 34 islands is pictured in run 16's record
-([runs/r16_spares.rst](runs/r16_spares.rst)) and the eight-tap derivative in run 13's
-([runs/r13_t8_closure.rst](runs/r13_t8_closure.rst)).
+The picture is the routed derivative `sfb_150` of run 28
+([runs/r28_150_closure.rst](runs/r28_150_closure.rst)), its cells coloured by unit and its 16
+SRAMs outlined: input banks 0 to 5 in the west column, input banks 6 and 7, tap banks 0 and 1 and
+the coarse banks in the middle, tap banks 2 to 5 in the east, the IDFT channel between the west
+and middle columns and the output stage in the south-east corner. The base `sfb` is pictured in
+run 16's record ([runs/r16_spares.rst](runs/r16_spares.rst)), the eight-tap derivative in run
+13's and the speed grade in run 23's.
 
 ## Levels and releases
 
-The same RTL and flow build three levels. The base level has spare cells and two metal-only
-revisions that carry a late change of function on them, and the speed grade is the base at a
-faster clock:
+The same RTL and flow build four levels. The base level has spare cells and two metal-only
+revisions that carry a late change of function on them, the speed grade is the base at a faster
+clock, and the 150 MHz derivative holds its input bins and coarse buffer in 256x32 macros:
 
 | Level | TAPS | SRAMs, multipliers | Core clock | Base | ECO revision (DAC bus on the east edge) | Metal-only revisions |
 |---|---|---|---|---|---|---|
 | `sfb` | 6 | 11, 12 | 8.333 ns | `sfb` | `sfb_eco` | `sfb_m1` on `sfb`, `sfb_eco_m1` on `sfb_eco` |
 | `sfb_t8` | 8 | 13, 16 | 8.333 ns | `sfb_t8` | `sfb_t8_eco` | none |
 | `sfb_135` | 6 | 11, 12 | 7.407 ns | `sfb_135` | `sfb_135_eco` | none |
+| `sfb_150` | 6 | 16 (all 256x32), 12 | 6.666 ns | `sfb_150` | `sfb_150_eco` | none |
 
-The metal revisions add `STATUS` bit 9 (`disabled_drop`, a sample dropped because its bin is
-disabled) and the metal revision in `STATUS` bits 31:28, from a patch in `eco/` applied to a copy
-of the RTL (`make rtl-m1`). They are wired from the base's spares with every cell in its place, so
-only Metal2 to Metal5 and Via1 to Via4 change. The eight-tap derivative (`designs/sfb_t8.json`,
-`make DESIGN=sfb_t8 ...`) stays as released in 1.2. The speed grade (`designs/sfb_135.json`,
-`make DESIGN=sfb_135 ...`) is a drop-in for `sfb`: the same RTL, registers, ID, interface,
-pins, pin order, outline, power grid and macro places, held to `sfb`'s abstract by a check of
-its own. Its core period and the bound on its crossings (7.0 ns against 8.0 ns) reach the
-constraints from the level's setting in the Makefile. It needed no RTL change.
+The metal revisions add `STATUS` bit 9 (`disabled_drop`) and the metal revision in `STATUS` bits
+31:28, from a patch in `eco/` applied to a copy of the RTL (`make rtl-m1`), wired from the base's
+spares with only Metal2 to Metal5 and Via1 to Via4 changed. The speed grade (`designs/sfb_135.json`)
+is a drop-in for `sfb`, held to `sfb`'s abstract by a check of its own. The 150 MHz derivative
+(`designs/sfb_150.json`) selects its memories by the define `SFB_BANKS_256`, which the Makefile
+sets for that level alone and whose default leaves the other levels' netlists byte for byte. It
+has its own outline (2918.16 x 1459.08 um), floorplan of three columns of pairs and timing models
+of the shift mode beside the functional ones. It needed no other RTL change and keeps 46 cycles of
+latency.
 
 | Release | Commit | Contents | Release run |
 |---|---|---|---|
+| 1.5 | not yet released | `sfb_150` and `sfb_150_eco`; the eight revisions of 1.4 unchanged | not run |
 | 1.4 | 12bcba6 | `sfb_135` and `sfb_135_eco`; the six revisions of 1.3 unchanged | run 26, [runs/r26_release.rst](runs/r26_release.rst) |
 | 1.3 | a8e4764 | spares in `sfb`, `sfb_m1` and `sfb_eco_m1`; `sfb_t8` and `sfb_t8_eco` as in 1.2 | run 21, [runs/r21_release.rst](runs/r21_release.rst) |
 | 1.2 | 8078a09 | all four revisions; `sfb` and `sfb_eco` as in release 1.1 | run 15, [runs/r15_release.rst](runs/r15_release.rst) |
@@ -56,74 +58,167 @@ repository.
 
 ## Targets and results
 
+Each level family has a table of its own. Mutants are counted over the twelve runs of the locked
+testbench, as a release counts them. The port slacks are the worst of each bus at the slow corner
+in the hand-off check's top-level timing of the block's own views, and insertion, skew and the
+SRAM leads come from the project's clock check over every sink.
+
+### 150 MHz derivative, release 1.5
+
+The figures of `sfb_150` and `sfb_150_eco` come from whole sign-off runs with `--record` and the
+kit's extra DRC rules (runs 28 and 29) on the layouts that the tree of commit ac6f814 builds. The
+trial through global route (run 27, [runs/r27_150_trial.rst](runs/r27_150_trial.rst)) found no
+failing class of endpoints.
+
+| Target | Limit | `sfb_150` | `sfb_150_eco` |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS (run 28) | PASS (run 29) |
+| Core clock | 150 MHz | 6.666 ns | 6.666 ns |
+| SRAMs, multipliers | 16 (all 256x32), 12 | 16, 12 | 16, 12 |
+| Power, typical corner, workload | at most 62.5 mW | 48.4 mW | 48.4 mW |
+| Setup, slow corner, `func` | not below 0 | +0.414 ns | +0.414 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.062 ns | +0.062 ns |
+| Longest `set_max_delay` | at most 6.5 ns | 6.5 ns | 6.5 ns |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.099 ns | the base's tree |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.402 ns | the base's tree |
+| SRAM lead, slow, every macro | 0.25 to 0.30 ns | 0.266 to 0.289 ns | the base's |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +1.765 ns | +0.865 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +1.800 ns | +0.956 ns |
+| Latency | at most 52 cycles | 46 cycles | 46 |
+| Cycles per composite sample | 2.0 | 2.0 (6,768 cycles, 3,384 samples) | 2.0 |
+| Placed standard cells | reported, spares included | 41,999 with 314 spares | 33 moved |
+| Clock tree cells (buffers and gates) | reported | 923 (222 gates) | unchanged |
+| Die | 2:1 at 52%, frozen at the first placement | 2918.16 x 1459.08 um | unchanged |
+| Static IR drop | at most 3% per rail | 0.13%, 0.06% | 0.13%, 0.06% |
+| DRC, LVS | clean with the kit's extra rules, clean | clean (extra rules too), clean | clean (extra rules too), clean |
+| Coverage, lines and branches | 90% each | 99.7%, 98.9% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28, 18 |
+
+The power split of `sfb_150` is 7.76 mW clock network, 17.06 mW registers, 11.28 mW logic and
+12.29 mW SRAMs (`make power-split`), and its hold repair placed 851 delay cells, 834 of them on
+SRAM inputs. The placed count is 3,500 over the plan's estimate, from the inverters, gates and
+buffers that the 6.666 ns period brings and the sixteen macros' hold cells and ties (run 28).
+
+### Base, release 1.3
+
 The figures of `sfb`, `sfb_eco`, `sfb_m1` and `sfb_eco_m1` are release 1.3's, from the layouts
-that the tree of commit b4a55f1 builds (runs 16 to 19, the kit's extra DRC rules on each), and the
-derivative's are release 1.2's (runs 13 to 15). This release's tree rebuilds all six into the
-same layouts and views, byte for byte (run 26). The grade's figures come from sign-off runs
-with `--record` of `sfb_135` (run 23) and `sfb_135_eco` (run 24), with the kit's extra DRC rules,
-on the layouts that the release commit builds. Mutants are counted over the twelve runs, as a
-release counts them.
+that the tree of commit b4a55f1 builds (runs 16 to 19, the kit's extra DRC rules on each). Release
+1.4's tree rebuilt them into the same views byte for byte (run 26). The power split of `sfb` is
+5.77 mW clock network, 14.01 mW registers, 7.70 mW logic and 11.65 mW SRAMs, and its hold repair
+placed 619 delay cells, 600 of them on SRAM inputs.
 
-| Target | Limit | `sfb` | `sfb_eco` | `sfb_m1` | `sfb_eco_m1` | `sfb_t8` | `sfb_t8_eco` | `sfb_135` | `sfb_135_eco` |
-|---|---|---|---|---|---|---|---|---|---|
-| Sign-off verdict, release run | SIGNOFF PASS | PASS (run 26) | PASS (run 26) | PASS (run 26) | PASS (run 26) | PASS (run 26) | PASS (run 26) | PASS (run 26) | PASS (run 26) |
-| Core clock | 120 MHz; grade 135 MHz | 8.333 ns | 8.333 ns | 8.333 ns | 8.333 ns | 8.333 ns | 8.333 ns | 7.407 ns | 7.407 ns |
-| Power, typical corner, workload | at most 50 mW; grade 56 mW | 39.1 mW | 39.1 mW | 39.1 mW | 39.1 mW | 45.1 mW | 45.1 mW | 43.3 mW | 43.3 mW |
-| Setup, slow corner, `func` | not below 0 (`sfb`: +0.8 ns) | +1.077 ns | +1.077 ns | +1.077 ns | +1.077 ns | +1.100 ns | +1.100 ns | +0.137 ns | +0.137 ns |
-| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.068 ns | +0.068 ns | +0.068 ns | +0.068 ns | +0.069 ns | +0.069 ns | +0.070 ns | +0.070 ns |
-| New paths of the metal revisions, slow setup, fast hold | not below 0, at least +0.05 ns | | | +4.132, +0.235 ns | +4.132, +0.235 ns | | | | |
-| Longest `set_max_delay` | at most 8.0 ns; grade 7.0 ns | 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns | 7.0 ns | 7.0 ns |
-| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.077 ns | the base's tree | the base's tree | the base's tree | 2.232 ns | unchanged | 2.041 ns | the base's tree |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.566 ns | the base's tree | the base's tree | the base's tree | 0.582 ns | unchanged | 0.498 ns | the base's tree |
-| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.319 to 0.353 ns | the base's | the base's | the base's | 0.314 to 0.345 ns | unchanged | 0.319 to 0.365 ns | the base's |
-| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.253 to 0.288 ns | the base's | the base's | the base's | 0.254 to 0.285 ns | unchanged | 0.257 to 0.285 ns | the base's |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.298 ns | +2.398 ns | +3.297 ns | +2.397 ns | +3.367 ns | +2.467 ns | +2.343 ns | +1.443 ns |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.948 ns | +3.061 ns | +3.948 ns | +3.061 ns | +3.567 ns | +2.842 ns | +2.766 ns | +2.096 ns |
-| Latency | at most 52 cycles | 46 cycles | 46 | 46 | 46 | 46 | 46 | 46 | 46 |
-| Cycles per composite sample | 2.0 | 2.0 (6,768 cycles, 3,384 samples) | 2.0 | 2.0 | 2.0 | 2.0 | 2.0 | 2.0 | 2.0 |
-| Placed standard cells | `sfb` at most 35,700; grade 37,000; `sfb_t8` reported | 34,982 with 410 spares | 33 moved | 0 added, removed, moved or resized | the same | 38,643 | 33 moved | 36,318 with 434 spares | 33 moved |
-| Clock tree cells (buffers and gates) | `sfb` at most 750; others reported | 844, missed | unchanged | unchanged | unchanged | 881 (215 gates) | unchanged | 848 (207 gates) | unchanged |
-| Die, pins | 2:1 at 52%, frozen; grade those of `sfb` | 2751.84 x 1375.92 um | unchanged | unchanged | unchanged | 2918.16 x 1459.08 um | unchanged | `sfb`'s abstract, by the abstract check | `sfb_eco`'s abstract |
-| Static IR drop | at most 3% per rail | 0.06%, 0.05% | 0.06%, 0.05% | 0.06%, 0.05% | 0.06%, 0.05% | 0.08%, 0.08% | 0.08%, 0.08% | 0.11%, 0.05% | 0.11%, 0.05% |
-| DRC, LVS | clean, no waiver | clean (extra rules too), clean | clean (extra rules too), clean | clean (extra rules too), clean | clean (extra rules too), clean | clean (extra rules too), clean | clean (extra rules too, run 25), clean | clean (extra rules too), clean | clean (extra rules too), clean |
-| Masks changed against the base | Metal1 to Metal5, Via1 to Via4 at most | | | Metal2 to Metal5, Via1 to Via4 | Metal2 to Metal5, Via1 to Via4 | | | | |
-| Coverage, lines and branches | 90% each | 99.7%, 98.9% | same | 99.7%, 98.9% | same | 99.8%, 99.2% | same | 99.7%, 98.9% | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29, 18 | 29 of 30, 18 of 20 | 29, 18 | 29 of 30, 18 of 20 | 29, 18 | 29 of 30, 18 of 20 | 29, 18 |
+| Target | Limit | `sfb` | `sfb_eco` | `sfb_m1` | `sfb_eco_m1` |
+|---|---|---|---|---|---|
+| Sign-off verdict, release run | SIGNOFF PASS | PASS (run 26) | PASS (run 26) | PASS (run 26) | PASS (run 26) |
+| Core clock | 120 MHz | 8.333 ns | 8.333 ns | 8.333 ns | 8.333 ns |
+| Power, typical corner, workload | at most 50 mW | 39.1 mW | 39.1 mW | 39.1 mW | 39.1 mW |
+| Setup, slow corner, `func` | at least +0.8 ns (`sfb`), not below 0 | +1.077 ns | +1.077 ns | +1.077 ns | +1.077 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.068 ns | +0.068 ns | +0.068 ns | +0.068 ns |
+| New paths of the metal revisions, slow setup, fast hold | not below 0, at least +0.05 ns |  |  | +4.132, +0.235 ns | +4.132, +0.235 ns |
+| Longest `set_max_delay` | at most 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.077 ns | the base's tree | the base's tree | the base's tree |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.566 ns | the base's tree | the base's tree | the base's tree |
+| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.319 to 0.353 ns | the base's | the base's | the base's |
+| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.253 to 0.288 ns | the base's | the base's | the base's |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.298 ns | +2.398 ns | +3.297 ns | +2.397 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.948 ns | +3.061 ns | +3.948 ns | +3.061 ns |
+| Latency | at most 52 cycles | 46 cycles | 46 | 46 | 46 |
+| Cycles per composite sample | 2.0 | 2.0 (6,768 cycles, 3,384 samples) | 2.0 | 2.0 | 2.0 |
+| Placed standard cells | `sfb` at most 35,700 | 34,982 with 410 spares | 33 moved | 0 added, removed, moved or resized | the same |
+| Clock tree cells (buffers and gates) | `sfb` at most 750 | 844, missed | unchanged | unchanged | unchanged |
+| Die, pins | 2:1 at 52%, frozen | 2751.84 x 1375.92 um | unchanged | unchanged | unchanged |
+| Static IR drop | at most 3% per rail | 0.06%, 0.05% | 0.06%, 0.05% | 0.06%, 0.05% | 0.06%, 0.05% |
+| DRC, LVS | clean, no waiver | clean (extra rules too), clean | clean (extra rules too), clean | clean (extra rules too), clean | clean (extra rules too), clean |
+| Masks changed against the base | Metal1 to Metal5, Via1 to Via4 at most |  |  | Metal2 to Metal5, Via1 to Via4 | Metal2 to Metal5, Via1 to Via4 |
+| Coverage, lines and branches | 90% each | 99.7%, 98.9% | same | 99.7%, 98.9% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29, 18 | 29 of 30, 18 of 20 | 29, 18 |
 
-The port slacks are the worst of each bus at the slow corner in the hand-off check's top-level
-timing of the block's own views. Insertion, skew and the SRAM leads come from the project's clock
-check over every sink. The power split of `sfb` is 5.77 mW clock network, 14.01 mW registers, 7.70
-mW logic and 11.65 mW SRAMs (`make power-split`), that of `sfb_t8` 6.17, 14.95, 9.22 and 14.81
-mW, and that of `sfb_135` 6.48, 15.45, 8.89 and 12.48 mW. The base's hold repair placed 619 delay
-cells, 600 of them on SRAM inputs, and the grade's 599, 585 of them on SRAM inputs (`make
-delay-cells`).
+### Eight-tap derivative, release 1.2
+
+The figures of `sfb_t8` and `sfb_t8_eco` are release 1.2's (runs 13 to 15), with the extra DRC
+rules on `sfb_t8_eco`'s own GDS in run 25. The power split of `sfb_t8` is 6.17, 14.95, 9.22 and
+14.81 mW.
+
+| Target | Limit | `sfb_t8` | `sfb_t8_eco` |
+|---|---|---|---|
+| Sign-off verdict, release run | SIGNOFF PASS | PASS (run 26) | PASS (run 26) |
+| Core clock | 120 MHz | 8.333 ns | 8.333 ns |
+| Power, typical corner, workload | at most 50 mW | 45.1 mW | 45.1 mW |
+| Setup, slow corner, `func` | not below 0 | +1.100 ns | +1.100 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.069 ns | +0.069 ns |
+| Longest `set_max_delay` | at most 8.0 ns | 8.0 ns | 8.0 ns |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.232 ns | unchanged |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.582 ns | unchanged |
+| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.314 to 0.345 ns | unchanged |
+| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.254 to 0.285 ns | unchanged |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.367 ns | +2.467 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.567 ns | +2.842 ns |
+| Latency | at most 52 cycles | 46 | 46 |
+| Cycles per composite sample | 2.0 | 2.0 | 2.0 |
+| Placed standard cells | reported | 38,643 | 33 moved |
+| Clock tree cells (buffers and gates) | reported | 881 (215 gates) | unchanged |
+| Die, pins | 2:1 at 52%, frozen | 2918.16 x 1459.08 um | unchanged |
+| Static IR drop | at most 3% per rail | 0.08%, 0.08% | 0.08%, 0.08% |
+| DRC, LVS | clean, no waiver | clean (extra rules too), clean | clean (extra rules too, run 25), clean |
+| Coverage, lines and branches | 90% each | 99.8%, 99.2% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29, 18 |
+
+### Speed grade, release 1.4
+
+The figures of `sfb_135` and `sfb_135_eco` come from sign-off runs with `--record` (runs 23 and
+24) with the kit's extra DRC rules, on the layouts that release 1.4's commit builds. The power
+split of `sfb_135` is 6.48, 15.45, 8.89 and 12.48 mW, and its hold repair placed 599 delay cells,
+585 of them on SRAM inputs.
+
+| Target | Limit | `sfb_135` | `sfb_135_eco` |
+|---|---|---|---|
+| Sign-off verdict, release run | SIGNOFF PASS | PASS (run 26) | PASS (run 26) |
+| Core clock | 135 MHz | 7.407 ns | 7.407 ns |
+| Power, typical corner, workload | at most 56 mW | 43.3 mW | 43.3 mW |
+| Setup, slow corner, `func` | not below 0 | +0.137 ns | +0.137 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.070 ns | +0.070 ns |
+| Longest `set_max_delay` | at most 7.0 ns | 7.0 ns | 7.0 ns |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.041 ns | the base's tree |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.498 ns | the base's tree |
+| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.319 to 0.365 ns | the base's |
+| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.257 to 0.285 ns | the base's |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +2.343 ns | +1.443 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +2.766 ns | +2.096 ns |
+| Latency | at most 52 cycles | 46 | 46 |
+| Cycles per composite sample | 2.0 | 2.0 | 2.0 |
+| Placed standard cells | at most 37,000 (the plan) | 36,318 with 434 spares | 33 moved |
+| Clock tree cells (buffers and gates) | reported | 848 (207 gates) | unchanged |
+| Die, pins | those of `sfb` | `sfb`'s abstract, by the abstract check | `sfb_eco`'s abstract |
+| Static IR drop | at most 3% per rail | 0.11%, 0.05% | 0.11%, 0.05% |
+| DRC, LVS | clean, no waiver | clean (extra rules too), clean | clean (extra rules too), clean |
+| Coverage, lines and branches | 90% each | 99.7%, 98.9% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29, 18 |
 
 ## Status
 
 Closed:
 
-- Release 1.4 (run 26): `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-  12bcba6 and an empty build folder gave SIGNOFF PASS for all eight revisions in 193 minutes.
-  The hand-off views of the six revisions of release 1.3 equal run 21's record byte for byte
-  (84 of 84), and the grade's views and final DEFs equal those that runs 23 and 24 judged; the
-  record lists the SHA-256 of all 112 views.
-- `sfb_135` (runs 22 and 23): the trial through global route at 7.407 ns with the base's RTL
-  found no failing endpoint in any class (512x32 read +0.232 ns, engine +0.247, IDFT +0.181), so
-  the grade has no RTL change and its latency stays 46 cycles. Two layout faults were fixed at
-  their cause: a tie that spanned 2.3 mm of one placement band (a tie group now ends beyond 200
-  um), and a channel island on an H-tree column (channel islands stand on the grid's columns).
-  The whole sign-off run passed with the kit's extra DRC rules, setup +0.137 ns on input bank 2's
-  read, hold +0.070 ns, 43.3 mW, and every project check, the abstract check against `sfb`
-  included.
-- `sfb_135_eco` (run 24): the existing ECO script moved the DAC bus and its 33 port buffers and
-  nothing else, and the whole sign-off run passed with the ECO's budgets and the extra DRC rules;
-  its abstract equals that of `sfb_eco`.
-- Every macro channel of the grade holds a spare island (36 islands, 434 spares), and the
-  floorplan check holds the grade to that and fails on a layout with two empty channels.
-- The kit's extra DRC rules passed on `sfb_t8_eco`'s own GDS (run 25), so every released layout
-  has now passed them.
-- Release 1.3 (run 21), and releases 1.2, 1.1 and 1.0 before it, as their records state.
-- Specification, interface, review table (findings R1 to R23), floorplan, pin order and
+- `sfb_150` (runs 27 and 28): the trial through global route at 6.666 ns with the new memories
+  and no other RTL change found no failing endpoint in any class (engine +0.111 ns, IDFT +0.249,
+  scheduler +0.233, reads +0.531 to +0.830), so the derivative has no timing define and keeps 46
+  cycles. The first tree missed its budget (register spread 0.325 ns, four leads under 0.25 ns),
+  and the level's own trim and lead settings brought the routed tree to 0.279 ns and 0.266 to
+  0.289 ns. A diode that detailed routing put on an H-tree net at the fanout limit was replaced by
+  bridges. The whole sign-off run passed with the kit's extra DRC rules: setup +0.414 ns, hold
+  +0.062 ns, 48.4 mW, skew 0.402 ns.
+- `sfb_150_eco` (run 29): the existing ECO script moved the DAC bus and its 33 port buffers and
+  nothing else, and the whole sign-off run passed with the ECO's budgets and the extra DRC rules
+  (modulator inputs +0.865 ns, DAC outputs +0.956 ns at the hand-off top).
+- The derivative's outline is frozen at 2918.16 x 1459.08 um (4,257,829 um2), and its sign-off
+  configuration holds the die to 4,257,000 to 4,259,000 um2.
+- Timing models of the shift mode at each corner in the hand-off of `sfb_150` and `sfb_150_eco`,
+  read at a one-instance top and held to the block by the model check (534 shift figures). The
+  released revisions hand off none, as released.
+- The eight released revisions: the flow of this release rebuilt all of them into the 112
+  hand-off views of run 26's record, byte for byte (run 30,
+  [runs/r30_rebuilt.rst](runs/r30_rebuilt.rst)).
+- Release 1.4 (run 26), and releases 1.3, 1.2, 1.1 and 1.0 before it, as their records state.
+- Specification, interface, review table (findings R1 to R27), floorplan, pin order and
   integration notes (`doc/`), the bit-exact model (`model/`) and its generated cases
   (`tests/cases/`), the RTL (`rtl/`) with its locked testbench, and the flow from synthesis to
   GDS with scan, spares, power grid, own clock tree, clock trim, repair, routing, a hold repair on
@@ -131,41 +226,41 @@ Closed:
 
 Open:
 
+- Release 1.5 is not released. Its release run, `make signoff SIGNOFF_FLAGS=--release` over all
+  ten revisions from a clean checkout and an empty build folder (about four hours), has not run,
+  and neither has `make signoff` over all ten revisions in one call. `sfb_150` was judged by the
+  sign-off command run on its own, because `make signoff-base` stopped at the clock gate check
+  before the check learned the derivative's banks; every project check of that target passed on
+  the same layout and RTL afterwards (run 28).
 - `sfb` was synthesized and placed with five nets kept for the release 1.3 change
-  (`KEEP_NETS_sfb` in the Makefile), so its metal-only revisions tapped a base prepared for them.
-  A later metal-only change of `sfb` can tap only what the released netlist holds. The grade
-  keeps no such net. See [doc/integration.rst](doc/integration.rst).
-- Two channels of `sfb` hold no spare island (input channel 1, between input banks 2 and 3, and
-  the coarse channel), so a change there takes spares up to 482 um away. `sfb` stays as released;
-  the grade has an island in both.
-- The release runs' DRC leaves out the kit's extra rules (the sign-off command's bar for a
-  release of this size). They passed on every layout in runs of its own (runs 13, 16 to 20, 23 to
-  25).
+  (`KEEP_NETS_sfb` in the Makefile), so a later metal-only change of `sfb` can tap only what the
+  released netlist holds. The grade and the derivative keep no such net.
+- Two channels of `sfb` hold no spare island, so a change there takes spares up to 482 um away.
+  The grade and the derivative have an island in every channel.
+- The release runs' DRC leaves out the kit's extra rules (the sign-off command's bar for a release
+  of this size). They passed on every layout in runs of their own.
 - The clock tree of `sfb` has 844 cells against release 1.1's target of 750 (`signoff/pending`,
-  the project's own key). Under the fanout limit of eight its 207 gates need at least 706 cells
-  before any level above the leaves. The grade's tree has 848 cells and the derivative's 881.
-- The grade's read keeps +0.137 ns: the clock trim left input banks 2 and 3 at 0.319 and 0.326
-  ns of lead, under its aim of 0.33 to 0.36 ns, because no resize that it tried lowered its cost.
-  The skew of `sfb` keeps 34 ps to the limit (0.566 ns), that of `sfb_t8` 18 ps (0.582 ns).
-- The grade's global route has 36 gcells over capacity in the IDFT channel (3 in `sfb`), which
-  detailed routing closes with no violation.
-- The clock check lists SRAM clock pins slower than release 1.0's own figure, each within release
-  1.0's slowest pin: three in `sfb` (0.4 to 3.6 ps), five in `sfb_t8` (0.7 to 3.2 ps) and two in
-  `sfb_135` (0.2 and 0.8 ps).
-- Survivors: two mutants in the pointer gates of bins 15 and 33 survive the twelve runs (the
-  `gaps` run catches both, but a release counts the twelve runs alone), and one mutant in the
-  ring survives every run. The twelve runs never read `STATUS` bit 9 or bits 31:28, so a mutant
-  drawn in the metal revisions' new logic would survive a release count; the status bench catches
-  such faults as an extra bench. See [doc/verification.rst](doc/verification.rst).
-- The placed cell count of `sfb` is 9% over the 32,000 of the requirements at the smallest TAPS,
-  410 spares included, with no cell added or cut to move it.
-- The timing models leave out the resets' bounds (8 ns, 7 ns in the grade) and the crossings'
-  maximum delays. The integration notes give the constraints that the top level must write for
-  them; those were not run at a top level. The shift mode has no model.
+  the project's own key). The grade's tree has 848 cells, `sfb_t8`'s 881 and `sfb_150`'s 923.
+- The grade's read keeps +0.137 ns, and the skew of `sfb_t8` keeps 18 ps to the limit.
+- The derivative's register spread at global route on the first tree was 0.325 ns and, with the
+  level's trim, 0.311 to 0.320 ns, over the budget of 0.30 ns; only the routed trim brought it
+  to 0.279 ns. Its global route has 6 gcells over capacity in the IDFT channel (36 in the grade),
+  which detailed routing closes with no violation.
+- The derivative's placed count is 41,999, 3,500 over the plan's estimate (run 28).
+- Survivors: two mutants in the pointer gates of bins 15 and 33 survive the twelve runs of the
+  base (the `gaps` run catches both), one mutant in the ring survives every run, and in the
+  derivative's draw one mutant in a scheduler backlog gate and the same ring mutant survive. A
+  second draw of the derivative (`--seed 1`) caught 24 of 30, under the bar, with survivors in the
+  scheduler, the IDFT and the coarse buffer's ready flags; the default draw is the one that binds.
+  See [doc/verification.rst](doc/verification.rst).
+- The timing models leave out the resets' bounds and the crossings' maximum delays, which the
+  integration notes give for the top level to write; those were not run at a top level. The
+  shift models carry no arc for `scan_en`, `scan_mode` and the resets, which the shift mode holds
+  constant, and the released revisions have no shift model.
 - The sign-off command checks DRC without the density rules and treats the SRAMs as black boxes
-  in DRC and LVS, and its RTL check rests on random cycles for part of the compare points (163 of
-  16,305 in `sfb` and `sfb_135`); the equivalence check proves the netlists in full. These are the
-  command's own notes.
+  in DRC and LVS, and its RTL check rests on random cycles for part of the compare points (164 of
+  18,962 in `sfb_150`); the equivalence check proves the netlists in full. These are the command's
+  own notes.
 
 ## Use
 
@@ -184,14 +279,18 @@ checks, the flow through global placement with its checks, the floorplan and sca
 four-state checks, the scan shift, the clock gate check and its failing case, the equivalence
 proof of the placed netlist and the early sign-off of the placed design; for `sfb_135`, whose RTL
 is the base's, the lock, design and bench checks, the flow through global placement with its
-checks, the floorplan and scan check and the early sign-off; and once, the model's tests, the
+checks, the floorplan and scan check and the early sign-off; for `sfb_150`, the lock, design,
+bench, coverage and mutant checks, the flow through global placement with its checks, the
+floorplan and scan check, the equivalence proof of the placed netlist and the early sign-off; and
+once, the model's tests, the
 level check's failing case, the failing cases of the floorplan, hand-off, abstract, four-state,
 scan, clock, delay-cell and power-split checks, the metal revisions' design file on the patched
 RTL (lock, design and bench), the status bench with its failing case, and the failing case of
 the release record's view comparison. `build/` is scratch space and is never committed.
 
-Every target below builds the base level `sfb`; `DESIGN=sfb_t8` selects the derivative and
-`DESIGN=sfb_135` the speed grade, with their build folders `build/LEVEL` and `build/LEVEL_eco`.
+Every target below builds the base level `sfb`; `DESIGN=sfb_t8` selects the eight-tap
+derivative, `DESIGN=sfb_135` the speed grade and `DESIGN=sfb_150` the 150 MHz derivative, with
+their build folders `build/LEVEL` and `build/LEVEL_eco`.
 
 | Target | What it does |
 |---|---|
@@ -208,10 +307,10 @@ Every target below builds the base level `sfb`; `DESIGN=sfb_t8` selects the deri
 | `make check-timing-model`, `make check-eco-timing-model` | each port's model arcs against the routed block at the slow and fast corners |
 | `make DESIGN=sfb_135 check-abstract`, `check-eco-abstract`, `test-check-abstract-moved`, `make test-check-abstract-fails` | the grade's abstract against `sfb`'s, its ECO revision's against `sfb_eco`'s, and the check's failing cases |
 | `make endpoint-classes` | the worst setup and hold path of each class of endpoint at a stage (`CLASS_STAGE=`, global route by default) |
-| `make signoff` | all eight revisions from a clean checkout to GDS, the project's checks, the hand-off views and their checks, and the sign-off command on each (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | all ten revisions from a clean checkout to GDS, the project's checks, the hand-off views and their checks, and the sign-off command on each (`SIGNOFF_FLAGS=--release` for a release) |
 | `make signoff-level` | the same for the level that `DESIGN` names |
 | `make check-floorplan`, `make check-clock-tree`, `make scan-shift`, `make equivalence`, `make test-check-level` | single checks |
-| `make pictures` | the routed block with its cells coloured by unit, its global-route congestion and its spare islands, as PNGs in `build/sfb/final/` (`PICTURE_STAGE=place_detail` for the placed block) |
+| `make pictures` | the routed block with its cells coloured by unit, its global-route congestion with each channel's demand, and its spare islands, as PNGs in `build/sfb/final/` (`PICTURE_STAGE=place_detail` for the placed block) |
 | `make power-split` | the sign-off power table split into clock network, registers, combinational logic and SRAMs (`POWER_TABLE=` another table) |
 | `make eco-checks`, `make check-eco-changes` | the ECO layout's checks, and the cells that the ECO changed |
 | `make gate-check` | the workload with a checker that holds every clock gate's pulses to the model's loads |
@@ -219,9 +318,11 @@ Every target below builds the base level `sfb`; `DESIGN=sfb_t8` selects the deri
 | `make clock-power` | a stage's power by group at the typical corner on placement wires (`POWER_STAGE=`, `POWER_ACTIVITY=`) |
 | `python3 scripts/hold_shares.py`, `python3 scripts/power_estimate.py --table T` | each register group's hold share on the workload, and the power estimate from a sign-off power table |
 
-Cases are regenerated with `python3 model/gen_cases.py`, and the derivative's with
+Cases are regenerated with `python3 model/gen_cases.py`, the eight-tap derivative's with
 `python3 model/gen_cases.py --taps 8 --out tests/cases/t8` and
-`python3 model/gate_loads.py --taps 8 --case t8/workload`.
+`python3 model/gate_loads.py --taps 8 --case t8/workload`, and the bank bench's cases and the
+150 MHz derivative's gate loads with `python3 model/gen_bank_cases.py` and
+`python3 model/gate_loads.py --banks-256 --out tests/cases/b256`.
 
 ## Documents
 
