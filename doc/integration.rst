@@ -622,6 +622,28 @@ shrink with our clock. The constraints are the base's files with the level's per
 The top level writes the resets' bounds at 6.5 ns less the block's own part of each reset path,
 which ``make DESIGN=sfb_150 check-timing-model`` prints in its NOTE lines.
 
+The hand-off check's top, which reads each revision's views at the slow corner with the budgets
+moved by the reference arrivals, gives these worst bus slacks (runs 28 and 29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - ``sfb_150``
+     - ``sfb_150_eco``
+   * - Modulator inputs, setup
+     - +1.765 ns (3.3 ns budget)
+     - +0.865 ns (4.2 ns budget)
+   * - DAC outputs, setup
+     - +1.800 ns (3.0 ns budget)
+     - +0.956 ns (3.8 ns budget)
+   * - Credit outputs, setup
+     - +1.918 ns
+     - the same
+   * - Modulator inputs, hold
+     - +0.347 ns
+     - +0.347 ns
+
 The base's targets build and check the derivative with ``DESIGN=sfb_150``.
 ``make DESIGN=sfb_150 handoff`` and ``make DESIGN=sfb_150 eco-handoff`` write the views into
 ``build/sfb_150/handoff`` and ``build/sfb_150_eco/handoff``, and ``make DESIGN=sfb_150
