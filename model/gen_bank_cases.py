@@ -4,6 +4,7 @@ import sys
 
 import gen_cases
 import sfb_timing as timing
+import sfb_vectors as vectors
 from gen_cases import COMMIT_LEAD, LEGAL_NARROW, SUPERFRAME, Case, make_plan
 from sfb_model import DEFAULT_TAPS, GROUPS
 
@@ -59,11 +60,7 @@ CASES = [case_rotate, case_alone]
 # FILES
 
 def write_words(path, words, comments=()):
-    lines = [HEADER]
-    lines += [f"// {comment}" for comment in comments]
-    lines += [f"{word:016x}" for word in words]
-    with open(path, "w", encoding="ascii") as handle:
-        handle.write("\n".join(lines) + "\n")
+    vectors.write_words(path, words, comments, header=HEADER)
 
 
 def write_case(case, result, directory):

@@ -180,8 +180,8 @@ def pack_output(i, q):
     return to_unsigned(i, 16) << 16 | to_unsigned(q, 16)
 
 
-def write_words(path, words, comments=()):
-    lines = [HEADER]
+def write_words(path, words, comments=(), header=HEADER):
+    lines = [header]
     lines += [f"// {comment}" for comment in comments]
     lines += [f"{word:016x}" for word in words]
     with open(path, "w", encoding="ascii") as handle:
