@@ -1387,4 +1387,14 @@ What stays unchecked
 - A fault that only adds a write to a second bank is caught only when the victim bin holds an
   unread sample at the same word. The copy that also writes bank 4 fails 3 of the 12 locked runs
   and both bank runs, so this depends on the plans that a case runs.
-- The netlist simulation and the flow checks of ``sfb_150`` were not part of these runs.
+- The netlist simulation and the flow checks of ``sfb_150`` were not part of these runs. They
+  passed in the sign-off runs and the project's checks of runs 28 and 29.
+- The survivor in the enable of node 1's backlog gate (``backlog_q`` at its floor of -31, line
+  482 of ``rtl/sfb_scheduler.sv``) changes only what follows a level-two claim of coarse bin 1
+  at that floor. The due rounds keep every backlog above it for any stimulus that the bench can
+  send: with the lead rule stretched as far as ``swap_divide`` allows (no old level-two round at
+  the strobe, first samples held back 2,000 cycles), the lowest backlog of any node was -8 in a
+  probe build. Reaching the floor needs at least 31 more level-two rounds than the node supplies,
+  for example samples that bypass the credits, and then the unchanged design already departs from
+  the signal-time model, so no case checked against the model can catch this mutant. Catching it
+  would first need a model of coarse-buffer deficits.
