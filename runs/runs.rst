@@ -368,11 +368,22 @@ Runs
      -
      - 34,982, 38,643, 36,318
      - 
+   * - :doc:`r31_150_make`
+     - 67387fd
+     - 6
+     - ``make DESIGN=sfb_150 signoff-level`` from a clean clone
+     - +0.414
+     - 0
+     - +0.062
+     - 7
+     - 0
+     - 41,999
+     - 661,755
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
 Run 2's figures are the flow's own, on the layout extracted with the platform's rules, and run
 22's and run 27's the flow's own on global-route parasitics. The figures of runs 3 to 11,
-13 to 21, 23 to 26, 28 and 29 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
+13 to 21, 23 to 26, 28, 29 and 31 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
 that of the global route, over the layers' real capacity. Area is the standard cells' without
 fill, and the utilization counts the macros.

@@ -228,10 +228,11 @@ Open:
 
 - Release 1.5 is not released. Its release run, `make signoff SIGNOFF_FLAGS=--release` over all
   ten revisions from a clean checkout and an empty build folder (about four hours), has not run,
-  and neither has `make signoff` over all ten revisions in one call. `sfb_150` was judged by the
-  sign-off command run on its own, because `make signoff-base` stopped at the clock gate check
-  before the check learned the derivative's banks; every project check of that target passed on
-  the same layout and RTL afterwards (run 28).
+  and neither has `make signoff` over all ten revisions in one call. The derivative's own make
+  target did run from a clean clone (run 31,
+  [runs/r31_150_make.rst](runs/r31_150_make.rst)): `make DESIGN=sfb_150 signoff-level` gave
+  SIGNOFF PASS for both revisions, with the record check against runs 28 and 29, and rebuilt
+  their layouts byte for byte.
 - `sfb` was synthesized and placed with five nets kept for the release 1.3 change
   (`KEEP_NETS_sfb` in the Makefile), so a later metal-only change of `sfb` can tap only what the
   released netlist holds. The grade and the derivative keep no such net.
