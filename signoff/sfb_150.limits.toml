@@ -3,7 +3,9 @@ kit = "ihp-sg13g2"
 cells = 77000                   # twice the derivative's estimate of 38,500 placed cells
 
 [limits]
-ir_drop_pct = 3
+# The block's share of the 3% per rail: the top level's grid takes the rest (about 2.8%), as the
+# integration notes give it, because the drops add.
+ir_drop_pct = 0.2
 
 [routing]
 top_layer = "Metal5"
