@@ -142,8 +142,8 @@ switches its own carrier plan at the strobe only after it has read back ``armed`
 changes coarse bin c between divided and undivided, the modulator restarts group c's count at 32
 and ignores credits for group c from the strobe's cycle to the eighth cycle after it. At a strobe
 that starts a level-one node, the old plan must hold at least 20 level-two rounds of signal that the
-block has not read, and the first sample of every enabled bin of the new plan must follow within
-96 cycles. Both rules are derived in :doc:`specification`.
+block has not read, and the first sample of every enabled bin of each node that the strobe starts
+must follow within 96 cycles. Both rules are derived in :doc:`specification`.
 
 DAC bus
 -------
@@ -159,7 +159,7 @@ Register ring
 The ring is a daisy chain of the eight banks of an ASIC on ``ring_clk``. Each bank passes every bit
 from ``ring_in_*`` to ``ring_out_*`` one ``ring_clk`` cycle later. A frame is 40 bits, sent least
 significant bit first, with ``ring_in_frame`` high on every one of them. Frames are separated by at
-least one cycle with ``ring_in_frame`` low.
+least one cycle with ``ring_in_frame`` low. ``ring_out_data`` is 0 while ``ring_out_frame`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,8 @@ least one cycle with ``ring_in_frame`` low.
 Every bank forwards the frame with ``hop`` decreased by one, so the target forwards it with 15 and
 no later bank of the chain takes it. On a read the target replaces ``data`` with the register's
 value, taken whole when the address has arrived. On a write the target forwards the frame
-unchanged and writes the register after bit 39. A frame that ends before bit 39 writes nothing.
+unchanged and writes the register after bit 39. A frame that ends before bit 39 writes nothing and
+is never refused.
 
 Registers
 ~~~~~~~~~
@@ -229,7 +230,8 @@ The staging registers have no reset. A write to ``COMMAND`` with bit 0 or bit 1 
 command transfer to the core. While it is pending, writes to addresses 1 to 4 are refused and set
 ``write_refused``. A commit checks the staged plan (rules in :doc:`specification`), and either arms
 it or refuses it. A clear clears ``refused``, ``underflow``, ``overflow``, ``disabled_drop``,
-``late_strobe`` and ``write_refused``. With both bits set, the clear is done first.
+``late_strobe`` and ``write_refused``. With both bits set, the clear is done first. A clear clears
+``write_refused`` when its ``COMMAND`` write ends, and a write refused after that sets it again.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +298,10 @@ its meaning in every revision and is set by every drop, so ``disabled_drop`` is 
 is the armed plan for the sample of a strobe that acts and the write-side plan for every other
 sample.
 
-Bits 0 to 6 and bit 9 are the core's, copied to the ring by the repeating status transfer.
+Bits 0 to 6 and bit 9 are the core's, copied to the ring by the repeating status transfer. A read
+of ``STATUS`` shows the core's bits as they stood at most 12 ``ring_clk`` periods and 12 ``clk``
+periods before its address arrived. After a reset of either domain this holds once the first status
+word that the core sends after the release has arrived.
 ``pending`` stays high until the command transfer has finished and two further status words have
 arrived, so when it is low the core's bits show the command's outcome. A plan change is therefore:
 write ``ENABLE_LO``, ``ENABLE_HI`` and ``DIVIDED``; write ``COMMAND`` with both bits set; read
@@ -307,8 +312,9 @@ Resets
 ------
 
 Each domain can be reset alone. No port accepts a transfer while the logic behind it is in reset:
-the core ignores ``in_valid`` from the assertion of ``rst_n`` until the second ``clk`` edge after
-its release, and the ring ignores its inputs likewise for ``ring_rst_n`` and ``ring_clk``.
+the core ignores ``in_valid`` from the assertion of ``rst_n`` up to and including the second
+``clk`` edge after its release, and the ring ignores its inputs likewise for ``ring_rst_n`` and
+``ring_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +333,8 @@ its release, and the ring ignores its inputs likewise for ``ring_rst_n`` and ``r
      - Goes on with its plans and data. A command whose request drops within two cycles of its
        capture is not acted on. The status transfer resumes when the ring is back.
      - Outputs low. Staging registers keep their content. ``STATUS`` reads 0 until the next status
-       word, except that ``pending`` reads 1 until the core's acknowledge is seen low and bits 31:28
-       still read the revision.
+       word, except that bits 31:28 still read the revision and ``pending`` reads 1 until the core's
+       acknowledge is seen low and two further status words have arrived.
 
 Requests that meet
 ------------------

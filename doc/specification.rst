@@ -456,7 +456,8 @@ keeps these rules at a strobe that starts any level-one node:
 
 - the old plan holds at least 20 level-two rounds (320 cycles) of signal that level two has not
   read, counted at the strobe;
-- the first sample of every enabled bin of the new plan is sent within 96 cycles of the strobe.
+- the first sample of every enabled bin of each node that the strobe starts is sent within 96
+  cycles of the strobe.
 
 A new node becomes due when level two has 12 old rounds left, which is at least 128 cycles after
 the strobe, so its first inputs are there by then. Seven new nodes then start within 112 cycles and
@@ -839,7 +840,11 @@ either side alone safe:
 - After a core reset the core also waits 16 ``clk`` cycles before its first status request. A
   request cut off by the reset can still be taken and acknowledged by the ring up to two ring
   periods later, and the reset value of the acknowledge synchronizer alone does not cover that.
-  The wait holds for ring periods up to about 54 ns.
+  That acknowledge must reach the core before the 14th ``clk`` edge after the reset's release, whose
+  sample decides the first request, and the reset lasts at least one ``clk`` period. The wait
+  therefore holds while two ring periods and two crossing bounds fit in 15 ``clk`` periods, that is
+  for ring periods up to about 54 ns in ``sfb`` and ``sfb_t8``, 48 ns in ``sfb_135`` and 43 ns in
+  ``sfb_150``.
 - The synchronizer of each request resets to 0, so an acknowledger acts on a request that was
   waiting across its own reset. A core reset while the core's acknowledge is high can repeat the
   command that was acknowledged. A repeated commit arms the same plan again and a repeated clear
