@@ -233,9 +233,10 @@ easternmost strap (``VDD`` at x = 2696.84 um) stands just outside it. Over each 
 Metal5 straps 2 um wide at a 20 um pitch cross the macro's upright Metal4 pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``) and reach the TopMetal1 straps above. ``VDDARRAY!`` joins ``VDD``.
 
-We size the TopMetal1 straps for a static drop well inside the 3% limit, since the top level
-adds its own drop to the block's. With an activity of 0.1 at the inputs the placed block draws
-136 mW at the slow corner before its clock tree; we take 160 mW, or 150 mA at 1.08 V.
+We size the TopMetal1 straps for the block's static drop limit of 0.2% per rail (2.4 mV), its
+share of the 3%, since the top level adds its own drop to the block's. With an activity of 0.1 at
+the inputs the placed block draws 136 mW at the slow corner before its clock tree; we take 160 mW,
+or 150 mA at 1.08 V.
 
 - Straps of 6 um at a 100 um pitch give each supply 27 straps, each carrying 5.6 mA. A strap is
   1,354 um long and has 4.7 ohm at 0.021 ohm per square. Fed at both ends, its loads spread along
@@ -248,8 +249,10 @@ adds its own drop to the block's. With an activity of 0.1 at the inputs the plac
 - An SRAM draws under 1 mA, spread over six or more Metal5 straps of each net.
 
 The block thus drops about 14 mV (1.2% of 1.2 V) at most on each rail, and under 4 mV where the
-top feeds the straps at both ends. A strap carries 5.6 mA against the 90 mA that the TopMetal1
-current limit allows for 6 um. The drop that sign-off computes is in the run record.
+top feeds the straps at both ends. The block's 0.2% therefore relies on the top grid's feeds along
+the straps, and with a feed every 200 um the block drops under 1.4 mV (0.12%). A strap carries
+5.6 mA against the 90 mA that the TopMetal1 current limit allows for 6 um. The drop that sign-off
+computes is in the run record.
 
 Scan
 ----

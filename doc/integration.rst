@@ -64,8 +64,9 @@ from the final DEF (``FEED_PITCH`` and ``FEED_OFFSET`` set another top grid).
 
 With these feeds and the workload's activity the block draws 38.8 mW at the typical corner
 (run 9, release 1.1; release 1.0 drew 64.1 mW), and sign-off finds a static drop of 0.76 mV
-(0.06% of the supply) on ``VDD`` and 0.86 mV (0.07%) on ``VSS``. The specification's 3% per rail is shared between the block and the
-top level, so the top grid may drop up to about 2.8% down to the crossings.
+(0.06% of the supply) on ``VDD`` and 0.86 mV (0.07%) on ``VSS``. The 3% per rail is shared between
+the block and the top level, because their drops add. The top grid may drop up to about 2.8% down
+to the crossings, which leaves the block 0.2% per rail (2.4 mV at 1.2 V), its share of the 3%.
 
 The coarsest top grid that we checked has a TopMetal2 strap of each net every 600 um, ``VDD``
 at y = 100 + 600k um and ``VSS`` 300 um above each. Its 81 feed points on ``VDD`` and 54 on

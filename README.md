@@ -89,7 +89,7 @@ failing class of endpoints.
 | Placed standard cells | reported, spares included | 41,999 with 314 spares | 33 moved |
 | Clock tree cells (buffers and gates) | reported | 923 (222 gates) | unchanged |
 | Die | 2:1 at 52%, frozen at the first placement | 2918.16 x 1459.08 um | unchanged |
-| Static IR drop | at most 3% per rail | 0.13%, 0.06% | 0.13%, 0.06% |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.13%, 0.06% | 0.13%, 0.06% |
 | DRC, LVS | clean with the kit's extra rules, clean | clean (extra rules too), clean | clean (extra rules too), clean |
 | Coverage, lines and branches | 90% each | 99.7%, 98.9% | same |
 | Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28, 18 |
@@ -127,7 +127,7 @@ placed 619 delay cells, 600 of them on SRAM inputs.
 | Placed standard cells | `sfb` at most 35,700 | 34,982 with 410 spares | 33 moved | 0 added, removed, moved or resized | the same |
 | Clock tree cells (buffers and gates) | `sfb` at most 750 | 844, missed | unchanged | unchanged | unchanged |
 | Die, pins | 2:1 at 52%, frozen | 2751.84 x 1375.92 um | unchanged | unchanged | unchanged |
-| Static IR drop | at most 3% per rail | 0.06%, 0.05% | 0.06%, 0.05% | 0.06%, 0.05% | 0.06%, 0.05% |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.06%, 0.05% | 0.06%, 0.05% | 0.06%, 0.05% | 0.06%, 0.05% |
 | DRC, LVS | clean, no waiver | clean (extra rules too), clean | clean (extra rules too), clean | clean (extra rules too), clean | clean (extra rules too), clean |
 | Masks changed against the base | Metal1 to Metal5, Via1 to Via4 at most |  |  | Metal2 to Metal5, Via1 to Via4 | Metal2 to Metal5, Via1 to Via4 |
 | Coverage, lines and branches | 90% each | 99.7%, 98.9% | same | 99.7%, 98.9% | same |
@@ -158,7 +158,7 @@ rules on `sfb_t8_eco`'s own GDS in run 25. The power split of `sfb_t8` is 6.17, 
 | Placed standard cells | reported | 38,643 | 33 moved |
 | Clock tree cells (buffers and gates) | reported | 881 (215 gates) | unchanged |
 | Die, pins | 2:1 at 52%, frozen | 2918.16 x 1459.08 um | unchanged |
-| Static IR drop | at most 3% per rail | 0.08%, 0.08% | 0.08%, 0.08% |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.08%, 0.08% | 0.08%, 0.08% |
 | DRC, LVS | clean, no waiver | clean (extra rules too), clean | clean (extra rules too, run 25), clean |
 | Coverage, lines and branches | 90% each | 99.8%, 99.2% | same |
 | Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29, 18 |
@@ -189,7 +189,7 @@ split of `sfb_135` is 6.48, 15.45, 8.89 and 12.48 mW, and its hold repair placed
 | Placed standard cells | at most 37,000 (the plan) | 36,318 with 434 spares | 33 moved |
 | Clock tree cells (buffers and gates) | reported | 848 (207 gates) | unchanged |
 | Die, pins | those of `sfb` | `sfb`'s abstract, by the abstract check | `sfb_eco`'s abstract |
-| Static IR drop | at most 3% per rail | 0.11%, 0.05% | 0.11%, 0.05% |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.11%, 0.05% | 0.11%, 0.05% |
 | DRC, LVS | clean, no waiver | clean (extra rules too), clean | clean (extra rules too), clean |
 | Coverage, lines and branches | 90% each | 99.7%, 98.9% | same |
 | Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29, 18 |
