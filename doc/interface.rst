@@ -150,8 +150,9 @@ DAC bus
 
 ``out_valid`` is high for one cycle in every two once level two runs, and ``out_data`` carries one
 composite sample with it. ``out_data`` holds its last value while ``out_valid`` is low. ``out_valid``
-is low after a reset until the first plan's sources all hold data, and whenever the active plan
-enables no bin.
+is low after a reset until level two starts on the first plan whose sources all hold data (the
+start condition is in :doc:`specification`, Round slots), and whenever the active plan enables no
+bin.
 
 Register ring
 -------------

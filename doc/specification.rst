@@ -256,7 +256,7 @@ Speed grade
 Release 1.4 adds ``sfb_135``, the base block at TAPS 6 with a core clock of 135 MHz (7.407 ns),
 for IF slices of 67.5 MS/s. It is a drop-in for ``sfb``: the same RTL, registers, ``ID``,
 interface, pins, outline, power grid and macro places. The throughput stays one composite sample
-every two cycles, now 67.5 MS/s, and the latency stays 46 cycles. ``ring_clk`` stays 25 MHz and
+every two cycles, now 67.5 MS/s, and the latency stays 48 cycles. ``ring_clk`` stays 25 MHz and
 the shift clock 20 MHz.
 
 The grade's trial at global route found no failing endpoint with the base's RTL, so the grade has
@@ -358,11 +358,21 @@ While level two is running it takes every second slot, so its rounds start exact
 and the composite output keeps its rate. The slots between are level-one slots. While level two is
 stopped, level one may start a round in any cycle in which the engine is free.
 
-Level two starts in the first free cycle in which its current plan has at least one enabled bin,
-every level-two source of that plan holds data (at least one written coarse sample for an active
-node, and at least one stored sample for an enabled wide bin), and no level-one node is ready.
-Level one thus runs as far ahead as its inputs allow before level two needs it. It stops after the
-last round of a plan that has no enabled bin.
+Level two starts when its current plan has at least one enabled bin and every level-two source of
+that plan holds data (at least one written coarse sample for an active node, and at least one
+stored sample for an enabled wide bin). With two or more active nodes, each must also have started
+a second round (a lead of 16). Their next rounds then queue for one level-one slot in 16 cycles,
+and one round of lead would leave the seventh node a single slot with no margin. It starts in the first free cycle, at least two cycles
+after that condition first holds, in which no level-one node is ready. Level one thus runs as far
+ahead as its inputs allow before level two needs it. It stops after the last round of a plan that
+has no enabled bin.
+
+The two cycles set the phase of the level-one slots. The last source to fill is a node whose first
+samples arrived 24 cycles before the condition held, or a wide bin. Its later rounds, sent at the
+carriers' rate on the phase of its first, are ready 3 cycles after their last sample, and with the
+wait a level-one slot falls exactly then. The round is picked at once and writes its first coarse
+sample before level two reads it, with no lead beyond what the start gives. Without the wait the
+slot would fall two cycles too early and the next one 14 cycles too late.
 
 Picking a level-one node
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,16 +386,21 @@ before it crosses to the new plan.
 - A node is ready when it is active in its plan, every enabled bin of it holds a sample, its lead
   is at most 56 (the coarse buffer keeps 64 samples a bin), and it did not take the slot just
   before.
-- A node is due when level two is running, the node is active in its plan, and its lead is at most
-  12. A due node runs even if a bin has no sample.
+- A node is due when level two is running, the node is active in its plan, and either every enabled
+  bin of it holds a sample and its lead is at most 12, or its lead is at most 1. Only a due node with
+  a lead of 1 or less runs with a bin that has no sample.
 - Due nodes go first, the one with the lowest lead first, and the lowest index among equal leads.
   Otherwise the ready node that comes first in round-robin order after the node picked last is
   taken. With neither, the slot stays empty.
 
-A lead of 12 covers the worst wait: seven due nodes take 7 x 16 = 112 cycles to start, and the last
-writes its first coarse sample about 20 cycles later, while level two reads one sample of each coarse
-bin every 16 cycles. Taking the lowest lead first meets every deadline that any order meets, which
-matters when several nodes start with a single round.
+A node thus never claims a round before its samples have arrived while level two can still wait
+for them. A round picked in the level-one slot after level two has read all but one of the node's
+coarse samples writes its first result 20 cycles later, in time for the level-two round after next.
+A lead of 1 is therefore the last point at which a missing sample costs one zero in its own round
+and not a coarse sample at level two. A lead of 12 orders the nodes whose samples are there: seven
+due nodes take 7 x 16 = 112 cycles to start, and the last writes its first coarse sample about 20
+cycles later, while level two reads one sample of each coarse bin every 16 cycles. Taking the lowest
+lead first meets every deadline that any order meets.
 
 Underflow and deficits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -399,7 +414,9 @@ count never falls below -31; an underflow at -31 still reads zero but leaves the
 
 The coarse buffer works the same way for level two: an active node whose coarse samples are not
 written when level two reads them gives a zero, sets ``underflow``, and its late samples are
-discarded. Due rounds keep this from happening while the modulator keeps to its rules.
+discarded. A due round at a lead of 1 keeps this from happening for one node whose samples are late.
+Several nodes that fall to a lead of 1 without their samples in the same slot cannot all be served,
+and the later ones underflow at level two.
 
 Plan swap
 ---------
@@ -420,11 +437,22 @@ samples already stored:
   unclaimed samples of its wide bin, or the unclaimed coarse samples of its node (a started round
   counts as eight) plus 8 x R1(c). With no old source, R2 is 0.
 
+R2 is also 0 when level two is stopped at the strobe and the old plan cannot meet level two's start
+condition, counting for each node the rounds that it has started and those that the stored samples
+of its lowest bin will give. Level two would never start on such a plan, because no sample of the
+old superframe can follow the strobe, so the plan gives no composite sample and level two waits for
+the sources of the new plan.
+
 Node c runs its next R1(c) rounds in the old plan and the rest in the new one. Level two runs its
-next R2 rounds in the old plan and then crosses to the new plan. Level one always crosses before
-level two. The swap ends when level two has crossed and every R1(c) is zero. Until then both plans
-are live, and the core holds back the acknowledge of a new ring transfer, so the ring keeps its
-data and nothing is lost.
+next R2 rounds in the old plan and then crosses to the new plan. Level one crosses before level two
+while the modulator keeps to its rules. The swap ends when level two has crossed and every R1(c) is
+zero. Until then both plans are live, and the core holds back the acknowledge of a new ring
+transfer, so the ring keeps its data and nothing is lost.
+
+Once level two has crossed, it reads no result of a node that the new plan does not run. Such a
+node's coarse samples are dropped, and its lead is 0. Its old rounds still run, so that its FIFOs
+empty and the swap ends: the node counts as ready as soon as its slot comes, with every enabled bin
+stored or not, and it is never due. A bin without a sample then underflows as usual.
 
 A node that the new plan starts begins with zero history. A node that the new plan stops is not
 flushed, and its state stays in the tap banks until it is started again. A node that both plans run
@@ -459,11 +487,15 @@ keeps these rules at a strobe that starts any level-one node:
 - the first sample of every enabled bin of each node that the strobe starts is sent within 96
   cycles of the strobe.
 
-A new node becomes due when level two has 12 old rounds left, which is at least 128 cycles after
-the strobe, so its first inputs are there by then. Seven new nodes then start within 112 cycles and
-write their first coarse samples before level two crosses. A strobe after a reset, or from a plan without
-enabled bins, meets no such rule, because level two is stopped and waits for every source of the
-new plan before it runs.
+A new node's lead is the old rounds that level two has left. Its first inputs are there within 96
+cycles, while level two still has at least 14 old rounds to run, so it is ready with a lead above 12
+and runs in round-robin order, and it goes first once its lead is 12. Seven new nodes then start
+within 112 cycles and write their first coarse samples before level two crosses.
+
+A strobe after a reset, or from a plan without enabled bins, meets no such rule, because level two
+is stopped and waits for every source of the new plan before it runs. Nor does an ordinary
+superframe boundary or a strobe that keeps a node running. A node whose next samples come late
+because every sample of the old superframe must go first waits for them until its lead is 1.
 
 Input buffer and credits
 ------------------------
@@ -510,7 +542,7 @@ Latency
 We count from the cycle in which the last input sample that a level-one round needs is accepted on
 the port, to the cycle in which ``out_data`` first carries a composite sample computed from that
 round, with the engine otherwise idle and the buffers empty (the first round after a reset). The
-filter's own group delay is excluded. The limit is 52 cycles. The pipeline gives 46:
+filter's own group delay is excluded. The limit is 52 cycles. The pipeline gives 48:
 
 .. list-table::
    :header-rows: 1
@@ -534,20 +566,22 @@ filter's own group delay is excluded. The limit is 52 cycles. The pipeline gives
    * - 23 to 30
      - coarse results from the engine (engine latency 4), written to the coarse buffer
    * - 24
-     - coarse count updated, level two ready
-   * - 25
+     - coarse count updated, level two's sources hold data
+   * - 25, 26
+     - start wait (see Round slots)
+   * - 27
      - level two starts
-   * - 26 to 33
+   * - 28 to 35
      - read commands for the coarse bins
-   * - 41
+   * - 43
      - first branch sample of level two
-   * - 45
+   * - 47
      - first composite result
-   * - 46
+   * - 48
      - ``out_data``
 
 The testbench measures this on the latency run and prints ``FIGURE latency_cycles N``. Every
-level gives 46 cycles, ``sfb_150`` included, whose bank selects sit in the existing read stage
+level gives 48 cycles, ``sfb_150`` included, whose bank selects sit in the existing read stage
 with no added pipeline stage.
 
 Clocks, resets and crossings

@@ -24,7 +24,7 @@
  
 --- a/rtl/sfb_pkg.sv
 +++ b/rtl/sfb_pkg.sv
-@@ -38,10 +38,12 @@
+@@ -40,10 +40,12 @@
    localparam int STATUS_UNDERFLOW = 4;
    localparam int STATUS_OVERFLOW = 5;
    localparam int STATUS_LATE_STROBE = 6;
@@ -60,7 +60,7 @@
    output logic [BINS-1:0]        plan_enabled,
    output logic [BINS-1:0]        shadow_enabled,
    output logic                   strobe_ready,
-@@ -721,6 +722,7 @@
+@@ -791,6 +792,7 @@
    logic refused_q;
    logic underflow_q;
    logic overflow_q;
@@ -68,7 +68,7 @@
    logic late_strobe_q;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -731,6 +733,7 @@
+@@ -801,6 +803,7 @@
        refused_q <= 1'b0;
        underflow_q <= 1'b0;
        overflow_q <= 1'b0;
@@ -76,7 +76,7 @@
        late_strobe_q <= 1'b0;
      end else begin
        command_taken_q <= command_request & (command_taken_q | command_take);
-@@ -739,6 +742,7 @@
+@@ -809,6 +812,7 @@
        refused_q <= commit_refused | (refused_q & ~commit_legal & ~clear);
        underflow_q <= fifo_underflow | coarse_underflow | (underflow_q & ~clear);
        overflow_q <= fifo_overflow | (overflow_q & ~clear);
@@ -84,7 +84,7 @@
        late_strobe_q <= (strobe & swap_q) | (late_strobe_q & ~clear);
      end
    end
-@@ -752,6 +756,7 @@
+@@ -822,6 +826,7 @@
      status_word[STATUS_UNDERFLOW] = underflow_q;
      status_word[STATUS_OVERFLOW] = overflow_q;
      status_word[STATUS_LATE_STROBE] = late_strobe_q;
@@ -101,8 +101,8 @@
 +  logic              fifo_disabled_drop;
    logic [GROUPS-1:0] coarse_ready;
    logic              coarse_underflow;
- 
-@@ -140,7 +141,8 @@
+   logic [GROUPS-1:0] coarse_drop;
+@@ -141,7 +142,8 @@
      .fifo_zero(fifo_zero),
      .fifo_fill(fifo_fill),
      .underflow(fifo_underflow),
@@ -112,7 +112,7 @@
    );
  
    sfb_scheduler #(
-@@ -160,6 +162,7 @@
+@@ -161,6 +163,7 @@
      .fifo_fill(fifo_fill),
      .fifo_underflow(fifo_underflow),
      .fifo_overflow(fifo_overflow),

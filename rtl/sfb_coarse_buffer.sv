@@ -18,6 +18,7 @@ module sfb_coarse_buffer
   input  logic [1:0]        read_source,
   input  logic [2:0]        read_coarse,
   input  logic [7:0]        claim_coarse,
+  input  logic [GROUPS-1:0] drop,            // results that level two will not read
   output logic [31:0]       coarse_data,
   output logic              coarse_zero,
 
@@ -76,7 +77,9 @@ module sfb_coarse_buffer
       underflow <= 1'b0;
     end else begin
       for (int c = 0; c < GROUPS; c++) begin
-        if (fill_up[c] && !fill_down[c]) begin
+        if (drop[c]) begin
+          fill_q[c] <= FILL_EMPTY;
+        end else if (fill_up[c] && !fill_down[c]) begin
           fill_q[c] <= fill_q[c] + 7'd1;
         end else if (fill_down[c] && !fill_up[c]) begin
           fill_q[c] <= fill_q[c] - 7'd1;

@@ -26,8 +26,10 @@ package sfb_pkg;
   localparam int ENGINE_LATENCY = 4;  // branch sample to result
 
   // SCHEDULING
-  localparam int DUE_LEAD = 12;
+  localparam int DUE_LEAD = 12;      // ready node goes first
+  localparam int FORCE_LEAD = 1;     // node runs without its samples
   localparam int READY_LEAD = 56;
+  localparam int START_WAIT = 2;     // cycles between level two's start condition and its start
   localparam int DEFICIT_LIMIT = 31;
 
   // STATUS WORD

@@ -404,9 +404,10 @@ module sfb_ring
   assign command_enabled = command_capture_q[63:0];
 
   // STATUS TRANSFER, CORE SIDE
-  // After a reset the first request waits 16 cycles, over three ring_clk periods. A request that
-  // the reset cut off may still be captured and acknowledged by the ring in that time, and that
-  // acknowledge must be seen before a new request can start.
+  // After a reset the first request waits 16 cycles. A request that the reset cut off may still be
+  // captured and acknowledged by the ring up to two ring_clk periods later, and that acknowledge
+  // must be seen before a new request can start. The wait covers this for ring_clk periods up to
+  // about 43 ns at the shortest clk period of any level (6.666 ns).
   logic [3:0] status_settle_q;
   logic       status_acknowledge_synced;
   logic       status_start;

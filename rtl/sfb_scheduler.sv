@@ -29,6 +29,7 @@ module sfb_scheduler
   // COARSE BUFFER
   input  logic [GROUPS-1:0]      coarse_ready,
   input  logic                   coarse_underflow,
+  output logic [GROUPS-1:0]      coarse_drop,
 
   // READ COMMANDS AND CLAIMS
   output logic                   read_valid,
@@ -232,6 +233,8 @@ module sfb_scheduler
 
   // READINESS
   logic signed [9:0] lead [GROUPS];
+  logic [GROUPS-1:0] bins_stored;
+  logic [GROUPS-1:0] dropped;
   logic [GROUPS-1:0] ready_next;
   logic [GROUPS-1:0] due_next;
   logic [GROUPS-1:0] wide_stored;
@@ -242,19 +245,39 @@ module sfb_scheduler
   logic              level2_start_q;
   logic              running_q;
 
+  // With several active nodes, level two also waits for a second round of each. Their next rounds
+  // then queue for one level-one slot in 16 cycles, and a single round of lead does not cover that.
+  logic [GROUPS-1:0] second_round;
+  logic              several_nodes;
+
+  always_comb begin
+    for (int c = 0; c < GROUPS; c++) begin
+      second_round[c] = backlog[c] >= 8'sd16;
+    end
+    several_nodes = |(level2_coarse & (level2_coarse - 1'b1));
+  end
+
+  // Once level two runs only the new plan, it reads no result of a node that this plan does
+  // not run. Such a node's old rounds still run, to empty its FIFOs and end the swap, but they
+  // take no due slot and their results are dropped.
   always_comb begin
     for (int c = 0; c < GROUPS; c++) begin
       lead[c] = 10'(backlog[c]);
       if (node_new_only[c]) begin
         lead[c] = lead[c] + $signed({1'b0, level2_rounds_q});
       end
-      ready_next[c] = node_active[c] & (&(stored[BRANCHES * c +: BRANCHES] | ~node_bins[c]))
-                      & (lead[c] <= 10'(READY_LEAD));
-      due_next[c] = running_q & node_active[c] & (lead[c] <= 10'(DUE_LEAD));
+      bins_stored[c] = &(stored[BRANCHES * c +: BRANCHES] | ~node_bins[c]);
+      dropped[c] = ~level2_old_q & ~new_active[c];
+      ready_next[c] = node_active[c] & (bins_stored[c] | dropped[c]) & (lead[c] <= 10'(READY_LEAD));
+      due_next[c] = running_q & node_active[c] & ~dropped[c]
+                    & ((bins_stored[c] & (lead[c] <= 10'(DUE_LEAD))) | (lead[c] <= 10'(FORCE_LEAD)));
       wide_stored[c] = stored[BRANCHES * c + 4];
     end
-    level2_start_next = level2_any & (&(coarse_ready | ~level2_coarse)) & (&(wide_stored | ~level2_wide));
+    level2_start_next = level2_any & (&(coarse_ready | ~level2_coarse)) & (&(wide_stored | ~level2_wide))
+                        & (~several_nodes | &(second_round | ~level2_coarse));
   end
+
+  assign coarse_drop = dropped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -274,6 +297,25 @@ module sfb_scheduler
     end
   end
 
+  // START WAIT
+  // Level two starts START_WAIT cycles after its sources hold data. Its level-one slots then
+  // fall three cycles after the phase at which the last source's first samples arrived, so a
+  // node whose later rounds arrive on that phase is picked at once and written in time.
+  logic [1:0] start_wait_q;
+  logic       start_waited;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_wait_q <= '0;
+    end else if (running_q || !level2_start_q) begin
+      start_wait_q <= '0;
+    end else if (!start_waited) begin
+      start_wait_q <= start_wait_q + 2'd1;
+    end
+  end
+
+  assign start_waited = start_wait_q == 2'(START_WAIT);
+
   // SLOTS
   logic [3:0]        frame_q;           // cycles since the last level-two round started
   logic              block_q;           // readiness predates the strobe of the last cycle
@@ -291,7 +333,7 @@ module sfb_scheduler
   assign level2_slot = running_q & (frame_q == 4'd0);
   assign level2_stop = level2_slot & ~level2_any;
   assign level2_pick = (level2_slot & level2_any)
-                       | (~running_q & free_q & ~block_q & level2_start_q & ~|candidates & ~|due_q);
+                       | (~running_q & free_q & ~block_q & level2_start_q & start_waited & ~|candidates & ~|due_q);
   assign level1_window = free_q & ~block_q & (~running_q | (frame_q == 4'd8));
 
   // LEVEL-ONE PICK
@@ -379,12 +421,14 @@ module sfb_scheduler
   // coarse bin with a source: its wide bin's count, or its node's backlog plus 8 x R1.
   // Both leave out the claim of this cycle, which the registered counts do not show yet.
   logic [5:0]        lowest_fill [GROUPS];
+  logic [GROUPS-1:0] lowest_stored;
   logic [GROUPS-1:0] claimed_now;
   logic [5:0]        old_rounds_load [GROUPS];
 
   always_comb begin
     for (int c = 0; c < GROUPS; c++) begin
       lowest_fill[c] = fill[BRANCHES * c + int'(new_lowest_q[c])];
+      lowest_stored[c] = lowest_fill[c][5];
       claimed_now[c] = claim_level1 & (claim_node == 3'(c));
       if (new_active[c] && lowest_fill[c][5]) begin
         old_rounds_load[c] = {1'b0, lowest_fill[c][4:0]} + {5'd0, ~claimed_now[c]};
@@ -401,6 +445,26 @@ module sfb_scheduler
   logic [5:0]         reference_count;
   logic signed [10:0] level2_total;
   logic [8:0]         level2_rounds_load;
+  logic               old_startable;
+
+  // A stopped level two takes old rounds only if the old plan meets its start condition, counting
+  // the rounds that the nodes' stored samples will give. Otherwise level two would never start on
+  // the old plan, and the swap would wait for it for ever.
+  logic [GROUPS-1:0] old_rounds_one;
+  logic [GROUPS-1:0] old_rounds_two;
+
+  always_comb begin
+    for (int c = 0; c < GROUPS; c++) begin
+      old_rounds_one[c] = (backlog[c] >= 8'sd8) | lowest_stored[c];
+      old_rounds_two[c] = (backlog[c] >= 8'sd16) | ((backlog[c] >= 8'sd8) & lowest_stored[c])
+                          | (lowest_stored[c] & (lowest_fill[c][4:0] != '0));
+    end
+    old_startable = running_q;
+    if (!running_q) begin
+      old_startable = (&((several_nodes ? old_rounds_two : old_rounds_one) | ~new_active))
+                      & (&(wide_stored | ~new_wide));
+    end
+  end
 
   assign reference_fill = fill[reference_q];
   assign reference_group = reference_q[5:3];
@@ -420,6 +484,9 @@ module sfb_scheduler
       level2_total = $signed({5'b0, reference_count});
     end
     level2_total = level2_total - $signed({10'b0, reference_level2_claimed});
+    if (!old_startable) begin
+      level2_total = '0;
+    end
     level2_rounds_load = (level2_total > 0) ? level2_total[8:0] : '0;
   end
 
@@ -479,7 +546,8 @@ module sfb_scheduler
 
     sfb_clock_gate u_backlog_gate (
       .clk(clk),
-      .enable(claimed_now[c] || (claim_level2 && claim_coarse_q[c] && backlog_q != -8'(DEFICIT_LIMIT))),
+      .enable(claimed_now[c] || (claim_level2 && claim_coarse_q[c] && backlog_q != -8'(DEFICIT_LIMIT))
+              || (dropped[c] && backlog_q != '0)),
       .scan_en(scan_en),
       .gated_clk(backlog_clk)
     );
@@ -499,6 +567,8 @@ module sfb_scheduler
 
     always_ff @(posedge backlog_clk or negedge rst_n) begin
       if (!rst_n) begin
+        backlog_q <= '0;
+      end else if (dropped[c]) begin
         backlog_q <= '0;
       end else if (claimed_now[c]) begin
         backlog_q <= backlog_q + 8'sd8;

@@ -79,6 +79,7 @@ module woad_sfb
   logic              fifo_overflow;
   logic [GROUPS-1:0] coarse_ready;
   logic              coarse_underflow;
+  logic [GROUPS-1:0] coarse_drop;
 
   // READ COMMANDS
   logic       read_valid;
@@ -165,6 +166,7 @@ module woad_sfb
     .strobe_ready(strobe_ready),
     .coarse_ready(coarse_ready),
     .coarse_underflow(coarse_underflow),
+    .coarse_drop(coarse_drop),
     .read_valid(read_valid),
     .read_first(read_first),
     .read_source(read_source),
@@ -242,6 +244,7 @@ module woad_sfb
     .read_source(read_source),
     .read_coarse(read_coarse),
     .claim_coarse(claim_coarse),
+    .drop(coarse_drop),
     .coarse_data(coarse_data),
     .coarse_zero(coarse_zero),
     .coarse_ready(coarse_ready),
