@@ -104,12 +104,15 @@ runs. The estimate assumes these delays:
    * - Commit (three writes, the command, two reads of STATUS)
      - about 1,240
 
-The estimate gives 46 cycles on the latency case. The cases still keep the lead rules and show no
+The estimate follows the scheduler's start and due rules: level two starts two cycles after its
+sources hold data, and with several active nodes only once each has a lead of 16, and a node is
+due at a lead of 12 with every bin stored, or at a lead of 1. It gives 48 cycles on the latency
+case. The cases still keep the lead rules and show no
 unintended underflow with ring frames of 260 cycles, a credit delay of 6 or a coarse delay of 26.
 
-Due nodes are taken by lowest lead, as in the specification. With the lowest index first instead,
-the first plan of ``swap_divide`` (seven nodes sent in signal-time order) underflows nodes 5 and 6
-in the estimate, because the lower nodes fall due again before them.
+Due nodes are taken by lowest lead, as in the specification. The cases do not depend on that
+order: with the lowest index first, the estimate of ``swap_divide`` also shows no underflow, because
+level two waits for a second round of each of the seven nodes of its first plan.
 
 Stimulus conventions
 --------------------

@@ -11,6 +11,9 @@ from sfb_model import EMPTY_PLAN, GROUPS, Plan
 FIFO_DEPTH = 32
 COARSE_READY_LEAD = 56
 COARSE_DUE_LEAD = 12
+COARSE_FORCE_LEAD = 1
+SECOND_ROUND_LEAD = 16
+START_WAIT = 2
 DEFICIT_LIMIT = 31
 
 
@@ -262,9 +265,12 @@ class Block:
         sources = plan.sources()
         if not sources or time < self.last_start + 8:
             return False
+        nodes = [key for kind, key in sources.values() if kind != "wide"]
         for kind, key in sources.values():
             queue = self.fifo[key] if kind == "wide" else self.coarse[key]
-            if not queue or queue[0] > time:
+            if not queue or queue[0] + START_WAIT > time:
+                return False
+            if kind != "wide" and len(nodes) > 1 and len(queue) < SECOND_ROUND_LEAD:
                 return False
         return True
 
@@ -292,12 +298,13 @@ class Block:
             if not bins:
                 continue
             lead = self._lead(group)
-            if self.level2_running and lead <= COARSE_DUE_LEAD:
+            stored = all(self.fifo[b] and self.fifo[b][0] <= time for b in bins)
+            if self.level2_running and (lead <= COARSE_FORCE_LEAD or (stored and lead <= COARSE_DUE_LEAD)):
                 due.append(group)
                 continue
             if lead > COARSE_READY_LEAD or self.last_node_pick[group] == time - 8:
                 continue
-            if all(self.fifo[b] and self.fifo[b][0] <= time for b in bins):
+            if stored:
                 ready.append(group)
         if due:
             return min(due, key=lambda group: (self._lead(group), group))
