@@ -1140,6 +1140,39 @@ test-status-bench-fails:
 	echo "the status bench rejected the base RTL as revision 1 in every case, with $$(grep -c ': bit 9 reads' $$log)" \
 	    "failures of bit 9 and $$(grep -c ': bits 31:28 read' $$log) of bits 31:28 and no other"
 
+# SCHEDULER CASES
+# Six cases of the node scheduler, for the locked testbench: a node's rounds claimed before its
+# samples can arrive (at a start, at a superframe boundary and at a swap to the same plan), and a
+# swap away from a plan whose level two never started. sched-cases writes them again into a
+# scratch folder and compares them with the committed files, at the level's tap count.
+# sched-bench runs each on the RTL of the level, four at a time with make -j4.
+SCHED_CASES := start_rate boundary same_plan start_full
+SCHED_CASE_FOLDER := $(patsubst tests/cases/%,%/,$(filter-out tests/cases,$(CASES)))sched
+SCHED_FOLDER = $(CHECKS)/sched-bench
+SCHED_SCRATCH = $(CHECKS)/sched-cases
+
+.PHONY: sched-cases sched-bench $(addprefix sched-bench-,$(SCHED_CASES))
+sched-cases:
+	@rm -rf $(SCHED_SCRATCH) && mkdir -p $(SCHED_SCRATCH)
+	@cd model && python3 gen_sched_cases.py --taps $(TAPS) --out $(abspath $(SCHED_SCRATCH))
+	@for case in $(SCHED_CASES); do for kind in stim expect; do \
+	    cmp $(SCHED_SCRATCH)/$$case.$$kind.hex tests/cases/$(SCHED_CASE_FOLDER)/$$case.$$kind.hex || exit 1; \
+	done; done
+	@echo "the $(words $(SCHED_CASES)) scheduler cases in tests/cases/$(SCHED_CASE_FOLDER) regenerate byte for byte"
+
+$(addprefix sched-bench-,$(SCHED_CASES)): sched-bench-%:
+	@rm -rf $(SCHED_FOLDER)/$* && mkdir -p $(SCHED_FOLDER)/$*
+	$(call checks_simulate,$(SCHED_FOLDER)/$*,sfb_tb,+test=sched_$* +case=$(SCHED_CASE_FOLDER)/$* -I rtl $(CHECKS_RTL) tb/sfb_tb_pkg.sv tb/sfb_tb.sv)
+
+sched-bench: $(addprefix sched-bench-,$(SCHED_CASES))
+	@failed=0; for case in $(SCHED_CASES); do \
+	    log=$(SCHED_FOLDER)/$$case/sim.log; \
+	    line=$$(grep -m1 -E '^BENCH (FAIL|PASS)' $$log || tail -1 $$log); \
+	    printf '%-20s %6ss  %s\n' $$case "$$(cat $(SCHED_FOLDER)/$$case/runtime.txt)" "$$line"; \
+	    [ "$$(cat $(SCHED_FOLDER)/$$case/exit.txt)" = 0 ] && grep -qx 'BENCH PASS' $$log || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed = 0 ] || { echo "$$failed of $(words $(SCHED_CASES)) scheduler cases failed"; exit 1; }
+
 # RELEASE RECORD
 # A release record lists the size and SHA-256 of every hand-off view that the release run wrote,
 # and compares the views of revisions that a release keeps with an earlier record's table.
