@@ -50,6 +50,12 @@ order. A superframe without enabled bins stops level two, and the next plan with
 restarts it with zero history, as after a reset. In the last superframe of a section the model
 runs as many rounds as every source can feed.
 
+A superframe that level two enters stopped, after a reset or after a plan without enabled bins,
+starts level two only if every level-two source of its plan gets data. If one gets none, the
+superframe gives no composite sample. Its node rounds still run. Their coarse samples are dropped
+when the next plan does not run the node, and stay queued for level two otherwise, as do the
+samples of a wide bin. The next plan with sources then starts level two with zero history.
+
 The model asserts that the streams are aligned: after the rounds of a superframe no enabled bin
 and no source may keep data of that superframe. The generator writes aligned streams, and any
 other stimulus is refused with ``ModelError`` instead of being guessed at.
@@ -267,6 +273,9 @@ Model tests
   that its eight input banks and two coarse banks add up to the released file's four and one and
   its other words are the released file's, and that the generator refuses a layout with two words
   at one address or a word beyond the checker's memory;
+- a superframe whose wide bin gets no sample: no composite sample, the output of the next plan
+  equal to that plan's alone after a reset, and a node that both plans run read on from its
+  earlier rounds with its history kept;
 - the cycle estimate of every case (lead rules, exactly 20 old rounds at the seven-node strobe of
   ``swap_divide``, intended underflows and drops, 32 credits at the end, STATUS at each read, under
   20,000 cycles), a case with a short old superframe that the lead check refuses, and a STATUS
@@ -303,6 +312,8 @@ Regenerating
    python3 -m pip install numpy pytest
    python3 model/gen_cases.py           # writes tests/cases, prints sizes and cycles
    python3 model/gen_cases.py --taps 8 --out tests/cases/t8
+   python3 model/gen_sched_cases.py     # writes tests/cases/sched
+   python3 model/gen_sched_cases.py --taps 8 --out tests/cases/t8/sched
    python3 model/gate_loads.py          # writes tests/cases/workload.gates.hex
    python3 model/gate_loads.py --taps 8 --case t8/workload
    python3 model/gate_loads.py --banks-256 --out tests/cases/b256

@@ -404,14 +404,25 @@ class SignalModel:
             if not sources:
                 running = False
                 continue
-            if not running:
-                level2.restart()
-                running = True
 
             def stream(kind, key):
                 return coarse[key] if kind == "node" else queues[key]
 
+            # Level two that enters a superframe stopped starts only once every source holds
+            # data. If one never does, the superframe gives no composite sample, and the coarse
+            # results of a node that the next plan does not run are dropped.
             last = number == count - 1
+            if not running and not last and not all(
+                    remaining(stream(*source), pointer[source], number) for source in sources.values()):
+                following = epochs[number + 1].plan
+                for group, source in sources.items():
+                    if source[0] == "node" and not following.node_active(group):
+                        pointer[source] += remaining(stream(*source), pointer[source], number)
+                continue
+            if not running:
+                level2.restart()
+                running = True
+
             if last:
                 rounds = min(remaining(stream(*source), pointer[source]) for source in sources.values())
             else:

@@ -196,6 +196,54 @@ def test_model_refuses_and_flags_commits():
         SignalModel().run(operations)
 
 
+# LEVEL TWO THAT NEVER STARTS
+
+def commit_words(plan):
+    return [vectors.EnableLo(plan.enabled & 0xFFFFFFFF), vectors.EnableHi(plan.enabled >> 32),
+            vectors.Commit(plan.divided)]
+
+
+def superframe_words(old, plan, samples):
+    """Commit of plan and a strobe into it, then the samples given per bin, bin by bin."""
+    words = [vectors.Sample(bin_index, i, q) for bin_index, values in sorted(samples.items()) for i, q in values]
+    words[0].superframe = True
+    words[0].changed = old.divided ^ plan.divided
+    return commit_words(plan) + words
+
+
+def test_superframe_with_an_unfed_source_gives_no_output():
+    rng = np.random.default_rng(7)
+    unfed = gen_cases.make_plan({2: (0, 1)}, wide=(6,))
+    both = gen_cases.make_plan({2: (0, 1)}, wide=(7,))
+    other = gen_cases.make_plan({3: (0, 1)}, wide=(7,))
+    early = {16: qpsk(rng, 3), 17: qpsk(rng, 3)}
+    node = {16: qpsk(rng, 2), 17: qpsk(rng, 2)}
+    later = {24: node[16], 25: node[17], 60: qpsk(rng, 16)}
+
+    def run(*superframes):
+        words = []
+        old = model.EMPTY_PLAN
+        for plan, samples in superframes:
+            words += superframe_words(old, plan, samples)
+            old = plan
+        words += commit_words(Plan(old.divided, 0))
+        words.append(vectors.Sample(0, superframe=True, no_credit=True))
+        return SignalModel().run(words).sections[-1]
+
+    # A node that the next plan does not run: its rounds run and their results are dropped, and
+    # level two starts on the new plan as after a reset.
+    dropped = run((unfed, early), (other, later))
+    assert dropped.level2_rounds[1] == 0 and dropped.node_rounds[1][2] == 3
+    assert dropped.outputs == run((other, later)).outputs and len(dropped.outputs) == 128
+
+    # A node that both plans run: level two reads its earlier results first, and the node keeps
+    # its history.
+    kept = run((unfed, early), (both, {16: node[16], 17: node[17], 60: qpsk(rng, 40)}))
+    whole = {16: early[16] + node[16], 17: early[17] + node[17], 60: kept.epochs[2].samples[60]}
+    assert kept.level2_rounds[1] == 0 and kept.outputs == run((both, whole)).outputs
+    assert len(kept.outputs) == 320
+
+
 # SPECTRUM
 
 def carrier_fractions(taps):
