@@ -1146,7 +1146,7 @@ test-status-bench-fails:
 # swap away from a plan whose level two never started. sched-cases writes them again into a
 # scratch folder and compares them with the committed files, at the level's tap count.
 # sched-bench runs each on the RTL of the level, four at a time with make -j4.
-SCHED_CASES := start_rate boundary same_plan start_full
+SCHED_CASES := start_rate boundary same_plan start_full swap_unstarted swap_unstarted_node
 SCHED_CASE_FOLDER := $(patsubst tests/cases/%,%/,$(filter-out tests/cases,$(CASES)))sched
 SCHED_FOLDER = $(CHECKS)/sched-bench
 SCHED_SCRATCH = $(CHECKS)/sched-cases
@@ -1168,7 +1168,7 @@ sched-bench: $(addprefix sched-bench-,$(SCHED_CASES))
 	@failed=0; for case in $(SCHED_CASES); do \
 	    log=$(SCHED_FOLDER)/$$case/sim.log; \
 	    line=$$(grep -m1 -E '^BENCH (FAIL|PASS)' $$log || tail -1 $$log); \
-	    printf '%-20s %6ss  %s\n' $$case "$$(cat $(SCHED_FOLDER)/$$case/runtime.txt)" "$$line"; \
+	    printf '%-20s %6ss  %s\n' $$case "$$(tail -1 $(SCHED_FOLDER)/$$case/runtime.txt)" "$$line"; \
 	    [ "$$(cat $(SCHED_FOLDER)/$$case/exit.txt)" = 0 ] && grep -qx 'BENCH PASS' $$log || failed=$$((failed + 1)); \
 	done; \
 	[ $$failed = 0 ] || { echo "$$failed of $(words $(SCHED_CASES)) scheduler cases failed"; exit 1; }

@@ -221,7 +221,56 @@ def case_start_full(taps):
     return case
 
 
-CASES = [case_start_rate, case_boundary, case_same_plan, case_start_full]
+# FAULT 2: A SWAP AWAY FROM A PLAN WHOSE LEVEL TWO NEVER STARTED
+
+# A first plan with one level-two source fed and one not, so that level two waits, and after a
+# long wait a swap to node 3 and a wide carrier on bin 60. The fed node gets more rounds than its
+# lead lets it run, so that it still has old rounds at the strobe. STATUS is read twice in the
+# new plan: once its first 32 level-two rounds are sent and level two runs, and again well after
+# the swap, when it must have ended.
+UNSTARTED_ROUNDS = 16
+UNSTARTED_WAIT = 3000
+UNSTARTED_PAUSE = 100
+# The cycle estimate follows the released rules, in which the first swap never ends.
+UNSTARTED_ESTIMATE_LIMIT = 40000
+
+
+def swap_unstarted(case, first, fed):
+    second = Plan(0x08, 0x1000_0000_EF00_0000)
+    case.timing.limit = UNSTARTED_ESTIMATE_LIMIT
+    case.commit(first)
+    samples = [s for _ in range(UNSTARTED_ROUNDS) for s in node_round(case, first, fed)]
+    case.ops.append(strobe(samples[0], case.plan, first))
+    case.ops += samples[1:]
+    case.plan = first
+    case.armed = None
+    case.wait(UNSTARTED_WAIT)
+
+    case.commit(second)
+    case.check(swap=False, running=False)
+    events = {16: [lambda: case.wait(UNSTARTED_PAUSE)], 32: [lambda: case.check(running=True)]}
+    case.check_later(events, 64, swap=False, running=True)
+    events.setdefault(64 + CHECK_GAP + COMMIT_LEAD, []).append(case.close_at(second))
+    rounds = 64 + CHECK_GAP + COMMIT_LEAD + 24
+    case.superframe(second, slots=case.slots(second, rounds, lead_rounds=8), events=events)
+    case.finish()
+    return case
+
+
+# Node 2 fed and bin 52 not: the old plan's reference source is node 2.
+def case_swap_unstarted(taps):
+    return swap_unstarted(Case("swap_unstarted", 305, taps), Plan(0x04, 0x0010_0000_00EF_0000), 2)
+
+
+# Node 6 fed and bin 12 not: the old plan's reference source is bin 12, which holds nothing.
+def case_swap_unstarted_node(taps):
+    return swap_unstarted(Case("swap_unstarted_node", 306, taps), Plan(0x40, 0x00EF_0000_0000_1000), 6)
+
+
+CASES = [
+    case_start_rate, case_boundary, case_same_plan, case_start_full, case_swap_unstarted,
+    case_swap_unstarted_node,
+]
 
 
 # CHECKS AND FILES
@@ -258,7 +307,7 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
-    print(f"{'case':14} {'stimulus':>8} {'outputs':>8} {'cycles':>7}  notes")
+    print(f"{'case':20} {'stimulus':>8} {'outputs':>8} {'cycles':>7}  notes")
     for function in CASES:
         case, result = gen_cases.build(function, arguments.taps)
         write_case(case, result, arguments.out)
@@ -266,10 +315,13 @@ def main():
         cycles = ""
         found = []
         if not arguments.no_timing:
-            report = timing.estimate(case.ops, case.timing)
-            cycles = report.cycles
-            found = notes(case, report)
-        print(f"{case.name:14} {len(case.ops):8} {outputs:8} {cycles:>7}  {'; '.join(found)}")
+            try:
+                report = timing.estimate(case.ops, case.timing)
+                cycles = report.cycles
+                found = notes(case, report)
+            except RuntimeError as error:
+                found = [f"estimate: {error}"]
+        print(f"{case.name:20} {len(case.ops):8} {outputs:8} {cycles:>7}  {'; '.join(found)}")
 
 
 if __name__ == "__main__":
