@@ -10,6 +10,22 @@ top = "sfb_tb"
 files = ["tb/sfb_tb_pkg.sv", "tb/sfb_tb.sv"]
 plusargs = ["+test=gaps +case=gaps"]
 
+# The testbench on six cases of the node scheduler. Four hold a node's samples back until the
+# round that reads them could be claimed (a start at the carriers' own rate and one at full bus
+# rate, superframe boundaries, a swap to the same plan), two swap away from a plan whose level two
+# waits for an unfed source.
+[[extra_bench]]
+top = "sfb_tb"
+files = ["tb/sfb_tb_pkg.sv", "tb/sfb_tb.sv"]
+plusargs = [
+    "+test=sched_start_rate +case=sched/start_rate",
+    "+test=sched_boundary +case=sched/boundary",
+    "+test=sched_same_plan +case=sched/same_plan",
+    "+test=sched_start_full +case=sched/start_full",
+    "+test=sched_swap_unstarted +case=sched/swap_unstarted",
+    "+test=sched_swap_unstarted_node +case=sched/swap_unstarted_node",
+]
+
 # The status bench: STATUS bit 9 and the revision in bits 31:28, revision 1 here.
 [[extra_bench]]
 top = "sfb_status_tb"

@@ -2,13 +2,29 @@ include = ["signoff/sfb_t8.limits.toml", "signoff/sfb_t8.feeds.toml"]
 design = "designs/sfb_t8.json"
 patience = 3
 
-# EXTRA BENCH
+# EXTRA BENCHES
 # The testbench on a case that pauses after each bin's first two samples, so that the port
 # register holds every bin in cycles with no store, which the pointer gates' enables must ignore.
 [[extra_bench]]
 top = "sfb_tb"
 files = ["tb/sfb_tb_pkg.sv", "tb/sfb_tb.sv"]
 plusargs = ["+test=gaps +case=t8/gaps"]
+
+# The testbench on six cases of the node scheduler. Four hold a node's samples back until the
+# round that reads them could be claimed (a start at the carriers' own rate and one at full bus
+# rate, superframe boundaries, a swap to the same plan), two swap away from a plan whose level two
+# waits for an unfed source.
+[[extra_bench]]
+top = "sfb_tb"
+files = ["tb/sfb_tb_pkg.sv", "tb/sfb_tb.sv"]
+plusargs = [
+    "+test=sched_start_rate +case=t8/sched/start_rate",
+    "+test=sched_boundary +case=t8/sched/boundary",
+    "+test=sched_same_plan +case=t8/sched/same_plan",
+    "+test=sched_start_full +case=t8/sched/start_full",
+    "+test=sched_swap_unstarted +case=t8/sched/swap_unstarted",
+    "+test=sched_swap_unstarted_node +case=t8/sched/swap_unstarted_node",
+]
 
 # OUTLINE
 # Frozen at the derivative's first placement: 2918.16 x 1459.08 um, the 2:1 die that 52% starting
