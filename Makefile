@@ -1145,11 +1145,13 @@ test-status-bench-fails:
 # samples can arrive (at a start, at a superframe boundary and at a swap to the same plan), and a
 # swap away from a plan whose level two never started. sched-cases writes them again into a
 # scratch folder and compares them with the committed files, at the level's tap count.
-# sched-bench runs each on the RTL of the level, four at a time with make -j4.
+# sched-bench runs each on the RTL of the level, four at a time with make -j4, with
+# SCHED_PLUSARGS added to every run (+max_failures=N to go on past the first failure).
 SCHED_CASES := start_rate boundary same_plan start_full swap_unstarted swap_unstarted_node
 SCHED_CASE_FOLDER := $(patsubst tests/cases/%,%/,$(filter-out tests/cases,$(CASES)))sched
 SCHED_FOLDER = $(CHECKS)/sched-bench
 SCHED_SCRATCH = $(CHECKS)/sched-cases
+SCHED_PLUSARGS ?=
 
 .PHONY: sched-cases sched-bench $(addprefix sched-bench-,$(SCHED_CASES))
 sched-cases:
@@ -1162,7 +1164,7 @@ sched-cases:
 
 $(addprefix sched-bench-,$(SCHED_CASES)): sched-bench-%:
 	@rm -rf $(SCHED_FOLDER)/$* && mkdir -p $(SCHED_FOLDER)/$*
-	$(call checks_simulate,$(SCHED_FOLDER)/$*,sfb_tb,+test=sched_$* +case=$(SCHED_CASE_FOLDER)/$* -I rtl $(CHECKS_RTL) tb/sfb_tb_pkg.sv tb/sfb_tb.sv)
+	$(call checks_simulate,$(SCHED_FOLDER)/$*,sfb_tb,+test=sched_$* +case=$(SCHED_CASE_FOLDER)/$* $(SCHED_PLUSARGS) -I rtl $(CHECKS_RTL) tb/sfb_tb_pkg.sv tb/sfb_tb.sv)
 
 sched-bench: $(addprefix sched-bench-,$(SCHED_CASES))
 	@failed=0; for case in $(SCHED_CASES); do \
