@@ -4,13 +4,13 @@
 # 135 MHz speed grade, whose RTL is the base's, and f150-* on the 150 MHz derivative.
 CI_OUT := $(BUILD)/ci
 T8_STEPS := ci-signoff ci-flow check-floorplan xcheck-rtl xcheck-netlist scan-shift gate-check test-gate-check-fails \
-    equivalence ci-early
+    equivalence ci-early sched-cases sched-bench
 G135_STEPS := ci-signoff ci-flow check-floorplan ci-early
 F150_STEPS := ci-signoff ci-flow check-floorplan equivalence ci-early
 CI_STEPS := ci-signoff ci-model ci-flow check-floorplan test-check-floorplan test-check-handoff xcheck-rtl xcheck-netlist \
     test-xcheck-fails scan-shift test-scan-shift-fails gate-check test-gate-check-fails test-check-clock-tree \
     test-delay-cells test-power-split equivalence ci-early test-check-level ci-m1 status-bench test-status-bench-fails \
-    test-handoff-table-fails test-check-abstract-fails \
+    test-handoff-table-fails test-check-abstract-fails sched-cases sched-bench \
     $(addprefix t8-,$(T8_STEPS)) $(addprefix g135-,$(G135_STEPS)) $(addprefix f150-,$(F150_STEPS))
 
 .PHONY: ci $(CI_STEPS)

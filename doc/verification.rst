@@ -1398,3 +1398,130 @@ What stays unchecked
   for example samples that bypass the credits, and then the unchanged design already departs from
   the signal-time model, so no case checked against the model can catch this mutant. Catching it
   would first need a model of coarse-buffer deficits.
+
+Scheduler cases
+---------------
+
+Six cases drive the node scheduler where a round can be claimed before its samples can arrive,
+and where a swap leaves a plan whose level two never started. They run on the locked bench as an
+extra bench in every level's and revision's sign-off configuration, with ``+case=sched/NAME``, and
+with ``+case=t8/sched/NAME`` in the eight-tap ones. ``model/gen_sched_cases.py`` writes them into
+``tests/cases/sched``, and with ``--taps 8 --out tests/cases/t8/sched`` into the eight-tap folder.
+The stimulus files are the same at both tap counts. ``make sched-cases`` writes them again into a
+scratch folder under ``build/checks`` and compares them with the committed files, and
+``make -j4 sched-bench`` runs the six on the RTL of ``DESIGN``. Both are CI steps, on the base and
+on the eight-tap level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it drives
+     - What it catches
+   * - ``start_rate``
+     - after the reset, node 0 (bins 0 to 3 and 5 to 7) and a wide carrier on bin 12, each at its
+       own rate from the strobe on: one round every 128 cycles on consecutive cycles, one wide
+       sample every 16, paced by ``WAIT`` words for ten node rounds
+     - a node that falls due as soon as level two starts and is claimed before its second round
+       is sent
+   * - ``boundary``
+     - node 1 and a wide carrier on bin 36, with the sender one step per level-two round, two node
+       rounds and six wide samples ahead, and four strobes with no plan armed, 32 level-two rounds
+       apart. At each, the new superframe's node rounds wait for the last old sample of bin 36
+     - an ordinary superframe boundary that takes the node's lead away
+   * - ``same_plan``
+     - seven nodes and a wide carrier on bin 52, swapped to the same plan with 14 old level-two
+       rounds left. The new superframe's first round of each node is sent interleaved across the
+       nodes over 50 cycles, node 0's last
+     - a swap that starts no node but still leaves the nodes' next rounds claimable before their
+       samples
+   * - ``start_full``
+     - after the reset, seven nodes and a wide carrier on bin 60 at one sample a cycle: the first
+       round of every node in index order, then bin 60 up to its 32 credits, then each node round
+       with the wide samples that its credits free
+     - a start in which level two finds every node one round ahead and node 0 falls due while its
+       second round is on the bus
+   * - ``swap_unstarted``
+     - node 2 fed for 16 rounds and bin 52 never, so that level two waits, then after 3,000 cycles
+       a swap to node 3 and a wide carrier on bin 60
+     - a swap from a plan whose level two never started, with node 2 as the old reference source
+   * - ``swap_unstarted_node``
+     - the same with node 6 fed and bin 12 never
+     - the same with the unfed bin 12 as the old reference source, so that level two crosses at
+       once but node 6 keeps old rounds that it never runs
+
+Every case ends in a plan without enabled bins, and its last ``STATUS`` read then expects
+``underflow`` clear. ``start_rate`` and ``start_full`` commit that plan right after their first
+strobe sample, while level two still waits, so that no commit stops the sender later. ``boundary``
+and ``same_plan`` read ``STATUS`` once in traffic, after the swap in ``same_plan`` has certainly
+ended. The two swap cases read ``running`` once the new plan's first 32 level-two rounds are sent
+and a pause of 100 cycles has passed, and ``swap`` and ``running`` again 64 rounds into the new
+plan. Both expect the new plan to start level two with zero history, which the model gives (see
+:doc:`model`, Signal time).
+
+Results on the released RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the six cases on the RTL of this branch, which is the released scheduler, with
+``make -j4 sched-bench`` for ``sfb``, ``sfb_t8``, ``sfb_135`` and ``sfb_150``, and through the
+sign-off command's coverage check, which runs the extra benches:
+
+.. code-block:: sh
+
+   signoff run signoff/sfb.toml --only coverage -j 4 --out build/signoff-sched/sfb-coverage
+
+The command's ``bench`` check runs only the twelve runs of the design file, so ``--only bench``
+does not reach these cases. Every case fails, with the bench's first failing line below. The lines
+of ``sfb_135`` and ``sfb_150`` are those of ``sfb``, and the coverage check printed the same lines
+for ``sfb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``sfb`` (TAPS 6)
+     - ``sfb_t8`` (TAPS 8)
+   * - ``start_rate``
+     - ``cycle 3041: credit for group 0 beyond 32 outstanding samples``
+     - the same
+   * - ``boundary``
+     - ``cycle 1841: credit for group 1 beyond 32 outstanding samples``
+     - the same
+   * - ``same_plan``
+     - ``cycle 4993: output 1626 of section 0 is fc490407, expected fc490408``
+     - ``cycle 4997: output 1628 of section 0 is f8c10336, expected f8c10337``
+   * - ``start_full``
+     - ``cycle 3307: output 108 of section 0 is feddff17, expected fedcff17``
+     - ``cycle 3321: output 115 of section 0 is 00480138, expected 00470138``
+   * - ``swap_unstarted``
+     - ``cycle 6542: stimulus word 210: STATUS 004, expected 008 under mask 1fb``
+     - the same
+   * - ``swap_unstarted_node``
+     - ``cycle 6941: stimulus word 274: STATUS 00c, expected 008 under mask 1ff``
+     - the same
+
+The credit failures are rounds claimed before the sender had paid for them, so the block returned
+a credit that the bench did not owe. Run on past the first failure
+(``SCHED_PLUSARGS=+max_failures=1000000``), the four cases of claimed rounds end with ``underflow``
+set in their ``STATUS`` reads. ``swap_unstarted`` shows ``swap`` set and ``running`` clear and never
+ends (the bench's watchdog stops it at 80,000 cycles), and ``swap_unstarted_node`` runs the new plan
+with ``swap`` still set, after which its closing commit is never taken. Each run took under 2 s in
+the simulator. The full cases span 4,795, 8,030, 8,870 and 5,002 cycles for the first four.
+
+The cycle estimate, which follows the released scheduling rules, predicts the same losses: it
+finds underflows in the first four cases (93, 49, 4 and 3, the first of them in node 0, 1, 0 and
+0), and in both swap cases the old plan's swap never ends within its limit of 40,000 cycles.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- None of the six has passed yet. They will pass only on the scheduler that follows the model's
+  rule for a level two that never started and that claims no round before its samples can arrive.
+- ``start_rate`` also needs level two to start later than the released 25 cycles after the node's
+  first round. Its second round arrives exactly 128 cycles after the first, so its coarse samples
+  are written at the earliest about 166 cycles after the first round's last sample, while a level
+  two started at 25 cycles reads them at 154. A start about 12 cycles later, or at one more round
+  of lead, covers it.
+- ``start_full`` keeps the carriers' samples in index order within each node round but sends bin
+  60 as far ahead as its credits allow. With the wide samples in signal-time order the same start
+  passes on the released RTL, as the first plan of ``swap_divide`` does.
