@@ -1454,9 +1454,9 @@ Every case ends in a plan without enabled bins, and its last ``STATUS`` read the
 ``underflow`` clear. ``start_rate`` and ``start_full`` commit that plan right after their first
 strobe sample, while level two still waits, so that no commit stops the sender later. ``boundary``
 and ``same_plan`` read ``STATUS`` once in traffic, after the swap in ``same_plan`` has certainly
-ended. The two swap cases read ``running`` once the new plan's first 32 level-two rounds are sent
-and a pause of 100 cycles has passed, and ``swap`` and ``running`` again 64 rounds into the new
-plan. Both expect the new plan to start level two with zero history, which the model gives (see
+ended. The two swap cases read ``running`` after the new plan's first 16 level-two rounds are
+sent, a pause of 100 cycles and 16 more rounds, and ``swap`` and ``running`` again once 64 rounds
+of the new plan are sent. Both expect the new plan to start level two with zero history, which the model gives (see
 :doc:`model`, Signal time).
 
 Results on the released RTL
@@ -1506,7 +1506,7 @@ a credit that the bench did not owe. Run on past the first failure
 set in their ``STATUS`` reads. ``swap_unstarted`` shows ``swap`` set and ``running`` clear and never
 ends (the bench's watchdog stops it at 80,000 cycles), and ``swap_unstarted_node`` runs the new plan
 with ``swap`` still set, after which its closing commit is never taken. Each run took under 2 s in
-the simulator. The full cases span 4,795, 8,030, 8,870 and 5,002 cycles for the first four.
+the simulator. Run to their end, the first four cases span 4,795, 8,030, 9,508 and 6,509 cycles.
 
 The cycle estimate, which follows the released scheduling rules, predicts the same losses: it
 finds underflows in the first four cases (93, 49, 4 and 3, the first of them in node 0, 1, 0 and
