@@ -9,7 +9,8 @@ across plan swaps, underflows and resets.
 
 The model is ``model/sfb_model.py``. It needs Python 3.11 and numpy, and pytest for its tests.
 The cases for the testbench come from ``model/gen_cases.py`` and go to ``tests/cases``, and
-those of the eight-tap derivative ``sfb_t8`` to ``tests/cases/t8``.
+those of the eight-tap derivative ``sfb_t8`` to ``tests/cases/t8``. The scheduler cases come from
+``model/gen_sched_cases.py`` (see :doc:`verification`, Scheduler cases).
 
 Arithmetic
 ----------
