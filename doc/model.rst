@@ -111,9 +111,9 @@ runs. The estimate assumes these delays:
    * - Commit (three writes, the command, two reads of STATUS)
      - about 1,240
 
-The estimate follows the scheduler's start and due rules: level two starts two cycles after its
+The estimate follows the scheduler's start and due rules: level two starts three cycles after its
 sources hold data, and with several active nodes only once each has a lead of 16, and a node is
-due at a lead of 12 with every bin stored, or at a lead of 1. It gives 48 cycles on the latency
+due at a lead of 12 with every bin stored, or at a lead of 1. It gives 49 cycles on the latency
 case. The cases still keep the lead rules and show no
 unintended underflow with ring frames of 260 cycles, a credit delay of 6 or a coarse delay of 26.
 

@@ -256,7 +256,7 @@ Speed grade
 Release 1.4 adds ``sfb_135``, the base block at TAPS 6 with a core clock of 135 MHz (7.407 ns),
 for IF slices of 67.5 MS/s. It is a drop-in for ``sfb``: the same RTL, registers, ``ID``,
 interface, pins, outline, power grid and macro places. The throughput stays one composite sample
-every two cycles, now 67.5 MS/s, and the latency stays 48 cycles. ``ring_clk`` stays 25 MHz and
+every two cycles, now 67.5 MS/s, and the latency stays 49 cycles. ``ring_clk`` stays 25 MHz and
 the shift clock 20 MHz.
 
 The grade's trial at global route found no failing endpoint with the base's RTL, so the grade has
@@ -362,17 +362,19 @@ Level two starts when its current plan has at least one enabled bin and every le
 that plan holds data (at least one written coarse sample for an active node, and at least one
 stored sample for an enabled wide bin). With two or more active nodes, each must also have started
 a second round (a lead of 16). Their next rounds then queue for one level-one slot in 16 cycles,
-and one round of lead would leave the seventh node a single slot with no margin. It starts in the first free cycle, at least two cycles
-after that condition first holds, in which no level-one node is ready. Level one thus runs as far
-ahead as its inputs allow before level two needs it. It stops after the last round of a plan that
-has no enabled bin.
+and one round of lead would leave the seventh node a single slot with no margin. Level two starts
+in the first free cycle, at least three cycles after that condition first holds, in which no
+level-one node is ready. Level one thus runs as far ahead as its inputs allow before level two
+needs it. Level two stops after the last round of a plan that has no enabled bin.
 
-The two cycles set the phase of the level-one slots. The last source to fill is a node whose first
-samples arrived 24 cycles before the condition held, or a wide bin. Its later rounds, sent at the
-carriers' rate on the phase of its first, are ready 3 cycles after their last sample, and with the
-wait a level-one slot falls exactly then. The round is picked at once and writes its first coarse
-sample before level two reads it, with no lead beyond what the start gives. Without the wait the
-slot would fall two cycles too early and the next one 14 cycles too late.
+The three cycles set the phase of the level-one slots. The last source to fill is a node whose
+first samples arrived 24 cycles before the condition held, or a wide bin. The node's later rounds,
+sent at the carriers' rate on the phase of its first, are ready 3 cycles after their last sample,
+and with the wait a level-one slot falls one cycle after that. The round writes its first coarse
+sample before level two reads it, with no lead beyond what the start gives, and its last sample
+may come one cycle late. With a wait of two the slot would fall exactly on the ready cycle, and
+without one two cycles too early, so that the next slot 14 cycles later misses level two. A longer
+wait would let the second round of the latency case below into the engine first.
 
 Picking a level-one node
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -542,7 +544,7 @@ Latency
 We count from the cycle in which the last input sample that a level-one round needs is accepted on
 the port, to the cycle in which ``out_data`` first carries a composite sample computed from that
 round, with the engine otherwise idle and the buffers empty (the first round after a reset). The
-filter's own group delay is excluded. The limit is 52 cycles. The pipeline gives 48:
+filter's own group delay is excluded. The limit is 52 cycles. The pipeline gives 49:
 
 .. list-table::
    :header-rows: 1
@@ -567,21 +569,21 @@ filter's own group delay is excluded. The limit is 52 cycles. The pipeline gives
      - coarse results from the engine (engine latency 4), written to the coarse buffer
    * - 24
      - coarse count updated, level two's sources hold data
-   * - 25, 26
+   * - 25 to 27
      - start wait (see Round slots)
-   * - 27
+   * - 28
      - level two starts
-   * - 28 to 35
+   * - 29 to 36
      - read commands for the coarse bins
-   * - 43
+   * - 44
      - first branch sample of level two
-   * - 47
-     - first composite result
    * - 48
+     - first composite result
+   * - 49
      - ``out_data``
 
 The testbench measures this on the latency run and prints ``FIGURE latency_cycles N``. Every
-level gives 48 cycles, ``sfb_150`` included, whose bank selects sit in the existing read stage
+level gives 49 cycles, ``sfb_150`` included, whose bank selects sit in the existing read stage
 with no added pipeline stage.
 
 Clocks, resets and crossings

@@ -13,7 +13,7 @@ COARSE_READY_LEAD = 56
 COARSE_DUE_LEAD = 12
 COARSE_FORCE_LEAD = 1
 SECOND_ROUND_LEAD = 16
-START_WAIT = 2
+START_WAIT = 3
 DEFICIT_LIMIT = 31
 
 
@@ -171,7 +171,7 @@ class Block:
             self.remaining_old[group] = max(0, self._count(bins[0])) if bins else 0
         reference = old.sources()
         rounds = 0
-        if reference:
+        if reference and (self.level2_running or self._old_startable(old)):
             kind, key = reference[min(reference)]
             if kind == "wide":
                 rounds = max(0, self._count(key))
@@ -186,6 +186,23 @@ class Block:
 
     def _count(self, bin_index):
         return len(self.fifo[bin_index]) - self.deficit[bin_index]
+
+    def _old_startable(self, old):
+        """Whether a stopped level two can still start on the old plan, counting stored rounds."""
+        sources = old.sources()
+        nodes = [key for kind, key in sources.values() if kind != "wide"]
+        needed = 2 if len(nodes) > 1 else 1
+        for kind, key in sources.values():
+            if kind == "wide":
+                if self._count(key) <= 0:
+                    return False
+            elif len(self.coarse[key]) // 8 + self.remaining_old[key] < needed:
+                return False
+        return True
+
+    def _dropped(self, group):
+        """A node whose results level two no longer reads: it has crossed, and the plan stops the node."""
+        return self.level2_crossed and not self.current.node_active(group)
 
     def _cross(self):
         self.level2_crossed = True
@@ -299,6 +316,11 @@ class Block:
                 continue
             lead = self._lead(group)
             stored = all(self.fifo[b] and self.fifo[b][0] <= time for b in bins)
+            if self._dropped(group):
+                self.coarse[group].clear()
+                if self.last_node_pick[group] != time - 8:
+                    ready.append(group)
+                continue
             if self.level2_running and (lead <= COARSE_FORCE_LEAD or (stored and lead <= COARSE_DUE_LEAD)):
                 due.append(group)
                 continue

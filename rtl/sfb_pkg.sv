@@ -29,7 +29,7 @@ package sfb_pkg;
   localparam int DUE_LEAD = 12;      // ready node goes first
   localparam int FORCE_LEAD = 1;     // node runs without its samples
   localparam int READY_LEAD = 56;
-  localparam int START_WAIT = 2;     // cycles between level two's start condition and its start
+  localparam int START_WAIT = 3;     // cycles between level two's start condition and its start
   localparam int DEFICIT_LIMIT = 31;
 
   // STATUS WORD

@@ -299,8 +299,8 @@ module sfb_scheduler
 
   // START WAIT
   // Level two starts START_WAIT cycles after its sources hold data. Its level-one slots then
-  // fall three cycles after the phase at which the last source's first samples arrived, so a
-  // node whose later rounds arrive on that phase is picked at once and written in time.
+  // fall one cycle after a node's rounds are ready, when they arrive on the phase of the last
+  // source's first round, so the round is written before level two reads it.
   logic [1:0] start_wait_q;
   logic       start_waited;
 
