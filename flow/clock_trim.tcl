@@ -150,7 +150,7 @@ proc within_limits {inst state} {
             return 0
         }
     }
-    expr {[tcl::mathfunc::max {*}[dict values [dict get $state slews]]] <= $cts(sram_slew)}
+    expr {[tcl::mathfunc::max {*}[dict values [dict get $state slews]]] <= $clock_trim(sram_slew)}
 }
 
 # CANDIDATES

@@ -185,6 +185,9 @@ set clock_trim(sram_window) {
 set clock_trim(skew) 0.57                ;# all sinks at slow, ns; the check allows 0.6
 set clock_trim(fast_skew) 0.58           ;# all sinks at fast, ns
 set clock_trim(slew) 0.21                ;# at clock pins at slow, ns; 0.15 ns at typical
+# A resize may not take an SRAM's clock pins above release 1.0's slowest transition (0.0493 ns),
+# which the clock check holds every SRAM to. The tree's own bound on estimated wires is looser.
+set clock_trim(sram_slew) 0.049
 set clock_trim(rounds) 4
 set clock_trim(trials) 30                ;# groups of cells tried in a round
 set clock_trim(centring) 0.008           ;# lead off the middle of its window, ns, beyond which its SRAM's cells are tried
