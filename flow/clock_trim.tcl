@@ -253,6 +253,39 @@ proc move_text {move} {
     join [lmap {inst master} $move { format "%s to %s" [$inst getName] $master }] ", "
 }
 
+# PLACEMENT AND ROUTING
+# Only the resized cells may move. Their nets are drawn afresh, the rest keep their wires.
+proc reroute {kept report} {
+    global block reports routing
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus [expr {$inst in $kept ? "PLACED" : "LOCKED"}]
+    }
+    detailed_placement
+    dict for {inst status} $placed {
+        $inst setPlacementStatus $status
+    }
+    set touched {}
+    foreach inst $kept {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            lappend touched $net
+        }
+    }
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -droute_end_iter $routing(iterations) -verbose 1
+    global_connect
+    read_extracted $reports
+    global_route -start_incremental
+}
+
 # ROUNDS
 # Each round tries resizes one size at a time on the present extracted parasitics, which a
 # resize keeps on the cell's nets, and keeps the best move of each group where it lowers the
@@ -266,13 +299,27 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 set resized [dict create]
+set undo_round {}
 global_route -start_incremental
 for {set round 0} {1} {incr round} {
     set state [measure slow]
     set fast [measure fast]
     report_state "Clock trim round $round" $state $fast
+
+    # Routing can leave a round worse than the estimate that chose its moves. Such a round is
+    # undone, so that the trim never ends on a state worse than one that it has measured.
+    if {$round > 0 && [cost $state] > $last_cost + $clock_trim(gain)} {
+        puts "Clock trim round $round: routing left the cells of the round before worse off, undone"
+        apply_move $undo_round
+        reroute [dict keys $undo_round] $reports/drc_undo.rpt
+        set state [measure slow]
+        set fast [measure fast]
+        report_state "Clock trim round $round undone" $state $fast
+        break
+    }
     if {[settled $state $fast] || $round == $clock_trim(rounds)} break
-    if {$round > 0 && [cost $state] >= $last_cost - $clock_trim(gain)} {
+    # A lead that routing took outside its window keeps the trim going to the last round.
+    if {$round > 0 && [dict get $state miss] == 0.0 && [cost $state] >= $last_cost - $clock_trim(gain)} {
         puts "Clock trim round $round: no gain over the round before, stopped"
         break
     }
@@ -280,6 +327,7 @@ for {set round 0} {1} {incr round} {
 
     set kept {}
     set tried {}
+    set undo_round {}
     for {set trial 0} {$trial < $clock_trim(trials)} {incr trial} {
         set choice ""
         foreach group [candidates $state] {
@@ -311,6 +359,9 @@ for {set round 0} {1} {incr round} {
             if {![dict exists $resized $inst]} {
                 dict set resized $inst [[$inst getMaster] getName]
             }
+            if {![dict exists $undo_round $inst]} {
+                dict set undo_round $inst [[$inst getMaster] getName]
+            }
             if {$inst ni $kept} { lappend kept $inst }
         }
         apply_move $move
@@ -322,35 +373,7 @@ for {set round 0} {1} {incr round} {
     puts [format "Clock trim round %d: %d groups tried, %d cells changed" $round [llength $tried] [llength $kept]]
     if {[llength $kept] == 0} break
 
-    # PLACEMENT AND ROUTING
-    # Only the resized cells may move. Their nets are drawn afresh, the rest keep their wires.
-    set placed [dict create]
-    foreach inst [$block getInsts] {
-        dict set placed $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus [expr {$inst in $kept ? "PLACED" : "LOCKED"}]
-    }
-    detailed_placement
-    dict for {inst status} $placed {
-        $inst setPlacementStatus $status
-    }
-    set touched {}
-    foreach inst $kept {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            lappend touched $net
-        }
-    }
-    foreach net [lsort -unique $touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $reports/drc_$round.rpt -droute_end_iter $routing(iterations) -verbose 1
-    global_connect
-    read_extracted $reports
-    global_route -start_incremental
+    reroute $kept $reports/drc_$round.rpt
 }
 global_route -end_incremental
 check_placement
