@@ -867,6 +867,15 @@ proc settle_leads {buffers} {
             if {$slew > $cts(sram_slew) && $step > 0} {
                 set_driver_step $unit [dict get $sram_paths $buffer] [expr {$step - 1}]
                 dict set steps $buffer [expr {$step - 1}]
+                if {$cts(sram_back_to_best)} {
+                    foreach setting [dict get $tried $buffer] {
+                        lassign $setting gap setting_lead setting_net setting_master setting_step
+                        if {$setting_net eq $net && $setting_master eq $master && $setting_step == $step - 1} {
+                            set_best $buffer $wrapper $setting_lead $aim
+                            break
+                        }
+                    }
+                }
                 lappend settled $buffer
                 incr changed
                 continue

@@ -23,6 +23,10 @@ set cts(sram_transition) {
     u_input.g_bank[3].u_ram 0.0434
 }
 
+# Tap bank 6's driver went up to an H-tree net from a lead of 0.255 ns at a buf_16 beside its
+# buffer, came out at 0.344 ns, and stepped back from a slow step there, 0.05 ns above the window.
+set cts(sram_back_to_best) 1
+
 # The capture gates of taps 3 to 5 and 7 stood under full nets and arrived 0.18 to 0.26 ns late
 # at the tree stage, so a late unit may take a net beside the full one.
 set cts(trim_siblings) 1
