@@ -1459,10 +1459,10 @@ sent, a pause of 100 cycles and 16 more rounds, and ``swap`` and ``running`` aga
 of the new plan are sent. Both expect the new plan to start level two with zero history, which the model gives (see
 :doc:`model`, Signal time).
 
-Results on the released RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-We ran the six cases on the RTL of this branch, which is the released scheduler, with
+We ran the six cases on the previous scheduler (the RTL of commit a729e7e) with
 ``make -j4 sched-bench`` for ``sfb``, ``sfb_t8``, ``sfb_135`` and ``sfb_150``, and through the
 sign-off command's coverage check, which runs the extra benches:
 
@@ -1508,20 +1508,29 @@ ends (the bench's watchdog stops it at 80,000 cycles), and ``swap_unstarted_node
 with ``swap`` still set, after which its closing commit is never taken. Each run took under 2 s in
 the simulator. Run to their end, the first four cases span 4,795, 8,030, 9,508 and 6,509 cycles.
 
-The cycle estimate, which follows the released scheduling rules, predicts the same losses: it
-finds underflows in the first four cases (93, 49, 4 and 3, the first of them in node 0, 1, 0 and
-0), and in both swap cases the old plan's swap never ends within its limit of 40,000 cycles.
+The cycle estimate, with the previous scheduling rules, predicted the same losses: it found
+underflows in the first four cases (93, 49, 4 and 3, the first of them in node 0, 1, 0 and 0), and
+in both swap cases the old plan's swap never ended within its limit of 40,000 cycles.
+
+On the present scheduler all six cases pass at every level: ``make -j4 sched-bench`` gave
+``BENCH PASS`` for each case with ``DESIGN`` set to ``sfb``, ``sfb_t8``, ``sfb_135`` and
+``sfb_150``, and the whole sign-off runs of every revision run them in their coverage and mutant
+checks (see the run records). The cycle estimate, which follows the present rules, finds no
+underflow in any of them and ends both swaps.
+
+The margins are narrow by design in one case. In ``start_rate`` node 0's later rounds arrive on
+the phase of its first, and the level-one slot that takes each falls one cycle after the round is
+ready. A round whose last sample came two cycles late would miss that slot, fall due at a lead of 1
+in the next one and read a zero. With a start wait of two cycles the case passed in the RTL with no
+cycle to spare, and the estimate, one cycle later in its arrivals, showed nine underflows there.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- None of the six has passed yet. They will pass only on the scheduler that follows the model's
-  rule for a level two that never started and that claims no round before its samples can arrive.
-- ``start_rate`` also needs level two to start later than the released 25 cycles after the node's
-  first round. Its second round arrives exactly 128 cycles after the first, so its coarse samples
-  are written at the earliest about 166 cycles after the first round's last sample, while a level
-  two started at 25 cycles reads them at 154. A start about 12 cycles later, or at one more round
-  of lead, covers it.
+- A start at the carriers' own rate of several nodes is covered by the wait for a second round of
+  each node, which no case drives with exact pacing. ``start_full`` drives several nodes at full
+  bus rate, where that wait decides the case: with one round of lead the seventh node underflowed
+  at level two.
 - ``start_full`` keeps the carriers' samples in index order within each node round but sends bin
   60 as far ahead as its credits allow. With the wide samples in signal-time order the same start
-  passes on the released RTL, as the first plan of ``swap_divide`` does.
+  passed on the previous RTL too, as the first plan of ``swap_divide`` does.

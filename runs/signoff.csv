@@ -1,22 +1,22 @@
 name,figure,value
 sfb,bench_cycles,9379
-sfb,bench_latency_cycles,46
+sfb,bench_latency_cycles,49
 sfb,bench_output_samples,3384
 sfb,bench_window_cycles,6768
-sfb,cell_area_um2,576771
+sfb,cell_area_um2,580310
 sfb,core_area_um2,3.69662e+06
 sfb,cycles_per_output,2
 sfb,die_area_um2,3.78631e+06
 sfb,excepted_endpoints,352
 sfb,exceptions,11
-sfb,hold_slack_ns,0.067954
+sfb,hold_slack_ns,0.063611
 sfb,max_delays_ns,8
 sfb,period_ns,8.333
-sfb,power_mw,39.127
-sfb,setup_slack_ns,1.077
-sfb,synth_cells,29974
-sfb,timed_endpoints,20389
-sfb,wire_length_um,2.08692e+06
+sfb,power_mw,39.1956
+sfb,setup_slack_ns,1.05952
+sfb,synth_cells,30248
+sfb,timed_endpoints,20399
+sfb,wire_length_um,2.08168e+06
 sfb_135,bench_cycles,9617
 sfb_135,bench_latency_cycles,46
 sfb_135,bench_output_samples,3384
@@ -54,23 +54,23 @@ sfb_135_eco,synth_cells,30244
 sfb_135_eco,timed_endpoints,20397
 sfb_135_eco,wire_length_um,2.10256e+06
 sfb_150,bench_cycles,9854
-sfb_150,bench_latency_cycles,46
+sfb_150,bench_latency_cycles,49
 sfb_150,bench_output_samples,3384
 sfb_150,bench_window_cycles,6768
-sfb_150,cell_area_um2,661755
+sfb_150,cell_area_um2,663150
 sfb_150,core_area_um2,4.16234e+06
 sfb_150,cycles_per_output,2
 sfb_150,die_area_um2,4.25783e+06
 sfb_150,excepted_endpoints,352
 sfb_150,exceptions,11
-sfb_150,hold_slack_ns,0.061688
+sfb_150,hold_slack_ns,0.065618
 sfb_150,max_delays_ns,6.5
 sfb_150,period_ns,6.666
-sfb_150,power_mw,48.3936
-sfb_150,setup_slack_ns,0.414329
-sfb_150,synth_cells,31388
-sfb_150,timed_endpoints,22360
-sfb_150,wire_length_um,2.41683e+06
+sfb_150,power_mw,48.5514
+sfb_150,setup_slack_ns,0.596655
+sfb_150,synth_cells,31653
+sfb_150,timed_endpoints,22370
+sfb_150,wire_length_um,2.46224e+06
 sfb_150_eco,bench_cycles,9854
 sfb_150_eco,bench_latency_cycles,46
 sfb_150_eco,bench_output_samples,3384
@@ -90,59 +90,59 @@ sfb_150_eco,synth_cells,31388
 sfb_150_eco,timed_endpoints,22360
 sfb_150_eco,wire_length_um,2.41879e+06
 sfb_eco,bench_cycles,9379
-sfb_eco,bench_latency_cycles,46
+sfb_eco,bench_latency_cycles,49
 sfb_eco,bench_output_samples,3384
 sfb_eco,bench_window_cycles,6768
-sfb_eco,cell_area_um2,576771
+sfb_eco,cell_area_um2,580310
 sfb_eco,core_area_um2,3.69662e+06
 sfb_eco,cycles_per_output,2
 sfb_eco,die_area_um2,3.78631e+06
 sfb_eco,excepted_endpoints,352
 sfb_eco,exceptions,11
-sfb_eco,hold_slack_ns,0.067954
+sfb_eco,hold_slack_ns,0.063611
 sfb_eco,max_delays_ns,8
 sfb_eco,period_ns,8.333
-sfb_eco,power_mw,39.1361
-sfb_eco,setup_slack_ns,1.077
-sfb_eco,synth_cells,29974
-sfb_eco,timed_endpoints,20389
-sfb_eco,wire_length_um,2.09075e+06
+sfb_eco,power_mw,39.1993
+sfb_eco,setup_slack_ns,1.05952
+sfb_eco,synth_cells,30248
+sfb_eco,timed_endpoints,20399
+sfb_eco,wire_length_um,2.0841e+06
 sfb_eco_m1,bench_cycles,9379
-sfb_eco_m1,bench_latency_cycles,46
+sfb_eco_m1,bench_latency_cycles,49
 sfb_eco_m1,bench_output_samples,3384
 sfb_eco_m1,bench_window_cycles,6768
-sfb_eco_m1,cell_area_um2,576771
+sfb_eco_m1,cell_area_um2,580310
 sfb_eco_m1,core_area_um2,3.69662e+06
 sfb_eco_m1,cycles_per_output,2
 sfb_eco_m1,die_area_um2,3.78631e+06
 sfb_eco_m1,excepted_endpoints,356
 sfb_eco_m1,exceptions,11
-sfb_eco_m1,hold_slack_ns,0.067954
+sfb_eco_m1,hold_slack_ns,0.063611
 sfb_eco_m1,max_delays_ns,8
 sfb_eco_m1,period_ns,8.333
-sfb_eco_m1,power_mw,39.1369
-sfb_eco_m1,setup_slack_ns,1.077
-sfb_eco_m1,synth_cells,29922
-sfb_eco_m1,timed_endpoints,20400
-sfb_eco_m1,wire_length_um,2.09329e+06
+sfb_eco_m1,power_mw,39.2004
+sfb_eco_m1,setup_slack_ns,1.05952
+sfb_eco_m1,synth_cells,30299
+sfb_eco_m1,timed_endpoints,20410
+sfb_eco_m1,wire_length_um,2.08617e+06
 sfb_m1,bench_cycles,9379
-sfb_m1,bench_latency_cycles,46
+sfb_m1,bench_latency_cycles,49
 sfb_m1,bench_output_samples,3384
 sfb_m1,bench_window_cycles,6768
-sfb_m1,cell_area_um2,576771
+sfb_m1,cell_area_um2,580310
 sfb_m1,core_area_um2,3.69662e+06
 sfb_m1,cycles_per_output,2
 sfb_m1,die_area_um2,3.78631e+06
 sfb_m1,excepted_endpoints,356
 sfb_m1,exceptions,11
-sfb_m1,hold_slack_ns,0.067954
+sfb_m1,hold_slack_ns,0.063611
 sfb_m1,max_delays_ns,8
 sfb_m1,period_ns,8.333
-sfb_m1,power_mw,39.1279
-sfb_m1,setup_slack_ns,1.077
-sfb_m1,synth_cells,29922
-sfb_m1,timed_endpoints,20400
-sfb_m1,wire_length_um,2.08946e+06
+sfb_m1,power_mw,39.1966
+sfb_m1,setup_slack_ns,1.05952
+sfb_m1,synth_cells,30299
+sfb_m1,timed_endpoints,20410
+sfb_m1,wire_length_um,2.08375e+06
 sfb_t8,bench_cycles,9379
 sfb_t8,bench_latency_cycles,46
 sfb_t8,bench_output_samples,3384

@@ -39,8 +39,15 @@ is a drop-in for `sfb`, held to `sfb`'s abstract by a check of its own. The 150 
 (`designs/sfb_150.json`) selects its memories by the define `SFB_BANKS_256`, which the Makefile
 sets for that level alone and whose default leaves the other levels' netlists byte for byte. It
 has its own outline (2918.16 x 1459.08 um), floorplan of three columns of pairs and timing models
-of the shift mode beside the functional ones. It needed no other RTL change and keeps 46 cycles of
-latency.
+of the shift mode beside the functional ones. It needed no other RTL change.
+
+The scheduler of this tree differs from every release's: a node's round waits for its samples
+until its lead is 1, level two starts three cycles after its start condition and, with several
+active nodes, once each has a second round, and a swap away from a plan whose level two never
+started ends (see [doc/specification.rst](doc/specification.rst), Scheduling and Plan swap). The
+latency is 49 cycles at every level. Every level was laid out again on this RTL (run 32,
+[runs/r32_scheduler.rst](runs/r32_scheduler.rst)); the released layouts are those of their
+release commits.
 
 | Release | Commit | Contents | Release run |
 |---|---|---|---|
@@ -136,7 +143,9 @@ placed 619 delay cells, 600 of them on SRAM inputs.
 ### Eight-tap derivative, release 1.2
 
 The figures of `sfb_t8` and `sfb_t8_eco` are release 1.2's (runs 13 to 15), with the extra DRC
-rules on `sfb_t8_eco`'s own GDS in run 25. The power split of `sfb_t8` is 6.17, 14.95, 9.22 and
+rules on `sfb_t8_eco`'s own GDS in run 25, on the previous scheduler. This tree's layout of
+`sfb_t8` misses the skew limit (0.618 ns) and tap bank 6's lead (0.243 ns) and is not signed off
+(run 32). The power split of `sfb_t8` is 6.17, 14.95, 9.22 and
 14.81 mW.
 
 | Target | Limit | `sfb_t8` | `sfb_t8_eco` |
@@ -166,7 +175,9 @@ rules on `sfb_t8_eco`'s own GDS in run 25. The power split of `sfb_t8` is 6.17, 
 ### Speed grade, release 1.4
 
 The figures of `sfb_135` and `sfb_135_eco` come from sign-off runs with `--record` (runs 23 and
-24) with the kit's extra DRC rules, on the layouts that release 1.4's commit builds. The power
+24) with the kit's extra DRC rules, on the layouts that release 1.4's commit builds, on the
+previous scheduler. This tree's layout of `sfb_135` misses the skew limit (0.616 ns) and is not
+signed off (run 32). The power
 split of `sfb_135` is 6.48, 15.45, 8.89 and 12.48 mW, and its hold repair placed 599 delay cells,
 585 of them on SRAM inputs.
 
