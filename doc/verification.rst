@@ -472,7 +472,7 @@ one thread.
    * - ``latency``
      - 4,954
      - 0.04
-     - pass, 46 cycles
+     - pass, 49 cycles
    * - ``swap_divide``
      - 16,689
      - 0.17

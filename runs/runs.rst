@@ -379,11 +379,57 @@ Runs
      - 0
      - 41,999
      - 661,755
+   * - :doc:`r32_scheduler`
+     - FINAL
+     - 6
+     - ``sfb`` signed off on the new scheduler (``--release``)
+     - +1.060
+     - 0
+     - +0.064
+     - 5
+     - 0
+     - 35,898
+     - 580,310
+   * - :doc:`r32_scheduler`
+     - FINAL
+     - 6
+     - ``sfb_150`` signed off on the new scheduler (``--release``)
+     - ROW150_WNS
+     - 0
+     - ROW150_HOLD
+     - ROW150_OVF
+     - 0
+     - ROW150_CELLS
+     - ROW150_AREA
+   * - :doc:`r32_scheduler`
+     - FINAL
+     - 8
+     - ``sfb_t8`` routed, clock check failed (skew 0.624 ns)
+     - +0.816
+     - 0
+     - +0.072
+     - 4
+     - 0
+     - not counted
+     - not counted
+   * - :doc:`r32_scheduler`
+     - FINAL
+     - 6
+     - ``sfb_135`` routed, clock check failed (skew 0.616 ns)
+     - +0.136
+     - 0
+     - +0.073
+     - 33
+     - 0
+     - 38,220
+     - not counted
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
 Run 2's figures are the flow's own, on the layout extracted with the platform's rules, and run
 22's and run 27's the flow's own on global-route parasitics. The figures of runs 3 to 11,
-13 to 21, 23 to 26, 28, 29 and 31 are the sign-off's, setup at the slow corner and hold at the fast one in ``func``. Overflow is
+13 to 21, 23 to 26, 28, 29, 31 and 32 (``sfb`` and ``sfb_150``) are the sign-off's, setup at the
+slow corner and hold at the fast one in ``func``, and those of run 32's ``sfb_t8`` and ``sfb_135``
+the flow's own on the final layout. Overflow is
 that of the global route, over the layers' real capacity. Area is the standard cells' without
 fill, and the utilization counts the macros.

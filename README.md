@@ -9,15 +9,14 @@ register ring on its own clock loads the carrier plans, which change at a superf
 losing an output sample. A speed grade runs the same block at 135 MHz for 67.5 MS/s slices, and a
 derivative with 256x32 memories runs at 150 MHz for 75 MS/s slices.
 
-![Cells by unit in the routed 150 MHz derivative, run 28](runs/r28_150_units.png)
+![Cells by unit in the routed base block on the new scheduler, run 32](runs/r32_sfb_units.png)
 
-The picture is the routed derivative `sfb_150` of run 28
-([runs/r28_150_closure.rst](runs/r28_150_closure.rst)), its cells coloured by unit and its 16
-SRAMs outlined: input banks 0 to 5 in the west column, input banks 6 and 7, tap banks 0 and 1 and
-the coarse banks in the middle, tap banks 2 to 5 in the east, the IDFT channel between the west
-and middle columns and the output stage in the south-east corner. The base `sfb` is pictured in
-run 16's record ([runs/r16_spares.rst](runs/r16_spares.rst)), the eight-tap derivative in run
-13's and the speed grade in run 23's.
+The picture is the routed base block `sfb` of run 32
+([runs/r32_scheduler.rst](runs/r32_scheduler.rst)), on this tree's scheduler, its cells coloured
+by unit and its 11 SRAMs outlined: input banks in the west column, the IDFT and the scheduler
+between the columns, tap banks 0 and 1 and the coarse buffer in the middle, taps 2 to 5 in the
+east with the final adder beside them, and the output stage in the south-east corner. The
+150 MHz derivative is pictured in run 28's record and, on this tree, in run 32's.
 
 ## Levels and releases
 
@@ -106,45 +105,46 @@ The power split of `sfb_150` is 7.76 mW clock network, 17.06 mW registers, 11.28
 SRAM inputs. The placed count is 3,500 over the plan's estimate, from the inverters, gates and
 buffers that the 6.666 ns period brings and the sixteen macros' hold cells and ties (run 28).
 
-### Base, release 1.3
+### Base, this tree
 
-The figures of `sfb`, `sfb_eco`, `sfb_m1` and `sfb_eco_m1` are release 1.3's, from the layouts
-that the tree of commit b4a55f1 builds (runs 16 to 19, the kit's extra DRC rules on each). Release
-1.4's tree rebuilt them into the same views byte for byte (run 26). The power split of `sfb` is
-5.77 mW clock network, 14.01 mW registers, 7.70 mW logic and 11.65 mW SRAMs, and its hold repair
-placed 619 delay cells, 600 of them on SRAM inputs.
+The figures of `sfb`, `sfb_eco`, `sfb_m1` and `sfb_eco_m1` come from the layouts that this tree
+builds on the new scheduler, each judged by a whole `signoff run --release` (run 32,
+[runs/r32_scheduler.rst](runs/r32_scheduler.rst)). Release runs leave out the kit's extra DRC
+rules, which were not run on these layouts. The power split of `sfb` is 5.83 mW clock network,
+14.02 mW registers, 7.70 mW logic and 11.65 mW SRAMs. Release 1.3's layouts of the previous
+scheduler are recorded in runs 16 to 19 and 26.
 
 | Target | Limit | `sfb` | `sfb_eco` | `sfb_m1` | `sfb_eco_m1` |
 |---|---|---|---|---|---|
-| Sign-off verdict, release run | SIGNOFF PASS | PASS (run 26) | PASS (run 26) | PASS (run 26) | PASS (run 26) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 | Core clock | 120 MHz | 8.333 ns | 8.333 ns | 8.333 ns | 8.333 ns |
-| Power, typical corner, workload | at most 50 mW | 39.1 mW | 39.1 mW | 39.1 mW | 39.1 mW |
-| Setup, slow corner, `func` | at least +0.8 ns (`sfb`), not below 0 | +1.077 ns | +1.077 ns | +1.077 ns | +1.077 ns |
-| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.068 ns | +0.068 ns | +0.068 ns | +0.068 ns |
-| New paths of the metal revisions, slow setup, fast hold | not below 0, at least +0.05 ns |  |  | +4.132, +0.235 ns | +4.132, +0.235 ns |
+| Power, typical corner, workload | at most 50 mW | 39.2 mW | 39.2 mW | 39.2 mW | 39.2 mW |
+| Setup, slow corner, `func` | at least +0.8 ns (`sfb`), not below 0 | +1.060 ns | +1.060 ns | +1.060 ns | +1.060 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.064 ns | +0.064 ns | +0.064 ns | +0.064 ns |
+| New paths of the metal revisions, slow setup, fast hold | not below 0, at least +0.05 ns |  |  | +3.461, +0.253 ns | +3.461, +0.253 ns |
 | Longest `set_max_delay` | at most 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns |
-| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.077 ns | the base's tree | the base's tree | the base's tree |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.566 ns | the base's tree | the base's tree | the base's tree |
-| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.319 to 0.353 ns | the base's | the base's | the base's |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.033 ns | the base's tree | the base's tree | the base's tree |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.520 ns | the base's tree | the base's tree | the base's tree |
+| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.312 to 0.355 ns | the base's | the base's | the base's |
 | SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.253 to 0.288 ns | the base's | the base's | the base's |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.298 ns | +2.398 ns | +3.297 ns | +2.397 ns |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.948 ns | +3.061 ns | +3.948 ns | +3.061 ns |
-| Latency | at most 52 cycles | 46 cycles | 46 | 46 | 46 |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.326 ns | +2.426 ns | +3.325 ns | +2.425 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.979 ns | +3.177 ns | +3.979 ns | +3.177 ns |
+| Latency | at most 52 cycles | 49 cycles | 49 | 49 | 49 |
 | Cycles per composite sample | 2.0 | 2.0 (6,768 cycles, 3,384 samples) | 2.0 | 2.0 | 2.0 |
-| Placed standard cells | `sfb` at most 35,700 | 34,982 with 410 spares | 33 moved | 0 added, removed, moved or resized | the same |
-| Clock tree cells (buffers and gates) | `sfb` at most 750 | 844, missed | unchanged | unchanged | unchanged |
+| Placed standard cells | `sfb` at most 35,700 | 35,898, missed | 33 moved | 0 added, removed, moved or resized | the same |
+| Clock tree cells (buffers and gates) | `sfb` at most 750 | 851 (207 gates), missed | unchanged | unchanged | unchanged |
 | Die, pins | 2:1 at 52%, frozen | 2751.84 x 1375.92 um | unchanged | unchanged | unchanged |
-| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.06%, 0.05% | 0.06%, 0.05% | 0.06%, 0.05% | 0.06%, 0.05% |
-| DRC, LVS | clean, no waiver | clean (extra rules too), clean | clean (extra rules too), clean | clean (extra rules too), clean | clean (extra rules too), clean |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.066%, 0.056% | 0.066%, 0.056% | 0.066%, 0.056% | 0.066%, 0.056% |
+| DRC, LVS | clean, no waiver | clean (no extra rules), clean | clean (no extra rules), clean | clean (no extra rules), clean | clean (no extra rules), clean |
 | Masks changed against the base | Metal1 to Metal5, Via1 to Via4 at most |  |  | Metal2 to Metal5, Via1 to Via4 | Metal2 to Metal5, Via1 to Via4 |
-| Coverage, lines and branches | 90% each | 99.7%, 98.9% | same | 99.7%, 98.9% | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29, 18 | 29 of 30, 18 of 20 | 29, 18 |
+| Coverage, lines and branches | 90% each | 99.5%, 98.7% | same | 99.5%, 98.7% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28, 17 | 28 of 30, 17 of 20 | 28, 17 |
 
 ### Eight-tap derivative, release 1.2
 
 The figures of `sfb_t8` and `sfb_t8_eco` are release 1.2's (runs 13 to 15), with the extra DRC
 rules on `sfb_t8_eco`'s own GDS in run 25, on the previous scheduler. This tree's layout of
-`sfb_t8` misses the skew limit (0.618 ns) and tap bank 6's lead (0.243 ns) and is not signed off
+`sfb_t8` misses the skew limit (0.624 ns) and tap bank 6's lead (0.245 ns) and is not signed off
 (run 32). The power split of `sfb_t8` is 6.17, 14.95, 9.22 and
 14.81 mW.
 
@@ -209,26 +209,18 @@ split of `sfb_135` is 6.48, 15.45, 8.89 and 12.48 mW, and its hold repair placed
 
 Closed:
 
-- `sfb_150` (runs 27 and 28): the trial through global route at 6.666 ns with the new memories
-  and no other RTL change found no failing endpoint in any class (engine +0.111 ns, IDFT +0.249,
-  scheduler +0.233, reads +0.531 to +0.830), so the derivative has no timing define and keeps 46
-  cycles. The first tree missed its budget (register spread 0.325 ns, four leads under 0.25 ns),
-  and the level's own trim and lead settings brought the routed tree to 0.279 ns and 0.266 to
-  0.289 ns. A diode that detailed routing put on an H-tree net at the fanout limit was replaced by
-  bridges. The whole sign-off run passed with the kit's extra DRC rules: setup +0.414 ns, hold
-  +0.062 ns, 48.4 mW, skew 0.402 ns.
-- `sfb_150_eco` (run 29): the existing ECO script moved the DAC bus and its 33 port buffers and
-  nothing else, and the whole sign-off run passed with the ECO's budgets and the extra DRC rules
-  (modulator inputs +0.865 ns, DAC outputs +0.956 ns at the hand-off top).
-- The derivative's outline is frozen at 2918.16 x 1459.08 um (4,257,829 um2), and its sign-off
-  configuration holds the die to 4,257,000 to 4,259,000 um2.
-- Timing models of the shift mode at each corner in the hand-off of `sfb_150` and `sfb_150_eco`,
-  read at a one-instance top and held to the block by the model check (534 shift figures). The
-  released revisions hand off none, as released.
-- The eight released revisions: the flow of this release rebuilt all of them into the 112
-  hand-off views of run 26's record, byte for byte (run 30,
-  [runs/r30_rebuilt.rst](runs/r30_rebuilt.rst)).
-- Release 1.4 (run 26), and releases 1.3, 1.2, 1.1 and 1.0 before it, as their records state.
+- The scheduler mend of this tree: six new cases of the locked testbench (a start at the
+  carriers' rate, superframe boundaries, a swap to the same plan, a start at full bus rate, two
+  swaps away from a plan whose level two never started) fail on the previous RTL and pass on
+  this one at every level, and the twelve locked runs pass with a latency of 49 cycles (run 32).
+- On this RTL, `sfb`, `sfb_eco`, `sfb_m1` and `sfb_eco_m1` gave SIGNOFF PASS in whole
+  `--release` runs (run 32), each within the block's IR-drop share of 0.2% per rail.
+- The flow's clock trim holds the SRAM pins to the clock check's transition bound and undoes a
+  round that routing leaves worse (run 32).
+- The metal revisions' patch applies exactly to the new RTL.
+- `sfb_150`'s outline stays frozen at 2918.16 x 1459.08 um (4,257,829 um2).
+- Release 1.4 (run 26), and releases 1.3, 1.2, 1.1 and 1.0 before it, as their records state, on
+  the previous scheduler.
 - Specification, interface, review table (findings R1 to R27), floorplan, pin order and
   integration notes (`doc/`), the bit-exact model (`model/`) and its generated cases
   (`tests/cases/`), the RTL (`rtl/`) with its locked testbench, and the flow from synthesis to
@@ -237,34 +229,28 @@ Closed:
 
 Open:
 
-- Release 1.5 is not released. Its release run, `make signoff SIGNOFF_FLAGS=--release` over all
-  ten revisions from a clean checkout and an empty build folder (about four hours), has not run,
-  and neither has `make signoff` over all ten revisions in one call. The derivative's own make
-  target did run from a clean clone (run 31,
-  [runs/r31_150_make.rst](runs/r31_150_make.rst)): `make DESIGN=sfb_150 signoff-level` gave
-  SIGNOFF PASS for both revisions, with the record check against runs 28 and 29, and rebuilt
-  their layouts byte for byte.
-- `sfb` was synthesized and placed with five nets kept for the release 1.3 change
-  (`KEEP_NETS_sfb` in the Makefile), so a later metal-only change of `sfb` can tap only what the
-  released netlist holds. The grade and the derivative keep no such net.
-- Two channels of `sfb` hold no spare island, so a change there takes spares up to 482 um away.
-  The grade and the derivative have an island in every channel.
-- The release runs' DRC leaves out the kit's extra rules (the sign-off command's bar for a release
-  of this size). They passed on every layout in runs of their own.
-- The clock tree of `sfb` has 844 cells against release 1.1's target of 750 (`signoff/pending`,
-  the project's own key). The grade's tree has 848 cells, `sfb_t8`'s 881 and `sfb_150`'s 923.
-- The grade's read keeps +0.137 ns, and the skew of `sfb_t8` keeps 18 ps to the limit.
-- The derivative's register spread at global route on the first tree was 0.325 ns and, with the
-  level's trim, 0.311 to 0.320 ns, over the budget of 0.30 ns; only the routed trim brought it
-  to 0.279 ns. Its global route has 6 gcells over capacity in the IDFT channel (36 in the grade),
-  which detailed routing closes with no violation.
-- The derivative's placed count is 41,999, 3,500 over the plan's estimate (run 28).
-- Survivors: two mutants in the pointer gates of bins 15 and 33 survive the twelve runs of the
-  base (the `gaps` run catches both), one mutant in the ring survives every run, and in the
-  derivative's draw one mutant in a scheduler backlog gate and the same ring mutant survive. A
-  second draw of the derivative (`--seed 1`) caught 24 of 30, under the bar, with survivors in the
-  scheduler, the IDFT and the coarse buffer's ready flags; the default draw is the one that binds.
-  See [doc/verification.rst](doc/verification.rst).
+- `sfb_t8` and `sfb_135` are not signed off on the new scheduler. Their new layouts miss the
+  project's clock check: `sfb_t8` with a skew over every sink of 0.624 ns (limit 0.6) and tap bank
+  6's lead at 0.245 ns (window 0.25 to 0.30), `sfb_135` with a skew of 0.616 ns. Two attempts
+  each (run 32) did not close them; their ECO revisions were not built on the new RTL. Their
+  tables give the released figures of the previous scheduler.
+- OPEN_150
+- No release has been made of this tree, and no release run has been made since release 1.4
+  (run 26). Release 1.5 (`sfb_150` on the previous scheduler) was not released.
+- The kit's extra DRC rules were not run on this tree's layouts (release runs leave them out).
+- `sfb`'s placed count is 35,898 against its target of 35,700, and its clock tree has 851 cells
+  against release 1.1's target of 750 (`signoff/pending`, the project's own key).
+- One new mutant survives the twelve locked runs, `u_scheduler.start_waited` stuck at 1 (no start
+  wait); the scheduler cases catch it, but a release counts the twelve runs alone. The known
+  survivors stay: two in the pointer gates of bins 15 and 33 (the `gaps` run catches both), one in
+  the ring that every run misses, and `u_engine.pair_valid_q` never reset. See
+  [doc/verification.rst](doc/verification.rst).
+- A start at the carriers' rate of several nodes whose rounds arrive at exact pace is covered by
+  the wait for a second round of each node, which no case drives with that pacing. Several nodes
+  that fall to a lead of 1 without their samples in one slot cannot all be served, and the later
+  ones underflow at level two.
+- `sfb` was synthesized and placed with five nets kept for the metal revisions
+  (`KEEP_NETS_sfb` in the Makefile), and two channels of `sfb` hold no spare island.
 - The timing models leave out the resets' bounds and the crossings' maximum delays, which the
   integration notes give for the top level to write; those were not run at a top level. The
   shift models carry no arc for `scan_en`, `scan_mode` and the resets, which the shift mode holds
@@ -287,7 +273,8 @@ The test command, which CI runs:
     make ci
 
 It runs, for `sfb` and `sfb_t8`, the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through global placement with its checks, the floorplan and scan check, the
+checks, the scheduler cases' regeneration and their run on the RTL (`make sched-cases`,
+`make sched-bench`), the flow through global placement with its checks, the floorplan and scan check, the
 four-state checks, the scan shift, the clock gate check and its failing case, the equivalence
 proof of the placed netlist and the early sign-off of the placed design; for `sfb_135`, whose RTL
 is the base's, the lock, design and bench checks, the flow through global placement with its
@@ -334,7 +321,9 @@ Cases are regenerated with `python3 model/gen_cases.py`, the eight-tap derivativ
 `python3 model/gen_cases.py --taps 8 --out tests/cases/t8` and
 `python3 model/gate_loads.py --taps 8 --case t8/workload`, and the bank bench's cases and the
 150 MHz derivative's gate loads with `python3 model/gen_bank_cases.py` and
-`python3 model/gate_loads.py --banks-256 --out tests/cases/b256`.
+`python3 model/gate_loads.py --banks-256 --out tests/cases/b256`, and the scheduler cases with
+`python3 model/gen_sched_cases.py` (`--taps 8 --out tests/cases/t8/sched` for the eight-tap
+level).
 
 ## Documents
 
