@@ -286,6 +286,11 @@ if {$floorplan(arrangement) eq "pair_columns"} {
     set east_bottom [place_column [list [lrange $tap_banks 2 3] [lrange $tap_banks 4 5]] {pair1 pair2} \
         $east_x $bank_width $bank_height $tap_channel]
     set columns [list input $input_bottom middle $middle_bottom "east tap" $east_bottom]
+
+    # The final adder's channel, between the middle and east columns, is a region of its own, so
+    # that the tap channels beside it do not draw its registers in.
+    lappend channels [list adder [expr {$middle_x + $bank_width + $halo}] [expr {$east_x - $halo}] \
+        $halo [expr {$core_height - $halo}]]
 } else {
     # Tap pairs: the west column takes half of the pairs, rounded down, and the east column the rest
     # with a lone bank at its end.
@@ -379,7 +384,7 @@ foreach inst $placed {
 set depth $floorplan(mouth_depth)
 foreach channel $channels {
     lassign $channel name x1 x2 y1 y2
-    if {$name in {output ring}} continue
+    if {$name in {output ring adder}} continue
     set x1 [expr {$margin_x + $x1}]
     set x2 [expr {$margin_x + $x2}]
     set y1 [expr {$margin_y + $y1}]

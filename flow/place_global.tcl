@@ -173,6 +173,8 @@ foreach group [$block getGroups] {
         set members [with_prefix [list "u_input.g_bank\[[expr {2 * $channel}]\]." "u_input.g_bank\[[expr {2 * $channel + 1}]\]."]]
     } elseif {$name eq "channel_coarse"} {
         set members [with_prefix {u_coarse.}]
+    } elseif {$name eq "channel_adder"} {
+        set members [with_prefix $floorplan(adder_units)]
     } elseif {$name eq "channel_output"} {
         set members [with_prefix {u_output.}]
     } elseif {$name eq "channel_ring"} {
