@@ -846,7 +846,10 @@ times the core's allowance (1.31), over the core height at the placement density
 529.6 um. The final-adder channel takes the rest of the free width, 159.7 um, for the final sum
 registers (``u_engine.total_*``, 11,157 um2) and the routes from the three pairs. Each channel's
 region holds what it holds in the base: a tap pair's channel its banks' wrappers and multipliers,
-an input channel its two banks' wrappers, and the coarse channel the coarse buffer.
+an input channel its two banks' wrappers, and the coarse channel the coarse buffer. The
+final-adder channel is a region of its own for the final adder's cells (``floorplan(adder_units)``),
+over the core's height between the two columns, since without it the tap channels beside it drew
+some of the final sum registers in (run 32).
 
 The ECO window keeps the base's rule, on the same lines as on ``sfb_t8``'s die. It stays free,
 and the row pieces east of the east column are removed from its lowest bank upwards, as in the

@@ -11,7 +11,7 @@ after its start condition and, with several nodes, once each has a second round,
 two takes no old round from a plan that can never start, and once level two runs only the new
 plan, the nodes that it stops run their old rounds without a lead and their results are dropped.
 The latency is now 49 cycles (limit 52). The change touches every level, so every level was laid
-out again from the RTL; the tree is that of commit FINAL.
+out again from the RTL; the tree is that of commit 46c9f12 and its successors, which change no layout input.
 
 Testbench cases
 ---------------
@@ -81,7 +81,9 @@ Three faults of the flow showed on the new layouts, and each was mended in the f
   tried. For that level a step back may now return to the best setting tried
   (``cts(sram_back_to_best)``), which took tap bank 6 back to 0.255 ns at the tree stage.
 
-The ``sfb_150`` layout, built again after the settings gained the new key (0 for every level but
+The ``sfb`` layout, built again in a scratch folder from commit 46c9f12, gave the signed-off DEF
+and GDS byte for byte (SHA-256 ``4bc6622751cc5f61...`` and ``e0f6d9bbe971b6ed...``). The
+``sfb_150`` layout before the final adder's region, built again after the settings gained the new key (0 for every level but
 ``sfb_t8``), gave the same DEF byte for byte (SHA-256 ``4c96b2ae75145f6b...``).
 
 Sign-off
@@ -120,23 +122,26 @@ Verdicts, each the command's last line:
      - about 21 min
    * - ``sfb_150``
      - ``signoff run signoff/sfb_150.toml --release``
-     - V150
-     - T150
-   * - ``sfb_150_eco``
-     - ``signoff run signoff/sfb_150_eco.toml --release``
-     - V150ECO
-     - T150ECO
+     - SIGNOFF PASS, 30 passed
+     - 15 min
 
 The first whole run of ``sfb_m1`` failed on its record alone (``bench_latency_cycles: 49,
 recorded as 48``): its figures had been renewed on a copy of the patched RTL made before the start
 wait became three cycles. The bench figures were renewed on the current copy and the run was
 made again.
 
-``sfb_150``'s layout fails the project's floorplan check, which ``make signoff-level`` runs
-before the command: 16 of its 44 final sum registers lie outside the channel between the middle
-and east columns. The flow gives the final adder no placement region of its own, and the new
-placement drew some of its registers into the tap channels beside it. Its sign-off runs were
-therefore made with the command directly, on the layout as built.
+``sfb_150``'s first layout on the new RTL failed the project's floorplan check, which ``make
+signoff-level`` runs before the command: 16 of its 44 final sum registers lay outside the channel
+between the middle and east columns, drawn into the tap channels beside it, since the flow gave
+the final adder no placement region. With a region of its own for the final adder (commit
+46c9f12) all 44 lie in the channel and the floorplan check passes (211 items), but the routed
+tree then left tap bank 1's lead at 0.311 ns, over the window's 0.30 ns, which the clock trim
+could not bring down (its pins were at 0.047 ns against the trim's bound of 0.049 ns). That
+layout has setup +0.524 ns and hold +0.071 ns in the flow's own timing, a skew over every sink of
+0.500 ns and 915 tree cells. Its sign-off run was made with the command directly, so that the
+verdict of the layout that this tree builds is known; ``sfb_150_eco`` was not built on it. The
+picture of that layout is ``runs/r32_150_units.png`` (before the region, with the strayed
+registers).
 
 Figures of ``sfb`` (the ECO and metal revisions share its tree and, but for the DAC bus, its
 timing):
@@ -233,6 +238,8 @@ What stays open
   0.3 ns after the clock's mean on the routed tree (2.31 against 2.01 ns). Release 1.2's first
   ``sfb_t8`` build (run 13) had the same cause and closed by moving late capture gates onto other
   nets at the tree stage; that is the next step here, not yet taken.
+- ``sfb_150``'s layout with the final adder's region misses the clock check on tap bank 1's lead
+  (0.311 ns), and ``sfb_150_eco`` was not built on the new RTL.
 - ``sfb``'s placed count is 35,898 against the target of 35,700 (release 1.1's), 916 over release
   1.3's layout, with 274 more cells from synthesis; the rest was not traced.
 - The mutant survivor ``u_scheduler.start_waited`` stuck at 1 is caught only by the scheduler

@@ -380,7 +380,7 @@ Runs
      - 41,999
      - 661,755
    * - :doc:`r32_scheduler`
-     - FINAL
+     - 1ca458f
      - 6
      - ``sfb`` signed off on the new scheduler (``--release``)
      - +1.060
@@ -391,18 +391,18 @@ Runs
      - 35,898
      - 580,310
    * - :doc:`r32_scheduler`
-     - FINAL
+     - 46c9f12
      - 6
-     - ``sfb_150`` signed off on the new scheduler (``--release``)
-     - ROW150_WNS
+     - ``sfb_150`` routed, clock check failed (tap bank 1 lead 0.311 ns); sign-off PASS
+     - +0.558
      - 0
-     - ROW150_HOLD
-     - ROW150_OVF
+     - +0.070
+     - 3
      - 0
-     - ROW150_CELLS
-     - ROW150_AREA
+     - 40,240
+     - 646,520
    * - :doc:`r32_scheduler`
-     - FINAL
+     - 899bdcd
      - 8
      - ``sfb_t8`` routed, clock check failed (skew 0.624 ns)
      - +0.816
@@ -413,16 +413,16 @@ Runs
      - not counted
      - not counted
    * - :doc:`r32_scheduler`
-     - FINAL
+     - 899bdcd
      - 6
      - ``sfb_135`` routed, clock check failed (skew 0.616 ns)
-     - +0.136
+     - not kept
+     - not kept
+     - not kept
+     - not kept
      - 0
-     - +0.073
-     - 33
-     - 0
-     - 38,220
-     - not counted
+     - not kept
+     - not kept
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.

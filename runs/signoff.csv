@@ -57,20 +57,20 @@ sfb_150,bench_cycles,9854
 sfb_150,bench_latency_cycles,49
 sfb_150,bench_output_samples,3384
 sfb_150,bench_window_cycles,6768
-sfb_150,cell_area_um2,663150
+sfb_150,cell_area_um2,646520
 sfb_150,core_area_um2,4.16234e+06
 sfb_150,cycles_per_output,2
 sfb_150,die_area_um2,4.25783e+06
 sfb_150,excepted_endpoints,352
 sfb_150,exceptions,11
-sfb_150,hold_slack_ns,0.065618
+sfb_150,hold_slack_ns,0.069923
 sfb_150,max_delays_ns,6.5
 sfb_150,period_ns,6.666
-sfb_150,power_mw,48.5514
-sfb_150,setup_slack_ns,0.596655
+sfb_150,power_mw,47.872
+sfb_150,setup_slack_ns,0.557476
 sfb_150,synth_cells,31653
 sfb_150,timed_endpoints,22370
-sfb_150,wire_length_um,2.46224e+06
+sfb_150,wire_length_um,2.54823e+06
 sfb_150_eco,bench_cycles,9854
 sfb_150_eco,bench_latency_cycles,49
 sfb_150_eco,bench_output_samples,3384

@@ -50,7 +50,7 @@ release commits.
 
 | Release | Commit | Contents | Release run |
 |---|---|---|---|
-| 1.5 | not yet released | `sfb_150` and `sfb_150_eco`; the eight revisions of 1.4 unchanged | not run |
+| 1.5 | not released | `sfb_150` and `sfb_150_eco` on the previous scheduler; the eight revisions of 1.4 unchanged | not run |
 | 1.4 | 12bcba6 | `sfb_135` and `sfb_135_eco`; the six revisions of 1.3 unchanged | run 26, [runs/r26_release.rst](runs/r26_release.rst) |
 | 1.3 | a8e4764 | spares in `sfb`, `sfb_m1` and `sfb_eco_m1`; `sfb_t8` and `sfb_t8_eco` as in 1.2 | run 21, [runs/r21_release.rst](runs/r21_release.rst) |
 | 1.2 | 8078a09 | all four revisions; `sfb` and `sfb_eco` as in release 1.1 | run 15, [runs/r15_release.rst](runs/r15_release.rst) |
@@ -67,14 +67,19 @@ repository.
 Each level family has a table of its own. Mutants are counted over the twelve runs of the locked
 testbench, as a release counts them. The port slacks are the worst of each bus at the slow corner
 in the hand-off check's top-level timing of the block's own views, and insertion, skew and the
-SRAM leads come from the project's clock check over every sink.
+SRAM leads come from the project's clock check over every sink. "This tree" means the layouts of
+commit 46c9f12, which later commits do not change (run 32).
 
 ### 150 MHz derivative, release 1.5
 
 The figures of `sfb_150` and `sfb_150_eco` come from whole sign-off runs with `--record` and the
-kit's extra DRC rules (runs 28 and 29) on the layouts that the tree of commit ac6f814 builds. The
-trial through global route (run 27, [runs/r27_150_trial.rst](runs/r27_150_trial.rst)) found no
-failing class of endpoints.
+kit's extra DRC rules (runs 28 and 29) on the layouts that the tree of commit ac6f814 builds, on
+the previous scheduler. The trial through global route (run 27,
+[runs/r27_150_trial.rst](runs/r27_150_trial.rst)) found no failing class of endpoints. This tree's
+layout of `sfb_150` (run 32) has setup +0.524 ns and hold +0.071 ns in the flow's own timing, and
+misses the project's clock check with tap bank 1's lead at 0.311 ns (window 0.25 to 0.30 ns); its
+whole `--release` sign-off run gave SIGNOFF PASS (setup +0.558 ns, hold +0.070 ns, 47.9 mW,
+static drop 0.113% and 0.048%), and `sfb_150_eco` was not built on it.
 
 | Target | Limit | `sfb_150` | `sfb_150_eco` |
 |---|---|---|---|
@@ -214,7 +219,8 @@ Closed:
   swaps away from a plan whose level two never started) fail on the previous RTL and pass on
   this one at every level, and the twelve locked runs pass with a latency of 49 cycles (run 32).
 - On this RTL, `sfb`, `sfb_eco`, `sfb_m1` and `sfb_eco_m1` gave SIGNOFF PASS in whole
-  `--release` runs (run 32), each within the block's IR-drop share of 0.2% per rail.
+  `--release` runs (run 32), each within the block's IR-drop share of 0.2% per rail, and so did
+  `sfb_150`, whose layout still misses the project's SRAM lead window (see Open).
 - The flow's clock trim holds the SRAM pins to the clock check's transition bound and undoes a
   round that routing leaves worse (run 32).
 - The metal revisions' patch applies exactly to the new RTL.
@@ -234,7 +240,10 @@ Open:
   6's lead at 0.245 ns (window 0.25 to 0.30), `sfb_135` with a skew of 0.616 ns. Two attempts
   each (run 32) did not close them; their ECO revisions were not built on the new RTL. Their
   tables give the released figures of the previous scheduler.
-- OPEN_150
+- `sfb_150` on the new scheduler: its layout misses the project's clock check (tap bank 1's lead
+  0.311 ns over the window's 0.30 ns), after the final adder was given a region of its own to keep
+  its registers in their channel (16 of 44 had strayed into the tap channels). Its sign-off run
+  (run 32) gave SIGNOFF PASS, which does not judge that window; `sfb_150_eco` was not built or judged on this RTL.
 - No release has been made of this tree, and no release run has been made since release 1.4
   (run 26). Release 1.5 (`sfb_150` on the previous scheduler) was not released.
 - The kit's extra DRC rules were not run on this tree's layouts (release runs leave them out).
