@@ -1531,6 +1531,9 @@ What stays open
   each node, which no case drives with exact pacing. ``start_full`` drives several nodes at full
   bus rate, where that wait decides the case: with one round of lead the seventh node underflowed
   at level two.
+- The mutant ``u_scheduler.start_waited`` stuck at 1 (no start wait) survives the twelve locked
+  runs, which a release counts alone. ``start_rate`` catches it, and a mutants run of ``sfb`` that
+  counts the extra benches left it caught.
 - ``start_full`` keeps the carriers' samples in index order within each node round but sends bin
   60 as far ahead as its credits allow. With the wide samples in signal-time order the same start
   passed on the previous RTL too, as the first plan of ``swap_divide`` does.

@@ -81,10 +81,20 @@ Three faults of the flow showed on the new layouts, and each was mended in the f
   tried. For that level a step back may now return to the best setting tried
   (``cts(sram_back_to_best)``), which took tap bank 6 back to 0.255 ns at the tree stage.
 
-The ``sfb`` layout, built again in a scratch folder from commit 46c9f12, gave the signed-off DEF
+The ``sfb_150`` layout that was signed off, built again from commit 46c9f12 for its ECO revision,
+gave the judged DEF and GDS byte for byte (SHA-256 ``845913238fe75dda...`` and
+``1d851aa4c1db910b...``). The ``sfb`` layout, built again in a scratch folder from commit 46c9f12, gave the signed-off DEF
 and GDS byte for byte (SHA-256 ``4bc6622751cc5f61...`` and ``e0f6d9bbe971b6ed...``). The
 ``sfb_150`` layout before the final adder's region, built again after the settings gained the new key (0 for every level but
 ``sfb_t8``), gave the same DEF byte for byte (SHA-256 ``4c96b2ae75145f6b...``).
+
+CI
+--
+
+``bash .ci/run`` on a fresh clone of commit 46c9f12, with an empty build folder and an empty
+``HOME``: 47 passed, 0 failed, in 17 minutes. The clone of commit 015f22c before the final
+adder's region had failed one step, ``f150-check-floorplan`` (16 of 44 final sum registers
+outside their channel).
 
 Sign-off
 --------

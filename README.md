@@ -224,6 +224,8 @@ Closed:
 - The flow's clock trim holds the SRAM pins to the clock check's transition bound and undoes a
   round that routing leaves worse (run 32).
 - The metal revisions' patch applies exactly to the new RTL.
+- CI: `bash .ci/run` on a fresh clone of commit 46c9f12 with an empty `HOME`, 47 steps passed and
+  none failed, in 17 minutes (run 32).
 - `sfb_150`'s outline stays frozen at 2918.16 x 1459.08 um (4,257,829 um2).
 - Release 1.4 (run 26), and releases 1.3, 1.2, 1.1 and 1.0 before it, as their records state, on
   the previous scheduler.
