@@ -75,20 +75,20 @@ sfb_150_eco,bench_cycles,9854
 sfb_150_eco,bench_latency_cycles,49
 sfb_150_eco,bench_output_samples,3384
 sfb_150_eco,bench_window_cycles,6768
-sfb_150_eco,cell_area_um2,663150
+sfb_150_eco,cell_area_um2,646520
 sfb_150_eco,core_area_um2,4.16234e+06
 sfb_150_eco,cycles_per_output,2
 sfb_150_eco,die_area_um2,4.25783e+06
 sfb_150_eco,excepted_endpoints,352
 sfb_150_eco,exceptions,11
-sfb_150_eco,hold_slack_ns,0.065618
+sfb_150_eco,hold_slack_ns,0.069923
 sfb_150_eco,max_delays_ns,6.5
 sfb_150_eco,period_ns,6.666
-sfb_150_eco,power_mw,48.5589
-sfb_150_eco,setup_slack_ns,0.596851
+sfb_150_eco,power_mw,47.8981
+sfb_150_eco,setup_slack_ns,0.55728
 sfb_150_eco,synth_cells,31653
 sfb_150_eco,timed_endpoints,22370
-sfb_150_eco,wire_length_um,2.46675e+06
+sfb_150_eco,wire_length_um,2.56152e+06
 sfb_eco,bench_cycles,9379
 sfb_eco,bench_latency_cycles,49
 sfb_eco,bench_output_samples,3384
