@@ -134,6 +134,10 @@ Verdicts, each the command's last line:
      - ``signoff run signoff/sfb_150.toml --release``
      - SIGNOFF PASS, 30 passed
      - 15 min
+   * - ``sfb_150_eco``
+     - ``signoff run signoff/sfb_150_eco.toml --release``
+     - SIGNOFF PASS, 31 passed (frozen 7 of 7)
+     - about 18 min
 
 The first whole run of ``sfb_m1`` failed on its record alone (``bench_latency_cycles: 49,
 recorded as 48``): its figures had been renewed on a copy of the patched RTL made before the start
@@ -149,7 +153,8 @@ tree then left tap bank 1's lead at 0.311 ns, over the window's 0.30 ns, which t
 could not bring down (its pins were at 0.047 ns against the trim's bound of 0.049 ns). That
 layout has setup +0.524 ns and hold +0.071 ns in the flow's own timing, a skew over every sink of
 0.500 ns and 915 tree cells. Its sign-off run was made with the command directly, so that the
-verdict of the layout that this tree builds is known; ``sfb_150_eco`` was not built on it. The
+verdict of the layout that this tree builds is known, and likewise for ``sfb_150_eco``, which
+the ECO script built on it. The
 picture of that layout is ``runs/r32_150_units.png`` (before the region, with the strayed
 registers).
 
@@ -249,7 +254,7 @@ What stays open
   ``sfb_t8`` build (run 13) had the same cause and closed by moving late capture gates onto other
   nets at the tree stage; that is the next step here, not yet taken.
 - ``sfb_150``'s layout with the final adder's region misses the clock check on tap bank 1's lead
-  (0.311 ns), and ``sfb_150_eco`` was not built on the new RTL.
+  (0.311 ns); the command passes it and its ECO revision, since it does not judge that window.
 - ``sfb``'s placed count is 35,898 against the target of 35,700 (release 1.1's), 916 over release
   1.3's layout, with 274 more cells from synthesis; the rest was not traced.
 - The mutant survivor ``u_scheduler.start_waited`` stuck at 1 is caught only by the scheduler
