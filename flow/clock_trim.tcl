@@ -155,11 +155,22 @@ proc within_limits {inst state} {
 
 # CANDIDATES
 # The cells that a resize may change: leaf buffers, buffers beside or below a clock gate, and
-# an SRAM's own buffer and driver. The H-tree and the gates keep their cells.
+# an SRAM's own buffer and driver. The gates keep their cells, and the H-tree its own unless
+# clock_trim(branches) is set.
 proc resizable {inst} {
     global cts
     expr {[lsearch -exact $cts(leaf_masters) [[$inst getMaster] getName]] >= 0 && \
         [regexp {^clk_(leaf|gate|sram)_} [$inst getName]]}
+}
+
+# The H-tree's buffers above a sink, nearest first. With clock_trim(branches) set they may shrink,
+# which delays a whole region, leads kept, where a half or a branch of the tree is lighter than
+# its twin and arrives early.
+proc branches_above {pin} {
+    lmap inst [dict get $::above_sink $pin] {
+        if {![regexp {^clk_h[0-9]} [$inst getName]]} continue
+        set inst
+    }
 }
 
 # Up to three levels of tree cells above a sink, nearest first.
@@ -172,9 +183,11 @@ proc cells_above {pin} {
 }
 
 # The groups of cells to try, in order: the cells above each SRAM whose lead is off the middle
-# of its window, then those above the latest and the earliest sinks, a few sinks deep at each
-# end. An SRAM's cells are also tried in pairs, since one size of one cell moved a lead by up to
-# 0.05 ns, as much as the window.
+# of its window, with the buffers of its wrapper's registers where the lead is outside it, then
+# the H-tree's buffers above the earliest sinks, then the cells above the latest and the earliest
+# sinks, a few sinks deep at each end. The wrapper's and the H-tree's cells take part only where
+# the level's settings allow it. An SRAM's cells are also tried in pairs, since one size of one
+# cell moved a lead by up to 0.05 ns, as much as the window.
 proc candidates {state} {
     global sram_pins clock_trim
     set found {}
@@ -182,9 +195,27 @@ proc candidates {state} {
         lassign [dict get $clock_trim(sram_window) [sram_master $wrapper]] least most
         if {abs($lead - ($least + $most) / 2) <= $clock_trim(centring)} continue
         lappend found [list pairs [cells_above [lindex [dict get $sram_pins $wrapper] 0]]]
+        # A lead is also moved by the wrapper's registers, whose buffers are tried where the lead
+        # is outside its window and the level allows it.
+        if {!$clock_trim(wrapper_cells) || ($lead >= $least && $lead <= $most)} continue
+        set leaves {}
+        foreach pin [dict get $::wrapper_registers $wrapper] {
+            set inst [lindex [dict get $::above_sink $pin] 0]
+            if {[resizable $inst] && $inst ni $leaves} { lappend leaves $inst }
+        }
+        foreach inst $leaves {
+            lappend found [list single [list $inst]]
+        }
     }
     set sorted [lsort -real -stride 2 -index 1 [dict get $state arrivals]]
     set pins [lmap {pin time} $sorted { set pin }]
+    if {$clock_trim(branches)} {
+        foreach pin [lrange $pins 0 $clock_trim(ends)] {
+            foreach inst [branches_above $pin] {
+                lappend found [list single [list $inst]]
+            }
+        }
+    }
     foreach pin [concat [lreverse [lrange $pins end-$clock_trim(ends) end]] [lrange $pins 0 $clock_trim(ends)]] {
         foreach inst [cells_above $pin] {
             lappend found [list single [list $inst]]
@@ -200,13 +231,17 @@ proc candidates {state} {
 # The master one size away, or nothing at either end of the list. An SRAM's own buffer stays
 # at least as strong as in release 1.0.
 proc next_master {inst step} {
-    global cts
+    global cts clock_trim
     set index [expr {[lsearch -exact $cts(leaf_masters) [[$inst getMaster] getName]] + $step}]
     if {$index < 0 || $index >= [llength $cts(leaf_masters)]} {
         return ""
     }
     if {[regexp {^clk_sram_.*_u_macro$} [$inst getName]] && \
             $index < [lsearch -exact $cts(leaf_masters) $cts(sram_buffer_least)]} {
+        return ""
+    }
+    if {[regexp {^clk_h[0-9]} [$inst getName]] && \
+            $index < [lsearch -exact $cts(leaf_masters) $clock_trim(branch_least)]} {
         return ""
     }
     lindex $cts(leaf_masters) $index

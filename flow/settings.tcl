@@ -196,6 +196,9 @@ set clock_trim(trials) 30                ;# groups of cells tried in a round
 set clock_trim(centring) 0.008           ;# lead off the middle of its window, ns, beyond which its SRAM's cells are tried
 set clock_trim(ends) 8                   ;# sinks at each end of the spread whose cells are tried
 set clock_trim(gain) 0.002               ;# least drop of the cost for a resize to stand
+set clock_trim(branches) 0               ;# the H-tree's buffers above the earliest sinks may shrink
+set clock_trim(branch_least) sg13g2_buf_4
+set clock_trim(wrapper_cells) 0          ;# the buffers above a wrapper's registers are tried for a lead outside its window
 
 # TIMING REPAIR
 set repair(setup_margin) 0.05

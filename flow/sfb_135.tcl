@@ -23,3 +23,8 @@ set clock_trim(sram_window) {
 # tied pin at x = 20 um in one band, so one tie drove 2.3 mm of wire at 0.80 ns of transition.
 # A group ends before a load more than 200 um from its first one.
 set floorplan(tie_reach) 200.0
+
+# The west half of the H-tree drives only the input banks and the scheduler and arrived 0.05 ns
+# ahead of the east half, so input bank 3 was the earliest sink. The trim may shrink the H-tree's
+# buffers above the earliest sinks.
+set clock_trim(branches) 1
