@@ -53,3 +53,9 @@ set clock_trim(branches) 1
 # Tap bank 6's lead came out of routing at 0.245 ns, and no size above its SRAM raised it, while
 # a smaller buffer above its write and capture registers raised it by 0.002 to 0.004 ns each.
 set clock_trim(wrapper_cells) 1
+
+# TIMING REPAIR
+# Sign-off read the output stage's shift paths into the delay line 0.035 ns worse at hold than the
+# flow's extraction, against 0.015 ns in the base, since their capture clock runs 300 um of leaf
+# wire to the delay line's gate. The last hold repair pads the ends below 0.09 ns.
+set repair(routed_hold_margin) 0.09
