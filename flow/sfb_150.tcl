@@ -61,3 +61,8 @@ set clock_trim(rounds) 6
 # Detailed routing cured an antenna violation on the H-tree net clk_h4_5_net with a diode, its
 # ninth load against the fanout limit of eight, so the level cures them by bridges alone.
 set routing(antenna_bridges) 1
+
+# Tap bank 1's lead came out of the trim at 0.311 ns, over the window, with its SRAM's pins at
+# 0.047 ns, too near the bound for a smaller buffer there, so the buffers above its wrapper's
+# registers are tried as well.
+set clock_trim(wrapper_cells) 1
