@@ -336,15 +336,19 @@ A clock trim stage runs between detailed routing and the last hold repair. On th
 block it resizes existing tree cells one size at a time, where that lowers a cost. The candidates
 are each SRAM's buffer and driver, singly and in pairs, where the lead is off the middle of its
 window, and the leaf buffers and the buffers beside or below a gate, up to three levels above the
-nine latest and nine earliest sinks. The trunk, the H-tree and the gates keep their cells. The
-cost weighs most the leads outside 0.255 to 0.295 ns (256x32) and 0.305 to 0.325 ns (512x32), then
-the skew over all sinks at slow and the leads' distance from the middle of their windows. A resize
-must keep the transition within 0.21 ns at the clock pins and 0.053 ns at the SRAM pins. The
-resized cells are legalized with all others locked, only their nets are routed again, and the
-block is extracted and measured again, for up to four rounds. No cell is added or removed, and
-an SRAM's own buffer never goes below ``sg13g2_buf_8``, its size in release 1.0. Note that the
-0.053 ns that the tree stage and the trim allow at an SRAM pin is looser than the check's
-0.0493 ns, so the check, not the flow, holds the pins to release 1.0.
+nine latest and nine earliest sinks. The trunk, the H-tree and the gates keep their cells. A level
+may also let the trim resize the H-tree's buffers above the earliest sinks, down to
+``sg13g2_buf_4`` (``clock_trim(branches)``). A smaller one delays a whole region and keeps its
+leads. It may also let the trim try the buffers above an SRAM wrapper's registers where that SRAM's
+lead is outside its window (``clock_trim(wrapper_cells)``). The cost weighs most the leads outside
+0.255 to 0.295 ns (256x32) and 0.310 to 0.345 ns (512x32), then the skew over all sinks at slow and
+the leads' distance from the middle of their windows. A resize must keep the transition within 0.21
+ns at the clock pins and 0.049 ns at the SRAM pins. The resized cells are legalized with all others
+locked, only their nets are routed again, and the block is extracted and measured again, for up to
+four rounds. No cell is added or removed, and an SRAM's own buffer never goes below
+``sg13g2_buf_8``, its size in release 1.0. Note that the 0.053 ns that the tree stage allows at an
+SRAM pin is looser than the check's 0.0493 ns, so the trim and the check, not the tree stage, hold
+the pins to release 1.0.
 
 The project's clock check (``make check-clock-tree``) reads the arrival of the rising edge at
 every register, clock gate and SRAM clock pin of both clocks at both corners. On the final block
@@ -627,6 +631,28 @@ gates. The clock trim after routing tries the cells above the 100 latest and ear
 The routed block reads 2.232 ns of insertion and 0.582 ns of skew over every sink at the slow
 corner, with 881 tree cells (run 13). The eight chains hold 4,508 flops, up to 624 in a chain.
 
+On the scheduler of run 32 the same settings left 0.624 ns of skew over every sink and tap bank
+6's lead at 0.245 ns. The earliest sinks were the clock pins of input banks 0 and 1, whose branch
+of the H-tree serves one region at its last two levels where the others serve two, and arrived
+0.08 ns ahead of the other branches at its last level. The latest were the output stage's delay
+line and four tap banks' read captures, 0.2 ns after the mean. Three settings of the derivative
+close it (run 33):
+
+- The routed trim may resize the H-tree's buffers above the earliest sinks
+  (``clock_trim(branches)``). It took five of them, the north-west branch's ``clk_h1_0`` and
+  ``clk_h2_2`` among them, from ``sg13g2_buf_16`` to ``sg13g2_buf_8``, and one last-level buffer
+  from ``sg13g2_buf_8`` to ``sg13g2_buf_16``.
+- Where a lead is outside its window the trim also tries the buffers above the wrapper's
+  registers (``clock_trim(wrapper_cells)``). Three buffers of tap bank 6's write registers went
+  from ``sg13g2_buf_8`` to ``sg13g2_buf_4``, which raised its lead to 0.260 ns.
+- Sign-off read the delay line's shift paths 0.035 ns worse at hold than the flow's extraction,
+  against 0.015 ns in the base, because their capture clock runs about 300 um of leaf wire to the
+  delay line's gate. The last hold repair pads the ends below 0.09 ns
+  (``repair(routed_hold_margin)``), which placed 54 delay cells.
+
+The routed block reads 2.355 ns of insertion and 0.563 ns of skew over every sink at slow, with
+leads of 0.305 to 0.336 ns (512x32) and 0.260 to 0.285 ns (256x32) and 878 tree cells.
+
 Settings of one level alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -671,6 +697,18 @@ clock trim's 512x32 ceiling of 0.345 ns. These stay one level's alone:
      - 0.305 ns
      - the base's coarse lead fell to 0.300 ns after a resize (run 16); the derivative stays as
        released
+   * - ``cts(sram_back_to_best)``
+     - 0
+     - 1
+     - tap bank 6's driver stepped back to a lead above the window (run 32)
+   * - ``clock_trim(branches)``, ``(wrapper_cells)``
+     - 0, 0
+     - 1, 1
+     - the early north-west branch and tap bank 6's lead on the new scheduler (run 33)
+   * - ``repair(routed_hold_margin)``
+     - 0.07 ns
+     - 0.09 ns
+     - the delay line's shift paths read 0.035 ns worse at sign-off (run 33)
 
 Each of the derivative's own values keeps its release 1.2 layout, and the base's tree and trim
 settings were tried on the derivative in runs 12 and 13 and left skew over 0.6 ns there. Their
@@ -726,6 +764,15 @@ bank 2 at 0.319 ns and input bank 3 at 0.326 ns, under the aim but above the 0.3
 in its second round none of the 21 resizes that it tried lowered its cost, which weighs the skew
 with the leads outside their windows.
 
+On the scheduler of run 32 the routed skew over every sink came to 0.616 ns. The west half of the
+H-tree drives only the input banks, the IDFT and the scheduler, and arrived 0.05 ns ahead of the
+east half, so input bank 3's SRAM was the earliest sink, and tap banks 2 and 3's read captures were
+the latest. The grade's trim may resize the H-tree's buffers above the earliest sinks
+(``clock_trim(branches)``). It took ``clk_h2_0``, ``clk_h2_2``, ``clk_h3_0`` and ``clk_h4_9`` from
+``sg13g2_buf_16`` to ``sg13g2_buf_8``, and the routed block reads 2.141 ns of insertion and
+0.561 ns of skew at slow, with leads of 0.317 to 0.361 ns (512x32) and 0.263 to 0.295 ns (256x32)
+and 846 tree cells (run 33).
+
 Settings of the grade alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -760,6 +807,10 @@ Settings of the grade alone
      - five nets
      - none
      - the grade keeps no net for a known change
+   * - ``clock_trim(branches)``
+     - 0
+     - 1
+     - the west half of the H-tree arrived early on the new scheduler (run 33)
 
 150 MHz derivative
 ------------------
@@ -922,6 +973,14 @@ adds four settings of its own, from its first tree (run 27):
 
 The routed block passed all 61 items of the clock check.
 
+On the scheduler of run 32, with the final adder's placement region, the routed trim left tap bank
+1's lead at 0.311 ns, over the window, with its SRAM's pins at 0.047 ns, too near the trim's bound of
+0.049 ns for a smaller buffer there. The level's trim therefore also tries the buffers above a
+wrapper's registers where a lead is outside its window (``clock_trim(wrapper_cells)``), which
+took the lead to 0.294 ns (run 33). That block reads 2.133 ns of insertion, 0.500 ns of skew over
+every sink and leads of 0.263 to 0.298 ns at slow, with 915 tree cells, and passes all 61 items
+of the clock check.
+
 Routing
 ~~~~~~~
 
@@ -984,6 +1043,10 @@ Makefile and ``flow/sfb_150.tcl``.
      - 0
      - 1
      - a diode overloaded an H-tree net
+   * - ``clock_trim(wrapper_cells)``
+     - 0
+     - 1
+     - tap bank 1's lead at 0.311 ns after the trim (run 32)
    * - ``KEEP_NETS_*`` (Makefile)
      - five nets
      - none

@@ -18,46 +18,46 @@ sfb,synth_cells,30248
 sfb,timed_endpoints,20399
 sfb,wire_length_um,2.08168e+06
 sfb_135,bench_cycles,9617
-sfb_135,bench_latency_cycles,46
+sfb_135,bench_latency_cycles,49
 sfb_135,bench_output_samples,3384
 sfb_135,bench_window_cycles,6768
-sfb_135,cell_area_um2,586483
+sfb_135,cell_area_um2,603453
 sfb_135,core_area_um2,3.69662e+06
 sfb_135,cycles_per_output,2
 sfb_135,die_area_um2,3.78631e+06
 sfb_135,excepted_endpoints,352
 sfb_135,exceptions,11
-sfb_135,hold_slack_ns,0.06959
+sfb_135,hold_slack_ns,0.064955
 sfb_135,max_delays_ns,7
 sfb_135,period_ns,7.407
-sfb_135,power_mw,43.2988
-sfb_135,setup_slack_ns,0.137134
-sfb_135,synth_cells,30244
-sfb_135,timed_endpoints,20397
-sfb_135,wire_length_um,2.10053e+06
+sfb_135,power_mw,43.7044
+sfb_135,setup_slack_ns,0.130516
+sfb_135,synth_cells,30459
+sfb_135,timed_endpoints,20407
+sfb_135,wire_length_um,2.12615e+06
 sfb_135_eco,bench_cycles,9617
-sfb_135_eco,bench_latency_cycles,46
+sfb_135_eco,bench_latency_cycles,49
 sfb_135_eco,bench_output_samples,3384
 sfb_135_eco,bench_window_cycles,6768
-sfb_135_eco,cell_area_um2,586483
+sfb_135_eco,cell_area_um2,603453
 sfb_135_eco,core_area_um2,3.69662e+06
 sfb_135_eco,cycles_per_output,2
 sfb_135_eco,die_area_um2,3.78631e+06
 sfb_135_eco,excepted_endpoints,352
 sfb_135_eco,exceptions,11
-sfb_135_eco,hold_slack_ns,0.06959
+sfb_135_eco,hold_slack_ns,0.064955
 sfb_135_eco,max_delays_ns,7
 sfb_135_eco,period_ns,7.407
-sfb_135_eco,power_mw,43.3001
-sfb_135_eco,setup_slack_ns,0.137134
-sfb_135_eco,synth_cells,30244
-sfb_135_eco,timed_endpoints,20397
-sfb_135_eco,wire_length_um,2.10256e+06
+sfb_135_eco,power_mw,43.7061
+sfb_135_eco,setup_slack_ns,0.130516
+sfb_135_eco,synth_cells,30459
+sfb_135_eco,timed_endpoints,20407
+sfb_135_eco,wire_length_um,2.12833e+06
 sfb_150,bench_cycles,9854
 sfb_150,bench_latency_cycles,49
 sfb_150,bench_output_samples,3384
 sfb_150,bench_window_cycles,6768
-sfb_150,cell_area_um2,646520
+sfb_150,cell_area_um2,646721
 sfb_150,core_area_um2,4.16234e+06
 sfb_150,cycles_per_output,2
 sfb_150,die_area_um2,4.25783e+06
@@ -66,16 +66,16 @@ sfb_150,exceptions,11
 sfb_150,hold_slack_ns,0.069923
 sfb_150,max_delays_ns,6.5
 sfb_150,period_ns,6.666
-sfb_150,power_mw,47.872
-sfb_150,setup_slack_ns,0.557476
+sfb_150,power_mw,47.8926
+sfb_150,setup_slack_ns,0.557743
 sfb_150,synth_cells,31653
 sfb_150,timed_endpoints,22370
-sfb_150,wire_length_um,2.54823e+06
+sfb_150,wire_length_um,2.54845e+06
 sfb_150_eco,bench_cycles,9854
 sfb_150_eco,bench_latency_cycles,49
 sfb_150_eco,bench_output_samples,3384
 sfb_150_eco,bench_window_cycles,6768
-sfb_150_eco,cell_area_um2,646520
+sfb_150_eco,cell_area_um2,646721
 sfb_150_eco,core_area_um2,4.16234e+06
 sfb_150_eco,cycles_per_output,2
 sfb_150_eco,die_area_um2,4.25783e+06
@@ -84,11 +84,11 @@ sfb_150_eco,exceptions,11
 sfb_150_eco,hold_slack_ns,0.069923
 sfb_150_eco,max_delays_ns,6.5
 sfb_150_eco,period_ns,6.666
-sfb_150_eco,power_mw,47.8981
-sfb_150_eco,setup_slack_ns,0.55728
+sfb_150_eco,power_mw,47.9187
+sfb_150_eco,setup_slack_ns,0.557562
 sfb_150_eco,synth_cells,31653
 sfb_150_eco,timed_endpoints,22370
-sfb_150_eco,wire_length_um,2.56152e+06
+sfb_150_eco,wire_length_um,2.56174e+06
 sfb_eco,bench_cycles,9379
 sfb_eco,bench_latency_cycles,49
 sfb_eco,bench_output_samples,3384
@@ -144,38 +144,38 @@ sfb_m1,synth_cells,30299
 sfb_m1,timed_endpoints,20410
 sfb_m1,wire_length_um,2.08375e+06
 sfb_t8,bench_cycles,9379
-sfb_t8,bench_latency_cycles,46
+sfb_t8,bench_latency_cycles,49
 sfb_t8,bench_output_samples,3384
 sfb_t8,bench_window_cycles,6768
-sfb_t8,cell_area_um2,622874
+sfb_t8,cell_area_um2,625881
 sfb_t8,core_area_um2,4.16234e+06
 sfb_t8,cycles_per_output,2
 sfb_t8,die_area_um2,4.25783e+06
 sfb_t8,excepted_endpoints,352
 sfb_t8,exceptions,11
-sfb_t8,hold_slack_ns,0.068887
+sfb_t8,hold_slack_ns,0.058507
 sfb_t8,max_delays_ns,8
 sfb_t8,period_ns,8.333
-sfb_t8,power_mw,45.143
-sfb_t8,setup_slack_ns,1.10008
-sfb_t8,synth_cells,33808
-sfb_t8,timed_endpoints,21479
-sfb_t8,wire_length_um,2.30278e+06
+sfb_t8,power_mw,44.8291
+sfb_t8,setup_slack_ns,0.885112
+sfb_t8,synth_cells,34260
+sfb_t8,timed_endpoints,21489
+sfb_t8,wire_length_um,2.34918e+06
 sfb_t8_eco,bench_cycles,9379
-sfb_t8_eco,bench_latency_cycles,46
+sfb_t8_eco,bench_latency_cycles,49
 sfb_t8_eco,bench_output_samples,3384
 sfb_t8_eco,bench_window_cycles,6768
-sfb_t8_eco,cell_area_um2,622874
+sfb_t8_eco,cell_area_um2,625881
 sfb_t8_eco,core_area_um2,4.16234e+06
 sfb_t8_eco,cycles_per_output,2
 sfb_t8_eco,die_area_um2,4.25783e+06
 sfb_t8_eco,excepted_endpoints,352
 sfb_t8_eco,exceptions,11
-sfb_t8_eco,hold_slack_ns,0.068845
+sfb_t8_eco,hold_slack_ns,0.05887
 sfb_t8_eco,max_delays_ns,8
 sfb_t8_eco,period_ns,8.333
-sfb_t8_eco,power_mw,45.1447
-sfb_t8_eco,setup_slack_ns,1.10008
-sfb_t8_eco,synth_cells,33808
-sfb_t8_eco,timed_endpoints,21479
-sfb_t8_eco,wire_length_um,2.30495e+06
+sfb_t8_eco,power_mw,44.8327
+sfb_t8_eco,setup_slack_ns,0.885112
+sfb_t8_eco,synth_cells,34260
+sfb_t8_eco,timed_endpoints,21489
+sfb_t8_eco,wire_length_um,2.35129e+06
