@@ -1020,7 +1020,8 @@ test-check-handoff:
 
 # The model check must fail on a copy of the fast model whose setup arc at in_valid is 0.1 ns
 # later, and on that port alone. Where the level has shift models, the same holds for the setup
-# arc at scan_in[0] in the slow shift model.
+# arc at scan_in[0] in the slow shift model. The unedited shift models differ from the block by up
+# to 5.2 ps, so the reported difference must lie within 6 ps of the edit.
 EDITED_MODEL := $(BUILD)/handoff_check/edited
 define rejects_late_setup
 	$(call edit_model,$(1),$(2),setup_rising,0.1,model,$(EDITED_MODEL)/$(1))
@@ -1028,7 +1029,7 @@ define rejects_late_setup
 	        > $(EDITED_MODEL)/$(1)/check.txt; then \
 	    echo "check_timing_model passed a model with an edited arc"; exit 1; \
 	fi
-	$(call fails_once,$(EDITED_MODEL)/$(1)/check.txt,^FAIL $(1): $(3) setup of the model differs from the block's by \+(9[89]|10[012])\.[0-9] ps,check_timing_model)
+	$(call fails_once,$(EDITED_MODEL)/$(1)/check.txt,^FAIL $(1): $(3) setup of the model differs from the block's by \+(9[4-9]|10[0-6])\.[0-9] ps,check_timing_model)
 	@echo "check_timing_model rejected the edited arc at $(2) in the $(1) model"
 endef
 test-check-timing-model: check-timing-model
