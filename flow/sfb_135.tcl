@@ -24,7 +24,7 @@ set clock_trim(sram_window) {
 # A group ends before a load more than 200 um from its first one.
 set floorplan(tie_reach) 200.0
 
-# The west half of the H-tree drives only the input banks and the scheduler and arrived 0.05 ns
-# ahead of the east half, so input bank 3 was the earliest sink. The trim may shrink the H-tree's
-# buffers above the earliest sinks.
+# The west half of the H-tree drives the input banks, the IDFT and the scheduler and arrived
+# 0.05 ns ahead of the east half, so input bank 3 was the earliest sink. The trim may resize the
+# H-tree's buffers above the earliest sinks.
 set clock_trim(branches) 1

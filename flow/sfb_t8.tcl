@@ -45,9 +45,9 @@ set clock_trim(sram_window) {
     RM_IHPSG13_2P_256x32_c2_bm_bist {0.255 0.295}
 }
 
-# The north-west branch of the H-tree serves one region at its last two levels, where the others
-# serve two, and arrived 0.08 ns early, so input banks 0 and 1 were the earliest sinks. The trim
-# may shrink the H-tree's buffers above the earliest sinks.
+# The north-west branch of the H-tree drives a single buffer at its second and third levels and
+# arrived 0.04 to 0.10 ns ahead of the others at its last level, so input banks 0 and 1 were the
+# earliest sinks. The trim may resize the H-tree's buffers above the earliest sinks.
 set clock_trim(branches) 1
 
 # Tap bank 6's lead came out of routing at 0.245 ns, and no size above its SRAM raised it, while
