@@ -633,8 +633,8 @@ corner, with 881 tree cells (run 13). The eight chains hold 4,508 flops, up to 6
 
 On the scheduler of run 32 the same settings left 0.624 ns of skew over every sink and tap bank
 6's lead at 0.245 ns. The earliest sinks were the clock pins of input banks 0 and 1, whose branch
-of the H-tree serves one region at its last two levels where the others serve two, and arrived
-0.08 ns ahead of the other branches at its last level. The latest were the output stage's delay
+of the H-tree drives a single buffer at its second and third levels and arrived 0.04 to 0.10 ns
+ahead of the other branches at its last level. The latest were the output stage's delay
 line and four tap banks' read captures, 0.2 ns after the mean. Three settings of the derivative
 close it (run 33):
 

@@ -423,12 +423,45 @@ Runs
      - 0
      - not kept
      - not kept
+   * - :doc:`r33_clock_closure`
+     - 2497875
+     - 6
+     - ``sfb_135`` signed off on the new scheduler (``--release``)
+     - +0.131
+     - 0
+     - +0.065
+     - 33
+     - 0
+     - 38,222
+     - 603,453
+   * - :doc:`r33_clock_closure`
+     - e1b69cb
+     - 8
+     - ``sfb_t8`` signed off on the new scheduler (``--release``)
+     - +0.885
+     - 0
+     - +0.059
+     - 6
+     - 0
+     - 39,765
+     - 625,881
+   * - :doc:`r33_clock_closure`
+     - f089896
+     - 6
+     - ``sfb_150`` routed, clock check passed
+     - +0.558
+     - 0
+     - +0.070
+     - 3
+     - 0
+     - 40,262
+     - 646,721
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
 Run 2's figures are the flow's own, on the layout extracted with the platform's rules, and run
 22's and run 27's the flow's own on global-route parasitics. The figures of runs 3 to 11,
-13 to 21, 23 to 26, 28, 29, 31 and 32 (``sfb`` and ``sfb_150``) are the sign-off's, setup at the
+13 to 21, 23 to 26, 28, 29, 31, 32 (``sfb`` and ``sfb_150``) and 33 are the sign-off's, setup at the
 slow corner and hold at the fast one in ``func``, and those of run 32's ``sfb_t8`` and ``sfb_135``
 the flow's own on the final layout. Overflow is
 that of the global route, over the layers' real capacity. Area is the standard cells' without

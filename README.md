@@ -45,8 +45,9 @@ until its lead is 1, level two starts three cycles after its start condition and
 active nodes, once each has a second round, and a swap away from a plan whose level two never
 started ends (see [doc/specification.rst](doc/specification.rst), Scheduling and Plan swap). The
 latency is 49 cycles at every level. Every level was laid out again on this RTL (run 32,
-[runs/r32_scheduler.rst](runs/r32_scheduler.rst)); the released layouts are those of their
-release commits.
+[runs/r32_scheduler.rst](runs/r32_scheduler.rst)), and the derivatives' clock trees were closed
+in run 33 ([runs/r33_clock_closure.rst](runs/r33_clock_closure.rst)); the released layouts are
+those of their release commits.
 
 | Release | Commit | Contents | Release run |
 |---|---|---|---|
@@ -68,47 +69,40 @@ Each level family has a table of its own. Mutants are counted over the twelve ru
 testbench, as a release counts them. The port slacks are the worst of each bus at the slow corner
 in the hand-off check's top-level timing of the block's own views, and insertion, skew and the
 SRAM leads come from the project's clock check over every sink. "This tree" means the layouts of
-commit 46c9f12, which later commits do not change (run 32).
+commit 8c1380d, which later commits do not change: `sfb` and its revisions as in run 32, which
+rebuild byte for byte there, and the derivatives as in run 33.
 
-### 150 MHz derivative, release 1.5
+### 150 MHz derivative, this tree
 
-The figures of `sfb_150` and `sfb_150_eco` come from whole sign-off runs with `--record` and the
-kit's extra DRC rules (runs 28 and 29) on the layouts that the tree of commit ac6f814 builds, on
-the previous scheduler. The trial through global route (run 27,
-[runs/r27_150_trial.rst](runs/r27_150_trial.rst)) found no failing class of endpoints. This tree's
-layout of `sfb_150` (run 32) has setup +0.524 ns and hold +0.071 ns in the flow's own timing, and
-misses the project's clock check with tap bank 1's lead at 0.311 ns (window 0.25 to 0.30 ns); its
-whole `--release` sign-off run gave SIGNOFF PASS (setup +0.558 ns, hold +0.070 ns, 47.9 mW,
-static drop 0.113% and 0.048%), and so did `sfb_150_eco`'s, built on it by the ECO script.
+The figures of `sfb_150` and `sfb_150_eco` come from the layouts that this tree builds on the new
+scheduler, each judged by a whole `signoff run --release` (run 33). The kit's extra DRC rules were
+not run on these layouts. Release 1.5's candidate layouts of the previous scheduler, never
+released, are recorded in runs 28 and 29 with the extra rules, and the trial through global route
+in run 27 ([runs/r27_150_trial.rst](runs/r27_150_trial.rst)).
 
 | Target | Limit | `sfb_150` | `sfb_150_eco` |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (run 28) | PASS (run 29) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS (frozen 7 of 7) |
 | Core clock | 150 MHz | 6.666 ns | 6.666 ns |
 | SRAMs, multipliers | 16 (all 256x32), 12 | 16, 12 | 16, 12 |
-| Power, typical corner, workload | at most 62.5 mW | 48.4 mW | 48.4 mW |
-| Setup, slow corner, `func` | not below 0 | +0.414 ns | +0.414 ns |
-| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.062 ns | +0.062 ns |
+| Power, typical corner, workload | at most 62.5 mW | 47.9 mW | 47.9 mW |
+| Setup, slow corner, `func` | not below 0 | +0.558 ns | +0.558 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.070 ns | +0.070 ns |
 | Longest `set_max_delay` | at most 6.5 ns | 6.5 ns | 6.5 ns |
-| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.099 ns | the base's tree |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.402 ns | the base's tree |
-| SRAM lead, slow, every macro | 0.25 to 0.30 ns | 0.266 to 0.289 ns | the base's |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +1.765 ns | +0.865 ns |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +1.800 ns | +0.956 ns |
-| Latency | at most 52 cycles | 46 cycles | 46 |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.133 ns | the base's tree |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.500 ns | the base's tree |
+| SRAM lead, slow, every macro | 0.25 to 0.30 ns | 0.263 to 0.298 ns | the base's |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +1.613 ns | +0.713 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +2.438 ns | +1.416 ns |
+| Latency | at most 52 cycles | 49 cycles | 49 |
 | Cycles per composite sample | 2.0 | 2.0 (6,768 cycles, 3,384 samples) | 2.0 |
-| Placed standard cells | reported, spares included | 41,999 with 314 spares | 33 moved |
-| Clock tree cells (buffers and gates) | reported | 923 (222 gates) | unchanged |
+| Placed standard cells | reported, spares included | 40,262 with 418 spares | 33 moved |
+| Clock tree cells (buffers and gates) | reported | 915 (222 gates) | unchanged |
 | Die | 2:1 at 52%, frozen at the first placement | 2918.16 x 1459.08 um | unchanged |
-| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.13%, 0.06% | 0.13%, 0.06% |
-| DRC, LVS | clean with the kit's extra rules, clean | clean (extra rules too), clean | clean (extra rules too), clean |
-| Coverage, lines and branches | 90% each | 99.7%, 98.9% | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28, 18 |
-
-The power split of `sfb_150` is 7.76 mW clock network, 17.06 mW registers, 11.28 mW logic and
-12.29 mW SRAMs (`make power-split`), and its hold repair placed 851 delay cells, 834 of them on
-SRAM inputs. The placed count is 3,500 over the plan's estimate, from the inverters, gates and
-buffers that the 6.666 ns period brings and the sixteen macros' hold cells and ties (run 28).
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.113%, 0.048% | 0.113%, 0.048% |
+| DRC, LVS | clean with the kit's extra rules, clean | clean without the extra rules, which were not run; clean | the same |
+| Coverage, lines and branches | 90% each | 99.5%, 98.7% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same |
 
 ### Base, this tree
 
@@ -145,70 +139,68 @@ scheduler are recorded in runs 16 to 19 and 26.
 | Coverage, lines and branches | 90% each | 99.5%, 98.7% | same | 99.5%, 98.7% | same |
 | Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28, 17 | 28 of 30, 17 of 20 | 28, 17 |
 
-### Eight-tap derivative, release 1.2
+### Eight-tap derivative, this tree
 
-The figures of `sfb_t8` and `sfb_t8_eco` are release 1.2's (runs 13 to 15), with the extra DRC
-rules on `sfb_t8_eco`'s own GDS in run 25, on the previous scheduler. This tree's layout of
-`sfb_t8` misses the skew limit (0.624 ns) and tap bank 6's lead (0.245 ns) and is not signed off
-(run 32). The power split of `sfb_t8` is 6.17, 14.95, 9.22 and
-14.81 mW.
+The figures of `sfb_t8` and `sfb_t8_eco` come from the layouts that this tree builds on the new
+scheduler, each judged by a whole `signoff run --release` (run 33,
+[runs/r33_clock_closure.rst](runs/r33_clock_closure.rst)). Release runs leave out the kit's extra
+DRC rules, which were not run on these layouts. Release 1.2's layouts of the previous scheduler
+are recorded in runs 13 to 15 and 25.
 
 | Target | Limit | `sfb_t8` | `sfb_t8_eco` |
 |---|---|---|---|
-| Sign-off verdict, release run | SIGNOFF PASS | PASS (run 26) | PASS (run 26) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS (frozen 7 of 7) |
 | Core clock | 120 MHz | 8.333 ns | 8.333 ns |
-| Power, typical corner, workload | at most 50 mW | 45.1 mW | 45.1 mW |
-| Setup, slow corner, `func` | not below 0 | +1.100 ns | +1.100 ns |
-| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.069 ns | +0.069 ns |
+| Power, typical corner, workload | at most 50 mW | 44.8 mW | 44.8 mW |
+| Setup, slow corner, `func` | not below 0 | +0.885 ns | +0.885 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.059 ns | +0.059 ns |
 | Longest `set_max_delay` | at most 8.0 ns | 8.0 ns | 8.0 ns |
-| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.232 ns | unchanged |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.582 ns | unchanged |
-| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.314 to 0.345 ns | unchanged |
-| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.254 to 0.285 ns | unchanged |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.367 ns | +2.467 ns |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.567 ns | +2.842 ns |
-| Latency | at most 52 cycles | 46 | 46 |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.355 ns | the base's tree |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.563 ns | the base's tree |
+| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.305 to 0.336 ns | the base's |
+| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.260 to 0.285 ns | the base's |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.354 ns | +2.454 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.827 ns | +2.991 ns |
+| Latency | at most 52 cycles | 49 | 49 |
 | Cycles per composite sample | 2.0 | 2.0 | 2.0 |
-| Placed standard cells | reported | 38,643 | 33 moved |
-| Clock tree cells (buffers and gates) | reported | 881 (215 gates) | unchanged |
+| Placed standard cells | reported | 39,765 | 33 moved |
+| Clock tree cells (buffers and gates) | reported | 878 (215 gates) | unchanged |
 | Die, pins | 2:1 at 52%, frozen | 2918.16 x 1459.08 um | unchanged |
-| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.08%, 0.08% | 0.08%, 0.08% |
-| DRC, LVS | clean, no waiver | clean (extra rules too), clean | clean (extra rules too, run 25), clean |
-| Coverage, lines and branches | 90% each | 99.8%, 99.2% | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29, 18 |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.059%, 0.121% | 0.059%, 0.121% |
+| DRC, LVS | clean, no waiver | clean (no extra rules), clean | clean (no extra rules), clean |
+| Coverage, lines and branches | 90% each | 99.6%, 99.0% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28, 17 |
 
-### Speed grade, release 1.4
+### Speed grade, this tree
 
-The figures of `sfb_135` and `sfb_135_eco` come from sign-off runs with `--record` (runs 23 and
-24) with the kit's extra DRC rules, on the layouts that release 1.4's commit builds, on the
-previous scheduler. This tree's layout of `sfb_135` misses the skew limit (0.616 ns) and is not
-signed off (run 32). The power
-split of `sfb_135` is 6.48, 15.45, 8.89 and 12.48 mW, and its hold repair placed 599 delay cells,
-585 of them on SRAM inputs.
+The figures of `sfb_135` and `sfb_135_eco` come from the layouts that this tree builds on the new
+scheduler, each judged by a whole `signoff run --release` (run 33). The kit's extra DRC rules were
+not run on these layouts. Release 1.4's layouts of the previous scheduler are recorded in runs 23,
+24 and 26.
 
 | Target | Limit | `sfb_135` | `sfb_135_eco` |
 |---|---|---|---|
-| Sign-off verdict, release run | SIGNOFF PASS | PASS (run 26) | PASS (run 26) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS (frozen 7 of 7) |
 | Core clock | 135 MHz | 7.407 ns | 7.407 ns |
-| Power, typical corner, workload | at most 56 mW | 43.3 mW | 43.3 mW |
-| Setup, slow corner, `func` | not below 0 | +0.137 ns | +0.137 ns |
-| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.070 ns | +0.070 ns |
+| Power, typical corner, workload | at most 56 mW | 43.7 mW | 43.7 mW |
+| Setup, slow corner, `func` | not below 0 | +0.131 ns | +0.131 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.065 ns | +0.065 ns |
 | Longest `set_max_delay` | at most 7.0 ns | 7.0 ns | 7.0 ns |
-| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.041 ns | the base's tree |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.498 ns | the base's tree |
-| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.319 to 0.365 ns | the base's |
-| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.257 to 0.285 ns | the base's |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +2.343 ns | +1.443 ns |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +2.766 ns | +2.096 ns |
-| Latency | at most 52 cycles | 46 | 46 |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.141 ns | the base's tree |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.561 ns | the base's tree |
+| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.317 to 0.361 ns | the base's |
+| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.263 to 0.295 ns | the base's |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +2.568 ns | +1.668 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +2.848 ns | +2.157 ns |
+| Latency | at most 52 cycles | 49 | 49 |
 | Cycles per composite sample | 2.0 | 2.0 | 2.0 |
-| Placed standard cells | at most 37,000 (the plan) | 36,318 with 434 spares | 33 moved |
-| Clock tree cells (buffers and gates) | reported | 848 (207 gates) | unchanged |
+| Placed standard cells | at most 37,000 (the plan) | 38,222 with 578 spares, missed | 33 moved |
+| Clock tree cells (buffers and gates) | reported | 846 (207 gates) | unchanged |
 | Die, pins | those of `sfb` | `sfb`'s abstract, by the abstract check | `sfb_eco`'s abstract |
-| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.11%, 0.05% | 0.11%, 0.05% |
-| DRC, LVS | clean, no waiver | clean (extra rules too), clean | clean (extra rules too), clean |
-| Coverage, lines and branches | 90% each | 99.7%, 98.9% | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29, 18 |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.114%, 0.049% | 0.114%, 0.049% |
+| DRC, LVS | clean, no waiver | clean (no extra rules), clean | clean (no extra rules), clean |
+| Coverage, lines and branches | 90% each | 99.5%, 98.7% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28, 17 |
 
 ## Status
 
@@ -218,14 +210,18 @@ Closed:
   carriers' rate, superframe boundaries, a swap to the same plan, a start at full bus rate, two
   swaps away from a plan whose level two never started) fail on the previous RTL and pass on
   this one at every level, and the twelve locked runs pass with a latency of 49 cycles (run 32).
-- On this RTL, `sfb`, `sfb_eco`, `sfb_m1` and `sfb_eco_m1` gave SIGNOFF PASS in whole
-  `--release` runs (run 32), each within the block's IR-drop share of 0.2% per rail, and so did
-  `sfb_150` and `sfb_150_eco`, whose base layout still misses the project's SRAM lead window (see Open).
+- On this RTL every revision gave SIGNOFF PASS in a whole `--release` run, each within the
+  block's IR-drop share of 0.2% per rail: `sfb`, `sfb_eco`, `sfb_m1` and `sfb_eco_m1` (run 32,
+  whose `sfb` layout rebuilds byte for byte at commit f089896), and `sfb_t8`, `sfb_t8_eco`,
+  `sfb_135`, `sfb_135_eco`, `sfb_150` and `sfb_150_eco` (run 33). Every base layout passes the
+  project's clock check, with skew over every sink of 0.500 to 0.563 ns and every SRAM lead in its
+  window.
 - The flow's clock trim holds the SRAM pins to the clock check's transition bound and undoes a
-  round that routing leaves worse (run 32).
+  round that routing leaves worse (run 32), and a level may let it resize the H-tree's buffers
+  above the earliest sinks and the buffers above an SRAM wrapper's registers (run 33).
 - The metal revisions' patch applies exactly to the new RTL.
-- CI: `bash .ci/run` on a fresh clone of commit 46c9f12 with an empty `HOME`, 47 steps passed and
-  none failed, in 17 minutes (run 32).
+- CI: `bash .ci/run` on a fresh clone of commit f089896 with an empty `HOME`, 47 steps passed and
+  none failed, in 21 minutes while sign-off runs shared the machine (run 33).
 - `sfb_150`'s outline stays frozen at 2918.16 x 1459.08 um (4,257,829 um2).
 - Release 1.4 (run 26), and releases 1.3, 1.2, 1.1 and 1.0 before it, as their records state, on
   the previous scheduler.
@@ -237,15 +233,8 @@ Closed:
 
 Open:
 
-- `sfb_t8` and `sfb_135` are not signed off on the new scheduler. Their new layouts miss the
-  project's clock check: `sfb_t8` with a skew over every sink of 0.624 ns (limit 0.6) and tap bank
-  6's lead at 0.245 ns (window 0.25 to 0.30), `sfb_135` with a skew of 0.616 ns. Two attempts
-  each (run 32) did not close them; their ECO revisions were not built on the new RTL. Their
-  tables give the released figures of the previous scheduler.
-- `sfb_150` on the new scheduler: its layout misses the project's clock check (tap bank 1's lead
-  0.311 ns over the window's 0.30 ns), after the final adder was given a region of its own to keep
-  its registers in their channel (16 of 44 had strayed into the tap channels). Its sign-off run
-  (run 32) gave SIGNOFF PASS, which does not judge that window, as did `sfb_150_eco`'s.
+- `sfb_135` places 38,222 standard cells against the plan's 37,000 (release 1.4's layout placed
+  36,318); the growth was not traced (run 33).
 - No release has been made of this tree, and no release run has been made since release 1.4
   (run 26). Release 1.5 (`sfb_150` on the previous scheduler) was not released.
 - The kit's extra DRC rules were not run on this tree's layouts (release runs leave them out).
