@@ -203,7 +203,9 @@ CI
 --
 
 ``bash .ci/run`` on a fresh clone of commit f089896, with an empty build folder and an empty
-``HOME``: 47 passed, 0 failed, in 1,284 s, while sign-off runs shared the machine.
+``HOME``: 47 passed, 0 failed, in 1,284 s, while sign-off runs shared the machine. On a fresh
+clone of commit a7e3e3c, with the timing-model case's new band and this record: 47 passed,
+0 failed, in 1,100 s.
 
 What stays open
 ---------------

@@ -220,8 +220,8 @@ Closed:
   round that routing leaves worse (run 32), and a level may let it resize the H-tree's buffers
   above the earliest sinks and the buffers above an SRAM wrapper's registers (run 33).
 - The metal revisions' patch applies exactly to the new RTL.
-- CI: `bash .ci/run` on a fresh clone of commit f089896 with an empty `HOME`, 47 steps passed and
-  none failed, in 21 minutes while sign-off runs shared the machine (run 33).
+- CI: `bash .ci/run` on a fresh clone of commit a7e3e3c with an empty `HOME`, 47 steps passed and
+  none failed, in 18 minutes (run 33).
 - `sfb_150`'s outline stays frozen at 2918.16 x 1459.08 um (4,257,829 um2).
 - Release 1.4 (run 26), and releases 1.3, 1.2, 1.1 and 1.0 before it, as their records state, on
   the previous scheduler.
