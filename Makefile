@@ -1142,13 +1142,17 @@ test-status-bench-fails:
 	    "failures of bit 9 and $$(grep -c ': bits 31:28 read' $$log) of bits 31:28 and no other"
 
 # SCHEDULER CASES
-# Six cases of the node scheduler, for the locked testbench: a node's rounds claimed before its
-# samples can arrive (at a start, at a superframe boundary and at a swap to the same plan), and a
-# swap away from a plan whose level two never started. sched-cases writes them again into a
+# Nine cases of the node scheduler, for the locked testbench: a node's rounds claimed before its
+# samples can arrive (at a start, at a superframe boundary and at a swap to the same plan), a swap
+# away from a plan whose level two never started, and starts with several nodes at the carriers'
+# rate (two nodes whose rounds never meet, seven on one phase, three on phases of their own). sched-cases writes them again into a
 # scratch folder and compares them with the committed files, at the level's tap count.
 # sched-bench runs each on the RTL of the level, four at a time with make -j4, with
 # SCHED_PLUSARGS added to every run (+max_failures=N to go on past the first failure).
-SCHED_CASES := start_rate boundary same_plan start_full swap_unstarted swap_unstarted_node
+SCHED_CASES := start_rate boundary same_plan start_full swap_unstarted swap_unstarted_node \
+    latency_nodes start_phase start_unrelated
+# latency_nodes runs as a latency test, which measures from its marked sample against 52 cycles
+SCHED_TEST_latency_nodes := latency
 SCHED_CASE_FOLDER := $(patsubst tests/cases/%,%/,$(filter-out tests/cases,$(CASES)))sched
 SCHED_FOLDER = $(CHECKS)/sched-bench
 SCHED_SCRATCH = $(CHECKS)/sched-cases
@@ -1165,7 +1169,7 @@ sched-cases:
 
 $(addprefix sched-bench-,$(SCHED_CASES)): sched-bench-%:
 	@rm -rf $(SCHED_FOLDER)/$* && mkdir -p $(SCHED_FOLDER)/$*
-	$(call checks_simulate,$(SCHED_FOLDER)/$*,sfb_tb,+test=sched_$* +case=$(SCHED_CASE_FOLDER)/$* $(SCHED_PLUSARGS) -I rtl $(CHECKS_RTL) tb/sfb_tb_pkg.sv tb/sfb_tb.sv)
+	$(call checks_simulate,$(SCHED_FOLDER)/$*,sfb_tb,+test=$(or $(SCHED_TEST_$*),sched_$*) +case=$(SCHED_CASE_FOLDER)/$* $(SCHED_PLUSARGS) -I rtl $(CHECKS_RTL) tb/sfb_tb_pkg.sv tb/sfb_tb.sv)
 
 sched-bench: $(addprefix sched-bench-,$(SCHED_CASES))
 	@failed=0; for case in $(SCHED_CASES); do \

@@ -24,7 +24,7 @@
  
 --- a/rtl/sfb_pkg.sv
 +++ b/rtl/sfb_pkg.sv
-@@ -40,10 +40,12 @@
+@@ -41,10 +41,12 @@
    localparam int STATUS_UNDERFLOW = 4;
    localparam int STATUS_OVERFLOW = 5;
    localparam int STATUS_LATE_STROBE = 6;
@@ -60,7 +60,7 @@
    output logic [BINS-1:0]        plan_enabled,
    output logic [BINS-1:0]        shadow_enabled,
    output logic                   strobe_ready,
-@@ -791,6 +792,7 @@
+@@ -813,6 +814,7 @@
    logic refused_q;
    logic underflow_q;
    logic overflow_q;
@@ -68,7 +68,7 @@
    logic late_strobe_q;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -801,6 +803,7 @@
+@@ -823,6 +825,7 @@
        refused_q <= 1'b0;
        underflow_q <= 1'b0;
        overflow_q <= 1'b0;
@@ -76,7 +76,7 @@
        late_strobe_q <= 1'b0;
      end else begin
        command_taken_q <= command_request & (command_taken_q | command_take);
-@@ -809,6 +812,7 @@
+@@ -831,6 +834,7 @@
        refused_q <= commit_refused | (refused_q & ~commit_legal & ~clear);
        underflow_q <= fifo_underflow | coarse_underflow | (underflow_q & ~clear);
        overflow_q <= fifo_overflow | (overflow_q & ~clear);
@@ -84,7 +84,7 @@
        late_strobe_q <= (strobe & swap_q) | (late_strobe_q & ~clear);
      end
    end
-@@ -822,6 +826,7 @@
+@@ -844,6 +848,7 @@
      status_word[STATUS_UNDERFLOW] = underflow_q;
      status_word[STATUS_OVERFLOW] = overflow_q;
      status_word[STATUS_LATE_STROBE] = late_strobe_q;

@@ -269,9 +269,98 @@ def case_swap_unstarted_node(taps):
     return swap_unstarted(Case("swap_unstarted_node", 306, taps), Plan(0x40, 0x00EF_0000_0000_1000), 6)
 
 
+# FAULT 3: LEVEL TWO'S START WITH SEVERAL NODES
+
+def released(case, releases):
+    """Samples on the bus in the order given, each at its release cycle or as soon as the samples
+    before it have gone, one a cycle."""
+    bus = 0
+    for release, sample in releases:
+        if release > bus:
+            case.wait(release - bus)
+            bus = release
+        case.ops.append(sample)
+        bus += 1
+
+
+def start_at_rate(case, plan, node_phases, wide_phases, periods):
+    """Each node sends a round every 128 cycles, its samples back to back, and each wide carrier
+    a sample every 16 cycles, from their own phases on. The strobe rides on the first sample, and the closing plan is committed
+    right after it, while level two still waits, so that the ring does not stop the pacing.
+
+    Node rounds go ahead of wide samples released in the same cycle. The last period goes as
+    fast as the bus allows, so that the closing strobe comes while every
+    node still holds more than a lead of 1."""
+    releases = []
+    for period in range(periods + 1):
+        end = 128 * periods
+        for group, phase in node_phases.items():
+            for sample in node_round(case, plan, group):
+                releases.append((min(end, 128 * period + phase), 0, sample))
+        for bin_index, phase in wide_phases.items():
+            for step in range(8):
+                releases.append((min(end, 128 * period + 16 * step + phase), 1, wide_sample(case, bin_index)))
+    releases = [(release, sample) for release, _, sample in sorted(releases, key=lambda item: item[:2])]
+    _, first = releases.pop(0)
+    case.ops.append(strobe(first, case.plan, plan))
+    case.plan = plan
+    case.armed = None
+    case.close_at(plan)()
+    case.check(swap=False, running=False)
+    released(case, releases)
+    return releases
+
+
+# Nodes 6 and 7 half a period apart, whose rounds never want the engine together. The latency
+# from node 7's first round to the composite band must be that of a single node.
+LATENCY_NODES_PERIODS = 12
+
+
+def case_latency_nodes(taps):
+    case = Case("latency_nodes", 307, taps)
+    plan = Plan(0xC0, 0xEFEF_0000_0000_0000)
+    case.commit(plan)
+    releases = start_at_rate(case, plan, {6: 0, 7: 64}, {}, LATENCY_NODES_PERIODS)
+    last = max((release, sample) for release, sample in releases if sample.bin == 63 and release < 128)
+    last[1].latency_mark = True
+    case.finish()
+    return case
+
+
+# Seven nodes and a wide carrier on bin 44 on one phase: the nodes' rounds come together and queue
+# for one level-one slot in 16 cycles, every period.
+START_PHASE_PERIODS = 16
+
+
+def case_start_phase(taps):
+    case = Case("start_phase", 308, taps)
+    plan = Plan(0xDF, 0xEFEF_10EF_EFEF_EFEF)
+    case.commit(plan)
+    start_at_rate(case, plan, {group: 0 for group in plan.active_nodes()}, {44: 0}, START_PHASE_PERIODS)
+    case.finish()
+    return case
+
+
+# Three nodes on phases of their own and wide carriers on bins 44 and 60. Bin 44 is the last
+# source to start, and from the second period on the rounds of nodes 1 and 6 hold one of its
+# samples up on the bus for 11 cycles.
+START_UNRELATED_PERIODS = 16
+START_UNRELATED_NODES = {0: 0, 1: 60, 6: 61}
+START_UNRELATED_WIDE = {60: 3, 44: 109}
+
+
+def case_start_unrelated(taps):
+    case = Case("start_unrelated", 309, taps)
+    plan = Plan(0x43, 0x10EF_1000_0000_CD85)
+    case.commit(plan)
+    start_at_rate(case, plan, START_UNRELATED_NODES, START_UNRELATED_WIDE, START_UNRELATED_PERIODS)
+    case.finish()
+    return case
+
+
 CASES = [
     case_start_rate, case_boundary, case_same_plan, case_start_full, case_swap_unstarted,
-    case_swap_unstarted_node,
+    case_swap_unstarted_node, case_latency_nodes, case_start_phase, case_start_unrelated,
 ]
 
 

@@ -12,8 +12,9 @@ FIFO_DEPTH = 32
 COARSE_READY_LEAD = 56
 COARSE_DUE_LEAD = 12
 COARSE_FORCE_LEAD = 1
-SECOND_ROUND_LEAD = 16
 START_WAIT = 3
+BOOKED_START = 25      # last booked level-one slot to level two's start, at pick times
+SLOT_PITCH = 16
 DEFICIT_LIMIT = 31
 
 
@@ -95,6 +96,7 @@ class Block:
         self.coarse = [deque() for _ in range(GROUPS)]
         self.coarse_deficit = [0] * GROUPS
         self.last_start = -100
+        self.last_booking = -100
         self.last_node_pick = [-100] * GROUPS
         self.last_picked = GROUPS - 1
         self.generation = [0] * GROUPS
@@ -190,13 +192,12 @@ class Block:
     def _old_startable(self, old):
         """Whether a stopped level two can still start on the old plan, counting stored rounds."""
         sources = old.sources()
-        nodes = [key for kind, key in sources.values() if kind != "wide"]
-        needed = 2 if len(nodes) > 1 else 1
+        wide_needed = 2 if any(kind != "wide" for kind, _ in sources.values()) else 1
         for kind, key in sources.values():
             if kind == "wide":
-                if self._count(key) <= 0:
+                if self._count(key) < wide_needed:
                     return False
-            elif len(self.coarse[key]) // 8 + self.remaining_old[key] < needed:
+            elif len(self.coarse[key]) // 8 + self.remaining_old[key] < 1:
                 return False
         return True
 
@@ -282,12 +283,14 @@ class Block:
         sources = plan.sources()
         if not sources or time < self.last_start + 8:
             return False
-        nodes = [key for kind, key in sources.values() if kind != "wide"]
+        if time < self.last_booking + BOOKED_START:
+            return False
+        wide_needed = 2 if any(kind != "wide" for kind, _ in sources.values()) else 1
         for kind, key in sources.values():
             queue = self.fifo[key] if kind == "wide" else self.coarse[key]
             if not queue or queue[0] + START_WAIT > time:
                 return False
-            if kind != "wide" and len(nodes) > 1 and len(queue) < SECOND_ROUND_LEAD:
+            if kind == "wide" and (len(queue) < wide_needed or queue[wide_needed - 1] + START_WAIT > time):
                 return False
         return True
 
@@ -298,6 +301,8 @@ class Block:
             self._claim_bin(time, bin_index, f"node {group}")
         generation = self.old_generation[group] if old_plan else self.generation[group]
         self._credit(time + 8 + self.parameters.credit_delay, group, generation)
+        if not self.level2_running and len(self.coarse[group]) < 8 and not self._dropped(group):
+            self.last_booking = max(time, self.last_booking + SLOT_PITCH)
         self.coarse[group].extend([time + self.parameters.coarse_delay] * 8)
         self.last_start = time
         self.last_node_pick[group] = time

@@ -244,18 +244,14 @@ module sfb_scheduler
   logic [5:0]        due_key_q [GROUPS];    // lead + 32, ordered for due nodes
   logic              level2_start_q;
   logic              running_q;
+  logic              booked;
 
-  // With several active nodes, level two also waits for a second round of each. Their next rounds
-  // then queue for one level-one slot in 16 cycles, and a single round of lead does not cover that.
-  logic [GROUPS-1:0] second_round;
-  logic              several_nodes;
+  // With an active node, a wide bin must hold two samples, because a node round ahead of its
+  // next sample on the bus can delay that sample by up to seven cycles.
+  logic [GROUPS-1:0] wide_ahead;
+  logic              any_node;
 
-  always_comb begin
-    for (int c = 0; c < GROUPS; c++) begin
-      second_round[c] = backlog[c] >= 8'sd16;
-    end
-    several_nodes = |(level2_coarse & (level2_coarse - 1'b1));
-  end
+  assign any_node = |level2_coarse;
 
   // Once level two runs only the new plan, it reads no result of a node that this plan does
   // not run. Such a node's old rounds still run, to empty its FIFOs and end the swap, but they
@@ -272,9 +268,9 @@ module sfb_scheduler
       due_next[c] = running_q & node_active[c] & ~dropped[c]
                     & ((bins_stored[c] & (lead[c] <= 10'(DUE_LEAD))) | (lead[c] <= 10'(FORCE_LEAD)));
       wide_stored[c] = stored[BRANCHES * c + 4];
+      wide_ahead[c] = wide_stored[c] & (~any_node | (fill[BRANCHES * c + 4][4:0] != '0));
     end
-    level2_start_next = level2_any & (&(coarse_ready | ~level2_coarse)) & (&(wide_stored | ~level2_wide))
-                        & (~several_nodes | &(second_round | ~level2_coarse));
+    level2_start_next = level2_any & (&(coarse_ready | ~level2_coarse)) & (&(wide_ahead | ~level2_wide)) & booked;
   end
 
   assign coarse_drop = dropped;
@@ -416,6 +412,36 @@ module sfb_scheduler
     end
   end
 
+  // LEVEL-ONE BOOKINGS
+  // While level two is stopped, each node's first round books a level-one slot of the running
+  // pitch, 16 cycles after the slot booked before it or at its own claim, whichever is later.
+  // Rounds that come together at the carriers' rate queue for their slots the same way once level
+  // two runs. Level two therefore starts no earlier than BOOKED_START cycles after the last booked
+  // slot, which gives the node booked last the lead of a node that arrived alone.
+  logic       booking;
+  logic [8:0] booked_sum;
+  logic [7:0] booked_q;    // cycles until the bookings allow level two to start
+
+  assign booking = claim_level1 & ~running_q & (backlog[claim_node] < 8'sd8) & ~dropped[claim_node];
+  assign booked_sum = {1'b0, booked_q} + 9'd16;
+  assign booked = booked_q == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      booked_q <= '0;
+    end else if (booking) begin
+      if (booked_sum <= 9'(BOOKED_START)) begin
+        booked_q <= 8'(BOOKED_START - 1);
+      end else if (booked_sum[8]) begin
+        booked_q <= 8'hFF;
+      end else begin
+        booked_q <= booked_sum[7:0] - 8'd1;
+      end
+    end else if (!booked) begin
+      booked_q <= booked_q - 8'd1;
+    end
+  end
+
   // OLD ROUNDS AT THE STROBE
   // R1 is the unclaimed count of a node's lowest enabled bin. R2 comes from the lowest
   // coarse bin with a source: its wide bin's count, or its node's backlog plus 8 x R1.
@@ -451,18 +477,14 @@ module sfb_scheduler
   // the rounds that the nodes' stored samples will give. Otherwise level two would never start on
   // the old plan, and the swap would wait for it for ever.
   logic [GROUPS-1:0] old_rounds_one;
-  logic [GROUPS-1:0] old_rounds_two;
 
   always_comb begin
     for (int c = 0; c < GROUPS; c++) begin
       old_rounds_one[c] = (backlog[c] >= 8'sd8) | lowest_stored[c];
-      old_rounds_two[c] = (backlog[c] >= 8'sd16) | ((backlog[c] >= 8'sd8) & lowest_stored[c])
-                          | (lowest_stored[c] & (lowest_fill[c][4:0] != '0));
     end
     old_startable = running_q;
     if (!running_q) begin
-      old_startable = (&((several_nodes ? old_rounds_two : old_rounds_one) | ~new_active))
-                      & (&(wide_stored | ~new_wide));
+      old_startable = (&(old_rounds_one | ~new_active)) & (&(wide_ahead | ~new_wide));
     end
   end
 
