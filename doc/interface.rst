@@ -145,6 +145,15 @@ that starts a level-one node, the old plan must hold at least 20 level-two round
 block has not read, and the first sample of every enabled bin of each node that the strobe starts
 must follow within 96 cycles. Both rules are derived in :doc:`specification`.
 
+With n active nodes in the plan, the modulator also keeps every node that it holds back at least
+2n + 1 level-two rounds (16 cycles each) of signal ahead of level two when it sends that node's
+next rounds. At an ordinary superframe boundary the new superframe's node rounds can only follow
+the last old sample of every bin, so the strobe sample must be sent while level two still has at
+least 2n + 1 rounds of the old superframe to read. The same holds between boundaries where the
+nodes wait for a lean wide carrier. A modulator that keeps every carrier 2n + 1 level-two rounds
+ahead meets the rule everywhere. Below it, the later nodes underflow at level two (see
+:doc:`specification`, Lead of held-back rounds).
+
 DAC bus
 -------
 
@@ -153,6 +162,14 @@ composite sample with it. ``out_data`` holds its last value while ``out_valid`` 
 is low after a reset until level two starts on the first plan whose sources all hold data (the
 start condition is in :doc:`specification`, Round slots), and whenever the active plan enables no
 bin.
+
+The first composite sample of a plan started after a reset leaves 49 cycles after the last sample
+of the last node's first round, where the nodes' first rounds reach the engine at least 16 cycles
+apart. Where the first rounds of k nodes reach it closer together, level two starts up to
+8 x (k - 1) cycles later, at most 48 cycles with seven nodes, and in a plan with an active node a
+wide carrier that is the last source to fill delays the start until its second sample. Every later
+composite sample of the plan keeps the offset of the first, which the modulator's frame timing
+must allow for (see :doc:`specification`, Latency).
 
 Register ring
 -------------

@@ -112,14 +112,12 @@ runs. The estimate assumes these delays:
      - about 1,240
 
 The estimate follows the scheduler's start and due rules: level two starts three cycles after its
-sources hold data, and with several active nodes only once each has a lead of 16, and a node is
-due at a lead of 12 with every bin stored, or at a lead of 1. It gives 49 cycles on the latency
-case. The cases still keep the lead rules and show no
+sources hold data (two samples of a wide bin in a plan with an active node), and no earlier than 25
+cycles after the last level-one slot booked by a node's first round, and a node is due at a lead of
+12 with every bin stored, or at a lead of 1. It gives 49 cycles on the latency case. The cases still keep the lead rules and show no
 unintended underflow with ring frames of 260 cycles, a credit delay of 6 or a coarse delay of 26.
 
-Due nodes are taken by lowest lead, as in the specification. The cases do not depend on that
-order: with the lowest index first, the estimate of ``swap_divide`` also shows no underflow, because
-level two waits for a second round of each of the seven nodes of its first plan.
+Due nodes are taken by lowest lead, as in the specification.
 
 Stimulus conventions
 --------------------

@@ -358,14 +358,24 @@ While level two is running it takes every second slot, so its rounds start exact
 and the composite output keeps its rate. The slots between are level-one slots. While level two is
 stopped, level one may start a round in any cycle in which the engine is free.
 
-Level two starts when its current plan has at least one enabled bin and every level-two source of
-that plan holds data (at least one written coarse sample for an active node, and at least one
-stored sample for an enabled wide bin). With two or more active nodes, each must also have started
-a second round (a lead of 16). Their next rounds then queue for one level-one slot in 16 cycles,
-and one round of lead would leave the seventh node a single slot with no margin. Level two starts
-in the first free cycle, at least three cycles after that condition first holds, in which no
+Level two starts when its current plan has at least one enabled bin, every level-two source of
+that plan holds data, and the level-one slots booked while it was stopped have passed (see below).
+An active node holds data with at least one written coarse sample. An enabled wide bin holds data
+with one stored sample in a plan without active nodes, and with two in a plan that has one, because
+node rounds sent ahead of the wide carrier's next sample hold that sample up on the bus. Level two
+starts in the first free cycle, at least three cycles after that condition first holds, in which no
 level-one node is ready. Level one thus runs as far ahead as its inputs allow before level two
 needs it. Level two stops after the last round of a plan that has no enabled bin.
+
+While level two is stopped, the first round of each node (a round that starts with a lead below 8)
+books a level-one slot: in the cycle of its claim, or 16 cycles after the slot booked before it,
+whichever is later. The start condition holds no earlier than 20 cycles after the last booked
+slot. A round of a node whose results level two does not read books nothing. The booking models the
+queue that the nodes' next rounds will meet. Rounds that reach the engine less than 16 cycles apart
+were sent together, and at the carriers' rate their next rounds come together again one period
+later, when level two runs and gives level one one slot in 16 cycles. The start then leaves the
+node booked last the same lead as a node that arrived alone. A node that arrives alone is never
+held back by its booking, because its first coarse sample is written 21 cycles after its claim.
 
 The three cycles set the phase of the level-one slots. The last source to fill is a node whose
 first samples arrived 24 cycles before the condition held, or a wide bin. The node's later rounds,
@@ -418,7 +428,8 @@ The coarse buffer works the same way for level two: an active node whose coarse 
 written when level two reads them gives a zero, sets ``underflow``, and its late samples are
 discarded. A due round at a lead of 1 keeps this from happening for one node whose samples are late.
 Several nodes that fall to a lead of 1 without their samples in the same slot cannot all be served,
-and the later ones underflow at level two.
+and the later ones underflow at level two. The modulator's rule in Lead of held-back rounds keeps
+the nodes from getting there.
 
 Plan swap
 ---------
@@ -495,9 +506,31 @@ and runs in round-robin order, and it goes first once its lead is 12. Seven new 
 within 112 cycles and write their first coarse samples before level two crosses.
 
 A strobe after a reset, or from a plan without enabled bins, meets no such rule, because level two
-is stopped and waits for every source of the new plan before it runs. Nor does an ordinary
-superframe boundary or a strobe that keeps a node running. A node whose next samples come late
-because every sample of the old superframe must go first waits for them until its lead is 1.
+is stopped and waits for every source of the new plan before it runs.
+
+Lead of held-back rounds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A node whose next samples come late waits for them until its lead is 1. This serves one late node,
+but not several at once. Level one has one slot in 16 cycles while level two runs, so rounds of n
+nodes that become available together take n level-two rounds to start, and no order of the
+slots serves them all if their leads are below n. This happens wherever the modulator holds node
+rounds back and then sends them together:
+
+- at an ordinary superframe boundary, or a strobe that keeps the nodes running, since the new
+  superframe's node rounds follow the last old sample of every bin, so a lean wide carrier sets
+  when they can be sent;
+- between boundaries, where the nodes have sent every round of their superframe while a lean wide
+  carrier catches up, and their leads drain together.
+
+The modulator therefore keeps this rule, with n the number of active nodes of the plan: when it
+sends the rounds of nodes that it has held back, each of those nodes has at least 2n + 1 level-two
+rounds (16 cycles each) of signal in the block that level two has not read. At a boundary this
+means that the strobe sample is sent while level two still has at least 2n + 1 rounds of the old
+superframe to read. The bound counts one level-one slot for each node, up to n level-two rounds
+while the bus carries up to two rounds of every node (14 cycles a node), and one for the phase of
+the slots. A modulator that keeps each carrier at least 2n + 1 level-two rounds ahead of level two
+meets the rule everywhere.
 
 Input buffer and credits
 ------------------------
@@ -585,6 +618,21 @@ filter's own group delay is excluded. The limit is 52 cycles. The pipeline gives
 The testbench measures this on the latency run and prints ``FIGURE latency_cycles N``. Every
 level gives 49 cycles, ``sfb_150`` included, whose bank selects sit in the existing read stage
 with no added pipeline stage.
+
+A plan with several nodes gives the same 49 cycles when the first rounds of its nodes reach the
+engine at least 16 cycles apart, because no booking then holds the start back. The scheduler case
+``latency_nodes`` (nodes 6 and 7 half a period apart, each at the carriers' rate) is run as a
+latency test and gives 49 cycles.
+
+Where the first rounds of k nodes reach the engine less than 16 cycles apart, their rounds meet,
+and level two starts later by the queue of their bookings: 16 cycles for each round after the first,
+less the cycles between their claims. The engine starts a round at most every 8 cycles, so the
+delay is at most 8 x (k - 1) cycles, 48 cycles for seven nodes, and the latency at most 97 cycles.
+In the case ``start_phase`` (seven nodes and a wide carrier on one phase) the last node's first
+round is claimed 72 cycles before level two starts, against 24 for a node alone. A wide bin that is
+the last source to fill delays the start until its second sample, one sample period later at the
+carrier's rate. Level two keeps its 16-cycle pitch from its start, so every later composite sample
+of the plan comes as late as the first, until level two stops.
 
 Clocks, resets and crossings
 ----------------------------

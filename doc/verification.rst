@@ -1402,14 +1402,16 @@ What stays unchecked
 Scheduler cases
 ---------------
 
-Six cases drive the node scheduler where a round can be claimed before its samples can arrive,
-and where a swap leaves a plan whose level two never started. They run on the locked bench as an
+Nine cases drive the node scheduler where a round can be claimed before its samples can arrive,
+where a swap leaves a plan whose level two never started, and where level two starts with several
+nodes at the carriers' rate. They run on the locked bench as an
 extra bench in every level's and revision's sign-off configuration, with ``+case=sched/NAME``, and
 with ``+case=t8/sched/NAME`` in the eight-tap ones. ``model/gen_sched_cases.py`` writes them into
 ``tests/cases/sched``, and with ``--taps 8 --out tests/cases/t8/sched`` into the eight-tap folder.
 The stimulus files are the same at both tap counts. ``make sched-cases`` writes them again into a
 scratch folder under ``build/checks`` and compares them with the committed files, and
-``make -j4 sched-bench`` runs the six on the RTL of ``DESIGN``. Both are CI steps, on the base and
+``make -j4 sched-bench`` runs the nine on the RTL of ``DESIGN``. ``latency_nodes`` runs as a
+latency test (``+test=latency``), so the bench also prints its latency and fails above 52 cycles. Both are CI steps, on the base and
 on the eight-tap level.
 
 .. list-table::
@@ -1449,10 +1451,27 @@ on the eight-tap level.
      - the same with node 6 fed and bin 12 never
      - the same with the unfed bin 12 as the old reference source, so that level two crosses at
        once but node 6 keeps old rounds that it never runs
+   * - ``latency_nodes``
+     - after the reset, nodes 6 and 7 (seven bins each), one round of each every 128 cycles, node
+       7's 64 cycles after node 6's, the last sample of node 7's first round marked
+     - a start that waits for more than the sources of two nodes whose rounds never meet (the
+       previous rule, a second round of each, gave 160 cycles)
+   * - ``start_phase``
+     - after the reset, seven nodes and a wide carrier on bin 44 on one phase: every node round
+       each 128 cycles, sent back to back, and a bin 44 sample every 16 cycles
+     - a start that leaves the nodes one round of lead where their next rounds queue for one
+       level-one slot in 16 cycles (without the bookings, output 73 is wrong)
+   * - ``start_unrelated``
+     - after the reset, nodes 0, 1 and 6 with 3, 5 and 7 bins on phases 0, 60 and 61 of 128 cycles,
+       bin 60 from cycle 3 and bin 44 from cycle 109, one sample each 16 cycles. Bin 44 is the last
+       source to fill, and the rounds of nodes 1 and 6 hold one of its samples each period up
+       for 11 cycles
+     - a start on a wide bin's first sample (with one sample enough, output 40 reads bin 44 before
+       its sample arrives)
 
 Every case ends in a plan without enabled bins, and its last ``STATUS`` read then expects
-``underflow`` clear. ``start_rate`` and ``start_full`` commit that plan right after their first
-strobe sample, while level two still waits, so that no commit stops the sender later. ``boundary``
+``underflow`` clear. ``start_rate``, ``start_full`` and the three starts with several nodes commit
+that plan right after their first strobe sample, while level two still waits, so that no commit stops the sender later. ``boundary``
 and ``same_plan`` read ``STATUS`` once in traffic, after the swap in ``same_plan`` has certainly
 ended. The two swap cases read ``running`` after the new plan's first 16 level-two rounds are
 sent, a pause of 100 cycles and 16 more rounds, and ``swap`` and ``running`` again once 64 rounds
@@ -1512,9 +1531,32 @@ The cycle estimate, with the previous scheduling rules, predicted the same losse
 underflows in the first four cases (93, 49, 4 and 3, the first of them in node 0, 1, 0 and 0), and
 in both swap cases the old plan's swap never ended within its limit of 40,000 cycles.
 
-On the present scheduler all six cases pass at every level: ``make -j4 sched-bench`` gave
-``BENCH PASS`` for each case with ``DESIGN`` set to ``sfb``, ``sfb_t8``, ``sfb_135`` and
-``sfb_150``, and the whole sign-off runs of every revision run them in their coverage and mutant
+The three starts with several nodes were run on the scheduler of commit ea1967b, whose level two
+waited for a second round of each node, and on two copies of the present RTL with one rule taken
+out each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Commit ea1967b
+     - No bookings
+     - One wide sample enough
+   * - ``latency_nodes``
+     - ``latency of 160 cycles is above 52``
+     - pass, 49 cycles
+     - pass, 49 cycles
+   * - ``start_phase``
+     - pass
+     - ``cycle 3240: output 73 of section 0 is fdc40779, expected fdc30779``
+     - pass
+   * - ``start_unrelated``
+     - pass
+     - pass
+     - ``cycle 3208: output 40 of section 0 is ff910b77, expected ff900b77``
+
+On the present scheduler all nine cases pass at every level: ``make -j4 sched-bench`` gave
+``BENCH PASS`` for each case with ``DESIGN`` set to ``sfb``, ``sfb_t8`` and ``sfb_150``, and the whole sign-off runs of every revision run them in their coverage and mutant
 checks (see the run records). The cycle estimate, which follows the present rules, finds no
 underflow in any of them and ends both swaps.
 
@@ -1527,10 +1569,12 @@ cycle to spare, and the estimate, one cycle later in its arrivals, showed nine u
 What stays open
 ~~~~~~~~~~~~~~~
 
-- A start at the carriers' own rate of several nodes is covered by the wait for a second round of
-  each node, which no case drives with exact pacing. ``start_full`` drives several nodes at full
-  bus rate, where that wait decides the case: with one round of lead the seventh node underflowed
-  at level two.
+- The modulator's rule for held-back rounds (2n + 1 level-two rounds of lead, see
+  :doc:`specification`, Lead of held-back rounds) is derived. No case of the project drives
+  several nodes at an ordinary boundary at that lead, nor below it.
+- The three starts with several nodes use one set of phases each. The bookings were not driven
+  with phases chosen to meet a booking's last cycle, nor with a wide carrier held up by more than
+  two node rounds.
 - The mutant ``u_scheduler.start_waited`` stuck at 1 (no start wait) survives the twelve locked
   runs, which a release counts alone. ``start_rate`` catches it, and a mutants run of ``sfb`` that
   counts the extra benches left it caught.
