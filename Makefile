@@ -23,7 +23,7 @@ CASES_sfb := tests/cases
 CASES_sfb_t8 := tests/cases/t8
 CASES_sfb_135 := tests/cases
 CASES_sfb_150 := tests/cases
-LEVEL_SETTINGS_sfb :=
+LEVEL_SETTINGS_sfb := flow/sfb.tcl
 LEVEL_SETTINGS_sfb_t8 := flow/sfb_t8.tcl
 LEVEL_SETTINGS_sfb_135 := flow/sfb_135.tcl
 LEVEL_SETTINGS_sfb_150 := flow/sfb_150.tcl
@@ -1142,15 +1142,16 @@ test-status-bench-fails:
 	    "failures of bit 9 and $$(grep -c ': bits 31:28 read' $$log) of bits 31:28 and no other"
 
 # SCHEDULER CASES
-# Nine cases of the node scheduler, for the locked testbench: a node's rounds claimed before its
+# Ten cases of the node scheduler, for the locked testbench: a node's rounds claimed before its
 # samples can arrive (at a start, at a superframe boundary and at a swap to the same plan), a swap
 # away from a plan whose level two never started, and starts with several nodes at the carriers'
-# rate (two nodes whose rounds never meet, seven on one phase, three on phases of their own). sched-cases writes them again into a
+# rate (two nodes whose rounds never meet, seven on one phase, three on phases of their own, and
+# two nodes with a wide carrier that starts last, on each coarse bin in turn). sched-cases writes them again into a
 # scratch folder and compares them with the committed files, at the level's tap count.
 # sched-bench runs each on the RTL of the level, four at a time with make -j4, with
 # SCHED_PLUSARGS added to every run (+max_failures=N to go on past the first failure).
 SCHED_CASES := start_rate boundary same_plan start_full swap_unstarted swap_unstarted_node \
-    latency_nodes start_phase start_unrelated
+    latency_nodes start_phase start_unrelated start_wide
 # latency_nodes runs as a latency test, which measures from its marked sample against 52 cycles
 SCHED_TEST_latency_nodes := latency
 SCHED_CASE_FOLDER := $(patsubst tests/cases/%,%/,$(filter-out tests/cases,$(CASES)))sched

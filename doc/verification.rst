@@ -1402,7 +1402,7 @@ What stays unchecked
 Scheduler cases
 ---------------
 
-Nine cases drive the node scheduler where a round can be claimed before its samples can arrive,
+Ten cases drive the node scheduler where a round can be claimed before its samples can arrive,
 where a swap leaves a plan whose level two never started, and where level two starts with several
 nodes at the carriers' rate. They run on the locked bench as an
 extra bench in every level's and revision's sign-off configuration, with ``+case=sched/NAME``, and
@@ -1410,7 +1410,7 @@ with ``+case=t8/sched/NAME`` in the eight-tap ones. ``model/gen_sched_cases.py``
 ``tests/cases/sched``, and with ``--taps 8 --out tests/cases/t8/sched`` into the eight-tap folder.
 The stimulus files are the same at both tap counts. ``make sched-cases`` writes them again into a
 scratch folder under ``build/checks`` and compares them with the committed files, and
-``make -j4 sched-bench`` runs the nine on the RTL of ``DESIGN``. ``latency_nodes`` runs as a
+``make -j4 sched-bench`` runs the ten on the RTL of ``DESIGN``. ``latency_nodes`` runs as a
 latency test (``+test=latency``), so the bench also prints its latency and fails above 52 cycles. Both are CI steps, on the base and
 on the eight-tap level.
 
@@ -1462,15 +1462,21 @@ on the eight-tap level.
      - a start that leaves the nodes one round of lead where their next rounds queue for one
        level-one slot in 16 cycles (without the bookings, output 73 is wrong)
    * - ``start_unrelated``
-     - after the reset, nodes 0, 1 and 6 with 3, 5 and 7 bins on phases 0, 60 and 61 of 128 cycles,
-       bin 60 from cycle 3 and bin 44 from cycle 109, one sample each 16 cycles. Bin 44 is the last
-       source to fill, and the rounds of nodes 1 and 6 hold one of its samples each period up
-       for 11 cycles
-     - a start on a wide bin's first sample (with one sample enough, output 40 reads bin 44 before
+     - after the reset, nodes 0, 1 and 6 with 3, 5 and 7 bins on phases 0, 60 and 60 of 128 cycles,
+       bin 60 from cycle 12 and bin 44 from cycle 124, one sample each 16 cycles. Bin 44 is the
+       last source to fill, and the rounds of nodes 1 and 6 and a sample of bin 60 hold one of its
+       samples each period up for 13 cycles
+     - a start on a wide bin's first sample (with one sample enough, output 32 reads bin 44 before
        its sample arrives)
+   * - ``start_wide``
+     - eight plans in turn, each started from a stopped level two: wide bin 8c + 4 for c = 0 to 7
+       with nodes c + 1 and c + 2 (modulo 8) on one phase. The wide carrier starts 64 cycles after
+       the nodes, and each period one of its samples waits 14 cycles behind their rounds
+     - the same rule for every coarse bin: the mutant that lets bin 12 alone start on one sample
+       survived the other cases and fails this one at its second plan
 
 Every case ends in a plan without enabled bins, and its last ``STATUS`` read then expects
-``underflow`` clear. ``start_rate``, ``start_full`` and the three starts with several nodes commit
+``underflow`` clear. ``start_rate``, ``start_full`` and the starts with several nodes commit
 that plan right after their first strobe sample, while level two still waits, so that no commit stops the sender later. ``boundary``
 and ``same_plan`` read ``STATUS`` once in traffic, after the swap in ``same_plan`` has certainly
 ended. The two swap cases read ``running`` after the new plan's first 16 level-two rounds are
@@ -1531,7 +1537,7 @@ The cycle estimate, with the previous scheduling rules, predicted the same losse
 underflows in the first four cases (93, 49, 4 and 3, the first of them in node 0, 1, 0 and 0), and
 in both swap cases the old plan's swap never ended within its limit of 40,000 cycles.
 
-The three starts with several nodes were run on the scheduler of commit ea1967b, whose level two
+The starts with several nodes were run on the scheduler of commit ea1967b, whose level two
 waited for a second round of each node, and on two copies of the present RTL with one rule taken
 out each:
 
@@ -1553,9 +1559,13 @@ out each:
    * - ``start_unrelated``
      - pass
      - pass
-     - ``cycle 3208: output 40 of section 0 is ff910b77, expected ff900b77``
+     - ``cycle 3208: output 32 of section 0 is 0ba1f5d8, expected 0ba0f5d9``
+   * - ``start_wide``
+     - not run
+     - not run
+     - ``cycle 3129: credit for group 0 beyond 32 outstanding samples``
 
-On the present scheduler all nine cases pass at every level: ``make -j4 sched-bench`` gave
+On the present scheduler all ten cases pass at every level: ``make -j4 sched-bench`` gave
 ``BENCH PASS`` for each case with ``DESIGN`` set to ``sfb``, ``sfb_t8`` and ``sfb_150``, and the whole sign-off runs of every revision run them in their coverage and mutant
 checks (see the run records). The cycle estimate, which follows the present rules, finds no
 underflow in any of them and ends both swaps.
@@ -1572,7 +1582,7 @@ What stays open
 - The modulator's rule for held-back rounds (2n + 1 level-two rounds of lead, see
   :doc:`specification`, Lead of held-back rounds) is derived. No case of the project drives
   several nodes at an ordinary boundary at that lead, nor below it.
-- The three starts with several nodes use one set of phases each. The bookings were not driven
+- The starts with several nodes use one set of phases each. The bookings were not driven
   with phases chosen to meet a booking's last cycle, nor with a wide carrier held up by more than
   two node rounds.
 - The mutant ``u_scheduler.start_waited`` stuck at 1 (no start wait) survives the twelve locked

@@ -5,7 +5,7 @@ import gen_cases
 import sfb_timing as timing
 import sfb_vectors as vectors
 from gen_cases import CHECK_GAP, COMMIT_LEAD, Case
-from sfb_model import DEFAULT_TAPS, Plan
+from sfb_model import DEFAULT_TAPS, GROUPS, Plan
 from sfb_vectors import CheckStatus, Sample, Wait
 
 SCHED_DIR = os.path.join(gen_cases.CASES_DIR, "sched")
@@ -341,12 +341,12 @@ def case_start_phase(taps):
     return case
 
 
-# Three nodes on phases of their own and wide carriers on bins 44 and 60. Bin 44 is the last
-# source to start, and from the second period on the rounds of nodes 1 and 6 hold one of its
-# samples up on the bus for 11 cycles.
+# Three nodes and wide carriers on bins 44 and 60, on phases of their own but for nodes 1 and 6.
+# Bin 44 is the last source to start, and from the second period on the rounds of nodes 1 and 6
+# and a sample of bin 60 hold one of its samples up on the bus for 13 cycles.
 START_UNRELATED_PERIODS = 16
-START_UNRELATED_NODES = {0: 0, 1: 60, 6: 61}
-START_UNRELATED_WIDE = {60: 3, 44: 109}
+START_UNRELATED_NODES = {0: 0, 1: 60, 6: 60}
+START_UNRELATED_WIDE = {60: 12, 44: 124}
 
 
 def case_start_unrelated(taps):
@@ -358,9 +358,46 @@ def case_start_unrelated(taps):
     return case
 
 
+# Two nodes on one phase and a wide carrier that starts last, for every coarse bin in turn, each
+# plan stopped before the next starts. One sample of the wide carrier each period comes with the
+# nodes' rounds and waits 14 cycles for them on the bus.
+START_WIDE_PERIODS = 3
+START_WIDE_FIRST = 64
+
+
+START_WIDE_STOP = 1000
+
+
+def stop(case):
+    """Strobe into the armed plan without enabled bins, and read STATUS once level two has stopped
+    and the swap has ended."""
+    case.ops.append(Sample(0, superframe=True, no_credit=True, changed=case.plan.divided ^ case.armed.divided))
+    case.plan = case.armed
+    case.armed = None
+    case.wait(START_WIDE_STOP)
+    case.check(swap=False, running=False)
+
+
+def case_start_wide(taps):
+    case = Case("start_wide", 310, taps)
+    for group in range(GROUPS):
+        nodes = [(group + 1) % GROUPS, (group + 2) % GROUPS]
+        enabled = 0x10 << (8 * group)
+        for node in nodes:
+            enabled |= 0xEF << (8 * node)
+        plan = Plan(sum(1 << node for node in nodes), enabled)
+        case.commit(plan)
+        start_at_rate(case, plan, {node: 0 for node in nodes}, {8 * group + 4: START_WIDE_FIRST},
+                      START_WIDE_PERIODS)
+        if group < GROUPS - 1:
+            stop(case)
+    case.finish()
+    return case
+
+
 CASES = [
     case_start_rate, case_boundary, case_same_plan, case_start_full, case_swap_unstarted,
-    case_swap_unstarted_node, case_latency_nodes, case_start_phase, case_start_unrelated,
+    case_swap_unstarted_node, case_latency_nodes, case_start_phase, case_start_unrelated, case_start_wide,
 ]
 
 

@@ -321,6 +321,9 @@ class SignalModel:
                 known = operation.known
                 value = status.word(known.get("swap", False), known.get("running", False))
                 checks.append((index, value))
+                # a read that finds the swap over lets the next strobe act
+                if known.get("swap") is False:
+                    window_open = False
             elif isinstance(operation, vectors.CoreReset):
                 sections.append(self.evaluate(epochs, complete=False))
                 epochs = [Epoch(EMPTY_PLAN)]

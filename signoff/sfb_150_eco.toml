@@ -25,12 +25,13 @@ top = "sfb_tb"
 files = ["tb/sfb_tb_pkg.sv", "tb/sfb_tb.sv"]
 plusargs = ["+test=banks_rotate +case=banks/rotate", "+test=banks_alone +case=banks/alone"]
 
-# The testbench on nine cases of the node scheduler. Four hold a node's samples back until the
+# The testbench on ten cases of the node scheduler. Four hold a node's samples back until the
 # round that reads them could be claimed (a start at the carriers' own rate and one at full bus
 # rate, superframe boundaries, a swap to the same plan), two swap away from a plan whose level two
 # waits for an unfed source, and three start several nodes at the carriers' rate: two nodes whose
-# rounds never meet, run as a latency test against 52 cycles, seven nodes on one phase, and three
-# nodes with two wide carriers on phases of their own.
+# rounds never meet, run as a latency test against 52 cycles, seven nodes on one phase, three
+# nodes with two wide carriers on phases of their own, and two nodes with a wide carrier that
+# starts last, on each coarse bin in turn.
 [[extra_bench]]
 top = "sfb_tb"
 files = ["tb/sfb_tb_pkg.sv", "tb/sfb_tb.sv"]
@@ -44,6 +45,7 @@ plusargs = [
     "+test=latency +case=sched/latency_nodes",
     "+test=sched_start_phase +case=sched/start_phase",
     "+test=sched_start_unrelated +case=sched/start_unrelated",
+    "+test=sched_start_wide +case=sched/start_wide",
 ]
 
 # The status bench: STATUS bit 9 and the revision in bits 31:28, revision 0 here.
