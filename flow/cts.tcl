@@ -819,6 +819,18 @@ proc set_best {buffer wrapper lead aim} {
     return 1
 }
 
+# Hangs a driver below a new buffer of the largest leaf size on its net, back beside its SRAM.
+proc deepen {buffer unit input net place wrapper} {
+    global cts sram_paths steps deepened moved
+    set lower [tree_buffer "[$unit getName]_extra_0" [lindex $cts(leaf_masters) end] {*}[lrange $place 1 2] $net]
+    attach $input $lower
+    set_driver_step $unit [dict get $sram_paths $buffer] 0
+    dict set steps $buffer 0
+    dict set deepened $buffer 1
+    dict set moved $buffer down
+    puts [format "SRAM %s: %s hangs down on a buffer of its own on %s" $wrapper [$unit getName] [$net getName]]
+}
+
 # Sets the lead of the given SRAM buffers. Moves are made at the end of a round, one driver at a
 # time, so that each driver hung on a full net gets an added buffer of its own.
 proc settle_leads {buffers} {
@@ -867,14 +879,24 @@ proc settle_leads {buffers} {
             if {$slew > $cts(sram_slew) && $step > 0} {
                 set_driver_step $unit [dict get $sram_paths $buffer] [expr {$step - 1}]
                 dict set steps $buffer [expr {$step - 1}]
-                if {$cts(sram_back_to_best)} {
-                    foreach setting [dict get $tried $buffer] {
-                        lassign $setting gap setting_lead setting_net setting_master setting_step
-                        if {$setting_net eq $net && $setting_master eq $master && $setting_step == $step - 1} {
-                            set_best $buffer $wrapper $setting_lead $aim
-                            break
-                        }
+                set back_lead ""
+                foreach setting [dict get $tried $buffer] {
+                    lassign $setting gap setting_lead setting_net setting_master setting_step
+                    if {$setting_net eq $net && $setting_master eq $master && $setting_step == $step - 1} {
+                        set back_lead $setting_lead
+                        break
                     }
+                }
+                # A driver of the smallest size whose lead at the step back is still long hangs below
+                # a buffer of its own, which delays its SRAM by one stage.
+                if {$cts(sram_deepen_after_slew) && $smallest && $back_lead ne "" \
+                    && $back_lead > $aim + $cts(sram_reach_slack) && ![dict exists $deepened $buffer]} {
+                    deepen $buffer $unit $input $net $place $wrapper
+                    incr changed
+                    continue
+                }
+                if {$cts(sram_back_to_best) && $back_lead ne ""} {
+                    set_best $buffer $wrapper $back_lead $aim
                 }
                 lappend settled $buffer
                 incr changed
@@ -903,13 +925,7 @@ proc settle_leads {buffers} {
                 incr changed
                 continue
             } elseif {$lead > $aim + $cts(sram_reach_slack) && $smallest && ![dict exists $deepened $buffer]} {
-                set lower [tree_buffer "[$unit getName]_extra_0" [lindex $cts(leaf_masters) end] {*}[lrange $place 1 2] $net]
-                attach $input $lower
-                set_driver_step $unit [dict get $sram_paths $buffer] 0
-                dict set steps $buffer 0
-                dict set deepened $buffer 1
-                dict set moved $buffer down
-                puts [format "SRAM %s: %s hangs down on a buffer of its own on %s" $wrapper [$unit getName] [$net getName]]
+                deepen $buffer $unit $input $net $place $wrapper
                 incr changed
                 continue
             } elseif {$lead > $aim + $cts(sram_reach_slack) && $smallest && [dict get $moved $buffer] ne "up"} {

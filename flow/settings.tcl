@@ -168,6 +168,7 @@ set cts(sram_buffer_least) sg13g2_buf_8  ;# release 1.0's SRAM buffer, the small
 # A driver stepped back from a step whose pins were too slow may also go back to the best setting
 # tried on another net or size (1), or stay at the step back (0).
 set cts(sram_back_to_best) 0
+set cts(sram_deepen_after_slew) 0        ;# a smallest driver still long at that step back hangs below a buffer of its own
 set cts(leaf_buffers) {sg13g2_buf_8 sg13g2_buf_16}   ;# reset tree, from the pins up, the last for all above
 set cts(fanout) 8                        ;# the library's fanout limit binds clock nets too
 set cts(fill) 0.8                        ;# share of the fanout limit that a cluster of the reset tree is planned to use

@@ -52,6 +52,11 @@ set cts(sram_route_offset) {
 }
 set cts(sram_slew) 0.049
 
+# Tap bank 1's driver reached 0.238 ns with a buf_16 on its H-tree net, went up a level to 0.369
+# ns with a buf_1, and stepped out until its pins were too slow, still at 0.364 ns, 0.06 ns over
+# the window. A smallest driver still long at its step back hangs below a buffer of its own.
+set cts(sram_deepen_after_slew) 1
+
 # CLOCK TRIM
 set clock_trim(ends) 100
 set clock_trim(trials) 60
