@@ -222,7 +222,8 @@ def find_buffers(layout, pins, directions):
             continue
         drivers = [inst for inst, term in layout.nets[nets[0]]["members"] if inst != "PIN"
                    and directions.get((layout.components.get(inst, ("", None))[0], term)) == "OUTPUT"]
-        if len(drivers) != 1 or not layout.components[drivers[0]][0].startswith("sg13g2_buf_"):
+        # A hold repair may have swapped a port buffer for a delay cell, which moves the same way.
+        if len(drivers) != 1 or not layout.components[drivers[0]][0].startswith(("sg13g2_buf_", "sg13g2_dlygate")):
             faults.append(f"port {port} is not driven by exactly one port buffer")
             continue
         pin["buffer"] = drivers[0]
