@@ -54,6 +54,11 @@ set clock_trim(branches) 1
 # a smaller buffer above its write and capture registers raised it by 0.002 to 0.004 ns each.
 set clock_trim(wrapper_cells) 1
 
+# The routes drawn again after the trim took tap bank 3's pins, under its own buffer shrunk to
+# buf_8, to 0.0499 ns with the trim's bound at 0.049 ns and to 0.0501 ns with it at 0.048 ns, over
+# release 1.0's slowest transition of 0.0493 ns. The trim keeps 0.003 ns for what routing adds.
+set clock_trim(sram_slew) 0.046
+
 # TIMING REPAIR
 # Sign-off read the output stage's shift paths into the delay line 0.035 ns worse at hold than the
 # flow's extraction, against 0.015 ns in the base, since their capture clock runs 300 um of leaf
