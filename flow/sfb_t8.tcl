@@ -64,3 +64,8 @@ set clock_trim(sram_slew) 0.046
 # flow's extraction, against 0.015 ns in the base, since their capture clock runs 300 um of leaf
 # wire to the delay line's gate. The last hold repair pads the ends below 0.09 ns.
 set repair(routed_hold_margin) 0.09
+
+# ROUTING
+# Detailed routing cured an antenna violation on the H-tree net clk_h4_7_net with a diode, its
+# ninth load against the fanout limit of eight, so the level cures them by bridges alone.
+set routing(antenna_bridges) 1
