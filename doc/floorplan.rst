@@ -322,7 +322,9 @@ level is 0.1 to 0.25 ns at slow, more than the 256x32 window, and the driver can
 change level. Where even the largest driver falls more than 0.015 ns short of the aim, it hangs on
 the net above. Where the smallest driver at its last step still leads more than 0.015 ns past the
 aim, it gets a buffer between it and its net, which starts at ``sg13g2_buf_16`` and shrinks, and
-then hangs on the nearest net below that has room. Each round is legalized and timed at slow, and
+then hangs on the nearest net below that has room. A level may also give that buffer to a
+smallest driver whose lead is still long at the step back from a step whose pins were too slow
+(``cts(sram_deepen_after_slew)``). Each round is legalized and timed at slow, and
 each SRAM keeps the setting nearest its aim whose clock-pin transition is within 0.053 ns. Where
 no setting brings a lead into its window, the trim moves under its wrapper that pushed the lead
 out are undone, latest first, and printed. The tree cells are then legalized and held in place.
@@ -349,6 +351,13 @@ four rounds. No cell is added or removed, and an SRAM's own buffer never goes be
 ``sg13g2_buf_8``, its size in release 1.0. Note that the 0.053 ns that the tree stage allows at an
 SRAM pin is looser than the check's 0.0493 ns, so the trim and the check, not the tree stage, hold
 the pins to release 1.0.
+
+The base level reads ``flow/sfb.tcl`` after the settings, which lets its trim try the wrapper's
+cells. On the start rule of run 34 tap bank 5's lead came out of routing at 0.245 ns with an
+``sg13g2_buf_1`` driver, and at 0.300 ns with the ``sg13g2_buf_2`` that the trim chose. Three
+smaller buffers above its capture registers brought it into the window. The routed block reads 2.064
+ns of insertion and 0.565 ns of skew over every sink at slow, with leads of 0.324 to 0.338 ns
+(512x32) and 0.260 to 0.286 ns (256x32) and 849 tree cells.
 
 The project's clock check (``make check-clock-tree``) reads the arrival of the rising edge at
 every register, clock gate and SRAM clock pin of both clocks at both corners. On the final block
@@ -650,8 +659,15 @@ close it (run 33):
   delay line's gate. The last hold repair pads the ends below 0.09 ns
   (``repair(routed_hold_margin)``), which placed 54 delay cells.
 
-The routed block reads 2.355 ns of insertion and 0.563 ns of skew over every sink at slow, with
-leads of 0.305 to 0.336 ns (512x32) and 0.260 to 0.285 ns (256x32) and 878 tree cells.
+The routed block of run 33 read 2.355 ns of insertion and 0.563 ns of skew over every sink at
+slow, with leads of 0.305 to 0.336 ns (512x32) and 0.260 to 0.285 ns (256x32) and 878 tree cells.
+
+On the start rule of run 34 the trim twice shrank tap bank 3's own buffer to ``sg13g2_buf_8``
+within its bound on the SRAM pins, and the routes drawn again took those pins to 0.0499 and
+0.0501 ns, over release 1.0's 0.0493 ns. The derivative's trim therefore keeps the SRAM pins within
+0.046 ns (``clock_trim(sram_slew)``). The routed block reads 2.343 ns of insertion and 0.548 ns of
+skew over every sink at slow, with leads of 0.321 to 0.344 ns (512x32) and 0.256 to 0.292 ns
+(256x32) and 888 tree cells.
 
 Settings of one level alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -702,9 +718,19 @@ clock trim's 512x32 ceiling of 0.345 ns. These stay one level's alone:
      - 1
      - tap bank 6's driver stepped back to a lead above the window (run 32)
    * - ``clock_trim(branches)``, ``(wrapper_cells)``
-     - 0, 0
+     - 0, 1
      - 1, 1
-     - the early north-west branch and tap bank 6's lead on the new scheduler (run 33)
+     - the early north-west branch and tap bank 6's lead on the new scheduler (run 33); the base
+       takes the wrapper's cells for tap bank 5's lead (run 34)
+   * - ``clock_trim(sram_slew)``
+     - 0.049 ns
+     - 0.046 ns
+     - routing after the trim took the derivative's tap bank 3 pins 0.002 ns over the trim's bound
+       (run 34)
+   * - ``routing(antenna_bridges)``
+     - 0
+     - 1
+     - a diode on ``clk_h4_7_net`` was its ninth load against the fanout limit of eight (run 34)
    * - ``repair(routed_hold_margin)``
      - 0.07 ns
      - 0.09 ns
@@ -977,9 +1003,16 @@ On the scheduler of run 32, with the final adder's placement region, the routed 
 1's lead at 0.311 ns, over the window, with its SRAM's pins at 0.047 ns, too near the trim's bound of
 0.049 ns for a smaller buffer there. The level's trim therefore also tries the buffers above a
 wrapper's registers where a lead is outside its window (``clock_trim(wrapper_cells)``), which
-took the lead to 0.294 ns (run 33). That block reads 2.133 ns of insertion, 0.500 ns of skew over
-every sink and leads of 0.263 to 0.298 ns at slow, with 915 tree cells, and passes all 61 items
-of the clock check.
+took the lead to 0.294 ns (run 33). That block read 2.133 ns of insertion, 0.500 ns of skew over
+every sink and leads of 0.263 to 0.298 ns at slow, with 915 tree cells.
+
+On the start rule of run 34, tap bank 1's driver reached 0.238 ns at ``sg13g2_buf_16`` on its
+H-tree net, went up a level to 0.369 ns at ``sg13g2_buf_1``, and stepped out until its pins were
+too slow, still 0.06 ns over the window, and the trim could bring it no lower than 0.345 ns. The
+level therefore hangs such a driver below a buffer of its own (``cts(sram_deepen_after_slew)``),
+which tap bank 1 and input bank 4 took. The routed block reads 2.086 ns of insertion, 0.434 ns of
+skew over every sink and leads of 0.256 to 0.291 ns at slow, with 923 tree cells, and passes all
+61 items of the clock check.
 
 Routing
 ~~~~~~~
@@ -1043,10 +1076,10 @@ Makefile and ``flow/sfb_150.tcl``.
      - 0
      - 1
      - a diode overloaded an H-tree net
-   * - ``clock_trim(wrapper_cells)``
+   * - ``cts(sram_deepen_after_slew)``
      - 0
      - 1
-     - tap bank 1's lead at 0.311 ns after the trim (run 32)
+     - tap bank 1's driver stepped back at 0.364 ns, over the window (run 34)
    * - ``KEEP_NETS_*`` (Makefile)
      - five nets
      - none
