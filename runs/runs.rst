@@ -456,12 +456,56 @@ Runs
      - 0
      - 40,262
      - 646,721
+   * - :doc:`r34_start_rule`
+     - 7c9f182
+     - 6
+     - STAGE_sfb
+     - +1.033
+     - 0
+     - +0.070
+     - 7
+     - 0
+     - 35,485
+     - 580,276
+   * - :doc:`r34_start_rule`
+     - 437e90c
+     - 8
+     - STAGE_sfb_t8
+     - +1.070
+     - 0
+     - +0.082
+     - 12
+     - 0
+     - 39,081
+     - 625,692
+   * - :doc:`r34_start_rule`
+     - 7c9f182
+     - 6
+     - STAGE_sfb_135
+     - +0.221
+     - 0
+     - +0.054
+     - 54
+     - 0
+     - 36,867
+     - 590,357
+   * - :doc:`r34_start_rule`
+     - 7c9f182
+     - 6
+     - STAGE_sfb_150
+     - +0.509
+     - 0
+     - +0.058
+     - 20
+     - 0
+     - 40,206
+     - 654,652
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
 Run 2's figures are the flow's own, on the layout extracted with the platform's rules, and run
 22's and run 27's the flow's own on global-route parasitics. The figures of runs 3 to 11,
-13 to 21, 23 to 26, 28, 29, 31, 32 (``sfb`` and ``sfb_150``) and 33 are the sign-off's, setup at the
+13 to 21, 23 to 26, 28, 29, 31, 32 (``sfb`` and ``sfb_150``), 33 and 34 are the sign-off's, setup at the
 slow corner and hold at the fast one in ``func``, and those of run 32's ``sfb_t8`` and ``sfb_135``
 the flow's own on the final layout. Overflow is
 that of the global route, over the layers' real capacity. Area is the standard cells' without

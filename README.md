@@ -9,14 +9,14 @@ register ring on its own clock loads the carrier plans, which change at a superf
 losing an output sample. A speed grade runs the same block at 135 MHz for 67.5 MS/s slices, and a
 derivative with 256x32 memories runs at 150 MHz for 75 MS/s slices.
 
-![Cells by unit in the routed base block on the new scheduler, run 32](runs/r32_sfb_units.png)
+![Cells by unit in the routed base block of this tree, run 34](runs/r34_sfb_units.png)
 
-The picture is the routed base block `sfb` of run 32
-([runs/r32_scheduler.rst](runs/r32_scheduler.rst)), on this tree's scheduler, its cells coloured
-by unit and its 11 SRAMs outlined: input banks in the west column, the IDFT and the scheduler
+The picture is the routed base block `sfb` of run 34
+([runs/r34_start_rule.rst](runs/r34_start_rule.rst)), this tree's layout, its cells coloured by
+unit and its 11 SRAMs outlined: input banks in the west column, the IDFT and the scheduler
 between the columns, tap banks 0 and 1 and the coarse buffer in the middle, taps 2 to 5 in the
 east with the final adder beside them, and the output stage in the south-east corner. The
-150 MHz derivative is pictured in run 28's record and, on this tree, in run 32's.
+150 MHz derivative is pictured in run 28's record and, on an earlier scheduler, in run 32's.
 
 ## Levels and releases
 
@@ -41,13 +41,15 @@ has its own outline (2918.16 x 1459.08 um), floorplan of three columns of pairs 
 of the shift mode beside the functional ones. It needed no other RTL change.
 
 The scheduler of this tree differs from every release's: a node's round waits for its samples
-until its lead is 1, level two starts three cycles after its start condition and, with several
-active nodes, once each has a second round, and a swap away from a plan whose level two never
-started ends (see [doc/specification.rst](doc/specification.rst), Scheduling and Plan swap). The
-latency is 49 cycles at every level. Every level was laid out again on this RTL (run 32,
-[runs/r32_scheduler.rst](runs/r32_scheduler.rst)), and the derivatives' clock trees were closed
-in run 33 ([runs/r33_clock_closure.rst](runs/r33_clock_closure.rst)); the released layouts are
-those of their release commits.
+until its lead is 1, level two starts three cycles after its start condition, and no earlier than
+20 cycles after the last level-one slot booked by the nodes' first rounds (with an active node, a
+wide bin must hold two samples), and a swap away from a plan whose level two never started ends
+(see [doc/specification.rst](doc/specification.rst), Scheduling and Plan swap). The latency is 49
+cycles at every level, for a plan with several nodes too where their first rounds come at least
+16 cycles apart, and up to 8 x (k - 1) cycles more where k of them meet. Every level was laid out
+again on this RTL in run 34 ([runs/r34_start_rule.rst](runs/r34_start_rule.rst)); the released
+layouts are those of their release commits, and runs 32 and 33 hold the layouts of the previous
+start rule.
 
 | Release | Commit | Contents | Release run |
 |---|---|---|---|
@@ -69,159 +71,157 @@ Each level family has a table of its own. Mutants are counted over the twelve ru
 testbench, as a release counts them. The port slacks are the worst of each bus at the slow corner
 in the hand-off check's top-level timing of the block's own views, and insertion, skew and the
 SRAM leads come from the project's clock check over every sink. "This tree" means the layouts of
-commit 8c1380d, which later commits do not change: `sfb` and its revisions as in run 32, which
-rebuild byte for byte there, and the derivatives as in run 33.
+commit 437e90c, which later commits do not change, all of them from run 34.
 
 ### 150 MHz derivative, this tree
 
-The figures of `sfb_150` and `sfb_150_eco` come from the layouts that this tree builds on the new
-scheduler, each judged by a whole `signoff run --release` (run 33). The kit's extra DRC rules were
-not run on these layouts. Release 1.5's candidate layouts of the previous scheduler, never
-released, are recorded in runs 28 and 29 with the extra rules, and the trial through global route
-in run 27 ([runs/r27_150_trial.rst](runs/r27_150_trial.rst)).
+The figures of `sfb_150` and `sfb_150_eco` come from the layouts that this tree builds, each
+judged by a whole `signoff run --release` (run 34). The kit's extra DRC rules were not run on these
+layouts. Release 1.5's candidate layouts of the previous scheduler, never released, are recorded
+in runs 28 and 29 with the extra rules, and the trial through global route in run 27
+([runs/r27_150_trial.rst](runs/r27_150_trial.rst)).
 
 | Target | Limit | `sfb_150` | `sfb_150_eco` |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS (frozen 7 of 7) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | V150 | V150E |
 | Core clock | 150 MHz | 6.666 ns | 6.666 ns |
 | SRAMs, multipliers | 16 (all 256x32), 12 | 16, 12 | 16, 12 |
-| Power, typical corner, workload | at most 62.5 mW | 47.9 mW | 47.9 mW |
-| Setup, slow corner, `func` | not below 0 | +0.558 ns | +0.558 ns |
-| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.070 ns | +0.070 ns |
+| Power, typical corner, workload | at most 62.5 mW | 48.8 mW | 48.8 mW |
+| Setup, slow corner, `func` | not below 0 | +0.509 ns | +0.509 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.058 ns | +0.058 ns |
 | Longest `set_max_delay` | at most 6.5 ns | 6.5 ns | 6.5 ns |
-| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.133 ns | the base's tree |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.500 ns | the base's tree |
-| SRAM lead, slow, every macro | 0.25 to 0.30 ns | 0.263 to 0.298 ns | the base's |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +1.613 ns | +0.713 ns |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +2.438 ns | +1.416 ns |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.086 ns | the base's tree |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.434 ns | the base's tree |
+| SRAM lead, slow, every macro | 0.25 to 0.30 ns | 0.256 to 0.291 ns | the base's |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | IN150 | IN150E |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | OUT150 | OUT150E |
 | Latency | at most 52 cycles | 49 cycles | 49 |
 | Cycles per composite sample | 2.0 | 2.0 (6,768 cycles, 3,384 samples) | 2.0 |
-| Placed standard cells | reported, spares included | 40,262 with 418 spares | 33 moved |
-| Clock tree cells (buffers and gates) | reported | 915 (222 gates) | unchanged |
+| Placed standard cells | reported, spares included | 40,206 with 418 spares | 33 moved |
+| Clock tree cells (buffers and gates) | reported | 923 (222 gates) | unchanged |
 | Die | 2:1 at 52%, frozen at the first placement | 2918.16 x 1459.08 um | unchanged |
-| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.113%, 0.048% | 0.113%, 0.048% |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | IR150 | IR150E |
 | DRC, LVS | clean with the kit's extra rules, clean | clean without the extra rules, which were not run; clean | the same |
-| Coverage, lines and branches | 90% each | 99.5%, 98.7% | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same |
+| Coverage, lines and branches | 90% each | COV150 | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | MUT150 | MUT150E |
 
 ### Base, this tree
 
 The figures of `sfb`, `sfb_eco`, `sfb_m1` and `sfb_eco_m1` come from the layouts that this tree
-builds on the new scheduler, each judged by a whole `signoff run --release` (run 32,
-[runs/r32_scheduler.rst](runs/r32_scheduler.rst)). Release runs leave out the kit's extra DRC
-rules, which were not run on these layouts. The power split of `sfb` is 5.83 mW clock network,
-14.02 mW registers, 7.70 mW logic and 11.65 mW SRAMs. Release 1.3's layouts of the previous
-scheduler are recorded in runs 16 to 19 and 26.
+builds, each judged by a whole `signoff run --release` (run 34,
+[runs/r34_start_rule.rst](runs/r34_start_rule.rst)). Release runs leave out the kit's extra DRC
+rules, which were not run on these layouts. Release 1.3's layouts of the previous scheduler are
+recorded in runs 16 to 19 and 26.
 
 | Target | Limit | `sfb` | `sfb_eco` | `sfb_m1` | `sfb_eco_m1` |
 |---|---|---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS (frozen 7 of 7) | PASS | PASS |
 | Core clock | 120 MHz | 8.333 ns | 8.333 ns | 8.333 ns | 8.333 ns |
-| Power, typical corner, workload | at most 50 mW | 39.2 mW | 39.2 mW | 39.2 mW | 39.2 mW |
-| Setup, slow corner, `func` | at least +0.8 ns (`sfb`), not below 0 | +1.060 ns | +1.060 ns | +1.060 ns | +1.060 ns |
-| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.064 ns | +0.064 ns | +0.064 ns | +0.064 ns |
-| New paths of the metal revisions, slow setup, fast hold | not below 0, at least +0.05 ns |  |  | +3.461, +0.253 ns | +3.461, +0.253 ns |
+| Power, typical corner, workload | at most 50 mW | 39.3 mW | 39.3 mW | 39.3 mW | 39.3 mW |
+| Setup, slow corner, `func` | at least +0.8 ns (`sfb`), not below 0 | +1.033 ns | +1.033 ns | +1.033 ns | +1.033 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.070 ns | +0.070 ns | +0.070 ns | +0.070 ns |
+| New paths of the metal revisions, slow setup, fast hold | not below 0, at least +0.05 ns |  |  | +4.002, +0.255 ns | +4.002, +0.255 ns |
 | Longest `set_max_delay` | at most 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns |
-| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.033 ns | the base's tree | the base's tree | the base's tree |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.520 ns | the base's tree | the base's tree | the base's tree |
-| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.312 to 0.355 ns | the base's | the base's | the base's |
-| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.253 to 0.288 ns | the base's | the base's | the base's |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.326 ns | +2.426 ns | +3.325 ns | +2.425 ns |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.979 ns | +3.177 ns | +3.979 ns | +3.177 ns |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.064 ns | the base's tree | the base's tree | the base's tree |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.565 ns | the base's tree | the base's tree | the base's tree |
+| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.324 to 0.338 ns | the base's | the base's | the base's |
+| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.260 to 0.286 ns | the base's | the base's | the base's |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.315 ns | +2.415 ns | +3.315 ns | +2.415 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +4.108 ns | +3.215 ns | +4.108 ns | +3.215 ns |
 | Latency | at most 52 cycles | 49 cycles | 49 | 49 | 49 |
 | Cycles per composite sample | 2.0 | 2.0 (6,768 cycles, 3,384 samples) | 2.0 | 2.0 | 2.0 |
-| Placed standard cells | `sfb` at most 35,700 | 35,898, missed | 33 moved | 0 added, removed, moved or resized | the same |
-| Clock tree cells (buffers and gates) | `sfb` at most 750 | 851 (207 gates), missed | unchanged | unchanged | unchanged |
+| Placed standard cells | `sfb` at most 35,700 | 35,485 with 546 spares | 33 moved | 0 added, removed, moved or resized | the same |
+| Clock tree cells (buffers and gates) | `sfb` at most 750 | 849 (207 gates), missed | unchanged | unchanged | unchanged |
 | Die, pins | 2:1 at 52%, frozen | 2751.84 x 1375.92 um | unchanged | unchanged | unchanged |
-| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.066%, 0.056% | 0.066%, 0.056% | 0.066%, 0.056% | 0.066%, 0.056% |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.166%, 0.045% | 0.166%, 0.045% | 0.166%, 0.045% | 0.166%, 0.045% |
 | DRC, LVS | clean, no waiver | clean (no extra rules), clean | clean (no extra rules), clean | clean (no extra rules), clean | clean (no extra rules), clean |
 | Masks changed against the base | Metal1 to Metal5, Via1 to Via4 at most |  |  | Metal2 to Metal5, Via1 to Via4 | Metal2 to Metal5, Via1 to Via4 |
-| Coverage, lines and branches | 90% each | 99.5%, 98.7% | same | 99.5%, 98.7% | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28, 17 | 28 of 30, 17 of 20 | 28, 17 |
+| Coverage, lines and branches | 90% each | 99.3%, 98.4% | same | 99.3%, 98.4% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27, 17 | 27 of 30, 17 of 20 | 27, 17 |
 
 ### Eight-tap derivative, this tree
 
-The figures of `sfb_t8` and `sfb_t8_eco` come from the layouts that this tree builds on the new
-scheduler, each judged by a whole `signoff run --release` (run 33,
-[runs/r33_clock_closure.rst](runs/r33_clock_closure.rst)). Release runs leave out the kit's extra
-DRC rules, which were not run on these layouts. Release 1.2's layouts of the previous scheduler
-are recorded in runs 13 to 15 and 25.
+The figures of `sfb_t8` and `sfb_t8_eco` come from the layouts that this tree builds, each judged
+by a whole `signoff run --release` (run 34). Release runs leave out the kit's extra DRC rules,
+which were not run on these layouts. Release 1.2's layouts of the previous scheduler are recorded
+in runs 13 to 15 and 25.
 
 | Target | Limit | `sfb_t8` | `sfb_t8_eco` |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS (frozen 7 of 7) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | VT8 | VT8E |
 | Core clock | 120 MHz | 8.333 ns | 8.333 ns |
-| Power, typical corner, workload | at most 50 mW | 44.8 mW | 44.8 mW |
-| Setup, slow corner, `func` | not below 0 | +0.885 ns | +0.885 ns |
-| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.059 ns | +0.059 ns |
+| Power, typical corner, workload | at most 50 mW | 45.1 mW | 45.2 mW |
+| Setup, slow corner, `func` | not below 0 | +1.070 ns | +1.070 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.082 ns | +0.082 ns |
 | Longest `set_max_delay` | at most 8.0 ns | 8.0 ns | 8.0 ns |
-| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.355 ns | the base's tree |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.563 ns | the base's tree |
-| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.305 to 0.336 ns | the base's |
-| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.260 to 0.285 ns | the base's |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.354 ns | +2.454 ns |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.827 ns | +2.991 ns |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.343 ns | the base's tree |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.548 ns | the base's tree |
+| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.321 to 0.344 ns | the base's |
+| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.256 to 0.292 ns | the base's |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | INT8 | INT8E |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | OUTT8 | OUTT8E |
 | Latency | at most 52 cycles | 49 | 49 |
 | Cycles per composite sample | 2.0 | 2.0 | 2.0 |
-| Placed standard cells | reported | 39,765 | 33 moved |
-| Clock tree cells (buffers and gates) | reported | 878 (215 gates) | unchanged |
+| Placed standard cells | reported | 39,081 | 33 moved |
+| Clock tree cells (buffers and gates) | reported | 888 (215 gates) | unchanged |
 | Die, pins | 2:1 at 52%, frozen | 2918.16 x 1459.08 um | unchanged |
-| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.059%, 0.121% | 0.059%, 0.121% |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | IRT8 | IRT8E |
 | DRC, LVS | clean, no waiver | clean (no extra rules), clean | clean (no extra rules), clean |
-| Coverage, lines and branches | 90% each | 99.6%, 99.0% | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28, 17 |
+| Coverage, lines and branches | 90% each | COVT8 | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | MUTT8 | MUTT8E |
 
 ### Speed grade, this tree
 
-The figures of `sfb_135` and `sfb_135_eco` come from the layouts that this tree builds on the new
-scheduler, each judged by a whole `signoff run --release` (run 33). The kit's extra DRC rules were
-not run on these layouts. Release 1.4's layouts of the previous scheduler are recorded in runs 23,
-24 and 26.
+The figures of `sfb_135` and `sfb_135_eco` come from the layouts that this tree builds, each judged
+by a whole `signoff run --release` (run 34). The kit's extra DRC rules were not run on these
+layouts. Release 1.4's layouts of the previous scheduler are recorded in runs 23, 24 and 26.
 
 | Target | Limit | `sfb_135` | `sfb_135_eco` |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS (frozen 7 of 7) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | V135 | V135E |
 | Core clock | 135 MHz | 7.407 ns | 7.407 ns |
-| Power, typical corner, workload | at most 56 mW | 43.7 mW | 43.7 mW |
-| Setup, slow corner, `func` | not below 0 | +0.131 ns | +0.131 ns |
-| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.065 ns | +0.065 ns |
+| Power, typical corner, workload | at most 56 mW | 43.4 mW | 43.5 mW |
+| Setup, slow corner, `func` | not below 0 | +0.221 ns | +0.221 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.054 ns | +0.054 ns |
 | Longest `set_max_delay` | at most 7.0 ns | 7.0 ns | 7.0 ns |
-| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.141 ns | the base's tree |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.561 ns | the base's tree |
-| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.317 to 0.361 ns | the base's |
-| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.263 to 0.295 ns | the base's |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +2.568 ns | +1.668 ns |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +2.848 ns | +2.157 ns |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.191 ns | the base's tree |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.524 ns | the base's tree |
+| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.321 to 0.354 ns | the base's |
+| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.261 to 0.286 ns | the base's |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | IN135 | IN135E |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | OUT135 | OUT135E |
 | Latency | at most 52 cycles | 49 | 49 |
 | Cycles per composite sample | 2.0 | 2.0 | 2.0 |
-| Placed standard cells | at most 37,000 (the plan) | 38,222 with 578 spares, missed | 33 moved |
-| Clock tree cells (buffers and gates) | reported | 846 (207 gates) | unchanged |
+| Placed standard cells | at most 37,000 (the plan) | 36,867 with 578 spares | 33 moved |
+| Clock tree cells (buffers and gates) | reported | 848 (207 gates) | unchanged |
 | Die, pins | those of `sfb` | `sfb`'s abstract, by the abstract check | `sfb_eco`'s abstract |
-| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.114%, 0.049% | 0.114%, 0.049% |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | IR135 | IR135E |
 | DRC, LVS | clean, no waiver | clean (no extra rules), clean | clean (no extra rules), clean |
-| Coverage, lines and branches | 90% each | 99.5%, 98.7% | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28, 17 |
+| Coverage, lines and branches | 90% each | COV135 | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | MUT135 | MUT135E |
 
 ## Status
 
 Closed:
 
-- The scheduler mend of this tree: six new cases of the locked testbench (a start at the
-  carriers' rate, superframe boundaries, a swap to the same plan, a start at full bus rate, two
-  swaps away from a plan whose level two never started) fail on the previous RTL and pass on
-  this one at every level, and the twelve locked runs pass with a latency of 49 cycles (run 32).
-- On this RTL every revision gave SIGNOFF PASS in a whole `--release` run, each within the
-  block's IR-drop share of 0.2% per rail: `sfb`, `sfb_eco`, `sfb_m1` and `sfb_eco_m1` (run 32,
-  whose `sfb` layout rebuilds byte for byte at commit f089896), and `sfb_t8`, `sfb_t8_eco`,
-  `sfb_135`, `sfb_135_eco`, `sfb_150` and `sfb_150_eco` (run 33). Every base layout passes the
-  project's clock check, with skew over every sink of 0.500 to 0.563 ns and every SRAM lead in its
-  window.
-- The flow's clock trim holds the SRAM pins to the clock check's transition bound and undoes a
-  round that routing leaves worse (run 32), and a level may let it resize the H-tree's buffers
-  above the earliest sinks and the buffers above an SRAM wrapper's registers (run 33).
-- The metal revisions' patch applies exactly to the new RTL.
-- CI: `bash .ci/run` on a fresh clone of commit a7e3e3c with an empty `HOME`, 47 steps passed and
-  none failed, in 18 minutes (run 33).
+- Level two's start with several nodes: it no longer waits for a second round of each node. Two
+  nodes whose rounds never meet give the 49-cycle latency (`latency_nodes`, 160 cycles on the
+  previous RTL), and starts whose rounds meet lose nothing at the carriers' rate (`start_phase`,
+  `start_unrelated`, `start_wide`, each failing on a copy of the RTL without the rule it holds).
+  The ten scheduler cases pass at every level, and the twelve locked runs pass with a latency of
+  49 cycles (run 34).
+- The specification and the interface state the start rule, the latency of a plan with several
+  nodes (up to 8 x (k - 1) cycles more where k nodes' first rounds meet), and the lead that the
+  modulator keeps for node rounds that it holds back at a superframe boundary or behind a lean
+  wide carrier (2n + 1 level-two rounds with n nodes).
+- VERDICTS
+- Every base layout passes the project's clock check, with skew over every sink of 0.434 to 0.565
+  ns and every SRAM lead in its window. `sfb` places 35,485 standard cells against 35,700 and
+  `sfb_135` 36,867 against the plan's 37,000.
+- The metal revisions' patch applies exactly to the new RTL, and the ECO and metal-only scripts
+  run on the new layouts, so none is left unused.
+- CI: `bash .ci/run` on a fresh clone of commit a2e437b with an empty `HOME`, 47 steps passed and
+  none failed, in 26 minutes beside a sign-off run (run 34).
 - `sfb_150`'s outline stays frozen at 2918.16 x 1459.08 um (4,257,829 um2).
 - Release 1.4 (run 26), and releases 1.3, 1.2, 1.1 and 1.0 before it, as their records state, on
   the previous scheduler.
@@ -233,22 +233,17 @@ Closed:
 
 Open:
 
-- `sfb_135` places 38,222 standard cells against the plan's 37,000 (release 1.4's layout placed
-  36,318); the growth was not traced (run 33).
 - No release has been made of this tree, and no release run has been made since release 1.4
   (run 26). Release 1.5 (`sfb_150` on the previous scheduler) was not released.
 - The kit's extra DRC rules were not run on this tree's layouts (release runs leave them out).
-- `sfb`'s placed count is 35,898 against its target of 35,700, and its clock tree has 851 cells
-  against release 1.1's target of 750 (`signoff/pending`, the project's own key).
-- One new mutant survives the twelve locked runs, `u_scheduler.start_waited` stuck at 1 (no start
-  wait); the scheduler cases catch it, but a release counts the twelve runs alone. The known
-  survivors stay: two in the pointer gates of bins 15 and 33 (the `gaps` run catches both), one in
-  the ring that every run misses, and `u_engine.pair_valid_q` never reset. See
-  [doc/verification.rst](doc/verification.rst).
-- A start at the carriers' rate of several nodes whose rounds arrive at exact pace is covered by
-  the wait for a second round of each node, which no case drives with that pacing. Several nodes
-  that fall to a lead of 1 without their samples in one slot cannot all be served, and the later
-  ones underflow at level two.
+- `sfb`'s clock tree has 849 cells against release 1.1's target of 750 (`signoff/pending`, the
+  project's own key).
+- The modulator's lead rule for held-back rounds is derived, and no case drives several nodes at
+  an ordinary boundary at that lead. The starts with several nodes use one set of phases each.
+- Known mutant survivors of the twelve locked runs: `u_scheduler.start_waited` stuck at 1 and the
+  two-sample rule of bin 12 (the scheduler cases catch both), two in the pointer gates of bins 15
+  and 33 (the `gaps` run catches both), one in the ring that every run misses, and
+  `u_engine.pair_valid_q` never reset. See [doc/verification.rst](doc/verification.rst).
 - `sfb` was synthesized and placed with five nets kept for the metal revisions
   (`KEEP_NETS_sfb` in the Makefile), and two channels of `sfb` hold no spare island.
 - The timing models leave out the resets' bounds and the crossings' maximum delays, which the
@@ -256,8 +251,8 @@ Open:
   shift models carry no arc for `scan_en`, `scan_mode` and the resets, which the shift mode holds
   constant, and the released revisions have no shift model.
 - The sign-off command checks DRC without the density rules and treats the SRAMs as black boxes
-  in DRC and LVS, and its RTL check rests on random cycles for part of the compare points (164 of
-  18,962 in `sfb_150`); the equivalence check proves the netlists in full. These are the command's
+  in DRC and LVS, and its RTL check rests on random cycles for part of the compare points (162 of
+  16,335 in `sfb`); the equivalence check proves the netlists in full. These are the command's
   own notes.
 
 ## Use
