@@ -367,8 +367,8 @@ starts in the first free cycle, at least three cycles after that condition first
 level-one node is ready. Level one thus runs as far ahead as its inputs allow before level two
 needs it. Level two stops after the last round of a plan that has no enabled bin.
 
-While level two is stopped, the first round of each node (a round that starts with a lead below 8)
-books a level-one slot: in the cycle of its claim, or 16 cycles after the slot booked before it,
+While level two is stopped, the first round of each node (a round claimed while fewer than eight of
+the node's coarse samples wait for level two) books a level-one slot: in the cycle of its claim, or 16 cycles after the slot booked before it,
 whichever is later. The start condition holds no earlier than 20 cycles after the last booked
 slot. A round of a node whose results level two does not read books nothing. The booking models the
 queue that the nodes' next rounds will meet. Rounds that reach the engine less than 16 cycles apart
