@@ -168,7 +168,65 @@ routing closed with no violation.
 Sign-off
 --------
 
-SIGNOFF
+Each revision's figures were first renewed in ``runs/signoff.csv`` by a record run of its own
+(``--only bench,size,placement,routing,slack,power,constrained,exceptions,goals --record``), and
+each revision was then judged by one whole run with ``SIGNOFF_FLAGS=--release``, one at a time,
+which also runs the project's own checks (floorplan, routing, clock, scan shift, four-state, clock
+gates, hand-off views and timing models). The kit's extra DRC rules are left out of these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Command
+     - Verdict
+   * - ``sfb``
+     - ``make DESIGN=sfb signoff-base SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS, 30 passed
+   * - ``sfb_eco``
+     - ``make DESIGN=sfb eco-signoff SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS, 31 passed (frozen 7 of 7, 33 cells moved)
+   * - ``sfb_m1``
+     - ``make DESIGN=sfb m1-signoff SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS, 31 passed (20 cells reconnected, Metal2 to Metal5 and Via1 to Via4 changed)
+   * - ``sfb_eco_m1``
+     - ``make DESIGN=sfb eco-m1-signoff SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS, 31 passed (the same)
+   * - ``sfb_135``
+     - ``make DESIGN=sfb_135 signoff-base SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS, 30 passed
+   * - ``sfb_135_eco``
+     - ``make DESIGN=sfb_135 eco-signoff SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS, 31 passed (frozen 7 of 7, 33 cells moved)
+   * - ``sfb_150``
+     - ``make DESIGN=sfb_150 signoff-base SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS, 30 passed
+   * - ``sfb_150_eco``
+     - ``make DESIGN=sfb_150 eco-signoff SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS, 31 passed (frozen 7 of 7, 33 cells moved)
+   * - ``sfb_t8``
+     - ``make DESIGN=sfb_t8 signoff-base SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS, 30 passed
+   * - ``sfb_t8_eco``
+     - ``make DESIGN=sfb_t8 eco-signoff SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS, 31 passed (frozen 7 of 7, 33 cells moved)
+
+::
+
+   signoff run signoff/sfb.toml --out build/signoff-sfb --release
+   PASS  mutants      2 of 2 items passed, 754 s
+   PASS  ir           2 of 2 items passed, 1355 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Static IR drop (VDD, VSS): ``sfb`` 0.166% and 0.045%, ``sfb_135`` 0.117% and 0.051%,
+``sfb_150`` 0.103% and 0.054%, ``sfb_t8`` 0.070% and 0.134%, all within the block's share of 0.2% per rail. The release mutant
+count is 27 of 30 and 17 of 20 in control at every level. The survivors over the twelve locked
+runs include ``u_scheduler.start_waited`` stuck at 1 and the two-sample rule of bin 12, which the
+scheduler cases catch.
+
+The project's CI (``bash .ci/run`` on a fresh clone of commit a2e437b, empty ``HOME``) passed 47
+steps and failed none, in 26 minutes beside a sign-off run.
 
 Not checked
 -----------

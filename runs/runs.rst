@@ -459,7 +459,7 @@ Runs
    * - :doc:`r34_start_rule`
      - 7c9f182
      - 6
-     - STAGE_sfb
+     - ``sfb`` and its ECO and metal revisions signed off on the new start rule (``--release``)
      - +1.033
      - 0
      - +0.070
@@ -470,7 +470,7 @@ Runs
    * - :doc:`r34_start_rule`
      - 437e90c
      - 8
-     - STAGE_sfb_t8
+     - ``sfb_t8`` and ``sfb_t8_eco`` signed off on the new start rule (``--release``)
      - +1.070
      - 0
      - +0.082
@@ -481,7 +481,7 @@ Runs
    * - :doc:`r34_start_rule`
      - 7c9f182
      - 6
-     - STAGE_sfb_135
+     - ``sfb_135`` and ``sfb_135_eco`` signed off on the new start rule (``--release``)
      - +0.221
      - 0
      - +0.054
@@ -492,7 +492,7 @@ Runs
    * - :doc:`r34_start_rule`
      - 7c9f182
      - 6
-     - STAGE_sfb_150
+     - ``sfb_150`` and ``sfb_150_eco`` signed off on the new start rule (``--release``)
      - +0.509
      - 0
      - +0.058

@@ -83,7 +83,7 @@ in runs 28 and 29 with the extra rules, and the trial through global route in ru
 
 | Target | Limit | `sfb_150` | `sfb_150_eco` |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | V150 | V150E |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS (frozen 7 of 7) |
 | Core clock | 150 MHz | 6.666 ns | 6.666 ns |
 | SRAMs, multipliers | 16 (all 256x32), 12 | 16, 12 | 16, 12 |
 | Power, typical corner, workload | at most 62.5 mW | 48.8 mW | 48.8 mW |
@@ -93,17 +93,17 @@ in runs 28 and 29 with the extra rules, and the trial through global route in ru
 | Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.086 ns | the base's tree |
 | Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.434 ns | the base's tree |
 | SRAM lead, slow, every macro | 0.25 to 0.30 ns | 0.256 to 0.291 ns | the base's |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | IN150 | IN150E |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | OUT150 | OUT150E |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +1.593 ns | +0.693 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +2.116 ns | +1.193 ns |
 | Latency | at most 52 cycles | 49 cycles | 49 |
 | Cycles per composite sample | 2.0 | 2.0 (6,768 cycles, 3,384 samples) | 2.0 |
 | Placed standard cells | reported, spares included | 40,206 with 418 spares | 33 moved |
 | Clock tree cells (buffers and gates) | reported | 923 (222 gates) | unchanged |
 | Die | 2:1 at 52%, frozen at the first placement | 2918.16 x 1459.08 um | unchanged |
-| Static IR drop | at most 0.2% per rail, the block's share of the 3% | IR150 | IR150E |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.103%, 0.054% | 0.103%, 0.054% |
 | DRC, LVS | clean with the kit's extra rules, clean | clean without the extra rules, which were not run; clean | the same |
-| Coverage, lines and branches | 90% each | COV150 | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | MUT150 | MUT150E |
+| Coverage, lines and branches | 90% each | 99.3%, 98.4% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 
 ### Base, this tree
 
@@ -148,7 +148,7 @@ in runs 13 to 15 and 25.
 
 | Target | Limit | `sfb_t8` | `sfb_t8_eco` |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | VT8 | VT8E |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS (frozen 7 of 7) |
 | Core clock | 120 MHz | 8.333 ns | 8.333 ns |
 | Power, typical corner, workload | at most 50 mW | 45.1 mW | 45.2 mW |
 | Setup, slow corner, `func` | not below 0 | +1.070 ns | +1.070 ns |
@@ -158,17 +158,17 @@ in runs 13 to 15 and 25.
 | Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.548 ns | the base's tree |
 | SRAM lead, slow, 512x32 | at least 0.30 ns | 0.321 to 0.344 ns | the base's |
 | SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.256 to 0.292 ns | the base's |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | INT8 | INT8E |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | OUTT8 | OUTT8E |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.297 ns | +2.397 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.728 ns | +2.815 ns |
 | Latency | at most 52 cycles | 49 | 49 |
 | Cycles per composite sample | 2.0 | 2.0 | 2.0 |
 | Placed standard cells | reported | 39,081 | 33 moved |
 | Clock tree cells (buffers and gates) | reported | 888 (215 gates) | unchanged |
 | Die, pins | 2:1 at 52%, frozen | 2918.16 x 1459.08 um | unchanged |
-| Static IR drop | at most 0.2% per rail, the block's share of the 3% | IRT8 | IRT8E |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.070%, 0.134% | 0.070%, 0.134% |
 | DRC, LVS | clean, no waiver | clean (no extra rules), clean | clean (no extra rules), clean |
-| Coverage, lines and branches | 90% each | COVT8 | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | MUTT8 | MUTT8E |
+| Coverage, lines and branches | 90% each | 99.4%, 98.7% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 
 ### Speed grade, this tree
 
@@ -178,7 +178,7 @@ layouts. Release 1.4's layouts of the previous scheduler are recorded in runs 23
 
 | Target | Limit | `sfb_135` | `sfb_135_eco` |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | V135 | V135E |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS (frozen 7 of 7) |
 | Core clock | 135 MHz | 7.407 ns | 7.407 ns |
 | Power, typical corner, workload | at most 56 mW | 43.4 mW | 43.5 mW |
 | Setup, slow corner, `func` | not below 0 | +0.221 ns | +0.221 ns |
@@ -188,17 +188,17 @@ layouts. Release 1.4's layouts of the previous scheduler are recorded in runs 23
 | Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.524 ns | the base's tree |
 | SRAM lead, slow, 512x32 | at least 0.30 ns | 0.321 to 0.354 ns | the base's |
 | SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.261 to 0.286 ns | the base's |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | IN135 | IN135E |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | OUT135 | OUT135E |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +2.414 ns | +1.514 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.178 ns | +1.968 ns |
 | Latency | at most 52 cycles | 49 | 49 |
 | Cycles per composite sample | 2.0 | 2.0 | 2.0 |
 | Placed standard cells | at most 37,000 (the plan) | 36,867 with 578 spares | 33 moved |
 | Clock tree cells (buffers and gates) | reported | 848 (207 gates) | unchanged |
 | Die, pins | those of `sfb` | `sfb`'s abstract, by the abstract check | `sfb_eco`'s abstract |
-| Static IR drop | at most 0.2% per rail, the block's share of the 3% | IR135 | IR135E |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.117%, 0.051% | 0.117%, 0.051% |
 | DRC, LVS | clean, no waiver | clean (no extra rules), clean | clean (no extra rules), clean |
-| Coverage, lines and branches | 90% each | COV135 | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | MUT135 | MUT135E |
+| Coverage, lines and branches | 90% each | 99.3%, 98.4% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 
 ## Status
 
@@ -214,7 +214,9 @@ Closed:
   nodes (up to 8 x (k - 1) cycles more where k nodes' first rounds meet), and the lead that the
   modulator keeps for node rounds that it holds back at a superframe boundary or behind a lean
   wide carrier (2n + 1 level-two rounds with n nodes).
-- VERDICTS
+- On this RTL every revision gave SIGNOFF PASS in a whole `--release` run, one at a time, each
+  within the block's IR-drop share of 0.2% per rail: `sfb`, `sfb_eco`, `sfb_m1`, `sfb_eco_m1`,
+  `sfb_t8`, `sfb_t8_eco`, `sfb_135`, `sfb_135_eco`, `sfb_150` and `sfb_150_eco` (run 34).
 - Every base layout passes the project's clock check, with skew over every sink of 0.434 to 0.565
   ns and every SRAM lead in its window. `sfb` places 35,485 standard cells against 35,700 and
   `sfb_135` 36,867 against the plan's 37,000.
