@@ -225,8 +225,18 @@ count is 27 of 30 and 17 of 20 in control at every level. The survivors over the
 runs include ``u_scheduler.start_waited`` stuck at 1 and the two-sample rule of bin 12, which the
 scheduler cases catch.
 
-The project's CI (``bash .ci/run`` on a fresh clone of commit a2e437b, empty ``HOME``) passed 47
-steps and failed none, in 26 minutes beside a sign-off run.
+The project's CI (``bash .ci/run`` on a fresh clone, empty ``HOME``) passed 47 steps and failed
+none: on commit a2e437b in 26 minutes beside a sign-off run, and on commit efb97dc in 18 minutes.
+
+Reproducibility
+---------------
+
+``make DESIGN=sfb gds`` in a fresh clone of commit efb97dc, with an empty build folder, gave the
+signed-off DEF and GDS byte for byte (SHA-256 ``c313d41cef97b44e...`` and
+``f88f1fb873c8d7aa...``). The other levels were not built again. Their judged DEF and GDS begin
+``9899e088ce76647d`` and ``aa6e9e5fd3714156`` (``sfb_t8``), ``63d3cdd2d62694e9`` and
+``7b7a1c04e7a2b2f4`` (``sfb_135``), and ``065876cf1052d7de`` and ``8674d3ed8f39a70a``
+(``sfb_150``).
 
 Not checked
 -----------

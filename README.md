@@ -222,8 +222,9 @@ Closed:
   `sfb_135` 36,867 against the plan's 37,000.
 - The metal revisions' patch applies exactly to the new RTL, and the ECO and metal-only scripts
   run on the new layouts, so none is left unused.
-- CI: `bash .ci/run` on a fresh clone of commit a2e437b with an empty `HOME`, 47 steps passed and
-  none failed, in 26 minutes beside a sign-off run (run 34).
+- CI: `bash .ci/run` on a fresh clone of commit efb97dc with an empty `HOME`, 47 steps passed and
+  none failed, in 18 minutes (run 34). `sfb` rebuilds byte for byte from a clean clone of that
+  commit.
 - `sfb_150`'s outline stays frozen at 2918.16 x 1459.08 um (4,257,829 um2).
 - Release 1.4 (run 26), and releases 1.3, 1.2, 1.1 and 1.0 before it, as their records state, on
   the previous scheduler.
