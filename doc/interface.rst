@@ -145,14 +145,16 @@ that starts a level-one node, the old plan must hold at least 20 level-two round
 block has not read, and the first sample of every enabled bin of each node that the strobe starts
 must follow within 96 cycles. Both rules are derived in :doc:`specification`.
 
-With n active nodes in the plan, the modulator also keeps every node that it holds back at least
-2n + 1 level-two rounds (16 cycles each) of signal ahead of level two when it sends that node's
-next rounds. At an ordinary superframe boundary the new superframe's node rounds can only follow
-the last old sample of every bin, so the strobe sample must be sent while level two still has at
-least 2n + 1 rounds of the old superframe to read. The same holds between boundaries where the
-nodes wait for a lean wide carrier. A modulator that keeps every carrier 2n + 1 level-two rounds
-ahead meets the rule everywhere. Below it, the later nodes underflow at level two (see
-:doc:`specification`, Lead of held-back rounds).
+The modulator holds a node back when it sends the node's round later than the carrier's own rate
+allows, because older samples of another bin must go first. With n active nodes in the plan, every
+node that it holds back must have at least 2n + 1 level-two rounds (16 cycles each) of signal ahead
+of level two when the modulator sends that node's next rounds. At an ordinary superframe boundary
+where node rounds of the new superframe wait for old samples of another bin, the strobe sample must
+be sent while level two still has at least 2n + 1 rounds of the old superframe to read. A boundary
+at which every carrier keeps its own rate holds no round back. The rule also applies between
+boundaries where the nodes wait for a lean wide carrier. A modulator that keeps every carrier
+2n + 1 level-two rounds ahead meets the rule everywhere. Below it, the later nodes underflow at
+level two (see :doc:`specification`, Lead of held-back rounds).
 
 DAC bus
 -------

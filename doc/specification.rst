@@ -511,26 +511,29 @@ is stopped and waits for every source of the new plan before it runs.
 Lead of held-back rounds
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A node whose next samples come late waits for them until its lead is 1. This serves one late node,
-but not several at once. Level one has one slot in 16 cycles while level two runs, so rounds of n
-nodes that become available together take n level-two rounds to start, and no order of the
-slots serves them all if their leads are below n. This happens wherever the modulator holds node
-rounds back and then sends them together:
+The modulator holds a node back when it sends the node's round later than the carrier's own rate
+allows, because older samples of another bin must go first. A node whose next samples come late
+waits for them until its lead is 1. This serves one late node, but not several at once. Level one
+has one slot in 16 cycles while level two runs, so rounds of n nodes that become available
+together take n level-two rounds to start, and no order of the slots serves them all if their
+leads are below n. This happens wherever the modulator holds node rounds back and then sends them
+together:
 
-- at an ordinary superframe boundary, or a strobe that keeps the nodes running, since the new
-  superframe's node rounds follow the last old sample of every bin, so a lean wide carrier sets
-  when they can be sent;
+- at an ordinary superframe boundary, or a strobe that keeps the nodes running, where node rounds
+  of the new superframe wait for old samples of another bin, such as those of a lean wide carrier;
 - between boundaries, where the nodes have sent every round of their superframe while a lean wide
   carrier catches up, and their leads drain together.
 
 The modulator therefore keeps this rule, with n the number of active nodes of the plan: when it
 sends the rounds of nodes that it has held back, each of those nodes has at least 2n + 1 level-two
-rounds (16 cycles each) of signal in the block that level two has not read. At a boundary this
-means that the strobe sample is sent while level two still has at least 2n + 1 rounds of the old
-superframe to read. The bound counts one level-one slot for each node, up to n level-two rounds
-while the bus carries up to two rounds of every node (14 cycles a node), and one for the phase of
-the slots. A modulator that keeps each carrier at least 2n + 1 level-two rounds ahead of level two
-meets the rule everywhere.
+rounds (16 cycles each) of signal in the block that level two has not read. At an ordinary
+superframe boundary where node rounds of the new superframe wait for old samples of another bin,
+the strobe sample must be sent while level two still has at least 2n + 1 rounds of the old
+superframe to read. A boundary at which every carrier keeps its own rate holds no round back. The
+bound counts one level-one slot for each node, up to n level-two rounds while the bus carries up
+to two rounds of every node (14 cycles a node), and one for the phase of the slots. A modulator
+that keeps each carrier at least 2n + 1 level-two rounds ahead of level two meets the rule
+everywhere.
 
 Input buffer and credits
 ------------------------
