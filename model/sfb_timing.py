@@ -14,6 +14,7 @@ COARSE_DUE_LEAD = 12
 COARSE_FORCE_LEAD = 1
 START_WAIT = 3
 BOOKED_START = 25      # last booked level-one slot to level two's start, at pick times
+MET_ROUNDS = 7         # rounds counted in one group of rounds that meet
 SLOT_PITCH = 16
 DEFICIT_LIMIT = 31
 
@@ -97,6 +98,10 @@ class Block:
         self.coarse_deficit = [0] * GROUPS
         self.last_start = -100
         self.last_booking = -100
+        self.booked_rounds = 0
+        self.first_ready = [False] * GROUPS
+        self.node_phases = set()
+        self.wide_met = set()
         self.last_node_pick = [-100] * GROUPS
         self.last_picked = GROUPS - 1
         self.generation = [0] * GROUPS
@@ -122,6 +127,11 @@ class Block:
         self.registering = None
         if sample.superframe:
             self._strobe(time, index, sample)
+        if not self.level2_running:
+            if sample.bin % 8 != 4:
+                self.node_phases.add(sent % SLOT_PITCH)
+            elif sent % SLOT_PITCH in self.node_phases:
+                self.wide_met.add(sample.bin // 8)
         plan = self.current
         bin_index = sample.bin
         if not plan.is_enabled(bin_index):
@@ -192,10 +202,9 @@ class Block:
     def _old_startable(self, old):
         """Whether a stopped level two can still start on the old plan, counting stored rounds."""
         sources = old.sources()
-        wide_needed = 2 if any(kind != "wide" for kind, _ in sources.values()) else 1
         for kind, key in sources.values():
             if kind == "wide":
-                if self._count(key) < wide_needed:
+                if self._count(key) < (2 if key // 8 in self.wide_met else 1):
                     return False
             elif len(self.coarse[key]) // 8 + self.remaining_old[key] < 1:
                 return False
@@ -285,11 +294,11 @@ class Block:
             return False
         if time < self.last_booking + BOOKED_START:
             return False
-        wide_needed = 2 if any(kind != "wide" for kind, _ in sources.values()) else 1
         for kind, key in sources.values():
             queue = self.fifo[key] if kind == "wide" else self.coarse[key]
             if not queue or queue[0] + START_WAIT > time:
                 return False
+            wide_needed = 2 if key // 8 in self.wide_met else 1
             if kind == "wide" and (len(queue) < wide_needed or queue[wide_needed - 1] + START_WAIT > time):
                 return False
         return True
@@ -301,8 +310,6 @@ class Block:
             self._claim_bin(time, bin_index, f"node {group}")
         generation = self.old_generation[group] if old_plan else self.generation[group]
         self._credit(time + 8 + self.parameters.credit_delay, group, generation)
-        if not self.level2_running and len(self.coarse[group]) < 8 and not self._dropped(group):
-            self.last_booking = max(time, self.last_booking + SLOT_PITCH)
         self.coarse[group].extend([time + self.parameters.coarse_delay] * 8)
         self.last_start = time
         self.last_node_pick[group] = time
@@ -310,6 +317,23 @@ class Block:
         if old_plan:
             self.remaining_old[group] -= 1
             self._end_swap()
+
+    def _book(self, time):
+        """Book a level-one slot for each node's first round as it becomes ready. A round ready less
+        than a slot after the last booking meets the group booked before it, whose rounds may all
+        be ready only as late as the last one in later periods."""
+        for group in range(GROUPS):
+            bins = self._node_plan(group).node_bins(group)
+            ready = (bool(bins) and len(self.coarse[group]) < 8 and not self._dropped(group)
+                     and all(self.fifo[b] and self.fifo[b][0] <= time for b in bins))
+            if ready and not self.first_ready[group]:
+                if time < self.last_booking + SLOT_PITCH:
+                    self.last_booking = time + SLOT_PITCH * self.booked_rounds
+                    self.booked_rounds = min(self.booked_rounds + 1, MET_ROUNDS)
+                else:
+                    self.last_booking = time
+                    self.booked_rounds = 1
+            self.first_ready[group] = ready
 
     def _pick_node(self, time):
         due = []
@@ -349,6 +373,11 @@ class Block:
             self.registering = None
             return None
         self._register(time)
+        if self.level2_running:
+            self.node_phases.clear()
+            self.wide_met.clear()
+        else:
+            self._book(time)
 
         if self.level2_running and time == self.level2_next:
             self._level2_round(time)

@@ -18,6 +18,10 @@ module sfb_input_buffer
   input  logic                  strobe_ready,    // a strobe would act now
   output logic                  strobe,
 
+  // SAMPLE ON THE BUS
+  output logic                  bus_valid,
+  output logic [5:0]            bus_bin,
+
   // READ COMMANDS AND CLAIMS
   input  logic                  read_valid,
   input  logic                  read_first,
@@ -79,6 +83,8 @@ module sfb_input_buffer
   end
 
   assign strobe = port_valid_q & port_superframe_q;
+  assign bus_valid = port_valid_q;
+  assign bus_bin = port_bin_q;
 
   // CLAIMS
   logic [5:0]      fill [BINS];

@@ -30,7 +30,7 @@ package sfb_pkg;
   localparam int FORCE_LEAD = 1;     // node runs without its samples
   localparam int READY_LEAD = 56;
   localparam int START_WAIT = 3;     // cycles between level two's start condition and its start
-  localparam int BOOKED_START = 20;  // last booked level-one slot to level two's start condition
+  localparam int BOOKED_START = 22;  // last booked slot, as a ready cycle, to level two's start condition
   localparam int DEFICIT_LIMIT = 31;
 
   // STATUS WORD

@@ -19,6 +19,8 @@ module sfb_scheduler
 
   // INPUT BUFFER
   input  logic                   strobe,
+  input  logic                   bus_valid,
+  input  logic [5:0]             bus_bin,
   input  logic [BINS*6-1:0]      fifo_fill,
   input  logic                   fifo_underflow,
   input  logic                   fifo_overflow,
@@ -245,13 +247,8 @@ module sfb_scheduler
   logic              level2_start_q;
   logic              running_q;
   logic              booked;
-
-  // With an active node, a wide bin must hold two samples, because a node round ahead of its
-  // next sample on the bus can delay that sample by up to seven cycles.
+  logic [GROUPS-1:0] wide_met;
   logic [GROUPS-1:0] wide_ahead;
-  logic              any_node;
-
-  assign any_node = |level2_coarse;
 
   // Once level two runs only the new plan, it reads no result of a node that this plan does
   // not run. Such a node's old rounds still run, to empty its FIFOs and end the swap, but they
@@ -268,7 +265,7 @@ module sfb_scheduler
       due_next[c] = running_q & node_active[c] & ~dropped[c]
                     & ((bins_stored[c] & (lead[c] <= 10'(DUE_LEAD))) | (lead[c] <= 10'(FORCE_LEAD)));
       wide_stored[c] = stored[BRANCHES * c + 4];
-      wide_ahead[c] = wide_stored[c] & (~any_node | (fill[BRANCHES * c + 4][4:0] != '0));
+      wide_ahead[c] = wide_stored[c] & (~wide_met[c] | (fill[BRANCHES * c + 4][4:0] != '0));
     end
     level2_start_next = level2_any & (&(coarse_ready | ~level2_coarse)) & (&(wide_ahead | ~level2_wide)) & booked;
   end
@@ -414,33 +411,79 @@ module sfb_scheduler
 
   // LEVEL-ONE BOOKINGS
   // While level two is stopped, each node's first round books a level-one slot of the running
-  // pitch, 16 cycles after the slot booked before it or at its own claim, whichever is later.
-  // Rounds that come together at the carriers' rate queue for their slots the same way once level
-  // two runs. Level two therefore starts no earlier than BOOKED_START cycles after the last booked
-  // slot, which gives the node booked last the lead of a node that arrived alone.
-  logic       booking;
-  logic [8:0] booked_sum;
-  logic [7:0] booked_q;    // cycles until the bookings allow level two to start
+  // pitch when it becomes ready. A round ready less than 16 cycles after the last booked slot
+  // meets the rounds booked before it. The samples of rounds that meet may come in another order
+  // in later periods, so that all of them are ready only as late as the last, and then queue for
+  // one level-one slot in 16 cycles. The group's last slot is therefore booked 16 cycles for each
+  // earlier round of the group after the last round's ready cycle. Level two starts no earlier
+  // than BOOKED_START cycles after the last booked slot, which gives the round booked last the
+  // lead of a node that arrived alone.
+  logic [GROUPS-1:0] first_ready;
+  logic              booking;
+  logic              booking_meets;
+  logic [2:0]        booked_rounds_q;    // rounds of the last group, up to seven
+  logic [7:0]        booked_q;           // cycles until the bookings allow level two to start
 
-  assign booking = claim_level1 & ~running_q & (backlog[claim_node] < 8'sd8) & ~dropped[claim_node];
-  assign booked_sum = {1'b0, booked_q} + 9'd16;
+  always_comb begin
+    for (int c = 0; c < GROUPS; c++) begin
+      first_ready[c] = ready_next[c] & ~ready_q[c] & (backlog[c] < 8'sd8) & ~dropped[c];
+    end
+  end
+
+  assign booking = ~running_q & (|first_ready);
+  assign booking_meets = booked_q > 8'(BOOKED_START - 16);
   assign booked = booked_q == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      booked_rounds_q <= '0;
       booked_q <= '0;
+    end else if (booking && booking_meets) begin
+      booked_rounds_q <= (booked_rounds_q == 3'd7) ? 3'd7 : booked_rounds_q + 3'd1;
+      booked_q <= 8'(BOOKED_START - 1) + {1'b0, booked_rounds_q, 4'b0000};
     end else if (booking) begin
-      if (booked_sum <= 9'(BOOKED_START)) begin
-        booked_q <= 8'(BOOKED_START - 1);
-      end else if (booked_sum[8]) begin
-        booked_q <= 8'hFF;
-      end else begin
-        booked_q <= booked_sum[7:0] - 8'd1;
-      end
+      booked_rounds_q <= 3'd1;
+      booked_q <= 8'(BOOKED_START - 1);
     end else if (!booked) begin
       booked_q <= booked_q - 8'd1;
     end
   end
+
+  // WIDE BINS BEHIND NODE ROUNDS
+  // While level two is stopped, the scheduler marks the cycles of the 16-cycle pitch in which a
+  // node's sample was on the bus. A wide bin with a sample in a marked cycle can be held up there
+  // by node rounds once level two runs, so it must hold two samples before level two starts.
+  logic [3:0]        bus_phase_q;
+  logic [15:0]       node_phases_q;
+  logic [GROUPS-1:0] wide_met_q;
+  logic              bus_node;
+  logic              bus_wide;
+
+  assign bus_node = bus_valid & (bus_bin[2:0] != 3'd4);
+  assign bus_wide = bus_valid & (bus_bin[2:0] == 3'd4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_phase_q <= '0;
+      node_phases_q <= '0;
+      wide_met_q <= '0;
+    end else begin
+      bus_phase_q <= bus_phase_q + 4'd1;
+      if (running_q) begin
+        node_phases_q <= '0;
+        wide_met_q <= '0;
+      end else begin
+        if (bus_node) begin
+          node_phases_q[bus_phase_q] <= 1'b1;
+        end
+        if (bus_wide && node_phases_q[bus_phase_q]) begin
+          wide_met_q[bus_bin[5:3]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign wide_met = wide_met_q;
 
   // OLD ROUNDS AT THE STROBE
   // R1 is the unclaimed count of a node's lowest enabled bin. R2 comes from the lowest

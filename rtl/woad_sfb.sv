@@ -74,6 +74,8 @@ module woad_sfb
   logic [STATUS_BITS-1:0] status_word;
 
   // BUFFER STATE
+  logic              bus_valid;
+  logic [5:0]        bus_bin;
   logic [BINS*6-1:0] fifo_fill;
   logic              fifo_underflow;
   logic              fifo_overflow;
@@ -130,6 +132,8 @@ module woad_sfb
     .shadow_enabled(shadow_enabled),
     .strobe_ready(strobe_ready),
     .strobe(strobe),
+    .bus_valid(bus_valid),
+    .bus_bin(bus_bin),
     .read_valid(read_valid),
     .read_first(read_first),
     .read_source(read_source),
@@ -158,6 +162,8 @@ module woad_sfb
     .command_accept(command_accept),
     .status_word(status_word),
     .strobe(strobe),
+    .bus_valid(bus_valid),
+    .bus_bin(bus_bin),
     .fifo_fill(fifo_fill),
     .fifo_underflow(fifo_underflow),
     .fifo_overflow(fifo_overflow),
