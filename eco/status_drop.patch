@@ -1,6 +1,6 @@
 --- a/rtl/sfb_input_buffer.sv
 +++ b/rtl/sfb_input_buffer.sv
-@@ -32,7 +32,8 @@
+@@ -36,7 +36,8 @@
    // FIFO STATE AND EVENTS
    output logic [BINS*6-1:0]     fifo_fill,
    output logic                  underflow,
@@ -10,7 +10,7 @@
  );
  
    // Fills hold the signed sample count plus DEFICIT_LIMIT, so 0 is the deepest deficit,
-@@ -192,9 +193,11 @@
+@@ -198,9 +199,11 @@
      if (!rst_n) begin
        underflow <= 1'b0;
        overflow <= 1'b0;
@@ -52,7 +52,7 @@
    end
 --- a/rtl/sfb_scheduler.sv
 +++ b/rtl/sfb_scheduler.sv
-@@ -22,6 +22,7 @@
+@@ -24,6 +24,7 @@
    input  logic [BINS*6-1:0]      fifo_fill,
    input  logic                   fifo_underflow,
    input  logic                   fifo_overflow,
@@ -60,7 +60,7 @@
    output logic [BINS-1:0]        plan_enabled,
    output logic [BINS-1:0]        shadow_enabled,
    output logic                   strobe_ready,
-@@ -813,6 +814,7 @@
+@@ -856,6 +857,7 @@
    logic refused_q;
    logic underflow_q;
    logic overflow_q;
@@ -68,7 +68,7 @@
    logic late_strobe_q;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -823,6 +825,7 @@
+@@ -866,6 +868,7 @@
        refused_q <= 1'b0;
        underflow_q <= 1'b0;
        overflow_q <= 1'b0;
@@ -76,7 +76,7 @@
        late_strobe_q <= 1'b0;
      end else begin
        command_taken_q <= command_request & (command_taken_q | command_take);
-@@ -831,6 +834,7 @@
+@@ -874,6 +877,7 @@
        refused_q <= commit_refused | (refused_q & ~commit_legal & ~clear);
        underflow_q <= fifo_underflow | coarse_underflow | (underflow_q & ~clear);
        overflow_q <= fifo_overflow | (overflow_q & ~clear);
@@ -84,7 +84,7 @@
        late_strobe_q <= (strobe & swap_q) | (late_strobe_q & ~clear);
      end
    end
-@@ -844,6 +848,7 @@
+@@ -887,6 +891,7 @@
      status_word[STATUS_UNDERFLOW] = underflow_q;
      status_word[STATUS_OVERFLOW] = overflow_q;
      status_word[STATUS_LATE_STROBE] = late_strobe_q;
@@ -94,7 +94,7 @@
  endmodule
 --- a/rtl/woad_sfb.sv
 +++ b/rtl/woad_sfb.sv
-@@ -77,6 +77,7 @@
+@@ -79,6 +79,7 @@
    logic [BINS*6-1:0] fifo_fill;
    logic              fifo_underflow;
    logic              fifo_overflow;
@@ -102,7 +102,7 @@
    logic [GROUPS-1:0] coarse_ready;
    logic              coarse_underflow;
    logic [GROUPS-1:0] coarse_drop;
-@@ -141,7 +142,8 @@
+@@ -145,7 +146,8 @@
      .fifo_zero(fifo_zero),
      .fifo_fill(fifo_fill),
      .underflow(fifo_underflow),
@@ -112,7 +112,7 @@
    );
  
    sfb_scheduler #(
-@@ -161,6 +163,7 @@
+@@ -167,6 +169,7 @@
      .fifo_fill(fifo_fill),
      .fifo_underflow(fifo_underflow),
      .fifo_overflow(fifo_overflow),
