@@ -204,11 +204,19 @@ class Block:
         sources = old.sources()
         for kind, key in sources.values():
             if kind == "wide":
-                if self._count(key) < (2 if key // 8 in self.wide_met else 1):
+                if self._count(key) < self._wide_needed(old, key):
                     return False
             elif len(self.coarse[key]) // 8 + self.remaining_old[key] < 1:
                 return False
         return True
+
+    def _wide_needed(self, plan, key):
+        """Samples that a wide bin holds before level two starts: one, or where node samples have
+        been on its phase, one more for each 16 cycles of node rounds that can hold it up."""
+        if key // 8 not in self.wide_met:
+            return 1
+        nodes = sum(1 for kind, _ in plan.sources().values() if kind != "wide")
+        return 2 if nodes <= 2 else 3 if nodes <= 4 else 4
 
     def _dropped(self, group):
         """A node whose results level two no longer reads: it has crossed, and the plan stops the node."""
@@ -298,7 +306,7 @@ class Block:
             queue = self.fifo[key] if kind == "wide" else self.coarse[key]
             if not queue or queue[0] + START_WAIT > time:
                 return False
-            wide_needed = 2 if key // 8 in self.wide_met else 1
+            wide_needed = self._wide_needed(plan, key)
             if kind == "wide" and (len(queue) < wide_needed or queue[wide_needed - 1] + START_WAIT > time):
                 return False
         return True

@@ -249,6 +249,25 @@ module sfb_scheduler
   logic              booked;
   logic [GROUPS-1:0] wide_met;
   logic [GROUPS-1:0] wide_ahead;
+  logic [3:0]        level2_nodes;
+  logic [1:0]        wide_extra;    // samples beyond the first that a wide bin on a node phase holds
+
+  // Node samples on a wide bin's phase can hold its samples up on the bus by a whole burst of
+  // node rounds, up to seven samples a node, so the wide bin holds one more sample for each
+  // 16 cycles of such a burst.
+  always_comb begin
+    level2_nodes = '0;
+    for (int c = 0; c < GROUPS; c++) begin
+      level2_nodes = level2_nodes + {3'd0, level2_coarse[c]};
+    end
+    if (level2_nodes <= 4'd2) begin
+      wide_extra = 2'd1;
+    end else if (level2_nodes <= 4'd4) begin
+      wide_extra = 2'd2;
+    end else begin
+      wide_extra = 2'd3;
+    end
+  end
 
   // Once level two runs only the new plan, it reads no result of a node that this plan does
   // not run. Such a node's old rounds still run, to empty its FIFOs and end the swap, but they
@@ -265,7 +284,7 @@ module sfb_scheduler
       due_next[c] = running_q & node_active[c] & ~dropped[c]
                     & ((bins_stored[c] & (lead[c] <= 10'(DUE_LEAD))) | (lead[c] <= 10'(FORCE_LEAD)));
       wide_stored[c] = stored[BRANCHES * c + 4];
-      wide_ahead[c] = wide_stored[c] & (~wide_met[c] | (fill[BRANCHES * c + 4][4:0] != '0));
+      wide_ahead[c] = wide_stored[c] & (~wide_met[c] | (fill[BRANCHES * c + 4][4:0] >= {3'd0, wide_extra}));
     end
     level2_start_next = level2_any & (&(coarse_ready | ~level2_coarse)) & (&(wide_ahead | ~level2_wide)) & booked;
   end
@@ -452,7 +471,7 @@ module sfb_scheduler
   // WIDE BINS BEHIND NODE ROUNDS
   // While level two is stopped, the scheduler marks the cycles of the 16-cycle pitch in which a
   // node's sample was on the bus. A wide bin with a sample in a marked cycle can be held up there
-  // by node rounds once level two runs, so it must hold two samples before level two starts.
+  // by node rounds once level two runs, so it must hold more than one sample before the start.
   logic [3:0]        bus_phase_q;
   logic [15:0]       node_phases_q;
   logic [GROUPS-1:0] wide_met_q;
