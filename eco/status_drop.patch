@@ -60,7 +60,7 @@
    output logic [BINS-1:0]        plan_enabled,
    output logic [BINS-1:0]        shadow_enabled,
    output logic                   strobe_ready,
-@@ -856,6 +857,7 @@
+@@ -875,6 +876,7 @@
    logic refused_q;
    logic underflow_q;
    logic overflow_q;
@@ -68,7 +68,7 @@
    logic late_strobe_q;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -866,6 +868,7 @@
+@@ -885,6 +887,7 @@
        refused_q <= 1'b0;
        underflow_q <= 1'b0;
        overflow_q <= 1'b0;
@@ -76,7 +76,7 @@
        late_strobe_q <= 1'b0;
      end else begin
        command_taken_q <= command_request & (command_taken_q | command_take);
-@@ -874,6 +877,7 @@
+@@ -893,6 +896,7 @@
        refused_q <= commit_refused | (refused_q & ~commit_legal & ~clear);
        underflow_q <= fifo_underflow | coarse_underflow | (underflow_q & ~clear);
        overflow_q <= fifo_overflow | (overflow_q & ~clear);
@@ -84,7 +84,7 @@
        late_strobe_q <= (strobe & swap_q) | (late_strobe_q & ~clear);
      end
    end
-@@ -887,6 +891,7 @@
+@@ -906,6 +910,7 @@
      status_word[STATUS_UNDERFLOW] = underflow_q;
      status_word[STATUS_OVERFLOW] = overflow_q;
      status_word[STATUS_LATE_STROBE] = late_strobe_q;
