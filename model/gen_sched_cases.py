@@ -1,5 +1,6 @@
 import argparse
 import os
+import random
 
 import gen_cases
 import sfb_timing as timing
@@ -271,10 +272,9 @@ def case_swap_unstarted_node(taps):
 
 # FAULT 3: LEVEL TWO'S START WITH SEVERAL NODES
 
-def released(case, releases):
+def released(case, releases, bus=0):
     """Samples on the bus in the order given, each at its release cycle or as soon as the samples
-    before it have gone, one a cycle."""
-    bus = 0
+    before it have gone, one a cycle, from bus cycle bus on."""
     for release, sample in releases:
         if release > bus:
             case.wait(release - bus)
@@ -283,10 +283,25 @@ def released(case, releases):
         bus += 1
 
 
-def start_at_rate(case, plan, node_phases, wide_phases, periods):
+def start(case, plan, releases, bus=0):
+    """The strobe on the first sample, the closing plan committed right after it, while level two
+    still waits, so that the ring does not stop the pacing, and the other samples as released puts
+    them, from bus cycle bus on.
+
+    The commit and the STATUS read hold the other samples back, so the strobe's cycle only sets
+    where their cycles count from: with bus 1 they count from the strobe as cycle 0."""
+    _, first = releases.pop(0)
+    case.ops.append(strobe(first, case.plan, plan))
+    case.plan = plan
+    case.armed = None
+    case.close_at(plan)()
+    case.check(swap=False, running=False)
+    released(case, releases, bus)
+
+
+def start_at_rate(case, plan, node_phases, wide_phases, periods, bus=0):
     """Each node sends a round every 128 cycles, its samples back to back, and each wide carrier
-    a sample every 16 cycles, from their own phases on. The strobe rides on the first sample, and the closing plan is committed
-    right after it, while level two still waits, so that the ring does not stop the pacing.
+    a sample every 16 cycles, from their own phases on, with the strobe on the first sample.
 
     Node rounds go ahead of wide samples released in the same cycle. The last period goes as
     fast as the bus allows, so that the closing strobe comes while every
@@ -301,14 +316,19 @@ def start_at_rate(case, plan, node_phases, wide_phases, periods):
             for step in range(8):
                 releases.append((min(end, 128 * period + 16 * step + phase), 1, wide_sample(case, bin_index)))
     releases = [(release, sample) for release, _, sample in sorted(releases, key=lambda item: item[:2])]
-    _, first = releases.pop(0)
-    case.ops.append(strobe(first, case.plan, plan))
-    case.plan = plan
-    case.armed = None
-    case.close_at(plan)()
-    case.check(swap=False, running=False)
-    released(case, releases)
+    start(case, plan, releases, bus)
     return releases
+
+
+def start_on_phase(case, plan, periods):
+    """Every node's round each 128 cycles from cycle 0, all on one phase and back to back: node
+    after node in the first period, bin by bin across the nodes in every later one."""
+    releases = []
+    for period in range(periods + 1):
+        rounds = [node_round(case, plan, group) for group in plan.active_nodes()]
+        order = rounds if period == 0 else zip(*rounds)
+        releases += [(128 * period, sample) for samples in order for sample in samples]
+    start(case, plan, releases, bus=1)
 
 
 # Nodes 6 and 7 half a period apart, whose rounds never want the engine together. The latency
@@ -395,9 +415,84 @@ def case_start_wide(taps):
     return case
 
 
+# Nodes 6 and 7 on one phase, node 7's first round right behind node 6's and their later rounds
+# bin by bin, so that from the second period on both are ready within a cycle of each other and
+# queue for one level-one slot in 16 cycles. The start must leave both the lead for that queue.
+START_PAIR_PERIODS = 12
+
+
+def case_start_pair(taps):
+    case = Case("start_pair", 311, taps)
+    plan = Plan(0xC0, 0xEFEF_0000_0000_0000)
+    case.commit(plan)
+    start_on_phase(case, plan, START_PAIR_PERIODS)
+    case.finish()
+    return case
+
+
+# Seven nodes on one phase without a wide carrier, node after node in the first period and bin by
+# bin from the second on, so that every node is ready within the last seven cycles of the burst
+# and all seven queue for the level-one slots together.
+START_SEVEN_PERIODS = 16
+
+
+def case_start_seven(taps):
+    case = Case("start_seven", 312, taps)
+    plan = Plan(0x7F, 0x00EF_EFEF_EFEF_EFEF)
+    case.commit(plan)
+    start_on_phase(case, plan, START_SEVEN_PERIODS)
+    case.finish()
+    return case
+
+
+# Node 1 and a wide carrier on bin 60 that starts 30 cycles after it, so that their samples never
+# meet on the bus. The latency from node 1's first round to the composite band must be that of a
+# single node, as in latency_nodes.
+LATENCY_WIDE_PERIODS = 12
+LATENCY_WIDE_PHASE = 30
+
+
+def case_latency_wide(taps):
+    case = Case("latency_wide", 313, taps)
+    plan = Plan(0x02, 0x1000_0000_0000_EF00)
+    case.commit(plan)
+    wide = {60: LATENCY_WIDE_PHASE}
+    releases = start_at_rate(case, plan, {1: 0}, wide, LATENCY_WIDE_PERIODS, bus=1)
+    last = max((release, sample) for release, sample in releases if sample.bin == 15 and release < 128)
+    last[1].latency_mark = True
+    case.finish()
+    return case
+
+
+# Seven nodes and a wide carrier on bin 60 on one phase, the node samples reordered every period.
+START_SEVEN_WIDE_PERIODS = 16
+
+
+def case_start_seven_wide(taps):
+    case = Case("start_seven_wide", 314, taps)
+    plan = Plan(0x7F, 0x10EF_EFEF_EFEF_EFEF)
+    case.commit(plan)
+    end = 128 * START_SEVEN_WIDE_PERIODS
+    releases = []
+    for period in range(START_SEVEN_WIDE_PERIODS + 1):
+        samples = [s for group in plan.active_nodes() for s in node_round(case, plan, group)]
+
+        # The node samples must end by cycle 48 of the period, as in the first, and no wide sample
+        # may go before its own cycle, so the four wide samples of the burst stay behind them.
+        if period:
+            random.Random(period).shuffle(samples)
+        releases += [(128 * period, sample) for sample in samples]
+        wides = [wide_sample(case, 60) for _ in range(8)]
+        releases += [(min(end, 128 * period + WIDE_PERIOD * step), s) for step, s in enumerate(wides)]
+    start(case, plan, releases, bus=1)
+    case.finish()
+    return case
+
+
 CASES = [
     case_start_rate, case_boundary, case_same_plan, case_start_full, case_swap_unstarted,
     case_swap_unstarted_node, case_latency_nodes, case_start_phase, case_start_unrelated, case_start_wide,
+    case_start_pair, case_start_seven, case_latency_wide, case_start_seven_wide,
 ]
 
 
