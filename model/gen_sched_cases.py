@@ -489,10 +489,27 @@ def case_start_seven_wide(taps):
     return case
 
 
+# Four nodes on one phase, their rounds back to back, and a wide carrier on bin 60 that starts 100
+# cycles later. From the second period on, the wide sample due at cycle 4 of the period falls in the
+# nodes' burst of 28 samples and waits about 24 cycles on the bus, and the next one about 9.
+START_WIDE_LATE_PERIODS = 14
+START_WIDE_LATE_PHASE = 100
+
+
+def case_start_wide_late(taps):
+    case = Case("start_wide_late", 315, taps)
+    plan = Plan(0x0F, 0x1000_0000_EFEF_EFEF)
+    case.commit(plan)
+    start_at_rate(case, plan, {group: 0 for group in plan.active_nodes()}, {60: START_WIDE_LATE_PHASE},
+                  START_WIDE_LATE_PERIODS)
+    case.finish()
+    return case
+
+
 CASES = [
     case_start_rate, case_boundary, case_same_plan, case_start_full, case_swap_unstarted,
     case_swap_unstarted_node, case_latency_nodes, case_start_phase, case_start_unrelated, case_start_wide,
-    case_start_pair, case_start_seven, case_latency_wide, case_start_seven_wide,
+    case_start_pair, case_start_seven, case_latency_wide, case_start_seven_wide, case_start_wide_late,
 ]
 
 
