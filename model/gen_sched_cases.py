@@ -506,10 +506,29 @@ def case_start_wide_late(taps):
     return case
 
 
+# Seven nodes on one phase, their rounds back to back, and a wide carrier on bin 60 that starts 200
+# cycles later. With the strobe as cycle 0, the wide carrier's fifth sample, due at cycle 265, waits
+# behind the 49 node samples of cycles 257 to 305 and goes at cycle 306, 41 cycles late, and the
+# next two wait 26 and 11 cycles. The same repeats every 128 cycles.
+START_SEVEN_LATE_PERIODS = 14
+START_SEVEN_LATE_PHASE = 200
+
+
+def case_start_seven_late(taps):
+    case = Case("start_seven_late", 316, taps)
+    plan = Plan(0x7F, 0x10EF_EFEF_EFEF_EFEF)
+    case.commit(plan)
+    start_at_rate(case, plan, {group: 0 for group in plan.active_nodes()}, {60: START_SEVEN_LATE_PHASE},
+                  START_SEVEN_LATE_PERIODS)
+    case.finish()
+    return case
+
+
 CASES = [
     case_start_rate, case_boundary, case_same_plan, case_start_full, case_swap_unstarted,
     case_swap_unstarted_node, case_latency_nodes, case_start_phase, case_start_unrelated, case_start_wide,
     case_start_pair, case_start_seven, case_latency_wide, case_start_seven_wide, case_start_wide_late,
+    case_start_seven_late,
 ]
 
 
