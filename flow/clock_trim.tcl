@@ -134,7 +134,8 @@ proc settled {state fast} {
 
 # LIMITS
 # A resize stands only where every register clock pin on the nets that it changes keeps its
-# transition within the routed limit, and every SRAM clock pin within the SRAM limit.
+# transition within the routed limit, and every SRAM clock pin within the SRAM limit, or, where
+# the tree left that pin above the limit, no slower than it was.
 proc net_slew {net} {
     tcl::mathfunc::max 0 {*}[lmap iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -142,7 +143,7 @@ proc net_slew {net} {
     }]
 }
 
-proc within_limits {inst state} {
+proc within_limits {inst state before} {
     global clock_trim cts
     set input [$inst findITerm [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
     foreach net [list [$input getNet] [[$inst findITerm X] getNet]] {
@@ -150,7 +151,12 @@ proc within_limits {inst state} {
             return 0
         }
     }
-    expr {[tcl::mathfunc::max {*}[dict values [dict get $state slews]]] <= $clock_trim(sram_slew)}
+    dict for {wrapper slew} [dict get $state slews] {
+        if {$slew > max($clock_trim(sram_slew), [dict get $before slews $wrapper])} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # CANDIDATES
@@ -380,7 +386,7 @@ for {set round 0} {1} {incr round} {
             set trial_state [measure slow]
             set limits 1
             foreach {inst master} $move {
-                if {![within_limits $inst $trial_state]} { set limits 0 }
+                if {![within_limits $inst $trial_state $state]} { set limits 0 }
             }
             if {$limits && [cost $trial_state] < $before - $clock_trim(gain) && \
                 ($best eq "" || [cost $trial_state] < [cost [lindex $best 1]])} {
