@@ -165,13 +165,23 @@ is low after a reset until level two starts on the first plan whose sources all 
 start condition is in :doc:`specification`, Round slots), and whenever the active plan enables no
 bin.
 
-The first composite sample of a plan started after a reset leaves 49 cycles after the last sample
-of the last node's first round, where the nodes' first rounds reach the engine at least 16 cycles
-apart. Where the first rounds of k nodes reach it closer together, level two starts up to
-8 x (k - 1) cycles later, at most 48 cycles with seven nodes, and in a plan with an active node a
-wide carrier that is the last source to fill delays the start until its second sample. Every later
-composite sample of the plan keeps the offset of the first, which the modulator's frame timing
-must allow for (see :doc:`specification`, Latency).
+The first composite sample of a plan started after a reset, or from a plan without enabled bins,
+leaves 49 cycles after the last sample of the last node's first round, where no first rounds meet.
+First rounds meet when each becomes ready less than 16 cycles after the level-one slot booked for
+the one before (see :doc:`specification`, Round slots). Where the last group of rounds that meet
+has k rounds, the first composite sample leaves 16 x (k - 1) cycles later, up to 96 cycles later
+with seven nodes. A wide carrier whose first sample is the last input to arrive sets the start
+instead: the first composite sample leaves 27 cycles after that sample, or after the carrier's
+second, third or fourth sample where node samples have been on the bus on its phase. Rounds of the
+next period that are ready before level two starts delay it by 8 cycles each. Every later composite
+sample of the plan keeps the offset of the first, which the modulator's frame timing must allow
+for.
+
+These offsets hold, and no sample is lost, for every order of later samples on the bus in which
+each carrier keeps its own rate, every round of a group of rounds that met is complete no later
+than one cycle after the group's last round was complete in the first period, every other round no
+later than one cycle after its own first-period time, and a wide carrier's sample is held up only
+by node samples on its phase (see :doc:`specification`, Round slots and Latency).
 
 Register ring
 -------------

@@ -112,9 +112,11 @@ runs. The estimate assumes these delays:
      - about 1,240
 
 The estimate follows the scheduler's start and due rules: level two starts three cycles after its
-sources hold data (two samples of a wide bin in a plan with an active node), and no earlier than 25
-cycles after the last level-one slot booked by a node's first round, and a node is due at a lead of
-12 with every bin stored, or at a lead of 1. It gives 49 cycles on the latency case. The cases still keep the lead rules and show no
+sources hold data (two to four samples of a wide bin on whose phase node samples have been, by the
+number of active nodes), and no earlier than 25 cycles after the last level-one slot booked by the
+nodes' first rounds, booked in the first cycle in which a round could be picked and 16 cycles for
+each earlier round of a group of rounds that meet, and a node is due at a lead of 12 with every bin
+stored, or at a lead of 1. It gives 49 cycles on the latency case. The cases still keep the lead rules and show no
 unintended underflow with ring frames of 260 cycles, a credit delay of 6 or a coarse delay of 26.
 
 Due nodes are taken by lowest lead, as in the specification.

@@ -361,21 +361,41 @@ stopped, level one may start a round in any cycle in which the engine is free.
 Level two starts when its current plan has at least one enabled bin, every level-two source of
 that plan holds data, and the level-one slots booked while it was stopped have passed (see below).
 An active node holds data with at least one written coarse sample. An enabled wide bin holds data
-with one stored sample in a plan without active nodes, and with two in a plan that has one, because
-node rounds sent ahead of the wide carrier's next sample hold that sample up on the bus. Level two
-starts in the first free cycle, at least three cycles after that condition first holds, in which no
-level-one node is ready. Level one thus runs as far ahead as its inputs allow before level two
-needs it. Level two stops after the last round of a plan that has no enabled bin.
+with one stored sample, unless a node's sample has been on the bus, since level two stopped, in a
+cycle of the same phase of the 16-cycle pitch as one of the wide bin's samples. Node rounds sent
+ahead of the wide carrier's later samples can then hold them up on the bus by a whole burst of node
+samples, so such a wide bin holds two samples with up to two active nodes, three with three or
+four, and four with more. Level two starts in the first free cycle, at least three cycles after
+that condition first holds, in which no level-one node is ready. Level one thus runs as far ahead
+as its inputs allow before level two needs it, and each round that it runs in this way delays the
+start by 8 cycles. Level two stops after the last round of a plan that has no enabled bin.
 
-While level two is stopped, the first round of each node (a round claimed while fewer than eight of
-the node's coarse samples wait for level two) books a level-one slot: in the cycle of its claim, or 16 cycles after the slot booked before it,
-whichever is later. The start condition holds no earlier than 20 cycles after the last booked
-slot. A round of a node whose results level two does not read books nothing. The booking models the
-queue that the nodes' next rounds will meet. Rounds that reach the engine less than 16 cycles apart
-were sent together, and at the carriers' rate their next rounds come together again one period
-later, when level two runs and gives level one one slot in 16 cycles. The start then leaves the
-node booked last the same lead as a node that arrived alone. A node that arrives alone is never
-held back by its booking, because its first coarse sample is written 21 cycles after its claim.
+While level two is stopped, the first round of each node (a round that becomes ready while fewer
+than eight of the node's coarse samples wait for level two) books a level-one slot in the cycle in
+which it becomes ready. A round that becomes ready less than 16 cycles after the last booked slot
+meets the rounds booked before it, and the rounds that meet in this way form a group. The last slot
+of a group of k rounds is booked 16 x (k - 1) cycles after the cycle in which its last round became
+ready. A round that becomes ready 16 cycles or more after the last booked slot starts a new group.
+The start condition holds no earlier than 22 cycles after the last booked slot. A round of a node
+whose results level two does not read books nothing.
+
+The booking models the queue that the nodes' next rounds will meet once level two runs and gives
+level one one slot in 16 cycles. Rounds that meet were sent together, and in later periods their
+samples may come in another order on the bus, so that every round of the group is ready only when
+the group's last round was ready in the first period. The group's rounds then take k consecutive
+level-one slots, and the start leaves the round in the last of them the same lead as a node that
+arrived alone. A node that arrives alone is never held back by its booking, because its first
+coarse sample counts as written 22 cycles after the node becomes ready.
+
+Without loss, and with every carrier at its own rate, the samples of later periods may therefore
+come in another order on the bus than in the first period, as long as:
+
+- every round of a group is ready no later than one cycle after the group's last round was ready in
+  the first period, counted from the start of its period;
+- a round that met no other is ready no later than one cycle after it was ready in the first
+  period;
+- a wide carrier's sample is held up on the bus only by node samples on its phase, by no more than
+  the burst of node rounds covers (seven samples a node).
 
 The three cycles set the phase of the level-one slots. The last source to fill is a node whose
 first samples arrived 24 cycles before the condition held, or a wide bin. The node's later rounds,
@@ -622,20 +642,28 @@ The testbench measures this on the latency run and prints ``FIGURE latency_cycle
 level gives 49 cycles, ``sfb_150`` included, whose bank selects sit in the existing read stage
 with no added pipeline stage.
 
-A plan with several nodes gives the same 49 cycles when the first rounds of its nodes reach the
-engine at least 16 cycles apart, because no booking then holds the start back. The scheduler case
-``latency_nodes`` (nodes 6 and 7 half a period apart, each at the carriers' rate) is run as a
-latency test and gives 49 cycles.
+A plan with several nodes gives the same 49 cycles when no first rounds meet (see Round slots),
+because no booking then holds the start back. The scheduler case ``latency_nodes`` (nodes 6 and 7
+half a period apart, each at the carriers' rate) is run as a latency test and gives 49 cycles.
 
-Where the first rounds of k nodes reach the engine less than 16 cycles apart, their rounds meet,
-and level two starts later by the queue of their bookings: 16 cycles for each round after the first,
-less the cycles between their claims. The engine starts a round at most every 8 cycles, so the
-delay is at most 8 x (k - 1) cycles, 48 cycles for seven nodes, and the latency at most 97 cycles.
-In the case ``start_phase`` (seven nodes and a wide carrier on one phase) the last node's first
-round is claimed 72 cycles before level two starts, against 24 for a node alone. A wide bin that is
-the last source to fill delays the start until its second sample, one sample period later at the
-carrier's rate. Level two keeps its 16-cycle pitch from its start, so every later composite sample
-of the plan comes as late as the first, until level two stops.
+Where the last group of first rounds to be booked has k rounds, level two starts 16 x (k - 1)
+cycles later, counted from the cycle in which the group's last round became ready. The latency is
+then 49 + 16 x (k - 1) cycles, 65 for two nodes on one phase (case ``start_pair``) and 145 for seven
+(``start_seven``). These figures hold for every order of the later periods' samples that the
+conditions in Round slots allow.
+
+A wide bin that is the last source to fill starts level two on its own first sample, and the first
+composite sample then leaves 27 cycles after that sample. Where the wide carrier's first sample
+comes more than 22 cycles after the last sample of the last node's first round, it sets the
+latency. In the case ``latency_wide`` (node 1 and wide bin 60, whose samples never share a phase)
+the wide carrier's first sample comes 24 cycles after the node's last, and the latency from the
+node's last sample is 51 cycles. A wide bin whose phase node samples have used holds its second,
+third or fourth sample before the start (see Round slots), which is 16, 32 or 48 cycles later at
+the carrier's rate.
+
+Rounds of the next period that become ready before level two starts run first, each delaying the
+start by 8 cycles. Level two keeps its 16-cycle pitch from its start, so every later composite
+sample of the plan comes as late as the first, until level two stops.
 
 Clocks, resets and crossings
 ----------------------------

@@ -1402,16 +1402,17 @@ What stays unchecked
 Scheduler cases
 ---------------
 
-Ten cases drive the node scheduler where a round can be claimed before its samples can arrive,
-where a swap leaves a plan whose level two never started, and where level two starts with several
-nodes at the carriers' rate. They run on the locked bench as an
+Sixteen cases drive the node scheduler where a round can be claimed before its samples can
+arrive, where a swap leaves a plan whose level two never started, and where level two starts with
+several nodes or a wide carrier at the carriers' rate. They run on the locked bench as an
 extra bench in every level's and revision's sign-off configuration, with ``+case=sched/NAME``, and
 with ``+case=t8/sched/NAME`` in the eight-tap ones. ``model/gen_sched_cases.py`` writes them into
 ``tests/cases/sched``, and with ``--taps 8 --out tests/cases/t8/sched`` into the eight-tap folder.
 The stimulus files are the same at both tap counts. ``make sched-cases`` writes them again into a
 scratch folder under ``build/checks`` and compares them with the committed files, and
-``make -j4 sched-bench`` runs the ten on the RTL of ``DESIGN``. ``latency_nodes`` runs as a
-latency test (``+test=latency``), so the bench also prints its latency and fails above 52 cycles. Both are CI steps, on the base and
+``make -j4 sched-bench`` runs the sixteen on the RTL of ``DESIGN``. ``latency_nodes`` and
+``latency_wide`` run as latency tests (``+test=latency``), so the bench also prints their latency
+and fails above 52 cycles. Both are CI steps, on the base and
 on the eight-tap level.
 
 .. list-table::
@@ -1474,6 +1475,34 @@ on the eight-tap level.
        the nodes, and each period one of its samples waits 14 cycles behind their rounds
      - the same rule for every coarse bin: the mutant that lets bin 12 alone start on one sample
        survived the other cases and fails this one at its second plan
+   * - ``start_pair``
+     - after the reset, nodes 6 and 7 on one phase: node 6's first round on cycles 0 to 6, node
+       7's on 7 to 13, and from the second period on both rounds bin by bin on cycles 128k to
+       128k + 13, so that node 6's round is complete 6 cycles later than in the first period
+     - a start that leaves the second of two rounds that meet no lead when they come in another
+       order (without the groups, output 69 is wrong)
+   * - ``start_seven``
+     - after the reset, nodes 0 to 6 one after another in the first period, then bin by bin
+       across the nodes, the last sample still at 128k + 48
+     - the same for seven rounds
+   * - ``latency_wide``
+     - after the reset, node 1 on cycles 128k to 128k + 6 and wide bin 60 from cycle 30, one
+       sample each 16 cycles, which never share a phase; the last sample of node 1's first round
+       marked
+     - a wide carrier that fills last and waits for a second sample it does not need (67 cycles
+       with every wide bin held to two samples)
+   * - ``start_seven_wide``
+     - after the reset, seven nodes and wide bin 60 on one phase, the node samples of each later
+       period's burst in an order of their own
+     - rounds that meet, with a wide carrier in their burst
+   * - ``start_wide_late``
+     - after the reset, nodes 0 to 3 back to back on one phase and wide bin 60 from cycle 100. The
+       wide carrier's sample due at cycle 132 waits 24 cycles behind the next period's node rounds
+     - a wide carrier on a node phase that holds two samples where a burst of four nodes needs three
+   * - ``start_seven_late``
+     - after the reset, nodes 0 to 6 back to back on one phase and wide bin 60 from cycle 200, one
+       of whose samples waits behind the burst of 49 node samples
+     - the same where seven nodes need four samples
 
 Every case ends in a plan without enabled bins, and its last ``STATUS`` read then expects
 ``underflow`` clear. ``start_rate``, ``start_full`` and the starts with several nodes commit
@@ -1565,9 +1594,67 @@ out each:
      - not run
      - ``cycle 3129: credit for group 0 beyond 32 outstanding samples``
 
-On the present scheduler all ten cases pass at every level: ``make -j4 sched-bench`` gave
-``BENCH PASS`` for each case with ``DESIGN`` set to ``sfb``, ``sfb_t8`` and ``sfb_150``, and the whole sign-off runs of every revision run them in their coverage and mutant
-checks (see the run records). The cycle estimate, which follows the present rules, finds no
+The six cases of the present start rule were run on the scheduler of commit 47ee982, which
+booked each first round at its claim, 16 cycles after the previous booking at the earliest, and
+held every wide bin to two samples once a node was active, and on copies of the present RTL with
+one rule taken out each (six taps; the lines at eight taps differ only where given):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Commit 47ee982
+     - No groups
+     - Every wide bin marked
+     - No wide bin marked
+     - One extra sample
+   * - ``start_pair``
+     - ``cycle 3200: output 69 of section 0 is fff2ffed, expected fff2ffee`` (eight taps:
+       ``cycle 3452: output 195 of section 0 is 007affd1, expected 0079ffd1``)
+     - ``cycle 3192: output 69 of section 0 is fff2ffed, expected fff2ffee``
+     - pass
+     - pass
+     - pass
+   * - ``start_seven``
+     - ``cycle 3278: output 68 of section 0 is 0000fff9, expected 0000fffa`` (eight taps:
+       ``cycle 3310: output 84 of section 0 is 00000000, expected 00010000``)
+     - ``cycle 3230: output 68 of section 0 is 0000fff9, expected 0000fffa``
+     - pass
+     - pass
+     - pass
+   * - ``latency_wide``
+     - ``latency of 67 cycles is above 52``
+     - pass, 51 cycles
+     - ``latency of 67 cycles is above 52``
+     - pass, 51 cycles
+     - pass, 51 cycles
+   * - ``start_seven_wide``
+     - ``cycle 3276: output 67 of section 0 is 063a04b8, expected 063a04b7`` (eight taps:
+       ``cycle 3290: output 74 of section 0 is 0312081a, expected 03120819``)
+     - ``cycle 3228: output 67 of section 0 is 063a04b8, expected 063a04b7``
+     - pass
+     - pass
+     - pass
+   * - ``start_wide_late``
+     - ``cycle 3169: output 17 of section 0 is ff11ff9e, expected ff0effa0``
+     - pass
+     - pass
+     - ``cycle 3140: credit for group 7 beyond 32 outstanding samples``
+     - ``cycle 3169: output 17 of section 0 is ff11ff9e, expected ff0effa0``
+
+The same copies on the earlier cases: without the groups ``start_phase`` fails
+(``cycle 3240: output 73 of section 0 is fdc40779, expected fdc30779``), and with no wide bin
+marked ``start_unrelated`` (``cycle 3208: output 32 of section 0 is 0ba1f5d8, expected
+0ba0f5d9``) and ``start_wide`` (``cycle 3129: credit for group 0 beyond 32 outstanding samples``)
+fail. Every other pair passes. ``start_wide_late`` also fails on the scheduler of commit 317c15d,
+which had the groups and the marks but always held two samples, with the same line.
+``start_seven_late`` fails on a copy that holds three samples where the rule holds four
+(``cycle 3317: output 33 of section 0 is fb960245, expected fb970247``; every other case passes on that copy).
+
+On the present scheduler all sixteen cases pass at every level: ``make -j4 sched-bench`` gave
+``BENCH PASS`` for each case with ``DESIGN`` set to ``sfb``, ``sfb_t8`` and ``sfb_150``, and the
+whole sign-off runs of every revision run them in their coverage and mutant checks (see the run
+records). The cycle estimate, which follows the present rules, finds no
 underflow in any of them and ends both swaps.
 
 The margins are narrow by design in one case. In ``start_rate`` node 0's later rounds arrive on
@@ -1582,9 +1669,12 @@ What stays open
 - The modulator's rule for held-back rounds (2n + 1 level-two rounds of lead, see
   :doc:`specification`, Lead of held-back rounds) is derived. No case of the project drives
   several nodes at an ordinary boundary at that lead, nor below it.
-- The starts with several nodes use one set of phases each. The bookings were not driven
-  with phases chosen to meet a booking's last cycle, nor with a wide carrier held up by more than
-  two node rounds.
+- The starts with several nodes use one set of phases each, and only ``start_pair``,
+  ``start_seven`` and ``start_seven_wide`` change the order of samples from period to period.
+  The groups were not driven with a round that becomes ready exactly 16 cycles after the last
+  booked slot, nor with two groups whose slots reach into each other's in later periods.
+- The number of extra samples that a marked wide bin holds is derived from the length of a burst
+  of node rounds (seven samples a node) and driven at four and seven nodes only.
 - The mutant ``u_scheduler.start_waited`` stuck at 1 (no start wait) survives the twelve locked
   runs, which a release counts alone. ``start_rate`` catches it, and a mutants run of ``sfb`` that
   counts the extra benches left it caught.
