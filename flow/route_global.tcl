@@ -30,12 +30,17 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 # The routes now set the wire loads. Cells that the repairs move or add are routed again
-# incrementally. The scan enable stays free, as in the earlier repairs.
+# incrementally. The scan enable stays free, as in the earlier repairs, but for the setup repair
+# of a level that holds it low there.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+if {$repair(route_setup_func)} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 repair_timing -setup -setup_margin $repair(setup_margin)
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $repair(hold_margin)
 detailed_placement
 global_connect

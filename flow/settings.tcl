@@ -206,6 +206,7 @@ set repair(setup_margin) 0.05
 set repair(hold_margin) 0.1
 set repair(reset_levels) 4               ;# buffers between the core reset's mux and its pins
 set repair(routed_hold_margin) 0.07      ;# hold target of 0.05 ns plus the 0.015 ns by which the flow's extraction reads optimistic, rounded up
+set repair(route_setup_func) 0           ;# the setup repair on the global routes holds the scan enable low, as the func mode does
 
 # ROUTING
 set routing(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -62,6 +62,13 @@ set clock_trim(ends) 100
 set clock_trim(trials) 60
 set clock_trim(rounds) 6
 
+# TIMING REPAIR
+# With the scan enable free, the setup repair on the global routes started at -1.259 ns and spent
+# itself on paths from scan_en to the tap banks' SCE pins, which no mode times at the core clock,
+# and left the func mode's worst path, the engine's sum into u_engine.g_pair[2], at -0.318 ns. The
+# same repair with scan_en held low started at +0.503 ns and ended at +0.941 ns.
+set repair(route_setup_func) 1
+
 # ROUTING
 # Detailed routing cured an antenna violation on the H-tree net clk_h4_5_net with a diode, its
 # ninth load against the fanout limit of eight, so the level cures them by bridges alone.
