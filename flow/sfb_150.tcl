@@ -62,6 +62,12 @@ set clock_trim(ends) 100
 set clock_trim(trials) 60
 set clock_trim(rounds) 6
 
+# The trim took tap bank 5's own buffer and driver down to buf_8 within its bound of 0.049 ns,
+# and the routes drawn again left that SRAM's pins at 0.050 ns and its lead at 0.235 ns, 0.027 ns
+# under the trim's estimate. The way back to buf_16 moved tap bank 1 out of its window, and that
+# round was undone. The trim keeps 0.003 ns for what routing adds, as in sfb and sfb_t8.
+set clock_trim(sram_slew) 0.046
+
 # TIMING REPAIR
 # With the scan enable free, the setup repair on the global routes started at -1.259 ns and spent
 # itself on paths from scan_en to the tap banks' SCE pins, which no mode times at the core clock,
