@@ -202,12 +202,13 @@ proc candidates {state} {
         if {abs($lead - ($least + $most) / 2) <= $clock_trim(centring)} continue
         lappend found [list pairs [cells_above [lindex [dict get $sram_pins $wrapper] 0]]]
         # A lead is also moved by the wrapper's registers, whose buffers are tried where the lead
-        # is outside its window and the level allows it.
+        # is outside its window and the level allows it, up to clock_trim(wrapper_cells) levels up.
         if {!$clock_trim(wrapper_cells) || ($lead >= $least && $lead <= $most)} continue
         set leaves {}
         foreach pin [dict get $::wrapper_registers $wrapper] {
-            set inst [lindex [dict get $::above_sink $pin] 0]
-            if {[resizable $inst] && $inst ni $leaves} { lappend leaves $inst }
+            foreach inst [lrange [dict get $::above_sink $pin] 0 [expr {$clock_trim(wrapper_cells) - 1}]] {
+                if {[resizable $inst] && $inst ni $leaves} { lappend leaves $inst }
+            }
         }
         foreach inst $leaves {
             lappend found [list single [list $inst]]
@@ -341,6 +342,7 @@ report_worst_slack -min -digits 3
 
 set resized [dict create]
 set undo_round {}
+set refused {}
 global_route -start_incremental
 for {set round 0} {1} {incr round} {
     set state [measure slow]
@@ -348,21 +350,26 @@ for {set round 0} {1} {incr round} {
     report_state "Clock trim round $round" $state $fast
 
     # Routing can leave a round worse than the estimate that chose its moves. Such a round is
-    # undone, so that the trim never ends on a state worse than one that it has measured.
+    # undone, so that the trim never ends on a state worse than one that it has measured, and its
+    # sizes are not tried again. Later rounds then look for another way from the state before.
     if {$round > 0 && [cost $state] > $last_cost + $clock_trim(gain)} {
         puts "Clock trim round $round: routing left the cells of the round before worse off, undone"
+        dict for {inst master} $undo_round {
+            lappend refused [list $inst [[$inst getMaster] getName]]
+        }
         apply_move $undo_round
-        reroute [dict keys $undo_round] $reports/drc_undo.rpt
+        reroute [dict keys $undo_round] $reports/drc_undo_$round.rpt
         set state [measure slow]
         set fast [measure fast]
         report_state "Clock trim round $round undone" $state $fast
-        break
-    }
-    if {[settled $state $fast] || $round == $clock_trim(rounds)} break
-    # A lead that routing took outside its window keeps the trim going to the last round.
-    if {$round > 0 && [dict get $state miss] == 0.0 && [cost $state] >= $last_cost - $clock_trim(gain)} {
-        puts "Clock trim round $round: no gain over the round before, stopped"
-        break
+        if {[settled $state $fast] || $round == $clock_trim(rounds)} break
+    } else {
+        if {[settled $state $fast] || $round == $clock_trim(rounds)} break
+        # A lead that routing took outside its window keeps the trim going to the last round.
+        if {$round > 0 && [dict get $state miss] == 0.0 && [cost $state] >= $last_cost - $clock_trim(gain)} {
+            puts "Clock trim round $round: no gain over the round before, stopped"
+            break
+        }
     }
     set last_cost [cost $state]
 
@@ -382,6 +389,11 @@ for {set round 0} {1} {incr round} {
         set before [cost $state]
         set best {}
         foreach move [group_moves {*}$choice] {
+            set again 0
+            foreach {inst master} $move {
+                if {[list $inst $master] in $refused} { set again 1 }
+            }
+            if {$again} continue
             set undo [apply_move $move]
             set trial_state [measure slow]
             set limits 1

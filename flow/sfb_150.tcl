@@ -82,5 +82,8 @@ set routing(antenna_bridges) 1
 
 # Tap bank 1's lead came out of the trim at 0.311 ns, over the window, with its SRAM's pins at
 # 0.047 ns, too near the bound for a smaller buffer there, so the buffers above its wrapper's
-# registers are tried as well.
-set clock_trim(wrapper_cells) 1
+# registers are tried as well, up to three levels up. With the nearest level alone the trim left
+# it at 0.302 ns, where every step of its own buffer, its driver and the cells just above its
+# registers raised it or moved it by 0.14 ns, while the leaf buffer two levels above its write
+# registers took it to 0.294 ns.
+set clock_trim(wrapper_cells) 3
