@@ -342,18 +342,22 @@ nine latest and nine earliest sinks. The trunk, the H-tree and the gates keep th
 may also let the trim resize the H-tree's buffers above the earliest sinks, down to
 ``sg13g2_buf_4`` (``clock_trim(branches)``). A smaller one delays a whole region and keeps its
 leads. It may also let the trim try the buffers above an SRAM wrapper's registers where that SRAM's
-lead is outside its window (``clock_trim(wrapper_cells)``). The cost weighs most the leads outside
-0.255 to 0.295 ns (256x32) and 0.310 to 0.345 ns (512x32), then the skew over all sinks at slow and
-the leads' distance from the middle of their windows. A resize must keep the transition within 0.21
-ns at the clock pins and 0.049 ns at the SRAM pins. The resized cells are legalized with all others
-locked, only their nets are routed again, and the block is extracted and measured again, for up to
-four rounds. No cell is added or removed, and an SRAM's own buffer never goes below
+lead is outside its window, up to ``clock_trim(wrapper_cells)`` levels up. The cost weighs most the
+leads outside 0.255 to 0.295 ns (256x32) and 0.310 to 0.345 ns (512x32), then the skew over all
+sinks at slow and the leads' distance from the middle of their windows. A resize must keep the
+transition within 0.21 ns at the clock pins and within the level's bound at the SRAM pins, or, at
+an SRAM pin that the tree left over that bound, no slower than it was. The resized cells are
+legalized with all others locked, only their nets are routed again, and the block is extracted and
+measured again, for up to four rounds. A round that routing leaves worse than the one before is
+undone, and the trim goes on from there without the sizes of that round. No cell is added or removed, and an SRAM's own buffer never goes below
 ``sg13g2_buf_8``, its size in release 1.0. Note that the 0.053 ns that the tree stage allows at an
 SRAM pin is looser than the check's 0.0493 ns, so the trim and the check, not the tree stage, hold
 the pins to release 1.0.
 
 The base level reads ``flow/sfb.tcl`` after the settings, which lets its trim try the wrapper's
-cells. On the start rule of run 34 tap bank 5's lead came out of routing at 0.245 ns with an
+cells and, as in the eight-tap derivative, keeps the SRAM pins within 0.046 ns
+(``clock_trim(sram_slew)``), because on the rule of run 35 the routes drawn again after the trim
+took input bank 2's pins from within the bound of 0.049 ns to 0.0497 ns. On the start rule of run 34 tap bank 5's lead came out of routing at 0.245 ns with an
 ``sg13g2_buf_1`` driver, and at 0.300 ns with the ``sg13g2_buf_2`` that the trim chose. Three
 smaller buffers above its capture registers brought it into the window. The routed block reads 2.064
 ns of insertion and 0.565 ns of skew over every sink at slow, with leads of 0.324 to 0.338 ns
@@ -723,10 +727,10 @@ clock trim's 512x32 ceiling of 0.345 ns. These stay one level's alone:
      - the early north-west branch and tap bank 6's lead on the new scheduler (run 33); the base
        takes the wrapper's cells for tap bank 5's lead (run 34)
    * - ``clock_trim(sram_slew)``
-     - 0.049 ns
      - 0.046 ns
-     - routing after the trim took the derivative's tap bank 3 pins 0.002 ns over the trim's bound
-       (run 34)
+     - 0.046 ns
+     - routing after the trim took the SRAM pins up to 0.002 ns over the trim's bound (run 34 in
+       the derivative, run 35 in the base)
    * - ``routing(antenna_bridges)``
      - 0
      - 1
@@ -1014,6 +1018,14 @@ which tap bank 1 and input bank 4 took. The routed block reads 2.086 ns of inser
 skew over every sink and leads of 0.256 to 0.291 ns at slow, with 923 tree cells, and passes all
 61 items of the clock check.
 
+On the start rule of run 35 routing took tap bank 1's lead to 0.326 ns and tap bank 5's to 0.245
+ns. The trim shrank tap bank 5's own buffer within the bound of 0.049 ns, and routing took its pins
+to 0.050 ns, so the level's trim keeps the SRAM pins within 0.046 ns (``clock_trim(sram_slew)``).
+Tap bank 1 then stopped at 0.302 ns: every one-step resize of its own buffer, its driver and the
+buffers just above its wrapper's registers raised its lead or moved it by 0.14 ns, while the leaf
+buffer two levels above its write registers took it to 0.294 ns. The level's trim therefore tries
+the wrapper's buffers up to three levels up (``clock_trim(wrapper_cells)`` 3).
+
 Routing
 ~~~~~~~
 
@@ -1080,6 +1092,15 @@ Makefile and ``flow/sfb_150.tcl``.
      - 0
      - 1
      - tap bank 1's driver stepped back at 0.364 ns, over the window (run 34)
+   * - ``clock_trim(wrapper_cells)``
+     - 1
+     - 3
+     - tap bank 1's lead at 0.302 ns with the nearest level alone (run 35)
+   * - ``repair(route_setup_func)``
+     - 0
+     - 1
+     - with the scan enable free the setup repair on the global routes left the func mode's worst
+       path at -0.318 ns (run 35)
    * - ``KEEP_NETS_*`` (Makefile)
      - five nets
      - none
