@@ -204,10 +204,13 @@ proc candidates {state} {
         # A lead is also moved by the wrapper's registers, whose buffers are tried where the lead
         # is outside its window and the level allows it, up to clock_trim(wrapper_cells) levels up.
         if {!$clock_trim(wrapper_cells) || ($lead >= $least && $lead <= $most)} continue
+        # Nearest level first, so that a round's limit of groups never leaves the cells right above
+        # the registers untried for those further up.
         set leaves {}
-        foreach pin [dict get $::wrapper_registers $wrapper] {
-            foreach inst [lrange [dict get $::above_sink $pin] 0 [expr {$clock_trim(wrapper_cells) - 1}]] {
-                if {[resizable $inst] && $inst ni $leaves} { lappend leaves $inst }
+        for {set level 0} {$level < $clock_trim(wrapper_cells)} {incr level} {
+            foreach pin [dict get $::wrapper_registers $wrapper] {
+                set inst [lindex [dict get $::above_sink $pin] $level]
+                if {$inst ne "" && [resizable $inst] && $inst ni $leaves} { lappend leaves $inst }
             }
         }
         foreach inst $leaves {
