@@ -345,9 +345,7 @@ report_worst_slack -min -digits 3
 
 set resized [dict create]
 set undo_round {}
-set moves_round 0
 set refused {}
-set single 0
 global_route -start_incremental
 for {set round 0} {1} {incr round} {
     set state [measure slow]
@@ -355,17 +353,13 @@ for {set round 0} {1} {incr round} {
     report_state "Clock trim round $round" $state $fast
 
     # Routing can leave a round worse than the estimate that chose its moves. Such a round is
-    # undone, so that the trim never ends on a state worse than one that it has measured. Later
-    # rounds then take one move each, and a single move that routing leaves worse is not tried
-    # again, so that the moves of an undone round that did no harm can come back.
+    # undone, so that the trim never ends on a state worse than one that it has measured, and its
+    # sizes are not tried again. Later rounds then look for another way from the state before.
     if {$round > 0 && [cost $state] > $last_cost + $clock_trim(gain)} {
         puts "Clock trim round $round: routing left the cells of the round before worse off, undone"
-        if {$moves_round == 1} {
-            dict for {inst master} $undo_round {
-                lappend refused [list $inst [[$inst getMaster] getName]]
-            }
+        dict for {inst master} $undo_round {
+            lappend refused [list $inst [[$inst getMaster] getName]]
         }
-        set single 1
         apply_move $undo_round
         reroute [dict keys $undo_round] $reports/drc_undo_$round.rpt
         set state [measure slow]
@@ -385,7 +379,6 @@ for {set round 0} {1} {incr round} {
     set kept {}
     set tried {}
     set undo_round {}
-    set moves_round 0
     for {set trial 0} {$trial < $clock_trim(trials)} {incr trial} {
         set choice ""
         foreach group [candidates $state] {
@@ -432,8 +425,6 @@ for {set round 0} {1} {incr round} {
             [move_text $move] [dict get $state skew] [dict get $after skew] [dict get $state miss] [dict get $after miss] \
             $before [cost $after]]
         set state $after
-        incr moves_round
-        if {$single} break
     }
     puts [format "Clock trim round %d: %d groups tried, %d cells changed" $round [llength $tried] [llength $kept]]
     if {[llength $kept] == 0} break
