@@ -345,6 +345,7 @@ report_worst_slack -min -digits 3
 
 set resized [dict create]
 set undo_round {}
+set largest_move {}
 set refused {}
 global_route -start_incremental
 for {set round 0} {1} {incr round} {
@@ -353,12 +354,13 @@ for {set round 0} {1} {incr round} {
     report_state "Clock trim round $round" $state $fast
 
     # Routing can leave a round worse than the estimate that chose its moves. Such a round is
-    # undone, so that the trim never ends on a state worse than one that it has measured, and its
-    # sizes are not tried again. Later rounds then look for another way from the state before.
+    # undone, so that the trim never ends on a state worse than one that it has measured, and the
+    # move of the round that the estimate valued most, which routing moves most, is not tried
+    # again. Later rounds then look for another way from the state before.
     if {$round > 0 && [cost $state] > $last_cost + $clock_trim(gain)} {
         puts "Clock trim round $round: routing left the cells of the round before worse off, undone"
-        dict for {inst master} $undo_round {
-            lappend refused [list $inst [[$inst getMaster] getName]]
+        foreach {inst master} $largest_move {
+            lappend refused [list $inst $master]
         }
         apply_move $undo_round
         reroute [dict keys $undo_round] $reports/drc_undo_$round.rpt
@@ -379,6 +381,8 @@ for {set round 0} {1} {incr round} {
     set kept {}
     set tried {}
     set undo_round {}
+    set largest_move {}
+    set largest_drop 0.0
     for {set trial 0} {$trial < $clock_trim(trials)} {incr trial} {
         set choice ""
         foreach group [candidates $state] {
@@ -421,6 +425,10 @@ for {set round 0} {1} {incr round} {
             if {$inst ni $kept} { lappend kept $inst }
         }
         apply_move $move
+        if {$before - [cost $after] > $largest_drop} {
+            set largest_drop [expr {$before - [cost $after]}]
+            set largest_move $move
+        }
         puts [format "Clock trim %s: skew at slow %.3f to %.3f ns, leads outside their windows %.3f to %.3f ns, cost %.3f to %.3f" \
             [move_text $move] [dict get $state skew] [dict get $after skew] [dict get $state miss] [dict get $after miss] \
             $before [cost $after]]
