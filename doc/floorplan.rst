@@ -359,9 +359,9 @@ cells and, as in the eight-tap derivative, keeps the SRAM pins within 0.046 ns
 (``clock_trim(sram_slew)``), because on the rule of run 35 the routes drawn again after the trim
 took input bank 2's pins from within the bound of 0.049 ns to 0.0497 ns. On the start rule of run 34 tap bank 5's lead came out of routing at 0.245 ns with an
 ``sg13g2_buf_1`` driver, and at 0.300 ns with the ``sg13g2_buf_2`` that the trim chose. Three
-smaller buffers above its capture registers brought it into the window. The routed block reads 2.064
-ns of insertion and 0.565 ns of skew over every sink at slow, with leads of 0.324 to 0.338 ns
-(512x32) and 0.260 to 0.286 ns (256x32) and 849 tree cells.
+smaller buffers above its capture registers brought it into the window. On the rule of run 35 the
+routed block reads 2.034 ns of insertion and 0.532 ns of skew over every sink at slow, with leads
+of 0.311 to 0.344 ns (512x32) and 0.259 to 0.286 ns (256x32) and 853 tree cells.
 
 The project's clock check (``make check-clock-tree``) reads the arrival of the rising edge at
 every register, clock gate and SRAM clock pin of both clocks at both corners. On the final block

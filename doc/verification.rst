@@ -1678,6 +1678,16 @@ What stays open
 - The mutant ``u_scheduler.start_waited`` stuck at 1 (no start wait) survives the twelve locked
   runs, which a release counts alone. ``start_rate`` catches it, and a mutants run of ``sfb`` that
   counts the extra benches left it caught.
+- The release run of ``sfb`` on the start rule of run 35 drew three mutants in the new logic, and
+  all three survive the twelve locked runs. ``node_phases_q[bus_phase_q]`` stuck at 1 (every wide
+  bin marked) fails ``latency_wide`` at 67 cycles, and ``~wide_met[c]`` inverted in ``wide_ahead``
+  fails ``latency_wide``, ``start_unrelated``, ``start_wide``, ``start_wide_late`` and
+  ``start_seven_late``, each run on a copy of the RTL with the mutation in the simulator.
+  ``~running_q`` stuck at 1 in ``booking`` (bookings also while level two runs) passes all sixteen
+  cases. We take it as equivalent under the interface's rules: a booking made while level two
+  runs expires within 133 cycles, level two only stops on a plan without enabled bins, and the modulator strobes into the next plan only after it has read
+  back ``armed`` over the ring, which takes a status transfer and a ring frame of 206 cycles after
+  the core accepts the plan. A core reset clears the count.
 - ``start_full`` keeps the carriers' samples in index order within each node round but sends bin
   60 as far ahead as its credits allow. With the wide samples in signal-time order the same start
   passed on the previous RTL too, as the first plan of ``swap_divide`` does.
