@@ -30,9 +30,14 @@ def main():
     arguments = parser.parse_args()
 
     # DEF
+    # The flow's repair may have sized the flop up, so it is set to another size than it has.
     layout = open(arguments.def_path).read()
-    layout = replace_once(rf"^(\s+- {re.escape(def_name(RESIZED))} )sg13g2_sdfrbpq_1 ", r"\1sg13g2_sdfrbpq_2 ",
-                          layout, RESIZED)
+    placed = re.search(rf"^\s+- {re.escape(def_name(RESIZED))} (sg13g2_sdfrbpq_\d+) ", layout, flags=re.M)
+    if placed is None:
+        sys.exit(f"break_eco: {RESIZED} not found")
+    size = placed.group(1)
+    new_size = "sg13g2_sdfrbpq_2" if size == "sg13g2_sdfrbpq_1" else "sg13g2_sdfrbpq_1"
+    layout = replace_once(rf"^(\s+- {re.escape(def_name(RESIZED))} ){size} ", rf"\g<1>{new_size} ", layout, RESIZED)
     layout = replace_once(rf"^\s+- {re.escape(def_name(REMOVED_GATE))} sg13g2_slgcp_1 [^;]*;\n",
                           f"    - {ADDED_LATCH} sg13g2_dllrq_1 + PLACED ( 1807200 1077300 ) N ;\n", layout, REMOVED_GATE)
     moved = 0
@@ -51,12 +56,11 @@ def main():
 
     # NETLIST
     netlist = open(arguments.netlist).read()
-    netlist = replace_once(rf"^ sg13g2_sdfrbpq_1 ({re.escape(chr(92) + RESIZED)} )", r" sg13g2_sdfrbpq_2 \1",
-                           netlist, RESIZED)
+    netlist = replace_once(rf"^ {size} ({re.escape(chr(92) + RESIZED)} )", rf" {new_size} \1", netlist, RESIZED)
     netlist = replace_once(rf"^ sg13g2_slgcp_1 {re.escape(chr(92) + REMOVED_GATE)} [^;]*;",
                            f" sg13g2_dllrq_1 {ADDED_LATCH} (.D(net1411), .GATE_N(clk), .RESET_B(rst_n), .Q());",
                            netlist, REMOVED_GATE)
-    netlist = replace_once(rf"^( sg13g2_sdfrbpq_1 {re.escape(chr(92) + RECONNECTED)} [^;]*?\.D\()[^)]*\)",
+    netlist = replace_once(rf"^( sg13g2_sdfrbpq_\d+ {re.escape(chr(92) + RECONNECTED)} [^;]*?\.D\()[^)]*\)",
                            r"\1net1411)", netlist, RECONNECTED)
     open(arguments.out_netlist, "w").write(netlist)
     return 0
