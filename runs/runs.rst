@@ -500,12 +500,100 @@ Runs
      - 0
      - 40,206
      - 654,652
+   * - :doc:`r35_meeting_rounds`
+     - ef74290
+     - 6
+     - ``sfb`` and its ECO and metal revisions signed off on the rule of run 35 (``--release``)
+     - +1.003
+     - 0
+     - +0.062
+     - 4
+     - 0
+     - 35,569
+     - 579,146
+   * - :doc:`r35_meeting_rounds`
+     - ef74290
+     - 8
+     - ``sfb_t8`` and ``sfb_t8_eco`` signed off on the rule of run 35 (``--release``)
+     - +0.724
+     - 0
+     - +0.084
+     - 3
+     - 0
+     - 40,199
+     - 633,238
+   * - :doc:`r35_meeting_rounds`
+     - ef74290
+     - 6
+     - ``sfb_135`` and ``sfb_135_eco`` signed off on the rule of run 35 (``--release``)
+     - +0.153
+     - 0
+     - +0.068
+     - 18
+     - 0
+     - 36,420
+     - 593,115
+   * - :doc:`r35_meeting_rounds`
+     - ef74290
+     - 6
+     - ``sfb_150`` and ``sfb_150_eco`` laid out and recorded on the rule of run 35, judged in run 36
+     - +0.528
+     - 0
+     - +0.064
+     - 7
+     - 0
+     - 41,613
+     - 659,364
+   * - :doc:`r36_release_run`
+     - bb9bde3
+     - 6
+     - ``sfb``, ``sfb_eco``, ``sfb_m1`` and ``sfb_eco_m1`` in the release run of this tree, SIGNOFF PASS
+     - +1.003
+     - 0
+     - +0.062
+     - 4
+     - 0
+     - 35,569
+     - 579,146
+   * - :doc:`r36_release_run`
+     - bb9bde3
+     - 8
+     - ``sfb_t8`` and ``sfb_t8_eco`` in the release run of this tree, SIGNOFF PASS
+     - +0.724
+     - 0
+     - +0.084
+     - 3
+     - 0
+     - 40,199
+     - 633,238
+   * - :doc:`r36_release_run`
+     - bb9bde3
+     - 6
+     - ``sfb_135`` and ``sfb_135_eco`` in the release run of this tree, SIGNOFF PASS
+     - +0.153
+     - 0
+     - +0.068
+     - 18
+     - 0
+     - 36,420
+     - 593,115
+   * - :doc:`r36_release_run`
+     - bb9bde3
+     - 6
+     - ``sfb_150`` and ``sfb_150_eco`` in the release run of this tree, SIGNOFF PASS
+     - +0.528
+     - 0
+     - +0.064
+     - 7
+     - 0
+     - 41,613
+     - 659,364
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
 Run 2's figures are the flow's own, on the layout extracted with the platform's rules, and run
 22's and run 27's the flow's own on global-route parasitics. The figures of runs 3 to 11,
-13 to 21, 23 to 26, 28, 29, 31, 32 (``sfb`` and ``sfb_150``), 33 and 34 are the sign-off's, setup at the
+13 to 21, 23 to 26, 28, 29, 31, 32 (``sfb`` and ``sfb_150``), 33 to 36 are the sign-off's, setup at the
 slow corner and hold at the fast one in ``func``, and those of run 32's ``sfb_t8`` and ``sfb_135``
 the flow's own on the final layout. Overflow is
 that of the global route, over the layers' real capacity. Area is the standard cells' without

@@ -9,10 +9,10 @@ register ring on its own clock loads the carrier plans, which change at a superf
 losing an output sample. A speed grade runs the same block at 135 MHz for 67.5 MS/s slices, and a
 derivative with 256x32 memories runs at 150 MHz for 75 MS/s slices.
 
-![Cells by unit in the routed base block of this tree, run 34](runs/r34_sfb_units.png)
+![Cells by unit in the routed base block of this tree, run 35](runs/r35_sfb_units.png)
 
-The picture is the routed base block `sfb` of run 34
-([runs/r34_start_rule.rst](runs/r34_start_rule.rst)), this tree's layout, its cells coloured by
+The picture is the routed base block `sfb` of run 35
+([runs/r35_meeting_rounds.rst](runs/r35_meeting_rounds.rst)), this tree's layout, its cells coloured by
 unit and its 11 SRAMs outlined: input banks in the west column, the IDFT and the scheduler
 between the columns, tap banks 0 and 1 and the coarse buffer in the middle, taps 2 to 5 in the
 east with the final adder beside them, and the output stage in the south-east corner. The
@@ -42,14 +42,16 @@ of the shift mode beside the functional ones. It needed no other RTL change.
 
 The scheduler of this tree differs from every release's: a node's round waits for its samples
 until its lead is 1, level two starts three cycles after its start condition, and no earlier than
-20 cycles after the last level-one slot booked by the nodes' first rounds (with an active node, a
-wide bin must hold two samples), and a swap away from a plan whose level two never started ends
-(see [doc/specification.rst](doc/specification.rst), Scheduling and Plan swap). The latency is 49
-cycles at every level, for a plan with several nodes too where their first rounds come at least
-16 cycles apart, and up to 8 x (k - 1) cycles more where k of them meet. Every level was laid out
-again on this RTL in run 34 ([runs/r34_start_rule.rst](runs/r34_start_rule.rst)); the released
-layouts are those of their release commits, and runs 32 and 33 hold the layouts of the previous
-start rule.
+22 cycles after the last level-one slot booked by the nodes' first rounds, where a group of k first
+rounds that meet books its last slot 16 x (k - 1) cycles after its last round became ready; a wide
+bin holds more than one sample before the start only where node samples have been on the bus on
+its phase; and a swap away from a plan whose level two never started ends (see
+[doc/specification.rst](doc/specification.rst), Scheduling and Plan swap). The latency is 49 cycles
+at every level, for a plan with several nodes too where no first rounds meet, 49 + 16 x (k - 1)
+cycles where the last group of k first rounds meet, and 27 cycles after the first sample of a wide
+carrier that fills last. Every level was laid out again on this RTL in run 35
+([runs/r35_meeting_rounds.rst](runs/r35_meeting_rounds.rst)); the released layouts are those of
+their release commits, and runs 32 to 34 hold the layouts of earlier start rules.
 
 | Release | Commit | Contents | Release run |
 |---|---|---|---|
@@ -71,13 +73,15 @@ Each level family has a table of its own. Mutants are counted over the twelve ru
 testbench, as a release counts them. The port slacks are the worst of each bus at the slow corner
 in the hand-off check's top-level timing of the block's own views, and insertion, skew and the
 SRAM leads come from the project's clock check over every sink. "This tree" means the layouts of
-commit 437e90c, which later commits do not change, all of them from run 34.
+commit ef74290, which later commits do not change, all of them from run 35. Each revision's
+verdict and sign-off figures come from the release run of this tree (run 36,
+[runs/r36_release_run.rst](runs/r36_release_run.rst)), and its DRC with the kit's extra rules from
+a DRC run of its own on the same GDS in that run.
 
 ### 150 MHz derivative, this tree
 
-The figures of `sfb_150` and `sfb_150_eco` come from the layouts that this tree builds, each
-judged by a whole `signoff run --release` (run 34). The kit's extra DRC rules were not run on these
-layouts. Release 1.5's candidate layouts of the previous scheduler, never released, are recorded
+The figures of `sfb_150` and `sfb_150_eco` come from the layouts that this tree builds (run 35),
+judged in its release run (run 36). Release 1.5's candidate layouts of the previous scheduler, never released, are recorded
 in runs 28 and 29 with the extra rules, and the trial through global route in run 27
 ([runs/r27_150_trial.rst](runs/r27_150_trial.rst)).
 
@@ -86,145 +90,150 @@ in runs 28 and 29 with the extra rules, and the trial through global route in ru
 | Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS (frozen 7 of 7) |
 | Core clock | 150 MHz | 6.666 ns | 6.666 ns |
 | SRAMs, multipliers | 16 (all 256x32), 12 | 16, 12 | 16, 12 |
-| Power, typical corner, workload | at most 62.5 mW | 48.8 mW | 48.8 mW |
-| Setup, slow corner, `func` | not below 0 | +0.509 ns | +0.509 ns |
-| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.058 ns | +0.058 ns |
+| Power, typical corner, workload | at most 62.5 mW | 48.9 mW | 48.9 mW |
+| Setup, slow corner, `func` | not below 0 | +0.528 ns | +0.477 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.064 ns | +0.064 ns |
 | Longest `set_max_delay` | at most 6.5 ns | 6.5 ns | 6.5 ns |
-| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.086 ns | the base's tree |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.434 ns | the base's tree |
-| SRAM lead, slow, every macro | 0.25 to 0.30 ns | 0.256 to 0.291 ns | the base's |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +1.593 ns | +0.693 ns |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +2.116 ns | +1.193 ns |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.165 ns | the base's tree |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.529 ns | the base's tree |
+| SRAM lead, slow, every macro | 0.25 to 0.30 ns | 0.261 to 0.297 ns | the base's |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +1.371 ns | +0.471 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +2.266 ns | +1.332 ns |
 | Latency | at most 52 cycles | 49 cycles | 49 |
 | Cycles per composite sample | 2.0 | 2.0 (6,768 cycles, 3,384 samples) | 2.0 |
-| Placed standard cells | reported, spares included | 40,206 with 418 spares | 33 moved |
-| Clock tree cells (buffers and gates) | reported | 923 (222 gates) | unchanged |
+| Placed standard cells | reported, spares included | 41,613 with 418 spares | 33 moved |
+| Clock tree cells (buffers and gates) | reported | 938 (222 gates) | unchanged |
 | Die | 2:1 at 52%, frozen at the first placement | 2918.16 x 1459.08 um | unchanged |
-| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.103%, 0.054% | 0.103%, 0.054% |
-| DRC, LVS | clean with the kit's extra rules, clean | clean without the extra rules, which were not run; clean | the same |
-| Coverage, lines and branches | 90% each | 99.3%, 98.4% | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.083%, 0.057% | 0.083%, 0.057% |
+| DRC, LVS | clean with the kit's extra rules, clean | clean with the extra rules, clean | clean with the extra rules, clean |
+| Coverage, lines and branches | 90% each | 99.5%, 98.5% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
 
 ### Base, this tree
 
 The figures of `sfb`, `sfb_eco`, `sfb_m1` and `sfb_eco_m1` come from the layouts that this tree
-builds, each judged by a whole `signoff run --release` (run 34,
-[runs/r34_start_rule.rst](runs/r34_start_rule.rst)). Release runs leave out the kit's extra DRC
-rules, which were not run on these layouts. Release 1.3's layouts of the previous scheduler are
+builds (run 35, [runs/r35_meeting_rounds.rst](runs/r35_meeting_rounds.rst)), judged in its release
+run (run 36). Release 1.3's layouts of the previous scheduler are
 recorded in runs 16 to 19 and 26.
 
 | Target | Limit | `sfb` | `sfb_eco` | `sfb_m1` | `sfb_eco_m1` |
 |---|---|---|---|---|---|
 | Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS (frozen 7 of 7) | PASS | PASS |
 | Core clock | 120 MHz | 8.333 ns | 8.333 ns | 8.333 ns | 8.333 ns |
-| Power, typical corner, workload | at most 50 mW | 39.3 mW | 39.3 mW | 39.3 mW | 39.3 mW |
-| Setup, slow corner, `func` | at least +0.8 ns (`sfb`), not below 0 | +1.033 ns | +1.033 ns | +1.033 ns | +1.033 ns |
-| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.070 ns | +0.070 ns | +0.070 ns | +0.070 ns |
-| New paths of the metal revisions, slow setup, fast hold | not below 0, at least +0.05 ns |  |  | +4.002, +0.255 ns | +4.002, +0.255 ns |
+| Power, typical corner, workload | at most 50 mW | 39.4 mW | 39.4 mW | 39.4 mW | 39.4 mW |
+| Setup, slow corner, `func` | at least +0.8 ns (`sfb`), not below 0 | +1.003 ns | +1.003 ns | +1.003 ns | +1.003 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.062 ns | +0.062 ns | +0.062 ns | +0.062 ns |
+| New paths of the metal revisions, slow setup, fast hold | not below 0, at least +0.05 ns |  |  | +3.295, +0.257 ns | +3.295, +0.257 ns |
 | Longest `set_max_delay` | at most 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns |
-| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.064 ns | the base's tree | the base's tree | the base's tree |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.565 ns | the base's tree | the base's tree | the base's tree |
-| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.324 to 0.338 ns | the base's | the base's | the base's |
-| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.260 to 0.286 ns | the base's | the base's | the base's |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.315 ns | +2.415 ns | +3.315 ns | +2.415 ns |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +4.108 ns | +3.215 ns | +4.108 ns | +3.215 ns |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.034 ns | the base's tree | the base's tree | the base's tree |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.532 ns | the base's tree | the base's tree | the base's tree |
+| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.311 to 0.344 ns | the base's | the base's | the base's |
+| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.259 to 0.286 ns | the base's | the base's | the base's |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.264 ns | +2.364 ns | +3.264 ns | +2.364 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.728 ns | +2.950 ns | +3.728 ns | +2.950 ns |
 | Latency | at most 52 cycles | 49 cycles | 49 | 49 | 49 |
 | Cycles per composite sample | 2.0 | 2.0 (6,768 cycles, 3,384 samples) | 2.0 | 2.0 | 2.0 |
-| Placed standard cells | `sfb` at most 35,700 | 35,485 with 546 spares | 33 moved | 0 added, removed, moved or resized | the same |
-| Clock tree cells (buffers and gates) | `sfb` at most 750 | 849 (207 gates), missed | unchanged | unchanged | unchanged |
+| Placed standard cells | `sfb` at most 35,700 | 35,569 with 546 spares | 33 moved | 0 added, removed, moved or resized | the same |
+| Clock tree cells (buffers and gates) | `sfb` at most 750 | 853 (207 gates), missed | unchanged | unchanged | unchanged |
 | Die, pins | 2:1 at 52%, frozen | 2751.84 x 1375.92 um | unchanged | unchanged | unchanged |
-| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.166%, 0.045% | 0.166%, 0.045% | 0.166%, 0.045% | 0.166%, 0.045% |
-| DRC, LVS | clean, no waiver | clean (no extra rules), clean | clean (no extra rules), clean | clean (no extra rules), clean | clean (no extra rules), clean |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.064%, 0.048% | 0.064%, 0.048% | 0.064%, 0.048% | 0.064%, 0.048% |
+| DRC, LVS | clean, no waiver | clean with the extra rules, clean | clean with the extra rules, clean | clean with the extra rules, clean | clean with the extra rules, clean |
 | Masks changed against the base | Metal1 to Metal5, Via1 to Via4 at most |  |  | Metal2 to Metal5, Via1 to Via4 | Metal2 to Metal5, Via1 to Via4 |
-| Coverage, lines and branches | 90% each | 99.3%, 98.4% | same | 99.3%, 98.4% | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27, 17 | 27 of 30, 17 of 20 | 27, 17 |
+| Coverage, lines and branches | 90% each | 99.5%, 98.5% | same | 99.5%, 98.5% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | 26, 16 | 26 of 30, 16 of 20 | 26, 16 |
 
 ### Eight-tap derivative, this tree
 
-The figures of `sfb_t8` and `sfb_t8_eco` come from the layouts that this tree builds, each judged
-by a whole `signoff run --release` (run 34). Release runs leave out the kit's extra DRC rules,
-which were not run on these layouts. Release 1.2's layouts of the previous scheduler are recorded
+The figures of `sfb_t8` and `sfb_t8_eco` come from the layouts that this tree builds (run 35),
+judged in its release run (run 36). Release 1.2's layouts of the previous scheduler are recorded
 in runs 13 to 15 and 25.
 
 | Target | Limit | `sfb_t8` | `sfb_t8_eco` |
 |---|---|---|---|
 | Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS (frozen 7 of 7) |
 | Core clock | 120 MHz | 8.333 ns | 8.333 ns |
-| Power, typical corner, workload | at most 50 mW | 45.1 mW | 45.2 mW |
-| Setup, slow corner, `func` | not below 0 | +1.070 ns | +1.070 ns |
-| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.082 ns | +0.082 ns |
+| Power, typical corner, workload | at most 50 mW | 45.1 mW | 45.1 mW |
+| Setup, slow corner, `func` | not below 0 | +0.724 ns | +0.724 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.084 ns | +0.084 ns |
 | Longest `set_max_delay` | at most 8.0 ns | 8.0 ns | 8.0 ns |
-| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.343 ns | the base's tree |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.548 ns | the base's tree |
-| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.321 to 0.344 ns | the base's |
-| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.256 to 0.292 ns | the base's |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.297 ns | +2.397 ns |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.728 ns | +2.815 ns |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.199 ns | the base's tree |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.444 ns | the base's tree |
+| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.325 to 0.344 ns | the base's |
+| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.251 to 0.294 ns | the base's |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +3.469 ns | +2.569 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.599 ns | +2.928 ns |
 | Latency | at most 52 cycles | 49 | 49 |
 | Cycles per composite sample | 2.0 | 2.0 | 2.0 |
-| Placed standard cells | reported | 39,081 | 33 moved |
-| Clock tree cells (buffers and gates) | reported | 888 (215 gates) | unchanged |
+| Placed standard cells | reported | 40,199 | 33 moved |
+| Clock tree cells (buffers and gates) | reported | 891 (215 gates) | unchanged |
 | Die, pins | 2:1 at 52%, frozen | 2918.16 x 1459.08 um | unchanged |
-| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.070%, 0.134% | 0.070%, 0.134% |
-| DRC, LVS | clean, no waiver | clean (no extra rules), clean | clean (no extra rules), clean |
-| Coverage, lines and branches | 90% each | 99.4%, 98.7% | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.093%, 0.106% | 0.093%, 0.106% |
+| DRC, LVS | clean, no waiver | clean with the extra rules, clean | clean with the extra rules, clean |
+| Coverage, lines and branches | 90% each | 99.6%, 98.8% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
 
 ### Speed grade, this tree
 
-The figures of `sfb_135` and `sfb_135_eco` come from the layouts that this tree builds, each judged
-by a whole `signoff run --release` (run 34). The kit's extra DRC rules were not run on these
-layouts. Release 1.4's layouts of the previous scheduler are recorded in runs 23, 24 and 26.
+The figures of `sfb_135` and `sfb_135_eco` come from the layouts that this tree builds (run 35),
+judged in its release run (run 36). Release 1.4's layouts of the previous scheduler are recorded in runs 23, 24 and 26.
 
 | Target | Limit | `sfb_135` | `sfb_135_eco` |
 |---|---|---|---|
 | Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS (frozen 7 of 7) |
 | Core clock | 135 MHz | 7.407 ns | 7.407 ns |
-| Power, typical corner, workload | at most 56 mW | 43.4 mW | 43.5 mW |
-| Setup, slow corner, `func` | not below 0 | +0.221 ns | +0.221 ns |
-| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.054 ns | +0.054 ns |
+| Power, typical corner, workload | at most 56 mW | 43.6 mW | 43.6 mW |
+| Setup, slow corner, `func` | not below 0 | +0.153 ns | +0.153 ns |
+| Hold, fast corner, `func` and `shift` | at least +0.05 ns | +0.068 ns | +0.068 ns |
 | Longest `set_max_delay` | at most 7.0 ns | 7.0 ns | 7.0 ns |
-| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.191 ns | the base's tree |
-| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.524 ns | the base's tree |
-| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.321 to 0.354 ns | the base's |
-| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.261 to 0.286 ns | the base's |
-| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +2.414 ns | +1.514 ns |
-| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +3.178 ns | +1.968 ns |
+| Clock insertion, `clk`, slow, every sink | at most 3.0 ns | 2.019 ns | the base's tree |
+| Clock skew, `clk`, slow, every sink | at most 0.6 ns | 0.458 ns | the base's tree |
+| SRAM lead, slow, 512x32 | at least 0.30 ns | 0.322 to 0.361 ns | the base's |
+| SRAM lead, slow, 256x32 | 0.25 to 0.30 ns | 0.262 to 0.284 ns | the base's |
+| Modulator bus input delay | 3.3 ns, ECO 4.2 ns | +2.403 ns | +1.503 ns |
+| DAC bus output delay | 3.0 ns, ECO 3.8 ns | +2.918 ns | +2.079 ns |
 | Latency | at most 52 cycles | 49 | 49 |
 | Cycles per composite sample | 2.0 | 2.0 | 2.0 |
-| Placed standard cells | at most 37,000 (the plan) | 36,867 with 578 spares | 33 moved |
-| Clock tree cells (buffers and gates) | reported | 848 (207 gates) | unchanged |
+| Placed standard cells | at most 37,000 (the plan) | 36,420 with 578 spares | 33 moved |
+| Clock tree cells (buffers and gates) | reported | 854 (207 gates) | unchanged |
 | Die, pins | those of `sfb` | `sfb`'s abstract, by the abstract check | `sfb_eco`'s abstract |
-| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.117%, 0.051% | 0.117%, 0.051% |
-| DRC, LVS | clean, no waiver | clean (no extra rules), clean | clean (no extra rules), clean |
-| Coverage, lines and branches | 90% each | 99.3%, 98.4% | same |
-| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| Static IR drop | at most 0.2% per rail, the block's share of the 3% | 0.100%, 0.077% | 0.100%, 0.077% |
+| DRC, LVS | clean, no waiver | clean with the extra rules, clean | clean with the extra rules, clean |
+| Coverage, lines and branches | 90% each | 99.5%, 98.5% | same |
+| Mutants caught, twelve runs | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
 
 ## Status
 
 Closed:
 
-- Level two's start with several nodes: it no longer waits for a second round of each node. Two
-  nodes whose rounds never meet give the 49-cycle latency (`latency_nodes`, 160 cycles on the
-  previous RTL), and starts whose rounds meet lose nothing at the carriers' rate (`start_phase`,
-  `start_unrelated`, `start_wide`, each failing on a copy of the RTL without the rule it holds).
-  The ten scheduler cases pass at every level, and the twelve locked runs pass with a latency of
-  49 cycles (run 34).
-- The specification and the interface state the start rule, the latency of a plan with several
-  nodes (up to 8 x (k - 1) cycles more where k nodes' first rounds meet), and the lead that the
-  modulator keeps for node rounds that it holds back at a superframe boundary or behind a lean
-  wide carrier (2n + 1 level-two rounds with n nodes).
-- On this RTL every revision gave SIGNOFF PASS in a whole `--release` run, one at a time, each
-  within the block's IR-drop share of 0.2% per rail: `sfb`, `sfb_eco`, `sfb_m1`, `sfb_eco_m1`,
-  `sfb_t8`, `sfb_t8_eco`, `sfb_135`, `sfb_135_eco`, `sfb_150` and `sfb_150_eco` (run 34).
-- Every base layout passes the project's clock check, with skew over every sink of 0.434 to 0.565
-  ns and every SRAM lead in its window. `sfb` places 35,485 standard cells against 35,700 and
-  `sfb_135` 36,867 against the plan's 37,000.
+- Level two's start where first rounds meet: rounds that become ready less than 16 cycles after
+  the last booked slot form a group, booked as if every round of the group were ready only as
+  late as the last, so two or seven nodes on one phase whose samples come in another order from
+  the second period on lose nothing (`start_pair`, `start_seven`, `start_seven_wide`). A wide bin
+  holds more than one sample only where node samples have been on its phase, so one node and a
+  wide carrier that never meet give 51 cycles (`latency_wide`, 67 on the previous RTL), and a
+  marked wide bin holds two to four samples by the number of nodes, which a burst of four or seven
+  nodes needs (`start_wide_late`, `start_seven_late`; the first also failed on the previous RTL).
+  The sixteen scheduler cases pass at every level, each new one fails on the previous RTL or on a
+  copy without the rule it holds, and the twelve locked runs pass with a latency of 49 cycles
+  (run 35).
+- The specification and the interface state the start rule, the orders of later samples for which
+  nothing is lost, the latency (49 + 16 x (k - 1) cycles for a last group of k first rounds, 27
+  cycles after the first sample of a wide carrier that fills last), and the lead that the modulator
+  keeps for node rounds that it holds back behind old samples of another bin (2n + 1 level-two
+  rounds with n nodes), which a boundary at which every carrier keeps its own rate does not need.
+- The release run of this tree, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone, gave
+  SIGNOFF PASS for all ten revisions (`sfb`, `sfb_eco`, `sfb_m1`, `sfb_eco_m1`, `sfb_t8`,
+  `sfb_t8_eco`, `sfb_135`, `sfb_135_eco`, `sfb_150`, `sfb_150_eco`), and every project check that
+  it runs passed (run 36). Every revision is within the block's IR-drop share of 0.2% per rail,
+  and the kit's extra DRC rules ran clean on every revision's GDS in runs of their own.
+- Every base layout passes the project's clock check, with skew over every sink of 0.444 to 0.532
+  ns and every SRAM lead in its window. `sfb` places 35,569 standard cells against 35,700 and
+  `sfb_135` 36,420 against the plan's 37,000.
 - The metal revisions' patch applies exactly to the new RTL, and the ECO and metal-only scripts
   run on the new layouts, so none is left unused.
-- CI: `bash .ci/run` on a fresh clone of commit efb97dc with an empty `HOME`, 47 steps passed and
-  none failed, in 18 minutes (run 34). `sfb` rebuilds byte for byte from a clean clone of that
-  commit.
+- CI: `bash .ci/run` on fresh clones of commits 1bf6097 and f6b845b with an empty `HOME`, 47
+  steps passed and none failed in each (run 35). Later commits change only documents and the
+  failing case of the ECO change check, which CI does not run.
 - `sfb_150`'s outline stays frozen at 2918.16 x 1459.08 um (4,257,829 um2).
 - Release 1.4 (run 26), and releases 1.3, 1.2, 1.1 and 1.0 before it, as their records state, on
   the previous scheduler.
@@ -236,17 +245,22 @@ Closed:
 
 Open:
 
-- No release has been made of this tree, and no release run has been made since release 1.4
-  (run 26). Release 1.5 (`sfb_150` on the previous scheduler) was not released.
-- The kit's extra DRC rules were not run on this tree's layouts (release runs leave them out).
-- `sfb`'s clock tree has 849 cells against release 1.1's target of 750 (`signoff/pending`, the
+- This tree has no release number. Release 1.5 (`sfb_150` on the previous scheduler) was not
+  released.
+- The release run's own lock check had no locked limits beside its clone and was not applicable;
+  the lock check passed for every revision in the working tree (run 36).
+- `sfb`'s clock tree has 853 cells against release 1.1's target of 750 (`signoff/pending`, the
   project's own key).
 - The modulator's lead rule for held-back rounds is derived, and no case drives several nodes at
-  an ordinary boundary at that lead. The starts with several nodes use one set of phases each.
-- Known mutant survivors of the twelve locked runs: `u_scheduler.start_waited` stuck at 1 and the
-  two-sample rule of bin 12 (the scheduler cases catch both), two in the pointer gates of bins 15
-  and 33 (the `gaps` run catches both), one in the ring that every run misses, and
-  `u_engine.pair_valid_q` never reset. See [doc/verification.rst](doc/verification.rst).
+  an ordinary boundary at that lead. The starts with several nodes use one set of phases each,
+  the groups were not driven at a round ready exactly 16 cycles after the last booked slot, and
+  the samples that a marked wide bin holds are derived and driven at four and seven nodes only.
+- Known mutant survivors of the twelve locked runs in the release run of `sfb` (26 of 30, 16 of
+  20 in control): `u_scheduler.start_waited` stuck at 1 and two in the wide-bin marks (the
+  scheduler cases catch all three), bookings while level two runs (equivalent under the
+  interface's rules), two in the pointer gates of bins 15 and 33 (the `gaps` run catches both),
+  one in the ring that every run misses, and `u_engine.pair_valid_q` never reset. See
+  [doc/verification.rst](doc/verification.rst).
 - `sfb` was synthesized and placed with five nets kept for the metal revisions
   (`KEEP_NETS_sfb` in the Makefile), and two channels of `sfb` hold no spare island.
 - The timing models leave out the resets' bounds and the crossings' maximum delays, which the
