@@ -1142,20 +1142,22 @@ test-status-bench-fails:
 	    "failures of bit 9 and $$(grep -c ': bits 31:28 read' $$log) of bits 31:28 and no other"
 
 # SCHEDULER CASES
-# Sixteen cases of the node scheduler, for the locked testbench: a node's rounds claimed before
+# Seventeen cases of the node scheduler, for the locked testbench: a node's rounds claimed before
 # its samples can arrive (at a start, at a superframe boundary and at a swap to the same plan), a
-# swap away from a plan whose level two never started, and starts at the carriers' rate (two nodes
+# swap away from a plan whose level two never started, starts at the carriers' rate (two nodes
 # whose rounds never meet, and a node and a wide carrier that never meet; two and seven nodes on
 # one phase, node after node and then bin by bin; seven with a wide carrier on one phase, in one
 # order and in a new order each period; four and seven on one phase with a wide carrier that
 # starts later on a phase inside their burst; three on phases of their own; and two nodes with a
-# wide carrier that starts last, on each coarse bin in turn). sched-cases writes them again into
-# a scratch folder and compares them with the committed files, at the level's tap count.
+# wide carrier that starts last, on each coarse bin in turn), and two nodes with different bins
+# due in the same level-one slot, the higher index at the lower lead. sched-cases writes them
+# again into a scratch folder and compares them with the committed files, at the level's tap
+# count.
 # sched-bench runs each on the RTL of the level, four at a time with make -j4, with
 # SCHED_PLUSARGS added to every run (+max_failures=N to go on past the first failure).
 SCHED_CASES := start_rate boundary same_plan start_full swap_unstarted swap_unstarted_node \
     latency_nodes start_phase start_unrelated start_wide start_pair start_seven latency_wide \
-    start_seven_wide start_wide_late start_seven_late
+    start_seven_wide start_wide_late start_seven_late due_order
 # latency_nodes and latency_wide run as latency tests, which measure from the marked sample against
 # 52 cycles
 SCHED_TEST_latency_nodes := latency

@@ -524,11 +524,43 @@ def case_start_seven_late(taps):
     return case
 
 
+# FAULT 4: DUE NODES IN LEAD ORDER
+
+# Node 0 (bins 0 to 3 and 5 to 7) sends each round 128 cycles ahead of node 1 (bins 8 to 11), both
+# on one phase, so that level two starts with node 0 a round ahead. From the second period on, node
+# 1's four samples go between node 0's last four, so that both rounds are complete within a cycle
+# of each other and both nodes are due in the same level-one slot, node 1 at a lead 8 below node
+# 0's: node 1 goes first although node 0 has the lower index, and its round claims its own four
+# bins alone.
+DUE_ORDER_PERIODS = 14
+
+
+def case_due_order(taps):
+    case = Case("due_order", 317, taps)
+    plan = Plan(0x03, 0x0FEF)
+    case.commit(plan)
+    end = 128 * DUE_ORDER_PERIODS
+    rounds = {group: [node_round(case, plan, group) for _ in range(DUE_ORDER_PERIODS + 1)] for group in (0, 1)}
+    releases = [(0, sample) for sample in rounds[0][0]]
+    for period in range(1, DUE_ORDER_PERIODS + 2):
+        behind = rounds[1][period - 1]
+        if period > DUE_ORDER_PERIODS:
+            burst = behind
+        else:
+            ahead = rounds[0][period]
+            burst = ahead[:len(ahead) - len(behind)]
+            for pair in zip(ahead[len(ahead) - len(behind):], behind):
+                burst += pair
+        releases += [(min(end, 128 * period), sample) for sample in burst]
+    start(case, plan, releases, bus=1)
+    case.finish()
+    return case
+
 CASES = [
     case_start_rate, case_boundary, case_same_plan, case_start_full, case_swap_unstarted,
     case_swap_unstarted_node, case_latency_nodes, case_start_phase, case_start_unrelated, case_start_wide,
     case_start_pair, case_start_seven, case_latency_wide, case_start_seven_wide, case_start_wide_late,
-    case_start_seven_late,
+    case_start_seven_late, case_due_order,
 ]
 
 

@@ -10,7 +10,7 @@ top = "sfb_tb"
 files = ["tb/sfb_tb_pkg.sv", "tb/sfb_tb.sv"]
 plusargs = ["+test=gaps +case=gaps"]
 
-# The testbench on sixteen cases of the node scheduler. Four hold a node's samples back until
+# The testbench on seventeen cases of the node scheduler. Four hold a node's samples back until
 # the round that reads them could be claimed (a start at the carriers' own rate and one at full
 # bus rate, superframe boundaries, a swap to the same plan), two swap away from a plan whose level
 # two waits for an unfed source, and ten start at the carriers' rate: two nodes whose rounds
@@ -19,7 +19,8 @@ plusargs = ["+test=gaps +case=gaps"]
 # a wide carrier on one phase, in one order and in a new order each period, four and seven nodes
 # on one phase with a wide carrier that starts later on a phase inside their burst, three nodes
 # with two wide carriers on phases of their own, and two nodes with a wide carrier that starts
-# last, on each coarse bin in turn.
+# last, on each coarse bin in turn; and one has two nodes with different bins due in the same
+# level-one slot, the higher index at the lower lead.
 [[extra_bench]]
 top = "sfb_tb"
 files = ["tb/sfb_tb_pkg.sv", "tb/sfb_tb.sv"]
@@ -40,6 +41,7 @@ plusargs = [
     "+test=sched_start_seven_wide +case=sched/start_seven_wide",
     "+test=sched_start_wide_late +case=sched/start_wide_late",
     "+test=sched_start_seven_late +case=sched/start_seven_late",
+    "+test=sched_due_order +case=sched/due_order",
 ]
 
 # The status bench: STATUS bit 9 and the revision in bits 31:28, revision 1 here.
