@@ -1402,15 +1402,16 @@ What stays unchecked
 Scheduler cases
 ---------------
 
-Sixteen cases drive the node scheduler where a round can be claimed before its samples can
-arrive, where a swap leaves a plan whose level two never started, and where level two starts with
-several nodes or a wide carrier at the carriers' rate. They run on the locked bench as an
+Seventeen cases drive the node scheduler where a round can be claimed before its samples can
+arrive, where a swap leaves a plan whose level two never started, where level two starts with
+several nodes or a wide carrier at the carriers' rate, and where two due nodes at different leads
+meet in one level-one slot. They run on the locked bench as an
 extra bench in every level's and revision's sign-off configuration, with ``+case=sched/NAME``, and
 with ``+case=t8/sched/NAME`` in the eight-tap ones. ``model/gen_sched_cases.py`` writes them into
 ``tests/cases/sched``, and with ``--taps 8 --out tests/cases/t8/sched`` into the eight-tap folder.
 The stimulus files are the same at both tap counts. ``make sched-cases`` writes them again into a
 scratch folder under ``build/checks`` and compares them with the committed files, and
-``make -j4 sched-bench`` runs the sixteen on the RTL of ``DESIGN``. ``latency_nodes`` and
+``make -j4 sched-bench`` runs the seventeen on the RTL of ``DESIGN``. ``latency_nodes`` and
 ``latency_wide`` run as latency tests (``+test=latency``), so the bench also prints their latency
 and fails above 52 cycles. Both are CI steps, on the base and
 on the eight-tap level.
@@ -1503,6 +1504,14 @@ on the eight-tap level.
      - after the reset, nodes 0 to 6 back to back on one phase and wide bin 60 from cycle 200, one
        of whose samples waits behind the burst of 49 node samples
      - the same where seven nodes need four samples
+   * - ``due_order``
+     - after the reset, node 0 (bins 0 to 3 and 5 to 7) and node 1 (bins 8 to 11) on one phase,
+       each round of node 0 sent 128 cycles before the same round of node 1, and from the second
+       period on node 1's four samples between node 0's last four, so that level two starts with
+       node 0 a round ahead and both rounds of a period are complete within a cycle of each other
+     - the order of due nodes where the higher index has the lower lead: in 13 level-one slots, by
+       the cycle estimate, node 1 at a lead of 1 and node 0 at 9 are due together. Node 1 must go
+       first and claim its own four bins alone (see Due order below)
 
 Every case ends in a plan without enabled bins, and its last ``STATUS`` read then expects
 ``underflow`` clear. ``start_rate``, ``start_full`` and the starts with several nodes commit
@@ -1651,11 +1660,13 @@ which had the groups and the marks but always held two samples, with the same li
 ``start_seven_late`` fails on a copy that holds three samples where the rule holds four
 (``cycle 3317: output 33 of section 0 is fb960245, expected fb970247``; every other case passes on that copy).
 
-On the present scheduler all sixteen cases pass at every level: ``make -j4 sched-bench`` gave
-``BENCH PASS`` for each case with ``DESIGN`` set to ``sfb``, ``sfb_t8`` and ``sfb_150``, and the
-whole sign-off runs of every revision run them in their coverage and mutant checks (see the run
-records). The cycle estimate, which follows the present rules, finds no
-underflow in any of them and ends both swaps.
+On the present scheduler all seventeen cases pass at every level: ``make -j4 sched-bench`` gave
+``BENCH PASS`` for each of the first sixteen with ``DESIGN`` set to ``sfb``, ``sfb_t8`` and
+``sfb_150`` (run 35), and for ``due_order`` with ``DESIGN`` set to ``sfb``, ``sfb_t8``,
+``sfb_135`` and ``sfb_150`` (run 37). The whole sign-off runs of every revision run the first
+sixteen in their coverage and mutant checks (run 36); ``due_order`` came later and ran in the
+sign-off command's coverage check of all ten configurations (run 37). The cycle estimate, which follows the present
+rules, finds no underflow in any of them and ends both swaps.
 
 The margins are narrow by design in one case. In ``start_rate`` node 0's later rounds arrive on
 the phase of its first, and the level-one slot that takes each falls one cycle after the round is
@@ -1663,9 +1674,42 @@ ready. A round whose last sample came two cycles late would miss that slot, fall
 in the next one and read a zero. With a start wait of two cycles the case passed in the RTL with no
 cycle to spare, and the estimate, one cycle later in its arrivals, showed nine underflows there.
 
+Due order
+~~~~~~~~~
+
+``due_order`` holds the comparison that orders due nodes by lead. A due node is picked only if
+every due node below it has a higher lead and every due node above it the same or a higher one
+(``first_due``, lines 361 to 372 of ``rtl/sfb_scheduler.sv``). With the comparison against the
+nodes above inverted (line 367, ``j > i`` read as ``!(j > i)``), a due node is no longer compared
+with the nodes above it. The node number of the pick stays right, because the highest node that
+the pick marks always has the lowest lead, but the pick also marks every due node below it at a
+higher lead. The round then claims the bins of all marked nodes, takes the old mark of any of
+them during a swap, and the round-robin order that follows is no longer the one after the picked
+node.
+
+None of the earlier cases or the twelve locked runs shows this. A probe run of the cycle estimate
+over all of them found slots in which up to seven nodes are due together, but none in which a due
+node has a lower lead than a due node below it, the only slots in which the comparison with the
+nodes above decides. ``due_order`` gives node 0 one more round than node 1 from level two's start,
+so their leads differ by 8 whenever both are due, and gives node 0 three bins (bins 5 to 7 of its
+group) that node 1 does not have.
+
+We ran the case, the twelve locked runs, ``gaps`` and the other sixteen scheduler cases on a copy
+of the RTL with line 367 inverted, in the simulator with the bench's own build options, and
+``due_order`` also at eight taps and with ``SFB_BANKS_256`` as in ``sfb_150``. Only ``due_order``
+fails, with the same line in all three builds:
+``cycle 5371: stimulus word 189: STATUS 030, expected 020 under mask 1ff``. The final ``STATUS``
+read finds ``underflow`` set, while the outputs and the credits match. By the RTL, node 1's rounds
+then also read its disabled bins 13 to 15, whose FIFOs are empty. The copy with ``~running_q``
+stuck at 1 in ``booking`` (see What stays open) passes ``due_order``.
+
 What stays open
 ~~~~~~~~~~~~~~~
 
+- ``due_order`` catches an inverted comparison against the nodes above through the bins that the
+  round claims, seen in ``STATUS`` at the end of the case. The fault's other two effects, the old
+  mark that a round takes during a swap and the round-robin order after a due pick, are not driven
+  on their own, and no case has due nodes at different leads during a swap.
 - The modulator's rule for held-back rounds (2n + 1 level-two rounds of lead, see
   :doc:`specification`, Lead of held-back rounds) is derived. No case of the project drives
   several nodes at an ordinary boundary at that lead, nor below it.
@@ -1683,8 +1727,8 @@ What stays open
   bin marked) fails ``latency_wide`` at 67 cycles, and ``~wide_met[c]`` inverted in ``wide_ahead``
   fails ``latency_wide``, ``start_unrelated``, ``start_wide``, ``start_wide_late`` and
   ``start_seven_late``, each run on a copy of the RTL with the mutation in the simulator.
-  ``~running_q`` stuck at 1 in ``booking`` (bookings also while level two runs) passes all sixteen
-  cases. We take it as equivalent under the interface's rules: a booking made while level two
+  ``~running_q`` stuck at 1 in ``booking`` (bookings also while level two runs) passes all
+  seventeen cases. We take it as equivalent under the interface's rules: a booking made while level two
   runs expires within 133 cycles, level two only stops on a plan without enabled bins, and the modulator strobes into the next plan only after it has read
   back ``armed`` over the ring, which takes a status transfer and a ring frame of 206 cycles after
   the core accepts the plan. A core reset clears the count.

@@ -588,6 +588,18 @@ Runs
      - 0
      - 41,613
      - 659,364
+   * - :doc:`r37_due_order`
+     - 8cfa5a5
+     - 6, 8
+     - RTL only: the scheduler case ``due_order`` on every level's RTL and on a faulty copy, and
+       the sign-off command's coverage and lock checks of all ten configurations; no layout built
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.

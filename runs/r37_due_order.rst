@@ -1,0 +1,99 @@
+Run 37: the scheduler case ``due_order``
+=========================================
+
+Commit 8cfa5a5 adds the scheduler case ``due_order`` (``model/gen_sched_cases.py``,
+``tests/cases/sched`` and ``tests/cases/t8/sched``), runs it in ``make sched-bench`` and adds it
+to the extra benches of all ten sign-off configurations. It changes no RTL and no input of a
+layout stage, so no layout was built again. The case and what it holds are described in the
+verification notes (Scheduler cases, Due order).
+
+The fault
+---------
+
+The comparison that orders due nodes by lead (``first_due``, ``rtl/sfb_scheduler.sv``) holds a
+due node against the due nodes below it and above it. With the test against the nodes above
+inverted at line 367 (``j > i`` read as ``!(j > i)``), the node number of the pick is still right
+but the pick also marks every due node below it at a higher lead. Such a slot needs two due nodes
+at different leads. A probe run of the cycle estimate over every earlier case (the sixteen
+scheduler cases and the cases of ``model/gen_cases.py``) found slots with two to seven due nodes,
+but none in which a due node has a lower lead than a due node below it, which the fault needs. In
+``due_order`` the estimate finds 13 slots in which node 1 at a lead of 1 and node 0 at a lead of 9
+are due together.
+
+Runs on the RTL
+---------------
+
+``make sched-cases`` regenerates all seventeen cases byte for byte at six and at eight taps.
+``make sched-bench-due_order`` gave ``BENCH PASS`` with ``DESIGN`` set to ``sfb``, ``sfb_t8``,
+``sfb_135`` and ``sfb_150``, 960 outputs checked and the credits at 32 in every group at the end.
+The case also passes on the metal revisions' patched RTL (``make rtl-m1``), run in the simulator
+with the bench's build options.
+
+Runs on the faulty copy
+-----------------------
+
+A copy of ``rtl/`` in the build folder with line 367 inverted, run in the simulator with the
+bench's build options:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Result
+   * - ``due_order`` at six taps, at eight taps, and at six taps with ``SFB_BANKS_256``
+     - each fails: ``cycle 5371: stimulus word 189: STATUS 030, expected 020 under mask 1ff``
+   * - the twelve locked runs and ``gaps`` at six taps
+     - all pass
+   * - the other sixteen scheduler cases at six taps (``latency_nodes`` and ``latency_wide`` as
+       latency tests)
+     - all pass
+
+With ``+max_failures=20`` the failing runs print no other failure: every output matches and
+every group holds 32 credits at the end. The ``STATUS`` bit that differs is ``underflow``; by the
+RTL, node 1's rounds also read its disabled bins 13 to 15, whose FIFOs are empty. A second copy, with
+``~running_q`` stuck at 1 in ``booking``, passes ``due_order``.
+
+Sign-off command
+----------------
+
+``signoff run signoff/NAME.toml --only coverage -j 4`` for each of the ten configurations, each
+with its own ``--out``: every run passed, and the log of ``due_order`` in each ends in
+``BENCH PASS``. The figures count every extra bench; the design's own bench alone gave the same
+99.5% and 98.5% as run 36 (99.6% and 98.8% at eight taps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configurations
+     - Lines
+     - Branches
+   * - ``sfb``, ``sfb_eco``, ``sfb_135``, ``sfb_135_eco``
+     - 99.693% (974 of 977)
+     - 98.728% (388 of 393)
+   * - ``sfb_m1``, ``sfb_eco_m1``
+     - 99.695% (980 of 983)
+     - 98.728% (388 of 393)
+   * - ``sfb_t8``, ``sfb_t8_eco``
+     - 99.798% (990 of 992)
+     - 99.020% (404 of 408)
+   * - ``sfb_150``, ``sfb_150_eco``
+     - 99.696% (983 of 986)
+     - 98.734% (390 of 395)
+
+``--only lock`` passed for all ten in the working tree.
+
+CI
+--
+
+``bash .ci/run`` on a fresh clone of commit 8cfa5a5 with an empty ``HOME``: 47 steps passed and
+none failed, in 13 minutes. Its scheduler steps regenerate the seventeen cases byte for byte and
+run them at six and at eight taps::
+
+   due_order                 191      960    5125  estimate: strobe word 186 leaves 17 old rounds
+   the 17 scheduler cases in tests/cases/sched regenerate byte for byte
+   due_order              0.39s  BENCH PASS
+
+Its mutant checks of ``sfb``, ``sfb_t8`` and ``sfb_150``, which count the extra benches, passed
+with the release counts of run 36 (86.7% and 80.0% by the design's own bench alone). No mutant
+of the command's draw for ``sfb`` lies in the due comparison (lines 361 to 372 of
+``rtl/sfb_scheduler.sv``), so that check neither gains nor loses by the case.

@@ -76,7 +76,10 @@ SRAM leads come from the project's clock check over every sink. "This tree" mean
 commit ef74290, which later commits do not change, all of them from run 35. Each revision's
 verdict and sign-off figures come from the release run of this tree (run 36,
 [runs/r36_release_run.rst](runs/r36_release_run.rst)), and its DRC with the kit's extra rules from
-a DRC run of its own on the same GDS in that run.
+a DRC run of its own on the same GDS in that run. A later commit adds the scheduler case
+`due_order` to the extra benches of every sign-off configuration and changes no input of a layout
+stage; the whole sign-off was not run again on it, and the sign-off command's coverage check ran
+it in all ten configurations (run 37, [runs/r37_due_order.rst](runs/r37_due_order.rst)).
 
 ### 150 MHz derivative, this tree
 
@@ -213,9 +216,15 @@ Closed:
   wide carrier that never meet give 51 cycles (`latency_wide`, 67 on the previous RTL), and a
   marked wide bin holds two to four samples by the number of nodes, which a burst of four or seven
   nodes needs (`start_wide_late`, `start_seven_late`; the first also failed on the previous RTL).
-  The sixteen scheduler cases pass at every level, each new one fails on the previous RTL or on a
-  copy without the rule it holds, and the twelve locked runs pass with a latency of 49 cycles
-  (run 35).
+  The first sixteen scheduler cases pass at every level, each of the start cases fails on the
+  previous RTL or on a copy without the rule it holds, and the twelve locked runs pass with a
+  latency of 49 cycles (run 35).
+- The order of due nodes: `due_order` drives two nodes with different bins that are due in the
+  same level-one slot with the higher index at the lower lead. It passes on the RTL of every level
+  and of the metal revisions, and it fails on a copy of the RTL whose comparison of a due node
+  against the nodes above it is inverted (line 367 of `rtl/sfb_scheduler.sv`), which passes every
+  other run and case: the node with the lower lead then also claims the other node's bins, and
+  `STATUS` reads `underflow` at the end (run 37).
 - The specification and the interface state the start rule, the orders of later samples for which
   nothing is lost, the latency (49 + 16 x (k - 1) cycles for a last group of k first rounds, 27
   cycles after the first sample of a wide carrier that fills last), and the lead that the modulator
@@ -231,9 +240,9 @@ Closed:
   `sfb_135` 36,420 against the plan's 37,000.
 - The metal revisions' patch applies exactly to the new RTL, and the ECO and metal-only scripts
   run on the new layouts, so none is left unused.
-- CI: `bash .ci/run` on fresh clones of commits 1bf6097 and f6b845b with an empty `HOME`, 47
-  steps passed and none failed in each (run 35). Later commits change only documents and the
-  failing case of the ECO change check, which CI does not run.
+- CI: `bash .ci/run` on a fresh clone of commit 8cfa5a5 with an empty `HOME`: 47 steps passed
+  and none failed in 13 minutes, `due_order` among the scheduler cases at six and eight taps (run
+  37). Later commits change only documents.
 - `sfb_150`'s outline stays frozen at 2918.16 x 1459.08 um (4,257,829 um2).
 - Release 1.4 (run 26), and releases 1.3, 1.2, 1.1 and 1.0 before it, as their records state, on
   the previous scheduler.
@@ -251,6 +260,12 @@ Open:
   the lock check passed for every revision in the working tree (run 36).
 - `sfb`'s clock tree has 853 cells against release 1.1's target of 750 (`signoff/pending`, the
   project's own key).
+- The whole sign-off was not run on the commit that adds `due_order` to the sign-off
+  configurations; the command's coverage and lock checks ran in all ten configurations (run 37).
+- `due_order` catches the inverted comparison of due nodes through the bins that the round claims.
+  The same fault's other two effects, the old mark that a round takes during a swap and the
+  round-robin order after a due pick, are not driven on their own, and no case has due nodes at
+  different leads during a swap.
 - The modulator's lead rule for held-back rounds is derived, and no case drives several nodes at
   an ordinary boundary at that lead. The starts with several nodes use one set of phases each,
   the groups were not driven at a round ready exactly 16 cycles after the last booked slot, and
