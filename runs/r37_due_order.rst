@@ -82,6 +82,33 @@ with its own ``--out``: every run passed, and the log of ``due_order`` in each e
 
 ``--only lock`` passed for all ten in the working tree.
 
+Whole sign-off of ``sfb``'s revisions
+-------------------------------------
+
+In a fresh clone of commit 8cfa5a5 with an empty build folder, ``make signoff-level DESIGN=sfb``
+built ``sfb``, ``sfb_eco``, ``sfb_m1`` and ``sfb_eco_m1`` from the RTL, ran the project's checks
+and their failing cases, the hand-off views and their checks, and the sign-off command on each
+(not ``--release``), in 95 minutes. Every revision gave SIGNOFF PASS, and no file of the clone
+changed. The final DEF and GDS of ``sfb`` are byte for byte those of runs 35 and 36 (SHA-256
+``d39c61ae81e11763...`` and ``55736401217ea1c5...``).
+
+::
+
+   SIGNOFF PASS sfb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 184 s
+   SIGNOFF PASS sfb_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS  frozen       5 of 5 items passed, 187 s
+   SIGNOFF PASS sfb_m1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS  frozen       5 of 5 items passed, 153 s
+   SIGNOFF PASS sfb_eco_m1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check had no locked limits beside the clone and was not applicable; it passed in the
+working tree (above). Setup +1.003 ns at the slow corner and hold +0.062 ns at the fast one
+(+0.061 ns in the metal revisions), 39.4 mW, and IR drop 0.064% on VDD and 0.048% on VSS in
+all four, as in run 36. The coverage check, which counts the extra benches, gave the figures above, and the mutants
+check 29 of 30 and 18 of 20 with the extra benches (26 of 30 and 16 of 20 by the twelve runs
+alone).
+
 CI
 --
 
