@@ -1663,9 +1663,9 @@ which had the groups and the marks but always held two samples, with the same li
 On the present scheduler all seventeen cases pass at every level: ``make -j4 sched-bench`` gave
 ``BENCH PASS`` for each of the first sixteen with ``DESIGN`` set to ``sfb``, ``sfb_t8`` and
 ``sfb_150`` (run 35), and for ``due_order`` with ``DESIGN`` set to ``sfb``, ``sfb_t8``,
-``sfb_135`` and ``sfb_150`` (run 37). The whole sign-off runs of every revision run the first
-sixteen in their coverage and mutant checks (run 36); ``due_order`` came later and ran in the
-sign-off command's coverage check of all ten configurations (run 37). The cycle estimate, which follows the present
+``sfb_135`` and ``sfb_150`` (run 37). The whole sign-off runs of every revision run all
+seventeen in their coverage and mutant checks (run 37; the release run 36 ran the first
+sixteen). The cycle estimate, which follows the present
 rules, finds no underflow in any of them and ends both swaps.
 
 The margins are narrow by design in one case. In ``start_rate`` node 0's later rounds arrive on

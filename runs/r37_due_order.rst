@@ -82,15 +82,17 @@ with its own ``--out``: every run passed, and the log of ``due_order`` in each e
 
 ``--only lock`` passed for all ten in the working tree.
 
-Whole sign-off of ``sfb``'s revisions
--------------------------------------
+Whole sign-off of all ten revisions
+-----------------------------------
 
-In a fresh clone of commit 8cfa5a5 with an empty build folder, ``make signoff-level DESIGN=sfb``
-built ``sfb``, ``sfb_eco``, ``sfb_m1`` and ``sfb_eco_m1`` from the RTL, ran the project's checks
-and their failing cases, the hand-off views and their checks, and the sign-off command on each
-(not ``--release``), in 95 minutes. Every revision gave SIGNOFF PASS, and no file of the clone
-changed. The final DEF and GDS of ``sfb`` are byte for byte those of runs 35 and 36 (SHA-256
-``d39c61ae81e11763...`` and ``55736401217ea1c5...``).
+In a fresh clone of commit 8cfa5a5 with an empty build folder, ``make signoff-level DESIGN=LEVEL``
+for ``sfb``, then ``sfb_150``, ``sfb_t8`` and ``sfb_135`` one after another, built every revision
+from the RTL, ran the project's checks and their failing cases, the hand-off views and their
+checks, and the sign-off command on each (not ``--release``): 95, 46, 42 and 45 minutes. Every
+revision gave SIGNOFF PASS, every failing case was rejected as expected, and no file of the clone
+changed. The final DEFs are byte for byte those of runs 35 and 36 (SHA-256 of ``sfb``
+``d39c61ae81e11763...``, its GDS ``55736401217ea1c5...``, ``sfb_t8`` ``1577ccf2fb8ab44e...``,
+``sfb_135`` ``a8b2ff25e374ed2c...``, ``sfb_150`` ``71025d55691b9f9e...``).
 
 ::
 
@@ -102,12 +104,45 @@ changed. The final DEF and GDS of ``sfb`` are byte for byte those of runs 35 and
    PASS  frozen       5 of 5 items passed, 153 s
    SIGNOFF PASS sfb_eco_m1: 30 passed; not applicable: lock, rebuilt, levels, faults
 
+::
+
+   SIGNOFF PASS sfb_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 215 s
+   SIGNOFF PASS sfb_150_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS sfb_t8: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS sfb_t8_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS sfb_135: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 164 s
+   SIGNOFF PASS sfb_135_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
 The lock check had no locked limits beside the clone and was not applicable; it passed in the
-working tree (above). Setup +1.003 ns at the slow corner and hold +0.062 ns at the fast one
-(+0.061 ns in the metal revisions), 39.4 mW, and IR drop 0.064% on VDD and 0.048% on VSS in
-all four, as in run 36. The coverage check, which counts the extra benches, gave the figures above, and the mutants
-check 29 of 30 and 18 of 20 with the extra benches (26 of 30 and 16 of 20 by the twelve runs
-alone).
+working tree (above). Every figure below is run 36's. The coverage check, which counts the extra
+benches, gave the figures above, and the mutants check 29 of 30 and 18 of 20 at every level with
+the extra benches (26 of 30 and 16 of 20 by the twelve runs alone).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revisions
+     - Setup, hold (ns)
+     - Power (mW)
+     - IR drop VDD, VSS
+   * - ``sfb``, ``sfb_eco``, ``sfb_m1``, ``sfb_eco_m1``
+     - +1.003, +0.062 (+0.061 in the metal revisions)
+     - 39.4
+     - 0.064%, 0.048%
+   * - ``sfb_t8``, ``sfb_t8_eco``
+     - +0.724, +0.084
+     - 45.1
+     - 0.093%, 0.106%
+   * - ``sfb_135``, ``sfb_135_eco``
+     - +0.153, +0.068
+     - 43.6
+     - 0.100%, 0.077%
+   * - ``sfb_150``, ``sfb_150_eco``
+     - +0.528, +0.064 (``sfb_150_eco`` setup +0.477)
+     - 48.9
+     - 0.083%, 0.057%
 
 CI
 --

@@ -591,21 +591,22 @@ Runs
    * - :doc:`r37_due_order`
      - 8cfa5a5
      - 6, 8
-     - RTL only: the scheduler case ``due_order`` on every level's RTL and on a faulty copy, and
-       the sign-off command's coverage and lock checks of all ten configurations; no layout built
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - the scheduler case ``due_order`` on every level's RTL and on a faulty copy, and the whole
+       sign-off of all ten revisions from a fresh clone, SIGNOFF PASS; every layout byte for byte
+       run 36's, and every figure the same
+     - as run 36
+     - 0
+     - as run 36
+     - as run 36
+     - 0
+     - as run 36
+     - as run 36
 
 Placed timing is at the slow corner in ``func``, with scan flops, clock gates, 5% derates and
 250 ps of uncertainty, ideal clocks and placement parasitics.
 Run 2's figures are the flow's own, on the layout extracted with the platform's rules, and run
 22's and run 27's the flow's own on global-route parasitics. The figures of runs 3 to 11,
-13 to 21, 23 to 26, 28, 29, 31, 32 (``sfb`` and ``sfb_150``), 33 to 36 are the sign-off's, setup at the
+13 to 21, 23 to 26, 28, 29, 31, 32 (``sfb`` and ``sfb_150``), 33 to 37 are the sign-off's, setup at the
 slow corner and hold at the fast one in ``func``, and those of run 32's ``sfb_t8`` and ``sfb_135``
 the flow's own on the final layout. Overflow is
 that of the global route, over the layers' real capacity. Area is the standard cells' without

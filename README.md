@@ -78,10 +78,9 @@ verdict and sign-off figures come from the release run of this tree (run 36,
 [runs/r36_release_run.rst](runs/r36_release_run.rst)), and its DRC with the kit's extra rules from
 a DRC run of its own on the same GDS in that run. A later commit adds the scheduler case
 `due_order` to the extra benches of every sign-off configuration and changes no input of a layout
-stage. On that commit the whole sign-off gave SIGNOFF PASS again for `sfb`, `sfb_eco`, `sfb_m1`
-and `sfb_eco_m1`, built from a fresh clone, with the same figures and the same layout, and the
-sign-off command's coverage check ran the case in all ten configurations (run 37,
-[runs/r37_due_order.rst](runs/r37_due_order.rst)).
+stage. On that commit the whole sign-off, not as a release run, gave SIGNOFF PASS again for all
+ten revisions, built level by level from a fresh clone, with the same layouts and figures (run
+37, [runs/r37_due_order.rst](runs/r37_due_order.rst)).
 
 ### 150 MHz derivative, this tree
 
@@ -262,9 +261,8 @@ Open:
   the lock check passed for every revision in the working tree (run 36).
 - `sfb`'s clock tree has 853 cells against release 1.1's target of 750 (`signoff/pending`, the
   project's own key).
-- The whole sign-off was run on the commit that adds `due_order` to the sign-off configurations
-  for the four revisions of `sfb` alone (SIGNOFF PASS, run 37); for the other six, the command's
-  coverage and lock checks ran it.
+- The whole sign-off of the commit that adds `due_order` (run 37, SIGNOFF PASS for all ten
+  revisions) was not a release run; the last release run is that of commit bb9bde3 (run 36).
 - `due_order` catches the inverted comparison of due nodes through the bins that the round claims.
   The same fault's other two effects, the old mark that a round takes during a swap and the
   round-robin order after a due pick, are not driven on their own, and no case has due nodes at
